@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it, and a
+second set of cases came from a later reading of the plan. Each row gives the failing case, its
+severity, the fix that the specification now holds, and the bench run (``+test=NAME``) or flow
+run that covers it. A run that hasn't been made yet on the current design is marked as planned.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP1
+     - A message ending in eight closes in one beat, at one close a cycle paced by beats, loses
+       7 cycles a message and falls to 25.9 bytes a cycle.
+     - serious
+     - The assembler drains its item queue at up to two items a cycle, faster than the input
+       fills it.
+     - ``workload`` (messages ending in runs of 8 closes)
+   * - OP2
+     - In ``"ports":[80,4294967296]`` of a repeated int32, the tag, slot and 80 are already in
+       the buffer when the second element escapes the field.
+     - serious
+     - Each repeated field keeps its start offset and the previous chain tail on the stack, and
+       an escape rewinds both.
+     - ``escapes`` (bad element first, middle and last)
+   * - OP3
+     - ``"delta":-3`` for a sint32. The converter finishes before the descriptor arrives, and
+       the wire type doesn't tell int64 from sint64.
+     - serious
+     - The converter gives both encodings and the range flags, and the assembler picks by the
+       descriptor's type code.
+     - ``basic`` (every type at each range edge)
+   * - OP4
+     - A shared type at two paths and a recursive type to depth 8 need 255 copies of a schema's
+       keys with path-derived scopes.
+     - serious
+     - Scopes are schema numbers, and the scope map gives a nested object's schema early.
+     - ``scope``
+   * - OP5
+     - 512 keys in 256 buckets of 4 ways overflow by about 19 keys, and equal tags in a bucket
+       cost about 8 more.
+     - serious
+     - Two candidates, one a bank, are compared, and a 32-entry stash takes what the buckets turn
+       away.
+     - ``schema512``
+   * - OP6
+     - Dispatcher, key queue and matcher add up to 10 cycles against the 9-cycle bound.
+     - minor
+     - The bound counts from the key register to the descriptor at the join, and the join waits
+       for a late result instead of assuming a fixed time.
+     - assertion in the join, ``dense``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LE1
+     - With ``esc_ready`` low and every key unknown, a 16-entry queue fills and about 40 keys
+       past the tokenizer lose their records.
+     - serious
+     - The queue holds the input at a watermark set by the work in flight.
+     - ``backpressure`` (2,000 cycles of ``esc_ready`` low, every key unknown)
+   * - LE2
+     - A message truncated inside a string leaves the in-string state set for every later
+       message, and so does a core reset in mid-message.
+     - serious
+     - String, escape and depth state clear at every ``tlast``, malformed messages are dropped
+       whole, and the input neighbor is reset with the slice.
+     - ``escapes``, ``core_reset``
+   * - LE3
+     - A ring reset clears a node's address and data while the core's request is still high, so
+       0 is written to bucket 0. A core reset during an access leaves the node waiting.
+     - serious
+     - Address and data registers have no reset, the core takes an access once on the request's
+       rising edge, and a core in reset answers with an error.
+     - ``ring_reset``, ``core_reset``
+   * - LE4
+     - Under dense traffic a table write never finds a free cycle, and a root-schema write in
+       mid-message splits a message between two schemas.
+     - serious
+     - A pending access holds back one key, and the root schema is latched at each message's
+       first item.
+     - ``ring`` (accesses under traffic, root write in mid-message)
+   * - LE5
+     - A core reset clears the root schema while the tables keep their schemas, so waiting
+       traffic is encoded against schema 0.
+     - serious
+     - CONTROL.enable, cleared by the reset, holds ``s_axis_tready`` low until the host sets it.
+     - ``core_reset``
+   * - LE6
+     - A full 16 KB buffer makes 14-bit offsets read as empty, and back-pressure could make a
+       small message look too big.
+     - minor
+     - Offsets are 15 bits, a full buffer stalls, and a message is dropped only for its own size.
+     - ``escapes`` (16,384 and 16,385 input bytes), ``backpressure``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BU1
+     - Macro pins are on M4 along the west edge, and facing them south (R90) makes one matcher's
+       macros 294 um wide against a half width of 132 um.
+     - serious
+     - Macros are placed R0 or MY only, in pairs of columns facing a shared channel.
+     - floorplan check
+   * - BU2
+     - The buffer under matcher 1's key stores with the pin band needs 166 um against 165, and
+       the channels are too narrow for 840 pins and their hold buffers.
+     - serious
+     - Only the 42 um macros sit above the buffer, and the floorplan script sizes every channel.
+     - floorplan report at the first placement
+   * - BU3
+     - As OP6.
+     - serious
+     - As OP6.
+     - As OP6.
+   * - BU4
+     - 16 lanes can't reach 30 bytes a cycle, and the 85,000 cells are placed cells with hold
+       buffers, clock tree and repair.
+     - minor
+     - ``LANES`` is 32, and cells are compared with 85,000 after placement.
+     - cell counts in the run records
+   * - BU5
+     - Messages average 32.5 beats, so the ceiling is 31.5 bytes a cycle and the stall budget 1.65
+       cycles a message, and arrays carry about 2.9 numbers a beat against two conversions.
+     - minor
+     - The workload states its array lengths, and a number queue absorbs arrays.
+     - ``workload`` (stalls reported)
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - Two message fields of one schema whose names have the same hash share a scope-map entry,
+       so the other field's child keys are always looked up in the wrong schema and escape.
+     - serious
+     - The loader enters a field in the map only when no other message field has the same 16-bit
+       hash with a different child schema. Both then wait for their exact descriptors.
+     - ``scope`` (a colliding pair)
+   * - SR2
+     - Sixteen one-digit array elements queue in front of the converters, so the next field's
+       number is converted after its descriptor has arrived at a fixed-time join.
+     - serious
+     - The join waits for each number's conversion and each key's descriptor, in input order,
+       and assumes no fixed time.
+     - ``arrays`` (long one-digit arrays followed by a field)
+   * - SR3
+     - An asynchronous reset assertion reaches the synchronous-reset flops at any time, so the
+       buffer registers of a table write can capture a mix of reset and old values.
+     - serious
+     - The reset synchronizer synchronizes assertion as well as release, so the reset is timed as
+       an ordinary path. The minimum pulse is 4 cycles.
+     - ``core_reset``, timing of the reset net
+   * - SR4
+     - A node must return read data through its output register while other nodes' frames pass
+       every cycle, so a word is lost or the data lands inside another node's frame.
+     - serious
+     - The host sends a read response slot at least 16 ring cycles after the request, and the
+       node fills it in place, so no node ever inserts a word.
+     - ``ring``
+   * - SR5
+     - A message that encodes to no bytes has no defined output, and a receiver that counts
+       packets falls out of step.
+     - minor
+     - Every message that isn't dropped gives exactly one packet, and an empty one is a single
+       beat with ``tkeep`` 0 and ``tlast`` high.
+     - ``unknown``, ``basic`` (empty messages between normal ones)
