@@ -100,7 +100,8 @@ message. Byte 0 of a beat is ``s_axis_tdata[7:0]`` and comes first in the messag
 ``s_axis_tkeep`` bit is low reads as a space (0x20), so it is ignored outside a string and
 corrupts a string that it falls into. The sender is expected to send full beats and a last beat
 whose kept bytes start at byte 0. Byte offsets in escape records count every byte of the packet
-from 0, kept or not.
+from 0, kept or not. The length of a packet is 32 bytes for every beat but the last, plus the
+number of kept bytes of the last beat.
 
 The top level of a message must be one JSON object. It is encoded against the schema in the
 ROOT_SCHEMA register, which is read once at the message's first byte, so a write to the register
@@ -532,7 +533,7 @@ Registers
      - INPUT_BYTES
      - read
      - 0
-     - bytes accepted on ``s_axis``, kept or not
+     - kept bytes accepted on ``s_axis``
    * - 21
      - OUTPUT_BYTES
      - read
