@@ -27,7 +27,7 @@ cell_libs = $(foreach vt,LVT RVT SLVT,\
 SS_CELL_LIBS := $(call cell_libs,SS)
 
 # flops map to DFFHQN only, whose scan twin is SDFH; the swap comes after the floorplan
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_STAMP := $(STAMPS)/synth

@@ -1,0 +1,46 @@
+# port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAM views are typical only, so their own delays carry twice the derate of the cells
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# reset pins
+# rst_core_n and rst_ring_n are asynchronous and enter two-flop synchronizers, which also
+# synchronize assertion. The bound keeps the pin-to-first-stage wire within one core period.
+set_max_delay 711 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# no hold relation exists between an asynchronous pin and the synchronizer clock
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# synchronizer first stages
+set sync_first [get_cells -quiet -hierarchical {*_sync.stage1* *_sync/stage1*}]
+
+# ring to core crossings
+# A ring access reaches clk_core as a request through a two-flop synchronizer. The held
+# access registers (held_*) change only while the request is low and are copied on its
+# synchronized rising edge, so both paths need only a bound of one core period.
+set ring_held [get_cells -quiet -hierarchical {*.held_* */held_*}]
+set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_ring] -to $sync_first
+# launch and capture clocks are asynchronous, so the crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_ring] -to $sync_first
+set_max_delay 711 -ignore_clock_latency -from $ring_held -to [get_clocks clk_core]
+# held data is stable at the capture edge by the handshake, not by timing
+set_false_path -hold -from $ring_held -to [get_clocks clk_core]
+
+# core to ring crossings
+# The core's acknowledge, abort and engaged flags return through a two-flop synchronizer.
+# The result registers (core_result_*) are stable while result_done is set in the ring.
+set core_held [get_cells -quiet -hierarchical {*.core_result_* */core_result_*}]
+set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_first
+# asynchronous clocks, as above
+set_false_path -hold -from [get_clocks clk_core] -to $sync_first
+set_max_delay 711 -ignore_clock_latency -from $core_held -to [get_clocks clk_ring]
+# result data is stable at the capture edge by the handshake, not by timing
+set_false_path -hold -from $core_held -to [get_clocks clk_ring]

@@ -1,0 +1,39 @@
+# clk_core
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_ring
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 300 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# test controls
+# every scan flop shifts from its scan input
+set_case_analysis 1 [get_ports scan_en]
+# the raw reset pins drive the flops, so the tester controls reset directly
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] jtx_slice_common.sdc]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set ring_outside [at_mean_arrival clk_ring]
+
+# core ports and chains 0 to 15
+set core_inputs [get_ports {s_axis_* m_axis_tready esc_ready scan_in[*]}]
+set core_inputs [remove_from_collection $core_inputs [get_ports {scan_in[16]}]]
+set core_outputs [get_ports {s_axis_tready m_axis_t* esc_data* esc_valid scan_out[*]}]
+set core_outputs [remove_from_collection $core_outputs [get_ports {scan_out[16]}]]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# ring ports and chain 16
+set ring_inputs [get_ports {ring_in_* scan_in[16]}]
+set ring_outputs [get_ports {ring_out_* scan_out[16]}]
+set_input_delay {*}$ring_outside -max 3000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 3000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
