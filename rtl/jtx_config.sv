@@ -115,7 +115,7 @@ module jtx_config
 
   assign start = access_valid && !pending && !access_done;
   assign is_register = access.table_id == TABLE_REGISTERS;
-  assign is_scope = access.table_id == TABLE_SCOPE && access.address[15:6] == '0;
+  assign is_scope = access.table_id == TABLE_SCOPE;
   assign register_writable = access.address == REGISTER_CONTROL || access.address == REGISTER_ROOT_SCHEMA;
   assign register_readable = register_writable
                            || access.address == REGISTER_STATUS

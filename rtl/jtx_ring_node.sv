@@ -204,7 +204,7 @@ module jtx_ring_node
     end
   end
 
-  // held access, no reset: the core copies it once on the request's rising edge
+  // held access, no reset, so a ring reset never changes what the core is writing
   always_ff @(posedge clk_ring) begin
     if (node_free && in_access) begin
       held_write <= in_op == OP_WRITE;
@@ -297,11 +297,7 @@ module jtx_ring_node
 
   // core side
 
-  logic                     request_synced;
-  logic                     copy_write;
-  logic [TABLE_WIDTH-1:0]   copy_table;
-  logic [ADDRESS_WIDTH-1:0] copy_address;
-  logic [DATA_WIDTH-1:0]    copy_data;
+  logic request_synced;
 
   jtx_sync #(
     .WIDTH (1)
@@ -335,30 +331,21 @@ module jtx_ring_node
     end
   end
 
-  // copy on the request's rising edge
-  always_ff @(posedge clk_core) begin
-    if (!core_engaged && request_synced) begin
-      copy_write <= held_write;
-      copy_table <= held_table;
-      copy_address <= held_address;
-      copy_data <= held_data;
-    end
-  end
-
   always_ff @(posedge clk_core) begin
     if (access_valid && access_done) begin
       core_result_error <= access_error;
-      if (!copy_write)
+      if (!held_write)
         core_result_data <= access_read_data[DATA_WIDTH-1:0];
     end
   end
 
+  // the held access crosses as it is: the ring changes it only after the core is idle again
   always_comb begin
     access = '0;
-    access.write = copy_write;
-    access.table_id[TABLE_WIDTH-1:0] = copy_table;
-    access.address[ADDRESS_WIDTH-1:0] = copy_address;
-    access.data[DATA_WIDTH-1:0] = copy_data;
+    access.write = held_write;
+    access.table_id[TABLE_WIDTH-1:0] = held_table;
+    access.address[ADDRESS_WIDTH-1:0] = held_address;
+    access.data[DATA_WIDTH-1:0] = held_data;
   end
 
 endmodule

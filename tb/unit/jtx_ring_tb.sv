@@ -380,6 +380,25 @@ module jtx_ring_tb;
       ring_idle(1);
   endtask
 
+  // no control output is unknown once the resets have acted
+  bit reset_done = 1'b0;
+
+  always @(negedge clk_ring) begin
+    if (reset_done && ($isunknown(link_valid[1]) || $isunknown(link_valid[2]) || $isunknown(link_valid[3])))
+      fail("ring valid unknown");
+  end
+
+  always @(negedge clk_core) begin
+    if (reset_done) begin
+      for (int node = 0; node < 3; node++) begin
+        if ($isunknown(node_access_valid[node]))
+          fail("access valid unknown");
+      end
+      if ($isunknown({enable, root_schema, scope_write, config_done}))
+        fail("configuration output unknown");
+    end
+  end
+
   // monitor at the ring output
   frame_t current_out;
   int     current_length = 0;
@@ -999,6 +1018,7 @@ module jtx_ring_tb;
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
     @(negedge clk_ring iff !ring_reset);
+    reset_done = 1'b1;
     if (enable !== 1'b0 || root_schema !== 8'd0)
       fail("configuration after reset");
 
