@@ -81,12 +81,7 @@ class Tables:
         return index
 
     def add_all(self, keys):
-        # keys that share crc[13:0] go first, so each pair still finds both banks free
-        groups = {}
         for schema, field in keys:
-            groups.setdefault(key_hash(schema, field.name) & 0x3FFF, []).append((schema, field))
-        ordered = sorted(keys, key=lambda k: -len(groups[key_hash(k[0], k[1].name) & 0x3FFF]))
-        for schema, field in ordered:
             self.add(schema, field)
 
     def directory_word(self, bucket):
@@ -159,8 +154,11 @@ ACTION_WAIT_DRAIN = 10
 
 CHECK = 1 << 4
 CHECK_DONE_OR_ERROR = 1 << 5
-CAPTURE_STALLS = 1 << 6
-CHECK_EITHER = 1 << 7
+CHECK_EITHER = 1 << 6
+EXPECT_LOST = 1 << 7
+CAPTURE_INPUT_STALLS = 1 << 8
+CAPTURE_ESCAPE_STALLS = 2 << 8
+CAPTURE_BUFFER_STALLS = 3 << 8
 
 
 def header(op, node, table, address, status=0):

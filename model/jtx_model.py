@@ -393,13 +393,23 @@ def record(kind, detail, message, offset, length):
             | ((offset & 0xFFFFF) << 20) | min(length, (1 << 20) - 1))
 
 
+def crc_table():
+    table = []
+    for byte in range(256):
+        crc = byte << 8
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x1021) if crc & 0x8000 else (crc << 1)
+        table.append(crc & 0xFFFF)
+    return table
+
+
+CRC_TABLE = crc_table()
+
+
 def crc16(data):
     crc = 0xFFFF
     for b in data:
-        crc ^= b << 8
-        for _ in range(8):
-            crc = ((crc << 1) ^ 0x1021) if crc & 0x8000 else (crc << 1)
-            crc &= 0xFFFF
+        crc = ((crc << 8) & 0xFFFF) ^ CRC_TABLE[(crc >> 8) ^ b]
     return crc
 
 
