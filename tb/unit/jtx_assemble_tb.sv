@@ -1,0 +1,314 @@
+`timescale 1ns/1ps
+
+module jtx_assemble_tb;
+  import jtx_pkg::*;
+
+  localparam int MAX_ITEMS = 131072;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_RECORDS = 8192;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.3555 clk = ~clk;
+
+  // stimulus and expected results
+  logic [409:0] items [MAX_ITEMS];
+  logic [7:0] roots [MAX_ITEMS];
+  logic [288:0] beats [MAX_BEATS];
+  logic [63:0] records [MAX_RECORDS];
+  logic [31:0] counts [4];
+  string folder;
+  int item_total;
+  int beat_total;
+  int record_total;
+  int packet_total;
+  int in_gap;
+  int out_stall;
+  int esc_stall;
+  int hold_out;
+  int seed;
+
+  // units
+  logic [SCHEMA_BITS-1:0] root_schema;
+  rich_item_t [JOIN_LANES-1:0] in_items;
+  logic [JOIN_LANES-1:0] in_valid;
+  logic in_ready;
+  logic [15:0] rob_write_enable;
+  logic [16*7-1:0] rob_write_address;
+  logic [16*64-1:0] rob_write_data;
+  logic [16*64-1:0] rob_write_mask;
+  logic [15:0] rob_read_enable;
+  logic [16*7-1:0] rob_read_address;
+  logic [16*64-1:0] rob_read_data;
+  logic message_valid;
+  logic message_ready;
+  logic [14:0] message_start;
+  logic [14:0] message_end;
+  logic [15:0] message_head;
+  logic [14:0] free_offset;
+  logic record_valid;
+  logic [63:0] record_data;
+  logic record_space;
+  logic message_dropped;
+  logic buffer_stall;
+  logic assemble_idle;
+  logic [255:0] out_data;
+  logic [31:0] out_keep;
+  logic out_last;
+  logic out_valid;
+  logic out_ready;
+  logic packet_out;
+  logic [5:0] output_bytes;
+  logic drain_idle;
+  logic [63:0] esc_record;
+  logic esc_record_valid;
+  logic esc_record_ready;
+  logic input_hold;
+  logic escape_record;
+  logic escape_idle;
+
+  jtx_assemble dut (
+    .clk               (clk),
+    .rst               (rst),
+    .root_schema       (root_schema),
+    .in_items          (in_items),
+    .in_valid          (in_valid),
+    .in_ready          (in_ready),
+    .rob_write_enable  (rob_write_enable),
+    .rob_write_address (rob_write_address),
+    .rob_write_data    (rob_write_data),
+    .rob_write_mask    (rob_write_mask),
+    .message_valid     (message_valid),
+    .message_ready     (message_ready),
+    .message_start     (message_start),
+    .message_end       (message_end),
+    .message_head      (message_head),
+    .free_offset       (free_offset),
+    .record_valid      (record_valid),
+    .record_data       (record_data),
+    .record_space      (record_space),
+    .message_dropped   (message_dropped),
+    .buffer_stall      (buffer_stall),
+    .idle              (assemble_idle)
+  );
+
+  jtx_rob u_rob (
+    .clk           (clk),
+    .write_enable  (rob_write_enable),
+    .write_address (rob_write_address),
+    .write_data    (rob_write_data),
+    .write_mask    (rob_write_mask),
+    .read_enable   (rob_read_enable),
+    .read_address  (rob_read_address),
+    .read_data     (rob_read_data)
+  );
+
+  jtx_drain u_drain (
+    .clk              (clk),
+    .rst              (rst),
+    .message_valid    (message_valid),
+    .message_ready    (message_ready),
+    .message_start    (message_start),
+    .message_end      (message_end),
+    .message_head     (message_head),
+    .free_offset      (free_offset),
+    .rob_read_enable  (rob_read_enable),
+    .rob_read_address (rob_read_address),
+    .rob_read_data    (rob_read_data),
+    .out_data         (out_data),
+    .out_keep         (out_keep),
+    .out_last         (out_last),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .packet_out       (packet_out),
+    .output_bytes     (output_bytes),
+    .idle             (drain_idle)
+  );
+
+  jtx_escape u_escape (
+    .clk              (clk),
+    .rst              (rst),
+    .record_valid     (record_valid),
+    .record_data      (record_data),
+    .record_space     (record_space),
+    .esc_record       (esc_record),
+    .esc_record_valid (esc_record_valid),
+    .esc_record_ready (esc_record_ready),
+    .input_hold       (input_hold),
+    .escape_record    (escape_record),
+    .idle             (escape_idle)
+  );
+
+  // driver
+
+  int sent;
+  int shown;
+  int cycle;
+  int errors;
+  int beats_seen;
+  int records_seen;
+  int packets_seen;
+  int drops_seen;
+  int bytes_seen;
+  int bytes_expected;
+  int full_cycles;
+  int hold_cycles;
+  int max_depth_seen;
+
+  function automatic int lanes_for(int at);
+    int lanes;
+    lanes = $urandom_range(0, 99) < in_gap ? 0 : ($urandom_range(0, 3) == 0 ? 1 : 2);
+    if (lanes > item_total - at)
+      lanes = item_total - at;
+    if (lanes == 2 && roots[at + 1] != roots[at])
+      lanes = 1;
+    return lanes;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_valid <= '0;
+      shown <= 0;
+    end else begin
+      int next;
+      int lanes;
+      next = sent;
+      if (in_ready)
+        next = sent + shown;
+      sent <= next;
+      lanes = lanes_for(next);
+      shown <= lanes;
+      for (int lane = 0; lane < JOIN_LANES; lane++) begin
+        in_valid[lane] <= lane < lanes;
+        in_items[lane] <= items[(next + lane) % MAX_ITEMS];
+      end
+      root_schema <= roots[next % MAX_ITEMS];
+      out_ready <= cycle >= hold_out && $urandom_range(0, 99) >= out_stall;
+      esc_record_ready <= cycle >= hold_out && $urandom_range(0, 99) >= esc_stall;
+    end
+  end
+
+  // checks
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      cycle <= cycle + 1;
+      if (buffer_stall)
+        full_cycles <= full_cycles + 1;
+      if (input_hold)
+        hold_cycles <= hold_cycles + 1;
+      if (dut.depth > max_depth_seen)
+        max_depth_seen <= dut.depth;
+      if (out_valid && out_ready) begin
+        logic [255:0] mask;
+        for (int j = 0; j < 32; j++)
+          mask[8*j +: 8] = {8{beats[beats_seen][256 + j]}};
+        if (beats_seen >= beat_total) begin
+          $display("BENCH FAIL extra beat %0d", beats_seen);
+          errors <= errors + 1;
+        end else if ((out_data & mask) != beats[beats_seen][255:0] || out_keep != beats[beats_seen][287:256] ||
+                     out_last != beats[beats_seen][288]) begin
+          $display("BENCH FAIL beat %0d: got last %0d keep %h data %h", beats_seen, out_last, out_keep, out_data & mask);
+          $display("                expected last %0d keep %h data %h", beats[beats_seen][288],
+                   beats[beats_seen][287:256], beats[beats_seen][255:0]);
+          errors <= errors + 1;
+        end
+        beats_seen <= beats_seen + 1;
+      end
+      if (packet_out)
+        packets_seen <= packets_seen + 1;
+      bytes_seen <= bytes_seen + output_bytes;
+      if (esc_record_valid && esc_record_ready) begin
+        if (records_seen >= record_total) begin
+          $display("BENCH FAIL extra record %h", esc_record);
+          errors <= errors + 1;
+        end else if (esc_record != records[records_seen]) begin
+          $display("BENCH FAIL record %0d: got %h expected %h", records_seen, esc_record, records[records_seen]);
+          errors <= errors + 1;
+        end
+        records_seen <= records_seen + 1;
+      end
+      if (message_dropped)
+        drops_seen <= drops_seen + 1;
+    end
+  end
+
+  // the ready of the input never rises while the queue could overflow
+  always @(posedge clk) begin
+    if (!rst && dut.queue_count > 6) begin
+      $display("BENCH FAIL item queue overflow");
+      errors <= errors + 1;
+    end
+  end
+
+  initial begin
+    int expected_drops;
+    if (!$value$plusargs("case=%s", folder))
+      folder = "build/assemble/directed";
+    if (!$value$plusargs("in_gap=%d", in_gap))
+      in_gap = 10;
+    if (!$value$plusargs("out_stall=%d", out_stall))
+      out_stall = 0;
+    if (!$value$plusargs("esc_stall=%d", esc_stall))
+      esc_stall = 0;
+    if (!$value$plusargs("hold_out=%d", hold_out))
+      hold_out = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $readmemh({folder, "/counts.hex"}, counts);
+    item_total = counts[0];
+    beat_total = counts[1];
+    record_total = counts[2];
+    packet_total = counts[3];
+    $readmemh({folder, "/items.hex"}, items, 0, item_total - 1);
+    $readmemh({folder, "/roots.hex"}, roots, 0, item_total - 1);
+    if (beat_total > 0)
+      $readmemh({folder, "/beats.hex"}, beats, 0, beat_total - 1);
+    if (record_total > 0)
+      $readmemh({folder, "/records.hex"}, records, 0, record_total - 1);
+    bytes_expected = 0;
+    for (int k = 0; k < beat_total; k++)
+      bytes_expected += $countones(beats[k][287:256]);
+    sent = 0;
+    cycle = 0;
+    errors = 0;
+    beats_seen = 0;
+    records_seen = 0;
+    packets_seen = 0;
+    drops_seen = 0;
+    bytes_seen = 0;
+    full_cycles = 0;
+    hold_cycles = 0;
+    max_depth_seen = 0;
+    in_valid = '0;
+    in_items = '0;
+    root_schema = '0;
+    out_ready = 1'b0;
+    esc_record_ready = 1'b0;
+    repeat (6) @(posedge clk);
+    rst <= 1'b0;
+    while ((sent < item_total || beats_seen < beat_total || records_seen < record_total ||
+            !(assemble_idle && drain_idle && escape_idle)) && cycle < 400000 && errors < 10)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    expected_drops = 0;
+    for (int k = 0; k < record_total; k++)
+      expected_drops += records[k][63:60] >= 4'd5;
+    $display("items %0d beats %0d/%0d records %0d/%0d packets %0d/%0d drops %0d/%0d bytes %0d/%0d cycles %0d",
+             sent, beats_seen, beat_total, records_seen, record_total, packets_seen, packet_total,
+             drops_seen, expected_drops, bytes_seen, bytes_expected, cycle);
+    $display("full-buffer cycles %0d, input held %0d, deepest stack %0d", full_cycles, hold_cycles, max_depth_seen);
+    $display("FIGURE cycles %0d", cycle);
+    if (cycle >= 400000)
+      $display("BENCH FAIL watchdog");
+    else if (errors != 0 || beats_seen != beat_total || records_seen != record_total || packets_seen != packet_total ||
+             drops_seen != expected_drops || bytes_seen != bytes_expected || sent != item_total)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
