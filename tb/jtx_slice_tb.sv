@@ -140,7 +140,7 @@ module jtx_slice_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR at %0t ns: %s", $realtime, text);
+    $display("ERROR at %0t: %s", $realtime, text);
   endfunction
 
   // cycle counts and shared state
@@ -155,6 +155,7 @@ module jtx_slice_tb;
   bit mark_seen = 1'b0;
   bit enable_sent = 1'b0;
   longint stream_start = 0;
+  longint output_hold_until = -1;
   longint core_reset_at = -1;
   int received_beats = 0;
   int received_records = 0;
@@ -213,6 +214,7 @@ module jtx_slice_tb;
       end
 
       if (accepted) begin
+        progress++;
         line = input_memory[in_index];
         if (measured_messages == 0 || in_message < measured_messages) begin
           if (first_accept < 0) first_accept = core_now;
@@ -221,6 +223,7 @@ module jtx_slice_tb;
         end
         input_bytes += popcount(line[287:256]);
         if (line[290]) mark_seen = 1'b1;
+        if (line[291]) output_hold_until = core_now + longint'(output_hold);
         if (line[289]) paused = 1'b1;
         if (line[288]) in_message++;
         in_index++;
@@ -251,7 +254,6 @@ module jtx_slice_tb;
   logic previous_e_stall = 1'b0;
   logic [288:0] previous_m_beat;
   logic [63:0] previous_e_record;
-  longint last_progress = 0;
 
   always @(posedge clk_core) begin
     logic [311:0] line;
@@ -285,14 +287,14 @@ module jtx_slice_tb;
       previous_e_record = esc_data;
 
       if (m_axis_tvalid && m_axis_tready && !(core_reset_at >= 0 && core_now - core_reset_at < 8)) begin
-        last_progress = core_now;
+        progress++;
         if (out_index >= output_beats) begin
           fail($sformatf("m_axis beat past the expected %0d", output_beats));
         end else begin
           line = output_memory[out_index];
-          if (m_axis_tkeep !== line[287:256] || m_axis_tlast !== line[288]) begin
+          if (m_axis_tkeep !== line[287:256] || m_axis_tlast !== line[304]) begin
             fail($sformatf("m_axis beat %0d (message %0d): keep %h last %b, expected keep %h last %b",
-                           out_index, line[303:288], m_axis_tkeep, m_axis_tlast, line[287:256], line[288]));
+                           out_index, line[303:288], m_axis_tkeep, m_axis_tlast, line[287:256], line[304]));
           end else begin
             for (int i = 0; i < 32; i++) begin
               if (line[256 + i] && m_axis_tdata[8*i +: 8] !== line[8*i +: 8]) begin
@@ -309,7 +311,7 @@ module jtx_slice_tb;
       end
 
       if (esc_valid && esc_ready && !(core_reset_at >= 0 && core_now - core_reset_at < 8)) begin
-        last_progress = core_now;
+        progress++;
         if (esc_index >= escape_records) begin
           fail($sformatf("escape record %h past the expected %0d", esc_data, escape_records));
         end else begin
@@ -321,7 +323,7 @@ module jtx_slice_tb;
         end
       end
 
-      if (stream_on && core_now - stream_start < longint'(output_hold))
+      if (core_now < output_hold_until)
         m_axis_tready <= 1'b0;
       else if ((options & OPTION_OUTPUT_READY) != 0)
         m_axis_tready <= roll() < 70;
@@ -353,6 +355,7 @@ module jtx_slice_tb;
   bit frame_matches_expected;
   bit frame_matches_alternative;
   int capture_code;
+  logic [31:0] frame_header;
 
   initial begin
     for (int i = 0; i < SCHEDULE; i++) schedule_kind[i] = 0;
@@ -367,6 +370,7 @@ module jtx_slice_tb;
     slot = int'(ring_now % SCHEDULE);
     kind = schedule_kind[slot];
     schedule_kind[slot] = 0;
+    if (ring_out_valid === 1'b1) progress++;
     if (monitors_on) begin
       if (kind == 0 && ring_out_valid !== 1'b0) begin
         fail($sformatf("ring_out_valid %b where no word is due (data %h)", ring_out_valid, ring_out_data));
@@ -379,6 +383,7 @@ module jtx_slice_tb;
             frame_matches_expected = 1'b1;
             frame_matches_alternative = 1'b1;
             capture_code = (schedule_flags[slot] >> 8) & 3;
+            frame_header = schedule_word[slot];
             if ((schedule_flags[slot] & FLAG_DONE_OR_ERROR) != 0) begin
               mask = mask & 32'hF0FF_FFFF;
               status = ring_out_data[27:24];
@@ -394,8 +399,9 @@ module jtx_slice_tb;
               fail("ring read returned neither the old nor the new word");
           end else begin
             if ((ring_out_data & mask) !== (schedule_word[slot] & mask))
-              fail($sformatf("ring word %0d: %h, expected %h under mask %h",
-                             schedule_position[slot], ring_out_data, schedule_word[slot], mask));
+              fail($sformatf("ring word %0d of frame %h: %h, expected %h under mask %h",
+                             schedule_position[slot], frame_header, ring_out_data,
+                             schedule_word[slot], mask));
             if (schedule_position[slot] == 1 && capture_code != 0) begin
               captured[capture_code] = longint'(ring_out_data);
               captured_valid[capture_code] = 1'b1;
@@ -509,13 +515,27 @@ module jtx_slice_tb;
 
   // watchdog
 
-  longint watchdog_ns = 4000000;
+  longint watchdog_ns = 1000000;
+  longint progress = 0;
+  longint progress_seen = 0;
+  longint progress_at = 0;
 
   initial begin
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1ns);
     fail("watchdog: the run did not finish");
     finish_run();
+  end
+
+  // no handshake and no ring word for 150,000 core cycles means a hang
+  always @(posedge clk_core) begin
+    if (progress != progress_seen) begin
+      progress_seen = progress;
+      progress_at = core_now;
+    end else if (stream_on && core_now - progress_at > 150000) begin
+      fail("watchdog: no progress on any port");
+      finish_run();
+    end
   end
 
   always @(posedge clk_core) begin
@@ -564,6 +584,7 @@ module jtx_slice_tb;
 
   initial begin
     int seed = 1;
+    $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
     folder = {"tests/cases/", test_name, "/"};

@@ -17,6 +17,7 @@ BEAT = 32
 IN_LAST = 1
 IN_PAUSE = 2
 IN_MARK = 4
+IN_HOLD_OUTPUT = 8
 END = 0x80
 
 OPTION_GAPS = 1
@@ -58,7 +59,7 @@ class Case:
 
     # stream
 
-    def add(self, text, root, holes=(), pause_beat=None, mark_beat=None,
+    def add(self, text, root, holes=(), pause_beat=None, mark_beat=None, hold_output=False,
             allow_field_records=False):
         data = text.encode("latin-1") if isinstance(text, str) else bytes(text)
         seen = bytearray(data)
@@ -83,6 +84,8 @@ class Case:
                 flags |= IN_PAUSE
             if beat == mark_beat:
                 flags |= IN_MARK
+            if beat == 0 and hold_output:
+                flags |= IN_HOLD_OUTPUT
             self.beats.append((flags, keep, bytes(chunk)))
             self.counters["input_bytes"] += bin(keep).count("1")
         self.counters["messages"] += 1
@@ -146,9 +149,11 @@ class Case:
         loader.write_register(self.script, loader.REGISTER_CONTROL, 1)
         loader.read_register(self.script, loader.REGISTER_CONTROL, 1, mask=1)
 
-    def counters_readback(self, stall_check=True):
+    def counters_readback(self):
         c = self.counters
         s = self.script
+        if sum(1 for line in s.lines if line.action == loader.ACTION_SEGMENT_END) < 2:
+            s.end_segment()
         s.action(loader.ACTION_WAIT_DRAIN)
         loader.read_register(s, loader.REGISTER_MESSAGES_IN, c["messages"])
         loader.read_register(s, loader.REGISTER_PACKETS_OUT, c["packets"])
@@ -163,6 +168,7 @@ class Case:
         loader.read_register(s, loader.REGISTER_BUFFER_STALLS, 0, mask=0,
                              flags=loader.CHECK | loader.CAPTURE_BUFFER_STALLS)
         loader.read_register(s, loader.REGISTER_STATUS, 0b101, mask=0b111)
+        s.end_segment()
 
     # files
 
@@ -742,7 +748,7 @@ def build_ring_reset(rng):
         s.read(1, loader.TABLE_DIRECTORY, bucket, case.tables.directory_word(bucket))
     s.read(1, loader.TABLE_STASH, 0, case.tables.stash_word(0), data_mask=[0x807FFFFF, 0, 0, 0])
     s.end_segment()
-    for n in range(70):
+    for n in range(150):
         case.add(random_object(case.random, schemas, 1, 3, (2, 8)), 1, mark_beat=0 if n == 4 else None)
     case.counters_readback()
     return case
@@ -767,9 +773,11 @@ def build_backpressure(rng):
                   for _ in keys]
         case.add("{" + ",".join(k + ":" + v for k, v in zip(keys, values)) + "}", 1,
                  mark_beat=0 if n == 0 else None)
+    # m_axis_tready low from the first big message on, while the reorder buffer fills
     for n in range(4):
         notes = ",".join('"' + ("n%d" % n) * 50 + '"' for _ in range(100))
-        case.add('{"id":%d,"notes":[%s],"origin":{"city":"big"}}' % (n, notes), 1)
+        case.add('{"id":%d,"notes":[%s],"origin":{"city":"big"}}' % (n, notes), 1,
+                 hold_output=n == 0)
     for _ in range(60):
         case.add(random_object(case.random, schemas, 1, 3, (1, 8)), 1)
     case.counters_readback()
@@ -912,6 +920,7 @@ def build_dense(rng):
     s = case.script
     standard_start(case, 30, readback=False)
     # a second schema loaded while traffic runs, then switched in between messages
+    s.action(loader.ACTION_WAIT_MARK)
     late = keys[:8]
     case.tables.changed = []
     for n, key in enumerate(late):
@@ -938,7 +947,8 @@ def build_dense(rng):
         case.add(dense_message(case.random, keys, 512), 30)
     for n in range(90):
         text = dense_message(case.random, keys, 512)
-        case.add(text, 30, pause_beat=(len(text) - 1) // BEAT if n == 89 else None)
+        case.add(text, 30, pause_beat=(len(text) - 1) // BEAT if n == 89 else None,
+                 mark_beat=0 if n == 0 else None)
     for _ in range(10):
         case.add(dense_message(case.random, late + keys[20:24], 300), 31)
     case.counters_readback()
