@@ -199,9 +199,13 @@ module jtx_assemble
           incoming[lane].payload = {127'd0, rich.item.kind == ITEM_TRUE};
         end
         ITEM_OBJ_OPEN: begin
+          incoming[lane].len = 5'd0;
           incoming[lane].payload = {120'd0, schema_seen};
         end
+        ITEM_STR: begin
+        end
         default: begin
+          incoming[lane].len = 5'd0;
         end
       endcase
     end
@@ -310,7 +314,10 @@ module jtx_assemble
   logic [14:0] buffer_room;
   logic [14:0] image_room;
   logic room_wide;
-  logic room_stale;
+  logic room_exact;
+  logic room_checked;
+  logic image_fits;
+  logic buffer_fits;
   logic [PATCH_BITS-1:0] patch_count;
   logic patch_space;
   logic patch_done;
@@ -417,6 +424,39 @@ module jtx_assemble
   logic [15:0] fill_data;
   logic fill_two;
   logic [14:0] fill_offset;
+
+  // lengths and offsets for each kind of step, summed ahead of the decision
+  logic slot_kind;
+  logic [7:0] string_single;
+  logic [7:0] string_pair;
+  logic bump_single;
+  logic bump_pair;
+  logic [14:0] field_out;
+  logic [14:0] list_out;
+  logic [14:0] plain_out;
+  logic [14:0] pair_out;
+  logic [14:0] field_offset;
+  logic [14:0] list_offset;
+  logic [14:0] plain_offset;
+  logic [14:0] pair_offset;
+  logic [14:0] fold_out;
+  logic [14:0] unfold_out;
+
+  assign slot_kind = subject.kind inside {ITEM_STR, ITEM_OBJ_OPEN, ITEM_ARR_OPEN};
+  assign string_single = string_len[6:0] + subject.len;
+  assign string_pair = string_len[6:0] + subject.len + head1.len;
+  assign bump_single = string_open && string_len < 15'd128 && string_single[7];
+  assign bump_pair = string_open && string_len < 15'd128 && string_pair[7];
+  assign field_out = top.out_len + field_key.tag_len + slot_kind + subject.len;
+  assign list_out = top.out_len + top.tag_len + slot_kind + subject.len;
+  assign plain_out = top.out_len + subject.len + bump_single;
+  assign pair_out = top.out_len + subject.len + head1.len + bump_pair;
+  assign field_offset = write_offset + field_key.tag_len + {slot_kind, 2'b00} + subject.len;
+  assign list_offset = write_offset + top.tag_len + {slot_kind, 2'b00} + subject.len;
+  assign plain_offset = write_offset + subject.len;
+  assign pair_offset = write_offset + subject.len + head1.len;
+  assign fold_out = second.out_len + top.out_len + (top.kind != LEVEL_LIST && top.out_len >= 15'd128);
+  assign unfold_out = second.out_len - ((top.kind == LEVEL_PACKED) ? top.tag_len + 15'd1 : 15'd0);
 
   always_comb begin
     take0 = 1'b0;
@@ -716,7 +756,12 @@ module jtx_assemble
     count = tag_len + (reserve ? 6'd4 : 6'd0) + step.first_len + pair_len;
     step.count = count;
     out_count = count - (reserve ? 6'd3 : 6'd0) + bump;
-    top_plus = top.out_len + out_count;
+    if (tag_len != 3'd0)
+      top_plus = in_object ? field_out : list_out;
+    else if (pair_pieces || pair_elements)
+      top_plus = pair_out;
+    else
+      top_plus = plain_out;
     slot_offset = write_offset + tag_len;
 
     // escapes
@@ -781,15 +826,14 @@ module jtx_assemble
     end else if (pop_fold) begin
       depth_next = depth - 6'd1;
       top_next = second;
-      top_next.out_len = second.out_len + top.out_len + (fill_slot && top.out_len >= 15'd128);
+      top_next.out_len = fold_out;
       second_next = stack_read;
       if (depth == 6'd1)
         root_done_next = 1'b1;
     end else if (pop_rewind) begin
       depth_next = depth - 6'd1;
       top_next = second;
-      if (in_packed)
-        top_next.out_len = second.out_len - top.tag_len - 15'd1;
+      top_next.out_len = unfold_out;
       second_next = stack_read;
       rewind_needed = 1'b1;
       write_offset_next = top.field_start;
@@ -824,8 +868,14 @@ module jtx_assemble
       patch_entry.offset = fill_offset;
       patch_entry.data = fill_data;
     end
-    if (emit)
-      write_offset_next = write_offset + count;
+    if (emit) begin
+      if (tag_len != 3'd0)
+        write_offset_next = in_object ? field_offset : list_offset;
+      else if (pair_pieces || pair_elements)
+        write_offset_next = pair_offset;
+      else
+        write_offset_next = plain_offset;
+    end
 
     // end of message
     if (subject.kind == ITEM_END) begin
@@ -877,15 +927,15 @@ module jtx_assemble
       message_open_next = 1'b1;
     end
 
-    // stalls and the image limit
+    // near the limits a step waits two cycles, so that its fit was registered from exact rooms
     if (emit && !room_wide) begin
-      if (room_stale)
+      if (!room_checked)
         stall = 1'b1;
-      else if (count > image_room)
+      else if (!image_fits)
         start_drop = 1'b1;
-      else if (count > buffer_room)
+      else if (!buffer_fits)
         full_stall = 1'b1;
-      if (count > image_room) begin
+      if (room_checked && !image_fits) begin
         start_drop_kind = ESC_OVERSIZE;
         start_drop_detail = 4'd2;
       end
@@ -927,7 +977,6 @@ module jtx_assemble
   end
 
   assign pop_count = {1'b0, take0} + {1'b0, take1};
-  assign buffer_stall = have0 && full_stall;
 
   // state registers
 
@@ -992,13 +1041,20 @@ module jtx_assemble
       buffer_room <= IMAGE_LIMIT;
       image_room <= IMAGE_LIMIT;
       room_wide <= 1'b1;
-      room_stale <= 1'b0;
+      room_exact <= 1'b0;
+      room_checked <= 1'b0;
     end else begin
       buffer_room <= IMAGE_LIMIT - buffer_used;
       image_room <= IMAGE_LIMIT - image_used;
       room_wide <= (buffer_used <= IMAGE_LIMIT - 15'd64) && (image_used <= IMAGE_LIMIT - 15'd64);
-      room_stale <= take0 && (write_offset_next != write_offset || start_offset_next != start_offset);
+      room_exact <= !take0;
+      room_checked <= !take0 && room_exact;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    image_fits <= count <= image_room;
+    buffer_fits <= count <= buffer_room;
   end
 
   // patches in flight, from this stage to the writer's queue head
@@ -1023,7 +1079,7 @@ module jtx_assemble
   logic [3:0] record_register_detail;
   logic [15:0] record_register_number;
   logic [15:0] record_register_start;
-  logic [15:0] record_register_stop;
+  logic [15:0] record_length;
   logic writer_idle;
 
   always_ff @(posedge clk) begin
@@ -1032,7 +1088,9 @@ module jtx_assemble
       patch_valid <= 1'b0;
       record_register_valid <= 1'b0;
       message_dropped <= 1'b0;
+      buffer_stall <= 1'b0;
     end else begin
+      buffer_stall <= have0 && full_stall;
       step_valid <= take0 && emit;
       patch_valid <= take0 && patch;
       record_register_valid <= take0 && record;
@@ -1047,12 +1105,9 @@ module jtx_assemble
     record_register_detail <= record_detail;
     record_register_number <= message_number;
     record_register_start <= record_start;
-    record_register_stop <= record_stop;
+    record_length <= record_stop - record_start;
   end
 
-  logic [15:0] record_length;
-
-  assign record_length = record_register_stop - record_register_start;
   assign record_valid = record_register_valid;
   assign record_data = {record_register_kind, record_register_detail, record_register_number,
                         4'd0, record_register_start, 4'd0, record_length};

@@ -279,7 +279,6 @@ module jtx_drain (
   end
 
   logic [4:0] gap [32];
-  logic [5:0] kept_count;
 
   always_comb begin
     logic [5:0] holes;
@@ -288,7 +287,6 @@ module jtx_drain (
       gap[j] = holes[4:0];
       holes = holes + !walk_keep[j];
     end
-    kept_count = 6'd32 - holes;
   end
 
   logic count_valid;
@@ -296,6 +294,7 @@ module jtx_drain (
   logic [31:0] count_keep;
   logic [4:0] count_gap [32];
   logic [5:0] count_kept;
+  logic [5:0] count_holes;
   logic count_last;
   logic count_empty;
 
@@ -311,11 +310,14 @@ module jtx_drain (
       count_data <= walk_data;
       count_keep <= walk_keep;
       count_gap <= gap;
-      count_kept <= kept_count;
       count_last <= walk_last;
       count_empty <= walk_empty;
     end
   end
+
+  // the last byte's gap plus its own hole counts every hole of the chunk
+  assign count_holes = count_gap[31] + !count_keep[31];
+  assign count_kept = 6'd32 - count_holes;
 
   logic [7:0] shift_byte [6][32];
   logic [4:0] shift_gap [6][32];
