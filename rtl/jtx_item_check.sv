@@ -1,0 +1,366 @@
+module jtx_item_check
+  import jtx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [ITEM_LANES-1:0] lane_valid,
+  input  logic [ITEM_LANES-1:0] lane_end,
+  input  logic [ITEM_LANES-1:0] lane_bad,
+  input  logic [3:0]  lane_kind [ITEM_LANES],
+  input  logic [ITEM_LANES-1:0] lane_final,
+  input  logic [5:0]  lane_start [ITEM_LANES],
+  input  logic [5:0]  lane_piece [ITEM_LANES],
+  input  logic [5:0]  lane_finish [ITEM_LANES],
+  input  logic [5:0]  lane_stop [ITEM_LANES],
+  input  logic [1:0]  lane_separator [ITEM_LANES],
+  input  logic [ITEM_LANES-1:0] lane_negative,
+  input  logic [ITEM_LANES-1:0] lane_fraction,
+  input  logic [7:0]  lane_text [52],
+  input  logic [15:0] lane_base,
+  input  logic [15:0] lane_carried_start,
+  input  logic        lane_carried_piece,
+  input  logic        lane_carried_over,
+  input  logic [3:0]  lane_bad_reason,
+  input  logic [3:0]  lane_end_reason,
+  input  logic [1:0]  lane_end_separator,
+  input  logic        lane_open_first,
+  input  logic [1:0]  lane_open_separator,
+  input  logic [15:0] lane_message_length,
+  input  logic        in_valid,
+  output logic        in_ready,
+
+  output item_t       items [ITEM_LANES],
+  output logic [ITEM_LANES-1:0] items_valid,
+  input  logic        items_ready
+);
+
+  localparam logic [1:0] SEPARATOR_NONE = 2'd0;
+  localparam logic [1:0] SEPARATOR_COLON = 2'd1;
+  localparam logic [1:0] SEPARATOR_COMMA = 2'd2;
+  localparam logic [1:0] SEPARATOR_BAD = 2'd3;
+
+  // what the last accepted item was
+  localparam logic [2:0] AFTER_NOTHING = 3'd0;
+  localparam logic [2:0] AFTER_OBJECT_OPEN = 3'd1;
+  localparam logic [2:0] AFTER_ARRAY_OPEN = 3'd2;
+  localparam logic [2:0] AFTER_KEY = 3'd3;
+  localparam logic [2:0] AFTER_VALUE = 3'd4;
+
+  // grammar state
+  logic [31:0] stack_valid;
+  logic [31:0] stack_object;
+  logic [2:0]  previous;
+  logic        string_key;
+  logic        started;
+  logic        root_done;
+  logic        malformed;
+  logic [3:0]  reason;
+
+  // lane facts that need no grammar
+  logic [15:0] start_offset [ITEM_LANES];
+  logic [15:0] stop_offset [ITEM_LANES];
+  logic [5:0]  span [ITEM_LANES];
+  logic [ITEM_LANES-1:0] continued;
+  logic [ITEM_LANES-1:0] first_piece;
+  logic [ITEM_LANES-1:0] long_name;
+  logic [ITEM_LANES-1:0] over_digits;
+  logic [4:0]  piece_length [ITEM_LANES];
+  logic [4:0]  text_length [ITEM_LANES];
+  logic [5:0]  window_start [ITEM_LANES];
+  logic [159:0] window [ITEM_LANES];
+  logic [415:0] text_flat;
+  logic [127:0] string_text [ITEM_LANES];
+  logic [79:0]  digit_text [ITEM_LANES];
+  logic [ITEM_LANES-1:0] holds_nul;
+
+  always_comb begin
+    for (int j = 0; j < 52; j++)
+      text_flat[8*j +: 8] = lane_text[j];
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      continued[k] = lane_start[k][5];
+      start_offset[k] = continued[k] ? lane_carried_start : lane_base + {11'd0, lane_start[k][4:0]};
+      stop_offset[k] = lane_base + {10'd0, lane_stop[k]};
+      span[k] = lane_finish[k] - lane_piece[k];
+      if (lane_final[k])
+        first_piece[k] = (span[k] <= 6'd16) & ~(continued[k] & lane_carried_piece);
+      else
+        first_piece[k] = (span[k] == 6'd16) & ~(continued[k] & lane_carried_piece);
+      long_name[k] = (span[k] > 6'd16) | (continued[k] & lane_carried_piece);
+      over_digits[k] = (span[k] > 6'd20) | (continued[k] & lane_carried_over);
+      if (!lane_final[k])
+        piece_length[k] = 5'd16;
+      else if (span[k] > 6'd32)
+        piece_length[k] = 5'(span[k] - 6'd32);
+      else if (span[k] > 6'd16)
+        piece_length[k] = 5'(span[k] - 6'd16);
+      else
+        piece_length[k] = span[k][4:0];
+      if (lane_kind[k] == ITEM_NUM) begin
+        text_length[k] = span[k] > 6'd31 ? 5'd31 : span[k][4:0];
+        window_start[k] = lane_finish[k] - 6'd20;
+      end else begin
+        text_length[k] = piece_length[k];
+        window_start[k] = lane_finish[k] - {1'b0, piece_length[k]};
+      end
+      window[k] = 160'(text_flat >> (8 * window_start[k]));
+      holds_nul[k] = 1'b0;
+      for (int j = 0; j < 16; j++) begin
+        string_text[k][8*j +: 8] = 5'(j) < text_length[k] ? window[k][8*j +: 8] : 8'd0;
+        if (5'(j) < text_length[k] && window[k][8*j +: 8] == 8'd0)
+          holds_nul[k] = 1'b1;
+      end
+      for (int j = 0; j < 20; j++)
+        digit_text[k][4*j +: 4] = 5'(j) < text_length[k] ? window[k][8*(19-j) +: 4] : 4'd0;
+    end
+  end
+
+  // grammar, one lane after another
+  item_t       formed [ITEM_LANES];
+  logic [ITEM_LANES-1:0] formed_valid;
+  logic [31:0] next_stack_valid;
+  logic [31:0] next_stack_object;
+  logic [2:0]  next_previous;
+  logic        next_string_key;
+  logic        next_started;
+  logic        next_root_done;
+  logic        next_malformed;
+  logic [3:0]  next_reason;
+
+  function automatic logic separator_wrong(input logic [1:0] separator, input logic [2:0] after);
+    return (separator == SEPARATOR_BAD)
+         | ((separator == SEPARATOR_COLON) & (after != AFTER_KEY))
+         | ((separator == SEPARATOR_COMMA) & (after != AFTER_VALUE));
+  endfunction
+
+  always_comb begin
+    logic [3:0] kind;
+    logic [3:0] failure;
+    logic       is_string;
+    logic       is_open;
+    logic       is_close;
+    logic       key_place;
+    logic       value_place;
+    logic       object_here;
+    logic [1:0] separator;
+
+    next_stack_valid = stack_valid;
+    next_stack_object = stack_object;
+    next_previous = previous;
+    next_string_key = string_key;
+    next_started = started;
+    next_root_done = root_done;
+    next_malformed = malformed;
+    next_reason = reason;
+
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      formed[k] = '0;
+      formed_valid[k] = 1'b0;
+      kind = lane_kind[k];
+      failure = 4'd0;
+      is_string = kind == ITEM_STR;
+      is_open = (kind == ITEM_OBJ_OPEN) | (kind == ITEM_ARR_OPEN);
+      is_close = (kind == ITEM_OBJ_CLOSE) | (kind == ITEM_ARR_CLOSE);
+      object_here = next_stack_object[0];
+      separator = lane_end[k] ? lane_open_separator : lane_separator[k];
+      key_place = next_stack_valid[0] & object_here
+                & (((next_previous == AFTER_OBJECT_OPEN) & (separator == SEPARATOR_NONE))
+                 | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA)));
+      value_place = ((next_previous == AFTER_KEY) & (separator == SEPARATOR_COLON))
+                  | ((next_previous == AFTER_ARRAY_OPEN) & (separator == SEPARATOR_NONE))
+                  | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA) & ~object_here);
+
+      if (lane_valid[k] & lane_end[k]) begin
+        // a string left open checks its place as if it had ended here
+        if (next_malformed)
+          failure = next_reason;
+        else if (lane_open_first & ~next_started)
+          failure = BAD_BARE_VALUE;
+        else if (lane_open_first & next_root_done)
+          failure = BAD_BARE_VALUE;
+        else if (lane_open_first & separator_wrong(separator, next_previous))
+          failure = BAD_SYNTAX;
+        else if (lane_open_first & ~key_place & ~value_place)
+          failure = BAD_SYNTAX;
+        else if (lane_end_reason != 4'd0)
+          failure = lane_end_reason;
+        else if (~next_started)
+          failure = BAD_BARE_VALUE;
+        else if (next_stack_valid[0])
+          failure = separator_wrong(lane_end_separator, next_previous) ? BAD_SYNTAX : BAD_UNBALANCED;
+        else if (lane_end_separator != SEPARATOR_NONE)
+          failure = BAD_BARE_VALUE;
+        formed_valid[k] = 1'b1;
+        formed[k].kind = ITEM_END;
+        formed[k].flags = {3'd0, failure != 4'd0};
+        formed[k].start = '0;
+        formed[k].stop = lane_message_length;
+        formed[k].text = {124'd0, failure};
+        next_stack_valid = '0;
+        next_stack_object = '0;
+        next_previous = AFTER_NOTHING;
+        next_string_key = 1'b0;
+        next_started = 1'b0;
+        next_root_done = 1'b0;
+        next_malformed = 1'b0;
+        next_reason = 4'd0;
+      end else if (lane_valid[k] & ~next_malformed & is_string & ~first_piece[k]) begin
+        // later pieces of a string whose place was checked at its first piece
+        if (lane_bad[k])
+          failure = lane_bad_reason;
+        else if (next_string_key) begin
+          if (lane_final[k]) begin
+            formed_valid[k] = 1'b1;
+            formed[k].kind = ITEM_KEY;
+            formed[k].flags = 4'b0001;
+            formed[k].len = 5'd16;
+            formed[k].text = string_text[k];
+            next_previous = AFTER_KEY;
+          end
+        end else begin
+          formed_valid[k] = 1'b1;
+          formed[k].kind = ITEM_STR;
+          formed[k].flags = {2'd0, lane_final[k], 1'b0};
+          formed[k].len = piece_length[k];
+          formed[k].text = string_text[k];
+          if (lane_final[k])
+            next_previous = AFTER_VALUE;
+        end
+        formed[k].start = start_offset[k];
+        formed[k].stop = stop_offset[k];
+      end else if (lane_valid[k] & ~next_malformed) begin
+        if (lane_bad[k] & (lane_bad_reason == BAD_TOO_LONG))
+          failure = BAD_TOO_LONG;
+        else if (~next_started)
+          failure = (kind == ITEM_OBJ_OPEN) & (separator == SEPARATOR_NONE) ? 4'd0 : BAD_BARE_VALUE;
+        else if (next_root_done)
+          failure = (separator == SEPARATOR_NONE) & is_close ? BAD_UNBALANCED : BAD_BARE_VALUE;
+        else if (separator_wrong(separator, next_previous))
+          failure = BAD_SYNTAX;
+        else if (is_close) begin
+          if ((kind == ITEM_OBJ_CLOSE) != object_here)
+            failure = BAD_UNBALANCED;
+          else if ((separator != SEPARATOR_NONE) | (next_previous == AFTER_KEY))
+            failure = BAD_SYNTAX;
+        end else if (~(is_string & key_place) & ~value_place)
+          failure = BAD_SYNTAX;
+        else if (is_open & next_stack_valid[31])
+          failure = BAD_DEPTH;
+        if (failure == 4'd0 && lane_bad[k])
+          failure = lane_bad_reason;
+
+        if (failure == 4'd0) begin
+          formed[k].kind = item_kind_t'(kind);
+          formed[k].start = start_offset[k];
+          formed[k].stop = stop_offset[k];
+          if (is_open) begin
+            formed_valid[k] = 1'b1;
+            formed[k].stop = start_offset[k] + 16'd1;
+            next_stack_valid = {next_stack_valid[30:0], 1'b1};
+            next_stack_object = {next_stack_object[30:0], kind == ITEM_OBJ_OPEN};
+            next_previous = kind == ITEM_OBJ_OPEN ? AFTER_OBJECT_OPEN : AFTER_ARRAY_OPEN;
+            next_started = 1'b1;
+          end else if (is_close) begin
+            formed_valid[k] = 1'b1;
+            formed[k].stop = start_offset[k] + 16'd1;
+            next_stack_valid = {1'b0, next_stack_valid[31:1]};
+            next_stack_object = {1'b0, next_stack_object[31:1]};
+            next_previous = AFTER_VALUE;
+            next_root_done = ~next_stack_valid[0];
+          end else if (is_string & key_place) begin
+            next_string_key = 1'b1;
+            if (lane_final[k]) begin
+              formed_valid[k] = 1'b1;
+              formed[k].kind = ITEM_KEY;
+              formed[k].flags = {2'd0, holds_nul[k], 1'b0};
+              formed[k].len = piece_length[k];
+              formed[k].text = string_text[k];
+              next_previous = AFTER_KEY;
+            end
+          end else if (is_string) begin
+            next_string_key = 1'b0;
+            formed_valid[k] = 1'b1;
+            formed[k].flags = {2'd0, lane_final[k], 1'b1};
+            formed[k].len = piece_length[k];
+            formed[k].text = string_text[k];
+            next_previous = AFTER_VALUE;
+          end else if (kind == ITEM_NUM) begin
+            formed_valid[k] = 1'b1;
+            formed[k].flags = {1'b0, over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
+            formed[k].len = text_length[k];
+            formed[k].text = {48'd0, digit_text[k]};
+            next_previous = AFTER_VALUE;
+          end else begin
+            formed_valid[k] = 1'b1;
+            next_previous = AFTER_VALUE;
+          end
+        end
+      end
+      if (failure != 4'd0 && !(lane_valid[k] & lane_end[k])) begin
+        next_malformed = 1'b1;
+        next_reason = failure;
+      end
+    end
+  end
+
+  // valid items close up toward lane 0
+  item_t       packed_items [ITEM_LANES];
+  logic [ITEM_LANES-1:0] packed_valid;
+
+  always_comb begin
+    int place;
+    place = 0;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      packed_items[k] = '0;
+      packed_valid[k] = 1'b0;
+    end
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      if (formed_valid[k]) begin
+        packed_items[place] = formed[k];
+        packed_valid[place] = 1'b1;
+        place = place + 1;
+      end
+    end
+  end
+
+  // output register
+  logic load;
+
+  assign in_ready = ~(|items_valid) | items_ready;
+  assign load = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      items_valid <= '0;
+      stack_valid <= '0;
+      stack_object <= '0;
+      previous <= AFTER_NOTHING;
+      string_key <= 1'b0;
+      started <= 1'b0;
+      root_done <= 1'b0;
+      malformed <= 1'b0;
+      reason <= 4'd0;
+    end else begin
+      if (in_ready)
+        items_valid <= in_valid ? packed_valid : '0;
+      if (load) begin
+        stack_valid <= next_stack_valid;
+        stack_object <= next_stack_object;
+        previous <= next_previous;
+        string_key <= next_string_key;
+        started <= next_started;
+        root_done <= next_root_done;
+        malformed <= next_malformed;
+        reason <= next_reason;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int k = 0; k < ITEM_LANES; k++)
+        items[k] <= packed_items[k];
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+module jtx_prefix_count #(
+  parameter int WIDTH = 32,
+  parameter int COUNT_BITS = $clog2(WIDTH + 1)
+) (
+  input  logic [WIDTH-1:0]      bits,
+  output logic [COUNT_BITS-1:0] counts [WIDTH+1]
+);
+
+  // counts[i] is the number of ones below bit i
+  // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
+  localparam int LEVELS = $clog2(WIDTH + 1);
+
+  logic [COUNT_BITS-1:0] partial [LEVELS+1][WIDTH+1];
+
+  always_comb begin
+    partial[0][0] = '0;
+    for (int i = 1; i <= WIDTH; i++)
+      partial[0][i] = {{(COUNT_BITS-1){1'b0}}, bits[i-1]};
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i <= WIDTH; i++) begin
+        if (i >= (1 << level))
+          partial[level+1][i] = partial[level][i] + partial[level][i - (1 << level)];
+        else
+          partial[level+1][i] = partial[level][i];
+      end
+    end
+    for (int i = 0; i <= WIDTH; i++)
+      counts[i] = partial[LEVELS][i];
+  end
+
+endmodule

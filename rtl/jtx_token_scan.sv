@@ -1,0 +1,595 @@
+module jtx_token_scan
+  import jtx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [7:0]  decoded [32],
+  input  logic [31:0] emit,
+  input  logic [5:0]  count [33],
+  input  logic [3:0]  code [32],
+  input  logic [31:0] open_quote,
+  input  logic [31:0] close_quote,
+  input  logic [31:0] content,
+  input  logic [31:0] scalar,
+  input  logic [31:0] open_object,
+  input  logic [31:0] close_object,
+  input  logic [31:0] open_array,
+  input  logic [31:0] close_array,
+  input  logic [31:0] colon,
+  input  logic [31:0] comma,
+  input  logic [31:0] string_error,
+  input  logic [5:0]  length,
+  input  logic        last,
+  input  logic        in_valid,
+  output logic        in_ready,
+
+  // slot 0 ends a number or literal left open by the previous beat, slot p + 1 is position p
+  output logic [32:0] slot_event,
+  output logic [3:0]  slot_kind [33],
+  output logic [32:0] slot_final,
+  output logic [5:0]  slot_start [33],
+  output logic [5:0]  slot_piece [33],
+  output logic [5:0]  slot_finish [33],
+  output logic [1:0]  slot_separator [33],
+  output logic [32:0] slot_negative,
+  output logic [32:0] slot_fraction,
+  output logic [32:0] slot_error,
+  output logic [7:0]  text [52],
+  output logic [15:0] base,
+  output logic [15:0] carried_start,
+  output logic        carried_piece,
+  output logic        carried_over,
+  output logic        too_long,
+  output logic        open_string,
+  output logic [1:0]  end_separator,
+  output logic        open_first,
+  output logic [1:0]  open_separator,
+  output logic [15:0] message_length,
+  output logic        out_last,
+  output logic        out_valid,
+  input  logic        out_ready
+);
+
+  // scalar character codes, as the unescape stage makes them
+  localparam logic [3:0] CODE_OTHER = 4'd0;
+  localparam logic [3:0] CODE_ZERO = 4'd1;
+  localparam logic [3:0] CODE_DIGIT = 4'd2;
+  localparam logic [3:0] CODE_MINUS = 4'd3;
+  localparam logic [3:0] CODE_PLUS = 4'd4;
+  localparam logic [3:0] CODE_POINT = 4'd5;
+  localparam logic [3:0] CODE_LOWER_E = 4'd6;
+  localparam logic [3:0] CODE_UPPER_E = 4'd7;
+  localparam logic [3:0] CODE_T = 4'd8;
+  localparam logic [3:0] CODE_R = 4'd9;
+  localparam logic [3:0] CODE_U = 4'd10;
+  localparam logic [3:0] CODE_F = 4'd11;
+  localparam logic [3:0] CODE_A = 4'd12;
+  localparam logic [3:0] CODE_L = 4'd13;
+  localparam logic [3:0] CODE_S = 4'd14;
+  localparam logic [3:0] CODE_N = 4'd15;
+
+  // scalar classes by first character
+  localparam logic [1:0] CLASS_NUMBER = 2'd0;
+  localparam logic [1:0] CLASS_TRUE = 2'd1;
+  localparam logic [1:0] CLASS_FALSE = 2'd2;
+  localparam logic [1:0] CLASS_NULL = 2'd3;
+
+  // separator classes
+  localparam logic [1:0] SEPARATOR_NONE = 2'd0;
+  localparam logic [1:0] SEPARATOR_COLON = 2'd1;
+  localparam logic [1:0] SEPARATOR_COMMA = 2'd2;
+  localparam logic [1:0] SEPARATOR_BAD = 2'd3;
+
+  // the text carry holds the last 20 decoded bytes, so a token's text starts at index 20
+  localparam logic [6:0] TEXT_ORIGIN = 7'd20;
+
+  // state carried from the previous beat
+  logic [16:0] offset;
+  logic        scalar_before;
+  logic [15:0] token_start;
+  logic [5:0]  token_piece;
+  logic [1:0]  token_class;
+  logic [1:0]  token_separator;
+  logic        token_negative;
+  logic        token_piece_seen;
+  logic        token_over;
+  logic        token_point;
+  logic        token_exponent;
+  logic        token_end_bad;
+  logic [2:0]  token_rank;
+  logic [3:0]  code_before [2];
+  logic        colon_before;
+  logic        comma_before;
+  logic        double_before;
+  logic [7:0]  text_carry [20];
+
+  logic [31:0] position_valid;
+  logic [31:0] scalar_start;
+  logic [31:0] scalar_end;
+  logic [31:0] bracket;
+  logic [31:0] token_byte;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      position_valid[p] = ~last | (6'(p) < length);
+      scalar_start[p] = scalar[p] & (p == 0 ? ~scalar_before : ~scalar[p-1]);
+      scalar_end[p] = scalar[p] & (p == 31 ? last : ~scalar[p+1]);
+    end
+    bracket = open_object | close_object | open_array | close_array;
+    token_byte = open_quote | close_quote | content | scalar | bracket;
+  end
+
+  // separators since the last token byte
+  logic [31:0] colon_held;
+  logic [31:0] comma_held;
+  logic [31:0] double_held;
+  logic [31:0] separator_any_before;
+  logic [1:0]  separator_before [32];
+
+  jtx_prefix_hold #(.WIDTH(32)) colon_scan (
+    .set(colon),
+    .clear(token_byte),
+    .initial_value(colon_before),
+    .held(colon_held)
+  );
+
+  jtx_prefix_hold #(.WIDTH(32)) comma_scan (
+    .set(comma),
+    .clear(token_byte),
+    .initial_value(comma_before),
+    .held(comma_held)
+  );
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      if (p == 0)
+        separator_any_before[p] = colon_before | comma_before;
+      else
+        separator_any_before[p] = colon_held[p-1] | comma_held[p-1];
+    end
+  end
+
+  jtx_prefix_hold #(.WIDTH(32)) double_scan (
+    .set((colon | comma) & separator_any_before),
+    .clear(token_byte),
+    .initial_value(double_before),
+    .held(double_held)
+  );
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic held_colon;
+      logic held_comma;
+      logic held_double;
+      held_colon = p == 0 ? colon_before : colon_held[p-1];
+      held_comma = p == 0 ? comma_before : comma_held[p-1];
+      held_double = p == 0 ? double_before : double_held[p-1];
+      if (held_double | (held_colon & held_comma))
+        separator_before[p] = SEPARATOR_BAD;
+      else if (held_colon)
+        separator_before[p] = SEPARATOR_COLON;
+      else if (held_comma)
+        separator_before[p] = SEPARATOR_COMMA;
+      else
+        separator_before[p] = SEPARATOR_NONE;
+    end
+  end
+
+  // token facts copied from the token's first byte
+  localparam int INFO_BITS = 17;
+
+  logic [31:0]          token_mark;
+  logic [INFO_BITS-1:0] info_value [32];
+  logic [INFO_BITS-1:0] info_initial;
+  logic [INFO_BITS-1:0] info [32];
+  logic [1:0]           first_class [32];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      case (code[p])
+        CODE_T: first_class[p] = CLASS_TRUE;
+        CODE_F: first_class[p] = CLASS_FALSE;
+        CODE_N: first_class[p] = CLASS_NULL;
+        default: first_class[p] = CLASS_NUMBER;
+      endcase
+      info_value[p] = {first_class[p], separator_before[p], code[p] == CODE_MINUS,
+                       6'(TEXT_ORIGIN) + count[p], 1'b0, 5'(p)};
+    end
+    token_mark = open_quote | scalar_start;
+    info_initial = {token_class, token_separator, token_negative, token_piece, 6'b100000};
+  end
+
+  jtx_prefix_copy #(.WIDTH(32), .VALUE_BITS(INFO_BITS)) info_scan (
+    .mark(token_mark),
+    .value(info_value),
+    .initial_value(info_initial),
+    .copied(info)
+  );
+
+  logic [5:0] info_start [32];
+  logic [5:0] info_piece [32];
+  logic       info_negative [32];
+  logic [1:0] info_separator [32];
+  logic [1:0] info_class [32];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      info_start[p] = info[p][5:0];
+      info_piece[p] = info[p][11:6];
+      info_negative[p] = info[p][12];
+      info_separator[p] = info[p][14:13];
+      info_class[p] = info[p][16:15];
+    end
+  end
+
+  // piece cuts: the 17th and 33rd decoded byte of a piece start a new piece
+  logic [31:0] cut;
+  logic [6:0]  text_index [33];
+
+  always_comb begin
+    for (int p = 0; p <= 32; p++)
+      text_index[p] = TEXT_ORIGIN + {1'b0, count[p]};
+    for (int p = 0; p < 32; p++)
+      cut[p] = emit[p] & content[p]
+             & ((text_index[p] == {1'b0, info_piece[p]} + 7'd16)
+              | (text_index[p] == {1'b0, info_piece[p]} + 7'd32));
+  end
+
+  // fraction and exponent marks within a number
+  logic [31:0] point_held;
+  logic [31:0] exponent_held;
+  logic [31:0] is_point;
+  logic [31:0] is_exponent;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      is_point[p] = scalar[p] & (code[p] == CODE_POINT);
+      is_exponent[p] = scalar[p] & ((code[p] == CODE_LOWER_E) | (code[p] == CODE_UPPER_E))
+                     & (info_class[p] == CLASS_NUMBER);
+    end
+  end
+
+  jtx_prefix_hold #(.WIDTH(32)) point_scan (
+    .set(is_point),
+    .clear(scalar_start),
+    .initial_value(token_point),
+    .held(point_held)
+  );
+
+  jtx_prefix_hold #(.WIDTH(32)) exponent_scan (
+    .set(is_exponent),
+    .clear(scalar_start),
+    .initial_value(token_exponent),
+    .held(exponent_held)
+  );
+
+  // number and literal syntax
+  logic [2:0]  rank [32];
+  logic [3:0]  code_view [34];
+  logic [31:0] scalar_failure;
+  logic [31:0] end_failure;
+
+  function automatic logic [3:0] word_code(input logic [1:0] word, input logic [2:0] index);
+    logic [3:0] result;
+    result = CODE_OTHER;
+    case (word)
+      CLASS_TRUE:
+        case (index)
+          3'd0: result = CODE_T;
+          3'd1: result = CODE_R;
+          3'd2: result = CODE_U;
+          3'd3: result = CODE_LOWER_E;
+          default: result = CODE_OTHER;
+        endcase
+      CLASS_FALSE:
+        case (index)
+          3'd0: result = CODE_F;
+          3'd1: result = CODE_A;
+          3'd2: result = CODE_L;
+          3'd3: result = CODE_S;
+          3'd4: result = CODE_LOWER_E;
+          default: result = CODE_OTHER;
+        endcase
+      default:
+        case (index)
+          3'd0: result = CODE_N;
+          3'd1: result = CODE_U;
+          3'd2: result = CODE_L;
+          3'd3: result = CODE_L;
+          default: result = CODE_OTHER;
+        endcase
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [2:0] word_last(input logic [1:0] word);
+    return word == CLASS_FALSE ? 3'd4 : 3'd3;
+  endfunction
+
+  always_comb begin
+    code_view[0] = code_before[1];
+    code_view[1] = code_before[0];
+    for (int p = 0; p < 32; p++)
+      code_view[p+2] = code[p];
+    for (int p = 0; p < 32; p++) begin
+      // rank is the distance from the token's first byte, held at 5
+      rank[p] = 3'd5;
+      for (int back = 4; back >= 0; back--) begin
+        if (p - back >= 0) begin
+          if (scalar_start[p-back])
+            rank[p] = 3'(back);
+        end
+      end
+      if (rank[p] == 3'd5 && p < 4 && 4'(token_rank) + 4'(p) + 4'd1 < 4'd5)
+        rank[p] = token_rank + 3'(p) + 3'd1;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic [3:0] here;
+      logic [3:0] previous;
+      logic [3:0] previous_two;
+      logic       after_exponent;
+      logic       after_digit;
+      logic       digit_here;
+      logic       point_before;
+      logic       exponent_before;
+      here = code[p];
+      previous = code_view[p+1];
+      previous_two = code_view[p];
+      after_exponent = (rank[p] != 3'd0) & ((previous == CODE_LOWER_E) | (previous == CODE_UPPER_E));
+      after_digit = (rank[p] != 3'd0) & ((previous == CODE_ZERO) | (previous == CODE_DIGIT));
+      digit_here = (here == CODE_ZERO) | (here == CODE_DIGIT);
+      point_before = scalar_start[p] ? 1'b0 : (p == 0 ? token_point : point_held[p-1]);
+      exponent_before = scalar_start[p] ? 1'b0 : (p == 0 ? token_exponent : exponent_held[p-1]);
+      scalar_failure[p] = 1'b0;
+      end_failure[p] = 1'b0;
+      if (info_class[p] != CLASS_NUMBER) begin
+        if (rank[p] > word_last(info_class[p]) || here != word_code(info_class[p], rank[p]))
+          scalar_failure[p] = 1'b1;
+        end_failure[p] = rank[p] != word_last(info_class[p]);
+      end else begin
+        case (here)
+          CODE_ZERO, CODE_DIGIT:
+            if ((previous == CODE_ZERO)
+                && (rank[p] == 3'd1 || (rank[p] == 3'd2 && previous_two == CODE_MINUS)))
+              scalar_failure[p] = 1'b1;
+          CODE_MINUS:
+            if (rank[p] != 3'd0 && !after_exponent)
+              scalar_failure[p] = 1'b1;
+          CODE_PLUS:
+            if (!after_exponent)
+              scalar_failure[p] = 1'b1;
+          CODE_POINT:
+            if (!after_digit || point_before || exponent_before)
+              scalar_failure[p] = 1'b1;
+          CODE_LOWER_E, CODE_UPPER_E:
+            if (!after_digit || exponent_before)
+              scalar_failure[p] = 1'b1;
+          default:
+            scalar_failure[p] = 1'b1;
+        endcase
+        if (rank[p] != 3'd0 && !digit_here && !((here == CODE_PLUS || here == CODE_MINUS) && after_exponent)) begin
+          if (previous == CODE_MINUS || previous == CODE_PLUS || previous == CODE_POINT)
+            scalar_failure[p] = 1'b1;
+        end
+        if (rank[p] != 3'd0 && after_exponent && !digit_here && here != CODE_PLUS && here != CODE_MINUS)
+          scalar_failure[p] = 1'b1;
+        end_failure[p] = !digit_here;
+      end
+    end
+  end
+
+  // events and their facts
+  logic [32:0] event_next;
+  logic [3:0]  kind_next [33];
+  logic [32:0] final_next;
+  logic [5:0]  start_next [33];
+  logic [5:0]  piece_next [33];
+  logic [5:0]  finish_next [33];
+  logic [1:0]  separator_next [33];
+  logic [32:0] negative_next;
+  logic [32:0] fraction_next;
+  logic [32:0] error_next;
+
+  function automatic logic [3:0] scalar_kind(input logic [1:0] word);
+    case (word)
+      CLASS_TRUE: return ITEM_TRUE;
+      CLASS_FALSE: return ITEM_FALSE;
+      CLASS_NULL: return ITEM_NULL;
+      default: return ITEM_NUM;
+    endcase
+  endfunction
+
+  always_comb begin
+    event_next[0] = scalar_before & ~scalar[0];
+    kind_next[0] = scalar_kind(token_class);
+    final_next[0] = 1'b0;
+    start_next[0] = 6'b100000;
+    piece_next[0] = token_piece;
+    finish_next[0] = 6'(TEXT_ORIGIN);
+    separator_next[0] = token_separator;
+    negative_next[0] = token_negative;
+    fraction_next[0] = token_point | token_exponent;
+    error_next[0] = event_next[0] & token_end_bad;
+    for (int p = 0; p < 32; p++) begin
+      event_next[p+1] = position_valid[p]
+                      & (bracket[p] | close_quote[p] | cut[p] | scalar_end[p]);
+      if (open_object[p])
+        kind_next[p+1] = ITEM_OBJ_OPEN;
+      else if (close_object[p])
+        kind_next[p+1] = ITEM_OBJ_CLOSE;
+      else if (open_array[p])
+        kind_next[p+1] = ITEM_ARR_OPEN;
+      else if (close_array[p])
+        kind_next[p+1] = ITEM_ARR_CLOSE;
+      else if (scalar[p])
+        kind_next[p+1] = scalar_kind(info_class[p]);
+      else
+        kind_next[p+1] = ITEM_STR;
+      final_next[p+1] = close_quote[p];
+      start_next[p+1] = bracket[p] ? {1'b0, 5'(p)} : info_start[p];
+      piece_next[p+1] = info_piece[p];
+      finish_next[p+1] = cut[p] ? text_index[p][5:0] : text_index[p+1][5:0];
+      separator_next[p+1] = bracket[p] ? separator_before[p] : info_separator[p];
+      negative_next[p+1] = info_negative[p];
+      fraction_next[p+1] = point_held[p] | exponent_held[p];
+      error_next[p+1] = position_valid[p]
+                      & (string_error[p]
+                       | (scalar[p] & scalar_failure[p])
+                       | (scalar_end[p] & end_failure[p]));
+    end
+  end
+
+  // decoded bytes packed behind the carried text
+  logic [7:0] dense [32];
+  logic [7:0] text_next [52];
+  logic [7:0] carry_next [20];
+  logic [5:0] total;
+
+  jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(6)) text_compact (
+    .keep(emit),
+    .position(count),
+    .value(decoded),
+    .packed_value(dense)
+  );
+
+  always_comb begin
+    total = count[32];
+    for (int j = 0; j < 20; j++)
+      text_next[j] = text_carry[j];
+    for (int j = 0; j < 32; j++)
+      text_next[j+20] = dense[j];
+    for (int j = 0; j < 20; j++)
+      carry_next[j] = text_next[6'(j) + total];
+  end
+
+  // state left for the next beat
+  logic [6:0]  open_length;
+  logic [6:0]  piece_length;
+  logic        token_carried;
+  logic [4:0]  digit_length;
+
+  always_comb begin
+    token_carried = info_start[31][5];
+    open_length = text_index[32] - {1'b0, info_piece[31]};
+    if (open_length > 7'd32)
+      piece_length = open_length - 7'd32;
+    else if (open_length > 7'd16)
+      piece_length = open_length - 7'd16;
+    else
+      piece_length = open_length;
+    digit_length = open_length > 7'd20 ? 5'd20 : open_length[4:0];
+  end
+
+  logic load;
+
+  assign in_ready = ~out_valid | out_ready;
+  assign load = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      offset <= '0;
+      scalar_before <= 1'b0;
+      colon_before <= 1'b0;
+      comma_before <= 1'b0;
+      double_before <= 1'b0;
+      token_point <= 1'b0;
+      token_exponent <= 1'b0;
+      token_piece_seen <= 1'b0;
+      token_over <= 1'b0;
+      token_rank <= 3'd5;
+      token_end_bad <= 1'b0;
+    end else begin
+      if (in_ready)
+        out_valid <= in_valid;
+      if (load) begin
+        if (last) begin
+          offset <= '0;
+          scalar_before <= 1'b0;
+          colon_before <= 1'b0;
+          comma_before <= 1'b0;
+          double_before <= 1'b0;
+          token_point <= 1'b0;
+          token_exponent <= 1'b0;
+          token_piece_seen <= 1'b0;
+          token_over <= 1'b0;
+          token_rank <= 3'd5;
+          token_end_bad <= 1'b0;
+        end else begin
+          offset <= offset[16] ? offset : offset + 17'd32;
+          scalar_before <= scalar[31];
+          colon_before <= colon_held[31];
+          comma_before <= comma_held[31];
+          double_before <= double_held[31];
+          token_point <= point_held[31];
+          token_exponent <= exponent_held[31];
+          token_piece_seen <= (token_carried & token_piece_seen) | (open_length > 7'd16);
+          token_over <= (token_carried & token_over) | (open_length > 7'd20);
+          token_rank <= rank[31];
+          token_end_bad <= end_failure[31];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      token_start <= token_carried ? token_start : offset[15:0] + {11'd0, info_start[31][4:0]};
+      token_piece <= 6'(TEXT_ORIGIN) - (scalar[31] ? {1'b0, digit_length} : piece_length[5:0]);
+      token_class <= info_class[31];
+      token_separator <= info_separator[31];
+      token_negative <= info_negative[31];
+      code_before[0] <= code[31];
+      code_before[1] <= code[30];
+      for (int j = 0; j < 20; j++)
+        text_carry[j] <= carry_next[j];
+    end
+  end
+
+  // output register
+  logic [16:0] end_offset;
+
+  assign end_offset = offset + {11'd0, length};
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      slot_event <= event_next;
+      slot_final <= final_next;
+      slot_negative <= negative_next;
+      slot_fraction <= fraction_next;
+      slot_error <= error_next;
+      for (int s = 0; s < 33; s++) begin
+        slot_kind[s] <= kind_next[s];
+        slot_start[s] <= start_next[s];
+        slot_piece[s] <= piece_next[s];
+        slot_finish[s] <= finish_next[s];
+        slot_separator[s] <= separator_next[s];
+      end
+      for (int j = 0; j < 52; j++)
+        text[j] <= text_next[j];
+      base <= offset[15:0];
+      carried_start <= token_start;
+      carried_piece <= token_piece_seen;
+      carried_over <= token_over;
+      too_long <= (offset > 17'd16384) | ((offset == 17'd16384) & (~last | (length != 6'd0)));
+      open_string <= open_quote[31] | content[31];
+      open_first <= (open_quote[31] | content[31]) & (open_length <= 7'd16) & ~(token_carried & token_piece_seen);
+      open_separator <= info_separator[31];
+      if (double_held[31] | (colon_held[31] & comma_held[31]))
+        end_separator <= SEPARATOR_BAD;
+      else if (colon_held[31])
+        end_separator <= SEPARATOR_COLON;
+      else if (comma_held[31])
+        end_separator <= SEPARATOR_COMMA;
+      else
+        end_separator <= SEPARATOR_NONE;
+      message_length <= end_offset[16] ? 16'hffff : end_offset[15:0];
+      out_last <= last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,297 @@
+module jtx_tokenize
+  import jtx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [255:0] beat_data,
+  input  logic [31:0]  beat_keep,
+  input  logic         beat_last,
+  input  logic         beat_valid,
+  output logic         beat_ready,
+
+  output item_t        items [ITEM_LANES],
+  output logic [ITEM_LANES-1:0] items_valid,
+  input  logic         items_ready
+);
+
+  // classifier
+  logic [255:0] class_data;
+  logic [5:0]   class_length;
+  logic         class_last;
+  logic [31:0]  class_quote;
+  logic [31:0]  class_escaped;
+  logic [31:0]  class_backslash;
+  logic [31:0]  class_inside;
+  logic [31:0]  class_structural;
+  logic [31:0]  class_whitespace;
+  logic         class_valid;
+  logic         class_ready;
+
+  jtx_classify classify (
+    .clk(clk),
+    .rst(rst),
+    .beat_data(beat_data),
+    .beat_keep(beat_keep),
+    .beat_last(beat_last),
+    .beat_valid(beat_valid),
+    .beat_ready(beat_ready),
+    .class_data(class_data),
+    .class_length(class_length),
+    .class_last(class_last),
+    .class_quote(class_quote),
+    .class_escaped(class_escaped),
+    .class_backslash(class_backslash),
+    .class_inside(class_inside),
+    .class_structural(class_structural),
+    .class_whitespace(class_whitespace),
+    .class_valid(class_valid),
+    .class_ready(class_ready)
+  );
+
+  // escape decoding
+  logic [7:0]  decoded [32];
+  logic [31:0] emit;
+  logic [5:0]  count [33];
+  logic [3:0]  code [32];
+  logic [31:0] open_quote;
+  logic [31:0] close_quote;
+  logic [31:0] content;
+  logic [31:0] scalar;
+  logic [31:0] open_object;
+  logic [31:0] close_object;
+  logic [31:0] open_array;
+  logic [31:0] close_array;
+  logic [31:0] colon;
+  logic [31:0] comma;
+  logic [31:0] string_error;
+  logic [5:0]  decoded_length;
+  logic        decoded_last;
+  logic        decoded_valid;
+  logic        decoded_ready;
+
+  jtx_unescape unescape (
+    .clk(clk),
+    .rst(rst),
+    .class_data(class_data),
+    .class_length(class_length),
+    .class_last(class_last),
+    .class_quote(class_quote),
+    .class_escaped(class_escaped),
+    .class_backslash(class_backslash),
+    .class_inside(class_inside),
+    .class_structural(class_structural),
+    .class_whitespace(class_whitespace),
+    .class_valid(class_valid),
+    .class_ready(class_ready),
+    .decoded(decoded),
+    .emit(emit),
+    .count(count),
+    .code(code),
+    .open_quote(open_quote),
+    .close_quote(close_quote),
+    .content(content),
+    .scalar(scalar),
+    .open_object(open_object),
+    .close_object(close_object),
+    .open_array(open_array),
+    .close_array(close_array),
+    .colon(colon),
+    .comma(comma),
+    .string_error(string_error),
+    .length(decoded_length),
+    .last(decoded_last),
+    .out_valid(decoded_valid),
+    .out_ready(decoded_ready)
+  );
+
+  // token boundaries, events and text
+  logic [32:0] slot_event;
+  logic [3:0]  slot_kind [33];
+  logic [32:0] slot_final;
+  logic [5:0]  slot_start [33];
+  logic [5:0]  slot_piece [33];
+  logic [5:0]  slot_finish [33];
+  logic [1:0]  slot_separator [33];
+  logic [32:0] slot_negative;
+  logic [32:0] slot_fraction;
+  logic [32:0] slot_error;
+  logic [7:0]  text [52];
+  logic [15:0] base;
+  logic [15:0] carried_start;
+  logic        carried_piece;
+  logic        carried_over;
+  logic        too_long;
+  logic        open_string;
+  logic [1:0]  end_separator;
+  logic        open_first;
+  logic [1:0]  open_separator;
+  logic [15:0] message_length;
+  logic        scan_last;
+  logic        scan_valid;
+  logic        scan_ready;
+
+  jtx_token_scan token_scan (
+    .clk(clk),
+    .rst(rst),
+    .decoded(decoded),
+    .emit(emit),
+    .count(count),
+    .code(code),
+    .open_quote(open_quote),
+    .close_quote(close_quote),
+    .content(content),
+    .scalar(scalar),
+    .open_object(open_object),
+    .close_object(close_object),
+    .open_array(open_array),
+    .close_array(close_array),
+    .colon(colon),
+    .comma(comma),
+    .string_error(string_error),
+    .length(decoded_length),
+    .last(decoded_last),
+    .in_valid(decoded_valid),
+    .in_ready(decoded_ready),
+    .slot_event(slot_event),
+    .slot_kind(slot_kind),
+    .slot_final(slot_final),
+    .slot_start(slot_start),
+    .slot_piece(slot_piece),
+    .slot_finish(slot_finish),
+    .slot_separator(slot_separator),
+    .slot_negative(slot_negative),
+    .slot_fraction(slot_fraction),
+    .slot_error(slot_error),
+    .text(text),
+    .base(base),
+    .carried_start(carried_start),
+    .carried_piece(carried_piece),
+    .carried_over(carried_over),
+    .too_long(too_long),
+    .open_string(open_string),
+    .end_separator(end_separator),
+    .open_first(open_first),
+    .open_separator(open_separator),
+    .message_length(message_length),
+    .out_last(scan_last),
+    .out_valid(scan_valid),
+    .out_ready(scan_ready)
+  );
+
+  // events into lanes
+  logic [ITEM_LANES-1:0] lane_valid;
+  logic [ITEM_LANES-1:0] lane_end;
+  logic [ITEM_LANES-1:0] lane_bad;
+  logic [3:0]  lane_kind [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_final;
+  logic [5:0]  lane_start [ITEM_LANES];
+  logic [5:0]  lane_piece [ITEM_LANES];
+  logic [5:0]  lane_finish [ITEM_LANES];
+  logic [5:0]  lane_stop [ITEM_LANES];
+  logic [1:0]  lane_separator [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_negative;
+  logic [ITEM_LANES-1:0] lane_fraction;
+  logic [7:0]  lane_text [52];
+  logic [15:0] lane_base;
+  logic [15:0] lane_carried_start;
+  logic        lane_carried_piece;
+  logic        lane_carried_over;
+  logic [3:0]  lane_bad_reason;
+  logic [3:0]  lane_end_reason;
+  logic [1:0]  lane_end_separator;
+  logic        lane_open_first;
+  logic [1:0]  lane_open_separator;
+  logic [15:0] lane_message_length;
+  logic        lanes_valid;
+  logic        lanes_ready;
+
+  jtx_item_select item_select (
+    .clk(clk),
+    .rst(rst),
+    .slot_event(slot_event),
+    .slot_kind(slot_kind),
+    .slot_final(slot_final),
+    .slot_start(slot_start),
+    .slot_piece(slot_piece),
+    .slot_finish(slot_finish),
+    .slot_separator(slot_separator),
+    .slot_negative(slot_negative),
+    .slot_fraction(slot_fraction),
+    .slot_error(slot_error),
+    .text(text),
+    .base(base),
+    .carried_start(carried_start),
+    .carried_piece(carried_piece),
+    .carried_over(carried_over),
+    .too_long(too_long),
+    .open_string(open_string),
+    .end_separator(end_separator),
+    .open_first(open_first),
+    .open_separator(open_separator),
+    .message_length(message_length),
+    .in_last(scan_last),
+    .in_valid(scan_valid),
+    .in_ready(scan_ready),
+    .lane_valid(lane_valid),
+    .lane_end(lane_end),
+    .lane_bad(lane_bad),
+    .lane_kind(lane_kind),
+    .lane_final(lane_final),
+    .lane_start(lane_start),
+    .lane_piece(lane_piece),
+    .lane_finish(lane_finish),
+    .lane_stop(lane_stop),
+    .lane_separator(lane_separator),
+    .lane_negative(lane_negative),
+    .lane_fraction(lane_fraction),
+    .lane_text(lane_text),
+    .lane_base(lane_base),
+    .lane_carried_start(lane_carried_start),
+    .lane_carried_piece(lane_carried_piece),
+    .lane_carried_over(lane_carried_over),
+    .lane_bad_reason(lane_bad_reason),
+    .lane_end_reason(lane_end_reason),
+    .lane_end_separator(lane_end_separator),
+    .lane_open_first(lane_open_first),
+    .lane_open_separator(lane_open_separator),
+    .lane_message_length(lane_message_length),
+    .out_valid(lanes_valid),
+    .out_ready(lanes_ready)
+  );
+
+  // grammar and items out
+  jtx_item_check item_check (
+    .clk(clk),
+    .rst(rst),
+    .lane_valid(lane_valid),
+    .lane_end(lane_end),
+    .lane_bad(lane_bad),
+    .lane_kind(lane_kind),
+    .lane_final(lane_final),
+    .lane_start(lane_start),
+    .lane_piece(lane_piece),
+    .lane_finish(lane_finish),
+    .lane_stop(lane_stop),
+    .lane_separator(lane_separator),
+    .lane_negative(lane_negative),
+    .lane_fraction(lane_fraction),
+    .lane_text(lane_text),
+    .lane_base(lane_base),
+    .lane_carried_start(lane_carried_start),
+    .lane_carried_piece(lane_carried_piece),
+    .lane_carried_over(lane_carried_over),
+    .lane_bad_reason(lane_bad_reason),
+    .lane_end_reason(lane_end_reason),
+    .lane_end_separator(lane_end_separator),
+    .lane_open_first(lane_open_first),
+    .lane_open_separator(lane_open_separator),
+    .lane_message_length(lane_message_length),
+    .in_valid(lanes_valid),
+    .in_ready(lanes_ready),
+    .items(items),
+    .items_valid(items_valid),
+    .items_ready(items_ready)
+  );
+
+endmodule

@@ -1,0 +1,328 @@
+module jtx_unescape (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [255:0] class_data,
+  input  logic [5:0]   class_length,
+  input  logic         class_last,
+  input  logic [31:0]  class_quote,
+  input  logic [31:0]  class_escaped,
+  input  logic [31:0]  class_backslash,
+  input  logic [31:0]  class_inside,
+  input  logic [31:0]  class_structural,
+  input  logic [31:0]  class_whitespace,
+  input  logic         class_valid,
+  output logic         class_ready,
+
+  output logic [7:0]   decoded [32],
+  output logic [31:0]  emit,
+  output logic [5:0]   count [33],
+  output logic [3:0]   code [32],
+  output logic [31:0]  open_quote,
+  output logic [31:0]  close_quote,
+  output logic [31:0]  content,
+  output logic [31:0]  scalar,
+  output logic [31:0]  open_object,
+  output logic [31:0]  close_object,
+  output logic [31:0]  open_array,
+  output logic [31:0]  close_array,
+  output logic [31:0]  colon,
+  output logic [31:0]  comma,
+  output logic [31:0]  string_error,
+  output logic [5:0]   length,
+  output logic         last,
+  output logic         out_valid,
+  input  logic         out_ready
+);
+
+  // scalar character codes
+  localparam logic [3:0] CODE_OTHER = 4'd0;
+  localparam logic [3:0] CODE_ZERO = 4'd1;
+  localparam logic [3:0] CODE_DIGIT = 4'd2;
+  localparam logic [3:0] CODE_MINUS = 4'd3;
+  localparam logic [3:0] CODE_PLUS = 4'd4;
+  localparam logic [3:0] CODE_POINT = 4'd5;
+  localparam logic [3:0] CODE_LOWER_E = 4'd6;
+  localparam logic [3:0] CODE_UPPER_E = 4'd7;
+  localparam logic [3:0] CODE_T = 4'd8;
+  localparam logic [3:0] CODE_R = 4'd9;
+  localparam logic [3:0] CODE_U = 4'd10;
+  localparam logic [3:0] CODE_F = 4'd11;
+  localparam logic [3:0] CODE_A = 4'd12;
+  localparam logic [3:0] CODE_L = 4'd13;
+  localparam logic [3:0] CODE_S = 4'd14;
+  localparam logic [3:0] CODE_N = 4'd15;
+
+  logic [7:0]  bytes [32];
+  logic [31:0] inner;
+  logic [31:0] lead;
+  logic [31:0] escape_char;
+  logic [31:0] escape_u;
+  logic [31:0] hex_ok;
+  logic [3:0]  hex [32];
+  logic [31:0] digit;
+  logic [31:0] outside;
+
+  // lookback of the previous beat (index 0 is the byte just before this beat)
+  logic [3:0]  hex_history [5];
+  logic [3:0]  escape_u_history;
+  logic [3:0]  high_history;
+
+  // extended views: index k + 5 is position k, 0..4 are positions -5..-1
+  logic [3:0]  hex_view [37];
+  logic [36:0] escape_u_view;
+  logic [36:0] high_view;
+  logic [31:0] high_end;
+
+  logic [7:0]  value [32];
+  logic [31:0] produce;
+  logic [31:0] failure;
+  logic [31:0] role_h1;
+  logic [31:0] role_h2;
+  logic [31:0] role_h3;
+  logic [31:0] role_h4;
+
+  // character classes
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      bytes[i] = class_data[8*i +: 8];
+      inner[i] = class_inside[i] & ~class_quote[i];
+      lead[i] = inner[i] & class_backslash[i] & ~class_escaped[i];
+      escape_char[i] = inner[i] & class_escaped[i];
+      escape_u[i] = escape_char[i] & (bytes[i] == 8'h75);
+      outside[i] = ~class_inside[i] & ~class_quote[i];
+      digit[i] = bytes[i] >= 8'h30 && bytes[i] <= 8'h39;
+      hex_ok[i] = 1'b1;
+      if (digit[i])
+        hex[i] = bytes[i][3:0];
+      else if ((bytes[i] >= 8'h41 && bytes[i] <= 8'h46) || (bytes[i] >= 8'h61 && bytes[i] <= 8'h66))
+        hex[i] = bytes[i][3:0] + 4'd9;
+      else begin
+        hex[i] = 4'd0;
+        hex_ok[i] = 1'b0;
+      end
+    end
+  end
+
+  // escape roles and surrogate ends
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      hex_view[k] = hex_history[4-k];
+      escape_u_view[k] = k >= 1 ? escape_u_history[4-k] : 1'b0;
+      high_view[k] = k >= 1 ? high_history[4-k] : 1'b0;
+    end
+    for (int i = 0; i < 32; i++) begin
+      hex_view[i+5] = hex[i];
+      escape_u_view[i+5] = escape_u[i];
+    end
+    for (int i = 0; i < 32; i++) begin
+      role_h1[i] = escape_u_view[i+4];
+      role_h2[i] = escape_u_view[i+3];
+      role_h3[i] = escape_u_view[i+2];
+      role_h4[i] = escape_u_view[i+1];
+      high_end[i] = role_h4[i] & (hex_view[i+2] == 4'hd) & (hex_view[i+3][3:2] == 2'b10);
+      high_view[i+5] = high_end[i];
+    end
+  end
+
+  // decoded byte and syntax check of each position
+  logic [3:0] h1;
+  logic [3:0] h2;
+  logic [3:0] h3;
+  logic [3:0] h4;
+  logic [3:0] high_last;
+  logic       surrogate;
+  logic       wide;
+  logic       narrow;
+  logic [4:0] plane;
+  logic       low_class;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      value[i] = bytes[i];
+      produce[i] = 1'b0;
+      failure[i] = 1'b0;
+      h1 = 4'd0;
+      h2 = 4'd0;
+      h3 = 4'd0;
+      h4 = 4'd0;
+      high_last = hex_view[i];
+      surrogate = 1'b0;
+      wide = 1'b0;
+      narrow = 1'b0;
+      plane = 5'd0;
+      low_class = 1'b0;
+
+      if (inner[i] & (bytes[i] < 8'h20))
+        failure[i] = 1'b1;
+
+      if (role_h1[i] | role_h2[i] | role_h3[i] | role_h4[i]) begin
+        if (~hex_ok[i])
+          failure[i] = 1'b1;
+      end
+
+      if (role_h2[i]) begin
+        h1 = hex_view[i+4];
+        h2 = hex_view[i+5];
+        surrogate = (h1 == 4'hd) & h2[3];
+        low_class = surrogate & h2[2];
+        produce[i] = ((h1 != 4'd0) | h2[3]) & ~surrogate;
+        value[i] = {4'he, h1};
+        if (high_view[i+1] & ~low_class)
+          failure[i] = 1'b1;
+        if (low_class & ~high_view[i+1])
+          failure[i] = 1'b1;
+      end else if (role_h3[i]) begin
+        h1 = hex_view[i+3];
+        h2 = hex_view[i+4];
+        h3 = hex_view[i+5];
+        surrogate = (h1 == 4'hd) & h2[3];
+        wide = (h1 != 4'd0) | h2[3];
+        narrow = (h2 != 4'd0) | h3[3];
+        plane = {1'b0, h2[1:0], h3[3:2]} + 5'd1;
+        produce[i] = wide | narrow;
+        if (surrogate & ~h2[2])
+          value[i] = {5'b11110, plane[4:2]};
+        else if (surrogate)
+          value[i] = {2'b10, high_last[1:0], h2[1:0], h3[3:2]};
+        else if (wide)
+          value[i] = {2'b10, h2, h3[3:2]};
+        else
+          value[i] = {3'b110, h2[2:0], h3[3:2]};
+      end else if (role_h4[i]) begin
+        h1 = hex_view[i+2];
+        h2 = hex_view[i+3];
+        h3 = hex_view[i+4];
+        h4 = hex_view[i+5];
+        surrogate = (h1 == 4'hd) & h2[3];
+        wide = (h1 != 4'd0) | h2[3];
+        narrow = (h2 != 4'd0) | h3[3];
+        produce[i] = 1'b1;
+        if (surrogate & ~h2[2])
+          value[i] = {2'b10, h3[3:2] + 2'd1, h3[1:0], h4[3:2]};
+        else if (wide | narrow)
+          value[i] = {2'b10, h3[1:0], h4};
+        else
+          value[i] = {1'b0, h3[2:0], h4};
+      end else if (role_h1[i]) begin
+        produce[i] = 1'b0;
+      end else if (escape_char[i]) begin
+        produce[i] = ~escape_u[i];
+        case (bytes[i])
+          8'h22: value[i] = 8'h22;
+          8'h5c: value[i] = 8'h5c;
+          8'h2f: value[i] = 8'h2f;
+          8'h62: value[i] = 8'h08;
+          8'h66: value[i] = 8'h0c;
+          8'h6e: value[i] = 8'h0a;
+          8'h72: value[i] = 8'h0d;
+          8'h74: value[i] = 8'h09;
+          8'h75: value[i] = 8'h75;
+          default: failure[i] = 1'b1;
+        endcase
+      end else if (inner[i]) begin
+        produce[i] = ~lead[i];
+      end else if (outside[i] & digit[i]) begin
+        produce[i] = 1'b1;
+      end
+
+      // a high surrogate must be followed by a backslash and a u
+      if (high_view[i+4] & ~lead[i])
+        failure[i] = 1'b1;
+      if (high_view[i+3] & ~escape_u[i])
+        failure[i] = 1'b1;
+    end
+  end
+
+  // decoded byte positions, none in the padding after a packet's last byte
+  logic [5:0]  running [33];
+  logic [31:0] kept;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      kept[i] = produce[i] & (~class_last | (6'(i) < class_length));
+  end
+
+  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(6)) emit_count (
+    .bits(kept),
+    .counts(running)
+  );
+
+  // scalar character codes
+  logic [3:0] scalar_code [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      case (bytes[i])
+        8'h30: scalar_code[i] = CODE_ZERO;
+        8'h2d: scalar_code[i] = CODE_MINUS;
+        8'h2b: scalar_code[i] = CODE_PLUS;
+        8'h2e: scalar_code[i] = CODE_POINT;
+        8'h65: scalar_code[i] = CODE_LOWER_E;
+        8'h45: scalar_code[i] = CODE_UPPER_E;
+        8'h74: scalar_code[i] = CODE_T;
+        8'h72: scalar_code[i] = CODE_R;
+        8'h75: scalar_code[i] = CODE_U;
+        8'h66: scalar_code[i] = CODE_F;
+        8'h61: scalar_code[i] = CODE_A;
+        8'h6c: scalar_code[i] = CODE_L;
+        8'h73: scalar_code[i] = CODE_S;
+        8'h6e: scalar_code[i] = CODE_N;
+        default: scalar_code[i] = digit[i] ? CODE_DIGIT : CODE_OTHER;
+      endcase
+    end
+  end
+
+  // output register
+  logic load;
+
+  assign class_ready = ~out_valid | out_ready;
+  assign load = class_valid & class_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      escape_u_history <= '0;
+      high_history <= '0;
+    end else begin
+      if (class_ready)
+        out_valid <= class_valid;
+      if (load) begin
+        for (int k = 0; k < 4; k++) begin
+          escape_u_history[k] <= escape_u[31-k] & ~class_last;
+          high_history[k] <= high_end[31-k] & ~class_last;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int k = 0; k < 5; k++)
+        hex_history[k] <= hex[31-k];
+      for (int i = 0; i < 32; i++) begin
+        decoded[i] <= value[i];
+        code[i] <= scalar_code[i];
+      end
+      for (int i = 0; i < 33; i++)
+        count[i] <= running[i];
+      emit <= kept;
+      open_quote <= class_quote & class_inside;
+      close_quote <= class_quote & ~class_inside;
+      content <= inner;
+      scalar <= outside & ~class_structural & ~class_whitespace;
+      for (int i = 0; i < 32; i++) begin
+        open_object[i] <= class_structural[i] & (bytes[i] == 8'h7b);
+        close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
+        open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
+        close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
+        colon[i] <= class_structural[i] & (bytes[i] == 8'h3a);
+        comma[i] <= class_structural[i] & (bytes[i] == 8'h2c);
+      end
+      string_error <= failure;
+      length <= class_length;
+      last <= class_last;
+    end
+  end
+
+endmodule
