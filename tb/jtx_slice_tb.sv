@@ -7,6 +7,8 @@ module jtx_slice_tb;
   localparam int ESC_DEPTH = 2048;
   localparam int RING_DEPTH = 4096;
   localparam int RING_LATENCY = 3;
+  // the nodes leave reset two ring cycles after rst_ring_n is first seen high
+  localparam int RING_RELEASE_CYCLES = 2;
   localparam int SCHEDULE = 64;
   localparam int MAX_ERRORS = 20;
 
@@ -477,7 +479,10 @@ module jtx_slice_tb;
           ring_drive(1'b0, 32'h0, 0, 32'h0, 32'h0, 32'h0, 0, 0);
           rst_ring_n <= 1'b0;
         end
-        ACTION_RING_RELEASE: pending_ring_release = 1'b1;
+        ACTION_RING_RELEASE: begin
+          pending_ring_release = 1'b1;
+          ring_idle(RING_RELEASE_CYCLES);
+        end
         ACTION_CORE_RESET: begin
           ring_drive(1'b0, 32'h0, 0, 32'h0, 32'h0, 32'h0, 0, 0);
           rst_core_n <= 1'b0;
