@@ -16,17 +16,18 @@ module jtx_item_check
   input  logic [1:0]  lane_separator [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_negative,
   input  logic [ITEM_LANES-1:0] lane_fraction,
-  input  logic [7:0]  lane_text [52],
-  input  logic [15:0] lane_base,
-  input  logic [15:0] lane_carried_start,
-  input  logic        lane_carried_piece,
-  input  logic        lane_carried_over,
-  input  logic [3:0]  lane_bad_reason,
-  input  logic [3:0]  lane_end_reason,
-  input  logic [1:0]  lane_end_separator,
-  input  logic        lane_open_first,
-  input  logic [1:0]  lane_open_separator,
-  input  logic [15:0] lane_message_length,
+  input  logic [ITEM_LANES-1:0] lane_second,
+  input  logic [15:0] lane_base [ITEM_LANES],
+  input  logic [15:0] lane_carried_start [ITEM_LANES],
+  input  logic [ITEM_LANES-1:0] lane_carried_piece,
+  input  logic [ITEM_LANES-1:0] lane_carried_over,
+  input  logic [3:0]  lane_bad_reason [ITEM_LANES],
+  input  logic [3:0]  lane_end_reason [ITEM_LANES],
+  input  logic [1:0]  lane_end_separator [ITEM_LANES],
+  input  logic [ITEM_LANES-1:0] lane_open_first,
+  input  logic [1:0]  lane_open_separator [ITEM_LANES],
+  input  logic [15:0] lane_message_length [ITEM_LANES],
+  input  logic [7:0]  lane_text [104],
   input  logic        in_valid,
   output logic        in_ready,
 
@@ -67,27 +68,27 @@ module jtx_item_check
   logic [ITEM_LANES-1:0] over_digits;
   logic [4:0]  piece_length [ITEM_LANES];
   logic [4:0]  text_length [ITEM_LANES];
-  logic [5:0]  window_start [ITEM_LANES];
+  logic [6:0]  window_start [ITEM_LANES];
   logic [159:0] window [ITEM_LANES];
-  logic [415:0] text_flat;
+  logic [831:0] text_flat;
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
   logic [ITEM_LANES-1:0] holds_nul;
 
   always_comb begin
-    for (int j = 0; j < 52; j++)
+    for (int j = 0; j < 104; j++)
       text_flat[8*j +: 8] = lane_text[j];
     for (int k = 0; k < ITEM_LANES; k++) begin
       continued[k] = lane_start[k][5];
-      start_offset[k] = continued[k] ? lane_carried_start : lane_base + {11'd0, lane_start[k][4:0]};
-      stop_offset[k] = lane_base + {10'd0, lane_stop[k]};
+      start_offset[k] = continued[k] ? lane_carried_start[k] : lane_base[k] + {11'd0, lane_start[k][4:0]};
+      stop_offset[k] = lane_base[k] + {10'd0, lane_stop[k]};
       span[k] = lane_finish[k] - lane_piece[k];
       if (lane_final[k])
-        first_piece[k] = (span[k] <= 6'd16) & ~(continued[k] & lane_carried_piece);
+        first_piece[k] = (span[k] <= 6'd16) & ~(continued[k] & lane_carried_piece[k]);
       else
-        first_piece[k] = (span[k] == 6'd16) & ~(continued[k] & lane_carried_piece);
-      long_name[k] = (span[k] > 6'd16) | (continued[k] & lane_carried_piece);
-      over_digits[k] = (span[k] > 6'd20) | (continued[k] & lane_carried_over);
+        first_piece[k] = (span[k] == 6'd16) & ~(continued[k] & lane_carried_piece[k]);
+      long_name[k] = (span[k] > 6'd16) | (continued[k] & lane_carried_piece[k]);
+      over_digits[k] = (span[k] > 6'd20) | (continued[k] & lane_carried_over[k]);
       if (!lane_final[k])
         piece_length[k] = 5'd16;
       else if (span[k] > 6'd32)
@@ -98,10 +99,10 @@ module jtx_item_check
         piece_length[k] = span[k][4:0];
       if (lane_kind[k] == ITEM_NUM) begin
         text_length[k] = span[k] > 6'd31 ? 5'd31 : span[k][4:0];
-        window_start[k] = lane_finish[k] - 6'd20;
+        window_start[k] = {1'b0, lane_finish[k] - 6'd20} + (lane_second[k] ? 7'd52 : 7'd0);
       end else begin
         text_length[k] = piece_length[k];
-        window_start[k] = lane_finish[k] - {1'b0, piece_length[k]};
+        window_start[k] = {1'b0, lane_finish[k] - {1'b0, piece_length[k]}} + (lane_second[k] ? 7'd52 : 7'd0);
       end
       window[k] = 160'(text_flat >> (8 * window_start[k]));
       holds_nul[k] = 1'b0;
@@ -162,7 +163,7 @@ module jtx_item_check
       is_open = (kind == ITEM_OBJ_OPEN) | (kind == ITEM_ARR_OPEN);
       is_close = (kind == ITEM_OBJ_CLOSE) | (kind == ITEM_ARR_CLOSE);
       object_here = next_stack_object[0];
-      separator = lane_end[k] ? lane_open_separator : lane_separator[k];
+      separator = lane_end[k] ? lane_open_separator[k] : lane_separator[k];
       key_place = next_stack_valid[0] & object_here
                 & (((next_previous == AFTER_OBJECT_OPEN) & (separator == SEPARATOR_NONE))
                  | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA)));
@@ -174,27 +175,27 @@ module jtx_item_check
         // a string left open checks its place as if it had ended here
         if (next_malformed)
           failure = next_reason;
-        else if (lane_open_first & ~next_started)
+        else if (lane_open_first[k] & ~next_started)
           failure = BAD_BARE_VALUE;
-        else if (lane_open_first & next_root_done)
+        else if (lane_open_first[k] & next_root_done)
           failure = BAD_BARE_VALUE;
-        else if (lane_open_first & separator_wrong(separator, next_previous))
+        else if (lane_open_first[k] & separator_wrong(separator, next_previous))
           failure = BAD_SYNTAX;
-        else if (lane_open_first & ~key_place & ~value_place)
+        else if (lane_open_first[k] & ~key_place & ~value_place)
           failure = BAD_SYNTAX;
-        else if (lane_end_reason != 4'd0)
-          failure = lane_end_reason;
+        else if (lane_end_reason[k] != 4'd0)
+          failure = lane_end_reason[k];
         else if (~next_started)
           failure = BAD_BARE_VALUE;
         else if (next_stack_valid[0])
-          failure = separator_wrong(lane_end_separator, next_previous) ? BAD_SYNTAX : BAD_UNBALANCED;
-        else if (lane_end_separator != SEPARATOR_NONE)
+          failure = separator_wrong(lane_end_separator[k], next_previous) ? BAD_SYNTAX : BAD_UNBALANCED;
+        else if (lane_end_separator[k] != SEPARATOR_NONE)
           failure = BAD_BARE_VALUE;
         formed_valid[k] = 1'b1;
         formed[k].kind = ITEM_END;
         formed[k].flags = {3'd0, failure != 4'd0};
         formed[k].start = '0;
-        formed[k].stop = lane_message_length;
+        formed[k].stop = lane_message_length[k];
         formed[k].text = {124'd0, failure};
         next_stack_valid = '0;
         next_stack_object = '0;
@@ -207,7 +208,7 @@ module jtx_item_check
       end else if (lane_valid[k] & ~next_malformed & is_string & ~first_piece[k]) begin
         // later pieces of a string whose place was checked at its first piece
         if (lane_bad[k])
-          failure = lane_bad_reason;
+          failure = lane_bad_reason[k];
         else if (next_string_key) begin
           if (lane_final[k]) begin
             formed_valid[k] = 1'b1;
@@ -229,7 +230,7 @@ module jtx_item_check
         formed[k].start = start_offset[k];
         formed[k].stop = stop_offset[k];
       end else if (lane_valid[k] & ~next_malformed) begin
-        if (lane_bad[k] & (lane_bad_reason == BAD_TOO_LONG))
+        if (lane_bad[k] & (lane_bad_reason[k] == BAD_TOO_LONG))
           failure = BAD_TOO_LONG;
         else if (~next_started)
           failure = (kind == ITEM_OBJ_OPEN) & (separator == SEPARATOR_NONE) ? 4'd0 : BAD_BARE_VALUE;
@@ -247,7 +248,7 @@ module jtx_item_check
         else if (is_open & next_stack_valid[31])
           failure = BAD_DEPTH;
         if (failure == 4'd0 && lane_bad[k])
-          failure = lane_bad_reason;
+          failure = lane_bad_reason[k];
 
         if (failure == 4'd0) begin
           formed[k].kind = item_kind_t'(kind);

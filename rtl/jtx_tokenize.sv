@@ -192,17 +192,18 @@ module jtx_tokenize
   logic [1:0]  lane_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_negative;
   logic [ITEM_LANES-1:0] lane_fraction;
-  logic [7:0]  lane_text [52];
-  logic [15:0] lane_base;
-  logic [15:0] lane_carried_start;
-  logic        lane_carried_piece;
-  logic        lane_carried_over;
-  logic [3:0]  lane_bad_reason;
-  logic [3:0]  lane_end_reason;
-  logic [1:0]  lane_end_separator;
-  logic        lane_open_first;
-  logic [1:0]  lane_open_separator;
-  logic [15:0] lane_message_length;
+  logic [ITEM_LANES-1:0] lane_second;
+  logic [15:0] lane_base [ITEM_LANES];
+  logic [15:0] lane_carried_start [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_carried_piece;
+  logic [ITEM_LANES-1:0] lane_carried_over;
+  logic [3:0]  lane_bad_reason [ITEM_LANES];
+  logic [3:0]  lane_end_reason [ITEM_LANES];
+  logic [1:0]  lane_end_separator [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_open_first;
+  logic [1:0]  lane_open_separator [ITEM_LANES];
+  logic [15:0] lane_message_length [ITEM_LANES];
+  logic [7:0]  lane_text [104];
   logic        lanes_valid;
   logic        lanes_ready;
 
@@ -236,6 +237,7 @@ module jtx_tokenize
     .lane_valid(lane_valid),
     .lane_end(lane_end),
     .lane_bad(lane_bad),
+    .lane_second(lane_second),
     .lane_kind(lane_kind),
     .lane_final(lane_final),
     .lane_start(lane_start),
@@ -267,6 +269,7 @@ module jtx_tokenize
     .lane_valid(lane_valid),
     .lane_end(lane_end),
     .lane_bad(lane_bad),
+    .lane_second(lane_second),
     .lane_kind(lane_kind),
     .lane_final(lane_final),
     .lane_start(lane_start),

@@ -329,8 +329,10 @@ DIRECTED = [
 ]
 
 
-def packets(seed, count):
+def packets(seed, count, only_workload=False):
     rnd = random.Random(seed)
+    if only_workload:
+        return [workload(rnd).encode() for _ in range(count)]
     cases = list(DIRECTED)
     # escapes, names and numbers at every split point of a beat
     for shift in range(32):
@@ -366,12 +368,13 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=300)
+    parser.add_argument("--workload", action="store_true", help="throughput messages only")
     args = parser.parse_args()
     rnd = random.Random(args.seed + 1000)
     os.makedirs(args.out, exist_ok=True)
     beats = []
     expect = []
-    for data in packets(args.seed, args.count):
+    for data in packets(args.seed, args.count, args.workload):
         items, malformed = expected(data)
         chunks = [data[k:k + 32] for k in range(0, max(len(data), 1), 32)] or [b""]
         if len(data) % 32 == 0 and data and rnd.random() < 0.3:
