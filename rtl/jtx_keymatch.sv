@@ -1,0 +1,403 @@
+module jtx_keymatch
+  import jtx_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     test_enable,
+
+  input  logic                     issue_valid,
+  input  logic                     issue_null,
+  input  logic [SCHEMA_BITS-1:0]   issue_schema,
+  input  logic [15:0]              issue_name_hash,
+  input  logic [8*TEXT_BYTES-1:0]  issue_name,
+  output logic                     slot_request,
+
+  output logic                     result_valid,
+  output logic                     result_found,
+  output descriptor_t              result_descriptor,
+
+  input  logic                     access_valid,
+  input  access_t                  access,
+  output logic                     access_done,
+  output logic [127:0]             access_read_data,
+  output logic                     access_error
+);
+
+  localparam int NAME_BITS = 8 * TEXT_BYTES;
+
+  // access decode
+  logic access_directory;
+  logic access_keys;
+  logic access_descriptors;
+  logic access_stash;
+  logic access_memory;
+  logic access_bad;
+
+  assign access_directory = access.table_id == TABLE_DIRECTORY && access.address < 16'd256;
+  assign access_keys = access.table_id == TABLE_KEYS && access.address < 16'd512;
+  assign access_descriptors = access.table_id == TABLE_DESCRIPTORS && access.address < 16'd512;
+  assign access_stash = access.table_id == TABLE_STASH && access.address < 16'(STASH_ENTRIES);
+  assign access_memory = access_directory || access_keys || access_descriptors;
+  assign access_bad = !(access_memory || access_stash);
+
+  // access sequencing
+  logic access_busy;
+  logic access_finished;
+  logic access_ready;
+  logic take_memory;
+  logic take_immediate;
+
+  assign access_ready = access_valid && !access_busy && !access_finished;
+  assign slot_request = access_ready && access_memory;
+
+  // a table access takes a cycle in which the dispatcher issues no key here, so the directory
+  // is free one cycle later and the key store and descriptors three cycles later
+  assign take_memory = slot_request && !issue_valid;
+  assign take_immediate = access_ready && !access_memory;
+
+  logic [4:0] access_stage;
+  logic access_stage_directory;
+  logic access_stage_bank;
+  logic access_stage_keys;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_stage <= '0;
+      access_busy <= 1'b0;
+      access_finished <= 1'b0;
+      access_done <= 1'b0;
+      access_error <= 1'b0;
+    end else begin
+      access_stage <= {access_stage[3:0], take_memory};
+      access_done <= take_immediate
+                  || (access_stage[2] && access_stage_directory)
+                  || (access_stage[4] && !access_stage_directory);
+      access_error <= take_immediate && access_bad;
+      if (take_memory || take_immediate) begin
+        access_busy <= 1'b1;
+      end else if (access_done) begin
+        access_busy <= 1'b0;
+      end
+      // the port may drop its request with the done pulse or a cycle later
+      if (access_done) begin
+        access_finished <= access_valid;
+      end else if (!access_valid) begin
+        access_finished <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_memory) begin
+      access_stage_directory <= access_directory;
+      access_stage_keys <= access_keys;
+      access_stage_bank <= access.address[8];
+    end
+  end
+
+  logic directory_access_now;
+  logic [1:0] table_access_now;
+  logic [1:0] keys_access_now;
+  logic [1:0] descriptors_access_now;
+
+  assign directory_access_now = access_stage[0] && access_stage_directory;
+  assign table_access_now[0] = access_stage[2] && !access_stage_directory && !access_stage_bank;
+  assign table_access_now[1] = access_stage[2] && !access_stage_directory && access_stage_bank;
+  assign keys_access_now = table_access_now & {2{access_stage_keys}};
+  assign descriptors_access_now = table_access_now & {2{!access_stage_keys}};
+
+  // issue register
+  logic p0_valid;
+  logic p0_null;
+  logic [SCHEMA_BITS-1:0] p0_schema;
+  logic [15:0] p0_name_hash;
+  logic [NAME_BITS-1:0] p0_name;
+  logic p0_clock;
+
+  jtx_clock_gate u_gate_p0 (.clk(clk), .enable(issue_valid), .test_enable(test_enable), .gated_clock(p0_clock));
+
+  always_ff @(posedge p0_clock) begin
+    p0_null <= issue_null;
+    p0_schema <= issue_schema;
+    p0_name_hash <= issue_name_hash;
+    p0_name <= issue_name;
+  end
+
+  // hash and directory read
+  logic [15:0] schema_hash;
+  logic [15:0] hash;
+
+  jtx_schema_hash u_schema_hash (.schema(p0_schema), .hash(schema_hash));
+
+  assign hash = schema_hash ^ p0_name_hash;
+
+  logic directory_enable;
+  logic [7:0] directory_address;
+  logic [63:0] directory_data;
+
+  assign directory_enable = (p0_valid && !p0_null) || directory_access_now;
+  assign directory_address = directory_access_now ? access.address[7:0] : hash[7:0];
+
+  jtx_sram_256x64 u_directory (
+    .clk(clk),
+    .enable(directory_enable),
+    .write(directory_access_now && access.write),
+    .address(directory_address),
+    .write_data(access.data[63:0]),
+    .read_data(directory_data)
+  );
+
+  logic p1_valid;
+  logic p1_null;
+  logic [SCHEMA_BITS-1:0] p1_schema;
+  logic [13:0] p1_hash;
+  logic [NAME_BITS-1:0] p1_name;
+  logic p1_clock;
+
+  jtx_clock_gate u_gate_p1 (.clk(clk), .enable(p0_valid), .test_enable(test_enable), .gated_clock(p1_clock));
+
+  always_ff @(posedge p1_clock) begin
+    p1_null <= p0_null;
+    p1_schema <= p0_schema;
+    p1_hash <= hash[13:0];
+    p1_name <= p0_name;
+  end
+
+  // stash, searched while the directory is read
+  logic stash_valid [STASH_ENTRIES];
+  logic [13:0] stash_hash [STASH_ENTRIES];
+  logic [KEY_INDEX_BITS-1:0] stash_index [STASH_ENTRIES];
+  logic stash_write;
+
+  assign stash_write = take_immediate && access_stash && access.write;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      if (stash_write && access.address[4:0] == 5'(e)) begin
+        stash_valid[e] <= access.data[31];
+        stash_hash[e] <= access.data[22:9];
+        stash_index[e] <= access.data[8:0];
+      end
+    end
+  end
+
+  logic [1:0] stash_hit;
+  logic [7:0] stash_row [2];
+
+  always_comb begin
+    stash_hit = '0;
+    stash_row[0] = '0;
+    stash_row[1] = '0;
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      if (stash_valid[e] && stash_hash[e] == p1_hash) begin
+        stash_hit[stash_index[e][8]] = 1'b1;
+        stash_row[stash_index[e][8]] = stash_row[stash_index[e][8]] | stash_index[e][7:0];
+      end
+    end
+  end
+
+  logic p2_valid;
+  logic p2_null;
+  logic [SCHEMA_BITS-1:0] p2_schema;
+  logic [5:0] p2_tag;
+  logic [1:0] p2_stash_hit;
+  logic [7:0] p2_stash_row [2];
+  logic [NAME_BITS-1:0] p2_name;
+  logic p2_clock;
+
+  jtx_clock_gate u_gate_p2 (.clk(clk), .enable(p1_valid), .test_enable(test_enable), .gated_clock(p2_clock));
+
+  always_ff @(posedge p2_clock) begin
+    p2_null <= p1_null;
+    p2_schema <= p1_schema;
+    p2_tag <= p1_hash[13:8];
+    p2_stash_hit <= stash_hit;
+    p2_stash_row <= stash_row;
+    p2_name <= p1_name;
+  end
+
+  // way select
+  logic [1:0] candidate;
+  logic [7:0] candidate_row [2];
+
+  always_comb begin
+    candidate = p2_stash_hit;
+    candidate_row = p2_stash_row;
+    for (int w = 0; w < 4; w++) begin
+      if (directory_data[16*w+15] && directory_data[16*w+9 +: 6] == p2_tag) begin
+        candidate[directory_data[16*w+8]] = 1'b1;
+        candidate_row[directory_data[16*w+8]] = candidate_row[directory_data[16*w+8]] | directory_data[16*w +: 8];
+      end
+    end
+  end
+
+  // key store and descriptors, two banks
+  logic [1:0] lookup_read;
+  logic [NAME_BITS-1:0] key_data [2];
+  logic [63:0] descriptor_data [2];
+
+  assign lookup_read = candidate & {2{p2_valid && !p2_null}};
+
+  jtx_sram_256x128 u_keys0 (
+    .clk(clk),
+    .enable(lookup_read[0] || keys_access_now[0]),
+    .write(keys_access_now[0] && access.write),
+    .address(keys_access_now[0] ? access.address[7:0] : candidate_row[0]),
+    .write_data(access.data),
+    .read_data(key_data[0])
+  );
+
+  jtx_sram_256x128 u_keys1 (
+    .clk(clk),
+    .enable(lookup_read[1] || keys_access_now[1]),
+    .write(keys_access_now[1] && access.write),
+    .address(keys_access_now[1] ? access.address[7:0] : candidate_row[1]),
+    .write_data(access.data),
+    .read_data(key_data[1])
+  );
+
+  jtx_sram_256x64 u_descriptors0 (
+    .clk(clk),
+    .enable(lookup_read[0] || descriptors_access_now[0]),
+    .write(descriptors_access_now[0] && access.write),
+    .address(descriptors_access_now[0] ? access.address[7:0] : candidate_row[0]),
+    .write_data(access.data[63:0]),
+    .read_data(descriptor_data[0])
+  );
+
+  jtx_sram_256x64 u_descriptors1 (
+    .clk(clk),
+    .enable(lookup_read[1] || descriptors_access_now[1]),
+    .write(descriptors_access_now[1] && access.write),
+    .address(descriptors_access_now[1] ? access.address[7:0] : candidate_row[1]),
+    .write_data(access.data[63:0]),
+    .read_data(descriptor_data[1])
+  );
+
+  logic p3_valid;
+  logic p3_null;
+  logic [SCHEMA_BITS-1:0] p3_schema;
+  logic [1:0] p3_candidate;
+  logic [NAME_BITS-1:0] p3_name;
+  logic p3_clock;
+
+  jtx_clock_gate u_gate_p3 (.clk(clk), .enable(p2_valid), .test_enable(test_enable), .gated_clock(p3_clock));
+
+  always_ff @(posedge p3_clock) begin
+    p3_null <= p2_null;
+    p3_schema <= p2_schema;
+    p3_candidate <= candidate;
+    p3_name <= p2_name;
+  end
+
+  logic p4_valid;
+  logic p4_null;
+  logic [SCHEMA_BITS-1:0] p4_schema;
+  logic [1:0] p4_candidate;
+  logic [NAME_BITS-1:0] p4_name;
+  logic p4_clock;
+
+  jtx_clock_gate u_gate_p4 (.clk(clk), .enable(p3_valid), .test_enable(test_enable), .gated_clock(p4_clock));
+
+  always_ff @(posedge p4_clock) begin
+    p4_null <= p3_null;
+    p4_schema <= p3_schema;
+    p4_candidate <= p3_candidate;
+    p4_name <= p3_name;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p0_valid <= 1'b0;
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
+      p4_valid <= 1'b0;
+    end else begin
+      p0_valid <= issue_valid;
+      p1_valid <= p0_valid;
+      p2_valid <= p1_valid;
+      p3_valid <= p2_valid;
+      p4_valid <= p3_valid;
+    end
+  end
+
+  // name and owner compare
+  logic [1:0] bank_found;
+  descriptor_t bank_descriptor [2];
+  logic compare_found;
+  descriptor_t compare_descriptor;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_descriptor[b] = descriptor_t'(descriptor_data[b]);
+      bank_found[b] = p4_candidate[b] && key_data[b] == p4_name && bank_descriptor[b].owner == p4_schema;
+    end
+    compare_found = !p4_null && (bank_found[0] || bank_found[1]);
+    compare_descriptor = '0;
+    if (!p4_null && bank_found[0]) begin
+      compare_descriptor = bank_descriptor[0];
+    end else if (!p4_null && bank_found[1]) begin
+      compare_descriptor = bank_descriptor[1];
+    end
+    compare_descriptor.reserved_hi = '0;
+    compare_descriptor.reserved_lo = '0;
+  end
+
+  // compare register, then the flight register towards the join
+  logic compare_valid;
+  logic compare_found_q;
+  descriptor_t compare_descriptor_q;
+  logic compare_clock;
+  logic flight_clock;
+
+  jtx_clock_gate u_gate_compare (.clk(clk), .enable(p4_valid), .test_enable(test_enable), .gated_clock(compare_clock));
+  jtx_clock_gate u_gate_flight (.clk(clk), .enable(compare_valid), .test_enable(test_enable), .gated_clock(flight_clock));
+
+  always_ff @(posedge compare_clock) begin
+    compare_found_q <= compare_found;
+    compare_descriptor_q <= compare_descriptor;
+  end
+
+  always_ff @(posedge flight_clock) begin
+    result_found <= compare_found_q;
+    result_descriptor <= compare_descriptor_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      compare_valid <= p4_valid;
+      result_valid <= compare_valid;
+    end
+  end
+
+  // access read data
+  logic [31:0] stash_read_entry;
+
+  always_comb begin
+    stash_read_entry = '0;
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      if (access.address[4:0] == 5'(e)) begin
+        stash_read_entry = {stash_valid[e], 8'h00, stash_hash[e], stash_index[e]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_immediate) begin
+      access_read_data <= access_stash ? {96'h0, stash_read_entry} : '0;
+    end else if (access_stage[2] && access_stage_directory) begin
+      access_read_data <= {64'h0, directory_data};
+    end else if (access_stage[4] && !access_stage_directory) begin
+      if (access_stage_keys) begin
+        access_read_data <= key_data[access_stage_bank];
+      end else begin
+        access_read_data <= {64'h0, descriptor_data[access_stage_bank]};
+      end
+    end
+  end
+
+endmodule
