@@ -17,3 +17,12 @@ $(SYNTH_DIR)/jtx_slice.v: $(SYNTH_STAMP)
 	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[012]" $(SYNTH_DIR)/synth.log | tail -3
+
+# layout steps: the stock flow's stages with the layout tool as its engine
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  JTX_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(BUILD)/orfs FLOW_VARIANT=base \
+  OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(PNR_THREADS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# a script of our own in the layout tool, with the flow's environment
+PNR_RUN = $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_splash
