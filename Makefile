@@ -28,13 +28,18 @@ SS_CELL_LIBS := $(call cell_libs,SS)
 
 # flops map to DFFHQN only, whose scan twin is SDFH; the swap comes after the floorplan
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+LAYOUT_DONT_USE := $(DONT_USE) ICG*
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_STAMP := $(STAMPS)/synth
 NETLIST := $(SYNTH_DIR)/jtx_slice.v
 
-.PHONY: all kit check-stack check-stack-selftest synth FORCE
-all: check-stack synth
+.PHONY: all kit check-stack check-stack-selftest synth floorplan place FORCE
+all: check-stack synth floorplan place
+
+FLOORPLAN_DIR := $(BUILD)/floorplan
+RESULTS := $(BUILD)/orfs/results/asap7/jtx_slice/base
+FLOW_SCRIPTS := flow/config.mk flow/io.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 include tools/tools.mk
 
@@ -69,5 +74,43 @@ $(SYNTH_STAMP): FORCE | kit
 	  -- "$(DONT_USE)" "$(SYNTH_EFFORT)" "$(RTL)"
 
 synth: $(NETLIST)
+
+# floorplan: outline, macros, pins, scan flops, taps and grid
+$(STAMPS)/floorplan: FORCE | synth
+	@$(PYTHON) flow/stamp.py $@ $(NETLIST) $(SDC_FILES) flow/floorplan.py flow/pins_south.txt $(FLOW_SCRIPTS) \
+	  tools/tools.mk $(STAMPS)/kit -- "$(LAYOUT_DONT_USE)"
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(FLOORPLAN_DIR)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_2_yosys.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-2_1_floorplan
+	cp $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.sdc
+	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement: port band, scan chains and scan_en tree after the first global placement
+PLACE_DIR := $(BUILD)/place
+PLACED_DEF := $(PLACE_DIR)/jtx_slice.def
+
+$(STAMPS)/place: FORCE | floorplan
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/floorplan flow/keepout.tcl flow/scan.tcl flow/place_report.tcl
+
+$(PLACED_DEF): $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	  do-3_place do-3_place.sdc
+	mkdir -p $(PLACE_DIR)
+	REPORT_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) \
+	REPORT_PLATFORM=$(KIT) REPORT_FILE=$(PLACE_DIR)/figures.txt REPORT_PATHS=$(PLACE_DIR)/paths.rpt REPORT_DEF=$@ \
+	  $(PNR_RUN) flow/place_report.tcl > $(PLACE_DIR)/report.log 2>&1 || { tail -20 $(PLACE_DIR)/report.log; exit 1; }
+	cat $(PLACE_DIR)/figures.txt
+
+place: $(PLACED_DEF)
 
 FORCE:

@@ -1,0 +1,177 @@
+source $::env(FLOORPLAN_DIR)/plan.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers may be sized again from here on
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+    unset_dont_touch [$inst getName]
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# scan flops by clock domain
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch [clock_port $inst] {
+    clk_core { lappend core_flops $inst }
+    clk_ring { lappend ring_flops $inst }
+    default { utl::error FLW 903 "scan flop [$inst getName] has no clock port behind it" }
+  }
+}
+
+# chains 0 to 15: vertical strips of equal count, each run south on its west half and back north
+# on its east half, so that both ends lie near the scan pins on the north edge
+proc order_strip {flops} {
+  set by_x [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[center $flop] }]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -increasing -index 2 [lrange $by_x $half end]]
+  lmap entry [concat $west $east] { lindex $entry 0 }
+}
+
+set chains {}
+set by_x [lsort -integer -index 1 [lmap flop $core_flops { list $flop {*}[center $flop] }]]
+set count [llength $by_x]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set first [expr {$chain * $count / 16}]
+  set last [expr {($chain + 1) * $count / 16 - 1}]
+  lappend chains [order_strip [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
+}
+lappend chains [order_strip $ring_flops]
+
+# stitch: scan_in[i] through a buffer to the first SI, QN to the next SI, the last QN through a
+# buffer to scan_out[i], whose tie cell goes
+for {set chain 0} {$chain < 17} {incr chain} {
+  set flops [lindex $chains $chain]
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+
+  set in_net [$in_term getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$chain"]
+    $in_term connect $in_net
+  }
+  lassign [center [lindex $flops 0]] x y
+  set buffer [new_buffer "scan_in_buffer_$chain" BUFx2_ASAP7_75t_R $x $y]
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm Y] connect $previous
+
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_out"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  set old_net [$out_term getNet]
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    $out_term disconnect
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  lassign [center [lindex $flops end]] x y
+  set buffer [new_buffer "scan_out_buffer_$chain" BUFx2_ASAP7_75t_R $x $y]
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $out_net
+  $out_term connect $out_net
+}
+
+set lengths [lmap flops $chains { llength $flops }]
+utl::info FLW 904 "scan chains stitched by location, lengths $lengths"
+
+# scan_en tree: a BUFx4 for each 12 um tile of scan-enable pins, a BUFx8 for each 4 by 4 tiles
+set enable [[$block findBTerm scan_en] getNet]
+set tile [expr {int(12 * $dbu)}]
+set leaves [dict create]
+foreach iterm [$enable getITerms] {
+  lassign [center [$iterm getInst]] x y
+  dict lappend leaves "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+}
+set branches [dict create]
+dict for {key iterms} $leaves {
+  lassign $key column row
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set leaf [new_buffer "scan_en_leaf_${column}_$row" BUFx4_ASAP7_75t_R [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set net [odb::dbNet_create $block "scan_en_leaf_${column}_$row"]
+  [$leaf findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict lappend branches "[expr {$column / 4}] [expr {$row / 4}]" $leaf
+}
+dict for {key leaf_buffers} $branches {
+  lassign $key column row
+  lassign [center [lindex $leaf_buffers 0]] x y
+  set branch [new_buffer "scan_en_branch_${column}_$row" BUFx8_ASAP7_75t_R $x $y]
+  set net [odb::dbNet_create $block "scan_en_branch_${column}_$row"]
+  [$branch findITerm Y] connect $net
+  [$branch findITerm A] connect $enable
+  foreach leaf $leaf_buffers {
+    [$leaf findITerm A] connect $net
+  }
+}
+utl::info FLW 905 "scan_en tree: [dict size $branches] branch and [dict size $leaves] leaf buffers"
