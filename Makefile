@@ -34,8 +34,9 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_STAMP := $(STAMPS)/synth
 NETLIST := $(SYNTH_DIR)/jtx_slice.v
 
-.PHONY: all kit check-stack check-stack-selftest synth floorplan place FORCE
-all: check-stack synth floorplan place
+.PHONY: all kit check-stack check-stack-selftest synth floorplan place check-floorplan check-floorplan-selftest \
+  image early FORCE
+all: check-stack synth floorplan place check-floorplan
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 RESULTS := $(BUILD)/orfs/results/asap7/jtx_slice/base
@@ -112,5 +113,32 @@ $(PLACED_DEF): $(STAMPS)/place
 	cat $(PLACE_DIR)/figures.txt
 
 place: $(PLACED_DEF)
+
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FLOORPLAN_DIR)/plan.json --platform-config $(KIT)/config.mk
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --stitched
+
+# the check must reject a macro turned R180 and two south pins swapped in the order
+check-floorplan-selftest: place
+	mkdir -p $(PLACE_DIR)/selftest
+	sed -E '0,/ fakeram_256x128 \+ (FIXED|PLACED|FIRM) (.*) N ;/s// fakeram_256x128 + \1 \2 S ;/' $(PLACED_DEF) > $(PLACE_DIR)/selftest/broken.def
+	sed '1{h;d};2{G}' flow/pins_south.txt > $(PLACE_DIR)/selftest/pins_south.txt
+	! $(CHECK_FLOORPLAN) --def $(PLACE_DIR)/selftest/broken.def --pins-south $(PLACE_DIR)/selftest/pins_south.txt \
+	  --stitched > $(PLACE_DIR)/selftest/check.log
+	grep -q "FAIL macros R0 or MY" $(PLACE_DIR)/selftest/check.log
+	grep -q "FAIL south edge carries the committed order" $(PLACE_DIR)/selftest/check.log
+	@echo "floorplan check selftest PASS: turned macro and swapped pins rejected"
+
+# layout picture of the placed design
+image: $(PLACE_DIR)/jtx_slice.png
+$(PLACE_DIR)/jtx_slice.png: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.4 IMAGE_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
+
+# constraints and taps of the placed design, by the sign-off command
+early: $(PLACED_DEF)
+	test -f signoff/jtx_slice.toml
+	signoff run signoff/jtx_slice.toml --early $(PLACED_DEF) --out $(BUILD)/early
 
 FORCE:
