@@ -6,6 +6,7 @@ module jtx_dispatch
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  test_enable,
 
   input  item_t [ITEM_LANES-1:0]                in_item,
   input  logic [ITEM_LANES-1:0]                 in_valid,
@@ -61,6 +62,12 @@ module jtx_dispatch
   localparam logic [1:0] PUSH_COPY = 2'd2;
   localparam logic [1:0] PUSH_UNKNOWN = 2'd3;
 
+  // where a window entry comes from when a group completes
+  localparam logic [1:0] FROM_LANE = 2'd0;
+  localparam logic [1:0] FROM_WINDOW = 2'd1;
+  localparam logic [1:0] FROM_DEEP = 2'd2;
+  localparam logic [1:0] FROM_NONE = 2'd3;
+
   // depth levels inside a group: level 4 is the stack top before the group
   localparam int BASE_LEVEL = 4;
 
@@ -100,20 +107,19 @@ module jtx_dispatch
   always_comb begin
     key_count = '0;
     number_count = '0;
-    slot_present = '0;
-    slot_lane[0] = '0;
-    slot_lane[1] = '0;
     for (int i = 0; i < ITEM_LANES; i++) begin
       key_rank[i] = key_count;
       number_rank[i] = number_count[1:0];
-      if (lane_key[i]) begin
-        slot_present[key_count[0]] = 1'b1;
-        slot_lane[key_count[0]] = 2'(i);
-        key_count = key_count + 2'd1;
-      end
+      if (lane_key[i]) key_count = key_count + 2'd1;
       if (lane_convert[i]) number_count = number_count + 3'd1;
     end
   end
+
+  // keys never sit in adjacent lanes, since a key is always followed by its value
+  assign slot_lane[0] = lane_key[0] ? 2'd0 : lane_key[1] ? 2'd1 : lane_key[2] ? 2'd2 : 2'd3;
+  assign slot_lane[1] = lane_key[0] && lane_key[2] ? 2'd2 : 2'd3;
+  assign slot_present[0] = lane_key != '0;
+  assign slot_present[1] = (lane_key[0] && lane_key[2]) || ((lane_key[0] || lane_key[1]) && lane_key[3]);
 
   logic [NAME_BITS-1:0] slot_name [2];
   logic [15:0] slot_hash [2];
@@ -139,16 +145,63 @@ module jtx_dispatch
   logic message_start;
   logic [1:0] lane_push [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_link;
-  logic [ITEM_LANES-1:0] lane_top_from_lane;
+  logic [1:0] lane_top_kind [ITEM_LANES];
   logic [1:0] lane_top_index [ITEM_LANES];
   logic [3:0] lane_level_after [ITEM_LANES];
-  logic [ITEM_LANES-1:0] lane_survive;
   logic [3:0] group_level;
   logic group_fresh;
   logic group_last_key;
   logic group_ends_message;
-  logic group_simple;
+  logic [1:0] group_last_lane;
   logic [ITEM_LANES-1:0] lane_message_start;
+
+  // the container of a lane is the nearest open before it with only balanced items between,
+  // else the entry as many levels under the old top as there were closes before it; a copy
+  // is followed back to where its scope comes from, so the pass reads registers only
+  localparam logic [1:0] TOP_WINDOW = 2'd0;
+  localparam logic [1:0] TOP_LANE = 2'd1;
+  localparam logic [1:0] TOP_ROOT = 2'd2;
+  localparam logic [1:0] TOP_UNKNOWN = 2'd3;
+
+  logic [ITEM_LANES-1:0] lane_neutral;
+
+  always_comb begin
+    logic [1:0] closes;
+    logic [1:0] opens;
+    closes = '0;
+    opens = '0;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      logic contained;
+      int container;
+      lane_neutral[i] = !lane_open[i] && !lane_close[i] && !lane_end[i];
+      contained = 1'b0;
+      container = 0;
+      if (i >= 1 && lane_open[i-1]) begin
+        contained = 1'b1;
+        container = i - 1;
+      end else if (i >= 2 && lane_open[i-2] && lane_neutral[i-1]) begin
+        contained = 1'b1;
+        container = i - 2;
+      end else if (i >= 3 && lane_open[i-3]
+                   && ((lane_neutral[i-2] && lane_neutral[i-1]) || (lane_open[i-2] && lane_close[i-1]))) begin
+        contained = 1'b1;
+        container = i - 3;
+      end
+      lane_top_kind[i] = TOP_WINDOW;
+      lane_top_index[i] = closes - opens;
+      if (contained) begin
+        case (lane_push[container])
+          PUSH_ROOT: lane_top_kind[i] = TOP_ROOT;
+          PUSH_LINK: lane_top_kind[i] = TOP_LANE;
+          PUSH_COPY: lane_top_kind[i] = lane_top_kind[container];
+          default: lane_top_kind[i] = TOP_UNKNOWN;
+        endcase
+        lane_top_index[i] = lane_push[container] == PUSH_COPY ? lane_top_index[container] : 2'(container);
+      end
+      if (lane_close[i]) closes = closes + 2'd1;
+      if (lane_open[i]) opens = opens + 2'd1;
+    end
+  end
 
   always_comb begin
     logic [1:0] pushed_lane [9];
@@ -157,22 +210,17 @@ module jtx_dispatch
     logic fresh;
     logic after_key;
     logic starting;
-    logic [2:0] links;
-    logic key_after_link;
 
     level = 4'(BASE_LEVEL);
     fresh = 1'b0;
     after_key = previous_key;
     starting = message_start;
     pushed_valid = '0;
-    links = '0;
-    key_after_link = 1'b0;
     group_last_key = previous_key;
+    group_last_lane = '0;
     for (int l = 0; l < 9; l++) pushed_lane[l] = '0;
 
     for (int i = 0; i < ITEM_LANES; i++) begin
-      lane_top_from_lane[i] = pushed_valid[level];
-      lane_top_index[i] = pushed_valid[level] ? pushed_lane[level] : 2'(BASE_LEVEL - level);
       lane_message_start[i] = in_valid[i] && starting;
       lane_push[i] = PUSH_UNKNOWN;
       lane_link[i] = 1'b0;
@@ -182,7 +230,6 @@ module jtx_dispatch
         end else if (after_key) begin
           lane_push[i] = PUSH_LINK;
           lane_link[i] = 1'b1;
-          links = links + 3'd1;
         end else if (lane_object_open[i]) begin
           lane_push[i] = PUSH_COPY;
         end
@@ -196,28 +243,22 @@ module jtx_dispatch
         fresh = 1'b1;
         pushed_valid = '0;
       end
-      if (lane_key[i] && links != '0) key_after_link = 1'b1;
       lane_level_after[i] = level;
       if (in_valid[i]) begin
         after_key = lane_key[i];
         starting = lane_end[i];
         group_last_key = lane_key[i];
+        group_last_lane = 2'(i);
       end
     end
 
-    for (int i = 0; i < ITEM_LANES; i++) begin
-      lane_survive[i] = lane_open[i] && pushed_valid[lane_level_after[i]]
-                     && pushed_lane[lane_level_after[i]] == 2'(i) && lane_level_after[i] <= level;
-    end
     group_level = level;
     group_fresh = fresh;
     group_ends_message = starting;
-    group_simple = links < 3'd2 && !key_after_link;
   end
 
   // group register
   logic s_valid;
-  logic s_simple;
   logic [2:0] s_cursor;
   logic [ITEM_LANES-1:0] s_lane_valid;
   logic [ITEM_LANES-1:0] s_key;
@@ -225,64 +266,104 @@ module jtx_dispatch
   logic [ITEM_LANES-1:0] s_lane_slot;
   logic [1:0] s_push [ITEM_LANES];
   logic [ITEM_LANES-1:0] s_link;
-  logic [ITEM_LANES-1:0] s_top_from_lane;
+  logic [1:0] s_top_kind [ITEM_LANES];
   logic [1:0] s_top_index [ITEM_LANES];
   logic [3:0] s_level_after [ITEM_LANES];
-  logic [ITEM_LANES-1:0] s_survive;
+  logic [ITEM_LANES-1:0] s_fresh_at;
   logic [3:0] s_level;
   logic s_fresh;
+  logic [1:0] s_last_lane;
   logic [1:0] s_slot_present;
   logic [1:0] s_slot_lane [2];
   logic [1:0] s_slot_matcher;
   logic [NAME_BITS-1:0] s_slot_name [2];
   logic [15:0] s_slot_hash [2];
   logic [SCHEMA_BITS-1:0] root_latched;
-  logic [15:0] last_key_hash;
-  logic last_key_bad;
+  logic s_last_slot;
   logic [15:0] s_parent_hash;
   logic s_parent_bad;
-  scope_t pass_value_q [ITEM_LANES];
+  logic group_clock;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      s_lane_valid <= in_valid;
-      s_key <= lane_key;
-      s_key_bad <= lane_key_bad;
-      for (int i = 0; i < ITEM_LANES; i++) s_lane_slot[i] <= key_rank[i][0];
-      s_push <= lane_push;
-      s_link <= lane_link;
-      s_top_from_lane <= lane_top_from_lane;
-      s_top_index <= lane_top_index;
-      s_level_after <= lane_level_after;
-      s_survive <= lane_survive;
-      s_level <= group_level;
-      s_fresh <= group_fresh;
-      s_simple <= group_simple;
-      s_slot_present <= slot_present;
-      s_slot_lane <= slot_lane;
-      s_slot_matcher <= {!key_toggle, key_toggle};
-      s_slot_name <= slot_name;
-      s_slot_hash <= slot_hash;
-      if (lane_message_start != '0) root_latched <= root_schema;
-      s_parent_hash <= last_key_hash;
-      s_parent_bad <= last_key_bad;
-      if (group_last_key) begin
-        last_key_hash <= slot_hash[key_count[0] ^ 1'b1];
-        last_key_bad <= lane_key_bad[slot_lane[key_count[0] ^ 1'b1]];
+  jtx_clock_gate u_gate_group (.clk(clk), .enable(accept), .test_enable(test_enable), .gated_clock(group_clock));
+
+  always_ff @(posedge group_clock) begin
+    s_lane_valid <= in_valid;
+    s_key <= lane_key;
+    s_key_bad <= lane_key_bad;
+    for (int i = 0; i < ITEM_LANES; i++) s_lane_slot[i] <= key_rank[i][0];
+    s_push <= lane_push;
+    s_link <= lane_link;
+    s_top_kind <= lane_top_kind;
+    s_top_index <= lane_top_index;
+    s_level_after <= lane_level_after;
+    s_open <= lane_open;
+    s_fresh_at <= lane_end;
+    s_level <= group_level;
+    s_fresh <= group_fresh;
+    s_last_lane <= group_last_lane;
+    s_slot_present <= slot_present;
+    s_slot_lane <= slot_lane;
+    s_slot_matcher <= {!key_toggle, key_toggle};
+    s_slot_name <= slot_name;
+    s_slot_hash <= slot_hash;
+    s_parent_hash <= s_slot_hash[s_last_slot];
+    s_parent_bad <= s_key_bad[s_slot_lane[s_last_slot]];
+    s_last_slot <= slot_present[1];
+    if (lane_message_start != '0) root_latched <= root_schema;
+  end
+
+  // pushes that stay on the stack, and the four entries under the new top, are only needed
+  // when the group completes, late in the pass
+  logic [ITEM_LANES-1:0] s_open;
+  logic [ITEM_LANES-1:0] s_survive;
+  logic [1:0] s_window_from [4];
+  logic [1:0] s_window_index [4];
+
+  always_comb begin
+    logic [1:0] pushed_lane [9];
+    logic [8:0] pushed_valid;
+    for (int l = 0; l < 9; l++) pushed_lane[l] = '0;
+    pushed_valid = '0;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      if (s_open[i]) begin
+        pushed_valid[s_level_after[i]] = 1'b1;
+        pushed_lane[s_level_after[i]] = 2'(i);
+      end
+      if (s_fresh_at[i]) pushed_valid = '0;
+    end
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      s_survive[i] = s_open[i] && pushed_valid[s_level_after[i]] && pushed_lane[s_level_after[i]] == 2'(i)
+                  && s_level_after[i] <= s_level;
+    end
+    for (int k = 0; k < 4; k++) begin
+      int target;
+      target = int'(s_level) - k;
+      if (target >= 1 && pushed_valid[target]) begin
+        s_window_from[k] = FROM_LANE;
+        s_window_index[k] = pushed_lane[target];
+      end else if (s_fresh || target > BASE_LEVEL) begin
+        s_window_from[k] = FROM_NONE;
+        s_window_index[k] = '0;
+      end else if (target >= 1) begin
+        s_window_from[k] = FROM_WINDOW;
+        s_window_index[k] = 2'(BASE_LEVEL - target);
+      end else begin
+        s_window_from[k] = FROM_DEEP;
+        s_window_index[k] = 2'(-target);
       end
     end
   end
 
-  // scope stack: four banks by depth, so the four entries below the top are in different banks
+  // scope stack: the four entries under the top in registers, the rest in four banks by depth
+  scope_t window [4];
   scope_t stack [4][8];
   logic [5:0] depth;
-  scope_t window [4];
-
-  scope_t bank_read [4];
+  scope_t deep [4];
 
   always_comb begin
     logic [5:0] lowest;
-    lowest = depth - 6'd4;
+    scope_t bank_read [4];
+    lowest = depth - 6'd8;
     for (int b = 0; b < 4; b++) begin
       logic [1:0] offset;
       logic [5:0] address;
@@ -292,53 +373,74 @@ module jtx_dispatch
     end
     for (int k = 0; k < 4; k++) begin
       logic [5:0] address;
-      address = depth - 6'(k + 1);
-      window[k] = bank_read[address[1:0]];
+      address = depth - 6'(k + 5);
+      deep[k] = bank_read[address[1:0]];
     end
   end
 
   // scope map
-  logic map_valid [SCOPE_ENTRIES];
+  logic [SCOPE_ENTRIES-1:0] map_valid;
   logic [9:0] map_tag [SCOPE_ENTRIES];
   logic [SCHEMA_BITS-1:0] map_child [SCOPE_ENTRIES];
 
-  always_ff @(posedge clk) begin
-    if (scope_write) begin
-      map_valid[scope_index] <= scope_entry[31];
-      map_tag[scope_index] <= scope_entry[25:16];
-      map_child[scope_index] <= scope_entry[7:0];
+  for (genvar e = 0; e < SCOPE_ENTRIES; e++) begin : g_map
+    logic entry_clock;
+    logic valid;
+    logic [9:0] tag;
+    logic [SCHEMA_BITS-1:0] child;
+    jtx_clock_gate u_gate (.clk(clk), .enable(scope_write && scope_index == 6'(e)), .test_enable(test_enable),
+                           .gated_clock(entry_clock));
+    always_ff @(posedge entry_clock) begin
+      valid <= scope_entry[31];
+      tag <= scope_entry[25:16];
+      child <= scope_entry[7:0];
     end
+    assign map_valid[e] = valid;
+    assign map_tag[e] = tag;
+    assign map_child[e] = child;
   end
 
   assign scope_read_entry = {map_valid[scope_read_index], 5'b0, map_tag[scope_read_index], 8'b0,
                              map_child[scope_read_index]};
 
-  // pass over the group: every lane before the cursor is done, one link a pass
-  logic [ITEM_LANES-1:0] first_link;
-  logic [1:0] link_lane;
+  // a pass runs from the cursor up to the first link, whose result the next pass uses
+  logic [1:0] pass_end;
+  logic [ITEM_LANES-1:0] lanes_left;
 
   always_comb begin
-    link_lane = '0;
+    pass_end = s_last_lane;
     for (int i = ITEM_LANES - 1; i >= 0; i--) begin
-      first_link[i] = s_link[i] && 3'(i) >= s_cursor;
-      if (first_link[i]) link_lane = 2'(i);
+      lanes_left[i] = 3'(i) >= s_cursor;
+      if (s_link[i] && lanes_left[i] && 2'(i) < s_last_lane) pass_end = 2'(i);
     end
   end
 
-  // values of the lanes before the link, which are all the link needs
+  scope_t pass_value_q [ITEM_LANES];
+  scope_t lane_scope [ITEM_LANES];
+  scope_t early_value [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_done;
+  logic stopped;
   scope_t parent_scope;
 
   always_comb begin
     scope_t values [ITEM_LANES];
     values = '{default: '0};
+    stopped = 1'b0;
     parent_scope = '0;
     for (int i = 0; i < ITEM_LANES; i++) begin
       scope_t top;
-      top = window[s_top_index[i]];
-      for (int j = 0; j < i; j++) begin
-        if (s_top_from_lane[i] && s_top_index[i] == 2'(j)) top = values[j];
+      case (s_top_kind[i])
+        TOP_WINDOW: top = window[s_top_index[i]];
+        TOP_LANE: top = pass_value_q[s_top_index[i]];
+        TOP_ROOT: top = '{state: SCOPE_KNOWN, schema: root_latched};
+        default: top = '{state: SCOPE_UNKNOWN, schema: '0};
+      endcase
+      lane_scope[i] = top;
+      if (s_lane_valid[i] && lanes_left[i] && s_key[i] && !s_key_bad[i] && top.state == SCOPE_WAIT) begin
+        stopped = 1'b1;
       end
-      if (3'(i) < s_cursor) begin
+      lane_done[i] = s_valid && s_lane_valid[i] && lanes_left[i] && 2'(i) <= pass_end && !stopped;
+      if (!lanes_left[i]) begin
         values[i] = pass_value_q[i];
       end else begin
         case (s_push[i])
@@ -347,20 +449,23 @@ module jtx_dispatch
           default: values[i] = '{state: SCOPE_UNKNOWN, schema: '0};
         endcase
       end
-      if (2'(i) == link_lane) parent_scope = top;
+      if (2'(i) == pass_end) parent_scope = top;
     end
+    early_value = values;
   end
 
   // parent key of the link
+  logic link_now;
   logic parent_in_group;
   logic [15:0] parent_hash;
   logic parent_bad;
 
-  assign parent_in_group = link_lane != '0;
-  assign parent_hash = parent_in_group ? s_slot_hash[s_lane_slot[link_lane - 2'd1]] : s_parent_hash;
-  assign parent_bad = parent_in_group ? s_key_bad[link_lane - 2'd1] : s_parent_bad;
+  assign link_now = s_link[pass_end] && lane_done[pass_end];
+  assign parent_in_group = pass_end != '0;
+  assign parent_hash = parent_in_group ? s_slot_hash[s_lane_slot[pass_end - 2'd1]] : s_parent_hash;
+  assign parent_bad = parent_in_group ? s_key_bad[pass_end - 2'd1] : s_parent_bad;
 
-  // scope map lookup
+  // scope map lookup, every entry compared at once
   logic [15:0] parent_schema_hash;
   logic [15:0] link_hash;
   logic map_hit;
@@ -369,8 +474,17 @@ module jtx_dispatch
   jtx_schema_hash u_schema_hash (.schema(parent_scope.schema), .hash(parent_schema_hash));
 
   assign link_hash = parent_schema_hash ^ parent_hash;
-  assign map_hit = map_valid[link_hash[5:0]] && map_tag[link_hash[5:0]] == link_hash[15:6];
-  assign map_schema = map_child[link_hash[5:0]];
+
+  always_comb begin
+    map_hit = 1'b0;
+    map_schema = '0;
+    for (int e = 0; e < SCOPE_ENTRIES; e++) begin
+      if (map_valid[e] && map_tag[e] == link_hash[15:6] && link_hash[5:0] == 6'(e)) begin
+        map_hit = 1'b1;
+        map_schema = map_schema | map_child[e];
+      end
+    end
+  end
 
   // the parent's own result, when it is already here
   logic [3:0] issue_count [MATCHERS];
@@ -396,7 +510,7 @@ module jtx_dispatch
   logic link_wait;
 
   // the parent is issued in this pass when it sits in the group at or after the cursor
-  assign parent_issued_now = parent_in_group && 3'(link_lane) > s_cursor;
+  assign parent_issued_now = parent_in_group && 3'(pass_end) > s_cursor;
 
   always_comb begin
     link_wait = 1'b0;
@@ -410,56 +524,22 @@ module jtx_dispatch
         link_value = incoming_last[0] ? incoming_scope[0] : incoming_scope[1];
       end else begin
         link_value = '{state: SCOPE_WAIT, schema: '0};
-        link_wait = 1'b1;
+        link_wait = link_now;
       end
     end
   end
 
-  // full pass with the link result
-  scope_t pass_value [ITEM_LANES];
-  scope_t lane_scope [ITEM_LANES];
-  logic [ITEM_LANES-1:0] lane_done;
+  scope_t kept_value [ITEM_LANES];
   logic group_done;
-  logic link_done;
-  logic link_taken;
 
   always_comb begin
-    logic stopped;
-    scope_t values [ITEM_LANES];
-    values = '{default: '0};
-    stopped = 1'b0;
-    link_taken = 1'b0;
-    link_done = 1'b0;
     for (int i = 0; i < ITEM_LANES; i++) begin
-      scope_t top;
-      top = window[s_top_index[i]];
-      for (int j = 0; j < i; j++) begin
-        if (s_top_from_lane[i] && s_top_index[i] == 2'(j)) top = values[j];
-      end
-      lane_scope[i] = top;
-      if (s_lane_valid[i] && 3'(i) >= s_cursor) begin
-        if (s_link[i] && link_taken) stopped = 1'b1;
-        if (s_key[i] && !s_key_bad[i] && top.state == SCOPE_WAIT) stopped = 1'b1;
-      end
-      lane_done[i] = s_valid && s_lane_valid[i] && 3'(i) >= s_cursor && !stopped;
-      if (3'(i) < s_cursor) begin
-        values[i] = pass_value_q[i];
-      end else begin
-        case (s_push[i])
-          PUSH_ROOT: values[i] = '{state: SCOPE_KNOWN, schema: root_latched};
-          PUSH_LINK: values[i] = link_value;
-          PUSH_COPY: values[i] = top;
-          default: values[i] = '{state: SCOPE_UNKNOWN, schema: '0};
-        endcase
-      end
-      if (lane_done[i] && s_link[i]) begin
-        link_taken = 1'b1;
-        link_done = 1'b1;
-      end
+      kept_value[i] = resolve && early_value[i].state == SCOPE_WAIT ? resolve_scope : early_value[i];
     end
-    group_done = s_valid && !stopped;
-    pass_value = values;
+    if (s_push[pass_end] == PUSH_LINK) kept_value[pass_end] = link_value;
   end
+
+  assign group_done = lane_done[s_last_lane];
 
   // key issue
   logic [1:0] slot_issue;
@@ -472,19 +552,18 @@ module jtx_dispatch
       issue_name_hash[m] = '0;
       issue_name[m] = '0;
     end
+    // the data goes out whether or not the key issues, since a matcher takes it only when valid
     for (int k = 0; k < 2; k++) begin
       logic m;
       scope_t scope;
       m = s_slot_matcher[k];
       scope = lane_scope[s_slot_lane[k]];
       slot_issue[k] = s_slot_present[k] && lane_done[s_slot_lane[k]];
-      if (slot_issue[k]) begin
-        issue_valid[m] = 1'b1;
-        issue_null[m] = s_key_bad[s_slot_lane[k]] || scope.state != SCOPE_KNOWN;
-        issue_schema[m] = scope.schema;
-        issue_name_hash[m] = s_slot_hash[k];
-        issue_name[m] = s_slot_name[k];
-      end
+      issue_null[m] = s_key_bad[s_slot_lane[k]] || scope.state != SCOPE_KNOWN;
+      issue_schema[m] = scope.schema;
+      issue_name_hash[m] = s_slot_hash[k];
+      issue_name[m] = s_slot_name[k];
+      if (slot_issue[k]) issue_valid[m] = 1'b1;
     end
   end
 
@@ -508,8 +587,9 @@ module jtx_dispatch
     end
   end
 
-  // a new wait can only start once the entries of the old one have left the stack
-  assign resolve = wait_active && incoming_wait != '0 && !(link_wait && link_done);
+  // a miss can only happen once the entries of the old wait have left the stack, so the rewrite
+  // below touches every waiting entry except the new link's own value
+  assign resolve = wait_active && incoming_wait != '0;
   assign resolve_scope = incoming_wait[0] ? incoming_scope[0] : incoming_scope[1];
 
   always_ff @(posedge clk) begin
@@ -530,7 +610,7 @@ module jtx_dispatch
       end else if (incoming_last != '0) begin
         last_result_valid <= 1'b1;
       end
-      if (link_wait && link_done) begin
+      if (link_wait) begin
         wait_active <= 1'b1;
       end else if (resolve) begin
         wait_active <= 1'b0;
@@ -546,10 +626,10 @@ module jtx_dispatch
     if (!any_issue && incoming_last != '0) begin
       last_result_scope <= incoming_last[0] ? incoming_scope[0] : incoming_scope[1];
     end
-    if (link_wait && link_done) begin
+    if (link_wait) begin
       if (parent_issued_now) begin
-        wait_matcher <= s_slot_matcher[s_lane_slot[link_lane - 2'd1]];
-        wait_index <= issue_count[s_slot_matcher[s_lane_slot[link_lane - 2'd1]]];
+        wait_matcher <= s_slot_matcher[s_lane_slot[pass_end - 2'd1]];
+        wait_index <= issue_count[s_slot_matcher[s_lane_slot[pass_end - 2'd1]]];
       end else begin
         wait_matcher <= last_issue_matcher;
         wait_index <= last_issue_index;
@@ -559,8 +639,22 @@ module jtx_dispatch
 
   // group completion and stack update
   logic [5:0] base_depth;
+  scope_t next_window [4];
 
   assign base_depth = s_fresh ? 6'd0 : depth;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      scope_t value;
+      case (s_window_from[k])
+        FROM_WINDOW: value = window[s_window_index[k]];
+        FROM_DEEP: value = deep[s_window_index[k]];
+        default: value = '0;
+      endcase
+      if (resolve && value.state == SCOPE_WAIT) value = resolve_scope;
+      next_window[k] = s_window_from[k] == FROM_LANE ? kept_value[s_window_index[k]] : value;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -586,84 +680,196 @@ module jtx_dispatch
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ITEM_LANES; i++) begin
-      scope_t value;
-      value = pass_value[i];
-      if (resolve && value.state == SCOPE_WAIT) value = resolve_scope;
-      if (lane_done[i]) pass_value_q[i] <= value;
-      else if (resolve && pass_value_q[i].state == SCOPE_WAIT) pass_value_q[i] <= resolve_scope;
+      if (lane_done[i]) begin
+        pass_value_q[i] <= kept_value[i];
+      end else if (resolve && pass_value_q[i].state == SCOPE_WAIT) begin
+        pass_value_q[i] <= resolve_scope;
+      end
     end
-
-    for (int b = 0; b < 4; b++) begin
-      for (int r = 0; r < 8; r++) begin
-        logic written;
-        written = 1'b0;
-        for (int i = 0; i < ITEM_LANES; i++) begin
-          logic [5:0] address;
-          scope_t value;
-          address = base_depth + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
-          value = pass_value[i];
-          if (resolve && value.state == SCOPE_WAIT) value = resolve_scope;
-          if (group_done && s_survive[i] && address[1:0] == 2'(b) && address[4:2] == 3'(r)) begin
-            stack[b][r] <= value;
-            written = 1'b1;
-          end
-        end
-        if (!written && resolve && stack[b][r].state == SCOPE_WAIT) stack[b][r] <= resolve_scope;
+    for (int k = 0; k < 4; k++) begin
+      if (group_done) begin
+        window[k] <= next_window[k];
+      end else if (resolve && window[k].state == SCOPE_WAIT) begin
+        window[k] <= resolve_scope;
       end
     end
   end
 
-  // number queues, one a converter
+  // pushes reach the banks a cycle after their group completes: the window holds the top four
+  // entries, and the banks are read only below them
+  logic [ITEM_LANES-1:0] store_valid;
+  logic [4:0] store_address [ITEM_LANES];
+  scope_t store_value [ITEM_LANES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid <= '0;
+    end else begin
+      store_valid <= s_survive & {ITEM_LANES{group_done}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      logic [5:0] address;
+      address = base_depth + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
+      if (group_done) begin
+        store_address[i] <= address[4:0];
+        store_value[i] <= kept_value[i];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      logic [ITEM_LANES-1:0] lane_write;
+      logic write;
+      logic rewrite;
+      logic entry_clock;
+      scope_t written;
+      scope_t entry;
+
+      always_comb begin
+        written = '0;
+        for (int i = 0; i < ITEM_LANES; i++) begin
+          lane_write[i] = store_valid[i] && store_address[i] == 5'(4 * r + b);
+          if (lane_write[i]) written = store_value[i];
+        end
+      end
+
+      assign write = lane_write != '0;
+      assign rewrite = resolve && (write ? written.state : entry.state) == SCOPE_WAIT;
+
+      jtx_clock_gate u_gate (.clk(clk), .enable(write || rewrite), .test_enable(test_enable),
+                             .gated_clock(entry_clock));
+
+      always_ff @(posedge entry_clock) begin
+        entry <= rewrite ? resolve_scope : written;
+      end
+      assign stack[b][r] = entry;
+    end
+  end
+
+  // numbers wait a cycle in registers of their own before the queues
+  logic [ITEM_LANES-1:0] stage_valid;
+  logic [ITEM_LANES-1:0] stage_unit;
+  logic [ITEM_LANES-1:0] stage_second;
+  logic [79:0] stage_digits [ITEM_LANES];
+  logic [ITEM_LANES-1:0] stage_negative;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= lane_convert & {ITEM_LANES{accept}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      for (int i = 0; i < ITEM_LANES; i++) begin
+        stage_unit[i] <= number_toggle ^ number_rank[i][0];
+        stage_second[i] <= number_rank[i][1];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_stage
+    logic stage_clock;
+    logic [79:0] digits;
+    logic negative;
+    jtx_clock_gate u_gate (.clk(clk), .enable(accept && lane_convert[i]), .test_enable(test_enable),
+                           .gated_clock(stage_clock));
+    always_ff @(posedge stage_clock) begin
+      digits <= in_item[i].text[79:0];
+      negative <= in_item[i].flags[0];
+    end
+    assign stage_digits[i] = digits;
+    assign stage_negative[i] = negative;
+  end
+
+  // number queues, one a converter; room is taken at accept, entries are filled from the stage
   logic [QUEUE_BITS:0] queue_count [CONVERTERS];
   logic [CONVERTERS-1:0] queue_room;
 
   for (genvar c = 0; c < CONVERTERS; c++) begin : g_queue
     logic [79:0] queue_digits [NUMBER_DEPTH];
-    logic queue_negative [NUMBER_DEPTH];
+    logic [NUMBER_DEPTH-1:0] queue_negative;
     logic [QUEUE_BITS-1:0] write_pointer;
     logic [QUEUE_BITS-1:0] read_pointer;
+    logic [QUEUE_BITS:0] filled;
+    logic [1:0] reserve_count;
     logic [1:0] write_count;
-    logic [1:0] write_lane [2];
+    logic [ITEM_LANES-1:0] write_lane [2];
     logic pop;
 
     always_comb begin
-      write_count = '0;
-      write_lane[0] = '0;
-      write_lane[1] = '0;
+      reserve_count = '0;
       for (int i = 0; i < ITEM_LANES; i++) begin
-        if (lane_convert[i] && (number_toggle ^ number_rank[i][0]) == 1'(c)) begin
-          write_lane[write_count[0]] = 2'(i);
-          write_count = write_count + 2'd1;
+        if (accept && lane_convert[i] && (number_toggle ^ number_rank[i][0]) == 1'(c)) begin
+          reserve_count = reserve_count + 2'd1;
         end
       end
-      if (!accept) write_count = '0;
+      write_count = '0;
+      for (int w = 0; w < 2; w++) begin
+        for (int i = 0; i < ITEM_LANES; i++) begin
+          write_lane[w][i] = stage_valid[i] && stage_unit[i] == 1'(c) && stage_second[i] == 1'(w);
+        end
+        if (write_lane[w] != '0) write_count = write_count + 2'd1;
+      end
+    end
+
+    for (genvar e = 0; e < NUMBER_DEPTH; e++) begin : g_entry
+      logic write;
+      logic entry_clock;
+      logic [QUEUE_BITS-1:0] offset;
+      logic [79:0] digits;
+      logic negative;
+      logic [79:0] new_digits;
+      logic new_negative;
+
+      assign offset = QUEUE_BITS'(e) - write_pointer;
+      assign write = 2'(offset) < write_count;
+
+      always_comb begin
+        new_digits = '0;
+        new_negative = 1'b0;
+        for (int i = 0; i < ITEM_LANES; i++) begin
+          if (write_lane[offset[0]][i]) begin
+            new_digits = new_digits | stage_digits[i];
+            new_negative = new_negative | stage_negative[i];
+          end
+        end
+      end
+
+      jtx_clock_gate u_gate (.clk(clk), .enable(write), .test_enable(test_enable), .gated_clock(entry_clock));
+
+      always_ff @(posedge entry_clock) begin
+        digits <= new_digits;
+        negative <= new_negative;
+      end
+      assign queue_digits[e] = digits;
+      assign queue_negative[e] = negative;
     end
 
     assign pop = number_valid[c] && number_ready[c];
-    assign number_valid[c] = queue_count[c] != '0;
+    assign number_valid[c] = filled != '0;
     assign number_digits[c] = queue_digits[read_pointer];
     assign number_negative[c] = queue_negative[read_pointer];
-
-    always_ff @(posedge clk) begin
-      for (int w = 0; w < 2; w++) begin
-        if (2'(w) < write_count) begin
-          queue_digits[write_pointer + QUEUE_BITS'(w)] <= in_item[write_lane[w]].text[79:0];
-          queue_negative[write_pointer + QUEUE_BITS'(w)] <= in_item[write_lane[w]].flags[0];
-        end
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer <= '0;
         read_pointer <= '0;
+        filled <= '0;
         queue_count[c] <= '0;
         queue_room[c] <= 1'b0;
       end else begin
         write_pointer <= write_pointer + QUEUE_BITS'(write_count);
         read_pointer <= read_pointer + QUEUE_BITS'(pop);
-        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(write_count) - (QUEUE_BITS+1)'(pop);
-        queue_room[c] <= queue_count[c] + (QUEUE_BITS+1)'(write_count) - (QUEUE_BITS+1)'(pop)
+        filled <= filled + (QUEUE_BITS+1)'(write_count) - (QUEUE_BITS+1)'(pop);
+        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(reserve_count) - (QUEUE_BITS+1)'(pop);
+        queue_room[c] <= queue_count[c] + (QUEUE_BITS+1)'(reserve_count) - (QUEUE_BITS+1)'(pop)
                        <= (QUEUE_BITS+1)'(NUMBER_DEPTH - 2);
       end
     end
@@ -704,8 +910,17 @@ module jtx_dispatch
     end
   end
 
-  // a group that may need a second pass or wait holds the input for a cycle
-  assign in_ready = !rst && (!s_valid || (s_simple && !wait_active)) && join_room && queue_room == '1
+  // a group takes the input only when the one before it ends in this pass
+  logic last_pass;
+
+  always_comb begin
+    last_pass = 1'b1;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      if (s_link[i] && lanes_left[i] && 2'(i) != s_last_lane) last_pass = 1'b0;
+    end
+  end
+
+  assign in_ready = !rst && (!s_valid || (last_pass && !wait_active)) && join_room && queue_room == '1
                  && credit_room == '1 && slot_request == '0;
   assign accept = in_ready && in_valid[0];
 

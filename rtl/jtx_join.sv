@@ -195,6 +195,7 @@ module jtx_join
   end
 
   assign next_count = count + COUNT_BITS'(push_count) - COUNT_BITS'(pop_count);
+  assign item_room = !rst && count <= COUNT_BITS'(ITEM_DEPTH - ITEM_LANES);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,14 +204,12 @@ module jtx_join
       read_bank <= '0;
       read_row <= '0;
       count <= '0;
-      item_room <= 1'b0;
     end else begin
       write_bank <= write_bank + 2'(push_count);
       if (3'(write_bank) + push_count >= 3'(BANKS)) write_row <= next_row(write_row);
       read_bank <= read_bank + 2'(pop_count);
       if (3'(read_bank) + pop_count >= 3'(BANKS)) read_row <= next_row(read_row);
       count <= next_count;
-      item_room <= next_count <= COUNT_BITS'(ITEM_DEPTH - ITEM_LANES);
     end
   end
 

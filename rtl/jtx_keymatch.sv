@@ -171,14 +171,21 @@ module jtx_keymatch
 
   assign stash_write = take_immediate && access_stash && access.write;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < STASH_ENTRIES; e++) begin
-      if (stash_write && access.address[4:0] == 5'(e)) begin
-        stash_valid[e] <= access.data[31];
-        stash_hash[e] <= access.data[22:9];
-        stash_index[e] <= access.data[8:0];
-      end
+  for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_stash
+    logic entry_clock;
+    logic valid;
+    logic [13:0] entry_hash;
+    logic [KEY_INDEX_BITS-1:0] index;
+    jtx_clock_gate u_gate (.clk(clk), .enable(stash_write && access.address[4:0] == 5'(e)),
+                           .test_enable(test_enable), .gated_clock(entry_clock));
+    always_ff @(posedge entry_clock) begin
+      valid <= access.data[31];
+      entry_hash <= access.data[22:9];
+      index <= access.data[8:0];
     end
+    assign stash_valid[e] = valid;
+    assign stash_hash[e] = entry_hash;
+    assign stash_index[e] = index;
   end
 
   logic [1:0] stash_hit;

@@ -293,9 +293,21 @@ class Writer:
                     self.value(schema, field, depth)
         self.items.append(Item(ITEM_OBJ_CLOSE))
 
-    def message(self, root, names=None, truncate=False, deep=0):
+    def message(self, root, names=None, truncate=False, deep=0, chain=0):
         start = len(self.items)
-        if deep:
+        if chain:
+            # every object's first key opens the next object: two lookups in most groups
+            self.items.append(Item(ITEM_OBJ_OPEN))
+            self.items.append(key_item(b"node"))
+            for _ in range(chain):
+                self.items.append(Item(ITEM_OBJ_OPEN))
+                self.items.append(key_item(b"next"))
+            self.items.append(Item(ITEM_OBJ_OPEN))
+            self.items.append(key_item(b"value"))
+            self.items.append(number_item(7))
+            for _ in range(chain + 2):
+                self.items.append(Item(ITEM_OBJ_CLOSE))
+        elif deep:
             self.items.append(Item(ITEM_OBJ_OPEN))
             self.items.append(key_item(b"node"))
             for level in range(deep):
@@ -422,6 +434,8 @@ def main():
     writer.message(1, [f"s{t}_field".encode() for t in SCALARS] * 3)
     writer.message(1, [f"r{t}_list".encode() for t in SCALARS])
     writer.message(1, deep=12)
+    for _ in range(6):
+        writer.message(1, chain=rng.randint(3, 14))
     writer.message(1, [b"from", b"to", b"node", b"lines", b"extra", b"odd", b"ghost", b"qty"])
     for _ in range(40):
         writer.message(1, truncate=rng.random() < 0.1)
@@ -433,6 +447,7 @@ def main():
     for _ in range(30):
         writer.message(rng.choice([1, 2, 3, 4, 5]), truncate=rng.random() < 0.1)
     writer.message(1, deep=9)
+    writer.message(1, chain=20)
     while writer.edges:
         writer.message(1, [f"s{t}_field".encode() for t in SCALARS if t not in (STRING, BYTES, BOOL)])
     items = writer.items

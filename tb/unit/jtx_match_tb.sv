@@ -79,7 +79,7 @@ module jtx_match_tb;
   logic [MATCHERS-1:0] access_error;
 
   jtx_dispatch u_dispatch (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .test_enable(test_enable),
     .in_item(in_item), .in_valid(in_valid), .in_ready(in_ready),
     .root_schema(root_schema),
     .scope_write(scope_write), .scope_index(scope_index), .scope_entry(scope_entry),
