@@ -70,14 +70,28 @@ module jtx_item_check
   logic [4:0]  text_length [ITEM_LANES];
   logic [6:0]  window_start [ITEM_LANES];
   logic [159:0] window [ITEM_LANES];
-  logic [831:0] text_flat;
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
   logic [ITEM_LANES-1:0] holds_nul;
 
-  always_comb begin
+  // byte shifter, high distance bit first, so each level keeps only the bytes still needed
+  function automatic logic [159:0] text_window(input logic [7:0] bytes [104], input logic [6:0] distance);
+    logic [7:0] level [104];
+    logic [159:0] result;
     for (int j = 0; j < 104; j++)
-      text_flat[8*j +: 8] = lane_text[j];
+      level[j] = bytes[j];
+    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
+      for (int j = 0; j < 104; j++) begin
+        if (distance[bit_index])
+          level[j] = j + (1 << bit_index) < 104 ? level[j + (1 << bit_index)] : 8'd0;
+      end
+    end
+    for (int j = 0; j < 20; j++)
+      result[8*j +: 8] = level[j];
+    return result;
+  endfunction
+
+  always_comb begin
     for (int k = 0; k < ITEM_LANES; k++) begin
       continued[k] = lane_start[k][5];
       start_offset[k] = continued[k] ? lane_carried_start[k] : lane_base[k] + {11'd0, lane_start[k][4:0]};
@@ -104,7 +118,7 @@ module jtx_item_check
         text_length[k] = piece_length[k];
         window_start[k] = {1'b0, lane_finish[k] - {1'b0, piece_length[k]}} + (lane_second[k] ? 7'd52 : 7'd0);
       end
-      window[k] = 160'(text_flat >> (8 * window_start[k]));
+      window[k] = text_window(lane_text, window_start[k]);
       holds_nul[k] = 1'b0;
       for (int j = 0; j < 16; j++) begin
         string_text[k][8*j +: 8] = 5'(j) < text_length[k] ? window[k][8*j +: 8] : 8'd0;
