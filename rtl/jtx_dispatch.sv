@@ -203,22 +203,36 @@ module jtx_dispatch
     end
   end
 
+  // level after each lane: the old top plus the opens less the closes since the last end,
+  // summed in parallel rather than lane after lane
   always_comb begin
-    logic [1:0] pushed_lane [9];
-    logic [8:0] pushed_valid;
-    logic [3:0] level;
-    logic fresh;
+    logic signed [3:0] change [ITEM_LANES];
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      change[i] = lane_open[i] ? 4'sd1 : lane_close[i] ? -4'sd1 : 4'sd0;
+    end
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      logic signed [3:0] sum;
+      sum = 4'sd0;
+      for (int j = 0; j <= i; j++) begin
+        logic restart;
+        restart = 1'b0;
+        for (int k = j; k <= i; k++) restart = restart | lane_end[k];
+        if (!restart) sum = sum + change[j];
+      end
+      lane_level_after[i] = 4'(BASE_LEVEL) + 4'(sum);
+    end
+    group_level = lane_level_after[ITEM_LANES-1];
+    group_fresh = lane_end != '0;
+  end
+
+  always_comb begin
     logic after_key;
     logic starting;
 
-    level = 4'(BASE_LEVEL);
-    fresh = 1'b0;
     after_key = previous_key;
     starting = message_start;
-    pushed_valid = '0;
     group_last_key = previous_key;
     group_last_lane = '0;
-    for (int l = 0; l < 9; l++) pushed_lane[l] = '0;
 
     for (int i = 0; i < ITEM_LANES; i++) begin
       lane_message_start[i] = in_valid[i] && starting;
@@ -233,17 +247,7 @@ module jtx_dispatch
         end else if (lane_object_open[i]) begin
           lane_push[i] = PUSH_COPY;
         end
-        level = level + 4'd1;
-        pushed_valid[level] = 1'b1;
-        pushed_lane[level] = 2'(i);
       end
-      if (lane_close[i]) level = level - 4'd1;
-      if (lane_end[i]) begin
-        level = 4'(BASE_LEVEL);
-        fresh = 1'b1;
-        pushed_valid = '0;
-      end
-      lane_level_after[i] = level;
       if (in_valid[i]) begin
         after_key = lane_key[i];
         starting = lane_end[i];
@@ -252,8 +256,6 @@ module jtx_dispatch
       end
     end
 
-    group_level = level;
-    group_fresh = fresh;
     group_ends_message = starting;
   end
 
@@ -269,6 +271,7 @@ module jtx_dispatch
   logic [1:0] s_top_kind [ITEM_LANES];
   logic [1:0] s_top_index [ITEM_LANES];
   logic [3:0] s_level_after [ITEM_LANES];
+  logic [ITEM_LANES-1:0] s_open;
   logic [ITEM_LANES-1:0] s_fresh_at;
   logic [3:0] s_level;
   logic s_fresh;
@@ -314,7 +317,6 @@ module jtx_dispatch
 
   // pushes that stay on the stack, and the four entries under the new top, are only needed
   // when the group completes, late in the pass
-  logic [ITEM_LANES-1:0] s_open;
   logic [ITEM_LANES-1:0] s_survive;
   logic [1:0] s_window_from [4];
   logic [1:0] s_window_index [4];
@@ -465,7 +467,7 @@ module jtx_dispatch
   assign parent_hash = parent_in_group ? s_slot_hash[s_lane_slot[pass_end - 2'd1]] : s_parent_hash;
   assign parent_bad = parent_in_group ? s_key_bad[pass_end - 2'd1] : s_parent_bad;
 
-  // scope map lookup, every entry compared at once
+  // scope map lookup
   logic [15:0] parent_schema_hash;
   logic [15:0] link_hash;
   logic map_hit;
@@ -474,17 +476,8 @@ module jtx_dispatch
   jtx_schema_hash u_schema_hash (.schema(parent_scope.schema), .hash(parent_schema_hash));
 
   assign link_hash = parent_schema_hash ^ parent_hash;
-
-  always_comb begin
-    map_hit = 1'b0;
-    map_schema = '0;
-    for (int e = 0; e < SCOPE_ENTRIES; e++) begin
-      if (map_valid[e] && map_tag[e] == link_hash[15:6] && link_hash[5:0] == 6'(e)) begin
-        map_hit = 1'b1;
-        map_schema = map_schema | map_child[e];
-      end
-    end
-  end
+  assign map_hit = map_valid[link_hash[5:0]] && map_tag[link_hash[5:0]] == link_hash[15:6];
+  assign map_schema = map_child[link_hash[5:0]];
 
   // the parent's own result, when it is already here
   logic [3:0] issue_count [MATCHERS];
@@ -508,6 +501,8 @@ module jtx_dispatch
   logic parent_issued_now;
   scope_t link_value;
   logic link_wait;
+  logic resolve;
+  scope_t resolve_scope;
 
   // the parent is issued in this pass when it sits in the group at or after the cursor
   assign parent_issued_now = parent_in_group && 3'(pass_end) > s_cursor;
@@ -578,8 +573,6 @@ module jtx_dispatch
   logic wait_matcher;
   logic [3:0] wait_index;
   logic [MATCHERS-1:0] incoming_wait;
-  logic resolve;
-  scope_t resolve_scope;
 
   always_comb begin
     for (int m = 0; m < MATCHERS; m++) begin
@@ -720,24 +713,32 @@ module jtx_dispatch
     end
   end
 
+  // a group's surviving pushes are at consecutive depths, so each bank takes at most one
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic bank_write;
+    logic [2:0] bank_row;
+    scope_t written;
+
+    always_comb begin
+      bank_write = 1'b0;
+      bank_row = '0;
+      written = '0;
+      for (int i = 0; i < ITEM_LANES; i++) begin
+        if (store_valid[i] && store_address[i][1:0] == 2'(b)) begin
+          bank_write = 1'b1;
+          bank_row = store_address[i][4:2];
+          written = store_value[i];
+        end
+      end
+    end
+
     for (genvar r = 0; r < 8; r++) begin : g_row
-      logic [ITEM_LANES-1:0] lane_write;
       logic write;
       logic rewrite;
       logic entry_clock;
-      scope_t written;
       scope_t entry;
 
-      always_comb begin
-        written = '0;
-        for (int i = 0; i < ITEM_LANES; i++) begin
-          lane_write[i] = store_valid[i] && store_address[i] == 5'(4 * r + b);
-          if (lane_write[i]) written = store_value[i];
-        end
-      end
-
-      assign write = lane_write != '0;
+      assign write = bank_write && bank_row == 3'(r);
       assign rewrite = resolve && (write ? written.state : entry.state) == SCOPE_WAIT;
 
       jtx_clock_gate u_gate (.clk(clk), .enable(write || rewrite), .test_enable(test_enable),
