@@ -1,6 +1,5 @@
 module jtx_stream_in #(
-  parameter int WIDTH = 289,
-  parameter int DEPTH = 4
+  parameter int WIDTH = 289
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -15,67 +14,53 @@ module jtx_stream_in #(
   input  logic             out_ready
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  logic [WIDTH-1:0] entries [2];
+  logic [1:0]       entry_valid;
+  logic             write_slot;
+  logic             read_slot;
+  logic             accept;
+  logic             pop;
+  logic [1:0]       count_next;
 
-  logic [WIDTH-1:0] captured_data;
-  logic             captured_valid;
-  logic [WIDTH-1:0] entries [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic [POINTER_BITS:0]   count_next;
-  logic                    push;
-  logic                    pop;
-  logic                    accept;
-
-  // pin registers
+  // the pins load the two entries directly, so they are registered right behind the pins
   assign accept = pin_valid & pin_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      captured_valid <= 1'b0;
-    else
-      captured_valid <= accept;
-  end
+  assign pop = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
     if (accept)
-      captured_data <= pin_data;
+      entries[write_slot] <= pin_data;
   end
-
-  // queue behind the pin registers
-  assign push = captured_valid;
-  assign pop = out_valid & out_ready;
-  assign count_next = count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      entry_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
-      count <= count_next;
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
+      if (accept)
+        write_slot <= ~write_slot;
       if (pop)
-        read_pointer <= read_pointer + 1'b1;
+        read_slot <= ~read_slot;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (accept && write_slot == slot[0])
+          entry_valid[slot] <= 1'b1;
+        else if (pop && read_slot == slot[0])
+          entry_valid[slot] <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entries[write_pointer] <= captured_data;
-  end
+  assign out_valid = entry_valid[read_slot];
+  assign out_data = entries[read_slot];
 
-  assign out_valid = count != '0;
-  assign out_data = entries[read_pointer];
+  // ready is a flop, so it is raised only when an entry stays free after this cycle
+  assign count_next = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(accept) - 2'(pop);
 
-  // ready is a flop, so it must leave room for the beat in the pin registers and one more
   always_ff @(posedge clk) begin
     if (rst)
       pin_ready <= 1'b0;
     else
-      pin_ready <= allow && (count_next + {{POINTER_BITS{1'b0}}, accept} <= (POINTER_BITS + 1)'(DEPTH - 1));
+      pin_ready <= allow && count_next < 2'd2;
   end
 
 endmodule
