@@ -161,6 +161,7 @@ module jtx_slice_tb;
   longint core_reset_at = -1;
   int received_beats = 0;
   int received_records = 0;
+  longint progress = 0;
 
   always @(posedge clk_core) core_now <= core_now + 1;
   always @(posedge clk_ring) ring_now <= ring_now + 1;
@@ -359,7 +360,10 @@ module jtx_slice_tb;
   int capture_code;
   logic [31:0] frame_header;
 
+  int ring_trace = 0;
+
   initial begin
+    void'($value$plusargs("ring_trace=%d", ring_trace));
     for (int i = 0; i < SCHEDULE; i++) schedule_kind[i] = 0;
     for (int i = 0; i < 4; i++) captured_valid[i] = 1'b0;
   end
@@ -373,6 +377,11 @@ module jtx_slice_tb;
     kind = schedule_kind[slot];
     schedule_kind[slot] = 0;
     if (ring_out_valid === 1'b1) progress++;
+    if (ring_trace > 0 && (ring_in_valid || ring_out_valid !== 1'b0)) begin
+      $display("ring %0d: in %b %h out %b %h", ring_now, ring_in_valid, ring_in_data, ring_out_valid,
+               ring_out_data);
+      ring_trace--;
+    end
     if (monitors_on) begin
       if (kind == 0 && ring_out_valid !== 1'b0) begin
         fail($sformatf("ring_out_valid %b where no word is due (data %h)", ring_out_valid, ring_out_data));
@@ -481,7 +490,7 @@ module jtx_slice_tb;
         end
         ACTION_RING_RELEASE: begin
           pending_ring_release = 1'b1;
-          ring_idle(RING_RELEASE_CYCLES);
+          if (RING_RELEASE_CYCLES > 0) ring_idle(RING_RELEASE_CYCLES);
         end
         ACTION_CORE_RESET: begin
           ring_drive(1'b0, 32'h0, 0, 32'h0, 32'h0, 32'h0, 0, 0);
@@ -521,7 +530,6 @@ module jtx_slice_tb;
   // watchdog
 
   longint watchdog_ns = 1000000;
-  longint progress = 0;
   longint progress_seen = 0;
   longint progress_at = 0;
 
@@ -588,7 +596,8 @@ module jtx_slice_tb;
   string folder;
 
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;

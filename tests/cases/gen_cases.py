@@ -63,6 +63,8 @@ class Case:
             allow_field_records=False):
         data = text.encode("latin-1") if isinstance(text, str) else bytes(text)
         seen = bytearray(data)
+        # a last beat has its kept bytes from byte 0 on, so holes stay in the beats before it
+        holes = [offset for offset in holes if offset < (len(data) - 1) // BEAT * BEAT]
         for offset in holes:
             assert seen[offset] == 0x20, (self.name, offset)
         result = transcode(bytes(seen), self.schemas, root, self.message & 0xFFFF, self.scope)
@@ -422,10 +424,9 @@ def build_basic(rng):
     add(place("{", '"abcdefghijklmnop":1}', 9, 31))
     add(place("{", '"ports":[1,2,3]}', 11, 31))
     # bytes with tkeep low read as spaces, in a string too
-    text = '{ "id" : 5 , "name" : "a b c" , "origin" : { "city" : " " } }'
-    holes = [i for i, c in enumerate(text) if c == " "]
-    case.add(text, 1, holes=holes)
-    text = '{"name":"' + " " * 40 + '","id":7}' + " " * 30
+    text = '{ "id" : 5 , "name" : "a b c" , "origin" : { "city" : " " } , "qty" : 1 }   '
+    case.add(text, 1, holes=[i for i, c in enumerate(text) if c == " "])
+    text = '{"name":"' + " " * 60 + '","id":7}' + " " * 30
     case.add(text, 1, holes=[i for i, c in enumerate(text) if c == " "][::3])
     add('{"id":1}\t\r\n ')
     add(' \n{"name":"x"}')
