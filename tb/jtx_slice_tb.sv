@@ -429,19 +429,22 @@ module jtx_slice_tb;
   bit pending_ring_release = 1'b0;
   bit pending_core_release = 1'b0;
 
+  // ring inputs change 1 ns after the ring clock edge, so every simulator settles them
+  // before the next edge
   task automatic ring_drive(input logic valid, input logic [31:0] data, input int kind,
                             input logic [31:0] expected, input logic [31:0] mask,
                             input logic [31:0] alternative, input int position, input int flags);
     int slot;
     @(posedge clk_ring);
-    if (pending_ring_release) rst_ring_n <= 1'b1;
-    if (pending_core_release) rst_core_n <= 1'b1;
+    slot = int'((ring_now + RING_LATENCY + 1) % SCHEDULE);
+    #1ns;
+    if (pending_ring_release) rst_ring_n = 1'b1;
+    if (pending_core_release) rst_core_n = 1'b1;
     pending_ring_release = 1'b0;
     pending_core_release = 1'b0;
-    ring_in_valid <= valid;
-    ring_in_data <= valid ? data : 32'h0;
+    ring_in_valid = valid;
+    ring_in_data = valid ? data : 32'h0;
     if (kind != 0) begin
-      slot = int'((ring_now + RING_LATENCY + 1) % SCHEDULE);
       schedule_kind[slot] = kind;
       schedule_word[slot] = expected;
       schedule_mask[slot] = mask;
@@ -486,7 +489,7 @@ module jtx_slice_tb;
         end
         ACTION_RING_RESET: begin
           ring_drive(1'b0, 32'h0, 0, 32'h0, 32'h0, 32'h0, 0, 0);
-          rst_ring_n <= 1'b0;
+          rst_ring_n = 1'b0;
         end
         ACTION_RING_RELEASE: begin
           pending_ring_release = 1'b1;
@@ -494,7 +497,7 @@ module jtx_slice_tb;
         end
         ACTION_CORE_RESET: begin
           ring_drive(1'b0, 32'h0, 0, 32'h0, 32'h0, 32'h0, 0, 0);
-          rst_core_n <= 1'b0;
+          rst_core_n = 1'b0;
           core_reset_at = core_now;
           enable_sent = 1'b0;
         end
@@ -630,8 +633,9 @@ module jtx_slice_tb;
 
     // both resets for 8 ring cycles, then the ring monitor starts
     repeat (8) @(posedge clk_ring);
-    rst_core_n <= 1'b1;
-    rst_ring_n <= 1'b1;
+    #1ns;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
     repeat (8) @(posedge clk_ring);
     monitors_on = 1'b1;
 
