@@ -91,28 +91,40 @@ def trace_chains(design):
         for connection in connections:
             pin_net[connection] = net
     masters = {name: entry[0] for name, entry in design["components"].items()}
+
+    def reach(net):
+        # SI pins and ports behind a net, through buffers placed by the flow
+        scan_inputs, ports, stack, seen = [], [], [net], set()
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design["nets"][current]:
+                if inst == "PIN":
+                    ports.append(pin)
+                elif pin == "SI":
+                    scan_inputs.append(inst)
+                elif pin == "A" and masters.get(inst, "").startswith("BUF"):
+                    stack.append(pin_net.get((inst, "Y")))
+        return scan_inputs, ports
+
     chains = {}
     for index in range(17):
-        net = next((n for n, c in design["nets"].items() if ("PIN", f"scan_in[{index}]") in c), None)
+        net = pin_net.get(("PIN", f"scan_in[{index}]"))
         flops = []
         ended = False
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
-            connections = design["nets"][net]
-            if ("PIN", f"scan_out[{index}]") in connections and flops:
+            scan_inputs, ports = reach(net)
+            if f"scan_out[{index}]" in ports and flops:
                 ended = True
                 break
-            scan_inputs = [(inst, pin) for inst, pin in connections if pin == "SI"]
-            buffers = [(inst, pin) for inst, pin in connections
-                       if pin == "A" and masters.get(inst, "").startswith("BUF")]
-            if len(scan_inputs) == 1:
-                flops.append(scan_inputs[0][0])
-                net = pin_net.get((scan_inputs[0][0], "QN"))
-            elif len(scan_inputs) == 0 and len(buffers) == 1:
-                net = pin_net.get((buffers[0][0], "Y"))
-            else:
+            if len(scan_inputs) != 1:
                 break
+            flops.append(scan_inputs[0])
+            net = pin_net.get((scan_inputs[0], "QN"))
         chains[index] = (flops, ended)
     return chains
 

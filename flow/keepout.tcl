@@ -73,3 +73,6 @@ dict for {name inst} $members {
   $group addInst $inst
 }
 utl::info FLW 902 "south band: [dict size $members] port registers and buffers, [llength $port_buffers] port buffers in all"
+
+# scan_en waits for its own tree after the first placement
+[[$block findBTerm scan_en] getNet] setDoNotTouch 1

@@ -136,10 +136,42 @@ set lengths [lmap flops $chains { llength $flops }]
 utl::info FLW 904 "scan chains stitched by location, lengths $lengths"
 
 # scan_en tree: a BUFx4 for each 12 um tile of scan-enable pins, a BUFx8 for each 4 by 4 tiles
+# Buffers that placement's repair already put on scan_en are taken out first.
+proc enable_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend ::enable_buffers $inst
+      lappend sinks {*}[enable_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 set enable [[$block findBTerm scan_en] getNet]
+$enable setDoNotTouch 0
+set enable_buffers {}
+set sinks [enable_sinks $enable]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach buffer $enable_buffers {
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  if {$net ne "NULL" && $net ne $enable} {
+    odb::dbNet_destroy $net
+  }
+}
+
 set tile [expr {int(12 * $dbu)}]
 set leaves [dict create]
-foreach iterm [$enable getITerms] {
+foreach iterm $sinks {
   lassign [center [$iterm getInst]] x y
   dict lappend leaves "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
 }
@@ -158,7 +190,6 @@ dict for {key iterms} $leaves {
   set net [odb::dbNet_create $block "scan_en_leaf_${column}_$row"]
   [$leaf findITerm Y] connect $net
   foreach iterm $iterms {
-    $iterm disconnect
     $iterm connect $net
   }
   dict lappend branches "[expr {$column / 4}] [expr {$row / 4}]" $leaf
@@ -174,4 +205,4 @@ dict for {key leaf_buffers} $branches {
     [$leaf findITerm A] connect $net
   }
 }
-utl::info FLW 905 "scan_en tree: [dict size $branches] branch and [dict size $leaves] leaf buffers"
+utl::info FLW 905 "scan_en tree: [dict size $branches] branch and [dict size $leaves] leaf buffers for [llength $sinks] pins, [llength $enable_buffers] earlier buffers removed"
