@@ -532,7 +532,7 @@ module jtx_slice_tb;
 
   // watchdog
 
-  longint watchdog_ns = 1000000;
+  longint watchdog_ns = 500000;
   longint progress_seen = 0;
   longint progress_at = 0;
 
@@ -543,12 +543,12 @@ module jtx_slice_tb;
     finish_run();
   end
 
-  // no handshake and no ring word for 150,000 core cycles means a hang
+  // no handshake and no ring word for 50,000 core cycles means a hang
   always @(posedge clk_core) begin
     if (progress != progress_seen) begin
       progress_seen = progress;
       progress_at = core_now;
-    end else if (stream_on && core_now - progress_at > 150000) begin
+    end else if (stream_on && core_now - progress_at > 50000) begin
       fail("watchdog: no progress on any port");
       finish_run();
     end

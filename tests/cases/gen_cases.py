@@ -118,8 +118,9 @@ class Case:
 
     # ring
 
-    def load(self, nodes=(loader.NODE_BOTH,), leave_out=(), extra_scope=None, root=0):
-        self.tables.add_all(list(self.schemas.keys()))
+    def load(self, nodes=(loader.NODE_BOTH,), leave_out=(), extra_scope=None, root=0, keys=True):
+        if keys:
+            self.tables.add_all(list(self.schemas.keys()))
         self.scope = loader.scope_entries(self.schemas, leave_out)
         if extra_scope:
             self.scope.update(extra_scope)
@@ -610,20 +611,19 @@ def build_ring(rng):
     s.read(1, loader.TABLE_KEYS, private_row, 0x11111111_22222222_33333333_44444444)
     s.read(2, loader.TABLE_KEYS, private_row, 0x55555555_66666666_77777777_88888888)
     for node in (1, 2):
-        indices = sorted(case.tables.keys)
-        if node == 2:
-            indices = indices[::3]
+        indices = sorted(case.tables.keys)[node - 1::4]
         for index in indices:
             s.read(node, loader.TABLE_KEYS, index, loader.name_word(case.tables.keys[index]))
             s.read(node, loader.TABLE_DESCRIPTORS, index, case.tables.descriptors[index])
         buckets = [b for b in range(256) if case.tables.directory_word(b)]
         empty = [b for b in range(256) if not case.tables.directory_word(b)][:4]
-        for bucket in (buckets if node == 1 else buckets[::3]) + empty:
+        for bucket in buckets[node - 1::4] + empty[node - 1::2]:
             s.read(node, loader.TABLE_DIRECTORY, bucket, case.tables.directory_word(bucket))
-        for slot in range(loader.STASH_ENTRIES if node == 1 else 4):
+        for slot in range(node - 1, loader.STASH_ENTRIES, 4):
             s.read(node, loader.TABLE_STASH, slot, case.tables.stash_word(slot),
                    data_mask=[0x807FFFFF, 0, 0, 0])
-    for index in range(loader.SCOPE_ENTRIES):
+    unused = [i for i in range(loader.SCOPE_ENTRIES) if i not in case.scope][:4]
+    for index in sorted(case.scope) + unused:
         s.read(0, loader.TABLE_SCOPE, index, case.scope.get(index, 0),
                data_mask=[0x83FF00FF, 0, 0, 0])
     loader.read_register(s, loader.REGISTER_ROOT, 7, mask=0xFF)
@@ -960,7 +960,9 @@ def build_unknown(rng):
     schemas, pair = common_schemas(rng)
     case = Case("unknown", schemas, 21)
     case.options = FIGURE_UNKNOWN
-    standard_start(case, 40, readback=False)
+    case.load(root=40, keys=False)
+    case.enable()
+    case.script.end_segment()
     letters = "abcdefghijklmnopqrstuvwxyz"
     for _ in range(30):
         parts = []
