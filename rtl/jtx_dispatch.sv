@@ -459,23 +459,54 @@ module jtx_dispatch
   // parent key of the link
   logic link_now;
   logic parent_in_group;
-  logic [15:0] parent_hash;
   logic parent_bad;
 
   assign link_now = s_link[pass_end] && lane_done[pass_end];
   assign parent_in_group = pass_end != '0;
-  assign parent_hash = parent_in_group ? s_slot_hash[s_lane_slot[pass_end - 2'd1]] : s_parent_hash;
   assign parent_bad = parent_in_group ? s_key_bad[pass_end - 2'd1] : s_parent_bad;
 
-  // scope map lookup
-  logic [15:0] parent_schema_hash;
+  // scope map lookup: the hash of every lane's possible link is formed at once and the pass's
+  // own is picked after, which keeps the choice of lane off the loop through the map
+  logic [15:0] lane_link_hash [ITEM_LANES];
   logic [15:0] link_hash;
   logic map_hit;
   logic [SCHEMA_BITS-1:0] map_schema;
 
-  jtx_schema_hash u_schema_hash (.schema(parent_scope.schema), .hash(parent_schema_hash));
+  // the schema share of every stored scope, hashed straight from its register
+  logic [15:0] window_hash [4];
+  logic [15:0] value_hash [ITEM_LANES];
+  logic [15:0] root_hash;
 
-  assign link_hash = parent_schema_hash ^ parent_hash;
+  for (genvar k = 0; k < 4; k++) begin : g_window_hash
+    jtx_schema_hash u_schema_hash (.schema(window[k].schema), .hash(window_hash[k]));
+  end
+
+  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_value_hash
+    jtx_schema_hash u_schema_hash (.schema(pass_value_q[i].schema), .hash(value_hash[i]));
+  end
+
+  jtx_schema_hash u_root_hash (.schema(root_latched), .hash(root_hash));
+
+  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_link_hash
+    logic [15:0] schema_hash;
+    logic [15:0] key_hash;
+    always_comb begin
+      case (s_top_kind[i])
+        TOP_WINDOW: schema_hash = window_hash[s_top_index[i]];
+        TOP_LANE: schema_hash = value_hash[s_top_index[i]];
+        TOP_ROOT: schema_hash = root_hash;
+        default: schema_hash = '0;
+      endcase
+    end
+    if (i == 0) begin : g_first
+      assign key_hash = s_parent_hash;
+    end else begin : g_later
+      assign key_hash = s_slot_hash[s_lane_slot[i-1]];
+    end
+    assign lane_link_hash[i] = schema_hash ^ key_hash;
+  end
+
+  assign link_hash = lane_link_hash[pass_end];
   assign map_hit = map_valid[link_hash[5:0]] && map_tag[link_hash[5:0]] == link_hash[15:6];
   assign map_schema = map_child[link_hash[5:0]];
 
@@ -507,31 +538,36 @@ module jtx_dispatch
   // the parent is issued in this pass when it sits in the group at or after the cursor
   assign parent_issued_now = parent_in_group && 3'(pass_end) > s_cursor;
 
+  // everything but the map's answer is settled early, so the hit is the last choice made
+  logic link_lookup;
+  scope_t link_fallback;
+
+  assign link_lookup = parent_scope.state == SCOPE_KNOWN && !parent_bad;
+
   always_comb begin
-    link_wait = 1'b0;
-    link_value = '{state: SCOPE_UNKNOWN, schema: '0};
-    if (parent_scope.state == SCOPE_KNOWN && !parent_bad) begin
-      if (map_hit) begin
-        link_value = '{state: SCOPE_KNOWN, schema: map_schema};
-      end else if (!parent_issued_now && last_result_valid) begin
-        link_value = last_result_scope;
-      end else if (!parent_issued_now && incoming_last != '0) begin
-        link_value = incoming_last[0] ? incoming_scope[0] : incoming_scope[1];
-      end else begin
-        link_value = '{state: SCOPE_WAIT, schema: '0};
-        link_wait = link_now;
-      end
+    if (!link_lookup) begin
+      link_fallback = '{state: SCOPE_UNKNOWN, schema: '0};
+    end else if (!parent_issued_now && last_result_valid) begin
+      link_fallback = last_result_scope;
+    end else if (!parent_issued_now && incoming_last != '0) begin
+      link_fallback = incoming_last[0] ? incoming_scope[0] : incoming_scope[1];
+    end else begin
+      link_fallback = '{state: SCOPE_WAIT, schema: '0};
     end
   end
 
+  assign link_value = link_lookup && map_hit ? '{state: SCOPE_KNOWN, schema: map_schema} : link_fallback;
+  assign link_wait = link_now && !map_hit && link_fallback.state == SCOPE_WAIT;
+
   scope_t kept_value [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_is_link;
   logic group_done;
 
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       kept_value[i] = resolve && early_value[i].state == SCOPE_WAIT ? resolve_scope : early_value[i];
+      lane_is_link[i] = 2'(i) == pass_end && s_push[i] == PUSH_LINK;
     end
-    if (s_push[pass_end] == PUSH_LINK) kept_value[pass_end] = link_value;
   end
 
   assign group_done = lane_done[s_last_lane];
@@ -642,10 +678,11 @@ module jtx_dispatch
       case (s_window_from[k])
         FROM_WINDOW: value = window[s_window_index[k]];
         FROM_DEEP: value = deep[s_window_index[k]];
+        FROM_LANE: value = kept_value[s_window_index[k]];
         default: value = '0;
       endcase
-      if (resolve && value.state == SCOPE_WAIT) value = resolve_scope;
-      next_window[k] = s_window_from[k] == FROM_LANE ? kept_value[s_window_index[k]] : value;
+      if (resolve && value.state == SCOPE_WAIT && s_window_from[k] != FROM_LANE) value = resolve_scope;
+      next_window[k] = s_window_from[k] == FROM_LANE && lane_is_link[s_window_index[k]] ? link_value : value;
     end
   end
 
@@ -674,7 +711,7 @@ module jtx_dispatch
   always_ff @(posedge clk) begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       if (lane_done[i]) begin
-        pass_value_q[i] <= kept_value[i];
+        pass_value_q[i] <= lane_is_link[i] ? link_value : kept_value[i];
       end else if (resolve && pass_value_q[i].state == SCOPE_WAIT) begin
         pass_value_q[i] <= resolve_scope;
       end
@@ -708,7 +745,7 @@ module jtx_dispatch
       address = base_depth + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
       if (group_done) begin
         store_address[i] <= address[4:0];
-        store_value[i] <= kept_value[i];
+        store_value[i] <= lane_is_link[i] ? link_value : kept_value[i];
       end
     end
   end

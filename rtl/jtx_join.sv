@@ -130,6 +130,12 @@ module jtx_join
 
   // output lanes: each waits for its own result, one result a unit a cycle
   logic [JOIN_LANES-1:0] lane_key;
+  logic [JOIN_LANES-1:0] lane_valid;
+  rich_item_t [JOIN_LANES-1:0] lane_item;
+  logic load;
+
+  // the lanes go out through a register, loaded when it is empty or being taken
+  assign load = !out_valid[0] || out_ready;
 
   always_comb begin
     logic [MATCHERS-1:0] matcher_used;
@@ -150,24 +156,41 @@ module jtx_join
       end else begin
         ready = number_valid[entry.unit] && !converter_used[entry.unit];
       end
-      out_valid[j] = previous && ready && COUNT_BITS'(j) < count;
-      previous = out_valid[j];
-      if (out_valid[j] && entry.result) begin
+      lane_valid[j] = previous && ready && COUNT_BITS'(j) < count;
+      previous = lane_valid[j];
+      if (lane_valid[j] && entry.result) begin
         if (lane_key[j]) matcher_used[entry.unit] = 1'b1;
         else converter_used[entry.unit] = 1'b1;
       end
 
-      out_item[j].item = entry.item;
-      out_item[j].found = 1'b0;
-      out_item[j].descriptor = '0;
-      out_item[j].number = '0;
+      lane_item[j].item = entry.item;
+      lane_item[j].found = 1'b0;
+      lane_item[j].descriptor = '0;
+      lane_item[j].number = '0;
       if (entry.result && lane_key[j]) begin
-        out_item[j].found = result_head[entry.unit].found;
-        out_item[j].descriptor = result_head[entry.unit].descriptor;
+        lane_item[j].found = result_head[entry.unit].found;
+        lane_item[j].descriptor = result_head[entry.unit].descriptor;
       end
       if (entry.result && !lane_key[j]) begin
-        out_item[j].number = number[entry.unit];
+        lane_item[j].number = number[entry.unit];
       end
+    end
+  end
+
+  for (genvar j = 0; j < JOIN_LANES; j++) begin : g_out
+    logic out_clock;
+    rich_item_t held;
+    jtx_clock_gate u_gate (.clk(clk), .enable(load && lane_valid[j]), .test_enable(test_enable),
+                           .gated_clock(out_clock));
+    always_ff @(posedge out_clock) held <= lane_item[j];
+    assign out_item[j] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= '0;
+    end else if (load) begin
+      out_valid <= lane_valid;
     end
   end
 
@@ -175,7 +198,7 @@ module jtx_join
     key_pop = '0;
     number_pop = '0;
     for (int j = 0; j < JOIN_LANES; j++) begin
-      if (out_ready && out_valid[j] && lane_entry[j].result) begin
+      if (load && lane_valid[j] && lane_entry[j].result) begin
         if (lane_key[j]) key_pop[lane_entry[j].unit] = 1'b1;
         else number_pop[lane_entry[j].unit] = 1'b1;
       end
@@ -191,7 +214,7 @@ module jtx_join
     push_count = '0;
     pop_count = '0;
     for (int i = 0; i < ITEM_LANES; i++) push_count = push_count + 3'(push_valid[i]);
-    for (int j = 0; j < JOIN_LANES; j++) pop_count = pop_count + 3'(out_ready && out_valid[j]);
+    for (int j = 0; j < JOIN_LANES; j++) pop_count = pop_count + 3'(load && lane_valid[j]);
   end
 
   assign next_count = count + COUNT_BITS'(push_count) - COUNT_BITS'(pop_count);

@@ -60,18 +60,22 @@ module jtx_numconv
   logic accept;
   logic [3:0] occupancy;
   logic pop;
+  logic popped;
 
   assign accept = in_valid && in_ready;
   assign pop = out_valid && out_ready;
 
-  // credit for the output buffer, so the pipeline never stalls
+  // credit for the output buffer, so the pipeline never stalls; a pop is counted a cycle late
+  // to keep the join's decision out of this arithmetic
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
+      popped <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      occupancy <= occupancy + 4'(accept) - 4'(pop);
-      in_ready <= (occupancy + 4'(accept) - 4'(pop)) < 4'(OUTPUT_DEPTH);
+      popped <= pop;
+      occupancy <= occupancy + 4'(accept) - 4'(popped);
+      in_ready <= (occupancy + 4'(accept) - 4'(popped)) < 4'(OUTPUT_DEPTH);
     end
   end
 

@@ -388,6 +388,7 @@ module jtx_match_tb;
     logic [127:0] read_data;
     logic error;
     int restart_item;
+    int stream_start;
 
     if (!$value$plusargs("case=%s", folder)) folder = "build/match/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -452,6 +453,7 @@ module jtx_match_tb;
     // whole stream with accesses stealing lookup slots
     expect_item = 0;
     traffic = 1'b1;
+    stream_start = cycle;
     fork
       background(0);
       background(1);
@@ -461,8 +463,9 @@ module jtx_match_tb;
         traffic = 1'b0;
       end
     join
-    $display("stream done: %0d items, %0d keys (%0d found), %0d numbers, %0d keys timed, worst %0d cycles",
-             expect_item, checked_keys, checked_found, checked_numbers, bound_checked, worst_latency);
+    $display("stream done: %0d items in %0d cycles, %0d keys (%0d found), %0d numbers, %0d keys timed, worst %0d cycles",
+             expect_item, cycle - stream_start, checked_keys, checked_found, checked_numbers, bound_checked,
+             worst_latency);
 
     // core reset in mid-traffic, then restart at a message and read a table in the first cycle
     restart_item = 0;
