@@ -962,4 +962,11 @@ module jtx_dispatch
                  && credit_room == '1 && slot_request == '0;
   assign accept = in_ready && in_valid[0];
 
+  // the two key slots rely on it
+  always_ff @(posedge clk) begin
+    for (int i = 0; i + 1 < ITEM_LANES; i++) begin
+      if (!rst && accept) assert (!(lane_key[i] && lane_key[i+1])) else $error("keys in adjacent lanes");
+    end
+  end
+
 endmodule

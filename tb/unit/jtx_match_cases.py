@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Schema tables, item streams and expected lookups and conversions for the match testbench.
-
-The tables hold exactly 512 keys, with full buckets spilling into the stash and pairs of keys
-whose bucket and tag are equal, one in each bank. Every stored key is looked up in its own
-schema at least once and must be found.
-"""
+"""Schema tables of 512 keys, item streams and expected lookups and conversions for the match testbench."""
 
 import argparse
 import os
