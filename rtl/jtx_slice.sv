@@ -140,6 +140,7 @@ module jtx_slice
   jtx_dispatch u_dispatch (
     .clk               (clk_core),
     .rst               (rst_core),
+    .test_enable       (scan_en),
     .in_item           (token_lanes),
     .in_valid          (token_valid),
     .in_ready          (token_ready),
