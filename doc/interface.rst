@@ -483,6 +483,17 @@ key from that matcher, which frees the table port for the access.
      - stash
      - d0
 
+A response slot sent after a write reports done or error with zero data words. A read request
+addressed to node 3, a response slot addressed to node 3 and a frame with op 3 are passed on and
+ignored. A frame that ends before its fifth word completes with the error status. A node checks
+the table and address itself and answers a bad one with the error status without reaching the
+core.
+
+The tables hold unknown words after power-up, and no reset clears them. Before it sets
+CONTROL.enable, the host must write every row of both bucket directories, all 32 stash entries of
+each matcher and all 64 scope-map entries, with zero in every unused entry. Key-store and
+descriptor rows that no directory way or stash entry points to may stay unwritten.
+
 Registers
 ---------
 
