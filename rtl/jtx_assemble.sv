@@ -1,11 +1,12 @@
 module jtx_assemble
   import jtx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 6,
-  parameter int PATCH_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4,
+  parameter int PATCH_DEPTH = 4
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
   input  logic [SCHEMA_BITS-1:0]      root_schema,
 
   input  rich_item_t [JOIN_LANES-1:0] in_items,
@@ -33,20 +34,20 @@ module jtx_assemble
   output logic                        idle
 );
 
-  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  localparam int PATCH_BITS = $clog2(PATCH_DEPTH + 1);
   localparam logic [14:0] IMAGE_LIMIT = 15'd16384;
+  localparam int ARRAY_DEPTH = MAX_DEPTH / 2;
 
   localparam logic [1:0] LEVEL_OBJECT = 2'd0;
   localparam logic [1:0] LEVEL_PACKED = 2'd1;
   localparam logic [1:0] LEVEL_LIST = 2'd2;
 
-  // queued item, compacted from the rich item
+  // queued item
   // flags: KEY [0] bad name [1] found, STR [0] first [1] last,
   // NUM [0] usable for the last key's type [1] fraction, END [0] malformed
+  // pos: a key's start, else the item's stop
   typedef struct packed {
     item_kind_t kind;
-    logic [3:0] flags;
+    logic [2:0] flags;
     logic [4:0] len;
     logic [15:0] pos;
     logic [127:0] payload;
@@ -58,36 +59,34 @@ module jtx_assemble
     logic [15:0] start;
     logic [7:0] owner;
     logic [7:0] child;
-    logic [3:0] scalar_type;
     logic repeated;
+    logic numeric;
+    logic text;
+    logic boolean;
+    logic message;
+    logic bad_type;
     logic [28:0] field;
     logic [2:0] tag_len;
   } key_t;
 
+  // open level: offset is the slot of an object or packed array, the field start of a list;
+  // encoded is the message's encoded length after the level's tag
   typedef struct packed {
     logic [1:0] kind;
     logic [7:0] schema;
-    logic [14:0] out_len;
-    logic [14:0] field_start;
-    logic [15:0] prev_tail;
-    logic [2:0] tag_len;
-    logic [28:0] field;
-    logic [3:0] scalar_type;
-    logic [15:0] key_start;
+    logic [14:0] encoded;
+    logic [14:0] offset;
   } level_t;
 
+  // open array
   typedef struct packed {
-    logic [14:0] offset;
-    logic [5:0] count;
-    logic [31:0] tag;
+    logic [28:0] field;
     logic [2:0] tag_len;
-    logic slot;
-    logic [7:0] slot_length;
-    logic [127:0] first;
-    logic [4:0] first_len;
-    logic [127:0] second;
-    logic [4:0] second_len;
-  } step_t;
+    logic boolean;
+    logic message;
+    logic [15:0] prev_tail;
+    logic [15:0] key_start;
+  } array_t;
 
   typedef struct packed {
     logic message;
@@ -102,21 +101,17 @@ module jtx_assemble
     key.found = token.flags[1];
     key.bad_name = token.flags[0];
     key.start = token.pos;
-    key.owner = token.payload[49:42];
-    key.child = token.payload[41:34];
-    key.scalar_type = token.payload[33:30];
-    key.repeated = token.payload[29];
     key.field = token.payload[28:0];
+    key.repeated = token.payload[29];
+    key.child = token.payload[37:30];
+    key.owner = token.payload[45:38];
+    key.numeric = token.payload[46];
+    key.text = token.payload[47];
+    key.boolean = token.payload[48];
+    key.message = token.payload[49];
+    key.bad_type = token.payload[50];
     key.tag_len = token.len[2:0];
     return key;
-  endfunction
-
-  function automatic logic numeric_type(logic [3:0] scalar_type);
-    return (scalar_type <= TYPE_SINT64) || (scalar_type == TYPE_ENUM);
-  endfunction
-
-  function automatic logic text_type(logic [3:0] scalar_type);
-    return (scalar_type == TYPE_STRING) || (scalar_type == TYPE_BYTES);
   endfunction
 
   function automatic logic [15:0] varint_of(logic [14:0] length);
@@ -134,7 +129,6 @@ module jtx_assemble
   token_t [JOIN_LANES-1:0] incoming;
   logic [3:0] last_key_type;
   logic [3:0] key_type;
-  logic [3:0] lane_key_type;
   logic first_item;
   logic first_item_next;
   logic [SCHEMA_BITS-1:0] message_schema;
@@ -145,16 +139,18 @@ module jtx_assemble
     key_type = last_key_type;
     first_item_next = first_item;
     schema_next = message_schema;
-    lane_key_type = last_key_type;
+    schema_seen = message_schema;
     for (int lane = 0; lane < JOIN_LANES; lane++) begin
       rich_item_t rich;
+      descriptor_t descriptor;
       logic [3:0] type_seen;
       logic zigzag;
       logic fits;
       rich = in_items[lane];
+      descriptor = rich.descriptor;
       type_seen = key_type;
       if (in_valid[lane] && rich.item.kind == ITEM_KEY)
-        key_type = rich.descriptor.scalar_type;
+        key_type = descriptor.scalar_type;
       schema_seen = first_item_next ? root_schema : schema_next;
       if (in_valid[lane]) begin
         schema_next = schema_seen;
@@ -168,29 +164,37 @@ module jtx_assemble
         default: fits = rich.number.fits_i64;
       endcase
       incoming[lane].kind = rich.item.kind;
-      incoming[lane].flags = rich.item.flags;
+      incoming[lane].flags = rich.item.flags[2:0];
       incoming[lane].len = rich.item.len;
       incoming[lane].pos = rich.item.stop;
       incoming[lane].payload = rich.item.text;
       case (rich.item.kind)
         ITEM_KEY: begin
-          incoming[lane].flags = {2'b00, rich.found, rich.item.flags[0] | rich.item.flags[1]};
+          incoming[lane].flags = {1'b0, rich.found, rich.item.flags[0] | rich.item.flags[1]};
           incoming[lane].pos = rich.item.start;
-          incoming[lane].payload = {78'd0, rich.descriptor.owner, rich.descriptor.child, rich.descriptor.scalar_type,
-                                    rich.descriptor.repeated, rich.descriptor.field};
-          if (rich.descriptor.field[28:25] != 4'd0)
+          incoming[lane].payload = '0;
+          incoming[lane].payload[28:0] = descriptor.field;
+          incoming[lane].payload[29] = descriptor.repeated;
+          incoming[lane].payload[37:30] = descriptor.child;
+          incoming[lane].payload[45:38] = descriptor.owner;
+          incoming[lane].payload[46] = descriptor.scalar_type <= TYPE_SINT64 || descriptor.scalar_type == TYPE_ENUM;
+          incoming[lane].payload[47] = descriptor.scalar_type == TYPE_STRING || descriptor.scalar_type == TYPE_BYTES;
+          incoming[lane].payload[48] = descriptor.scalar_type == TYPE_BOOL;
+          incoming[lane].payload[49] = descriptor.scalar_type == TYPE_MESSAGE;
+          incoming[lane].payload[50] = descriptor.scalar_type > TYPE_MESSAGE;
+          if (descriptor.field[28:25] != 4'd0)
             incoming[lane].len = 5'd5;
-          else if (rich.descriptor.field[24:18] != 7'd0)
+          else if (descriptor.field[24:18] != 7'd0)
             incoming[lane].len = 5'd4;
-          else if (rich.descriptor.field[17:11] != 7'd0)
+          else if (descriptor.field[17:11] != 7'd0)
             incoming[lane].len = 5'd3;
-          else if (rich.descriptor.field[10:4] != 7'd0)
+          else if (descriptor.field[10:4] != 7'd0)
             incoming[lane].len = 5'd2;
           else
             incoming[lane].len = 5'd1;
         end
         ITEM_NUM: begin
-          incoming[lane].flags = {2'b00, rich.item.flags[1], ~rich.item.flags[1] & ~rich.item.flags[2] & fits};
+          incoming[lane].flags = {1'b0, rich.item.flags[1], ~rich.item.flags[1] & ~rich.item.flags[2] & fits};
           incoming[lane].len = {1'b0, zigzag ? rich.number.zigzag_len : rich.number.varint_len};
           incoming[lane].payload = {48'd0, zigzag ? rich.number.zigzag : rich.number.varint};
         end
@@ -202,54 +206,54 @@ module jtx_assemble
           incoming[lane].len = 5'd0;
           incoming[lane].payload = {120'd0, schema_seen};
         end
-        ITEM_STR: begin
+        ITEM_STR, ITEM_END: begin
         end
         default: begin
           incoming[lane].len = 5'd0;
         end
       endcase
     end
-    lane_key_type = key_type;
   end
 
-  // item queue
-
+  // item queue; an entry stays unwritten for a cycle after its pop, so the
+  // writer reads the payload of a step straight from the queue
   token_t queue [QUEUE_DEPTH];
-  logic [QUEUE_BITS-1:0] queue_head;
-  logic [QUEUE_BITS-1:0] queue_tail;
-  logic [QUEUE_BITS:0] queue_count;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
+  logic [2:0] count_base;
   logic [1:0] push_count;
   logic [1:0] pop_count;
-  logic [QUEUE_BITS-1:0] head_next;
-  logic [QUEUE_BITS-1:0] tail_next;
+  logic take0;
+  logic take1;
 
-  function automatic logic [QUEUE_BITS-1:0] queue_step(logic [QUEUE_BITS-1:0] index, logic [1:0] amount);
-    logic [QUEUE_BITS:0] sum;
-    sum = index + amount;
-    if (sum >= QUEUE_DEPTH)
-      sum = sum - QUEUE_DEPTH;
-    return sum[QUEUE_BITS-1:0];
-  endfunction
+  assign push_count = in_ready ? 2'(in_valid[0]) + 2'(in_valid[1]) : 2'd0;
+  assign count_base = queue_count + 3'(push_count);
+  assign pop_count = 2'(take0) + 2'(take1);
 
-  always_comb begin
-    push_count = 2'd0;
-    if (in_ready) begin
-      for (int lane = 0; lane < JOIN_LANES; lane++)
-        push_count = push_count + in_valid[lane];
-    end
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic write_first;
+    logic write_second;
+    logic entry_clock;
+    token_t stored;
+
+    assign write_first = in_ready && in_valid[0] && queue_tail == 2'(e);
+    assign write_second = in_ready && in_valid[1] && queue_tail + 2'd1 == 2'(e);
+
+    jtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_first || write_second),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      stored <= write_first ? incoming[0] : incoming[1];
+
+    assign queue[e] = stored;
   end
 
-  assign tail_next = queue_step(queue_tail, push_count);
-  assign head_next = queue_step(queue_head, pop_count);
-
-  always_ff @(posedge clk) begin
-    if (in_ready && in_valid[0])
-      queue[queue_tail] <= incoming[0];
-    if (in_ready && in_valid[1])
-      queue[queue_step(queue_tail, 2'd1)] <= incoming[1];
-  end
-
-  // ready counts no pop, so it leaves room for two items a cycle ahead
+  // ready is registered from the exact count, with the pops of this cycle last
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= '0;
@@ -260,34 +264,37 @@ module jtx_assemble
       first_item <= 1'b1;
       message_schema <= '0;
     end else begin
-      queue_head <= head_next;
-      queue_tail <= tail_next;
-      queue_count <= queue_count + push_count - pop_count;
-      in_ready <= (queue_count + push_count) <= (QUEUE_DEPTH - 2);
+      queue_head <= queue_head + pop_count;
+      queue_tail <= queue_tail + push_count;
+      queue_count <= count_base - 3'(pop_count);
+      in_ready <= (count_base <= 3'd2) || (count_base == 3'd3 && take0) || (count_base == 3'd4 && take1);
       if (in_ready) begin
-        last_key_type <= lane_key_type;
+        last_key_type <= key_type;
         first_item <= first_item_next;
         message_schema <= schema_next;
       end
     end
   end
 
-  token_t head0;
-  token_t head1;
+  token_t item;
+  token_t next;
   logic have0;
   logic have1;
 
-  assign head0 = queue[queue_head];
-  assign head1 = queue[queue_step(queue_head, 2'd1)];
-  assign have0 = queue_count != 0;
-  assign have1 = queue_count > 1;
+  assign item = queue[queue_head];
+  assign next = queue[queue_head + 2'd1];
+  assign have0 = queue_count != 3'd0;
+  assign have1 = queue_count > 3'd1;
 
   // assembler state
 
   logic [5:0] depth;
   level_t top;
   level_t second;
-  level_t stack [MAX_DEPTH-2];
+  level_t stack_read;
+  logic [4:0] array_count;
+  array_t array_top;
+  array_t array_read;
   key_t key;
 
   logic [5:0] skip_depth;
@@ -308,6 +315,7 @@ module jtx_assemble
 
   logic [14:0] write_offset;
   logic [14:0] start_offset;
+  logic [14:0] encoded;
   logic [15:0] chain_head;
   logic [15:0] chain_tail;
 
@@ -318,48 +326,14 @@ module jtx_assemble
   logic room_checked;
   logic image_fits;
   logic buffer_fits;
-  logic [PATCH_BITS-1:0] patch_count;
+  logic [$clog2(PATCH_DEPTH + 3)-1:0] patch_count;
   logic patch_space;
   logic patch_done;
 
-  level_t stack_read;
-  logic [4:0] read_index;
-  logic [4:0] write_index;
-
-  assign read_index = depth[4:0] - 5'd3;
-  assign write_index = depth[4:0] - 5'd2;
-  assign stack_read = stack[read_index];
-
-  // step decision
-
-  logic skipping;
-  logic pair_key_value;
-  token_t subject;
-  key_t field_key;
-
-  assign skipping = (skip_depth != 6'd0) || skip_string;
-
-  function automatic logic value_kind(item_kind_t kind);
-    return kind inside {ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR, ITEM_OBJ_OPEN, ITEM_ARR_OPEN};
-  endfunction
-
-  function automatic logic neutral_kind(item_kind_t kind);
-    return kind inside {ITEM_KEY, ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR};
-  endfunction
-
-  assign pair_key_value = have1 && head0.kind == ITEM_KEY && value_kind(head1.kind) && !drop && !skipping &&
-                          !string_open && depth != 6'd0 && top.kind == LEVEL_OBJECT && room_wide;
-  assign subject = pair_key_value ? head1 : head0;
-  assign field_key = pair_key_value ? key_of(head0) : key;
-
   // next state
-  logic take0;
-  logic take1;
   logic stall;
   logic [5:0] depth_next;
-  level_t top_next;
-  level_t second_next;
-  logic stack_write;
+  logic key_load;
   key_t key_next;
   logic [5:0] skip_depth_next;
   logic skip_string_next;
@@ -376,12 +350,20 @@ module jtx_assemble
   logic [15:0] message_number_next;
   logic [14:0] write_offset_next;
   logic [14:0] start_offset_next;
+  logic [14:0] encoded_next;
   logic [15:0] chain_head_next;
   logic [15:0] chain_tail_next;
 
   // step outputs
   logic emit;
-  step_t step;
+  logic reserve;
+  logic wire_two;
+  logic [2:0] tag_len;
+  logic [28:0] tag_field;
+  logic [4:0] first_len;
+  logic [4:0] second_len;
+  logic [5:0] count;
+  logic [4:0] prefix_add;
   logic patch;
   patch_t patch_entry;
   logic record;
@@ -396,77 +378,48 @@ module jtx_assemble
   logic in_object;
   logic in_packed;
   logic in_list;
+  logic skipping;
   logic [1:0] name_problem;
   logic [3:0] escape_kind;
   logic array_escape;
   logic field_escape;
   logic push;
   level_t pushed;
-  logic pop_fold;
+  logic push_array;
+  array_t pushed_array;
+  logic pop;
+  logic pop_fill;
   logic pop_rewind;
   logic fill_slot;
-  logic reserve;
   logic rewind_needed;
   logic [14:0] slot_offset;
-  logic [2:0] tag_len;
-  logic [5:0] count;
-  logic [5:0] out_count;
-  logic bump;
-  logic [14:0] string_total;
-  logic [14:0] top_plus;
-  logic [4:0] pair_len;
   logic pair_elements;
   logic pair_pieces;
   logic pair_neutral;
   logic start_drop;
   logic [3:0] start_drop_kind;
   logic [3:0] start_drop_detail;
-  logic [15:0] fill_data;
-  logic fill_two;
-  logic [14:0] fill_offset;
+  logic [14:0] string_total;
+  logic string_last;
+  logic [14:0] close_length;
+  logic [14:0] rewind_offset;
+  logic [14:0] rewind_encoded;
 
-  // lengths and offsets for each kind of step, summed ahead of the decision
-  logic slot_kind;
-  logic [7:0] string_single;
-  logic [7:0] string_pair;
-  logic bump_single;
-  logic bump_pair;
-  logic [14:0] field_out;
-  logic [14:0] list_out;
-  logic [14:0] plain_out;
-  logic [14:0] pair_out;
-  logic [14:0] field_offset;
-  logic [14:0] list_offset;
-  logic [14:0] plain_offset;
-  logic [14:0] pair_offset;
-  logic [14:0] fold_out;
-  logic [14:0] unfold_out;
+  assign skipping = (skip_depth != 6'd0) || skip_string;
+  assign in_object = depth != 6'd0 && top.kind == LEVEL_OBJECT;
+  assign in_packed = depth != 6'd0 && top.kind == LEVEL_PACKED;
+  assign in_list = depth != 6'd0 && top.kind == LEVEL_LIST;
 
-  assign slot_kind = subject.kind inside {ITEM_STR, ITEM_OBJ_OPEN, ITEM_ARR_OPEN};
-  assign string_single = string_len[6:0] + subject.len;
-  assign string_pair = string_len[6:0] + subject.len + head1.len;
-  assign bump_single = string_open && string_len < 15'd128 && string_single[7];
-  assign bump_pair = string_open && string_len < 15'd128 && string_pair[7];
-  assign field_out = top.out_len + field_key.tag_len + slot_kind + subject.len;
-  assign list_out = top.out_len + top.tag_len + slot_kind + subject.len;
-  assign plain_out = top.out_len + subject.len + bump_single;
-  assign pair_out = top.out_len + subject.len + head1.len + bump_pair;
-  assign field_offset = write_offset + field_key.tag_len + {slot_kind, 2'b00} + subject.len;
-  assign list_offset = write_offset + top.tag_len + {slot_kind, 2'b00} + subject.len;
-  assign plain_offset = write_offset + subject.len;
-  assign pair_offset = write_offset + subject.len + head1.len;
-  assign fold_out = second.out_len + top.out_len + (top.kind != LEVEL_LIST && top.out_len >= 15'd128);
-  assign unfold_out = second.out_len - ((top.kind == LEVEL_PACKED) ? top.tag_len + 15'd1 : 15'd0);
+  // sums that need only registered terms
+  assign close_length = encoded - top.encoded;
+  assign rewind_offset = in_packed ? top.offset - 15'(array_top.tag_len) : top.offset;
+  assign rewind_encoded = in_packed ? top.encoded - 15'(array_top.tag_len) : top.encoded;
 
   always_comb begin
-    take0 = 1'b0;
-    take1 = 1'b0;
     stall = 1'b0;
     depth_next = depth;
-    top_next = top;
-    second_next = second;
-    stack_write = 1'b0;
-    key_next = key;
+    key_load = 1'b0;
+    key_next = key_of(next);
     skip_depth_next = skip_depth;
     skip_string_next = skip_string;
     skip_kind_next = skip_kind;
@@ -482,174 +435,168 @@ module jtx_assemble
     message_number_next = message_number;
     write_offset_next = write_offset;
     start_offset_next = start_offset;
+    encoded_next = encoded;
     chain_head_next = chain_head;
     chain_tail_next = chain_tail;
 
     emit = 1'b0;
-    step = '0;
-    step.offset = write_offset;
-    step.tag = {field_key.field, 3'b010};
-    step.tag_len = field_key.tag_len;
-    step.first = subject.payload;
-    step.first_len = subject.len;
-    step.second = head1.payload;
+    reserve = 1'b0;
+    wire_two = 1'b1;
+    tag_len = 3'd0;
+    tag_field = key.field;
+    first_len = 5'd0;
+    second_len = 5'd0;
+    prefix_add = 5'd0;
     patch = 1'b0;
     patch_entry = '0;
     record = 1'b0;
     record_kind = 4'd0;
     record_detail = 4'd0;
-    record_start = field_key.start;
-    record_stop = subject.pos;
+    record_start = key.start;
+    record_stop = item.pos;
     dropped = 1'b0;
     full_stall = 1'b0;
 
-    in_object = depth != 6'd0 && top.kind == LEVEL_OBJECT;
-    in_packed = depth != 6'd0 && top.kind == LEVEL_PACKED;
-    in_list = depth != 6'd0 && top.kind == LEVEL_LIST;
     name_problem = 2'd0;
     escape_kind = 4'd0;
     array_escape = 1'b0;
     field_escape = 1'b0;
     push = 1'b0;
     pushed = '0;
-    pushed.field_start = write_offset;
-    pushed.prev_tail = chain_tail;
-    pushed.tag_len = field_key.tag_len;
-    pushed.field = field_key.field;
-    pushed.scalar_type = field_key.scalar_type;
-    pushed.key_start = field_key.start;
-    pushed.schema = field_key.child;
-    pop_fold = 1'b0;
+    pushed.kind = LEVEL_OBJECT;
+    pushed.schema = key.child;
+    push_array = 1'b0;
+    pushed_array.field = key.field;
+    pushed_array.tag_len = key.tag_len;
+    pushed_array.boolean = key.boolean;
+    pushed_array.message = key.message;
+    pushed_array.prev_tail = chain_tail;
+    pushed_array.key_start = key.start;
+    pop = 1'b0;
+    pop_fill = 1'b0;
     pop_rewind = 1'b0;
     fill_slot = 1'b0;
-    reserve = 1'b0;
     rewind_needed = 1'b0;
-    tag_len = 3'd0;
-    bump = 1'b0;
-    pair_len = 5'd0;
     pair_elements = 1'b0;
     pair_pieces = 1'b0;
     pair_neutral = 1'b0;
     start_drop = 1'b0;
     start_drop_kind = ESC_MALFORMED;
     start_drop_detail = BAD_SYNTAX;
-    fill_data = varint_of(top.out_len);
-    fill_two = top.out_len >= 15'd128;
-    fill_offset = top.field_start + top.tag_len;
+    string_last = 1'b0;
 
-    // classify the subject
-    if (subject.kind == ITEM_END) begin
+    // classify the item
+    if (item.kind == ITEM_END) begin
       // handled below
     end else if (drop) begin
-      pair_neutral = have1 && head1.kind != ITEM_END;
+      pair_neutral = have1 && next.kind != ITEM_END;
     end else if (skipping) begin
-      if (skip_string) begin
-        pair_neutral = have1 && !subject.flags[1] && head1.kind == ITEM_STR && !head1.flags[1];
-      end else begin
-        pair_neutral = have1 && neutral_kind(subject.kind) && neutral_kind(head1.kind);
-      end
+      if (skip_string)
+        pair_neutral = have1 && !item.flags[1] && next.kind == ITEM_STR && !next.flags[1];
+      else
+        pair_neutral = have1 && item.kind inside {ITEM_KEY, ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR} &&
+                       next.kind inside {ITEM_KEY, ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR};
     end else if (string_open) begin
-      if (subject.kind != ITEM_STR || subject.flags[0]) begin
+      if (item.kind != ITEM_STR || item.flags[0]) begin
         start_drop = 1'b1;
       end else begin
         emit = 1'b1;
-        pair_pieces = have1 && !subject.flags[1] && head1.kind == ITEM_STR && !head1.flags[0] && room_wide;
+        first_len = item.len;
+        pair_pieces = have1 && !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && room_wide;
       end
     end else if (depth == 6'd0) begin
-      if (subject.kind == ITEM_OBJ_OPEN && !root_done)
+      if (item.kind == ITEM_OBJ_OPEN && !root_done)
         push = 1'b1;
       else
         start_drop = 1'b1;
       start_drop_detail = BAD_BARE_VALUE;
-      pushed.kind = LEVEL_OBJECT;
-      pushed.schema = subject.payload[SCHEMA_BITS-1:0];
+      pushed.schema = item.payload[SCHEMA_BITS-1:0];
     end else if (in_object) begin
-      if (subject.kind == ITEM_KEY) begin
-        key_next = key_of(subject);
-      end else if (subject.kind == ITEM_OBJ_CLOSE) begin
-        pop_fold = 1'b1;
-        fill_slot = depth != 6'd1;
-      end else if (subject.kind == ITEM_ARR_CLOSE) begin
+      if (item.kind == ITEM_KEY) begin
+        key_load = 1'b1;
+        key_next = key_of(item);
+      end else if (item.kind == ITEM_OBJ_CLOSE) begin
+        pop = 1'b1;
+        pop_fill = depth != 6'd1;
+      end else if (item.kind == ITEM_ARR_CLOSE) begin
         start_drop = 1'b1;
         start_drop_detail = BAD_UNBALANCED;
       end else begin
-        if (field_key.bad_name)
+        tag_len = key.tag_len;
+        if (key.bad_name)
           name_problem = 2'd2;
-        else if (!field_key.found || field_key.owner != top.schema)
+        else if (!key.found || key.owner != top.schema)
           name_problem = 2'd1;
         if (name_problem != 2'd0) begin
           field_escape = 1'b1;
           escape_kind = {2'b00, name_problem};
-        end else if (subject.kind == ITEM_NULL) begin
+        end else if (item.kind == ITEM_NULL) begin
           // omitted
-        end else if (field_key.scalar_type > TYPE_MESSAGE) begin
+        end else if (key.bad_type) begin
           field_escape = 1'b1;
           escape_kind = ESC_BAD_VALUE;
-        end else if (field_key.repeated) begin
-          if (subject.kind == ITEM_ARR_OPEN) begin
+        end else if (key.repeated) begin
+          if (item.kind == ITEM_ARR_OPEN) begin
             push = 1'b1;
-            if (text_type(field_key.scalar_type) || field_key.scalar_type == TYPE_MESSAGE) begin
+            push_array = 1'b1;
+            pushed.offset = write_offset;
+            if (key.text || key.message) begin
               pushed.kind = LEVEL_LIST;
             end else begin
               pushed.kind = LEVEL_PACKED;
               emit = 1'b1;
               reserve = 1'b1;
-              tag_len = field_key.tag_len;
-              step.first_len = 5'd0;
             end
           end else begin
             field_escape = 1'b1;
             escape_kind = ESC_BAD_VALUE;
           end
         end else begin
-          case (subject.kind)
+          case (item.kind)
             ITEM_NUM: begin
-              if (!numeric_type(field_key.scalar_type)) begin
+              if (!key.numeric) begin
                 field_escape = 1'b1;
                 escape_kind = ESC_BAD_VALUE;
-              end else if (subject.flags[1]) begin
+              end else if (item.flags[1]) begin
                 field_escape = 1'b1;
                 escape_kind = ESC_NOT_INTEGER;
-              end else if (!subject.flags[0]) begin
+              end else if (!item.flags[0]) begin
                 field_escape = 1'b1;
                 escape_kind = ESC_BAD_VALUE;
               end else begin
                 emit = 1'b1;
-                tag_len = field_key.tag_len;
-                step.tag = {field_key.field, 3'b000};
+                wire_two = 1'b0;
+                first_len = item.len;
               end
             end
             ITEM_TRUE, ITEM_FALSE: begin
-              if (field_key.scalar_type != TYPE_BOOL) begin
+              if (!key.boolean) begin
                 field_escape = 1'b1;
                 escape_kind = ESC_BAD_VALUE;
               end else begin
                 emit = 1'b1;
-                tag_len = field_key.tag_len;
-                step.tag = {field_key.field, 3'b000};
+                wire_two = 1'b0;
+                first_len = item.len;
               end
             end
             ITEM_STR: begin
-              if (!text_type(field_key.scalar_type)) begin
+              if (!key.text) begin
                 field_escape = 1'b1;
                 escape_kind = ESC_BAD_VALUE;
               end else begin
                 emit = 1'b1;
                 reserve = 1'b1;
-                tag_len = field_key.tag_len;
+                first_len = item.len;
               end
             end
             ITEM_OBJ_OPEN: begin
-              if (field_key.scalar_type != TYPE_MESSAGE) begin
+              if (!key.message) begin
                 field_escape = 1'b1;
                 escape_kind = ESC_BAD_VALUE;
               end else begin
                 push = 1'b1;
-                pushed.kind = LEVEL_OBJECT;
                 emit = 1'b1;
                 reserve = 1'b1;
-                tag_len = field_key.tag_len;
-                step.first_len = 5'd0;
               end
             end
             default: begin
@@ -661,59 +608,53 @@ module jtx_assemble
       end
     end else begin
       // inside an array
-      step.tag = {top.field, 3'b010};
-      step.tag_len = top.tag_len;
-      if (subject.kind == ITEM_ARR_CLOSE) begin
-        if (in_packed && top.out_len == 15'd0) begin
+      tag_field = array_top.field;
+      if (item.kind == ITEM_ARR_CLOSE) begin
+        if (in_packed && encoded == top.encoded) begin
           pop_rewind = 1'b1;
         end else begin
-          pop_fold = 1'b1;
-          fill_slot = in_packed;
+          pop = 1'b1;
+          pop_fill = in_packed;
         end
-      end else if (subject.kind == ITEM_OBJ_CLOSE) begin
+      end else if (item.kind == ITEM_OBJ_CLOSE) begin
         start_drop = 1'b1;
         start_drop_detail = BAD_UNBALANCED;
-      end else if (subject.kind == ITEM_KEY) begin
+      end else if (item.kind == ITEM_KEY) begin
         start_drop = 1'b1;
       end else if (in_packed) begin
-        if (subject.kind == ITEM_NUM && numeric_type(top.scalar_type)) begin
-          if (subject.flags[1]) begin
+        if (item.kind == ITEM_NUM && !array_top.boolean) begin
+          if (item.flags[1]) begin
             array_escape = 1'b1;
             escape_kind = ESC_NOT_INTEGER;
-          end else if (!subject.flags[0]) begin
+          end else if (!item.flags[0]) begin
             array_escape = 1'b1;
             escape_kind = ESC_BAD_VALUE;
           end else begin
             emit = 1'b1;
           end
-        end else if ((subject.kind == ITEM_TRUE || subject.kind == ITEM_FALSE) && top.scalar_type == TYPE_BOOL) begin
+        end else if ((item.kind == ITEM_TRUE || item.kind == ITEM_FALSE) && array_top.boolean) begin
           emit = 1'b1;
         end else begin
           array_escape = 1'b1;
           escape_kind = ESC_BAD_VALUE;
         end
-        if (head1.kind == ITEM_NUM)
-          pair_elements = numeric_type(top.scalar_type) && head1.flags[0];
-        else if (head1.kind == ITEM_TRUE || head1.kind == ITEM_FALSE)
-          pair_elements = top.scalar_type == TYPE_BOOL;
+        first_len = item.len;
+        if (next.kind == ITEM_NUM)
+          pair_elements = !array_top.boolean && next.flags[0];
+        else if (next.kind == ITEM_TRUE || next.kind == ITEM_FALSE)
+          pair_elements = array_top.boolean;
         pair_elements = pair_elements && emit && have1 && room_wide;
       end else begin
-        if (subject.kind == ITEM_STR && text_type(top.scalar_type)) begin
+        tag_len = array_top.tag_len;
+        if (item.kind == ITEM_STR && !array_top.message) begin
           emit = 1'b1;
           reserve = 1'b1;
-          tag_len = top.tag_len;
-        end else if (subject.kind == ITEM_OBJ_OPEN && top.scalar_type == TYPE_MESSAGE) begin
+          first_len = item.len;
+        end else if (item.kind == ITEM_OBJ_OPEN && array_top.message) begin
           push = 1'b1;
           emit = 1'b1;
           reserve = 1'b1;
-          tag_len = top.tag_len;
-          step.first_len = 5'd0;
-          pushed.kind = LEVEL_OBJECT;
           pushed.schema = top.schema;
-          pushed.tag_len = top.tag_len;
-          pushed.field = top.field;
-          pushed.scalar_type = TYPE_MESSAGE;
-          pushed.key_start = top.key_start;
         end else begin
           array_escape = 1'b1;
           escape_kind = ESC_BAD_VALUE;
@@ -721,59 +662,45 @@ module jtx_assemble
       end
     end
 
+    if (!emit)
+      tag_len = 3'd0;
+    if (pair_elements || pair_pieces)
+      second_len = next.len;
+    slot_offset = write_offset + 15'(tag_len);
+
     // strings: a first piece opens a slot, the last fills it
-    if (emit && subject.kind == ITEM_STR && !string_open) begin
-      string_open_next = !subject.flags[1];
-      string_len_next = {10'd0, subject.len};
-      string_slot_next = write_offset + tag_len;
+    if (emit && item.kind == ITEM_STR && !string_open) begin
+      string_open_next = !item.flags[1];
+      string_len_next = {10'd0, item.len};
+      string_slot_next = slot_offset;
+      if (item.flags[1])
+        prefix_add = 5'd1;
     end
-    if (pair_pieces)
-      pair_len = head1.len;
-    string_total = string_len + subject.len + pair_len;
+    string_total = string_len + 15'(item.len) + (pair_pieces ? 15'(next.len) : 15'd0);
     if (emit && string_open) begin
       string_len_next = string_total;
-      bump = (string_len < 15'd128) && (string_total >= 15'd128);
-      if (subject.flags[1] || (pair_pieces && head1.flags[1])) begin
+      string_last = item.flags[1] || (pair_pieces && next.flags[1]);
+      if (string_last) begin
         string_open_next = 1'b0;
         fill_slot = 1'b1;
-        fill_data = varint_of(string_total);
-        fill_two = string_total >= 15'd128;
-        fill_offset = string_slot;
+        prefix_add = (string_total >= 15'd128) ? 5'd2 : 5'd1;
+        patch_entry.two = string_total >= 15'd128;
+        patch_entry.offset = string_slot;
+        patch_entry.data = varint_of(string_total);
       end
     end
-
-    // bytes of the step
-    if (pair_elements)
-      pair_len = head1.len;
-    step.tag_len = tag_len;
-    step.slot = reserve;
-    step.slot_length = 8'd0;
-    if (subject.kind == ITEM_STR && subject.flags[1])
-      step.slot_length = {3'd0, subject.len};
-    if (reserve && subject.kind != ITEM_STR)
-      step.first_len = 5'd0;
-    step.second_len = pair_len;
-    count = tag_len + (reserve ? 6'd4 : 6'd0) + step.first_len + pair_len;
-    step.count = count;
-    out_count = count - (reserve ? 6'd3 : 6'd0) + bump;
-    if (tag_len != 3'd0)
-      top_plus = in_object ? field_out : list_out;
-    else if (pair_pieces || pair_elements)
-      top_plus = pair_out;
-    else
-      top_plus = plain_out;
-    slot_offset = write_offset + tag_len;
+    count = 6'(tag_len) + (reserve ? 6'd4 : 6'd0) + 6'(first_len) + 6'(second_len);
 
     // escapes
     if (field_escape) begin
-      if (subject.kind == ITEM_OBJ_OPEN || subject.kind == ITEM_ARR_OPEN) begin
+      if (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN) begin
         skip_depth_next = 6'd1;
         skip_kind_next = escape_kind;
-        skip_start_next = field_key.start;
-      end else if (subject.kind == ITEM_STR && !subject.flags[1]) begin
+        skip_start_next = key.start;
+      end else if (item.kind == ITEM_STR && !item.flags[1]) begin
         skip_string_next = 1'b1;
         skip_kind_next = escape_kind;
-        skip_start_next = field_key.start;
+        skip_start_next = key.start;
       end else begin
         record = 1'b1;
         record_kind = escape_kind;
@@ -781,73 +708,77 @@ module jtx_assemble
     end
     if (array_escape) begin
       pop_rewind = 1'b1;
-      skip_depth_next = (subject.kind == ITEM_OBJ_OPEN || subject.kind == ITEM_ARR_OPEN) ? 6'd2 : 6'd1;
+      skip_depth_next = (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN) ? 6'd2 : 6'd1;
       skip_kind_next = escape_kind;
-      skip_start_next = top.key_start;
+      skip_start_next = array_top.key_start;
       emit = 1'b0;
     end
 
     // skipped content
-    if (skipping && !drop && subject.kind != ITEM_END) begin
+    if (skipping && !drop && item.kind != ITEM_END) begin
       record_kind = skip_kind;
       record_start = skip_start;
       if (skip_string) begin
-        if (subject.flags[1]) begin
+        if (item.flags[1]) begin
           skip_string_next = 1'b0;
           record = 1'b1;
         end
-      end else if (subject.kind == ITEM_OBJ_OPEN || subject.kind == ITEM_ARR_OPEN) begin
-        if (depth + skip_depth >= MAX_DEPTH) begin
+      end else if (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN) begin
+        if (depth + skip_depth >= 6'(MAX_DEPTH)) begin
           start_drop = 1'b1;
           start_drop_detail = BAD_DEPTH;
         end else begin
           skip_depth_next = skip_depth + 6'd1;
         end
-      end else if (subject.kind == ITEM_OBJ_CLOSE || subject.kind == ITEM_ARR_CLOSE) begin
+      end else if (item.kind == ITEM_OBJ_CLOSE || item.kind == ITEM_ARR_CLOSE) begin
         skip_depth_next = skip_depth - 6'd1;
         record = skip_depth == 6'd1;
       end
     end
 
     // depth over the stack, escaped containers included
-    if (!drop && !skipping && !string_open && depth == MAX_DEPTH &&
-        (subject.kind == ITEM_OBJ_OPEN || subject.kind == ITEM_ARR_OPEN)) begin
+    if (!drop && !skipping && !string_open && depth == 6'(MAX_DEPTH) &&
+        (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN)) begin
       start_drop = 1'b1;
       start_drop_detail = BAD_DEPTH;
     end
 
-    // stack moves
+    // stack moves and lengths
     if (push) begin
       depth_next = depth + 6'd1;
-      top_next = pushed;
-      second_next = top;
-      second_next.out_len = top_plus;
-      stack_write = depth >= 6'd2;
-    end else if (pop_fold) begin
+      pushed.encoded = encoded + 15'(tag_len);
+      if (pushed.kind != LEVEL_LIST)
+        pushed.offset = slot_offset;
+    end
+    if (pop || pop_rewind) begin
       depth_next = depth - 6'd1;
-      top_next = second;
-      top_next.out_len = fold_out;
-      second_next = stack_read;
       if (depth == 6'd1)
         root_done_next = 1'b1;
-    end else if (pop_rewind) begin
-      depth_next = depth - 6'd1;
-      top_next = second;
-      top_next.out_len = unfold_out;
-      second_next = stack_read;
+    end
+    if (pop_fill) begin
+      fill_slot = 1'b1;
+      encoded_next = encoded + ((close_length >= 15'd128) ? 15'd2 : 15'd1);
+      patch_entry.two = close_length >= 15'd128;
+      patch_entry.offset = top.offset;
+      patch_entry.data = varint_of(close_length);
+    end
+    if (pop_rewind) begin
       rewind_needed = 1'b1;
-      write_offset_next = top.field_start;
-      chain_tail_next = top.prev_tail;
-      if (top.prev_tail[15]) begin
+      write_offset_next = rewind_offset;
+      encoded_next = rewind_encoded;
+      chain_tail_next = array_top.prev_tail;
+      if (array_top.prev_tail[15]) begin
         patch = 1'b1;
         patch_entry.two = 1'b1;
-        patch_entry.offset = top.prev_tail[14:0] + 15'd2;
+        patch_entry.offset = array_top.prev_tail[14:0] + 15'd2;
         patch_entry.data = 16'h8000;
       end else begin
         chain_head_next = 16'd0;
       end
-    end else if (emit) begin
-      top_next.out_len = top_plus;
+    end
+    if (emit) begin
+      write_offset_next = write_offset + 15'(count);
+      encoded_next = encoded + 15'(tag_len) + 15'(first_len) + 15'(second_len) + 15'(prefix_add);
     end
 
     // chain and slots
@@ -862,32 +793,24 @@ module jtx_assemble
         chain_head_next = {1'b1, slot_offset};
       end
     end
-    if (fill_slot) begin
+    if (fill_slot)
       patch = 1'b1;
-      patch_entry.two = fill_two;
-      patch_entry.offset = fill_offset;
-      patch_entry.data = fill_data;
-    end
-    if (emit) begin
-      if (tag_len != 3'd0)
-        write_offset_next = in_object ? field_offset : list_offset;
-      else if (pair_pieces || pair_elements)
-        write_offset_next = pair_offset;
-      else
-        write_offset_next = plain_offset;
-    end
 
     // end of message
-    if (subject.kind == ITEM_END) begin
+    if (item.kind == ITEM_END) begin
       emit = 1'b0;
       patch = 1'b0;
       record = 1'b0;
+      push = 1'b0;
+      push_array = 1'b0;
+      pop = 1'b0;
+      pop_rewind = 1'b0;
       record_start = 16'd0;
       record_detail = 4'd0;
-      if (subject.flags[0]) begin
+      if (item.flags[0]) begin
         record = 1'b1;
-        record_kind = (subject.payload[3:0] == BAD_TOO_LONG) ? ESC_OVERSIZE : ESC_MALFORMED;
-        record_detail = (subject.payload[3:0] == BAD_TOO_LONG) ? 4'd1 : subject.payload[3:0];
+        record_kind = (item.payload[3:0] == BAD_TOO_LONG) ? ESC_OVERSIZE : ESC_MALFORMED;
+        record_detail = (item.payload[3:0] == BAD_TOO_LONG) ? 4'd1 : item.payload[3:0];
       end else if (drop) begin
         record = 1'b1;
         record_kind = drop_kind;
@@ -921,6 +844,7 @@ module jtx_assemble
       root_done_next = 1'b0;
       drop_next = 1'b0;
       message_number_next = message_number + 16'd1;
+      encoded_next = 15'd0;
       chain_head_next = 16'd0;
       chain_tail_next = 16'd0;
     end else begin
@@ -945,44 +869,46 @@ module jtx_assemble
       drop_kind_next = start_drop_kind;
       drop_detail_next = start_drop_detail;
     end
-    if (start_drop || drop && subject.kind != ITEM_END) begin
+    if (start_drop || drop && item.kind != ITEM_END) begin
       depth_next = depth;
-      top_next = top;
-      second_next = second;
-      stack_write = 1'b0;
-      key_next = key;
+      key_load = 1'b0;
       skip_depth_next = skip_depth;
       skip_string_next = skip_string;
       string_open_next = string_open;
       string_len_next = string_len;
       root_done_next = root_done;
       write_offset_next = write_offset;
+      encoded_next = encoded;
       chain_head_next = chain_head;
       chain_tail_next = chain_tail;
       emit = 1'b0;
       patch = 1'b0;
       record = 1'b0;
       rewind_needed = 1'b0;
+      push = 1'b0;
+      push_array = 1'b0;
+      pop = 1'b0;
+      pop_rewind = 1'b0;
       pair_elements = 1'b0;
       pair_pieces = 1'b0;
     end
-    stall = stall || full_stall || !patch_space || (record && !record_space) || (rewind_needed && patch_count != '0);
+    stall = stall || full_stall || !patch_space || (record && !record_space) ||
+            (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
-    take1 = take0 && !start_drop && subject.kind != ITEM_END &&
-            (pair_key_value || pair_elements || pair_pieces || pair_neutral || (have1 && head1.kind == ITEM_KEY));
-    if (take1 && head1.kind == ITEM_KEY && !pair_key_value)
-      key_next = key_of(head1);
-    if (pair_key_value)
-      key_next = key_of(head0);
+    take1 = take0 && !start_drop && item.kind != ITEM_END &&
+            (pair_elements || pair_pieces || pair_neutral || (have1 && next.kind == ITEM_KEY));
+    if (take1 && next.kind == ITEM_KEY) begin
+      key_load = 1'b1;
+      key_next = key_of(next);
+    end
   end
-
-  assign pop_count = {1'b0, take0} + {1'b0, take1};
 
   // state registers
 
   always_ff @(posedge clk) begin
     if (rst) begin
       depth <= 6'd0;
+      array_count <= 5'd0;
       skip_depth <= 6'd0;
       skip_string <= 1'b0;
       string_open <= 1'b0;
@@ -992,10 +918,17 @@ module jtx_assemble
       message_number <= 16'd0;
       write_offset <= 15'd0;
       start_offset <= 15'd0;
+      encoded <= 15'd0;
       chain_head <= 16'd0;
       chain_tail <= 16'd0;
     end else if (take0) begin
       depth <= depth_next;
+      if (item.kind == ITEM_END)
+        array_count <= 5'd0;
+      else if (push_array)
+        array_count <= array_count + 5'd1;
+      else if ((pop || pop_rewind) && !in_object)
+        array_count <= array_count - 5'd1;
       skip_depth <= skip_depth_next;
       skip_string <= skip_string_next;
       string_open <= string_open_next;
@@ -1005,6 +938,7 @@ module jtx_assemble
       message_number <= message_number_next;
       write_offset <= write_offset_next;
       start_offset <= start_offset_next;
+      encoded <= encoded_next;
       chain_head <= chain_head_next;
       chain_tail <= chain_tail_next;
     end
@@ -1012,9 +946,6 @@ module jtx_assemble
 
   always_ff @(posedge clk) begin
     if (take0) begin
-      top <= top_next;
-      second <= second_next;
-      key <= key_next;
       skip_kind <= skip_kind_next;
       skip_start <= skip_start_next;
       string_len <= string_len_next;
@@ -1024,9 +955,107 @@ module jtx_assemble
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take0 && stack_write)
-      stack[write_index] <= second;
+  // key register
+  logic key_clock;
+
+  jtx_clock_gate u_gate_key (
+    .clk         (clk),
+    .enable      (take0 && key_load),
+    .test_enable (test_enable),
+    .gated_clock (key_clock)
+  );
+
+  always_ff @(posedge key_clock)
+    key <= key_next;
+
+  // stack: top and second in registers, deeper levels in an array whose read
+  // index comes from the registered depth
+  logic level_move;
+  logic level_clock;
+  logic [4:0] read_index;
+  logic [4:0] write_index;
+  level_t levels [MAX_DEPTH-2];
+
+  assign level_move = take0 && (push || pop || pop_rewind);
+  assign read_index = depth[4:0] - 5'd3;
+  assign write_index = depth[4:0] - 5'd2;
+  assign stack_read = levels[read_index];
+
+  jtx_clock_gate u_gate_level (
+    .clk         (clk),
+    .enable      (level_move),
+    .test_enable (test_enable),
+    .gated_clock (level_clock)
+  );
+
+  always_ff @(posedge level_clock) begin
+    if (push) begin
+      top <= pushed;
+      second <= top;
+    end else begin
+      top <= second;
+      second <= stack_read;
+    end
+  end
+
+  for (genvar e = 0; e < MAX_DEPTH - 2; e++) begin : g_level
+    logic entry_clock;
+    level_t stored;
+
+    jtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take0 && push && depth >= 6'd2 && write_index == 5'(e)),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      stored <= second;
+
+    assign levels[e] = stored;
+  end
+
+  // open arrays: the innermost in a register, outer ones in an array
+  logic array_move;
+  logic array_clock;
+  logic [3:0] array_read_index;
+  logic [3:0] array_write_index;
+  array_t arrays [ARRAY_DEPTH-1];
+
+  assign array_move = take0 && (push_array || ((pop || pop_rewind) && !in_object));
+  assign array_read_index = array_count[3:0] - 4'd2;
+  assign array_write_index = array_count[3:0] - 4'd1;
+  assign array_read = arrays[array_read_index];
+
+  jtx_clock_gate u_gate_array (
+    .clk         (clk),
+    .enable      (array_move),
+    .test_enable (test_enable),
+    .gated_clock (array_clock)
+  );
+
+  always_ff @(posedge array_clock) begin
+    if (push_array)
+      array_top <= pushed_array;
+    else
+      array_top <= array_read;
+  end
+
+  for (genvar e = 0; e < ARRAY_DEPTH - 1; e++) begin : g_array
+    logic entry_clock;
+    array_t stored;
+
+    jtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take0 && push_array && array_count != 5'd0 && array_write_index == 4'(e)),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      stored <= array_top;
+
+    assign arrays[e] = stored;
   end
 
   // room in the buffer and in the image, exact only when the offset held for a cycle
@@ -1053,8 +1082,8 @@ module jtx_assemble
   end
 
   always_ff @(posedge clk) begin
-    image_fits <= count <= image_room;
-    buffer_fits <= count <= buffer_room;
+    image_fits <= 15'(count) <= image_room;
+    buffer_fits <= 15'(count) <= buffer_room;
   end
 
   // patches in flight, from this stage to the writer's queue head
@@ -1064,14 +1093,23 @@ module jtx_assemble
       patch_space <= 1'b1;
     end else begin
       patch_count <= patch_count + (take0 && patch) - patch_done;
-      patch_space <= (patch_count + (take0 && patch)) <= (PATCH_DEPTH - 2);
+      patch_space <= (patch_count + (take0 && patch)) <= (PATCH_DEPTH - 1);
     end
   end
 
   // step, patch and record registers
 
   logic step_valid;
-  step_t step_register;
+  logic [14:0] step_offset;
+  logic [5:0] step_count;
+  logic [28:0] step_field;
+  logic step_wire_two;
+  logic [2:0] step_tag_len;
+  logic step_slot;
+  logic [4:0] step_slot_length;
+  logic [1:0] step_index;
+  logic [4:0] step_first_len;
+  logic [4:0] step_second_len;
   logic patch_valid;
   patch_t patch_register;
   logic record_register_valid;
@@ -1099,7 +1137,16 @@ module jtx_assemble
   end
 
   always_ff @(posedge clk) begin
-    step_register <= step;
+    step_offset <= write_offset;
+    step_count <= count;
+    step_field <= tag_field;
+    step_wire_two <= wire_two;
+    step_tag_len <= tag_len;
+    step_slot <= reserve;
+    step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? item.len : 5'd0;
+    step_index <= queue_head;
+    step_first_len <= first_len;
+    step_second_len <= second_len;
     patch_register <= patch_entry;
     record_register_kind <= record_kind;
     record_register_detail <= record_detail;
@@ -1112,22 +1159,31 @@ module jtx_assemble
   assign record_data = {record_register_kind, record_register_detail, record_register_number,
                         4'd0, record_register_start, 4'd0, record_length};
 
+  logic [QUEUE_DEPTH*128-1:0] payloads;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      payloads[128*e +: 128] = queue[e].payload;
+  end
+
   jtx_rob_writer #(
     .PATCH_DEPTH (PATCH_DEPTH)
   ) u_writer (
     .clk               (clk),
     .rst               (rst),
+    .test_enable       (test_enable),
     .step_valid        (step_valid),
-    .step_offset       (step_register.offset),
-    .step_count        (step_register.count),
-    .step_tag          (step_register.tag),
-    .step_tag_len      (step_register.tag_len),
-    .step_slot         (step_register.slot),
-    .step_slot_length  (step_register.slot_length),
-    .step_first        (step_register.first),
-    .step_first_len    (step_register.first_len),
-    .step_second       (step_register.second),
-    .step_second_len   (step_register.second_len),
+    .step_offset       (step_offset),
+    .step_count        (step_count),
+    .step_field        (step_field),
+    .step_wire_two     (step_wire_two),
+    .step_tag_len      (step_tag_len),
+    .step_slot         (step_slot),
+    .step_slot_length  (step_slot_length),
+    .step_index        (step_index),
+    .step_first_len    (step_first_len),
+    .step_second_len   (step_second_len),
+    .payloads          (payloads),
     .patch_valid       (patch_valid),
     .patch_message     (patch_register.message),
     .patch_two         (patch_register.two),

@@ -71,6 +71,7 @@ module jtx_assemble_tb;
   jtx_assemble dut (
     .clk               (clk),
     .rst               (rst),
+    .test_enable       (1'b0),
     .root_schema       (root_schema),
     .in_items          (in_items),
     .in_valid          (in_valid),
@@ -236,7 +237,7 @@ module jtx_assemble_tb;
 
   // the ready of the input never rises while the queue could overflow
   always @(posedge clk) begin
-    if (!rst && dut.queue_count > 6) begin
+    if (!rst && dut.queue_count > dut.QUEUE_DEPTH) begin
       $display("BENCH FAIL item queue overflow");
       errors <= errors + 1;
     end
