@@ -265,6 +265,7 @@ module jtx_slice
   jtx_assemble u_assemble (
     .clk               (clk_core),
     .rst               (rst_core),
+    .test_enable       (scan_en),
     .root_schema       (root_schema),
     .in_items          (joined_items),
     .in_valid          (joined_valid),
