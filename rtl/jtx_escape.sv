@@ -18,45 +18,64 @@ module jtx_escape #(
   output logic        idle
 );
 
-  localparam int BITS = $clog2(DEPTH);
-
-  logic [63:0] records [DEPTH];
-  logic [BITS-1:0] head;
-  logic [BITS-1:0] tail;
-  logic [BITS:0] count;
-  logic [BITS:0] count_next;
+  // records move toward entry 0 on every pop, so the head is a register and needs no read mux
+  logic [63:0] entries [DEPTH];
+  logic [DEPTH-1:0] full;
+  logic [DEPTH-1:0] full_next;
+  logic [DEPTH-1:0] take_record;
+  logic [DEPTH-1:0] take_above;
   logic pop;
 
-  assign pop = esc_record_valid && esc_record_ready;
-  assign count_next = count + record_valid - pop;
+  assign pop = full[0] && esc_record_ready;
 
-  always_ff @(posedge clk) begin
-    if (record_valid)
-      records[tail] <= record_data;
+  // full is a thermometer code, so a record goes to the first free entry after the shift
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic below;
+      logic above;
+      below = (i == 0) ? 1'b1 : full[i-1];
+      above = (i == DEPTH - 1) ? 1'b0 : full[i+1];
+      take_above[i] = pop && above;
+      take_record[i] = record_valid && (pop ? full[i] && !above : below && !full[i]);
+    end
+    full_next = full;
+    if (pop && !record_valid)
+      full_next = full >> 1;
+    else if (record_valid && !pop)
+      full_next = {full[DEPTH-2:0], 1'b1};
   end
 
-  // space counts the record in the assembler's output register and the one it may take now
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head <= '0;
-      tail <= '0;
-      count <= '0;
-      record_space <= 1'b0;
-      input_hold <= 1'b0;
-    end else begin
-      if (record_valid)
-        tail <= tail + 1'b1;
-      if (pop)
-        head <= head + 1'b1;
-      count <= count_next;
-      record_space <= count_next <= DEPTH - 2;
-      input_hold <= (DEPTH - count_next) < HOLD_FREE;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (take_record[i])
+        entries[i] <= record_data;
+      else if (take_above[i])
+        entries[i] <= entries[(i + 1) % DEPTH];
     end
   end
 
-  assign esc_record = records[head];
-  assign esc_record_valid = count != '0;
-  assign escape_record = pop;
-  assign idle = count == '0;
+  assign esc_record = entries[0];
+  assign esc_record_valid = full[0];
+
+  // record_space leaves room for the record in the assembler's output register and the one it may take now.
+  // input_hold only stops the input early. no record is lost at any mark, because the assembler takes a
+  // record step only while record_space is high, and that stall reaches s_axis_tready through the join,
+  // dispatcher and tokenizer. the work past the input can hold far more than 16 records (7 tokenizer beats of
+  // up to 7 fields, 24 join items and 8 assembler items), so no watermark could be exact.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full <= '0;
+      record_space <= 1'b0;
+      input_hold <= 1'b0;
+      escape_record <= 1'b0;
+      idle <= 1'b1;
+    end else begin
+      full <= full_next;
+      record_space <= !full_next[DEPTH-2];
+      input_hold <= full_next[DEPTH-HOLD_FREE];
+      escape_record <= pop;
+      idle <= !full_next[0];
+    end
+  end
 
 endmodule
