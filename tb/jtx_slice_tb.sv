@@ -193,13 +193,31 @@ module jtx_slice_tb;
     return count;
   endfunction
 
+  // inputs are decided at the rising edge and change at the falling edge, so no flop of the
+  // design, gated clocks included, can see them change on its own edge
+  logic [255:0] next_tdata = '0;
+  logic [31:0] next_tkeep = '0;
+  logic next_tlast = 1'b0;
+  logic next_tvalid = 1'b0;
+  logic next_m_ready = 1'b0;
+  logic next_e_ready = 1'b0;
+
+  always @(negedge clk_core) begin
+    s_axis_tdata = next_tdata;
+    s_axis_tkeep = next_tkeep;
+    s_axis_tlast = next_tlast;
+    s_axis_tvalid = next_tvalid;
+    m_axis_tready = next_m_ready;
+    esc_ready = next_e_ready;
+  end
+
   always @(posedge clk_core) begin
     logic [295:0] line;
     logic accepted;
     accepted = s_axis_tvalid && s_axis_tready;
 
     if (!rst_core_n) begin
-      s_axis_tvalid <= 1'b0;
+      next_tvalid = 1'b0;
       if ((options & OPTION_CORE_RESET) != 0 && core_reset_at >= 0) begin
         in_index = phase_b_beat;
         in_message = 0;
@@ -237,12 +255,12 @@ module jtx_slice_tb;
       end else if (stream_on && !paused && in_index < input_beats
                    && !((options & OPTION_GAPS) != 0 && roll() < gap_percent)) begin
         line = input_memory[in_index];
-        s_axis_tdata <= line[255:0];
-        s_axis_tkeep <= line[287:256];
-        s_axis_tlast <= line[288];
-        s_axis_tvalid <= 1'b1;
+        next_tdata = line[255:0];
+        next_tkeep = line[287:256];
+        next_tlast = line[288];
+        next_tvalid = 1'b1;
       end else begin
-        s_axis_tvalid <= 1'b0;
+        next_tvalid = 1'b0;
       end
       if (stream_on && in_index >= input_beats && !s_axis_tvalid) stream_done = 1'b1;
     end
@@ -261,8 +279,8 @@ module jtx_slice_tb;
   always @(posedge clk_core) begin
     logic [311:0] line;
     if (!rst_core_n) begin
-      m_axis_tready <= 1'b0;
-      esc_ready <= 1'b0;
+      next_m_ready = 1'b0;
+      next_e_ready = 1'b0;
       previous_m_stall = 1'b0;
       previous_e_stall = 1'b0;
       if (core_reset_at >= 0 && core_now - core_reset_at > 4) begin
@@ -327,17 +345,17 @@ module jtx_slice_tb;
       end
 
       if (core_now < output_hold_until)
-        m_axis_tready <= 1'b0;
+        next_m_ready = 1'b0;
       else if ((options & OPTION_OUTPUT_READY) != 0)
-        m_axis_tready <= roll() < 70;
+        next_m_ready = roll() < 70;
       else
-        m_axis_tready <= 1'b1;
+        next_m_ready = 1'b1;
       if (stream_on && core_now - stream_start < longint'(escape_hold))
-        esc_ready <= 1'b0;
+        next_e_ready = 1'b0;
       else if ((options & OPTION_ESCAPE_READY) != 0)
-        esc_ready <= roll() < 60;
+        next_e_ready = roll() < 60;
       else
-        esc_ready <= 1'b1;
+        next_e_ready = 1'b1;
     end
   end
 
