@@ -153,7 +153,6 @@ module jtx_slice_tb;
   bit stream_on = 1'b0;
   bit stream_done = 1'b0;
   bit paused = 1'b0;
-  bit resume = 1'b0;
   bit mark_seen = 1'b0;
   bit enable_sent = 1'b0;
   longint stream_start = 0;
@@ -524,10 +523,7 @@ module jtx_slice_tb;
           ring_idle(1);
           while (!paused) ring_idle(1);
         end
-        ACTION_RESUME: begin
-          resume = 1'b1;
-          paused = 1'b0;
-        end
+        ACTION_RESUME: paused = 1'b0;
         ACTION_WAIT_MARK: begin
           ring_idle(1);
           while (!mark_seen) ring_idle(1);
@@ -602,6 +598,8 @@ module jtx_slice_tb;
                captured[1], captured[2], captured[3]);
     if (((options >> 4) & 15) == 1) begin
       $display("FIGURE input_stall_cycles %0d", stall_cycles);
+      if (captured_valid[2]) $display("FIGURE escape_stall_cycles %0d", captured[2]);
+      if (captured_valid[3]) $display("FIGURE buffer_stall_cycles %0d", captured[3]);
       $display("FIGURE cycles %0d", last_accept - first_accept + 1);
     end
   endtask
