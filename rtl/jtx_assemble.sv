@@ -363,7 +363,6 @@ module jtx_assemble
   logic [4:0] first_len;
   logic [4:0] second_len;
   logic [5:0] count;
-  logic [4:0] prefix_add;
   logic patch;
   patch_t patch_entry;
   logic record;
@@ -404,6 +403,41 @@ module jtx_assemble
   logic [14:0] close_length;
   logic [14:0] rewind_offset;
   logic [14:0] rewind_encoded;
+  logic [14:0] closed_encoded;
+
+  // sums for each kind of step, from registered terms and the two head items only:
+  // a tagged value or open, a single piece or element, and a pair of them
+  logic [2:0] tag_early;
+  logic reserve_early;
+  logic [5:0] tagged_count;
+  logic [5:0] pair_count;
+  logic [14:0] tag_offset;
+  logic [14:0] tagged_offset;
+  logic [14:0] single_offset;
+  logic [14:0] pair_offset;
+  logic [14:0] opened_encoded;
+  logic [14:0] tagged_encoded;
+  logic [14:0] single_total;
+  logic [14:0] pair_total;
+  logic [14:0] single_encoded;
+  logic [14:0] pair_encoded;
+
+  assign tag_early = in_object ? key.tag_len : array_top.tag_len;
+  assign reserve_early = item.kind == ITEM_STR || item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN;
+  assign tagged_count = 6'(tag_early) + (reserve_early ? 6'd4 : 6'd0) + 6'(item.len);
+  assign pair_count = 6'(item.len) + 6'(next.len);
+  assign tag_offset = write_offset + 15'(tag_early);
+  assign tagged_offset = write_offset + 15'(tagged_count);
+  assign single_offset = write_offset + 15'(item.len);
+  assign pair_offset = write_offset + 15'(pair_count);
+  assign opened_encoded = encoded + 15'(tag_early);
+  assign tagged_encoded = opened_encoded + 15'(item.len) + 15'(item.kind == ITEM_STR && item.flags[1]);
+  assign single_total = string_len + 15'(item.len);
+  assign pair_total = single_total + 15'(next.len);
+  assign single_encoded = encoded + 15'(item.len) +
+                          ((string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
+  assign pair_encoded = encoded + 15'(pair_count) +
+                        ((string_open && next.flags[1]) ? ((pair_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
   assign in_object = depth != 6'd0 && top.kind == LEVEL_OBJECT;
@@ -412,6 +446,7 @@ module jtx_assemble
 
   // sums that need only registered terms
   assign close_length = encoded - top.encoded;
+  assign closed_encoded = encoded + ((close_length >= 15'd128) ? 15'd2 : 15'd1);
   assign rewind_offset = in_packed ? top.offset - 15'(array_top.tag_len) : top.offset;
   assign rewind_encoded = in_packed ? top.encoded - 15'(array_top.tag_len) : top.encoded;
 
@@ -446,7 +481,6 @@ module jtx_assemble
     tag_field = key.field;
     first_len = 5'd0;
     second_len = 5'd0;
-    prefix_add = 5'd0;
     patch = 1'b0;
     patch_entry = '0;
     record = 1'b0;
@@ -666,30 +700,30 @@ module jtx_assemble
       tag_len = 3'd0;
     if (pair_elements || pair_pieces)
       second_len = next.len;
-    slot_offset = write_offset + 15'(tag_len);
+    slot_offset = tag_offset;
 
     // strings: a first piece opens a slot, the last fills it
     if (emit && item.kind == ITEM_STR && !string_open) begin
       string_open_next = !item.flags[1];
       string_len_next = {10'd0, item.len};
       string_slot_next = slot_offset;
-      if (item.flags[1])
-        prefix_add = 5'd1;
     end
-    string_total = string_len + 15'(item.len) + (pair_pieces ? 15'(next.len) : 15'd0);
+    string_total = pair_pieces ? pair_total : single_total;
     if (emit && string_open) begin
       string_len_next = string_total;
       string_last = item.flags[1] || (pair_pieces && next.flags[1]);
       if (string_last) begin
         string_open_next = 1'b0;
         fill_slot = 1'b1;
-        prefix_add = (string_total >= 15'd128) ? 5'd2 : 5'd1;
         patch_entry.two = string_total >= 15'd128;
         patch_entry.offset = string_slot;
         patch_entry.data = varint_of(string_total);
       end
     end
-    count = 6'(tag_len) + (reserve ? 6'd4 : 6'd0) + 6'(first_len) + 6'(second_len);
+    if (string_open || in_packed)
+      count = (pair_pieces || pair_elements) ? pair_count : 6'(item.len);
+    else
+      count = tagged_count;
 
     // escapes
     if (field_escape) begin
@@ -746,7 +780,7 @@ module jtx_assemble
     // stack moves and lengths
     if (push) begin
       depth_next = depth + 6'd1;
-      pushed.encoded = encoded + 15'(tag_len);
+      pushed.encoded = emit ? opened_encoded : encoded;
       if (pushed.kind != LEVEL_LIST)
         pushed.offset = slot_offset;
     end
@@ -757,7 +791,7 @@ module jtx_assemble
     end
     if (pop_fill) begin
       fill_slot = 1'b1;
-      encoded_next = encoded + ((close_length >= 15'd128) ? 15'd2 : 15'd1);
+      encoded_next = closed_encoded;
       patch_entry.two = close_length >= 15'd128;
       patch_entry.offset = top.offset;
       patch_entry.data = varint_of(close_length);
@@ -776,9 +810,12 @@ module jtx_assemble
         chain_head_next = 16'd0;
       end
     end
-    if (emit) begin
-      write_offset_next = write_offset + 15'(count);
-      encoded_next = encoded + 15'(tag_len) + 15'(first_len) + 15'(second_len) + 15'(prefix_add);
+    if (emit && (string_open || in_packed)) begin
+      write_offset_next = (pair_pieces || pair_elements) ? pair_offset : single_offset;
+      encoded_next = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
+    end else if (emit) begin
+      write_offset_next = tagged_offset;
+      encoded_next = tagged_encoded;
     end
 
     // chain and slots

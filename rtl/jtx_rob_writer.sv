@@ -50,21 +50,29 @@ module jtx_rob_writer #(
     logic [14:0] stop;
   } patch_t;
 
-  // line: tag, slot, first and second byte runs from byte 0
+  // line: tag and slot, then the first and the second byte run, each rotated
+  // on its own to its place in the 32-byte line of the write offset
   logic [34:0] tag_bits;
   logic [39:0] tag_bytes;
   logic [71:0] header;
-  logic [3:0] header_len;
-  logic [5:0] second_at;
+  logic [4:0] first_at;
+  logic [4:0] second_at;
   logic [127:0] first;
   logic [127:0] second;
-  logic [255:0] line;
-  logic [511:0] doubled;
+  logic [255:0] header_line;
+  logic [255:0] first_line;
+  logic [255:0] second_line;
   logic [255:0] rotated;
 
   assign tag_bits = {3'd0, step_field, 1'b0, step_wire_two, 1'b0};
-  assign header_len = 4'(step_tag_len) + (step_slot ? 4'd4 : 4'd0);
-  assign second_at = 6'(header_len) + 6'(step_first_len);
+  assign first_at = step_offset[4:0] + 5'(step_tag_len) + (step_slot ? 5'd4 : 5'd0);
+  assign second_at = first_at + step_first_len;
+
+  function automatic logic [255:0] rotate(logic [255:0] bytes, logic [4:0] amount);
+    logic [511:0] doubled;
+    doubled = {bytes, bytes} << (8 * amount);
+    return doubled[511:256];
+  endfunction
 
   always_comb begin
     for (int i = 0; i < 5; i++)
@@ -80,12 +88,12 @@ module jtx_rob_writer #(
       if (k >= step_second_len)
         second[8*k +: 8] = 8'h00;
     end
-    line = {184'd0, header} | ({128'd0, first} << (8 * header_len)) | ({128'd0, second} << (8 * second_at));
   end
 
-  // one rotate to the write offset within a 32-byte line
-  assign doubled = {line, line} << (8 * step_offset[4:0]);
-  assign rotated = doubled[511:256];
+  assign header_line = rotate({184'd0, header}, step_offset[4:0]);
+  assign first_line = rotate({128'd0, first}, first_at);
+  assign second_line = rotate({128'd0, second}, second_at);
+  assign rotated = header_line | first_line | second_line;
 
   // banks: the line covers up to five banks in this row and the next quarter
   logic [5:0] line_end;
@@ -179,11 +187,14 @@ module jtx_rob_writer #(
   assign patch_done = head_taken;
 
   // patch bytes at the head, merged where neither their byte lane nor their bank
-  // on another row is taken by the line; every bank sees the same 32 byte lanes
+  // on another row is taken by the line; every bank sees the same 32 byte lanes.
+  // the checks work from the distances to the line start, not from the masks, to
+  // keep them shallow
   logic [13:0] low_offset;
   logic [13:0] high_offset;
   logic [3:0] low_bank;
   logic [3:0] high_bank;
+  logic [6:0] line_reach;
   logic low_conflict;
   logic high_conflict;
   logic apply;
@@ -192,11 +203,24 @@ module jtx_rob_writer #(
   assign high_offset = head.offset[13:0] + 14'd1;
   assign low_bank = low_offset[6:3];
   assign high_bank = high_offset[6:3];
-  assign low_conflict = near_mask[low_offset[4:0]] || far_mask[low_offset[4:0]] ||
-                        (line_enable[low_bank] && line_row[low_bank] != low_offset[13:7]);
-  assign high_conflict = head.two &&
-                         ((near_mask[high_offset[4:0]] || far_mask[high_offset[4:0]]) ||
-                          (line_enable[high_bank] && line_row[high_bank] != high_offset[13:7]));
+  assign line_reach = 7'(step_offset[2:0]) + 7'(step_count);
+
+  function automatic logic byte_conflict(logic [13:0] offset);
+    logic [4:0] lane_distance;
+    logic [3:0] bank_distance;
+    logic lane_used;
+    logic bank_used;
+    logic wrapped;
+    lane_distance = offset[4:0] - step_offset[4:0];
+    bank_distance = offset[6:3] - step_offset[6:3];
+    lane_used = 6'(lane_distance) < step_count;
+    bank_used = {bank_distance, 3'b000} < line_reach;
+    wrapped = offset[6:3] < step_offset[6:3];
+    return step_valid && (lane_used || (bank_used && offset[13:7] != (wrapped ? far_row : near_row)));
+  endfunction
+
+  assign low_conflict = byte_conflict(low_offset);
+  assign high_conflict = head.two && byte_conflict(high_offset);
   assign apply = head_valid && !head.message && !low_conflict && !high_conflict;
 
   logic message_load;
