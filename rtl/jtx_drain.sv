@@ -24,95 +24,103 @@ module jtx_drain (
   output logic              idle
 );
 
-  localparam int CHUNKS = 4;
+  localparam int TAGS = 4;
 
   typedef struct packed {
     logic [14:0] start;
-    logic [14:0] stop;
+    logic [5:0] end_byte;
+    logic [9:0] last_chunk;
+    logic empty;
     logic [15:0] head;
   } message_t;
 
   typedef struct packed {
-    logic empty;
     logic first;
     logic last;
-    logic [9:0] base;
-    logic [4:0] low;
-    logic [5:0] high;
-    logic [15:0] head;
-  } chunk_tag_t;
+    logic empty;
+    logic [1:0] quarter;
+  } tag_t;
 
-  // finished messages, two entries
+  // finished messages, two entries: the issue side reads ahead, the walk frees an entry at its last chunk
 
   message_t messages [2];
-  logic message_head_index;
-  logic message_tail_index;
-  logic [1:0] message_count;
-  logic message_pop;
-  message_t current;
+  logic write_index;
+  logic issue_index;
+  logic walk_index;
+  logic [1:0] stored;
+  logic [1:0] waiting;
+  logic message_take;
+  logic issue_done;
+  logic walk_done;
+  logic [1:0] stored_next;
+  logic [14:0] message_last_byte;
 
-  assign message_ready = message_count != 2'd2;
-  assign current = messages[message_head_index];
+  assign message_take = message_valid && message_ready;
+  assign stored_next = stored + message_take - walk_done;
+  assign message_last_byte = message_end - 15'd1;
 
   always_ff @(posedge clk) begin
-    if (message_valid && message_ready)
-      messages[message_tail_index] <= {message_start, message_end, message_head};
+    if (message_take) begin
+      messages[write_index].start <= message_start;
+      messages[write_index].end_byte <= {1'b0, message_last_byte[4:0]} + 6'd1;
+      messages[write_index].last_chunk <= message_last_byte[14:5];
+      messages[write_index].empty <= message_start == message_end;
+      messages[write_index].head <= message_head;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      message_head_index <= 1'b0;
-      message_tail_index <= 1'b0;
-      message_count <= 2'd0;
+      write_index <= 1'b0;
+      issue_index <= 1'b0;
+      walk_index <= 1'b0;
+      stored <= 2'd0;
+      waiting <= 2'd0;
+      message_ready <= 1'b0;
     end else begin
-      if (message_valid && message_ready)
-        message_tail_index <= !message_tail_index;
-      if (message_pop)
-        message_head_index <= !message_head_index;
-      message_count <= message_count + (message_valid && message_ready) - message_pop;
+      if (message_take)
+        write_index <= !write_index;
+      if (issue_done)
+        issue_index <= !issue_index;
+      if (walk_done)
+        walk_index <= !walk_index;
+      stored <= stored_next;
+      waiting <= waiting + message_take - issue_done;
+      message_ready <= stored_next != 2'd2;
     end
   end
 
-  // read issue, one 32-byte chunk (four banks of one row) a cycle
+  // read issue: one 32-byte chunk (four banks of one row) a cycle, at most TAGS chunks ahead of the walk.
+  // the banks' own output registers hold the chunks until the walk loads them, so a chunk is issued only
+  // when no earlier chunk of its quarter is still waiting there. messages are contiguous, so the chunks in
+  // flight are consecutive, or the same chunk twice where one message ends and the next begins.
 
+  message_t issuing;
   logic started;
   logic [9:0] chunk;
   logic [9:0] chunk_now;
-  logic [14:0] last_byte;
-  logic [9:0] last_chunk;
   logic issue;
-  logic empty_message;
-  chunk_tag_t issue_tag;
-  logic [2:0] fifo_count;
-  logic tag1_valid;
-  logic tag2_valid;
-  logic tag3_valid;
-  chunk_tag_t tag1;
-  chunk_tag_t tag2;
-  chunk_tag_t tag3;
+  logic [2:0] tag_count;
+  tag_t tags [TAGS];
+  tag_t issue_tag;
+  logic load;
 
-  assign chunk_now = started ? chunk : current.start[14:5];
-  assign last_byte = current.stop - 15'd1;
-  assign last_chunk = last_byte[14:5];
-  assign empty_message = current.start == current.stop;
-  assign issue = message_count != 2'd0 && (fifo_count + tag1_valid + tag2_valid + tag3_valid) < CHUNKS;
-  assign message_pop = issue && (empty_message || chunk_now == last_chunk);
+  assign issuing = messages[issue_index];
+  assign chunk_now = started ? chunk : issuing.start[14:5];
+  assign issue = waiting != 2'd0 && tag_count != 3'(TAGS);
+  assign issue_done = issue && (issuing.empty || chunk_now == issuing.last_chunk);
 
-  always_comb begin
-    issue_tag.empty = empty_message;
-    issue_tag.first = !started;
-    issue_tag.last = chunk_now == last_chunk;
-    issue_tag.base = chunk_now;
-    issue_tag.low = started ? 5'd0 : current.start[4:0];
-    issue_tag.high = (chunk_now == last_chunk) ? {1'b0, last_byte[4:0]} + 6'd1 : 6'd32;
-    issue_tag.head = current.head;
-  end
+  assign issue_tag.first = !started;
+  assign issue_tag.last = issuing.empty || chunk_now == issuing.last_chunk;
+  assign issue_tag.empty = issuing.empty;
+  assign issue_tag.quarter = chunk_now[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
+      chunk <= 10'd0;
     end else if (issue) begin
-      started <= !message_pop;
+      started <= !issue_done;
       chunk <= chunk_now + 10'd1;
     end
   end
@@ -120,359 +128,263 @@ module jtx_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       rob_read_enable <= 16'd0;
-      tag1_valid <= 1'b0;
-      tag2_valid <= 1'b0;
-      tag3_valid <= 1'b0;
     end else begin
       for (int b = 0; b < 16; b++)
-        rob_read_enable[b] <= issue && !empty_message && (b / 4) == chunk_now[1:0];
-      tag1_valid <= issue;
-      tag2_valid <= tag1_valid;
-      tag3_valid <= tag2_valid;
+        rob_read_enable[b] <= issue && !issuing.empty && (b / 4) == chunk_now[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++)
       rob_read_address[7*b +: 7] <= chunk_now[8:2];
-    tag1 <= issue_tag;
-    tag2 <= tag1;
-    tag3 <= tag2;
   end
 
-  // chunk queue
+  // chunk tags, oldest in entry 0; a chunk's data is in its quarter's bank registers three cycles after issue
 
-  logic [255:0] chunk_data [CHUNKS];
-  chunk_tag_t chunk_tags [CHUNKS];
-  logic [1:0] fifo_head;
-  logic [1:0] fifo_tail;
-  logic fifo_pop;
-  logic [255:0] arrived;
-
-  assign arrived = rob_read_data[256*tag3.base[1:0] +: 256];
+  logic issued_once;
+  logic issued_twice;
+  logic [2:0] arrived;
+  logic head_here;
+  logic next_here_load;
 
   always_ff @(posedge clk) begin
-    if (tag3_valid) begin
-      chunk_data[fifo_tail] <= arrived;
-      chunk_tags[fifo_tail] <= tag3;
+    for (int i = 0; i < TAGS; i++) begin
+      if (issue && (load ? tag_count == 3'(i + 1) : tag_count == 3'(i)))
+        tags[i] <= issue_tag;
+      else if (load && i < TAGS - 1)
+        tags[i] <= tags[(i + 1) % TAGS];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_head <= 2'd0;
-      fifo_tail <= 2'd0;
-      fifo_count <= 3'd0;
+      tag_count <= 3'd0;
+      issued_once <= 1'b0;
+      issued_twice <= 1'b0;
+      arrived <= 3'd0;
     end else begin
-      if (tag3_valid)
-        fifo_tail <= fifo_tail + 2'd1;
-      if (fifo_pop)
-        fifo_head <= fifo_head + 2'd1;
-      fifo_count <= fifo_count + tag3_valid - fifo_pop;
+      tag_count <= tag_count + issue - load;
+      issued_once <= issue;
+      issued_twice <= issued_once;
+      arrived <= arrived + issued_twice - load;
     end
   end
 
-  // slot walk: find each slot of the chunk, drop its padding and pointer
+  assign head_here = arrived != 3'd0;
+  assign next_here_load = arrived > 3'd1;
 
-  logic pipe_go;
-  chunk_tag_t tag;
-  logic [255:0] data;
-  logic [23:0] next_data;
-  logic chunk_valid;
-  logic next_valid;
+  // slot walk: the chunk in the walk register loses the padding and link of one slot a cycle.
+  // a slot's four bytes sit at x to x+3; the bytes below x+4 move up by the two or three dropped
+  // bytes, so later slots keep their positions and the chunk's live bytes run from low upward.
+
+  logic [255:0] walk_data;
+  logic walk_valid;
+  logic walk_done_chunk;
+  logic walk_last;
+  logic walk_empty;
+  logic [5:0] walk_low;
+  logic [5:0] walk_count;
+  logic [9:0] base;
+  logic [9:0] next_base;
   logic [15:0] pointer;
-  logic pointer_loaded;
-  logic [31:0] dropped;
-  logic [2:0] carry;
-  logic [15:0] pointer_now;
-  logic [31:0] dropped_now;
+  logic [1:0] carry_low;
+  logic carry_patch;
+  logic merge;
+
+  message_t walking;
+  tag_t head_tag;
+  logic iterate;
+  logic free;
+  logic [9:0] current_base;
+  logic [15:0] current_pointer;
+  logic [1:0] current_quarter;
+  logic [1:0] next_quarter;
+  logic next_here;
+  logic [255:0] quarter_data;
+  logic [255:0] source;
+  logic [23:0] next_bytes;
   logic [279:0] window;
   logic here;
   logic [4:0] slot_at;
-  logic [7:0] length_byte;
+  logic long_length;
   logic [15:0] link;
-  logic [34:0] slot_drop;
-  logic [31:0] dropped_after;
-  logic here_again;
-  logic wait_next;
-  logic walk_emit;
-  logic [31:0] range;
-  logic [31:0] keep;
+  logic straddle;
+  logic hold_window;
+  logic step;
+  logic cut;
+  logic [5:0] low_now;
+  logic [5:0] high_now;
+  logic [5:0] low_next;
+  logic [5:0] high_next;
+  logic [255:0] shifted;
 
-  assign tag = chunk_tags[fifo_head];
-  assign data = chunk_data[fifo_head];
-  assign next_data = chunk_data[fifo_head + 2'd1][23:0];
-  assign chunk_valid = fifo_count != 3'd0;
-  assign next_valid = fifo_count > 3'd1;
-  assign window = {next_data, data};
+  assign walking = messages[walk_index];
+  assign head_tag = tags[0];
+  assign iterate = walk_valid && !walk_done_chunk;
+  assign free = !walk_valid || merge;
 
-  // the message's chain head arrives with its first chunk
-  assign pointer_now = (tag.first && !pointer_loaded) ? {~tag.head[15], tag.head[14:0]} : pointer;
-  assign dropped_now = (tag.first && !pointer_loaded) ? 32'd0 : dropped;
-  assign here = !tag.empty && !pointer_now[15] && pointer_now[14:5] == tag.base;
-  assign slot_at = pointer_now[4:0];
-  assign length_byte = window[8*slot_at +: 8];
-  assign link = window[8*(slot_at + 6'd2) +: 16];
-  assign wait_next = here && slot_at > 5'd28 && !next_valid;
+  assign current_base = iterate ? base : (head_tag.first ? walking.start[14:5] : next_base);
+  assign current_pointer = (!iterate && head_tag.first) ? {!walking.head[15], walking.head[14:0]} : pointer;
+  assign current_quarter = iterate ? base[1:0] : head_tag.quarter;
+  assign next_quarter = current_quarter + 2'd1;
+  assign next_here = iterate ? head_here : next_here_load;
 
   always_comb begin
-    for (int j = 0; j < 35; j++)
-      slot_drop[j] = here && j >= (slot_at + 6'd1 + length_byte[7]) && j < (slot_at + 6'd4);
-    for (int j = 0; j < 32; j++)
-      range[j] = j >= tag.low && j < tag.high;
+    quarter_data = rob_read_data[256*head_tag.quarter +: 256];
+    if (carry_patch)
+      quarter_data[23:16] = quarter_data[7:0];
   end
 
-  assign dropped_after = dropped_now | slot_drop[31:0];
-  assign here_again = here && !link[15] && link[14:5] == tag.base;
-  assign walk_emit = chunk_valid && !wait_next && !here_again && pipe_go;
-  assign keep = tag.empty ? 32'd0 : range & ~dropped_after;
-  assign fifo_pop = walk_emit;
+  assign source = iterate ? walk_data : quarter_data;
+  assign next_bytes = rob_read_data[256*next_quarter +: 24];
+  assign window = {next_bytes, source};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pointer_loaded <= 1'b0;
-      pointer <= 16'h8000;
-      dropped <= 32'd0;
-      carry <= 3'd0;
-      free_offset <= 15'd0;
-    end else if (chunk_valid && !wait_next && (here_again || pipe_go)) begin
-      if (here)
-        pointer <= link;
-      else
-        pointer <= pointer_now;
-      if (here_again) begin
-        pointer_loaded <= 1'b1;
-        dropped <= dropped_after;
-        carry <= carry | slot_drop[34:32];
-      end else begin
-        pointer_loaded <= !tag.last && !tag.empty;
-        dropped <= {29'd0, carry | slot_drop[34:32]};
-        carry <= 3'd0;
-        if (!tag.empty)
-          free_offset <= {tag.base, 5'd0} + tag.high;
+  assign here = (iterate || (head_here && !head_tag.empty)) && !current_pointer[15] &&
+                current_pointer[14:5] == current_base;
+  assign slot_at = current_pointer[4:0];
+  assign long_length = source[8*slot_at + 7];
+  assign link = window[8*slot_at + 16 +: 16];
+  assign straddle = slot_at > 5'd28;
+  assign hold_window = here && straddle && !next_here;
+  assign load = !iterate && head_here && free && !hold_window;
+  assign step = iterate ? !hold_window : load;
+  assign cut = here && !straddle;
+
+  assign low_now = iterate ? walk_low : (head_tag.first ? {1'b0, walking.start[4:0]} : {4'd0, carry_low});
+  assign high_now = iterate ? walk_low + walk_count : (head_tag.last ? walking.end_byte : 6'd32);
+  assign low_next = cut ? low_now + (long_length ? 6'd2 : 6'd3) : low_now;
+  assign high_next = (here && straddle) ? ((slot_at == 5'd31 && long_length) ? 6'd32 :
+                                           {1'b0, slot_at} + (long_length ? 6'd2 : 6'd1)) : high_now;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      shifted[8*i +: 8] = source[8*i +: 8];
+      if (cut && i < slot_at + 4) begin
+        if (long_length)
+          shifted[8*i +: 8] = (i >= 2) ? source[8*(i-2) +: 8] : 8'h00;
+        else
+          shifted[8*i +: 8] = (i >= 3) ? source[8*(i-3) +: 8] : 8'h00;
       end
     end
   end
 
-  // compaction: count the dropped bytes ahead of each byte, then shift down
-
-  logic walk_valid;
-  logic [255:0] walk_data;
-  logic [31:0] walk_keep;
-  logic walk_last;
-  logic walk_empty;
+  always_ff @(posedge clk) begin
+    if (step) begin
+      walk_data <= shifted;
+      walk_low <= head_tag.empty && !iterate ? 6'd0 : low_next;
+      walk_count <= head_tag.empty && !iterate ? 6'd0 : high_next - low_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       walk_valid <= 1'b0;
-    else if (pipe_go)
-      walk_valid <= walk_emit;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pipe_go) begin
-      walk_data <= data;
-      walk_keep <= keep;
-      walk_last <= tag.last || tag.empty;
-      walk_empty <= tag.empty;
-    end
-  end
-
-  logic [4:0] gap [32];
-
-  always_comb begin
-    logic [5:0] holes;
-    holes = 6'd0;
-    for (int j = 0; j < 32; j++) begin
-      gap[j] = holes[4:0];
-      holes = holes + !walk_keep[j];
-    end
-  end
-
-  logic count_valid;
-  logic [255:0] count_data;
-  logic [31:0] count_keep;
-  logic [4:0] count_gap [32];
-  logic [5:0] count_kept;
-  logic [5:0] count_holes;
-  logic count_last;
-  logic count_empty;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      count_valid <= 1'b0;
-    else if (pipe_go)
-      count_valid <= walk_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pipe_go) begin
-      count_data <= walk_data;
-      count_keep <= walk_keep;
-      count_gap <= gap;
-      count_last <= walk_last;
-      count_empty <= walk_empty;
-    end
-  end
-
-  // the last byte's gap plus its own hole counts every hole of the chunk
-  assign count_holes = count_gap[31] + !count_keep[31];
-  assign count_kept = 6'd32 - count_holes;
-
-  logic [7:0] shift_byte [6][32];
-  logic [4:0] shift_gap [6][32];
-  logic shift_live [6][32];
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      shift_byte[0][j] = count_data[8*j +: 8];
-      shift_gap[0][j] = count_gap[j];
-      shift_live[0][j] = count_keep[j];
-    end
-    for (int s = 0; s < 5; s++) begin
-      for (int j = 0; j < 32; j++) begin
-        shift_byte[s+1][j] = shift_byte[s][j];
-        shift_gap[s+1][j] = shift_gap[s][j];
-        shift_live[s+1][j] = shift_live[s][j] && !shift_gap[s][j][s];
-        if (j + (1 << s) < 32) begin
-          if (shift_live[s][j + (1 << s)] && shift_gap[s][j + (1 << s)][s]) begin
-            shift_byte[s+1][j] = shift_byte[s][j + (1 << s)];
-            shift_gap[s+1][j] = shift_gap[s][j + (1 << s)];
-            shift_live[s+1][j] = 1'b1;
-          end
+      walk_done_chunk <= 1'b0;
+      walk_last <= 1'b0;
+      walk_empty <= 1'b0;
+      base <= 10'd0;
+      next_base <= 10'd0;
+      pointer <= 16'h8000;
+      carry_low <= 2'd0;
+      carry_patch <= 1'b0;
+      free_offset <= 15'd0;
+    end else begin
+      if (load) begin
+        walk_valid <= 1'b1;
+        walk_last <= head_tag.last;
+        walk_empty <= head_tag.empty;
+        base <= current_base;
+        next_base <= current_base + 10'd1;
+        carry_low <= 2'd0;
+        carry_patch <= 1'b0;
+        if (!head_tag.empty)
+          free_offset <= {current_base, 5'd0} + {9'd0, high_now};
+      end else if (merge) begin
+        walk_valid <= 1'b0;
+      end
+      if (step) begin
+        walk_done_chunk <= !(here && !link[15] && link[14:5] == current_base);
+        pointer <= here ? link : current_pointer;
+        if (here && straddle) begin
+          carry_low <= (slot_at == 5'd31 && long_length) ? 2'd2 : 2'(slot_at - 5'd28);
+          carry_patch <= slot_at == 5'd31 && long_length;
         end
       end
     end
   end
 
-  logic pack_valid;
-  logic [255:0] pack_data;
-  logic [5:0] pack_count;
-  logic pack_last;
-  logic pack_empty;
+  assign walk_done = load && head_tag.last;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      pack_valid <= 1'b0;
-    else if (pipe_go)
-      pack_valid <= count_valid;
-  end
+  // staging: 64 bytes, of which the low 32 are the output beat. a chunk's live bytes are rotated to the
+  // fill position and written above the fill; a beat leaves only once a byte beyond it is known or the
+  // message is complete, so that the last beat of a message always carries the last flag.
 
-  always_ff @(posedge clk) begin
-    if (pipe_go) begin
-      for (int j = 0; j < 32; j++)
-        pack_data[8*j +: 8] <= shift_byte[5][j];
-      pack_count <= count_kept;
-      pack_last <= count_last;
-      pack_empty <= count_empty;
-    end
-  end
+  logic [7:0] staging [64];
+  logic [6:0] fill;
+  logic complete;
+  logic pop;
+  logic [6:0] fill_after;
+  logic room;
+  logic [4:0] turn;
+  logic [7:0] turned [32];
+  logic [6:0] fill_next;
+  logic complete_next;
+  logic [95:0] span;
+  logic [63:0] write;
 
-  // packing into beats; a beat leaves only once a byte beyond it is known,
-  // so that the last beat of a message always carries the last flag
-
-  logic [255:0] held;
-  logic [5:0] fill;
-  logic flush;
-  logic out_free;
-  logic [255:0] turned;
-  logic [255:0] merged;
-  logic [6:0] total;
-
-  assign out_free = !out_valid || out_ready;
-  assign pipe_go = out_free && !flush;
-  assign total = fill + pack_count;
+  assign pop = out_valid && out_ready;
+  assign fill_after = pop ? (out_last ? 7'd0 : fill - 7'd32) : fill;
+  assign room = !complete && (fill <= 7'd32 || pop);
+  assign merge = walk_valid && walk_done_chunk && room;
+  assign turn = fill[4:0] - walk_low[4:0];
+  assign fill_next = fill_after + (merge ? {1'b0, walk_count} : 7'd0);
+  assign complete_next = (complete && !(pop && out_last)) || (merge && walk_last);
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      turned[8*j +: 8] = pack_data[8*((j - fill[4:0]) & 31) +: 8];
-      merged[8*j +: 8] = (j < fill) ? held[8*j +: 8] : turned[8*j +: 8];
-    end
+    for (int i = 0; i < 32; i++)
+      turned[i] = walk_data[8*((i - turn) & 31) +: 8];
+    for (int q = 0; q < 96; q++)
+      span[q] = q >= fill && q < fill + walk_count;
+    for (int p = 0; p < 64; p++)
+      write[p] = merge && (pop ? span[p+32] : span[p]);
   end
 
-  logic beat_load;
-  logic [255:0] beat_data;
-  logic [5:0] beat_count;
-  logic beat_last;
-
-  always_comb begin
-    beat_load = 1'b0;
-    beat_data = merged;
-    beat_count = 6'd32;
-    beat_last = 1'b0;
-    if (flush) begin
-      beat_load = out_free;
-      beat_data = held;
-      beat_count = fill;
-      beat_last = 1'b1;
-    end else if (pipe_go && pack_valid) begin
-      if (pack_empty) begin
-        beat_load = 1'b1;
-        beat_count = 6'd0;
-        beat_last = 1'b1;
-      end else if (total > 7'd32) begin
-        beat_load = 1'b1;
-      end else if (pack_last) begin
-        beat_load = 1'b1;
-        beat_count = total[5:0];
-        beat_last = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 64; p++) begin
+      if (write[p])
+        staging[p] <= turned[p % 32];
+      else if (pop && p < 32)
+        staging[p] <= staging[(p + 32) % 64];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill <= 6'd0;
-      flush <= 1'b0;
-    end else if (flush) begin
-      if (out_free) begin
-        fill <= 6'd0;
-        flush <= 1'b0;
-      end
-    end else if (pipe_go && pack_valid && !pack_empty) begin
-      if (total > 7'd32) begin
-        fill <= total[5:0] - 6'd32;
-        flush <= pack_last;
-      end else if (pack_last) begin
-        fill <= 6'd0;
-      end else begin
-        fill <= total[5:0];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!flush && pipe_go && pack_valid && !pack_empty) begin
-      if (total > 7'd32)
-        held <= turned;
-      else
-        held <= merged;
-    end
-  end
-
-  logic [5:0] out_count;
-
-  always_ff @(posedge clk) begin
-    if (rst)
+      fill <= 7'd0;
+      complete <= 1'b0;
       out_valid <= 1'b0;
-    else if (out_free)
-      out_valid <= beat_load;
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_load && out_free) begin
-      out_data <= beat_data;
-      out_last <= beat_last;
-      out_count <= beat_count;
+      out_last <= 1'b0;
+      out_keep <= 32'd0;
+      packet_out <= 1'b0;
+      output_bytes <= 6'd0;
+      idle <= 1'b1;
+    end else begin
+      fill <= fill_next;
+      complete <= complete_next;
+      out_valid <= fill_next > 7'd32 || complete_next;
+      out_last <= complete_next && fill_next <= 7'd32;
       for (int j = 0; j < 32; j++)
-        out_keep[j] <= j < beat_count;
+        out_keep[j] <= fill_next > 7'(j);
+      packet_out <= pop && out_last;
+      output_bytes <= pop ? (out_last ? fill[5:0] : 6'd32) : 6'd0;
+      idle <= !message_take && stored == 2'd0 && tag_count == 3'd0 && !walk_valid && fill == 7'd0 && !complete &&
+              !out_valid;
     end
   end
 
-  assign packet_out = out_valid && out_ready && out_last;
-  assign output_bytes = (out_valid && out_ready) ? out_count : 6'd0;
-
-  assign idle = message_count == 2'd0 && !tag1_valid && !tag2_valid && !tag3_valid && fifo_count == 3'd0 &&
-                !walk_valid && !count_valid && !pack_valid && !flush && fill == 6'd0 && !out_valid;
+  always_comb begin
+    for (int j = 0; j < 32; j++)
+      out_data[8*j +: 8] = staging[j];
+  end
 
 endmodule
