@@ -44,12 +44,18 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data* ring_in_valid}
 set_output_delay {*}$ring_outside -max 2250 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
-# scan outputs carry functional data, chain 16 from clk_ring flops
+# scan ports, timed in functional operation too; chain 16 on clk_ring flops
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
+set_input_delay {*}$core_outside -max 285 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 285 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 285 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max 285 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]

@@ -21,18 +21,20 @@ set core_outside [at_mean_arrival clk_core]
 set ring_outside [at_mean_arrival clk_ring]
 
 # core ports and chains 0 to 15
-set core_inputs [get_ports {s_axis_* m_axis_tready esc_ready scan_in[*]}]
-set core_inputs [remove_from_collection $core_inputs [get_ports {scan_in[16]}]]
-set core_outputs [get_ports {s_axis_tready m_axis_t* esc_data* esc_valid scan_out[*]}]
-set core_outputs [remove_from_collection $core_outputs [get_ports {scan_out[16]}]]
-set_input_delay {*}$core_outside -max 3000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 3000 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set core_inputs {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready esc_ready}
+set core_outputs {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid esc_data* esc_valid}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_inputs "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 3000 [get_ports $core_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_inputs]
+set_output_delay {*}$core_outside -max 3000 [get_ports $core_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_outputs]
 
 # ring ports and chain 16
-set ring_inputs [get_ports {ring_in_* scan_in[16]}]
-set ring_outputs [get_ports {ring_out_* scan_out[16]}]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[16]}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_out[16]}]
 set_input_delay {*}$ring_outside -max 3000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
