@@ -116,13 +116,15 @@ module jtx_drain (
   assign issue_tag.quarter = chunk_now[1:0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       started <= 1'b0;
-      chunk <= 10'd0;
-    end else if (issue) begin
+    else if (issue)
       started <= !issue_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
       chunk <= chunk_now + 10'd1;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -181,7 +183,6 @@ module jtx_drain (
   logic walk_valid;
   logic walk_done_chunk;
   logic walk_last;
-  logic walk_empty;
   logic [5:0] walk_low;
   logic [5:0] walk_count;
   logic [9:0] base;
@@ -279,38 +280,36 @@ module jtx_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_valid <= 1'b0;
-      walk_done_chunk <= 1'b0;
-      walk_last <= 1'b0;
-      walk_empty <= 1'b0;
-      base <= 10'd0;
-      next_base <= 10'd0;
-      pointer <= 16'h8000;
-      carry_low <= 2'd0;
       carry_patch <= 1'b0;
       free_offset <= 15'd0;
     end else begin
-      if (load) begin
+      if (load)
         walk_valid <= 1'b1;
-        walk_last <= head_tag.last;
-        walk_empty <= head_tag.empty;
-        base <= current_base;
-        next_base <= current_base + 10'd1;
-        carry_low <= 2'd0;
-        carry_patch <= 1'b0;
-        if (!head_tag.empty)
-          free_offset <= {current_base, 5'd0} + {9'd0, high_now};
-      end else if (merge) begin
+      else if (merge)
         walk_valid <= 1'b0;
-      end
-      if (step) begin
-        walk_done_chunk <= !(here && !link[15] && link[14:5] == current_base);
-        pointer <= here ? link : current_pointer;
-        if (here && straddle) begin
-          carry_low <= (slot_at == 5'd31 && long_length) ? 2'd2 : 2'(slot_at - 5'd28);
-          carry_patch <= slot_at == 5'd31 && long_length;
-        end
-      end
+      if (load && !head_tag.empty)
+        free_offset <= {current_base, 5'd0} + {9'd0, high_now};
+      if (step && here && straddle)
+        carry_patch <= slot_at == 5'd31 && long_length;
+      else if (load)
+        carry_patch <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      walk_last <= head_tag.last;
+      base <= current_base;
+      next_base <= current_base + 10'd1;
+    end
+    if (step) begin
+      walk_done_chunk <= !(here && !link[15] && link[14:5] == current_base);
+      pointer <= here ? link : current_pointer;
+    end
+    if (step && here && straddle)
+      carry_low <= (slot_at == 5'd31 && long_length) ? 2'd2 : 2'(slot_at - 5'd28);
+    else if (load)
+      carry_low <= 2'd0;
   end
 
   assign walk_done = load && head_tag.last;
