@@ -1,8 +1,8 @@
 module jtx_assemble
   import jtx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4,
-  parameter int PATCH_DEPTH = 4
+  parameter int QUEUE_DEPTH = 5,
+  parameter int PATCH_DEPTH = 8
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -217,18 +217,31 @@ module jtx_assemble
 
   // item queue; an entry stays unwritten for a cycle after its pop, so the
   // writer reads the payload of a step straight from the queue
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
   token_t queue [QUEUE_DEPTH];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
-  logic [2:0] count_base;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_second;
+  logic [QUEUE_BITS-1:0] queue_tail;
+  logic [QUEUE_BITS-1:0] tail_second;
+  logic [QUEUE_BITS:0] queue_count;
+  logic [QUEUE_BITS:0] count_base;
+
+  function automatic logic [QUEUE_BITS-1:0] queue_step(logic [QUEUE_BITS-1:0] index, logic [1:0] amount);
+    logic [QUEUE_BITS:0] sum;
+    sum = index + amount;
+    if (sum >= QUEUE_DEPTH)
+      sum = sum - QUEUE_DEPTH;
+    return sum[QUEUE_BITS-1:0];
+  endfunction
   logic [1:0] push_count;
   logic [1:0] pop_count;
   logic take0;
   logic take1;
 
   assign push_count = in_ready ? 2'(in_valid[0]) + 2'(in_valid[1]) : 2'd0;
-  assign count_base = queue_count + 3'(push_count);
+  assign count_base = queue_count + (QUEUE_BITS+1)'(push_count);
+  assign tail_second = queue_step(queue_tail, 2'd1);
   assign pop_count = 2'(take0) + 2'(take1);
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
@@ -237,8 +250,8 @@ module jtx_assemble
     logic entry_clock;
     token_t stored;
 
-    assign write_first = in_ready && in_valid[0] && queue_tail == 2'(e);
-    assign write_second = in_ready && in_valid[1] && queue_tail + 2'd1 == 2'(e);
+    assign write_first = in_ready && in_valid[0] && queue_tail == QUEUE_BITS'(e);
+    assign write_second = in_ready && in_valid[1] && tail_second == QUEUE_BITS'(e);
 
     jtx_clock_gate u_gate (
       .clk         (clk),
@@ -257,6 +270,7 @@ module jtx_assemble
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= '0;
+      queue_second <= QUEUE_BITS'(1);
       queue_tail <= '0;
       queue_count <= '0;
       in_ready <= 1'b0;
@@ -264,10 +278,12 @@ module jtx_assemble
       first_item <= 1'b1;
       message_schema <= '0;
     end else begin
-      queue_head <= queue_head + pop_count;
-      queue_tail <= queue_tail + push_count;
-      queue_count <= count_base - 3'(pop_count);
-      in_ready <= (count_base <= 3'd2) || (count_base == 3'd3 && take0) || (count_base == 3'd4 && take1);
+      queue_head <= queue_step(queue_head, pop_count);
+      queue_second <= queue_step(queue_second, pop_count);
+      queue_tail <= queue_step(queue_tail, push_count);
+      queue_count <= count_base - (QUEUE_BITS+1)'(pop_count);
+      in_ready <= (count_base <= QUEUE_DEPTH - 2) || (count_base == QUEUE_DEPTH - 1 && take0) ||
+                  (count_base == QUEUE_DEPTH && take1);
       if (in_ready) begin
         last_key_type <= key_type;
         first_item <= first_item_next;
@@ -282,9 +298,9 @@ module jtx_assemble
   logic have1;
 
   assign item = queue[queue_head];
-  assign next = queue[queue_head + 2'd1];
-  assign have0 = queue_count != 3'd0;
-  assign have1 = queue_count > 3'd1;
+  assign next = queue[queue_second];
+  assign have0 = queue_count != '0;
+  assign have1 = queue_count > 1;
 
   // assembler state
 
@@ -1123,13 +1139,18 @@ module jtx_assemble
     buffer_fits <= 15'(count) <= buffer_room;
   end
 
-  // patches in flight, from this stage to the writer's queue head
+  // patches in flight, from this stage to the writer's queue head; the writer's
+  // take is registered first, so the count runs a cycle high after each take
+  logic patch_taken;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      patch_taken <= 1'b0;
       patch_count <= '0;
       patch_space <= 1'b1;
     end else begin
-      patch_count <= patch_count + (take0 && patch) - patch_done;
+      patch_taken <= patch_done;
+      patch_count <= patch_count + (take0 && patch) - patch_taken;
       patch_space <= (patch_count + (take0 && patch)) <= (PATCH_DEPTH - 1);
     end
   end
@@ -1144,7 +1165,8 @@ module jtx_assemble
   logic [2:0] step_tag_len;
   logic step_slot;
   logic [4:0] step_slot_length;
-  logic [1:0] step_index;
+  logic [QUEUE_BITS-1:0] step_index;
+  logic [QUEUE_BITS-1:0] step_second_index;
   logic [4:0] step_first_len;
   logic [4:0] step_second_len;
   logic patch_valid;
@@ -1182,6 +1204,7 @@ module jtx_assemble
     step_slot <= reserve;
     step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? item.len : 5'd0;
     step_index <= queue_head;
+    step_second_index <= queue_second;
     step_first_len <= first_len;
     step_second_len <= second_len;
     patch_register <= patch_entry;
@@ -1204,6 +1227,7 @@ module jtx_assemble
   end
 
   jtx_rob_writer #(
+    .QUEUE_DEPTH (QUEUE_DEPTH),
     .PATCH_DEPTH (PATCH_DEPTH)
   ) u_writer (
     .clk               (clk),
@@ -1218,6 +1242,7 @@ module jtx_assemble
     .step_slot         (step_slot),
     .step_slot_length  (step_slot_length),
     .step_index        (step_index),
+    .step_second_index (step_second_index),
     .step_first_len    (step_first_len),
     .step_second_len   (step_second_len),
     .payloads          (payloads),

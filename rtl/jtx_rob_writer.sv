@@ -1,5 +1,6 @@
 module jtx_rob_writer #(
-  parameter int PATCH_DEPTH = 4
+  parameter int QUEUE_DEPTH = 5,
+  parameter int PATCH_DEPTH = 8
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -13,10 +14,11 @@ module jtx_rob_writer #(
   input  logic [2:0]        step_tag_len,
   input  logic              step_slot,
   input  logic [4:0]        step_slot_length,
-  input  logic [1:0]        step_index,
+  input  logic [$clog2(QUEUE_DEPTH)-1:0] step_index,
+  input  logic [$clog2(QUEUE_DEPTH)-1:0] step_second_index,
   input  logic [4:0]        step_first_len,
   input  logic [4:0]        step_second_len,
-  input  logic [511:0]      payloads,
+  input  logic [QUEUE_DEPTH*128-1:0] payloads,
 
   input  logic              patch_valid,
   input  logic              patch_message,
@@ -81,7 +83,7 @@ module jtx_rob_writer #(
     if (step_slot)
       header = header | ({40'd0, 8'h80, 8'h00, 8'h00, 3'd0, step_slot_length} << (8 * step_tag_len));
     first = payloads[128*step_index +: 128];
-    second = payloads[128*(2'(step_index + 2'd1)) +: 128];
+    second = payloads[128*step_second_index +: 128];
     for (int k = 0; k < 16; k++) begin
       if (k >= step_first_len)
         first[8*k +: 8] = 8'h00;

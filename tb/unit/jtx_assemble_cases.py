@@ -109,6 +109,9 @@ class Schemas:
         return list(self.fields[schema].keys())
 
 
+workload_pieces = False
+
+
 def serialize(value, out, items, schemas, schema, rng, depth_note=None):
     """Append the JSON text of value to out and its items to items."""
     if isinstance(value, dict) or (isinstance(value, tuple) and value and value[0] == "obj"):
@@ -161,6 +164,8 @@ def serialize(value, out, items, schemas, schema, rng, depth_note=None):
             rest = rest[size:]
             if not rest:
                 break
+        if workload_pieces:
+            pieces = [value[at:at + 16] for at in range(0, max(len(value), 1), 16)] or [b""]
         for index, piece in enumerate(pieces):
             item = Item(ITEM_STR, start, len(out), text=piece, length=len(piece))
             item.flags = (1 if index == 0 else 0) | (2 if index == len(pieces) - 1 else 0)
@@ -518,6 +523,7 @@ class Case:
     def __init__(self, rng):
         self.rng = rng
         self.messages = []
+        self.text_bytes = 0
 
     def add(self, items, root_schema, malformed=None, cut=None):
         if cut is not None:
@@ -548,6 +554,7 @@ def build(name, seed, count):
         items = []
         serialize(value, out, items, schemas, root, rng)
         case.add(items, root, malformed, cut)
+        case.text_bytes += len(out)
 
     if name in ("random", "stalls", "pressure"):
         for _ in range(count):
@@ -618,6 +625,76 @@ def build(name, seed, count):
         for extra in (0, 1):
             emit(("obj", [(b"leaf", 1), (b"text", b"y" * (16377 + extra))]), 7)
         emit(("obj", [(b"leaf", 2)]), 7)
+    elif name == "workload":
+        # the throughput workload: compact messages of about 1 KB, one path nested
+        # 8 deep at the end so that most end in a run of closes
+        kinds = {b"name": STRING, b"count": INT32, b"identifier": UINT64, b"timestamp_us": SINT64,
+                 b"enabled": BOOL, b"description": STRING, b"region_code": INT32, b"weight": UINT32,
+                 b"owner_account": STRING, b"retry": BOOL, b"labels": STRING, b"detail": MESSAGE,
+                 b"checksum": UINT64, b"flag": BOOL, b"title": BYTES, b"values": INT64}
+        for schema in (20, 21):
+            table = {}
+            for index, (key, kind) in enumerate(kinds.items()):
+                child = 21 if kind == MESSAGE else 0
+                table[key] = (schema, child, kind, int(key == b"values"), index * 37 + 1)
+            table[b"next_node"] = (schema, 21, MESSAGE, 0, 2000)
+            schemas.fields[schema] = table
+
+        def leaf(field_kind, key):
+            if key == b"values":
+                return [rng.randrange(0, 10 ** rng.randrange(1, 7)) for _ in range(rng.randrange(2, 9))]
+            if field_kind in (STRING, BYTES):
+                return bytes(rng.randrange(97, 123) for _ in range(rng.randrange(8, 49)))
+            if field_kind == BOOL:
+                return rng.choice([True, False])
+            digits = rng.randrange(1, 20)
+            value = rng.randrange(10 ** (digits - 1), 10 ** digits)
+            limit = {INT32: 1 << 31, UINT32: 1 << 32}.get(field_kind, 1 << 63)
+            return value % limit
+
+        def body(schema, depth, budget):
+            pairs = []
+            size = 2
+            table = schemas.fields[schema]
+            while size < budget:
+                roll = rng.random()
+                if roll < 0.35:
+                    key = rng.choice([b"count", b"identifier", b"timestamp_us", b"region_code", b"weight",
+                                      b"checksum"])
+                elif roll < 0.70:
+                    key = rng.choice([b"name", b"description", b"owner_account", b"labels", b"title"])
+                elif roll < 0.80:
+                    key = rng.choice([b"enabled", b"retry", b"flag", b"name"])
+                elif roll < 0.95 and depth < 6:
+                    key = b"detail"
+                else:
+                    key = b"values"
+                kind = table[key][2]
+                if roll >= 0.75 and roll < 0.80:
+                    value = None
+                elif key == b"detail":
+                    value = body(21, depth + 1, rng.randrange(20, 120))
+                else:
+                    value = leaf(kind, key)
+                out = bytearray()
+                serialize(value, out, [], schemas, 21, random.Random(0))
+                size += len(key) + 4 + len(out)
+                pairs.append((key, value))
+            return ("obj", pairs)
+
+        def chain(levels):
+            value = ("obj", [(b"count", rng.randrange(1000)), (b"flag", True)])
+            for _ in range(levels):
+                value = ("obj", [(b"name", leaf(STRING, b"name")), (b"next_node", value)])
+            return value
+
+        for _ in range(count):
+            target = rng.randrange(960, 1089)
+            tail = chain(7)
+            out = bytearray()
+            serialize(tail, out, [], schemas, 21, random.Random(0))
+            head = body(20, 0, target - len(out) - 16)
+            emit(("obj", head[1] + [(b"next_node", tail)]), 20)
     elif name == "full":
         for _ in range(count):
             emit(("obj", [(b"text", bytes(rng.randrange(32, 127) for _ in range(rng.randrange(3000, 6000)))),
@@ -656,7 +733,8 @@ def write(case, folder):
         for record in model.records:
             f.write("%016x\n" % record)
     with open(os.path.join(folder, "counts.hex"), "w") as f:
-        f.write("%08x\n%08x\n%08x\n%08x\n" % (len(items), len(beats), len(model.records), len(model.packets)))
+        f.write("%08x\n%08x\n%08x\n%08x\n%08x\n" % (len(items), len(beats), len(model.records), len(model.packets),
+                                                  case.text_bytes))
     return len(items), len(beats), len(model.records), len(case.messages)
 
 
@@ -667,6 +745,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=200)
     args = parser.parse_args()
+    global workload_pieces
+    workload_pieces = args.case == "workload"
     counts = write(build(args.case, args.seed, args.count), args.folder)
     print("items %d beats %d records %d messages %d" % counts)
 

@@ -9,6 +9,7 @@ python3 tb/unit/jtx_assemble_cases.py random $out/random --seed 1 --count 300
 python3 tb/unit/jtx_assemble_cases.py random $out/random2 --seed 2 --count 300
 python3 tb/unit/jtx_assemble_cases.py random $out/random4 --seed 4 --count 300
 python3 tb/unit/jtx_assemble_cases.py full $out/full --count 12
+python3 tb/unit/jtx_assemble_cases.py workload $out/workload --count 40
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
   --top-module jtx_assemble_tb -Mdir $out/obj \
   rtl/jtx_pkg.sv rtl/jtx_assemble.sv rtl/jtx_rob_writer.sv rtl/jtx_clock_gate.sv models/ICGx1_ASAP7_75t_R.v rtl/jtx_rob.sv rtl/jtx_rf_128x64.sv \
@@ -18,6 +19,7 @@ failed=0
 while read -r args; do
   if $out/obj/Vjtx_assemble_tb $args | tee $out/run.log | grep -q "^BENCH PASS"; then
     passed=$((passed + 1))
+    case "$args" in *workload*) grep FIGURE $out/run.log ;; esac
   else
     failed=$((failed + 1))
     echo "failed: $args"
@@ -31,6 +33,8 @@ done <<RUNS
 +case=$out/random4 +out_stall=30 +esc_stall=95 +in_gap=0 +seed=9
 +case=$out/full +hold_out=6000 +in_gap=0
 +case=$out/full +out_stall=70 +in_gap=0
++case=$out/workload +in_gap=0 +one_lane=0
++case=$out/workload +out_stall=40 +esc_stall=40 +seed=7
 RUNS
 echo "$passed passed, $failed failed"
 test $failed -eq 0

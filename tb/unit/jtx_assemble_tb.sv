@@ -17,7 +17,7 @@ module jtx_assemble_tb;
   logic [7:0] roots [MAX_ITEMS];
   logic [288:0] beats [MAX_BEATS];
   logic [63:0] records [MAX_RECORDS];
-  logic [31:0] counts [4];
+  logic [31:0] counts [5];
   string folder;
   int item_total;
   int beat_total;
@@ -28,6 +28,7 @@ module jtx_assemble_tb;
   int esc_stall;
   int hold_out;
   int seed;
+  int one_lane;
 
   // units
   logic [SCHEMA_BITS-1:0] root_schema;
@@ -156,10 +157,16 @@ module jtx_assemble_tb;
   int full_cycles;
   int hold_cycles;
   int max_depth_seen;
+  int first_input;
+  int patch_waits;
+  int other_waits;
+  int empty_cycles;
+  int single_takes;
+  int last_input;
 
   function automatic int lanes_for(int at);
     int lanes;
-    lanes = $urandom_range(0, 99) < in_gap ? 0 : ($urandom_range(0, 3) == 0 ? 1 : 2);
+    lanes = $urandom_range(0, 99) < in_gap ? 0 : ($urandom_range(0, 99) < one_lane ? 1 : 2);
     if (lanes > item_total - at)
       lanes = item_total - at;
     if (lanes == 2 && roots[at + 1] != roots[at])
@@ -199,6 +206,21 @@ module jtx_assemble_tb;
         full_cycles <= full_cycles + 1;
       if (input_hold)
         hold_cycles <= hold_cycles + 1;
+      if (in_ready && in_valid[0]) begin
+        if (first_input < 0)
+          first_input <= cycle;
+        last_input <= cycle;
+      end
+      if (dut.have0 && !dut.take0) begin
+        if (!dut.patch_space)
+          patch_waits <= patch_waits + 1;
+        else
+          other_waits <= other_waits + 1;
+      end
+      if (!dut.have0 && first_input >= 0 && sent < item_total)
+        empty_cycles <= empty_cycles + 1;
+      if (dut.take0 && !dut.take1)
+        single_takes <= single_takes + 1;
       if (dut.depth > max_depth_seen)
         max_depth_seen <= dut.depth;
       if (out_valid && out_ready) begin
@@ -255,6 +277,8 @@ module jtx_assemble_tb;
       esc_stall = 0;
     if (!$value$plusargs("hold_out=%d", hold_out))
       hold_out = 0;
+    if (!$value$plusargs("one_lane=%d", one_lane))
+      one_lane = 25;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -283,6 +307,12 @@ module jtx_assemble_tb;
     full_cycles = 0;
     hold_cycles = 0;
     max_depth_seen = 0;
+    first_input = -1;
+    patch_waits = 0;
+    other_waits = 0;
+    empty_cycles = 0;
+    single_takes = 0;
+    last_input = 0;
     in_valid = '0;
     in_items = '0;
     root_schema = '0;
@@ -301,7 +331,11 @@ module jtx_assemble_tb;
              sent, beats_seen, beat_total, records_seen, record_total, packets_seen, packet_total,
              drops_seen, expected_drops, bytes_seen, bytes_expected, cycle);
     $display("full-buffer cycles %0d, input held %0d, deepest stack %0d", full_cycles, hold_cycles, max_depth_seen);
+    $display("steps of one item %0d, waits for patch room %0d, other waits %0d, empty queue %0d",
+             single_takes, patch_waits, other_waits, empty_cycles);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE items_per_cycle %0.2f", real'(item_total) / real'(last_input - first_input + 1));
+    $display("FIGURE text_bytes_per_cycle %0.2f", real'(counts[4]) / real'(last_input - first_input + 1));
     if (cycle >= 400000)
       $display("BENCH FAIL watchdog");
     else if (errors != 0 || beats_seen != beat_total || records_seen != record_total || packets_seen != packet_total ||
