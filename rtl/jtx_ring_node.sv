@@ -132,9 +132,15 @@ module jtx_ring_node
   // the core has seen the last request fall and holds no acknowledge or abort
   logic core_idle_synced;
   logic node_free;
+  logic [2:0] abort_wait;
 
   assign core_idle_synced = !core_acknowledge_synced && !core_abort_synced && !core_engaged_synced;
-  assign node_free = state == STATE_IDLE || (state == STATE_RELEASE && core_idle_synced);
+
+  // after a core reset the core holds no access, so a frame is taken while the abort is still
+  // being dropped, and its request waits in STATE_POST until the core is idle; after a ring reset
+  // the core may still be serving from the held registers, so the node stays busy until then
+  assign node_free = state == STATE_IDLE
+                  || (state == STATE_RELEASE && (core_idle_synced || core_abort_synced));
 
   // access sequence
   always_ff @(posedge clk_ring) begin
@@ -168,13 +174,15 @@ module jtx_ring_node
           end
         end
 
+        // an abort that outlasts the synchronizer's lag means the core is still in reset, and
+        // the request then goes out to be answered with an error
         STATE_POST: begin
-          if (held_in_range) begin
-            state <= STATE_REQUEST;
-            request <= 1'b1;
-          end else begin
+          if (!held_in_range) begin
             state <= STATE_IDLE;
             result_error <= 1'b1;
+          end else if (core_idle_synced || abort_wait == 3'd4) begin
+            state <= STATE_REQUEST;
+            request <= 1'b1;
           end
         end
 
@@ -202,6 +210,14 @@ module jtx_ring_node
         end
       endcase
     end
+  end
+
+  // ring cycles that a posted access has seen the core's abort
+  always_ff @(posedge clk_ring) begin
+    if (state != STATE_POST || !core_abort_synced)
+      abort_wait <= 3'd0;
+    else if (abort_wait != 3'd4)
+      abort_wait <= abort_wait + 3'd1;
   end
 
   // held access, no reset, so a ring reset never changes what the core is writing

@@ -927,8 +927,8 @@ module jtx_ring_tb;
       fork
         send_frame(OP_READ, 2'(node), table_id, address, 128'd0);
         begin
-          #(real'($urandom_range(0, 16000)) / 1000.0);
-          core_reset_pulse($urandom_range(4, 4 + 30 * 711 / core_ps));
+          #(real'($urandom_range(0, 40000)) / 1000.0);
+          core_reset_pulse($urandom_range(4, 4 + 60 * 711 / core_ps));
         end
       join
       ring_idle(SPACING);
