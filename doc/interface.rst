@@ -581,6 +581,10 @@ It holds ``m_axis_tvalid`` and ``esc_valid`` low and ``s_axis_tready`` low, and 
 contents, the stash and the scope map included, so the host reloads nothing. A ring access that
 meets a core reset completes with the error status.
 
+An access may be sent in the first ring cycle after ``rst_core_n`` rises, and it completes
+normally. The first frame after a ring reset may start two ring cycles after ``rst_ring_n`` rises,
+the delay of the ring's reset synchronizer.
+
 A ring reset (``rst_ring_n`` low) clears the ring nodes and their frames in flight and holds
 ``ring_out_valid`` low. Traffic on the streams goes on. A table write that a ring reset cuts
 leaves either the old or the new word in the table, never a mix, because the core takes the
