@@ -32,7 +32,7 @@ module jtx_classify (
 
   // first stage registers
   logic [255:0] first_data;
-  logic [5:0]   first_length;
+  logic [31:0]  first_keep;
   logic         first_last;
   logic [31:0]  first_quote;
   logic [31:0]  first_escaped;
@@ -54,13 +54,6 @@ module jtx_classify (
       whitespace[i] = bytes[i] == 8'h20 || bytes[i] == 8'h09 || bytes[i] == 8'h0a
                    || bytes[i] == 8'h0d;
     end
-  end
-
-  // length of a last beat is its count of kept bytes
-  always_comb begin
-    kept = '0;
-    for (int i = 0; i < 32; i++)
-      kept = kept + {5'd0, beat_keep[i]};
   end
 
   // escaped bytes: odd backslash runs, as a prefix of one-bit maps
@@ -112,7 +105,7 @@ module jtx_classify (
   always_ff @(posedge clk) begin
     if (first_load) begin
       first_data <= beat_data;
-      first_length <= beat_last ? kept : 6'd32;
+      first_keep <= beat_keep;
       first_last <= beat_last;
       first_quote <= quote & ~escaped;
       first_escaped <= escaped;
@@ -120,6 +113,13 @@ module jtx_classify (
       first_structural <= structural;
       first_whitespace <= whitespace;
     end
+  end
+
+  // length of a last beat is its count of kept bytes
+  always_comb begin
+    kept = '0;
+    for (int i = 0; i < 32; i++)
+      kept = kept + {5'd0, first_keep[i]};
   end
 
   // in-string bytes: prefix parity of unescaped quotes
@@ -159,7 +159,7 @@ module jtx_classify (
   always_ff @(posedge clk) begin
     if (second_load) begin
       class_data <= first_data;
-      class_length <= first_length;
+      class_length <= first_last ? kept : 6'd32;
       class_last <= first_last;
       class_quote <= first_quote;
       class_escaped <= first_escaped;

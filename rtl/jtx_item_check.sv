@@ -7,27 +7,27 @@ module jtx_item_check
   input  logic [ITEM_LANES-1:0] lane_valid,
   input  logic [ITEM_LANES-1:0] lane_end,
   input  logic [ITEM_LANES-1:0] lane_bad,
+  input  logic [ITEM_LANES-1:0] lane_second,
   input  logic [3:0]  lane_kind [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_final,
   input  logic [5:0]  lane_start [ITEM_LANES],
-  input  logic [5:0]  lane_piece [ITEM_LANES],
-  input  logic [5:0]  lane_finish [ITEM_LANES],
   input  logic [5:0]  lane_stop [ITEM_LANES],
+  input  logic [5:0]  lane_text_index [ITEM_LANES],
+  input  logic [4:0]  lane_text_length [ITEM_LANES],
+  input  logic [ITEM_LANES-1:0] lane_first_piece,
+  input  logic [ITEM_LANES-1:0] lane_long_name,
+  input  logic [ITEM_LANES-1:0] lane_over_digits,
   input  logic [1:0]  lane_separator [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_negative,
   input  logic [ITEM_LANES-1:0] lane_fraction,
-  input  logic [ITEM_LANES-1:0] lane_second,
-  input  logic [15:0] lane_base [ITEM_LANES],
-  input  logic [15:0] lane_carried_start [ITEM_LANES],
-  input  logic [ITEM_LANES-1:0] lane_carried_piece,
-  input  logic [ITEM_LANES-1:0] lane_carried_over,
+  input  logic [15:0] beat_base [2],
+  input  logic [15:0] beat_carried_start [2],
   input  logic [3:0]  lane_bad_reason [ITEM_LANES],
   input  logic [3:0]  lane_end_reason [ITEM_LANES],
   input  logic [1:0]  lane_end_separator [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_open_first,
-  input  logic [1:0]  lane_open_separator [ITEM_LANES],
-  input  logic [15:0] lane_message_length [ITEM_LANES],
-  input  logic [7:0]  lane_text [104],
+  input  logic [15:0] beat_message_length [2],
+  input  logic [7:0]  beat_text [2][52],
   input  logic        in_valid,
   output logic        in_ready,
 
@@ -61,29 +61,22 @@ module jtx_item_check
   // lane facts that need no grammar
   logic [15:0] start_offset [ITEM_LANES];
   logic [15:0] stop_offset [ITEM_LANES];
-  logic [5:0]  span [ITEM_LANES];
-  logic [ITEM_LANES-1:0] continued;
-  logic [ITEM_LANES-1:0] first_piece;
-  logic [ITEM_LANES-1:0] long_name;
-  logic [ITEM_LANES-1:0] over_digits;
-  logic [4:0]  piece_length [ITEM_LANES];
-  logic [4:0]  text_length [ITEM_LANES];
-  logic [6:0]  window_start [ITEM_LANES];
-  logic [159:0] window [ITEM_LANES];
+  logic [15:0] lane_message_length [ITEM_LANES];
+  logic [7:0]  window [ITEM_LANES][20];
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
   logic [ITEM_LANES-1:0] holds_nul;
 
-  // byte shifter, high distance bit first, so each level keeps only the bytes still needed
-  function automatic logic [159:0] text_window(input logic [7:0] bytes [104], input logic [6:0] distance);
-    logic [7:0] level [104];
+  // byte shifter of one beat's text, high distance bit first, so each level keeps only the bytes still needed
+  function automatic logic [159:0] text_window(input logic [7:0] bytes [52], input logic [5:0] distance);
+    logic [7:0] level [52];
     logic [159:0] result;
-    for (int j = 0; j < 104; j++)
+    for (int j = 0; j < 52; j++)
       level[j] = bytes[j];
-    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
-      for (int j = 0; j < 104; j++) begin
+    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
+      for (int j = 0; j < 52; j++) begin
         if (distance[bit_index])
-          level[j] = j + (1 << bit_index) < 104 ? level[j + (1 << bit_index)] : 8'd0;
+          level[j] = j + (1 << bit_index) < 52 ? level[j + (1 << bit_index)] : 8'd0;
       end
     end
     for (int j = 0; j < 20; j++)
@@ -92,41 +85,26 @@ module jtx_item_check
   endfunction
 
   always_comb begin
+    logic [7:0]   source [52];
+    logic [159:0] shifted;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      continued[k] = lane_start[k][5];
-      start_offset[k] = continued[k] ? lane_carried_start[k] : lane_base[k] + {11'd0, lane_start[k][4:0]};
-      stop_offset[k] = lane_base[k] + {10'd0, lane_stop[k]};
-      span[k] = lane_finish[k] - lane_piece[k];
-      if (lane_final[k])
-        first_piece[k] = (span[k] <= 6'd16) & ~(continued[k] & lane_carried_piece[k]);
-      else
-        first_piece[k] = (span[k] == 6'd16) & ~(continued[k] & lane_carried_piece[k]);
-      long_name[k] = (span[k] > 6'd16) | (continued[k] & lane_carried_piece[k]);
-      over_digits[k] = (span[k] > 6'd20) | (continued[k] & lane_carried_over[k]);
-      if (!lane_final[k])
-        piece_length[k] = 5'd16;
-      else if (span[k] > 6'd32)
-        piece_length[k] = 5'(span[k] - 6'd32);
-      else if (span[k] > 6'd16)
-        piece_length[k] = 5'(span[k] - 6'd16);
-      else
-        piece_length[k] = span[k][4:0];
-      if (lane_kind[k] == ITEM_NUM) begin
-        text_length[k] = span[k] > 6'd31 ? 5'd31 : span[k][4:0];
-        window_start[k] = {1'b0, lane_finish[k] - 6'd20} + (lane_second[k] ? 7'd52 : 7'd0);
-      end else begin
-        text_length[k] = piece_length[k];
-        window_start[k] = {1'b0, lane_finish[k] - {1'b0, piece_length[k]}} + (lane_second[k] ? 7'd52 : 7'd0);
-      end
-      window[k] = text_window(lane_text, window_start[k]);
+      start_offset[k] = lane_start[k][5] ? beat_carried_start[lane_second[k]]
+                                         : beat_base[lane_second[k]] + {11'd0, lane_start[k][4:0]};
+      stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]};
+      lane_message_length[k] = beat_message_length[lane_second[k]];
+      for (int j = 0; j < 52; j++)
+        source[j] = lane_second[k] ? beat_text[1][j] : beat_text[0][j];
+      shifted = text_window(source, lane_text_index[k]);
+      for (int j = 0; j < 20; j++)
+        window[k][j] = shifted[8*j +: 8];
       holds_nul[k] = 1'b0;
       for (int j = 0; j < 16; j++) begin
-        string_text[k][8*j +: 8] = 5'(j) < text_length[k] ? window[k][8*j +: 8] : 8'd0;
-        if (5'(j) < text_length[k] && window[k][8*j +: 8] == 8'd0)
+        string_text[k][8*j +: 8] = 5'(j) < lane_text_length[k] ? window[k][j] : 8'd0;
+        if (5'(j) < lane_text_length[k] && window[k][j] == 8'd0)
           holds_nul[k] = 1'b1;
       end
       for (int j = 0; j < 20; j++)
-        digit_text[k][4*j +: 4] = 5'(j) < text_length[k] ? window[k][8*(19-j) +: 4] : 4'd0;
+        digit_text[k][4*j +: 4] = 5'(j) < lane_text_length[k] ? window[k][19-j][3:0] : 4'd0;
     end
   end
 
@@ -177,7 +155,7 @@ module jtx_item_check
       is_open = (kind == ITEM_OBJ_OPEN) | (kind == ITEM_ARR_OPEN);
       is_close = (kind == ITEM_OBJ_CLOSE) | (kind == ITEM_ARR_CLOSE);
       object_here = next_stack_object[0];
-      separator = lane_end[k] ? lane_open_separator[k] : lane_separator[k];
+      separator = lane_separator[k];
       key_place = next_stack_valid[0] & object_here
                 & (((next_previous == AFTER_OBJECT_OPEN) & (separator == SEPARATOR_NONE))
                  | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA)));
@@ -219,7 +197,7 @@ module jtx_item_check
         next_root_done = 1'b0;
         next_malformed = 1'b0;
         next_reason = 4'd0;
-      end else if (lane_valid[k] & ~next_malformed & is_string & ~first_piece[k]) begin
+      end else if (lane_valid[k] & ~next_malformed & is_string & ~lane_first_piece[k]) begin
         // later pieces of a string whose place was checked at its first piece
         if (lane_bad[k])
           failure = lane_bad_reason[k];
@@ -236,7 +214,7 @@ module jtx_item_check
           formed_valid[k] = 1'b1;
           formed[k].kind = ITEM_STR;
           formed[k].flags = {2'd0, lane_final[k], 1'b0};
-          formed[k].len = piece_length[k];
+          formed[k].len = lane_text_length[k];
           formed[k].text = string_text[k];
           if (lane_final[k])
             next_previous = AFTER_VALUE;
@@ -288,7 +266,7 @@ module jtx_item_check
               formed_valid[k] = 1'b1;
               formed[k].kind = ITEM_KEY;
               formed[k].flags = {2'd0, holds_nul[k], 1'b0};
-              formed[k].len = piece_length[k];
+              formed[k].len = lane_text_length[k];
               formed[k].text = string_text[k];
               next_previous = AFTER_KEY;
             end
@@ -296,13 +274,13 @@ module jtx_item_check
             next_string_key = 1'b0;
             formed_valid[k] = 1'b1;
             formed[k].flags = {2'd0, lane_final[k], 1'b1};
-            formed[k].len = piece_length[k];
+            formed[k].len = lane_text_length[k];
             formed[k].text = string_text[k];
             next_previous = AFTER_VALUE;
           end else if (kind == ITEM_NUM) begin
             formed_valid[k] = 1'b1;
-            formed[k].flags = {1'b0, over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
-            formed[k].len = text_length[k];
+            formed[k].flags = {1'b0, lane_over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
+            formed[k].len = lane_text_length[k];
             formed[k].text = {48'd0, digit_text[k]};
             next_previous = AFTER_VALUE;
           end else begin
@@ -318,35 +296,46 @@ module jtx_item_check
     end
   end
 
-  // valid items close up toward lane 0
-  item_t       packed_items [ITEM_LANES];
-  logic [ITEM_LANES-1:0] packed_valid;
+  // text, start and stop follow the lane's kind alone, so only a few bits wait for the grammar
+  item_t settled [ITEM_LANES];
 
   always_comb begin
-    int place;
-    place = 0;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      packed_items[k] = '0;
-      packed_valid[k] = 1'b0;
-    end
-    for (int k = 0; k < ITEM_LANES; k++) begin
-      if (formed_valid[k]) begin
-        packed_items[place] = formed[k];
-        packed_valid[place] = 1'b1;
-        place = place + 1;
+      settled[k].kind = formed[k].kind;
+      settled[k].flags = formed[k].flags;
+      settled[k].len = formed[k].len;
+      if (lane_end[k]) begin
+        settled[k].start = '0;
+        settled[k].stop = lane_message_length[k];
+        settled[k].text = {124'd0, formed[k].text[3:0]};
+      end else begin
+        settled[k].start = start_offset[k];
+        settled[k].stop = stop_offset[k];
+        if (lane_kind[k] == ITEM_NUM)
+          settled[k].text = {48'd0, digit_text[k]};
+        else if (lane_kind[k] == ITEM_STR)
+          settled[k].text = string_text[k];
+        else
+          settled[k].text = '0;
       end
     end
   end
 
-  // output register
-  logic load;
+  // formed lanes register, so the grammar and the packing get a cycle each
+  item_t       formed_items [ITEM_LANES];
+  logic [ITEM_LANES-1:0] formed_mask;
+  logic        formed_any;
+  logic        formed_ready;
+  logic        load;
 
-  assign in_ready = ~(|items_valid) | items_ready;
+  assign formed_ready = ~(|items_valid) | items_ready;
+  assign in_ready = ~formed_any | formed_ready;
   assign load = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      items_valid <= '0;
+      formed_any <= 1'b0;
+      formed_mask <= '0;
       stack_valid <= '0;
       stack_object <= '0;
       previous <= AFTER_NOTHING;
@@ -356,8 +345,10 @@ module jtx_item_check
       malformed <= 1'b0;
       reason <= 4'd0;
     end else begin
-      if (in_ready)
-        items_valid <= in_valid ? packed_valid : '0;
+      if (in_ready) begin
+        formed_any <= in_valid & (|formed_valid);
+        formed_mask <= in_valid ? formed_valid : '0;
+      end
       if (load) begin
         stack_valid <= next_stack_valid;
         stack_object <= next_stack_object;
@@ -372,7 +363,42 @@ module jtx_item_check
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (in_ready) begin
+      for (int k = 0; k < ITEM_LANES; k++)
+        formed_items[k] <= settled[k];
+    end
+  end
+
+  // valid items close up toward lane 0
+  item_t       packed_items [ITEM_LANES];
+  logic [ITEM_LANES-1:0] packed_valid;
+
+  always_comb begin
+    int place;
+    place = 0;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      packed_items[k] = '0;
+      packed_valid[k] = 1'b0;
+    end
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      if (formed_mask[k]) begin
+        packed_items[place] = formed_items[k];
+        packed_valid[place] = 1'b1;
+        place = place + 1;
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst)
+      items_valid <= '0;
+    else if (formed_ready)
+      items_valid <= packed_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (formed_ready & formed_any) begin
       for (int k = 0; k < ITEM_LANES; k++)
         items[k] <= packed_items[k];
     end

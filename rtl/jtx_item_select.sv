@@ -36,23 +36,25 @@ module jtx_item_select
   output logic [3:0]  lane_kind [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_final,
   output logic [5:0]  lane_start [ITEM_LANES],
-  output logic [5:0]  lane_piece [ITEM_LANES],
-  output logic [5:0]  lane_finish [ITEM_LANES],
   output logic [5:0]  lane_stop [ITEM_LANES],
+  output logic [5:0]  lane_text_index [ITEM_LANES],
+  output logic [4:0]  lane_text_length [ITEM_LANES],
+  output logic [ITEM_LANES-1:0] lane_first_piece,
+  output logic [ITEM_LANES-1:0] lane_long_name,
+  output logic [ITEM_LANES-1:0] lane_over_digits,
   output logic [1:0]  lane_separator [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_negative,
   output logic [ITEM_LANES-1:0] lane_fraction,
-  output logic [15:0] lane_base [ITEM_LANES],
-  output logic [15:0] lane_carried_start [ITEM_LANES],
-  output logic [ITEM_LANES-1:0] lane_carried_piece,
-  output logic [ITEM_LANES-1:0] lane_carried_over,
+
+  // beat facts, index 0 for lanes of the current beat and 1 for the next one
+  output logic [15:0] beat_base [2],
+  output logic [15:0] beat_carried_start [2],
   output logic [3:0]  lane_bad_reason [ITEM_LANES],
   output logic [3:0]  lane_end_reason [ITEM_LANES],
   output logic [1:0]  lane_end_separator [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_open_first,
-  output logic [1:0]  lane_open_separator [ITEM_LANES],
-  output logic [15:0] lane_message_length [ITEM_LANES],
-  output logic [7:0]  lane_text [104],
+  output logic [15:0] beat_message_length [2],
+  output logic [7:0]  beat_text [2][52],
   output logic        out_valid,
   input  logic        out_ready
 );
@@ -62,21 +64,23 @@ module jtx_item_select
     logic [32:0][5:0]  rank;
     logic [32:0]       spoiled;
     logic [5:0]        usable_total;
+    logic [6:0]        total;
     logic              has_spoiled;
     logic              last;
     logic [32:0][3:0]  kind;
     logic [32:0]       final_piece;
     logic [32:0][5:0]  start;
-    logic [32:0][5:0]  piece;
-    logic [32:0][5:0]  finish;
+    logic [32:0][5:0]  text_index;
+    logic [32:0][4:0]  text_length;
+    logic [32:0]       first_piece;
+    logic [32:0]       long_name;
+    logic [32:0]       over_digits;
     logic [32:0][1:0]  separator;
     logic [32:0]       negative;
     logic [32:0]       fraction;
     logic [51:0][7:0]  text;
     logic [15:0]       base;
     logic [15:0]       carried_start;
-    logic              carried_piece;
-    logic              carried_over;
     logic [3:0]        bad_reason;
     logic [3:0]        end_reason;
     logic [1:0]        end_separator;
@@ -117,12 +121,46 @@ module jtx_item_select
     .counts(rank)
   );
 
+  // piece and digit facts of each event
+  logic [5:0] span [33];
+  logic [4:0] piece_length [33];
+  logic       continued [33];
+
+  always_comb begin
+    for (int s = 0; s < 33; s++) begin
+      span[s] = slot_finish[s] - slot_piece[s];
+      continued[s] = slot_start[s][5];
+      if (!slot_final[s])
+        piece_length[s] = 5'd16;
+      else if (span[s] > 6'd32)
+        piece_length[s] = 5'(span[s] - 6'd32);
+      else if (span[s] > 6'd16)
+        piece_length[s] = 5'(span[s] - 6'd16);
+      else
+        piece_length[s] = span[s][4:0];
+      if (slot_kind[s] == ITEM_NUM) begin
+        incoming.text_length[s] = span[s] > 6'd31 ? 5'd31 : span[s][4:0];
+        incoming.text_index[s] = slot_finish[s] - 6'd20;
+      end else begin
+        incoming.text_length[s] = piece_length[s];
+        incoming.text_index[s] = slot_finish[s] - {1'b0, piece_length[s]};
+      end
+      if (slot_final[s])
+        incoming.first_piece[s] = (span[s] <= 6'd16) & ~(continued[s] & carried_piece);
+      else
+        incoming.first_piece[s] = (span[s] == 6'd16) & ~(continued[s] & carried_piece);
+      incoming.long_name[s] = (span[s] > 6'd16) | (continued[s] & carried_piece);
+      incoming.over_digits[s] = (span[s] > 6'd20) | (continued[s] & carried_over);
+    end
+  end
+
   always_comb begin
     incoming.usable = usable;
     incoming.spoiled = spoiled & ~(spoiled - 33'd1);
     incoming.usable_total = rank[33];
     incoming.has_spoiled = |spoiled;
     incoming.last = in_last;
+    incoming.total = {1'b0, rank[33]} + {6'd0, |spoiled} + {6'd0, in_last};
     incoming.final_piece = slot_final;
     incoming.negative = slot_negative;
     incoming.fraction = slot_fraction;
@@ -130,16 +168,12 @@ module jtx_item_select
       incoming.rank[s] = rank[s];
       incoming.kind[s] = slot_kind[s];
       incoming.start[s] = slot_start[s];
-      incoming.piece[s] = slot_piece[s];
-      incoming.finish[s] = slot_finish[s];
       incoming.separator[s] = slot_separator[s];
     end
     for (int j = 0; j < 52; j++)
       incoming.text[j] = text[j];
     incoming.base = base;
     incoming.carried_start = carried_start;
-    incoming.carried_piece = carried_piece;
-    incoming.carried_over = carried_over;
     incoming.bad_reason = first_reason;
     if (dead | (|spoiled))
       incoming.end_reason = 4'd0;
@@ -161,26 +195,23 @@ module jtx_item_select
   logic        current_valid;
   logic        upcoming_valid;
   logic [5:0]  cursor;
-  logic [6:0]  current_total;
-  logic [6:0]  upcoming_total;
   logic [6:0]  remaining;
   logic        current_done;
+  logic [2:0]  lead;
   logic [6:0]  upcoming_taken;
   logic        advance;
   logic        shift;
   logic        load;
 
   always_comb begin
-    current_total = {1'b0, current.usable_total} + {6'd0, current.has_spoiled} + {6'd0, current.last};
-    upcoming_total = {1'b0, upcoming.usable_total} + {6'd0, upcoming.has_spoiled} + {6'd0, upcoming.last};
-    remaining = current_valid ? current_total - {1'b0, cursor} : 7'd0;
     current_done = remaining <= 7'(ITEM_LANES);
+    lead = current_done ? remaining[2:0] : 3'(ITEM_LANES);
     if (!upcoming_valid)
       upcoming_taken = 7'd0;
-    else if (upcoming_total < 7'(ITEM_LANES) - remaining)
-      upcoming_taken = upcoming_total;
+    else if (upcoming.total < 7'(ITEM_LANES) - {4'd0, lead})
+      upcoming_taken = upcoming.total;
     else
-      upcoming_taken = 7'(ITEM_LANES) - remaining;
+      upcoming_taken = 7'(ITEM_LANES) - {4'd0, lead};
   end
 
   assign advance = ~out_valid | out_ready;
@@ -196,12 +227,15 @@ module jtx_item_select
       pending <= 1'b0;
       pending_reason <= 4'd0;
       cursor <= '0;
+      remaining <= '0;
     end else begin
       if (shift) begin
         current_valid <= upcoming_valid;
         cursor <= upcoming_taken[5:0];
+        remaining <= upcoming_valid ? upcoming.total - upcoming_taken : 7'd0;
       end else if (advance) begin
         cursor <= cursor + 6'(ITEM_LANES);
+        remaining <= remaining - 7'(ITEM_LANES);
       end
       if (in_ready)
         upcoming_valid <= in_valid;
@@ -221,7 +255,7 @@ module jtx_item_select
       upcoming <= incoming;
   end
 
-  // lanes take the events in order from the cursor
+  // one-hot picks in each beat, then one or the other
   logic [ITEM_LANES-1:0] pick_valid;
   logic [ITEM_LANES-1:0] pick_second;
   logic [ITEM_LANES-1:0] pick_end;
@@ -230,51 +264,92 @@ module jtx_item_select
   logic [3:0]  pick_kind [ITEM_LANES];
   logic [ITEM_LANES-1:0] pick_final;
   logic [5:0]  pick_start [ITEM_LANES];
-  logic [5:0]  pick_piece [ITEM_LANES];
-  logic [5:0]  pick_finish [ITEM_LANES];
   logic [5:0]  pick_stop [ITEM_LANES];
+  logic [5:0]  pick_text_index [ITEM_LANES];
+  logic [4:0]  pick_text_length [ITEM_LANES];
+  logic [ITEM_LANES-1:0] pick_first_piece;
+  logic [ITEM_LANES-1:0] pick_long_name;
+  logic [ITEM_LANES-1:0] pick_over_digits;
   logic [1:0]  pick_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] pick_negative;
   logic [ITEM_LANES-1:0] pick_fraction;
 
   always_comb begin
-    beat_t source;
-    logic [6:0] index;
-    logic [6:0] total;
+    logic [5:0] here;
+    logic [1:0] there;
+    logic       bad_here;
+    logic       bad_there;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      pick_second[k] = 7'(k) >= remaining;
-      source = pick_second[k] ? upcoming : current;
-      index = pick_second[k] ? 7'(k) - remaining : {1'b0, cursor} + 7'(k);
-      total = pick_second[k] ? upcoming_total : current_total;
-      pick_valid[k] = (pick_second[k] ? upcoming_valid : current_valid) & (index < total);
-      pick_bad[k] = source.has_spoiled & (index == {1'b0, source.usable_total});
-      pick_end[k] = source.last & (index == {1'b0, source.usable_total} + {6'd0, source.has_spoiled});
-      for (int s = 0; s < 33; s++)
-        pick[k][s] = (source.usable[s] & ({1'b0, source.rank[s]} == index))
-                   | (pick_bad[k] & source.spoiled[s]);
+      pick_second[k] = remaining <= 7'(k);
+      here = cursor + 6'(k);
+      there = 2'(k) - remaining[1:0];
+      bad_here = current.has_spoiled & (here == current.usable_total);
+      bad_there = upcoming.has_spoiled & ({4'd0, there} == upcoming.usable_total);
+      pick_bad[k] = pick_second[k] ? bad_there : bad_here;
+      if (pick_second[k]) begin
+        pick_valid[k] = upcoming_valid & ({5'd0, there} < upcoming.total);
+        pick_end[k] = upcoming.last
+                    & ({4'd0, there} == upcoming.usable_total + {5'd0, upcoming.has_spoiled});
+      end else begin
+        pick_valid[k] = 1'b1;
+        pick_end[k] = current.last & (here == current.usable_total + {5'd0, current.has_spoiled});
+      end
+      for (int s = 0; s < 33; s++) begin
+        if (pick_second[k])
+          pick[k][s] = (upcoming.usable[s] & (upcoming.rank[s] == {4'd0, there}))
+                     | (bad_there & upcoming.spoiled[s]);
+        else
+          pick[k][s] = (current.usable[s] & (current.rank[s] == here))
+                     | (bad_here & current.spoiled[s]);
+      end
+    end
+  end
+
+  // the select lines of the second beat are kept apart from the first, so each beat gives one and-or tree
+  always_comb begin
+    for (int k = 0; k < ITEM_LANES; k++) begin
       pick_kind[k] = '0;
       pick_final[k] = 1'b0;
       pick_start[k] = '0;
-      pick_piece[k] = '0;
-      pick_finish[k] = '0;
       pick_stop[k] = '0;
+      pick_text_index[k] = '0;
+      pick_text_length[k] = '0;
+      pick_first_piece[k] = 1'b0;
+      pick_long_name[k] = 1'b0;
+      pick_over_digits[k] = 1'b0;
       pick_separator[k] = '0;
       pick_negative[k] = 1'b0;
       pick_fraction[k] = 1'b0;
       for (int s = 0; s < 33; s++) begin
-        pick_kind[k] = pick_kind[k] | ({4{pick[k][s]}} & source.kind[s]);
-        pick_final[k] = pick_final[k] | (pick[k][s] & source.final_piece[s]);
-        pick_start[k] = pick_start[k] | ({6{pick[k][s]}} & source.start[s]);
-        pick_piece[k] = pick_piece[k] | ({6{pick[k][s]}} & source.piece[s]);
-        pick_finish[k] = pick_finish[k] | ({6{pick[k][s]}} & source.finish[s]);
-        pick_separator[k] = pick_separator[k] | ({2{pick[k][s]}} & source.separator[s]);
-        pick_negative[k] = pick_negative[k] | (pick[k][s] & source.negative[s]);
-        pick_fraction[k] = pick_fraction[k] | (pick[k][s] & source.fraction[s]);
+        logic first;
+        logic second;
+        first = pick[k][s] & ~pick_second[k];
+        second = pick[k][s] & pick_second[k];
+        pick_kind[k] = pick_kind[k] | ({4{first}} & current.kind[s]) | ({4{second}} & upcoming.kind[s]);
+        pick_final[k] = pick_final[k] | (first & current.final_piece[s]) | (second & upcoming.final_piece[s]);
+        pick_start[k] = pick_start[k] | ({6{first}} & current.start[s]) | ({6{second}} & upcoming.start[s]);
+        pick_text_index[k] = pick_text_index[k] | ({6{first}} & current.text_index[s])
+                           | ({6{second}} & upcoming.text_index[s]);
+        pick_text_length[k] = pick_text_length[k] | ({5{first}} & current.text_length[s])
+                            | ({5{second}} & upcoming.text_length[s]);
+        pick_first_piece[k] = pick_first_piece[k] | (first & current.first_piece[s])
+                            | (second & upcoming.first_piece[s]);
+        pick_long_name[k] = pick_long_name[k] | (first & current.long_name[s])
+                          | (second & upcoming.long_name[s]);
+        pick_over_digits[k] = pick_over_digits[k] | (first & current.over_digits[s])
+                            | (second & upcoming.over_digits[s]);
+        pick_separator[k] = pick_separator[k] | ({2{first}} & current.separator[s])
+                          | ({2{second}} & upcoming.separator[s]);
+        pick_negative[k] = pick_negative[k] | (first & current.negative[s]) | (second & upcoming.negative[s]);
+        pick_fraction[k] = pick_fraction[k] | (first & current.fraction[s]) | (second & upcoming.fraction[s]);
         // a piece cut stops before its byte, every other event one past it
-        if (s > 0 && (source.kind[s] != ITEM_STR || source.final_piece[s]))
-          pick_stop[k] = pick_stop[k] | ({6{pick[k][s]}} & 6'(s));
-        else if (s > 0)
-          pick_stop[k] = pick_stop[k] | ({6{pick[k][s]}} & 6'(s - 1));
+        if (s > 0) begin
+          if ((first & (current.kind[s] != ITEM_STR || current.final_piece[s]))
+              | (second & (upcoming.kind[s] != ITEM_STR || upcoming.final_piece[s])))
+            pick_stop[k] = pick_stop[k] | 6'(s);
+          else if (first | second)
+            pick_stop[k] = pick_stop[k] | 6'(s - 1);
+        end
       end
     end
   end
@@ -289,34 +364,41 @@ module jtx_item_select
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      lane_valid <= pick_valid;
+      lane_valid <= pick_valid & {ITEM_LANES{current_valid | upcoming_valid}};
       lane_second <= pick_second;
       lane_end <= pick_end;
       lane_bad <= pick_bad;
       lane_final <= pick_final;
+      lane_first_piece <= pick_first_piece;
+      lane_long_name <= pick_long_name;
+      lane_over_digits <= pick_over_digits;
       lane_negative <= pick_negative;
       lane_fraction <= pick_fraction;
       for (int k = 0; k < ITEM_LANES; k++) begin
         lane_kind[k] <= pick_kind[k];
         lane_start[k] <= pick_start[k];
-        lane_piece[k] <= pick_piece[k];
-        lane_finish[k] <= pick_finish[k];
         lane_stop[k] <= pick_stop[k];
-        lane_separator[k] <= pick_separator[k];
-        lane_base[k] <= pick_second[k] ? upcoming.base : current.base;
-        lane_carried_start[k] <= pick_second[k] ? upcoming.carried_start : current.carried_start;
-        lane_carried_piece[k] <= pick_second[k] ? upcoming.carried_piece : current.carried_piece;
-        lane_carried_over[k] <= pick_second[k] ? upcoming.carried_over : current.carried_over;
+        lane_text_index[k] <= pick_text_index[k];
+        lane_text_length[k] <= pick_text_length[k];
+        // an end lane checks a string left open at its place, with that string's separator
+        if (pick_end[k])
+          lane_separator[k] <= pick_second[k] ? upcoming.open_separator : current.open_separator;
+        else
+          lane_separator[k] <= pick_separator[k];
         lane_bad_reason[k] <= pick_second[k] ? upcoming.bad_reason : current.bad_reason;
         lane_end_reason[k] <= pick_second[k] ? upcoming.end_reason : current.end_reason;
         lane_end_separator[k] <= pick_second[k] ? upcoming.end_separator : current.end_separator;
         lane_open_first[k] <= pick_second[k] ? upcoming.open_first : current.open_first;
-        lane_open_separator[k] <= pick_second[k] ? upcoming.open_separator : current.open_separator;
-        lane_message_length[k] <= pick_second[k] ? upcoming.message_length : current.message_length;
       end
+      beat_base[0] <= current.base;
+      beat_base[1] <= upcoming.base;
+      beat_carried_start[0] <= current.carried_start;
+      beat_carried_start[1] <= upcoming.carried_start;
+      beat_message_length[0] <= current.message_length;
+      beat_message_length[1] <= upcoming.message_length;
       for (int j = 0; j < 52; j++) begin
-        lane_text[j] <= current.text[j];
-        lane_text[j+52] <= upcoming.text[j];
+        beat_text[0][j] <= current.text[j];
+        beat_text[1][j] <= upcoming.text[j];
       end
     end
   end

@@ -16,8 +16,8 @@ module jtx_token_scan
   input  logic [31:0] close_object,
   input  logic [31:0] open_array,
   input  logic [31:0] close_array,
-  input  logic [31:0] colon,
-  input  logic [31:0] comma,
+  input  logic [1:0]  separator_before [32],
+  input  logic [1:0]  separator_end,
   input  logic [31:0] string_error,
   input  logic [5:0]  length,
   input  logic        last,
@@ -99,16 +99,12 @@ module jtx_token_scan
   logic        token_end_bad;
   logic [2:0]  token_rank;
   logic [3:0]  code_before [2];
-  logic        colon_before;
-  logic        comma_before;
-  logic        double_before;
-  logic [7:0]  text_carry [20];
+  logic [5:0]  text_total;
 
   logic [31:0] position_valid;
   logic [31:0] scalar_start;
   logic [31:0] scalar_end;
   logic [31:0] bracket;
-  logic [31:0] token_byte;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
@@ -117,63 +113,6 @@ module jtx_token_scan
       scalar_end[p] = scalar[p] & (p == 31 ? last : ~scalar[p+1]);
     end
     bracket = open_object | close_object | open_array | close_array;
-    token_byte = open_quote | close_quote | content | scalar | bracket;
-  end
-
-  // separators since the last token byte
-  logic [31:0] colon_held;
-  logic [31:0] comma_held;
-  logic [31:0] double_held;
-  logic [31:0] separator_any_before;
-  logic [1:0]  separator_before [32];
-
-  jtx_prefix_hold #(.WIDTH(32)) colon_scan (
-    .set(colon),
-    .clear(token_byte),
-    .initial_value(colon_before),
-    .held(colon_held)
-  );
-
-  jtx_prefix_hold #(.WIDTH(32)) comma_scan (
-    .set(comma),
-    .clear(token_byte),
-    .initial_value(comma_before),
-    .held(comma_held)
-  );
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      if (p == 0)
-        separator_any_before[p] = colon_before | comma_before;
-      else
-        separator_any_before[p] = colon_held[p-1] | comma_held[p-1];
-    end
-  end
-
-  jtx_prefix_hold #(.WIDTH(32)) double_scan (
-    .set((colon | comma) & separator_any_before),
-    .clear(token_byte),
-    .initial_value(double_before),
-    .held(double_held)
-  );
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      logic held_colon;
-      logic held_comma;
-      logic held_double;
-      held_colon = p == 0 ? colon_before : colon_held[p-1];
-      held_comma = p == 0 ? comma_before : comma_held[p-1];
-      held_double = p == 0 ? double_before : double_held[p-1];
-      if (held_double | (held_colon & held_comma))
-        separator_before[p] = SEPARATOR_BAD;
-      else if (held_colon)
-        separator_before[p] = SEPARATOR_COLON;
-      else if (held_comma)
-        separator_before[p] = SEPARATOR_COMMA;
-      else
-        separator_before[p] = SEPARATOR_NONE;
-    end
   end
 
   // token facts copied from the token's first byte
@@ -443,11 +382,10 @@ module jtx_token_scan
     end
   end
 
-  // decoded bytes packed behind the carried text
+  // decoded bytes packed behind the carried text; the carry is the last 20 bytes of the
+  // previous window, read from the output register so that it waits for no packing
   logic [7:0] dense [32];
   logic [7:0] text_next [52];
-  logic [7:0] carry_next [20];
-  logic [5:0] total;
 
   jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(6)) text_compact (
     .keep(emit),
@@ -457,13 +395,10 @@ module jtx_token_scan
   );
 
   always_comb begin
-    total = count[32];
     for (int j = 0; j < 20; j++)
-      text_next[j] = text_carry[j];
+      text_next[j] = text[6'(j) + text_total];
     for (int j = 0; j < 32; j++)
       text_next[j+20] = dense[j];
-    for (int j = 0; j < 20; j++)
-      carry_next[j] = text_next[6'(j) + total];
   end
 
   // state left for the next beat
@@ -494,9 +429,6 @@ module jtx_token_scan
       out_valid <= 1'b0;
       offset <= '0;
       scalar_before <= 1'b0;
-      colon_before <= 1'b0;
-      comma_before <= 1'b0;
-      double_before <= 1'b0;
       token_point <= 1'b0;
       token_exponent <= 1'b0;
       token_piece_seen <= 1'b0;
@@ -510,9 +442,6 @@ module jtx_token_scan
         if (last) begin
           offset <= '0;
           scalar_before <= 1'b0;
-          colon_before <= 1'b0;
-          comma_before <= 1'b0;
-          double_before <= 1'b0;
           token_point <= 1'b0;
           token_exponent <= 1'b0;
           token_piece_seen <= 1'b0;
@@ -522,9 +451,6 @@ module jtx_token_scan
         end else begin
           offset <= offset[16] ? offset : offset + 17'd32;
           scalar_before <= scalar[31];
-          colon_before <= colon_held[31];
-          comma_before <= comma_held[31];
-          double_before <= double_held[31];
           token_point <= point_held[31];
           token_exponent <= exponent_held[31];
           token_piece_seen <= (token_carried & token_piece_seen) | (open_length > 7'd16);
@@ -545,8 +471,7 @@ module jtx_token_scan
       token_negative <= info_negative[31];
       code_before[0] <= code[31];
       code_before[1] <= code[30];
-      for (int j = 0; j < 20; j++)
-        text_carry[j] <= carry_next[j];
+      text_total <= count[32];
     end
   end
 
@@ -579,14 +504,7 @@ module jtx_token_scan
       open_string <= open_quote[31] | content[31];
       open_first <= (open_quote[31] | content[31]) & (open_length <= 7'd16) & ~(token_carried & token_piece_seen);
       open_separator <= info_separator[31];
-      if (double_held[31] | (colon_held[31] & comma_held[31]))
-        end_separator <= SEPARATOR_BAD;
-      else if (colon_held[31])
-        end_separator <= SEPARATOR_COLON;
-      else if (comma_held[31])
-        end_separator <= SEPARATOR_COMMA;
-      else
-        end_separator <= SEPARATOR_NONE;
+      end_separator <= separator_end;
       message_length <= end_offset[16] ? 16'hffff : end_offset[15:0];
       out_last <= last;
     end

@@ -62,8 +62,8 @@ module jtx_tokenize
   logic [31:0] close_object;
   logic [31:0] open_array;
   logic [31:0] close_array;
-  logic [31:0] colon;
-  logic [31:0] comma;
+  logic [1:0]  separator_before [32];
+  logic [1:0]  separator_end;
   logic [31:0] string_error;
   logic [5:0]  decoded_length;
   logic        decoded_last;
@@ -96,8 +96,8 @@ module jtx_tokenize
     .close_object(close_object),
     .open_array(open_array),
     .close_array(close_array),
-    .colon(colon),
-    .comma(comma),
+    .separator_before(separator_before),
+    .separator_end(separator_end),
     .string_error(string_error),
     .length(decoded_length),
     .last(decoded_last),
@@ -146,8 +146,8 @@ module jtx_tokenize
     .close_object(close_object),
     .open_array(open_array),
     .close_array(close_array),
-    .colon(colon),
-    .comma(comma),
+    .separator_before(separator_before),
+    .separator_end(separator_end),
     .string_error(string_error),
     .length(decoded_length),
     .last(decoded_last),
@@ -183,27 +183,27 @@ module jtx_tokenize
   logic [ITEM_LANES-1:0] lane_valid;
   logic [ITEM_LANES-1:0] lane_end;
   logic [ITEM_LANES-1:0] lane_bad;
+  logic [ITEM_LANES-1:0] lane_second;
   logic [3:0]  lane_kind [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_final;
   logic [5:0]  lane_start [ITEM_LANES];
-  logic [5:0]  lane_piece [ITEM_LANES];
-  logic [5:0]  lane_finish [ITEM_LANES];
   logic [5:0]  lane_stop [ITEM_LANES];
+  logic [5:0]  lane_text_index [ITEM_LANES];
+  logic [4:0]  lane_text_length [ITEM_LANES];
+  logic [ITEM_LANES-1:0] lane_first_piece;
+  logic [ITEM_LANES-1:0] lane_long_name;
+  logic [ITEM_LANES-1:0] lane_over_digits;
   logic [1:0]  lane_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_negative;
   logic [ITEM_LANES-1:0] lane_fraction;
-  logic [ITEM_LANES-1:0] lane_second;
-  logic [15:0] lane_base [ITEM_LANES];
-  logic [15:0] lane_carried_start [ITEM_LANES];
-  logic [ITEM_LANES-1:0] lane_carried_piece;
-  logic [ITEM_LANES-1:0] lane_carried_over;
+  logic [15:0] beat_base [2];
+  logic [15:0] beat_carried_start [2];
   logic [3:0]  lane_bad_reason [ITEM_LANES];
   logic [3:0]  lane_end_reason [ITEM_LANES];
   logic [1:0]  lane_end_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_open_first;
-  logic [1:0]  lane_open_separator [ITEM_LANES];
-  logic [15:0] lane_message_length [ITEM_LANES];
-  logic [7:0]  lane_text [104];
+  logic [15:0] beat_message_length [2];
+  logic [7:0]  beat_text [2][52];
   logic        lanes_valid;
   logic        lanes_ready;
 
@@ -241,23 +241,23 @@ module jtx_tokenize
     .lane_kind(lane_kind),
     .lane_final(lane_final),
     .lane_start(lane_start),
-    .lane_piece(lane_piece),
-    .lane_finish(lane_finish),
     .lane_stop(lane_stop),
+    .lane_text_index(lane_text_index),
+    .lane_text_length(lane_text_length),
+    .lane_first_piece(lane_first_piece),
+    .lane_long_name(lane_long_name),
+    .lane_over_digits(lane_over_digits),
     .lane_separator(lane_separator),
     .lane_negative(lane_negative),
     .lane_fraction(lane_fraction),
-    .lane_text(lane_text),
-    .lane_base(lane_base),
-    .lane_carried_start(lane_carried_start),
-    .lane_carried_piece(lane_carried_piece),
-    .lane_carried_over(lane_carried_over),
+    .beat_base(beat_base),
+    .beat_carried_start(beat_carried_start),
     .lane_bad_reason(lane_bad_reason),
     .lane_end_reason(lane_end_reason),
     .lane_end_separator(lane_end_separator),
     .lane_open_first(lane_open_first),
-    .lane_open_separator(lane_open_separator),
-    .lane_message_length(lane_message_length),
+    .beat_message_length(beat_message_length),
+    .beat_text(beat_text),
     .out_valid(lanes_valid),
     .out_ready(lanes_ready)
   );
@@ -273,23 +273,23 @@ module jtx_tokenize
     .lane_kind(lane_kind),
     .lane_final(lane_final),
     .lane_start(lane_start),
-    .lane_piece(lane_piece),
-    .lane_finish(lane_finish),
     .lane_stop(lane_stop),
+    .lane_text_index(lane_text_index),
+    .lane_text_length(lane_text_length),
+    .lane_first_piece(lane_first_piece),
+    .lane_long_name(lane_long_name),
+    .lane_over_digits(lane_over_digits),
     .lane_separator(lane_separator),
     .lane_negative(lane_negative),
     .lane_fraction(lane_fraction),
-    .lane_text(lane_text),
-    .lane_base(lane_base),
-    .lane_carried_start(lane_carried_start),
-    .lane_carried_piece(lane_carried_piece),
-    .lane_carried_over(lane_carried_over),
+    .beat_base(beat_base),
+    .beat_carried_start(beat_carried_start),
     .lane_bad_reason(lane_bad_reason),
     .lane_end_reason(lane_end_reason),
     .lane_end_separator(lane_end_separator),
     .lane_open_first(lane_open_first),
-    .lane_open_separator(lane_open_separator),
-    .lane_message_length(lane_message_length),
+    .beat_message_length(beat_message_length),
+    .beat_text(beat_text),
     .in_valid(lanes_valid),
     .in_ready(lanes_ready),
     .items(items),

@@ -26,8 +26,8 @@ module jtx_unescape (
   output logic [31:0]  close_object,
   output logic [31:0]  open_array,
   output logic [31:0]  close_array,
-  output logic [31:0]  colon,
-  output logic [31:0]  comma,
+  output logic [1:0]   separator_before [32],
+  output logic [1:0]   separator_end,
   output logic [31:0]  string_error,
   output logic [5:0]   length,
   output logic         last,
@@ -235,18 +235,12 @@ module jtx_unescape (
   end
 
   // decoded byte positions, none in the padding after a packet's last byte
-  logic [5:0]  running [33];
   logic [31:0] kept;
 
   always_comb begin
     for (int i = 0; i < 32; i++)
       kept[i] = produce[i] & (~class_last | (6'(i) < class_length));
   end
-
-  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(6)) emit_count (
-    .bits(kept),
-    .counts(running)
-  );
 
   // scalar character codes
   logic [3:0] scalar_code [32];
@@ -273,20 +267,38 @@ module jtx_unescape (
     end
   end
 
-  // output register
-  logic load;
+  // decode register
+  logic [7:0]  first_decoded [32];
+  logic [31:0] first_emit;
+  logic [3:0]  first_code [32];
+  logic [31:0] first_open_quote;
+  logic [31:0] first_close_quote;
+  logic [31:0] first_content;
+  logic [31:0] first_scalar;
+  logic [31:0] first_open_object;
+  logic [31:0] first_close_object;
+  logic [31:0] first_open_array;
+  logic [31:0] first_close_array;
+  logic [31:0] first_colon;
+  logic [31:0] first_comma;
+  logic [31:0] first_string_error;
+  logic [5:0]  first_length;
+  logic        first_last;
+  logic        first_valid;
+  logic        first_ready;
+  logic        load;
 
-  assign class_ready = ~out_valid | out_ready;
+  assign class_ready = ~first_valid | first_ready;
   assign load = class_valid & class_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      first_valid <= 1'b0;
       escape_u_history <= '0;
       high_history <= '0;
     end else begin
       if (class_ready)
-        out_valid <= class_valid;
+        first_valid <= class_valid;
       if (load) begin
         for (int k = 0; k < 4; k++) begin
           escape_u_history[k] <= escape_u[31-k] & ~class_last;
@@ -301,27 +313,150 @@ module jtx_unescape (
       for (int k = 0; k < 5; k++)
         hex_history[k] <= hex[31-k];
       for (int i = 0; i < 32; i++) begin
-        decoded[i] <= value[i];
-        code[i] <= scalar_code[i];
+        first_decoded[i] <= value[i];
+        first_code[i] <= scalar_code[i];
+      end
+      first_emit <= kept;
+      first_open_quote <= class_quote & class_inside;
+      first_close_quote <= class_quote & ~class_inside;
+      first_content <= inner;
+      first_scalar <= outside & ~class_structural & ~class_whitespace;
+      for (int i = 0; i < 32; i++) begin
+        first_open_object[i] <= class_structural[i] & (bytes[i] == 8'h7b);
+        first_close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
+        first_open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
+        first_close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
+        first_colon[i] <= class_structural[i] & (bytes[i] == 8'h3a);
+        first_comma[i] <= class_structural[i] & (bytes[i] == 8'h2c);
+      end
+      first_string_error <= failure;
+      first_length <= class_length;
+      first_last <= class_last;
+    end
+  end
+
+  // decoded byte positions
+  logic [5:0] running [33];
+
+  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(6)) emit_count (
+    .bits(first_emit),
+    .counts(running)
+  );
+
+  // separators since the last token byte
+  localparam logic [1:0] SEPARATOR_NONE = 2'd0;
+  localparam logic [1:0] SEPARATOR_COLON = 2'd1;
+  localparam logic [1:0] SEPARATOR_COMMA = 2'd2;
+  localparam logic [1:0] SEPARATOR_BAD = 2'd3;
+
+  logic        colon_before;
+  logic        comma_before;
+  logic        double_before;
+  logic [31:0] token_byte;
+  logic [31:0] colon_held;
+  logic [31:0] comma_held;
+  logic [31:0] double_held;
+  logic [31:0] separator_any_before;
+  logic [1:0]  separator_next [32];
+  logic [1:0]  separator_last;
+
+  assign token_byte = first_open_quote | first_close_quote | first_content | first_scalar
+                    | first_open_object | first_close_object | first_open_array | first_close_array;
+
+  jtx_prefix_hold #(.WIDTH(32)) colon_scan (
+    .set(first_colon),
+    .clear(token_byte),
+    .initial_value(colon_before),
+    .held(colon_held)
+  );
+
+  jtx_prefix_hold #(.WIDTH(32)) comma_scan (
+    .set(first_comma),
+    .clear(token_byte),
+    .initial_value(comma_before),
+    .held(comma_held)
+  );
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      if (p == 0)
+        separator_any_before[p] = colon_before | comma_before;
+      else
+        separator_any_before[p] = colon_held[p-1] | comma_held[p-1];
+    end
+  end
+
+  jtx_prefix_hold #(.WIDTH(32)) double_scan (
+    .set((first_colon | first_comma) & separator_any_before),
+    .clear(token_byte),
+    .initial_value(double_before),
+    .held(double_held)
+  );
+
+  function automatic logic [1:0] separator_class(input logic held_colon, input logic held_comma,
+                                                 input logic held_double);
+    if (held_double | (held_colon & held_comma))
+      return SEPARATOR_BAD;
+    else if (held_colon)
+      return SEPARATOR_COLON;
+    else if (held_comma)
+      return SEPARATOR_COMMA;
+    else
+      return SEPARATOR_NONE;
+  endfunction
+
+  always_comb begin
+    separator_next[0] = separator_class(colon_before, comma_before, double_before);
+    for (int p = 1; p < 32; p++)
+      separator_next[p] = separator_class(colon_held[p-1], comma_held[p-1], double_held[p-1]);
+    separator_last = separator_class(colon_held[31], comma_held[31], double_held[31]);
+  end
+
+  // output register
+  logic second_load;
+
+  assign first_ready = ~out_valid | out_ready;
+  assign second_load = first_valid & first_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      colon_before <= 1'b0;
+      comma_before <= 1'b0;
+      double_before <= 1'b0;
+    end else begin
+      if (first_ready)
+        out_valid <= first_valid;
+      if (second_load) begin
+        colon_before <= colon_held[31] & ~first_last;
+        comma_before <= comma_held[31] & ~first_last;
+        double_before <= double_held[31] & ~first_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_load) begin
+      for (int i = 0; i < 32; i++) begin
+        decoded[i] <= first_decoded[i];
+        code[i] <= first_code[i];
+        separator_before[i] <= separator_next[i];
       end
       for (int i = 0; i < 33; i++)
         count[i] <= running[i];
-      emit <= kept;
-      open_quote <= class_quote & class_inside;
-      close_quote <= class_quote & ~class_inside;
-      content <= inner;
-      scalar <= outside & ~class_structural & ~class_whitespace;
-      for (int i = 0; i < 32; i++) begin
-        open_object[i] <= class_structural[i] & (bytes[i] == 8'h7b);
-        close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
-        open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
-        close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
-        colon[i] <= class_structural[i] & (bytes[i] == 8'h3a);
-        comma[i] <= class_structural[i] & (bytes[i] == 8'h2c);
-      end
-      string_error <= failure;
-      length <= class_length;
-      last <= class_last;
+      separator_end <= separator_last;
+      emit <= first_emit;
+      open_quote <= first_open_quote;
+      close_quote <= first_close_quote;
+      content <= first_content;
+      scalar <= first_scalar;
+      open_object <= first_open_object;
+      close_object <= first_close_object;
+      open_array <= first_open_array;
+      close_array <= first_close_array;
+      string_error <= first_string_error;
+      length <= first_length;
+      last <= first_last;
     end
   end
 
