@@ -625,6 +625,10 @@ def build(name, seed, count):
         for extra in (0, 1):
             emit(("obj", [(b"leaf", 1), (b"text", b"y" * (16377 + extra))]), 7)
         emit(("obj", [(b"leaf", 2)]), 7)
+        # slots at every offset of a 32-byte buffer word, with one- and two-byte lengths and several in one word
+        for pad in range(40):
+            inner = ("obj", [(b"next", ("obj", [(b"next", ("obj", []))])), (b"text", b"q" * (120 + pad % 16))])
+            emit(("obj", [(b"text", b"p" * pad), (b"next", inner), (b"nums", [1, -2, 3]), (b"leaf", pad)]), 7)
     elif name == "workload":
         # the throughput workload: compact messages of about 1 KB, one path nested
         # 8 deep at the end so that most end in a run of closes
