@@ -58,10 +58,10 @@ module jtx_escape #(
   assign esc_record_valid = full[0];
 
   // record_space leaves room for the record in the assembler's output register and the one it may take now.
-  // input_hold only stops the input early. no record is lost at any mark, because the assembler takes a
-  // record step only while record_space is high, and that stall reaches s_axis_tready through the join,
-  // dispatcher and tokenizer. the work past the input can hold far more than 16 records (7 tokenizer beats of
-  // up to 7 fields, 24 join items and 8 assembler items), so no watermark could be exact.
+  // input_hold only stops the input early. no record is lost at any mark, because the assembler takes a record
+  // step only while record_space is high, and that stall reaches s_axis_tready through the queues behind it.
+  // the work past the input can hold some 60 records (7 tokenizer beats of up to 7 fields, 24 join items and
+  // the assembler's queue), so 16 free entries are no bound on it.
   always_ff @(posedge clk) begin
     if (rst) begin
       full <= '0;
