@@ -242,19 +242,21 @@ module jtx_item_check
         if (failure == 4'd0 && lane_bad[k])
           failure = lane_bad_reason[k];
 
-        if (failure == 4'd0) begin
+        // the state moves on even past a failure, which keeps the failure off the chain;
+        // a malformed message ignores the state until its end item clears it
+        begin
           formed[k].kind = item_kind_t'(kind);
           formed[k].start = start_offset[k];
           formed[k].stop = stop_offset[k];
           if (is_open) begin
-            formed_valid[k] = 1'b1;
+            formed_valid[k] = failure == 4'd0;
             formed[k].stop = start_offset[k] + 16'd1;
             next_stack_valid = {next_stack_valid[30:0], 1'b1};
             next_stack_object = {next_stack_object[30:0], kind == ITEM_OBJ_OPEN};
             next_previous = kind == ITEM_OBJ_OPEN ? AFTER_OBJECT_OPEN : AFTER_ARRAY_OPEN;
             next_started = 1'b1;
           end else if (is_close) begin
-            formed_valid[k] = 1'b1;
+            formed_valid[k] = failure == 4'd0;
             formed[k].stop = start_offset[k] + 16'd1;
             next_stack_valid = {1'b0, next_stack_valid[31:1]};
             next_stack_object = {1'b0, next_stack_object[31:1]};
@@ -263,7 +265,7 @@ module jtx_item_check
           end else if (is_string & key_place) begin
             next_string_key = 1'b1;
             if (lane_final[k]) begin
-              formed_valid[k] = 1'b1;
+              formed_valid[k] = failure == 4'd0;
               formed[k].kind = ITEM_KEY;
               formed[k].flags = {2'd0, holds_nul[k], 1'b0};
               formed[k].len = lane_text_length[k];
@@ -272,19 +274,19 @@ module jtx_item_check
             end
           end else if (is_string) begin
             next_string_key = 1'b0;
-            formed_valid[k] = 1'b1;
+            formed_valid[k] = failure == 4'd0;
             formed[k].flags = {2'd0, lane_final[k], 1'b1};
             formed[k].len = lane_text_length[k];
             formed[k].text = string_text[k];
             next_previous = AFTER_VALUE;
           end else if (kind == ITEM_NUM) begin
-            formed_valid[k] = 1'b1;
+            formed_valid[k] = failure == 4'd0;
             formed[k].flags = {1'b0, lane_over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
             formed[k].len = lane_text_length[k];
             formed[k].text = {48'd0, digit_text[k]};
             next_previous = AFTER_VALUE;
           end else begin
-            formed_valid[k] = 1'b1;
+            formed_valid[k] = failure == 4'd0;
             next_previous = AFTER_VALUE;
           end
         end
