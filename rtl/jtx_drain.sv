@@ -91,9 +91,9 @@ module jtx_drain (
   end
 
   // read issue: one 32-byte chunk (four banks of one row) a cycle, at most TAGS chunks ahead of the walk.
-  // the banks' own output registers hold the chunks until the walk loads them, so a chunk is issued only
-  // when no earlier chunk of its quarter is still waiting there. messages are contiguous, so the chunks in
-  // flight are consecutive, or the same chunk twice where one message ends and the next begins.
+  // the banks' own output registers hold the chunks until the walk loads them. that is safe because messages
+  // are contiguous, so the chunks in flight are consecutive and each has a quarter of its own, except where
+  // one message ends and the next begins in the same chunk, which is read twice from an unchanged row.
 
   message_t issuing;
   logic started;
@@ -176,8 +176,10 @@ module jtx_drain (
   assign next_here_load = arrived > 3'd1;
 
   // slot walk: the chunk in the walk register loses the padding and link of one slot a cycle.
-  // a slot's four bytes sit at x to x+3; the bytes below x+4 move up by the two or three dropped
-  // bytes, so later slots keep their positions and the chunk's live bytes run from low upward.
+  // the bytes below slot_at + 4 move up by the two or three dropped bytes, so later slots keep their
+  // positions and the chunk's live bytes run from low upward. a slot that runs past the chunk leaves its
+  // last bytes to the next chunk as carry_low, and a second length byte that lands in the next chunk's
+  // byte 0 is moved to byte 2 as that chunk loads.
 
   logic [255:0] walk_data;
   logic walk_valid;
