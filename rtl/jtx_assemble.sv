@@ -1111,7 +1111,8 @@ module jtx_assemble
     assign arrays[e] = stored;
   end
 
-  // room in the buffer and in the image, exact only when the offset held for a cycle
+  // room in the buffer and in the image, exact only when the offset held for a cycle;
+  // a fit counts only when it was taken from the same item, not from a stale head
   logic [14:0] buffer_used;
   logic [14:0] image_used;
 
@@ -1130,7 +1131,7 @@ module jtx_assemble
       image_room <= IMAGE_LIMIT - image_used;
       room_wide <= (buffer_used <= IMAGE_LIMIT - 15'd64) && (image_used <= IMAGE_LIMIT - 15'd64);
       room_exact <= !take0;
-      room_checked <= !take0 && room_exact;
+      room_checked <= have0 && !take0 && room_exact;
     end
   end
 

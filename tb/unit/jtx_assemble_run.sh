@@ -28,6 +28,7 @@ while read -r args; do
 done <<RUNS
 +case=$out/directed
 +case=$out/directed +out_stall=50 +esc_stall=50 +seed=3
++case=$out/directed +in_gap=85 +seed=2
 +case=$out/random +in_gap=0
 +case=$out/random2 +out_stall=60 +esc_stall=70 +seed=5
 +case=$out/random4 +out_stall=30 +esc_stall=95 +in_gap=0 +seed=9
