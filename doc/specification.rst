@@ -122,9 +122,13 @@ length bytes of each slot, and packs the bytes into 32-byte beats.
 Escape queue
 ------------
 
-The escape queue holds 32 records. It drops ``s_axis_tready`` when its free entries fall below the
-records that the work already past the input can still produce, counted from the keys and values
-in flight, so no record is ever lost while ``esc_ready`` is low.
+The escape queue holds 32 records and shifts them toward a head register, so the port is driven
+from a flop without a read multiplexer. It drops ``s_axis_tready`` when fewer than 16 entries are
+free. The work already past the input can hold about 60 records in the worst case (seven beats in
+the tokenizer with up to seven fields each, 24 items in the join and the assembler's queue), more
+than the mark leaves free, so the assembler also steps only while the queue has room for a record.
+That stall reaches ``s_axis_tready`` through the queues, and no record is ever lost while
+``esc_ready`` is low.
 
 Clocking
 --------
