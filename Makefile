@@ -133,7 +133,7 @@ check-floorplan-selftest: place
 # layout picture of the placed design
 image: $(PLACE_DIR)/jtx_slice.png
 $(PLACE_DIR)/jtx_slice.png: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.4 IMAGE_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
 
 # constraints and taps of the placed design, by the sign-off command
