@@ -2,6 +2,7 @@ module jtx_join
   import jtx_pkg::*;
 #(
   parameter int ITEM_DEPTH = 24,
+  parameter int TEXT_DEPTH = 12,
   parameter int RESULT_DEPTH = 8
 ) (
   input  logic                              clk,
@@ -32,83 +33,189 @@ module jtx_join
   localparam int ROWS = ITEM_DEPTH / BANKS;
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int COUNT_BITS = $clog2(ITEM_DEPTH + 1);
+  localparam int TEXT_ROWS = TEXT_DEPTH / BANKS;
+  localparam int TEXT_ROW_BITS = TEXT_ROWS > 1 ? $clog2(TEXT_ROWS) : 1;
+  localparam int TEXT_COUNT_BITS = $clog2(TEXT_DEPTH + 1);
   localparam int RESULT_BITS = $clog2(RESULT_DEPTH);
+  localparam int TEXT_BITS = 8 * TEXT_BYTES;
+  localparam int PAYLOAD_BITS = $bits(number_t);
+
+  // an item without its text; only string pieces and ends carry text, which waits apart
+  typedef struct packed {
+    item_kind_t kind;
+    logic [3:0] flags;
+    logic [4:0] len;
+    logic [OFFSET_BITS-1:0] start;
+    logic [OFFSET_BITS-1:0] stop;
+  } head_t;
 
   typedef struct packed {
-    item_t item;
-    logic result;
+    head_t head;
+    logic key;
+    logic number;
+    logic text;
     logic unit;
   } entry_t;
+
+  // descriptor fields that are not always zero
+  typedef struct packed {
+    logic found;
+    logic [SCHEMA_BITS-1:0] owner;
+    logic [SCHEMA_BITS-1:0] child;
+    logic [3:0] scalar_type;
+    logic repeated;
+    logic [28:0] field;
+  } result_t;
 
   function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row);
     return row == ROW_BITS'(ROWS - 1) ? '0 : row + 1'b1;
   endfunction
 
-  // item buffer: bank = position modulo the lane count, so one group writes each bank once
+  function automatic logic [TEXT_ROW_BITS-1:0] next_text_row(input logic [TEXT_ROW_BITS-1:0] row);
+    return row == TEXT_ROW_BITS'(TEXT_ROWS - 1) ? '0 : row + 1'b1;
+  endfunction
+
+  // lane decode
+  logic [ITEM_LANES-1:0] lane_text;
+  entry_t lane_new [ITEM_LANES];
+
+  always_comb begin
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      lane_text[i] = push_item[i].kind == ITEM_STR || push_item[i].kind == ITEM_END;
+      lane_new[i].head.kind = push_item[i].kind;
+      lane_new[i].head.flags = push_item[i].flags;
+      lane_new[i].head.len = push_item[i].len;
+      lane_new[i].head.start = push_item[i].start;
+      lane_new[i].head.stop = push_item[i].stop;
+      lane_new[i].key = push_result[i] && push_item[i].kind == ITEM_KEY;
+      lane_new[i].number = push_result[i] && push_item[i].kind != ITEM_KEY;
+      lane_new[i].text = lane_text[i];
+      lane_new[i].unit = push_unit[i];
+    end
+  end
+
+  // item buffer: bank = position modulo the lane count, so one group writes each bank once.
+  // the four places after the write pointer are written every cycle that there is room,
+  // since they are free, which keeps the accept off the clock gates
   logic [1:0] write_bank;
   logic [ROW_BITS-1:0] write_row;
-  logic [1:0] read_bank;
-  logic [ROW_BITS-1:0] read_row;
   logic [COUNT_BITS-1:0] count;
+  logic room;
   entry_t [BANKS-1:0][ROWS-1:0] stored;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [1:0] lane;
     logic [ROW_BITS-1:0] row;
-    entry_t entry;
 
     assign lane = 2'(b) - write_bank;
     assign row = 2'(b) < write_bank ? next_row(write_row) : write_row;
-    assign entry = '{item: push_item[lane], result: push_result[lane], unit: push_unit[lane]};
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      logic write;
       logic row_clock;
       entry_t value;
-      assign write = push_valid[lane] && row == ROW_BITS'(r);
-      jtx_clock_gate u_gate (.clk(clk), .enable(write), .test_enable(test_enable), .gated_clock(row_clock));
-      always_ff @(posedge row_clock) value <= entry;
+      jtx_clock_gate u_gate (.clk(clk), .enable(room && row == ROW_BITS'(r)), .test_enable(test_enable),
+                             .gated_clock(row_clock));
+      always_ff @(posedge row_clock) value <= lane_new[lane];
       assign stored[b][r] = value;
     end
   end
 
-  // one read row a bank covers the four positions from the read pointer
-  entry_t bank_head [BANKS];
-  entry_t lane_entry [JOIN_LANES];
+  // text buffer, banked by text position; bank b takes the lane whose text rank puts it there
+  logic [1:0] text_write_bank;
+  logic [TEXT_ROW_BITS-1:0] text_write_row;
+  logic [TEXT_COUNT_BITS-1:0] text_count;
+  logic [TEXT_BITS-1:0] text_stored [BANKS][TEXT_ROWS];
+  logic [1:0] text_target [ITEM_LANES];
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_head[b] = stored[b][2'(b) < read_bank ? next_row(read_row) : read_row];
-    end
-    for (int j = 0; j < JOIN_LANES; j++) begin
-      logic [1:0] bank;
-      bank = read_bank + 2'(j);
-      lane_entry[j] = bank_head[bank];
+    logic [1:0] rank;
+    rank = '0;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      text_target[i] = text_write_bank + rank;
+      if (lane_text[i]) rank = rank + 2'd1;
     end
   end
 
-  // result buffers, one a matcher
-  typedef struct packed {
-    logic found;
-    descriptor_t descriptor;
-  } result_t;
+  for (genvar b = 0; b < BANKS; b++) begin : g_text_bank
+    logic [TEXT_ROW_BITS-1:0] row;
+    logic [TEXT_BITS-1:0] value_in;
 
+    assign row = 2'(b) < text_write_bank ? next_text_row(text_write_row) : text_write_row;
+
+    always_comb begin
+      value_in = '0;
+      for (int i = 0; i < ITEM_LANES; i++) begin
+        if (lane_text[i] && text_target[i] == 2'(b)) value_in = value_in | push_item[i].text;
+      end
+    end
+
+    for (genvar r = 0; r < TEXT_ROWS; r++) begin : g_row
+      logic row_clock;
+      logic [TEXT_BITS-1:0] value;
+      jtx_clock_gate u_gate (.clk(clk), .enable(room && row == TEXT_ROW_BITS'(r)), .test_enable(test_enable),
+                             .gated_clock(row_clock));
+      always_ff @(posedge row_clock) value <= value_in;
+      assign text_stored[b][r] = value;
+    end
+  end
+
+  // read side: separate pointer copies for the control decode and for the wide data selects
+  logic [1:0] read_bank;
+  logic [ROW_BITS-1:0] read_row;
+  logic [1:0] data_bank;
+  logic [ROW_BITS-1:0] data_row;
+  logic [1:0] text_read_bank;
+  logic [TEXT_ROW_BITS-1:0] text_read_row;
+
+  logic [3:0] control_head [JOIN_LANES];
+  head_t head [JOIN_LANES];
+  logic [TEXT_BITS-1:0] text_head [JOIN_LANES];
+
+  always_comb begin
+    logic [3:0] bank_control [BANKS];
+    head_t bank_head [BANKS];
+    logic [TEXT_BITS-1:0] bank_text [BANKS];
+    logic [TEXT_BITS-1:0] text_first;
+    logic [TEXT_BITS-1:0] text_second;
+    for (int b = 0; b < BANKS; b++) begin
+      entry_t control_entry;
+      control_entry = stored[b][2'(b) < read_bank ? next_row(read_row) : read_row];
+      bank_control[b] = {control_entry.key, control_entry.number, control_entry.text, control_entry.unit};
+      bank_head[b] = stored[b][2'(b) < data_bank ? next_row(data_row) : data_row].head;
+      bank_text[b] = text_stored[b][2'(b) < text_read_bank ? next_text_row(text_read_row) : text_read_row];
+    end
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      control_head[j] = bank_control[2'(read_bank + 2'(j))];
+      head[j] = bank_head[2'(data_bank + 2'(j))];
+    end
+    text_first = bank_text[text_read_bank];
+    text_second = bank_text[2'(text_read_bank + 2'd1)];
+    text_head[0] = text_first;
+    text_head[1] = control_head[0][1] ? text_second : text_first;
+  end
+
+  // result buffers, one a matcher
   result_t result_head [MATCHERS];
   logic [MATCHERS-1:0] result_present;
+  logic [MATCHERS-1:0] result_pop;
 
   for (genvar m = 0; m < MATCHERS; m++) begin : g_result
     logic [RESULT_BITS-1:0] write_pointer;
     logic [RESULT_BITS-1:0] read_pointer;
     logic [RESULT_BITS:0] result_count;
     result_t [RESULT_DEPTH-1:0] results;
+    result_t incoming;
+
+    assign incoming = '{found: result_found[m], owner: result_descriptor[m].owner,
+                        child: result_descriptor[m].child, scalar_type: result_descriptor[m].scalar_type,
+                        repeated: result_descriptor[m].repeated, field: result_descriptor[m].field};
 
     for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
-      logic write;
       logic entry_clock;
       result_t value;
-      assign write = result_valid[m] && write_pointer == RESULT_BITS'(e);
-      jtx_clock_gate u_gate (.clk(clk), .enable(write), .test_enable(test_enable), .gated_clock(entry_clock));
-      always_ff @(posedge entry_clock) value <= '{found: result_found[m], descriptor: result_descriptor[m]};
+      jtx_clock_gate u_gate (.clk(clk), .enable(result_valid[m] && write_pointer == RESULT_BITS'(e)),
+                             .test_enable(test_enable), .gated_clock(entry_clock));
+      always_ff @(posedge entry_clock) value <= incoming;
       assign results[e] = value;
     end
 
@@ -122,68 +229,98 @@ module jtx_join
         result_count <= '0;
       end else begin
         write_pointer <= write_pointer + RESULT_BITS'(result_valid[m]);
-        read_pointer <= read_pointer + RESULT_BITS'(key_pop[m]);
-        result_count <= result_count + (RESULT_BITS+1)'(result_valid[m]) - (RESULT_BITS+1)'(key_pop[m]);
+        read_pointer <= read_pointer + RESULT_BITS'(result_pop[m]);
+        result_count <= result_count + (RESULT_BITS+1)'(result_valid[m]) - (RESULT_BITS+1)'(result_pop[m]);
       end
     end
   end
 
   // output lanes: each waits for its own result, one result a unit a cycle
-  logic [JOIN_LANES-1:0] lane_key;
   logic [JOIN_LANES-1:0] lane_valid;
-  rich_item_t [JOIN_LANES-1:0] lane_item;
   logic load;
 
-  // the lanes go out through a register, loaded when it is empty or being taken
   assign load = !out_valid[0] || out_ready;
 
   always_comb begin
-    logic [MATCHERS-1:0] matcher_used;
-    logic [CONVERTERS-1:0] converter_used;
     logic previous;
-    matcher_used = '0;
-    converter_used = '0;
     previous = 1'b1;
     for (int j = 0; j < JOIN_LANES; j++) begin
+      logic key;
+      logic value;
+      logic unit;
       logic ready;
-      entry_t entry;
-      entry = lane_entry[j];
-      lane_key[j] = entry.item.kind == ITEM_KEY;
-      if (!entry.result) begin
-        ready = 1'b1;
-      end else if (lane_key[j]) begin
-        ready = result_present[entry.unit] && !matcher_used[entry.unit];
-      end else begin
-        ready = number_valid[entry.unit] && !converter_used[entry.unit];
+      {key, value, unit} = {control_head[j][3], control_head[j][2], control_head[j][0]};
+      ready = (!key || result_present[unit]) && (!value || number_valid[unit]);
+      // the second lane may not take a result from the unit that the first lane takes from
+      if (j == 1 && ((key && control_head[0][3]) || (value && control_head[0][2])) && unit == control_head[0][0]) begin
+        ready = 1'b0;
       end
       lane_valid[j] = previous && ready && COUNT_BITS'(j) < count;
       previous = lane_valid[j];
-      if (lane_valid[j] && entry.result) begin
-        if (lane_key[j]) matcher_used[entry.unit] = 1'b1;
-        else converter_used[entry.unit] = 1'b1;
-      end
-
-      lane_item[j].item = entry.item;
-      lane_item[j].found = 1'b0;
-      lane_item[j].descriptor = '0;
-      lane_item[j].number = '0;
-      if (entry.result && lane_key[j]) begin
-        lane_item[j].found = result_head[entry.unit].found;
-        lane_item[j].descriptor = result_head[entry.unit].descriptor;
-      end
-      if (entry.result && !lane_key[j]) begin
-        lane_item[j].number = number[entry.unit];
-      end
     end
   end
 
-  for (genvar j = 0; j < JOIN_LANES; j++) begin : g_out
-    logic out_clock;
-    rich_item_t held;
-    jtx_clock_gate u_gate (.clk(clk), .enable(load && lane_valid[j]), .test_enable(test_enable),
-                           .gated_clock(out_clock));
-    always_ff @(posedge out_clock) held <= lane_item[j];
-    assign out_item[j] = held;
+  always_comb begin
+    result_pop = '0;
+    number_pop = '0;
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      if (load && lane_valid[j] && control_head[j][3]) result_pop[control_head[j][0]] = 1'b1;
+      if (load && lane_valid[j] && control_head[j][2]) number_pop[control_head[j][0]] = 1'b1;
+    end
+  end
+
+  // the dispatcher counts the pops only as credits, so they go to it a cycle late
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_pop <= '0;
+    end else begin
+      key_pop <= result_pop;
+    end
+  end
+
+  // output register: one payload word holds the descriptor, the number or the text
+  head_t out_head [JOIN_LANES];
+  logic [JOIN_LANES-1:0] out_found;
+  logic [PAYLOAD_BITS-1:0] out_payload [JOIN_LANES];
+
+  logic output_clock;
+
+  jtx_clock_gate u_gate_out (.clk(clk), .enable(load), .test_enable(test_enable), .gated_clock(output_clock));
+
+  always_ff @(posedge output_clock) begin
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      logic key;
+      logic value;
+      logic text;
+      logic unit;
+      descriptor_t descriptor;
+      {key, value, text, unit} = control_head[j];
+      descriptor = '0;
+      descriptor.owner = result_head[unit].owner;
+      descriptor.child = result_head[unit].child;
+      descriptor.scalar_type = result_head[unit].scalar_type;
+      descriptor.repeated = result_head[unit].repeated;
+      descriptor.field = result_head[unit].field;
+      out_head[j] <= head[j];
+      out_found[j] <= key && result_head[unit].found;
+      out_payload[j] <= ({PAYLOAD_BITS{key}} & PAYLOAD_BITS'(descriptor))
+                      | ({PAYLOAD_BITS{value}} & number[unit])
+                      | ({PAYLOAD_BITS{text}} & PAYLOAD_BITS'(text_head[j]));
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      out_item[j].item.kind = out_head[j].kind;
+      out_item[j].item.flags = out_head[j].flags;
+      out_item[j].item.len = out_head[j].len;
+      out_item[j].item.start = out_head[j].start;
+      out_item[j].item.stop = out_head[j].stop;
+      out_item[j].item.text = out_payload[j][TEXT_BITS-1:0];
+      out_item[j].found = out_found[j];
+      out_item[j].descriptor = out_payload[j][$bits(descriptor_t)-1:0];
+      out_item[j].number = out_payload[j];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -194,31 +331,34 @@ module jtx_join
     end
   end
 
-  always_comb begin
-    key_pop = '0;
-    number_pop = '0;
-    for (int j = 0; j < JOIN_LANES; j++) begin
-      if (load && lane_valid[j] && lane_entry[j].result) begin
-        if (lane_key[j]) key_pop[lane_entry[j].unit] = 1'b1;
-        else number_pop[lane_entry[j].unit] = 1'b1;
-      end
-    end
-  end
-
-  // pointers
+  // pointers and counts
   logic [2:0] push_count;
   logic [2:0] pop_count;
-  logic [COUNT_BITS-1:0] next_count;
+  logic [2:0] text_push_count;
+  logic [1:0] text_pop_count;
 
   always_comb begin
     push_count = '0;
+    text_push_count = '0;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      push_count = push_count + 3'(push_valid[i]);
+      text_push_count = text_push_count + 3'(push_valid[i] && lane_text[i]);
+    end
     pop_count = '0;
-    for (int i = 0; i < ITEM_LANES; i++) push_count = push_count + 3'(push_valid[i]);
-    for (int j = 0; j < JOIN_LANES; j++) pop_count = pop_count + 3'(load && lane_valid[j]);
+    text_pop_count = '0;
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      pop_count = pop_count + 3'(load && lane_valid[j]);
+      text_pop_count = text_pop_count + 2'(load && lane_valid[j] && control_head[j][1]);
+    end
   end
 
-  assign next_count = count + COUNT_BITS'(push_count) - COUNT_BITS'(pop_count);
-  assign item_room = !rst && count <= COUNT_BITS'(ITEM_DEPTH - ITEM_LANES);
+  // room is taken as if nothing leaves this cycle, so it is a register of its own
+  logic [COUNT_BITS:0] count_pushed;
+  logic [TEXT_COUNT_BITS:0] text_count_pushed;
+
+  assign count_pushed = (COUNT_BITS+1)'(count) + (COUNT_BITS+1)'(push_count);
+  assign text_count_pushed = (TEXT_COUNT_BITS+1)'(text_count) + (TEXT_COUNT_BITS+1)'(text_push_count);
+  assign item_room = room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,13 +366,30 @@ module jtx_join
       write_row <= '0;
       read_bank <= '0;
       read_row <= '0;
+      data_bank <= '0;
+      data_row <= '0;
+      text_write_bank <= '0;
+      text_write_row <= '0;
+      text_read_bank <= '0;
+      text_read_row <= '0;
       count <= '0;
+      text_count <= '0;
+      room <= 1'b0;
     end else begin
       write_bank <= write_bank + 2'(push_count);
       if (3'(write_bank) + push_count >= 3'(BANKS)) write_row <= next_row(write_row);
       read_bank <= read_bank + 2'(pop_count);
       if (3'(read_bank) + pop_count >= 3'(BANKS)) read_row <= next_row(read_row);
-      count <= next_count;
+      data_bank <= data_bank + 2'(pop_count);
+      if (3'(data_bank) + pop_count >= 3'(BANKS)) data_row <= next_row(data_row);
+      text_write_bank <= text_write_bank + 2'(text_push_count);
+      if (3'(text_write_bank) + text_push_count >= 3'(BANKS)) text_write_row <= next_text_row(text_write_row);
+      text_read_bank <= text_read_bank + 2'(text_pop_count);
+      if (3'(text_read_bank) + 3'(text_pop_count) >= 3'(BANKS)) text_read_row <= next_text_row(text_read_row);
+      count <= count + COUNT_BITS'(push_count) - COUNT_BITS'(pop_count);
+      text_count <= text_count + TEXT_COUNT_BITS'(text_push_count) - TEXT_COUNT_BITS'(text_pop_count);
+      room <= count_pushed <= (COUNT_BITS+1)'(ITEM_DEPTH - ITEM_LANES)
+           && text_count_pushed <= (TEXT_COUNT_BITS+1)'(TEXT_DEPTH - ITEM_LANES);
     end
   end
 

@@ -342,11 +342,17 @@ module jtx_match_tb;
           if (out_valid[j]) begin
             logic [239:0] expected;
             item_t item;
+            item_t got_item;
             expected = expects[expect_item];
             item = item_t'(items[expect_item][172:0]);
+            // the join carries text only for string pieces and ends; a key's or a number's
+            // text is undefined, and the other kinds have none
+            got_item = out_item[j].item;
+            if (item.kind != ITEM_STR && item.kind != ITEM_END) item.text = '0;
+            if (item.kind == ITEM_KEY || item.kind == ITEM_NUM) got_item.text = '0;
             if (expect_item >= item_total) begin
               fail("output past the last item");
-            end else if (out_item[j].item !== item) begin
+            end else if (got_item !== item) begin
               fail($sformatf("item %0d: got %h expected %h", expect_item, out_item[j].item, item));
             end else begin
               if (expected[239]) begin
