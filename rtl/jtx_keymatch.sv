@@ -188,18 +188,13 @@ module jtx_keymatch
     assign stash_index[e] = index;
   end
 
-  logic [1:0] stash_hit;
-  logic [7:0] stash_row [2];
+  // the compare is registered, and the stash rows are picked in the next stage beside the
+  // directory's ways
+  logic [STASH_ENTRIES-1:0] stash_match;
 
   always_comb begin
-    stash_hit = '0;
-    stash_row[0] = '0;
-    stash_row[1] = '0;
     for (int e = 0; e < STASH_ENTRIES; e++) begin
-      if (stash_valid[e] && stash_hash[e] == p1_hash) begin
-        stash_hit[stash_index[e][8]] = 1'b1;
-        stash_row[stash_index[e][8]] = stash_row[stash_index[e][8]] | stash_index[e][7:0];
-      end
+      stash_match[e] = stash_valid[e] && stash_hash[e] == p1_hash;
     end
   end
 
@@ -207,8 +202,7 @@ module jtx_keymatch
   logic p2_null;
   logic [SCHEMA_BITS-1:0] p2_schema;
   logic [5:0] p2_tag;
-  logic [1:0] p2_stash_hit;
-  logic [7:0] p2_stash_row [2];
+  logic [STASH_ENTRIES-1:0] p2_stash_match;
   logic [NAME_BITS-1:0] p2_name;
   logic p2_clock;
 
@@ -218,22 +212,29 @@ module jtx_keymatch
     p2_null <= p1_null;
     p2_schema <= p1_schema;
     p2_tag <= p1_hash[13:8];
-    p2_stash_hit <= stash_hit;
-    p2_stash_row <= stash_row;
+    p2_stash_match <= stash_match;
     p2_name <= p1_name;
   end
 
-  // way select
+  // way select: at most one candidate a bank, so the rows are ORed
   logic [1:0] candidate;
   logic [7:0] candidate_row [2];
 
   always_comb begin
-    candidate = p2_stash_hit;
-    candidate_row = p2_stash_row;
-    for (int w = 0; w < 4; w++) begin
-      if (directory_data[16*w+15] && directory_data[16*w+9 +: 6] == p2_tag) begin
-        candidate[directory_data[16*w+8]] = 1'b1;
-        candidate_row[directory_data[16*w+8]] = candidate_row[directory_data[16*w+8]] | directory_data[16*w +: 8];
+    for (int b = 0; b < 2; b++) begin
+      candidate[b] = 1'b0;
+      candidate_row[b] = '0;
+      for (int e = 0; e < STASH_ENTRIES; e++) begin
+        if (p2_stash_match[e] && stash_index[e][8] == 1'(b)) begin
+          candidate[b] = 1'b1;
+          candidate_row[b] = candidate_row[b] | stash_index[e][7:0];
+        end
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (directory_data[16*w+15] && directory_data[16*w+9 +: 6] == p2_tag && directory_data[16*w+8] == 1'(b)) begin
+          candidate[b] = 1'b1;
+          candidate_row[b] = candidate_row[b] | directory_data[16*w +: 8];
+        end
       end
     end
   end
