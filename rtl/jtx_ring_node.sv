@@ -355,13 +355,16 @@ module jtx_ring_node
     end
   end
 
-  // the held access crosses as it is: the ring changes it only after the core is idle again
-  always_comb begin
-    access = '0;
-    access.write = held_write;
-    access.table_id[TABLE_WIDTH-1:0] = held_table;
-    access.address[ADDRESS_WIDTH-1:0] = held_address;
-    access.data[DATA_WIDTH-1:0] = held_data;
+  // the held access is copied once, on the synchronized request, so only that copy is timed
+  // against the ring's registers and the core logic starts from core flops
+  always_ff @(posedge clk_core) begin
+    if (!core_reset && !core_engaged && request_synced) begin
+      access <= '0;
+      access.write <= held_write;
+      access.table_id[TABLE_WIDTH-1:0] <= held_table;
+      access.address[ADDRESS_WIDTH-1:0] <= held_address;
+      access.data[DATA_WIDTH-1:0] <= held_data;
+    end
   end
 
 endmodule
