@@ -130,16 +130,6 @@ module jtx_dispatch
   jtx_name_hash u_name_hash0 (.name(slot_name[0]), .hash(slot_hash[0]));
   jtx_name_hash u_name_hash1 (.name(slot_name[1]), .hash(slot_hash[1]));
 
-  // items go to the join in input order as they are accepted
-  always_comb begin
-    for (int i = 0; i < ITEM_LANES; i++) begin
-      push_valid[i] = accept && in_valid[i];
-      push_item[i] = in_item[i];
-      push_result[i] = lane_key[i] || lane_convert[i];
-      push_unit[i] = lane_key[i] ? key_toggle ^ key_rank[i][0] : number_toggle ^ number_rank[i][0];
-    end
-  end
-
   // group structure, from the kinds alone
   logic previous_key;
   logic message_start;
@@ -257,6 +247,22 @@ module jtx_dispatch
     end
 
     group_ends_message = starting;
+  end
+
+  // items go to the join in input order as they are accepted. a message's opening object
+  // carries the root schema that its keys are looked up in, marked by its unit bit, so that
+  // the assembler never samples the register again
+  always_comb begin
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      push_valid[i] = accept && in_valid[i];
+      push_item[i] = in_item[i];
+      push_result[i] = lane_key[i] || lane_convert[i];
+      push_unit[i] = lane_key[i] ? key_toggle ^ key_rank[i][0] : number_toggle ^ number_rank[i][0];
+      if (lane_message_start[i] && in_item[i].kind == ITEM_OBJ_OPEN) begin
+        push_item[i].text[SCHEMA_BITS-1:0] = root_schema;
+        push_unit[i] = 1'b1;
+      end
+    end
   end
 
   // group register

@@ -40,7 +40,8 @@ module jtx_join
   localparam int TEXT_BITS = 8 * TEXT_BYTES;
   localparam int PAYLOAD_BITS = $bits(number_t);
 
-  // an item without its text; only string pieces and ends carry text, which waits apart
+  // an item without its text; only string pieces, ends and a message's opening object (its root
+  // schema) carry text, which waits apart
   typedef struct packed {
     item_kind_t kind;
     logic [3:0] flags;
@@ -81,7 +82,8 @@ module jtx_join
 
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) begin
-      lane_text[i] = push_item[i].kind == ITEM_STR || push_item[i].kind == ITEM_END;
+      lane_text[i] = push_item[i].kind == ITEM_STR || push_item[i].kind == ITEM_END
+                  || (push_item[i].kind == ITEM_OBJ_OPEN && push_unit[i]);
       lane_new[i].head.kind = push_item[i].kind;
       lane_new[i].head.flags = push_item[i].flags;
       lane_new[i].head.len = push_item[i].len;

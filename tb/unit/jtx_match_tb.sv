@@ -236,6 +236,9 @@ module jtx_match_tb;
 
   logic [ITEM_LANES-1:0] group_exempt;
 
+  // root register value when each item was accepted
+  logic [7:0] opening_schema [MAX_ITEMS];
+
   // accepted keys, each matcher's in order, for the bound on key to descriptor
   int key_cycle [MATCHERS][$];
   logic key_exempt [MATCHERS][$];
@@ -313,6 +316,9 @@ module jtx_match_tb;
             key_exempt[push_unit[i]].push_back(exempt_group);
           end
         end
+        for (int i = 0; i < ITEM_LANES; i++) begin
+          if (in_valid[i]) opening_schema[next_item + i] = root_schema;
+        end
         next_item += $countones(in_valid);
         holding = 1'b0;
       end else begin
@@ -346,9 +352,11 @@ module jtx_match_tb;
             expected = expects[expect_item];
             item = item_t'(items[expect_item][172:0]);
             // the join carries text only for string pieces and ends; a key's or a number's
-            // text is undefined, and the other kinds have none
+            // text is undefined, and the other kinds have none but the root schema below
             got_item = out_item[j].item;
             if (item.kind != ITEM_STR && item.kind != ITEM_END) item.text = '0;
+            // a message's opening object carries the root schema sampled with it
+            if (item.kind == ITEM_OBJ_OPEN && items[expect_item][175]) item.text[7:0] = opening_schema[expect_item];
             if (item.kind == ITEM_KEY || item.kind == ITEM_NUM) got_item.text = '0;
             if (expect_item >= item_total) begin
               fail("output past the last item");
