@@ -404,6 +404,41 @@ module jtx_slice
     end
   end
 
+  // messages between the input pins and their packet or drop
+  logic        message_inside;
+  logic [15:0] messages_in_flight;
+  logic        message_started;
+  logic [1:0]  messages_finished;
+  logic        no_message;
+
+  assign message_started = input_taken & ~message_inside;
+  assign messages_finished = 2'(packet_out) + 2'(message_dropped);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      message_inside <= 1'b0;
+      messages_in_flight <= '0;
+      no_message <= 1'b1;
+    end else begin
+      if (input_taken)
+        message_inside <= ~input_taken_last;
+      messages_in_flight <= messages_in_flight + 16'(message_started) - 16'(messages_finished);
+      no_message <= messages_in_flight == '0 && !message_inside && !input_taken
+                    && !m_axis_tvalid && drain_ready && !esc_valid && escape_ready
+                    && assemble_idle && drain_idle && escape_idle;
+    end
+  end
+
+  // s_axis_tready follows input_hold a cycle late, so the hold is delayed by two cycles to meet
+  // the registered stall that it caused
+  logic [1:0] hold_history;
+  logic       buffer_stall_seen;
+
+  always_ff @(posedge clk_core) begin
+    hold_history <= {hold_history[0], input_hold};
+    buffer_stall_seen <= buffer_stall;
+  end
+
   // register ring
   logic [31:0] ring_data [4];
   logic        ring_valid [4];
@@ -489,7 +524,7 @@ module jtx_slice
     .scope_read_index (scope_read_index),
     .scope_read_entry (scope_read_entry),
     .input_held       (input_hold),
-    .idle             (assemble_idle & drain_idle & escape_idle),
+    .idle             (no_message),
     .message_in       (input_taken & input_taken_last),
     .packet_out       (packet_out),
     .message_dropped  (message_dropped),
@@ -497,8 +532,8 @@ module jtx_slice
     .input_bytes      (input_taken ? input_bytes : 6'd0),
     .output_bytes     (output_bytes),
     .input_stall      (input_waiting),
-    .escape_stall     (input_waiting & input_hold),
-    .buffer_stall     (input_waiting & buffer_stall)
+    .escape_stall     (input_waiting & hold_history[1]),
+    .buffer_stall     (input_waiting & buffer_stall_seen)
   );
 
   // scan chains are stitched after placement
