@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
@@ -142,3 +143,45 @@ early: $(PLACED_DEF)
 	signoff run signoff/jtx_slice.toml --early $(PLACED_DEF) --out $(BUILD)/early
 
 FORCE:
+
+# reference model and generated cases
+.PHONY: check-model cases bench bench-sim signoff-bench signoff-mutants ci
+check-model:
+	cd model && $(PYTHON) test_model.py
+
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+# top-level testbench: every run must end in BENCH PASS
+BENCH_DIR := build/bench
+BENCH_FILES := $(RTL) $(wildcard models/*.v) tb/jtx_slice_tb.sv
+
+$(BENCH_DIR)/obj/Vjtx_slice_tb: $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module jtx_slice_tb \
+	  -Mdir $(BENCH_DIR)/obj $(abspath $(BENCH_FILES)) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# the runs and their arguments are those of design.json, which sign-off also runs
+BENCH_ARGS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+bench: $(BENCH_DIR)/obj/Vjtx_slice_tb
+	@failed=0; runs=0; while read -r args; do \
+	  run=$$(echo "$$args" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); runs=$$((runs + 1)); \
+	  $(BENCH_DIR)/obj/Vjtx_slice_tb $$args +period_ns=0.711 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log; then echo "pass $$run"; \
+	  else echo "FAIL $$run"; tail -5 $(BENCH_DIR)/$$run.log; failed=$$((failed + 1)); fi; \
+	  grep "^FIGURE" $(BENCH_DIR)/$$run.log || true; \
+	done < <($(BENCH_ARGS)); echo "$$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+# sign-off subsets, each with its own folder because a run empties it
+signoff-bench: kit
+	signoff run signoff/jtx_slice.toml --only lock,design,bench --out build/signoff/bench
+
+signoff-mutants: kit
+	signoff run signoff/jtx_slice.toml --only mutants --out build/signoff/mutants
+
+# continuous integration: checks of the sources, the flow through placement and the early sign-off
+ci: check-model check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
+  place check-floorplan check-floorplan-selftest early

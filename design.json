@@ -75,18 +75,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=basic",
-   "+test=escapes",
+   "+test=basic +ring_ns=1.5",
+   "+test=escapes +ring_ns=1.5",
    "+test=ring",
    "+test=core_reset",
    "+test=ring_reset",
-   "+test=backpressure",
-   "+test=workload",
+   "+test=backpressure +ring_ns=1.5",
+   "+test=workload +ring_ns=1.5",
    "+test=dense",
-   "+test=unknown",
-   "+test=schema512",
-   "+test=scope",
-   "+test=arrays"
+   "+test=unknown +ring_ns=1.5",
+   "+test=schema512 +ring_ns=1.5",
+   "+test=scope +ring_ns=1.5",
+   "+test=arrays +ring_ns=1.5"
   ]
  },
  "spec": "doc/specification.rst",
