@@ -26,3 +26,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 # a script of our own in the layout tool, with the flow's environment
 PNR_RUN = $(PNR_EXE) -threads $(PNR_THREADS) -exit -no_splash
+
+# the testbench in the four-state simulator
+SIM_DIR := build/bench-sim
+bench-sim:
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(abspath $(RTL) $(wildcard models/*.v) tb/jtx_slice_tb.sv) > $(SIM_DIR)/files.f
+	@failed=0; runs=0; while read -r args; do \
+	  run=$$(echo "$$args" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); runs=$$((runs + 1)); \
+	  poppy sim -f $(SIM_DIR)/files.f --top jtx_slice_tb --seed 1 $$args +period_ns=0.711 > $(SIM_DIR)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(SIM_DIR)/$$run.log; then echo "pass $$run (four-state)"; \
+	  else echo "FAIL $$run (four-state)"; tail -5 $(SIM_DIR)/$$run.log; failed=$$((failed + 1)); fi; \
+	done < <($(BENCH_ARGS)); echo "$$((runs - failed)) passed, $$failed failed (four-state)"; test $$failed -eq 0
