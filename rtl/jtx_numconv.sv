@@ -173,22 +173,31 @@ module jtx_numconv
     {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
   end
 
-  logic [WIDTH-1:0] stage2_sum;
-  logic [WIDTH-1:0] stage2_carry;
+  // the final addition is split at bit 33 over two stages
+  localparam int LOW = 33;
+
+  logic [LOW:0] stage2_low;
+  logic [WIDTH-LOW-1:0] stage2_sum_high;
+  logic [WIDTH-LOW-1:0] stage2_carry_high;
   logic stage2_negative;
 
   always_ff @(posedge stage2_clock) begin
-    stage2_sum <= level7[0];
-    stage2_carry <= level7[1];
+    stage2_low <= (LOW+1)'(level7[0][LOW-1:0]) + (LOW+1)'(level7[1][LOW-1:0]);
+    stage2_sum_high <= level7[0][WIDTH-1:LOW];
+    stage2_carry_high <= level7[1][WIDTH-1:LOW];
     stage2_negative <= stage1_negative;
   end
 
-  // final adder
+  // upper half, and the lower half less one for the decrement below
   logic [WIDTH-1:0] stage3_magnitude;
+  logic [LOW-1:0] stage3_low_less_one;
+  logic stage3_low_zero;
   logic stage3_negative;
 
   always_ff @(posedge stage3_clock) begin
-    stage3_magnitude <= stage2_sum + stage2_carry;
+    stage3_magnitude <= {stage2_sum_high + stage2_carry_high + (WIDTH-LOW)'(stage2_low[LOW]), stage2_low[LOW-1:0]};
+    stage3_low_less_one <= stage2_low[LOW-1:0] - 1'b1;
+    stage3_low_zero <= stage2_low[LOW-1:0] == '0;
     stage3_negative <= stage2_negative;
   end
 
@@ -201,9 +210,9 @@ module jtx_numconv
   logic fits_i64;
   logic fits_u64;
 
-  assign magnitude_zero = stage3_magnitude == '0;
+  assign magnitude_zero = stage3_low_zero && stage3_magnitude[WIDTH-1:LOW] == '0;
   assign negative_value = stage3_negative && !magnitude_zero;
-  assign magnitude_less_one = stage3_magnitude[63:0] - 64'd1;
+  assign magnitude_less_one = {stage3_magnitude[63:LOW] - (64-LOW)'(stage3_low_zero), stage3_low_less_one};
   assign fits_u32 = !negative_value && stage3_magnitude[WIDTH-1:32] == '0;
   assign fits_u64 = !negative_value && stage3_magnitude[WIDTH-1:64] == '0;
   assign fits_i32 = negative_value ? (stage3_magnitude <= WIDTH'(64'h8000_0000))
