@@ -48,7 +48,6 @@ module jtx_keymatch
   logic take_immediate;
 
   assign access_ready = access_valid && !access_busy && !access_finished;
-  assign slot_request = access_ready && access_memory;
 
   // a table access takes a cycle in which the dispatcher issues no key here, so the directory
   // is free one cycle later and the key store and descriptors three cycles later
@@ -84,6 +83,35 @@ module jtx_keymatch
       end else if (!access_valid) begin
         access_finished <= 1'b0;
       end
+    end
+  end
+
+  // the request for a free lookup slot leaves from a register, since the dispatcher's ready
+  // goes on to the tokenizer; it rises a cycle after the access arrives, and the access held
+  // by the port is unchanged until its done pulse
+  logic busy_next;
+  logic finished_next;
+
+  always_comb begin
+    busy_next = access_busy;
+    if (take_memory || take_immediate) begin
+      busy_next = 1'b1;
+    end else if (access_done) begin
+      busy_next = 1'b0;
+    end
+    finished_next = access_finished;
+    if (access_done) begin
+      finished_next = access_valid;
+    end else if (!access_valid) begin
+      finished_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_request <= 1'b0;
+    end else begin
+      slot_request <= access_valid && access_memory && !busy_next && !finished_next;
     end
   end
 
