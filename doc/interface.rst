@@ -104,8 +104,11 @@ from 0, kept or not. The length of a packet is 32 bytes for every beat but the l
 number of kept bytes of the last beat.
 
 The top level of a message must be one JSON object. It is encoded against the schema in the
-ROOT_SCHEMA register, which is read once at the message's first byte, so a write to the register
-while a message is in flight changes only the messages that start after it.
+ROOT_SCHEMA register, which is read once for each message, when its opening brace reaches the
+dispatcher. A message whose first byte is accepted after a write to the register has completed
+uses the new value. A message already in flight at the write uses either the old or the new value,
+but never both. To switch at an exact message, the host clears CONTROL.enable, waits for STATUS
+bit 2, writes ROOT_SCHEMA and sets CONTROL.enable again.
 
 ``s_axis_tready`` is low during a core reset and afterwards until the host sets CONTROL.enable.
 It also drops when the escape queue's free entries fall below the number of records that the
@@ -604,8 +607,8 @@ Requests that meet on one resource
      - the read follows the write on its node, so it returns the new word
    * - two escape sources in one cycle
      - records leave in the input order of their fields
-   * - ROOT_SCHEMA written in mid-message
-     - the message in flight keeps the schema that it started with
+   * - ROOT_SCHEMA written while a message is in flight
+     - that message uses the old or the new schema, never both, and later messages the new one
    * - frame to a busy node
      - ignored, and the dropped bit is set in that node's next response slot
    * - CONTROL.enable cleared in mid-message

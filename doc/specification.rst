@@ -81,7 +81,9 @@ digits. A string value is passed on in pieces of up to 16 decoded bytes.
 
 Each key is looked up in its enclosing object's schema. The dispatcher keeps a stack of the
 schemas of open objects. For the top-level object this is the root schema, latched from the
-ROOT_SCHEMA register at the message's first item. For a nested object the scope map gives the
+ROOT_SCHEMA register at the message's first item, which carries it in its text to the assembler,
+so both units use the same value. Past the join, only string pieces and the end item keep their
+text, in a buffer of their own, because the assembler reads no key or number text. For a nested object the scope map gives the
 child schema at once on a hit, and on a miss the dispatcher holds the child's keys until the
 parent's descriptor returns. Keys inside an object whose schema can't be known (an unknown
 parent or a parent that isn't a message field) are passed on unlooked-up, and the assembler drops
