@@ -65,7 +65,6 @@ module jtx_item_check
   logic [7:0]  window [ITEM_LANES][20];
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
-  logic [ITEM_LANES-1:0] holds_nul;
 
   // byte shifter of one beat's text, high distance bit first, so each level keeps only the bytes still needed
   function automatic logic [159:0] text_window(input logic [7:0] bytes [52], input logic [5:0] distance);
@@ -90,19 +89,19 @@ module jtx_item_check
     for (int k = 0; k < ITEM_LANES; k++) begin
       start_offset[k] = lane_start[k][5] ? beat_carried_start[lane_second[k]]
                                          : beat_base[lane_second[k]] + {11'd0, lane_start[k][4:0]};
-      stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]};
+      // a piece cut stops before its byte
+      if ((lane_kind[k] == ITEM_STR) & ~lane_final[k])
+        stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]} - 16'd1;
+      else
+        stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]};
       lane_message_length[k] = beat_message_length[lane_second[k]];
       for (int j = 0; j < 52; j++)
         source[j] = lane_second[k] ? beat_text[1][j] : beat_text[0][j];
       shifted = text_window(source, lane_text_index[k]);
       for (int j = 0; j < 20; j++)
         window[k][j] = shifted[8*j +: 8];
-      holds_nul[k] = 1'b0;
-      for (int j = 0; j < 16; j++) begin
+      for (int j = 0; j < 16; j++)
         string_text[k][8*j +: 8] = 5'(j) < lane_text_length[k] ? window[k][j] : 8'd0;
-        if (5'(j) < lane_text_length[k] && window[k][j] == 8'd0)
-          holds_nul[k] = 1'b1;
-      end
       for (int j = 0; j < 20; j++)
         digit_text[k][4*j +: 4] = 5'(j) < lane_text_length[k] ? window[k][19-j][3:0] : 4'd0;
     end
@@ -133,6 +132,7 @@ module jtx_item_check
     logic       is_open;
     logic       is_close;
     logic       key_place;
+    logic       key_guess;
     logic       value_place;
     logic       object_here;
     logic [1:0] separator;
@@ -159,6 +159,7 @@ module jtx_item_check
       key_place = next_stack_valid[0] & object_here
                 & (((next_previous == AFTER_OBJECT_OPEN) & (separator == SEPARATOR_NONE))
                  | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA)));
+      key_guess = object_here & (separator != SEPARATOR_COLON);
       value_place = ((next_previous == AFTER_KEY) & (separator == SEPARATOR_COLON))
                   | ((next_previous == AFTER_ARRAY_OPEN) & (separator == SEPARATOR_NONE))
                   | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA) & ~object_here);
@@ -197,7 +198,7 @@ module jtx_item_check
         next_root_done = 1'b0;
         next_malformed = 1'b0;
         next_reason = 4'd0;
-      end else if (lane_valid[k] & ~next_malformed & is_string & ~lane_first_piece[k]) begin
+      end else if (lane_valid[k] & is_string & ~lane_first_piece[k]) begin
         // later pieces of a string whose place was checked at its first piece
         if (lane_bad[k])
           failure = lane_bad_reason[k];
@@ -208,7 +209,6 @@ module jtx_item_check
             formed[k].flags = 4'b0001;
             formed[k].len = 5'd16;
             formed[k].text = string_text[k];
-            next_previous = AFTER_KEY;
           end
         end else begin
           formed_valid[k] = 1'b1;
@@ -216,12 +216,11 @@ module jtx_item_check
           formed[k].flags = {2'd0, lane_final[k], 1'b0};
           formed[k].len = lane_text_length[k];
           formed[k].text = string_text[k];
-          if (lane_final[k])
-            next_previous = AFTER_VALUE;
         end
+        next_previous = next_string_key ? AFTER_KEY : AFTER_VALUE;
         formed[k].start = start_offset[k];
         formed[k].stop = stop_offset[k];
-      end else if (lane_valid[k] & ~next_malformed) begin
+      end else if (lane_valid[k]) begin
         if (lane_bad[k] & (lane_bad_reason[k] == BAD_TOO_LONG))
           failure = BAD_TOO_LONG;
         else if (~next_started)
@@ -242,8 +241,10 @@ module jtx_item_check
         if (failure == 4'd0 && lane_bad[k])
           failure = lane_bad_reason[k];
 
-        // the state moves on even past a failure, which keeps the failure off the chain;
-        // a malformed message ignores the state until its end item clears it
+        // the state moves on even past a failure and in a malformed message, and a string
+        // piece sets the state as if it were the last one, so each lane's state follows from the
+        // lane before it alone; the state is wrong only after a failure, and a malformed message
+        // ignores it until its end item clears it
         begin
           formed[k].kind = item_kind_t'(kind);
           formed[k].start = start_offset[k];
@@ -262,15 +263,15 @@ module jtx_item_check
             next_stack_object = {1'b0, next_stack_object[31:1]};
             next_previous = AFTER_VALUE;
             next_root_done = ~next_stack_valid[0];
-          end else if (is_string & key_place) begin
+          end else if (is_string & key_guess) begin
             next_string_key = 1'b1;
+            next_previous = AFTER_KEY;
             if (lane_final[k]) begin
               formed_valid[k] = failure == 4'd0;
               formed[k].kind = ITEM_KEY;
-              formed[k].flags = {2'd0, holds_nul[k], 1'b0};
+              formed[k].flags = 4'd0;
               formed[k].len = lane_text_length[k];
               formed[k].text = string_text[k];
-              next_previous = AFTER_KEY;
             end
           end else if (is_string) begin
             next_string_key = 1'b0;
@@ -291,7 +292,9 @@ module jtx_item_check
           end
         end
       end
-      if (failure != 4'd0 && !(lane_valid[k] & lane_end[k])) begin
+      if (next_malformed & ~(lane_valid[k] & lane_end[k]))
+        formed_valid[k] = 1'b0;
+      else if (failure != 4'd0 && !(lane_valid[k] & lane_end[k])) begin
         next_malformed = 1'b1;
         next_reason = failure;
       end
@@ -371,6 +374,21 @@ module jtx_item_check
     end
   end
 
+  // a short name's NUL byte is found here, a cycle after its text is cut out
+  item_t       named_items [ITEM_LANES];
+
+  always_comb begin
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      named_items[k] = formed_items[k];
+      if (formed_items[k].kind == ITEM_KEY && !formed_items[k].flags[0]) begin
+        for (int j = 0; j < 16; j++) begin
+          if (5'(j) < formed_items[k].len && formed_items[k].text[8*j +: 8] == 8'd0)
+            named_items[k].flags[1] = 1'b1;
+        end
+      end
+    end
+  end
+
   // valid items close up toward lane 0
   item_t       packed_items [ITEM_LANES];
   logic [ITEM_LANES-1:0] packed_valid;
@@ -384,7 +402,7 @@ module jtx_item_check
     end
     for (int k = 0; k < ITEM_LANES; k++) begin
       if (formed_mask[k]) begin
-        packed_items[place] = formed_items[k];
+        packed_items[place] = named_items[k];
         packed_valid[place] = 1'b1;
         place = place + 1;
       end

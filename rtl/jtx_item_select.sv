@@ -99,6 +99,9 @@ module jtx_item_select
   logic [32:0] spoiled;
   logic [3:0]  first_reason;
   logic [5:0]  rank [34];
+  logic [32:0] first_failure;
+  logic [32:0] spoiled_first;
+  logic [5:0]  usable_total;
   beat_t       incoming;
 
   always_comb begin
@@ -114,12 +117,26 @@ module jtx_item_select
       failure_seen[s] = |(failure & (33'h1_ffff_ffff >> (32 - s)));
     usable = slot_event & ~failure_seen & {33{~dead}};
     spoiled = slot_event & failure_seen & {33{~dead}};
+    first_failure[0] = failure[0];
+    spoiled_first[0] = spoiled[0];
+    for (int s = 1; s < 33; s++) begin
+      first_failure[s] = failure[s] & ~failure_seen[s-1];
+      spoiled_first[s] = spoiled[s] & ~(|(spoiled & (33'h1_ffff_ffff >> (33 - s))));
+    end
   end
 
-  jtx_prefix_count #(.WIDTH(33), .COUNT_BITS(6)) usable_count (
-    .bits(usable),
+  // events are ranked before the failure is known; the usable ones all lie below it, so their
+  // ranks hold, and the usable count is the rank at the first failure
+  jtx_prefix_count #(.WIDTH(33), .COUNT_BITS(6)) event_count (
+    .bits(slot_event),
     .counts(rank)
   );
+
+  always_comb begin
+    usable_total = {6{~(|failure) & ~dead}} & rank[33];
+    for (int s = 0; s < 33; s++)
+      usable_total = usable_total | ({6{first_failure[s] & ~dead}} & rank[s]);
+  end
 
   // piece and digit facts of each event
   logic [5:0] span [33];
@@ -156,11 +173,11 @@ module jtx_item_select
 
   always_comb begin
     incoming.usable = usable;
-    incoming.spoiled = spoiled & ~(spoiled - 33'd1);
-    incoming.usable_total = rank[33];
+    incoming.spoiled = spoiled_first;
+    incoming.usable_total = usable_total;
     incoming.has_spoiled = |spoiled;
     incoming.last = in_last;
-    incoming.total = {1'b0, rank[33]} + {6'd0, |spoiled} + {6'd0, in_last};
+    incoming.total = {1'b0, usable_total} + {6'd0, |spoiled} + {6'd0, in_last};
     incoming.final_piece = slot_final;
     incoming.negative = slot_negative;
     incoming.fraction = slot_fraction;
@@ -194,8 +211,12 @@ module jtx_item_select
   beat_t       upcoming;
   logic        current_valid;
   logic        upcoming_valid;
-  logic [5:0]  cursor;
+  logic [5:0]  cursor [ITEM_LANES];
+  logic [ITEM_LANES-1:0] behind;
+  logic [1:0]  offset [ITEM_LANES];
   logic [6:0]  remaining;
+  logic [5:0]  cursor_next;
+  logic [6:0]  remaining_next;
   logic        current_done;
   logic [2:0]  lead;
   logic [6:0]  upcoming_taken;
@@ -214,6 +235,17 @@ module jtx_item_select
       upcoming_taken = 7'(ITEM_LANES) - {4'd0, lead};
   end
 
+  // each lane's rank in both beats is kept in its own register, off the pick path
+  always_comb begin
+    if (current_done) begin
+      cursor_next = upcoming_taken[5:0];
+      remaining_next = upcoming_valid ? upcoming.total - upcoming_taken : 7'd0;
+    end else begin
+      cursor_next = cursor[0] + 6'(ITEM_LANES);
+      remaining_next = remaining - 7'(ITEM_LANES);
+    end
+  end
+
   assign advance = ~out_valid | out_ready;
   assign shift = advance & current_done;
   assign in_ready = ~upcoming_valid | shift;
@@ -226,16 +258,22 @@ module jtx_item_select
       dead <= 1'b0;
       pending <= 1'b0;
       pending_reason <= 4'd0;
-      cursor <= '0;
       remaining <= '0;
+      for (int k = 0; k < ITEM_LANES; k++) begin
+        cursor[k] <= 6'(k);
+        behind[k] <= 1'b1;
+        offset[k] <= 2'(k);
+      end
     end else begin
-      if (shift) begin
+      if (shift)
         current_valid <= upcoming_valid;
-        cursor <= upcoming_taken[5:0];
-        remaining <= upcoming_valid ? upcoming.total - upcoming_taken : 7'd0;
-      end else if (advance) begin
-        cursor <= cursor + 6'(ITEM_LANES);
-        remaining <= remaining - 7'(ITEM_LANES);
+      if (advance) begin
+        remaining <= remaining_next;
+        for (int k = 0; k < ITEM_LANES; k++) begin
+          cursor[k] <= cursor_next + 6'(k);
+          behind[k] <= remaining_next <= 7'(k);
+          offset[k] <= 2'(k) - remaining_next[1:0];
+        end
       end
       if (in_ready)
         upcoming_valid <= in_valid;
@@ -280,9 +318,9 @@ module jtx_item_select
     logic       bad_here;
     logic       bad_there;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      pick_second[k] = remaining <= 7'(k);
-      here = cursor + 6'(k);
-      there = 2'(k) - remaining[1:0];
+      pick_second[k] = behind[k];
+      here = cursor[k];
+      there = offset[k];
       bad_here = current.has_spoiled & (here == current.usable_total);
       bad_there = upcoming.has_spoiled & ({4'd0, there} == upcoming.usable_total);
       pick_bad[k] = pick_second[k] ? bad_there : bad_here;
@@ -342,14 +380,8 @@ module jtx_item_select
                           | ({2{second}} & upcoming.separator[s]);
         pick_negative[k] = pick_negative[k] | (first & current.negative[s]) | (second & upcoming.negative[s]);
         pick_fraction[k] = pick_fraction[k] | (first & current.fraction[s]) | (second & upcoming.fraction[s]);
-        // a piece cut stops before its byte, every other event one past it
-        if (s > 0) begin
-          if ((first & (current.kind[s] != ITEM_STR || current.final_piece[s]))
-              | (second & (upcoming.kind[s] != ITEM_STR || upcoming.final_piece[s])))
-            pick_stop[k] = pick_stop[k] | 6'(s);
-          else if (first | second)
-            pick_stop[k] = pick_stop[k] | 6'(s - 1);
-        end
+        // one past the event's byte; the checker takes one off for a piece cut
+        pick_stop[k] = pick_stop[k] | ({6{pick[k][s]}} & 6'(s));
       end
     end
   end

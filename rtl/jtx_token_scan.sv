@@ -89,6 +89,7 @@ module jtx_token_scan
   logic        scalar_before;
   logic [15:0] token_start;
   logic [5:0]  token_piece;
+  logic [5:0]  piece_mark;
   logic [1:0]  token_class;
   logic [1:0]  token_separator;
   logic        token_negative;
@@ -184,8 +185,7 @@ module jtx_token_scan
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       is_point[p] = scalar[p] & (code[p] == CODE_POINT);
-      is_exponent[p] = scalar[p] & ((code[p] == CODE_LOWER_E) | (code[p] == CODE_UPPER_E))
-                     & (info_class[p] == CLASS_NUMBER);
+      is_exponent[p] = scalar[p] & ((code[p] == CODE_LOWER_E) | (code[p] == CODE_UPPER_E));
     end
   end
 
@@ -246,6 +246,23 @@ module jtx_token_scan
     return word == CLASS_FALSE ? 3'd4 : 3'd3;
   endfunction
 
+  // literal class for the syntax check, from the first byte when it is at most four back, else
+  // from the carry; a later byte of a literal is checked as a number, because the literal has
+  // already failed at the byte after its last letter
+  logic [1:0] near_class [32];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      near_class[p] = p <= 4 ? token_class : CLASS_NUMBER;
+      for (int back = 4; back >= 0; back--) begin
+        if (p - back >= 0) begin
+          if (scalar_start[p-back])
+            near_class[p] = first_class[p-back];
+        end
+      end
+    end
+  end
+
   always_comb begin
     code_view[0] = code_before[1];
     code_view[1] = code_before[0];
@@ -285,10 +302,12 @@ module jtx_token_scan
       exponent_before = scalar_start[p] ? 1'b0 : (p == 0 ? token_exponent : exponent_held[p-1]);
       scalar_failure[p] = 1'b0;
       end_failure[p] = 1'b0;
-      if (info_class[p] != CLASS_NUMBER) begin
-        if (rank[p] > word_last(info_class[p]) || here != word_code(info_class[p], rank[p]))
+      if (near_class[p] != CLASS_NUMBER) begin
+        if (rank[p] > word_last(near_class[p]) || here != word_code(near_class[p], rank[p]))
           scalar_failure[p] = 1'b1;
-        end_failure[p] = rank[p] != word_last(info_class[p]);
+        if (p < 31 && rank[p] == word_last(near_class[p]) && scalar[(p+1) % 32])
+          scalar_failure[p] = 1'b1;
+        end_failure[p] = rank[p] != word_last(near_class[p]);
       end else begin
         case (here)
           CODE_ZERO, CODE_DIGIT:
@@ -403,20 +422,29 @@ module jtx_token_scan
 
   // state left for the next beat
   logic [6:0]  open_length;
-  logic [6:0]  piece_length;
   logic        token_carried;
-  logic [4:0]  digit_length;
+
+  // the open piece's start in the next beat's text is worked out there from registered values
+  logic [6:0] carried_length;
+  logic [6:0] carried_piece_length;
+
+  always_comb begin
+    carried_length = TEXT_ORIGIN + {1'b0, text_total} - {1'b0, piece_mark};
+    if (carried_length > 7'd32)
+      carried_piece_length = carried_length - 7'd32;
+    else if (carried_length > 7'd16)
+      carried_piece_length = carried_length - 7'd16;
+    else
+      carried_piece_length = carried_length;
+    if (scalar_before)
+      token_piece = carried_length > 7'd20 ? 6'd0 : 6'(TEXT_ORIGIN - carried_length);
+    else
+      token_piece = 6'(TEXT_ORIGIN - carried_piece_length);
+  end
 
   always_comb begin
     token_carried = info_start[31][5];
     open_length = text_index[32] - {1'b0, info_piece[31]};
-    if (open_length > 7'd32)
-      piece_length = open_length - 7'd32;
-    else if (open_length > 7'd16)
-      piece_length = open_length - 7'd16;
-    else
-      piece_length = open_length;
-    digit_length = open_length > 7'd20 ? 5'd20 : open_length[4:0];
   end
 
   logic load;
@@ -465,7 +493,7 @@ module jtx_token_scan
   always_ff @(posedge clk) begin
     if (load) begin
       token_start <= token_carried ? token_start : offset[15:0] + {11'd0, info_start[31][4:0]};
-      token_piece <= 6'(TEXT_ORIGIN) - (scalar[31] ? {1'b0, digit_length} : piece_length[5:0]);
+      piece_mark <= info_piece[31];
       token_class <= info_class[31];
       token_separator <= info_separator[31];
       token_negative <= info_negative[31];
