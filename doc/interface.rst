@@ -280,7 +280,11 @@ no output packet, and is reported by one record.
 
 An element that escapes from a repeated field escapes the whole field, and the record covers
 the key up to the array's closing bracket. Inside a kept submessage only the failing field
-escapes. Fields nested inside an escaped field give no records of their own.
+escapes. Fields nested inside the value of an unknown key, or inside a value that the field can't
+take, are never looked at and give no records of their own. The earlier elements of a repeated
+message field may already have sent records for their own fields when a later element escapes the
+whole field, because records are never held back. Those records fall inside the range of the
+field's own record, which follows them, and the host discards them.
 
 The image of a message counts every byte that the assembler writes for it, with a 4-byte slot
 in place of each length prefix of a string, bytes, packed or message value. A repeated field
