@@ -41,18 +41,6 @@ module jtx_assemble
   localparam logic [1:0] LEVEL_PACKED = 2'd1;
   localparam logic [1:0] LEVEL_LIST = 2'd2;
 
-  // queued item
-  // flags: KEY [0] bad name [1] found, STR [0] first [1] last,
-  // NUM [0] usable for the last key's type [1] fraction, END [0] malformed
-  // pos: a key's start, else the item's stop
-  typedef struct packed {
-    item_kind_t kind;
-    logic [2:0] flags;
-    logic [4:0] len;
-    logic [15:0] pos;
-    logic [127:0] payload;
-  } token_t;
-
   typedef struct packed {
     logic found;
     logic bad_name;
@@ -68,6 +56,23 @@ module jtx_assemble
     logic [28:0] field;
     logic [2:0] tag_len;
   } key_t;
+
+  // queued item; keys are not queued but ride on the item after them, and
+  // keyed marks an item that came right after a key; value_bad and
+  // value_fraction give the value's escape under a known, owned key
+  // flags: STR [0] first [1] last, NUM [0] usable for the last key's type
+  // [1] fraction, END [0] malformed
+  typedef struct packed {
+    item_kind_t kind;
+    logic [2:0] flags;
+    logic [4:0] len;
+    logic [15:0] pos;
+    logic [127:0] payload;
+    logic keyed;
+    logic value_bad;
+    logic value_fraction;
+    key_t key;
+  } token_t;
 
   // open level: offset is the slot of an object or packed array, the field start of a list;
   // encoded is the message's encoded length after the level's tag
@@ -96,24 +101,6 @@ module jtx_assemble
     logic [14:0] stop;
   } patch_t;
 
-  function automatic key_t key_of(token_t token);
-    key_t key;
-    key.found = token.flags[1];
-    key.bad_name = token.flags[0];
-    key.start = token.pos;
-    key.field = token.payload[28:0];
-    key.repeated = token.payload[29];
-    key.child = token.payload[37:30];
-    key.owner = token.payload[45:38];
-    key.numeric = token.payload[46];
-    key.text = token.payload[47];
-    key.boolean = token.payload[48];
-    key.message = token.payload[49];
-    key.bad_type = token.payload[50];
-    key.tag_len = token.len[2:0];
-    return key;
-  endfunction
-
   function automatic logic [15:0] varint_of(logic [14:0] length);
     if (length < 15'd128)
       return {8'h00, 1'b0, length[6:0]};
@@ -127,8 +114,13 @@ module jtx_assemble
   // in every case that is not escaped anyway; the root schema is latched at a
   // message's first item and rides on its open item
   token_t [JOIN_LANES-1:0] incoming;
+  key_t [JOIN_LANES-1:0] lane_key;
   logic [3:0] last_key_type;
   logic [3:0] key_type;
+  key_t held_key;
+  logic held_keyed;
+  key_t key_seen;
+  logic keyed_seen;
   logic first_item;
   logic first_item_next;
   logic [SCHEMA_BITS-1:0] message_schema;
@@ -140,12 +132,15 @@ module jtx_assemble
     first_item_next = first_item;
     schema_next = message_schema;
     schema_seen = message_schema;
+    key_seen = held_key;
+    keyed_seen = held_keyed;
     for (int lane = 0; lane < JOIN_LANES; lane++) begin
       rich_item_t rich;
       descriptor_t descriptor;
       logic [3:0] type_seen;
       logic zigzag;
       logic fits;
+      logic type_match;
       rich = in_items[lane];
       descriptor = rich.descriptor;
       type_seen = key_type;
@@ -168,31 +163,47 @@ module jtx_assemble
       incoming[lane].len = rich.item.len;
       incoming[lane].pos = rich.item.stop;
       incoming[lane].payload = rich.item.text;
+      incoming[lane].keyed = keyed_seen;
+      incoming[lane].key = key_seen;
       case (rich.item.kind)
-        ITEM_KEY: begin
-          incoming[lane].flags = {1'b0, rich.found, rich.item.flags[0] | rich.item.flags[1]};
-          incoming[lane].pos = rich.item.start;
-          incoming[lane].payload = '0;
-          incoming[lane].payload[28:0] = descriptor.field;
-          incoming[lane].payload[29] = descriptor.repeated;
-          incoming[lane].payload[37:30] = descriptor.child;
-          incoming[lane].payload[45:38] = descriptor.owner;
-          incoming[lane].payload[46] = descriptor.scalar_type <= TYPE_SINT64 || descriptor.scalar_type == TYPE_ENUM;
-          incoming[lane].payload[47] = descriptor.scalar_type == TYPE_STRING || descriptor.scalar_type == TYPE_BYTES;
-          incoming[lane].payload[48] = descriptor.scalar_type == TYPE_BOOL;
-          incoming[lane].payload[49] = descriptor.scalar_type == TYPE_MESSAGE;
-          incoming[lane].payload[50] = descriptor.scalar_type > TYPE_MESSAGE;
-          if (descriptor.field[28:25] != 4'd0)
-            incoming[lane].len = 5'd5;
-          else if (descriptor.field[24:18] != 7'd0)
-            incoming[lane].len = 5'd4;
-          else if (descriptor.field[17:11] != 7'd0)
-            incoming[lane].len = 5'd3;
-          else if (descriptor.field[10:4] != 7'd0)
-            incoming[lane].len = 5'd2;
-          else
-            incoming[lane].len = 5'd1;
-        end
+        ITEM_NUM: type_match = key_seen.numeric && !rich.item.flags[1] && !rich.item.flags[2] && fits;
+        ITEM_TRUE, ITEM_FALSE: type_match = key_seen.boolean;
+        ITEM_STR: type_match = key_seen.text;
+        ITEM_OBJ_OPEN: type_match = key_seen.message;
+        default: type_match = 1'b0;
+      endcase
+      incoming[lane].value_bad = rich.item.kind != ITEM_NULL &&
+                                 (key_seen.bad_type || (key_seen.repeated ? rich.item.kind != ITEM_ARR_OPEN : !type_match));
+      incoming[lane].value_fraction = rich.item.kind == ITEM_NUM && key_seen.numeric && !key_seen.repeated &&
+                                      !key_seen.bad_type && rich.item.flags[1];
+      lane_key[lane].found = rich.found;
+      lane_key[lane].bad_name = rich.item.flags[0] | rich.item.flags[1];
+      lane_key[lane].start = rich.item.start;
+      lane_key[lane].owner = descriptor.owner;
+      lane_key[lane].child = descriptor.child;
+      lane_key[lane].repeated = descriptor.repeated;
+      lane_key[lane].numeric = descriptor.scalar_type <= TYPE_SINT64 || descriptor.scalar_type == TYPE_ENUM;
+      lane_key[lane].text = descriptor.scalar_type == TYPE_STRING || descriptor.scalar_type == TYPE_BYTES;
+      lane_key[lane].boolean = descriptor.scalar_type == TYPE_BOOL;
+      lane_key[lane].message = descriptor.scalar_type == TYPE_MESSAGE;
+      lane_key[lane].bad_type = descriptor.scalar_type > TYPE_MESSAGE;
+      lane_key[lane].field = descriptor.field;
+      if (descriptor.field[28:25] != 4'd0)
+        lane_key[lane].tag_len = 3'd5;
+      else if (descriptor.field[24:18] != 7'd0)
+        lane_key[lane].tag_len = 3'd4;
+      else if (descriptor.field[17:11] != 7'd0)
+        lane_key[lane].tag_len = 3'd3;
+      else if (descriptor.field[10:4] != 7'd0)
+        lane_key[lane].tag_len = 3'd2;
+      else
+        lane_key[lane].tag_len = 3'd1;
+      if (in_valid[lane]) begin
+        keyed_seen = rich.item.kind == ITEM_KEY;
+        if (rich.item.kind == ITEM_KEY)
+          key_seen = lane_key[lane];
+      end
+      case (rich.item.kind)
         ITEM_NUM: begin
           incoming[lane].flags = {1'b0, rich.item.flags[1], ~rich.item.flags[1] & ~rich.item.flags[2] & fits};
           incoming[lane].len = {1'b0, zigzag ? rich.number.zigzag_len : rich.number.varint_len};
@@ -215,13 +226,14 @@ module jtx_assemble
     end
   end
 
-  // item queue; an entry stays unwritten for a cycle after its pop, so the
-  // writer reads the payload of a step straight from the queue
+  // item queue
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   token_t queue [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_second;
+  logic [QUEUE_DEPTH-1:0] head_select;
+  logic [QUEUE_DEPTH-1:0] second_select;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS-1:0] tail_second;
   logic [QUEUE_BITS:0] queue_count;
@@ -239,7 +251,11 @@ module jtx_assemble
   logic take0;
   logic take1;
 
-  assign push_count = in_ready ? 2'(in_valid[0]) + 2'(in_valid[1]) : 2'd0;
+  logic [JOIN_LANES-1:0] lane_push;
+
+  assign lane_push[0] = in_valid[0] && incoming[0].kind != ITEM_KEY;
+  assign lane_push[1] = in_valid[1] && incoming[1].kind != ITEM_KEY;
+  assign push_count = in_ready ? 2'(lane_push[0]) + 2'(lane_push[1]) : 2'd0;
   assign count_base = queue_count + (QUEUE_BITS+1)'(push_count);
   assign tail_second = queue_step(queue_tail, 2'd1);
   assign pop_count = 2'(take0) + 2'(take1);
@@ -250,8 +266,8 @@ module jtx_assemble
     logic entry_clock;
     token_t stored;
 
-    assign write_first = in_ready && in_valid[0] && queue_tail == QUEUE_BITS'(e);
-    assign write_second = in_ready && in_valid[1] && tail_second == QUEUE_BITS'(e);
+    assign write_first = in_ready && (lane_push[0] || lane_push[1]) && queue_tail == QUEUE_BITS'(e);
+    assign write_second = in_ready && lane_push[0] && lane_push[1] && tail_second == QUEUE_BITS'(e);
 
     jtx_clock_gate u_gate (
       .clk         (clk),
@@ -261,7 +277,7 @@ module jtx_assemble
     );
 
     always_ff @(posedge entry_clock)
-      stored <= write_first ? incoming[0] : incoming[1];
+      stored <= (write_first && lane_push[0]) ? incoming[0] : incoming[1];
 
     assign queue[e] = stored;
   end
@@ -271,20 +287,31 @@ module jtx_assemble
     if (rst) begin
       queue_head <= '0;
       queue_second <= QUEUE_BITS'(1);
+      head_select <= QUEUE_DEPTH'(1);
+      second_select <= QUEUE_DEPTH'(2);
       queue_tail <= '0;
       queue_count <= '0;
       in_ready <= 1'b0;
+      held_keyed <= 1'b0;
       last_key_type <= TYPE_INT32;
       first_item <= 1'b1;
       message_schema <= '0;
     end else begin
       queue_head <= queue_step(queue_head, pop_count);
       queue_second <= queue_step(queue_second, pop_count);
+      if (pop_count == 2'd1) begin
+        head_select <= second_select;
+        second_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
+      end else if (pop_count == 2'd2) begin
+        head_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
+        second_select <= {second_select[QUEUE_DEPTH-3:0], second_select[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      end
       queue_tail <= queue_step(queue_tail, push_count);
       queue_count <= count_base - (QUEUE_BITS+1)'(pop_count);
       in_ready <= (count_base <= QUEUE_DEPTH - 2) || (count_base == QUEUE_DEPTH - 1 && take0) ||
                   (count_base == QUEUE_DEPTH && take1);
       if (in_ready) begin
+        held_keyed <= keyed_seen;
         last_key_type <= key_type;
         first_item <= first_item_next;
         message_schema <= schema_next;
@@ -292,13 +319,77 @@ module jtx_assemble
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (in_ready)
+      held_key <= key_seen;
+  end
+
   token_t item;
   token_t next;
   logic have0;
   logic have1;
 
-  assign item = queue[queue_head];
-  assign next = queue[queue_second];
+  // the fields that steer a step come through one-hot selects of their own,
+  // which keeps them off the wide selects of the payloads
+  typedef struct packed {
+    item_kind_t kind;
+    logic [2:0] flags;
+    logic [4:0] len;
+    logic keyed;
+    logic value_bad;
+    logic value_fraction;
+    logic bad_name;
+    logic found;
+    logic [2:0] tag_len;
+    logic text;
+    logic message;
+  } control_t;
+
+  function automatic control_t control_of(token_t token);
+    control_t control;
+    control.kind = token.kind;
+    control.flags = token.flags;
+    control.len = token.len;
+    control.keyed = token.keyed;
+    control.value_bad = token.value_bad;
+    control.value_fraction = token.value_fraction;
+    control.bad_name = token.key.bad_name;
+    control.found = token.key.found;
+    control.tag_len = token.key.tag_len;
+    control.text = token.key.text;
+    control.message = token.key.message;
+    return control;
+  endfunction
+
+  control_t head_control;
+  control_t second_control;
+
+  always_comb begin
+    head_control = '0;
+    second_control = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (head_select[e])
+        head_control = head_control | control_of(queue[e]);
+      if (second_select[e])
+        second_control = second_control | control_of(queue[e]);
+    end
+    item = queue[queue_head];
+    item.kind = head_control.kind;
+    item.flags = head_control.flags;
+    item.len = head_control.len;
+    item.keyed = head_control.keyed;
+    item.value_bad = head_control.value_bad;
+    item.value_fraction = head_control.value_fraction;
+    item.key.bad_name = head_control.bad_name;
+    item.key.found = head_control.found;
+    item.key.tag_len = head_control.tag_len;
+    item.key.text = head_control.text;
+    item.key.message = head_control.message;
+    next = queue[queue_second];
+    next.kind = second_control.kind;
+    next.flags = second_control.flags;
+    next.len = second_control.len;
+  end
   assign have0 = queue_count != '0;
   assign have1 = queue_count > 1;
 
@@ -312,6 +403,18 @@ module jtx_assemble
   array_t array_top;
   array_t array_read;
   key_t key;
+
+  assign key = item.key;
+
+  // owners are compared with the open level's schema in every entry, ahead of the head select
+  logic [QUEUE_DEPTH-1:0] owner_match;
+  logic owner_ok;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_owner
+    assign owner_match[e] = queue[e].key.owner == top.schema;
+  end
+
+  assign owner_ok = (owner_match & head_select) != '0;
 
   logic [5:0] skip_depth;
   logic skip_string;
@@ -344,13 +447,11 @@ module jtx_assemble
   logic buffer_fits;
   logic [$clog2(PATCH_DEPTH + 3)-1:0] patch_count;
   logic patch_space;
-  logic patch_done;
+  logic [1:0] patch_done;
 
   // next state
   logic stall;
   logic [5:0] depth_next;
-  logic key_load;
-  key_t key_next;
   logic [5:0] skip_depth_next;
   logic skip_string_next;
   logic [3:0] skip_kind_next;
@@ -378,6 +479,7 @@ module jtx_assemble
   logic [28:0] tag_field;
   logic [4:0] first_len;
   logic [4:0] second_len;
+  logic [4:0] first_at;
   logic [5:0] count;
   logic patch;
   patch_t patch_entry;
@@ -469,8 +571,6 @@ module jtx_assemble
   always_comb begin
     stall = 1'b0;
     depth_next = depth;
-    key_load = 1'b0;
-    key_next = key_of(next);
     skip_depth_next = skip_depth;
     skip_string_next = skip_string;
     skip_kind_next = skip_kind;
@@ -544,10 +644,10 @@ module jtx_assemble
       if (skip_string)
         pair_neutral = have1 && !item.flags[1] && next.kind == ITEM_STR && !next.flags[1];
       else
-        pair_neutral = have1 && item.kind inside {ITEM_KEY, ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR} &&
-                       next.kind inside {ITEM_KEY, ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR};
+        pair_neutral = have1 && item.kind inside {ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR} &&
+                       next.kind inside {ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_NULL, ITEM_STR};
     end else if (string_open) begin
-      if (item.kind != ITEM_STR || item.flags[0]) begin
+      if (item.kind != ITEM_STR || item.flags[0] || item.keyed) begin
         start_drop = 1'b1;
       end else begin
         emit = 1'b1;
@@ -555,17 +655,14 @@ module jtx_assemble
         pair_pieces = have1 && !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && room_wide;
       end
     end else if (depth == 6'd0) begin
-      if (item.kind == ITEM_OBJ_OPEN && !root_done)
+      if (item.kind == ITEM_OBJ_OPEN && !root_done && !item.keyed)
         push = 1'b1;
       else
         start_drop = 1'b1;
       start_drop_detail = BAD_BARE_VALUE;
       pushed.schema = item.payload[SCHEMA_BITS-1:0];
     end else if (in_object) begin
-      if (item.kind == ITEM_KEY) begin
-        key_load = 1'b1;
-        key_next = key_of(item);
-      end else if (item.kind == ITEM_OBJ_CLOSE) begin
+      if (item.kind == ITEM_OBJ_CLOSE) begin
         pop = 1'b1;
         pop_fill = depth != 6'd1;
       end else if (item.kind == ITEM_ARR_CLOSE) begin
@@ -575,83 +672,45 @@ module jtx_assemble
         tag_len = key.tag_len;
         if (key.bad_name)
           name_problem = 2'd2;
-        else if (!key.found || key.owner != top.schema)
+        else if (!key.found || !owner_ok)
           name_problem = 2'd1;
         if (name_problem != 2'd0) begin
           field_escape = 1'b1;
           escape_kind = {2'b00, name_problem};
-        end else if (item.kind == ITEM_NULL) begin
-          // omitted
-        end else if (key.bad_type) begin
+        end else if (item.value_bad) begin
           field_escape = 1'b1;
-          escape_kind = ESC_BAD_VALUE;
-        end else if (key.repeated) begin
-          if (item.kind == ITEM_ARR_OPEN) begin
-            push = 1'b1;
-            push_array = 1'b1;
-            pushed.offset = write_offset;
-            if (key.text || key.message) begin
-              pushed.kind = LEVEL_LIST;
-            end else begin
-              pushed.kind = LEVEL_PACKED;
+          escape_kind = item.value_fraction ? ESC_NOT_INTEGER : ESC_BAD_VALUE;
+        end else begin
+          case (item.kind)
+            ITEM_ARR_OPEN: begin
+              push = 1'b1;
+              push_array = 1'b1;
+              pushed.offset = write_offset;
+              if (key.text || key.message) begin
+                pushed.kind = LEVEL_LIST;
+              end else begin
+                pushed.kind = LEVEL_PACKED;
+                emit = 1'b1;
+                reserve = 1'b1;
+              end
+            end
+            ITEM_NUM, ITEM_TRUE, ITEM_FALSE: begin
+              emit = 1'b1;
+              wire_two = 1'b0;
+              first_len = item.len;
+            end
+            ITEM_STR: begin
+              emit = 1'b1;
+              reserve = 1'b1;
+              first_len = item.len;
+            end
+            ITEM_OBJ_OPEN: begin
+              push = 1'b1;
               emit = 1'b1;
               reserve = 1'b1;
             end
-          end else begin
-            field_escape = 1'b1;
-            escape_kind = ESC_BAD_VALUE;
-          end
-        end else begin
-          case (item.kind)
-            ITEM_NUM: begin
-              if (!key.numeric) begin
-                field_escape = 1'b1;
-                escape_kind = ESC_BAD_VALUE;
-              end else if (item.flags[1]) begin
-                field_escape = 1'b1;
-                escape_kind = ESC_NOT_INTEGER;
-              end else if (!item.flags[0]) begin
-                field_escape = 1'b1;
-                escape_kind = ESC_BAD_VALUE;
-              end else begin
-                emit = 1'b1;
-                wire_two = 1'b0;
-                first_len = item.len;
-              end
-            end
-            ITEM_TRUE, ITEM_FALSE: begin
-              if (!key.boolean) begin
-                field_escape = 1'b1;
-                escape_kind = ESC_BAD_VALUE;
-              end else begin
-                emit = 1'b1;
-                wire_two = 1'b0;
-                first_len = item.len;
-              end
-            end
-            ITEM_STR: begin
-              if (!key.text) begin
-                field_escape = 1'b1;
-                escape_kind = ESC_BAD_VALUE;
-              end else begin
-                emit = 1'b1;
-                reserve = 1'b1;
-                first_len = item.len;
-              end
-            end
-            ITEM_OBJ_OPEN: begin
-              if (!key.message) begin
-                field_escape = 1'b1;
-                escape_kind = ESC_BAD_VALUE;
-              end else begin
-                push = 1'b1;
-                emit = 1'b1;
-                reserve = 1'b1;
-              end
-            end
             default: begin
-              field_escape = 1'b1;
-              escape_kind = ESC_BAD_VALUE;
+              // null omits the field
             end
           endcase
         end
@@ -659,7 +718,9 @@ module jtx_assemble
     end else begin
       // inside an array
       tag_field = array_top.field;
-      if (item.kind == ITEM_ARR_CLOSE) begin
+      if (item.keyed) begin
+        start_drop = 1'b1;
+      end else if (item.kind == ITEM_ARR_CLOSE) begin
         if (in_packed && encoded == top.encoded) begin
           pop_rewind = 1'b1;
         end else begin
@@ -669,8 +730,6 @@ module jtx_assemble
       end else if (item.kind == ITEM_OBJ_CLOSE) begin
         start_drop = 1'b1;
         start_drop_detail = BAD_UNBALANCED;
-      end else if (item.kind == ITEM_KEY) begin
-        start_drop = 1'b1;
       end else if (in_packed) begin
         if (item.kind == ITEM_NUM && !array_top.boolean) begin
           if (item.flags[1]) begin
@@ -716,6 +775,7 @@ module jtx_assemble
       tag_len = 3'd0;
     if (pair_elements || pair_pieces)
       second_len = next.len;
+    first_at = write_offset[4:0] + 5'(tag_len) + (reserve ? 5'd4 : 5'd0);
     slot_offset = tag_offset;
 
     // strings: a first piece opens a slot, the last fills it
@@ -868,6 +928,10 @@ module jtx_assemble
         record = 1'b1;
         record_kind = drop_kind;
         record_detail = drop_detail;
+      end else if (item.keyed && !skipping && (string_open || !in_object)) begin
+        record = 1'b1;
+        record_kind = ESC_MALFORMED;
+        record_detail = depth == 6'd0 ? BAD_BARE_VALUE : BAD_SYNTAX;
       end else if (depth != 6'd0 || string_open) begin
         record = 1'b1;
         record_kind = ESC_MALFORMED;
@@ -924,7 +988,6 @@ module jtx_assemble
     end
     if (start_drop || drop && item.kind != ITEM_END) begin
       depth_next = depth;
-      key_load = 1'b0;
       skip_depth_next = skip_depth;
       skip_string_next = skip_string;
       string_open_next = string_open;
@@ -949,11 +1012,7 @@ module jtx_assemble
             (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
     take1 = take0 && !start_drop && item.kind != ITEM_END &&
-            (pair_elements || pair_pieces || pair_neutral || (have1 && next.kind == ITEM_KEY));
-    if (take1 && next.kind == ITEM_KEY) begin
-      key_load = 1'b1;
-      key_next = key_of(next);
-    end
+            (pair_elements || pair_pieces || pair_neutral);
   end
 
   // state registers
@@ -1007,19 +1066,6 @@ module jtx_assemble
       drop_detail <= drop_detail_next;
     end
   end
-
-  // key register
-  logic key_clock;
-
-  jtx_clock_gate u_gate_key (
-    .clk         (clk),
-    .enable      (take0 && key_load),
-    .test_enable (test_enable),
-    .gated_clock (key_clock)
-  );
-
-  always_ff @(posedge key_clock)
-    key <= key_next;
 
   // stack: top and second in registers, deeper levels in an array whose read
   // index comes from the registered depth
@@ -1142,16 +1188,16 @@ module jtx_assemble
 
   // patches in flight, from this stage to the writer's queue head; the writer's
   // take is registered first, so the count runs a cycle high after each take
-  logic patch_taken;
+  logic [1:0] patch_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      patch_taken <= 1'b0;
+      patch_taken <= 2'd0;
       patch_count <= '0;
       patch_space <= 1'b1;
     end else begin
       patch_taken <= patch_done;
-      patch_count <= patch_count + (take0 && patch) - patch_taken;
+      patch_count <= patch_count + (take0 && patch) - patch_taken[0] - {patch_taken[1], 1'b0};
       patch_space <= (patch_count + (take0 && patch)) <= (PATCH_DEPTH - 1);
     end
   end
@@ -1166,10 +1212,12 @@ module jtx_assemble
   logic [2:0] step_tag_len;
   logic step_slot;
   logic [4:0] step_slot_length;
-  logic [QUEUE_BITS-1:0] step_index;
-  logic [QUEUE_BITS-1:0] step_second_index;
+  logic [127:0] step_first;
+  logic [127:0] step_second;
   logic [4:0] step_first_len;
   logic [4:0] step_second_len;
+  logic [4:0] step_first_at;
+  logic [4:0] step_second_at;
   logic patch_valid;
   patch_t patch_register;
   logic record_register_valid;
@@ -1204,10 +1252,12 @@ module jtx_assemble
     step_tag_len <= tag_len;
     step_slot <= reserve;
     step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? item.len : 5'd0;
-    step_index <= queue_head;
-    step_second_index <= queue_second;
+    step_first <= item.payload;
+    step_second <= next.payload;
     step_first_len <= first_len;
     step_second_len <= second_len;
+    step_first_at <= first_at;
+    step_second_at <= first_at + first_len;
     patch_register <= patch_entry;
     record_register_kind <= record_kind;
     record_register_detail <= record_detail;
@@ -1220,15 +1270,7 @@ module jtx_assemble
   assign record_data = {record_register_kind, record_register_detail, record_register_number,
                         4'd0, record_register_start, 4'd0, record_length};
 
-  logic [QUEUE_DEPTH*128-1:0] payloads;
-
-  always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++)
-      payloads[128*e +: 128] = queue[e].payload;
-  end
-
   jtx_rob_writer #(
-    .QUEUE_DEPTH (QUEUE_DEPTH),
     .PATCH_DEPTH (PATCH_DEPTH)
   ) u_writer (
     .clk               (clk),
@@ -1242,11 +1284,12 @@ module jtx_assemble
     .step_tag_len      (step_tag_len),
     .step_slot         (step_slot),
     .step_slot_length  (step_slot_length),
-    .step_index        (step_index),
-    .step_second_index (step_second_index),
+    .step_first        (step_first),
+    .step_second       (step_second),
     .step_first_len    (step_first_len),
     .step_second_len   (step_second_len),
-    .payloads          (payloads),
+    .step_first_at     (step_first_at),
+    .step_second_at    (step_second_at),
     .patch_valid       (patch_valid),
     .patch_message     (patch_register.message),
     .patch_two         (patch_register.two),

@@ -1,5 +1,4 @@
 module jtx_rob_writer #(
-  parameter int QUEUE_DEPTH = 5,
   parameter int PATCH_DEPTH = 8
 ) (
   input  logic              clk,
@@ -14,11 +13,12 @@ module jtx_rob_writer #(
   input  logic [2:0]        step_tag_len,
   input  logic              step_slot,
   input  logic [4:0]        step_slot_length,
-  input  logic [$clog2(QUEUE_DEPTH)-1:0] step_index,
-  input  logic [$clog2(QUEUE_DEPTH)-1:0] step_second_index,
+  input  logic [127:0]      step_first,
+  input  logic [127:0]      step_second,
   input  logic [4:0]        step_first_len,
   input  logic [4:0]        step_second_len,
-  input  logic [QUEUE_DEPTH*128-1:0] payloads,
+  input  logic [4:0]        step_first_at,
+  input  logic [4:0]        step_second_at,
 
   input  logic              patch_valid,
   input  logic              patch_message,
@@ -26,7 +26,7 @@ module jtx_rob_writer #(
   input  logic [14:0]       patch_offset,
   input  logic [15:0]       patch_data,
   input  logic [14:0]       patch_stop,
-  output logic              patch_done,
+  output logic [1:0]        patch_done,
 
   output logic [15:0]       rob_write_enable,
   output logic [16*7-1:0]   rob_write_address,
@@ -67,8 +67,8 @@ module jtx_rob_writer #(
   logic [255:0] rotated;
 
   assign tag_bits = {3'd0, step_field, 1'b0, step_wire_two, 1'b0};
-  assign first_at = step_offset[4:0] + 5'(step_tag_len) + (step_slot ? 5'd4 : 5'd0);
-  assign second_at = first_at + step_first_len;
+  assign first_at = step_first_at;
+  assign second_at = step_second_at;
 
   function automatic logic [255:0] rotate(logic [255:0] bytes, logic [4:0] amount);
     logic [511:0] doubled;
@@ -82,8 +82,8 @@ module jtx_rob_writer #(
     header = {32'd0, tag_bytes};
     if (step_slot)
       header = header | ({40'd0, 8'h80, 8'h00, 8'h00, 3'd0, step_slot_length} << (8 * step_tag_len));
-    first = payloads[128*step_index +: 128];
-    second = payloads[128*step_second_index +: 128];
+    first = step_first;
+    second = step_second;
     for (int k = 0; k < 16; k++) begin
       if (k >= step_first_len)
         first[8*k +: 8] = 8'h00;
@@ -143,123 +143,135 @@ module jtx_rob_writer #(
     end
   end
 
-  // patch queue, entered behind the step that issued each patch
+  // patch queue, entered behind the step that issued each patch; it shifts
+  // toward entry 0, so the two patches that may go next come from flops
   patch_t patches [PATCH_DEPTH];
-  logic [PATCH_BITS-1:0] patch_head;
-  logic [PATCH_BITS-1:0] patch_tail;
   logic [PATCH_BITS:0] patch_count;
+  logic [PATCH_BITS:0] patch_kept;
   patch_t head;
+  patch_t behind;
   logic head_valid;
+  logic behind_valid;
   logic head_taken;
+  logic apply;
+  logic apply_behind;
 
-  assign head = patches[patch_head];
+  assign head = patches[0];
+  assign behind = patches[1];
   assign head_valid = patch_count != '0;
-
-  for (genvar e = 0; e < PATCH_DEPTH; e++) begin : g_patch
-    logic entry_clock;
-    patch_t stored;
-
-    jtx_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (patch_valid && patch_tail == PATCH_BITS'(e)),
-      .test_enable (test_enable),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock)
-      stored <= {patch_message, patch_two, patch_offset, patch_data, patch_stop};
-
-    assign patches[e] = stored;
-  end
+  assign behind_valid = patch_count > 1;
+  assign patch_kept = patch_count - (PATCH_BITS+1)'(patch_done[0]) - (PATCH_BITS+1)'({patch_done[1], 1'b0});
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      patch_head <= '0;
-      patch_tail <= '0;
-      patch_count <= '0;
-    end else begin
-      if (patch_valid)
-        patch_tail <= patch_tail + 1'b1;
-      if (head_taken)
-        patch_head <= patch_head + 1'b1;
-      patch_count <= patch_count + patch_valid - head_taken;
+    for (int e = 0; e < PATCH_DEPTH; e++) begin
+      if (patch_valid && patch_kept == (PATCH_BITS+1)'(e))
+        patches[e] <= {patch_message, patch_two, patch_offset, patch_data, patch_stop};
+      else if (patch_done[1] && e + 2 < PATCH_DEPTH)
+        patches[e] <= patches[e + 2];
+      else if (patch_done[0] && e + 1 < PATCH_DEPTH)
+        patches[e] <= patches[e + 1];
     end
   end
 
-  assign patch_done = head_taken;
+  always_ff @(posedge clk) begin
+    if (rst)
+      patch_count <= '0;
+    else
+      patch_count <= patch_kept + (PATCH_BITS+1)'(patch_valid);
+  end
 
-  // patch bytes at the head, merged where neither their byte lane nor their bank
-  // on another row is taken by the line; every bank sees the same 32 byte lanes.
-  // the checks work from the distances to the line start, not from the masks, to
-  // keep them shallow
+  // the head patch and the one behind it go to banks outside the five that a
+  // line from this offset can reach, so the check needs the offset alone; the
+  // head's two bytes may share a bank but the two patches may not
+  logic [15:0] window;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++)
+      window[b] = step_valid && 4'(b - step_offset[6:3]) < 4'd5;
+  end
+
+  logic [6:0] line_reach;
   logic [13:0] low_offset;
   logic [13:0] high_offset;
-  logic [3:0] low_bank;
-  logic [3:0] high_bank;
-  logic [6:0] line_reach;
-  logic low_conflict;
-  logic high_conflict;
-  logic apply;
+  logic [13:0] behind_low;
+  logic [13:0] behind_high;
+  logic [15:0] head_banks;
+  logic [15:0] behind_banks;
 
+  assign line_reach = 7'(step_offset[2:0]) + 7'(step_count);
   assign low_offset = head.offset[13:0];
   assign high_offset = head.offset[13:0] + 14'd1;
-  assign low_bank = low_offset[6:3];
-  assign high_bank = high_offset[6:3];
-  assign line_reach = 7'(step_offset[2:0]) + 7'(step_count);
-
-  function automatic logic byte_conflict(logic [13:0] offset);
-    logic [4:0] lane_distance;
-    logic [3:0] bank_distance;
-    logic lane_used;
-    logic bank_used;
-    logic wrapped;
-    lane_distance = offset[4:0] - step_offset[4:0];
-    bank_distance = offset[6:3] - step_offset[6:3];
-    lane_used = 6'(lane_distance) < step_count;
-    bank_used = {bank_distance, 3'b000} < line_reach;
-    wrapped = offset[6:3] < step_offset[6:3];
-    return step_valid && (lane_used || (bank_used && offset[13:7] != (wrapped ? far_row : near_row)));
-  endfunction
-
-  assign low_conflict = byte_conflict(low_offset);
-  assign high_conflict = head.two && byte_conflict(high_offset);
-  assign apply = head_valid && !head.message && !low_conflict && !high_conflict;
+  assign behind_low = behind.offset[13:0];
+  assign behind_high = behind.offset[13:0] + 14'd1;
+  assign head_banks = (16'd1 << low_offset[6:3]) | (head.two ? (16'd1 << high_offset[6:3]) : 16'd0);
+  assign behind_banks = (16'd1 << behind_low[6:3]) | (behind.two ? (16'd1 << behind_high[6:3]) : 16'd0);
+  assign apply = head_valid && !head.message && (head_banks & window) == 16'd0;
+  assign apply_behind = apply && behind_valid && !behind.message && (head_banks & behind_banks) == 16'd0 &&
+                        (behind_banks & window) == 16'd0;
 
   logic message_load;
 
   assign message_load = head_valid && head.message && (!message_valid || message_ready);
   assign head_taken = apply || message_load;
+  assign patch_done = {apply_behind, head_taken && !apply_behind};
 
+  // banks in the window take the line, others a patch; a patch's word holds
+  // its low byte at the offset's byte lane and its high byte in every other
+  // lane, so that the mask alone places both, in either bank
   logic [15:0] bank_enable;
   logic [6:0] bank_row [16];
   logic [7:0] bank_bytes [16];
-  logic [255:0] lane_data;
+  logic [1:0] bank_source [16];
+  logic [63:0] head_word;
+  logic [63:0] behind_word;
 
   always_comb begin
-    lane_data = rotated;
-    if (apply)
-      lane_data[8*low_offset[4:0] +: 8] = head.data[7:0];
-    if (apply && head.two)
-      lane_data[8*high_offset[4:0] +: 8] = head.data[15:8];
+    for (int k = 0; k < 8; k++) begin
+      head_word[8*k +: 8] = (k == low_offset[2:0]) ? head.data[7:0] : head.data[15:8];
+      behind_word[8*k +: 8] = (k == behind_low[2:0]) ? behind.data[7:0] : behind.data[15:8];
+    end
     for (int b = 0; b < 16; b++) begin
-      bank_enable[b] = line_enable[b];
-      bank_row[b] = line_row[b];
-      bank_bytes[b] = line_bytes[b];
-      if (apply && low_bank == b) begin
-        bank_enable[b] = 1'b1;
-        bank_row[b] = low_offset[13:7];
-        bank_bytes[b][low_offset[2:0]] = 1'b1;
+      logic [7:0] patch_bytes;
+      logic [6:0] patch_row;
+      logic [1:0] patch_source;
+      patch_bytes = '0;
+      patch_row = low_offset[13:7];
+      patch_source = 2'd1;
+      if (apply && low_offset[6:3] == b)
+        patch_bytes[low_offset[2:0]] = 1'b1;
+      if (apply && head.two && high_offset[6:3] == b) begin
+        patch_row = high_offset[13:7];
+        patch_bytes[high_offset[2:0]] = 1'b1;
       end
-      if (apply && head.two && high_bank == b) begin
-        bank_enable[b] = 1'b1;
-        bank_row[b] = high_offset[13:7];
-        bank_bytes[b][high_offset[2:0]] = 1'b1;
+      if (apply_behind && behind_low[6:3] == b) begin
+        patch_row = behind_low[13:7];
+        patch_source = 2'd2;
+        patch_bytes[behind_low[2:0]] = 1'b1;
+      end
+      if (apply_behind && behind.two && behind_high[6:3] == b) begin
+        patch_row = behind_high[13:7];
+        patch_source = 2'd2;
+        patch_bytes[behind_high[2:0]] = 1'b1;
+      end
+      if (window[b]) begin
+        bank_enable[b] = line_enable[b];
+        bank_row[b] = line_row[b];
+        bank_bytes[b] = line_bytes[b];
+        bank_source[b] = 2'd0;
+      end else begin
+        bank_enable[b] = patch_bytes != 8'h00;
+        bank_row[b] = patch_row;
+        bank_bytes[b] = patch_bytes;
+        bank_source[b] = patch_source;
       end
     end
   end
 
-  // write port registers; the four quarters share the byte lanes
-  logic [255:0] write_data;
+  // write port registers; the quarters share the line's byte lanes
+  logic [255:0] write_line;
+  logic [63:0] write_head;
+  logic [63:0] write_behind;
+  logic [1:0] write_source [16];
   logic [7:0] write_bytes [16];
 
   always_ff @(posedge clk) begin
@@ -270,16 +282,23 @@ module jtx_rob_writer #(
   end
 
   always_ff @(posedge clk) begin
-    write_data <= lane_data;
+    write_line <= rotated;
+    write_head <= head_word;
+    write_behind <= behind_word;
     for (int b = 0; b < 16; b++) begin
       rob_write_address[7*b +: 7] <= bank_row[b];
+      write_source[b] <= bank_source[b];
       write_bytes[b] <= bank_bytes[b];
     end
   end
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      rob_write_data[64*b +: 64] = write_data[64*(b % 4) +: 64];
+      case (write_source[b])
+        2'd1: rob_write_data[64*b +: 64] = write_head;
+        2'd2: rob_write_data[64*b +: 64] = write_behind;
+        default: rob_write_data[64*b +: 64] = write_line[64*(b % 4) +: 64];
+      endcase
       for (int k = 0; k < 8; k++)
         rob_write_mask[64*b + 8*k +: 8] = {8{write_bytes[b][k]}};
     end
