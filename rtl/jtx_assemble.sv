@@ -111,8 +111,8 @@ module jtx_assemble
   // item decode into the queue
 
   // numbers take the encoding of the last key's type, which is their own field's
-  // in every case that is not escaped anyway; the root schema is latched at a
-  // message's first item and rides on its open item
+  // in every case that is not escaped anyway; a message's opening object brings
+  // the root schema that the dispatcher latched in its text
   token_t [JOIN_LANES-1:0] incoming;
   key_t [JOIN_LANES-1:0] lane_key;
   logic [3:0] last_key_type;
@@ -121,17 +121,9 @@ module jtx_assemble
   logic held_keyed;
   key_t key_seen;
   logic keyed_seen;
-  logic first_item;
-  logic first_item_next;
-  logic [SCHEMA_BITS-1:0] message_schema;
-  logic [SCHEMA_BITS-1:0] schema_seen;
-  logic [SCHEMA_BITS-1:0] schema_next;
 
   always_comb begin
     key_type = last_key_type;
-    first_item_next = first_item;
-    schema_next = message_schema;
-    schema_seen = message_schema;
     key_seen = held_key;
     keyed_seen = held_keyed;
     for (int lane = 0; lane < JOIN_LANES; lane++) begin
@@ -146,11 +138,6 @@ module jtx_assemble
       type_seen = key_type;
       if (in_valid[lane] && rich.item.kind == ITEM_KEY)
         key_type = descriptor.scalar_type;
-      schema_seen = first_item_next ? root_schema : schema_next;
-      if (in_valid[lane]) begin
-        schema_next = schema_seen;
-        first_item_next = rich.item.kind == ITEM_END;
-      end
       zigzag = (type_seen == TYPE_SINT32) || (type_seen == TYPE_SINT64);
       case (type_seen)
         TYPE_INT32, TYPE_ENUM, TYPE_SINT32: fits = rich.number.fits_i32;
@@ -215,7 +202,6 @@ module jtx_assemble
         end
         ITEM_OBJ_OPEN: begin
           incoming[lane].len = 5'd0;
-          incoming[lane].payload = {120'd0, schema_seen};
         end
         ITEM_STR, ITEM_END: begin
         end
@@ -294,8 +280,6 @@ module jtx_assemble
       in_ready <= 1'b0;
       held_keyed <= 1'b0;
       last_key_type <= TYPE_INT32;
-      first_item <= 1'b1;
-      message_schema <= '0;
     end else begin
       queue_head <= queue_step(queue_head, pop_count);
       queue_second <= queue_step(queue_second, pop_count);
@@ -313,8 +297,6 @@ module jtx_assemble
       if (in_ready) begin
         held_keyed <= keyed_seen;
         last_key_type <= key_type;
-        first_item <= first_item_next;
-        message_schema <= schema_next;
       end
     end
   end

@@ -528,6 +528,8 @@ class Case:
     def add(self, items, root_schema, malformed=None, cut=None):
         if cut is not None:
             items = items[:cut]
+        if items and items[0].kind == ITEM_OBJ_OPEN:
+            items[0].text = bytes([root_schema])
         end = Item(ITEM_END, 0, items[-1].stop if items else 0)
         if malformed is not None:
             end.flags = 1

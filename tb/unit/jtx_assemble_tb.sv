@@ -191,7 +191,8 @@ module jtx_assemble_tb;
         in_valid[lane] <= lane < lanes;
         in_items[lane] <= items[(next + lane) % MAX_ITEMS];
       end
-      root_schema <= roots[next % MAX_ITEMS];
+      // the root schema rides on each message's opening object, so the register input is noise
+      root_schema <= 8'($urandom);
       out_ready <= cycle >= hold_out && $urandom_range(0, 99) >= out_stall;
       esc_record_ready <= cycle >= hold_out && $urandom_range(0, 99) >= esc_stall;
     end
