@@ -1,6 +1,7 @@
 module jtx_classify (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [255:0] beat_data,
   input  logic [31:0]  beat_keep,
@@ -102,17 +103,24 @@ module jtx_classify (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_load) begin
-      first_data <= beat_data;
-      first_keep <= beat_keep;
-      first_last <= beat_last;
-      first_quote <= quote & ~escaped;
-      first_escaped <= escaped;
-      first_backslash <= backslash;
-      first_structural <= structural;
-      first_whitespace <= whitespace;
-    end
+  logic first_clock;
+
+  jtx_clock_gate first_gate (
+    .clk(clk),
+    .enable(first_load),
+    .test_enable(test_enable),
+    .gated_clock(first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_data <= beat_data;
+    first_keep <= beat_keep;
+    first_last <= beat_last;
+    first_quote <= quote & ~escaped;
+    first_escaped <= escaped;
+    first_backslash <= backslash;
+    first_structural <= structural;
+    first_whitespace <= whitespace;
   end
 
   // length of a last beat is its count of kept bytes
@@ -156,18 +164,25 @@ module jtx_classify (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_load) begin
-      class_data <= first_data;
-      class_length <= first_last ? kept : 6'd32;
-      class_last <= first_last;
-      class_quote <= first_quote;
-      class_escaped <= first_escaped;
-      class_backslash <= first_backslash;
-      class_inside <= in_string;
-      class_structural <= first_structural & ~in_string;
-      class_whitespace <= first_whitespace & ~in_string;
-    end
+  logic second_clock;
+
+  jtx_clock_gate second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .test_enable(test_enable),
+    .gated_clock(second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    class_data <= first_data;
+    class_length <= first_last ? kept : 6'd32;
+    class_last <= first_last;
+    class_quote <= first_quote;
+    class_escaped <= first_escaped;
+    class_backslash <= first_backslash;
+    class_inside <= in_string;
+    class_structural <= first_structural & ~in_string;
+    class_whitespace <= first_whitespace & ~in_string;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module jtx_item_check
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic [ITEM_LANES-1:0] lane_valid,
   input  logic [ITEM_LANES-1:0] lane_end,
@@ -367,11 +368,18 @@ module jtx_item_check
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      for (int k = 0; k < ITEM_LANES; k++)
-        formed_items[k] <= settled[k];
-    end
+  logic formed_clock;
+
+  jtx_clock_gate formed_gate (
+    .clk(clk),
+    .enable(in_ready),
+    .test_enable(test_enable),
+    .gated_clock(formed_clock)
+  );
+
+  always_ff @(posedge formed_clock) begin
+    for (int k = 0; k < ITEM_LANES; k++)
+      formed_items[k] <= settled[k];
   end
 
   // a short name's NUL byte is found here, a cycle after its text is cut out
@@ -417,11 +425,18 @@ module jtx_item_check
       items_valid <= packed_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (formed_ready & formed_any) begin
-      for (int k = 0; k < ITEM_LANES; k++)
-        items[k] <= packed_items[k];
-    end
+  logic output_clock;
+
+  jtx_clock_gate output_gate (
+    .clk(clk),
+    .enable(formed_ready & formed_any),
+    .test_enable(test_enable),
+    .gated_clock(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    for (int k = 0; k < ITEM_LANES; k++)
+      items[k] <= packed_items[k];
   end
 
 endmodule

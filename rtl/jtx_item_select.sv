@@ -3,6 +3,7 @@ module jtx_item_select
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic [32:0] slot_event,
   input  logic [3:0]  slot_kind [33],
@@ -286,12 +287,28 @@ module jtx_item_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift)
-      current <= upcoming;
-    if (load)
-      upcoming <= incoming;
-  end
+  logic shift_clock;
+  logic load_clock;
+
+  jtx_clock_gate shift_gate (
+    .clk(clk),
+    .enable(shift),
+    .test_enable(test_enable),
+    .gated_clock(shift_clock)
+  );
+
+  jtx_clock_gate load_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clock(load_clock)
+  );
+
+  always_ff @(posedge shift_clock)
+    current <= upcoming;
+
+  always_ff @(posedge load_clock)
+    upcoming <= incoming;
 
   // one-hot picks in each beat, then one or the other
   logic [ITEM_LANES-1:0] pick_valid;
@@ -394,44 +411,51 @@ module jtx_item_select
       out_valid <= |pick_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      lane_valid <= pick_valid & {ITEM_LANES{current_valid | upcoming_valid}};
-      lane_second <= pick_second;
-      lane_end <= pick_end;
-      lane_bad <= pick_bad;
-      lane_final <= pick_final;
-      lane_first_piece <= pick_first_piece;
-      lane_long_name <= pick_long_name;
-      lane_over_digits <= pick_over_digits;
-      lane_negative <= pick_negative;
-      lane_fraction <= pick_fraction;
-      for (int k = 0; k < ITEM_LANES; k++) begin
-        lane_kind[k] <= pick_kind[k];
-        lane_start[k] <= pick_start[k];
-        lane_stop[k] <= pick_stop[k];
-        lane_text_index[k] <= pick_text_index[k];
-        lane_text_length[k] <= pick_text_length[k];
-        // an end lane checks a string left open at its place, with that string's separator
-        if (pick_end[k])
-          lane_separator[k] <= pick_second[k] ? upcoming.open_separator : current.open_separator;
-        else
-          lane_separator[k] <= pick_separator[k];
-        lane_bad_reason[k] <= pick_second[k] ? upcoming.bad_reason : current.bad_reason;
-        lane_end_reason[k] <= pick_second[k] ? upcoming.end_reason : current.end_reason;
-        lane_end_separator[k] <= pick_second[k] ? upcoming.end_separator : current.end_separator;
-        lane_open_first[k] <= pick_second[k] ? upcoming.open_first : current.open_first;
-      end
-      beat_base[0] <= current.base;
-      beat_base[1] <= upcoming.base;
-      beat_carried_start[0] <= current.carried_start;
-      beat_carried_start[1] <= upcoming.carried_start;
-      beat_message_length[0] <= current.message_length;
-      beat_message_length[1] <= upcoming.message_length;
-      for (int j = 0; j < 52; j++) begin
-        beat_text[0][j] <= current.text[j];
-        beat_text[1][j] <= upcoming.text[j];
-      end
+  logic lane_clock;
+
+  jtx_clock_gate lane_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(test_enable),
+    .gated_clock(lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    lane_valid <= pick_valid & {ITEM_LANES{current_valid | upcoming_valid}};
+    lane_second <= pick_second;
+    lane_end <= pick_end;
+    lane_bad <= pick_bad;
+    lane_final <= pick_final;
+    lane_first_piece <= pick_first_piece;
+    lane_long_name <= pick_long_name;
+    lane_over_digits <= pick_over_digits;
+    lane_negative <= pick_negative;
+    lane_fraction <= pick_fraction;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      lane_kind[k] <= pick_kind[k];
+      lane_start[k] <= pick_start[k];
+      lane_stop[k] <= pick_stop[k];
+      lane_text_index[k] <= pick_text_index[k];
+      lane_text_length[k] <= pick_text_length[k];
+      // an end lane checks a string left open at its place, with that string's separator
+      if (pick_end[k])
+        lane_separator[k] <= pick_second[k] ? upcoming.open_separator : current.open_separator;
+      else
+        lane_separator[k] <= pick_separator[k];
+      lane_bad_reason[k] <= pick_second[k] ? upcoming.bad_reason : current.bad_reason;
+      lane_end_reason[k] <= pick_second[k] ? upcoming.end_reason : current.end_reason;
+      lane_end_separator[k] <= pick_second[k] ? upcoming.end_separator : current.end_separator;
+      lane_open_first[k] <= pick_second[k] ? upcoming.open_first : current.open_first;
+    end
+    beat_base[0] <= current.base;
+    beat_base[1] <= upcoming.base;
+    beat_carried_start[0] <= current.carried_start;
+    beat_carried_start[1] <= upcoming.carried_start;
+    beat_message_length[0] <= current.message_length;
+    beat_message_length[1] <= upcoming.message_length;
+    for (int j = 0; j < 52; j++) begin
+      beat_text[0][j] <= current.text[j];
+      beat_text[1][j] <= upcoming.text[j];
     end
   end
 

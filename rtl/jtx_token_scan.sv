@@ -3,6 +3,7 @@ module jtx_token_scan
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic [7:0]  decoded [32],
   input  logic [31:0] emit,
@@ -490,17 +491,24 @@ module jtx_token_scan
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      token_start <= token_carried ? token_start : offset[15:0] + {11'd0, info_start[31][4:0]};
-      piece_mark <= info_piece[31];
-      token_class <= info_class[31];
-      token_separator <= info_separator[31];
-      token_negative <= info_negative[31];
-      code_before[0] <= code[31];
-      code_before[1] <= code[30];
-      text_total <= count[32];
-    end
+  logic load_clock;
+
+  jtx_clock_gate load_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clock(load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    token_start <= token_carried ? token_start : offset[15:0] + {11'd0, info_start[31][4:0]};
+    piece_mark <= info_piece[31];
+    token_class <= info_class[31];
+    token_separator <= info_separator[31];
+    token_negative <= info_negative[31];
+    code_before[0] <= code[31];
+    code_before[1] <= code[30];
+    text_total <= count[32];
   end
 
   // output register
@@ -508,34 +516,32 @@ module jtx_token_scan
 
   assign end_offset = offset + {11'd0, length};
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      slot_event <= event_next;
-      slot_final <= final_next;
-      slot_negative <= negative_next;
-      slot_fraction <= fraction_next;
-      slot_error <= error_next;
-      for (int s = 0; s < 33; s++) begin
-        slot_kind[s] <= kind_next[s];
-        slot_start[s] <= start_next[s];
-        slot_piece[s] <= piece_next[s];
-        slot_finish[s] <= finish_next[s];
-        slot_separator[s] <= separator_next[s];
-      end
-      for (int j = 0; j < 52; j++)
-        text[j] <= text_next[j];
-      base <= offset[15:0];
-      carried_start <= token_start;
-      carried_piece <= token_piece_seen;
-      carried_over <= token_over;
-      too_long <= (offset > 17'd16384) | ((offset == 17'd16384) & (~last | (length != 6'd0)));
-      open_string <= open_quote[31] | content[31];
-      open_first <= (open_quote[31] | content[31]) & (open_length <= 7'd16) & ~(token_carried & token_piece_seen);
-      open_separator <= info_separator[31];
-      end_separator <= separator_end;
-      message_length <= end_offset[16] ? 16'hffff : end_offset[15:0];
-      out_last <= last;
+  always_ff @(posedge load_clock) begin
+    slot_event <= event_next;
+    slot_final <= final_next;
+    slot_negative <= negative_next;
+    slot_fraction <= fraction_next;
+    slot_error <= error_next;
+    for (int s = 0; s < 33; s++) begin
+      slot_kind[s] <= kind_next[s];
+      slot_start[s] <= start_next[s];
+      slot_piece[s] <= piece_next[s];
+      slot_finish[s] <= finish_next[s];
+      slot_separator[s] <= separator_next[s];
     end
+    for (int j = 0; j < 52; j++)
+      text[j] <= text_next[j];
+    base <= offset[15:0];
+    carried_start <= token_start;
+    carried_piece <= token_piece_seen;
+    carried_over <= token_over;
+    too_long <= (offset > 17'd16384) | ((offset == 17'd16384) & (~last | (length != 6'd0)));
+    open_string <= open_quote[31] | content[31];
+    open_first <= (open_quote[31] | content[31]) & (open_length <= 7'd16) & ~(token_carried & token_piece_seen);
+    open_separator <= info_separator[31];
+    end_separator <= separator_end;
+    message_length <= end_offset[16] ? 16'hffff : end_offset[15:0];
+    out_last <= last;
   end
 
 endmodule

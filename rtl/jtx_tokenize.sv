@@ -3,6 +3,7 @@ module jtx_tokenize
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [255:0] beat_data,
   input  logic [31:0]  beat_keep,
@@ -31,6 +32,7 @@ module jtx_tokenize
   jtx_classify classify (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .beat_data(beat_data),
     .beat_keep(beat_keep),
     .beat_last(beat_last),
@@ -73,6 +75,7 @@ module jtx_tokenize
   jtx_unescape unescape (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .class_data(class_data),
     .class_length(class_length),
     .class_last(class_last),
@@ -134,6 +137,7 @@ module jtx_tokenize
   jtx_token_scan token_scan (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .decoded(decoded),
     .emit(emit),
     .count(count),
@@ -210,6 +214,7 @@ module jtx_tokenize
   jtx_item_select item_select (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .slot_event(slot_event),
     .slot_kind(slot_kind),
     .slot_final(slot_final),
@@ -266,6 +271,7 @@ module jtx_tokenize
   jtx_item_check item_check (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .lane_valid(lane_valid),
     .lane_end(lane_end),
     .lane_bad(lane_bad),

@@ -1,6 +1,7 @@
 module jtx_unescape (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [255:0] class_data,
   input  logic [5:0]   class_length,
@@ -308,31 +309,38 @@ module jtx_unescape (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int k = 0; k < 5; k++)
-        hex_history[k] <= hex[31-k];
-      for (int i = 0; i < 32; i++) begin
-        first_decoded[i] <= value[i];
-        first_code[i] <= scalar_code[i];
-      end
-      first_emit <= kept;
-      first_open_quote <= class_quote & class_inside;
-      first_close_quote <= class_quote & ~class_inside;
-      first_content <= inner;
-      first_scalar <= outside & ~class_structural & ~class_whitespace;
-      for (int i = 0; i < 32; i++) begin
-        first_open_object[i] <= class_structural[i] & (bytes[i] == 8'h7b);
-        first_close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
-        first_open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
-        first_close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
-        first_colon[i] <= class_structural[i] & (bytes[i] == 8'h3a);
-        first_comma[i] <= class_structural[i] & (bytes[i] == 8'h2c);
-      end
-      first_string_error <= failure;
-      first_length <= class_length;
-      first_last <= class_last;
+  logic first_clock;
+
+  jtx_clock_gate first_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clock(first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    for (int k = 0; k < 5; k++)
+      hex_history[k] <= hex[31-k];
+    for (int i = 0; i < 32; i++) begin
+      first_decoded[i] <= value[i];
+      first_code[i] <= scalar_code[i];
     end
+    first_emit <= kept;
+    first_open_quote <= class_quote & class_inside;
+    first_close_quote <= class_quote & ~class_inside;
+    first_content <= inner;
+    first_scalar <= outside & ~class_structural & ~class_whitespace;
+    for (int i = 0; i < 32; i++) begin
+      first_open_object[i] <= class_structural[i] & (bytes[i] == 8'h7b);
+      first_close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
+      first_open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
+      first_close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
+      first_colon[i] <= class_structural[i] & (bytes[i] == 8'h3a);
+      first_comma[i] <= class_structural[i] & (bytes[i] == 8'h2c);
+    end
+    first_string_error <= failure;
+    first_length <= class_length;
+    first_last <= class_last;
   end
 
   // decoded byte positions
@@ -435,29 +443,36 @@ module jtx_unescape (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_load) begin
-      for (int i = 0; i < 32; i++) begin
-        decoded[i] <= first_decoded[i];
-        code[i] <= first_code[i];
-        separator_before[i] <= separator_next[i];
-      end
-      for (int i = 0; i < 33; i++)
-        count[i] <= running[i];
-      separator_end <= separator_last;
-      emit <= first_emit;
-      open_quote <= first_open_quote;
-      close_quote <= first_close_quote;
-      content <= first_content;
-      scalar <= first_scalar;
-      open_object <= first_open_object;
-      close_object <= first_close_object;
-      open_array <= first_open_array;
-      close_array <= first_close_array;
-      string_error <= first_string_error;
-      length <= first_length;
-      last <= first_last;
+  logic second_clock;
+
+  jtx_clock_gate second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .test_enable(test_enable),
+    .gated_clock(second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    for (int i = 0; i < 32; i++) begin
+      decoded[i] <= first_decoded[i];
+      code[i] <= first_code[i];
+      separator_before[i] <= separator_next[i];
     end
+    for (int i = 0; i < 33; i++)
+      count[i] <= running[i];
+    separator_end <= separator_last;
+    emit <= first_emit;
+    open_quote <= first_open_quote;
+    close_quote <= first_close_quote;
+    content <= first_content;
+    scalar <= first_scalar;
+    open_object <= first_open_object;
+    close_object <= first_close_object;
+    open_array <= first_open_array;
+    close_array <= first_close_array;
+    string_error <= first_string_error;
+    length <= first_length;
+    last <= first_last;
   end
 
 endmodule

@@ -22,6 +22,7 @@ module jtx_tokenize_tb;
   jtx_tokenize dut (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .beat_data(beat_data),
     .beat_keep(beat_keep),
     .beat_last(beat_last),
