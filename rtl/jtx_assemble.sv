@@ -371,6 +371,11 @@ module jtx_assemble
     next.kind = second_control.kind;
     next.flags = second_control.flags;
     next.len = second_control.len;
+    next.keyed = second_control.keyed;
+    next.value_bad = second_control.value_bad;
+    next.key.bad_name = second_control.bad_name;
+    next.key.found = second_control.found;
+    next.key.tag_len = second_control.tag_len;
   end
   assign have0 = queue_count != '0;
   assign have1 = queue_count > 1;
@@ -391,12 +396,14 @@ module jtx_assemble
   // owners are compared with the open level's schema in every entry, ahead of the head select
   logic [QUEUE_DEPTH-1:0] owner_match;
   logic owner_ok;
+  logic second_owner_ok;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_owner
     assign owner_match[e] = queue[e].key.owner == top.schema;
   end
 
   assign owner_ok = (owner_match & head_select) != '0;
+  assign second_owner_ok = (owner_match & second_select) != '0;
 
   logic [5:0] skip_depth;
   logic skip_string;
@@ -494,6 +501,7 @@ module jtx_assemble
   logic [14:0] slot_offset;
   logic pair_elements;
   logic pair_pieces;
+  logic pair_value;
   logic pair_neutral;
   logic start_drop;
   logic [3:0] start_drop_kind;
@@ -521,6 +529,14 @@ module jtx_assemble
   logic [14:0] pair_total;
   logic [14:0] single_encoded;
   logic [14:0] pair_encoded;
+  logic [5:0] value_count;
+  logic [6:0] tagged_value_count;
+  logic [6:0] single_value_count;
+  logic [1:0] string_prefix;
+  logic [14:0] tagged_value_offset;
+  logic [14:0] single_value_offset;
+  logic [14:0] tagged_value_encoded;
+  logic [14:0] single_value_encoded;
 
   assign tag_early = in_object ? key.tag_len : array_top.tag_len;
   assign reserve_early = item.kind == ITEM_STR || item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN;
@@ -538,6 +554,17 @@ module jtx_assemble
                           ((string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
   assign pair_encoded = encoded + 15'(pair_count) +
                         ((string_open && next.flags[1]) ? ((pair_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
+
+  // a plain field value behind the head adds its tag and value
+  assign value_count = 6'(next.key.tag_len) + 6'(next.len);
+  assign tagged_value_count = 7'(tagged_count) + 7'(value_count);
+  assign single_value_count = 7'(item.len) + 7'(value_count);
+  assign string_prefix = (string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 2'd2 : 2'd1) : 2'd0;
+  assign tagged_value_offset = write_offset + 15'(tagged_value_count);
+  assign single_value_offset = write_offset + 15'(single_value_count);
+  assign tagged_value_encoded = encoded + 15'(7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]) +
+                                              7'(value_count));
+  assign single_value_encoded = encoded + 15'(single_value_count) + 15'(string_prefix);
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
   assign in_object = depth != 6'd0 && top.kind == LEVEL_OBJECT;
@@ -611,6 +638,7 @@ module jtx_assemble
     rewind_needed = 1'b0;
     pair_elements = 1'b0;
     pair_pieces = 1'b0;
+    pair_value = 1'b0;
     pair_neutral = 1'b0;
     start_drop = 1'b0;
     start_drop_kind = ESC_MALFORMED;
@@ -755,8 +783,14 @@ module jtx_assemble
 
     if (!emit)
       tag_len = 3'd0;
+    pair_value = have1 && room_wide && in_object && emit && !push && !(item.kind == ITEM_STR && !item.flags[1]) &&
+                 next.keyed && (next.kind == ITEM_NUM || next.kind == ITEM_TRUE || next.kind == ITEM_FALSE) &&
+                 !next.key.bad_name && next.key.found && second_owner_ok && !next.value_bad &&
+                 (string_open ? single_value_count : tagged_value_count) <= 7'd32;
     if (pair_elements || pair_pieces)
       second_len = next.len;
+    if (pair_value)
+      second_len = 5'(value_count);
     first_at = write_offset[4:0] + 5'(tag_len) + (reserve ? 5'd4 : 5'd0);
     slot_offset = tag_offset;
 
@@ -779,9 +813,9 @@ module jtx_assemble
       end
     end
     if (string_open || in_packed)
-      count = (pair_pieces || pair_elements) ? pair_count : 6'(item.len);
+      count = (pair_pieces || pair_elements) ? pair_count : pair_value ? 6'(single_value_count) : 6'(item.len);
     else
-      count = tagged_count;
+      count = pair_value ? 6'(tagged_value_count) : tagged_count;
 
     // escapes
     if (field_escape) begin
@@ -869,11 +903,11 @@ module jtx_assemble
       end
     end
     if (emit && (string_open || in_packed)) begin
-      write_offset_next = (pair_pieces || pair_elements) ? pair_offset : single_offset;
-      encoded_next = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
+      write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
+      encoded_next = (pair_pieces || pair_elements) ? pair_encoded : pair_value ? single_value_encoded : single_encoded;
     end else if (emit) begin
-      write_offset_next = tagged_offset;
-      encoded_next = tagged_encoded;
+      write_offset_next = pair_value ? tagged_value_offset : tagged_offset;
+      encoded_next = pair_value ? tagged_value_encoded : tagged_encoded;
     end
 
     // chain and slots
@@ -989,12 +1023,30 @@ module jtx_assemble
       pop_rewind = 1'b0;
       pair_elements = 1'b0;
       pair_pieces = 1'b0;
+      pair_value = 1'b0;
     end
     stall = stall || full_stall || !patch_space || (record && !record_space) ||
             (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
     take1 = take0 && !start_drop && item.kind != ITEM_END &&
-            (pair_elements || pair_pieces || pair_neutral);
+            (pair_elements || pair_pieces || pair_value || pair_neutral);
+  end
+
+  // a value behind the head goes to the writer as its tag and value bytes
+  logic [127:0] second_bytes;
+
+  always_comb begin
+    logic [31:0] tag_bits;
+    token_t wide;
+    wide = queue[queue_second];
+    tag_bits = {wide.key.field, 3'b000};
+    second_bytes = next.payload;
+    if (wide.keyed && (wide.kind == ITEM_NUM || wide.kind == ITEM_TRUE || wide.kind == ITEM_FALSE)) begin
+      second_bytes = next.payload << (8 * wide.key.tag_len);
+      for (int i = 0; i < 5; i++)
+        if (i < wide.key.tag_len)
+          second_bytes[8*i +: 8] = {(i + 1) < wide.key.tag_len, tag_bits[7*i +: 7]};
+    end
   end
 
   // state registers
@@ -1235,7 +1287,7 @@ module jtx_assemble
     step_slot <= reserve;
     step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? item.len : 5'd0;
     step_first <= item.payload;
-    step_second <= next.payload;
+    step_second <= second_bytes;
     step_first_len <= first_len;
     step_second_len <= second_len;
     step_first_at <= first_at;
