@@ -33,13 +33,13 @@ module jtx_classify (
 
   // first stage registers
   logic [255:0] first_data;
-  logic [31:0]  first_keep;
-  logic         first_last;
-  logic [31:0]  first_quote;
-  logic [31:0]  first_escaped;
+  logic [5:0]   first_kept;
   logic [31:0]  first_backslash;
   logic [31:0]  first_structural;
   logic [31:0]  first_whitespace;
+  logic         first_last;
+  logic [31:0]  first_quote;
+  logic [31:0]  first_escaped;
   logic         first_valid;
   logic         first_ready;
   logic         first_load;
@@ -88,6 +88,13 @@ module jtx_classify (
     escape_out = escape_carry ? map_one[5][32] : map_zero[5][32];
   end
 
+  // length of a last beat is its count of kept bytes
+  always_comb begin
+    kept = '0;
+    for (int i = 0; i < 32; i++)
+      kept = kept + {5'd0, beat_keep[i]};
+  end
+
   assign first_load = beat_valid & beat_ready;
   assign beat_ready = ~first_valid | first_ready;
 
@@ -114,20 +121,13 @@ module jtx_classify (
 
   always_ff @(posedge first_clock) begin
     first_data <= beat_data;
-    first_keep <= beat_keep;
-    first_last <= beat_last;
-    first_quote <= quote & ~escaped;
-    first_escaped <= escaped;
+    first_kept <= kept;
     first_backslash <= backslash;
     first_structural <= structural;
     first_whitespace <= whitespace;
-  end
-
-  // length of a last beat is its count of kept bytes
-  always_comb begin
-    kept = '0;
-    for (int i = 0; i < 32; i++)
-      kept = kept + {5'd0, first_keep[i]};
+    first_last <= beat_last;
+    first_quote <= quote & ~escaped;
+    first_escaped <= escaped;
   end
 
   // in-string bytes: prefix parity of unescaped quotes
@@ -175,7 +175,7 @@ module jtx_classify (
 
   always_ff @(posedge second_clock) begin
     class_data <= first_data;
-    class_length <= first_last ? kept : 6'd32;
+    class_length <= first_last ? first_kept : 6'd32;
     class_last <= first_last;
     class_quote <= first_quote;
     class_escaped <= first_escaped;

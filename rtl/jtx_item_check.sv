@@ -16,7 +16,6 @@ module jtx_item_check
   input  logic [5:0]  lane_text_index [ITEM_LANES],
   input  logic [4:0]  lane_text_length [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_first_piece,
-  input  logic [ITEM_LANES-1:0] lane_long_name,
   input  logic [ITEM_LANES-1:0] lane_over_digits,
   input  logic [1:0]  lane_separator [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_negative,

@@ -41,7 +41,6 @@ module jtx_item_select
   output logic [5:0]  lane_text_index [ITEM_LANES],
   output logic [4:0]  lane_text_length [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_first_piece,
-  output logic [ITEM_LANES-1:0] lane_long_name,
   output logic [ITEM_LANES-1:0] lane_over_digits,
   output logic [1:0]  lane_separator [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_negative,
@@ -74,11 +73,8 @@ module jtx_item_select
     logic [32:0][5:0]  text_index;
     logic [32:0][4:0]  text_length;
     logic [32:0]       first_piece;
-    logic [32:0]       long_name;
     logic [32:0]       over_digits;
     logic [32:0][1:0]  separator;
-    logic [32:0]       negative;
-    logic [32:0]       fraction;
     logic [51:0][7:0]  text;
     logic [15:0]       base;
     logic [15:0]       carried_start;
@@ -167,7 +163,12 @@ module jtx_item_select
         incoming.first_piece[s] = (span[s] <= 6'd16) & ~(continued[s] & carried_piece);
       else
         incoming.first_piece[s] = (span[s] == 6'd16) & ~(continued[s] & carried_piece);
-      incoming.long_name[s] = (span[s] > 6'd16) | (continued[s] & carried_piece);
+      // a number keeps its sign and fraction marks where a string keeps its piece marks
+      if (slot_kind[s] == ITEM_NUM) begin
+        incoming.first_piece[s] = slot_negative[s];
+        incoming.final_piece[s] = slot_fraction[s];
+      end else
+        incoming.final_piece[s] = slot_final[s];
       incoming.over_digits[s] = (span[s] > 6'd20) | (continued[s] & carried_over);
     end
   end
@@ -179,9 +180,6 @@ module jtx_item_select
     incoming.has_spoiled = |spoiled;
     incoming.last = in_last;
     incoming.total = {1'b0, usable_total} + {6'd0, |spoiled} + {6'd0, in_last};
-    incoming.final_piece = slot_final;
-    incoming.negative = slot_negative;
-    incoming.fraction = slot_fraction;
     for (int s = 0; s < 33; s++) begin
       incoming.rank[s] = rank[s];
       incoming.kind[s] = slot_kind[s];
@@ -323,11 +321,8 @@ module jtx_item_select
   logic [5:0]  pick_text_index [ITEM_LANES];
   logic [4:0]  pick_text_length [ITEM_LANES];
   logic [ITEM_LANES-1:0] pick_first_piece;
-  logic [ITEM_LANES-1:0] pick_long_name;
   logic [ITEM_LANES-1:0] pick_over_digits;
   logic [1:0]  pick_separator [ITEM_LANES];
-  logic [ITEM_LANES-1:0] pick_negative;
-  logic [ITEM_LANES-1:0] pick_fraction;
 
   always_comb begin
     logic [5:0] here;
@@ -370,11 +365,8 @@ module jtx_item_select
       pick_text_index[k] = '0;
       pick_text_length[k] = '0;
       pick_first_piece[k] = 1'b0;
-      pick_long_name[k] = 1'b0;
       pick_over_digits[k] = 1'b0;
       pick_separator[k] = '0;
-      pick_negative[k] = 1'b0;
-      pick_fraction[k] = 1'b0;
       for (int s = 0; s < 33; s++) begin
         logic first;
         logic second;
@@ -389,14 +381,10 @@ module jtx_item_select
                             | ({5{second}} & upcoming.text_length[s]);
         pick_first_piece[k] = pick_first_piece[k] | (first & current.first_piece[s])
                             | (second & upcoming.first_piece[s]);
-        pick_long_name[k] = pick_long_name[k] | (first & current.long_name[s])
-                          | (second & upcoming.long_name[s]);
         pick_over_digits[k] = pick_over_digits[k] | (first & current.over_digits[s])
                             | (second & upcoming.over_digits[s]);
         pick_separator[k] = pick_separator[k] | ({2{first}} & current.separator[s])
                           | ({2{second}} & upcoming.separator[s]);
-        pick_negative[k] = pick_negative[k] | (first & current.negative[s]) | (second & upcoming.negative[s]);
-        pick_fraction[k] = pick_fraction[k] | (first & current.fraction[s]) | (second & upcoming.fraction[s]);
         // one past the event's byte; the checker takes one off for a piece cut
         pick_stop[k] = pick_stop[k] | ({6{pick[k][s]}} & 6'(s));
       end
@@ -427,10 +415,9 @@ module jtx_item_select
     lane_bad <= pick_bad;
     lane_final <= pick_final;
     lane_first_piece <= pick_first_piece;
-    lane_long_name <= pick_long_name;
     lane_over_digits <= pick_over_digits;
-    lane_negative <= pick_negative;
-    lane_fraction <= pick_fraction;
+    lane_negative <= pick_first_piece;
+    lane_fraction <= pick_final;
     for (int k = 0; k < ITEM_LANES; k++) begin
       lane_kind[k] <= pick_kind[k];
       lane_start[k] <= pick_start[k];

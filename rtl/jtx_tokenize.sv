@@ -195,7 +195,6 @@ module jtx_tokenize
   logic [5:0]  lane_text_index [ITEM_LANES];
   logic [4:0]  lane_text_length [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_first_piece;
-  logic [ITEM_LANES-1:0] lane_long_name;
   logic [ITEM_LANES-1:0] lane_over_digits;
   logic [1:0]  lane_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_negative;
@@ -250,7 +249,6 @@ module jtx_tokenize
     .lane_text_index(lane_text_index),
     .lane_text_length(lane_text_length),
     .lane_first_piece(lane_first_piece),
-    .lane_long_name(lane_long_name),
     .lane_over_digits(lane_over_digits),
     .lane_separator(lane_separator),
     .lane_negative(lane_negative),
@@ -283,7 +281,6 @@ module jtx_tokenize
     .lane_text_index(lane_text_index),
     .lane_text_length(lane_text_length),
     .lane_first_piece(lane_first_piece),
-    .lane_long_name(lane_long_name),
     .lane_over_digits(lane_over_digits),
     .lane_separator(lane_separator),
     .lane_negative(lane_negative),
