@@ -502,6 +502,7 @@ module jtx_assemble
   logic pair_elements;
   logic pair_pieces;
   logic pair_value;
+  logic pair_string;
   logic pair_neutral;
   logic start_drop;
   logic [3:0] start_drop_kind;
@@ -529,7 +530,7 @@ module jtx_assemble
   logic [14:0] pair_total;
   logic [14:0] single_encoded;
   logic [14:0] pair_encoded;
-  logic [5:0] value_count;
+  logic [5:0] second_count;
   logic [6:0] tagged_value_count;
   logic [6:0] single_value_count;
   logic [1:0] string_prefix;
@@ -555,15 +556,16 @@ module jtx_assemble
   assign pair_encoded = encoded + 15'(pair_count) +
                         ((string_open && next.flags[1]) ? ((pair_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
 
-  // a plain field value behind the head adds its tag and value
-  assign value_count = 6'(next.key.tag_len) + 6'(next.len);
-  assign tagged_value_count = 7'(tagged_count) + 7'(value_count);
-  assign single_value_count = 7'(item.len) + 7'(value_count);
+  // a plain field value behind the head adds its tag and value, a last string
+  // piece behind a first one its bytes
+  assign second_count = next.kind == ITEM_STR ? 6'(next.len) : 6'(next.key.tag_len) + 6'(next.len);
+  assign tagged_value_count = 7'(tagged_count) + 7'(second_count);
+  assign single_value_count = 7'(item.len) + 7'(second_count);
   assign string_prefix = (string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 2'd2 : 2'd1) : 2'd0;
   assign tagged_value_offset = write_offset + 15'(tagged_value_count);
   assign single_value_offset = write_offset + 15'(single_value_count);
-  assign tagged_value_encoded = encoded + 15'(7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]) +
-                                              7'(value_count));
+  assign tagged_value_encoded = encoded + 15'(7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) +
+                                              7'(second_count));
   assign single_value_encoded = encoded + 15'(single_value_count) + 15'(string_prefix);
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
@@ -639,6 +641,7 @@ module jtx_assemble
     pair_elements = 1'b0;
     pair_pieces = 1'b0;
     pair_value = 1'b0;
+    pair_string = 1'b0;
     pair_neutral = 1'b0;
     start_drop = 1'b0;
     start_drop_kind = ESC_MALFORMED;
@@ -731,7 +734,7 @@ module jtx_assemble
       if (item.keyed) begin
         start_drop = 1'b1;
       end else if (item.kind == ITEM_ARR_CLOSE) begin
-        if (in_packed && encoded == top.encoded) begin
+        if (in_packed && packed_empty) begin
           pop_rewind = 1'b1;
         end else begin
           pop = 1'b1;
@@ -789,14 +792,17 @@ module jtx_assemble
                  (string_open ? single_value_count : tagged_value_count) <= 7'd32;
     if (pair_elements || pair_pieces)
       second_len = next.len;
-    if (pair_value)
-      second_len = 5'(value_count);
-    first_at = write_offset[4:0] + 5'(tag_len) + (reserve ? 5'd4 : 5'd0);
+    pair_string = have1 && room_wide && (in_object || in_list) && !string_open && emit && item.kind == ITEM_STR &&
+                  !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && next.flags[1] &&
+                  tagged_value_count <= 7'd32;
+    if (pair_value || pair_string)
+      second_len = 5'(second_count);
+    first_at = write_offset[4:0] + ((string_open || in_packed) ? 5'd0 : 5'(tag_early) + (reserve_early ? 5'd4 : 5'd0));
     slot_offset = tag_offset;
 
     // strings: a first piece opens a slot, the last fills it
     if (emit && item.kind == ITEM_STR && !string_open) begin
-      string_open_next = !item.flags[1];
+      string_open_next = !item.flags[1] && !pair_string;
       string_len_next = {10'd0, item.len};
       string_slot_next = slot_offset;
     end
@@ -815,7 +821,7 @@ module jtx_assemble
     if (string_open || in_packed)
       count = (pair_pieces || pair_elements) ? pair_count : pair_value ? 6'(single_value_count) : 6'(item.len);
     else
-      count = pair_value ? 6'(tagged_value_count) : tagged_count;
+      count = (pair_value || pair_string) ? 6'(tagged_value_count) : tagged_count;
 
     // escapes
     if (field_escape) begin
@@ -906,8 +912,8 @@ module jtx_assemble
       write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
       encoded_next = (pair_pieces || pair_elements) ? pair_encoded : pair_value ? single_value_encoded : single_encoded;
     end else if (emit) begin
-      write_offset_next = pair_value ? tagged_value_offset : tagged_offset;
-      encoded_next = pair_value ? tagged_value_encoded : tagged_encoded;
+      write_offset_next = (pair_value || pair_string) ? tagged_value_offset : tagged_offset;
+      encoded_next = (pair_value || pair_string) ? tagged_value_encoded : tagged_encoded;
     end
 
     // chain and slots
@@ -1024,12 +1030,13 @@ module jtx_assemble
       pair_elements = 1'b0;
       pair_pieces = 1'b0;
       pair_value = 1'b0;
+      pair_string = 1'b0;
     end
     stall = stall || full_stall || !patch_space || (record && !record_space) ||
             (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
     take1 = take0 && !start_drop && item.kind != ITEM_END &&
-            (pair_elements || pair_pieces || pair_value || pair_neutral);
+            (pair_elements || pair_pieces || pair_value || pair_string || pair_neutral);
   end
 
   // a value behind the head goes to the writer as its tag and value bytes
@@ -1041,15 +1048,27 @@ module jtx_assemble
     wide = queue[queue_second];
     tag_bits = {wide.key.field, 3'b000};
     second_bytes = next.payload;
-    if (wide.keyed && (wide.kind == ITEM_NUM || wide.kind == ITEM_TRUE || wide.kind == ITEM_FALSE)) begin
-      second_bytes = next.payload << (8 * wide.key.tag_len);
+    if (next.keyed && (next.kind == ITEM_NUM || next.kind == ITEM_TRUE || next.kind == ITEM_FALSE)) begin
+      second_bytes = next.payload << (8 * next.key.tag_len);
       for (int i = 0; i < 5; i++)
-        if (i < wide.key.tag_len)
-          second_bytes[8*i +: 8] = {(i + 1) < wide.key.tag_len, tag_bits[7*i +: 7]};
+        if (i < next.key.tag_len)
+          second_bytes[8*i +: 8] = {(i + 1) < next.key.tag_len, tag_bits[7*i +: 7]};
     end
   end
 
   // state registers
+
+  // a packed array that has no element yet closes by rewinding its tag and slot
+  logic packed_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      packed_empty <= 1'b0;
+    else if (take0 && push && pushed.kind == LEVEL_PACKED)
+      packed_empty <= 1'b1;
+    else if (take0 && emit && in_packed)
+      packed_empty <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1240,12 +1259,14 @@ module jtx_assemble
 
   logic step_valid;
   logic [14:0] step_offset;
-  logic [5:0] step_count;
+  logic [31:0] step_start;
+  logic [5:0] step_end;
+  logic [15:0] step_window;
   logic [28:0] step_field;
   logic step_wire_two;
   logic [2:0] step_tag_len;
   logic step_slot;
-  logic [4:0] step_slot_length;
+  logic [5:0] step_slot_length;
   logic [127:0] step_first;
   logic [127:0] step_second;
   logic [4:0] step_first_len;
@@ -1280,18 +1301,22 @@ module jtx_assemble
 
   always_ff @(posedge clk) begin
     step_offset <= write_offset;
-    step_count <= count;
+    step_end <= 6'(write_offset[4:0]) + count;
+    for (int j = 0; j < 32; j++)
+      step_start[j] <= j >= write_offset[4:0];
+    for (int b = 0; b < 16; b++)
+      step_window[b] <= 4'(b - write_offset[6:3]) < 4'd5;
     step_field <= tag_field;
     step_wire_two <= wire_two;
     step_tag_len <= tag_len;
     step_slot <= reserve;
-    step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? item.len : 5'd0;
+    step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? 6'(item.len) : pair_string ? 6'(second_count) + 6'(item.len) : 6'd0;
     step_first <= item.payload;
     step_second <= second_bytes;
     step_first_len <= first_len;
     step_second_len <= second_len;
     step_first_at <= first_at;
-    step_second_at <= first_at + first_len;
+    step_second_at <= first_at + item.len;
     patch_register <= patch_entry;
     record_register_kind <= record_kind;
     record_register_detail <= record_detail;
@@ -1312,7 +1337,9 @@ module jtx_assemble
     .test_enable       (test_enable),
     .step_valid        (step_valid),
     .step_offset       (step_offset),
-    .step_count        (step_count),
+    .step_start        (step_start),
+    .step_end          (step_end),
+    .step_window       (step_window),
     .step_field        (step_field),
     .step_wire_two     (step_wire_two),
     .step_tag_len      (step_tag_len),

@@ -7,12 +7,14 @@ module jtx_rob_writer #(
 
   input  logic              step_valid,
   input  logic [14:0]       step_offset,
-  input  logic [5:0]        step_count,
+  input  logic [31:0]       step_start,
+  input  logic [5:0]        step_end,
+  input  logic [15:0]       step_window,
   input  logic [28:0]       step_field,
   input  logic              step_wire_two,
   input  logic [2:0]        step_tag_len,
   input  logic              step_slot,
-  input  logic [4:0]        step_slot_length,
+  input  logic [5:0]        step_slot_length,
   input  logic [127:0]      step_first,
   input  logic [127:0]      step_second,
   input  logic [4:0]        step_first_len,
@@ -70,10 +72,22 @@ module jtx_rob_writer #(
   assign first_at = step_first_at;
   assign second_at = step_second_at;
 
+  // rotate toward higher lanes by amount bytes, one stage a bit so that each
+  // select waits only for the stages before it
   function automatic logic [255:0] rotate(logic [255:0] bytes, logic [4:0] amount);
-    logic [511:0] doubled;
-    doubled = {bytes, bytes} << (8 * amount);
-    return doubled[511:256];
+    logic [255:0] stage;
+    stage = bytes;
+    if (amount[0])
+      stage = {stage[247:0], stage[255:248]};
+    if (amount[1])
+      stage = {stage[239:0], stage[255:240]};
+    if (amount[2])
+      stage = {stage[223:0], stage[255:224]};
+    if (amount[3])
+      stage = {stage[191:0], stage[255:192]};
+    if (amount[4])
+      stage = {stage[127:0], stage[255:128]};
+    return stage;
   endfunction
 
   always_comb begin
@@ -81,7 +95,7 @@ module jtx_rob_writer #(
       tag_bytes[8*i +: 8] = (i < step_tag_len) ? {(i + 1) < step_tag_len, tag_bits[7*i +: 7]} : 8'h00;
     header = {32'd0, tag_bytes};
     if (step_slot)
-      header = header | ({40'd0, 8'h80, 8'h00, 8'h00, 3'd0, step_slot_length} << (8 * step_tag_len));
+      header = header | ({40'd0, 8'h80, 8'h00, 8'h00, 2'd0, step_slot_length} << (8 * step_tag_len));
     first = step_first;
     second = step_second;
     for (int k = 0; k < 16; k++) begin
@@ -111,7 +125,7 @@ module jtx_rob_writer #(
   logic [6:0] line_row [16];
   logic [7:0] line_bytes [16];
 
-  assign line_end = 6'(step_offset[4:0]) + step_count;
+  assign line_end = step_end;
   assign near_quarter = step_offset[6:5];
   assign far_quarter = step_offset[6:5] + 2'd1;
   assign near_row = step_offset[13:7];
@@ -119,7 +133,7 @@ module jtx_rob_writer #(
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      near_mask[j] = step_valid && j >= step_offset[4:0] && j < line_end;
+      near_mask[j] = step_valid && step_start[j] && j < line_end;
       far_mask[j] = step_valid && (j + 32) < line_end;
     end
     for (int c = 0; c < 4; c++) begin
@@ -187,10 +201,9 @@ module jtx_rob_writer #(
 
   always_comb begin
     for (int b = 0; b < 16; b++)
-      window[b] = step_valid && 4'(b - step_offset[6:3]) < 4'd5;
+      window[b] = step_valid && step_window[b];
   end
 
-  logic [6:0] line_reach;
   logic [13:0] low_offset;
   logic [13:0] high_offset;
   logic [13:0] behind_low;
@@ -198,7 +211,6 @@ module jtx_rob_writer #(
   logic [15:0] head_banks;
   logic [15:0] behind_banks;
 
-  assign line_reach = 7'(step_offset[2:0]) + 7'(step_count);
   assign low_offset = head.offset[13:0];
   assign high_offset = head.offset[13:0] + 14'd1;
   assign behind_low = behind.offset[13:0];
