@@ -397,11 +397,18 @@ module jtx_slice
     input_taken_keep <= s_axis_tkeep;
   end
 
+  // the count is registered beside the pins, since the configuration sits at the north edge
+  logic [5:0] input_kept;
+
   always_comb begin
-    input_bytes = '0;
+    input_kept = '0;
     for (int i = 0; i < BEAT_BYTES; i++) begin
-      input_bytes = input_bytes + 6'(input_taken_keep[i]);
+      input_kept = input_kept + 6'(input_taken_keep[i]);
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    input_bytes <= input_taken ? input_kept : 6'd0;
   end
 
   // messages between the input pins and their packet or drop
@@ -529,7 +536,7 @@ module jtx_slice
     .packet_out       (packet_out),
     .message_dropped  (message_dropped),
     .escape_record    (escape_record),
-    .input_bytes      (input_taken ? input_bytes : 6'd0),
+    .input_bytes      (input_bytes),
     .output_bytes     (output_bytes),
     .input_stall      (input_waiting),
     .escape_stall     (input_waiting & hold_history[1]),

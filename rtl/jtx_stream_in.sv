@@ -22,12 +22,14 @@ module jtx_stream_in #(
   logic             pop;
   logic [1:0]       count_next;
 
-  // the pins load the two entries directly, so they are registered right behind the pins
+  // the pins load the two entries directly, so they are registered right behind the pins; the
+  // free entry loads whenever ready is high, so the valid pin drives only the entry flags and not
+  // the enables of 578 data flops
   assign accept = pin_valid & pin_ready;
   assign pop = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
-    if (accept)
+    if (pin_ready)
       entries[write_slot] <= pin_data;
   end
 
