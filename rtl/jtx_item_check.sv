@@ -16,12 +16,12 @@ module jtx_item_check
   input  logic [5:0]  lane_text_index [ITEM_LANES],
   input  logic [4:0]  lane_text_length [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_first_piece,
-  input  logic [ITEM_LANES-1:0] lane_over_digits,
   input  logic [1:0]  lane_separator [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_negative,
   input  logic [ITEM_LANES-1:0] lane_fraction,
   input  logic [15:0] beat_base [2],
   input  logic [15:0] beat_carried_start [2],
+  input  logic        beat_carried_over [2],
   input  logic [3:0]  lane_bad_reason [ITEM_LANES],
   input  logic [3:0]  lane_end_reason [ITEM_LANES],
   input  logic [1:0]  lane_end_separator [ITEM_LANES],
@@ -65,6 +65,7 @@ module jtx_item_check
   logic [7:0]  window [ITEM_LANES][20];
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
+  logic [ITEM_LANES-1:0] over_digits;
 
   // byte shifter of one beat's text, high distance bit first, so each level keeps only the bytes still needed
   function automatic logic [159:0] text_window(input logic [7:0] bytes [52], input logic [5:0] distance);
@@ -95,6 +96,8 @@ module jtx_item_check
       else
         stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]};
       lane_message_length[k] = beat_message_length[lane_second[k]];
+      // a number's digit count is held at 31, and one carried from an earlier beat counts too
+      over_digits[k] = (lane_text_length[k] > 5'd20) | (lane_start[k][5] & beat_carried_over[lane_second[k]]);
       for (int j = 0; j < 52; j++)
         source[j] = lane_second[k] ? beat_text[1][j] : beat_text[0][j];
       shifted = text_window(source, lane_text_index[k]);
@@ -282,7 +285,7 @@ module jtx_item_check
             next_previous = AFTER_VALUE;
           end else if (kind == ITEM_NUM) begin
             formed_valid[k] = failure == 4'd0;
-            formed[k].flags = {1'b0, lane_over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
+            formed[k].flags = {1'b0, over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
             formed[k].len = lane_text_length[k];
             formed[k].text = {48'd0, digit_text[k]};
             next_previous = AFTER_VALUE;

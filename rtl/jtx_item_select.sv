@@ -41,7 +41,6 @@ module jtx_item_select
   output logic [5:0]  lane_text_index [ITEM_LANES],
   output logic [4:0]  lane_text_length [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_first_piece,
-  output logic [ITEM_LANES-1:0] lane_over_digits,
   output logic [1:0]  lane_separator [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_negative,
   output logic [ITEM_LANES-1:0] lane_fraction,
@@ -49,6 +48,7 @@ module jtx_item_select
   // beat facts, index 0 for lanes of the current beat and 1 for the next one
   output logic [15:0] beat_base [2],
   output logic [15:0] beat_carried_start [2],
+  output logic        beat_carried_over [2],
   output logic [3:0]  lane_bad_reason [ITEM_LANES],
   output logic [3:0]  lane_end_reason [ITEM_LANES],
   output logic [1:0]  lane_end_separator [ITEM_LANES],
@@ -73,11 +73,11 @@ module jtx_item_select
     logic [32:0][5:0]  text_index;
     logic [32:0][4:0]  text_length;
     logic [32:0]       first_piece;
-    logic [32:0]       over_digits;
     logic [32:0][1:0]  separator;
     logic [51:0][7:0]  text;
     logic [15:0]       base;
     logic [15:0]       carried_start;
+    logic              carried_over;
     logic [3:0]        bad_reason;
     logic [3:0]        end_reason;
     logic [1:0]        end_separator;
@@ -169,7 +169,6 @@ module jtx_item_select
         incoming.final_piece[s] = slot_fraction[s];
       end else
         incoming.final_piece[s] = slot_final[s];
-      incoming.over_digits[s] = (span[s] > 6'd20) | (continued[s] & carried_over);
     end
   end
 
@@ -190,6 +189,7 @@ module jtx_item_select
       incoming.text[j] = text[j];
     incoming.base = base;
     incoming.carried_start = carried_start;
+    incoming.carried_over = carried_over;
     incoming.bad_reason = first_reason;
     if (dead | (|spoiled))
       incoming.end_reason = 4'd0;
@@ -321,7 +321,6 @@ module jtx_item_select
   logic [5:0]  pick_text_index [ITEM_LANES];
   logic [4:0]  pick_text_length [ITEM_LANES];
   logic [ITEM_LANES-1:0] pick_first_piece;
-  logic [ITEM_LANES-1:0] pick_over_digits;
   logic [1:0]  pick_separator [ITEM_LANES];
 
   always_comb begin
@@ -365,7 +364,6 @@ module jtx_item_select
       pick_text_index[k] = '0;
       pick_text_length[k] = '0;
       pick_first_piece[k] = 1'b0;
-      pick_over_digits[k] = 1'b0;
       pick_separator[k] = '0;
       for (int s = 0; s < 33; s++) begin
         logic first;
@@ -381,8 +379,6 @@ module jtx_item_select
                             | ({5{second}} & upcoming.text_length[s]);
         pick_first_piece[k] = pick_first_piece[k] | (first & current.first_piece[s])
                             | (second & upcoming.first_piece[s]);
-        pick_over_digits[k] = pick_over_digits[k] | (first & current.over_digits[s])
-                            | (second & upcoming.over_digits[s]);
         pick_separator[k] = pick_separator[k] | ({2{first}} & current.separator[s])
                           | ({2{second}} & upcoming.separator[s]);
         // one past the event's byte; the checker takes one off for a piece cut
@@ -415,7 +411,6 @@ module jtx_item_select
     lane_bad <= pick_bad;
     lane_final <= pick_final;
     lane_first_piece <= pick_first_piece;
-    lane_over_digits <= pick_over_digits;
     lane_negative <= pick_first_piece;
     lane_fraction <= pick_final;
     for (int k = 0; k < ITEM_LANES; k++) begin
@@ -438,6 +433,8 @@ module jtx_item_select
     beat_base[1] <= upcoming.base;
     beat_carried_start[0] <= current.carried_start;
     beat_carried_start[1] <= upcoming.carried_start;
+    beat_carried_over[0] <= current.carried_over;
+    beat_carried_over[1] <= upcoming.carried_over;
     beat_message_length[0] <= current.message_length;
     beat_message_length[1] <= upcoming.message_length;
     for (int j = 0; j < 52; j++) begin

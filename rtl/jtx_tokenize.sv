@@ -195,12 +195,12 @@ module jtx_tokenize
   logic [5:0]  lane_text_index [ITEM_LANES];
   logic [4:0]  lane_text_length [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_first_piece;
-  logic [ITEM_LANES-1:0] lane_over_digits;
   logic [1:0]  lane_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_negative;
   logic [ITEM_LANES-1:0] lane_fraction;
   logic [15:0] beat_base [2];
   logic [15:0] beat_carried_start [2];
+  logic        beat_carried_over [2];
   logic [3:0]  lane_bad_reason [ITEM_LANES];
   logic [3:0]  lane_end_reason [ITEM_LANES];
   logic [1:0]  lane_end_separator [ITEM_LANES];
@@ -249,12 +249,12 @@ module jtx_tokenize
     .lane_text_index(lane_text_index),
     .lane_text_length(lane_text_length),
     .lane_first_piece(lane_first_piece),
-    .lane_over_digits(lane_over_digits),
     .lane_separator(lane_separator),
     .lane_negative(lane_negative),
     .lane_fraction(lane_fraction),
     .beat_base(beat_base),
     .beat_carried_start(beat_carried_start),
+    .beat_carried_over(beat_carried_over),
     .lane_bad_reason(lane_bad_reason),
     .lane_end_reason(lane_end_reason),
     .lane_end_separator(lane_end_separator),
@@ -281,12 +281,12 @@ module jtx_tokenize
     .lane_text_index(lane_text_index),
     .lane_text_length(lane_text_length),
     .lane_first_piece(lane_first_piece),
-    .lane_over_digits(lane_over_digits),
     .lane_separator(lane_separator),
     .lane_negative(lane_negative),
     .lane_fraction(lane_fraction),
     .beat_base(beat_base),
     .beat_carried_start(beat_carried_start),
+    .beat_carried_over(beat_carried_over),
     .lane_bad_reason(lane_bad_reason),
     .lane_end_reason(lane_end_reason),
     .lane_end_separator(lane_end_separator),
