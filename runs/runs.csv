@@ -1,0 +1,4 @@
+run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
+01,,synthesis,167961,,,-1099,,,,,estimate at synthesis; units then synthesized alone
+02,,placement,175963,194775,30074,-605.6,-1393907,,,,first placement; tokenizer paths worst
+03,d5fc4a3,placement,148678,163155,25995,-171.2,-70804,,,,units reworked for size; drain and tokenizer paths worst
