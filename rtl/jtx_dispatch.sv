@@ -526,12 +526,34 @@ module jtx_dispatch
   scope_t incoming_scope [MATCHERS];
   logic [MATCHERS-1:0] incoming_last;
 
+  // results and slot requests come from the matchers at the far edge, so they are taken into
+  // flops before any logic here
+  logic [MATCHERS-1:0] result_arrived;
+  scope_t result_scope [MATCHERS];
+  logic [MATCHERS-1:0] slot_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_arrived <= '0;
+      slot_held <= '0;
+    end else begin
+      result_arrived <= result_valid;
+      slot_held <= slot_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MATCHERS; m++) begin
+      result_scope[m].state <= result_found[m] && result_descriptor[m].scalar_type == TYPE_MESSAGE
+                             ? SCOPE_KNOWN : SCOPE_UNKNOWN;
+      result_scope[m].schema <= result_descriptor[m].child;
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < MATCHERS; m++) begin
-      incoming_scope[m].state = result_found[m] && result_descriptor[m].scalar_type == TYPE_MESSAGE
-                              ? SCOPE_KNOWN : SCOPE_UNKNOWN;
-      incoming_scope[m].schema = result_descriptor[m].child;
-      incoming_last[m] = result_valid[m] && last_issue_matcher == 1'(m) && result_count[m] == last_issue_index;
+      incoming_scope[m] = result_scope[m];
+      incoming_last[m] = result_arrived[m] && last_issue_matcher == 1'(m) && result_count[m] == last_issue_index;
     end
   end
 
@@ -578,30 +600,56 @@ module jtx_dispatch
 
   assign group_done = lane_done[s_last_lane];
 
-  // key issue
+  // key issue, registered towards the matchers
   logic [1:0] slot_issue;
+  logic [MATCHERS-1:0] issue_now;
+  logic [MATCHERS-1:0] issue_null_next;
+  logic [MATCHERS-1:0][SCHEMA_BITS-1:0] issue_schema_next;
+  logic [MATCHERS-1:0] issue_slot;
 
   always_comb begin
-    issue_valid = '0;
-    issue_null = '0;
-    for (int m = 0; m < MATCHERS; m++) begin
-      issue_schema[m] = '0;
-      issue_name_hash[m] = '0;
-      issue_name[m] = '0;
-    end
-    // the data goes out whether or not the key issues, since a matcher takes it only when valid
+    issue_now = '0;
+    issue_null_next = '0;
+    issue_slot = '0;
+    for (int m = 0; m < MATCHERS; m++) issue_schema_next[m] = '0;
     for (int k = 0; k < 2; k++) begin
       logic m;
       scope_t scope;
       m = s_slot_matcher[k];
       scope = lane_scope[s_slot_lane[k]];
       slot_issue[k] = s_slot_present[k] && lane_done[s_slot_lane[k]];
-      issue_null[m] = s_key_bad[s_slot_lane[k]] || scope.state != SCOPE_KNOWN;
-      issue_schema[m] = scope.schema;
-      issue_name_hash[m] = s_slot_hash[k];
-      issue_name[m] = s_slot_name[k];
-      if (slot_issue[k]) issue_valid[m] = 1'b1;
+      issue_null_next[m] = s_key_bad[s_slot_lane[k]] || scope.state != SCOPE_KNOWN;
+      issue_schema_next[m] = scope.schema;
+      issue_slot[m] = 1'(k);
+      if (slot_issue[k]) issue_now[m] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid <= issue_now;
+    end
+  end
+
+  for (genvar m = 0; m < MATCHERS; m++) begin : g_issue
+    logic issue_clock;
+    logic null_key;
+    logic [SCHEMA_BITS-1:0] schema;
+    logic [15:0] name_hash;
+    logic [NAME_BITS-1:0] name;
+    jtx_clock_gate u_gate (.clk(clk), .enable(issue_now[m]), .test_enable(test_enable), .gated_clock(issue_clock));
+    always_ff @(posedge issue_clock) begin
+      null_key <= issue_null_next[m];
+      schema <= issue_schema_next[m];
+      name_hash <= s_slot_hash[issue_slot[m]];
+      name <= s_slot_name[issue_slot[m]];
+    end
+    assign issue_null[m] = null_key;
+    assign issue_schema[m] = schema;
+    assign issue_name_hash[m] = name_hash;
+    assign issue_name[m] = name;
   end
 
   // last issued key and its result
@@ -618,7 +666,7 @@ module jtx_dispatch
 
   always_comb begin
     for (int m = 0; m < MATCHERS; m++) begin
-      incoming_wait[m] = result_valid[m] && wait_matcher == 1'(m) && result_count[m] == wait_index;
+      incoming_wait[m] = result_arrived[m] && wait_matcher == 1'(m) && result_count[m] == wait_index;
     end
   end
 
@@ -637,8 +685,8 @@ module jtx_dispatch
       wait_active <= 1'b0;
     end else begin
       for (int m = 0; m < MATCHERS; m++) begin
-        issue_count[m] <= issue_count[m] + 4'(issue_valid[m]);
-        result_count[m] <= result_count[m] + 4'(result_valid[m]);
+        issue_count[m] <= issue_count[m] + 4'(issue_now[m]);
+        result_count[m] <= result_count[m] + 4'(result_arrived[m]);
       end
       if (any_issue) begin
         last_result_valid <= 1'b0;
@@ -965,7 +1013,7 @@ module jtx_dispatch
   end
 
   assign in_ready = !rst && (!s_valid || (last_pass && !wait_active)) && join_room && queue_room == '1
-                 && credit_room == '1 && slot_request == '0;
+                 && credit_room == '1 && slot_held == '0;
   assign accept = in_ready && in_valid[0];
 
   // the two key slots rely on it

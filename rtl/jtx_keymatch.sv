@@ -25,6 +25,27 @@ module jtx_keymatch
 
   localparam int NAME_BITS = 8 * TEXT_BYTES;
 
+  // the access is copied into local flops, since the ring node sits apart from this logic; the
+  // write data is held by the node until the done pulse and goes straight to the tables
+  logic access_valid_q;
+  logic access_write;
+  logic [3:0] access_table;
+  logic [15:0] access_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid_q <= 1'b0;
+    end else begin
+      access_valid_q <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write <= access.write;
+    access_table <= access.table_id;
+    access_address <= access.address;
+  end
+
   // access decode
   logic access_directory;
   logic access_keys;
@@ -33,10 +54,10 @@ module jtx_keymatch
   logic access_memory;
   logic access_bad;
 
-  assign access_directory = access.table_id == TABLE_DIRECTORY && access.address < 16'd256;
-  assign access_keys = access.table_id == TABLE_KEYS && access.address < 16'd512;
-  assign access_descriptors = access.table_id == TABLE_DESCRIPTORS && access.address < 16'd512;
-  assign access_stash = access.table_id == TABLE_STASH && access.address < 16'(STASH_ENTRIES);
+  assign access_directory = access_table == TABLE_DIRECTORY && access_address < 16'd256;
+  assign access_keys = access_table == TABLE_KEYS && access_address < 16'd512;
+  assign access_descriptors = access_table == TABLE_DESCRIPTORS && access_address < 16'd512;
+  assign access_stash = access_table == TABLE_STASH && access_address < 16'(STASH_ENTRIES);
   assign access_memory = access_directory || access_keys || access_descriptors;
   assign access_bad = !(access_memory || access_stash);
 
@@ -44,20 +65,23 @@ module jtx_keymatch
   logic access_busy;
   logic access_finished;
   logic access_ready;
+  logic take_directory;
+  logic take_table;
   logic take_memory;
   logic take_immediate;
+  logic directory_lookup;
+  logic table_lookup;
 
-  assign access_ready = access_valid && !access_busy && !access_finished;
+  assign access_ready = access_valid_q && !access_busy && !access_finished;
 
-  // a table access takes a cycle in which the dispatcher issues no key here, so the directory
-  // is free one cycle later and the key store and descriptors three cycles later
-  assign take_memory = slot_request && !issue_valid;
+  // a table access goes in a cycle in which no lookup uses that table; the slot request makes
+  // the dispatcher hold back keys until such a cycle comes
+  assign take_directory = access_ready && access_directory && !directory_lookup;
+  assign take_table = access_ready && (access_keys || access_descriptors) && !table_lookup;
+  assign take_memory = take_directory || take_table;
   assign take_immediate = access_ready && !access_memory;
 
-  logic [4:0] access_stage;
-  logic access_stage_directory;
-  logic access_stage_bank;
-  logic access_stage_keys;
+  logic [1:0] access_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,28 +91,23 @@ module jtx_keymatch
       access_done <= 1'b0;
       access_error <= 1'b0;
     end else begin
-      access_stage <= {access_stage[3:0], take_memory};
-      access_done <= take_immediate
-                  || (access_stage[2] && access_stage_directory)
-                  || (access_stage[4] && !access_stage_directory);
+      access_stage <= {access_stage[0], take_memory};
+      access_done <= take_immediate || access_stage[1];
       access_error <= take_immediate && access_bad;
       if (take_memory || take_immediate) begin
         access_busy <= 1'b1;
       end else if (access_done) begin
         access_busy <= 1'b0;
       end
-      // the port may drop its request with the done pulse or a cycle later
+      // the port drops its request a cycle after the done pulse, seen here a cycle later still
       if (access_done) begin
-        access_finished <= access_valid;
-      end else if (!access_valid) begin
+        access_finished <= access_valid_q;
+      end else if (!access_valid_q) begin
         access_finished <= 1'b0;
       end
     end
   end
 
-  // the request for a free lookup slot leaves from a register, since the dispatcher's ready
-  // goes on to the tokenizer; it rises a cycle after the access arrives, and the access held
-  // by the port is unchanged until its done pulse
   logic busy_next;
   logic finished_next;
 
@@ -101,8 +120,8 @@ module jtx_keymatch
     end
     finished_next = access_finished;
     if (access_done) begin
-      finished_next = access_valid;
-    end else if (!access_valid) begin
+      finished_next = access_valid_q;
+    end else if (!access_valid_q) begin
       finished_next = 1'b0;
     end
   end
@@ -111,28 +130,19 @@ module jtx_keymatch
     if (rst) begin
       slot_request <= 1'b0;
     end else begin
-      slot_request <= access_valid && access_memory && !busy_next && !finished_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_memory) begin
-      access_stage_directory <= access_directory;
-      access_stage_keys <= access_keys;
-      access_stage_bank <= access.address[8];
+      slot_request <= access_valid_q && access_memory && !busy_next && !finished_next;
     end
   end
 
   logic directory_access_now;
-  logic [1:0] table_access_now;
   logic [1:0] keys_access_now;
   logic [1:0] descriptors_access_now;
 
-  assign directory_access_now = access_stage[0] && access_stage_directory;
-  assign table_access_now[0] = access_stage[2] && !access_stage_directory && !access_stage_bank;
-  assign table_access_now[1] = access_stage[2] && !access_stage_directory && access_stage_bank;
-  assign keys_access_now = table_access_now & {2{access_stage_keys}};
-  assign descriptors_access_now = table_access_now & {2{!access_stage_keys}};
+  assign directory_access_now = take_directory;
+  assign keys_access_now[0] = take_table && access_keys && !access_address[8];
+  assign keys_access_now[1] = take_table && access_keys && access_address[8];
+  assign descriptors_access_now[0] = take_table && !access_keys && !access_address[8];
+  assign descriptors_access_now[1] = take_table && !access_keys && access_address[8];
 
   // issue register
   logic p0_valid;
@@ -163,13 +173,14 @@ module jtx_keymatch
   logic [7:0] directory_address;
   logic [63:0] directory_data;
 
-  assign directory_enable = (p0_valid && !p0_null) || directory_access_now;
-  assign directory_address = directory_access_now ? access.address[7:0] : hash[7:0];
+  assign directory_lookup = p0_valid && !p0_null;
+  assign directory_enable = directory_lookup || directory_access_now;
+  assign directory_address = directory_access_now ? access_address[7:0] : hash[7:0];
 
   jtx_sram_256x64 u_directory (
     .clk(clk),
     .enable(directory_enable),
-    .write(directory_access_now && access.write),
+    .write(directory_access_now && access_write),
     .address(directory_address),
     .write_data(access.data[63:0]),
     .read_data(directory_data)
@@ -197,14 +208,14 @@ module jtx_keymatch
   logic [KEY_INDEX_BITS-1:0] stash_index [STASH_ENTRIES];
   logic stash_write;
 
-  assign stash_write = take_immediate && access_stash && access.write;
+  assign stash_write = take_immediate && access_stash && access_write;
 
   for (genvar e = 0; e < STASH_ENTRIES; e++) begin : g_stash
     logic entry_clock;
     logic valid;
     logic [13:0] entry_hash;
     logic [KEY_INDEX_BITS-1:0] index;
-    jtx_clock_gate u_gate (.clk(clk), .enable(stash_write && access.address[4:0] == 5'(e)),
+    jtx_clock_gate u_gate (.clk(clk), .enable(stash_write && access_address[4:0] == 5'(e)),
                            .test_enable(test_enable), .gated_clock(entry_clock));
     always_ff @(posedge entry_clock) begin
       valid <= access.data[31];
@@ -272,13 +283,14 @@ module jtx_keymatch
   logic [NAME_BITS-1:0] key_data [2];
   logic [63:0] descriptor_data [2];
 
-  assign lookup_read = candidate & {2{p2_valid && !p2_null}};
+  assign table_lookup = p2_valid && !p2_null;
+  assign lookup_read = candidate & {2{table_lookup}};
 
   jtx_sram_256x128 u_keys0 (
     .clk(clk),
     .enable(lookup_read[0] || keys_access_now[0]),
-    .write(keys_access_now[0] && access.write),
-    .address(keys_access_now[0] ? access.address[7:0] : candidate_row[0]),
+    .write(keys_access_now[0] && access_write),
+    .address(keys_access_now[0] ? access_address[7:0] : candidate_row[0]),
     .write_data(access.data),
     .read_data(key_data[0])
   );
@@ -286,8 +298,8 @@ module jtx_keymatch
   jtx_sram_256x128 u_keys1 (
     .clk(clk),
     .enable(lookup_read[1] || keys_access_now[1]),
-    .write(keys_access_now[1] && access.write),
-    .address(keys_access_now[1] ? access.address[7:0] : candidate_row[1]),
+    .write(keys_access_now[1] && access_write),
+    .address(keys_access_now[1] ? access_address[7:0] : candidate_row[1]),
     .write_data(access.data),
     .read_data(key_data[1])
   );
@@ -295,8 +307,8 @@ module jtx_keymatch
   jtx_sram_256x64 u_descriptors0 (
     .clk(clk),
     .enable(lookup_read[0] || descriptors_access_now[0]),
-    .write(descriptors_access_now[0] && access.write),
-    .address(descriptors_access_now[0] ? access.address[7:0] : candidate_row[0]),
+    .write(descriptors_access_now[0] && access_write),
+    .address(descriptors_access_now[0] ? access_address[7:0] : candidate_row[0]),
     .write_data(access.data[63:0]),
     .read_data(descriptor_data[0])
   );
@@ -304,8 +316,8 @@ module jtx_keymatch
   jtx_sram_256x64 u_descriptors1 (
     .clk(clk),
     .enable(lookup_read[1] || descriptors_access_now[1]),
-    .write(descriptors_access_now[1] && access.write),
-    .address(descriptors_access_now[1] ? access.address[7:0] : candidate_row[1]),
+    .write(descriptors_access_now[1] && access_write),
+    .address(descriptors_access_now[1] ? access_address[7:0] : candidate_row[1]),
     .write_data(access.data[63:0]),
     .read_data(descriptor_data[1])
   );
@@ -380,33 +392,21 @@ module jtx_keymatch
     compare_descriptor.reserved_lo = '0;
   end
 
-  // compare register, then the flight register towards the join
-  logic compare_valid;
-  logic compare_found_q;
-  descriptor_t compare_descriptor_q;
-  logic compare_clock;
-  logic flight_clock;
+  // result register towards the join and the dispatcher
+  logic result_clock;
 
-  jtx_clock_gate u_gate_compare (.clk(clk), .enable(p4_valid), .test_enable(test_enable), .gated_clock(compare_clock));
-  jtx_clock_gate u_gate_flight (.clk(clk), .enable(compare_valid), .test_enable(test_enable), .gated_clock(flight_clock));
+  jtx_clock_gate u_gate_result (.clk(clk), .enable(p4_valid), .test_enable(test_enable), .gated_clock(result_clock));
 
-  always_ff @(posedge compare_clock) begin
-    compare_found_q <= compare_found;
-    compare_descriptor_q <= compare_descriptor;
-  end
-
-  always_ff @(posedge flight_clock) begin
-    result_found <= compare_found_q;
-    result_descriptor <= compare_descriptor_q;
+  always_ff @(posedge result_clock) begin
+    result_found <= compare_found;
+    result_descriptor <= compare_descriptor;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      compare_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      compare_valid <= p4_valid;
-      result_valid <= compare_valid;
+      result_valid <= p4_valid;
     end
   end
 
@@ -416,7 +416,7 @@ module jtx_keymatch
   always_comb begin
     stash_read_entry = '0;
     for (int e = 0; e < STASH_ENTRIES; e++) begin
-      if (access.address[4:0] == 5'(e)) begin
+      if (access_address[4:0] == 5'(e)) begin
         stash_read_entry = {stash_valid[e], 8'h00, stash_hash[e], stash_index[e]};
       end
     end
@@ -425,13 +425,13 @@ module jtx_keymatch
   always_ff @(posedge clk) begin
     if (take_immediate) begin
       access_read_data <= access_stash ? {96'h0, stash_read_entry} : '0;
-    end else if (access_stage[2] && access_stage_directory) begin
-      access_read_data <= {64'h0, directory_data};
-    end else if (access_stage[4] && !access_stage_directory) begin
-      if (access_stage_keys) begin
-        access_read_data <= key_data[access_stage_bank];
+    end else if (access_stage[1]) begin
+      if (access_directory) begin
+        access_read_data <= {64'h0, directory_data};
+      end else if (access_keys) begin
+        access_read_data <= key_data[access_address[8]];
       end else begin
-        access_read_data <= {64'h0, descriptor_data[access_stage_bank]};
+        access_read_data <= {64'h0, descriptor_data[access_address[8]]};
       end
     end
   end
