@@ -308,7 +308,60 @@ module jtx_item_select
   always_ff @(posedge load_clock)
     upcoming <= incoming;
 
-  // one-hot picks in each beat, then one or the other
+  // one-hot picks, worked out a cycle ahead from the next state and held in a register, so the
+  // lane fields are an and-or tree from flops; the spoiled event is picked at its rank like the rest
+  logic [32:0] select [ITEM_LANES];
+  logic [32:0] select_next [ITEM_LANES];
+  logic [32:0] current_pickable;
+  logic [32:0] upcoming_pickable;
+  logic [32:0] incoming_pickable;
+
+  // every compare is made from flops and the incoming beat, and the late advance, shift and load
+  // only steer the results
+  always_comb begin
+    logic [5:0] here;
+    logic [1:0] there;
+    logic       second;
+    logic       from_current;
+    logic       from_upcoming;
+    logic       from_incoming;
+    logic       held_upcoming;
+    logic       held_incoming;
+    logic       moved;
+    logic       held;
+    current_pickable = current.usable | current.spoiled;
+    upcoming_pickable = upcoming.usable | upcoming.spoiled;
+    incoming_pickable = incoming.usable | incoming.spoiled;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      here = cursor_next + 6'(k);
+      there = 2'(k) - remaining_next[1:0];
+      second = remaining_next <= 7'(k);
+      for (int s = 0; s < 33; s++) begin
+        from_current = current_pickable[s] & (current.rank[s] == here);
+        from_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == here);
+        from_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, there});
+        held_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == {4'd0, there});
+        if (second)
+          moved = load ? from_incoming : held_upcoming;
+        else
+          moved = shift ? from_upcoming : from_current;
+        held_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, offset[k]});
+        held = behind[k] & load ? held_incoming : select[k][s];
+        select_next[k][s] = advance ? moved : held;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < ITEM_LANES; k++)
+        select[k] <= '0;
+    end else if (advance | load) begin
+      for (int k = 0; k < ITEM_LANES; k++)
+        select[k] <= select_next[k];
+    end
+  end
+
   logic [ITEM_LANES-1:0] pick_valid;
   logic [ITEM_LANES-1:0] pick_second;
   logic [ITEM_LANES-1:0] pick_end;
@@ -324,32 +377,18 @@ module jtx_item_select
   logic [1:0]  pick_separator [ITEM_LANES];
 
   always_comb begin
-    logic [5:0] here;
-    logic [1:0] there;
-    logic       bad_here;
-    logic       bad_there;
     for (int k = 0; k < ITEM_LANES; k++) begin
       pick_second[k] = behind[k];
-      here = cursor[k];
-      there = offset[k];
-      bad_here = current.has_spoiled & (here == current.usable_total);
-      bad_there = upcoming.has_spoiled & ({4'd0, there} == upcoming.usable_total);
-      pick_bad[k] = pick_second[k] ? bad_there : bad_here;
+      pick[k] = select[k];
       if (pick_second[k]) begin
-        pick_valid[k] = upcoming_valid & ({5'd0, there} < upcoming.total);
+        pick_bad[k] = |(select[k] & upcoming.spoiled);
+        pick_valid[k] = upcoming_valid & ({5'd0, offset[k]} < upcoming.total);
         pick_end[k] = upcoming.last
-                    & ({4'd0, there} == upcoming.usable_total + {5'd0, upcoming.has_spoiled});
+                    & ({4'd0, offset[k]} == upcoming.usable_total + {5'd0, upcoming.has_spoiled});
       end else begin
+        pick_bad[k] = |(select[k] & current.spoiled);
         pick_valid[k] = 1'b1;
-        pick_end[k] = current.last & (here == current.usable_total + {5'd0, current.has_spoiled});
-      end
-      for (int s = 0; s < 33; s++) begin
-        if (pick_second[k])
-          pick[k][s] = (upcoming.usable[s] & (upcoming.rank[s] == {4'd0, there}))
-                     | (bad_there & upcoming.spoiled[s]);
-        else
-          pick[k][s] = (current.usable[s] & (current.rank[s] == here))
-                     | (bad_here & current.spoiled[s]);
+        pick_end[k] = current.last & (cursor[k] == current.usable_total + {5'd0, current.has_spoiled});
       end
     end
   end

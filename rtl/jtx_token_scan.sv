@@ -13,6 +13,8 @@ module jtx_token_scan
   input  logic [31:0] close_quote,
   input  logic [31:0] content,
   input  logic [31:0] scalar,
+  input  logic [31:0] scalar_start,
+  input  logic [31:0] scalar_end,
   input  logic [31:0] open_object,
   input  logic [31:0] close_object,
   input  logic [31:0] open_array,
@@ -104,15 +106,11 @@ module jtx_token_scan
   logic [5:0]  text_total;
 
   logic [31:0] position_valid;
-  logic [31:0] scalar_start;
-  logic [31:0] scalar_end;
   logic [31:0] bracket;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       position_valid[p] = ~last | (6'(p) < length);
-      scalar_start[p] = scalar[p] & (p == 0 ? ~scalar_before : ~scalar[p-1]);
-      scalar_end[p] = scalar[p] & (p == 31 ? last : ~scalar[p+1]);
     end
     bracket = open_object | close_object | open_array | close_array;
   end

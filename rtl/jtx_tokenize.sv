@@ -60,6 +60,8 @@ module jtx_tokenize
   logic [31:0] close_quote;
   logic [31:0] content;
   logic [31:0] scalar;
+  logic [31:0] scalar_start;
+  logic [31:0] scalar_end;
   logic [31:0] open_object;
   logic [31:0] close_object;
   logic [31:0] open_array;
@@ -95,6 +97,8 @@ module jtx_tokenize
     .close_quote(close_quote),
     .content(content),
     .scalar(scalar),
+    .scalar_start(scalar_start),
+    .scalar_end(scalar_end),
     .open_object(open_object),
     .close_object(close_object),
     .open_array(open_array),
@@ -146,6 +150,8 @@ module jtx_tokenize
     .close_quote(close_quote),
     .content(content),
     .scalar(scalar),
+    .scalar_start(scalar_start),
+    .scalar_end(scalar_end),
     .open_object(open_object),
     .close_object(close_object),
     .open_array(open_array),

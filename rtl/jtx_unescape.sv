@@ -23,6 +23,8 @@ module jtx_unescape (
   output logic [31:0]  close_quote,
   output logic [31:0]  content,
   output logic [31:0]  scalar,
+  output logic [31:0]  scalar_start,
+  output logic [31:0]  scalar_end,
   output logic [31:0]  open_object,
   output logic [31:0]  close_object,
   output logic [31:0]  open_array,
@@ -420,6 +422,18 @@ module jtx_unescape (
     separator_last = separator_class(colon_held[31], comma_held[31], double_held[31]);
   end
 
+  // number and literal bounds, with the run carried across beats
+  logic        scalar_tail;
+  logic [31:0] first_scalar_start;
+  logic [31:0] first_scalar_end;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      first_scalar_start[p] = first_scalar[p] & (p == 0 ? ~scalar_tail : ~first_scalar[(p+31) % 32]);
+      first_scalar_end[p] = first_scalar[p] & (p == 31 ? first_last : ~first_scalar[(p+1) % 32]);
+    end
+  end
+
   // output register
   logic second_load;
 
@@ -432,10 +446,12 @@ module jtx_unescape (
       colon_before <= 1'b0;
       comma_before <= 1'b0;
       double_before <= 1'b0;
+      scalar_tail <= 1'b0;
     end else begin
       if (first_ready)
         out_valid <= first_valid;
       if (second_load) begin
+        scalar_tail <= first_scalar[31] & ~first_last;
         colon_before <= colon_held[31] & ~first_last;
         comma_before <= comma_held[31] & ~first_last;
         double_before <= double_held[31] & ~first_last;
@@ -466,6 +482,8 @@ module jtx_unescape (
     close_quote <= first_close_quote;
     content <= first_content;
     scalar <= first_scalar;
+    scalar_start <= first_scalar_start;
+    scalar_end <= first_scalar_end;
     open_object <= first_open_object;
     close_object <= first_close_object;
     open_array <= first_open_array;
