@@ -3,7 +3,8 @@ module jtx_join
 #(
   parameter int ITEM_DEPTH = 24,
   parameter int TEXT_DEPTH = 12,
-  parameter int RESULT_DEPTH = 8
+  parameter int RESULT_DEPTH = 8,
+  parameter int NUMBER_DEPTH = 8
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -39,6 +40,7 @@ module jtx_join
   localparam int RESULT_BITS = $clog2(RESULT_DEPTH);
   localparam int TEXT_BITS = 8 * TEXT_BYTES;
   localparam int PAYLOAD_BITS = $bits(number_t);
+  localparam int NUMBER_BITS = $clog2(NUMBER_DEPTH);
 
   // an item without its text; only string pieces, ends and a message's opening object (its root
   // schema) carry text, which waits apart
@@ -67,6 +69,25 @@ module jtx_join
     logic repeated;
     logic [28:0] field;
   } result_t;
+
+  // a converted number as it waits here: the varint bytes less their continuation bits give the
+  // value, and the zigzag code follows from the value
+  typedef struct packed {
+    logic [63:0] value;
+    logic [3:0] varint_len;
+    logic [3:0] zigzag_len;
+    logic [3:0] fits;
+  } converted_t;
+
+  function automatic logic [79:0] varint_bytes(input logic [63:0] value, input logic [3:0] length);
+    logic [69:0] padded;
+    logic [79:0] bytes;
+    padded = {6'b0, value};
+    for (int k = 0; k < 10; k++) begin
+      bytes[8*k +: 8] = (4'(k) < length) ? {4'(k + 1) < length, padded[7*k +: 7]} : 8'h00;
+    end
+    return bytes;
+  endfunction
 
   function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row);
     return row == ROW_BITS'(ROWS - 1) ? '0 : row + 1'b1;
@@ -237,6 +258,62 @@ module jtx_join
     end
   end
 
+  // number buffers, one a converter; the converter holds a credit for every entry
+  number_t number_head [CONVERTERS];
+  logic [CONVERTERS-1:0] number_present;
+  logic [CONVERTERS-1:0] number_take;
+
+  for (genvar c = 0; c < CONVERTERS; c++) begin : g_number
+    logic [NUMBER_BITS-1:0] write_pointer;
+    logic [NUMBER_BITS-1:0] read_pointer;
+    logic [NUMBER_BITS:0] filled;
+    converted_t [NUMBER_DEPTH-1:0] numbers;
+    converted_t incoming;
+    converted_t head_entry;
+    logic [63:0] zigzag;
+
+    always_comb begin
+      for (int b = 0; b < 64; b++) incoming.value[b] = number[c].varint[8*(b/7) + b%7];
+      incoming.varint_len = number[c].varint_len;
+      incoming.zigzag_len = number[c].zigzag_len;
+      incoming.fits = {number[c].fits_i32, number[c].fits_u32, number[c].fits_i64, number[c].fits_u64};
+    end
+
+    for (genvar e = 0; e < NUMBER_DEPTH; e++) begin : g_entry
+      logic entry_clock;
+      converted_t value;
+      jtx_clock_gate u_gate (.clk(clk), .enable(number_valid[c] && write_pointer == NUMBER_BITS'(e)),
+                             .test_enable(test_enable), .gated_clock(entry_clock));
+      always_ff @(posedge entry_clock) value <= incoming;
+      assign numbers[e] = value;
+    end
+
+    assign head_entry = numbers[read_pointer];
+    assign zigzag = {head_entry.value[62:0], 1'b0} ^ {64{head_entry.value[63]}};
+    assign number_present[c] = filled != '0;
+
+    always_comb begin
+      number_head[c].varint = varint_bytes(head_entry.value, head_entry.varint_len);
+      number_head[c].varint_len = head_entry.varint_len;
+      number_head[c].zigzag = varint_bytes(zigzag, head_entry.zigzag_len);
+      number_head[c].zigzag_len = head_entry.zigzag_len;
+      {number_head[c].fits_i32, number_head[c].fits_u32, number_head[c].fits_i64, number_head[c].fits_u64}
+        = head_entry.fits;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        filled <= '0;
+      end else begin
+        write_pointer <= write_pointer + NUMBER_BITS'(number_valid[c]);
+        read_pointer <= read_pointer + NUMBER_BITS'(number_take[c]);
+        filled <= filled + (NUMBER_BITS+1)'(number_valid[c]) - (NUMBER_BITS+1)'(number_take[c]);
+      end
+    end
+  end
+
   // output lanes: each waits for its own result, one result a unit a cycle
   logic [JOIN_LANES-1:0] lane_valid;
   logic load;
@@ -252,7 +329,7 @@ module jtx_join
       logic unit;
       logic ready;
       {key, value, unit} = {control_head[j][3], control_head[j][2], control_head[j][0]};
-      ready = (!key || result_present[unit]) && (!value || number_valid[unit]);
+      ready = (!key || result_present[unit]) && (!value || number_present[unit]);
       // the second lane may not take a result from the unit that the first lane takes from
       if (j == 1 && ((key && control_head[0][3]) || (value && control_head[0][2])) && unit == control_head[0][0]) begin
         ready = 1'b0;
@@ -264,19 +341,21 @@ module jtx_join
 
   always_comb begin
     result_pop = '0;
-    number_pop = '0;
+    number_take = '0;
     for (int j = 0; j < JOIN_LANES; j++) begin
       if (load && lane_valid[j] && control_head[j][3]) result_pop[control_head[j][0]] = 1'b1;
-      if (load && lane_valid[j] && control_head[j][2]) number_pop[control_head[j][0]] = 1'b1;
+      if (load && lane_valid[j] && control_head[j][2]) number_take[control_head[j][0]] = 1'b1;
     end
   end
 
-  // the dispatcher counts the pops only as credits, so they go to it a cycle late
+  // the dispatcher and the converters count the pops only as credits, so they go out a cycle late
   always_ff @(posedge clk) begin
     if (rst) begin
       key_pop <= '0;
+      number_pop <= '0;
     end else begin
       key_pop <= result_pop;
+      number_pop <= number_take;
     end
   end
 
@@ -306,7 +385,7 @@ module jtx_join
       out_head[j] <= head[j];
       out_found[j] <= key && result_head[unit].found;
       out_payload[j] <= ({PAYLOAD_BITS{key}} & PAYLOAD_BITS'(descriptor))
-                      | ({PAYLOAD_BITS{value}} & number[unit])
+                      | ({PAYLOAD_BITS{value}} & number_head[unit])
                       | ({PAYLOAD_BITS{text}} & PAYLOAD_BITS'(text_head[j]));
     end
   end

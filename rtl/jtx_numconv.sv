@@ -1,7 +1,7 @@
 module jtx_numconv
   import jtx_pkg::*;
 #(
-  parameter int OUTPUT_DEPTH = 8
+  parameter int CREDITS = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -19,7 +19,6 @@ module jtx_numconv
 
   // magnitudes below 10^20 need 67 bits
   localparam int WIDTH = 67;
-  localparam int POINTER_BITS = $clog2(OUTPUT_DEPTH);
 
   function automatic logic [WIDTH-1:0] power_of_ten(input int exponent);
     logic [WIDTH-1:0] value;
@@ -59,23 +58,21 @@ module jtx_numconv
 
   logic accept;
   logic [3:0] occupancy;
-  logic pop;
   logic popped;
 
   assign accept = in_valid && in_ready;
-  assign pop = out_valid && out_ready;
 
-  // credit for the output buffer, so the pipeline never stalls; a pop is counted a cycle late
-  // to keep the join's decision out of this arithmetic
+  // every number holds a credit from its accept until the join pops it from its own buffer;
+  // the pop comes back as a registered pulse and is taken into a flop here first
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
       popped <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      popped <= pop;
+      popped <= out_ready;
       occupancy <= occupancy + 4'(accept) - 4'(popped);
-      in_ready <= (occupancy + 4'(accept) - 4'(popped)) < 4'(OUTPUT_DEPTH);
+      in_ready <= (occupancy + 4'(accept) - 4'(popped)) < 4'(CREDITS);
     end
   end
 
@@ -232,67 +229,34 @@ module jtx_numconv
     stage4_flags <= {fits_i32, fits_u32, fits_i64, fits_u64};
   end
 
-  // lengths and output buffer
-  logic [3:0] entry_varint_length;
-  logic [3:0] entry_zigzag_length;
+  // encodings into the output register, one number a cycle at most
+  logic [3:0] varint_length_next;
+  logic [3:0] zigzag_length_next;
+  logic [63:0] value;
+  logic [63:0] zigzag;
+  logic output_clock;
 
-  assign entry_varint_length = stage4_negative ? 4'd10 : varint_length(stage4_base);
-  assign entry_zigzag_length = varint_length({stage4_base[62:0], stage4_negative});
+  assign value = stage4_base ^ {64{stage4_negative}};
+  assign zigzag = {stage4_base[62:0], stage4_negative};
+  assign varint_length_next = stage4_negative ? 4'd10 : varint_length(stage4_base);
+  assign zigzag_length_next = varint_length(zigzag);
 
-  typedef struct packed {
-    logic [63:0] base;
-    logic negative;
-    logic [3:0] flags;
-    logic [3:0] varint_length;
-    logic [3:0] zigzag_length;
-  } entry_t;
+  jtx_clock_gate u_gate_out (.clk(clk), .enable(stage4_valid), .test_enable(test_enable), .gated_clock(output_clock));
 
-  entry_t [OUTPUT_DEPTH-1:0] buffer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0] count;
-
-  for (genvar e = 0; e < OUTPUT_DEPTH; e++) begin : g_entry
-    logic entry_clock;
-    logic entry_write;
-    entry_t stored;
-    assign entry_write = stage4_valid && write_pointer == POINTER_BITS'(e);
-    jtx_clock_gate u_gate (.clk(clk), .enable(entry_write), .test_enable(test_enable), .gated_clock(entry_clock));
-    always_ff @(posedge entry_clock) begin
-      stored <= '{base: stage4_base, negative: stage4_negative, flags: stage4_flags,
-                  varint_length: entry_varint_length, zigzag_length: entry_zigzag_length};
-    end
-    assign buffer[e] = stored;
+  always_ff @(posedge output_clock) begin
+    out_number.varint <= varint_bytes(value, varint_length_next);
+    out_number.varint_len <= varint_length_next;
+    out_number.zigzag <= varint_bytes(zigzag, zigzag_length_next);
+    out_number.zigzag_len <= zigzag_length_next;
+    {out_number.fits_i32, out_number.fits_u32, out_number.fits_i64, out_number.fits_u64} <= stage4_flags;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      out_valid <= 1'b0;
     end else begin
-      if (stage4_valid) write_pointer <= write_pointer + 1'b1;
-      if (pop) read_pointer <= read_pointer + 1'b1;
-      count <= count + (POINTER_BITS+1)'(stage4_valid) - (POINTER_BITS+1)'(pop);
+      out_valid <= stage4_valid;
     end
-  end
-
-  // output encodings
-  entry_t head;
-  logic [63:0] head_value;
-  logic [63:0] head_zigzag;
-
-  assign head = buffer[read_pointer];
-  assign head_value = head.base ^ {64{head.negative}};
-  assign head_zigzag = {head.base[62:0], head.negative};
-  assign out_valid = count != '0;
-
-  always_comb begin
-    out_number.varint = varint_bytes(head_value, head.varint_length);
-    out_number.varint_len = head.varint_length;
-    out_number.zigzag = varint_bytes(head_zigzag, head.zigzag_length);
-    out_number.zigzag_len = head.zigzag_length;
-    {out_number.fits_i32, out_number.fits_u32, out_number.fits_i64, out_number.fits_u64} = head.flags;
   end
 
 endmodule
