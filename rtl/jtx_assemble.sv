@@ -393,14 +393,11 @@ module jtx_assemble
 
   assign key = item.key;
 
-  // owners are compared with the open level's schema in every entry, ahead of the head select
+  // every entry's owner against the open level's schema, registered from the
+  // schemas that the level can take at the step (see g_owner)
   logic [QUEUE_DEPTH-1:0] owner_match;
   logic owner_ok;
   logic second_owner_ok;
-
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_owner
-    assign owner_match[e] = queue[e].key.owner == top.schema;
-  end
 
   assign owner_ok = (owner_match & head_select) != '0;
   assign second_owner_ok = (owner_match & second_select) != '0;
@@ -1165,6 +1162,37 @@ module jtx_assemble
       stored <= second;
 
     assign levels[e] = stored;
+  end
+
+  // owner matches for the next step, compared with each schema that the top
+  // level can hold after this step and picked by the level move, so the
+  // compare is off the step's own path
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_owner
+    logic [SCHEMA_BITS-1:0] owner_next;
+    logic same_top;
+    logic same_second;
+    logic same_pushed;
+
+    always_comb begin
+      owner_next = queue[e].key.owner;
+      if (in_ready && (lane_push[0] || lane_push[1]) && queue_tail == QUEUE_BITS'(e))
+        owner_next = lane_push[0] ? incoming[0].key.owner : incoming[1].key.owner;
+      else if (in_ready && lane_push[0] && lane_push[1] && tail_second == QUEUE_BITS'(e))
+        owner_next = incoming[1].key.owner;
+    end
+
+    assign same_top = owner_next == top.schema;
+    assign same_second = owner_next == second.schema;
+    assign same_pushed = owner_next == pushed.schema;
+
+    always_ff @(posedge clk) begin
+      if (!level_move)
+        owner_match[e] <= same_top;
+      else if (push)
+        owner_match[e] <= same_pushed;
+      else
+        owner_match[e] <= same_second;
+    end
   end
 
   // open arrays: the innermost in a register, outer ones in an array
