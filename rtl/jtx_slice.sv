@@ -97,6 +97,7 @@ module jtx_slice
   jtx_tokenize u_tokenize (
     .clk         (clk_core),
     .rst         (rst_core),
+    .test_enable (scan_en),
     .beat_data   (beat_data),
     .beat_keep   (input_beat[287:256]),
     .beat_last   (input_beat[288]),
