@@ -145,13 +145,19 @@ early: $(PLACED_DEF)
 FORCE:
 
 # reference model and generated cases
-.PHONY: check-model cases bench bench-sim signoff-bench signoff-mutants ci
+.PHONY: check-model cases lint bench bench-sim signoff-bench signoff-mutants ci
 check-model:
 	cd model && $(PYTHON) test_model.py
 
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 	git diff --exit-code --stat tests/cases
+
+# lint of the RTL: a port left open, an implicit net or a net with two drivers stops the build
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-LATCH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND \
+	  -Wno-WIDTHTRUNC -Wno-CMPCONST -Werror-PINMISSING -Werror-IMPLICIT -Werror-MULTIDRIVEN -Werror-UNDRIVEN \
+	  --top-module jtx_slice $(RTL) models/ICGx1_ASAP7_75t_R.v $(filter models/fake%,$(wildcard models/*.v))
 
 # top-level testbench: every run must end in BENCH PASS
 BENCH_DIR := build/bench
@@ -183,5 +189,5 @@ signoff-mutants: kit
 	signoff run signoff/jtx_slice.toml --only mutants --out build/signoff/mutants
 
 # continuous integration: checks of the sources, the flow through placement and the early sign-off
-ci: check-model check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
+ci: check-model lint check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
   place check-floorplan check-floorplan-selftest early
