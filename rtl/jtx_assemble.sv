@@ -466,6 +466,7 @@ module jtx_assemble
   logic [4:0] first_len;
   logic [4:0] second_len;
   logic [4:0] first_at;
+  logic [5:0] end_at;
   logic [5:0] count;
   logic patch;
   patch_t patch_entry;
@@ -564,6 +565,19 @@ module jtx_assemble
   assign tagged_value_encoded = encoded + 15'(7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) +
                                               7'(second_count));
   assign single_value_encoded = encoded + 15'(single_value_count) + 15'(string_prefix);
+
+  // line ends in the buffer word for each kind of step
+  logic [5:0] pair_end;
+  logic [5:0] single_value_end;
+  logic [5:0] single_end;
+  logic [5:0] tagged_value_end;
+  logic [5:0] tagged_end;
+
+  assign pair_end = 6'(write_offset[4:0]) + pair_count;
+  assign single_value_end = 6'(write_offset[4:0]) + 6'(single_value_count);
+  assign single_end = 6'(write_offset[4:0]) + 6'(item.len);
+  assign tagged_value_end = 6'(write_offset[4:0]) + 6'(tagged_value_count);
+  assign tagged_end = 6'(write_offset[4:0]) + tagged_count;
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
   assign in_object = depth != 6'd0 && top.kind == LEVEL_OBJECT;
@@ -815,10 +829,13 @@ module jtx_assemble
         patch_entry.data = varint_of(string_total);
       end
     end
-    if (string_open || in_packed)
+    if (string_open || in_packed) begin
       count = (pair_pieces || pair_elements) ? pair_count : pair_value ? 6'(single_value_count) : 6'(item.len);
-    else
+      end_at = (pair_pieces || pair_elements) ? pair_end : pair_value ? single_value_end : single_end;
+    end else begin
       count = (pair_value || pair_string) ? 6'(tagged_value_count) : tagged_count;
+      end_at = (pair_value || pair_string) ? tagged_value_end : tagged_end;
+    end
 
     // escapes
     if (field_escape) begin
@@ -1308,7 +1325,7 @@ module jtx_assemble
   logic [3:0] record_register_detail;
   logic [15:0] record_register_number;
   logic [15:0] record_register_start;
-  logic [15:0] record_length;
+  logic [15:0] record_register_stop;
   logic writer_idle;
 
   always_ff @(posedge clk) begin
@@ -1329,7 +1346,7 @@ module jtx_assemble
 
   always_ff @(posedge clk) begin
     step_offset <= write_offset;
-    step_end <= 6'(write_offset[4:0]) + count;
+    step_end <= end_at;
     for (int j = 0; j < 32; j++)
       step_start[j] <= j >= write_offset[4:0];
     for (int b = 0; b < 16; b++)
@@ -1350,12 +1367,13 @@ module jtx_assemble
     record_register_detail <= record_detail;
     record_register_number <= message_number;
     record_register_start <= record_start;
-    record_length <= record_stop - record_start;
+    record_register_stop <= record_stop;
   end
 
+  // the length is taken after the record register, off the step's path
   assign record_valid = record_register_valid;
   assign record_data = {record_register_kind, record_register_detail, record_register_number,
-                        4'd0, record_register_start, 4'd0, record_length};
+                        4'd0, record_register_start, 4'd0, 16'(record_register_stop - record_register_start)};
 
   jtx_rob_writer #(
     .PATCH_DEPTH (PATCH_DEPTH)
