@@ -29,7 +29,8 @@ module jtx_drain (
   typedef struct packed {
     logic [14:0] start;
     logic [5:0] end_byte;
-    logic [9:0] last_chunk;
+    logic [9:0] before_last;
+    logic single;
     logic empty;
     logic [15:0] head;
   } message_t;
@@ -41,29 +42,32 @@ module jtx_drain (
     logic [1:0] quarter;
   } tag_t;
 
-  // finished messages, two entries: the issue side reads ahead, the walk frees an entry at its last chunk
+  // finished messages, two entries: the issue side reads ahead, the front register frees an entry at its last chunk
 
   message_t messages [2];
   logic write_index;
   logic issue_index;
-  logic walk_index;
+  logic front_index;
   logic [1:0] stored;
   logic [1:0] waiting;
   logic message_take;
   logic issue_done;
-  logic walk_done;
+  logic front_done;
   logic [1:0] stored_next;
   logic [14:0] message_last_byte;
+  logic [14:0] message_before_last;
 
   assign message_take = message_valid && message_ready;
-  assign stored_next = stored + message_take - walk_done;
+  assign stored_next = stored + message_take - front_done;
   assign message_last_byte = message_end - 15'd1;
+  assign message_before_last = message_end - 15'd33;
 
   always_ff @(posedge clk) begin
     if (message_take) begin
       messages[write_index].start <= message_start;
       messages[write_index].end_byte <= {1'b0, message_last_byte[4:0]} + 6'd1;
-      messages[write_index].last_chunk <= message_last_byte[14:5];
+      messages[write_index].before_last <= message_before_last[14:5];
+      messages[write_index].single <= message_start == message_end || message_start[14:5] == message_last_byte[14:5];
       messages[write_index].empty <= message_start == message_end;
       messages[write_index].head <= message_head;
     end
@@ -73,7 +77,7 @@ module jtx_drain (
     if (rst) begin
       write_index <= 1'b0;
       issue_index <= 1'b0;
-      walk_index <= 1'b0;
+      front_index <= 1'b0;
       stored <= 2'd0;
       waiting <= 2'd0;
       message_ready <= 1'b0;
@@ -82,23 +86,25 @@ module jtx_drain (
         write_index <= !write_index;
       if (issue_done)
         issue_index <= !issue_index;
-      if (walk_done)
-        walk_index <= !walk_index;
+      if (front_done)
+        front_index <= !front_index;
       stored <= stored_next;
       waiting <= waiting + message_take - issue_done;
       message_ready <= stored_next != 2'd2;
     end
   end
 
-  // read issue: one 32-byte chunk (four banks of one row) a cycle, at most TAGS chunks ahead of the walk.
-  // the banks' own output registers hold the chunks until the walk loads them. that is safe because messages
+  // read issue: one 32-byte chunk (four banks of one row) a cycle, at most TAGS chunks ahead of the front register.
+  // the banks' own output registers hold the chunks until the front register takes them. that is safe because messages
   // are contiguous, so the chunks in flight are consecutive and each has a quarter of its own, except where
   // one message ends and the next begins in the same chunk, which is read twice from an unchanged row.
 
   message_t issuing;
   logic started;
   logic [9:0] chunk;
+  logic chunk_last;
   logic [9:0] chunk_now;
+  logic last_now;
   logic issue;
   logic [2:0] tag_count;
   tag_t tags [TAGS];
@@ -107,11 +113,12 @@ module jtx_drain (
 
   assign issuing = messages[issue_index];
   assign chunk_now = started ? chunk : issuing.start[14:5];
+  assign last_now = started ? chunk_last : issuing.single;
   assign issue = waiting != 2'd0 && tag_count != 3'(TAGS);
-  assign issue_done = issue && (issuing.empty || chunk_now == issuing.last_chunk);
+  assign issue_done = issue && last_now;
 
   assign issue_tag.first = !started;
-  assign issue_tag.last = issuing.empty || chunk_now == issuing.last_chunk;
+  assign issue_tag.last = last_now;
   assign issue_tag.empty = issuing.empty;
   assign issue_tag.quarter = chunk_now[1:0];
 
@@ -123,8 +130,10 @@ module jtx_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (issue)
+    if (issue) begin
       chunk <= chunk_now + 10'd1;
+      chunk_last <= chunk_now == issuing.before_last;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -147,7 +156,6 @@ module jtx_drain (
   logic issued_twice;
   logic [2:0] arrived;
   logic head_here;
-  logic next_here_load;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
@@ -173,40 +181,94 @@ module jtx_drain (
   end
 
   assign head_here = arrived != 3'd0;
-  assign next_here_load = arrived > 3'd1;
 
-  // slot walk: the chunk in the walk register loses the padding and link of one slot a cycle.
-  // the bytes below slot_at + 4 move up by the two or three dropped bytes, so later slots keep their
-  // positions and the chunk's live bytes run from low upward. a slot that runs past the chunk leaves its
-  // last bytes to the next chunk as carry_low, and a second length byte that lands in the next chunk's
-  // byte 0 is moved to byte 2 as that chunk loads.
+  // front register: the head chunk is copied out of its bank registers with the facts that its load needs,
+  // so that the walk selects and counts only from flops. the bank registers of the next chunk stay behind
+  // it for a slot that runs past the front chunk.
 
-  logic [255:0] walk_data;
-  logic walk_valid;
-  logic walk_done_chunk;
-  logic walk_last;
-  logic [5:0] walk_low;
-  logic [5:0] walk_count;
-  logic [9:0] base;
-  logic [9:0] next_base;
-  logic [15:0] pointer;
-  logic [1:0] carry_low;
-  logic carry_patch;
-  logic merge;
+  logic front_valid;
+  logic [255:0] front_data;
+  logic front_first;
+  logic front_last;
+  logic front_empty;
+  logic [5:0] front_low;
+  logic [5:0] front_high;
+  logic [9:0] front_base;
+  logic [15:0] front_head;
+  logic front_head_here;
+  logic front_take;
+  logic walk_take;
 
   message_t walking;
   tag_t head_tag;
-  logic iterate;
-  logic free;
-  logic [9:0] current_base;
-  logic [15:0] current_pointer;
-  logic [1:0] current_quarter;
-  logic [1:0] next_quarter;
-  logic next_here;
   logic [255:0] quarter_data;
+  logic [23:0] head_bytes;
+
+  assign walking = messages[front_index];
+  assign head_tag = tags[0];
+  assign quarter_data = rob_read_data[256*head_tag.quarter +: 256];
+  assign head_bytes = quarter_data[23:0];
+  assign front_take = head_here && (!front_valid || walk_take);
+  assign load = front_take;
+  assign front_done = front_take && head_tag.last;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      front_valid <= 1'b0;
+    else if (front_take)
+      front_valid <= 1'b1;
+    else if (walk_take)
+      front_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_take) begin
+      front_data <= quarter_data;
+      front_first <= head_tag.first;
+      front_last <= head_tag.last;
+      front_empty <= head_tag.empty;
+      front_low <= head_tag.first ? {1'b0, walking.start[4:0]} : 6'd0;
+      front_high <= head_tag.last ? walking.end_byte : 6'd32;
+      front_base <= head_tag.first ? walking.start[14:5] : front_base + 10'd1;
+      front_head <= {!walking.head[15], walking.head[14:0]};
+      front_head_here <= walking.head[15] && walking.head[14:5] == walking.start[14:5];
+    end
+  end
+
+  // slot walk: the chunk in the walk register loses the link of one slot a cycle, and its padding byte one
+  // cycle later. the bytes below slot_at + 4 move up by two, so later slots keep their positions and the
+  // chunk's live bytes run from low upward. a short length leaves its padding byte pending at slot_at + 3,
+  // and the next cut or the merge moves the bytes below it up by one more, so that the length bit never
+  // steers the data. counts are kept as if every padding byte were gone. a slot that runs past the chunk
+  // leaves its last bytes to the next chunk as carry_low, and a second length byte that lands in the next
+  // chunk's byte 0 is moved to byte 2 as that chunk loads.
+  // iterate is held in its own register. while it is set the pointer lies in the walk chunk.
+
+  logic [255:0] walk_data;
+  logic walk_valid;
+  logic iterate;
+  logic walk_last;
+  logic [5:0] walk_low;
+  logic [5:0] walk_high;
+  logic [5:0] walk_count;
+  logic [9:0] base;
+  logic [15:0] pointer;
+  logic [1:0] carry_low;
+  logic carry_patch;
+  logic pad_pending;
+  logic [4:0] pad_at;
+  logic merge;
+
+  logic free;
+  logic [255:0] front_patched;
+  logic [9:0] current_base;
+  logic [15:0] front_pointer;
+  logic [15:0] current_pointer;
+  logic [4:0] front_slot;
+  logic next_here;
   logic [255:0] source;
-  logic [23:0] next_bytes;
-  logic [279:0] window;
+  logic [279:0] walk_window;
+  logic [279:0] front_window;
   logic here;
   logic [4:0] slot_at;
   logic long_length;
@@ -215,58 +277,95 @@ module jtx_drain (
   logic hold_window;
   logic step;
   logic cut;
+  logic [5:0] load_low;
   logic [5:0] low_now;
   logic [5:0] high_now;
+  logic [5:0] count_now;
+  logic [5:0] low_two;
+  logic [5:0] low_three;
+  logic [5:0] count_two;
+  logic [5:0] count_three;
+  logic [5:0] split_one;
+  logic [5:0] split_two;
+  logic [5:0] slot_one;
+  logic [5:0] slot_two;
+  logic short_split;
   logic [5:0] low_next;
   logic [5:0] high_next;
+  logic [5:0] count_next;
+  logic pad_fix;
   logic [255:0] shifted;
 
-  assign walking = messages[walk_index];
-  assign head_tag = tags[0];
-  assign iterate = walk_valid && !walk_done_chunk;
   assign free = !walk_valid || merge;
 
-  assign current_base = iterate ? base : (head_tag.first ? walking.start[14:5] : next_base);
-  assign current_pointer = (!iterate && head_tag.first) ? {!walking.head[15], walking.head[14:0]} : pointer;
-  assign current_quarter = iterate ? base[1:0] : head_tag.quarter;
-  assign next_quarter = current_quarter + 2'd1;
-  assign next_here = iterate ? head_here : next_here_load;
-
   always_comb begin
-    quarter_data = rob_read_data[256*head_tag.quarter +: 256];
+    front_patched = front_data;
     if (carry_patch)
-      quarter_data[23:16] = quarter_data[7:0];
+      front_patched[23:16] = front_data[7:0];
   end
 
-  assign source = iterate ? walk_data : quarter_data;
-  assign next_bytes = rob_read_data[256*next_quarter +: 24];
-  assign window = {next_bytes, source};
+  assign front_pointer = front_first ? front_head : pointer;
+  assign front_slot = front_pointer[4:0];
+  assign current_base = iterate ? base : front_base;
+  assign current_pointer = iterate ? pointer : front_pointer;
+  assign next_here = iterate ? front_valid : head_here;
 
-  assign here = (iterate || (head_here && !head_tag.empty)) && !current_pointer[15] &&
-                current_pointer[14:5] == current_base;
+  assign source = iterate ? walk_data : front_patched;
+  assign walk_window = {front_data[23:0], walk_data};
+  assign front_window = {head_bytes, front_patched};
+
+  assign here = iterate || (front_valid && !front_empty &&
+                            (front_first ? front_head_here : !pointer[15] && pointer[14:5] == front_base));
   assign slot_at = current_pointer[4:0];
-  assign long_length = source[8*slot_at + 7];
-  assign link = window[8*slot_at + 16 +: 16];
+  assign long_length = iterate ? walk_data[8*pointer[4:0] + 7] : front_patched[8*front_slot + 7];
+  assign link = iterate ? walk_window[8*pointer[4:0] + 16 +: 16] : front_window[8*front_slot + 16 +: 16];
   assign straddle = slot_at > 5'd28;
   assign hold_window = here && straddle && !next_here;
-  assign load = !iterate && head_here && free && !hold_window;
-  assign step = iterate ? !hold_window : load;
+  assign walk_take = !iterate && front_valid && free && !hold_window;
+  assign step = iterate ? !hold_window : walk_take;
   assign cut = here && !straddle;
 
-  assign low_now = iterate ? walk_low : (head_tag.first ? {1'b0, walking.start[4:0]} : {4'd0, carry_low});
-  assign high_now = iterate ? walk_low + walk_count : (head_tag.last ? walking.end_byte : 6'd32);
-  assign low_next = cut ? low_now + (long_length ? 6'd2 : 6'd3) : low_now;
-  assign high_next = (here && straddle) ? ((slot_at == 5'd31 && long_length) ? 6'd32 :
-                                           {1'b0, slot_at} + (long_length ? 6'd2 : 6'd1)) : high_now;
+  // byte counts: every sum is formed beside the byte selects, and the length bit only picks among them
+  assign load_low = front_first ? front_low : {4'd0, carry_low};
+  assign low_now = iterate ? walk_low : load_low;
+  assign high_now = iterate ? walk_high : front_high;
+  assign count_now = iterate ? walk_count : front_high - load_low;
+  assign low_two = low_now + 6'd2;
+  assign low_three = low_now + 6'd3;
+  assign count_two = iterate ? walk_count - 6'd2 : front_high - load_low - 6'd2;
+  assign count_three = iterate ? walk_count - 6'd3 : front_high - load_low - 6'd3;
+  assign slot_one = {1'b0, slot_at} + 6'd1;
+  assign slot_two = {1'b0, slot_at} + 6'd2;
+  assign split_one = slot_one - low_now;
+  assign split_two = slot_two - low_now;
+  assign short_split = !long_length || slot_at == 5'd31;
+
+  always_comb begin
+    if (cut) begin
+      low_next = long_length ? low_two : low_three;
+      high_next = high_now;
+      count_next = long_length ? count_two : count_three;
+    end else if (here && straddle) begin
+      low_next = low_now;
+      high_next = short_split ? slot_one : slot_two;
+      count_next = short_split ? split_one : split_two;
+    end else begin
+      low_next = low_now;
+      high_next = high_now;
+      count_next = count_now;
+    end
+  end
+
+  assign pad_fix = iterate && pad_pending;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       shifted[8*i +: 8] = source[8*i +: 8];
       if (cut && i < slot_at + 4) begin
-        if (long_length)
-          shifted[8*i +: 8] = (i >= 2) ? source[8*(i-2) +: 8] : 8'h00;
-        else
+        if (pad_fix && i - 2 <= pad_at)
           shifted[8*i +: 8] = (i >= 3) ? source[8*(i-3) +: 8] : 8'h00;
+        else
+          shifted[8*i +: 8] = (i >= 2) ? source[8*(i-2) +: 8] : 8'h00;
       end
     end
   end
@@ -274,47 +373,53 @@ module jtx_drain (
   always_ff @(posedge clk) begin
     if (step) begin
       walk_data <= shifted;
-      walk_low <= head_tag.empty && !iterate ? 6'd0 : low_next;
-      walk_count <= head_tag.empty && !iterate ? 6'd0 : high_next - low_next;
+      walk_low <= front_empty && !iterate ? 6'd0 : low_next;
+      walk_high <= front_empty && !iterate ? 6'd0 : high_next;
+      walk_count <= front_empty && !iterate ? 6'd0 : count_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_valid <= 1'b0;
+      iterate <= 1'b0;
       carry_patch <= 1'b0;
       free_offset <= 15'd0;
     end else begin
-      if (load)
+      if (walk_take)
         walk_valid <= 1'b1;
       else if (merge)
         walk_valid <= 1'b0;
-      if (load && !head_tag.empty)
+      if (step)
+        iterate <= here && !link[15] && link[14:5] == current_base;
+      if (walk_take && !front_empty)
         free_offset <= {current_base, 5'd0} + {9'd0, high_now};
       if (step && here && straddle)
         carry_patch <= slot_at == 5'd31 && long_length;
-      else if (load)
+      else if (walk_take)
         carry_patch <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      walk_last <= head_tag.last;
-      base <= current_base;
-      next_base <= current_base + 10'd1;
+    if (walk_take) begin
+      walk_last <= front_last;
+      base <= front_base;
     end
-    if (step) begin
-      walk_done_chunk <= !(here && !link[15] && link[14:5] == current_base);
+    if (step)
       pointer <= here ? link : current_pointer;
+    if (step && cut) begin
+      pad_pending <= !long_length;
+      pad_at <= slot_at + 5'd3;
+    end else if (walk_take) begin
+      pad_pending <= 1'b0;
     end
     if (step && here && straddle)
       carry_low <= (slot_at == 5'd31 && long_length) ? 2'd2 : 2'(slot_at - 5'd28);
-    else if (load)
+    else if (walk_take)
       carry_low <= 2'd0;
   end
 
-  assign walk_done = load && head_tag.last;
 
   // staging: 64 bytes, of which the low 32 are the output beat. a chunk's live bytes are rotated to the
   // fill position and written above the fill; a beat leaves only once a byte beyond it is known or the
@@ -327,6 +432,7 @@ module jtx_drain (
   logic [6:0] fill_after;
   logic room;
   logic [4:0] turn;
+  logic [255:0] settled;
   logic [7:0] turned [32];
   logic [6:0] fill_next;
   logic complete_next;
@@ -336,14 +442,16 @@ module jtx_drain (
   assign pop = out_valid && out_ready;
   assign fill_after = pop ? (out_last ? 7'd0 : fill - 7'd32) : fill;
   assign room = !complete && (fill <= 7'd32 || pop);
-  assign merge = walk_valid && walk_done_chunk && room;
+  assign merge = walk_valid && !iterate && room;
   assign turn = fill[4:0] - walk_low[4:0];
   assign fill_next = fill_after + (merge ? {1'b0, walk_count} : 7'd0);
   assign complete_next = (complete && !(pop && out_last)) || (merge && walk_last);
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      turned[i] = walk_data[8*((i - turn) & 31) +: 8];
+      settled[8*i +: 8] = (pad_pending && i <= pad_at) ? ((i >= 1) ? walk_data[8*(i-1) +: 8] : 8'h00) : walk_data[8*i +: 8];
+    for (int i = 0; i < 32; i++)
+      turned[i] = settled[8*((i - turn) & 31) +: 8];
     for (int q = 0; q < 96; q++)
       span[q] = q >= fill && q < fill + walk_count;
     for (int p = 0; p < 64; p++)
@@ -378,7 +486,7 @@ module jtx_drain (
         out_keep[j] <= fill_next > 7'(j);
       packet_out <= pop && out_last;
       output_bytes <= pop ? (out_last ? fill[5:0] : 6'd32) : 6'd0;
-      idle <= !message_take && stored == 2'd0 && tag_count == 3'd0 && !walk_valid && fill == 7'd0 && !complete &&
+      idle <= !message_take && stored == 2'd0 && tag_count == 3'd0 && !front_valid && !walk_valid && fill == 7'd0 && !complete &&
               !out_valid;
     end
   end
