@@ -151,7 +151,10 @@ Clocking
 ``clk_core`` is one tree from its pin in the middle of the north edge. The macros' clock pins hang
 on the register tree rather than on a tree of their own, so the buffer's inputs launch from flops
 on the macros' own leaf nets, which saves hold buffers. Clock gates (``jtx_clock_gate``, an ICG
-whose test enable is ``scan_en``) sit on the matcher, converter, stack and drain registers.
+whose test enable is ``scan_en``) sit on the wide pipeline registers of the classifier and
+tokenizer, the dispatcher's scope map, the join's buffers, the matcher and converter registers and
+the assembler's queue and stack. A gated register needs no hold multiplexer, which saves about a
+cell for every bit that is loaded only now and then.
 
 The only crossings are the resets and the ring. Each reset pin enters a two-flop synchronizer in
 its domain that synchronizes assertion as well as release, so every flop has a synchronous reset
