@@ -31,8 +31,10 @@ module jtx_drain (
     logic [5:0] end_byte;
     logic [9:0] before_last;
     logic single;
+    logic pair;
     logic empty;
     logic [15:0] head;
+    logic head_first;
   } message_t;
 
   typedef struct packed {
@@ -68,8 +70,10 @@ module jtx_drain (
       messages[write_index].end_byte <= {1'b0, message_last_byte[4:0]} + 6'd1;
       messages[write_index].before_last <= message_before_last[14:5];
       messages[write_index].single <= message_start == message_end || message_start[14:5] == message_last_byte[14:5];
+      messages[write_index].pair <= message_start[14:5] == message_before_last[14:5];
       messages[write_index].empty <= message_start == message_end;
       messages[write_index].head <= message_head;
+      messages[write_index].head_first <= message_head[15] && message_head[14:5] == message_start[14:5];
     end
   end
 
@@ -109,7 +113,7 @@ module jtx_drain (
   logic [2:0] tag_count;
   tag_t tags [TAGS];
   tag_t issue_tag;
-  logic load;
+  logic front_take;
 
   assign issuing = messages[issue_index];
   assign chunk_now = started ? chunk : issuing.start[14:5];
@@ -132,7 +136,7 @@ module jtx_drain (
   always_ff @(posedge clk) begin
     if (issue) begin
       chunk <= chunk_now + 10'd1;
-      chunk_last <= chunk_now == issuing.before_last;
+      chunk_last <= started ? chunk == issuing.before_last : issuing.pair;
     end
   end
 
@@ -159,9 +163,9 @@ module jtx_drain (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
-      if (issue && (load ? tag_count == 3'(i + 1) : tag_count == 3'(i)))
+      if (issue && (front_take ? tag_count == 3'(i + 1) : tag_count == 3'(i)))
         tags[i] <= issue_tag;
-      else if (load && i < TAGS - 1)
+      else if (front_take && i < TAGS - 1)
         tags[i] <= tags[(i + 1) % TAGS];
     end
   end
@@ -173,10 +177,10 @@ module jtx_drain (
       issued_twice <= 1'b0;
       arrived <= 3'd0;
     end else begin
-      tag_count <= tag_count + issue - load;
+      tag_count <= tag_count + issue - front_take;
       issued_once <= issue;
       issued_twice <= issued_once;
-      arrived <= arrived + issued_twice - load;
+      arrived <= arrived + issued_twice - front_take;
     end
   end
 
@@ -196,20 +200,18 @@ module jtx_drain (
   logic [9:0] front_base;
   logic [15:0] front_head;
   logic front_head_here;
-  logic front_take;
   logic walk_take;
 
-  message_t walking;
+  message_t entering;
   tag_t head_tag;
   logic [255:0] quarter_data;
   logic [23:0] head_bytes;
 
-  assign walking = messages[front_index];
+  assign entering = messages[front_index];
   assign head_tag = tags[0];
   assign quarter_data = rob_read_data[256*head_tag.quarter +: 256];
   assign head_bytes = quarter_data[23:0];
   assign front_take = head_here && (!front_valid || walk_take);
-  assign load = front_take;
   assign front_done = front_take && head_tag.last;
 
   always_ff @(posedge clk) begin
@@ -227,11 +229,11 @@ module jtx_drain (
       front_first <= head_tag.first;
       front_last <= head_tag.last;
       front_empty <= head_tag.empty;
-      front_low <= head_tag.first ? {1'b0, walking.start[4:0]} : 6'd0;
-      front_high <= head_tag.last ? walking.end_byte : 6'd32;
-      front_base <= head_tag.first ? walking.start[14:5] : front_base + 10'd1;
-      front_head <= {!walking.head[15], walking.head[14:0]};
-      front_head_here <= walking.head[15] && walking.head[14:5] == walking.start[14:5];
+      front_low <= head_tag.first ? {1'b0, entering.start[4:0]} : 6'd0;
+      front_high <= head_tag.last ? entering.end_byte : 6'd32;
+      front_base <= head_tag.first ? entering.start[14:5] : front_base + 10'd1;
+      front_head <= {!entering.head[15], entering.head[14:0]};
+      front_head_here <= entering.head_first;
     end
   end
 
@@ -258,13 +260,13 @@ module jtx_drain (
   logic pad_pending;
   logic [4:0] pad_at;
   logic merge;
+  logic [6:0] fill;
 
   logic free;
   logic [255:0] front_patched;
   logic [9:0] current_base;
   logic [15:0] front_pointer;
   logic [15:0] current_pointer;
-  logic [4:0] front_slot;
   logic next_here;
   logic [255:0] source;
   logic [279:0] walk_window;
@@ -272,7 +274,11 @@ module jtx_drain (
   logic here;
   logic [4:0] slot_at;
   logic long_length;
+  logic [15:0] link_walk;
+  logic [15:0] link_head;
+  logic [15:0] link_chain;
   logic [15:0] link;
+  logic link_stays;
   logic straddle;
   logic hold_window;
   logic step;
@@ -293,6 +299,10 @@ module jtx_drain (
   logic [5:0] low_next;
   logic [5:0] high_next;
   logic [5:0] count_next;
+  logic [4:0] turn;
+  logic [4:0] message_position;
+  logic [4:0] turn_now;
+  logic [4:0] turn_next;
   logic pad_fix;
   logic [255:0] shifted;
 
@@ -305,7 +315,6 @@ module jtx_drain (
   end
 
   assign front_pointer = front_first ? front_head : pointer;
-  assign front_slot = front_pointer[4:0];
   assign current_base = iterate ? base : front_base;
   assign current_pointer = iterate ? pointer : front_pointer;
   assign next_here = iterate ? front_valid : head_here;
@@ -317,8 +326,16 @@ module jtx_drain (
   assign here = iterate || (front_valid && !front_empty &&
                             (front_first ? front_head_here : !pointer[15] && pointer[14:5] == front_base));
   assign slot_at = current_pointer[4:0];
-  assign long_length = iterate ? walk_data[8*pointer[4:0] + 7] : front_patched[8*front_slot + 7];
-  assign link = iterate ? walk_window[8*pointer[4:0] + 16 +: 16] : front_window[8*front_slot + 16 +: 16];
+  // each link is picked by a flop, and its chunk compared, before the three are merged
+  assign long_length = iterate ? walk_data[8*pointer[4:0] + 7] :
+                       (front_first ? front_patched[8*front_head[4:0] + 7] : front_patched[8*pointer[4:0] + 7]);
+  assign link_walk = walk_window[8*pointer[4:0] + 16 +: 16];
+  assign link_head = front_window[8*front_head[4:0] + 16 +: 16];
+  assign link_chain = front_window[8*pointer[4:0] + 16 +: 16];
+  assign link = iterate ? link_walk : (front_first ? link_head : link_chain);
+  assign link_stays = iterate ? !link_walk[15] && link_walk[14:5] == base :
+                      here && (front_first ? !link_head[15] && link_head[14:5] == front_base :
+                                             !link_chain[15] && link_chain[14:5] == front_base);
   assign straddle = slot_at > 5'd28;
   assign hold_window = here && straddle && !next_here;
   assign walk_take = !iterate && front_valid && free && !hold_window;
@@ -356,6 +373,12 @@ module jtx_drain (
     end
   end
 
+  // rotation of the chunk into the staging, fill - low at its merge, kept beside low. until the merge the fill
+  // changes only by whole beats, or to 0 at the end of a message, where the next chunk is a first one.
+  assign message_position = front_first ? 5'd0 : (merge ? fill[4:0] + walk_count[4:0] : fill[4:0]);
+  assign turn_now = iterate ? turn : message_position - load_low[4:0];
+  assign turn_next = cut ? (long_length ? turn_now - 5'd2 : turn_now - 5'd3) : turn_now;
+
   assign pad_fix = iterate && pad_pending;
 
   always_comb begin
@@ -376,6 +399,7 @@ module jtx_drain (
       walk_low <= front_empty && !iterate ? 6'd0 : low_next;
       walk_high <= front_empty && !iterate ? 6'd0 : high_next;
       walk_count <= front_empty && !iterate ? 6'd0 : count_next;
+      turn <= turn_next;
     end
   end
 
@@ -391,7 +415,7 @@ module jtx_drain (
       else if (merge)
         walk_valid <= 1'b0;
       if (step)
-        iterate <= here && !link[15] && link[14:5] == current_base;
+        iterate <= link_stays;
       if (walk_take && !front_empty)
         free_offset <= {current_base, 5'd0} + {9'd0, high_now};
       if (step && here && straddle)
@@ -426,12 +450,10 @@ module jtx_drain (
   // message is complete, so that the last beat of a message always carries the last flag.
 
   logic [7:0] staging [64];
-  logic [6:0] fill;
   logic complete;
   logic pop;
   logic [6:0] fill_after;
   logic room;
-  logic [4:0] turn;
   logic [255:0] settled;
   logic [7:0] turned [32];
   logic [6:0] fill_next;
@@ -443,7 +465,6 @@ module jtx_drain (
   assign fill_after = pop ? (out_last ? 7'd0 : fill - 7'd32) : fill;
   assign room = !complete && (fill <= 7'd32 || pop);
   assign merge = walk_valid && !iterate && room;
-  assign turn = fill[4:0] - walk_low[4:0];
   assign fill_next = fill_after + (merge ? {1'b0, walk_count} : 7'd0);
   assign complete_next = (complete && !(pop && out_last)) || (merge && walk_last);
 
