@@ -368,22 +368,27 @@ module jtx_dispatch
   logic [5:0] depth;
   scope_t deep [4];
 
-  always_comb begin
+  // rows of the four banks below the window, kept beside the depth
+  function automatic logic [11:0] bank_rows(input logic [5:0] level);
     logic [5:0] lowest;
-    scope_t bank_read [4];
-    lowest = depth - 6'd8;
+    logic [11:0] rows;
+    lowest = level - 6'd8;
     for (int b = 0; b < 4; b++) begin
       logic [1:0] offset;
       logic [5:0] address;
       offset = 2'(b) - lowest[1:0];
       address = lowest + 6'(offset);
-      bank_read[b] = stack[b][address[4:2]];
+      rows[3*b +: 3] = address[4:2];
     end
-    for (int k = 0; k < 4; k++) begin
-      logic [5:0] address;
-      address = depth - 6'(k + 5);
-      deep[k] = bank_read[address[1:0]];
-    end
+    return rows;
+  endfunction
+
+  logic [11:0] deep_rows;
+
+  always_comb begin
+    scope_t bank_read [4];
+    for (int b = 0; b < 4; b++) bank_read[b] = stack[b][deep_rows[3*b +: 3]];
+    for (int k = 0; k < 4; k++) deep[k] = bank_read[2'(depth[1:0] - 2'(k + 1))];
   end
 
   // scope map
@@ -416,10 +421,30 @@ module jtx_dispatch
   logic [ITEM_LANES-1:0] lanes_left;
 
   always_comb begin
-    pass_end = s_last_lane;
+    for (int i = 0; i < ITEM_LANES; i++) lanes_left[i] = 3'(i) >= s_cursor;
+  end
+
+  // the end of the next pass is worked out a cycle ahead, from the new group at accept or from
+  // the lanes after this pass's end, so the map lookup starts from a register
+  logic [1:0] first_pass_end;
+  logic [1:0] next_pass_end;
+
+  always_comb begin
+    first_pass_end = group_last_lane;
+    next_pass_end = s_last_lane;
     for (int i = ITEM_LANES - 1; i >= 0; i--) begin
-      lanes_left[i] = 3'(i) >= s_cursor;
-      if (s_link[i] && lanes_left[i] && 2'(i) < s_last_lane) pass_end = 2'(i);
+      if (lane_link[i] && 2'(i) < group_last_lane) first_pass_end = 2'(i);
+      if (s_link[i] && 2'(i) > pass_end && 2'(i) < s_last_lane) next_pass_end = 2'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_end <= '0;
+    end else if (accept) begin
+      pass_end <= first_pass_end;
+    end else if (lane_done[pass_end]) begin
+      pass_end <= next_pass_end;
     end
   end
 
@@ -745,9 +770,11 @@ module jtx_dispatch
       s_valid <= 1'b0;
       s_cursor <= '0;
       depth <= '0;
+      deep_rows <= bank_rows('0);
     end else begin
       if (group_done) begin
         depth <= base_depth + 6'(s_level) - 6'(BASE_LEVEL);
+        deep_rows <= bank_rows(base_depth + 6'(s_level) - 6'(BASE_LEVEL));
       end
       if (accept) begin
         s_valid <= 1'b1;
@@ -784,6 +811,10 @@ module jtx_dispatch
   logic [ITEM_LANES-1:0] store_valid;
   logic [4:0] store_address [ITEM_LANES];
   scope_t store_value [ITEM_LANES];
+  scope_t store_kept [ITEM_LANES];
+  logic [ITEM_LANES-1:0] store_link;
+  logic store_hit;
+  logic [SCHEMA_BITS-1:0] store_schema;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -799,8 +830,20 @@ module jtx_dispatch
       address = base_depth + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
       if (group_done) begin
         store_address[i] <= address[4:0];
-        store_value[i] <= lane_is_link[i] ? link_value : kept_value[i];
+        store_kept[i] <= lane_is_link[i] ? link_fallback : kept_value[i];
+        store_link[i] <= lane_is_link[i] && link_lookup;
       end
+    end
+    if (group_done) begin
+      store_hit <= map_hit;
+      store_schema <= map_schema;
+    end
+  end
+
+  // the map's answer is applied on the way into the banks, a cycle after it was found
+  always_comb begin
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      store_value[i] = store_link[i] && store_hit ? '{state: SCOPE_KNOWN, schema: store_schema} : store_kept[i];
     end
   end
 
