@@ -408,6 +408,7 @@ module jtx_assemble
   logic [15:0] skip_start;
 
   logic string_open;
+  logic packed_empty;
   logic [14:0] string_len;
   logic [14:0] string_slot;
 
@@ -1057,10 +1058,10 @@ module jtx_assemble
   logic [127:0] second_bytes;
 
   always_comb begin
-    logic [31:0] tag_bits;
+    logic [34:0] tag_bits;
     token_t wide;
     wide = queue[queue_second];
-    tag_bits = {wide.key.field, 3'b000};
+    tag_bits = {3'd0, wide.key.field, 3'b000};
     second_bytes = next.payload;
     if (next.keyed && (next.kind == ITEM_NUM || next.kind == ITEM_TRUE || next.kind == ITEM_FALSE)) begin
       second_bytes = next.payload << (8 * next.key.tag_len);
@@ -1073,8 +1074,6 @@ module jtx_assemble
   // state registers
 
   // a packed array that has no element yet closes by rewinding its tag and slot
-  logic packed_empty;
-
   always_ff @(posedge clk) begin
     if (rst)
       packed_empty <= 1'b0;
