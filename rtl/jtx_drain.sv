@@ -44,9 +44,11 @@ module jtx_drain (
     logic [1:0] quarter;
   } tag_t;
 
-  // finished messages, two entries: the issue side reads ahead, the front register frees an entry at its last chunk
+  // finished messages, two entries: the issue side reads ahead, the front register frees an entry at its
+  // last chunk. a message that finds the issue side idle is issued straight from the input as it is stored.
 
   message_t messages [2];
+  message_t incoming;
   logic write_index;
   logic issue_index;
   logic front_index;
@@ -61,20 +63,22 @@ module jtx_drain (
 
   assign message_take = message_valid && message_ready;
   assign stored_next = stored + message_take - front_done;
+
   assign message_last_byte = message_end - 15'd1;
   assign message_before_last = message_end - 15'd33;
 
+  assign incoming.start = message_start;
+  assign incoming.end_byte = {1'b0, message_last_byte[4:0]} + 6'd1;
+  assign incoming.before_last = message_before_last[14:5];
+  assign incoming.empty = message_start == message_end;
+  assign incoming.single = incoming.empty || message_start[14:5] == message_last_byte[14:5];
+  assign incoming.pair = message_start[14:5] == message_before_last[14:5];
+  assign incoming.head = message_head;
+  assign incoming.head_first = message_head[15] && message_head[14:5] == message_start[14:5];
+
   always_ff @(posedge clk) begin
-    if (message_take) begin
-      messages[write_index].start <= message_start;
-      messages[write_index].end_byte <= {1'b0, message_last_byte[4:0]} + 6'd1;
-      messages[write_index].before_last <= message_before_last[14:5];
-      messages[write_index].single <= message_start == message_end || message_start[14:5] == message_last_byte[14:5];
-      messages[write_index].pair <= message_start[14:5] == message_before_last[14:5];
-      messages[write_index].empty <= message_start == message_end;
-      messages[write_index].head <= message_head;
-      messages[write_index].head_first <= message_head[15] && message_head[14:5] == message_start[14:5];
-    end
+    if (message_take)
+      messages[write_index] <= incoming;
   end
 
   always_ff @(posedge clk) begin
@@ -98,12 +102,17 @@ module jtx_drain (
     end
   end
 
-  // read issue: one 32-byte chunk (four banks of one row) a cycle, at most TAGS chunks ahead of the front register.
-  // the banks' own output registers hold the chunks until the front register takes them. that is safe because messages
-  // are contiguous, so the chunks in flight are consecutive and each has a quarter of its own, except where
-  // one message ends and the next begins in the same chunk, which is read twice from an unchanged row.
+  // read issue: one 32-byte chunk (four banks of one row) a cycle, at most TAGS chunks ahead of the front
+  // register. the banks' own output registers hold the chunks until the front register takes them. that is
+  // safe because messages are contiguous, so the chunks in flight are consecutive and each has a quarter of
+  // its own, except where one message ends and the next begins in the same chunk, which is read twice from
+  // an unchanged row.
 
   message_t issuing;
+  logic bypass;
+  logic closing;
+  logic closing_empty;
+  logic pair_pending;
   logic started;
   logic [9:0] chunk;
   logic chunk_last;
@@ -115,28 +124,42 @@ module jtx_drain (
   tag_t issue_tag;
   logic front_take;
 
-  assign issuing = messages[issue_index];
+  // a message issued straight from the input counts as done only in the next cycle, which also sets the last
+  // and empty flags of its tag, and its second chunk takes the last flag from the stored message. so the
+  // input's compares reach no more than the closing flags.
+  assign bypass = waiting == 2'd0;
+  assign issuing = bypass ? incoming : messages[issue_index];
   assign chunk_now = started ? chunk : issuing.start[14:5];
-  assign last_now = started ? chunk_last : issuing.single;
-  assign issue = waiting != 2'd0 && tag_count != 3'(TAGS);
-  assign issue_done = issue && last_now;
+  assign last_now = started ? (pair_pending ? messages[issue_index].pair : chunk_last) :
+                    !bypass && messages[issue_index].single;
+  assign issue = (bypass ? message_take : !closing) && tag_count != 3'(TAGS);
+  assign issue_done = closing || (issue && !bypass && last_now);
 
   assign issue_tag.first = !started;
   assign issue_tag.last = last_now;
-  assign issue_tag.empty = issuing.empty;
+  assign issue_tag.empty = !bypass && messages[issue_index].empty;
   assign issue_tag.quarter = chunk_now[1:0];
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       started <= 1'b0;
-    else if (issue)
-      started <= !issue_done;
+      closing <= 1'b0;
+      closing_empty <= 1'b0;
+    end else begin
+      if (issue_done)
+        started <= 1'b0;
+      else if (issue)
+        started <= 1'b1;
+      closing <= issue && bypass && incoming.single;
+      closing_empty <= issue && bypass && incoming.empty;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      chunk <= chunk_now + 10'd1;
-      chunk_last <= started ? chunk == issuing.before_last : issuing.pair;
+      chunk <= started ? chunk + 10'd1 : issuing.start[14:5] + 10'd1;
+      chunk_last <= started ? chunk == messages[issue_index].before_last : messages[issue_index].pair;
+      pair_pending <= bypass;
     end
   end
 
@@ -163,10 +186,18 @@ module jtx_drain (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
-      if (issue && (front_take ? tag_count == 3'(i + 1) : tag_count == 3'(i)))
+      if (issue && (front_take ? tag_count == 3'(i + 1) : tag_count == 3'(i))) begin
         tags[i] <= issue_tag;
-      else if (front_take && i < TAGS - 1)
+      end else if (front_take && i < TAGS - 1) begin
         tags[i] <= tags[(i + 1) % TAGS];
+        if (closing && tag_count == 3'(i + 2)) begin
+          tags[i].last <= 1'b1;
+          tags[i].empty <= closing_empty;
+        end
+      end else if (closing && tag_count == 3'(i + 1)) begin
+        tags[i].last <= 1'b1;
+        tags[i].empty <= closing_empty;
+      end
     end
   end
 
@@ -205,12 +236,15 @@ module jtx_drain (
   message_t entering;
   tag_t head_tag;
   logic [255:0] quarter_data;
+  logic [1:0] head_quarter;
   logic [23:0] head_bytes;
 
   assign entering = messages[front_index];
   assign head_tag = tags[0];
   assign quarter_data = rob_read_data[256*head_tag.quarter +: 256];
-  assign head_bytes = quarter_data[23:0];
+  // a slot runs past the front chunk only into its successor, so the quarter comes from the front's own base
+  assign head_quarter = front_base[1:0] + 2'd1;
+  assign head_bytes = rob_read_data[256*head_quarter +: 24];
   assign front_take = head_here && (!front_valid || walk_take);
   assign front_done = front_take && head_tag.last;
 
@@ -224,8 +258,9 @@ module jtx_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (front_take) begin
+    if (!front_valid || walk_take)
       front_data <= quarter_data;
+    if (front_take) begin
       front_first <= head_tag.first;
       front_last <= head_tag.last;
       front_empty <= head_tag.empty;
@@ -253,12 +288,17 @@ module jtx_drain (
   logic [5:0] walk_low;
   logic [5:0] walk_high;
   logic [5:0] walk_count;
+  logic walk_long;
+  logic [5:0] walk_low_pair [2];
+  logic [5:0] walk_high_pair [2];
+  logic [5:0] walk_count_pair [2];
+  logic [4:0] turn_pair [2];
   logic [9:0] base;
   logic [15:0] pointer;
   logic [1:0] carry_low;
   logic carry_patch;
   logic pad_pending;
-  logic [4:0] pad_at;
+  logic [31:0] pad_below;
   logic merge;
   logic [6:0] fill;
 
@@ -295,14 +335,19 @@ module jtx_drain (
   logic [5:0] split_two;
   logic [5:0] slot_one;
   logic [5:0] slot_two;
-  logic short_split;
-  logic [5:0] low_next;
-  logic [5:0] high_next;
-  logic [5:0] count_next;
+  logic [5:0] low_long;
+  logic [5:0] low_short;
+  logic [5:0] high_long;
+  logic [5:0] high_short;
+  logic [5:0] count_long;
+  logic [5:0] count_short;
   logic [4:0] turn;
-  logic [4:0] message_position;
-  logic [4:0] turn_now;
-  logic [4:0] turn_next;
+  logic [5:0] load_two;
+  logic [5:0] load_three;
+  logic [4:0] fill_count;
+  logic [4:0] turn_load [3];
+  logic [4:0] turn_long;
+  logic [4:0] turn_short;
   logic pad_fix;
   logic [255:0] shifted;
 
@@ -355,29 +400,51 @@ module jtx_drain (
   assign slot_two = {1'b0, slot_at} + 6'd2;
   assign split_one = slot_one - low_now;
   assign split_two = slot_two - low_now;
-  assign short_split = !long_length || slot_at == 5'd31;
 
   always_comb begin
+    low_long = low_now;
+    low_short = low_now;
+    high_long = high_now;
+    high_short = high_now;
+    count_long = count_now;
+    count_short = count_now;
     if (cut) begin
-      low_next = long_length ? low_two : low_three;
-      high_next = high_now;
-      count_next = long_length ? count_two : count_three;
+      low_long = low_two;
+      low_short = low_three;
+      count_long = count_two;
+      count_short = count_three;
     end else if (here && straddle) begin
-      low_next = low_now;
-      high_next = short_split ? slot_one : slot_two;
-      count_next = short_split ? split_one : split_two;
-    end else begin
-      low_next = low_now;
-      high_next = high_now;
-      count_next = count_now;
+      high_long = slot_at == 5'd31 ? slot_one : slot_two;
+      high_short = slot_one;
+      count_long = slot_at == 5'd31 ? split_one : split_two;
+      count_short = split_one;
     end
   end
 
+  // both outcomes are registered and the length bit picks between them a cycle later, so that the length
+  // bit ends its path at a flop
+  assign walk_low = walk_low_pair[walk_long];
+  assign walk_high = walk_high_pair[walk_long];
+  assign walk_count = walk_count_pair[walk_long];
+  assign turn = turn_pair[walk_long];
+
   // rotation of the chunk into the staging, fill - low at its merge, kept beside low. until the merge the fill
   // changes only by whole beats, or to 0 at the end of a message, where the next chunk is a first one.
-  assign message_position = front_first ? 5'd0 : (merge ? fill[4:0] + walk_count[4:0] : fill[4:0]);
-  assign turn_now = iterate ? turn : message_position - load_low[4:0];
-  assign turn_next = cut ? (long_length ? turn_now - 5'd2 : turn_now - 5'd3) : turn_now;
+  // a loading chunk's rotation is formed for each low it can leave with, and for a merge in the same cycle.
+  assign load_two = load_low + 6'd2;
+  assign load_three = load_low + 6'd3;
+  assign fill_count = fill[4:0] + walk_count[4:0];
+
+  always_comb begin
+    logic [4:0] position;
+    position = front_first ? 5'd0 : (merge ? fill_count : fill[4:0]);
+    turn_load[0] = position - load_low[4:0];
+    turn_load[1] = position - load_two[4:0];
+    turn_load[2] = position - load_three[4:0];
+  end
+
+  assign turn_long = iterate ? (cut ? turn - 5'd2 : turn) : (cut ? turn_load[1] : turn_load[0]);
+  assign turn_short = iterate ? (cut ? turn - 5'd3 : turn) : (cut ? turn_load[2] : turn_load[0]);
 
   assign pad_fix = iterate && pad_pending;
 
@@ -385,7 +452,7 @@ module jtx_drain (
     for (int i = 0; i < 32; i++) begin
       shifted[8*i +: 8] = source[8*i +: 8];
       if (cut && i < slot_at + 4) begin
-        if (pad_fix && i - 2 <= pad_at)
+        if (pad_fix && i >= 2 && pad_below[(i - 2) % 32])
           shifted[8*i +: 8] = (i >= 3) ? source[8*(i-3) +: 8] : 8'h00;
         else
           shifted[8*i +: 8] = (i >= 2) ? source[8*(i-2) +: 8] : 8'h00;
@@ -394,12 +461,18 @@ module jtx_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (step || !walk_valid)
       walk_data <= shifted;
-      walk_low <= front_empty && !iterate ? 6'd0 : low_next;
-      walk_high <= front_empty && !iterate ? 6'd0 : high_next;
-      walk_count <= front_empty && !iterate ? 6'd0 : count_next;
-      turn <= turn_next;
+    if (step) begin
+      walk_long <= here && long_length;
+      walk_low_pair[1] <= front_empty && !iterate ? 6'd0 : low_long;
+      walk_low_pair[0] <= front_empty && !iterate ? 6'd0 : low_short;
+      walk_high_pair[1] <= front_empty && !iterate ? 6'd0 : high_long;
+      walk_high_pair[0] <= front_empty && !iterate ? 6'd0 : high_short;
+      walk_count_pair[1] <= front_empty && !iterate ? 6'd0 : count_long;
+      walk_count_pair[0] <= front_empty && !iterate ? 6'd0 : count_short;
+      turn_pair[1] <= turn_long;
+      turn_pair[0] <= turn_short;
     end
   end
 
@@ -434,7 +507,8 @@ module jtx_drain (
       pointer <= here ? link : current_pointer;
     if (step && cut) begin
       pad_pending <= !long_length;
-      pad_at <= slot_at + 5'd3;
+      for (int i = 0; i < 32; i++)
+        pad_below[i] <= (i <= slot_at + 3);
     end else if (walk_take) begin
       pad_pending <= 1'b0;
     end
@@ -447,36 +521,59 @@ module jtx_drain (
 
   // staging: 64 bytes, of which the low 32 are the output beat. a chunk's live bytes are rotated to the
   // fill position and written above the fill; a beat leaves only once a byte beyond it is known or the
-  // message is complete, so that the last beat of a message always carries the last flag.
+  // message is complete, so that the last beat of a message always carries the last flag. a merge writes
+  // every byte above the fill, because the bytes past its own end are rewritten before they leave, or leave
+  // with their keep bits low.
 
   logic [7:0] staging [64];
   logic complete;
   logic pop;
   logic [6:0] fill_after;
   logic room;
+  logic fill_small;
   logic [255:0] settled;
   logic [7:0] turned [32];
+  logic [6:0] fill_sum;
+  logic [6:0] fill_sum_less;
+  logic [31:0] keep_hold;
+  logic [31:0] keep_pop;
+  logic [31:0] keep_sum;
+  logic [31:0] keep_sum_less;
   logic [6:0] fill_next;
   logic complete_next;
-  logic [95:0] span;
+  logic [95:0] above;
   logic [63:0] write;
 
   assign pop = out_valid && out_ready;
   assign fill_after = pop ? (out_last ? 7'd0 : fill - 7'd32) : fill;
-  assign room = !complete && (fill <= 7'd32 || pop);
+  // a fill over 32 always has a beat offered, so its ready alone tells whether the beat leaves
+  assign room = !complete && (fill_small || out_ready);
   assign merge = walk_valid && !iterate && room;
-  assign fill_next = fill_after + (merge ? {1'b0, walk_count} : 7'd0);
+  assign fill_sum = fill + {1'b0, walk_count};
+  assign fill_sum_less = fill + {1'b0, walk_count} - 7'd32;
+  assign fill_next = merge ? (pop ? fill_sum_less : fill_sum) : fill_after;
   assign complete_next = (complete && !(pop && out_last)) || (merge && walk_last);
+
+  // byte enables of the last beat for each way the fill can move, picked by the merge and the pop
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      keep_hold[j] = fill > 7'(j);
+      keep_pop[j] = fill > 7'(j + 32);
+      keep_sum[j] = fill_sum > 7'(j);
+      keep_sum_less[j] = fill_sum_less > 7'(j);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      settled[8*i +: 8] = (pad_pending && i <= pad_at) ? ((i >= 1) ? walk_data[8*(i-1) +: 8] : 8'h00) : walk_data[8*i +: 8];
+      settled[8*i +: 8] = (pad_pending && pad_below[i]) ? ((i >= 1) ? walk_data[8*(i-1) +: 8] : 8'h00) :
+                          walk_data[8*i +: 8];
     for (int i = 0; i < 32; i++)
       turned[i] = settled[8*((i - turn) & 31) +: 8];
     for (int q = 0; q < 96; q++)
-      span[q] = q >= fill && q < fill + walk_count;
+      above[q] = q >= fill;
     for (int p = 0; p < 64; p++)
-      write[p] = merge && (pop ? span[p+32] : span[p]);
+      write[p] = merge && (pop ? above[p+32] : above[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -491,6 +588,7 @@ module jtx_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= 7'd0;
+      fill_small <= 1'b1;
       complete <= 1'b0;
       out_valid <= 1'b0;
       out_last <= 1'b0;
@@ -500,15 +598,15 @@ module jtx_drain (
       idle <= 1'b1;
     end else begin
       fill <= fill_next;
+      fill_small <= fill_next <= 7'd32;
       complete <= complete_next;
       out_valid <= fill_next > 7'd32 || complete_next;
       out_last <= complete_next && fill_next <= 7'd32;
-      for (int j = 0; j < 32; j++)
-        out_keep[j] <= fill_next > 7'(j);
+      out_keep <= merge ? (pop ? keep_sum_less : keep_sum) : (pop ? (out_last ? 32'd0 : keep_pop) : keep_hold);
       packet_out <= pop && out_last;
       output_bytes <= pop ? (out_last ? fill[5:0] : 6'd32) : 6'd0;
-      idle <= !message_take && stored == 2'd0 && tag_count == 3'd0 && !front_valid && !walk_valid && fill == 7'd0 && !complete &&
-              !out_valid;
+      idle <= !message_take && stored == 2'd0 && tag_count == 3'd0 && !front_valid && !walk_valid &&
+              fill == 7'd0 && !complete && !out_valid;
     end
   end
 
