@@ -7,7 +7,6 @@ module jtx_assemble
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        test_enable,
-  input  logic [SCHEMA_BITS-1:0]      root_schema,
 
   input  rich_item_t [JOIN_LANES-1:0] in_items,
   input  logic [JOIN_LANES-1:0]       in_valid,

@@ -267,7 +267,6 @@ module jtx_slice
     .clk               (clk_core),
     .rst               (rst_core),
     .test_enable       (scan_en),
-    .root_schema       (root_schema),
     .in_items          (joined_items),
     .in_valid          (joined_valid),
     .in_ready          (joined_ready),

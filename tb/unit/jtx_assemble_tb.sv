@@ -31,7 +31,6 @@ module jtx_assemble_tb;
   int one_lane;
 
   // units
-  logic [SCHEMA_BITS-1:0] root_schema;
   rich_item_t [JOIN_LANES-1:0] in_items;
   logic [JOIN_LANES-1:0] in_valid;
   logic in_ready;
@@ -73,7 +72,6 @@ module jtx_assemble_tb;
     .clk               (clk),
     .rst               (rst),
     .test_enable       (1'b0),
-    .root_schema       (root_schema),
     .in_items          (in_items),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
@@ -191,8 +189,6 @@ module jtx_assemble_tb;
         in_valid[lane] <= lane < lanes;
         in_items[lane] <= items[(next + lane) % MAX_ITEMS];
       end
-      // the root schema rides on each message's opening object, so the register input is noise
-      root_schema <= 8'($urandom);
       out_ready <= cycle >= hold_out && $urandom_range(0, 99) >= out_stall;
       esc_record_ready <= cycle >= hold_out && $urandom_range(0, 99) >= esc_stall;
     end
@@ -316,7 +312,6 @@ module jtx_assemble_tb;
     last_input = 0;
     in_valid = '0;
     in_items = '0;
-    root_schema = '0;
     out_ready = 1'b0;
     esc_record_ready = 1'b0;
     repeat (6) @(posedge clk);
