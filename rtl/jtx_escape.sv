@@ -4,6 +4,7 @@ module jtx_escape #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        record_valid,
   input  logic [63:0] record_data,
@@ -45,13 +46,23 @@ module jtx_escape #(
       full_next = {full[DEPTH-2:0], 1'b1};
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (take_record[i])
-        entries[i] <= record_data;
-      else if (take_above[i])
-        entries[i] <= entries[(i + 1) % DEPTH];
-    end
+  // each entry sits on its own clock gate, so a held entry needs no load multiplexer. odd entries hold the
+  // complement of their record, so that an entry loads from the inverted output of the one above it.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+    logic [63:0] stored;
+
+    jtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_record[i] || take_above[i]),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      stored <= (i == DEPTH - 1 || take_record[i]) ? record_data ^ {64{i % 2 == 1}} : ~entries[(i + 1) % DEPTH];
+
+    assign entries[i] = stored;
   end
 
   assign esc_record = entries[0];

@@ -129,6 +129,7 @@ module jtx_assemble_tb;
   jtx_escape u_escape (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (1'b0),
     .record_valid     (record_valid),
     .record_data      (record_data),
     .record_space     (record_space),
