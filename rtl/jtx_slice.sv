@@ -337,6 +337,7 @@ module jtx_slice
   jtx_escape u_escape (
     .clk              (clk_core),
     .rst              (rst_core),
+    .test_enable      (scan_en),
     .record_valid     (record_valid),
     .record_data      (record_data),
     .record_space     (record_space),
