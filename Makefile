@@ -36,7 +36,7 @@ SYNTH_STAMP := $(STAMPS)/synth
 NETLIST := $(SYNTH_DIR)/jtx_slice.v
 
 .PHONY: all kit check-stack check-stack-selftest synth floorplan place check-floorplan check-floorplan-selftest \
-  image early FORCE
+  image picture early FORCE
 all: check-stack synth floorplan place check-floorplan
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -136,6 +136,11 @@ image: $(PLACE_DIR)/jtx_slice.png
 $(PLACE_DIR)/jtx_slice.png: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
+
+# placement picture, each cell coloured by its unit
+picture: $(PLACE_DIR)/units.png
+$(PLACE_DIR)/units.png: $(PLACED_DEF) flow/draw_placement.py
+	$(PYTHON) flow/draw_placement.py --def $(PLACED_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --png $@
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)
