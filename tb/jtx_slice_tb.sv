@@ -137,6 +137,7 @@ module jtx_slice_tb;
   int phase_b_beat;
   int phase_b_output;
   int phase_b_record;
+  int minimum_rate;
 
   int errors = 0;
 
@@ -274,6 +275,8 @@ module jtx_slice_tb;
   logic previous_e_stall = 1'b0;
   logic [288:0] previous_m_beat;
   logic [63:0] previous_e_record;
+  bit escape_offered_held = 1'b0;
+  bit output_offered_held = 1'b0;
 
   always @(posedge clk_core) begin
     logic [311:0] line;
@@ -301,6 +304,9 @@ module jtx_slice_tb;
         fail("m_axis beat changed or dropped while m_axis_tready was low");
       if (previous_e_stall && (esc_valid !== 1'b1 || esc_data !== previous_e_record))
         fail("esc record changed or dropped while esc_ready was low");
+      if (esc_valid === 1'b1 && stream_on && core_now - stream_start < longint'(escape_hold))
+        escape_offered_held = 1'b1;
+      if (m_axis_tvalid === 1'b1 && core_now < output_hold_until) output_offered_held = 1'b1;
       previous_m_stall = m_axis_tvalid && !m_axis_tready;
       previous_m_beat = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
       previous_e_stall = esc_valid && !esc_ready;
@@ -587,8 +593,12 @@ module jtx_slice_tb;
       1: $display("FIGURE input_bytes_per_cycle %0.3f", rate);
       2: $display("FIGURE dense_bytes_per_cycle %0.3f", rate);
       3: $display("FIGURE unknown_bytes_per_cycle %0.3f", rate);
+      4: $display("FIGURE skipped_bytes_per_cycle %0.3f", rate);
       default: ;
     endcase
+    if (rate * 1000.0 < real'(minimum_rate))
+      fail($sformatf("%0.3f input bytes a cycle, below the case's floor of %0.3f", rate,
+                     real'(minimum_rate) / 1000.0));
     $display("input %0d bytes in %0d beats, output %0d bytes in %0d beats, %0d records",
              input_bytes, in_index, output_bytes, received_beats, received_records);
     $display("input stall cycles %0d (escape port held %0d, output held %0d)",
@@ -639,6 +649,7 @@ module jtx_slice_tb;
     phase_b_beat = int'(config_memory[9]);
     phase_b_output = int'(config_memory[10]);
     phase_b_record = int'(config_memory[11]);
+    minimum_rate = int'(config_memory[12]);
     if (input_beats == 0 || input_beats > IN_DEPTH || output_beats > OUT_DEPTH
         || escape_records > ESC_DEPTH || input_memory[input_beats][295:288] !== 8'h80) begin
       fail($sformatf("case %s could not be read from %s", test_name, folder));
@@ -668,6 +679,11 @@ module jtx_slice_tb;
     if (in_index != input_beats) fail($sformatf("%0d of %0d input beats sent", in_index, input_beats));
     if (!drained()) fail($sformatf("%0d of %0d output beats and %0d of %0d records arrived",
                                    out_index, output_beats, esc_index, escape_records));
+    // valid never waits for ready, and each hold is long enough for a record or a packet to be ready
+    if (escape_hold > 0 && escape_records > 0 && !escape_offered_held)
+      fail("esc_valid stayed low while the bench held esc_ready low");
+    if (output_hold > 0 && output_beats > 0 && !output_offered_held)
+      fail("m_axis_tvalid stayed low while the bench held m_axis_tready low");
     if (!captured_valid[1]) begin
       fail("input stall counter was not read");
     end else if (captured[1] > stall_cycles + stall_tolerance

@@ -27,6 +27,7 @@ OPTION_CORE_RESET = 8
 FIGURE_INPUT = 1 << 4
 FIGURE_DENSE = 2 << 4
 FIGURE_UNKNOWN = 3 << 4
+FIGURE_SKIPPED = 4 << 4
 
 
 def field(name, number, kind, repeated=False, child=0):
@@ -54,6 +55,7 @@ class Case:
         self.stall_tolerance = 0
         self.measured = 0
         self.gap_percent = 20
+        self.minimum_rate = 0
         self.messages = []
         self.phase_b = (0, 0, 0)
 
@@ -191,7 +193,7 @@ class Case:
         self.dump(folder, "ring.hex", self.script.text())
         config = [self.options, self.escape_hold, self.output_hold, self.stall_tolerance,
                   self.measured, self.gap_percent, len(self.beats), len(self.outputs),
-                  len(self.records)] + list(self.phase_b)
+                  len(self.records)] + list(self.phase_b) + [self.minimum_rate]
         self.dump(folder, "config.hex", [f"{word:08x}" for word in config])
 
     @staticmethod
@@ -424,6 +426,11 @@ def build_basic(rng):
     add(place("{", '"paid":true}', 9, 31))
     add(place("{", '"abcdefghijklmnop":1}', 9, 31))
     add(place("{", '"ports":[1,2,3]}', 11, 31))
+    # runs of 4 and 8 separator-free bytes behind a token byte in the middle of a beat
+    for run in (4, 8):
+        add(place('{"id":1,', '"qty":' + " " * (run - 1) + '5}', 4, 16))
+        add(" " * 16 + "{" + " " * run + '"id":2}')
+        add(place('{"id":', "3" + " " * run + ',"qty":6}', 0, 16))
     # bytes with tkeep low read as spaces, in a string too
     text = '{ "id" : 5 , "name" : "a b c" , "origin" : { "city" : " " } , "qty" : 1 }   '
     case.add(text, 1, holes=[i for i, c in enumerate(text) if c == " "])
@@ -510,9 +517,17 @@ def image_size(schemas, text):
 def build_arrays(rng):
     schemas, pair = common_schemas(rng)
     case = Case("arrays", schemas, 13)
-    case.options = OPTION_GAPS
+    case.options = OPTION_GAPS | FIGURE_SKIPPED
     standard_start(case, 1, readback=False)
     add = lambda text: case.add(text, 1)
+    # values that are skipped whole, an array for a plain field and one under an unknown key
+    ones = ",".join(["1"] * 300)
+    for text in ('{"id":[%s],"qty":1}', '{"zz":[%s],"qty":2}') * 2:
+        add(text % ones)
+    # skipped items leave the assembler's queue two a cycle, 4 bytes of these elements, so
+    # the floor of 3.2 bytes a cycle leaves room only for the message edges
+    case.measured = 4
+    case.minimum_rate = 3200
     for n in (16, 33, 64, 200, 700):
         add('{"ports":[' + ",".join(["1"] * n) + '],"id":7}')
         add('{"sizes":[' + ",".join(["0"] * n) + '],"qty":-7,"name":"after"}')
@@ -553,7 +568,19 @@ def build_scope(rng):
             break
     schemas.add(1, field(name, 40, "message", child=2))
     wrong = {crc & 0x3F: (1 << 31) | ((crc >> 6) << 16) | 5}
-    case.load(root=1, leave_out={(1, b"origin")}, extra_scope=wrong)
+    # a tree field whose hash differs from a mapped root field's in bit 8 alone, which is a
+    # bit of schema 3's share of the hash; only the root field is in the map
+    used.add(crc & 0x3F)
+    while True:
+        near = names_for_crc(3, 0, 0, 1, rng, taken)[0]
+        near_crc = key_hash(3, near.encode())
+        if near_crc & 0x3F not in used:
+            break
+    mapped = names_for_crc(1, near_crc ^ 0x100, 0xFFFF, 1, rng, taken)[0]
+    schemas.add(3, field(near, 6, "message", child=2))
+    schemas.add(1, field(mapped, 41, "message", child=5))
+    case.load(root=1, leave_out={(1, b"origin"), (3, near.encode())}, extra_scope=wrong)
+    assert case.scope[near_crc & 0x3F] >> 16 & 0x3FF == (near_crc ^ 0x100) >> 6
     assert (key_hash(1, b"origin") & 0x3F) not in case.scope or \
         case.scope[key_hash(1, b"origin") & 0x3F] >> 16 & 0x3FF != key_hash(1, b"origin") >> 6
     for name_bytes in pair:
@@ -578,6 +605,14 @@ def build_scope(rng):
     add('{"' + name + '":{"city":"x","lat":5},"id":3}')
     add('{"' + name + '":{},"origin":{"city":"y"}}')
     add('{"items":[{"parts":[{"sku":"a","parts":[{"units":2}]}]}],"tree":{"kids":[{"next":{}}]}}')
+    # the near field two levels under the top, right behind two closes, with 0 to 3 items
+    # ahead of the closes in their beat
+    tail = '}},"%s":{"city":"n","zip":9}}}' % near
+    inner = '{"tree":{"next":{"next":{'
+    for prefix, piece in ((inner + '"value":1', tail), (inner + '"value":', '1' + tail),
+                          (inner, '"value":1' + tail), (inner, '"kids":[]' + tail)):
+        add(place(prefix, piece, 0, 0))
+    add('{"%s":{"lat":7},"tree":{"%s":{"zip":1}}}' % (mapped, near))
     for _ in range(40):
         add(random_object(case.random, schemas, 1, 5, (1, 6)))
     case.counters_readback()
@@ -682,6 +717,9 @@ def build_core_reset(rng):
     s.raw_read(0, loader.TABLE_REGISTERS, loader.REGISTER_CONTROL, delay=1, slot_delay=16,
                expected=0, status=loader.STATUS_ERROR, data_mask=[0] * 4)
     s.raw_read(2, loader.TABLE_KEYS, some_key, delay=1, slot_delay=16, expected=0,
+               status=loader.STATUS_ERROR, data_mask=[0] * 4)
+    # node 1 sees the core's abort from its posted read until the release, and must end it with an error
+    s.raw_read(1, loader.TABLE_KEYS, some_key, delay=1, slot_delay=16, expected=0,
                status=loader.STATUS_ERROR, data_mask=[0] * 4)
     s.idle(20)
     s.action(loader.ACTION_CORE_RELEASE, delay=1)
