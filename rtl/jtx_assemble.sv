@@ -382,6 +382,9 @@ module jtx_assemble
   // assembler state
 
   logic [5:0] depth;
+  logic depth_zero;
+  logic depth_one;
+  logic depth_full;
   level_t top;
   level_t second;
   level_t stack_read;
@@ -421,6 +424,8 @@ module jtx_assemble
   logic [14:0] write_offset;
   logic [14:0] start_offset;
   logic [14:0] encoded;
+  logic [14:0] encoded_base;
+  logic [6:0] encoded_step;
   logic [15:0] chain_head;
   logic [15:0] chain_tail;
 
@@ -453,7 +458,9 @@ module jtx_assemble
   logic [15:0] message_number_next;
   logic [14:0] write_offset_next;
   logic [14:0] start_offset_next;
-  logic [14:0] encoded_next;
+  logic [6:0] encoded_increment;
+  logic encoded_reload;
+  logic [14:0] encoded_reload_value;
   logic [15:0] chain_head_next;
   logic [15:0] chain_tail_next;
 
@@ -510,7 +517,7 @@ module jtx_assemble
   logic [14:0] close_length;
   logic [14:0] rewind_offset;
   logic [14:0] rewind_encoded;
-  logic [14:0] closed_encoded;
+  logic [1:0] closed_encoded;
 
   // sums for each kind of step, from registered terms and the two head items only:
   // a tagged value or open, a single piece or element, and a pair of them
@@ -523,19 +530,19 @@ module jtx_assemble
   logic [14:0] single_offset;
   logic [14:0] pair_offset;
   logic [14:0] opened_encoded;
-  logic [14:0] tagged_encoded;
+  logic [6:0] tagged_encoded;
   logic [14:0] single_total;
   logic [14:0] pair_total;
-  logic [14:0] single_encoded;
-  logic [14:0] pair_encoded;
+  logic [6:0] single_encoded;
+  logic [6:0] pair_encoded;
   logic [5:0] second_count;
   logic [6:0] tagged_value_count;
   logic [6:0] single_value_count;
   logic [1:0] string_prefix;
   logic [14:0] tagged_value_offset;
   logic [14:0] single_value_offset;
-  logic [14:0] tagged_value_encoded;
-  logic [14:0] single_value_encoded;
+  logic [6:0] tagged_value_encoded;
+  logic [6:0] single_value_encoded;
 
   assign tag_early = in_object ? key.tag_len : array_top.tag_len;
   assign reserve_early = item.kind == ITEM_STR || item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN;
@@ -546,13 +553,13 @@ module jtx_assemble
   assign single_offset = write_offset + 15'(item.len);
   assign pair_offset = write_offset + 15'(pair_count);
   assign opened_encoded = encoded + 15'(tag_early);
-  assign tagged_encoded = opened_encoded + 15'(item.len) + 15'(item.kind == ITEM_STR && item.flags[1]);
+  assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
   assign single_total = string_len + 15'(item.len);
   assign pair_total = single_total + 15'(next.len);
-  assign single_encoded = encoded + 15'(item.len) +
-                          ((string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
-  assign pair_encoded = encoded + 15'(pair_count) +
-                        ((string_open && next.flags[1]) ? ((pair_total >= 15'd128) ? 15'd2 : 15'd1) : 15'd0);
+  assign single_encoded = 7'(item.len) +
+                          ((string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 7'd2 : 7'd1) : 7'd0);
+  assign pair_encoded = 7'(pair_count) +
+                        ((string_open && next.flags[1]) ? ((pair_total >= 15'd128) ? 7'd2 : 7'd1) : 7'd0);
 
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
@@ -562,9 +569,8 @@ module jtx_assemble
   assign string_prefix = (string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 2'd2 : 2'd1) : 2'd0;
   assign tagged_value_offset = write_offset + 15'(tagged_value_count);
   assign single_value_offset = write_offset + 15'(single_value_count);
-  assign tagged_value_encoded = encoded + 15'(7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) +
-                                              7'(second_count));
-  assign single_value_encoded = encoded + 15'(single_value_count) + 15'(string_prefix);
+  assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) + 7'(second_count);
+  assign single_value_encoded = single_value_count + 7'(string_prefix);
 
   // line ends in the buffer word for each kind of step
   logic [5:0] pair_end;
@@ -580,13 +586,14 @@ module jtx_assemble
   assign tagged_end = 6'(write_offset[4:0]) + tagged_count;
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
-  assign in_object = depth != 6'd0 && top.kind == LEVEL_OBJECT;
-  assign in_packed = depth != 6'd0 && top.kind == LEVEL_PACKED;
-  assign in_list = depth != 6'd0 && top.kind == LEVEL_LIST;
+  assign in_object = !depth_zero && top.kind == LEVEL_OBJECT;
+  assign in_packed = !depth_zero && top.kind == LEVEL_PACKED;
+  assign in_list = !depth_zero && top.kind == LEVEL_LIST;
 
   // sums that need only registered terms
+  assign encoded = encoded_base + 15'(encoded_step);
   assign close_length = encoded - top.encoded;
-  assign closed_encoded = encoded + ((close_length >= 15'd128) ? 15'd2 : 15'd1);
+  assign closed_encoded = (close_length >= 15'd128) ? 2'd2 : 2'd1;
   assign rewind_offset = in_packed ? top.offset - 15'(array_top.tag_len) : top.offset;
   assign rewind_encoded = in_packed ? top.encoded - 15'(array_top.tag_len) : top.encoded;
 
@@ -608,7 +615,9 @@ module jtx_assemble
     message_number_next = message_number;
     write_offset_next = write_offset;
     start_offset_next = start_offset;
-    encoded_next = encoded;
+    encoded_increment = 7'd0;
+    encoded_reload = 1'b0;
+    encoded_reload_value = 15'd0;
     chain_head_next = chain_head;
     chain_tail_next = chain_tail;
 
@@ -678,7 +687,7 @@ module jtx_assemble
         first_len = item.len;
         pair_pieces = have1 && !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && room_wide;
       end
-    end else if (depth == 6'd0) begin
+    end else if (depth_zero) begin
       if (item.kind == ITEM_OBJ_OPEN && !root_done && !item.keyed)
         push = 1'b1;
       else
@@ -688,7 +697,7 @@ module jtx_assemble
     end else if (in_object) begin
       if (item.kind == ITEM_OBJ_CLOSE) begin
         pop = 1'b1;
-        pop_fill = depth != 6'd1;
+        pop_fill = !depth_one;
       end else if (item.kind == ITEM_ARR_CLOSE) begin
         start_drop = 1'b1;
         start_drop_detail = BAD_UNBALANCED;
@@ -883,7 +892,7 @@ module jtx_assemble
     end
 
     // depth over the stack, escaped containers included
-    if (!drop && !skipping && !string_open && depth == 6'(MAX_DEPTH) &&
+    if (!drop && !skipping && !string_open && depth_full &&
         (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN)) begin
       start_drop = 1'b1;
       start_drop_detail = BAD_DEPTH;
@@ -898,12 +907,12 @@ module jtx_assemble
     end
     if (pop || pop_rewind) begin
       depth_next = depth - 6'd1;
-      if (depth == 6'd1)
+      if (depth_one)
         root_done_next = 1'b1;
     end
     if (pop_fill) begin
       fill_slot = 1'b1;
-      encoded_next = closed_encoded;
+      encoded_increment = 7'(closed_encoded);
       patch_entry.two = close_length >= 15'd128;
       patch_entry.offset = top.offset;
       patch_entry.data = varint_of(close_length);
@@ -911,7 +920,8 @@ module jtx_assemble
     if (pop_rewind) begin
       rewind_needed = 1'b1;
       write_offset_next = rewind_offset;
-      encoded_next = rewind_encoded;
+      encoded_reload = 1'b1;
+      encoded_reload_value = rewind_encoded;
       chain_tail_next = array_top.prev_tail;
       if (array_top.prev_tail[15]) begin
         patch = 1'b1;
@@ -924,10 +934,10 @@ module jtx_assemble
     end
     if (emit && (string_open || in_packed)) begin
       write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
-      encoded_next = (pair_pieces || pair_elements) ? pair_encoded : pair_value ? single_value_encoded : single_encoded;
+      encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : pair_value ? single_value_encoded : single_encoded;
     end else if (emit) begin
       write_offset_next = (pair_value || pair_string) ? tagged_value_offset : tagged_offset;
-      encoded_next = (pair_value || pair_string) ? tagged_value_encoded : tagged_encoded;
+      encoded_increment = (pair_value || pair_string) ? tagged_value_encoded : tagged_encoded;
     end
 
     // chain and slots
@@ -967,8 +977,8 @@ module jtx_assemble
       end else if (item.keyed && !skipping && (string_open || !in_object)) begin
         record = 1'b1;
         record_kind = ESC_MALFORMED;
-        record_detail = depth == 6'd0 ? BAD_BARE_VALUE : BAD_SYNTAX;
-      end else if (depth != 6'd0 || string_open) begin
+        record_detail = depth_zero ? BAD_BARE_VALUE : BAD_SYNTAX;
+      end else if (!depth_zero || string_open) begin
         record = 1'b1;
         record_kind = ESC_MALFORMED;
         record_detail = string_open ? BAD_OPEN_STRING : BAD_UNBALANCED;
@@ -997,7 +1007,9 @@ module jtx_assemble
       root_done_next = 1'b0;
       drop_next = 1'b0;
       message_number_next = message_number + 16'd1;
-      encoded_next = 15'd0;
+      encoded_increment = 7'd0;
+      encoded_reload = 1'b1;
+      encoded_reload_value = 15'd0;
       chain_head_next = 16'd0;
       chain_tail_next = 16'd0;
     end else begin
@@ -1030,7 +1042,8 @@ module jtx_assemble
       string_len_next = string_len;
       root_done_next = root_done;
       write_offset_next = write_offset;
-      encoded_next = encoded;
+      encoded_increment = 7'd0;
+      encoded_reload = 1'b0;
       chain_head_next = chain_head;
       chain_tail_next = chain_tail;
       emit = 1'b0;
@@ -1095,7 +1108,11 @@ module jtx_assemble
       message_number <= 16'd0;
       write_offset <= 15'd0;
       start_offset <= 15'd0;
-      encoded <= 15'd0;
+      encoded_base <= 15'd0;
+      encoded_step <= 7'd0;
+      depth_zero <= 1'b1;
+      depth_one <= 1'b0;
+      depth_full <= 1'b0;
       chain_head <= 16'd0;
       chain_tail <= 16'd0;
     end else if (take0) begin
@@ -1115,21 +1132,36 @@ module jtx_assemble
       message_number <= message_number_next;
       write_offset <= write_offset_next;
       start_offset <= start_offset_next;
-      encoded <= encoded_next;
+      encoded_base <= encoded_reload ? encoded_reload_value : encoded;
+      encoded_step <= encoded_reload ? 7'd0 : encoded_increment;
+      if (item.kind == ITEM_END) begin
+        depth_zero <= 1'b1;
+        depth_one <= 1'b0;
+        depth_full <= 1'b0;
+      end else if (push) begin
+        depth_zero <= 1'b0;
+        depth_one <= depth_zero;
+        depth_full <= depth == 6'(MAX_DEPTH - 1);
+      end else if (pop || pop_rewind) begin
+        depth_zero <= depth_one;
+        depth_one <= depth == 6'd2;
+        depth_full <= 1'b0;
+      end
       chain_head <= chain_head_next;
       chain_tail <= chain_tail_next;
     end
   end
 
+  // skip, slot and drop facts are read only once the step that sets them is
+  // taken, and a held step sets them again, so they load without the take
   always_ff @(posedge clk) begin
-    if (take0) begin
-      skip_kind <= skip_kind_next;
-      skip_start <= skip_start_next;
+    if (take0)
       string_len <= string_len_next;
-      string_slot <= string_slot_next;
-      drop_kind <= drop_kind_next;
-      drop_detail <= drop_detail_next;
-    end
+    skip_kind <= skip_kind_next;
+    skip_start <= skip_start_next;
+    string_slot <= string_slot_next;
+    drop_kind <= drop_kind_next;
+    drop_detail <= drop_detail_next;
   end
 
   // stack: top and second in registers, deeper levels in an array whose read
@@ -1261,6 +1293,13 @@ module jtx_assemble
   assign buffer_used = write_offset - free_offset;
   assign image_used = write_offset - start_offset;
 
+  // the limit is bit 14, so limit minus used is one subtraction from the flipped base
+  logic [14:0] buffer_limit;
+  logic [14:0] image_limit;
+
+  assign buffer_limit = {~free_offset[14], free_offset[13:0]};
+  assign image_limit = {~start_offset[14], start_offset[13:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_room <= IMAGE_LIMIT;
@@ -1269,8 +1308,8 @@ module jtx_assemble
       room_exact <= 1'b0;
       room_checked <= 1'b0;
     end else begin
-      buffer_room <= IMAGE_LIMIT - buffer_used;
-      image_room <= IMAGE_LIMIT - image_used;
+      buffer_room <= buffer_limit - write_offset;
+      image_room <= image_limit - write_offset;
       room_wide <= (buffer_used <= IMAGE_LIMIT - 15'd64) && (image_used <= IMAGE_LIMIT - 15'd64);
       room_exact <= !take0;
       room_checked <= have0 && !take0 && room_exact;
@@ -1285,6 +1324,9 @@ module jtx_assemble
   // patches in flight, from this stage to the writer's queue head; the writer's
   // take is registered first, so the count runs a cycle high after each take
   logic [1:0] patch_taken;
+  logic [$clog2(PATCH_DEPTH + 3)-1:0] patch_kept;
+
+  assign patch_kept = patch_count - patch_taken[0] - {patch_taken[1], 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1293,8 +1335,13 @@ module jtx_assemble
       patch_space <= 1'b1;
     end else begin
       patch_taken <= patch_done;
-      patch_count <= patch_count + (take0 && patch) - patch_taken[0] - {patch_taken[1], 1'b0};
-      patch_space <= (patch_count + (take0 && patch)) <= (PATCH_DEPTH - 1);
+      if (take0 && patch) begin
+        patch_count <= patch_kept + 1'b1;
+        patch_space <= patch_count <= (PATCH_DEPTH - 2);
+      end else begin
+        patch_count <= patch_kept;
+        patch_space <= patch_count <= (PATCH_DEPTH - 1);
+      end
     end
   end
 
