@@ -153,7 +153,7 @@ on the register tree rather than on a tree of their own, so the buffer's inputs 
 on the macros' own leaf nets, which saves hold buffers. Clock gates (``jtx_clock_gate``, an ICG
 whose test enable is ``scan_en``) sit on the wide pipeline registers of the classifier and
 tokenizer, the dispatcher's scope map, the join's buffers, the matcher and converter registers and
-the assembler's queue and stack. A gated register needs no hold multiplexer, which saves about a
+the assembler's queue and stack, and each entry of the escape queue. A gated register needs no hold multiplexer, which saves about a
 cell for every bit that is loaded only now and then.
 
 The only crossings are the resets and the ring. Each reset pin enters a two-flop synchronizer in
