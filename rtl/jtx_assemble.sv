@@ -58,7 +58,9 @@ module jtx_assemble
 
   // queued item; keys are not queued but ride on the item after them, and
   // keyed marks an item that came right after a key; value_bad and
-  // value_fraction give the value's escape under a known, owned key
+  // value_fraction give the value's escape under a known, owned key; the
+  // counts are the item's bytes with its key's tag and slot, with the slot
+  // alone, and as a field value behind the head
   // flags: STR [0] first [1] last, NUM [0] usable for the last key's type
   // [1] fraction, END [0] malformed
   typedef struct packed {
@@ -71,14 +73,19 @@ module jtx_assemble
     logic value_bad;
     logic value_fraction;
     key_t key;
+    logic reserve;
+    logic [5:0] key_count;
+    logic [5:0] body_count;
+    logic [5:0] value_count;
   } token_t;
 
   // open level: offset is the slot of an object or packed array, the field start of a list;
-  // encoded is the message's encoded length after the level's tag
+  // the enclosing level's encoded length after this level's tag, as a base and a step
   typedef struct packed {
     logic [1:0] kind;
     logic [7:0] schema;
-    logic [14:0] encoded;
+    logic [14:0] parent_base;
+    logic [6:0] parent_step;
     logic [14:0] offset;
   } level_t;
 
@@ -88,7 +95,7 @@ module jtx_assemble
     logic [2:0] tag_len;
     logic boolean;
     logic message;
-    logic [15:0] prev_tail;
+    logic [15:0] prev_link;
     logic [15:0] key_start;
   } array_t;
 
@@ -132,9 +139,14 @@ module jtx_assemble
       logic zigzag;
       logic fits;
       logic type_match;
+      logic [2:0] key_seen_tag;
+      logic [5:0] tag_seen;
+      logic [5:0] varint_count;
+      logic [5:0] zigzag_count;
       rich = in_items[lane];
       descriptor = rich.descriptor;
       type_seen = key_type;
+      key_seen_tag = key_seen.tag_len;
       if (in_valid[lane] && rich.item.kind == ITEM_KEY)
         key_type = descriptor.scalar_type;
       zigzag = (type_seen == TYPE_SINT32) || (type_seen == TYPE_SINT64);
@@ -208,6 +220,45 @@ module jtx_assemble
           incoming[lane].len = 5'd0;
         end
       endcase
+      incoming[lane].reserve = rich.item.kind == ITEM_STR || rich.item.kind == ITEM_OBJ_OPEN ||
+                               rich.item.kind == ITEM_ARR_OPEN;
+
+      // counts summed for both number lengths and picked by the key's type last
+      tag_seen = 6'(key_seen_tag);
+      varint_count = tag_seen + 6'(rich.number.varint_len);
+      zigzag_count = tag_seen + 6'(rich.number.zigzag_len);
+      case (rich.item.kind)
+        ITEM_NUM: begin
+          incoming[lane].body_count = 6'(zigzag ? rich.number.zigzag_len : rich.number.varint_len);
+          incoming[lane].key_count = zigzag ? zigzag_count : varint_count;
+          incoming[lane].value_count = zigzag ? zigzag_count : varint_count;
+        end
+        ITEM_TRUE, ITEM_FALSE: begin
+          incoming[lane].body_count = 6'd1;
+          incoming[lane].key_count = tag_seen + 6'd1;
+          incoming[lane].value_count = tag_seen + 6'd1;
+        end
+        ITEM_STR: begin
+          incoming[lane].body_count = 6'd4 + 6'(rich.item.len);
+          incoming[lane].key_count = tag_seen + 6'd4 + 6'(rich.item.len);
+          incoming[lane].value_count = 6'(rich.item.len);
+        end
+        ITEM_OBJ_OPEN, ITEM_ARR_OPEN: begin
+          incoming[lane].body_count = 6'd4;
+          incoming[lane].key_count = tag_seen + 6'd4;
+          incoming[lane].value_count = tag_seen;
+        end
+        ITEM_END: begin
+          incoming[lane].body_count = 6'(rich.item.len);
+          incoming[lane].key_count = tag_seen + 6'(rich.item.len);
+          incoming[lane].value_count = tag_seen + 6'(rich.item.len);
+        end
+        default: begin
+          incoming[lane].body_count = 6'd0;
+          incoming[lane].key_count = tag_seen;
+          incoming[lane].value_count = tag_seen;
+        end
+      endcase
     end
   end
 
@@ -245,6 +296,15 @@ module jtx_assemble
   assign tail_second = queue_step(queue_tail, 2'd1);
   assign pop_count = 2'(take0) + 2'(take1);
 
+  // read pointers after one or two pops, from registers only
+  logic [QUEUE_BITS-1:0] head_two;
+  logic [QUEUE_BITS-1:0] second_one;
+  logic [QUEUE_BITS-1:0] second_two;
+
+  assign head_two = queue_step(queue_head, 2'd2);
+  assign second_one = queue_step(queue_second, 2'd1);
+  assign second_two = queue_step(queue_second, 2'd2);
+
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     logic write_first;
     logic write_second;
@@ -280,17 +340,24 @@ module jtx_assemble
       held_keyed <= 1'b0;
       last_key_type <= TYPE_INT32;
     end else begin
-      queue_head <= queue_step(queue_head, pop_count);
-      queue_second <= queue_step(queue_second, pop_count);
-      if (pop_count == 2'd1) begin
-        head_select <= second_select;
-        second_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
-      end else if (pop_count == 2'd2) begin
+      if (take1) begin
+        queue_head <= head_two;
+        queue_second <= second_two;
         head_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
         second_select <= {second_select[QUEUE_DEPTH-3:0], second_select[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      end else if (take0) begin
+        queue_head <= queue_second;
+        queue_second <= second_one;
+        head_select <= second_select;
+        second_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
       end
       queue_tail <= queue_step(queue_tail, push_count);
-      queue_count <= count_base - (QUEUE_BITS+1)'(pop_count);
+      if (take1)
+        queue_count <= count_base - (QUEUE_BITS+1)'(2);
+      else if (take0)
+        queue_count <= count_base - (QUEUE_BITS+1)'(1);
+      else
+        queue_count <= count_base;
       in_ready <= (count_base <= QUEUE_DEPTH - 2) || (count_base == QUEUE_DEPTH - 1 && take0) ||
                   (count_base == QUEUE_DEPTH && take1);
       if (in_ready) begin
@@ -324,6 +391,10 @@ module jtx_assemble
     logic [2:0] tag_len;
     logic text;
     logic message;
+    logic reserve;
+    logic [5:0] key_count;
+    logic [5:0] body_count;
+    logic [5:0] value_count;
   } control_t;
 
   function automatic control_t control_of(token_t token);
@@ -339,6 +410,10 @@ module jtx_assemble
     control.tag_len = token.key.tag_len;
     control.text = token.key.text;
     control.message = token.key.message;
+    control.reserve = token.reserve;
+    control.key_count = token.key_count;
+    control.body_count = token.body_count;
+    control.value_count = token.value_count;
     return control;
   endfunction
 
@@ -366,6 +441,9 @@ module jtx_assemble
     item.key.tag_len = head_control.tag_len;
     item.key.text = head_control.text;
     item.key.message = head_control.message;
+    item.reserve = head_control.reserve;
+    item.key_count = head_control.key_count;
+    item.body_count = head_control.body_count;
     next = queue[queue_second];
     next.kind = second_control.kind;
     next.flags = second_control.flags;
@@ -375,6 +453,7 @@ module jtx_assemble
     next.key.bad_name = second_control.bad_name;
     next.key.found = second_control.found;
     next.key.tag_len = second_control.tag_len;
+    next.value_count = second_control.value_count;
   end
   assign have0 = queue_count != '0;
   assign have1 = queue_count > 1;
@@ -423,11 +502,15 @@ module jtx_assemble
 
   logic [14:0] write_offset;
   logic [14:0] start_offset;
-  logic [14:0] encoded;
-  logic [14:0] encoded_base;
-  logic [6:0] encoded_step;
+  // encoded length of the open level so far, kept as a base and the last
+  // step's increment so that the step adds only small counts
+  logic [14:0] level_length;
+  logic [14:0] length_base;
+  logic [6:0] length_step;
+  // the chain of slots: its head, and the offset of the last slot's link bytes
+  // (slot plus two), which is the only use of the last slot
   logic [15:0] chain_head;
-  logic [15:0] chain_tail;
+  logic [15:0] chain_link;
 
   logic [14:0] buffer_room;
   logic [14:0] image_room;
@@ -459,10 +542,11 @@ module jtx_assemble
   logic [14:0] write_offset_next;
   logic [14:0] start_offset_next;
   logic [6:0] encoded_increment;
-  logic encoded_reload;
-  logic [14:0] encoded_reload_value;
+  logic length_set;
+  logic [14:0] length_set_base;
+  logic [6:0] length_set_step;
   logic [15:0] chain_head_next;
-  logic [15:0] chain_tail_next;
+  logic [15:0] chain_link_next;
 
   // step outputs
   logic emit;
@@ -516,7 +600,8 @@ module jtx_assemble
   logic string_last;
   logic [14:0] close_length;
   logic [14:0] rewind_offset;
-  logic [14:0] rewind_encoded;
+  logic [6:0] rewind_step;
+  logic [14:0] pop_length;
   logic [1:0] closed_encoded;
 
   // sums for each kind of step, from registered terms and the two head items only:
@@ -526,10 +611,10 @@ module jtx_assemble
   logic [5:0] tagged_count;
   logic [5:0] pair_count;
   logic [14:0] tag_offset;
+  logic [14:0] slot_link;
   logic [14:0] tagged_offset;
   logic [14:0] single_offset;
   logic [14:0] pair_offset;
-  logic [14:0] opened_encoded;
   logic [6:0] tagged_encoded;
   logic [14:0] single_total;
   logic [14:0] pair_total;
@@ -545,14 +630,14 @@ module jtx_assemble
   logic [6:0] single_value_encoded;
 
   assign tag_early = in_object ? key.tag_len : array_top.tag_len;
-  assign reserve_early = item.kind == ITEM_STR || item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN;
-  assign tagged_count = 6'(tag_early) + (reserve_early ? 6'd4 : 6'd0) + 6'(item.len);
+  assign reserve_early = item.reserve;
+  assign tagged_count = in_object ? item.key_count : 6'(array_top.tag_len) + item.body_count;
   assign pair_count = 6'(item.len) + 6'(next.len);
   assign tag_offset = write_offset + 15'(tag_early);
+  assign slot_link = write_offset + 15'(tag_early) + 15'd2;
   assign tagged_offset = write_offset + 15'(tagged_count);
   assign single_offset = write_offset + 15'(item.len);
   assign pair_offset = write_offset + 15'(pair_count);
-  assign opened_encoded = encoded + 15'(tag_early);
   assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
   assign single_total = string_len + 15'(item.len);
   assign pair_total = single_total + 15'(next.len);
@@ -563,7 +648,7 @@ module jtx_assemble
 
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
-  assign second_count = next.kind == ITEM_STR ? 6'(next.len) : 6'(next.key.tag_len) + 6'(next.len);
+  assign second_count = next.value_count;
   assign tagged_value_count = 7'(tagged_count) + 7'(second_count);
   assign single_value_count = 7'(item.len) + 7'(second_count);
   assign string_prefix = (string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 2'd2 : 2'd1) : 2'd0;
@@ -586,16 +671,32 @@ module jtx_assemble
   assign tagged_end = 6'(write_offset[4:0]) + tagged_count;
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
+
+  // a level move is a push for an opening item that can open a level here; any
+  // other opening item in an array escapes it and pops, so the selects behind
+  // the move need no step decision
+  logic move_push;
+  logic array_push;
+
+  assign move_push = (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN) &&
+                     (depth_zero || in_object || (in_list && item.kind == ITEM_OBJ_OPEN && array_top.message));
+  assign array_push = in_object && item.kind == ITEM_ARR_OPEN;
+
+  // fits are used only near the limits, where no step takes two items
+  logic [5:0] single_count;
+
+  assign single_count = (string_open || in_packed) ? 6'(item.len) : tagged_count;
   assign in_object = !depth_zero && top.kind == LEVEL_OBJECT;
   assign in_packed = !depth_zero && top.kind == LEVEL_PACKED;
   assign in_list = !depth_zero && top.kind == LEVEL_LIST;
 
   // sums that need only registered terms
-  assign encoded = encoded_base + 15'(encoded_step);
-  assign close_length = encoded - top.encoded;
+  assign level_length = length_base + 15'(length_step);
+  assign close_length = level_length;
   assign closed_encoded = (close_length >= 15'd128) ? 2'd2 : 2'd1;
+  assign pop_length = top.parent_base + 15'(top.parent_step) + length_base + 15'(length_step);
+  assign rewind_step = in_packed ? top.parent_step - 7'(array_top.tag_len) : top.parent_step;
   assign rewind_offset = in_packed ? top.offset - 15'(array_top.tag_len) : top.offset;
-  assign rewind_encoded = in_packed ? top.encoded - 15'(array_top.tag_len) : top.encoded;
 
   always_comb begin
     stall = 1'b0;
@@ -616,10 +717,11 @@ module jtx_assemble
     write_offset_next = write_offset;
     start_offset_next = start_offset;
     encoded_increment = 7'd0;
-    encoded_reload = 1'b0;
-    encoded_reload_value = 15'd0;
+    length_set = 1'b0;
+    length_set_base = 15'd0;
+    length_set_step = 7'd0;
     chain_head_next = chain_head;
-    chain_tail_next = chain_tail;
+    chain_link_next = chain_link;
 
     emit = 1'b0;
     reserve = 1'b0;
@@ -651,7 +753,7 @@ module jtx_assemble
     pushed_array.tag_len = key.tag_len;
     pushed_array.boolean = key.boolean;
     pushed_array.message = key.message;
-    pushed_array.prev_tail = chain_tail;
+    pushed_array.prev_link = chain_link;
     pushed_array.key_start = key.start;
     pop = 1'b0;
     pop_fill = 1'b0;
@@ -901,7 +1003,9 @@ module jtx_assemble
     // stack moves and lengths
     if (push) begin
       depth_next = depth + 6'd1;
-      pushed.encoded = emit ? opened_encoded : encoded;
+      pushed.parent_base = length_base;
+      pushed.parent_step = length_step + (emit ? 7'(tag_early) : 7'd0);
+      length_set = 1'b1;
       if (pushed.kind != LEVEL_LIST)
         pushed.offset = slot_offset;
     end
@@ -909,10 +1013,12 @@ module jtx_assemble
       depth_next = depth - 6'd1;
       if (depth_one)
         root_done_next = 1'b1;
+      length_set = 1'b1;
+      length_set_base = pop_length;
     end
     if (pop_fill) begin
       fill_slot = 1'b1;
-      encoded_increment = 7'(closed_encoded);
+      length_set_step = 7'(closed_encoded);
       patch_entry.two = close_length >= 15'd128;
       patch_entry.offset = top.offset;
       patch_entry.data = varint_of(close_length);
@@ -920,13 +1026,13 @@ module jtx_assemble
     if (pop_rewind) begin
       rewind_needed = 1'b1;
       write_offset_next = rewind_offset;
-      encoded_reload = 1'b1;
-      encoded_reload_value = rewind_encoded;
-      chain_tail_next = array_top.prev_tail;
-      if (array_top.prev_tail[15]) begin
+      length_set_base = top.parent_base;
+      length_set_step = rewind_step;
+      chain_link_next = array_top.prev_link;
+      if (array_top.prev_link[15]) begin
         patch = 1'b1;
         patch_entry.two = 1'b1;
-        patch_entry.offset = array_top.prev_tail[14:0] + 15'd2;
+        patch_entry.offset = array_top.prev_link[14:0];
         patch_entry.data = 16'h8000;
       end else begin
         chain_head_next = 16'd0;
@@ -942,11 +1048,11 @@ module jtx_assemble
 
     // chain and slots
     if (emit && reserve) begin
-      chain_tail_next = {1'b1, slot_offset};
-      if (chain_tail[15]) begin
+      chain_link_next = {1'b1, slot_link};
+      if (chain_link[15]) begin
         patch = 1'b1;
         patch_entry.two = 1'b1;
-        patch_entry.offset = chain_tail[14:0] + 15'd2;
+        patch_entry.offset = chain_link[14:0];
         patch_entry.data = {1'b0, slot_offset};
       end else begin
         chain_head_next = {1'b1, slot_offset};
@@ -1008,10 +1114,11 @@ module jtx_assemble
       drop_next = 1'b0;
       message_number_next = message_number + 16'd1;
       encoded_increment = 7'd0;
-      encoded_reload = 1'b1;
-      encoded_reload_value = 15'd0;
+      length_set = 1'b1;
+      length_set_base = 15'd0;
+      length_set_step = 7'd0;
       chain_head_next = 16'd0;
-      chain_tail_next = 16'd0;
+      chain_link_next = 16'd0;
     end else begin
       message_open_next = 1'b1;
     end
@@ -1043,9 +1150,9 @@ module jtx_assemble
       root_done_next = root_done;
       write_offset_next = write_offset;
       encoded_increment = 7'd0;
-      encoded_reload = 1'b0;
+      length_set = 1'b0;
       chain_head_next = chain_head;
-      chain_tail_next = chain_tail;
+      chain_link_next = chain_link;
       emit = 1'b0;
       patch = 1'b0;
       record = 1'b0;
@@ -1095,7 +1202,18 @@ module jtx_assemble
       packed_empty <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  // the step's registers load on a clock gated by the take, which keeps the
+  // take off some two hundred data enables
+  logic step_clock;
+
+  jtx_clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (take0 || rst),
+    .test_enable (test_enable),
+    .gated_clock (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
     if (rst) begin
       depth <= 6'd0;
       array_count <= 5'd0;
@@ -1108,14 +1226,14 @@ module jtx_assemble
       message_number <= 16'd0;
       write_offset <= 15'd0;
       start_offset <= 15'd0;
-      encoded_base <= 15'd0;
-      encoded_step <= 7'd0;
+      length_base <= 15'd0;
+      length_step <= 7'd0;
       depth_zero <= 1'b1;
       depth_one <= 1'b0;
       depth_full <= 1'b0;
       chain_head <= 16'd0;
-      chain_tail <= 16'd0;
-    end else if (take0) begin
+      chain_link <= 16'd0;
+    end else begin
       depth <= depth_next;
       if (item.kind == ITEM_END)
         array_count <= 5'd0;
@@ -1132,8 +1250,8 @@ module jtx_assemble
       message_number <= message_number_next;
       write_offset <= write_offset_next;
       start_offset <= start_offset_next;
-      encoded_base <= encoded_reload ? encoded_reload_value : encoded;
-      encoded_step <= encoded_reload ? 7'd0 : encoded_increment;
+      length_base <= length_set ? length_set_base : level_length;
+      length_step <= length_set ? length_set_step : encoded_increment;
       if (item.kind == ITEM_END) begin
         depth_zero <= 1'b1;
         depth_one <= 1'b0;
@@ -1148,15 +1266,16 @@ module jtx_assemble
         depth_full <= 1'b0;
       end
       chain_head <= chain_head_next;
-      chain_tail <= chain_tail_next;
+      chain_link <= chain_link_next;
     end
   end
+
+  always_ff @(posedge step_clock)
+    string_len <= string_len_next;
 
   // skip, slot and drop facts are read only once the step that sets them is
   // taken, and a held step sets them again, so they load without the take
   always_ff @(posedge clk) begin
-    if (take0)
-      string_len <= string_len_next;
     skip_kind <= skip_kind_next;
     skip_start <= skip_start_next;
     string_slot <= string_slot_next;
@@ -1185,7 +1304,7 @@ module jtx_assemble
   );
 
   always_ff @(posedge level_clock) begin
-    if (push) begin
+    if (move_push) begin
       top <= pushed;
       second <= top;
     end else begin
@@ -1235,7 +1354,7 @@ module jtx_assemble
     always_ff @(posedge clk) begin
       if (!level_move)
         owner_match[e] <= same_top;
-      else if (push)
+      else if (move_push)
         owner_match[e] <= same_pushed;
       else
         owner_match[e] <= same_second;
@@ -1262,7 +1381,7 @@ module jtx_assemble
   );
 
   always_ff @(posedge array_clock) begin
-    if (push_array)
+    if (array_push)
       array_top <= pushed_array;
     else
       array_top <= array_read;
@@ -1288,16 +1407,25 @@ module jtx_assemble
   // room in the buffer and in the image, exact only when the offset held for a cycle;
   // a fit counts only when it was taken from the same item, not from a stale head
   logic [14:0] buffer_used;
+  logic [14:0] free_seen;
+
+  // the drain's free offset is taken a cycle late, which can only understate the room
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_seen <= '0;
+    else
+      free_seen <= free_offset;
+  end
   logic [14:0] image_used;
 
-  assign buffer_used = write_offset - free_offset;
+  assign buffer_used = write_offset - free_seen;
   assign image_used = write_offset - start_offset;
 
   // the limit is bit 14, so limit minus used is one subtraction from the flipped base
   logic [14:0] buffer_limit;
   logic [14:0] image_limit;
 
-  assign buffer_limit = {~free_offset[14], free_offset[13:0]};
+  assign buffer_limit = {~free_seen[14], free_seen[13:0]};
   assign image_limit = {~start_offset[14], start_offset[13:0]};
 
   always_ff @(posedge clk) begin
@@ -1317,8 +1445,8 @@ module jtx_assemble
   end
 
   always_ff @(posedge clk) begin
-    image_fits <= 15'(count) <= image_room;
-    buffer_fits <= 15'(count) <= buffer_room;
+    image_fits <= 15'(single_count) <= image_room;
+    buffer_fits <= 15'(single_count) <= buffer_room;
   end
 
   // patches in flight, from this stage to the writer's queue head; the writer's

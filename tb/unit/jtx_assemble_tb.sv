@@ -129,7 +129,6 @@ module jtx_assemble_tb;
   jtx_escape u_escape (
     .clk              (clk),
     .rst              (rst),
-    .test_enable      (1'b0),
     .record_valid     (record_valid),
     .record_data      (record_data),
     .record_space     (record_space),
@@ -316,7 +315,9 @@ module jtx_assemble_tb;
     out_ready = 1'b0;
     esc_record_ready = 1'b0;
     repeat (6) @(posedge clk);
-    rst <= 1'b0;
+    // released between edges, so the step registers' clock gate never samples it at its own edge
+    @(negedge clk);
+    rst = 1'b0;
     while ((sent < item_total || beats_seen < beat_total || records_seen < record_total ||
             !(assemble_idle && drain_idle && escape_idle)) && cycle < 400000 && errors < 10)
       @(posedge clk);
