@@ -150,7 +150,7 @@ early: $(PLACED_DEF)
 FORCE:
 
 # reference model and generated cases
-.PHONY: check-model cases lint bench bench-sim signoff-bench signoff-mutants ci
+.PHONY: check-model cases lint unit bench bench-sim signoff-bench signoff-mutants ci
 check-model:
 	cd model && $(PYTHON) test_model.py
 
@@ -186,6 +186,34 @@ bench: $(BENCH_DIR)/obj/Vjtx_slice_tb
 	  grep "^FIGURE" $(BENCH_DIR)/$$run.log || true; \
 	done < <($(BENCH_ARGS)); echo "$$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
 
+# unit testbenches, each built from the whole RTL and the models with its own top
+UNIT_DIR := build/unit
+UNIT_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+UNIT_FILES = $(abspath $(RTL) $(wildcard models/*.v))
+UNIT_PASSED = f() { grep -qx "BENCH PASS" $$1 && ! grep -q "BENCH FAIL" $$1 && echo "pass $$1"; }; f
+
+unit:
+	mkdir -p $(UNIT_DIR)
+	bash tb/unit/jtx_assemble_run.sh $(UNIT_DIR)/assemble | tee $(UNIT_DIR)/assemble.log
+	grep -q " 0 failed" $(UNIT_DIR)/assemble.log
+	$(UNIT_BUILD) --top-module jtx_ring_tb -Mdir $(UNIT_DIR)/ring $(UNIT_FILES) $(abspath tb/unit/jtx_ring_tb.sv) \
+	  > $(UNIT_DIR)/ring.build.log 2>&1
+	for seed in 1 2; do $(UNIT_DIR)/ring/Vjtx_ring_tb +seed=$$seed > $(UNIT_DIR)/ring.$$seed.log 2>&1; \
+	  $(UNIT_PASSED) $(UNIT_DIR)/ring.$$seed.log || exit 1; done
+	$(UNIT_BUILD) --top-module jtx_wrappers_tb -Mdir $(UNIT_DIR)/wrappers $(UNIT_FILES) $(abspath tb/unit/jtx_wrappers_tb.sv) \
+	  > $(UNIT_DIR)/wrappers.build.log 2>&1
+	$(UNIT_DIR)/wrappers/Vjtx_wrappers_tb > $(UNIT_DIR)/wrappers.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/wrappers.log
+	$(PYTHON) tests/unit/tokenize_cases.py $(UNIT_DIR)/tokenize_cases --seed 1 --count 300 > /dev/null
+	$(UNIT_BUILD) --top-module jtx_tokenize_tb -Mdir $(UNIT_DIR)/tokenize $(UNIT_FILES) $(abspath tb/unit/jtx_tokenize_tb.sv) \
+	  > $(UNIT_DIR)/tokenize.build.log 2>&1
+	$(UNIT_DIR)/tokenize/Vjtx_tokenize_tb +cases=$(UNIT_DIR)/tokenize_cases +valid=80 +ready=70 +seed=2 \
+	  > $(UNIT_DIR)/tokenize.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/tokenize.log
+	$(PYTHON) tb/unit/jtx_match_cases.py --out $(UNIT_DIR)/match_cases --seed 1 > /dev/null
+	$(UNIT_BUILD) --top-module jtx_match_tb -Mdir $(UNIT_DIR)/match $(UNIT_FILES) $(abspath tb/unit/jtx_match_tb.sv) \
+	  > $(UNIT_DIR)/match.build.log 2>&1
+	$(UNIT_DIR)/match/Vjtx_match_tb +case=$(UNIT_DIR)/match_cases +seed=1 +ready=70 +gap=20 \
+	  > $(UNIT_DIR)/match.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/match.log
+
 # sign-off subsets, each with its own folder because a run empties it
 signoff-bench: kit
 	signoff run signoff/jtx_slice.toml --only lock,design,bench --out build/signoff/bench
@@ -194,5 +222,5 @@ signoff-mutants: kit
 	signoff run signoff/jtx_slice.toml --only mutants --out build/signoff/mutants
 
 # continuous integration: checks of the sources, the flow through placement and the early sign-off
-ci: check-model lint check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
+ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
   place check-floorplan check-floorplan-selftest early

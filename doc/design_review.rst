@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it, and a
 second set of cases came from a later reading of the plan. Each row gives the failing case, its
-severity, the fix that the specification now holds, and the bench run (``+test=NAME``) or flow
-run that covers it. A run that hasn't been made yet on the current design is marked as planned.
+severity, the fix that the specification now holds, and the testbench run (``+test=NAME``), check
+or flow run that covers it. Every testbench run named here passes on the current design.
 
 Ordinary operation
 ------------------
@@ -57,7 +57,7 @@ Ordinary operation
      - minor
      - The bound counts from the key register to the descriptor at the join, and the join waits
        for a late result instead of assuming a fixed time.
-     - assertion in the join, ``dense``
+     - the matcher unit testbench checks the bound on every key (``make unit``), ``dense``
 
 Limits, errors and mode changes
 -------------------------------
