@@ -22,6 +22,55 @@ module jtx_classify (
   input  logic         class_ready
 );
 
+  // input register with the quote and backslash marks and the kept count of each eighth of the
+  // beat, so the escape scan and the length start from flops
+  logic [255:0] input_data;
+  logic [31:0]  input_backslash;
+  logic [31:0]  input_quote;
+  logic [3:0]   input_kept [4];
+  logic         input_last;
+  logic [3:0]   group_kept [4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_kept[g] = '0;
+      for (int i = 0; i < 8; i++)
+        group_kept[g] = group_kept[g] + {3'd0, beat_keep[8*g + i]};
+    end
+  end
+  logic         input_valid;
+  logic         input_ready;
+  logic         input_load;
+
+  assign beat_ready = ~input_valid | input_ready;
+  assign input_load = beat_valid & beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      input_valid <= 1'b0;
+    else if (beat_ready)
+      input_valid <= beat_valid;
+  end
+
+  logic input_clock;
+
+  jtx_clock_gate input_gate (
+    .clk(clk),
+    .enable(input_load),
+    .test_enable(test_enable),
+    .gated_clock(input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_data <= beat_data;
+    for (int i = 0; i < 32; i++) begin
+      input_backslash[i] <= beat_data[8*i +: 8] == 8'h5c;
+      input_quote[i] <= beat_data[8*i +: 8] == 8'h22;
+    end
+    input_kept <= group_kept;
+    input_last <= beat_last;
+  end
+
   logic [7:0]  bytes [32];
   logic [31:0] backslash;
   logic [31:0] quote;
@@ -47,9 +96,9 @@ module jtx_classify (
   // byte classes
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      bytes[i] = beat_data[8*i +: 8];
-      backslash[i] = bytes[i] == 8'h5c;
-      quote[i] = bytes[i] == 8'h22;
+      bytes[i] = input_data[8*i +: 8];
+      backslash[i] = input_backslash[i];
+      quote[i] = input_quote[i];
       structural[i] = bytes[i] == 8'h7b || bytes[i] == 8'h7d || bytes[i] == 8'h5b
                    || bytes[i] == 8'h5d || bytes[i] == 8'h3a || bytes[i] == 8'h2c;
       whitespace[i] = bytes[i] == 8'h20 || bytes[i] == 8'h09 || bytes[i] == 8'h0a
@@ -89,24 +138,20 @@ module jtx_classify (
   end
 
   // length of a last beat is its count of kept bytes
-  always_comb begin
-    kept = '0;
-    for (int i = 0; i < 32; i++)
-      kept = kept + {5'd0, beat_keep[i]};
-  end
+  assign kept = ({2'd0, input_kept[0]} + {2'd0, input_kept[1]}) + ({2'd0, input_kept[2]} + {2'd0, input_kept[3]});
 
-  assign first_load = beat_valid & beat_ready;
-  assign beat_ready = ~first_valid | first_ready;
+  assign input_ready = ~first_valid | first_ready;
+  assign first_load = input_valid & input_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
       escape_carry <= 1'b0;
     end else begin
-      if (beat_ready)
-        first_valid <= beat_valid;
+      if (input_ready)
+        first_valid <= input_valid;
       if (first_load)
-        escape_carry <= escape_out & ~beat_last;
+        escape_carry <= escape_out & ~input_last;
     end
   end
 
@@ -120,12 +165,12 @@ module jtx_classify (
   );
 
   always_ff @(posedge first_clock) begin
-    first_data <= beat_data;
+    first_data <= input_data;
     first_kept <= kept;
     first_backslash <= backslash;
     first_structural <= structural;
     first_whitespace <= whitespace;
-    first_last <= beat_last;
+    first_last <= input_last;
     first_quote <= quote & ~escaped;
     first_escaped <= escaped;
   end

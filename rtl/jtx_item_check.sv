@@ -41,20 +41,26 @@ module jtx_item_check
   localparam logic [1:0] SEPARATOR_COMMA = 2'd2;
   localparam logic [1:0] SEPARATOR_BAD = 2'd3;
 
-  // what the last accepted item was
-  localparam logic [2:0] AFTER_NOTHING = 3'd0;
-  localparam logic [2:0] AFTER_OBJECT_OPEN = 3'd1;
-  localparam logic [2:0] AFTER_ARRAY_OPEN = 3'd2;
-  localparam logic [2:0] AFTER_KEY = 3'd3;
-  localparam logic [2:0] AFTER_VALUE = 3'd4;
+  // what the last accepted item was, one hot so that each check reads one bit
+  localparam int OBJECT_OPEN_BIT = 1;
+  localparam int ARRAY_OPEN_BIT = 2;
+  localparam int KEY_BIT = 3;
+  localparam int VALUE_BIT = 4;
+  localparam logic [4:0] AFTER_NOTHING = 5'b00001;
+  localparam logic [4:0] AFTER_OBJECT_OPEN = 5'b00010;
+  localparam logic [4:0] AFTER_ARRAY_OPEN = 5'b00100;
+  localparam logic [4:0] AFTER_KEY = 5'b01000;
+  localparam logic [4:0] AFTER_VALUE = 5'b10000;
 
-  // grammar state
+  // nesting state, held in the shape stage
   logic [31:0] stack_valid;
   logic [31:0] stack_object;
-  logic [2:0]  previous;
+  logic [4:0]  previous;
   logic        string_key;
   logic        started;
   logic        root_done;
+
+  // failure state, held in the grammar stage
   logic        malformed;
   logic [3:0]  reason;
 
@@ -103,34 +109,227 @@ module jtx_item_check
       shifted = text_window(source, lane_text_index[k]);
       for (int j = 0; j < 20; j++)
         window[k][j] = shifted[8*j +: 8];
-      for (int j = 0; j < 16; j++)
-        string_text[k][8*j +: 8] = 5'(j) < lane_text_length[k] ? window[k][j] : 8'd0;
-      for (int j = 0; j < 20; j++)
-        digit_text[k][4*j +: 4] = 5'(j) < lane_text_length[k] ? window[k][19-j][3:0] : 4'd0;
     end
   end
 
-  // grammar, one lane after another
-  item_t       formed [ITEM_LANES];
-  logic [ITEM_LANES-1:0] formed_valid;
+  // shape stage: nesting, the last item and the key place follow from the items alone, never
+  // from a failure, so each lane's entry state is worked out a cycle ahead of the checks
+  typedef struct packed {
+    logic       open;
+    logic       full;
+    logic       object;
+    logic [4:0] previous;
+    logic       string_key;
+    logic       started;
+    logic       root_done;
+  } entry_t;
+
+  entry_t      entry [ITEM_LANES];
   logic [31:0] next_stack_valid;
   logic [31:0] next_stack_object;
-  logic [2:0]  next_previous;
+  logic [4:0]  next_previous;
   logic        next_string_key;
   logic        next_started;
   logic        next_root_done;
+
+  // lane operations, from the lane's own fields
+  logic [ITEM_LANES-1:0] lane_reset;
+  logic [ITEM_LANES-1:0] lane_push;
+  logic [ITEM_LANES-1:0] lane_pop;
+  logic [ITEM_LANES-1:0] lane_piece;
+  logic [ITEM_LANES-1:0] lane_string;
+  logic [ITEM_LANES-1:0] lane_object;
+  logic [ITEM_LANES-1:0] lane_uncolon;
+
+  always_comb begin
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      lane_reset[k] = lane_valid[k] & lane_end[k];
+      lane_push[k] = lane_valid[k] & ~lane_end[k]
+                   & ((lane_kind[k] == ITEM_OBJ_OPEN) | (lane_kind[k] == ITEM_ARR_OPEN));
+      lane_pop[k] = lane_valid[k] & ~lane_end[k]
+                  & ((lane_kind[k] == ITEM_OBJ_CLOSE) | (lane_kind[k] == ITEM_ARR_CLOSE));
+      lane_piece[k] = lane_valid[k] & ~lane_end[k] & (lane_kind[k] == ITEM_STR) & ~lane_first_piece[k];
+      lane_string[k] = lane_valid[k] & ~lane_end[k] & (lane_kind[k] == ITEM_STR) & lane_first_piece[k];
+      lane_object[k] = lane_kind[k] == ITEM_OBJ_OPEN;
+      lane_uncolon[k] = lane_separator[k] != SEPARATOR_COLON;
+    end
+  end
+
+  // nesting, lane after lane: a plain shift each
+  logic [31:0] valid_chain [ITEM_LANES+1];
+  logic [31:0] object_chain [ITEM_LANES+1];
+
+  always_comb begin
+    valid_chain[0] = stack_valid;
+    object_chain[0] = stack_object;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      if (lane_reset[k]) begin
+        valid_chain[k+1] = '0;
+        object_chain[k+1] = '0;
+      end else if (lane_push[k]) begin
+        valid_chain[k+1] = {valid_chain[k][30:0], 1'b1};
+        object_chain[k+1] = {object_chain[k][30:0], lane_object[k]};
+      end else if (lane_pop[k]) begin
+        valid_chain[k+1] = {1'b0, valid_chain[k][31:1]};
+        object_chain[k+1] = {1'b0, object_chain[k][31:1]};
+      end else begin
+        valid_chain[k+1] = valid_chain[k];
+        object_chain[k+1] = object_chain[k];
+      end
+    end
+    next_stack_valid = valid_chain[ITEM_LANES];
+    next_stack_object = object_chain[ITEM_LANES];
+  end
+
+  // last item, key place and message start, with each lane's nesting taken from the chain
+  always_comb begin
+    logic key_guess;
+
+    next_previous = previous;
+    next_string_key = string_key;
+    next_started = started;
+    next_root_done = root_done;
+
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      entry[k].open = valid_chain[k][0];
+      entry[k].full = valid_chain[k][31];
+      entry[k].object = object_chain[k][0];
+      entry[k].previous = next_previous;
+      entry[k].string_key = next_string_key;
+      entry[k].started = next_started;
+      entry[k].root_done = next_root_done;
+      key_guess = object_chain[k][0] & lane_uncolon[k];
+      // a string piece sets the state as if it were the last one
+      if (lane_reset[k]) begin
+        next_previous = AFTER_NOTHING;
+        next_string_key = 1'b0;
+        next_started = 1'b0;
+        next_root_done = 1'b0;
+      end else if (lane_piece[k])
+        next_previous = next_string_key ? AFTER_KEY : AFTER_VALUE;
+      else if (lane_push[k]) begin
+        next_previous = lane_object[k] ? AFTER_OBJECT_OPEN : AFTER_ARRAY_OPEN;
+        next_started = 1'b1;
+      end else if (lane_pop[k]) begin
+        next_previous = AFTER_VALUE;
+        next_root_done = ~valid_chain[k][1];
+      end else if (lane_string[k]) begin
+        next_string_key = key_guess;
+        next_previous = key_guess ? AFTER_KEY : AFTER_VALUE;
+      end else if (lane_valid[k])
+        next_previous = AFTER_VALUE;
+    end
+  end
+
+  // shape register
+  entry_t      shape_entry [ITEM_LANES];
+  logic [ITEM_LANES-1:0] shape_lane_valid;
+  logic [ITEM_LANES-1:0] shape_end;
+  logic [ITEM_LANES-1:0] shape_bad;
+  logic [3:0]  shape_kind [ITEM_LANES];
+  logic [ITEM_LANES-1:0] shape_final;
+  logic [ITEM_LANES-1:0] shape_first_piece;
+  logic [1:0]  shape_separator [ITEM_LANES];
+  logic [ITEM_LANES-1:0] shape_negative;
+  logic [ITEM_LANES-1:0] shape_fraction;
+  logic [4:0]  shape_text_length [ITEM_LANES];
+  logic [3:0]  shape_bad_reason [ITEM_LANES];
+  logic [3:0]  shape_end_reason [ITEM_LANES];
+  logic [1:0]  shape_end_separator [ITEM_LANES];
+  logic [ITEM_LANES-1:0] shape_open_first;
+  logic [15:0] shape_start_offset [ITEM_LANES];
+  logic [15:0] shape_stop_offset [ITEM_LANES];
+  logic [15:0] shape_message_length [ITEM_LANES];
+  logic [ITEM_LANES-1:0] shape_over_digits;
+  logic [7:0]  shape_window [ITEM_LANES][16];
+  logic [3:0]  shape_digit_tail [ITEM_LANES][4];
+  logic        shape_valid;
+  logic        shape_ready;
+  logic        shape_load;
+
+  assign in_ready = ~shape_valid | shape_ready;
+  assign shape_load = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shape_valid <= 1'b0;
+      stack_valid <= '0;
+      stack_object <= '0;
+      previous <= AFTER_NOTHING;
+      string_key <= 1'b0;
+      started <= 1'b0;
+      root_done <= 1'b0;
+    end else begin
+      if (in_ready)
+        shape_valid <= in_valid;
+      if (shape_load) begin
+        stack_valid <= next_stack_valid;
+        stack_object <= next_stack_object;
+        previous <= next_previous;
+        string_key <= next_string_key;
+        started <= next_started;
+        root_done <= next_root_done;
+      end
+    end
+  end
+
+  logic shape_clock;
+
+  jtx_clock_gate shape_gate (
+    .clk(clk),
+    .enable(shape_load),
+    .test_enable(test_enable),
+    .gated_clock(shape_clock)
+  );
+
+  always_ff @(posedge shape_clock) begin
+    shape_lane_valid <= lane_valid;
+    shape_end <= lane_end;
+    shape_bad <= lane_bad;
+    shape_final <= lane_final;
+    shape_first_piece <= lane_first_piece;
+    shape_negative <= lane_negative;
+    shape_fraction <= lane_fraction;
+    shape_open_first <= lane_open_first;
+    shape_over_digits <= over_digits;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      shape_entry[k] <= entry[k];
+      shape_kind[k] <= lane_kind[k];
+      shape_separator[k] <= lane_separator[k];
+      shape_text_length[k] <= lane_text_length[k];
+      shape_bad_reason[k] <= lane_bad_reason[k];
+      shape_end_reason[k] <= lane_end_reason[k];
+      shape_end_separator[k] <= lane_end_separator[k];
+      shape_start_offset[k] <= start_offset[k];
+      shape_stop_offset[k] <= stop_offset[k];
+      shape_message_length[k] <= lane_message_length[k];
+      for (int j = 0; j < 16; j++)
+        shape_window[k][j] <= window[k][j];
+      for (int j = 0; j < 4; j++)
+        shape_digit_tail[k][j] <= window[k][16+j][3:0];
+    end
+  end
+
+  // grammar checks, each lane from its own entry state; only the failure runs from lane to lane
+  item_t       formed [ITEM_LANES];
+  logic [ITEM_LANES-1:0] formed_valid;
   logic        next_malformed;
   logic [3:0]  next_reason;
+  logic [ITEM_LANES-1:0] lane_ending;
+  logic [ITEM_LANES-1:0] lane_failing;
+  logic [ITEM_LANES-1:0] lane_formable;
+  logic [3:0]  lane_failure [ITEM_LANES];
+  logic [3:0]  lane_end_failure [ITEM_LANES];
+  logic [3:0]  formed_failure [ITEM_LANES];
 
-  function automatic logic separator_wrong(input logic [1:0] separator, input logic [2:0] after);
+  function automatic logic separator_wrong(input logic [1:0] separator, input logic [4:0] after);
     return (separator == SEPARATOR_BAD)
-         | ((separator == SEPARATOR_COLON) & (after != AFTER_KEY))
-         | ((separator == SEPARATOR_COMMA) & (after != AFTER_VALUE));
+         | ((separator == SEPARATOR_COLON) & ~after[KEY_BIT])
+         | ((separator == SEPARATOR_COMMA) & ~after[VALUE_BIT]);
   endfunction
 
   always_comb begin
     logic [3:0] kind;
-    logic [3:0] failure;
     logic       is_string;
     logic       is_open;
     logic       is_close;
@@ -138,168 +337,135 @@ module jtx_item_check
     logic       key_guess;
     logic       value_place;
     logic       object_here;
+    logic       none;
+    logic       wrong;
+    logic       grammar_bad;
+    logic [4:0] after;
     logic [1:0] separator;
-
-    next_stack_valid = stack_valid;
-    next_stack_object = stack_object;
-    next_previous = previous;
-    next_string_key = string_key;
-    next_started = started;
-    next_root_done = root_done;
-    next_malformed = malformed;
-    next_reason = reason;
 
     for (int k = 0; k < ITEM_LANES; k++) begin
       formed[k] = '0;
-      formed_valid[k] = 1'b0;
-      kind = lane_kind[k];
-      failure = 4'd0;
+      kind = shape_kind[k];
       is_string = kind == ITEM_STR;
       is_open = (kind == ITEM_OBJ_OPEN) | (kind == ITEM_ARR_OPEN);
       is_close = (kind == ITEM_OBJ_CLOSE) | (kind == ITEM_ARR_CLOSE);
-      object_here = next_stack_object[0];
-      separator = lane_separator[k];
-      key_place = next_stack_valid[0] & object_here
-                & (((next_previous == AFTER_OBJECT_OPEN) & (separator == SEPARATOR_NONE))
-                 | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA)));
+      object_here = shape_entry[k].object;
+      after = shape_entry[k].previous;
+      separator = shape_separator[k];
+      none = separator == SEPARATOR_NONE;
+      wrong = separator_wrong(separator, after);
+      key_place = shape_entry[k].open & object_here
+                & ((after[OBJECT_OPEN_BIT] & none)
+                 | (after[VALUE_BIT] & (separator == SEPARATOR_COMMA)));
       key_guess = object_here & (separator != SEPARATOR_COLON);
-      value_place = ((next_previous == AFTER_KEY) & (separator == SEPARATOR_COLON))
-                  | ((next_previous == AFTER_ARRAY_OPEN) & (separator == SEPARATOR_NONE))
-                  | ((next_previous == AFTER_VALUE) & (separator == SEPARATOR_COMMA) & ~object_here);
+      value_place = (after[KEY_BIT] & (separator == SEPARATOR_COLON))
+                  | (after[ARRAY_OPEN_BIT] & none)
+                  | (after[VALUE_BIT] & (separator == SEPARATOR_COMMA) & ~object_here);
+      lane_ending[k] = shape_lane_valid[k] & shape_end[k];
+      lane_failing[k] = 1'b0;
+      lane_failure[k] = 4'd0;
+      lane_formable[k] = 1'b0;
 
-      if (lane_valid[k] & lane_end[k]) begin
-        // a string left open checks its place as if it had ended here
-        if (next_malformed)
-          failure = next_reason;
-        else if (lane_open_first[k] & ~next_started)
-          failure = BAD_BARE_VALUE;
-        else if (lane_open_first[k] & next_root_done)
-          failure = BAD_BARE_VALUE;
-        else if (lane_open_first[k] & separator_wrong(separator, next_previous))
-          failure = BAD_SYNTAX;
-        else if (lane_open_first[k] & ~key_place & ~value_place)
-          failure = BAD_SYNTAX;
-        else if (lane_end_reason[k] != 4'd0)
-          failure = lane_end_reason[k];
-        else if (~next_started)
-          failure = BAD_BARE_VALUE;
-        else if (next_stack_valid[0])
-          failure = separator_wrong(lane_end_separator[k], next_previous) ? BAD_SYNTAX : BAD_UNBALANCED;
-        else if (lane_end_separator[k] != SEPARATOR_NONE)
-          failure = BAD_BARE_VALUE;
-        formed_valid[k] = 1'b1;
+      // an end item's own reason, used when the message is not yet malformed; a string left
+      // open checks its place as if it had ended here
+      if (shape_open_first[k] & ~shape_entry[k].started)
+        lane_end_failure[k] = BAD_BARE_VALUE;
+      else if (shape_open_first[k] & shape_entry[k].root_done)
+        lane_end_failure[k] = BAD_BARE_VALUE;
+      else if (shape_open_first[k] & wrong)
+        lane_end_failure[k] = BAD_SYNTAX;
+      else if (shape_open_first[k] & ~key_place & ~value_place)
+        lane_end_failure[k] = BAD_SYNTAX;
+      else if (shape_end_reason[k] != 4'd0)
+        lane_end_failure[k] = shape_end_reason[k];
+      else if (~shape_entry[k].started)
+        lane_end_failure[k] = BAD_BARE_VALUE;
+      else if (shape_entry[k].open)
+        lane_end_failure[k] = separator_wrong(shape_end_separator[k], after) ? BAD_SYNTAX : BAD_UNBALANCED;
+      else if (shape_end_separator[k] != SEPARATOR_NONE)
+        lane_end_failure[k] = BAD_BARE_VALUE;
+      else
+        lane_end_failure[k] = 4'd0;
+
+      if (lane_ending[k]) begin
         formed[k].kind = ITEM_END;
-        formed[k].flags = {3'd0, failure != 4'd0};
-        formed[k].start = '0;
-        formed[k].stop = lane_message_length[k];
-        formed[k].text = {124'd0, failure};
-        next_stack_valid = '0;
-        next_stack_object = '0;
-        next_previous = AFTER_NOTHING;
-        next_string_key = 1'b0;
-        next_started = 1'b0;
-        next_root_done = 1'b0;
-        next_malformed = 1'b0;
-        next_reason = 4'd0;
-      end else if (lane_valid[k] & is_string & ~lane_first_piece[k]) begin
+      end else if (shape_lane_valid[k] & is_string & ~shape_first_piece[k]) begin
         // later pieces of a string whose place was checked at its first piece
-        if (lane_bad[k])
-          failure = lane_bad_reason[k];
-        else if (next_string_key) begin
-          if (lane_final[k]) begin
-            formed_valid[k] = 1'b1;
-            formed[k].kind = ITEM_KEY;
-            formed[k].flags = 4'b0001;
-            formed[k].len = 5'd16;
-            formed[k].text = string_text[k];
-          end
+        lane_failing[k] = shape_bad[k];
+        lane_failure[k] = shape_bad_reason[k];
+        lane_formable[k] = ~shape_entry[k].string_key | shape_final[k];
+        if (shape_entry[k].string_key) begin
+          formed[k].kind = ITEM_KEY;
+          formed[k].flags = 4'b0001;
+          formed[k].len = 5'd16;
         end else begin
-          formed_valid[k] = 1'b1;
           formed[k].kind = ITEM_STR;
-          formed[k].flags = {2'd0, lane_final[k], 1'b0};
-          formed[k].len = lane_text_length[k];
-          formed[k].text = string_text[k];
+          formed[k].flags = {2'd0, shape_final[k], 1'b0};
+          formed[k].len = shape_text_length[k];
         end
-        next_previous = next_string_key ? AFTER_KEY : AFTER_VALUE;
-        formed[k].start = start_offset[k];
-        formed[k].stop = stop_offset[k];
-      end else if (lane_valid[k]) begin
-        if (lane_bad[k] & (lane_bad_reason[k] == BAD_TOO_LONG))
-          failure = BAD_TOO_LONG;
-        else if (~next_started)
-          failure = (kind == ITEM_OBJ_OPEN) & (separator == SEPARATOR_NONE) ? 4'd0 : BAD_BARE_VALUE;
-        else if (next_root_done)
-          failure = (separator == SEPARATOR_NONE) & is_close ? BAD_UNBALANCED : BAD_BARE_VALUE;
-        else if (separator_wrong(separator, next_previous))
-          failure = BAD_SYNTAX;
-        else if (is_close) begin
-          if ((kind == ITEM_OBJ_CLOSE) != object_here)
-            failure = BAD_UNBALANCED;
-          else if ((separator != SEPARATOR_NONE) | (next_previous == AFTER_KEY))
-            failure = BAD_SYNTAX;
-        end else if (~(is_string & key_place) & ~value_place)
-          failure = BAD_SYNTAX;
-        else if (is_open & next_stack_valid[31])
-          failure = BAD_DEPTH;
-        if (failure == 4'd0 && lane_bad[k])
-          failure = lane_bad_reason[k];
+      end else if (shape_lane_valid[k]) begin
+        // the failing bit is worked out flat, apart from the reason, which only the reason uses
+        if (~shape_entry[k].started)
+          grammar_bad = ~((kind == ITEM_OBJ_OPEN) & none);
+        else
+          grammar_bad = shape_entry[k].root_done | wrong
+                      | (is_close & (((kind == ITEM_OBJ_CLOSE) != object_here) | ~none | after[KEY_BIT]))
+                      | (~is_close & ~(is_string & key_place) & ~value_place)
+                      | (is_open & shape_entry[k].full);
+        lane_failing[k] = shape_bad[k] | grammar_bad;
 
-        // the state moves on even past a failure and in a malformed message, and a string
-        // piece sets the state as if it were the last one, so each lane's state follows from the
-        // lane before it alone; the state is wrong only after a failure, and a malformed message
-        // ignores it until its end item clears it
-        begin
-          formed[k].kind = item_kind_t'(kind);
-          formed[k].start = start_offset[k];
-          formed[k].stop = stop_offset[k];
-          if (is_open) begin
-            formed_valid[k] = failure == 4'd0;
-            formed[k].stop = start_offset[k] + 16'd1;
-            next_stack_valid = {next_stack_valid[30:0], 1'b1};
-            next_stack_object = {next_stack_object[30:0], kind == ITEM_OBJ_OPEN};
-            next_previous = kind == ITEM_OBJ_OPEN ? AFTER_OBJECT_OPEN : AFTER_ARRAY_OPEN;
-            next_started = 1'b1;
-          end else if (is_close) begin
-            formed_valid[k] = failure == 4'd0;
-            formed[k].stop = start_offset[k] + 16'd1;
-            next_stack_valid = {1'b0, next_stack_valid[31:1]};
-            next_stack_object = {1'b0, next_stack_object[31:1]};
-            next_previous = AFTER_VALUE;
-            next_root_done = ~next_stack_valid[0];
-          end else if (is_string & key_guess) begin
-            next_string_key = 1'b1;
-            next_previous = AFTER_KEY;
-            if (lane_final[k]) begin
-              formed_valid[k] = failure == 4'd0;
-              formed[k].kind = ITEM_KEY;
-              formed[k].flags = 4'd0;
-              formed[k].len = lane_text_length[k];
-              formed[k].text = string_text[k];
-            end
-          end else if (is_string) begin
-            next_string_key = 1'b0;
-            formed_valid[k] = failure == 4'd0;
-            formed[k].flags = {2'd0, lane_final[k], 1'b1};
-            formed[k].len = lane_text_length[k];
-            formed[k].text = string_text[k];
-            next_previous = AFTER_VALUE;
-          end else if (kind == ITEM_NUM) begin
-            formed_valid[k] = failure == 4'd0;
-            formed[k].flags = {1'b0, over_digits[k] & ~lane_fraction[k], lane_fraction[k], lane_negative[k]};
-            formed[k].len = lane_text_length[k];
-            formed[k].text = {48'd0, digit_text[k]};
-            next_previous = AFTER_VALUE;
-          end else begin
-            formed_valid[k] = failure == 4'd0;
-            next_previous = AFTER_VALUE;
-          end
+        if (shape_bad[k] & (shape_bad_reason[k] == BAD_TOO_LONG))
+          lane_failure[k] = BAD_TOO_LONG;
+        else if (~shape_entry[k].started)
+          lane_failure[k] = grammar_bad ? BAD_BARE_VALUE : shape_bad_reason[k];
+        else if (shape_entry[k].root_done)
+          lane_failure[k] = none & is_close ? BAD_UNBALANCED : BAD_BARE_VALUE;
+        else if (wrong)
+          lane_failure[k] = BAD_SYNTAX;
+        else if (is_close & ((kind == ITEM_OBJ_CLOSE) != object_here))
+          lane_failure[k] = BAD_UNBALANCED;
+        else if (grammar_bad & ~(is_open & shape_entry[k].full & (is_string & key_place | value_place)))
+          lane_failure[k] = BAD_SYNTAX;
+        else if (grammar_bad)
+          lane_failure[k] = BAD_DEPTH;
+        else
+          lane_failure[k] = shape_bad_reason[k];
+
+        formed[k].kind = item_kind_t'(kind);
+        lane_formable[k] = 1'b1;
+        if (is_string & key_guess) begin
+          lane_formable[k] = shape_final[k];
+          formed[k].kind = ITEM_KEY;
+          formed[k].len = shape_text_length[k];
+        end else if (is_string) begin
+          formed[k].flags = {2'd0, shape_final[k], 1'b1};
+          formed[k].len = shape_text_length[k];
+        end else if (kind == ITEM_NUM) begin
+          formed[k].flags = {1'b0, shape_over_digits[k] & ~shape_fraction[k], shape_fraction[k], shape_negative[k]};
+          formed[k].len = shape_text_length[k];
         end
       end
-      if (next_malformed & ~(lane_valid[k] & lane_end[k]))
-        formed_valid[k] = 1'b0;
-      else if (failure != 4'd0 && !(lane_valid[k] & lane_end[k])) begin
-        next_malformed = 1'b1;
-        next_reason = failure;
+    end
+  end
+
+  // the malformed mark runs from lane to lane; once set, only the end item leaves, with the
+  // first reason
+  always_comb begin
+    next_malformed = malformed;
+    next_reason = reason;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      if (lane_ending[k]) begin
+        formed_valid[k] = 1'b1;
+        formed_failure[k] = next_malformed ? next_reason : lane_end_failure[k];
+        next_malformed = 1'b0;
+        next_reason = 4'd0;
+      end else begin
+        formed_valid[k] = ~next_malformed & ~lane_failing[k] & lane_formable[k];
+        formed_failure[k] = 4'd0;
+        if (~next_malformed & lane_failing[k]) begin
+          next_malformed = 1'b1;
+          next_reason = lane_failure[k];
+        end
       end
     end
   end
@@ -309,19 +475,26 @@ module jtx_item_check
 
   always_comb begin
     for (int k = 0; k < ITEM_LANES; k++) begin
+      for (int j = 0; j < 16; j++)
+        string_text[k][8*j +: 8] = 5'(j) < shape_text_length[k] ? shape_window[k][j] : 8'd0;
+      for (int j = 0; j < 4; j++)
+        digit_text[k][4*j +: 4] = 5'(j) < shape_text_length[k] ? shape_digit_tail[k][3-j] : 4'd0;
+      for (int j = 4; j < 20; j++)
+        digit_text[k][4*j +: 4] = 5'(j) < shape_text_length[k] ? shape_window[k][19-j][3:0] : 4'd0;
       settled[k].kind = formed[k].kind;
       settled[k].flags = formed[k].flags;
       settled[k].len = formed[k].len;
-      if (lane_end[k]) begin
+      if (shape_end[k]) begin
+        settled[k].flags = {3'd0, formed_failure[k] != 4'd0};
         settled[k].start = '0;
-        settled[k].stop = lane_message_length[k];
-        settled[k].text = {124'd0, formed[k].text[3:0]};
+        settled[k].stop = shape_message_length[k];
+        settled[k].text = {124'd0, formed_failure[k]};
       end else begin
-        settled[k].start = start_offset[k];
-        settled[k].stop = stop_offset[k];
-        if (lane_kind[k] == ITEM_NUM)
+        settled[k].start = shape_start_offset[k];
+        settled[k].stop = shape_stop_offset[k];
+        if (shape_kind[k] == ITEM_NUM)
           settled[k].text = {48'd0, digit_text[k]};
-        else if (lane_kind[k] == ITEM_STR)
+        else if (shape_kind[k] == ITEM_STR)
           settled[k].text = string_text[k];
         else
           settled[k].text = '0;
@@ -337,33 +510,21 @@ module jtx_item_check
   logic        load;
 
   assign formed_ready = ~(|items_valid) | items_ready;
-  assign in_ready = ~formed_any | formed_ready;
-  assign load = in_valid & in_ready;
+  assign shape_ready = ~formed_any | formed_ready;
+  assign load = shape_valid & shape_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       formed_any <= 1'b0;
       formed_mask <= '0;
-      stack_valid <= '0;
-      stack_object <= '0;
-      previous <= AFTER_NOTHING;
-      string_key <= 1'b0;
-      started <= 1'b0;
-      root_done <= 1'b0;
       malformed <= 1'b0;
       reason <= 4'd0;
     end else begin
-      if (in_ready) begin
-        formed_any <= in_valid & (|formed_valid);
-        formed_mask <= in_valid ? formed_valid : '0;
+      if (shape_ready) begin
+        formed_any <= shape_valid & (|formed_valid);
+        formed_mask <= shape_valid ? formed_valid : '0;
       end
       if (load) begin
-        stack_valid <= next_stack_valid;
-        stack_object <= next_stack_object;
-        previous <= next_previous;
-        string_key <= next_string_key;
-        started <= next_started;
-        root_done <= next_root_done;
         malformed <= next_malformed;
         reason <= next_reason;
       end
@@ -374,7 +535,7 @@ module jtx_item_check
 
   jtx_clock_gate formed_gate (
     .clk(clk),
-    .enable(in_ready),
+    .enable(shape_ready),
     .test_enable(test_enable),
     .gated_clock(formed_clock)
   );

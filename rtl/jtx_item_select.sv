@@ -86,54 +86,61 @@ module jtx_item_select
     logic [15:0]       message_length;
   } beat_t;
 
-  // first error of the beat, and the event it spoils
-  logic        dead;
-  logic        pending;
-  logic [3:0]  pending_reason;
-  logic [32:0] failure;
+  // the part of a beat that the event stage holds; the rest depends on the message state
+  typedef struct packed {
+    logic [32:0][5:0]  rank;
+    logic              last;
+    logic [32:0][3:0]  kind;
+    logic [32:0]       final_piece;
+    logic [32:0][5:0]  start;
+    logic [32:0][5:0]  text_index;
+    logic [32:0][4:0]  text_length;
+    logic [32:0]       first_piece;
+    logic [32:0][1:0]  separator;
+    logic [51:0][7:0]  text;
+    logic [15:0]       base;
+    logic [15:0]       carried_start;
+    logic              carried_over;
+    logic [1:0]        end_separator;
+    logic              open_first;
+    logic [1:0]        open_separator;
+    logic [15:0]       message_length;
+  } held_t;
+
+  // event stage: ranks, first error and first events worked out from the scan's registers,
+  // so the pick stage starts from flops; the message state only steers the registered facts
   logic [32:0] failure_seen;
-  logic [32:0] usable;
-  logic [32:0] spoiled;
-  logic [3:0]  first_reason;
+  logic [32:0] event_seen;
+  logic [32:0] spoiled_seen;
+  logic [32:0] error_first;
+  logic [32:0] event_first;
+  logic [32:0] spoiled_raw;
+  logic [32:0] spoiled_raw_first;
   logic [5:0]  rank [34];
-  logic [32:0] first_failure;
-  logic [32:0] spoiled_first;
-  logic [5:0]  usable_total;
-  beat_t       incoming;
+  beat_t       scanned;
 
   always_comb begin
-    failure = slot_error;
-    failure[0] = slot_error[0] | pending | too_long;
-    if (pending)
-      first_reason = pending_reason;
-    else if (too_long)
-      first_reason = BAD_TOO_LONG;
-    else
-      first_reason = BAD_SYNTAX;
+    for (int s = 0; s < 33; s++) begin
+      failure_seen[s] = |(slot_error & (33'h1_ffff_ffff >> (32 - s)));
+      event_seen[s] = |(slot_event & (33'h1_ffff_ffff >> (32 - s)));
+    end
+    spoiled_raw = slot_event & failure_seen;
     for (int s = 0; s < 33; s++)
-      failure_seen[s] = |(failure & (33'h1_ffff_ffff >> (32 - s)));
-    usable = slot_event & ~failure_seen & {33{~dead}};
-    spoiled = slot_event & failure_seen & {33{~dead}};
-    first_failure[0] = failure[0];
-    spoiled_first[0] = spoiled[0];
+      spoiled_seen[s] = |(spoiled_raw & (33'h1_ffff_ffff >> (32 - s)));
+    error_first[0] = slot_error[0];
+    event_first[0] = slot_event[0];
+    spoiled_raw_first[0] = spoiled_raw[0];
     for (int s = 1; s < 33; s++) begin
-      first_failure[s] = failure[s] & ~failure_seen[s-1];
-      spoiled_first[s] = spoiled[s] & ~(|(spoiled & (33'h1_ffff_ffff >> (33 - s))));
+      error_first[s] = slot_error[s] & ~failure_seen[s-1];
+      event_first[s] = slot_event[s] & ~event_seen[s-1];
+      spoiled_raw_first[s] = spoiled_raw[s] & ~spoiled_seen[s-1];
     end
   end
 
-  // events are ranked before the failure is known; the usable ones all lie below it, so their
-  // ranks hold, and the usable count is the rank at the first failure
   jtx_prefix_count #(.WIDTH(33), .COUNT_BITS(6)) event_count (
     .bits(slot_event),
     .counts(rank)
   );
-
-  always_comb begin
-    usable_total = {6{~(|failure) & ~dead}} & rank[33];
-    for (int s = 0; s < 33; s++)
-      usable_total = usable_total | ({6{first_failure[s] & ~dead}} & rank[s]);
-  end
 
   // piece and digit facts of each event
   logic [5:0] span [33];
@@ -141,6 +148,7 @@ module jtx_item_select
   logic       continued [33];
 
   always_comb begin
+    scanned = '0;
     for (int s = 0; s < 33; s++) begin
       span[s] = slot_finish[s] - slot_piece[s];
       continued[s] = slot_start[s][5];
@@ -153,56 +161,156 @@ module jtx_item_select
       else
         piece_length[s] = span[s][4:0];
       if (slot_kind[s] == ITEM_NUM) begin
-        incoming.text_length[s] = span[s] > 6'd31 ? 5'd31 : span[s][4:0];
-        incoming.text_index[s] = slot_finish[s] - 6'd20;
+        scanned.text_length[s] = span[s] > 6'd31 ? 5'd31 : span[s][4:0];
+        scanned.text_index[s] = slot_finish[s] - 6'd20;
       end else begin
-        incoming.text_length[s] = piece_length[s];
-        incoming.text_index[s] = slot_finish[s] - {1'b0, piece_length[s]};
+        scanned.text_length[s] = piece_length[s];
+        scanned.text_index[s] = slot_finish[s] - {1'b0, piece_length[s]};
       end
       if (slot_final[s])
-        incoming.first_piece[s] = (span[s] <= 6'd16) & ~(continued[s] & carried_piece);
+        scanned.first_piece[s] = (span[s] <= 6'd16) & ~(continued[s] & carried_piece);
       else
-        incoming.first_piece[s] = (span[s] == 6'd16) & ~(continued[s] & carried_piece);
+        scanned.first_piece[s] = (span[s] == 6'd16) & ~(continued[s] & carried_piece);
       // a number keeps its sign and fraction marks where a string keeps its piece marks
       if (slot_kind[s] == ITEM_NUM) begin
-        incoming.first_piece[s] = slot_negative[s];
-        incoming.final_piece[s] = slot_fraction[s];
+        scanned.first_piece[s] = slot_negative[s];
+        scanned.final_piece[s] = slot_fraction[s];
       end else
-        incoming.final_piece[s] = slot_final[s];
+        scanned.final_piece[s] = slot_final[s];
+      scanned.rank[s] = rank[s];
+      scanned.kind[s] = slot_kind[s];
+      scanned.start[s] = slot_start[s];
+      scanned.separator[s] = slot_separator[s];
     end
+    for (int j = 0; j < 52; j++)
+      scanned.text[j] = text[j];
+    scanned.last = in_last;
+    scanned.base = base;
+    scanned.carried_start = carried_start;
+    scanned.carried_over = carried_over;
+    scanned.end_separator = end_separator;
+    scanned.open_first = open_first;
+    scanned.open_separator = open_separator;
+    scanned.message_length = message_length;
+  end
+
+  logic [32:0] event_usable;
+  logic [32:0] event_error_first;
+  logic [32:0] event_first_event;
+  logic [32:0] event_spoiled_first;
+  logic        event_any_error;
+  logic        event_any_event;
+  logic        event_any_spoiled;
+  logic [5:0]  event_total;
+  logic        event_too_long;
+  logic        event_open_string;
+  held_t       event_beat;
+  logic        event_valid;
+  logic        event_ready;
+  logic        event_load;
+
+  assign in_ready = ~event_valid | event_ready;
+  assign event_load = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      event_valid <= 1'b0;
+    else if (in_ready)
+      event_valid <= in_valid;
+  end
+
+  logic event_clock;
+
+  jtx_clock_gate event_gate (
+    .clk(clk),
+    .enable(event_load),
+    .test_enable(test_enable),
+    .gated_clock(event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    event_usable <= slot_event & ~failure_seen;
+    event_error_first <= error_first;
+    event_first_event <= event_first;
+    event_spoiled_first <= spoiled_raw_first;
+    event_any_error <= |slot_error;
+    event_any_event <= |slot_event;
+    event_any_spoiled <= |spoiled_raw;
+    event_total <= rank[33];
+    event_too_long <= too_long;
+    event_open_string <= open_string;
+    event_beat <= '{rank: scanned.rank, last: scanned.last, kind: scanned.kind,
+                    final_piece: scanned.final_piece, start: scanned.start,
+                    text_index: scanned.text_index, text_length: scanned.text_length,
+                    first_piece: scanned.first_piece, separator: scanned.separator,
+                    text: scanned.text, base: scanned.base, carried_start: scanned.carried_start,
+                    carried_over: scanned.carried_over, end_separator: scanned.end_separator,
+                    open_first: scanned.open_first, open_separator: scanned.open_separator,
+                    message_length: scanned.message_length};
+  end
+
+  // first error of the beat, and the event it spoils
+  logic        dead;
+  logic        pending;
+  logic [3:0]  pending_reason;
+  logic        blocked;
+  logic        any_failure;
+  logic        any_spoiled;
+  logic [3:0]  first_reason;
+  logic [5:0]  clean_total;
+  logic [5:0]  usable_total;
+  beat_t       incoming;
+
+  // events are ranked before the failure is known; the usable ones all lie below it, so their
+  // ranks hold, and the usable count is the rank at the first failure
+  always_comb begin
+    blocked = pending | event_too_long;
+    any_failure = blocked | event_any_error;
+    any_spoiled = ~dead & (blocked ? event_any_event : event_any_spoiled);
+    if (pending)
+      first_reason = pending_reason;
+    else if (event_too_long)
+      first_reason = BAD_TOO_LONG;
+    else
+      first_reason = BAD_SYNTAX;
+    clean_total = {6{~event_any_error}} & event_total;
+    for (int s = 0; s < 33; s++)
+      clean_total = clean_total | ({6{event_error_first[s]}} & event_beat.rank[s]);
+    usable_total = {6{~blocked & ~dead}} & clean_total;
   end
 
   always_comb begin
-    incoming.usable = usable;
-    incoming.spoiled = spoiled_first;
+    incoming.rank = event_beat.rank;
+    incoming.last = event_beat.last;
+    incoming.kind = event_beat.kind;
+    incoming.final_piece = event_beat.final_piece;
+    incoming.start = event_beat.start;
+    incoming.text_index = event_beat.text_index;
+    incoming.text_length = event_beat.text_length;
+    incoming.first_piece = event_beat.first_piece;
+    incoming.separator = event_beat.separator;
+    incoming.text = event_beat.text;
+    incoming.base = event_beat.base;
+    incoming.carried_start = event_beat.carried_start;
+    incoming.carried_over = event_beat.carried_over;
+    incoming.end_separator = event_beat.end_separator;
+    incoming.open_separator = event_beat.open_separator;
+    incoming.message_length = event_beat.message_length;
+    incoming.usable = event_usable & {33{~blocked & ~dead}};
+    incoming.spoiled = {33{~dead}} & (blocked ? event_first_event : event_spoiled_first);
     incoming.usable_total = usable_total;
-    incoming.has_spoiled = |spoiled;
-    incoming.last = in_last;
-    incoming.total = {1'b0, usable_total} + {6'd0, |spoiled} + {6'd0, in_last};
-    for (int s = 0; s < 33; s++) begin
-      incoming.rank[s] = rank[s];
-      incoming.kind[s] = slot_kind[s];
-      incoming.start[s] = slot_start[s];
-      incoming.separator[s] = slot_separator[s];
-    end
-    for (int j = 0; j < 52; j++)
-      incoming.text[j] = text[j];
-    incoming.base = base;
-    incoming.carried_start = carried_start;
-    incoming.carried_over = carried_over;
+    incoming.has_spoiled = any_spoiled;
+    incoming.total = {1'b0, usable_total} + {6'd0, any_spoiled} + {6'd0, event_beat.last};
     incoming.bad_reason = first_reason;
-    if (dead | (|spoiled))
+    if (dead | any_spoiled)
       incoming.end_reason = 4'd0;
-    else if (pending | (|failure))
+    else if (any_failure)
       incoming.end_reason = first_reason;
-    else if (open_string)
+    else if (event_open_string)
       incoming.end_reason = BAD_OPEN_STRING;
     else
       incoming.end_reason = 4'd0;
-    incoming.end_separator = end_separator;
-    incoming.open_first = open_first & ~dead & ~(|spoiled);
-    incoming.open_separator = open_separator;
-    incoming.message_length = message_length;
+    incoming.open_first = event_beat.open_first & ~dead & ~any_spoiled;
   end
 
   // two beats in hand: lanes left over by the current beat take the next one's first events
@@ -211,6 +319,9 @@ module jtx_item_select
   logic        current_valid;
   logic        upcoming_valid;
   logic [5:0]  cursor [ITEM_LANES];
+  logic [5:0]  ahead [ITEM_LANES];
+  logic [5:0]  gap [ITEM_LANES];
+  logic        done;
   logic [ITEM_LANES-1:0] behind;
   logic [1:0]  offset [ITEM_LANES];
   logic [6:0]  remaining;
@@ -224,7 +335,7 @@ module jtx_item_select
   logic        load;
 
   always_comb begin
-    current_done = remaining <= 7'(ITEM_LANES);
+    current_done = done;
     lead = current_done ? remaining[2:0] : 3'(ITEM_LANES);
     if (!upcoming_valid)
       upcoming_taken = 7'd0;
@@ -247,8 +358,8 @@ module jtx_item_select
 
   assign advance = ~out_valid | out_ready;
   assign shift = advance & current_done;
-  assign in_ready = ~upcoming_valid | shift;
-  assign load = in_valid & in_ready;
+  assign event_ready = ~upcoming_valid | shift;
+  assign load = event_valid & event_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,8 +369,11 @@ module jtx_item_select
       pending <= 1'b0;
       pending_reason <= 4'd0;
       remaining <= '0;
+      done <= 1'b1;
       for (int k = 0; k < ITEM_LANES; k++) begin
         cursor[k] <= 6'(k);
+        ahead[k] <= 6'(k + ITEM_LANES);
+        gap[k] <= 6'(k + ITEM_LANES);
         behind[k] <= 1'b1;
         offset[k] <= 2'(k);
       end
@@ -268,17 +382,20 @@ module jtx_item_select
         current_valid <= upcoming_valid;
       if (advance) begin
         remaining <= remaining_next;
+        done <= remaining_next <= 7'(ITEM_LANES);
         for (int k = 0; k < ITEM_LANES; k++) begin
           cursor[k] <= cursor_next + 6'(k);
+          ahead[k] <= cursor_next + 6'(k + ITEM_LANES);
+          gap[k] <= 6'(k + ITEM_LANES) - remaining_next[5:0];
           behind[k] <= remaining_next <= 7'(k);
           offset[k] <= 2'(k) - remaining_next[1:0];
         end
       end
-      if (in_ready)
-        upcoming_valid <= in_valid;
+      if (event_ready)
+        upcoming_valid <= event_valid;
       if (load) begin
-        dead <= (dead | (|spoiled)) & ~in_last;
-        pending <= (pending | (|failure)) & ~(|spoiled) & ~dead & ~in_last;
+        dead <= (dead | any_spoiled) & ~event_beat.last;
+        pending <= (pending | any_failure) & ~any_spoiled & ~dead & ~event_beat.last;
         if (~pending)
           pending_reason <= first_reason;
       end
@@ -317,9 +434,10 @@ module jtx_item_select
   logic [32:0] incoming_pickable;
 
   // every compare is made from flops and the incoming beat, and the late advance, shift and load
-  // only steer the results
+  // only steer the results; a lane that stays in the current beat picks the rank four above its
+  // own, and one that moves to the upcoming beat picks the rank past what the current beat
+  // leaves, both held in registers (when the upcoming beat has fewer, the lane is behind anyway)
   always_comb begin
-    logic [5:0] here;
     logic [1:0] there;
     logic       second;
     logic       from_current;
@@ -333,12 +451,11 @@ module jtx_item_select
     upcoming_pickable = upcoming.usable | upcoming.spoiled;
     incoming_pickable = incoming.usable | incoming.spoiled;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      here = cursor_next + 6'(k);
       there = 2'(k) - remaining_next[1:0];
       second = remaining_next <= 7'(k);
       for (int s = 0; s < 33; s++) begin
-        from_current = current_pickable[s] & (current.rank[s] == here);
-        from_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == here);
+        from_current = current_pickable[s] & (current.rank[s] == ahead[k]);
+        from_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == gap[k]);
         from_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, there});
         held_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == {4'd0, there});
         if (second)

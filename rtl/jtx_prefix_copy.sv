@@ -5,10 +5,13 @@ module jtx_prefix_copy #(
   input  logic [WIDTH-1:0]      mark,
   input  logic [VALUE_BITS-1:0] value [WIDTH],
   input  logic [VALUE_BITS-1:0] initial_value,
-  output logic [VALUE_BITS-1:0] copied [WIDTH]
+  output logic [VALUE_BITS-1:0] copied [WIDTH],
+  output logic [VALUE_BITS-1:0] reached [WIDTH],
+  output logic [WIDTH-1:0]      marked
 );
 
-  // copied[i] is the value at the last mark at or below i, else the initial value
+  // copied[i] is the value at the last mark at or below i, else the initial value; reached[i]
+  // is that value before the initial one is put in, for use where marked[i] is set
   // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
   localparam int LEVELS = $clog2(WIDTH);
 
@@ -30,8 +33,11 @@ module jtx_prefix_copy #(
         end
       end
     end
-    for (int i = 0; i < WIDTH; i++)
+    for (int i = 0; i < WIDTH; i++) begin
       copied[i] = seen[LEVELS][i] ? held[LEVELS][i] : initial_value;
+      reached[i] = held[LEVELS][i];
+    end
+    marked = seen[LEVELS];
   end
 
 endmodule

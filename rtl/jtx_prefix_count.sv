@@ -16,12 +16,15 @@ module jtx_prefix_count #(
     partial[0][0] = '0;
     for (int i = 1; i <= WIDTH; i++)
       partial[0][i] = {{(COUNT_BITS-1){1'b0}}, bits[i-1]};
+    // a sum after a level is at most two to that level, so the bits above it are cut off to
+    // keep each adder as narrow as its operands
     for (int level = 0; level < LEVELS; level++) begin
       for (int i = 0; i <= WIDTH; i++) begin
         if (i >= (1 << level))
-          partial[level+1][i] = partial[level][i] + partial[level][i - (1 << level)];
+          partial[level+1][i] = (partial[level][i] & COUNT_BITS'((2 << level) - 1))
+                              + (partial[level][i - (1 << level)] & COUNT_BITS'((2 << level) - 1));
         else
-          partial[level+1][i] = partial[level][i];
+          partial[level+1][i] = partial[level][i] & COUNT_BITS'((2 << level) - 1);
       end
     end
     for (int i = 0; i <= WIDTH; i++)

@@ -22,6 +22,10 @@ module jtx_token_scan
   input  logic [1:0]  separator_before [32],
   input  logic [1:0]  separator_end,
   input  logic [31:0] string_error,
+  input  logic [31:0] point_before,
+  input  logic [31:0] exponent_before,
+  input  logic [31:0] fraction,
+  input  logic        fraction_before,
   input  logic [5:0]  length,
   input  logic        last,
   input  logic        in_valid,
@@ -96,10 +100,8 @@ module jtx_token_scan
   logic [1:0]  token_class;
   logic [1:0]  token_separator;
   logic        token_negative;
-  logic        token_piece_seen;
-  logic        token_over;
-  logic        token_point;
-  logic        token_exponent;
+  logic        piece_seen_before;
+  logic        over_before;
   logic        token_end_bad;
   logic [2:0]  token_rank;
   logic [3:0]  code_before [2];
@@ -115,13 +117,16 @@ module jtx_token_scan
     bracket = open_object | close_object | open_array | close_array;
   end
 
-  // token facts copied from the token's first byte
+  // token facts copied from the token's first byte; the piece start goes as the byte count and
+  // takes the text origin after the copy, which keeps an adder off the cut compare
   localparam int INFO_BITS = 17;
 
   logic [31:0]          token_mark;
   logic [INFO_BITS-1:0] info_value [32];
   logic [INFO_BITS-1:0] info_initial;
   logic [INFO_BITS-1:0] info [32];
+  logic [INFO_BITS-1:0] info_reached [32];
+  logic [31:0]          info_marked;
   logic [1:0]           first_class [32];
 
   always_comb begin
@@ -133,17 +138,19 @@ module jtx_token_scan
         default: first_class[p] = CLASS_NUMBER;
       endcase
       info_value[p] = {first_class[p], separator_before[p], code[p] == CODE_MINUS,
-                       6'(TEXT_ORIGIN) + count[p], 1'b0, 5'(p)};
+                       count[p], 1'b0, 5'(p)};
     end
     token_mark = open_quote | scalar_start;
-    info_initial = {token_class, token_separator, token_negative, token_piece, 6'b100000};
+    info_initial = {token_class, token_separator, token_negative, token_piece - 6'(TEXT_ORIGIN), 6'b100000};
   end
 
   jtx_prefix_copy #(.WIDTH(32), .VALUE_BITS(INFO_BITS)) info_scan (
     .mark(token_mark),
     .value(info_value),
     .initial_value(info_initial),
-    .copied(info)
+    .copied(info),
+    .reached(info_reached),
+    .marked(info_marked)
   );
 
   logic [5:0] info_start [32];
@@ -155,52 +162,35 @@ module jtx_token_scan
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       info_start[p] = info[p][5:0];
-      info_piece[p] = info[p][11:6];
+      info_piece[p] = info[p][11:6] + 6'(TEXT_ORIGIN);
       info_negative[p] = info[p][12];
       info_separator[p] = info[p][14:13];
       info_class[p] = info[p][16:15];
     end
   end
 
-  // piece cuts: the 17th and 33rd decoded byte of a piece start a new piece
+  // piece cuts: the 17th and 33rd decoded byte of a piece start a new piece; a token that
+  // starts in the beat compares the count copied from its mark with the byte's count less 16 and
+  // 32, and one carried in compares the count with bounds taken from its piece start, so neither
+  // compare waits for the other
   logic [31:0] cut;
   logic [6:0]  text_index [33];
+  logic [5:0]  carried_cut_first;
+  logic [5:0]  carried_cut_second;
 
   always_comb begin
     for (int p = 0; p <= 32; p++)
       text_index[p] = TEXT_ORIGIN + {1'b0, count[p]};
-    for (int p = 0; p < 32; p++)
-      cut[p] = emit[p] & content[p]
-             & ((text_index[p] == {1'b0, info_piece[p]} + 7'd16)
-              | (text_index[p] == {1'b0, info_piece[p]} + 7'd32));
-  end
-
-  // fraction and exponent marks within a number
-  logic [31:0] point_held;
-  logic [31:0] exponent_held;
-  logic [31:0] is_point;
-  logic [31:0] is_exponent;
-
-  always_comb begin
+    carried_cut_first = token_piece - 6'd4;
+    carried_cut_second = token_piece + 6'd12;
     for (int p = 0; p < 32; p++) begin
-      is_point[p] = scalar[p] & (code[p] == CODE_POINT);
-      is_exponent[p] = scalar[p] & ((code[p] == CODE_LOWER_E) | (code[p] == CODE_UPPER_E));
+      if (info_marked[p])
+        cut[p] = (count[p] - 6'd16 == info_reached[p][11:6]) | (count[p] - 6'd32 == info_reached[p][11:6]);
+      else
+        cut[p] = (count[p] == carried_cut_first) | (count[p] == carried_cut_second);
+      cut[p] = cut[p] & emit[p] & content[p];
     end
   end
-
-  jtx_prefix_hold #(.WIDTH(32)) point_scan (
-    .set(is_point),
-    .clear(scalar_start),
-    .initial_value(token_point),
-    .held(point_held)
-  );
-
-  jtx_prefix_hold #(.WIDTH(32)) exponent_scan (
-    .set(is_exponent),
-    .clear(scalar_start),
-    .initial_value(token_exponent),
-    .held(exponent_held)
-  );
 
   // number and literal syntax
   logic [2:0]  rank [32];
@@ -289,16 +279,12 @@ module jtx_token_scan
       logic       after_exponent;
       logic       after_digit;
       logic       digit_here;
-      logic       point_before;
-      logic       exponent_before;
       here = code[p];
       previous = code_view[p+1];
       previous_two = code_view[p];
       after_exponent = (rank[p] != 3'd0) & ((previous == CODE_LOWER_E) | (previous == CODE_UPPER_E));
       after_digit = (rank[p] != 3'd0) & ((previous == CODE_ZERO) | (previous == CODE_DIGIT));
       digit_here = (here == CODE_ZERO) | (here == CODE_DIGIT);
-      point_before = scalar_start[p] ? 1'b0 : (p == 0 ? token_point : point_held[p-1]);
-      exponent_before = scalar_start[p] ? 1'b0 : (p == 0 ? token_exponent : exponent_held[p-1]);
       scalar_failure[p] = 1'b0;
       end_failure[p] = 1'b0;
       if (near_class[p] != CLASS_NUMBER) begin
@@ -320,10 +306,10 @@ module jtx_token_scan
             if (!after_exponent)
               scalar_failure[p] = 1'b1;
           CODE_POINT:
-            if (!after_digit || point_before || exponent_before)
+            if (!after_digit || point_before[p] || exponent_before[p])
               scalar_failure[p] = 1'b1;
           CODE_LOWER_E, CODE_UPPER_E:
-            if (!after_digit || exponent_before)
+            if (!after_digit || exponent_before[p])
               scalar_failure[p] = 1'b1;
           default:
             scalar_failure[p] = 1'b1;
@@ -369,7 +355,7 @@ module jtx_token_scan
     finish_next[0] = 6'(TEXT_ORIGIN);
     separator_next[0] = token_separator;
     negative_next[0] = token_negative;
-    fraction_next[0] = token_point | token_exponent;
+    fraction_next[0] = fraction_before;
     error_next[0] = event_next[0] & token_end_bad;
     for (int p = 0; p < 32; p++) begin
       event_next[p+1] = position_valid[p]
@@ -392,7 +378,7 @@ module jtx_token_scan
       finish_next[p+1] = cut[p] ? text_index[p][5:0] : text_index[p+1][5:0];
       separator_next[p+1] = bracket[p] ? separator_before[p] : info_separator[p];
       negative_next[p+1] = info_negative[p];
-      fraction_next[p+1] = point_held[p] | exponent_held[p];
+      fraction_next[p+1] = fraction[p];
       error_next[p+1] = position_valid[p]
                       & (string_error[p]
                        | (scalar[p] & scalar_failure[p])
@@ -420,7 +406,6 @@ module jtx_token_scan
   end
 
   // state left for the next beat
-  logic [6:0]  open_length;
   logic        token_carried;
 
   // the open piece's start in the next beat's text is worked out there from registered values
@@ -441,10 +426,24 @@ module jtx_token_scan
       token_piece = 6'(TEXT_ORIGIN - carried_piece_length);
   end
 
+  assign token_carried = info_start[31][5];
+
+  // piece facts of a string left open, worked out a cycle late from the registered piece start,
+  // so they stay off the copy of the token facts
+  logic        open_carried;
+  logic        open_inside;
+  logic        open_last;
+  logic        piece_seen;
+  logic        over_seen;
+
   always_comb begin
-    token_carried = info_start[31][5];
-    open_length = text_index[32] - {1'b0, info_piece[31]};
+    piece_seen = ~open_last & ((open_carried & piece_seen_before) | (carried_length > 7'd16));
+    over_seen = ~open_last & ((open_carried & over_before) | (carried_length > 7'd20));
+    open_first = open_inside & (carried_length <= 7'd16) & ~(open_carried & piece_seen_before);
   end
+
+  assign carried_piece = piece_seen_before;
+  assign carried_over = over_before;
 
   logic load;
 
@@ -456,32 +455,26 @@ module jtx_token_scan
       out_valid <= 1'b0;
       offset <= '0;
       scalar_before <= 1'b0;
-      token_point <= 1'b0;
-      token_exponent <= 1'b0;
-      token_piece_seen <= 1'b0;
-      token_over <= 1'b0;
+      piece_seen_before <= 1'b0;
+      over_before <= 1'b0;
+      open_last <= 1'b1;
       token_rank <= 3'd5;
       token_end_bad <= 1'b0;
     end else begin
       if (in_ready)
         out_valid <= in_valid;
       if (load) begin
+        piece_seen_before <= piece_seen;
+        over_before <= over_seen;
+        open_last <= last;
         if (last) begin
           offset <= '0;
           scalar_before <= 1'b0;
-          token_point <= 1'b0;
-          token_exponent <= 1'b0;
-          token_piece_seen <= 1'b0;
-          token_over <= 1'b0;
           token_rank <= 3'd5;
           token_end_bad <= 1'b0;
         end else begin
           offset <= offset[16] ? offset : offset + 17'd32;
           scalar_before <= scalar[31];
-          token_point <= point_held[31];
-          token_exponent <= exponent_held[31];
-          token_piece_seen <= (token_carried & token_piece_seen) | (open_length > 7'd16);
-          token_over <= (token_carried & token_over) | (open_length > 7'd20);
           token_rank <= rank[31];
           token_end_bad <= end_failure[31];
         end
@@ -507,6 +500,8 @@ module jtx_token_scan
     code_before[0] <= code[31];
     code_before[1] <= code[30];
     text_total <= count[32];
+    open_carried <= token_carried;
+    open_inside <= open_quote[31] | content[31];
   end
 
   // output register
@@ -531,11 +526,8 @@ module jtx_token_scan
       text[j] <= text_next[j];
     base <= offset[15:0];
     carried_start <= token_start;
-    carried_piece <= token_piece_seen;
-    carried_over <= token_over;
     too_long <= (offset > 17'd16384) | ((offset == 17'd16384) & (~last | (length != 6'd0)));
     open_string <= open_quote[31] | content[31];
-    open_first <= (open_quote[31] | content[31]) & (open_length <= 7'd16) & ~(token_carried & token_piece_seen);
     open_separator <= info_separator[31];
     end_separator <= separator_end;
     message_length <= end_offset[16] ? 16'hffff : end_offset[15:0];

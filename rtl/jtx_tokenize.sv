@@ -69,6 +69,10 @@ module jtx_tokenize
   logic [1:0]  separator_before [32];
   logic [1:0]  separator_end;
   logic [31:0] string_error;
+  logic [31:0] point_before;
+  logic [31:0] exponent_before;
+  logic [31:0] fraction;
+  logic        fraction_before;
   logic [5:0]  decoded_length;
   logic        decoded_last;
   logic        decoded_valid;
@@ -106,6 +110,10 @@ module jtx_tokenize
     .separator_before(separator_before),
     .separator_end(separator_end),
     .string_error(string_error),
+    .point_before(point_before),
+    .exponent_before(exponent_before),
+    .fraction(fraction),
+    .fraction_before(fraction_before),
     .length(decoded_length),
     .last(decoded_last),
     .out_valid(decoded_valid),
@@ -159,6 +167,10 @@ module jtx_tokenize
     .separator_before(separator_before),
     .separator_end(separator_end),
     .string_error(string_error),
+    .point_before(point_before),
+    .exponent_before(exponent_before),
+    .fraction(fraction),
+    .fraction_before(fraction_before),
     .length(decoded_length),
     .last(decoded_last),
     .in_valid(decoded_valid),

@@ -32,6 +32,10 @@ module jtx_unescape (
   output logic [1:0]   separator_before [32],
   output logic [1:0]   separator_end,
   output logic [31:0]  string_error,
+  output logic [31:0]  point_before,
+  output logic [31:0]  exponent_before,
+  output logic [31:0]  fraction,
+  output logic         fraction_before,
   output logic [5:0]   length,
   output logic         last,
   output logic         out_valid,
@@ -65,6 +69,8 @@ module jtx_unescape (
   logic [3:0]  hex [32];
   logic [31:0] digit;
   logic [31:0] outside;
+  logic [31:0] colon_here;
+  logic [31:0] comma_here;
 
   // lookback of the previous beat (index 0 is the byte just before this beat)
   logic [3:0]  hex_history [5];
@@ -94,6 +100,8 @@ module jtx_unescape (
       escape_char[i] = inner[i] & class_escaped[i];
       escape_u[i] = escape_char[i] & (bytes[i] == 8'h75);
       outside[i] = ~class_inside[i] & ~class_quote[i];
+      colon_here[i] = bytes[i] == 8'h3a;
+      comma_here[i] = bytes[i] == 8'h2c;
       digit[i] = bytes[i] >= 8'h30 && bytes[i] <= 8'h39;
       hex_ok[i] = 1'b1;
       if (digit[i])
@@ -285,6 +293,7 @@ module jtx_unescape (
   logic [31:0] first_colon;
   logic [31:0] first_comma;
   logic [31:0] first_string_error;
+  logic [31:0] first_token_byte;
   logic [5:0]  first_length;
   logic        first_last;
   logic        first_valid;
@@ -337,10 +346,12 @@ module jtx_unescape (
       first_close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
       first_open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
       first_close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
-      first_colon[i] <= class_structural[i] & (bytes[i] == 8'h3a);
-      first_comma[i] <= class_structural[i] & (bytes[i] == 8'h2c);
+      first_colon[i] <= class_structural[i] & colon_here[i];
+      first_comma[i] <= class_structural[i] & comma_here[i];
     end
     first_string_error <= failure;
+    first_token_byte <= class_quote | inner | (outside & ~class_structural & ~class_whitespace)
+                      | (class_structural & ~colon_here & ~comma_here);
     first_length <= class_length;
     first_last <= class_last;
   end
@@ -359,67 +370,63 @@ module jtx_unescape (
   localparam logic [1:0] SEPARATOR_COMMA = 2'd2;
   localparam logic [1:0] SEPARATOR_BAD = 2'd3;
 
-  logic        colon_before;
-  logic        comma_before;
+  // a scan of (cleared, one or more, two or more, colon among them) since the last token byte,
+  // with the carry from the previous beat put in only at the end
+  logic        single_before;
   logic        double_before;
-  logic [31:0] token_byte;
-  logic [31:0] colon_held;
-  logic [31:0] comma_held;
+  logic        colon_before;
+  logic [31:0] cleared [6];
+  logic [31:0] single [6];
+  logic [31:0] double [6];
+  logic [31:0] colon [6];
+  logic [31:0] single_held;
   logic [31:0] double_held;
-  logic [31:0] separator_any_before;
+  logic [31:0] colon_held;
   logic [1:0]  separator_next [32];
   logic [1:0]  separator_last;
 
-  assign token_byte = first_open_quote | first_close_quote | first_content | first_scalar
-                    | first_open_object | first_close_object | first_open_array | first_close_array;
-
-  jtx_prefix_hold #(.WIDTH(32)) colon_scan (
-    .set(first_colon),
-    .clear(token_byte),
-    .initial_value(colon_before),
-    .held(colon_held)
-  );
-
-  jtx_prefix_hold #(.WIDTH(32)) comma_scan (
-    .set(first_comma),
-    .clear(token_byte),
-    .initial_value(comma_before),
-    .held(comma_held)
-  );
-
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      if (p == 0)
-        separator_any_before[p] = colon_before | comma_before;
-      else
-        separator_any_before[p] = colon_held[p-1] | comma_held[p-1];
+    cleared[0] = first_token_byte;
+    single[0] = first_colon | first_comma;
+    double[0] = '0;
+    colon[0] = first_colon;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i >= (1 << level)) begin
+          cleared[level+1][i] = cleared[level][i] | cleared[level][i - (1 << level)];
+          single[level+1][i] = single[level][i] | (~cleared[level][i] & single[level][i - (1 << level)]);
+          double[level+1][i] = double[level][i]
+                             | (~cleared[level][i] & (double[level][i - (1 << level)]
+                                                    | (single[level][i - (1 << level)] & single[level][i])));
+          colon[level+1][i] = colon[level][i] | (~cleared[level][i] & colon[level][i - (1 << level)]);
+        end else begin
+          cleared[level+1][i] = cleared[level][i];
+          single[level+1][i] = single[level][i];
+          double[level+1][i] = double[level][i];
+          colon[level+1][i] = colon[level][i];
+        end
+      end
     end
+    single_held = single[5] | (~cleared[5] & {32{single_before}});
+    double_held = double[5] | (~cleared[5] & ({32{double_before}} | ({32{single_before}} & single[5])));
+    colon_held = colon[5] | (~cleared[5] & {32{colon_before}});
   end
 
-  jtx_prefix_hold #(.WIDTH(32)) double_scan (
-    .set((first_colon | first_comma) & separator_any_before),
-    .clear(token_byte),
-    .initial_value(double_before),
-    .held(double_held)
-  );
-
-  function automatic logic [1:0] separator_class(input logic held_colon, input logic held_comma,
-                                                 input logic held_double);
-    if (held_double | (held_colon & held_comma))
+  function automatic logic [1:0] separator_class(input logic held_single, input logic held_double,
+                                                 input logic held_colon);
+    if (held_double)
       return SEPARATOR_BAD;
-    else if (held_colon)
-      return SEPARATOR_COLON;
-    else if (held_comma)
-      return SEPARATOR_COMMA;
+    else if (held_single)
+      return held_colon ? SEPARATOR_COLON : SEPARATOR_COMMA;
     else
       return SEPARATOR_NONE;
   endfunction
 
   always_comb begin
-    separator_next[0] = separator_class(colon_before, comma_before, double_before);
+    separator_next[0] = separator_class(single_before, double_before, colon_before);
     for (int p = 1; p < 32; p++)
-      separator_next[p] = separator_class(colon_held[p-1], comma_held[p-1], double_held[p-1]);
-    separator_last = separator_class(colon_held[31], comma_held[31], double_held[31]);
+      separator_next[p] = separator_class(single_held[p-1], double_held[p-1], colon_held[p-1]);
+    separator_last = separator_class(single_held[31], double_held[31], colon_held[31]);
   end
 
   // number and literal bounds, with the run carried across beats
@@ -434,6 +441,44 @@ module jtx_unescape (
     end
   end
 
+  // fraction and exponent marks within a number, with the run carried across beats
+  logic [31:0] is_point;
+  logic [31:0] is_exponent;
+  logic [31:0] point_held;
+  logic [31:0] exponent_held;
+  logic        point_carry;
+  logic        exponent_carry;
+  logic [31:0] point_next;
+  logic [31:0] exponent_next;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      is_point[p] = first_scalar[p] & (first_code[p] == CODE_POINT);
+      is_exponent[p] = first_scalar[p] & ((first_code[p] == CODE_LOWER_E) | (first_code[p] == CODE_UPPER_E));
+    end
+  end
+
+  jtx_prefix_hold #(.WIDTH(32)) point_scan (
+    .set(is_point),
+    .clear(first_scalar_start),
+    .initial_value(point_carry),
+    .held(point_held)
+  );
+
+  jtx_prefix_hold #(.WIDTH(32)) exponent_scan (
+    .set(is_exponent),
+    .clear(first_scalar_start),
+    .initial_value(exponent_carry),
+    .held(exponent_held)
+  );
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      point_next[p] = ~first_scalar_start[p] & (p == 0 ? point_carry : point_held[(p+31) % 32]);
+      exponent_next[p] = ~first_scalar_start[p] & (p == 0 ? exponent_carry : exponent_held[(p+31) % 32]);
+    end
+  end
+
   // output register
   logic second_load;
 
@@ -443,18 +488,22 @@ module jtx_unescape (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      colon_before <= 1'b0;
-      comma_before <= 1'b0;
+      single_before <= 1'b0;
       double_before <= 1'b0;
+      colon_before <= 1'b0;
       scalar_tail <= 1'b0;
+      point_carry <= 1'b0;
+      exponent_carry <= 1'b0;
     end else begin
       if (first_ready)
         out_valid <= first_valid;
       if (second_load) begin
         scalar_tail <= first_scalar[31] & ~first_last;
-        colon_before <= colon_held[31] & ~first_last;
-        comma_before <= comma_held[31] & ~first_last;
+        point_carry <= point_held[31] & ~first_last;
+        exponent_carry <= exponent_held[31] & ~first_last;
+        single_before <= single_held[31] & ~first_last;
         double_before <= double_held[31] & ~first_last;
+        colon_before <= colon_held[31] & ~first_last;
       end
     end
   end
@@ -489,6 +538,10 @@ module jtx_unescape (
     open_array <= first_open_array;
     close_array <= first_close_array;
     string_error <= first_string_error;
+    point_before <= point_next;
+    exponent_before <= exponent_next;
+    fraction <= point_held | exponent_held;
+    fraction_before <= point_carry | exponent_carry;
     length <= first_length;
     last <= first_last;
   end
