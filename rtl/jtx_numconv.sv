@@ -76,6 +76,7 @@ module jtx_numconv
     end
   end
 
+  logic input_valid;
   logic stage1_valid;
   logic stage2_valid;
   logic stage3_valid;
@@ -83,27 +84,43 @@ module jtx_numconv
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      input_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
     end else begin
-      stage1_valid <= accept;
+      input_valid <= accept;
+      stage1_valid <= input_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
     end
   end
 
+  logic input_clock;
   logic stage1_clock;
   logic stage2_clock;
   logic stage3_clock;
   logic stage4_clock;
 
-  jtx_clock_gate u_gate1 (.clk(clk), .enable(accept), .test_enable(test_enable), .gated_clock(stage1_clock));
+  jtx_clock_gate u_gate0 (.clk(clk), .enable(accept), .test_enable(test_enable), .gated_clock(input_clock));
+  jtx_clock_gate u_gate1 (.clk(clk), .enable(input_valid), .test_enable(test_enable), .gated_clock(stage1_clock));
   jtx_clock_gate u_gate2 (.clk(clk), .enable(stage1_valid), .test_enable(test_enable), .gated_clock(stage2_clock));
   jtx_clock_gate u_gate3 (.clk(clk), .enable(stage2_valid), .test_enable(test_enable), .gated_clock(stage3_clock));
   jtx_clock_gate u_gate4 (.clk(clk), .enable(stage3_valid), .test_enable(test_enable), .gated_clock(stage4_clock));
+
+  // input register: the digits come from the dispatcher's queue select and are held one-hot,
+  // so each bit of a digit's multiple is a plain OR of the digit values that set it
+  logic [8:0] input_digit [MAX_DIGITS];
+  logic input_negative;
+
+  always_ff @(posedge input_clock) begin
+    for (int i = 0; i < MAX_DIGITS; i++) begin
+      for (int d = 1; d < 10; d++) input_digit[i][d-1] <= in_digits[4*i +: 4] == 4'(d);
+    end
+    input_negative <= in_negative;
+  end
 
   // digit-constant select
   logic [WIDTH-1:0] partial [MAX_DIGITS];
@@ -113,16 +130,15 @@ module jtx_numconv
     always_comb begin
       partial[i] = '0;
       for (int d = 1; d < 10; d++) begin
-        if (in_digits[4*i +: 4] == 4'(d)) partial[i] = WIDTH'(d) * POWER;
+        partial[i] = partial[i] | ({WIDTH{input_digit[i][d-1]}} & (WIDTH'(d) * POWER));
       end
     end
   end
 
-  // carry-save levels 20, 14, 10, 7, 5
+  // carry-save levels 20, 14, 10, 7
   logic [WIDTH-1:0] level1 [14];
   logic [WIDTH-1:0] level2 [10];
   logic [WIDTH-1:0] level3 [7];
-  logic [WIDTH-1:0] level4 [5];
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
@@ -141,93 +157,132 @@ module jtx_numconv
       {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
     end
     level3[6] = level2[9];
-
-    for (int g = 0; g < 2; g++) begin
-      {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
-    end
-    level4[4] = level3[6];
   end
 
-  logic [WIDTH-1:0] stage1_operand [5];
+  // bits that a compression can set: any bit of the sum, and a carry where two inputs can meet
+  function automatic logic [2*WIDTH-1:0] compress_mask(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                        input logic [WIDTH-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a | b | c};
+  endfunction
+
+  // bits that can be set in each row of level 3, from the digit multiples through the same
+  // compressions; the others are zero and get no flop
+  function automatic logic [7*WIDTH-1:0] row_masks();
+    logic [WIDTH-1:0] digit_mask [MAX_DIGITS];
+    logic [WIDTH-1:0] mask1 [14];
+    logic [WIDTH-1:0] mask2 [10];
+    logic [WIDTH-1:0] mask3 [7];
+    for (int i = 0; i < MAX_DIGITS; i++) begin
+      digit_mask[i] = '0;
+      for (int d = 1; d < 10; d++) digit_mask[i] = digit_mask[i] | (WIDTH'(d) * power_of_ten(i));
+    end
+    for (int g = 0; g < 6; g++) begin
+      {mask1[2*g+1], mask1[2*g]} = compress_mask(digit_mask[3*g], digit_mask[3*g+1], digit_mask[3*g+2]);
+    end
+    mask1[12] = digit_mask[18];
+    mask1[13] = digit_mask[19];
+    for (int g = 0; g < 4; g++) begin
+      {mask2[2*g+1], mask2[2*g]} = compress_mask(mask1[3*g], mask1[3*g+1], mask1[3*g+2]);
+    end
+    mask2[8] = mask1[12];
+    mask2[9] = mask1[13];
+    for (int g = 0; g < 3; g++) begin
+      {mask3[2*g+1], mask3[2*g]} = compress_mask(mask2[3*g], mask2[3*g+1], mask2[3*g+2]);
+    end
+    mask3[6] = mask2[9];
+    return {mask3[6], mask3[5], mask3[4], mask3[3], mask3[2], mask3[1], mask3[0]};
+  endfunction
+
+  localparam logic [7*WIDTH-1:0] ROW_MASKS = row_masks();
+
+  logic [WIDTH-1:0] stage1_operand [7];
   logic stage1_negative;
 
-  always_ff @(posedge stage1_clock) begin
-    stage1_operand <= level4;
-    stage1_negative <= in_negative;
+  for (genvar r = 0; r < 7; r++) begin : g_operand
+    for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+      if (ROW_MASKS[r*WIDTH + b]) begin : g_held
+        logic held;
+        always_ff @(posedge stage1_clock) held <= level3[r][b];
+        assign stage1_operand[r][b] = held;
+      end else begin : g_zero
+        assign stage1_operand[r][b] = 1'b0;
+      end
+    end
   end
 
-  // carry-save levels 5, 4, 3, 2
+  // a negative value leaves the tree as its magnitude less one, from a row of ones added for
+  // it; negative zero is kept as zero
+  logic digits_zero;
+
+  always_comb begin
+    digits_zero = 1'b1;
+    for (int i = 0; i < MAX_DIGITS; i++) digits_zero = digits_zero && input_digit[i] == '0;
+  end
+
+  always_ff @(posedge stage1_clock) stage1_negative <= input_negative && !digits_zero;
+
+  // carry-save levels 8, 6, 4, 3, 2
+  logic [WIDTH-1:0] level4 [6];
   logic [WIDTH-1:0] level5 [4];
   logic [WIDTH-1:0] level6 [3];
   logic [WIDTH-1:0] level7 [2];
 
   always_comb begin
-    {level5[1], level5[0]} = compress(stage1_operand[0], stage1_operand[1], stage1_operand[2]);
-    level5[2] = stage1_operand[3];
-    level5[3] = stage1_operand[4];
+    for (int g = 0; g < 2; g++) begin
+      {level4[2*g+1], level4[2*g]} = compress(stage1_operand[3*g], stage1_operand[3*g+1], stage1_operand[3*g+2]);
+    end
+    level4[4] = stage1_operand[6];
+    level4[5] = {WIDTH{stage1_negative}};
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    {level5[3], level5[2]} = compress(level4[3], level4[4], level4[5]);
     {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
     level6[2] = level5[3];
     {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
   end
 
-  // the final addition is split at bit 33 over two stages
-  localparam int LOW = 33;
-
-  logic [LOW:0] stage2_low;
-  logic [WIDTH-LOW-1:0] stage2_sum_high;
-  logic [WIDTH-LOW-1:0] stage2_carry_high;
+  // the last two rows are registered ahead of the final addition
+  logic [WIDTH-1:0] stage2_sum;
+  logic [WIDTH-1:0] stage2_carry;
   logic stage2_negative;
 
   always_ff @(posedge stage2_clock) begin
-    stage2_low <= (LOW+1)'(level7[0][LOW-1:0]) + (LOW+1)'(level7[1][LOW-1:0]);
-    stage2_sum_high <= level7[0][WIDTH-1:LOW];
-    stage2_carry_high <= level7[1][WIDTH-1:LOW];
+    stage2_sum <= level7[0];
+    stage2_carry <= level7[1];
     stage2_negative <= stage1_negative;
   end
 
-  // upper half, and the lower half less one for the decrement below
-  logic [WIDTH-1:0] stage3_magnitude;
-  logic [LOW-1:0] stage3_low_less_one;
-  logic stage3_low_zero;
+  // the final addition is split at bit 33 over two stages
+  localparam int LOW = 33;
+
+  logic [LOW:0] stage3_low;
+  logic [WIDTH-LOW-1:0] stage3_sum_high;
+  logic [WIDTH-LOW-1:0] stage3_carry_high;
   logic stage3_negative;
 
   always_ff @(posedge stage3_clock) begin
-    stage3_magnitude <= {stage2_sum_high + stage2_carry_high + (WIDTH-LOW)'(stage2_low[LOW]), stage2_low[LOW-1:0]};
-    stage3_low_less_one <= stage2_low[LOW-1:0] - 1'b1;
-    stage3_low_zero <= stage2_low[LOW-1:0] == '0;
+    stage3_low <= (LOW+1)'(stage2_sum[LOW-1:0]) + (LOW+1)'(stage2_carry[LOW-1:0]);
+    stage3_sum_high <= stage2_sum[WIDTH-1:LOW];
+    stage3_carry_high <= stage2_carry[WIDTH-1:LOW];
     stage3_negative <= stage2_negative;
   end
 
-  // sign, range flags and the shared decrement
-  logic magnitude_zero;
-  logic negative_value;
-  logic [63:0] magnitude_less_one;
-  logic fits_i32;
-  logic fits_u32;
-  logic fits_i64;
-  logic fits_u64;
-
-  assign magnitude_zero = stage3_low_zero && stage3_magnitude[WIDTH-1:LOW] == '0;
-  assign negative_value = stage3_negative && !magnitude_zero;
-  assign magnitude_less_one = {stage3_magnitude[63:LOW] - (64-LOW)'(stage3_low_zero), stage3_low_less_one};
-  assign fits_u32 = !negative_value && stage3_magnitude[WIDTH-1:32] == '0;
-  assign fits_u64 = !negative_value && stage3_magnitude[WIDTH-1:64] == '0;
-  assign fits_i32 = negative_value ? (stage3_magnitude <= WIDTH'(64'h8000_0000))
-                                   : (stage3_magnitude[WIDTH-1:31] == '0);
-  assign fits_i64 = negative_value ? (stage3_magnitude <= WIDTH'(64'h8000_0000_0000_0000))
-                                   : (stage3_magnitude[WIDTH-1:63] == '0);
-
-  // a negative value is kept as its magnitude less one: the two's complement is its inverse
-  // and the zigzag code is that value shifted up with a one below
-  logic [63:0] stage4_base;
+  // the base is the magnitude, or the magnitude less one for a negative value: the two's
+  // complement is its inverse and the zigzag code is that value shifted up with a one below
+  logic [WIDTH-1:0] stage4_base;
   logic stage4_negative;
-  logic [3:0] stage4_flags;
 
   always_ff @(posedge stage4_clock) begin
-    stage4_base <= negative_value ? magnitude_less_one : stage3_magnitude[63:0];
-    stage4_negative <= negative_value;
-    stage4_flags <= {fits_i32, fits_u32, fits_i64, fits_u64};
+    stage4_base <= {stage3_sum_high + stage3_carry_high + (WIDTH-LOW)'(stage3_low[LOW]), stage3_low[LOW-1:0]};
+    stage4_negative <= stage3_negative;
   end
+
+  // range flags: a negative value fits when its magnitude less one is below the power of two
+  logic [3:0] flags;
+
+  assign flags[3] = stage4_base[WIDTH-1:31] == '0;
+  assign flags[2] = !stage4_negative && stage4_base[WIDTH-1:32] == '0;
+  assign flags[1] = stage4_base[WIDTH-1:63] == '0;
+  assign flags[0] = !stage4_negative && stage4_base[WIDTH-1:64] == '0;
 
   // encodings into the output register, one number a cycle at most
   logic [3:0] varint_length_next;
@@ -236,9 +291,9 @@ module jtx_numconv
   logic [63:0] zigzag;
   logic output_clock;
 
-  assign value = stage4_base ^ {64{stage4_negative}};
+  assign value = stage4_base[63:0] ^ {64{stage4_negative}};
   assign zigzag = {stage4_base[62:0], stage4_negative};
-  assign varint_length_next = stage4_negative ? 4'd10 : varint_length(stage4_base);
+  assign varint_length_next = stage4_negative ? 4'd10 : varint_length(stage4_base[63:0]);
   assign zigzag_length_next = varint_length(zigzag);
 
   jtx_clock_gate u_gate_out (.clk(clk), .enable(stage4_valid), .test_enable(test_enable), .gated_clock(output_clock));
@@ -248,7 +303,7 @@ module jtx_numconv
     out_number.varint_len <= varint_length_next;
     out_number.zigzag <= varint_bytes(zigzag, zigzag_length_next);
     out_number.zigzag_len <= zigzag_length_next;
-    {out_number.fits_i32, out_number.fits_u32, out_number.fits_i64, out_number.fits_u64} <= stage4_flags;
+    {out_number.fits_i32, out_number.fits_u32, out_number.fits_i64, out_number.fits_u64} <= flags;
   end
 
   always_ff @(posedge clk) begin

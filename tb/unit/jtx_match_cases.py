@@ -221,6 +221,9 @@ class Writer:
                 self.items.append(number_item(rng.randrange(1000), 4))
             elif choice < 0.1:
                 self.items.append(Item(ITEM_NULL))
+            elif choice < 0.11:
+                # negative zero: the sign alone, which converts to plain zero
+                self.items.append(number_item(0, 1))
             else:
                 self.items.append(number_item(self.number_value()))
 
