@@ -123,12 +123,17 @@ module jtx_dispatch
 
   logic [NAME_BITS-1:0] slot_name [2];
   logic [15:0] slot_hash [2];
+  logic [15:0] lane_name_hash [ITEM_LANES];
+
+  // every lane is hashed, so the slot's lane is picked after the hash rather than before it
+  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_name_hash
+    jtx_name_hash u_name_hash (.name(in_item[i].text), .hash(lane_name_hash[i]));
+  end
 
   assign slot_name[0] = in_item[slot_lane[0]].text;
   assign slot_name[1] = in_item[slot_lane[1]].text;
-
-  jtx_name_hash u_name_hash0 (.name(slot_name[0]), .hash(slot_hash[0]));
-  jtx_name_hash u_name_hash1 (.name(slot_name[1]), .hash(slot_hash[1]));
+  assign slot_hash[0] = lane_name_hash[slot_lane[0]];
+  assign slot_hash[1] = lane_name_hash[slot_lane[1]];
 
   // group structure, from the kinds alone
   logic previous_key;
@@ -288,6 +293,8 @@ module jtx_dispatch
   logic [NAME_BITS-1:0] s_slot_name [2];
   logic [15:0] s_slot_hash [2];
   logic [SCHEMA_BITS-1:0] root_latched;
+  logic [15:0] root_hash;
+  logic [15:0] root_schema_hash;
   logic s_last_slot;
   logic [15:0] s_parent_hash;
   logic s_parent_bad;
@@ -318,8 +325,13 @@ module jtx_dispatch
     s_parent_hash <= s_slot_hash[s_last_slot];
     s_parent_bad <= s_key_bad[s_slot_lane[s_last_slot]];
     s_last_slot <= slot_present[1];
-    if (lane_message_start != '0) root_latched <= root_schema;
+    if (lane_message_start != '0) begin
+      root_latched <= root_schema;
+      root_hash <= root_schema_hash;
+    end
   end
+
+  jtx_schema_hash u_root_hash (.schema(root_schema), .hash(root_schema_hash));
 
   // pushes that stay on the stack, and the four entries under the new top, are only needed
   // when the group completes, late in the pass
@@ -391,6 +403,12 @@ module jtx_dispatch
     for (int k = 0; k < 4; k++) deep[k] = bank_read[2'(depth[1:0] - 2'(k + 1))];
   end
 
+  logic [15:0] deep_hash [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_deep_hash
+    jtx_schema_hash u_schema_hash (.schema(deep[k].schema), .hash(deep_hash[k]));
+  end
+
   // scope map
   logic [SCOPE_ENTRIES-1:0] map_valid;
   logic [9:0] map_tag [SCOPE_ENTRIES];
@@ -451,22 +469,32 @@ module jtx_dispatch
   scope_t pass_value_q [ITEM_LANES];
   scope_t lane_scope [ITEM_LANES];
   scope_t early_value [ITEM_LANES];
+  logic [15:0] early_hash [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_done;
   logic stopped;
   scope_t parent_scope;
 
   always_comb begin
     scope_t values [ITEM_LANES];
+    logic [15:0] hashes [ITEM_LANES];
     values = '{default: '0};
+    hashes = '{default: '0};
     stopped = 1'b0;
     parent_scope = '0;
     for (int i = 0; i < ITEM_LANES; i++) begin
       scope_t top;
+      logic [15:0] top_hash;
       case (s_top_kind[i])
         TOP_WINDOW: top = window[s_top_index[i]];
         TOP_LANE: top = pass_value_q[s_top_index[i]];
         TOP_ROOT: top = '{state: SCOPE_KNOWN, schema: root_latched};
         default: top = '{state: SCOPE_UNKNOWN, schema: '0};
+      endcase
+      case (s_top_kind[i])
+        TOP_WINDOW: top_hash = window_hash[s_top_index[i]];
+        TOP_LANE: top_hash = value_hash[s_top_index[i]];
+        TOP_ROOT: top_hash = root_hash;
+        default: top_hash = '0;
       endcase
       lane_scope[i] = top;
       if (s_lane_valid[i] && lanes_left[i] && s_key[i] && !s_key_bad[i] && top.state == SCOPE_WAIT) begin
@@ -475,16 +503,23 @@ module jtx_dispatch
       lane_done[i] = s_valid && s_lane_valid[i] && lanes_left[i] && 2'(i) <= pass_end && !stopped;
       if (!lanes_left[i]) begin
         values[i] = pass_value_q[i];
+        hashes[i] = value_hash[i];
       end else begin
         case (s_push[i])
           PUSH_ROOT: values[i] = '{state: SCOPE_KNOWN, schema: root_latched};
           PUSH_COPY: values[i] = top;
           default: values[i] = '{state: SCOPE_UNKNOWN, schema: '0};
         endcase
+        case (s_push[i])
+          PUSH_ROOT: hashes[i] = root_hash;
+          PUSH_COPY: hashes[i] = top_hash;
+          default: hashes[i] = '0;
+        endcase
       end
       if (2'(i) == pass_end) parent_scope = top;
     end
     early_value = values;
+    early_hash = hashes;
   end
 
   // parent key of the link
@@ -503,20 +538,10 @@ module jtx_dispatch
   logic map_hit;
   logic [SCHEMA_BITS-1:0] map_schema;
 
-  // the schema share of every stored scope, hashed straight from its register
+  // the schema share of every stored scope is kept in a register beside it, so the lookup
+  // starts from registers
   logic [15:0] window_hash [4];
   logic [15:0] value_hash [ITEM_LANES];
-  logic [15:0] root_hash;
-
-  for (genvar k = 0; k < 4; k++) begin : g_window_hash
-    jtx_schema_hash u_schema_hash (.schema(window[k].schema), .hash(window_hash[k]));
-  end
-
-  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_value_hash
-    jtx_schema_hash u_schema_hash (.schema(pass_value_q[i].schema), .hash(value_hash[i]));
-  end
-
-  jtx_schema_hash u_root_hash (.schema(root_latched), .hash(root_hash));
 
   for (genvar i = 0; i < ITEM_LANES; i++) begin : g_link_hash
     logic [15:0] schema_hash;
@@ -548,6 +573,7 @@ module jtx_dispatch
   logic [3:0] last_issue_index;
   logic last_result_valid;
   scope_t last_result_scope;
+  logic [15:0] last_result_hash;
   scope_t incoming_scope [MATCHERS];
   logic [MATCHERS-1:0] incoming_last;
 
@@ -555,6 +581,12 @@ module jtx_dispatch
   // flops before any logic here
   logic [MATCHERS-1:0] result_arrived;
   scope_t result_scope [MATCHERS];
+  logic [15:0] result_hash [MATCHERS];
+  logic [15:0] result_child_hash [MATCHERS];
+
+  for (genvar m = 0; m < MATCHERS; m++) begin : g_result_hash
+    jtx_schema_hash u_schema_hash (.schema(result_descriptor[m].child), .hash(result_child_hash[m]));
+  end
   logic [MATCHERS-1:0] slot_held;
 
   always_ff @(posedge clk) begin
@@ -572,6 +604,7 @@ module jtx_dispatch
       result_scope[m].state <= result_found[m] && result_descriptor[m].scalar_type == TYPE_MESSAGE
                              ? SCOPE_KNOWN : SCOPE_UNKNOWN;
       result_scope[m].schema <= result_descriptor[m].child;
+      result_hash[m] <= result_child_hash[m];
     end
   end
 
@@ -583,7 +616,6 @@ module jtx_dispatch
   end
 
   logic parent_issued_now;
-  scope_t link_value;
   logic link_wait;
   logic resolve;
   scope_t resolve_scope;
@@ -594,31 +626,44 @@ module jtx_dispatch
   // everything but the map's answer is settled early, so the hit is the last choice made
   logic link_lookup;
   scope_t link_fallback;
+  logic [15:0] fallback_hash;
 
   assign link_lookup = parent_scope.state == SCOPE_KNOWN && !parent_bad;
 
   always_comb begin
     if (!link_lookup) begin
       link_fallback = '{state: SCOPE_UNKNOWN, schema: '0};
+      fallback_hash = '0;
     end else if (!parent_issued_now && last_result_valid) begin
       link_fallback = last_result_scope;
+      fallback_hash = last_result_hash;
     end else if (!parent_issued_now && incoming_last != '0) begin
       link_fallback = incoming_last[0] ? incoming_scope[0] : incoming_scope[1];
+      fallback_hash = incoming_last[0] ? result_hash[0] : result_hash[1];
     end else begin
       link_fallback = '{state: SCOPE_WAIT, schema: '0};
+      fallback_hash = '0;
     end
   end
 
-  assign link_value = link_lookup && map_hit ? '{state: SCOPE_KNOWN, schema: map_schema} : link_fallback;
+  logic link_take;
+  logic [15:0] map_schema_hash;
+  logic [15:0] resolve_hash;
+
+  assign link_take = link_lookup && map_hit;
+
+  jtx_schema_hash u_map_hash (.schema(map_schema), .hash(map_schema_hash));
   assign link_wait = link_now && !map_hit && link_fallback.state == SCOPE_WAIT;
 
   scope_t kept_value [ITEM_LANES];
+  logic [15:0] kept_hash [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_is_link;
   logic group_done;
 
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       kept_value[i] = resolve && early_value[i].state == SCOPE_WAIT ? resolve_scope : early_value[i];
+      kept_hash[i] = resolve && early_value[i].state == SCOPE_WAIT ? resolve_hash : early_hash[i];
       lane_is_link[i] = 2'(i) == pass_end && s_push[i] == PUSH_LINK;
     end
   end
@@ -699,6 +744,7 @@ module jtx_dispatch
   // below touches every waiting entry except the new link's own value
   assign resolve = wait_active && incoming_wait != '0;
   assign resolve_scope = incoming_wait[0] ? incoming_scope[0] : incoming_scope[1];
+  assign resolve_hash = incoming_wait[0] ? result_hash[0] : result_hash[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -733,6 +779,7 @@ module jtx_dispatch
     end
     if (!any_issue && incoming_last != '0) begin
       last_result_scope <= incoming_last[0] ? incoming_scope[0] : incoming_scope[1];
+      last_result_hash <= incoming_last[0] ? result_hash[0] : result_hash[1];
     end
     if (link_wait) begin
       if (parent_issued_now) begin
@@ -748,20 +795,44 @@ module jtx_dispatch
   // group completion and stack update
   logic [5:0] base_depth;
   scope_t next_window [4];
+  logic [15:0] next_window_hash [4];
+  scope_t plain_window [4];
+  logic [15:0] plain_window_hash [4];
+  logic [3:0] window_link;
 
   assign base_depth = s_fresh ? 6'd0 : depth;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       scope_t value;
+      logic [15:0] value_hash_in;
       case (s_window_from[k])
         FROM_WINDOW: value = window[s_window_index[k]];
         FROM_DEEP: value = deep[s_window_index[k]];
         FROM_LANE: value = kept_value[s_window_index[k]];
         default: value = '0;
       endcase
-      if (resolve && value.state == SCOPE_WAIT && s_window_from[k] != FROM_LANE) value = resolve_scope;
-      next_window[k] = s_window_from[k] == FROM_LANE && lane_is_link[s_window_index[k]] ? link_value : value;
+      case (s_window_from[k])
+        FROM_WINDOW: value_hash_in = window_hash[s_window_index[k]];
+        FROM_DEEP: value_hash_in = deep_hash[s_window_index[k]];
+        FROM_LANE: value_hash_in = kept_hash[s_window_index[k]];
+        default: value_hash_in = '0;
+      endcase
+      if (resolve && value.state == SCOPE_WAIT && s_window_from[k] != FROM_LANE) begin
+        value = resolve_scope;
+        value_hash_in = resolve_hash;
+      end
+      window_link[k] = s_window_from[k] == FROM_LANE && lane_is_link[s_window_index[k]];
+      plain_window[k] = window_link[k] ? link_fallback : value;
+      plain_window_hash[k] = window_link[k] ? fallback_hash : value_hash_in;
+    end
+  end
+
+  // the map's answer is the last choice
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      next_window[k] = window_link[k] && link_take ? '{state: SCOPE_KNOWN, schema: map_schema} : plain_window[k];
+      next_window_hash[k] = window_link[k] && link_take ? map_schema_hash : plain_window_hash[k];
     end
   end
 
@@ -789,19 +860,33 @@ module jtx_dispatch
     end
   end
 
+  scope_t plain_value [ITEM_LANES];
+  logic [15:0] plain_value_hash [ITEM_LANES];
+
+  always_comb begin
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      plain_value[i] = lane_is_link[i] ? link_fallback : kept_value[i];
+      plain_value_hash[i] = lane_is_link[i] ? fallback_hash : kept_hash[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       if (lane_done[i]) begin
-        pass_value_q[i] <= lane_is_link[i] ? link_value : kept_value[i];
+        pass_value_q[i] <= lane_is_link[i] && link_take ? '{state: SCOPE_KNOWN, schema: map_schema} : plain_value[i];
+        value_hash[i] <= lane_is_link[i] && link_take ? map_schema_hash : plain_value_hash[i];
       end else if (resolve && pass_value_q[i].state == SCOPE_WAIT) begin
         pass_value_q[i] <= resolve_scope;
+        value_hash[i] <= resolve_hash;
       end
     end
     for (int k = 0; k < 4; k++) begin
       if (group_done) begin
         window[k] <= next_window[k];
+        window_hash[k] <= next_window_hash[k];
       end else if (resolve && window[k].state == SCOPE_WAIT) begin
         window[k] <= resolve_scope;
+        window_hash[k] <= resolve_hash;
       end
     end
   end
@@ -885,45 +970,7 @@ module jtx_dispatch
     end
   end
 
-  // numbers wait a cycle in registers of their own before the queues
-  logic [ITEM_LANES-1:0] stage_valid;
-  logic [ITEM_LANES-1:0] stage_unit;
-  logic [ITEM_LANES-1:0] stage_second;
-  logic [79:0] stage_digits [ITEM_LANES];
-  logic [ITEM_LANES-1:0] stage_negative;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= lane_convert & {ITEM_LANES{accept}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int i = 0; i < ITEM_LANES; i++) begin
-        stage_unit[i] <= number_toggle ^ number_rank[i][0];
-        stage_second[i] <= number_rank[i][1];
-      end
-    end
-  end
-
-  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_stage
-    logic stage_clock;
-    logic [79:0] digits;
-    logic negative;
-    jtx_clock_gate u_gate (.clk(clk), .enable(accept && lane_convert[i]), .test_enable(test_enable),
-                           .gated_clock(stage_clock));
-    always_ff @(posedge stage_clock) begin
-      digits <= in_item[i].text[79:0];
-      negative <= in_item[i].flags[0];
-    end
-    assign stage_digits[i] = digits;
-    assign stage_negative[i] = negative;
-  end
-
-  // number queues, one a converter; room is taken at accept, entries are filled from the stage
+  // number queues, one a converter, written at accept straight from the lanes
   logic [QUEUE_BITS:0] queue_count [CONVERTERS];
   logic [CONVERTERS-1:0] queue_room;
 
@@ -932,30 +979,26 @@ module jtx_dispatch
     logic [NUMBER_DEPTH-1:0] queue_negative;
     logic [QUEUE_BITS-1:0] write_pointer;
     logic [QUEUE_BITS-1:0] read_pointer;
-    logic [QUEUE_BITS:0] filled;
     logic [1:0] reserve_count;
     logic [1:0] write_count;
     logic [ITEM_LANES-1:0] write_lane [2];
     logic pop;
 
+    // lanes and counts are formed as if the group were accepted, and the accept enables last
     always_comb begin
       reserve_count = '0;
-      for (int i = 0; i < ITEM_LANES; i++) begin
-        if (accept && lane_convert[i] && (number_toggle ^ number_rank[i][0]) == 1'(c)) begin
-          reserve_count = reserve_count + 2'd1;
-        end
-      end
-      write_count = '0;
       for (int w = 0; w < 2; w++) begin
         for (int i = 0; i < ITEM_LANES; i++) begin
-          write_lane[w][i] = stage_valid[i] && stage_unit[i] == 1'(c) && stage_second[i] == 1'(w);
+          write_lane[w][i] = lane_convert[i] && (number_toggle ^ number_rank[i][0]) == 1'(c)
+                          && number_rank[i][1] == 1'(w);
         end
-        if (write_lane[w] != '0) write_count = write_count + 2'd1;
+        if (write_lane[w] != '0) reserve_count = reserve_count + 2'd1;
       end
+      write_count = accept ? reserve_count : 2'd0;
     end
 
     for (genvar e = 0; e < NUMBER_DEPTH; e++) begin : g_entry
-      logic write;
+      logic wanted;
       logic entry_clock;
       logic [QUEUE_BITS-1:0] offset;
       logic [79:0] digits;
@@ -964,20 +1007,21 @@ module jtx_dispatch
       logic new_negative;
 
       assign offset = QUEUE_BITS'(e) - write_pointer;
-      assign write = 2'(offset) < write_count;
+      assign wanted = 2'(offset) < reserve_count;
 
       always_comb begin
         new_digits = '0;
         new_negative = 1'b0;
         for (int i = 0; i < ITEM_LANES; i++) begin
           if (write_lane[offset[0]][i]) begin
-            new_digits = new_digits | stage_digits[i];
-            new_negative = new_negative | stage_negative[i];
+            new_digits = new_digits | in_item[i].text[79:0];
+            new_negative = new_negative | in_item[i].flags[0];
           end
         end
       end
 
-      jtx_clock_gate u_gate (.clk(clk), .enable(write), .test_enable(test_enable), .gated_clock(entry_clock));
+      jtx_clock_gate u_gate (.clk(clk), .enable(accept && wanted), .test_enable(test_enable),
+                             .gated_clock(entry_clock));
 
       always_ff @(posedge entry_clock) begin
         digits <= new_digits;
@@ -987,8 +1031,24 @@ module jtx_dispatch
       assign queue_negative[e] = negative;
     end
 
+    // every outcome is formed from the count alone, and the reserve and the accept pick at the end
+    logic [QUEUE_BITS:0] unreserved;
+    logic [QUEUE_BITS:0] reserved;
+    logic [QUEUE_BITS:0] count_step [3];
+    logic [2:0] room_step;
+
+    assign unreserved = queue_count[c] - (QUEUE_BITS+1)'(pop);
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        count_step[r] = unreserved + (QUEUE_BITS+1)'(r);
+        room_step[r] = unreserved <= (QUEUE_BITS+1)'(NUMBER_DEPTH - 2 - r);
+      end
+    end
+
+    assign reserved = count_step[reserve_count];
     assign pop = number_valid[c] && number_ready[c];
-    assign number_valid[c] = filled != '0;
+    assign number_valid[c] = queue_count[c] != '0;
     assign number_digits[c] = queue_digits[read_pointer];
     assign number_negative[c] = queue_negative[read_pointer];
 
@@ -996,16 +1056,13 @@ module jtx_dispatch
       if (rst) begin
         write_pointer <= '0;
         read_pointer <= '0;
-        filled <= '0;
         queue_count[c] <= '0;
         queue_room[c] <= 1'b0;
       end else begin
         write_pointer <= write_pointer + QUEUE_BITS'(write_count);
         read_pointer <= read_pointer + QUEUE_BITS'(pop);
-        filled <= filled + (QUEUE_BITS+1)'(write_count) - (QUEUE_BITS+1)'(pop);
-        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(reserve_count) - (QUEUE_BITS+1)'(pop);
-        queue_room[c] <= queue_count[c] + (QUEUE_BITS+1)'(reserve_count) - (QUEUE_BITS+1)'(pop)
-                       <= (QUEUE_BITS+1)'(NUMBER_DEPTH - 2);
+        queue_count[c] <= accept ? reserved : unreserved;
+        queue_room[c] <= accept ? room_step[reserve_count] : room_step[0];
       end
     end
   end
@@ -1022,10 +1079,15 @@ module jtx_dispatch
       end
     end else begin
       for (int m = 0; m < MATCHERS; m++) begin
-        logic taken;
-        taken = accept && ((slot_present[0] && key_toggle == 1'(m)) || (slot_present[1] && key_toggle != 1'(m)));
-        credit[m] <= credit[m] - CREDIT_BITS'(taken) + CREDIT_BITS'(key_pop[m]);
-        credit_room[m] <= credit[m] - CREDIT_BITS'(taken) + CREDIT_BITS'(key_pop[m]) != '0;
+        logic wanted;
+        logic [CREDIT_BITS-1:0] kept;
+        logic [CREDIT_BITS-1:0] spent;
+        // the accept comes late, so it picks between the two outcomes
+        wanted = (slot_present[0] && key_toggle == 1'(m)) || (slot_present[1] && key_toggle != 1'(m));
+        kept = credit[m] + CREDIT_BITS'(key_pop[m]);
+        spent = kept - 1'b1;
+        credit[m] <= accept && wanted ? spent : kept;
+        credit_room[m] <= accept && wanted ? spent != '0 : kept != '0;
       end
     end
   end
