@@ -79,12 +79,14 @@ module jtx_join
     logic [3:0] fits;
   } converted_t;
 
+  // the length is the value's minimal one, so the value bits above it are zero already and
+  // only the continuation bits depend on it
   function automatic logic [79:0] varint_bytes(input logic [63:0] value, input logic [3:0] length);
     logic [69:0] padded;
     logic [79:0] bytes;
     padded = {6'b0, value};
     for (int k = 0; k < 10; k++) begin
-      bytes[8*k +: 8] = (4'(k) < length) ? {4'(k + 1) < length, padded[7*k +: 7]} : 8'h00;
+      bytes[8*k +: 8] = {4'(k + 1) < length, padded[7*k +: 7]};
     end
     return bytes;
   endfunction
@@ -194,21 +196,44 @@ module jtx_join
   head_t head [JOIN_LANES];
   logic [TEXT_BITS-1:0] text_head [JOIN_LANES];
 
+  // the control bits of the two head items are registers: the four places from the read
+  // pointer are looked at as they stand after this cycle's write, and the pop count picks.
+  // the write pointer is the read pointer plus the held count, so place k is written from
+  // lane k - held when that is at most k
+  logic [3:0] control_ahead [4];
+  logic [2:0] pop_count;
+  logic [COUNT_BITS-1:0] held;
+
   always_comb begin
-    logic [3:0] bank_control [BANKS];
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] bank;
+      logic [ROW_BITS-1:0] row;
+      entry_t entry;
+      logic [1:0] lane;
+      bank = 2'(read_bank + 2'(k));
+      row = bank < read_bank ? next_row(read_row) : read_row;
+      entry = stored[bank][row];
+      lane = 2'(k) - 2'(held);
+      control_ahead[k] = room && COUNT_BITS'(k) >= held
+                       ? {lane_new[lane].key, lane_new[lane].number, lane_new[lane].text, lane_new[lane].unit}
+                       : {entry.key, entry.number, entry.text, entry.unit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < JOIN_LANES; j++) control_head[j] <= control_ahead[j + int'(pop_count)];
+  end
+
+  always_comb begin
     head_t bank_head [BANKS];
     logic [TEXT_BITS-1:0] bank_text [BANKS];
     logic [TEXT_BITS-1:0] text_first;
     logic [TEXT_BITS-1:0] text_second;
     for (int b = 0; b < BANKS; b++) begin
-      entry_t control_entry;
-      control_entry = stored[b][2'(b) < read_bank ? next_row(read_row) : read_row];
-      bank_control[b] = {control_entry.key, control_entry.number, control_entry.text, control_entry.unit};
       bank_head[b] = stored[b][2'(b) < data_bank ? next_row(data_row) : data_row].head;
       bank_text[b] = text_stored[b][2'(b) < text_read_bank ? next_text_row(text_read_row) : text_read_row];
     end
     for (int j = 0; j < JOIN_LANES; j++) begin
-      control_head[j] = bank_control[2'(read_bank + 2'(j))];
       head[j] = bank_head[2'(data_bank + 2'(j))];
     end
     text_first = bank_text[text_read_bank];
@@ -253,7 +278,8 @@ module jtx_join
       end else begin
         write_pointer <= write_pointer + RESULT_BITS'(result_valid[m]);
         read_pointer <= read_pointer + RESULT_BITS'(result_pop[m]);
-        result_count <= result_count + (RESULT_BITS+1)'(result_valid[m]) - (RESULT_BITS+1)'(result_pop[m]);
+        result_count <= result_pop[m] ? result_count + (RESULT_BITS+1)'(result_valid[m]) - 1'b1
+                                      : result_count + (RESULT_BITS+1)'(result_valid[m]);
       end
     end
   end
@@ -309,7 +335,8 @@ module jtx_join
       end else begin
         write_pointer <= write_pointer + NUMBER_BITS'(number_valid[c]);
         read_pointer <= read_pointer + NUMBER_BITS'(number_take[c]);
-        filled <= filled + (NUMBER_BITS+1)'(number_valid[c]) - (NUMBER_BITS+1)'(number_take[c]);
+        filled <= number_take[c] ? filled + (NUMBER_BITS+1)'(number_valid[c]) - 1'b1
+                                 : filled + (NUMBER_BITS+1)'(number_valid[c]);
       end
     end
   end
@@ -414,16 +441,23 @@ module jtx_join
 
   // pointers and counts
   logic [2:0] push_count;
-  logic [2:0] pop_count;
   logic [2:0] text_push_count;
   logic [1:0] text_pop_count;
 
+  // the valid lanes are contiguous from lane 0, so the text count is a prefix picked by the
+  // highest valid lane, which comes late from the dispatcher
+  logic [2:0] text_prefix [ITEM_LANES+1];
+
   always_comb begin
+    text_prefix[0] = '0;
+    for (int i = 0; i < ITEM_LANES; i++) text_prefix[i+1] = text_prefix[i] + 3'(lane_text[i]);
     push_count = '0;
     text_push_count = '0;
     for (int i = 0; i < ITEM_LANES; i++) begin
-      push_count = push_count + 3'(push_valid[i]);
-      text_push_count = text_push_count + 3'(push_valid[i] && lane_text[i]);
+      if (push_valid[i]) begin
+        push_count = 3'(i + 1);
+        text_push_count = text_prefix[i+1];
+      end
     end
     pop_count = '0;
     text_pop_count = '0;
@@ -434,11 +468,33 @@ module jtx_join
   end
 
   // room is taken as if nothing leaves this cycle, so it is a register of its own
-  logic [COUNT_BITS:0] count_pushed;
-  logic [TEXT_COUNT_BITS:0] text_count_pushed;
+  // a group's items are stored at once but counted a cycle later, from a register, so the
+  // push from the dispatcher reaches only the room flag and the write pointers
+  logic [2:0] push_held;
+  logic [2:0] text_push_held;
+  logic [TEXT_COUNT_BITS-1:0] text_held;
 
-  assign count_pushed = (COUNT_BITS+1)'(count) + (COUNT_BITS+1)'(push_count);
-  assign text_count_pushed = (TEXT_COUNT_BITS+1)'(text_count) + (TEXT_COUNT_BITS+1)'(text_push_count);
+  assign held = count + COUNT_BITS'(push_held);
+  assign text_held = text_count + TEXT_COUNT_BITS'(text_push_held);
+
+  // every outcome of push and pop is formed ahead from the counts alone, and the pop count
+  // picks one: entry d holds the count changed by d - 2
+  logic [COUNT_BITS-1:0] count_step [ITEM_LANES+3];
+  logic [TEXT_COUNT_BITS-1:0] text_count_step [ITEM_LANES+3];
+  logic [ITEM_LANES:0] count_room;
+  logic [ITEM_LANES:0] text_room;
+
+  always_comb begin
+    for (int d = 0; d < ITEM_LANES + 3; d++) begin
+      count_step[d] = count + COUNT_BITS'(d) - COUNT_BITS'(2);
+      text_count_step[d] = text_count + TEXT_COUNT_BITS'(d) - TEXT_COUNT_BITS'(2);
+    end
+    for (int k = 0; k <= ITEM_LANES; k++) begin
+      count_room[k] = (COUNT_BITS+1)'(held) <= (COUNT_BITS+1)'(ITEM_DEPTH - ITEM_LANES - k);
+      text_room[k] = (TEXT_COUNT_BITS+1)'(text_held) <= (TEXT_COUNT_BITS+1)'(TEXT_DEPTH - ITEM_LANES - k);
+    end
+  end
+
   assign item_room = room;
 
   always_ff @(posedge clk) begin
@@ -455,6 +511,8 @@ module jtx_join
       text_read_row <= '0;
       count <= '0;
       text_count <= '0;
+      push_held <= '0;
+      text_push_held <= '0;
       room <= 1'b0;
     end else begin
       write_bank <= write_bank + 2'(push_count);
@@ -467,10 +525,11 @@ module jtx_join
       if (3'(text_write_bank) + text_push_count >= 3'(BANKS)) text_write_row <= next_text_row(text_write_row);
       text_read_bank <= text_read_bank + 2'(text_pop_count);
       if (3'(text_read_bank) + 3'(text_pop_count) >= 3'(BANKS)) text_read_row <= next_text_row(text_read_row);
-      count <= count + COUNT_BITS'(push_count) - COUNT_BITS'(pop_count);
-      text_count <= text_count + TEXT_COUNT_BITS'(text_push_count) - TEXT_COUNT_BITS'(text_pop_count);
-      room <= count_pushed <= (COUNT_BITS+1)'(ITEM_DEPTH - ITEM_LANES)
-           && text_count_pushed <= (TEXT_COUNT_BITS+1)'(TEXT_DEPTH - ITEM_LANES);
+      push_held <= push_count;
+      text_push_held <= text_push_count;
+      count <= count_step[3'(push_held + 3'd2 - pop_count)];
+      text_count <= text_count_step[3'(text_push_held + 3'd2 - 3'(text_pop_count))];
+      room <= count_room[push_count] && text_room[text_push_count];
     end
   end
 
