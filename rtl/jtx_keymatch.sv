@@ -29,7 +29,6 @@ module jtx_keymatch
   // write data is held by the node until the done pulse and goes straight to the tables
   logic access_valid_q;
   logic access_write;
-  logic [3:0] access_table;
   logic [15:0] access_address;
 
   always_ff @(posedge clk) begin
@@ -40,13 +39,7 @@ module jtx_keymatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    access_write <= access.write;
-    access_table <= access.table_id;
-    access_address <= access.address;
-  end
-
-  // access decode
+  // access decode, taken with the copy
   logic access_directory;
   logic access_keys;
   logic access_descriptors;
@@ -54,10 +47,15 @@ module jtx_keymatch
   logic access_memory;
   logic access_bad;
 
-  assign access_directory = access_table == TABLE_DIRECTORY && access_address < 16'd256;
-  assign access_keys = access_table == TABLE_KEYS && access_address < 16'd512;
-  assign access_descriptors = access_table == TABLE_DESCRIPTORS && access_address < 16'd512;
-  assign access_stash = access_table == TABLE_STASH && access_address < 16'(STASH_ENTRIES);
+  always_ff @(posedge clk) begin
+    access_write <= access.write;
+    access_address <= access.address;
+    access_directory <= access.table_id == TABLE_DIRECTORY && access.address < 16'd256;
+    access_keys <= access.table_id == TABLE_KEYS && access.address < 16'd512;
+    access_descriptors <= access.table_id == TABLE_DESCRIPTORS && access.address < 16'd512;
+    access_stash <= access.table_id == TABLE_STASH && access.address < 16'(STASH_ENTRIES);
+  end
+
   assign access_memory = access_directory || access_keys || access_descriptors;
   assign access_bad = !(access_memory || access_stash);
 
@@ -81,19 +79,23 @@ module jtx_keymatch
   assign take_memory = take_directory || take_table;
   assign take_immediate = access_ready && !access_memory;
 
+  // an access that needs no table read still takes a cycle, in which its stash row is picked
   logic [1:0] access_stage;
+  logic immediate_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       access_stage <= '0;
+      immediate_stage <= 1'b0;
       access_busy <= 1'b0;
       access_finished <= 1'b0;
       access_done <= 1'b0;
       access_error <= 1'b0;
     end else begin
       access_stage <= {access_stage[0], take_memory};
-      access_done <= take_immediate || access_stage[1];
-      access_error <= take_immediate && access_bad;
+      immediate_stage <= take_immediate;
+      access_done <= immediate_stage || access_stage[1];
+      access_error <= immediate_stage && access_bad;
       if (take_memory || take_immediate) begin
         access_busy <= 1'b1;
       end else if (access_done) begin
@@ -340,18 +342,21 @@ module jtx_keymatch
 
   logic p4_valid;
   logic p4_null;
-  logic [SCHEMA_BITS-1:0] p4_schema;
+  logic [SCHEMA_BITS-1:0] p4_schema [2];
   logic [1:0] p4_candidate;
-  logic [NAME_BITS-1:0] p4_name;
+  logic [NAME_BITS-1:0] p4_name [2];
   logic p4_clock;
 
   jtx_clock_gate u_gate_p4 (.clk(clk), .enable(p3_valid), .test_enable(test_enable), .gated_clock(p4_clock));
 
+  // name and schema are held once a bank, so each copy sits by its own key store
   always_ff @(posedge p4_clock) begin
     p4_null <= p3_null;
-    p4_schema <= p3_schema;
     p4_candidate <= p3_candidate;
-    p4_name <= p3_name;
+    for (int b = 0; b < 2; b++) begin
+      p4_schema[b] <= p3_schema;
+      p4_name[b] <= p3_name;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -379,15 +384,11 @@ module jtx_keymatch
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_descriptor[b] = descriptor_t'(descriptor_data[b]);
-      bank_found[b] = p4_candidate[b] && key_data[b] == p4_name && bank_descriptor[b].owner == p4_schema;
+      bank_found[b] = p4_candidate[b] && key_data[b] == p4_name[b] && bank_descriptor[b].owner == p4_schema[b];
     end
     compare_found = !p4_null && (bank_found[0] || bank_found[1]);
-    compare_descriptor = '0;
-    if (!p4_null && bank_found[0]) begin
-      compare_descriptor = bank_descriptor[0];
-    end else if (!p4_null && bank_found[1]) begin
-      compare_descriptor = bank_descriptor[1];
-    end
+    // the descriptor only counts with found set, so bank 0's match alone picks it
+    compare_descriptor = bank_found[0] ? bank_descriptor[0] : bank_descriptor[1];
     compare_descriptor.reserved_hi = '0;
     compare_descriptor.reserved_lo = '0;
   end
@@ -412,6 +413,7 @@ module jtx_keymatch
 
   // access read data
   logic [31:0] stash_read_entry;
+  logic [31:0] stash_read_held;
 
   always_comb begin
     stash_read_entry = '0;
@@ -423,8 +425,12 @@ module jtx_keymatch
   end
 
   always_ff @(posedge clk) begin
-    if (take_immediate) begin
-      access_read_data <= access_stash ? {96'h0, stash_read_entry} : '0;
+    stash_read_held <= stash_read_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (immediate_stage) begin
+      access_read_data <= access_stash ? {96'h0, stash_read_held} : '0;
     end else if (access_stage[1]) begin
       if (access_directory) begin
         access_read_data <= {64'h0, directory_data};
