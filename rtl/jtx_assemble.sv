@@ -1,7 +1,7 @@
 module jtx_assemble
   import jtx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 6,
+  parameter int QUEUE_DEPTH = 7,
   parameter int PATCH_DEPTH = 8
 ) (
   input  logic                        clk,
@@ -106,6 +106,16 @@ module jtx_assemble
     logic [15:0] data;
     logic [14:0] stop;
   } patch_t;
+
+  function automatic logic [14:0] split_sum(logic [14:0] a, logic [14:0] b);
+    logic [8:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+    high = a[14:8] + b[14:8];
+    high_carry = a[14:8] + b[14:8] + 7'd1;
+    return {low[8] ? high_carry : high, low[7:0]};
+  endfunction
 
   function automatic logic [15:0] varint_of(logic [14:0] length);
     if (length < 15'd128)
@@ -343,13 +353,13 @@ module jtx_assemble
       if (take1) begin
         queue_head <= head_two;
         queue_second <= second_two;
-        head_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
-        second_select <= {second_select[QUEUE_DEPTH-3:0], second_select[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+        head_select <= third_select;
+        second_select <= fourth_select;
       end else if (take0) begin
         queue_head <= queue_second;
         queue_second <= second_one;
         head_select <= second_select;
-        second_select <= {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
+        second_select <= third_select;
       end
       queue_tail <= queue_step(queue_tail, push_count);
       if (take1)
@@ -417,18 +427,54 @@ module jtx_assemble
     return control;
   endfunction
 
+  // the head and second control fields are registered, picked a cycle ahead
+  // from the stored entries that can be first, second or third after the
+  // step; an entry is therefore read one cycle after the one it was written in
   control_t head_control;
   control_t second_control;
+  control_t [3:0] control_ahead;
+  logic [QUEUE_DEPTH-1:0] third_select;
+  logic [QUEUE_DEPTH-1:0] fourth_select;
+  logic [QUEUE_BITS:0] ready_count;
+
+  assign third_select = {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
+  assign fourth_select = {second_select[QUEUE_DEPTH-3:0], second_select[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
 
   always_comb begin
-    head_control = '0;
-    second_control = '0;
+    control_ahead = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (head_select[e])
-        head_control = head_control | control_of(queue[e]);
+        control_ahead[0] = control_ahead[0] | control_of(queue[e]);
       if (second_select[e])
-        second_control = second_control | control_of(queue[e]);
+        control_ahead[1] = control_ahead[1] | control_of(queue[e]);
+      if (third_select[e])
+        control_ahead[2] = control_ahead[2] | control_of(queue[e]);
+      if (fourth_select[e])
+        control_ahead[3] = control_ahead[3] | control_of(queue[e]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_control <= '0;
+      second_control <= '0;
+      ready_count <= '0;
+    end else if (take1) begin
+      head_control <= control_ahead[2];
+      second_control <= control_ahead[3];
+      ready_count <= queue_count - (QUEUE_BITS+1)'(2);
+    end else if (take0) begin
+      head_control <= control_ahead[1];
+      second_control <= control_ahead[2];
+      ready_count <= queue_count - (QUEUE_BITS+1)'(1);
+    end else begin
+      head_control <= control_ahead[0];
+      second_control <= control_ahead[1];
+      ready_count <= queue_count;
+    end
+  end
+
+  always_comb begin
     item = queue[queue_head];
     item.kind = head_control.kind;
     item.flags = head_control.flags;
@@ -455,8 +501,8 @@ module jtx_assemble
     next.key.tag_len = second_control.tag_len;
     next.value_count = second_control.value_count;
   end
-  assign have0 = queue_count != '0;
-  assign have1 = queue_count > 1;
+  assign have0 = ready_count != '0;
+  assign have1 = ready_count > 1;
 
   // assembler state
 
@@ -506,6 +552,7 @@ module jtx_assemble
   // step's increment so that the step adds only small counts
   logic [14:0] level_length;
   logic [14:0] length_base;
+  logic [14:0] length_extra;
   logic [6:0] length_step;
   // the chain of slots: its head, and the offset of the last slot's link bytes
   // (slot plus two), which is the only use of the last slot
@@ -544,6 +591,7 @@ module jtx_assemble
   logic [6:0] encoded_increment;
   logic length_set;
   logic [14:0] length_set_base;
+  logic [14:0] length_set_extra;
   logic [6:0] length_set_step;
   logic [15:0] chain_head_next;
   logic [15:0] chain_link_next;
@@ -601,8 +649,10 @@ module jtx_assemble
   logic [14:0] close_length;
   logic [14:0] rewind_offset;
   logic [6:0] rewind_step;
-  logic [14:0] pop_length;
-  logic [1:0] closed_encoded;
+  (* keep *) logic [6:0] parent_step_one;
+  (* keep *) logic [6:0] parent_step_two;
+  logic [14:0] length_sum_bits;
+  logic [14:0] length_carry_bits;
 
   // sums for each kind of step, from registered terms and the two head items only:
   // a tagged value or open, a single piece or element, and a pair of them
@@ -612,22 +662,22 @@ module jtx_assemble
   logic [5:0] pair_count;
   logic [14:0] tag_offset;
   logic [14:0] slot_link;
-  logic [14:0] tagged_offset;
-  logic [14:0] single_offset;
-  logic [14:0] pair_offset;
-  logic [6:0] tagged_encoded;
+  (* keep *) logic [14:0] tagged_offset;
+  (* keep *) logic [14:0] single_offset;
+  (* keep *) logic [14:0] pair_offset;
+  (* keep *) logic [6:0] tagged_encoded;
   logic [14:0] single_total;
   logic [14:0] pair_total;
-  logic [6:0] single_encoded;
-  logic [6:0] pair_encoded;
+  (* keep *) logic [6:0] single_encoded;
+  (* keep *) logic [6:0] pair_encoded;
   logic [5:0] second_count;
   logic [6:0] tagged_value_count;
   logic [6:0] single_value_count;
   logic [1:0] string_prefix;
-  logic [14:0] tagged_value_offset;
-  logic [14:0] single_value_offset;
-  logic [6:0] tagged_value_encoded;
-  logic [6:0] single_value_encoded;
+  (* keep *) logic [14:0] tagged_value_offset;
+  (* keep *) logic [14:0] single_value_offset;
+  (* keep *) logic [6:0] tagged_value_encoded;
+  (* keep *) logic [6:0] single_value_encoded;
 
   assign tag_early = in_object ? key.tag_len : array_top.tag_len;
   assign reserve_early = item.reserve;
@@ -635,9 +685,12 @@ module jtx_assemble
   assign pair_count = 6'(item.len) + 6'(next.len);
   assign tag_offset = write_offset + 15'(tag_early);
   assign slot_link = write_offset + 15'(tag_early) + 15'd2;
-  assign tagged_offset = write_offset + 15'(tagged_count);
+  // offsets and ends add each count term to the offset on its own, so that
+  // no small sum waits in front of the wide one
+  assign tagged_offset = in_object ? write_offset + 15'(item.key_count) :
+                         write_offset + 15'(array_top.tag_len) + 15'(item.body_count);
   assign single_offset = write_offset + 15'(item.len);
-  assign pair_offset = write_offset + 15'(pair_count);
+  assign pair_offset = write_offset + 15'(item.len) + 15'(next.len);
   assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
   assign single_total = string_len + 15'(item.len);
   assign pair_total = single_total + 15'(next.len);
@@ -652,23 +705,26 @@ module jtx_assemble
   assign tagged_value_count = 7'(tagged_count) + 7'(second_count);
   assign single_value_count = 7'(item.len) + 7'(second_count);
   assign string_prefix = (string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 2'd2 : 2'd1) : 2'd0;
-  assign tagged_value_offset = write_offset + 15'(tagged_value_count);
-  assign single_value_offset = write_offset + 15'(single_value_count);
+  assign tagged_value_offset = in_object ? write_offset + 15'(item.key_count) + 15'(second_count) :
+                               write_offset + 15'(array_top.tag_len) + 15'(item.body_count) + 15'(second_count);
+  assign single_value_offset = write_offset + 15'(item.len) + 15'(second_count);
   assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) + 7'(second_count);
   assign single_value_encoded = single_value_count + 7'(string_prefix);
 
   // line ends in the buffer word for each kind of step
-  logic [5:0] pair_end;
-  logic [5:0] single_value_end;
-  logic [5:0] single_end;
-  logic [5:0] tagged_value_end;
-  logic [5:0] tagged_end;
+  (* keep *) logic [5:0] pair_end;
+  (* keep *) logic [5:0] single_value_end;
+  (* keep *) logic [5:0] single_end;
+  (* keep *) logic [5:0] tagged_value_end;
+  (* keep *) logic [5:0] tagged_end;
 
-  assign pair_end = 6'(write_offset[4:0]) + pair_count;
-  assign single_value_end = 6'(write_offset[4:0]) + 6'(single_value_count);
+  assign pair_end = 6'(write_offset[4:0]) + 6'(item.len) + 6'(next.len);
+  assign single_value_end = 6'(write_offset[4:0]) + 6'(item.len) + second_count;
   assign single_end = 6'(write_offset[4:0]) + 6'(item.len);
-  assign tagged_value_end = 6'(write_offset[4:0]) + 6'(tagged_value_count);
-  assign tagged_end = 6'(write_offset[4:0]) + tagged_count;
+  assign tagged_value_end = in_object ? 6'(write_offset[4:0]) + item.key_count + second_count :
+                            6'(write_offset[4:0]) + 6'(array_top.tag_len) + item.body_count + second_count;
+  assign tagged_end = in_object ? 6'(write_offset[4:0]) + item.key_count :
+                      6'(write_offset[4:0]) + 6'(array_top.tag_len) + item.body_count;
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
 
@@ -691,10 +747,15 @@ module jtx_assemble
   assign in_list = !depth_zero && top.kind == LEVEL_LIST;
 
   // sums that need only registered terms
-  assign level_length = length_base + 15'(length_step);
+  // three terms: one full adder row, then a sum split at bit 8 with the upper
+  // half ready for either carry, since these sums are on the step's path
+  assign length_sum_bits = length_base ^ length_extra ^ 15'(length_step);
+  assign length_carry_bits = {(length_base[13:0] & length_extra[13:0]) | (length_base[13:0] & 14'(length_step)) |
+                              (length_extra[13:0] & 14'(length_step)), 1'b0};
+  assign level_length = split_sum(length_sum_bits, length_carry_bits);
   assign close_length = level_length;
-  assign closed_encoded = (close_length >= 15'd128) ? 2'd2 : 2'd1;
-  assign pop_length = top.parent_base + 15'(top.parent_step) + length_base + 15'(length_step);
+  assign parent_step_one = top.parent_step + 7'd1;
+  assign parent_step_two = top.parent_step + 7'd2;
   assign rewind_step = in_packed ? top.parent_step - 7'(array_top.tag_len) : top.parent_step;
   assign rewind_offset = in_packed ? top.offset - 15'(array_top.tag_len) : top.offset;
 
@@ -719,6 +780,7 @@ module jtx_assemble
     encoded_increment = 7'd0;
     length_set = 1'b0;
     length_set_base = 15'd0;
+    length_set_extra = 15'd0;
     length_set_step = 7'd0;
     chain_head_next = chain_head;
     chain_link_next = chain_link;
@@ -1003,7 +1065,7 @@ module jtx_assemble
     // stack moves and lengths
     if (push) begin
       depth_next = depth + 6'd1;
-      pushed.parent_base = length_base;
+      pushed.parent_base = split_sum(length_base, length_extra);
       pushed.parent_step = length_step + (emit ? 7'(tag_early) : 7'd0);
       length_set = 1'b1;
       if (pushed.kind != LEVEL_LIST)
@@ -1014,11 +1076,13 @@ module jtx_assemble
       if (depth_one)
         root_done_next = 1'b1;
       length_set = 1'b1;
-      length_set_base = pop_length;
+      length_set_base = top.parent_base;
+      length_set_extra = level_length;
+      length_set_step = top.parent_step;
     end
     if (pop_fill) begin
       fill_slot = 1'b1;
-      length_set_step = 7'(closed_encoded);
+      length_set_step = (close_length >= 15'd128) ? parent_step_two : parent_step_one;
       patch_entry.two = close_length >= 15'd128;
       patch_entry.offset = top.offset;
       patch_entry.data = varint_of(close_length);
@@ -1027,6 +1091,7 @@ module jtx_assemble
       rewind_needed = 1'b1;
       write_offset_next = rewind_offset;
       length_set_base = top.parent_base;
+      length_set_extra = 15'd0;
       length_set_step = rewind_step;
       chain_link_next = array_top.prev_link;
       if (array_top.prev_link[15]) begin
@@ -1227,6 +1292,7 @@ module jtx_assemble
       write_offset <= 15'd0;
       start_offset <= 15'd0;
       length_base <= 15'd0;
+      length_extra <= 15'd0;
       length_step <= 7'd0;
       depth_zero <= 1'b1;
       depth_one <= 1'b0;
@@ -1251,6 +1317,7 @@ module jtx_assemble
       write_offset <= write_offset_next;
       start_offset <= start_offset_next;
       length_base <= length_set ? length_set_base : level_length;
+      length_extra <= length_set ? length_set_extra : 15'd0;
       length_step <= length_set ? length_set_step : encoded_increment;
       if (item.kind == ITEM_END) begin
         depth_zero <= 1'b1;
@@ -1404,42 +1471,59 @@ module jtx_assemble
     assign arrays[e] = stored;
   end
 
-  // room in the buffer and in the image, exact only when the offset held for a cycle;
-  // a fit counts only when it was taken from the same item, not from a stale head
-  logic [14:0] buffer_used;
-  logic [14:0] free_seen;
+  // room in the buffer and in the image, in two stages: halves of each
+  // difference first, then the borrow into the upper half; a room is exact
+  // only when the offsets held for two cycles, and a fit counts only when it
+  // was taken from the same item, not from a stale head
+  localparam logic [14:0] WIDE_LIMIT = IMAGE_LIMIT - 15'd96;
 
-  // the drain's free offset is taken a cycle late, which can only understate the room
-  always_ff @(posedge clk) begin
-    if (rst)
-      free_seen <= '0;
-    else
-      free_seen <= free_offset;
-  end
-  logic [14:0] image_used;
-
-  assign buffer_used = write_offset - free_seen;
-  assign image_used = write_offset - start_offset;
-
-  // the limit is bit 14, so limit minus used is one subtraction from the flipped base
   logic [14:0] buffer_limit;
   logic [14:0] image_limit;
+  logic [7:0] buffer_room_low;
+  logic [7:0] buffer_room_high;
+  logic [7:0] image_room_low;
+  logic [7:0] image_room_high;
+  logic [7:0] buffer_used_low;
+  logic [7:0] buffer_used_high;
+  logic [7:0] image_used_low;
+  logic [7:0] image_used_high;
+  logic [14:0] buffer_used;
+  logic [14:0] image_used;
+  logic room_held;
 
-  assign buffer_limit = {~free_seen[14], free_seen[13:0]};
+  // the limit is bit 14, so limit minus used is one subtraction from the flipped base
+  assign buffer_limit = {~free_offset[14], free_offset[13:0]};
   assign image_limit = {~start_offset[14], start_offset[13:0]};
 
+  always_ff @(posedge clk) begin
+    buffer_room_low <= {1'b0, buffer_limit[6:0]} - {1'b0, write_offset[6:0]};
+    buffer_room_high <= buffer_limit[14:7] - write_offset[14:7];
+    image_room_low <= {1'b0, image_limit[6:0]} - {1'b0, write_offset[6:0]};
+    image_room_high <= image_limit[14:7] - write_offset[14:7];
+    buffer_used_low <= {1'b0, write_offset[6:0]} - {1'b0, free_offset[6:0]};
+    buffer_used_high <= write_offset[14:7] - free_offset[14:7];
+    image_used_low <= {1'b0, write_offset[6:0]} - {1'b0, start_offset[6:0]};
+    image_used_high <= write_offset[14:7] - start_offset[14:7];
+  end
+
+  assign buffer_used = {buffer_used_high - 8'(buffer_used_low[7]), buffer_used_low[6:0]};
+  assign image_used = {image_used_high - 8'(image_used_low[7]), image_used_low[6:0]};
+
+  // a wide room covers the two steps that may pass before it is seen
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_room <= IMAGE_LIMIT;
       image_room <= IMAGE_LIMIT;
-      room_wide <= 1'b1;
+      room_wide <= 1'b0;
+      room_held <= 1'b0;
       room_exact <= 1'b0;
       room_checked <= 1'b0;
     end else begin
-      buffer_room <= buffer_limit - write_offset;
-      image_room <= image_limit - write_offset;
-      room_wide <= (buffer_used <= IMAGE_LIMIT - 15'd64) && (image_used <= IMAGE_LIMIT - 15'd64);
-      room_exact <= !take0;
+      buffer_room <= {buffer_room_high - 8'(buffer_room_low[7]), buffer_room_low[6:0]};
+      image_room <= {image_room_high - 8'(image_room_low[7]), image_room_low[6:0]};
+      room_wide <= (buffer_used <= WIDE_LIMIT) && (image_used <= WIDE_LIMIT);
+      room_held <= !take0;
+      room_exact <= !take0 && room_held;
       room_checked <= have0 && !take0 && room_exact;
     end
   end
