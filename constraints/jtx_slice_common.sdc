@@ -26,7 +26,7 @@ set sync_first [get_cells -quiet -hierarchical {*_sync.stage1* *_sync/stage1*}]
 # A ring access reaches clk_core as a request through a two-flop synchronizer. The held
 # access registers (held_*) change only while the request is low and are copied on its
 # synchronized rising edge, so both paths need only a bound of one core period.
-set ring_held [get_cells -quiet -hierarchical {*.held_* */held_*}]
+set ring_held [get_cells -quiet -hierarchical {u_ring*.held_* u_ring*/held_*}]
 set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_ring] -to $sync_first
 # launch and capture clocks are asynchronous, so the crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to $sync_first
@@ -37,7 +37,7 @@ set_false_path -hold -from $ring_held -to [get_clocks clk_core]
 # core to ring crossings
 # The core's acknowledge, abort and engaged flags return through a two-flop synchronizer.
 # The result registers (core_result_*) are stable while result_done is set in the ring.
-set core_held [get_cells -quiet -hierarchical {*.core_result_* */core_result_*}]
+set core_held [get_cells -quiet -hierarchical {u_ring*.core_result_* u_ring*/core_result_*}]
 set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_first
 # asynchronous clocks, as above
 set_false_path -hold -from [get_clocks clk_core] -to $sync_first
