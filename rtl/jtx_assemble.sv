@@ -99,8 +99,10 @@ module jtx_assemble
     logic [15:0] key_start;
   } array_t;
 
+  // a length patch carries the length itself, which the writer turns into its varint
   typedef struct packed {
     logic message;
+    logic length;
     logic two;
     logic [14:0] offset;
     logic [15:0] data;
@@ -115,13 +117,6 @@ module jtx_assemble
     high = a[14:8] + b[14:8];
     high_carry = a[14:8] + b[14:8] + 7'd1;
     return {low[8] ? high_carry : high, low[7:0]};
-  endfunction
-
-  function automatic logic [15:0] varint_of(logic [14:0] length);
-    if (length < 15'd128)
-      return {8'h00, 1'b0, length[6:0]};
-    else
-      return {1'b0, length[13:7], 1'b1, length[6:0]};
   endfunction
 
   // item decode into the queue
@@ -683,31 +678,40 @@ module jtx_assemble
   assign reserve_early = item.reserve;
   assign tagged_count = in_object ? item.key_count : 6'(array_top.tag_len) + item.body_count;
   assign pair_count = 6'(item.len) + 6'(next.len);
-  assign tag_offset = write_offset + 15'(tag_early);
-  assign slot_link = write_offset + 15'(tag_early) + 15'd2;
-  // offsets and ends add each count term to the offset on its own, so that
-  // no small sum waits in front of the wide one
-  assign tagged_offset = in_object ? write_offset + 15'(item.key_count) :
-                         write_offset + 15'(array_top.tag_len) + 15'(item.body_count);
-  assign single_offset = write_offset + 15'(item.len);
-  assign pair_offset = write_offset + 15'(item.len) + 15'(next.len);
+  assign tag_offset = split_sum(write_offset, 15'(tag_early));
+  assign slot_link = split_sum(write_offset, 15'(tag_early) + 15'd2);
+  // offsets take the step's count through a sum split at bit 8
+  assign tagged_offset = split_sum(write_offset, 15'(tagged_count));
+  assign single_offset = split_sum(write_offset, 15'(item.len));
+  assign pair_offset = split_sum(write_offset, 15'(pair_count));
   assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
   assign single_total = string_len + 15'(item.len);
   assign pair_total = single_total + 15'(next.len);
+
+  // a string's length reaches two varint bytes by the carry out of its low
+  // seven bits, or when the upper bits are already set
+  logic [8:0] single_low;
+  logic [8:0] pair_low;
+  logic single_wide;
+  logic pair_wide;
+
+  assign single_low = {2'b00, string_len[6:0]} + 9'(item.len);
+  assign pair_low = {2'b00, string_len[6:0]} + 9'(item.len) + 9'(next.len);
+  assign single_wide = string_len[14:7] != 8'd0 || single_low[8:7] != 2'd0;
+  assign pair_wide = string_len[14:7] != 8'd0 || pair_low[8:7] != 2'd0;
   assign single_encoded = 7'(item.len) +
-                          ((string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 7'd2 : 7'd1) : 7'd0);
+                          ((string_open && item.flags[1]) ? (single_wide ? 7'd2 : 7'd1) : 7'd0);
   assign pair_encoded = 7'(pair_count) +
-                        ((string_open && next.flags[1]) ? ((pair_total >= 15'd128) ? 7'd2 : 7'd1) : 7'd0);
+                        ((string_open && next.flags[1]) ? (pair_wide ? 7'd2 : 7'd1) : 7'd0);
 
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
   assign second_count = next.value_count;
   assign tagged_value_count = 7'(tagged_count) + 7'(second_count);
   assign single_value_count = 7'(item.len) + 7'(second_count);
-  assign string_prefix = (string_open && item.flags[1]) ? ((single_total >= 15'd128) ? 2'd2 : 2'd1) : 2'd0;
-  assign tagged_value_offset = in_object ? write_offset + 15'(item.key_count) + 15'(second_count) :
-                               write_offset + 15'(array_top.tag_len) + 15'(item.body_count) + 15'(second_count);
-  assign single_value_offset = write_offset + 15'(item.len) + 15'(second_count);
+  assign string_prefix = (string_open && item.flags[1]) ? (single_wide ? 2'd2 : 2'd1) : 2'd0;
+  assign tagged_value_offset = split_sum(write_offset, 15'(tagged_value_count));
+  assign single_value_offset = split_sum(write_offset, 15'(single_value_count));
   assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) + 7'(second_count);
   assign single_value_encoded = single_value_count + 7'(string_prefix);
 
@@ -997,9 +1001,9 @@ module jtx_assemble
       if (string_last) begin
         string_open_next = 1'b0;
         fill_slot = 1'b1;
-        patch_entry.two = string_total >= 15'd128;
+        patch_entry.length = 1'b1;
         patch_entry.offset = string_slot;
-        patch_entry.data = varint_of(string_total);
+        patch_entry.data = 16'(string_total);
       end
     end
     if (string_open || in_packed) begin
@@ -1065,8 +1069,8 @@ module jtx_assemble
     // stack moves and lengths
     if (push) begin
       depth_next = depth + 6'd1;
-      pushed.parent_base = split_sum(length_base, length_extra);
-      pushed.parent_step = length_step + (emit ? 7'(tag_early) : 7'd0);
+      pushed.parent_base = level_length;
+      pushed.parent_step = emit ? 7'(tag_early) : 7'd0;
       length_set = 1'b1;
       if (pushed.kind != LEVEL_LIST)
         pushed.offset = slot_offset;
@@ -1083,9 +1087,9 @@ module jtx_assemble
     if (pop_fill) begin
       fill_slot = 1'b1;
       length_set_step = (close_length >= 15'd128) ? parent_step_two : parent_step_one;
-      patch_entry.two = close_length >= 15'd128;
+      patch_entry.length = 1'b1;
       patch_entry.offset = top.offset;
-      patch_entry.data = varint_of(close_length);
+      patch_entry.data = 16'(close_length);
     end
     if (pop_rewind) begin
       rewind_needed = 1'b1;
@@ -1351,7 +1355,9 @@ module jtx_assemble
   end
 
   // stack: top and second in registers, deeper levels in an array whose read
-  // index comes from the registered depth
+  // index comes from the registered depth; the entry just above the deepest
+  // live one takes the second level every cycle, which a push makes live, so
+  // its write needs no take
   logic level_move;
   logic level_clock;
   logic [4:0] read_index;
@@ -1386,7 +1392,7 @@ module jtx_assemble
 
     jtx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take0 && push && depth >= 6'd2 && write_index == 5'(e)),
+      .enable      (depth >= 6'd2 && write_index == 5'(e)),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );
@@ -1428,7 +1434,8 @@ module jtx_assemble
     end
   end
 
-  // open arrays: the innermost in a register, outer ones in an array
+  // open arrays: the innermost in a register, outer ones in an array, whose
+  // first free entry takes the innermost every cycle as the levels do
   logic array_move;
   logic array_clock;
   logic [3:0] array_read_index;
@@ -1460,7 +1467,7 @@ module jtx_assemble
 
     jtx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take0 && push_array && array_count != 5'd0 && array_write_index == 4'(e)),
+      .enable      (array_count != 5'd0 && array_write_index == 4'(e)),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );
@@ -1656,6 +1663,7 @@ module jtx_assemble
     .step_second_at    (step_second_at),
     .patch_valid       (patch_valid),
     .patch_message     (patch_register.message),
+    .patch_length      (patch_register.length),
     .patch_two         (patch_register.two),
     .patch_offset      (patch_register.offset),
     .patch_data        (patch_register.data),

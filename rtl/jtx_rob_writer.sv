@@ -24,6 +24,7 @@ module jtx_rob_writer #(
 
   input  logic              patch_valid,
   input  logic              patch_message,
+  input  logic              patch_length,
   input  logic              patch_two,
   input  logic [14:0]       patch_offset,
   input  logic [15:0]       patch_data,
@@ -45,6 +46,22 @@ module jtx_rob_writer #(
 );
 
   localparam int PATCH_BITS = $clog2(PATCH_DEPTH);
+
+  // a length patch comes as the length and enters the queue as its varint
+  logic [15:0] patch_word;
+  logic patch_wide;
+
+  always_comb begin
+    patch_wide = patch_two;
+    patch_word = patch_data;
+    if (patch_length) begin
+      patch_wide = patch_data[14:7] != 8'd0;
+      if (patch_wide)
+        patch_word = {1'b0, patch_data[13:7], 1'b1, patch_data[6:0]};
+      else
+        patch_word = {8'h00, 1'b0, patch_data[6:0]};
+    end
+  end
 
   typedef struct packed {
     logic message;
@@ -179,7 +196,7 @@ module jtx_rob_writer #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < PATCH_DEPTH; e++) begin
       if (patch_valid && patch_kept == (PATCH_BITS+1)'(e))
-        patches[e] <= {patch_message, patch_two, patch_offset, patch_data, patch_stop};
+        patches[e] <= {patch_message, patch_wide, patch_offset, patch_word, patch_stop};
       else if (patch_done[1] && e + 2 < PATCH_DEPTH)
         patches[e] <= patches[e + 2];
       else if (patch_done[0] && e + 1 < PATCH_DEPTH)

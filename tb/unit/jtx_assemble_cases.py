@@ -594,6 +594,10 @@ def build(name, seed, count):
         emit(("obj", [(b"list", [("obj", [(b"leaf", 1)]), ("obj", [])]), (b"leaf", 4)]), 7)
         emit(("obj", [(b"list", [("obj", [(b"nums", [1, 2, Fraction()])]), ("obj", [(b"leaf", 3)])])]), 7)
         emit(("obj", [(b"texts", [b"a", b"b" * 40, b""]), (b"texts", [b"x", 3])]), 7)
+        # long runs of sibling messages, whose lengths add up across many closes
+        emit(("obj", [(b"next", ("obj", [(b"list", [("obj", [])] * 200), (b"leaf", 4)])), (b"leaf", 5)]), 7)
+        emit(("obj", [(b"next", ("obj", [(b"list", [("obj", [(b"leaf", i), (b"list", [("obj", [])] * 3)])
+                                                    for i in range(90)])]))]), 7)
         # strings over many pieces, one crossing the two-byte length
         emit(("obj", [(b"text", bytes(rng.randrange(32, 127) for _ in range(100)))]), 7)
         emit(("obj", [(b"text", bytes(rng.randrange(32, 127) for _ in range(127)))]), 7)
