@@ -468,6 +468,7 @@ module jtx_dispatch
 
   scope_t pass_value_q [ITEM_LANES];
   scope_t lane_scope [ITEM_LANES];
+  logic [15:0] lane_scope_hash [ITEM_LANES];
   scope_t early_value [ITEM_LANES];
   logic [15:0] early_hash [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_done;
@@ -497,6 +498,7 @@ module jtx_dispatch
         default: top_hash = '0;
       endcase
       lane_scope[i] = top;
+      lane_scope_hash[i] = top_hash;
       if (s_lane_valid[i] && lanes_left[i] && s_key[i] && !s_key_bad[i] && top.state == SCOPE_WAIT) begin
         stopped = 1'b1;
       end
@@ -675,13 +677,17 @@ module jtx_dispatch
   logic [MATCHERS-1:0] issue_now;
   logic [MATCHERS-1:0] issue_null_next;
   logic [MATCHERS-1:0][SCHEMA_BITS-1:0] issue_schema_next;
+  logic [MATCHERS-1:0][15:0] issue_hash_next;
   logic [MATCHERS-1:0] issue_slot;
 
   always_comb begin
     issue_now = '0;
     issue_null_next = '0;
     issue_slot = '0;
-    for (int m = 0; m < MATCHERS; m++) issue_schema_next[m] = '0;
+    for (int m = 0; m < MATCHERS; m++) begin
+      issue_schema_next[m] = '0;
+      issue_hash_next[m] = '0;
+    end
     for (int k = 0; k < 2; k++) begin
       logic m;
       scope_t scope;
@@ -690,6 +696,7 @@ module jtx_dispatch
       slot_issue[k] = s_slot_present[k] && lane_done[s_slot_lane[k]];
       issue_null_next[m] = s_key_bad[s_slot_lane[k]] || scope.state != SCOPE_KNOWN;
       issue_schema_next[m] = scope.schema;
+      issue_hash_next[m] = lane_scope_hash[s_slot_lane[k]] ^ s_slot_hash[k];
       issue_slot[m] = 1'(k);
       if (slot_issue[k]) issue_now[m] = 1'b1;
     end
@@ -713,7 +720,7 @@ module jtx_dispatch
     always_ff @(posedge issue_clock) begin
       null_key <= issue_null_next[m];
       schema <= issue_schema_next[m];
-      name_hash <= s_slot_hash[issue_slot[m]];
+      name_hash <= issue_hash_next[m];
       name <= s_slot_name[issue_slot[m]];
     end
     assign issue_null[m] = null_key;

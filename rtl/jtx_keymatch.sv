@@ -146,38 +146,15 @@ module jtx_keymatch
   assign descriptors_access_now[0] = take_table && !access_keys && !access_address[8];
   assign descriptors_access_now[1] = take_table && !access_keys && access_address[8];
 
-  // issue register
-  logic p0_valid;
-  logic p0_null;
-  logic [SCHEMA_BITS-1:0] p0_schema;
-  logic [15:0] p0_name_hash;
-  logic [NAME_BITS-1:0] p0_name;
-  logic p0_clock;
-
-  jtx_clock_gate u_gate_p0 (.clk(clk), .enable(issue_valid), .test_enable(test_enable), .gated_clock(p0_clock));
-
-  always_ff @(posedge p0_clock) begin
-    p0_null <= issue_null;
-    p0_schema <= issue_schema;
-    p0_name_hash <= issue_name_hash;
-    p0_name <= issue_name;
-  end
-
-  // hash and directory read
-  logic [15:0] schema_hash;
-  logic [15:0] hash;
-
-  jtx_schema_hash u_schema_hash (.schema(p0_schema), .hash(schema_hash));
-
-  assign hash = schema_hash ^ p0_name_hash;
-
+  // the directory is read straight from the dispatcher's issue register, which carries the
+  // whole key hash, so the compare can take two stages within the key's cycle count
   logic directory_enable;
   logic [7:0] directory_address;
   logic [63:0] directory_data;
 
-  assign directory_lookup = p0_valid && !p0_null;
+  assign directory_lookup = issue_valid && !issue_null;
   assign directory_enable = directory_lookup || directory_access_now;
-  assign directory_address = directory_access_now ? access_address[7:0] : hash[7:0];
+  assign directory_address = directory_access_now ? access_address[7:0] : issue_name_hash[7:0];
 
   jtx_sram_256x64 u_directory (
     .clk(clk),
@@ -188,20 +165,21 @@ module jtx_keymatch
     .read_data(directory_data)
   );
 
-  logic p1_valid;
-  logic p1_null;
-  logic [SCHEMA_BITS-1:0] p1_schema;
-  logic [13:0] p1_hash;
-  logic [NAME_BITS-1:0] p1_name;
-  logic p1_clock;
+  // issue register
+  logic p0_valid;
+  logic p0_null;
+  logic [SCHEMA_BITS-1:0] p0_schema;
+  logic [13:0] p0_hash;
+  logic [NAME_BITS-1:0] p0_name;
+  logic p0_clock;
 
-  jtx_clock_gate u_gate_p1 (.clk(clk), .enable(p0_valid), .test_enable(test_enable), .gated_clock(p1_clock));
+  jtx_clock_gate u_gate_p0 (.clk(clk), .enable(issue_valid), .test_enable(test_enable), .gated_clock(p0_clock));
 
-  always_ff @(posedge p1_clock) begin
-    p1_null <= p0_null;
-    p1_schema <= p0_schema;
-    p1_hash <= hash[13:0];
-    p1_name <= p0_name;
+  always_ff @(posedge p0_clock) begin
+    p0_null <= issue_null;
+    p0_schema <= issue_schema;
+    p0_hash <= issue_name_hash[13:0];
+    p0_name <= issue_name;
   end
 
   // stash, searched while the directory is read
@@ -235,26 +213,28 @@ module jtx_keymatch
 
   always_comb begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
-      stash_match[e] = stash_valid[e] && stash_hash[e] == p1_hash;
+      stash_match[e] = stash_valid[e] && stash_hash[e] == p0_hash;
     end
   end
 
-  logic p2_valid;
-  logic p2_null;
-  logic [SCHEMA_BITS-1:0] p2_schema;
-  logic [5:0] p2_tag;
-  logic [STASH_ENTRIES-1:0] p2_stash_match;
-  logic [NAME_BITS-1:0] p2_name;
-  logic p2_clock;
+  logic p1_valid;
+  logic p1_null;
+  logic [SCHEMA_BITS-1:0] p1_schema;
+  logic [5:0] p1_tag;
+  logic [STASH_ENTRIES-1:0] p1_stash_match [2];
+  logic [NAME_BITS-1:0] p1_name;
+  logic p1_clock;
 
-  jtx_clock_gate u_gate_p2 (.clk(clk), .enable(p1_valid), .test_enable(test_enable), .gated_clock(p2_clock));
+  jtx_clock_gate u_gate_p1 (.clk(clk), .enable(p0_valid), .test_enable(test_enable), .gated_clock(p1_clock));
 
-  always_ff @(posedge p2_clock) begin
-    p2_null <= p1_null;
-    p2_schema <= p1_schema;
-    p2_tag <= p1_hash[13:8];
-    p2_stash_match <= stash_match;
-    p2_name <= p1_name;
+  always_ff @(posedge p1_clock) begin
+    p1_null <= p0_null;
+    p1_schema <= p0_schema;
+    p1_tag <= p0_hash[13:8];
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 0; e < STASH_ENTRIES; e++) p1_stash_match[b][e] <= stash_match[e] && stash_index[e][8] == 1'(b);
+    end
+    p1_name <= p0_name;
   end
 
   // way select: at most one candidate a bank, so the rows are ORed
@@ -266,13 +246,13 @@ module jtx_keymatch
       candidate[b] = 1'b0;
       candidate_row[b] = '0;
       for (int e = 0; e < STASH_ENTRIES; e++) begin
-        if (p2_stash_match[e] && stash_index[e][8] == 1'(b)) begin
+        if (p1_stash_match[b][e]) begin
           candidate[b] = 1'b1;
           candidate_row[b] = candidate_row[b] | stash_index[e][7:0];
         end
       end
       for (int w = 0; w < 4; w++) begin
-        if (directory_data[16*w+15] && directory_data[16*w+9 +: 6] == p2_tag && directory_data[16*w+8] == 1'(b)) begin
+        if (directory_data[16*w+15] && directory_data[16*w+9 +: 6] == p1_tag && directory_data[16*w+8] == 1'(b)) begin
           candidate[b] = 1'b1;
           candidate_row[b] = candidate_row[b] | directory_data[16*w +: 8];
         end
@@ -285,7 +265,7 @@ module jtx_keymatch
   logic [NAME_BITS-1:0] key_data [2];
   logic [63:0] descriptor_data [2];
 
-  assign table_lookup = p2_valid && !p2_null;
+  assign table_lookup = p1_valid && !p1_null;
   assign lookup_read = candidate & {2{table_lookup}};
 
   jtx_sram_256x128 u_keys0 (
@@ -324,38 +304,77 @@ module jtx_keymatch
     .read_data(descriptor_data[1])
   );
 
+  logic p2_valid;
+  logic p2_null;
+  logic [SCHEMA_BITS-1:0] p2_schema;
+  logic [1:0] p2_candidate;
+  logic [NAME_BITS-1:0] p2_name;
+  logic p2_clock;
+
+  jtx_clock_gate u_gate_p2 (.clk(clk), .enable(p1_valid), .test_enable(test_enable), .gated_clock(p2_clock));
+
+  always_ff @(posedge p2_clock) begin
+    p2_null <= p1_null;
+    p2_schema <= p1_schema;
+    p2_candidate <= candidate;
+    p2_name <= p1_name;
+  end
+
   logic p3_valid;
   logic p3_null;
-  logic [SCHEMA_BITS-1:0] p3_schema;
+  logic [SCHEMA_BITS-1:0] p3_schema [2];
   logic [1:0] p3_candidate;
-  logic [NAME_BITS-1:0] p3_name;
+  logic [NAME_BITS-1:0] p3_name [2];
   logic p3_clock;
 
   jtx_clock_gate u_gate_p3 (.clk(clk), .enable(p2_valid), .test_enable(test_enable), .gated_clock(p3_clock));
 
+  // name and schema are held once a bank, so each copy sits by its own key store
   always_ff @(posedge p3_clock) begin
     p3_null <= p2_null;
-    p3_schema <= p2_schema;
-    p3_candidate <= candidate;
-    p3_name <= p2_name;
+    p3_candidate <= p2_candidate;
+    for (int b = 0; b < 2; b++) begin
+      p3_schema[b] <= p2_schema;
+      p3_name[b] <= p2_name;
+    end
+  end
+
+  // name and owner compare, a match bit and the descriptor registered for each bank
+  typedef struct packed {
+    logic [SCHEMA_BITS-1:0] owner;
+    logic [SCHEMA_BITS-1:0] child;
+    logic [3:0] scalar_type;
+    logic repeated;
+    logic [28:0] field;
+  } fields_t;
+
+  descriptor_t bank_descriptor [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) bank_descriptor[b] = descriptor_t'(descriptor_data[b]);
   end
 
   logic p4_valid;
   logic p4_null;
-  logic [SCHEMA_BITS-1:0] p4_schema [2];
   logic [1:0] p4_candidate;
-  logic [NAME_BITS-1:0] p4_name [2];
+  logic [1:0] p4_name_equal;
+  logic [1:0] p4_owner_equal;
+  fields_t p4_fields [2];
   logic p4_clock;
 
   jtx_clock_gate u_gate_p4 (.clk(clk), .enable(p3_valid), .test_enable(test_enable), .gated_clock(p4_clock));
 
-  // name and schema are held once a bank, so each copy sits by its own key store
   always_ff @(posedge p4_clock) begin
     p4_null <= p3_null;
     p4_candidate <= p3_candidate;
     for (int b = 0; b < 2; b++) begin
-      p4_schema[b] <= p3_schema;
-      p4_name[b] <= p3_name;
+      p4_name_equal[b] <= key_data[b] == p3_name[b];
+      p4_owner_equal[b] <= bank_descriptor[b].owner == p3_schema[b];
+    end
+    for (int b = 0; b < 2; b++) begin
+      p4_fields[b] <= '{owner: bank_descriptor[b].owner, child: bank_descriptor[b].child,
+                        scalar_type: bank_descriptor[b].scalar_type, repeated: bank_descriptor[b].repeated,
+                        field: bank_descriptor[b].field};
     end
   end
 
@@ -375,32 +394,21 @@ module jtx_keymatch
     end
   end
 
-  // name and owner compare
+  // result register towards the join and the dispatcher; the descriptor only counts with
+  // found set, so bank 0's match alone picks it
   logic [1:0] bank_found;
-  descriptor_t bank_descriptor [2];
-  logic compare_found;
-  descriptor_t compare_descriptor;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_descriptor[b] = descriptor_t'(descriptor_data[b]);
-      bank_found[b] = p4_candidate[b] && key_data[b] == p4_name[b] && bank_descriptor[b].owner == p4_schema[b];
-    end
-    compare_found = !p4_null && (bank_found[0] || bank_found[1]);
-    // the descriptor only counts with found set, so bank 0's match alone picks it
-    compare_descriptor = bank_found[0] ? bank_descriptor[0] : bank_descriptor[1];
-    compare_descriptor.reserved_hi = '0;
-    compare_descriptor.reserved_lo = '0;
-  end
-
-  // result register towards the join and the dispatcher
+  fields_t picked;
   logic result_clock;
+
+  assign bank_found = p4_candidate & p4_name_equal & p4_owner_equal;
+  assign picked = bank_found[0] ? p4_fields[0] : p4_fields[1];
 
   jtx_clock_gate u_gate_result (.clk(clk), .enable(p4_valid), .test_enable(test_enable), .gated_clock(result_clock));
 
   always_ff @(posedge result_clock) begin
-    result_found <= compare_found;
-    result_descriptor <= compare_descriptor;
+    result_found <= !p4_null && bank_found != '0;
+    result_descriptor <= '{owner: picked.owner, child: picked.child, scalar_type: picked.scalar_type,
+                           repeated: picked.repeated, reserved_hi: '0, field: picked.field, reserved_lo: '0};
   end
 
   always_ff @(posedge clk) begin
