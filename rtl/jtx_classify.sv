@@ -22,22 +22,55 @@ module jtx_classify (
   input  logic         class_ready
 );
 
-  // input register with the quote and backslash marks and the kept count of each eighth of the
-  // beat, so the escape scan and the length start from flops
-  logic [255:0] input_data;
-  logic [31:0]  input_backslash;
-  logic [31:0]  input_quote;
-  logic [3:0]   input_kept [4];
-  logic         input_last;
-  logic [3:0]   group_kept [4];
+  // escaped bytes: odd backslash runs, as a prefix of one-bit maps; map of position i takes
+  // escaped[i-1] to escaped[i], position 0 is the identity
+  // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
+  localparam int INPUT_LEVELS = 3;
 
+  logic [31:0] backslash;
+  logic [31:0] quote;
+  logic [32:0] map_zero [INPUT_LEVELS+1];
+  logic [32:0] map_one [INPUT_LEVELS+1];
+  logic [3:0]  group_kept [4];
+
+  // byte marks, the first levels of the escape scan and the kept count of each eighth
   always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      backslash[i] = beat_data[8*i +: 8] == 8'h5c;
+      quote[i] = beat_data[8*i +: 8] == 8'h22;
+    end
+    map_zero[0][0] = 1'b0;
+    map_one[0][0] = 1'b1;
+    for (int i = 1; i <= 32; i++) begin
+      map_zero[0][i] = backslash[i-1];
+      map_one[0][i] = 1'b0;
+    end
+    for (int level = 0; level < INPUT_LEVELS; level++) begin
+      for (int i = 0; i <= 32; i++) begin
+        if (i >= (1 << level)) begin
+          map_zero[level+1][i] = map_zero[level][i - (1 << level)] ? map_one[level][i] : map_zero[level][i];
+          map_one[level+1][i] = map_one[level][i - (1 << level)] ? map_one[level][i] : map_zero[level][i];
+        end else begin
+          map_zero[level+1][i] = map_zero[level][i];
+          map_one[level+1][i] = map_one[level][i];
+        end
+      end
+    end
     for (int g = 0; g < 4; g++) begin
       group_kept[g] = '0;
       for (int i = 0; i < 8; i++)
         group_kept[g] = group_kept[g] + {3'd0, beat_keep[8*g + i]};
     end
   end
+
+  // input register
+  logic [255:0] input_data;
+  logic [31:0]  input_backslash;
+  logic [31:0]  input_quote;
+  logic [32:0]  input_zero;
+  logic [32:0]  input_one;
+  logic [3:0]   input_kept [4];
+  logic         input_last;
   logic         input_valid;
   logic         input_ready;
   logic         input_load;
@@ -63,116 +96,52 @@ module jtx_classify (
 
   always_ff @(posedge input_clock) begin
     input_data <= beat_data;
-    for (int i = 0; i < 32; i++) begin
-      input_backslash[i] <= beat_data[8*i +: 8] == 8'h5c;
-      input_quote[i] <= beat_data[8*i +: 8] == 8'h22;
-    end
+    input_backslash <= backslash;
+    input_quote <= quote;
+    input_zero <= map_zero[INPUT_LEVELS];
+    input_one <= map_one[INPUT_LEVELS];
     input_kept <= group_kept;
     input_last <= beat_last;
   end
 
+  // rest of the escape scan, with the carry from the previous beat put in last
   logic [7:0]  bytes [32];
-  logic [31:0] backslash;
-  logic [31:0] quote;
   logic [31:0] structural;
   logic [31:0] whitespace;
-  logic [5:0]  kept;
+  logic [31:0] escaped;
+  logic [31:0] unescaped_quote;
+  logic        escape_out;
   logic        escape_carry;
   logic        string_carry;
+  logic [5:0]  kept;
+  logic [32:0] scan_zero [INPUT_LEVELS:5];
+  logic [32:0] scan_one [INPUT_LEVELS:5];
 
-  // first stage registers
-  logic [255:0] first_data;
-  logic [5:0]   first_kept;
-  logic [31:0]  first_backslash;
-  logic [31:0]  first_structural;
-  logic [31:0]  first_whitespace;
-  logic         first_last;
-  logic [31:0]  first_quote;
-  logic [31:0]  first_escaped;
-  logic         first_valid;
-  logic         first_ready;
-  logic         first_load;
-
-  // byte classes
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       bytes[i] = input_data[8*i +: 8];
-      backslash[i] = input_backslash[i];
-      quote[i] = input_quote[i];
       structural[i] = bytes[i] == 8'h7b || bytes[i] == 8'h7d || bytes[i] == 8'h5b
                    || bytes[i] == 8'h5d || bytes[i] == 8'h3a || bytes[i] == 8'h2c;
       whitespace[i] = bytes[i] == 8'h20 || bytes[i] == 8'h09 || bytes[i] == 8'h0a
                    || bytes[i] == 8'h0d;
     end
-  end
-
-  // escaped bytes: odd backslash runs, as a prefix of one-bit maps
-  // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
-  logic [31:0] escaped;
-  logic        escape_out;
-  logic [32:0] map_zero [6];
-  logic [32:0] map_one [6];
-
-  always_comb begin
-    // map of position i takes escaped[i-1] to escaped[i]; position 0 is the identity
-    map_zero[0][0] = 1'b0;
-    map_one[0][0] = 1'b1;
-    for (int i = 1; i <= 32; i++) begin
-      map_zero[0][i] = backslash[i-1];
-      map_one[0][i] = 1'b0;
-    end
-    for (int level = 0; level < 5; level++) begin
+    scan_zero[INPUT_LEVELS] = input_zero;
+    scan_one[INPUT_LEVELS] = input_one;
+    for (int level = INPUT_LEVELS; level < 5; level++) begin
       for (int i = 0; i <= 32; i++) begin
         if (i >= (1 << level)) begin
-          map_zero[level+1][i] = map_zero[level][i - (1 << level)] ? map_one[level][i] : map_zero[level][i];
-          map_one[level+1][i] = map_one[level][i - (1 << level)] ? map_one[level][i] : map_zero[level][i];
+          scan_zero[level+1][i] = scan_zero[level][i - (1 << level)] ? scan_one[level][i] : scan_zero[level][i];
+          scan_one[level+1][i] = scan_one[level][i - (1 << level)] ? scan_one[level][i] : scan_zero[level][i];
         end else begin
-          map_zero[level+1][i] = map_zero[level][i];
-          map_one[level+1][i] = map_one[level][i];
+          scan_zero[level+1][i] = scan_zero[level][i];
+          scan_one[level+1][i] = scan_one[level][i];
         end
       end
     end
     for (int i = 0; i < 32; i++)
-      escaped[i] = escape_carry ? map_one[5][i] : map_zero[5][i];
-    escape_out = escape_carry ? map_one[5][32] : map_zero[5][32];
-  end
-
-  // length of a last beat is its count of kept bytes
-  assign kept = ({2'd0, input_kept[0]} + {2'd0, input_kept[1]}) + ({2'd0, input_kept[2]} + {2'd0, input_kept[3]});
-
-  assign input_ready = ~first_valid | first_ready;
-  assign first_load = input_valid & input_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_valid <= 1'b0;
-      escape_carry <= 1'b0;
-    end else begin
-      if (input_ready)
-        first_valid <= input_valid;
-      if (first_load)
-        escape_carry <= escape_out & ~input_last;
-    end
-  end
-
-  logic first_clock;
-
-  jtx_clock_gate first_gate (
-    .clk(clk),
-    .enable(first_load),
-    .test_enable(test_enable),
-    .gated_clock(first_clock)
-  );
-
-  always_ff @(posedge first_clock) begin
-    first_data <= input_data;
-    first_kept <= kept;
-    first_backslash <= backslash;
-    first_structural <= structural;
-    first_whitespace <= whitespace;
-    first_last <= input_last;
-    first_quote <= quote & ~escaped;
-    first_escaped <= escaped;
+      escaped[i] = escape_carry ? scan_one[5][i] : scan_zero[5][i];
+    escape_out = escape_carry ? scan_one[5][32] : scan_zero[5][32];
+    unescaped_quote = input_quote & ~escaped;
   end
 
   // in-string bytes: prefix parity of unescaped quotes
@@ -180,7 +149,7 @@ module jtx_classify (
   logic [31:0] in_string;
 
   always_comb begin
-    parity[0] = first_quote;
+    parity[0] = unescaped_quote;
     for (int level = 0; level < 5; level++) begin
       for (int i = 0; i < 32; i++) begin
         if (i >= (1 << level))
@@ -192,42 +161,49 @@ module jtx_classify (
     in_string = parity[5] ^ {32{string_carry}};
   end
 
-  logic second_load;
+  // length of a last beat is its count of kept bytes
+  assign kept = ({2'd0, input_kept[0]} + {2'd0, input_kept[1]}) + ({2'd0, input_kept[2]} + {2'd0, input_kept[3]});
 
-  assign first_ready = ~class_valid | class_ready;
-  assign second_load = first_valid & first_ready;
+  // class register
+  logic class_load;
+
+  assign input_ready = ~class_valid | class_ready;
+  assign class_load = input_valid & input_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       class_valid <= 1'b0;
+      escape_carry <= 1'b0;
       string_carry <= 1'b0;
     end else begin
-      if (first_ready)
-        class_valid <= first_valid;
-      if (second_load)
-        string_carry <= in_string[31] & ~first_last;
+      if (input_ready)
+        class_valid <= input_valid;
+      if (class_load) begin
+        escape_carry <= escape_out & ~input_last;
+        string_carry <= in_string[31] & ~input_last;
+      end
     end
   end
 
-  logic second_clock;
+  logic class_clock;
 
-  jtx_clock_gate second_gate (
+  jtx_clock_gate class_gate (
     .clk(clk),
-    .enable(second_load),
+    .enable(class_load),
     .test_enable(test_enable),
-    .gated_clock(second_clock)
+    .gated_clock(class_clock)
   );
 
-  always_ff @(posedge second_clock) begin
-    class_data <= first_data;
-    class_length <= first_last ? first_kept : 6'd32;
-    class_last <= first_last;
-    class_quote <= first_quote;
-    class_escaped <= first_escaped;
-    class_backslash <= first_backslash;
+  always_ff @(posedge class_clock) begin
+    class_data <= input_data;
+    class_length <= input_last ? kept : 6'd32;
+    class_last <= input_last;
+    class_quote <= unescaped_quote;
+    class_escaped <= escaped;
+    class_backslash <= input_backslash;
     class_inside <= in_string;
-    class_structural <= first_structural & ~in_string;
-    class_whitespace <= first_whitespace & ~in_string;
+    class_structural <= structural & ~in_string;
+    class_whitespace <= whitespace & ~in_string;
   end
 
 endmodule

@@ -67,6 +67,7 @@ module jtx_item_check
   // lane facts that need no grammar
   logic [15:0] start_offset [ITEM_LANES];
   logic [15:0] stop_offset [ITEM_LANES];
+  logic [5:0]  stop_step [ITEM_LANES];
   logic [15:0] lane_message_length [ITEM_LANES];
   logic [7:0]  window [ITEM_LANES][20];
   logic [127:0] string_text [ITEM_LANES];
@@ -94,13 +95,12 @@ module jtx_item_check
     logic [7:0]   source [52];
     logic [159:0] shifted;
     for (int k = 0; k < ITEM_LANES; k++) begin
+      // a beat's base is a multiple of 32, so the position within the beat is joined on
       start_offset[k] = lane_start[k][5] ? beat_carried_start[lane_second[k]]
-                                         : beat_base[lane_second[k]] + {11'd0, lane_start[k][4:0]};
+                                         : {beat_base[lane_second[k]][15:5], lane_start[k][4:0]};
       // a piece cut stops before its byte
-      if ((lane_kind[k] == ITEM_STR) & ~lane_final[k])
-        stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]} - 16'd1;
-      else
-        stop_offset[k] = beat_base[lane_second[k]] + {10'd0, lane_stop[k]};
+      stop_step[k] = ((lane_kind[k] == ITEM_STR) & ~lane_final[k]) ? lane_stop[k] - 6'd1 : lane_stop[k];
+      stop_offset[k] = {beat_base[lane_second[k]][15:5] + {10'd0, stop_step[k][5]}, stop_step[k][4:0]};
       lane_message_length[k] = beat_message_length[lane_second[k]];
       // a number's digit count is held at 31, and one carried from an earlier beat counts too
       over_digits[k] = (lane_text_length[k] > 5'd20) | (lane_start[k][5] & beat_carried_over[lane_second[k]]);

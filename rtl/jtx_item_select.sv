@@ -160,12 +160,20 @@ module jtx_item_select
         piece_length[s] = 5'(span[s] - 6'd16);
       else
         piece_length[s] = span[s][4:0];
+      // a piece starts 16 or 32 bytes past the token's piece start, or 16 bytes before a cut
       if (slot_kind[s] == ITEM_NUM) begin
         scanned.text_length[s] = span[s] > 6'd31 ? 5'd31 : span[s][4:0];
         scanned.text_index[s] = slot_finish[s] - 6'd20;
       end else begin
         scanned.text_length[s] = piece_length[s];
-        scanned.text_index[s] = slot_finish[s] - {1'b0, piece_length[s]};
+        if (!slot_final[s])
+          scanned.text_index[s] = slot_finish[s] - 6'd16;
+        else if (span[s] > 6'd32)
+          scanned.text_index[s] = slot_piece[s] + 6'd32;
+        else if (span[s] > 6'd16)
+          scanned.text_index[s] = slot_piece[s] + 6'd16;
+        else
+          scanned.text_index[s] = slot_piece[s];
       end
       if (slot_final[s])
         scanned.first_piece[s] = (span[s] <= 6'd16) & ~(continued[s] & carried_piece);
@@ -425,6 +433,24 @@ module jtx_item_select
   always_ff @(posedge load_clock)
     upcoming <= incoming;
 
+  // which lanes move to the next beat, and their ranks there, for both ends of the current
+  // beat, from registers alone rather than from the next count
+  logic [6:0]  joined;
+  logic [1:0]  there_going [ITEM_LANES];
+  logic [1:0]  there_done [ITEM_LANES];
+  logic [ITEM_LANES-1:0] second_going;
+  logic [ITEM_LANES-1:0] second_done;
+
+  always_comb begin
+    joined = upcoming.total + remaining;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      second_going[k] = remaining <= 7'(k + ITEM_LANES);
+      there_going[k] = 2'(k) - remaining[1:0];
+      second_done[k] = ~upcoming_valid | (joined <= 7'(k + ITEM_LANES));
+      there_done[k] = (upcoming_valid & (joined >= 7'(ITEM_LANES))) ? 2'(k) - joined[1:0] : 2'(k);
+    end
+  end
+
   // one-hot picks, worked out a cycle ahead from the next state and held in a register, so the
   // lane fields are an and-or tree from flops; the spoiled event is picked at its rank like the rest
   logic [32:0] select [ITEM_LANES];
@@ -451,8 +477,8 @@ module jtx_item_select
     upcoming_pickable = upcoming.usable | upcoming.spoiled;
     incoming_pickable = incoming.usable | incoming.spoiled;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      there = 2'(k) - remaining_next[1:0];
-      second = remaining_next <= 7'(k);
+      there = current_done ? there_done[k] : there_going[k];
+      second = current_done ? second_done[k] : second_going[k];
       for (int s = 0; s < 33; s++) begin
         from_current = current_pickable[s] & (current.rank[s] == ahead[k]);
         from_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == gap[k]);

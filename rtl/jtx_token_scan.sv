@@ -22,6 +22,9 @@ module jtx_token_scan
   input  logic [1:0]  separator_before [32],
   input  logic [1:0]  separator_end,
   input  logic [31:0] string_error,
+  input  logic [31:0] mark_reach [5],
+  input  logic [2:0]  scalar_rank [32],
+  input  logic [1:0]  scalar_class [32],
   input  logic [31:0] point_before,
   input  logic [31:0] exponent_before,
   input  logic [31:0] fraction,
@@ -92,6 +95,7 @@ module jtx_token_scan
   localparam logic [6:0] TEXT_ORIGIN = 7'd20;
 
   // state carried from the previous beat
+  // byte offset of the beat, a multiple of 32, so a position within the beat is joined on
   logic [16:0] offset;
   logic        scalar_before;
   logic [15:0] token_start;
@@ -103,7 +107,6 @@ module jtx_token_scan
   logic        piece_seen_before;
   logic        over_before;
   logic        token_end_bad;
-  logic [2:0]  token_rank;
   logic [3:0]  code_before [2];
   logic [5:0]  text_total;
 
@@ -144,13 +147,21 @@ module jtx_token_scan
     info_initial = {token_class, token_separator, token_negative, token_piece - 6'(TEXT_ORIGIN), 6'b100000};
   end
 
+  logic [31:0] mark_seen [6];
+
+  always_comb begin
+    mark_seen[0] = token_mark;
+    for (int level = 0; level < 5; level++)
+      mark_seen[level+1] = mark_reach[level];
+    info_marked = mark_seen[5];
+  end
+
   jtx_prefix_copy #(.WIDTH(32), .VALUE_BITS(INFO_BITS)) info_scan (
-    .mark(token_mark),
+    .seen(mark_seen),
     .value(info_value),
     .initial_value(info_initial),
     .copied(info),
-    .reached(info_reached),
-    .marked(info_marked)
+    .reached(info_reached)
   );
 
   logic [5:0] info_start [32];
@@ -235,39 +246,20 @@ module jtx_token_scan
     return word == CLASS_FALSE ? 3'd4 : 3'd3;
   endfunction
 
-  // literal class for the syntax check, from the first byte when it is at most four back, else
-  // from the carry; a later byte of a literal is checked as a number, because the literal has
-  // already failed at the byte after its last letter
-  logic [1:0] near_class [32];
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      near_class[p] = p <= 4 ? token_class : CLASS_NUMBER;
-      for (int back = 4; back >= 0; back--) begin
-        if (p - back >= 0) begin
-          if (scalar_start[p-back])
-            near_class[p] = first_class[p-back];
-        end
-      end
-    end
-  end
-
   always_comb begin
     code_view[0] = code_before[1];
     code_view[1] = code_before[0];
     for (int p = 0; p < 32; p++)
       code_view[p+2] = code[p];
+  end
+
+  // rank and literal class of each byte come registered from the unescape stage
+  logic [1:0] near_class [32];
+
+  always_comb begin
     for (int p = 0; p < 32; p++) begin
-      // rank is the distance from the token's first byte, held at 5
-      rank[p] = 3'd5;
-      for (int back = 4; back >= 0; back--) begin
-        if (p - back >= 0) begin
-          if (scalar_start[p-back])
-            rank[p] = 3'(back);
-        end
-      end
-      if (rank[p] == 3'd5 && p < 4 && 4'(token_rank) + 4'(p) + 4'd1 < 4'd5)
-        rank[p] = token_rank + 3'(p) + 3'd1;
+      rank[p] = scalar_rank[p];
+      near_class[p] = scalar_class[p];
     end
   end
 
@@ -413,7 +405,7 @@ module jtx_token_scan
   logic [6:0] carried_piece_length;
 
   always_comb begin
-    carried_length = TEXT_ORIGIN + {1'b0, text_total} - {1'b0, piece_mark};
+    carried_length = {1'b0, text_total - piece_mark};
     if (carried_length > 7'd32)
       carried_piece_length = carried_length - 7'd32;
     else if (carried_length > 7'd16)
@@ -458,7 +450,6 @@ module jtx_token_scan
       piece_seen_before <= 1'b0;
       over_before <= 1'b0;
       open_last <= 1'b1;
-      token_rank <= 3'd5;
       token_end_bad <= 1'b0;
     end else begin
       if (in_ready)
@@ -470,12 +461,10 @@ module jtx_token_scan
         if (last) begin
           offset <= '0;
           scalar_before <= 1'b0;
-          token_rank <= 3'd5;
           token_end_bad <= 1'b0;
         end else begin
           offset <= offset[16] ? offset : offset + 17'd32;
           scalar_before <= scalar[31];
-          token_rank <= rank[31];
           token_end_bad <= end_failure[31];
         end
       end
@@ -492,8 +481,8 @@ module jtx_token_scan
   );
 
   always_ff @(posedge load_clock) begin
-    token_start <= token_carried ? token_start : offset[15:0] + {11'd0, info_start[31][4:0]};
-    piece_mark <= info_piece[31];
+    token_start <= token_carried ? token_start : {offset[15:5], info_start[31][4:0]};
+    piece_mark <= info[31][11:6];
     token_class <= info_class[31];
     token_separator <= info_separator[31];
     token_negative <= info_negative[31];

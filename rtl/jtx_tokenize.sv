@@ -69,6 +69,9 @@ module jtx_tokenize
   logic [1:0]  separator_before [32];
   logic [1:0]  separator_end;
   logic [31:0] string_error;
+  logic [31:0] mark_reach [5];
+  logic [2:0]  scalar_rank [32];
+  logic [1:0]  scalar_class [32];
   logic [31:0] point_before;
   logic [31:0] exponent_before;
   logic [31:0] fraction;
@@ -110,6 +113,9 @@ module jtx_tokenize
     .separator_before(separator_before),
     .separator_end(separator_end),
     .string_error(string_error),
+    .mark_reach(mark_reach),
+    .scalar_rank(scalar_rank),
+    .scalar_class(scalar_class),
     .point_before(point_before),
     .exponent_before(exponent_before),
     .fraction(fraction),
@@ -167,6 +173,9 @@ module jtx_tokenize
     .separator_before(separator_before),
     .separator_end(separator_end),
     .string_error(string_error),
+    .mark_reach(mark_reach),
+    .scalar_rank(scalar_rank),
+    .scalar_class(scalar_class),
     .point_before(point_before),
     .exponent_before(exponent_before),
     .fraction(fraction),

@@ -32,6 +32,9 @@ module jtx_unescape (
   output logic [1:0]   separator_before [32],
   output logic [1:0]   separator_end,
   output logic [31:0]  string_error,
+  output logic [31:0]  mark_reach [5],
+  output logic [2:0]   scalar_rank [32],
+  output logic [1:0]   scalar_class [32],
   output logic [31:0]  point_before,
   output logic [31:0]  exponent_before,
   output logic [31:0]  fraction,
@@ -479,6 +482,83 @@ module jtx_unescape (
     end
   end
 
+  // distance of each byte from its number's or literal's first byte (held at 5), and the
+  // literal class for the syntax check, from the first byte when it is at most four back, else
+  // from the carry; a later byte of a literal is checked as a number, because the literal has
+  // already failed at the byte after its last letter
+  localparam logic [1:0] CLASS_NUMBER = 2'd0;
+  localparam logic [1:0] CLASS_TRUE = 2'd1;
+  localparam logic [1:0] CLASS_FALSE = 2'd2;
+  localparam logic [1:0] CLASS_NULL = 2'd3;
+
+  logic [2:0]  rank_carry;
+  logic [1:0]  class_carry;
+  logic [1:0]  start_class [32];
+  logic [2:0]  rank_next [32];
+  logic [1:0]  class_next [32];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      case (first_code[p])
+        CODE_T: start_class[p] = CLASS_TRUE;
+        CODE_F: start_class[p] = CLASS_FALSE;
+        CODE_N: start_class[p] = CLASS_NULL;
+        default: start_class[p] = CLASS_NUMBER;
+      endcase
+    end
+    for (int p = 0; p < 32; p++) begin
+      class_next[p] = p <= 4 ? class_carry : CLASS_NUMBER;
+      rank_next[p] = 3'd5;
+      for (int back = 4; back >= 0; back--) begin
+        if (p - back >= 0) begin
+          if (first_scalar_start[p-back]) begin
+            class_next[p] = start_class[p-back];
+            rank_next[p] = 3'(back);
+          end
+        end
+      end
+      if (rank_next[p] == 3'd5 && p < 4 && 4'(rank_carry) + 4'(p) + 4'd1 < 4'd5)
+        rank_next[p] = rank_carry + 3'(p) + 3'd1;
+    end
+  end
+
+  // class of the last first byte, for the next beat, by a tree of pairs
+  logic       last_found [6][32];
+  logic [1:0] last_class [6][32];
+  logic [1:0] class_last_start;
+
+  always_comb begin
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        last_found[level][i] = 1'b0;
+        last_class[level][i] = CLASS_NUMBER;
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      last_found[0][i] = first_scalar_start[i];
+      last_class[0][i] = start_class[i];
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        last_found[level+1][i] = last_found[level][2*i] | last_found[level][2*i+1];
+        last_class[level+1][i] = last_found[level][2*i+1] ? last_class[level][2*i+1] : last_class[level][2*i];
+      end
+    end
+    class_last_start = last_found[5][0] ? last_class[5][0] : class_carry;
+  end
+
+  // token marks (opening quotes and first bytes of numbers and literals) scanned ahead for the
+  // token scan's copy, level by level
+  logic [31:0] reach [6];
+
+  always_comb begin
+    reach[0] = first_open_quote | first_scalar_start;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++)
+        reach[level+1][i] = reach[level][i] | (i >= (1 << level) ? reach[level][(i + 32 - (1 << level)) % 32] : 1'b0);
+    end
+  end
+
   // output register
   logic second_load;
 
@@ -494,12 +574,16 @@ module jtx_unescape (
       scalar_tail <= 1'b0;
       point_carry <= 1'b0;
       exponent_carry <= 1'b0;
+      rank_carry <= 3'd5;
+      class_carry <= CLASS_NUMBER;
     end else begin
       if (first_ready)
         out_valid <= first_valid;
       if (second_load) begin
         scalar_tail <= first_scalar[31] & ~first_last;
         point_carry <= point_held[31] & ~first_last;
+        rank_carry <= first_last ? 3'd5 : rank_next[31];
+        class_carry <= first_last ? CLASS_NUMBER : class_last_start;
         exponent_carry <= exponent_held[31] & ~first_last;
         single_before <= single_held[31] & ~first_last;
         double_before <= double_held[31] & ~first_last;
@@ -538,6 +622,10 @@ module jtx_unescape (
     open_array <= first_open_array;
     close_array <= first_close_array;
     string_error <= first_string_error;
+    for (int level = 0; level < 5; level++)
+      mark_reach[level] <= reach[level+1];
+    scalar_rank <= rank_next;
+    scalar_class <= class_next;
     point_before <= point_next;
     exponent_before <= exponent_next;
     fraction <= point_held | exponent_held;
