@@ -187,6 +187,8 @@ module jtx_join
   // read side: separate pointer copies for the control decode and for the wide data selects
   logic [1:0] read_bank;
   logic [ROW_BITS-1:0] read_row;
+  logic [ROW_BITS-1:0] read_row_after;
+  logic [ROW_BITS-1:0] bank_row [BANKS];
   logic [1:0] data_bank;
   logic [ROW_BITS-1:0] data_row;
   logic [1:0] text_read_bank;
@@ -211,7 +213,7 @@ module jtx_join
       entry_t entry;
       logic [1:0] lane;
       bank = 2'(read_bank + 2'(k));
-      row = bank < read_bank ? next_row(read_row) : read_row;
+      row = bank_row[bank];
       entry = stored[bank][row];
       lane = 2'(k) - 2'(held);
       control_ahead[k] = room && COUNT_BITS'(k) >= held
@@ -268,18 +270,24 @@ module jtx_join
     end
 
     assign result_head[m] = results[read_pointer];
-    assign result_present[m] = result_count != '0;
+    // presence is a register of its own, picked by the late pop from outcomes formed ahead
+    logic [RESULT_BITS:0] kept;
+    logic present;
+
+    assign kept = result_count + (RESULT_BITS+1)'(result_valid[m]);
+    assign result_present[m] = present;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer <= '0;
         read_pointer <= '0;
         result_count <= '0;
+        present <= 1'b0;
       end else begin
         write_pointer <= write_pointer + RESULT_BITS'(result_valid[m]);
         read_pointer <= read_pointer + RESULT_BITS'(result_pop[m]);
-        result_count <= result_pop[m] ? result_count + (RESULT_BITS+1)'(result_valid[m]) - 1'b1
-                                      : result_count + (RESULT_BITS+1)'(result_valid[m]);
+        result_count <= result_pop[m] ? kept - 1'b1 : kept;
+        present <= result_pop[m] ? kept > (RESULT_BITS+1)'(1) : kept != '0;
       end
     end
   end
@@ -316,7 +324,11 @@ module jtx_join
 
     assign head_entry = numbers[read_pointer];
     assign zigzag = {head_entry.value[62:0], 1'b0} ^ {64{head_entry.value[63]}};
-    assign number_present[c] = filled != '0;
+    logic [NUMBER_BITS:0] kept;
+    logic present;
+
+    assign kept = filled + (NUMBER_BITS+1)'(number_valid[c]);
+    assign number_present[c] = present;
 
     always_comb begin
       number_head[c].varint = varint_bytes(head_entry.value, head_entry.varint_len);
@@ -332,11 +344,12 @@ module jtx_join
         write_pointer <= '0;
         read_pointer <= '0;
         filled <= '0;
+        present <= 1'b0;
       end else begin
         write_pointer <= write_pointer + NUMBER_BITS'(number_valid[c]);
         read_pointer <= read_pointer + NUMBER_BITS'(number_take[c]);
-        filled <= number_take[c] ? filled + (NUMBER_BITS+1)'(number_valid[c]) - 1'b1
-                                 : filled + (NUMBER_BITS+1)'(number_valid[c]);
+        filled <= number_take[c] ? kept - 1'b1 : kept;
+        present <= number_take[c] ? kept > (NUMBER_BITS+1)'(1) : kept != '0;
       end
     end
   end
@@ -467,9 +480,9 @@ module jtx_join
     end
   end
 
-  // room is taken as if nothing leaves this cycle, so it is a register of its own
-  // a group's items are stored at once but counted a cycle later, from a register, so the
-  // push from the dispatcher reaches only the room flag and the write pointers
+  // room is taken as if nothing leaves this cycle, so it is a register of its own. a group's
+  // items are stored at once but counted a cycle later, from a register, so the push from the
+  // dispatcher reaches only the room flag and the write pointers
   logic [2:0] push_held;
   logic [2:0] text_push_held;
   logic [TEXT_COUNT_BITS-1:0] text_held;
@@ -480,14 +493,12 @@ module jtx_join
   // every outcome of push and pop is formed ahead from the counts alone, and the pop count
   // picks one: entry d holds the count changed by d - 2
   logic [COUNT_BITS-1:0] count_step [ITEM_LANES+3];
-  logic [TEXT_COUNT_BITS-1:0] text_count_step [ITEM_LANES+3];
   logic [ITEM_LANES:0] count_room;
   logic [ITEM_LANES:0] text_room;
 
   always_comb begin
     for (int d = 0; d < ITEM_LANES + 3; d++) begin
       count_step[d] = count + COUNT_BITS'(d) - COUNT_BITS'(2);
-      text_count_step[d] = text_count + TEXT_COUNT_BITS'(d) - TEXT_COUNT_BITS'(2);
     end
     for (int k = 0; k <= ITEM_LANES; k++) begin
       count_room[k] = (COUNT_BITS+1)'(held) <= (COUNT_BITS+1)'(ITEM_DEPTH - ITEM_LANES - k);
@@ -497,12 +508,25 @@ module jtx_join
 
   assign item_room = room;
 
+  // the row of each bank's next unread place is a register of its own
+  logic [1:0] read_bank_next;
+  logic [ROW_BITS-1:0] read_row_next;
+  logic [ROW_BITS-1:0] read_row_after_next;
+  logic read_wrap;
+
+  assign read_wrap = 3'(read_bank) + pop_count >= 3'(BANKS);
+  assign read_bank_next = read_bank + 2'(pop_count);
+  assign read_row_next = read_wrap ? read_row_after : read_row;
+  assign read_row_after_next = read_wrap ? next_row(read_row_after) : read_row_after;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_bank <= '0;
       write_row <= '0;
       read_bank <= '0;
       read_row <= '0;
+      read_row_after <= next_row('0);
+      for (int b = 0; b < BANKS; b++) bank_row[b] <= '0;
       data_bank <= '0;
       data_row <= '0;
       text_write_bank <= '0;
@@ -517,8 +541,10 @@ module jtx_join
     end else begin
       write_bank <= write_bank + 2'(push_count);
       if (3'(write_bank) + push_count >= 3'(BANKS)) write_row <= next_row(write_row);
-      read_bank <= read_bank + 2'(pop_count);
-      if (3'(read_bank) + pop_count >= 3'(BANKS)) read_row <= next_row(read_row);
+      read_bank <= read_bank_next;
+      read_row <= read_row_next;
+      read_row_after <= read_row_after_next;
+      for (int b = 0; b < BANKS; b++) bank_row[b] <= 2'(b) < read_bank_next ? read_row_after_next : read_row_next;
       data_bank <= data_bank + 2'(pop_count);
       if (3'(data_bank) + pop_count >= 3'(BANKS)) data_row <= next_row(data_row);
       text_write_bank <= text_write_bank + 2'(text_push_count);
@@ -528,7 +554,7 @@ module jtx_join
       push_held <= push_count;
       text_push_held <= text_push_count;
       count <= count_step[3'(push_held + 3'd2 - pop_count)];
-      text_count <= text_count_step[3'(text_push_held + 3'd2 - 3'(text_pop_count))];
+      text_count <= text_held - TEXT_COUNT_BITS'(text_pop_count);
       room <= count_room[push_count] && text_room[text_push_count];
     end
   end
