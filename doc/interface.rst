@@ -107,8 +107,10 @@ The top level of a message must be one JSON object. It is encoded against the sc
 ROOT_SCHEMA register, which is read once for each message, when its opening brace reaches the
 dispatcher. A message whose first byte is accepted after a write to the register has completed
 uses the new value. A message already in flight at the write uses either the old or the new value,
-but never both. To switch at an exact message, the host clears CONTROL.enable, waits for STATUS
-bit 2, writes ROOT_SCHEMA and sets CONTROL.enable again.
+but never both. To switch at an exact message, the host holds the sender at a packet boundary,
+waits for STATUS bit 2, writes ROOT_SCHEMA and releases the sender. Clearing CONTROL.enable in
+the middle of a packet stops that packet too, so STATUS bit 2 would not rise until enable is set
+again.
 
 ``s_axis_tready`` is low during a core reset and afterwards until the host sets CONTROL.enable.
 It also drops when the escape queue's free entries fall below the number of records that the
