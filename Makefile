@@ -102,13 +102,17 @@ PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/jtx_slice.def
 
 $(STAMPS)/place: FORCE | floorplan
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/floorplan flow/keepout.tcl flow/scan.tcl flow/place_report.tcl
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/floorplan flow/keepout.tcl flow/scan.tcl flow/place_repair.tcl \
+	  flow/place_report.tcl
 
 $(PLACED_DEF): $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 	  do-3_place do-3_place.sdc
 	mkdir -p $(PLACE_DIR)
-	REPORT_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) \
+	REPAIR_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" REPAIR_ODB=$(RESULTS)/3_place.odb REPAIR_SDC=$(FUNC_SDC) \
+	REPAIR_PLATFORM=$(KIT) REPAIR_DONT_USE="$(LAYOUT_DONT_USE) SDF* DFF*" REPAIR_OUT=$(RESULTS)/3_6_place_repaired.odb \
+	  $(PNR_RUN) flow/place_repair.tcl > $(PLACE_DIR)/repair.log 2>&1 || { tail -20 $(PLACE_DIR)/repair.log; exit 1; }
+	REPORT_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" REPORT_ODB=$(RESULTS)/3_6_place_repaired.odb REPORT_SDC=$(FUNC_SDC) \
 	REPORT_PLATFORM=$(KIT) REPORT_FILE=$(PLACE_DIR)/figures.txt REPORT_PATHS=$(PLACE_DIR)/paths.rpt REPORT_DEF=$@ \
 	  $(PNR_RUN) flow/place_report.tcl > $(PLACE_DIR)/report.log 2>&1 || { tail -20 $(PLACE_DIR)/report.log; exit 1; }
 	cat $(PLACE_DIR)/figures.txt
