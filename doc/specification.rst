@@ -66,9 +66,10 @@ escape queue.
      - ``jtx_ring_node``, ``jtx_config``
      - ring stages on ``clk_ring``, accesses into ``clk_core``, registers and counters
 
-The sizing parameter ``LANES`` in the package sets the parse width at 32 bytes a cycle. It may be
-16 or 32, with one matcher and one converter for every 16 lanes, and throughput scales with it.
-The workload needs 30 bytes a cycle, so the slice is built with 32.
+The sizing parameter ``LANES`` in the package sets the parse width at 32 bytes a cycle, with one
+matcher and one converter for every 16 lanes. The workload needs 30 bytes a cycle, so the slice is
+built with 32. The classifier and tokenizer are written for 32 lanes only, so a 16-lane build would
+need a narrower front end as well as the change of the parameter.
 
 Items and lookups
 -----------------
@@ -111,11 +112,13 @@ byte is written: two bytes for the length and two for the offset of the next slo
 chain. At the close the length is written into the slot through the write mask as a minimal varint
 of one or two bytes, since no value exceeds 16,383 bytes.
 
-The stack holds, for each of up to 32 open levels, the output length so far, the slot offset, the
-previous chain tail, the schema and the field's tag. A close adds the child's tag, prefix and body
-length to its parent's length in one cycle, with the stack top in a register. This fold is the only
-one-cycle loop of the slice. The assembler drains its queue at up to two items a cycle, faster than
-the input fills it, so a run of closes (one a cycle) costs no input cycles.
+The stack holds, for each of up to 32 open levels, the encoded length at the level's start, the
+slot offset, the previous chain tail, the schema and the field's tag, with the top two levels in
+registers and repeated fields' extra state in a stack of its own. One running count holds the bytes
+encoded so far, so a close finds its value's length as a difference formed ahead of it and writes
+it into the slot. A close of a level is the only one-cycle loop of the slice. Keys travel with the
+item after them, so a field takes one step, and the assembler pairs a value with the item behind
+it where the two fit one step, faster than the input fills its queue on average.
 
 An escape inside a repeated field rewinds the write offset to the field's start and rewrites the
 chain tail. A message that turns out malformed or too large is rewound whole. A full buffer stalls
