@@ -118,7 +118,9 @@ registers and repeated fields' extra state in a stack of its own. One running co
 encoded so far, so a close finds its value's length as a difference formed ahead of it and writes
 it into the slot. A close of a level is the only one-cycle loop of the slice. Keys travel with the
 item after them, so a field takes one step, and the assembler pairs a value with the item behind
-it where the two fit one step, faster than the input fills its queue on average.
+it where the two fit one step. The join hands it at most two items a cycle, and the workload
+carries about 3.3 items a beat, so the assembler path, not the tokenizer, sets the throughput
+today (the run records give the figures).
 
 An escape inside a repeated field rewinds the write offset to the field's start and rewrites the
 chain tail. A message that turns out malformed or too large is rewound whole. A full buffer stalls
