@@ -202,8 +202,8 @@ module jtx_classify (
     class_escaped <= escaped;
     class_backslash <= input_backslash;
     class_inside <= in_string;
-    class_structural <= structural & ~in_string;
-    class_whitespace <= whitespace & ~in_string;
+    class_structural <= structural;
+    class_whitespace <= whitespace;
   end
 
 endmodule

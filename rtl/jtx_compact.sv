@@ -4,12 +4,12 @@ module jtx_compact #(
   parameter int COUNT_BITS = $clog2(WIDTH + 1)
 ) (
   input  logic [WIDTH-1:0]      keep,
-  input  logic [COUNT_BITS-1:0] position [WIDTH+1],
+  input  logic [COUNT_BITS-1:0] distance_in [WIDTH],
   input  logic [VALUE_BITS-1:0] value [WIDTH],
   output logic [VALUE_BITS-1:0] packed_value [WIDTH]
 );
 
-  // each kept element i moves down to position[i], its count of kept elements below it;
+  // each kept element i moves down by distance_in[i], its count of dropped elements below it;
   // the moves go by one bit of the distance a level, low bit first, so no two collide
   localparam int LEVELS = $clog2(WIDTH);
 
@@ -20,7 +20,7 @@ module jtx_compact #(
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
       present[0][i] = keep[i];
-      distance[0][i] = COUNT_BITS'(i) - position[i];
+      distance[0][i] = distance_in[i];
       moving[0][i] = value[i];
     end
     for (int level = 0; level < LEVELS; level++) begin

@@ -122,6 +122,7 @@ module jtx_item_check
     logic       string_key;
     logic       started;
     logic       root_done;
+    logic       key_guess;
   } entry_t;
 
   entry_t      entry [ITEM_LANES];
@@ -199,6 +200,7 @@ module jtx_item_check
       entry[k].started = next_started;
       entry[k].root_done = next_root_done;
       key_guess = object_chain[k][0] & lane_uncolon[k];
+      entry[k].key_guess = key_guess;
       // a string piece sets the state as if it were the last one
       if (lane_reset[k]) begin
         next_previous = AFTER_NOTHING;
@@ -320,7 +322,8 @@ module jtx_item_check
   logic [ITEM_LANES-1:0] lane_formable;
   logic [3:0]  lane_failure [ITEM_LANES];
   logic [3:0]  lane_end_failure [ITEM_LANES];
-  logic [3:0]  formed_failure [ITEM_LANES];
+  logic [ITEM_LANES-1:0] formed_prior;
+  logic [3:0]  formed_reason [ITEM_LANES];
 
   function automatic logic separator_wrong(input logic [1:0] separator, input logic [4:0] after);
     return (separator == SEPARATOR_BAD)
@@ -357,7 +360,7 @@ module jtx_item_check
       key_place = shape_entry[k].open & object_here
                 & ((after[OBJECT_OPEN_BIT] & none)
                  | (after[VALUE_BIT] & (separator == SEPARATOR_COMMA)));
-      key_guess = object_here & (separator != SEPARATOR_COLON);
+      key_guess = shape_entry[k].key_guess;
       value_place = (after[KEY_BIT] & (separator == SEPARATOR_COLON))
                   | (after[ARRAY_OPEN_BIT] & none)
                   | (after[VALUE_BIT] & (separator == SEPARATOR_COMMA) & ~object_here);
@@ -456,12 +459,14 @@ module jtx_item_check
     for (int k = 0; k < ITEM_LANES; k++) begin
       if (lane_ending[k]) begin
         formed_valid[k] = 1'b1;
-        formed_failure[k] = next_malformed ? next_reason : lane_end_failure[k];
+        formed_prior[k] = next_malformed;
+        formed_reason[k] = next_reason;
         next_malformed = 1'b0;
         next_reason = 4'd0;
       end else begin
         formed_valid[k] = ~next_malformed & ~lane_failing[k] & lane_formable[k];
-        formed_failure[k] = 4'd0;
+        formed_prior[k] = 1'b0;
+        formed_reason[k] = 4'd0;
         if (~next_malformed & lane_failing[k]) begin
           next_malformed = 1'b1;
           next_reason = lane_failure[k];
@@ -485,10 +490,10 @@ module jtx_item_check
       settled[k].flags = formed[k].flags;
       settled[k].len = formed[k].len;
       if (shape_end[k]) begin
-        settled[k].flags = {3'd0, formed_failure[k] != 4'd0};
+        settled[k].flags = {3'd0, lane_end_failure[k] != 4'd0};
         settled[k].start = '0;
         settled[k].stop = shape_message_length[k];
-        settled[k].text = {124'd0, formed_failure[k]};
+        settled[k].text = {124'd0, lane_end_failure[k]};
       end else begin
         settled[k].start = shape_start_offset[k];
         settled[k].stop = shape_stop_offset[k];
@@ -504,6 +509,8 @@ module jtx_item_check
 
   // formed lanes register, so the grammar and the packing get a cycle each
   item_t       formed_items [ITEM_LANES];
+  logic [ITEM_LANES-1:0] formed_malformed;
+  logic [3:0]  formed_first [ITEM_LANES];
   logic [ITEM_LANES-1:0] formed_mask;
   logic        formed_any;
   logic        formed_ready;
@@ -543,6 +550,8 @@ module jtx_item_check
   always_ff @(posedge formed_clock) begin
     for (int k = 0; k < ITEM_LANES; k++)
       formed_items[k] <= settled[k];
+    formed_malformed <= formed_prior;
+    formed_first <= formed_reason;
   end
 
   // a short name's NUL byte is found here, a cycle after its text is cut out
@@ -551,6 +560,12 @@ module jtx_item_check
   always_comb begin
     for (int k = 0; k < ITEM_LANES; k++) begin
       named_items[k] = formed_items[k];
+      // an end item of a message already malformed takes the first reason, put in here so the
+      // grammar's run across the lanes stops at a register
+      if (formed_malformed[k]) begin
+        named_items[k].flags[0] = 1'b1;
+        named_items[k].text[3:0] = formed_first[k];
+      end
       if (formed_items[k].kind == ITEM_KEY && !formed_items[k].flags[0]) begin
         for (int j = 0; j < 16; j++) begin
           if (5'(j) < formed_items[k].len && formed_items[k].text[8*j +: 8] == 8'd0)

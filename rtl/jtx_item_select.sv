@@ -15,7 +15,10 @@ module jtx_item_select
   input  logic [32:0] slot_negative,
   input  logic [32:0] slot_fraction,
   input  logic [32:0] slot_error,
-  input  logic [7:0]  text [52],
+  input  logic [7:0]  text_byte [32],
+  input  logic [31:0] text_keep,
+  input  logic [4:0]  text_shift [32],
+  input  logic [5:0]  text_count,
   input  logic [15:0] base,
   input  logic [15:0] carried_start,
   input  logic        carried_piece,
@@ -142,6 +145,19 @@ module jtx_item_select
     .counts(rank)
   );
 
+  // decoded bytes packed behind the carried text; the carry is the last 20 bytes of the
+  // previous beat's text, read from this stage's own register
+  logic [7:0]  dense [32];
+  logic [5:0]  event_text_count;
+  held_t       event_beat;
+
+  jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(5)) text_compact (
+    .keep(text_keep),
+    .distance_in(text_shift),
+    .value(text_byte),
+    .packed_value(dense)
+  );
+
   // piece and digit facts of each event
   logic [5:0] span [33];
   logic [4:0] piece_length [33];
@@ -190,8 +206,10 @@ module jtx_item_select
       scanned.start[s] = slot_start[s];
       scanned.separator[s] = slot_separator[s];
     end
-    for (int j = 0; j < 52; j++)
-      scanned.text[j] = text[j];
+    for (int j = 0; j < 20; j++)
+      scanned.text[j] = event_beat.text[6'(j) + event_text_count];
+    for (int j = 0; j < 32; j++)
+      scanned.text[j+20] = dense[j];
     scanned.last = in_last;
     scanned.base = base;
     scanned.carried_start = carried_start;
@@ -212,7 +230,6 @@ module jtx_item_select
   logic [5:0]  event_total;
   logic        event_too_long;
   logic        event_open_string;
-  held_t       event_beat;
   logic        event_valid;
   logic        event_ready;
   logic        event_load;
@@ -247,6 +264,7 @@ module jtx_item_select
     event_total <= rank[33];
     event_too_long <= too_long;
     event_open_string <= open_string;
+    event_text_count <= text_count;
     event_beat <= '{rank: scanned.rank, last: scanned.last, kind: scanned.kind,
                     final_piece: scanned.final_piece, start: scanned.start,
                     text_index: scanned.text_index, text_length: scanned.text_length,
@@ -364,6 +382,33 @@ module jtx_item_select
     end
   end
 
+  // which lanes move to the next beat, and their ranks there, for both ends of the current
+  // beat, from registers alone rather than from the next count
+  logic [6:0]  joined;
+  logic [1:0]  there_going [ITEM_LANES];
+  logic [1:0]  there_done [ITEM_LANES];
+  logic [ITEM_LANES-1:0] second_going;
+  logic [ITEM_LANES-1:0] second_done;
+  logic [5:0]  gap_going [ITEM_LANES];
+  logic [5:0]  gap_done [ITEM_LANES];
+  logic        done_going;
+  logic        done_done;
+
+  always_comb begin
+    joined = upcoming.total + remaining;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      second_going[k] = remaining <= 7'(k + ITEM_LANES);
+      there_going[k] = 2'(k) - remaining[1:0];
+      second_done[k] = ~upcoming_valid | (joined <= 7'(k + ITEM_LANES));
+      there_done[k] = (upcoming_valid & (joined >= 7'(ITEM_LANES))) ? 2'(k) - joined[1:0] : 2'(k);
+      gap_going[k] = 6'(k + 2 * ITEM_LANES) - remaining[5:0];
+      gap_done[k] = (upcoming_valid & (joined >= 7'(ITEM_LANES))) ? 6'(k + 2 * ITEM_LANES) - joined[5:0]
+                                                                 : 6'(k + ITEM_LANES);
+    end
+    done_going = remaining <= 7'(2 * ITEM_LANES);
+    done_done = ~upcoming_valid | (joined <= 7'(2 * ITEM_LANES));
+  end
+
   assign advance = ~out_valid | out_ready;
   assign shift = advance & current_done;
   assign event_ready = ~upcoming_valid | shift;
@@ -390,13 +435,13 @@ module jtx_item_select
         current_valid <= upcoming_valid;
       if (advance) begin
         remaining <= remaining_next;
-        done <= remaining_next <= 7'(ITEM_LANES);
+        done <= current_done ? done_done : done_going;
         for (int k = 0; k < ITEM_LANES; k++) begin
           cursor[k] <= cursor_next + 6'(k);
           ahead[k] <= cursor_next + 6'(k + ITEM_LANES);
-          gap[k] <= 6'(k + ITEM_LANES) - remaining_next[5:0];
-          behind[k] <= remaining_next <= 7'(k);
-          offset[k] <= 2'(k) - remaining_next[1:0];
+          gap[k] <= current_done ? gap_done[k] : gap_going[k];
+          behind[k] <= current_done ? second_done[k] : second_going[k];
+          offset[k] <= current_done ? there_done[k] : there_going[k];
         end
       end
       if (event_ready)
@@ -432,24 +477,6 @@ module jtx_item_select
 
   always_ff @(posedge load_clock)
     upcoming <= incoming;
-
-  // which lanes move to the next beat, and their ranks there, for both ends of the current
-  // beat, from registers alone rather than from the next count
-  logic [6:0]  joined;
-  logic [1:0]  there_going [ITEM_LANES];
-  logic [1:0]  there_done [ITEM_LANES];
-  logic [ITEM_LANES-1:0] second_going;
-  logic [ITEM_LANES-1:0] second_done;
-
-  always_comb begin
-    joined = upcoming.total + remaining;
-    for (int k = 0; k < ITEM_LANES; k++) begin
-      second_going[k] = remaining <= 7'(k + ITEM_LANES);
-      there_going[k] = 2'(k) - remaining[1:0];
-      second_done[k] = ~upcoming_valid | (joined <= 7'(k + ITEM_LANES));
-      there_done[k] = (upcoming_valid & (joined >= 7'(ITEM_LANES))) ? 2'(k) - joined[1:0] : 2'(k);
-    end
-  end
 
   // one-hot picks, worked out a cycle ahead from the next state and held in a register, so the
   // lane fields are an and-or tree from flops; the spoiled event is picked at its rank like the rest

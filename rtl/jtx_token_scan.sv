@@ -23,6 +23,7 @@ module jtx_token_scan
   input  logic [1:0]  separator_end,
   input  logic [31:0] string_error,
   input  logic [31:0] mark_reach [5],
+  input  logic [1:0]  word_class [32],
   input  logic [2:0]  scalar_rank [32],
   input  logic [1:0]  scalar_class [32],
   input  logic [31:0] point_before,
@@ -45,7 +46,10 @@ module jtx_token_scan
   output logic [32:0] slot_negative,
   output logic [32:0] slot_fraction,
   output logic [32:0] slot_error,
-  output logic [7:0]  text [52],
+  output logic [7:0]  text_byte [32],
+  output logic [31:0] text_keep,
+  output logic [4:0]  text_shift [32],
+  output logic [5:0]  text_count,
   output logic [15:0] base,
   output logic [15:0] carried_start,
   output logic        carried_piece,
@@ -91,7 +95,8 @@ module jtx_token_scan
   localparam logic [1:0] SEPARATOR_COMMA = 2'd2;
   localparam logic [1:0] SEPARATOR_BAD = 2'd3;
 
-  // the text carry holds the last 20 decoded bytes, so a token's text starts at index 20
+  // the text carry holds the last 20 decoded bytes, so a token's text starts at index 20 of the
+  // text that the next stage packs
   localparam logic [6:0] TEXT_ORIGIN = 7'd20;
 
   // state carried from the previous beat
@@ -100,7 +105,6 @@ module jtx_token_scan
   logic        scalar_before;
   logic [15:0] token_start;
   logic [5:0]  token_piece;
-  logic [5:0]  piece_mark;
   logic [1:0]  token_class;
   logic [1:0]  token_separator;
   logic        token_negative;
@@ -108,7 +112,6 @@ module jtx_token_scan
   logic        over_before;
   logic        token_end_bad;
   logic [3:0]  code_before [2];
-  logic [5:0]  text_total;
 
   logic [31:0] position_valid;
   logic [31:0] bracket;
@@ -134,12 +137,7 @@ module jtx_token_scan
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      case (code[p])
-        CODE_T: first_class[p] = CLASS_TRUE;
-        CODE_F: first_class[p] = CLASS_FALSE;
-        CODE_N: first_class[p] = CLASS_NULL;
-        default: first_class[p] = CLASS_NUMBER;
-      endcase
+      first_class[p] = word_class[p];
       info_value[p] = {first_class[p], separator_before[p], code[p] == CODE_MINUS,
                        count[p], 1'b0, 5'(p)};
     end
@@ -378,25 +376,6 @@ module jtx_token_scan
     end
   end
 
-  // decoded bytes packed behind the carried text; the carry is the last 20 bytes of the
-  // previous window, read from the output register so that it waits for no packing
-  logic [7:0] dense [32];
-  logic [7:0] text_next [52];
-
-  jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(6)) text_compact (
-    .keep(emit),
-    .position(count),
-    .value(decoded),
-    .packed_value(dense)
-  );
-
-  always_comb begin
-    for (int j = 0; j < 20; j++)
-      text_next[j] = text[6'(j) + text_total];
-    for (int j = 0; j < 32; j++)
-      text_next[j+20] = dense[j];
-  end
-
   // state left for the next beat
   logic        token_carried;
 
@@ -405,7 +384,6 @@ module jtx_token_scan
   logic [6:0] carried_piece_length;
 
   always_comb begin
-    carried_length = {1'b0, text_total - piece_mark};
     if (carried_length > 7'd32)
       carried_piece_length = carried_length - 7'd32;
     else if (carried_length > 7'd16)
@@ -482,13 +460,14 @@ module jtx_token_scan
 
   always_ff @(posedge load_clock) begin
     token_start <= token_carried ? token_start : {offset[15:5], info_start[31][4:0]};
-    piece_mark <= info[31][11:6];
     token_class <= info_class[31];
     token_separator <= info_separator[31];
     token_negative <= info_negative[31];
     code_before[0] <= code[31];
     code_before[1] <= code[30];
-    text_total <= count[32];
+    // decoded bytes of the last token since its piece start, taken at the load so that the
+    // next beat's piece bounds start from a register
+    carried_length <= {1'b0, count[32] - info[31][11:6]};
     open_carried <= token_carried;
     open_inside <= open_quote[31] | content[31];
   end
@@ -511,8 +490,13 @@ module jtx_token_scan
       slot_finish[s] <= finish_next[s];
       slot_separator[s] <= separator_next[s];
     end
-    for (int j = 0; j < 52; j++)
-      text[j] <= text_next[j];
+    // the bytes are packed in the next stage, each moving down by its count of dropped bytes
+    for (int i = 0; i < 32; i++) begin
+      text_byte[i] <= decoded[i];
+      text_shift[i] <= 5'(i) - count[i][4:0];
+    end
+    text_keep <= emit;
+    text_count <= count[32];
     base <= offset[15:0];
     carried_start <= token_start;
     too_long <= (offset > 17'd16384) | ((offset == 17'd16384) & (~last | (length != 6'd0)));

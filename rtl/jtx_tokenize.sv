@@ -70,6 +70,7 @@ module jtx_tokenize
   logic [1:0]  separator_end;
   logic [31:0] string_error;
   logic [31:0] mark_reach [5];
+  logic [1:0]  word_class [32];
   logic [2:0]  scalar_rank [32];
   logic [1:0]  scalar_class [32];
   logic [31:0] point_before;
@@ -114,6 +115,7 @@ module jtx_tokenize
     .separator_end(separator_end),
     .string_error(string_error),
     .mark_reach(mark_reach),
+    .word_class(word_class),
     .scalar_rank(scalar_rank),
     .scalar_class(scalar_class),
     .point_before(point_before),
@@ -137,7 +139,10 @@ module jtx_tokenize
   logic [32:0] slot_negative;
   logic [32:0] slot_fraction;
   logic [32:0] slot_error;
-  logic [7:0]  text [52];
+  logic [7:0]  text_byte [32];
+  logic [31:0] text_keep;
+  logic [4:0]  text_shift [32];
+  logic [5:0]  text_count;
   logic [15:0] base;
   logic [15:0] carried_start;
   logic        carried_piece;
@@ -174,6 +179,7 @@ module jtx_tokenize
     .separator_end(separator_end),
     .string_error(string_error),
     .mark_reach(mark_reach),
+    .word_class(word_class),
     .scalar_rank(scalar_rank),
     .scalar_class(scalar_class),
     .point_before(point_before),
@@ -194,7 +200,10 @@ module jtx_tokenize
     .slot_negative(slot_negative),
     .slot_fraction(slot_fraction),
     .slot_error(slot_error),
-    .text(text),
+    .text_byte(text_byte),
+    .text_keep(text_keep),
+    .text_shift(text_shift),
+    .text_count(text_count),
     .base(base),
     .carried_start(carried_start),
     .carried_piece(carried_piece),
@@ -251,7 +260,10 @@ module jtx_tokenize
     .slot_negative(slot_negative),
     .slot_fraction(slot_fraction),
     .slot_error(slot_error),
-    .text(text),
+    .text_byte(text_byte),
+    .text_keep(text_keep),
+    .text_shift(text_shift),
+    .text_count(text_count),
     .base(base),
     .carried_start(carried_start),
     .carried_piece(carried_piece),

@@ -33,6 +33,7 @@ module jtx_unescape (
   output logic [1:0]   separator_end,
   output logic [31:0]  string_error,
   output logic [31:0]  mark_reach [5],
+  output logic [1:0]   word_class [32],
   output logic [2:0]   scalar_rank [32],
   output logic [1:0]   scalar_class [32],
   output logic [31:0]  point_before,
@@ -74,6 +75,7 @@ module jtx_unescape (
   logic [31:0] outside;
   logic [31:0] colon_here;
   logic [31:0] comma_here;
+  logic [31:0] structural;
 
   // lookback of the previous beat (index 0 is the byte just before this beat)
   logic [3:0]  hex_history [5];
@@ -103,6 +105,9 @@ module jtx_unescape (
       escape_char[i] = inner[i] & class_escaped[i];
       escape_u[i] = escape_char[i] & (bytes[i] == 8'h75);
       outside[i] = ~class_inside[i] & ~class_quote[i];
+      // the classifier leaves the structural and space marks unmasked by the string, so that
+      // mask is taken here
+      structural[i] = class_structural[i] & ~class_inside[i];
       colon_here[i] = bytes[i] == 8'h3a;
       comma_here[i] = bytes[i] == 8'h2c;
       digit[i] = bytes[i] >= 8'h30 && bytes[i] <= 8'h39;
@@ -345,16 +350,16 @@ module jtx_unescape (
     first_content <= inner;
     first_scalar <= outside & ~class_structural & ~class_whitespace;
     for (int i = 0; i < 32; i++) begin
-      first_open_object[i] <= class_structural[i] & (bytes[i] == 8'h7b);
-      first_close_object[i] <= class_structural[i] & (bytes[i] == 8'h7d);
-      first_open_array[i] <= class_structural[i] & (bytes[i] == 8'h5b);
-      first_close_array[i] <= class_structural[i] & (bytes[i] == 8'h5d);
-      first_colon[i] <= class_structural[i] & colon_here[i];
-      first_comma[i] <= class_structural[i] & comma_here[i];
+      first_open_object[i] <= structural[i] & (bytes[i] == 8'h7b);
+      first_close_object[i] <= structural[i] & (bytes[i] == 8'h7d);
+      first_open_array[i] <= structural[i] & (bytes[i] == 8'h5b);
+      first_close_array[i] <= structural[i] & (bytes[i] == 8'h5d);
+      first_colon[i] <= structural[i] & colon_here[i];
+      first_comma[i] <= structural[i] & comma_here[i];
     end
     first_string_error <= failure;
     first_token_byte <= class_quote | inner | (outside & ~class_structural & ~class_whitespace)
-                      | (class_structural & ~colon_here & ~comma_here);
+                      | (structural & ~colon_here & ~comma_here);
     first_length <= class_length;
     first_last <= class_last;
   end
@@ -625,6 +630,7 @@ module jtx_unescape (
     for (int level = 0; level < 5; level++)
       mark_reach[level] <= reach[level+1];
     scalar_rank <= rank_next;
+    word_class <= start_class;
     scalar_class <= class_next;
     point_before <= point_next;
     exponent_before <= exponent_next;
