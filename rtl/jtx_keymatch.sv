@@ -349,16 +349,23 @@ module jtx_keymatch
   } fields_t;
 
   descriptor_t bank_descriptor [2];
+  logic [1:0] bank_owned;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) bank_descriptor[b] = descriptor_t'(descriptor_data[b]);
+    for (int b = 0; b < 2; b++) begin
+      bank_descriptor[b] = descriptor_t'(descriptor_data[b]);
+      bank_owned[b] = p3_candidate[b] && bank_descriptor[b].owner == p3_schema[b];
+    end
   end
 
   logic p4_valid;
   logic p4_null;
   logic [1:0] p4_candidate;
+  logic [3:0] p4_name_part [2];
   logic [1:0] p4_name_equal;
   logic [1:0] p4_owner_equal;
+  logic p4_only_first;
+  logic p4_both;
   fields_t p4_fields [2];
   logic p4_clock;
 
@@ -368,9 +375,11 @@ module jtx_keymatch
     p4_null <= p3_null;
     p4_candidate <= p3_candidate;
     for (int b = 0; b < 2; b++) begin
-      p4_name_equal[b] <= key_data[b] == p3_name[b];
+      for (int q = 0; q < 4; q++) p4_name_part[b][q] <= key_data[b][32*q +: 32] == p3_name[b][32*q +: 32];
       p4_owner_equal[b] <= bank_descriptor[b].owner == p3_schema[b];
     end
+    p4_only_first <= bank_owned[0] && !bank_owned[1];
+    p4_both <= bank_owned[0] && bank_owned[1];
     for (int b = 0; b < 2; b++) begin
       p4_fields[b] <= '{owner: bank_descriptor[b].owner, child: bank_descriptor[b].child,
                         scalar_type: bank_descriptor[b].scalar_type, repeated: bank_descriptor[b].repeated,
@@ -394,14 +403,19 @@ module jtx_keymatch
     end
   end
 
-  // result register towards the join and the dispatcher; the descriptor only counts with
-  // found set, so bank 0's match alone picks it
+  // result register towards the join and the dispatcher. the descriptor only counts with
+  // found set, so bank 0's is taken when only bank 0 has a candidate of the right owner, or
+  // when both have and bank 0's name matches; the name bits then load nothing but this
   logic [1:0] bank_found;
+  logic pick_first;
   fields_t picked;
   logic result_clock;
 
+  // the name compare is registered in quarters, which keeps its tree short
+  assign p4_name_equal = {&p4_name_part[1], &p4_name_part[0]};
   assign bank_found = p4_candidate & p4_name_equal & p4_owner_equal;
-  assign picked = bank_found[0] ? p4_fields[0] : p4_fields[1];
+  assign pick_first = p4_only_first || (p4_both && p4_name_equal[0]);
+  assign picked = pick_first ? p4_fields[0] : p4_fields[1];
 
   jtx_clock_gate u_gate_result (.clk(clk), .enable(p4_valid), .test_enable(test_enable), .gated_clock(result_clock));
 
