@@ -80,12 +80,12 @@ module jtx_assemble
   } token_t;
 
   // open level: offset is the slot of an object or packed array, the field start of a list;
-  // the enclosing level's encoded length after this level's tag, as a base and a step
+  // the enclosing level's encoded length before this level's tag, and the tag
   typedef struct packed {
     logic [1:0] kind;
     logic [7:0] schema;
     logic [14:0] parent_base;
-    logic [6:0] parent_step;
+    logic [2:0] parent_step;
     logic [14:0] offset;
   } level_t;
 
@@ -109,14 +109,28 @@ module jtx_assemble
     logic [14:0] stop;
   } patch_t;
 
+  // a sum in blocks of four bits, each ready for either carry in, so the carry
+  // passes three selects instead of a ripple
   function automatic logic [14:0] split_sum(logic [14:0] a, logic [14:0] b);
-    logic [8:0] low;
-    logic [6:0] high;
-    logic [6:0] high_carry;
-    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
-    high = a[14:8] + b[14:8];
-    high_carry = a[14:8] + b[14:8] + 7'd1;
-    return {low[8] ? high_carry : high, low[7:0]};
+    logic [4:0] low;
+    logic [4:0] second;
+    logic [4:0] second_carry;
+    logic [4:0] third;
+    logic [4:0] third_carry;
+    logic [2:0] top_bits;
+    logic [2:0] top_carry;
+    logic [4:0] second_sum;
+    logic [4:0] third_sum;
+    low = {1'b0, a[3:0]} + {1'b0, b[3:0]};
+    second = {1'b0, a[7:4]} + {1'b0, b[7:4]};
+    second_carry = {1'b0, a[7:4]} + {1'b0, b[7:4]} + 5'd1;
+    third = {1'b0, a[11:8]} + {1'b0, b[11:8]};
+    third_carry = {1'b0, a[11:8]} + {1'b0, b[11:8]} + 5'd1;
+    top_bits = a[14:12] + b[14:12];
+    top_carry = a[14:12] + b[14:12] + 3'd1;
+    second_sum = low[4] ? second_carry : second;
+    third_sum = second_sum[4] ? third_carry : third;
+    return {third_sum[4] ? top_carry : top_bits, third_sum[3:0], second_sum[3:0], low[3:0]};
   endfunction
 
   // item decode into the queue
@@ -400,6 +414,8 @@ module jtx_assemble
     logic [5:0] key_count;
     logic [5:0] body_count;
     logic [5:0] value_count;
+    logic [15:0] start;
+    logic [7:0] low;
   } control_t;
 
   function automatic control_t control_of(token_t token);
@@ -419,6 +435,8 @@ module jtx_assemble
     control.key_count = token.key_count;
     control.body_count = token.body_count;
     control.value_count = token.value_count;
+    control.start = token.key.start;
+    control.low = token.payload[7:0];
     return control;
   endfunction
 
@@ -447,6 +465,35 @@ module jtx_assemble
       if (fourth_select[e])
         control_ahead[3] = control_ahead[3] | control_of(queue[e]);
     end
+  end
+
+  // sums over the head and the item behind it, taken ahead the same way
+  typedef struct packed {
+    logic [6:0] key_value;
+    logic [6:0] body_value;
+    logic [6:0] len_value;
+    logic [5:0] len_len;
+  } pair_sums_t;
+
+  (* keep *) pair_sums_t [2:0] sums_ahead;
+  pair_sums_t pair_sums;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      sums_ahead[k].key_value = 7'(control_ahead[k].key_count) + 7'(control_ahead[k + 1].value_count);
+      sums_ahead[k].body_value = 7'(control_ahead[k].body_count) + 7'(control_ahead[k + 1].value_count);
+      sums_ahead[k].len_value = 7'(control_ahead[k].len) + 7'(control_ahead[k + 1].value_count);
+      sums_ahead[k].len_len = 6'(control_ahead[k].len) + 6'(control_ahead[k + 1].len);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take1)
+      pair_sums <= sums_ahead[2];
+    else if (take0)
+      pair_sums <= sums_ahead[1];
+    else
+      pair_sums <= sums_ahead[0];
   end
 
   always_ff @(posedge clk) begin
@@ -485,6 +532,8 @@ module jtx_assemble
     item.reserve = head_control.reserve;
     item.key_count = head_control.key_count;
     item.body_count = head_control.body_count;
+    item.key.start = head_control.start;
+    item.payload[7:0] = head_control.low;
     next = queue[queue_second];
     next.kind = second_control.kind;
     next.flags = second_control.flags;
@@ -544,10 +593,12 @@ module jtx_assemble
   logic [14:0] write_offset;
   logic [14:0] start_offset;
   // encoded length of the open level so far, kept as a base and the last
-  // step's increment so that the step adds only small counts
+  // step's terms: the head's count and the count behind it, or the length of
+  // a level just closed and its tag and prefix, so that the step adds nothing
   logic [14:0] level_length;
   logic [14:0] length_base;
   logic [14:0] length_extra;
+  logic length_carry;
   logic [6:0] length_step;
   // the chain of slots: its head, and the offset of the last slot's link bytes
   // (slot plus two), which is the only use of the last slot
@@ -584,9 +635,11 @@ module jtx_assemble
   logic [14:0] write_offset_next;
   logic [14:0] start_offset_next;
   logic [6:0] encoded_increment;
+  logic [5:0] encoded_behind;
   logic length_set;
   logic [14:0] length_set_base;
   logic [14:0] length_set_extra;
+  logic length_set_carry;
   logic [6:0] length_set_step;
   logic [15:0] chain_head_next;
   logic [15:0] chain_link_next;
@@ -613,6 +666,7 @@ module jtx_assemble
   logic full_stall;
 
   // working terms
+  // the open level's kind, registered beside the depth
   logic in_object;
   logic in_packed;
   logic in_list;
@@ -642,10 +696,11 @@ module jtx_assemble
   logic [14:0] string_total;
   logic string_last;
   logic [14:0] close_length;
+  // where an array rewinds to: the offset at its push, which for a list is its
+  // own offset, and only a list can be the level that a pop returns to
   logic [14:0] rewind_offset;
   logic [6:0] rewind_step;
   (* keep *) logic [6:0] parent_step_one;
-  (* keep *) logic [6:0] parent_step_two;
   logic [14:0] length_sum_bits;
   logic [14:0] length_carry_bits;
 
@@ -661,8 +716,8 @@ module jtx_assemble
   (* keep *) logic [14:0] single_offset;
   (* keep *) logic [14:0] pair_offset;
   (* keep *) logic [6:0] tagged_encoded;
-  logic [14:0] single_total;
-  logic [14:0] pair_total;
+  (* keep *) logic [14:0] single_total;
+  (* keep *) logic [14:0] pair_total;
   (* keep *) logic [6:0] single_encoded;
   (* keep *) logic [6:0] pair_encoded;
   logic [5:0] second_count;
@@ -672,21 +727,30 @@ module jtx_assemble
   (* keep *) logic [14:0] tagged_value_offset;
   (* keep *) logic [14:0] single_value_offset;
   (* keep *) logic [6:0] tagged_value_encoded;
-  (* keep *) logic [6:0] single_value_encoded;
 
   assign tag_early = in_object ? key.tag_len : array_top.tag_len;
   assign reserve_early = item.reserve;
   assign tagged_count = in_object ? item.key_count : 6'(array_top.tag_len) + item.body_count;
-  assign pair_count = 6'(item.len) + 6'(next.len);
+  assign pair_count = pair_sums.len_len;
   assign tag_offset = split_sum(write_offset, 15'(tag_early));
   assign slot_link = split_sum(write_offset, 15'(tag_early) + 15'd2);
-  // offsets take the step's count through a sum split at bit 8
-  assign tagged_offset = split_sum(write_offset, 15'(tagged_count));
+  // offsets take the step's count through a sum in blocks
+  // the object and list forms are summed apart and picked by the level kind last
+  (* keep *) logic [14:0] object_offset;
+  (* keep *) logic [14:0] list_offset;
+  (* keep *) logic [14:0] object_value_offset;
+  (* keep *) logic [14:0] list_value_offset;
+
+  assign object_offset = split_sum(write_offset, 15'(item.key_count));
+  assign list_offset = split_sum(write_offset, 15'(array_top.tag_len) + 15'(item.body_count));
+  assign object_value_offset = split_sum(write_offset, 15'(pair_sums.key_value));
+  assign list_value_offset = split_sum(write_offset, 15'(array_top.tag_len) + 15'(pair_sums.body_value));
+  assign tagged_offset = in_object ? object_offset : list_offset;
   assign single_offset = split_sum(write_offset, 15'(item.len));
   assign pair_offset = split_sum(write_offset, 15'(pair_count));
   assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
-  assign single_total = string_len + 15'(item.len);
-  assign pair_total = single_total + 15'(next.len);
+  assign single_total = split_sum(string_len, 15'(item.len));
+  assign pair_total = split_sum(string_len, 15'(pair_count));
 
   // a string's length reaches two varint bytes by the carry out of its low
   // seven bits, or when the upper bits are already set
@@ -701,19 +765,18 @@ module jtx_assemble
   assign pair_wide = string_len[14:7] != 8'd0 || pair_low[8:7] != 2'd0;
   assign single_encoded = 7'(item.len) +
                           ((string_open && item.flags[1]) ? (single_wide ? 7'd2 : 7'd1) : 7'd0);
-  assign pair_encoded = 7'(pair_count) +
+  assign pair_encoded = 7'(item.len) +
                         ((string_open && next.flags[1]) ? (pair_wide ? 7'd2 : 7'd1) : 7'd0);
 
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
   assign second_count = next.value_count;
-  assign tagged_value_count = 7'(tagged_count) + 7'(second_count);
-  assign single_value_count = 7'(item.len) + 7'(second_count);
+  assign tagged_value_count = in_object ? pair_sums.key_value : 7'(array_top.tag_len) + pair_sums.body_value;
+  assign single_value_count = pair_sums.len_value;
   assign string_prefix = (string_open && item.flags[1]) ? (single_wide ? 2'd2 : 2'd1) : 2'd0;
-  assign tagged_value_offset = split_sum(write_offset, 15'(tagged_value_count));
+  assign tagged_value_offset = in_object ? object_value_offset : list_value_offset;
   assign single_value_offset = split_sum(write_offset, 15'(single_value_count));
-  assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR) + 7'(second_count);
-  assign single_value_encoded = single_value_count + 7'(string_prefix);
+  assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR);
 
   // line ends in the buffer word for each kind of step
   (* keep *) logic [5:0] pair_end;
@@ -746,22 +809,18 @@ module jtx_assemble
   logic [5:0] single_count;
 
   assign single_count = (string_open || in_packed) ? 6'(item.len) : tagged_count;
-  assign in_object = !depth_zero && top.kind == LEVEL_OBJECT;
-  assign in_packed = !depth_zero && top.kind == LEVEL_PACKED;
-  assign in_list = !depth_zero && top.kind == LEVEL_LIST;
 
   // sums that need only registered terms
-  // three terms: one full adder row, then a sum split at bit 8 with the upper
-  // half ready for either carry, since these sums are on the step's path
+  // three terms and a carry in: one full adder row, then a sum in blocks,
+  // since these sums are on the step's path; a closed level's second prefix
+  // byte enters as the carry, which keeps the width compare off the step
   assign length_sum_bits = length_base ^ length_extra ^ 15'(length_step);
   assign length_carry_bits = {(length_base[13:0] & length_extra[13:0]) | (length_base[13:0] & 14'(length_step)) |
-                              (length_extra[13:0] & 14'(length_step)), 1'b0};
+                              (length_extra[13:0] & 14'(length_step)), length_carry};
   assign level_length = split_sum(length_sum_bits, length_carry_bits);
   assign close_length = level_length;
-  assign parent_step_one = top.parent_step + 7'd1;
-  assign parent_step_two = top.parent_step + 7'd2;
-  assign rewind_step = in_packed ? top.parent_step - 7'(array_top.tag_len) : top.parent_step;
-  assign rewind_offset = in_packed ? top.offset - 15'(array_top.tag_len) : top.offset;
+  assign parent_step_one = 7'(top.parent_step) + 7'd1;
+  assign rewind_step = in_packed ? 7'(top.parent_step) - 7'(array_top.tag_len) : 7'(top.parent_step);
 
   always_comb begin
     stall = 1'b0;
@@ -782,10 +841,12 @@ module jtx_assemble
     write_offset_next = write_offset;
     start_offset_next = start_offset;
     encoded_increment = 7'd0;
+    encoded_behind = 6'd0;
     length_set = 1'b0;
     length_set_base = 15'd0;
     length_set_extra = 15'd0;
     length_set_step = 7'd0;
+    length_set_carry = 1'b0;
     chain_head_next = chain_head;
     chain_link_next = chain_link;
 
@@ -977,12 +1038,13 @@ module jtx_assemble
     pair_value = have1 && room_wide && in_object && emit && !push && !(item.kind == ITEM_STR && !item.flags[1]) &&
                  next.keyed && (next.kind == ITEM_NUM || next.kind == ITEM_TRUE || next.kind == ITEM_FALSE) &&
                  !next.key.bad_name && next.key.found && second_owner_ok && !next.value_bad &&
-                 (string_open ? single_value_count : tagged_value_count) <= 7'd32;
+                 (string_open ? pair_sums.len_value : pair_sums.key_value) <= 7'd32;
     if (pair_elements || pair_pieces)
       second_len = next.len;
+    // a list's tag is taken at its largest, five bytes, so the bound needs no sum
     pair_string = have1 && room_wide && (in_object || in_list) && !string_open && emit && item.kind == ITEM_STR &&
                   !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && next.flags[1] &&
-                  tagged_value_count <= 7'd32;
+                  (in_object ? pair_sums.key_value <= 7'd32 : pair_sums.body_value <= 7'd27);
     if (pair_value || pair_string)
       second_len = 5'(second_count);
     first_at = write_offset[4:0] + ((string_open || in_packed) ? 5'd0 : 5'(tag_early) + (reserve_early ? 5'd4 : 5'd0));
@@ -1070,7 +1132,7 @@ module jtx_assemble
     if (push) begin
       depth_next = depth + 6'd1;
       pushed.parent_base = level_length;
-      pushed.parent_step = emit ? 7'(tag_early) : 7'd0;
+      pushed.parent_step = emit ? tag_early : 3'd0;
       length_set = 1'b1;
       if (pushed.kind != LEVEL_LIST)
         pushed.offset = slot_offset;
@@ -1082,11 +1144,12 @@ module jtx_assemble
       length_set = 1'b1;
       length_set_base = top.parent_base;
       length_set_extra = level_length;
-      length_set_step = top.parent_step;
+      length_set_step = 7'(top.parent_step);
     end
     if (pop_fill) begin
       fill_slot = 1'b1;
-      length_set_step = (close_length >= 15'd128) ? parent_step_two : parent_step_one;
+      length_set_step = parent_step_one;
+      length_set_carry = close_length >= 15'd128;
       patch_entry.length = 1'b1;
       patch_entry.offset = top.offset;
       patch_entry.data = 16'(close_length);
@@ -1109,10 +1172,12 @@ module jtx_assemble
     end
     if (emit && (string_open || in_packed)) begin
       write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
-      encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : pair_value ? single_value_encoded : single_encoded;
+      encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
+      encoded_behind = (pair_pieces || pair_elements) ? 6'(next.len) : pair_value ? second_count : 6'd0;
     end else if (emit) begin
       write_offset_next = (pair_value || pair_string) ? tagged_value_offset : tagged_offset;
       encoded_increment = (pair_value || pair_string) ? tagged_value_encoded : tagged_encoded;
+      encoded_behind = (pair_value || pair_string) ? second_count : 6'd0;
     end
 
     // chain and slots
@@ -1183,6 +1248,7 @@ module jtx_assemble
       drop_next = 1'b0;
       message_number_next = message_number + 16'd1;
       encoded_increment = 7'd0;
+      encoded_behind = 6'd0;
       length_set = 1'b1;
       length_set_base = 15'd0;
       length_set_step = 7'd0;
@@ -1219,6 +1285,7 @@ module jtx_assemble
       root_done_next = root_done;
       write_offset_next = write_offset;
       encoded_increment = 7'd0;
+      encoded_behind = 6'd0;
       length_set = 1'b0;
       chain_head_next = chain_head;
       chain_link_next = chain_link;
@@ -1297,10 +1364,14 @@ module jtx_assemble
       start_offset <= 15'd0;
       length_base <= 15'd0;
       length_extra <= 15'd0;
+      length_carry <= 1'b0;
       length_step <= 7'd0;
       depth_zero <= 1'b1;
       depth_one <= 1'b0;
       depth_full <= 1'b0;
+      in_object <= 1'b0;
+      in_packed <= 1'b0;
+      in_list <= 1'b0;
       chain_head <= 16'd0;
       chain_link <= 16'd0;
     end else begin
@@ -1321,20 +1392,30 @@ module jtx_assemble
       write_offset <= write_offset_next;
       start_offset <= start_offset_next;
       length_base <= length_set ? length_set_base : level_length;
-      length_extra <= length_set ? length_set_extra : 15'd0;
+      length_extra <= length_set ? length_set_extra : 15'(encoded_behind);
+      length_carry <= length_set && length_set_carry;
       length_step <= length_set ? length_set_step : encoded_increment;
       if (item.kind == ITEM_END) begin
         depth_zero <= 1'b1;
         depth_one <= 1'b0;
         depth_full <= 1'b0;
+        in_object <= 1'b0;
+        in_packed <= 1'b0;
+        in_list <= 1'b0;
       end else if (push) begin
         depth_zero <= 1'b0;
         depth_one <= depth_zero;
         depth_full <= depth == 6'(MAX_DEPTH - 1);
+        in_object <= pushed.kind == LEVEL_OBJECT;
+        in_packed <= pushed.kind == LEVEL_PACKED;
+        in_list <= pushed.kind == LEVEL_LIST;
       end else if (pop || pop_rewind) begin
         depth_zero <= depth_one;
         depth_one <= depth == 6'd2;
         depth_full <= 1'b0;
+        in_object <= !depth_one && second.kind == LEVEL_OBJECT;
+        in_packed <= !depth_one && second.kind == LEVEL_PACKED;
+        in_list <= !depth_one && second.kind == LEVEL_LIST;
       end
       chain_head <= chain_head_next;
       chain_link <= chain_link_next;
@@ -1380,9 +1461,11 @@ module jtx_assemble
     if (move_push) begin
       top <= pushed;
       second <= top;
+      rewind_offset <= write_offset;
     end else begin
       top <= second;
       second <= stack_read;
+      rewind_offset <= second.offset;
     end
   end
 
@@ -1405,20 +1488,15 @@ module jtx_assemble
 
   // owner matches for the next step, compared with each schema that the top
   // level can hold after this step and picked by the level move, so the
-  // compare is off the step's own path
+  // compare is off the step's own path; an entry written in this cycle is not
+  // read in the next, so its match comes from the stored owner a cycle later
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_owner
     logic [SCHEMA_BITS-1:0] owner_next;
     logic same_top;
     logic same_second;
     logic same_pushed;
 
-    always_comb begin
-      owner_next = queue[e].key.owner;
-      if (in_ready && (lane_push[0] || lane_push[1]) && queue_tail == QUEUE_BITS'(e))
-        owner_next = lane_push[0] ? incoming[0].key.owner : incoming[1].key.owner;
-      else if (in_ready && lane_push[0] && lane_push[1] && tail_second == QUEUE_BITS'(e))
-        owner_next = incoming[1].key.owner;
-    end
+    assign owner_next = queue[e].key.owner;
 
     assign same_top = owner_next == top.schema;
     assign same_second = owner_next == second.schema;
@@ -1625,7 +1703,7 @@ module jtx_assemble
     step_first_len <= first_len;
     step_second_len <= second_len;
     step_first_at <= first_at;
-    step_second_at <= first_at + item.len;
+    step_second_at <= (string_open || in_packed) ? write_offset[4:0] + item.len : write_offset[4:0] + 5'(tagged_count);
     patch_register <= patch_entry;
     record_register_kind <= record_kind;
     record_register_detail <= record_detail;

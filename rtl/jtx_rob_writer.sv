@@ -178,7 +178,9 @@ module jtx_rob_writer #(
   // toward entry 0, so the two patches that may go next come from flops
   patch_t patches [PATCH_DEPTH];
   logic [PATCH_BITS:0] patch_count;
-  logic [PATCH_BITS:0] patch_kept;
+  logic [PATCH_BITS:0] count_none;
+  logic [PATCH_BITS:0] count_one;
+  logic [PATCH_BITS:0] count_two;
   patch_t head;
   patch_t behind;
   logic head_valid;
@@ -191,11 +193,29 @@ module jtx_rob_writer #(
   assign behind = patches[1];
   assign head_valid = patch_count != '0;
   assign behind_valid = patch_count > 1;
-  assign patch_kept = patch_count - (PATCH_BITS+1)'(patch_done[0]) - (PATCH_BITS+1)'({patch_done[1], 1'b0});
+  assign count_none = patch_count + (PATCH_BITS+1)'(patch_valid);
+  assign count_one = patch_count + (PATCH_BITS+1)'(patch_valid) - (PATCH_BITS+1)'(1);
+  assign count_two = patch_count + (PATCH_BITS+1)'(patch_valid) - (PATCH_BITS+1)'(2);
+
+  // the entry that a new patch takes, and the count, for each number of patches
+  // done, from the registered count; the done bits only pick among them
+  logic [PATCH_DEPTH-1:0] free_none;
+  logic [PATCH_DEPTH-1:0] free_one;
+  logic [PATCH_DEPTH-1:0] free_two;
+  logic [PATCH_DEPTH-1:0] patch_here;
+
+  always_comb begin
+    for (int e = 0; e < PATCH_DEPTH; e++) begin
+      free_none[e] = patch_count == (PATCH_BITS+1)'(e);
+      free_one[e] = patch_count == (PATCH_BITS+1)'(e + 1);
+      free_two[e] = patch_count == (PATCH_BITS+1)'(e + 2);
+      patch_here[e] = patch_valid && (patch_done[1] ? free_two[e] : patch_done[0] ? free_one[e] : free_none[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < PATCH_DEPTH; e++) begin
-      if (patch_valid && patch_kept == (PATCH_BITS+1)'(e))
+      if (patch_here[e])
         patches[e] <= {patch_message, patch_wide, patch_offset, patch_word, patch_stop};
       else if (patch_done[1] && e + 2 < PATCH_DEPTH)
         patches[e] <= patches[e + 2];
@@ -208,7 +228,7 @@ module jtx_rob_writer #(
     if (rst)
       patch_count <= '0;
     else
-      patch_count <= patch_kept + (PATCH_BITS+1)'(patch_valid);
+      patch_count <= patch_done[1] ? count_two : patch_done[0] ? count_one : count_none;
   end
 
   // the head patch and the one behind it go to banks outside the five that a
