@@ -122,6 +122,7 @@ module jtx_drain (
   logic [2:0] tag_count;
   tag_t tags [TAGS];
   tag_t issue_tag;
+  logic [3:0] head_select;
   logic front_take;
 
   // a message issued straight from the input counts as done only in the next cycle, which also sets the last
@@ -184,6 +185,14 @@ module jtx_drain (
   logic [2:0] arrived;
   logic head_here;
 
+  // the head's quarter, decoded, kept beside entry 0
+  always_ff @(posedge clk) begin
+    if (issue && (front_take ? tag_count == 3'd1 : tag_count == 3'd0))
+      head_select <= 4'b0001 << chunk_now[1:0];
+    else if (front_take)
+      head_select <= 4'b0001 << tags[1].quarter;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (issue && (front_take ? tag_count == 3'(i + 1) : tag_count == 3'(i))) begin
@@ -231,6 +240,9 @@ module jtx_drain (
   logic [9:0] front_base;
   logic [15:0] front_head;
   logic front_head_here;
+  logic [9:0] front_follow;
+  logic [31:0] front_stays;
+  logic front_stays_patched;
   logic walk_take;
 
   message_t entering;
@@ -238,15 +250,34 @@ module jtx_drain (
   logic [255:0] quarter_data;
   logic [1:0] head_quarter;
   logic [23:0] head_bytes;
+  logic [9:0] load_base;
+  logic [31:0] load_stays;
 
   assign entering = messages[front_index];
   assign head_tag = tags[0];
-  assign quarter_data = rob_read_data[256*head_tag.quarter +: 256];
+
+  always_comb begin
+    quarter_data = 256'd0;
+    for (int q = 0; q < 4; q++)
+      if (head_select[q])
+        quarter_data = quarter_data | rob_read_data[256*q +: 256];
+  end
+
   // a slot runs past the front chunk only into its successor, so the quarter comes from the front's own base
   assign head_quarter = front_base[1:0] + 2'd1;
   assign head_bytes = rob_read_data[256*head_quarter +: 24];
   assign front_take = head_here && (!front_valid || walk_take);
   assign front_done = front_take && head_tag.last;
+  assign load_base = head_tag.first ? entering.start[14:5] : front_follow;
+
+  // whether the link of a slot at each byte stays in the chunk, compared as the chunk loads. a link points
+  // past its own slot, so a slot from byte 29 up never links into its own chunk.
+  always_comb begin
+    load_stays = 32'd0;
+    for (int k = 0; k < 29; k++)
+      load_stays[k] = !quarter_data[8*k + 31] &&
+                      {quarter_data[8*k + 24 +: 7], quarter_data[8*k + 21 +: 3]} == load_base;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -266,7 +297,10 @@ module jtx_drain (
       front_empty <= head_tag.empty;
       front_low <= head_tag.first ? {1'b0, entering.start[4:0]} : 6'd0;
       front_high <= head_tag.last ? entering.end_byte : 6'd32;
-      front_base <= head_tag.first ? entering.start[14:5] : front_base + 10'd1;
+      front_base <= load_base;
+      front_follow <= load_base + 10'd1;
+      front_stays <= load_stays;
+      front_stays_patched <= !quarter_data[31] && {quarter_data[24 +: 7], quarter_data[5 +: 3]} == load_base;
       front_head <= {!entering.head[15], entering.head[14:0]};
       front_head_here <= entering.head_first;
     end
@@ -297,6 +331,7 @@ module jtx_drain (
   logic [15:0] pointer;
   logic [1:0] carry_low;
   logic carry_patch;
+  logic [31:0] walk_stays;
   logic pad_pending;
   logic [31:0] pad_below;
   logic merge;
@@ -318,6 +353,7 @@ module jtx_drain (
   logic [15:0] link_head;
   logic [15:0] link_chain;
   logic [15:0] link;
+  logic [31:0] stays_now;
   logic link_stays;
   logic straddle;
   logic hold_window;
@@ -346,6 +382,8 @@ module jtx_drain (
   logic [5:0] load_three;
   logic [4:0] fill_count;
   logic [4:0] turn_load [3];
+  logic [4:0] turn_hold [3];
+  logic [4:0] turn_merge [3];
   logic [4:0] turn_long;
   logic [4:0] turn_short;
   logic pad_fix;
@@ -371,16 +409,16 @@ module jtx_drain (
   assign here = iterate || (front_valid && !front_empty &&
                             (front_first ? front_head_here : !pointer[15] && pointer[14:5] == front_base));
   assign slot_at = current_pointer[4:0];
-  // each link is picked by a flop, and its chunk compared, before the three are merged
+  // each link is picked by a flop before the three are merged
   assign long_length = iterate ? walk_data[8*pointer[4:0] + 7] :
                        (front_first ? front_patched[8*front_head[4:0] + 7] : front_patched[8*pointer[4:0] + 7]);
   assign link_walk = walk_window[8*pointer[4:0] + 16 +: 16];
   assign link_head = front_window[8*front_head[4:0] + 16 +: 16];
   assign link_chain = front_window[8*pointer[4:0] + 16 +: 16];
   assign link = iterate ? link_walk : (front_first ? link_head : link_chain);
-  assign link_stays = iterate ? !link_walk[15] && link_walk[14:5] == base :
-                      here && (front_first ? !link_head[15] && link_head[14:5] == front_base :
-                                             !link_chain[15] && link_chain[14:5] == front_base);
+  assign stays_now = {front_stays[31:1], carry_patch ? front_stays_patched : front_stays[0]};
+  assign link_stays = iterate ? walk_stays[pointer[4:0]] :
+                      here && stays_now[front_first ? front_head[4:0] : pointer[4:0]];
   assign straddle = slot_at > 5'd28;
   assign hold_window = here && straddle && !next_here;
   assign walk_take = !iterate && front_valid && free && !hold_window;
@@ -435,12 +473,20 @@ module jtx_drain (
   assign load_three = load_low + 6'd3;
   assign fill_count = fill[4:0] + walk_count[4:0];
 
+  // both fills are turned into rotations before the late merge picks one
   always_comb begin
-    logic [4:0] position;
-    position = front_first ? 5'd0 : (merge ? fill_count : fill[4:0]);
-    turn_load[0] = position - load_low[4:0];
-    turn_load[1] = position - load_two[4:0];
-    turn_load[2] = position - load_three[4:0];
+    logic [4:0] hold_position;
+    logic [4:0] merge_position;
+    hold_position = front_first ? 5'd0 : fill[4:0];
+    merge_position = front_first ? 5'd0 : fill_count;
+    turn_hold[0] = hold_position - load_low[4:0];
+    turn_hold[1] = hold_position - load_two[4:0];
+    turn_hold[2] = hold_position - load_three[4:0];
+    turn_merge[0] = merge_position - load_low[4:0];
+    turn_merge[1] = merge_position - load_two[4:0];
+    turn_merge[2] = merge_position - load_three[4:0];
+    for (int i = 0; i < 3; i++)
+      turn_load[i] = merge ? turn_merge[i] : turn_hold[i];
   end
 
   assign turn_long = iterate ? (cut ? turn - 5'd2 : turn) : (cut ? turn_load[1] : turn_load[0]);
@@ -502,6 +548,7 @@ module jtx_drain (
     if (walk_take) begin
       walk_last <= front_last;
       base <= front_base;
+      walk_stays <= stays_now;
     end
     if (step)
       pointer <= here ? link : current_pointer;
