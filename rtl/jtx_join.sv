@@ -508,6 +508,16 @@ module jtx_join
 
   assign item_room = room;
 
+  // room for each number of valid lanes is formed ahead, and the highest valid lane picks
+  logic room_next;
+
+  always_comb begin
+    room_next = count_room[0] && text_room[0];
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      if (push_valid[i]) room_next = count_room[i+1] && text_room[text_prefix[i+1]];
+    end
+  end
+
   // the row of each bank's next unread place is a register of its own
   logic [1:0] read_bank_next;
   logic [ROW_BITS-1:0] read_row_next;
@@ -555,7 +565,7 @@ module jtx_join
       text_push_held <= text_push_count;
       count <= count_step[3'(push_held + 3'd2 - pop_count)];
       text_count <= text_held - TEXT_COUNT_BITS'(text_pop_count);
-      room <= count_room[push_count] && text_room[text_push_count];
+      room <= room_next;
     end
   end
 
