@@ -90,16 +90,17 @@ parent's descriptor returns. Keys inside an object whose schema can't be known (
 parent or a parent that isn't a message field) are passed on unlooked-up, and the assembler drops
 them with their parent.
 
-The matcher hashes the schema and name to a bucket and a tag, reads the bucket's four ways from
-the directory while it searches the stash, reads the key and descriptor of up to two candidates
-(one in each bank), and compares the names and owners. The join doesn't assume a fixed latency. It
-waits for every key's descriptor and every number's conversion before it passes the item on, so a
-number that waited in the number queue can never meet the wrong descriptor. A key reaches its
-descriptor at the join within 9 cycles of entering the dispatcher (7, or 8 and 9 when scope-map
-lookups share its group), which the matcher's unit testbench checks on every key. Keys of an
-object whose parent missed the scope map wait for the parent's descriptor and take longer, and the
-dispatcher holds the input meanwhile. A key whose result isn't back holds the join rather than
-being matched with a value too early.
+The dispatcher hashes the schema and the name (each scope keeps its schema's share of the hash, so
+only the name's share is computed per key), and the matcher takes the bucket and tag from that
+hash, reads the bucket's four ways from the directory while it searches the stash, reads the key
+and descriptor of up to two candidates (one in each bank), and compares the names and owners. The
+join doesn't assume a fixed latency. It waits for every key's descriptor and every number's
+conversion before it passes the item on, so a number that waited in the number queue can never
+meet the wrong descriptor. A key reaches its descriptor at the join within 9 cycles of entering
+the dispatcher (7, or 8 and 9 when scope-map lookups share its group), which the matcher's unit
+testbench checks on every key. Keys of an object whose parent missed the scope map wait for the
+parent's descriptor and take longer, and the dispatcher holds the input meanwhile. A key whose
+result isn't back holds the join rather than being matched with a value too early.
 
 Assembler and reorder buffer
 ----------------------------

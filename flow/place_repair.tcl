@@ -14,4 +14,8 @@ repair_timing -setup -setup_margin 5 -max_passes 200
 detailed_placement
 check_placement -verbose
 
+# every supply shape must reach the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $::env(REPAIR_OUT)
