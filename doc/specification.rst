@@ -136,7 +136,8 @@ Escape queue
 The escape queue holds 32 records and shifts them toward a head register, so the port is driven
 from a flop without a read multiplexer. It drops ``s_axis_tready`` when fewer than 16 entries are
 free. The work already past the input can hold about 60 records in the worst case (seven beats in
-the tokenizer with up to seven fields each, 24 items in the join and the assembler's queue), more
+the tokenizer with up to seven fields each, 24 items in the join and seven in the assembler's
+queue), more
 than the mark leaves free, so the assembler also steps only while the queue has room for a record.
 That stall reaches ``s_axis_tready`` through the queues, and no record is ever lost while
 ``esc_ready`` is low.

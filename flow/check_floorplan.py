@@ -85,7 +85,7 @@ class Check:
 
 
 def trace_chains(design):
-    """Follow each chain from scan_in[i] through buffers and SI pins to scan_out[i]."""
+    """Follow each chain from scan_in[i] through buffers, inverters and SI pins to scan_out[i]."""
     pin_net = {}
     for net, connections in design["nets"].items():
         for connection in connections:
@@ -93,7 +93,7 @@ def trace_chains(design):
     masters = {name: entry[0] for name, entry in design["components"].items()}
 
     def reach(net):
-        # SI pins and ports behind a net, through buffers placed by the flow
+        # SI pins and ports behind a net, through buffers and inverters placed by the flow
         scan_inputs, ports, stack, seen = [], [], [net], set()
         while stack:
             current = stack.pop()
@@ -105,7 +105,7 @@ def trace_chains(design):
                     ports.append(pin)
                 elif pin == "SI":
                     scan_inputs.append(inst)
-                elif pin == "A" and masters.get(inst, "").startswith("BUF"):
+                elif pin == "A" and masters.get(inst, "").startswith(("BUF", "INV")):
                     stack.append(pin_net.get((inst, "Y")))
         return scan_inputs, ports
 
