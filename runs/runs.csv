@@ -4,3 +4,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 03,d5fc4a3,placement,148678,163155,25995,-171.2,-70804,,,,units reworked for size; drain and tokenizer paths worst
 04,b557366,placement,160729,171764,28382,-148.1,-18038,,,,timing rework of every unit
 04r,b557366,placement with setup repair,160729,173211,28494,-49.3,-6042,,,,setup repair stage added after detailed placement
+05,0fc4f1f,placement with setup repair,161128,174325,28663,-107.8,-20089,,,,dispatcher scope loop worst; placement noise 50-80 ps
