@@ -441,8 +441,23 @@ def build_basic(rng):
     for _ in range(3):
         random_messages(case, 1, 10, spaces=bool(_ % 2), depth=3)
         add('{}')
+    digit_sweep(add)
     case.counters_readback()
     return case
+
+
+def digit_sweep(add):
+    # every digit value at every digit position, each number sent twice in a row: the two
+    # converters take numbers in turn, so each of them sees every pair
+    rotation = lambda shift, positions: sum((shift + i) % 10 * 10 ** i for i in range(positions))
+    for shift in range(10):
+        low = rotation(shift, 19)
+        add('{"id":%d,"id":%d,"total":%d,"total":-%d}' % (low, low, low % 10 ** 18, low % 10 ** 18))
+    # a top digit of 2 to 9 is out of range, so each of those fields gives a record
+    # and is emitted only if the converter loses that digit
+    wide = [rotation(shift, 20) for shift in range(10) if rotation(shift, 20) >= 10 ** 19]
+    fields = ",".join('"id":%d,"id":%d' % (value, value) for value in wide)
+    add('{' + fields + ',"total":1}')
 
 
 def build_escapes(rng):
