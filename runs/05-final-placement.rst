@@ -83,3 +83,32 @@ now follows chains through inverters as well as buffers. With that, all 19 of it
 
 What was not done at this stage: clock trees, hold repair, routing, and any sign-off check that
 needs them.
+
+Sign-off excerpts
+-----------------
+
+The early checks on the placed design of commit 2ccfac2 (same RTL and constraints as 0fc4f1f),
+from CI on a clean clone::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    2 of 2 items passed, 26 s
+  PASS  exceptions   3 of 3 items passed, 384 s
+  PASS  constrained  19 of 19 items passed, 385 s
+  PASS  sdc          21 of 21 items passed, 385 s
+
+The design, bench and mutant checks at dd757f4::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 20 s
+  PASS  bench        16 of 16 items passed, 50 s
+  figures: bench_input_bytes_per_cycle=16.788 ... bench_dense_bytes_per_cycle=6.053
+    bench_unknown_bytes_per_cycle=8.563
+  PASS  mutants      2 of 2 items passed, 446 s
+
+The mutant check caught 29 of 30 drawn over all modules and 18 of 20 in control logic. The three
+survivors change nothing at the ports: the output register's ready term in the top level's
+in-flight count (a spare beat always implies a valid head beat), the assembler's detail code for a
+close of the wrong kind (the tokenizer drops such a message first and gives its own reason), and
+the descriptor wrapper's output register loading after a write (its data is used exactly one
+cycle after a read, before that load). The bench's twelve runs took 50 s of wall time on a loaded
+machine in the sign-off build, against 40 s asked for, and about 28 s of processor time.
