@@ -96,7 +96,8 @@ from CI on a clean clone::
   PASS  constrained  19 of 19 items passed, 385 s
   PASS  sdc          21 of 21 items passed, 385 s
 
-The design, bench and mutant checks at dd757f4::
+The design and bench checks at dd757f4, and the mutant check at 6529f1a, whose sources are the
+same::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  design       14 of 14 items passed, 20 s
