@@ -26,6 +26,7 @@ cell_libs = $(foreach vt,LVT RVT SLVT,\
   $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_CELL_LIBS := $(call cell_libs,SS)
+FF_CELL_LIBS := $(call cell_libs,FF)
 
 # flops map to DFFHQN only, whose scan twin is SDFH; the swap comes after the floorplan
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -150,6 +151,54 @@ $(PLACE_DIR)/units.png: $(PLACED_DEF) flow/draw_placement.py
 early: $(PLACED_DEF)
 	test -f signoff/jtx_slice.toml
 	signoff run signoff/jtx_slice.toml --early $(PLACED_DEF) --out $(BUILD)/early
+
+# stages after placement: each reads the last stage's database and saves its own
+STAGE_ENV = STAGE_SLOW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" STAGE_FAST_LIBS="$(FF_CELL_LIBS) $(MACRO_LIBS)" \
+  STAGE_SDC=$(FUNC_SDC) STAGE_PLATFORM=$(KIT) STAGE_DONT_USE="$(LAYOUT_DONT_USE) SDF* DFF*"
+STAGE_RUN = run() { log=$$1; script=$$2; shift 2; mkdir -p $$(dirname $$log); \
+  env $(STAGE_ENV) "$$@" $(PNR_RUN) $$script > $$log 2>&1 || { tail -30 $$log; exit 1; }; }; run
+
+# clock trees, the macros on the register tree, repair after the tree and hold repair at both corners
+CTS_DIR := $(BUILD)/cts
+CTS_ODB := $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: FORCE | place
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/place flow/cts.tcl $(FUNC_SDC)
+
+$(CTS_ODB): $(STAMPS)/cts
+	$(STAGE_RUN) $(CTS_DIR)/cts.log flow/cts.tcl STAGE_IN=$(RESULTS)/3_6_place_repaired.odb STAGE_OUT=$@
+	grep -E "^(worst slack|tns)" $(CTS_DIR)/cts.log | tail -3
+
+cts: $(CTS_ODB)
+
+# global routing with repair on its wires, and antenna repair
+GRT_DIR := $(BUILD)/grt
+GRT_ODB := $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt: FORCE | cts
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/cts flow/global_route.tcl
+
+$(GRT_ODB): $(STAMPS)/grt
+	$(STAGE_RUN) $(GRT_DIR)/grt.log flow/global_route.tcl STAGE_IN=$(CTS_ODB) STAGE_REPORTS=$(GRT_DIR) STAGE_OUT=$@
+	grep -E "^(worst slack|tns)|GRT-9010" $(GRT_DIR)/grt.log | tail -4
+
+grt: $(GRT_ODB)
+
+# detailed routing, then repair on extracted wires
+ROUTE_DIR := $(BUILD)/route
+ROUTE_ODB := $(RESULTS)/5_route.odb
+
+$(STAMPS)/route: FORCE | grt
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/grt flow/detail_route.tcl
+
+$(ROUTE_ODB): $(STAMPS)/route
+	$(STAGE_RUN) $(ROUTE_DIR)/route.log flow/detail_route.tcl STAGE_IN=$(GRT_ODB) STAGE_REPORTS=$(ROUTE_DIR) \
+	  STAGE_OUT_ROUTED=$(RESULTS)/5_2_route.odb STAGE_OUT=$@
+	grep -E "^(worst slack|tns)" $(ROUTE_DIR)/route.log | tail -3
+
+route: $(ROUTE_ODB)
+
+.PHONY: cts grt route
 
 FORCE:
 
