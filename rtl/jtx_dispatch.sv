@@ -467,13 +467,41 @@ module jtx_dispatch
   end
 
   scope_t pass_value_q [ITEM_LANES];
+
+  // the schema share of every stored scope is kept in a register beside it
+  logic [15:0] window_hash [4];
+  logic [15:0] value_hash [ITEM_LANES];
+
+  // the map's answer reaches its link's entry a cycle after the lookup. the entry holds the
+  // fallback meanwhile, marked pending, and readers take the answer from the lookup registers,
+  // so the hit drives a few registers rather than the window
+  logic link_take_q;
+  logic [SCHEMA_BITS-1:0] link_child_q;
+  logic [15:0] link_child_hash_q;
+  logic [ITEM_LANES-1:0] value_pending;
+  logic [3:0] window_pending;
+  scope_t value_live [ITEM_LANES];
+  logic [15:0] value_hash_live [ITEM_LANES];
+  scope_t window_live [4];
+  logic [15:0] window_hash_live [4];
+
+  always_comb begin
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      value_live[i] = value_pending[i] && link_take_q ? '{state: SCOPE_KNOWN, schema: link_child_q} : pass_value_q[i];
+      value_hash_live[i] = value_pending[i] && link_take_q ? link_child_hash_q : value_hash[i];
+    end
+    for (int k = 0; k < 4; k++) begin
+      window_live[k] = window_pending[k] && link_take_q ? '{state: SCOPE_KNOWN, schema: link_child_q} : window[k];
+      window_hash_live[k] = window_pending[k] && link_take_q ? link_child_hash_q : window_hash[k];
+    end
+  end
+
   scope_t lane_scope [ITEM_LANES];
   logic [15:0] lane_scope_hash [ITEM_LANES];
   scope_t early_value [ITEM_LANES];
   logic [15:0] early_hash [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_done;
   logic stopped;
-  scope_t parent_scope;
 
   always_comb begin
     scope_t values [ITEM_LANES];
@@ -481,19 +509,18 @@ module jtx_dispatch
     values = '{default: '0};
     hashes = '{default: '0};
     stopped = 1'b0;
-    parent_scope = '0;
     for (int i = 0; i < ITEM_LANES; i++) begin
       scope_t top;
       logic [15:0] top_hash;
       case (s_top_kind[i])
-        TOP_WINDOW: top = window[s_top_index[i]];
-        TOP_LANE: top = pass_value_q[s_top_index[i]];
+        TOP_WINDOW: top = window_live[s_top_index[i]];
+        TOP_LANE: top = value_live[s_top_index[i]];
         TOP_ROOT: top = '{state: SCOPE_KNOWN, schema: root_latched};
         default: top = '{state: SCOPE_UNKNOWN, schema: '0};
       endcase
       case (s_top_kind[i])
-        TOP_WINDOW: top_hash = window_hash[s_top_index[i]];
-        TOP_LANE: top_hash = value_hash[s_top_index[i]];
+        TOP_WINDOW: top_hash = window_hash_live[s_top_index[i]];
+        TOP_LANE: top_hash = value_hash_live[s_top_index[i]];
         TOP_ROOT: top_hash = root_hash;
         default: top_hash = '0;
       endcase
@@ -504,8 +531,8 @@ module jtx_dispatch
       end
       lane_done[i] = s_valid && s_lane_valid[i] && lanes_left[i] && 2'(i) <= pass_end && !stopped;
       if (!lanes_left[i]) begin
-        values[i] = pass_value_q[i];
-        hashes[i] = value_hash[i];
+        values[i] = value_live[i];
+        hashes[i] = value_hash_live[i];
       end else begin
         case (s_push[i])
           PUSH_ROOT: values[i] = '{state: SCOPE_KNOWN, schema: root_latched};
@@ -518,7 +545,6 @@ module jtx_dispatch
           default: hashes[i] = '0;
         endcase
       end
-      if (2'(i) == pass_end) parent_scope = top;
     end
     early_value = values;
     early_hash = hashes;
@@ -533,40 +559,99 @@ module jtx_dispatch
   assign parent_in_group = pass_end != '0;
   assign parent_bad = parent_in_group ? s_key_bad[pass_end - 2'd1] : s_parent_bad;
 
-  // scope map lookup: the hash of every lane's possible link is formed at once and the pass's
-  // own is picked after, which keeps the choice of lane off the loop through the map
-  logic [15:0] lane_link_hash [ITEM_LANES];
+  // scope map lookup. the parent scope's place and the parent key's hash are chosen a cycle
+  // ahead, so the index is an XOR of registers. a parent that is the last pass's link, still
+  // pending, is taken from the lookup registers
+  localparam int SOURCES = 9;
+  localparam int SOURCE_ROOT = 8;
+
+  logic [SOURCES-1:0] look_source;
+  logic look_chain;
+  logic [15:0] look_key;
+  logic [15:0] source_hash [SOURCES];
+  logic [SOURCES-1:0] source_known;
+  logic chain_take;
+  logic parent_known;
   logic [15:0] link_hash;
   logic map_hit;
   logic [SCHEMA_BITS-1:0] map_schema;
 
-  // the schema share of every stored scope is kept in a register beside it, so the lookup
-  // starts from registers
-  logic [15:0] window_hash [4];
-  logic [15:0] value_hash [ITEM_LANES];
-
-  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_link_hash
-    logic [15:0] schema_hash;
-    logic [15:0] key_hash;
-    always_comb begin
-      case (s_top_kind[i])
-        TOP_WINDOW: schema_hash = window_hash[s_top_index[i]];
-        TOP_LANE: schema_hash = value_hash[s_top_index[i]];
-        TOP_ROOT: schema_hash = root_hash;
-        default: schema_hash = '0;
-      endcase
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      source_hash[k] = window_hash[k];
+      source_known[k] = window[k].state == SCOPE_KNOWN;
+      source_hash[4 + k] = value_hash[k];
+      source_known[4 + k] = pass_value_q[k].state == SCOPE_KNOWN;
     end
-    if (i == 0) begin : g_first
-      assign key_hash = s_parent_hash;
-    end else begin : g_later
-      assign key_hash = s_slot_hash[s_lane_slot[i-1]];
-    end
-    assign lane_link_hash[i] = schema_hash ^ key_hash;
+    source_hash[SOURCE_ROOT] = root_hash;
+    source_known[SOURCE_ROOT] = 1'b1;
   end
 
-  assign link_hash = lane_link_hash[pass_end];
+  always_comb begin
+    chain_take = look_chain && link_take_q;
+    link_hash = chain_take ? link_child_hash_q ^ look_key : '0;
+    parent_known = chain_take;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (look_source[s] && !chain_take) begin
+        link_hash = link_hash | (source_hash[s] ^ look_key);
+        parent_known = parent_known | source_known[s];
+      end
+    end
+  end
+
   assign map_hit = map_valid[link_hash[5:0]] && map_tag[link_hash[5:0]] == link_hash[15:6];
   assign map_schema = map_child[link_hash[5:0]];
+
+  // operands of the next cycle's lookup: the first pass of a group accepted now, the pass after
+  // this one, or this pass again while it is held
+  logic [SOURCES-1:0] next_source;
+  logic next_chain;
+  logic [15:0] next_key;
+
+  always_comb begin
+    logic [1:0] kind;
+    logic [1:0] index;
+    logic later;
+    later = lane_done[pass_end] && !group_done;
+    if (accept) begin
+      kind = lane_top_kind[first_pass_end];
+      index = lane_top_index[first_pass_end];
+      next_key = first_pass_end == '0 ? s_slot_hash[s_last_slot] : lane_name_hash[first_pass_end - 2'd1];
+    end else if (later) begin
+      kind = s_top_kind[next_pass_end];
+      index = s_top_index[next_pass_end];
+      next_key = s_slot_hash[s_lane_slot[next_pass_end - 2'd1]];
+    end else begin
+      kind = s_top_kind[pass_end];
+      index = s_top_index[pass_end];
+      next_key = pass_end == '0 ? s_parent_hash : s_slot_hash[s_lane_slot[pass_end - 2'd1]];
+    end
+    next_source = '0;
+    next_chain = 1'b0;
+    case (kind)
+      TOP_WINDOW: begin
+        next_source[index] = 1'b1;
+        next_chain = accept && group_done && window_link[index];
+      end
+      TOP_LANE: begin
+        next_source[4 + int'(index)] = 1'b1;
+        next_chain = !accept && later && index == pass_end;
+      end
+      TOP_ROOT: next_source[SOURCE_ROOT] = 1'b1;
+      default: next_source = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_source <= '0;
+      look_chain <= 1'b0;
+    end else begin
+      look_source <= next_source;
+      look_chain <= next_chain;
+    end
+    look_key <= next_key;
+  end
 
   // the parent's own result, when it is already here
   logic [3:0] issue_count [MATCHERS];
@@ -618,7 +703,6 @@ module jtx_dispatch
   end
 
   logic parent_issued_now;
-  logic link_wait;
   logic resolve;
   scope_t resolve_scope;
 
@@ -630,7 +714,7 @@ module jtx_dispatch
   scope_t link_fallback;
   logic [15:0] fallback_hash;
 
-  assign link_lookup = parent_scope.state == SCOPE_KNOWN && !parent_bad;
+  assign link_lookup = parent_known && !parent_bad;
 
   always_comb begin
     if (!link_lookup) begin
@@ -655,7 +739,38 @@ module jtx_dispatch
   assign link_take = link_lookup && map_hit;
 
   jtx_schema_hash u_map_hash (.schema(map_schema), .hash(map_schema_hash));
-  assign link_wait = link_now && !map_hit && link_fallback.state == SCOPE_WAIT;
+
+  // lookup result, and the wait that a miss starts, taken up a cycle later
+  logic wait_pending;
+  logic wait_pending_matcher;
+  logic [3:0] wait_pending_index;
+  logic link_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_take_q <= 1'b0;
+      wait_pending <= 1'b0;
+    end else begin
+      link_take_q <= link_now && link_take;
+      wait_pending <= link_now && link_fallback.state == SCOPE_WAIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_child_q <= map_schema;
+    link_child_hash_q <= map_schema_hash;
+    if (link_now) begin
+      if (parent_issued_now) begin
+        wait_pending_matcher <= s_slot_matcher[s_lane_slot[pass_end - 2'd1]];
+        wait_pending_index <= issue_count[s_slot_matcher[s_lane_slot[pass_end - 2'd1]]];
+      end else begin
+        wait_pending_matcher <= last_issue_matcher;
+        wait_pending_index <= last_issue_index;
+      end
+    end
+  end
+
+  assign link_wait = wait_pending && !link_take_q;
 
   scope_t kept_value [ITEM_LANES];
   logic [15:0] kept_hash [ITEM_LANES];
@@ -739,17 +854,25 @@ module jtx_dispatch
   logic wait_active;
   logic wait_matcher;
   logic [3:0] wait_index;
+  logic wait_now;
+  logic wait_target_matcher;
+  logic [3:0] wait_target_index;
   logic [MATCHERS-1:0] incoming_wait;
+
+  // a wait that a miss starts is known a cycle after the lookup, and takes over from any older one
+  assign wait_now = wait_active || link_wait;
+  assign wait_target_matcher = link_wait ? wait_pending_matcher : wait_matcher;
+  assign wait_target_index = link_wait ? wait_pending_index : wait_index;
 
   always_comb begin
     for (int m = 0; m < MATCHERS; m++) begin
-      incoming_wait[m] = result_arrived[m] && wait_matcher == 1'(m) && result_count[m] == wait_index;
+      incoming_wait[m] = result_arrived[m] && wait_target_matcher == 1'(m) && result_count[m] == wait_target_index;
     end
   end
 
   // a miss can only happen once the entries of the old wait have left the stack, so the rewrite
   // below touches every waiting entry except the new link's own value
-  assign resolve = wait_active && incoming_wait != '0;
+  assign resolve = wait_now && incoming_wait != '0;
   assign resolve_scope = incoming_wait[0] ? incoming_scope[0] : incoming_scope[1];
   assign resolve_hash = incoming_wait[0] ? result_hash[0] : result_hash[1];
 
@@ -771,11 +894,7 @@ module jtx_dispatch
       end else if (incoming_last != '0) begin
         last_result_valid <= 1'b1;
       end
-      if (link_wait) begin
-        wait_active <= 1'b1;
-      end else if (resolve) begin
-        wait_active <= 1'b0;
-      end
+      wait_active <= wait_now && !resolve;
     end
   end
 
@@ -789,20 +908,13 @@ module jtx_dispatch
       last_result_hash <= incoming_last[0] ? result_hash[0] : result_hash[1];
     end
     if (link_wait) begin
-      if (parent_issued_now) begin
-        wait_matcher <= s_slot_matcher[s_lane_slot[pass_end - 2'd1]];
-        wait_index <= issue_count[s_slot_matcher[s_lane_slot[pass_end - 2'd1]]];
-      end else begin
-        wait_matcher <= last_issue_matcher;
-        wait_index <= last_issue_index;
-      end
+      wait_matcher <= wait_pending_matcher;
+      wait_index <= wait_pending_index;
     end
   end
 
   // group completion and stack update
   logic [5:0] base_depth;
-  scope_t next_window [4];
-  logic [15:0] next_window_hash [4];
   scope_t plain_window [4];
   logic [15:0] plain_window_hash [4];
   logic [3:0] window_link;
@@ -814,13 +926,13 @@ module jtx_dispatch
       scope_t value;
       logic [15:0] value_hash_in;
       case (s_window_from[k])
-        FROM_WINDOW: value = window[s_window_index[k]];
+        FROM_WINDOW: value = window_live[s_window_index[k]];
         FROM_DEEP: value = deep[s_window_index[k]];
         FROM_LANE: value = kept_value[s_window_index[k]];
         default: value = '0;
       endcase
       case (s_window_from[k])
-        FROM_WINDOW: value_hash_in = window_hash[s_window_index[k]];
+        FROM_WINDOW: value_hash_in = window_hash_live[s_window_index[k]];
         FROM_DEEP: value_hash_in = deep_hash[s_window_index[k]];
         FROM_LANE: value_hash_in = kept_hash[s_window_index[k]];
         default: value_hash_in = '0;
@@ -832,14 +944,6 @@ module jtx_dispatch
       window_link[k] = s_window_from[k] == FROM_LANE && lane_is_link[s_window_index[k]];
       plain_window[k] = window_link[k] ? link_fallback : value;
       plain_window_hash[k] = window_link[k] ? fallback_hash : value_hash_in;
-    end
-  end
-
-  // the map's answer is the last choice
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      next_window[k] = window_link[k] && link_take ? '{state: SCOPE_KNOWN, schema: map_schema} : plain_window[k];
-      next_window_hash[k] = window_link[k] && link_take ? map_schema_hash : plain_window_hash[k];
     end
   end
 
@@ -877,23 +981,40 @@ module jtx_dispatch
     end
   end
 
+  // a link's entry is written with its fallback and marked pending for one cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      value_pending <= '0;
+      window_pending <= '0;
+    end else begin
+      value_pending <= lane_done & lane_is_link;
+      window_pending <= window_link & {4{group_done}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       if (lane_done[i]) begin
-        pass_value_q[i] <= lane_is_link[i] && link_take ? '{state: SCOPE_KNOWN, schema: map_schema} : plain_value[i];
-        value_hash[i] <= lane_is_link[i] && link_take ? map_schema_hash : plain_value_hash[i];
-      end else if (resolve && pass_value_q[i].state == SCOPE_WAIT) begin
+        pass_value_q[i] <= plain_value[i];
+        value_hash[i] <= plain_value_hash[i];
+      end else if (resolve && value_live[i].state == SCOPE_WAIT) begin
         pass_value_q[i] <= resolve_scope;
         value_hash[i] <= resolve_hash;
+      end else if (value_pending[i]) begin
+        pass_value_q[i] <= value_live[i];
+        value_hash[i] <= value_hash_live[i];
       end
     end
     for (int k = 0; k < 4; k++) begin
       if (group_done) begin
-        window[k] <= next_window[k];
-        window_hash[k] <= next_window_hash[k];
-      end else if (resolve && window[k].state == SCOPE_WAIT) begin
+        window[k] <= plain_window[k];
+        window_hash[k] <= plain_window_hash[k];
+      end else if (resolve && window_live[k].state == SCOPE_WAIT) begin
         window[k] <= resolve_scope;
         window_hash[k] <= resolve_hash;
+      end else if (window_pending[k]) begin
+        window[k] <= window_live[k];
+        window_hash[k] <= window_hash_live[k];
       end
     end
   end
@@ -905,8 +1026,6 @@ module jtx_dispatch
   scope_t store_value [ITEM_LANES];
   scope_t store_kept [ITEM_LANES];
   logic [ITEM_LANES-1:0] store_link;
-  logic store_hit;
-  logic [SCHEMA_BITS-1:0] store_schema;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -923,19 +1042,15 @@ module jtx_dispatch
       if (group_done) begin
         store_address[i] <= address[4:0];
         store_kept[i] <= lane_is_link[i] ? link_fallback : kept_value[i];
-        store_link[i] <= lane_is_link[i] && link_lookup;
+        store_link[i] <= lane_is_link[i];
       end
-    end
-    if (group_done) begin
-      store_hit <= map_hit;
-      store_schema <= map_schema;
     end
   end
 
   // the map's answer is applied on the way into the banks, a cycle after it was found
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) begin
-      store_value[i] = store_link[i] && store_hit ? '{state: SCOPE_KNOWN, schema: store_schema} : store_kept[i];
+      store_value[i] = store_link[i] && link_take_q ? '{state: SCOPE_KNOWN, schema: link_child_q} : store_kept[i];
     end
   end
 
@@ -1124,7 +1239,7 @@ module jtx_dispatch
     end
   end
 
-  assign in_ready = !rst && (!s_valid || (last_pass && !wait_active)) && join_room && queue_room == '1
+  assign in_ready = !rst && (!s_valid || (last_pass && !wait_now)) && join_room && queue_room == '1
                  && credit_room == '1 && slot_held == '0;
   assign accept = in_ready && in_valid[0];
 
