@@ -90,6 +90,17 @@ parent's descriptor returns. Keys inside an object whose schema can't be known (
 parent or a parent that isn't a message field) are passed on unlooked-up, and the assembler drops
 them with their parent.
 
+The dispatcher works through each group of up to four items in passes. A pass ends at an object
+or array that opens right after a key (a link), so the keys behind a link are issued in the next
+pass with the link's scope, and each pass reads the scope map at most once. Where the link's
+parent scope is held (one of the top four stack entries, a scope pushed earlier in the group, or
+the root) and the parent key's hash are chosen a cycle ahead, so the map index is an XOR of two
+registers. The map's answer is kept in a few registers and is written into the link's stack entry
+a cycle later. Until then the entry holds what a miss would leave there, and every reader takes
+the answer from those registers, so a chain of nested opens still takes one pass for each open. A miss whose
+parent descriptor isn't back starts a wait in the cycle after its pass, and no new group is taken
+from then until that descriptor returns.
+
 The dispatcher hashes the schema and the name (each scope keeps its schema's share of the hash, so
 only the name's share is computed per key), and the matcher takes the bucket and tag from that
 hash, reads the bucket's four ways from the directory while it searches the stash, reads the key
