@@ -416,6 +416,7 @@ module jtx_assemble
     logic [5:0] value_count;
     logic [15:0] start;
     logic [7:0] low;
+    logic [5:0] tag_sum;
   } control_t;
 
   function automatic control_t control_of(token_t token);
@@ -437,6 +438,7 @@ module jtx_assemble
     control.value_count = token.value_count;
     control.start = token.key.start;
     control.low = token.payload[7:0];
+    control.tag_sum = 6'(token.key.tag_len) + 6'(token.len);
     return control;
   endfunction
 
@@ -635,6 +637,7 @@ module jtx_assemble
   logic [14:0] write_offset_next;
   logic [14:0] start_offset_next;
   logic [6:0] encoded_increment;
+  logic encoded_carry;
   logic [5:0] encoded_behind;
   logic length_set;
   logic [14:0] length_set_base;
@@ -720,13 +723,14 @@ module jtx_assemble
   (* keep *) logic [14:0] pair_total;
   (* keep *) logic [6:0] single_encoded;
   (* keep *) logic [6:0] pair_encoded;
+  logic single_carry;
+  logic pair_carry;
+  logic tagged_carry;
   logic [5:0] second_count;
   logic [6:0] tagged_value_count;
   logic [6:0] single_value_count;
-  logic [1:0] string_prefix;
   (* keep *) logic [14:0] tagged_value_offset;
   (* keep *) logic [14:0] single_value_offset;
-  (* keep *) logic [6:0] tagged_value_encoded;
 
   assign tag_early = in_object ? key.tag_len : array_top.tag_len;
   assign reserve_early = item.reserve;
@@ -748,7 +752,9 @@ module jtx_assemble
   assign tagged_offset = in_object ? object_offset : list_offset;
   assign single_offset = split_sum(write_offset, 15'(item.len));
   assign pair_offset = split_sum(write_offset, 15'(pair_count));
-  assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
+  // a string's one-byte prefix is the carry in of the length sum
+  assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(array_top.tag_len) + 7'(item.len);
+  assign tagged_carry = item.kind == ITEM_STR && (item.flags[1] || pair_string);
   assign single_total = split_sum(string_len, 15'(item.len));
   assign pair_total = split_sum(string_len, 15'(pair_count));
 
@@ -760,23 +766,25 @@ module jtx_assemble
   logic pair_wide;
 
   assign single_low = {2'b00, string_len[6:0]} + 9'(item.len);
-  assign pair_low = {2'b00, string_len[6:0]} + 9'(item.len) + 9'(next.len);
+  assign pair_low = {2'b00, string_len[6:0]} + 9'(pair_sums.len_len);
   assign single_wide = string_len[14:7] != 8'd0 || single_low[8:7] != 2'd0;
   assign pair_wide = string_len[14:7] != 8'd0 || pair_low[8:7] != 2'd0;
-  assign single_encoded = 7'(item.len) +
-                          ((string_open && item.flags[1]) ? (single_wide ? 7'd2 : 7'd1) : 7'd0);
-  assign pair_encoded = 7'(item.len) +
-                        ((string_open && next.flags[1]) ? (pair_wide ? 7'd2 : 7'd1) : 7'd0);
+
+  // a closing piece adds its one-byte prefix to the step, and the second
+  // prefix byte enters the length sum as its carry in, so the width compare
+  // ends at that one register
+  assign single_encoded = (string_open && item.flags[1]) ? 7'(item.len) + 7'd1 : 7'(item.len);
+  assign pair_encoded = (string_open && next.flags[1]) ? 7'(item.len) + 7'd1 : 7'(item.len);
+  assign single_carry = string_open && item.flags[1] && single_wide;
+  assign pair_carry = string_open && next.flags[1] && pair_wide;
 
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
   assign second_count = next.value_count;
   assign tagged_value_count = in_object ? pair_sums.key_value : 7'(array_top.tag_len) + pair_sums.body_value;
   assign single_value_count = pair_sums.len_value;
-  assign string_prefix = (string_open && item.flags[1]) ? (single_wide ? 2'd2 : 2'd1) : 2'd0;
   assign tagged_value_offset = in_object ? object_value_offset : list_value_offset;
   assign single_value_offset = split_sum(write_offset, 15'(single_value_count));
-  assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR);
 
   // line ends in the buffer word for each kind of step
   (* keep *) logic [5:0] pair_end;
@@ -818,6 +826,15 @@ module jtx_assemble
   assign length_carry_bits = {(length_base[13:0] & length_extra[13:0]) | (length_base[13:0] & 14'(length_step)) |
                               (length_extra[13:0] & 14'(length_step)), length_carry};
   assign level_length = split_sum(length_sum_bits, length_carry_bits);
+
+  // whether a closing level needs a second prefix byte, from the low seven
+  // bits of its terms and the upper bits of its two wide ones, since no
+  // level's length reaches the sum's top bit
+  logic [8:0] length_low;
+  logic level_wide;
+
+  assign length_low = {2'b00, length_sum_bits[6:0]} + {1'b0, length_carry_bits[7:0]};
+  assign level_wide = length_base[14:7] != 8'd0 || length_extra[14:7] != 8'd0 || length_low[8:7] != 2'd0;
   assign close_length = level_length;
   assign parent_step_one = 7'(top.parent_step) + 7'd1;
   assign rewind_step = in_packed ? 7'(top.parent_step) - 7'(array_top.tag_len) : 7'(top.parent_step);
@@ -841,6 +858,7 @@ module jtx_assemble
     write_offset_next = write_offset;
     start_offset_next = start_offset;
     encoded_increment = 7'd0;
+    encoded_carry = 1'b0;
     encoded_behind = 6'd0;
     length_set = 1'b0;
     length_set_base = 15'd0;
@@ -1149,7 +1167,7 @@ module jtx_assemble
     if (pop_fill) begin
       fill_slot = 1'b1;
       length_set_step = parent_step_one;
-      length_set_carry = close_length >= 15'd128;
+      length_set_carry = level_wide;
       patch_entry.length = 1'b1;
       patch_entry.offset = top.offset;
       patch_entry.data = 16'(close_length);
@@ -1173,10 +1191,12 @@ module jtx_assemble
     if (emit && (string_open || in_packed)) begin
       write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
       encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
+      encoded_carry = pair_pieces ? pair_carry : single_carry;
       encoded_behind = (pair_pieces || pair_elements) ? 6'(next.len) : pair_value ? second_count : 6'd0;
     end else if (emit) begin
       write_offset_next = (pair_value || pair_string) ? tagged_value_offset : tagged_offset;
-      encoded_increment = (pair_value || pair_string) ? tagged_value_encoded : tagged_encoded;
+      encoded_increment = tagged_encoded;
+      encoded_carry = tagged_carry;
       encoded_behind = (pair_value || pair_string) ? second_count : 6'd0;
     end
 
@@ -1248,6 +1268,7 @@ module jtx_assemble
       drop_next = 1'b0;
       message_number_next = message_number + 16'd1;
       encoded_increment = 7'd0;
+      encoded_carry = 1'b0;
       encoded_behind = 6'd0;
       length_set = 1'b1;
       length_set_base = 15'd0;
@@ -1285,6 +1306,7 @@ module jtx_assemble
       root_done_next = root_done;
       write_offset_next = write_offset;
       encoded_increment = 7'd0;
+      encoded_carry = 1'b0;
       encoded_behind = 6'd0;
       length_set = 1'b0;
       chain_head_next = chain_head;
@@ -1393,7 +1415,7 @@ module jtx_assemble
       start_offset <= start_offset_next;
       length_base <= length_set ? length_set_base : level_length;
       length_extra <= length_set ? length_set_extra : 15'(encoded_behind);
-      length_carry <= length_set && length_set_carry;
+      length_carry <= length_set ? length_set_carry : encoded_carry;
       length_step <= length_set ? length_set_step : encoded_increment;
       if (item.kind == ITEM_END) begin
         depth_zero <= 1'b1;

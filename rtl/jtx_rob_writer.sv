@@ -63,13 +63,38 @@ module jtx_rob_writer #(
     end
   end
 
+  // banks, byte lanes and the second byte's row are decoded as a patch enters the
+  // queue, so the bank check and the write selects start from flops
   typedef struct packed {
     logic message;
     logic two;
     logic [14:0] offset;
     logic [15:0] data;
     logic [14:0] stop;
+    logic [15:0] low_bank;
+    logic [15:0] high_bank;
+    logic [7:0] low_lane;
+    logic [7:0] high_lane;
+    logic [6:0] high_row;
   } patch_t;
+
+  logic [13:0] entry_high;
+  patch_t entry;
+
+  assign entry_high = patch_offset[13:0] + 14'd1;
+
+  always_comb begin
+    entry.message = patch_message;
+    entry.two = patch_wide;
+    entry.offset = patch_offset;
+    entry.data = patch_word;
+    entry.stop = patch_stop;
+    entry.low_bank = 16'd1 << patch_offset[6:3];
+    entry.high_bank = patch_wide ? 16'd1 << entry_high[6:3] : 16'd0;
+    entry.low_lane = 8'd1 << patch_offset[2:0];
+    entry.high_lane = 8'd1 << entry_high[2:0];
+    entry.high_row = entry_high[13:7];
+  end
 
   // line: tag and slot, then the first and the second byte run, each rotated
   // on its own to its place in the 32-byte line of the write offset
@@ -216,7 +241,7 @@ module jtx_rob_writer #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < PATCH_DEPTH; e++) begin
       if (patch_here[e])
-        patches[e] <= {patch_message, patch_wide, patch_offset, patch_word, patch_stop};
+        patches[e] <= entry;
       else if (patch_done[1] && e + 2 < PATCH_DEPTH)
         patches[e] <= patches[e + 2];
       else if (patch_done[0] && e + 1 < PATCH_DEPTH)
@@ -241,19 +266,11 @@ module jtx_rob_writer #(
       window[b] = step_valid && step_window[b];
   end
 
-  logic [13:0] low_offset;
-  logic [13:0] high_offset;
-  logic [13:0] behind_low;
-  logic [13:0] behind_high;
   logic [15:0] head_banks;
   logic [15:0] behind_banks;
 
-  assign low_offset = head.offset[13:0];
-  assign high_offset = head.offset[13:0] + 14'd1;
-  assign behind_low = behind.offset[13:0];
-  assign behind_high = behind.offset[13:0] + 14'd1;
-  assign head_banks = (16'd1 << low_offset[6:3]) | (head.two ? (16'd1 << high_offset[6:3]) : 16'd0);
-  assign behind_banks = (16'd1 << behind_low[6:3]) | (behind.two ? (16'd1 << behind_high[6:3]) : 16'd0);
+  assign head_banks = head.low_bank | head.high_bank;
+  assign behind_banks = behind.low_bank | behind.high_bank;
   assign apply = head_valid && !head.message && (head_banks & window) == 16'd0;
   assign apply_behind = apply && behind_valid && !behind.message && (head_banks & behind_banks) == 16'd0 &&
                         (behind_banks & window) == 16'd0;
@@ -276,31 +293,31 @@ module jtx_rob_writer #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      head_word[8*k +: 8] = (k == low_offset[2:0]) ? head.data[7:0] : head.data[15:8];
-      behind_word[8*k +: 8] = (k == behind_low[2:0]) ? behind.data[7:0] : behind.data[15:8];
+      head_word[8*k +: 8] = head.low_lane[k] ? head.data[7:0] : head.data[15:8];
+      behind_word[8*k +: 8] = behind.low_lane[k] ? behind.data[7:0] : behind.data[15:8];
     end
     for (int b = 0; b < 16; b++) begin
       logic [7:0] patch_bytes;
       logic [6:0] patch_row;
       logic [1:0] patch_source;
       patch_bytes = '0;
-      patch_row = low_offset[13:7];
+      patch_row = head.offset[13:7];
       patch_source = 2'd1;
-      if (apply && low_offset[6:3] == b)
-        patch_bytes[low_offset[2:0]] = 1'b1;
-      if (apply && head.two && high_offset[6:3] == b) begin
-        patch_row = high_offset[13:7];
-        patch_bytes[high_offset[2:0]] = 1'b1;
+      if (apply && head.low_bank[b])
+        patch_bytes = patch_bytes | head.low_lane;
+      if (apply && head.high_bank[b]) begin
+        patch_row = head.high_row;
+        patch_bytes = patch_bytes | head.high_lane;
       end
-      if (apply_behind && behind_low[6:3] == b) begin
-        patch_row = behind_low[13:7];
+      if (apply_behind && behind.low_bank[b]) begin
+        patch_row = behind.offset[13:7];
         patch_source = 2'd2;
-        patch_bytes[behind_low[2:0]] = 1'b1;
+        patch_bytes = patch_bytes | behind.low_lane;
       end
-      if (apply_behind && behind.two && behind_high[6:3] == b) begin
-        patch_row = behind_high[13:7];
+      if (apply_behind && behind.high_bank[b]) begin
+        patch_row = behind.high_row;
         patch_source = 2'd2;
-        patch_bytes[behind_high[2:0]] = 1'b1;
+        patch_bytes = patch_bytes | behind.high_lane;
       end
       if (window[b]) begin
         bank_enable[b] = line_enable[b];
@@ -308,7 +325,7 @@ module jtx_rob_writer #(
         bank_bytes[b] = line_bytes[b];
         bank_source[b] = 2'd0;
       end else begin
-        bank_enable[b] = patch_bytes != 8'h00;
+        bank_enable[b] = (apply && head_banks[b]) || (apply_behind && behind_banks[b]);
         bank_row[b] = patch_row;
         bank_bytes[b] = patch_bytes;
         bank_source[b] = patch_source;

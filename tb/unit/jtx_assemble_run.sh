@@ -10,7 +10,7 @@ python3 tb/unit/jtx_assemble_cases.py random $out/random2 --seed 2 --count 300
 python3 tb/unit/jtx_assemble_cases.py random $out/random4 --seed 4 --count 300
 python3 tb/unit/jtx_assemble_cases.py full $out/full --count 12
 python3 tb/unit/jtx_assemble_cases.py workload $out/workload --count 40
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
   --top-module jtx_assemble_tb -Mdir $out/obj \
   rtl/jtx_pkg.sv rtl/jtx_assemble.sv rtl/jtx_rob_writer.sv rtl/jtx_clock_gate.sv models/ICGx1_ASAP7_75t_R.v rtl/jtx_rob.sv rtl/jtx_rf_128x64.sv \
   models/fakeregfile_128x64.v rtl/jtx_drain.sv rtl/jtx_escape.sv tb/unit/jtx_assemble_tb.sv > $out/build.log 2>&1
