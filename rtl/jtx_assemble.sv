@@ -109,28 +109,42 @@ module jtx_assemble
     logic [14:0] stop;
   } patch_t;
 
-  // a sum in blocks of four bits, each ready for either carry in, so the carry
-  // passes three selects instead of a ripple
-  function automatic logic [14:0] split_sum(logic [14:0] a, logic [14:0] b);
-    logic [4:0] low;
-    logic [4:0] second;
-    logic [4:0] second_carry;
-    logic [4:0] third;
-    logic [4:0] third_carry;
-    logic [2:0] top_bits;
-    logic [2:0] top_carry;
-    logic [4:0] second_sum;
-    logic [4:0] third_sum;
-    low = {1'b0, a[3:0]} + {1'b0, b[3:0]};
-    second = {1'b0, a[7:4]} + {1'b0, b[7:4]};
-    second_carry = {1'b0, a[7:4]} + {1'b0, b[7:4]} + 5'd1;
-    third = {1'b0, a[11:8]} + {1'b0, b[11:8]};
-    third_carry = {1'b0, a[11:8]} + {1'b0, b[11:8]} + 5'd1;
-    top_bits = a[14:12] + b[14:12];
-    top_carry = a[14:12] + b[14:12] + 3'd1;
-    second_sum = low[4] ? second_carry : second;
-    third_sum = second_sum[4] ? third_carry : third;
-    return {third_sum[4] ? top_carry : top_bits, third_sum[3:0], second_sum[3:0], low[3:0]};
+  // sums on the step's paths are written as a prefix adder, so that the carry
+  // passes four levels whatever the width; a plain sum would be mapped as a ripple
+  function automatic logic [15:0] prefix_add(logic [15:0] a, logic [15:0] b, logic carry_in);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] generate_next;
+    logic [15:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 4; level++) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = 0; i < 16; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[((i >> level) << level) - 1]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[((i >> level) << level) - 1];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[14:0], carry_in};
+  endfunction
+
+  function automatic logic [14:0] offset_add(logic [14:0] a, logic [6:0] b);
+    return 15'(prefix_add(16'(a), 16'(b), 1'b0));
+  endfunction
+
+  // an offset plus two counts: one full adder row, then the prefix adder
+  function automatic logic [14:0] offset_add3(logic [14:0] a, logic [6:0] b, logic [2:0] c);
+    logic [14:0] bits;
+    logic [14:0] carries;
+    bits = a ^ 15'(b) ^ 15'(c);
+    carries = {(a[13:0] & 14'(b)) | (a[13:0] & 14'(c)) | (14'(b) & 14'(c)), 1'b0};
+    return 15'(prefix_add(16'(bits), 16'(carries), 1'b0));
   endfunction
 
   // item decode into the queue
@@ -477,15 +491,45 @@ module jtx_assemble
     logic [5:0] len_len;
   } pair_sums_t;
 
+  // each stored entry is summed with the one behind it straight from the
+  // entry registers, and selects of their own, one copy for each place
+  // behind the head, pick the sums; the selects then load only the late
+  // data pins of the picks
+  function automatic logic [6:0] count_sum(logic [5:0] a, logic [5:0] b);
+    return 7'(prefix_add(16'(a), 16'(b), 1'b0));
+  endfunction
+
+  logic [QUEUE_DEPTH-1:0] count_select [3];
+  pair_sums_t [QUEUE_DEPTH-1:0] entry_sums;
   (* keep *) pair_sums_t [2:0] sums_ahead;
   pair_sums_t pair_sums;
 
   always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      token_t first;
+      token_t behind;
+      first = queue[e];
+      behind = queue[(e + 1) % QUEUE_DEPTH];
+      entry_sums[e].key_value = count_sum(first.key_count, behind.value_count);
+      entry_sums[e].body_value = count_sum(first.body_count, behind.value_count);
+      entry_sums[e].len_value = count_sum(6'(first.len), behind.value_count);
+      entry_sums[e].len_len = 6'(count_sum(6'(first.len), 6'(behind.len)));
+    end
+    sums_ahead = '0;
+    for (int k = 0; k < 3; k++)
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        if (count_select[k][e])
+          sums_ahead[k] = sums_ahead[k] | entry_sums[e];
+  end
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      sums_ahead[k].key_value = 7'(control_ahead[k].key_count) + 7'(control_ahead[k + 1].value_count);
-      sums_ahead[k].body_value = 7'(control_ahead[k].body_count) + 7'(control_ahead[k + 1].value_count);
-      sums_ahead[k].len_value = 7'(control_ahead[k].len) + 7'(control_ahead[k + 1].value_count);
-      sums_ahead[k].len_len = 6'(control_ahead[k].len) + 6'(control_ahead[k + 1].len);
+      if (rst)
+        count_select[k] <= QUEUE_DEPTH'(1) << k;
+      else if (take1)
+        count_select[k] <= {count_select[k][QUEUE_DEPTH-3:0], count_select[k][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      else if (take0)
+        count_select[k] <= {count_select[k][QUEUE_DEPTH-2:0], count_select[k][QUEUE_DEPTH-1]};
     end
   end
 
@@ -736,27 +780,27 @@ module jtx_assemble
   assign reserve_early = item.reserve;
   assign tagged_count = in_object ? item.key_count : 6'(array_top.tag_len) + item.body_count;
   assign pair_count = pair_sums.len_len;
-  assign tag_offset = split_sum(write_offset, 15'(tag_early));
-  assign slot_link = split_sum(write_offset, 15'(tag_early) + 15'd2);
-  // offsets take the step's count through a sum in blocks
+  assign tag_offset = offset_add(write_offset, 7'(tag_early));
+  assign slot_link = offset_add3(write_offset, 7'd2, tag_early);
+  // offsets take the step's count through a prefix adder
   // the object and list forms are summed apart and picked by the level kind last
   (* keep *) logic [14:0] object_offset;
   (* keep *) logic [14:0] list_offset;
   (* keep *) logic [14:0] object_value_offset;
   (* keep *) logic [14:0] list_value_offset;
 
-  assign object_offset = split_sum(write_offset, 15'(item.key_count));
-  assign list_offset = split_sum(write_offset, 15'(array_top.tag_len) + 15'(item.body_count));
-  assign object_value_offset = split_sum(write_offset, 15'(pair_sums.key_value));
-  assign list_value_offset = split_sum(write_offset, 15'(array_top.tag_len) + 15'(pair_sums.body_value));
+  assign object_offset = offset_add(write_offset, 7'(item.key_count));
+  assign list_offset = offset_add3(write_offset, 7'(item.body_count), array_top.tag_len);
+  assign object_value_offset = offset_add(write_offset, pair_sums.key_value);
+  assign list_value_offset = offset_add3(write_offset, pair_sums.body_value, array_top.tag_len);
   assign tagged_offset = in_object ? object_offset : list_offset;
-  assign single_offset = split_sum(write_offset, 15'(item.len));
-  assign pair_offset = split_sum(write_offset, 15'(pair_count));
+  assign single_offset = offset_add(write_offset, 7'(item.len));
+  assign pair_offset = offset_add(write_offset, 7'(pair_count));
   // a string's one-byte prefix is the carry in of the length sum
   assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(array_top.tag_len) + 7'(item.len);
   assign tagged_carry = item.kind == ITEM_STR && (item.flags[1] || pair_string);
-  assign single_total = split_sum(string_len, 15'(item.len));
-  assign pair_total = split_sum(string_len, 15'(pair_count));
+  assign single_total = offset_add(string_len, 7'(item.len));
+  assign pair_total = offset_add(string_len, 7'(pair_count));
 
   // a string's length reaches two varint bytes by the carry out of its low
   // seven bits, or when the upper bits are already set
@@ -765,8 +809,8 @@ module jtx_assemble
   logic single_wide;
   logic pair_wide;
 
-  assign single_low = {2'b00, string_len[6:0]} + 9'(item.len);
-  assign pair_low = {2'b00, string_len[6:0]} + 9'(pair_sums.len_len);
+  assign single_low = 9'(prefix_add(16'(string_len[6:0]), 16'(item.len), 1'b0));
+  assign pair_low = 9'(prefix_add(16'(string_len[6:0]), 16'(pair_sums.len_len), 1'b0));
   assign single_wide = string_len[14:7] != 8'd0 || single_low[8:7] != 2'd0;
   assign pair_wide = string_len[14:7] != 8'd0 || pair_low[8:7] != 2'd0;
 
@@ -784,7 +828,7 @@ module jtx_assemble
   assign tagged_value_count = in_object ? pair_sums.key_value : 7'(array_top.tag_len) + pair_sums.body_value;
   assign single_value_count = pair_sums.len_value;
   assign tagged_value_offset = in_object ? object_value_offset : list_value_offset;
-  assign single_value_offset = split_sum(write_offset, 15'(single_value_count));
+  assign single_value_offset = offset_add(write_offset, single_value_count);
 
   // line ends in the buffer word for each kind of step
   (* keep *) logic [5:0] pair_end;
@@ -819,13 +863,13 @@ module jtx_assemble
   assign single_count = (string_open || in_packed) ? 6'(item.len) : tagged_count;
 
   // sums that need only registered terms
-  // three terms and a carry in: one full adder row, then a sum in blocks,
+  // three terms and a carry in: one full adder row, then a prefix adder,
   // since these sums are on the step's path; a closed level's second prefix
   // byte enters as the carry, which keeps the width compare off the step
   assign length_sum_bits = length_base ^ length_extra ^ 15'(length_step);
   assign length_carry_bits = {(length_base[13:0] & length_extra[13:0]) | (length_base[13:0] & 14'(length_step)) |
                               (length_extra[13:0] & 14'(length_step)), length_carry};
-  assign level_length = split_sum(length_sum_bits, length_carry_bits);
+  assign level_length = 15'(prefix_add(16'(length_sum_bits), 16'({length_carry_bits[14:1], 1'b0}), length_carry));
 
   // whether a closing level needs a second prefix byte, from the low seven
   // bits of its terms and the upper bits of its two wide ones, since no
@@ -833,7 +877,7 @@ module jtx_assemble
   logic [8:0] length_low;
   logic level_wide;
 
-  assign length_low = {2'b00, length_sum_bits[6:0]} + {1'b0, length_carry_bits[7:0]};
+  assign length_low = 9'(prefix_add(16'(length_sum_bits[6:0]), 16'({length_carry_bits[7:1], 1'b0}), length_carry));
   assign level_wide = length_base[14:7] != 8'd0 || length_extra[14:7] != 8'd0 || length_low[8:7] != 2'd0;
   assign close_length = level_length;
   assign parent_step_one = 7'(top.parent_step) + 7'd1;
@@ -1266,7 +1310,7 @@ module jtx_assemble
       message_open_next = 1'b0;
       root_done_next = 1'b0;
       drop_next = 1'b0;
-      message_number_next = message_number + 16'd1;
+      message_number_next = prefix_add(message_number, 16'd0, 1'b1);
       encoded_increment = 7'd0;
       encoded_carry = 1'b0;
       encoded_behind = 6'd0;

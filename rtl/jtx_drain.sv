@@ -240,6 +240,11 @@ module jtx_drain (
   logic [9:0] front_base;
   logic [15:0] front_head;
   logic front_head_here;
+  logic front_head_long;
+  logic [15:0] front_head_link;
+  logic front_head_straddle;
+  logic front_head_zero;
+  logic front_head_two;
   logic [9:0] front_follow;
   logic [31:0] front_stays;
   logic front_stays_patched;
@@ -252,6 +257,8 @@ module jtx_drain (
   logic [23:0] head_bytes;
   logic [9:0] load_base;
   logic [31:0] load_stays;
+  logic [4:0] load_head;
+  logic [279:0] load_window;
 
   assign entering = messages[front_index];
   assign head_tag = tags[0];
@@ -269,6 +276,11 @@ module jtx_drain (
   assign front_take = head_here && (!front_valid || walk_take);
   assign front_done = front_take && head_tag.last;
   assign load_base = head_tag.first ? entering.start[14:5] : front_follow;
+
+  // the first slot's length bit and link are picked as the chunk loads, except
+  // for the link of a slot that runs into the next chunk, which is not read yet
+  assign load_head = entering.head[4:0];
+  assign load_window = {24'd0, quarter_data};
 
   // whether the link of a slot at each byte stays in the chunk, compared as the chunk loads. a link points
   // past its own slot, so a slot from byte 29 up never links into its own chunk.
@@ -303,6 +315,11 @@ module jtx_drain (
       front_stays_patched <= !quarter_data[31] && {quarter_data[24 +: 7], quarter_data[5 +: 3]} == load_base;
       front_head <= {!entering.head[15], entering.head[14:0]};
       front_head_here <= entering.head_first;
+      front_head_long <= quarter_data[8*load_head + 7];
+      front_head_link <= load_window[8*load_head + 16 +: 16];
+      front_head_straddle <= load_head > 5'd28;
+      front_head_zero <= load_head == 5'd0;
+      front_head_two <= load_head == 5'd2;
     end
   end
 
@@ -313,11 +330,13 @@ module jtx_drain (
   // steers the data. counts are kept as if every padding byte were gone. a slot that runs past the chunk
   // leaves its last bytes to the next chunk as carry_low, and a second length byte that lands in the next
   // chunk's byte 0 is moved to byte 2 as that chunk loads.
-  // iterate is held in its own register. while it is set the pointer lies in the walk chunk.
+  // iterate is held in its own register. while it is set the pointer lies in the walk chunk. a copy of it
+  // steers the chunk's byte select, so that the link select does not wait behind that load.
 
   logic [255:0] walk_data;
   logic walk_valid;
   logic iterate;
+  logic iterate_data;
   logic walk_last;
   logic [5:0] walk_low;
   logic [5:0] walk_high;
@@ -349,9 +368,11 @@ module jtx_drain (
   logic here;
   logic [4:0] slot_at;
   logic long_length;
-  logic [15:0] link_walk;
-  logic [15:0] link_head;
-  logic [15:0] link_chain;
+  (* keep *) logic [15:0] link_walk;
+  (* keep *) logic [15:0] link_head;
+  logic [15:0] link_straddle;
+  logic long_head;
+  (* keep *) logic [15:0] link_chain;
   logic [15:0] link;
   logic [31:0] stays_now;
   logic link_stays;
@@ -402,24 +423,29 @@ module jtx_drain (
   assign current_pointer = iterate ? pointer : front_pointer;
   assign next_here = iterate ? front_valid : head_here;
 
-  assign source = iterate ? walk_data : front_patched;
+  assign source = iterate_data ? walk_data : front_patched;
   assign walk_window = {front_data[23:0], walk_data};
   assign front_window = {head_bytes, front_patched};
 
   assign here = iterate || (front_valid && !front_empty &&
                             (front_first ? front_head_here : !pointer[15] && pointer[14:5] == front_base));
   assign slot_at = current_pointer[4:0];
-  // each link is picked by a flop before the three are merged
+  // each link is picked by a flop before the three are merged; the byte that a
+  // carry patch replaces is taken from the front register
+  assign long_head = (carry_patch && front_head_two) ? front_data[7] : front_head_long;
   assign long_length = iterate ? walk_data[8*pointer[4:0] + 7] :
-                       (front_first ? front_patched[8*front_head[4:0] + 7] : front_patched[8*pointer[4:0] + 7]);
+                       (front_first ? long_head : front_patched[8*pointer[4:0] + 7]);
   assign link_walk = walk_window[8*pointer[4:0] + 16 +: 16];
-  assign link_head = front_window[8*front_head[4:0] + 16 +: 16];
+  assign link_straddle = front_head[1:0] == 2'd1 ? {head_bytes[7:0], front_patched[255:248]} :
+                         front_head[1:0] == 2'd2 ? head_bytes[15:0] : head_bytes[23:8];
+  assign link_head = front_head_straddle ? link_straddle :
+                     (carry_patch && front_head_zero) ? {front_head_link[15:8], front_data[7:0]} : front_head_link;
   assign link_chain = front_window[8*pointer[4:0] + 16 +: 16];
   assign link = iterate ? link_walk : (front_first ? link_head : link_chain);
   assign stays_now = {front_stays[31:1], carry_patch ? front_stays_patched : front_stays[0]};
   assign link_stays = iterate ? walk_stays[pointer[4:0]] :
                       here && stays_now[front_first ? front_head[4:0] : pointer[4:0]];
-  assign straddle = slot_at > 5'd28;
+  assign straddle = (iterate || !front_first) ? pointer[4:0] > 5'd28 : front_head_straddle;
   assign hold_window = here && straddle && !next_here;
   assign walk_take = !iterate && front_valid && free && !hold_window;
   assign step = iterate ? !hold_window : walk_take;
@@ -492,7 +518,7 @@ module jtx_drain (
   assign turn_long = iterate ? (cut ? turn - 5'd2 : turn) : (cut ? turn_load[1] : turn_load[0]);
   assign turn_short = iterate ? (cut ? turn - 5'd3 : turn) : (cut ? turn_load[2] : turn_load[0]);
 
-  assign pad_fix = iterate && pad_pending;
+  assign pad_fix = iterate_data && pad_pending;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -526,6 +552,7 @@ module jtx_drain (
     if (rst) begin
       walk_valid <= 1'b0;
       iterate <= 1'b0;
+      iterate_data <= 1'b0;
       carry_patch <= 1'b0;
       free_offset <= 15'd0;
     end else begin
@@ -535,6 +562,8 @@ module jtx_drain (
         walk_valid <= 1'b0;
       if (step)
         iterate <= link_stays;
+      if (step)
+        iterate_data <= link_stays;
       if (walk_take && !front_empty)
         free_offset <= {current_base, 5'd0} + {9'd0, high_now};
       if (step && here && straddle)

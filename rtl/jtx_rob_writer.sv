@@ -73,6 +73,7 @@ module jtx_rob_writer #(
     logic [14:0] stop;
     logic [15:0] low_bank;
     logic [15:0] high_bank;
+    logic [15:0] banks;
     logic [7:0] low_lane;
     logic [7:0] high_lane;
     logic [6:0] high_row;
@@ -91,6 +92,7 @@ module jtx_rob_writer #(
     entry.stop = patch_stop;
     entry.low_bank = 16'd1 << patch_offset[6:3];
     entry.high_bank = patch_wide ? 16'd1 << entry_high[6:3] : 16'd0;
+    entry.banks = entry.low_bank | entry.high_bank;
     entry.low_lane = 8'd1 << patch_offset[2:0];
     entry.high_lane = 8'd1 << entry_high[2:0];
     entry.high_row = entry_high[13:7];
@@ -269,8 +271,8 @@ module jtx_rob_writer #(
   logic [15:0] head_banks;
   logic [15:0] behind_banks;
 
-  assign head_banks = head.low_bank | head.high_bank;
-  assign behind_banks = behind.low_bank | behind.high_bank;
+  assign head_banks = head.banks;
+  assign behind_banks = behind.banks;
   assign apply = head_valid && !head.message && (head_banks & window) == 16'd0;
   assign apply_behind = apply && behind_valid && !behind.message && (head_banks & behind_banks) == 16'd0 &&
                         (behind_banks & window) == 16'd0;
