@@ -117,11 +117,14 @@ The stack holds, for each of up to 32 open levels, the encoded length at the lev
 slot offset, the previous chain tail, the schema and the field's tag, with the top two levels in
 registers and repeated fields' extra state in a stack of its own. One running count holds the bytes
 encoded so far, so a close finds its value's length as a difference formed ahead of it and writes
-it into the slot. A close of a level is the only one-cycle loop of the slice. Keys travel with the
-item after them, so a field takes one step, and the assembler pairs a value with the item behind
-it where the two fit one step. The join hands it at most two items a cycle, and the workload
-carries about 3.3 items a beat, so the assembler path, not the tokenizer, sets the throughput
-today (the run records give the figures).
+it into the slot. A close of a level is the only one-cycle loop of the slice. It fits in the cycle
+because the running count is kept as a base and the last step's terms, which one adder row and a
+prefix adder join, and because the second prefix byte of a closed level or a finished string is
+registered as the carry into the next cycle's sum, so its width test ends at a flop and passes no
+adder. Keys travel with the item after them, so a field takes one step, and the assembler pairs a
+value with the item behind it where the two fit one step. The join hands it at most two items a
+cycle, and the workload carries about 3.3 items a beat, so the assembler path, not the tokenizer,
+sets the throughput today (the run records give the figures).
 
 An escape inside a repeated field rewinds the write offset to the field's start and rewrites the
 chain tail. A message that turns out malformed or too large is rewound whole. A full buffer stalls

@@ -737,6 +737,9 @@ module jtx_assemble
   logic pair_value;
   logic pair_string;
   logic pair_neutral;
+  logic run_step;
+  logic tag_step;
+  logic end_drop;
   logic start_drop;
   logic [3:0] start_drop_kind;
   logic [3:0] start_drop_detail;
@@ -759,7 +762,9 @@ module jtx_assemble
   logic [5:0] pair_count;
   logic [14:0] tag_offset;
   logic [14:0] slot_link;
-  (* keep *) logic [14:0] tagged_offset;
+  // a copy of the open array's tag length for the step's sums, which keeps
+  // their adders off the load of the array register
+  logic [2:0] list_tag;
   (* keep *) logic [14:0] single_offset;
   (* keep *) logic [14:0] pair_offset;
   (* keep *) logic [6:0] tagged_encoded;
@@ -773,12 +778,11 @@ module jtx_assemble
   logic [5:0] second_count;
   logic [6:0] tagged_value_count;
   logic [6:0] single_value_count;
-  (* keep *) logic [14:0] tagged_value_offset;
   (* keep *) logic [14:0] single_value_offset;
 
-  assign tag_early = in_object ? key.tag_len : array_top.tag_len;
+  assign tag_early = in_object ? key.tag_len : list_tag;
   assign reserve_early = item.reserve;
-  assign tagged_count = in_object ? item.key_count : 6'(array_top.tag_len) + item.body_count;
+  assign tagged_count = in_object ? item.key_count : 6'(list_tag) + item.body_count;
   assign pair_count = pair_sums.len_len;
   assign tag_offset = offset_add(write_offset, 7'(tag_early));
   assign slot_link = offset_add3(write_offset, 7'd2, tag_early);
@@ -790,14 +794,13 @@ module jtx_assemble
   (* keep *) logic [14:0] list_value_offset;
 
   assign object_offset = offset_add(write_offset, 7'(item.key_count));
-  assign list_offset = offset_add3(write_offset, 7'(item.body_count), array_top.tag_len);
+  assign list_offset = offset_add3(write_offset, 7'(item.body_count), list_tag);
   assign object_value_offset = offset_add(write_offset, pair_sums.key_value);
-  assign list_value_offset = offset_add3(write_offset, pair_sums.body_value, array_top.tag_len);
-  assign tagged_offset = in_object ? object_offset : list_offset;
+  assign list_value_offset = offset_add3(write_offset, pair_sums.body_value, list_tag);
   assign single_offset = offset_add(write_offset, 7'(item.len));
   assign pair_offset = offset_add(write_offset, 7'(pair_count));
   // a string's one-byte prefix is the carry in of the length sum
-  assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(array_top.tag_len) + 7'(item.len);
+  assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(list_tag) + 7'(item.len);
   assign tagged_carry = item.kind == ITEM_STR && (item.flags[1] || pair_string);
   assign single_total = offset_add(string_len, 7'(item.len));
   assign pair_total = offset_add(string_len, 7'(pair_count));
@@ -825,9 +828,8 @@ module jtx_assemble
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
   assign second_count = next.value_count;
-  assign tagged_value_count = in_object ? pair_sums.key_value : 7'(array_top.tag_len) + pair_sums.body_value;
+  assign tagged_value_count = in_object ? pair_sums.key_value : 7'(list_tag) + pair_sums.body_value;
   assign single_value_count = pair_sums.len_value;
-  assign tagged_value_offset = in_object ? object_value_offset : list_value_offset;
   assign single_value_offset = offset_add(write_offset, single_value_count);
 
   // line ends in the buffer word for each kind of step
@@ -841,9 +843,9 @@ module jtx_assemble
   assign single_value_end = 6'(write_offset[4:0]) + 6'(item.len) + second_count;
   assign single_end = 6'(write_offset[4:0]) + 6'(item.len);
   assign tagged_value_end = in_object ? 6'(write_offset[4:0]) + item.key_count + second_count :
-                            6'(write_offset[4:0]) + 6'(array_top.tag_len) + item.body_count + second_count;
+                            6'(write_offset[4:0]) + 6'(list_tag) + item.body_count + second_count;
   assign tagged_end = in_object ? 6'(write_offset[4:0]) + item.key_count :
-                      6'(write_offset[4:0]) + 6'(array_top.tag_len) + item.body_count;
+                      6'(write_offset[4:0]) + 6'(list_tag) + item.body_count;
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
 
@@ -899,7 +901,6 @@ module jtx_assemble
     drop_kind_next = drop_kind;
     drop_detail_next = drop_detail;
     message_number_next = message_number;
-    write_offset_next = write_offset;
     start_offset_next = start_offset;
     encoded_increment = 7'd0;
     encoded_carry = 1'b0;
@@ -1218,7 +1219,6 @@ module jtx_assemble
     end
     if (pop_rewind) begin
       rewind_needed = 1'b1;
-      write_offset_next = rewind_offset;
       length_set_base = top.parent_base;
       length_set_extra = 15'd0;
       length_set_step = rewind_step;
@@ -1233,12 +1233,10 @@ module jtx_assemble
       end
     end
     if (emit && (string_open || in_packed)) begin
-      write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
       encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
       encoded_carry = pair_pieces ? pair_carry : single_carry;
       encoded_behind = (pair_pieces || pair_elements) ? 6'(next.len) : pair_value ? second_count : 6'd0;
     end else if (emit) begin
-      write_offset_next = (pair_value || pair_string) ? tagged_value_offset : tagged_offset;
       encoded_increment = tagged_encoded;
       encoded_carry = tagged_carry;
       encoded_behind = (pair_value || pair_string) ? second_count : 6'd0;
@@ -1294,7 +1292,6 @@ module jtx_assemble
       if (record) begin
         dropped = 1'b1;
         rewind_needed = 1'b1;
-        write_offset_next = start_offset;
       end else begin
         patch = 1'b1;
         patch_entry.message = 1'b1;
@@ -1348,7 +1345,6 @@ module jtx_assemble
       string_open_next = string_open;
       string_len_next = string_len;
       root_done_next = root_done;
-      write_offset_next = write_offset;
       encoded_increment = 7'd0;
       encoded_carry = 1'b0;
       encoded_behind = 6'd0;
@@ -1368,6 +1364,22 @@ module jtx_assemble
       pair_value = 1'b0;
       pair_string = 1'b0;
     end
+
+    // the next offset as one pick among the sums, by the final step decision
+    run_step = emit && (string_open || in_packed);
+    tag_step = emit && !string_open && !in_packed;
+    end_drop = item.kind == ITEM_END && record;
+    write_offset_next = ({15{!emit && !pop_rewind && !end_drop}} & write_offset) |
+                        ({15{pop_rewind}} & rewind_offset) |
+                        ({15{end_drop}} & start_offset) |
+                        ({15{run_step && (pair_pieces || pair_elements)}} & pair_offset) |
+                        ({15{run_step && !pair_pieces && !pair_elements && pair_value}} & single_value_offset) |
+                        ({15{run_step && !pair_pieces && !pair_elements && !pair_value}} & single_offset) |
+                        ({15{tag_step && in_object && (pair_value || pair_string)}} & object_value_offset) |
+                        ({15{tag_step && !in_object && (pair_value || pair_string)}} & list_value_offset) |
+                        ({15{tag_step && in_object && !pair_value && !pair_string}} & object_offset) |
+                        ({15{tag_step && !in_object && !pair_value && !pair_string}} & list_offset);
+
     stall = stall || full_stall || !patch_space || (record && !record_space) ||
             (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
@@ -1599,10 +1611,13 @@ module jtx_assemble
   );
 
   always_ff @(posedge array_clock) begin
-    if (array_push)
+    if (array_push) begin
       array_top <= pushed_array;
-    else
+      list_tag <= pushed_array.tag_len;
+    end else begin
       array_top <= array_read;
+      list_tag <= array_read.tag_len;
+    end
   end
 
   for (genvar e = 0; e < ARRAY_DEPTH - 1; e++) begin : g_array
