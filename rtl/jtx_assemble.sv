@@ -109,28 +109,42 @@ module jtx_assemble
     logic [14:0] stop;
   } patch_t;
 
-  // a sum in blocks of four bits, each ready for either carry in, so the carry
-  // passes three selects instead of a ripple
-  function automatic logic [14:0] split_sum(logic [14:0] a, logic [14:0] b);
-    logic [4:0] low;
-    logic [4:0] second;
-    logic [4:0] second_carry;
-    logic [4:0] third;
-    logic [4:0] third_carry;
-    logic [2:0] top_bits;
-    logic [2:0] top_carry;
-    logic [4:0] second_sum;
-    logic [4:0] third_sum;
-    low = {1'b0, a[3:0]} + {1'b0, b[3:0]};
-    second = {1'b0, a[7:4]} + {1'b0, b[7:4]};
-    second_carry = {1'b0, a[7:4]} + {1'b0, b[7:4]} + 5'd1;
-    third = {1'b0, a[11:8]} + {1'b0, b[11:8]};
-    third_carry = {1'b0, a[11:8]} + {1'b0, b[11:8]} + 5'd1;
-    top_bits = a[14:12] + b[14:12];
-    top_carry = a[14:12] + b[14:12] + 3'd1;
-    second_sum = low[4] ? second_carry : second;
-    third_sum = second_sum[4] ? third_carry : third;
-    return {third_sum[4] ? top_carry : top_bits, third_sum[3:0], second_sum[3:0], low[3:0]};
+  // sums on the step's paths are written as a prefix adder, so that the carry
+  // passes four levels whatever the width; a plain sum would be mapped as a ripple
+  function automatic logic [15:0] prefix_add(logic [15:0] a, logic [15:0] b, logic carry_in);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] generate_next;
+    logic [15:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; level < 4; level++) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = 0; i < 16; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[((i >> level) << level) - 1]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[((i >> level) << level) - 1];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[14:0], carry_in};
+  endfunction
+
+  function automatic logic [14:0] offset_add(logic [14:0] a, logic [6:0] b);
+    return 15'(prefix_add(16'(a), 16'(b), 1'b0));
+  endfunction
+
+  // an offset plus two counts: one full adder row, then the prefix adder
+  function automatic logic [14:0] offset_add3(logic [14:0] a, logic [6:0] b, logic [2:0] c);
+    logic [14:0] bits;
+    logic [14:0] carries;
+    bits = a ^ 15'(b) ^ 15'(c);
+    carries = {(a[13:0] & 14'(b)) | (a[13:0] & 14'(c)) | (14'(b) & 14'(c)), 1'b0};
+    return 15'(prefix_add(16'(bits), 16'(carries), 1'b0));
   endfunction
 
   // item decode into the queue
@@ -416,6 +430,7 @@ module jtx_assemble
     logic [5:0] value_count;
     logic [15:0] start;
     logic [7:0] low;
+    logic [5:0] tag_sum;
   } control_t;
 
   function automatic control_t control_of(token_t token);
@@ -437,6 +452,7 @@ module jtx_assemble
     control.value_count = token.value_count;
     control.start = token.key.start;
     control.low = token.payload[7:0];
+    control.tag_sum = 6'(token.key.tag_len) + 6'(token.len);
     return control;
   endfunction
 
@@ -475,15 +491,45 @@ module jtx_assemble
     logic [5:0] len_len;
   } pair_sums_t;
 
+  // each stored entry is summed with the one behind it straight from the
+  // entry registers, and selects of their own, one copy for each place
+  // behind the head, pick the sums; the selects then load only the late
+  // data pins of the picks
+  function automatic logic [6:0] count_sum(logic [5:0] a, logic [5:0] b);
+    return 7'(prefix_add(16'(a), 16'(b), 1'b0));
+  endfunction
+
+  logic [QUEUE_DEPTH-1:0] count_select [3];
+  pair_sums_t [QUEUE_DEPTH-1:0] entry_sums;
   (* keep *) pair_sums_t [2:0] sums_ahead;
   pair_sums_t pair_sums;
 
   always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      token_t first;
+      token_t behind;
+      first = queue[e];
+      behind = queue[(e + 1) % QUEUE_DEPTH];
+      entry_sums[e].key_value = count_sum(first.key_count, behind.value_count);
+      entry_sums[e].body_value = count_sum(first.body_count, behind.value_count);
+      entry_sums[e].len_value = count_sum(6'(first.len), behind.value_count);
+      entry_sums[e].len_len = 6'(count_sum(6'(first.len), 6'(behind.len)));
+    end
+    sums_ahead = '0;
+    for (int k = 0; k < 3; k++)
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        if (count_select[k][e])
+          sums_ahead[k] = sums_ahead[k] | entry_sums[e];
+  end
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      sums_ahead[k].key_value = 7'(control_ahead[k].key_count) + 7'(control_ahead[k + 1].value_count);
-      sums_ahead[k].body_value = 7'(control_ahead[k].body_count) + 7'(control_ahead[k + 1].value_count);
-      sums_ahead[k].len_value = 7'(control_ahead[k].len) + 7'(control_ahead[k + 1].value_count);
-      sums_ahead[k].len_len = 6'(control_ahead[k].len) + 6'(control_ahead[k + 1].len);
+      if (rst)
+        count_select[k] <= QUEUE_DEPTH'(1) << k;
+      else if (take1)
+        count_select[k] <= {count_select[k][QUEUE_DEPTH-3:0], count_select[k][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      else if (take0)
+        count_select[k] <= {count_select[k][QUEUE_DEPTH-2:0], count_select[k][QUEUE_DEPTH-1]};
     end
   end
 
@@ -635,6 +681,7 @@ module jtx_assemble
   logic [14:0] write_offset_next;
   logic [14:0] start_offset_next;
   logic [6:0] encoded_increment;
+  logic encoded_carry;
   logic [5:0] encoded_behind;
   logic length_set;
   logic [14:0] length_set_base;
@@ -690,6 +737,9 @@ module jtx_assemble
   logic pair_value;
   logic pair_string;
   logic pair_neutral;
+  logic run_step;
+  logic tag_step;
+  logic end_drop;
   logic start_drop;
   logic [3:0] start_drop_kind;
   logic [3:0] start_drop_detail;
@@ -712,7 +762,9 @@ module jtx_assemble
   logic [5:0] pair_count;
   logic [14:0] tag_offset;
   logic [14:0] slot_link;
-  (* keep *) logic [14:0] tagged_offset;
+  // a copy of the open array's tag length for the step's sums, which keeps
+  // their adders off the load of the array register
+  logic [2:0] list_tag;
   (* keep *) logic [14:0] single_offset;
   (* keep *) logic [14:0] pair_offset;
   (* keep *) logic [6:0] tagged_encoded;
@@ -720,37 +772,38 @@ module jtx_assemble
   (* keep *) logic [14:0] pair_total;
   (* keep *) logic [6:0] single_encoded;
   (* keep *) logic [6:0] pair_encoded;
+  logic single_carry;
+  logic pair_carry;
+  logic tagged_carry;
   logic [5:0] second_count;
   logic [6:0] tagged_value_count;
   logic [6:0] single_value_count;
-  logic [1:0] string_prefix;
-  (* keep *) logic [14:0] tagged_value_offset;
   (* keep *) logic [14:0] single_value_offset;
-  (* keep *) logic [6:0] tagged_value_encoded;
 
-  assign tag_early = in_object ? key.tag_len : array_top.tag_len;
+  assign tag_early = in_object ? key.tag_len : list_tag;
   assign reserve_early = item.reserve;
-  assign tagged_count = in_object ? item.key_count : 6'(array_top.tag_len) + item.body_count;
+  assign tagged_count = in_object ? item.key_count : 6'(list_tag) + item.body_count;
   assign pair_count = pair_sums.len_len;
-  assign tag_offset = split_sum(write_offset, 15'(tag_early));
-  assign slot_link = split_sum(write_offset, 15'(tag_early) + 15'd2);
-  // offsets take the step's count through a sum in blocks
+  assign tag_offset = offset_add(write_offset, 7'(tag_early));
+  assign slot_link = offset_add3(write_offset, 7'd2, tag_early);
+  // offsets take the step's count through a prefix adder
   // the object and list forms are summed apart and picked by the level kind last
   (* keep *) logic [14:0] object_offset;
   (* keep *) logic [14:0] list_offset;
   (* keep *) logic [14:0] object_value_offset;
   (* keep *) logic [14:0] list_value_offset;
 
-  assign object_offset = split_sum(write_offset, 15'(item.key_count));
-  assign list_offset = split_sum(write_offset, 15'(array_top.tag_len) + 15'(item.body_count));
-  assign object_value_offset = split_sum(write_offset, 15'(pair_sums.key_value));
-  assign list_value_offset = split_sum(write_offset, 15'(array_top.tag_len) + 15'(pair_sums.body_value));
-  assign tagged_offset = in_object ? object_offset : list_offset;
-  assign single_offset = split_sum(write_offset, 15'(item.len));
-  assign pair_offset = split_sum(write_offset, 15'(pair_count));
-  assign tagged_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR && item.flags[1]);
-  assign single_total = split_sum(string_len, 15'(item.len));
-  assign pair_total = split_sum(string_len, 15'(pair_count));
+  assign object_offset = offset_add(write_offset, 7'(item.key_count));
+  assign list_offset = offset_add3(write_offset, 7'(item.body_count), list_tag);
+  assign object_value_offset = offset_add(write_offset, pair_sums.key_value);
+  assign list_value_offset = offset_add3(write_offset, pair_sums.body_value, list_tag);
+  assign single_offset = offset_add(write_offset, 7'(item.len));
+  assign pair_offset = offset_add(write_offset, 7'(pair_count));
+  // a string's one-byte prefix is the carry in of the length sum
+  assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(list_tag) + 7'(item.len);
+  assign tagged_carry = item.kind == ITEM_STR && (item.flags[1] || pair_string);
+  assign single_total = offset_add(string_len, 7'(item.len));
+  assign pair_total = offset_add(string_len, 7'(pair_count));
 
   // a string's length reaches two varint bytes by the carry out of its low
   // seven bits, or when the upper bits are already set
@@ -759,24 +812,25 @@ module jtx_assemble
   logic single_wide;
   logic pair_wide;
 
-  assign single_low = {2'b00, string_len[6:0]} + 9'(item.len);
-  assign pair_low = {2'b00, string_len[6:0]} + 9'(item.len) + 9'(next.len);
+  assign single_low = 9'(prefix_add(16'(string_len[6:0]), 16'(item.len), 1'b0));
+  assign pair_low = 9'(prefix_add(16'(string_len[6:0]), 16'(pair_sums.len_len), 1'b0));
   assign single_wide = string_len[14:7] != 8'd0 || single_low[8:7] != 2'd0;
   assign pair_wide = string_len[14:7] != 8'd0 || pair_low[8:7] != 2'd0;
-  assign single_encoded = 7'(item.len) +
-                          ((string_open && item.flags[1]) ? (single_wide ? 7'd2 : 7'd1) : 7'd0);
-  assign pair_encoded = 7'(item.len) +
-                        ((string_open && next.flags[1]) ? (pair_wide ? 7'd2 : 7'd1) : 7'd0);
+
+  // a closing piece adds its one-byte prefix to the step, and the second
+  // prefix byte enters the length sum as its carry in, so the width compare
+  // ends at that one register
+  assign single_encoded = (string_open && item.flags[1]) ? 7'(item.len) + 7'd1 : 7'(item.len);
+  assign pair_encoded = (string_open && next.flags[1]) ? 7'(item.len) + 7'd1 : 7'(item.len);
+  assign single_carry = string_open && item.flags[1] && single_wide;
+  assign pair_carry = string_open && next.flags[1] && pair_wide;
 
   // a plain field value behind the head adds its tag and value, a last string
   // piece behind a first one its bytes
   assign second_count = next.value_count;
-  assign tagged_value_count = in_object ? pair_sums.key_value : 7'(array_top.tag_len) + pair_sums.body_value;
+  assign tagged_value_count = in_object ? pair_sums.key_value : 7'(list_tag) + pair_sums.body_value;
   assign single_value_count = pair_sums.len_value;
-  assign string_prefix = (string_open && item.flags[1]) ? (single_wide ? 2'd2 : 2'd1) : 2'd0;
-  assign tagged_value_offset = in_object ? object_value_offset : list_value_offset;
-  assign single_value_offset = split_sum(write_offset, 15'(single_value_count));
-  assign tagged_value_encoded = 7'(tag_early) + 7'(item.len) + 7'(item.kind == ITEM_STR);
+  assign single_value_offset = offset_add(write_offset, single_value_count);
 
   // line ends in the buffer word for each kind of step
   (* keep *) logic [5:0] pair_end;
@@ -789,9 +843,9 @@ module jtx_assemble
   assign single_value_end = 6'(write_offset[4:0]) + 6'(item.len) + second_count;
   assign single_end = 6'(write_offset[4:0]) + 6'(item.len);
   assign tagged_value_end = in_object ? 6'(write_offset[4:0]) + item.key_count + second_count :
-                            6'(write_offset[4:0]) + 6'(array_top.tag_len) + item.body_count + second_count;
+                            6'(write_offset[4:0]) + 6'(list_tag) + item.body_count + second_count;
   assign tagged_end = in_object ? 6'(write_offset[4:0]) + item.key_count :
-                      6'(write_offset[4:0]) + 6'(array_top.tag_len) + item.body_count;
+                      6'(write_offset[4:0]) + 6'(list_tag) + item.body_count;
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
 
@@ -811,13 +865,22 @@ module jtx_assemble
   assign single_count = (string_open || in_packed) ? 6'(item.len) : tagged_count;
 
   // sums that need only registered terms
-  // three terms and a carry in: one full adder row, then a sum in blocks,
+  // three terms and a carry in: one full adder row, then a prefix adder,
   // since these sums are on the step's path; a closed level's second prefix
   // byte enters as the carry, which keeps the width compare off the step
   assign length_sum_bits = length_base ^ length_extra ^ 15'(length_step);
   assign length_carry_bits = {(length_base[13:0] & length_extra[13:0]) | (length_base[13:0] & 14'(length_step)) |
                               (length_extra[13:0] & 14'(length_step)), length_carry};
-  assign level_length = split_sum(length_sum_bits, length_carry_bits);
+  assign level_length = 15'(prefix_add(16'(length_sum_bits), 16'({length_carry_bits[14:1], 1'b0}), length_carry));
+
+  // whether a closing level needs a second prefix byte, from the low seven
+  // bits of its terms and the upper bits of its two wide ones, since no
+  // level's length reaches the sum's top bit
+  logic [8:0] length_low;
+  logic level_wide;
+
+  assign length_low = 9'(prefix_add(16'(length_sum_bits[6:0]), 16'({length_carry_bits[7:1], 1'b0}), length_carry));
+  assign level_wide = length_base[14:7] != 8'd0 || length_extra[14:7] != 8'd0 || length_low[8:7] != 2'd0;
   assign close_length = level_length;
   assign parent_step_one = 7'(top.parent_step) + 7'd1;
   assign rewind_step = in_packed ? 7'(top.parent_step) - 7'(array_top.tag_len) : 7'(top.parent_step);
@@ -838,9 +901,9 @@ module jtx_assemble
     drop_kind_next = drop_kind;
     drop_detail_next = drop_detail;
     message_number_next = message_number;
-    write_offset_next = write_offset;
     start_offset_next = start_offset;
     encoded_increment = 7'd0;
+    encoded_carry = 1'b0;
     encoded_behind = 6'd0;
     length_set = 1'b0;
     length_set_base = 15'd0;
@@ -1149,14 +1212,13 @@ module jtx_assemble
     if (pop_fill) begin
       fill_slot = 1'b1;
       length_set_step = parent_step_one;
-      length_set_carry = close_length >= 15'd128;
+      length_set_carry = level_wide;
       patch_entry.length = 1'b1;
       patch_entry.offset = top.offset;
       patch_entry.data = 16'(close_length);
     end
     if (pop_rewind) begin
       rewind_needed = 1'b1;
-      write_offset_next = rewind_offset;
       length_set_base = top.parent_base;
       length_set_extra = 15'd0;
       length_set_step = rewind_step;
@@ -1171,12 +1233,12 @@ module jtx_assemble
       end
     end
     if (emit && (string_open || in_packed)) begin
-      write_offset_next = (pair_pieces || pair_elements) ? pair_offset : pair_value ? single_value_offset : single_offset;
       encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
+      encoded_carry = pair_pieces ? pair_carry : single_carry;
       encoded_behind = (pair_pieces || pair_elements) ? 6'(next.len) : pair_value ? second_count : 6'd0;
     end else if (emit) begin
-      write_offset_next = (pair_value || pair_string) ? tagged_value_offset : tagged_offset;
-      encoded_increment = (pair_value || pair_string) ? tagged_value_encoded : tagged_encoded;
+      encoded_increment = tagged_encoded;
+      encoded_carry = tagged_carry;
       encoded_behind = (pair_value || pair_string) ? second_count : 6'd0;
     end
 
@@ -1230,7 +1292,6 @@ module jtx_assemble
       if (record) begin
         dropped = 1'b1;
         rewind_needed = 1'b1;
-        write_offset_next = start_offset;
       end else begin
         patch = 1'b1;
         patch_entry.message = 1'b1;
@@ -1246,8 +1307,9 @@ module jtx_assemble
       message_open_next = 1'b0;
       root_done_next = 1'b0;
       drop_next = 1'b0;
-      message_number_next = message_number + 16'd1;
+      message_number_next = prefix_add(message_number, 16'd0, 1'b1);
       encoded_increment = 7'd0;
+      encoded_carry = 1'b0;
       encoded_behind = 6'd0;
       length_set = 1'b1;
       length_set_base = 15'd0;
@@ -1283,8 +1345,8 @@ module jtx_assemble
       string_open_next = string_open;
       string_len_next = string_len;
       root_done_next = root_done;
-      write_offset_next = write_offset;
       encoded_increment = 7'd0;
+      encoded_carry = 1'b0;
       encoded_behind = 6'd0;
       length_set = 1'b0;
       chain_head_next = chain_head;
@@ -1302,6 +1364,22 @@ module jtx_assemble
       pair_value = 1'b0;
       pair_string = 1'b0;
     end
+
+    // the next offset as one pick among the sums, by the final step decision
+    run_step = emit && (string_open || in_packed);
+    tag_step = emit && !string_open && !in_packed;
+    end_drop = item.kind == ITEM_END && record;
+    write_offset_next = ({15{!emit && !pop_rewind && !end_drop}} & write_offset) |
+                        ({15{pop_rewind}} & rewind_offset) |
+                        ({15{end_drop}} & start_offset) |
+                        ({15{run_step && (pair_pieces || pair_elements)}} & pair_offset) |
+                        ({15{run_step && !pair_pieces && !pair_elements && pair_value}} & single_value_offset) |
+                        ({15{run_step && !pair_pieces && !pair_elements && !pair_value}} & single_offset) |
+                        ({15{tag_step && in_object && (pair_value || pair_string)}} & object_value_offset) |
+                        ({15{tag_step && !in_object && (pair_value || pair_string)}} & list_value_offset) |
+                        ({15{tag_step && in_object && !pair_value && !pair_string}} & object_offset) |
+                        ({15{tag_step && !in_object && !pair_value && !pair_string}} & list_offset);
+
     stall = stall || full_stall || !patch_space || (record && !record_space) ||
             (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
@@ -1393,7 +1471,7 @@ module jtx_assemble
       start_offset <= start_offset_next;
       length_base <= length_set ? length_set_base : level_length;
       length_extra <= length_set ? length_set_extra : 15'(encoded_behind);
-      length_carry <= length_set && length_set_carry;
+      length_carry <= length_set ? length_set_carry : encoded_carry;
       length_step <= length_set ? length_set_step : encoded_increment;
       if (item.kind == ITEM_END) begin
         depth_zero <= 1'b1;
@@ -1533,10 +1611,13 @@ module jtx_assemble
   );
 
   always_ff @(posedge array_clock) begin
-    if (array_push)
+    if (array_push) begin
       array_top <= pushed_array;
-    else
+      list_tag <= pushed_array.tag_len;
+    end else begin
       array_top <= array_read;
+      list_tag <= array_read.tag_len;
+    end
   end
 
   for (genvar e = 0; e < ARRAY_DEPTH - 1; e++) begin : g_array
