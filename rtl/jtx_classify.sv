@@ -25,7 +25,7 @@ module jtx_classify (
   // escaped bytes: odd backslash runs, as a prefix of one-bit maps; map of position i takes
   // escaped[i-1] to escaped[i], position 0 is the identity
   // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
-  localparam int INPUT_LEVELS = 3;
+  localparam int INPUT_LEVELS = 4;
 
   logic [31:0] backslash;
   logic [31:0] quote;
@@ -104,7 +104,8 @@ module jtx_classify (
     input_last <= beat_last;
   end
 
-  // rest of the escape scan, with the carry from the previous beat put in last
+  // rest of the escape scan, and the in-string parity for both values of the escape carry, so
+  // the two carries only pick between finished results
   logic [7:0]  bytes [32];
   logic [31:0] structural;
   logic [31:0] whitespace;
@@ -116,6 +117,8 @@ module jtx_classify (
   logic [5:0]  kept;
   logic [32:0] scan_zero [INPUT_LEVELS:5];
   logic [32:0] scan_one [INPUT_LEVELS:5];
+  logic [31:0] quote_zero;
+  logic [31:0] quote_one;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -138,27 +141,35 @@ module jtx_classify (
         end
       end
     end
-    for (int i = 0; i < 32; i++)
-      escaped[i] = escape_carry ? scan_one[5][i] : scan_zero[5][i];
+    quote_zero = input_quote & ~scan_zero[5][31:0];
+    quote_one = input_quote & ~scan_one[5][31:0];
+    escaped = escape_carry ? scan_one[5][31:0] : scan_zero[5][31:0];
     escape_out = escape_carry ? scan_one[5][32] : scan_zero[5][32];
-    unescaped_quote = input_quote & ~escaped;
+    unescaped_quote = escape_carry ? quote_one : quote_zero;
   end
 
   // in-string bytes: prefix parity of unescaped quotes
-  logic [31:0] parity [6];
+  logic [31:0] parity_zero [6];
+  logic [31:0] parity_one [6];
+  logic [31:0] parity;
   logic [31:0] in_string;
 
   always_comb begin
-    parity[0] = unescaped_quote;
+    parity_zero[0] = quote_zero;
+    parity_one[0] = quote_one;
     for (int level = 0; level < 5; level++) begin
       for (int i = 0; i < 32; i++) begin
-        if (i >= (1 << level))
-          parity[level+1][i] = parity[level][i] ^ parity[level][i - (1 << level)];
-        else
-          parity[level+1][i] = parity[level][i];
+        if (i >= (1 << level)) begin
+          parity_zero[level+1][i] = parity_zero[level][i] ^ parity_zero[level][i - (1 << level)];
+          parity_one[level+1][i] = parity_one[level][i] ^ parity_one[level][i - (1 << level)];
+        end else begin
+          parity_zero[level+1][i] = parity_zero[level][i];
+          parity_one[level+1][i] = parity_one[level][i];
+        end
       end
     end
-    in_string = parity[5] ^ {32{string_carry}};
+    parity = escape_carry ? parity_one[5] : parity_zero[5];
+    in_string = parity ^ {32{string_carry}};
   end
 
   // length of a last beat is its count of kept bytes

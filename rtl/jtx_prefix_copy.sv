@@ -6,12 +6,10 @@ module jtx_prefix_copy #(
   input  logic [WIDTH-1:0]      seen [LEVELS+1],
   input  logic [VALUE_BITS-1:0] value [WIDTH],
   input  logic [VALUE_BITS-1:0] initial_value,
-  output logic [VALUE_BITS-1:0] copied [WIDTH],
-  output logic [VALUE_BITS-1:0] reached [WIDTH]
+  output logic [VALUE_BITS-1:0] copied [WIDTH]
 );
 
-  // copied[i] is the value at the last mark at or below i, else the initial value; reached[i]
-  // is that value before the initial one is put in, for use where a mark is seen. The mark scan
+  // copied[i] is the value at the last mark at or below i, else the initial value. The mark scan
   // comes from outside, so its selects can come from registers: seen[level][i] is set when a
   // mark lies in the 2 to the level positions that end at i
   // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
@@ -28,10 +26,8 @@ module jtx_prefix_copy #(
           held[level+1][i] = held[level][i];
       end
     end
-    for (int i = 0; i < WIDTH; i++) begin
+    for (int i = 0; i < WIDTH; i++)
       copied[i] = seen[LEVELS][i] ? held[LEVELS][i] : initial_value;
-      reached[i] = held[LEVELS][i];
-    end
   end
 
 endmodule

@@ -30,6 +30,9 @@ module jtx_token_scan
   input  logic [31:0] exponent_before,
   input  logic [31:0] fraction,
   input  logic        fraction_before,
+  input  logic [3:0]  piece_need,
+  input  logic        piece_empty,
+  input  logic [5:0]  piece_mark,
   input  logic [5:0]  length,
   input  logic        last,
   input  logic        in_valid,
@@ -131,7 +134,6 @@ module jtx_token_scan
   logic [INFO_BITS-1:0] info_value [32];
   logic [INFO_BITS-1:0] info_initial;
   logic [INFO_BITS-1:0] info [32];
-  logic [INFO_BITS-1:0] info_reached [32];
   logic [31:0]          info_marked;
   logic [1:0]           first_class [32];
 
@@ -158,8 +160,7 @@ module jtx_token_scan
     .seen(mark_seen),
     .value(info_value),
     .initial_value(info_initial),
-    .copied(info),
-    .reached(info_reached)
+    .copied(info)
   );
 
   logic [5:0] info_start [32];
@@ -178,25 +179,23 @@ module jtx_token_scan
     end
   end
 
-  // piece cuts: the 17th and 33rd decoded byte of a piece start a new piece; a token that
-  // starts in the beat compares the count copied from its mark with the byte's count less 16 and
-  // 32, and one carried in compares the count with bounds taken from its piece start, so neither
-  // compare waits for the other
+  // piece cuts: the 17th and 33rd decoded byte of a piece start a new piece. A string carried in
+  // cuts where its count modulo 16 meets the need worked out upstream; one opened in the beat
+  // can only reach 16 bytes when it opened in the first half and the cut falls in the second
   logic [31:0] cut;
   logic [6:0]  text_index [33];
-  logic [5:0]  carried_cut_first;
-  logic [5:0]  carried_cut_second;
+  logic [31:0] mark_high;
 
   always_comb begin
     for (int p = 0; p <= 32; p++)
       text_index[p] = TEXT_ORIGIN + {1'b0, count[p]};
-    carried_cut_first = token_piece - 6'd4;
-    carried_cut_second = token_piece + 6'd12;
+    for (int p = 0; p < 32; p++)
+      mark_high[p] = p >= 16 && |(token_mark[31:16] << (31 - p));
     for (int p = 0; p < 32; p++) begin
       if (info_marked[p])
-        cut[p] = (count[p] - 6'd16 == info_reached[p][11:6]) | (count[p] - 6'd32 == info_reached[p][11:6]);
+        cut[p] = p >= 16 && !mark_high[p] && count[p] == piece_mark;
       else
-        cut[p] = (count[p] == carried_cut_first) | (count[p] == carried_cut_second);
+        cut[p] = (count[p][3:0] == piece_need) & ~(piece_empty & (count[p] == 6'd0));
       cut[p] = cut[p] & emit[p] & content[p];
     end
   end

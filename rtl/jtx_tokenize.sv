@@ -77,6 +77,9 @@ module jtx_tokenize
   logic [31:0] exponent_before;
   logic [31:0] fraction;
   logic        fraction_before;
+  logic [3:0]  piece_need;
+  logic        piece_empty;
+  logic [5:0]  piece_mark;
   logic [5:0]  decoded_length;
   logic        decoded_last;
   logic        decoded_valid;
@@ -122,6 +125,9 @@ module jtx_tokenize
     .exponent_before(exponent_before),
     .fraction(fraction),
     .fraction_before(fraction_before),
+    .piece_need(piece_need),
+    .piece_empty(piece_empty),
+    .piece_mark(piece_mark),
     .length(decoded_length),
     .last(decoded_last),
     .out_valid(decoded_valid),
@@ -186,6 +192,9 @@ module jtx_tokenize
     .exponent_before(exponent_before),
     .fraction(fraction),
     .fraction_before(fraction_before),
+    .piece_need(piece_need),
+    .piece_empty(piece_empty),
+    .piece_mark(piece_mark),
     .length(decoded_length),
     .last(decoded_last),
     .in_valid(decoded_valid),

@@ -40,6 +40,9 @@ module jtx_unescape (
   output logic [31:0]  exponent_before,
   output logic [31:0]  fraction,
   output logic         fraction_before,
+  output logic [3:0]   piece_need,
+  output logic         piece_empty,
+  output logic [5:0]   piece_mark,
   output logic [5:0]   length,
   output logic         last,
   output logic         out_valid,
@@ -287,6 +290,123 @@ module jtx_unescape (
   end
 
   // decode register
+  logic [7:0]  decode_decoded [32];
+  logic [31:0] decode_emit;
+  logic [3:0]  decode_code [32];
+  logic [31:0] decode_open_quote;
+  logic [31:0] decode_close_quote;
+  logic [31:0] decode_content;
+  logic [31:0] decode_scalar;
+  logic [31:0] decode_open_object;
+  logic [31:0] decode_close_object;
+  logic [31:0] decode_open_array;
+  logic [31:0] decode_close_array;
+  logic [31:0] decode_colon;
+  logic [31:0] decode_comma;
+  logic [31:0] decode_string_error;
+  logic [31:0] decode_token_byte;
+  logic [5:0]  decode_length;
+  logic        decode_last;
+  logic        decode_valid;
+  logic        decode_ready;
+  logic        load;
+
+  assign class_ready = ~decode_valid | decode_ready;
+  assign load = class_valid & class_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_valid <= 1'b0;
+      escape_u_history <= '0;
+      high_history <= '0;
+    end else begin
+      if (class_ready)
+        decode_valid <= class_valid;
+      if (load) begin
+        for (int k = 0; k < 4; k++) begin
+          escape_u_history[k] <= escape_u[31-k] & ~class_last;
+          high_history[k] <= high_end[31-k] & ~class_last;
+        end
+      end
+    end
+  end
+
+  logic decode_clock;
+
+  jtx_clock_gate decode_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clock(decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
+    for (int k = 0; k < 5; k++)
+      hex_history[k] <= hex[31-k];
+    for (int i = 0; i < 32; i++) begin
+      decode_decoded[i] <= value[i];
+      decode_code[i] <= scalar_code[i];
+    end
+    decode_emit <= kept;
+    decode_open_quote <= class_quote & class_inside;
+    decode_close_quote <= class_quote & ~class_inside;
+    decode_content <= inner;
+    decode_scalar <= outside & ~class_structural & ~class_whitespace;
+    for (int i = 0; i < 32; i++) begin
+      decode_open_object[i] <= structural[i] & (bytes[i] == 8'h7b);
+      decode_close_object[i] <= structural[i] & (bytes[i] == 8'h7d);
+      decode_open_array[i] <= structural[i] & (bytes[i] == 8'h5b);
+      decode_close_array[i] <= structural[i] & (bytes[i] == 8'h5d);
+      decode_colon[i] <= structural[i] & colon_here[i];
+      decode_comma[i] <= structural[i] & comma_here[i];
+    end
+    decode_string_error <= failure;
+    decode_token_byte <= class_quote | inner | (outside & ~class_structural & ~class_whitespace)
+                      | (structural & ~colon_here & ~comma_here);
+    decode_length <= class_length;
+    decode_last <= class_last;
+  end
+
+  // count register: emits counted over windows of eight, and the emits behind the last opening
+  // quote of the beat and of its first half, so the piece cuts need no copy of the count
+  logic [3:0]  window [4][33];
+  logic [31:0] quote_after;
+  logic [15:0] quote_before;
+  logic [31:0] emit_after;
+  logic [15:0] emit_before;
+  logic [3:0]  after_group [4];
+  logic [3:0]  before_group [2];
+
+  always_comb begin
+    window[0][0] = 4'd0;
+    for (int i = 1; i <= 32; i++)
+      window[0][i] = {3'd0, decode_emit[i-1]};
+    for (int level = 0; level < 3; level++) begin
+      for (int i = 0; i <= 32; i++) begin
+        if (i >= (1 << level))
+          window[level+1][i] = window[level][i] + window[level][i - (1 << level)];
+        else
+          window[level+1][i] = window[level][i];
+      end
+    end
+    for (int i = 0; i < 32; i++)
+      quote_after[i] = ~|(decode_open_quote >> i);
+    for (int i = 0; i < 16; i++)
+      quote_before[i] = |(decode_open_quote[15:0] >> (i + 1));
+    emit_after = decode_emit & quote_after;
+    emit_before = decode_emit[15:0] & quote_before;
+    for (int g = 0; g < 4; g++) begin
+      after_group[g] = '0;
+      for (int i = 0; i < 8; i++)
+        after_group[g] = after_group[g] + {3'd0, emit_after[8*g + i]};
+    end
+    for (int g = 0; g < 2; g++) begin
+      before_group[g] = '0;
+      for (int i = 0; i < 8; i++)
+        before_group[g] = before_group[g] + {3'd0, emit_before[8*g + i]};
+    end
+  end
+
   logic [7:0]  first_decoded [32];
   logic [31:0] first_emit;
   logic [3:0]  first_code [32];
@@ -304,73 +424,97 @@ module jtx_unescape (
   logic [31:0] first_token_byte;
   logic [5:0]  first_length;
   logic        first_last;
+  logic [3:0]  first_window [33];
+  logic [3:0]  first_after [4];
+  logic [3:0]  first_before [2];
+  logic        first_quote;
+  logic        first_quote_low;
+  logic        first_after_none;
+  logic        first_emit_none;
   logic        first_valid;
   logic        first_ready;
-  logic        load;
+  logic        count_load;
 
-  assign class_ready = ~first_valid | first_ready;
-  assign load = class_valid & class_ready;
+  assign decode_ready = ~first_valid | first_ready;
+  assign count_load = decode_valid & decode_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       first_valid <= 1'b0;
-      escape_u_history <= '0;
-      high_history <= '0;
-    end else begin
-      if (class_ready)
-        first_valid <= class_valid;
-      if (load) begin
-        for (int k = 0; k < 4; k++) begin
-          escape_u_history[k] <= escape_u[31-k] & ~class_last;
-          high_history[k] <= high_end[31-k] & ~class_last;
-        end
-      end
-    end
+    else if (decode_ready)
+      first_valid <= decode_valid;
   end
 
-  logic first_clock;
+  logic count_clock;
 
-  jtx_clock_gate first_gate (
+  jtx_clock_gate count_gate (
     .clk(clk),
-    .enable(load),
+    .enable(count_load),
     .test_enable(test_enable),
-    .gated_clock(first_clock)
+    .gated_clock(count_clock)
   );
 
-  always_ff @(posedge first_clock) begin
-    for (int k = 0; k < 5; k++)
-      hex_history[k] <= hex[31-k];
-    for (int i = 0; i < 32; i++) begin
-      first_decoded[i] <= value[i];
-      first_code[i] <= scalar_code[i];
-    end
-    first_emit <= kept;
-    first_open_quote <= class_quote & class_inside;
-    first_close_quote <= class_quote & ~class_inside;
-    first_content <= inner;
-    first_scalar <= outside & ~class_structural & ~class_whitespace;
-    for (int i = 0; i < 32; i++) begin
-      first_open_object[i] <= structural[i] & (bytes[i] == 8'h7b);
-      first_close_object[i] <= structural[i] & (bytes[i] == 8'h7d);
-      first_open_array[i] <= structural[i] & (bytes[i] == 8'h5b);
-      first_close_array[i] <= structural[i] & (bytes[i] == 8'h5d);
-      first_colon[i] <= structural[i] & colon_here[i];
-      first_comma[i] <= structural[i] & comma_here[i];
-    end
-    first_string_error <= failure;
-    first_token_byte <= class_quote | inner | (outside & ~class_structural & ~class_whitespace)
-                      | (structural & ~colon_here & ~comma_here);
-    first_length <= class_length;
-    first_last <= class_last;
+  always_ff @(posedge count_clock) begin
+    first_decoded <= decode_decoded;
+    first_code <= decode_code;
+    first_emit <= decode_emit;
+    first_open_quote <= decode_open_quote;
+    first_close_quote <= decode_close_quote;
+    first_content <= decode_content;
+    first_scalar <= decode_scalar;
+    first_open_object <= decode_open_object;
+    first_close_object <= decode_close_object;
+    first_open_array <= decode_open_array;
+    first_close_array <= decode_close_array;
+    first_colon <= decode_colon;
+    first_comma <= decode_comma;
+    first_string_error <= decode_string_error;
+    first_token_byte <= decode_token_byte;
+    first_length <= decode_length;
+    first_last <= decode_last;
+    first_window <= window[3];
+    first_after <= after_group;
+    first_before <= before_group;
+    first_quote <= |decode_open_quote;
+    first_quote_low <= |decode_open_quote[15:0];
+    first_after_none <= ~|emit_after;
+    first_emit_none <= ~|decode_emit;
   end
 
-  // decoded byte positions
+  // decoded byte positions, the last two levels of the count
+  logic [4:0] sixteen [33];
   logic [5:0] running [33];
 
-  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(6)) emit_count (
-    .bits(first_emit),
-    .counts(running)
-  );
+  always_comb begin
+    for (int i = 0; i <= 32; i++)
+      sixteen[i] = {1'b0, first_window[i]} + (i >= 8 ? {1'b0, first_window[i-8]} : 5'd0);
+    for (int i = 0; i <= 32; i++)
+      running[i] = {1'b0, sixteen[i]} + (i >= 16 ? {1'b0, sixteen[i-16]} : 6'd0);
+  end
+
+  // piece cuts: a string carried in cuts where its count since the piece start reaches 16 or
+  // 32, and one opened in the first half cuts at most once, 16 bytes on, in the second half;
+  // the count since the piece start is kept modulo 16 with a flag for none
+  logic [3:0] piece_phase;
+  logic       piece_none;
+  logic [3:0] phase_next;
+  logic       none_next;
+  logic [3:0] after_total;
+  logic [3:0] emit_total;
+  logic [5:0] mark_cut;
+
+  always_comb begin
+    after_total = first_after[0] + first_after[1] + first_after[2] + first_after[3];
+    emit_total = first_window[8] + first_window[16] + first_window[24] + first_window[32];
+    mark_cut = 6'd16 + {2'd0, first_before[0]} + {2'd0, first_before[1]};
+    if (first_quote) begin
+      phase_next = after_total;
+      none_next = first_after_none;
+    end else begin
+      phase_next = piece_phase + emit_total;
+      none_next = piece_none & first_emit_none;
+    end
+  end
 
   // separators since the last token byte
   localparam logic [1:0] SEPARATOR_NONE = 2'd0;
@@ -581,6 +725,8 @@ module jtx_unescape (
       exponent_carry <= 1'b0;
       rank_carry <= 3'd5;
       class_carry <= CLASS_NUMBER;
+      piece_phase <= 4'd0;
+      piece_none <= 1'b1;
     end else begin
       if (first_ready)
         out_valid <= first_valid;
@@ -593,6 +739,8 @@ module jtx_unescape (
         single_before <= single_held[31] & ~first_last;
         double_before <= double_held[31] & ~first_last;
         colon_before <= colon_held[31] & ~first_last;
+        piece_phase <= first_last ? 4'd0 : phase_next;
+        piece_none <= first_last | none_next;
       end
     end
   end
@@ -636,6 +784,9 @@ module jtx_unescape (
     exponent_before <= exponent_next;
     fraction <= point_held | exponent_held;
     fraction_before <= point_carry | exponent_carry;
+    piece_need <= 4'd0 - piece_phase;
+    piece_empty <= piece_none;
+    piece_mark <= mark_cut;
     length <= first_length;
     last <= first_last;
   end

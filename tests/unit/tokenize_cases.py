@@ -339,6 +339,11 @@ def packets(seed, count, only_workload=False):
         pad = " " * shift
         cases.append(pad + '{"k":"\\ud83d\\ude00\\u20ac\\n","' + "n" * 16 + '":-123456789012345678901}')
         cases.append(pad + '{"' + "\\u00e9" * 4 + '":' + "9" * 20 + ',"v":"' + "w" * 40 + '"}')
+    # strings whose piece cuts fall on every place of a beat, opened in either half or carried in
+    for shift in range(32):
+        for length in [15, 16, 17, 31, 32, 33, 48, 49, 64]:
+            text = "".join("abcdefghijklmnopqrstuvwxyz"[(shift + k) % 26] for k in range(length))
+            cases.append(" " * shift + '{"' + text[:18] + '":"' + text + '","e":"' + "\\n" * (length // 3) + '"}')
     # literals and numbers, good and bad, ending at every place of a beat
     for word in ["false", "true", "null", "falsee", "falsex", "false1", "false+1", "false-2",
                  "truee", "true1", "nulll", "fals", "1e5", "-1.5E+3", "1ee5", "0e", "-0.25e-7"]:
