@@ -60,7 +60,8 @@ module jtx_item_check
   logic        started;
   logic        root_done;
 
-  // failure state, held in the grammar stage
+  // failure state: the malformed mark is held in the grammar stage, and the first reason a cycle
+  // later, because only the mark steers the lanes
   logic        malformed;
   logic [3:0]  reason;
 
@@ -316,14 +317,14 @@ module jtx_item_check
   item_t       formed [ITEM_LANES];
   logic [ITEM_LANES-1:0] formed_valid;
   logic        next_malformed;
-  logic [3:0]  next_reason;
+  logic [ITEM_LANES:0] next_source;
   logic [ITEM_LANES-1:0] lane_ending;
   logic [ITEM_LANES-1:0] lane_failing;
   logic [ITEM_LANES-1:0] lane_formable;
   logic [3:0]  lane_failure [ITEM_LANES];
   logic [3:0]  lane_end_failure [ITEM_LANES];
   logic [ITEM_LANES-1:0] formed_prior;
-  logic [3:0]  formed_reason [ITEM_LANES];
+  logic [ITEM_LANES:0] formed_source [ITEM_LANES];
 
   function automatic logic separator_wrong(input logic [1:0] separator, input logic [4:0] after);
     return (separator == SEPARATOR_BAD)
@@ -452,24 +453,25 @@ module jtx_item_check
   end
 
   // the malformed mark runs from lane to lane; once set, only the end item leaves, with the
-  // first reason
+  // first reason. The reason is named by its source, the held reason (bit 0) or a lane's own
+  // failure (bit k + 1), and none for zero
   always_comb begin
     next_malformed = malformed;
-    next_reason = reason;
+    next_source = {{ITEM_LANES{1'b0}}, 1'b1};
     for (int k = 0; k < ITEM_LANES; k++) begin
       if (lane_ending[k]) begin
         formed_valid[k] = 1'b1;
         formed_prior[k] = next_malformed;
-        formed_reason[k] = next_reason;
+        formed_source[k] = next_source;
         next_malformed = 1'b0;
-        next_reason = 4'd0;
+        next_source = '0;
       end else begin
         formed_valid[k] = ~next_malformed & ~lane_failing[k] & lane_formable[k];
         formed_prior[k] = 1'b0;
-        formed_reason[k] = 4'd0;
+        formed_source[k] = '0;
         if (~next_malformed & lane_failing[k]) begin
           next_malformed = 1'b1;
-          next_reason = lane_failure[k];
+          next_source = (ITEM_LANES+1)'(2 << k);
         end
       end
     end
@@ -510,7 +512,11 @@ module jtx_item_check
   // formed lanes register, so the grammar and the packing get a cycle each
   item_t       formed_items [ITEM_LANES];
   logic [ITEM_LANES-1:0] formed_malformed;
-  logic [3:0]  formed_first [ITEM_LANES];
+  logic [ITEM_LANES:0] formed_first [ITEM_LANES];
+  logic [3:0]  formed_failure [ITEM_LANES];
+  logic [ITEM_LANES:0] formed_state;
+  logic [3:0]  first_reason [ITEM_LANES];
+  logic [3:0]  state_reason;
   logic [ITEM_LANES-1:0] formed_mask;
   logic        formed_any;
   logic        formed_ready;
@@ -526,15 +532,19 @@ module jtx_item_check
       formed_mask <= '0;
       malformed <= 1'b0;
       reason <= 4'd0;
+      formed_state <= {{ITEM_LANES{1'b0}}, 1'b1};
     end else begin
       if (shape_ready) begin
         formed_any <= shape_valid & (|formed_valid);
         formed_mask <= shape_valid ? formed_valid : '0;
       end
-      if (load) begin
-        malformed <= next_malformed;
-        reason <= next_reason;
+      // the held reason follows the formed register, which takes a beat only at a load
+      if (shape_ready) begin
+        reason <= state_reason;
+        formed_state <= load ? next_source : {{ITEM_LANES{1'b0}}, 1'b1};
       end
+      if (load)
+        malformed <= next_malformed;
     end
   end
 
@@ -551,7 +561,20 @@ module jtx_item_check
     for (int k = 0; k < ITEM_LANES; k++)
       formed_items[k] <= settled[k];
     formed_malformed <= formed_prior;
-    formed_first <= formed_reason;
+    formed_first <= formed_source;
+    formed_failure <= lane_failure;
+  end
+
+  // first reasons from their sources
+  always_comb begin
+    state_reason = {4{formed_state[0]}} & reason;
+    for (int j = 0; j < ITEM_LANES; j++)
+      state_reason = state_reason | ({4{formed_state[j+1]}} & formed_failure[j]);
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      first_reason[k] = {4{formed_first[k][0]}} & reason;
+      for (int j = 0; j < ITEM_LANES; j++)
+        first_reason[k] = first_reason[k] | ({4{formed_first[k][j+1]}} & formed_failure[j]);
+    end
   end
 
   // a short name's NUL byte is found here, a cycle after its text is cut out
@@ -564,7 +587,7 @@ module jtx_item_check
       // grammar's run across the lanes stops at a register
       if (formed_malformed[k]) begin
         named_items[k].flags[0] = 1'b1;
-        named_items[k].text[3:0] = formed_first[k];
+        named_items[k].text[3:0] = first_reason[k];
       end
       if (formed_items[k].kind == ITEM_KEY && !formed_items[k].flags[0]) begin
         for (int j = 0; j < 16; j++) begin

@@ -15,6 +15,8 @@ module jtx_item_select
   input  logic [32:0] slot_negative,
   input  logic [32:0] slot_fraction,
   input  logic [32:0] slot_error,
+  input  logic [3:0]  slot_window [33],
+  input  logic [31:0] slot_cut,
   input  logic [7:0]  text_byte [32],
   input  logic [31:0] text_keep,
   input  logic [4:0]  text_shift [32],
@@ -140,21 +142,59 @@ module jtx_item_select
     end
   end
 
-  jtx_prefix_count #(.WIDTH(33), .COUNT_BITS(6)) event_count (
-    .bits(slot_event),
-    .counts(rank)
-  );
+  // rank of each slot: the event of slot 0 and the other events below it from their window
+  // counts, then the cuts below it, which pick one of three sums made beside their scan
+  logic [31:0] cut_one [6];
+  logic [31:0] cut_two [6];
+  logic [5:0]  plain_below [33];
 
-  // decoded bytes packed behind the carried text; the carry is the last 20 bytes of the
-  // previous beat's text, read from this stage's own register
+  always_comb begin
+    cut_one[0] = slot_cut;
+    cut_two[0] = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i >= (1 << level)) begin
+          cut_one[level+1][i] = cut_one[level][i] | cut_one[level][i - (1 << level)];
+          cut_two[level+1][i] = cut_two[level][i] | cut_two[level][i - (1 << level)]
+                              | (cut_one[level][i] & cut_one[level][i - (1 << level)]);
+        end else begin
+          cut_one[level+1][i] = cut_one[level][i];
+          cut_two[level+1][i] = cut_two[level][i];
+        end
+      end
+    end
+    for (int i = 0; i <= 32; i++) begin
+      plain_below[i] = {5'd0, slot_event[0]} + {2'd0, slot_window[i]};
+      for (int back = 8; back <= 24; back += 8)
+        if (i >= back)
+          plain_below[i] = plain_below[i] + {2'd0, slot_window[i-back]};
+    end
+    rank[0] = 6'd0;
+    rank[1] = plain_below[0];
+    for (int s = 2; s <= 33; s++) begin
+      if (cut_two[5][s-2])
+        rank[s] = plain_below[s-1] + 6'd2;
+      else if (cut_one[5][s-2])
+        rank[s] = plain_below[s-1] + 6'd1;
+      else
+        rank[s] = plain_below[s-1];
+    end
+  end
+
+  // decoded bytes packed behind the carried text, by the last three levels of the compaction;
+  // the carry is the last 20 bytes of the previous beat's text, read from this stage's own register
   logic [7:0]  dense [32];
+  logic [31:0] dense_present;
+  logic [4:0]  dense_distance [32];
   logic [5:0]  event_text_count;
   held_t       event_beat;
 
-  jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(5)) text_compact (
+  jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(5), .FIRST_LEVEL(2), .LAST_LEVEL(5)) text_compact (
     .keep(text_keep),
     .distance_in(text_shift),
     .value(text_byte),
+    .present_out(dense_present),
+    .distance_out(dense_distance),
     .packed_value(dense)
   );
 

@@ -1,14 +1,15 @@
 module jtx_prefix_count #(
   parameter int WIDTH = 32,
-  parameter int COUNT_BITS = $clog2(WIDTH + 1)
+  parameter int COUNT_BITS = $clog2(WIDTH + 1),
+  parameter int LEVELS = $clog2(WIDTH + 1)
 ) (
   input  logic [WIDTH-1:0]      bits,
   output logic [COUNT_BITS-1:0] counts [WIDTH+1]
 );
 
-  // counts[i] is the number of ones below bit i
+  // counts[i] is the number of ones among the 2 to the LEVELS bits below bit i, so all ones below
+  // it at the default
   // (prefix circuit after Reconfigurable Computing, Stefan 2021, section 6.1.2)
-  localparam int LEVELS = $clog2(WIDTH + 1);
 
   logic [COUNT_BITS-1:0] partial [LEVELS+1][WIDTH+1];
 

@@ -49,6 +49,8 @@ module jtx_token_scan
   output logic [32:0] slot_negative,
   output logic [32:0] slot_fraction,
   output logic [32:0] slot_error,
+  output logic [3:0]  slot_window [33],
+  output logic [31:0] slot_cut,
   output logic [7:0]  text_byte [32],
   output logic [31:0] text_keep,
   output logic [4:0]  text_shift [32],
@@ -375,6 +377,21 @@ module jtx_token_scan
     end
   end
 
+  // events that are not piece cuts, counted over windows of eight positions for the next stage's
+  // ranks; a beat holds two cuts at most, which that stage adds in
+  logic [31:0] plain;
+  logic [3:0]  plain_window [33];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++)
+      plain[p] = position_valid[p] & (bracket[p] | close_quote[p] | scalar_end[p]);
+  end
+
+  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(4), .LEVELS(3)) plain_count (
+    .bits(plain),
+    .counts(plain_window)
+  );
+
   // state left for the next beat
   logic        token_carried;
 
@@ -471,6 +488,27 @@ module jtx_token_scan
     open_inside <= open_quote[31] | content[31];
   end
 
+  // the bytes are packed by the first two levels of the compaction here and the rest in the next
+  // stage, each moving down by its count of dropped bytes
+  logic [4:0]  text_drop [32];
+  logic [31:0] text_present;
+  logic [4:0]  text_distance [32];
+  logic [7:0]  text_moved [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      text_drop[i] = 5'(i) - count[i][4:0];
+  end
+
+  jtx_compact #(.WIDTH(32), .VALUE_BITS(8), .COUNT_BITS(5), .FIRST_LEVEL(0), .LAST_LEVEL(2)) text_early (
+    .keep(emit),
+    .distance_in(text_drop),
+    .value(decoded),
+    .present_out(text_present),
+    .distance_out(text_distance),
+    .packed_value(text_moved)
+  );
+
   // output register
   logic [16:0] end_offset;
 
@@ -482,6 +520,8 @@ module jtx_token_scan
     slot_negative <= negative_next;
     slot_fraction <= fraction_next;
     slot_error <= error_next;
+    slot_window <= plain_window;
+    slot_cut <= cut;
     for (int s = 0; s < 33; s++) begin
       slot_kind[s] <= kind_next[s];
       slot_start[s] <= start_next[s];
@@ -489,12 +529,9 @@ module jtx_token_scan
       slot_finish[s] <= finish_next[s];
       slot_separator[s] <= separator_next[s];
     end
-    // the bytes are packed in the next stage, each moving down by its count of dropped bytes
-    for (int i = 0; i < 32; i++) begin
-      text_byte[i] <= decoded[i];
-      text_shift[i] <= 5'(i) - count[i][4:0];
-    end
-    text_keep <= emit;
+    text_byte <= text_moved;
+    text_shift <= text_distance;
+    text_keep <= text_present;
     text_count <= count[32];
     base <= offset[15:0];
     carried_start <= token_start;

@@ -145,6 +145,8 @@ module jtx_tokenize
   logic [32:0] slot_negative;
   logic [32:0] slot_fraction;
   logic [32:0] slot_error;
+  logic [3:0]  slot_window [33];
+  logic [31:0] slot_cut;
   logic [7:0]  text_byte [32];
   logic [31:0] text_keep;
   logic [4:0]  text_shift [32];
@@ -209,6 +211,8 @@ module jtx_tokenize
     .slot_negative(slot_negative),
     .slot_fraction(slot_fraction),
     .slot_error(slot_error),
+    .slot_window(slot_window),
+    .slot_cut(slot_cut),
     .text_byte(text_byte),
     .text_keep(text_keep),
     .text_shift(text_shift),
@@ -269,6 +273,8 @@ module jtx_tokenize
     .slot_negative(slot_negative),
     .slot_fraction(slot_fraction),
     .slot_error(slot_error),
+    .slot_window(slot_window),
+    .slot_cut(slot_cut),
     .text_byte(text_byte),
     .text_keep(text_keep),
     .text_shift(text_shift),

@@ -369,7 +369,7 @@ module jtx_unescape (
 
   // count register: emits counted over windows of eight, and the emits behind the last opening
   // quote of the beat and of its first half, so the piece cuts need no copy of the count
-  logic [3:0]  window [4][33];
+  logic [3:0]  window [33];
   logic [31:0] quote_after;
   logic [15:0] quote_before;
   logic [31:0] emit_after;
@@ -377,18 +377,12 @@ module jtx_unescape (
   logic [3:0]  after_group [4];
   logic [3:0]  before_group [2];
 
+  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(4), .LEVELS(3)) emit_window (
+    .bits(decode_emit),
+    .counts(window)
+  );
+
   always_comb begin
-    window[0][0] = 4'd0;
-    for (int i = 1; i <= 32; i++)
-      window[0][i] = {3'd0, decode_emit[i-1]};
-    for (int level = 0; level < 3; level++) begin
-      for (int i = 0; i <= 32; i++) begin
-        if (i >= (1 << level))
-          window[level+1][i] = window[level][i] + window[level][i - (1 << level)];
-        else
-          window[level+1][i] = window[level][i];
-      end
-    end
     for (int i = 0; i < 32; i++)
       quote_after[i] = ~|(decode_open_quote >> i);
     for (int i = 0; i < 16; i++)
@@ -472,7 +466,7 @@ module jtx_unescape (
     first_token_byte <= decode_token_byte;
     first_length <= decode_length;
     first_last <= decode_last;
-    first_window <= window[3];
+    first_window <= window;
     first_after <= after_group;
     first_before <= before_group;
     first_quote <= |decode_open_quote;
