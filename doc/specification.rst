@@ -102,6 +102,63 @@ testbench checks on every key. Keys of an object whose parent missed the scope m
 parent's descriptor and take longer, and the dispatcher holds the input meanwhile. A key whose
 result isn't back holds the join rather than being matched with a value too early.
 
+Classifier and tokenizer pipeline
+---------------------------------
+
+Every stage of the classifier and tokenizer takes a whole beat and hands it on under valid and
+ready, so a beat can enter every cycle. The stages are named by the register that ends them.
+
+.. list-table:: Classifier and tokenizer stages
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Work ahead of the register
+   * - input
+     - ``jtx_classify``
+     - quote and backslash marks, first four levels of the escape scan
+   * - class
+     - ``jtx_classify``
+     - rest of the escape scan, in-string parity for both values of the escape carry
+   * - decode
+     - ``jtx_unescape``
+     - decoded bytes, emit mask, string errors, scalar codes
+   * - count
+     - ``jtx_unescape``
+     - emits counted over windows of eight positions, emits behind the last opening quote
+   * - output
+     - ``jtx_unescape``
+     - emit counts, separators, number and literal bounds, piece-cut bounds
+   * - slot
+     - ``jtx_token_scan``
+     - token facts copied from first bytes, piece cuts, events, first two levels of the text
+       compaction, window counts of the events other than cuts
+   * - event
+     - ``jtx_item_select``
+     - event ranks, first error, last three levels of the text compaction
+   * - lane
+     - ``jtx_item_select``
+     - four events picked from the current and the next beat
+   * - shape
+     - ``jtx_item_check``
+     - nesting and the entry state of each lane, text windows
+   * - formed
+     - ``jtx_item_check``
+     - grammar check and malformed mark, text cut to length
+   * - items
+     - ``jtx_item_check``
+     - first reasons of end items, NUL check in names, valid items packed toward lane 0
+
+State carried from beat to beat is kept to single registers that close their loop in one cycle.
+The escape and string carries only pick between results worked out for both escape carries, and
+the piece phase of a string left open (its decoded bytes since the last piece start, modulo 16,
+with a flag for none) is kept in the escape decoding, a stage ahead of the cuts that use it. A
+string opened in a beat can reach 16 decoded bytes in that beat only when it opened in the first
+half and the cut falls in the second, so a single bound per beat serves every such cut. A beat
+holds two cuts at most, and the ranks add them to the counts of the other events. The reason of
+a malformed message is named by the lane that set it and read from that lane's registered
+failure a stage later, so only the malformed mark runs across the lanes within a cycle.
+
 Assembler and reorder buffer
 ----------------------------
 
