@@ -264,35 +264,9 @@ module jtx_unescape (
       kept[i] = produce[i] & (~class_last | (6'(i) < class_length));
   end
 
-  // scalar character codes
-  logic [3:0] scalar_code [32];
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      case (bytes[i])
-        8'h30: scalar_code[i] = CODE_ZERO;
-        8'h2d: scalar_code[i] = CODE_MINUS;
-        8'h2b: scalar_code[i] = CODE_PLUS;
-        8'h2e: scalar_code[i] = CODE_POINT;
-        8'h65: scalar_code[i] = CODE_LOWER_E;
-        8'h45: scalar_code[i] = CODE_UPPER_E;
-        8'h74: scalar_code[i] = CODE_T;
-        8'h72: scalar_code[i] = CODE_R;
-        8'h75: scalar_code[i] = CODE_U;
-        8'h66: scalar_code[i] = CODE_F;
-        8'h61: scalar_code[i] = CODE_A;
-        8'h6c: scalar_code[i] = CODE_L;
-        8'h73: scalar_code[i] = CODE_S;
-        8'h6e: scalar_code[i] = CODE_N;
-        default: scalar_code[i] = digit[i] ? CODE_DIGIT : CODE_OTHER;
-      endcase
-    end
-  end
-
   // decode register
   logic [7:0]  decode_decoded [32];
   logic [31:0] decode_emit;
-  logic [3:0]  decode_code [32];
   logic [31:0] decode_open_quote;
   logic [31:0] decode_close_quote;
   logic [31:0] decode_content;
@@ -345,7 +319,6 @@ module jtx_unescape (
       hex_history[k] <= hex[31-k];
     for (int i = 0; i < 32; i++) begin
       decode_decoded[i] <= value[i];
-      decode_code[i] <= scalar_code[i];
     end
     decode_emit <= kept;
     decode_open_quote <= class_quote & class_inside;
@@ -401,6 +374,32 @@ module jtx_unescape (
     end
   end
 
+  // scalar character codes, from the decoded bytes, which are the input bytes wherever a code is
+  // read; a byte that an unfinished \u changed lies behind a string error
+  logic [3:0] scalar_code [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      case (decode_decoded[i])
+        8'h30: scalar_code[i] = CODE_ZERO;
+        8'h2d: scalar_code[i] = CODE_MINUS;
+        8'h2b: scalar_code[i] = CODE_PLUS;
+        8'h2e: scalar_code[i] = CODE_POINT;
+        8'h65: scalar_code[i] = CODE_LOWER_E;
+        8'h45: scalar_code[i] = CODE_UPPER_E;
+        8'h74: scalar_code[i] = CODE_T;
+        8'h72: scalar_code[i] = CODE_R;
+        8'h75: scalar_code[i] = CODE_U;
+        8'h66: scalar_code[i] = CODE_F;
+        8'h61: scalar_code[i] = CODE_A;
+        8'h6c: scalar_code[i] = CODE_L;
+        8'h73: scalar_code[i] = CODE_S;
+        8'h6e: scalar_code[i] = CODE_N;
+        default: scalar_code[i] = decode_decoded[i] >= 8'h31 && decode_decoded[i] <= 8'h39 ? CODE_DIGIT : CODE_OTHER;
+      endcase
+    end
+  end
+
   logic [7:0]  first_decoded [32];
   logic [31:0] first_emit;
   logic [3:0]  first_code [32];
@@ -450,7 +449,7 @@ module jtx_unescape (
 
   always_ff @(posedge count_clock) begin
     first_decoded <= decode_decoded;
-    first_code <= decode_code;
+    first_code <= scalar_code;
     first_emit <= decode_emit;
     first_open_quote <= decode_open_quote;
     first_close_quote <= decode_close_quote;
