@@ -77,6 +77,9 @@ module jtx_tokenize
   logic [31:0] exponent_before;
   logic [31:0] fraction;
   logic        fraction_before;
+  logic [3:0]  piece_need;
+  logic        piece_empty;
+  logic [5:0]  piece_mark;
   logic [5:0]  decoded_length;
   logic        decoded_last;
   logic        decoded_valid;
@@ -122,6 +125,9 @@ module jtx_tokenize
     .exponent_before(exponent_before),
     .fraction(fraction),
     .fraction_before(fraction_before),
+    .piece_need(piece_need),
+    .piece_empty(piece_empty),
+    .piece_mark(piece_mark),
     .length(decoded_length),
     .last(decoded_last),
     .out_valid(decoded_valid),
@@ -139,6 +145,8 @@ module jtx_tokenize
   logic [32:0] slot_negative;
   logic [32:0] slot_fraction;
   logic [32:0] slot_error;
+  logic [3:0]  slot_window [33];
+  logic [31:0] slot_cut;
   logic [7:0]  text_byte [32];
   logic [31:0] text_keep;
   logic [4:0]  text_shift [32];
@@ -186,6 +194,9 @@ module jtx_tokenize
     .exponent_before(exponent_before),
     .fraction(fraction),
     .fraction_before(fraction_before),
+    .piece_need(piece_need),
+    .piece_empty(piece_empty),
+    .piece_mark(piece_mark),
     .length(decoded_length),
     .last(decoded_last),
     .in_valid(decoded_valid),
@@ -200,6 +211,8 @@ module jtx_tokenize
     .slot_negative(slot_negative),
     .slot_fraction(slot_fraction),
     .slot_error(slot_error),
+    .slot_window(slot_window),
+    .slot_cut(slot_cut),
     .text_byte(text_byte),
     .text_keep(text_keep),
     .text_shift(text_shift),
@@ -260,6 +273,8 @@ module jtx_tokenize
     .slot_negative(slot_negative),
     .slot_fraction(slot_fraction),
     .slot_error(slot_error),
+    .slot_window(slot_window),
+    .slot_cut(slot_cut),
     .text_byte(text_byte),
     .text_keep(text_keep),
     .text_shift(text_shift),
