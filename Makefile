@@ -198,7 +198,29 @@ $(ROUTE_ODB): $(STAMPS)/route
 
 route: $(ROUTE_ODB)
 
-.PHONY: cts grt route
+# fillers, final checks and the hand-off netlist, parasitics and constraints
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(RESULTS)/6_final.def
+
+$(STAMPS)/final: FORCE | route
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/route flow/finish.tcl
+
+$(FINAL_DEF): $(STAMPS)/final
+	$(STAGE_RUN) $(FINAL_DIR)/final.log flow/finish.tcl STAGE_IN=$(ROUTE_ODB) STAGE_REPORTS=$(FINAL_DIR) STAGE_RESULTS=$(RESULTS)
+	grep -E "^(worst slack|tns|wiring faults)" $(FINAL_DIR)/final.log
+
+final: $(FINAL_DEF)
+
+# GDS: the cells' and macros' layouts merged under the routed DEF
+GDS := $(RESULTS)/6_final.gds
+
+$(GDS): $(FINAL_DEF)
+	$(ORFS) do-gds > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	ls -l $@
+
+gds: $(GDS)
+
+.PHONY: cts grt route final gds
 
 FORCE:
 

@@ -30,3 +30,6 @@ export PRE_GLOBAL_PLACE_TCL = $(JTX_ROOT)/flow/keepout.tcl
 export POST_GLOBAL_PLACE_TCL = $(JTX_ROOT)/flow/scan.tcl
 export SKIP_REPORT_METRICS = 1
 export DONT_BUFFER_PORTS = 1
+
+# the SRAM views carry no layout: their cells stay empty in the GDS
+export GDS_ALLOW_EMPTY = fake.*

@@ -36,11 +36,13 @@ DRAIN_DENSITY = 0.6
 MAX_CHANNEL = 30.0
 
 # power grid: M7 straps and M5 connectors, each net every GRID_PITCH; feed points on M7
-GRID_PITCH = 10.0
+GRID_PITCH = 10.112
 M7_OFFSET = 2.5
 M5_OFFSET = 5.0
-FEED_PITCH = 30.0
+FEED_PITCH = 30.336
 M4_PITCH = 0.048
+M5_PITCH = 0.048
+M5_OFFSET_TRACK = 0.012
 
 
 def snap(value, step, up=False):
@@ -178,6 +180,19 @@ def main():
         w, h = sizes[master]
         x = snap(x + MARGIN + 1e-6, SITE_WIDTH, up=True) - MARGIN
         y = snap(y + MARGIN + 1e-6, M4_PITCH) - MARGIN
+        # the register file's M4 pins sit at its edge; where an M5 track crosses a pin near its
+        # outer end the router left about 400 spacing violations at each macro, so its pin edge
+        # goes on an M5 track (R0), or 0.032 um outside one (MY)
+        if master == "fakeregfile_128x64":
+            wanted = 0.0 if orientation == "R0" else 0.032
+            for _ in range(round(M5_PITCH / 0.006)):
+                edge = x + MARGIN + (w if orientation == "MY" else 0.0)
+                phase = (edge - M5_OFFSET_TRACK) % M5_PITCH
+                if min(abs(phase - wanted), M5_PITCH - abs(phase - wanted)) < 1e-4:
+                    break
+                x += SITE_WIDTH
+            else:
+                sys.exit(f"floorplan: no site puts {name}'s pins on the M5 track phase")
         placements.append({"name": name, "master": master, "x": round(x, 4), "y": round(y, 4),
                            "w": w, "h": h, "orientation": orientation})
         return x
@@ -207,16 +222,17 @@ def main():
     # reorder buffer in the south-east: four column pairs of two banks each, above the drain band
     rob_width = 8 * regfile[0] + 4 * rob_channel
     drain_band = snap(DRAIN_CELL_AREA / (rob_width * DRAIN_DENSITY), ROW_HEIGHT, up=True)
-    rob_west = snap(width - rob_width - 8 * SITE_WIDTH, SITE_WIDTH)
+    # room for the register files' shifts onto their M5 track phase, up to 0.432 um a column
+    rob_west = snap(width - rob_width - 8 * SITE_WIDTH - 8 * 0.432, SITE_WIDTH)
     rob_south = snap(SOUTH_BAND + drain_band, ROW_HEIGHT, up=True)
     rob_north = rob_south + 2 * regfile[1]
     x = rob_west
     for pair in range(4):
         for row in range(2):
             west = place(plan["rob"][4 * pair + row], x, rob_south + row * regfile[1], "MY")
-        east = west + regfile[0] + rob_channel
+        east_start = west + regfile[0] + rob_channel
         for row in range(2):
-            east = place(plan["rob"][4 * pair + 2 + row], east, rob_south + row * regfile[1], "R0")
+            east = place(plan["rob"][4 * pair + 2 + row], east_start, rob_south + row * regfile[1], "R0")
         x = east + regfile[0]
 
     # matcher 1: the 42 um tables above the reorder buffer, the key stores west of it
