@@ -28,6 +28,8 @@ module jtx_slice_tb;
   localparam int FLAG_DONE_OR_ERROR = 32;
   localparam int FLAG_EITHER = 64;
   localparam int FLAG_LOST = 128;
+  // a frame cut short: bits 14:12 of the action word give its valid words, 0 for all five
+  localparam int WORDS_SHIFT = 12;
 
   localparam int OPTION_GAPS = 1;
   localparam int OPTION_OUTPUT_READY = 2;
@@ -487,6 +489,7 @@ module jtx_slice_tb;
     int flags;
     int delay;
     int kind;
+    int words;
     logic [31:0] word;
     forever begin
       if (ring_line >= RING_DEPTH) begin
@@ -506,9 +509,15 @@ module jtx_slice_tb;
           if (word[31:30] == 2'd0 && word[29:28] == 2'd0 && word[23:20] == 4'd0 && word[15:0] == 16'd0
               && line[416])
             enable_sent = 1'b1;
-          for (int k = 0; k < 5; k++)
-            ring_drive(1'b1, line[479 - 32*k -: 32], kind, line[319 - 32*k -: 32],
-                       line[159 - 32*k -: 32], line[159 - 32*k -: 32], k, flags);
+          words = (flags >> WORDS_SHIFT) & 7;
+          if (words == 0) words = 5;
+          for (int k = 0; k < 5; k++) begin
+            if (k < words)
+              ring_drive(1'b1, line[479 - 32*k -: 32], kind, line[319 - 32*k -: 32],
+                         line[159 - 32*k -: 32], line[159 - 32*k -: 32], k, flags);
+            else
+              ring_idle(1);
+          end
         end
         ACTION_RING_RESET: begin
           ring_drive(1'b0, 32'h0, 0, 32'h0, 32'h0, 32'h0, 0, 0);

@@ -28,6 +28,7 @@ FIGURE_INPUT = 1 << 4
 FIGURE_DENSE = 2 << 4
 FIGURE_UNKNOWN = 3 << 4
 FIGURE_SKIPPED = 4 << 4
+WORDS_SHIFT = 12
 
 
 def field(name, number, kind, repeated=False, child=0):
@@ -503,6 +504,30 @@ def build_escapes(rng):
         result = add(text)
         assert result.dropped, text
         add(good)
+    # text after the root object, literals and numbers run on, a high surrogate without its low half
+    trailing = [
+        '{"id":1}"x', '{"id":1},', '{"id":1} :', '{"paid":truex}', '{"paid":true1,"id":1}',
+        '{"paid":nulll}', '{"paid":falsee}', '{"id":00}', '{"id":-01}', '{"qty":+1}', '{"qty":1+2}',
+        '{"name":"\\ud834\\u0041"}', '{"name":"\\ud834\\ud834"}',
+    ]
+    for text in trailing:
+        result = add(text)
+        assert result.dropped, text
+        add(good)
+    add('{"qty":1e+3,"qty":1E+3,"id":1}')
+    # numbers of 21 to 64 digits, some cut by a beat edge with more than 20 digits before it
+    for digits, column in ((40, 6), (40, 20), (33, 31), (64, 3), (25, 10)):
+        text = "7" * digits
+        add(place("{", '"id":%s,"qty":1}' % text, 5, column))
+        add(place("{", '"ports":[1,%s],"qty":1}' % text, 9, column))
+    # containers skipped by a field record down to the depth limit, and one level past it
+    add('{"nope":' + '[' * 31 + ']' * 31 + ',"id":1}')
+    add('{"nope":' + '{"a":' * 30 + '[]' + '}' * 30 + ',"id":1}')
+    add('{"ports":[1,' + '[' * 30 + ']' * 30 + '],"id":1}')
+    add('{"ports":[1,' + '{"a":' * 29 + '1' + '}' * 29 + '],"id":1}')
+    assert add('{"nope":' + '[' * 32 + ']' * 32 + ',"id":1}').dropped
+    assert add('{"ports":[1,' + '[' * 31 + ']' * 31 + '],"id":1}').dropped
+    add(good)
     add('{"tree":' + '{"next":' * 30 + '{}' + '}' * 31)
     # input length at the limit and one byte over
     body = '{"name":"' + "a" * (16384 - 11) + '"}'
@@ -511,6 +536,11 @@ def build_escapes(rng):
     add(good)
     longer = '{"notes":["' + '","'.join(["b" * 100] * 200) + '"]}'
     assert add(longer).dropped
+    # the limit passes in beats of spaces, which hold no token, with the object closed at the end
+    # or left open
+    assert add('{"id":1' + " " * 17000 + '}').dropped
+    assert add('{"id":1,' + " " * 17000).dropped
+    add(good)
     # image at the limit and one byte over: empty strings cost 3 input and 6 image bytes
     base = '{"notes":[' + ",".join(['""'] * 2730) + ']'
     assert image_size(schemas, base + '}') == 16380
@@ -628,6 +658,12 @@ def build_scope(rng):
                           (inner, '"value":1' + tail), (inner, '"kids":[]' + tail)):
         add(place(prefix, piece, 0, 0))
     add('{"%s":{"lat":7},"tree":{"%s":{"zip":1}}}' % (mapped, near))
+    # a parent that misses the map with its object a few beats behind it, so that the object can
+    # meet the parent's descriptor as it returns; after an odd and an even number of keys, so
+    # that either matcher looks the parent up
+    for gap in range(96, 320, 8):
+        for before in range(2):
+            add('{' + '"qty":1,' * before + '"origin":' + ' ' * gap + '{"city":"x"}}')
     for _ in range(40):
         add(random_object(case.random, schemas, 1, 5, (1, 6)))
     case.counters_readback()
@@ -642,11 +678,13 @@ def build_ring(rng):
     # each matcher loaded on its own node, then a broadcast and two private words
     case.load(nodes=(1, 2), root=1)
     spare = sorted(set(range(512)) - set(case.tables.keys))
-    broadcast_row, private_row, busy_row = spare[0], spare[1], spare[-1]
+    broadcast_row, private_row, busy_row, short_row = spare[0], spare[1], spare[-1], spare[2]
+    short_word = 0x0DDC0FFE_E0000000_00000000_00000001
     s.write(loader.NODE_BOTH, loader.TABLE_KEYS, broadcast_row, 0x0123456789ABCDEF_FEDCBA9876543210)
     s.write(1, loader.TABLE_KEYS, private_row, 0x11111111_22222222_33333333_44444444)
     s.write(2, loader.TABLE_KEYS, private_row, 0x55555555_66666666_77777777_88888888)
     s.write(loader.NODE_BOTH, loader.TABLE_DESCRIPTORS, broadcast_row, 0xFF00_0000_0000_0000)
+    s.write(1, loader.TABLE_KEYS, short_row, short_word)
     case.enable()
     s.end_segment()
     # root schema written while a message is in flight
@@ -697,6 +735,18 @@ def build_ring(rng):
                status=loader.STATUS_DONE | loader.STATUS_DROPPED)
     s.raw_read(1, loader.TABLE_KEYS, busy_row, delay=11, slot_delay=16, expected=first,
                status=loader.STATUS_DONE)
+    # a write cut before its fifth word is not posted and ends with the error status
+    s.raw([loader.header(loader.OP_WRITE, 1, loader.TABLE_KEYS, short_row)] + loader.split_words(second),
+          delay=20, flags=loader.CHECK | 4 << WORDS_SHIFT, nodes=(1,))
+    slot = s.raw([loader.header(loader.OP_SLOT, 1, loader.TABLE_KEYS, short_row), 0, 0, 0, 0],
+                 delay=loader.SLOT_DELAY - loader.FRAME_WORDS, nodes=(1,))
+    slot.expected = [loader.header(loader.OP_SLOT, 1, loader.TABLE_KEYS, short_row, loader.STATUS_ERROR),
+                     0, 0, 0, 0]
+    # a write glued to the frame ahead of it has no header, so it passes on and is ignored
+    s.raw([loader.header(loader.OP_IGNORED, 0, 0, 0), 1, 2, 3, 4], delay=20)
+    s.raw([loader.header(loader.OP_WRITE, 1, loader.TABLE_KEYS, short_row)] + loader.split_words(second),
+          delay=0, nodes=(1,))
+    s.read(1, loader.TABLE_KEYS, short_row, short_word)
     s.end_segment()
     add = lambda text, **kw: case.add(text, 1, **kw)
     for _ in range(3):
