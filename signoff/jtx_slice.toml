@@ -71,3 +71,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "jtx_assemble"
+text = ["depth + skip_depth >= 6'(MAX_DEPTH)", "!drop && !skipping && !string_open && depth_full"]
+reason = "the tokenizer's grammar check drops a message at its 33rd open level and passes none of its later items, so no open item reaches a full stack, skipped levels included"
+
+[[coverage.exclude]]
+module = "jtx_assemble"
+text = ["end else if (item.kind == ITEM_OBJ_CLOSE) begin"]
+reason = "the grammar check ends a message at a close of the wrong kind, so no object close reaches an array level"
+
+[[coverage.exclude]]
+module = "jtx_assemble"
+text = ["item.keyed && !skipping && (string_open || !in_object)", "record_detail = depth_zero ? BAD_BARE_VALUE : BAD_SYNTAX",
+        "end else if (!root_done) begin"]
+reason = "the grammar check marks the end item of a message that ends after a key or before its root object has opened, so such an end item takes the malformed arm ahead of these"
+
+[[coverage.exclude]]
+module = "jtx_join"
+text = ["unit == control_head[0][0]"]
+reason = "the dispatcher hands keys to the two matchers strictly in turn, and numbers to the two converters, so two neighbouring entries that wait for the same kind of result always name different units"
+
+[[coverage.exclude]]
+module = "jtx_ring_node"
+text = ["default: begin"]
+reason = "the state register is loaded with five codes only, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "jtx_token_scan"
+text = ["default: result = CODE_OTHER;"]
+reason = "word_code is called only after the rank has been found at or below the word's last letter, so no index past the word reaches the defaults"
