@@ -75,18 +75,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=basic +ring_ns=3",
-   "+test=escapes +ring_ns=3",
+   "+test=basic +ring_ns=2.5",
+   "+test=escapes +ring_ns=2.5",
    "+test=ring",
-   "+test=core_reset",
-   "+test=ring_reset",
-   "+test=backpressure +ring_ns=3",
-   "+test=workload +ring_ns=3",
-   "+test=dense",
-   "+test=unknown +ring_ns=3",
-   "+test=schema512 +ring_ns=3",
-   "+test=scope +ring_ns=3",
-   "+test=arrays +ring_ns=3"
+   "+test=core_reset +ring_ns=2.5",
+   "+test=ring_reset +ring_ns=2.5",
+   "+test=backpressure +ring_ns=2.5",
+   "+test=workload +ring_ns=2.5",
+   "+test=dense +ring_ns=2.5",
+   "+test=unknown +ring_ns=2.5",
+   "+test=schema512 +ring_ns=2.5",
+   "+test=scope +ring_ns=2.5",
+   "+test=arrays +ring_ns=2.5"
   ]
  },
  "spec": "doc/specification.rst",

@@ -548,7 +548,7 @@ module jtx_slice_tb;
         ACTION_WAIT_DRAIN: begin
           ring_idle(1);
           while (!(stream_done && drained())) ring_idle(1);
-          ring_idle(20);
+          ring_idle(4);
         end
         ACTION_SEGMENT_END: begin
           ring_idle(1);
@@ -681,7 +681,7 @@ module jtx_slice_tb;
     play_segment();
     while (!(stream_done && drained())) ring_idle(1);
     play_segment();
-    ring_idle(40);
+    ring_idle(8);
     repeat (100) @(posedge clk_core);
 
     if (received_beats == 0 && output_beats > 0) fail("no output arrived");
