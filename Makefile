@@ -198,15 +198,28 @@ $(ROUTE_ODB): $(STAMPS)/route
 
 route: $(ROUTE_ODB)
 
+# ECO on the routed database: the nets of the last violations are routed again, then a last repair
+ECO_DIR := $(BUILD)/eco
+ECO_ODB := $(RESULTS)/5_3_eco.odb
+
+$(STAMPS)/eco: FORCE | route
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/route flow/eco.tcl
+
+$(ECO_ODB): $(STAMPS)/eco
+	$(STAGE_RUN) $(ECO_DIR)/eco.log flow/eco.tcl STAGE_IN=$(ROUTE_ODB) STAGE_REPORTS=$(ECO_DIR) STAGE_OUT=$@
+	grep -E "^(eco:|worst slack|tns)" $(ECO_DIR)/eco.log
+
+eco: $(ECO_ODB)
+
 # fillers, final checks and the hand-off netlist, parasitics and constraints
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(RESULTS)/6_final.def
 
-$(STAMPS)/final: FORCE | route
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/route flow/finish.tcl
+$(STAMPS)/final: FORCE | eco
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/eco flow/finish.tcl
 
 $(FINAL_DEF): $(STAMPS)/final
-	$(STAGE_RUN) $(FINAL_DIR)/final.log flow/finish.tcl STAGE_IN=$(ROUTE_ODB) STAGE_REPORTS=$(FINAL_DIR) STAGE_RESULTS=$(RESULTS)
+	$(STAGE_RUN) $(FINAL_DIR)/final.log flow/finish.tcl STAGE_IN=$(ECO_ODB) STAGE_REPORTS=$(FINAL_DIR) STAGE_RESULTS=$(RESULTS)
 	grep -E "^(worst slack|tns|wiring faults)" $(FINAL_DIR)/final.log
 
 final: $(FINAL_DEF)
@@ -220,7 +233,7 @@ $(GDS): $(FINAL_DEF)
 
 gds: $(GDS)
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 
 FORCE:
 

@@ -31,45 +31,60 @@ puts "macro clock pins taken off the tree: [llength $macro_pins]"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -max_skew 25 -useful_skew 0 -apply_ndr half
 
-# each macro hangs on the leaf net of clk_core whose buffer is nearest to its clock pin
+# each macro gets a leaf buffer of its own, a copy of the nearest clk_core leaf that drives flops,
+# fed from that leaf's input net: the macro then sees the flops' latency, and no leaf carries the
+# flops and the macros' large clock pins together
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf_leaf_*" [$inst getName]]} {
     continue
   }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
+  set net [[$inst findITerm Y] getNet]
   set flop_sinks 0
   foreach sink [$net getITerms] {
-    if {[string match "DFF*" [[[$sink getInst] getMaster] getName]] || [string match "SDF*" [[[$sink getInst] getMaster] getName]]} {
+    set sink_master [[[$sink getInst] getMaster] getName]
+    if {[string match "DFF*" $sink_master] || [string match "SDF*" $sink_master]} {
       incr flop_sinks
     }
   }
   if {$flop_sinks > 0 && [string match "*_clk_core" [$net getName]]} {
-    lappend leaves [list $inst $net]
+    lappend leaves $inst
   }
 }
 puts "clk_core leaf buffers driving flops: [llength $leaves]"
 if {[llength $leaves] == 0} {
-  puts [lrange [lsort [lmap inst [$block getInsts] {expr {[string match "clk*" [$inst getName]] ? [$inst getName] : [continue]}}]] 0 40]
   error "no leaf buffer of clk_core found"
 }
-foreach pin $macro_pins {
-  lassign [$pin getAvgXY] found px py
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_leaf 0
+foreach macro [lsort -unique [lmap pin $macro_pins {$pin getInst}]] {
+  set pins [lmap pin $macro_pins {expr {[$pin getInst] eq $macro ? $pin : [continue]}}]
+  lassign [[lindex $pins 0] getAvgXY] found px py
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getLocation] lx ly
+    lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $px) + abs($ly - $py)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  $pin connect [lindex $best 1]
-  puts [format "macro %s on %s, %.1f um from its buffer" [[$pin getInst] getName] [[lindex $best 1] getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_${macro_leaf}_clk_core"]
+  set net [odb::dbNet_create $block "clknet_macro_${macro_leaf}_clk_core"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  puts [format "macro %s: %d clock pins on %s, fed like %s" [$macro getName] [llength $pins] [$buffer getName] [$best getName]]
+  incr macro_leaf
 }
+detailed_placement
 repair_clock_tree -max_skew 25
 
 # port budgets now count from the mean arrival at the port registers
@@ -85,7 +100,10 @@ report_worst_slack -min -digits 1
 # setup first, then hold at both corners with the macros' inputs in view
 repair_design
 repair_timing -setup -setup_margin 5 -max_passes 200
+# the kit's delay cells join the hold repair only: one of them does the work of several buffers
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 2
+set_dont_use [get_lib_cells $::env(STAGE_DONT_USE)]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -35,6 +35,11 @@ DRAIN_DENSITY = 0.6
 
 MAX_CHANNEL = 30.0
 
+# back-to-back macros keep two sites apart and stacked ones four M4 tracks: flush, their M4
+# shapes broke the spacing rule
+BACK_TO_BACK_GAP = 2 * SITE_WIDTH
+STACK_GAP = 4 * 0.048
+
 # power grid: M7 straps and M5 connectors, each net every GRID_PITCH; feed points on M7
 GRID_PITCH = 10.112
 M7_OFFSET = 2.5
@@ -214,8 +219,9 @@ def main():
     # matcher 0 along the north edge, west half: keys pair, then descriptors over the directory facing descriptor 1
     m0 = plan["matchers"][0]
     x = place(m0["keys"][0], 0.0, top - ram128[1], "MY") + ram128[0] + keys_channel
-    x = place(m0["keys"][1], x, top - ram128[1], "R0") + ram128[0]
-    place(m0["directory"][0], x, top - 2 * ram64[1], "MY")
+    x = place(m0["keys"][1], x, top - ram128[1], "R0") + ram128[0] + BACK_TO_BACK_GAP
+    # the directory's top pins need room from the table stacked on it
+    place(m0["directory"][0], x, top - 2 * ram64[1] - STACK_GAP, "MY")
     x = place(m0["descriptors"][0], x, top - ram64[1], "MY") + ram64[0] + tables_channel
     matcher0_east = place(m0["descriptors"][1], x, top - ram64[1], "R0") + ram64[0]
 
@@ -233,12 +239,12 @@ def main():
         east_start = west + regfile[0] + rob_channel
         for row in range(2):
             east = place(plan["rob"][4 * pair + 2 + row], east_start, rob_south + row * regfile[1], "R0")
-        x = east + regfile[0]
+        x = east + regfile[0] + BACK_TO_BACK_GAP
 
     # matcher 1: the 42 um tables above the reorder buffer, the key stores west of it
     m1 = plan["matchers"][1]
     x = place(m1["directory"][0], rob_west, top - ram64[1], "MY") + ram64[0] + top_channel
-    x = place(m1["descriptors"][0], x, top - ram64[1], "R0") + ram64[0]
+    x = place(m1["descriptors"][0], x, top - ram64[1], "R0") + ram64[0] + BACK_TO_BACK_GAP
     matcher1_tables_east = place(m1["descriptors"][1], x, top - ram64[1], "MY") + ram64[0] + top_channel
     keys_west = snap(rob_west - 2 * MACRO_HALO - (2 * ram128[0] + keys_channel), SITE_WIDTH)
     x = place(m1["keys"][0], keys_west, top - ram128[1], "MY") + ram128[0] + keys_channel
