@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/jtx_slice.v"
-def = "build/flow/place/jtx_slice.def"
+def = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
