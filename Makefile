@@ -221,6 +221,8 @@ $(STAMPS)/final: FORCE | eco
 $(FINAL_DEF): $(STAMPS)/final
 	$(STAGE_RUN) $(FINAL_DIR)/final.log flow/finish.tcl STAGE_IN=$(ECO_ODB) STAGE_REPORTS=$(FINAL_DIR) STAGE_RESULTS=$(RESULTS)
 	grep -E "^(worst slack|tns|wiring faults)" $(FINAL_DIR)/final.log
+	$(PYTHON) flow/final_figures.py --def $@ --tech $(KIT_TECH_LEF) --tracks $(KIT)/openRoad/make_tracks.tcl \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(FINAL_DIR)/figures.txt
 
 final: $(FINAL_DEF)
 

@@ -87,11 +87,11 @@ foreach macro [lsort -unique [lmap pin $macro_pins {$pin getInst}]] {
 detailed_placement
 repair_clock_tree -max_skew 25
 
-# port budgets now count from the mean arrival at the port registers
+# port budgets now count from the mean arrival at the port registers, read with the tree's wires
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

@@ -16,6 +16,11 @@ set_extraction_rules_file $::env(STAGE_PLATFORM)/rcx_patterns.rules
 detailed_route -output_drc $::env(STAGE_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(STAGE_OUT_ROUTED)
 
+extract_parasitics -for_timing -ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules
+# the port budgets again, from the clock arrivals on these wires
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+
 # repair on extracted wires, with routing and extraction again after each round
 repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args "-ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules"
 detailed_route -check_only -output_drc $::env(STAGE_REPORTS)/route_drc_repaired.rpt

@@ -26,6 +26,10 @@ check_antennas -report_file $::env(STAGE_REPORTS)/antenna.rpt
 # faults that routing left are counted above; the hand-off parasitics are written in spite of them
 extract_parasitics -allow_connection_faults -ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules
 write_spef $::env(STAGE_RESULTS)/6_final.spef
+
+# the port budgets again, from the clock arrivals on these wires
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

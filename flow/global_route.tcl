@@ -18,6 +18,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -congestion_report_file $::env(STAGE_REPORTS)/congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
+# the port budgets again, from the clock arrivals on these wires
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
