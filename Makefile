@@ -226,6 +226,22 @@ $(FINAL_DEF): $(STAMPS)/final
 
 final: $(FINAL_DEF)
 
+# the routed design held to its targets, misses allowed only where signoff/pending lists them
+CHECK_ROUTE = $(PYTHON) flow/check_route.py --final-log $(FINAL_DIR)/final.log --drc $(FINAL_DIR)/final_drc.rpt
+
+check-route: final
+	$(CHECK_ROUTE) --log $(ECO_DIR)/eco.log --pending signoff/pending
+
+# the check must reject negative setup slack that pending doesn't list
+check-route-selftest: final
+	mkdir -p $(FINAL_DIR)/selftest
+	sed 's/^worst slack max .*/worst slack max -12.5/' $(ECO_DIR)/eco.log > $(FINAL_DIR)/selftest/eco.log
+	grep -v '^routed_setup_wns' signoff/pending > $(FINAL_DIR)/selftest/pending
+	! $(CHECK_ROUTE) --log $(FINAL_DIR)/selftest/eco.log --pending $(FINAL_DIR)/selftest/pending \
+	  > $(FINAL_DIR)/selftest/check.log
+	grep -q "FAIL worst setup slack (ps): -12.5" $(FINAL_DIR)/selftest/check.log
+	@echo "route check selftest PASS: negative setup slack rejected"
+
 # GDS: the cells' and macros' layouts merged under the routed DEF
 GDS := $(RESULTS)/6_final.gds
 
@@ -235,7 +251,7 @@ $(GDS): $(FINAL_DEF)
 
 gds: $(GDS)
 
-.PHONY: cts grt route eco final gds
+.PHONY: cts grt route eco final gds check-route check-route-selftest
 
 FORCE:
 

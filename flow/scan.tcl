@@ -187,7 +187,7 @@ dict for {key iterms} $leaves {
   }
   set count [llength $iterms]
   set leaf [new_buffer "scan_en_leaf_${column}_$row" BUFx4_ASAP7_75t_R [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [odb::dbNet_create $block "scan_en_leaf_${column}_$row"]
+  set net [odb::dbNet_create $block "scan_en_leaf_${column}_${row}_out"]
   [$leaf findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
@@ -198,7 +198,7 @@ dict for {key leaf_buffers} $branches {
   lassign $key column row
   lassign [center [lindex $leaf_buffers 0]] x y
   set branch [new_buffer "scan_en_branch_${column}_$row" BUFx8_ASAP7_75t_R $x $y]
-  set net [odb::dbNet_create $block "scan_en_branch_${column}_$row"]
+  set net [odb::dbNet_create $block "scan_en_branch_${column}_${row}_out"]
   [$branch findITerm Y] connect $net
   [$branch findITerm A] connect $enable
   foreach leaf $leaf_buffers {
