@@ -225,6 +225,22 @@ signoff-bench: kit
 signoff-mutants: kit
 	signoff run signoff/jtx_slice.toml --only mutants --out build/signoff/mutants
 
+# equivalence with the RTL: the synthesized netlist, or the one that EQUIV_NETLIST names, such as
+# build/flow/netlists/3_6_place_repaired.v, which is written from the placed database
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_NAME = $(if $(filter $(NETLIST),$(EQUIV_NETLIST)),synth,$(basename $(notdir $(EQUIV_NETLIST))))
+EQUIV_DIR ?= $(BUILD)/equiv/$(EQUIV_NAME)
+
+.PHONY: equiv equiv-place equiv-selftest
+equiv: $(EQUIV_NETLIST) | synth
+
+equiv-place: place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/netlists/3_6_place_repaired.v
+
+$(RESULTS)/3_6_place_repaired.odb: $(PLACED_DEF)
+
+equiv-selftest: synth $(BUILD)/netlists/3_6_place_repaired.v
+
 # continuous integration: checks of the sources, the flow through placement and the early sign-off
 ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
-  place check-floorplan check-floorplan-selftest early
+  place equiv equiv-place equiv-selftest check-floorplan check-floorplan-selftest early
