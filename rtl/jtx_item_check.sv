@@ -26,7 +26,7 @@ module jtx_item_check
   input  logic [3:0]  lane_end_reason [ITEM_LANES],
   input  logic [1:0]  lane_end_separator [ITEM_LANES],
   input  logic [ITEM_LANES-1:0] lane_open_first,
-  input  logic [15:0] beat_message_length [2],
+  input  logic [19:0] beat_message_length [2],
   input  logic [7:0]  beat_text [2][52],
   input  logic        in_valid,
   output logic        in_ready,
@@ -69,7 +69,7 @@ module jtx_item_check
   logic [15:0] start_offset [ITEM_LANES];
   logic [15:0] stop_offset [ITEM_LANES];
   logic [5:0]  stop_step [ITEM_LANES];
-  logic [15:0] lane_message_length [ITEM_LANES];
+  logic [19:0] lane_message_length [ITEM_LANES];
   logic [7:0]  window [ITEM_LANES][20];
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
@@ -242,7 +242,7 @@ module jtx_item_check
   logic [ITEM_LANES-1:0] shape_open_first;
   logic [15:0] shape_start_offset [ITEM_LANES];
   logic [15:0] shape_stop_offset [ITEM_LANES];
-  logic [15:0] shape_message_length [ITEM_LANES];
+  logic [19:0] shape_message_length [ITEM_LANES];
   logic [ITEM_LANES-1:0] shape_over_digits;
   logic [7:0]  shape_window [ITEM_LANES][16];
   logic [3:0]  shape_digit_tail [ITEM_LANES][4];
@@ -494,8 +494,9 @@ module jtx_item_check
       if (shape_end[k]) begin
         settled[k].flags = {3'd0, lane_end_failure[k] != 4'd0};
         settled[k].start = '0;
-        settled[k].stop = shape_message_length[k];
-        settled[k].text = {124'd0, lane_end_failure[k]};
+        // the stop holds the length's low 16 bits and the text's second byte its top bits
+        settled[k].stop = shape_message_length[k][15:0];
+        settled[k].text = {116'd0, shape_message_length[k][19:16], 4'd0, lane_end_failure[k]};
       end else begin
         settled[k].start = shape_start_offset[k];
         settled[k].stop = shape_stop_offset[k];

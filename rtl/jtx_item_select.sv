@@ -30,7 +30,7 @@ module jtx_item_select
   input  logic [1:0]  end_separator,
   input  logic        open_first,
   input  logic [1:0]  open_separator,
-  input  logic [15:0] message_length,
+  input  logic [19:0] message_length,
   input  logic        in_last,
   input  logic        in_valid,
   output logic        in_ready,
@@ -58,7 +58,7 @@ module jtx_item_select
   output logic [3:0]  lane_end_reason [ITEM_LANES],
   output logic [1:0]  lane_end_separator [ITEM_LANES],
   output logic [ITEM_LANES-1:0] lane_open_first,
-  output logic [15:0] beat_message_length [2],
+  output logic [19:0] beat_message_length [2],
   output logic [7:0]  beat_text [2][52],
   output logic        out_valid,
   input  logic        out_ready
@@ -88,7 +88,7 @@ module jtx_item_select
     logic [1:0]        end_separator;
     logic              open_first;
     logic [1:0]        open_separator;
-    logic [15:0]       message_length;
+    logic [19:0]       message_length;
   } beat_t;
 
   // the part of a beat that the event stage holds; the rest depends on the message state
@@ -109,7 +109,7 @@ module jtx_item_select
     logic [1:0]        end_separator;
     logic              open_first;
     logic [1:0]        open_separator;
-    logic [15:0]       message_length;
+    logic [19:0]       message_length;
   } held_t;
 
   // event stage: ranks, first error and first events worked out from the scan's registers,

@@ -43,7 +43,8 @@ package jtx_pkg;
   // KEY: 0 name longer than 16 bytes, 1 name holds a NUL byte
   // STR: 0 first piece, 1 last piece
   // NUM: 0 negative, 1 fraction or exponent, 2 more than 20 digits
-  // END: 0 malformed, reason in the text's low byte
+  // END: 0 malformed, reason in the text's low byte. The stop holds the low 16 bits of the packet's
+  // length (held at 2^20 - 1) and the text's second byte its top four bits
   typedef struct packed {
     item_kind_t kind;
     logic [3:0] flags;

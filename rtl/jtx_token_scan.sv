@@ -64,7 +64,7 @@ module jtx_token_scan
   output logic [1:0]  end_separator,
   output logic        open_first,
   output logic [1:0]  open_separator,
-  output logic [15:0] message_length,
+  output logic [19:0] message_length,
   output logic        out_last,
   output logic        out_valid,
   input  logic        out_ready
@@ -105,8 +105,13 @@ module jtx_token_scan
   localparam logic [6:0] TEXT_ORIGIN = 7'd20;
 
   // state carried from the previous beat
-  // byte offset of the beat, a multiple of 32, so a position within the beat is joined on
-  logic [16:0] offset;
+  // byte offset of the beat and of the next one, multiples of 32, so a position within the beat
+  // is joined on and a full last beat takes the next offset. bit 20 is sticky and marks a
+  // saturated length, since the bits below it only matter in a message under 16 KB
+  logic [20:0] offset;
+  logic [20:0] offset_ahead;
+  // the low bits' carry into bit 16 is registered a beat ahead, so no carry runs the full width
+  logic        ahead_low_full;
   logic        scalar_before;
   logic [15:0] token_start;
   logic [5:0]  token_piece;
@@ -440,6 +445,8 @@ module jtx_token_scan
     if (rst) begin
       out_valid <= 1'b0;
       offset <= '0;
+      offset_ahead <= 21'd32;
+      ahead_low_full <= 1'b0;
       scalar_before <= 1'b0;
       piece_seen_before <= 1'b0;
       over_before <= 1'b0;
@@ -454,10 +461,16 @@ module jtx_token_scan
         open_last <= last;
         if (last) begin
           offset <= '0;
+          offset_ahead <= 21'd32;
+          ahead_low_full <= 1'b0;
           scalar_before <= 1'b0;
           token_end_bad <= 1'b0;
         end else begin
-          offset <= offset[16] ? offset : offset + 17'd32;
+          offset <= offset_ahead;
+          offset_ahead[15:5] <= offset_ahead[15:5] + 11'd1;
+          offset_ahead[19:16] <= offset_ahead[19:16] + {3'd0, ahead_low_full};
+          offset_ahead[20] <= offset_ahead[20] | (ahead_low_full & (offset_ahead[19:16] == 4'hf));
+          ahead_low_full <= offset_ahead[15:5] == 11'h7fe;
           scalar_before <= scalar[31];
           token_end_bad <= end_failure[31];
         end
@@ -510,9 +523,10 @@ module jtx_token_scan
   );
 
   // output register
-  logic [16:0] end_offset;
+  // the message length comes from the two offsets with no adder, and saturates at 2^20 - 1
+  logic [20:0] end_offset;
 
-  assign end_offset = offset + {11'd0, length};
+  assign end_offset = length[5] ? offset_ahead : {offset[20:5], length[4:0]};
 
   always_ff @(posedge load_clock) begin
     slot_event <= event_next;
@@ -535,11 +549,11 @@ module jtx_token_scan
     text_count <= count[32];
     base <= offset[15:0];
     carried_start <= token_start;
-    too_long <= (offset > 17'd16384) | ((offset == 17'd16384) & (~last | (length != 6'd0)));
+    too_long <= (offset > 21'd16384) | ((offset == 21'd16384) & (~last | (length != 6'd0)));
     open_string <= open_quote[31] | content[31];
     open_separator <= info_separator[31];
     end_separator <= separator_end;
-    message_length <= end_offset[16] ? 16'hffff : end_offset[15:0];
+    message_length <= end_offset[20] ? 20'hfffff : end_offset[19:0];
     out_last <= last;
   end
 

@@ -160,7 +160,7 @@ module jtx_tokenize
   logic [1:0]  end_separator;
   logic        open_first;
   logic [1:0]  open_separator;
-  logic [15:0] message_length;
+  logic [19:0] message_length;
   logic        scan_last;
   logic        scan_valid;
   logic        scan_ready;
@@ -254,7 +254,7 @@ module jtx_tokenize
   logic [3:0]  lane_end_reason [ITEM_LANES];
   logic [1:0]  lane_end_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_open_first;
-  logic [15:0] beat_message_length [2];
+  logic [19:0] beat_message_length [2];
   logic [7:0]  beat_text [2][52];
   logic        lanes_valid;
   logic        lanes_ready;
