@@ -1749,6 +1749,7 @@ module jtx_assemble
   logic [15:0] record_register_number;
   logic [15:0] record_register_start;
   logic [15:0] record_register_stop;
+  logic [3:0] record_register_length_high;
   logic writer_idle;
 
   always_ff @(posedge clk) begin
@@ -1791,12 +1792,15 @@ module jtx_assemble
     record_register_number <= message_number;
     record_register_start <= record_start;
     record_register_stop <= record_stop;
+    record_register_length_high <= item.kind == ITEM_END ? item.payload[11:8] : 4'd0;
   end
 
-  // the length is taken after the record register, off the step's path
+  // the length is taken after the record register, off the step's path. an end item's record
+  // starts at 0 and takes the top bits of the packet's length from its text
   assign record_valid = record_register_valid;
   assign record_data = {record_register_kind, record_register_detail, record_register_number,
-                        4'd0, record_register_start, 4'd0, 16'(record_register_stop - record_register_start)};
+                        4'd0, record_register_start, record_register_length_high,
+                        16'(record_register_stop - record_register_start)};
 
   jtx_rob_writer #(
     .PATCH_DEPTH (PATCH_DEPTH)
