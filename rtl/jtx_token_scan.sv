@@ -110,8 +110,9 @@ module jtx_token_scan
   // saturated length, since the bits below it only matter in a message under 16 KB
   logic [20:0] offset;
   logic [20:0] offset_ahead;
-  // the low bits' carry into bit 16 is registered a beat ahead, so no carry runs the full width
+  // carries out of bits 10:5 and 15:11 are registered a beat ahead, so no carry runs the width
   logic        ahead_low_full;
+  logic        ahead_middle_full;
   logic        scalar_before;
   logic [15:0] token_start;
   logic [5:0]  token_piece;
@@ -447,6 +448,7 @@ module jtx_token_scan
       offset <= '0;
       offset_ahead <= 21'd32;
       ahead_low_full <= 1'b0;
+      ahead_middle_full <= 1'b0;
       scalar_before <= 1'b0;
       piece_seen_before <= 1'b0;
       over_before <= 1'b0;
@@ -463,14 +465,17 @@ module jtx_token_scan
           offset <= '0;
           offset_ahead <= 21'd32;
           ahead_low_full <= 1'b0;
+          ahead_middle_full <= 1'b0;
           scalar_before <= 1'b0;
           token_end_bad <= 1'b0;
         end else begin
           offset <= offset_ahead;
-          offset_ahead[15:5] <= offset_ahead[15:5] + 11'd1;
-          offset_ahead[19:16] <= offset_ahead[19:16] + {3'd0, ahead_low_full};
-          offset_ahead[20] <= offset_ahead[20] | (ahead_low_full & (offset_ahead[19:16] == 4'hf));
-          ahead_low_full <= offset_ahead[15:5] == 11'h7fe;
+          offset_ahead[10:5] <= offset_ahead[10:5] + 6'd1;
+          offset_ahead[15:11] <= offset_ahead[15:11] + {4'd0, ahead_low_full};
+          offset_ahead[19:16] <= offset_ahead[19:16] + {3'd0, ahead_low_full & ahead_middle_full};
+          offset_ahead[20] <= offset_ahead[20] | (ahead_low_full & ahead_middle_full & (offset_ahead[19:16] == 4'hf));
+          ahead_low_full <= offset_ahead[10:5] == 6'h3e;
+          ahead_middle_full <= offset_ahead[15:11] == (ahead_low_full ? 5'h1e : 5'h1f);
           scalar_before <= scalar[31];
           token_end_bad <= end_failure[31];
         end
