@@ -4,7 +4,7 @@ module jtx_tokenize_tb;
   import jtx_pkg::*;
 
   localparam int ITEM_BITS = $bits(item_t);
-  localparam int MAX_BEATS = 40000;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_ITEMS = 80000;
 
   logic clk = 1'b0;

@@ -196,7 +196,9 @@ def expected(data):
         reason = BAD_TOO_LONG
         position = jtx_model.MAX_MESSAGE_BYTES
     items = [item for item in items_of(data) if item.at < position]
-    items.append(Item(END, 0, min(size, 0xFFFF), size, flags=1 if reason else 0, text=reason))
+    # the length saturates at 2^20 - 1; its top four bits go in the text's second byte
+    length = min(size, (1 << 20) - 1)
+    items.append(Item(END, 0, length, size, flags=1 if reason else 0, text=reason | (length >> 16) << 8))
     return items, reason != 0
 
 
@@ -362,6 +364,11 @@ def packets(seed, count, only_workload=False):
             k = rnd.randrange(len(base))
             base[k] = rnd.choice(b'{}[]:,"\\ x0.-')
             cases.append(bytes(base).decode("latin-1"))
+    # packets past 2^16 bytes, and past 2^20 where the length saturates. 65,500 bytes ends while
+    # the scan's carry into offset bit 16 is pending, and a malformed packet keeps its own reason
+    for size in [65500, 65536, 70011, (1 << 20) - 1, 1 << 20, (1 << 20) + 45]:
+        cases.append('{"name":"' + "c" * (size - 11) + '"}')
+    cases.append('{"a":x' + " " * 70000 + "}")
     # input over 16,384 bytes, and exactly at the limit
     fill = ",".join('"k%05d":%d' % (k, k) for k in range(1700))
     big = ("{" + fill + "}").encode()
