@@ -80,6 +80,11 @@ longer than 16 decoded bytes, or one holding a NUL byte, is never looked up. A n
 as up to 20 BCD digits with its sign, and is flagged when it has a fraction, an exponent or more
 digits. A string value is passed on in pieces of up to 16 decoded bytes.
 
+Item offsets are 16 bits wide, which covers every message that can be kept. The end item carries
+the packet's length, held at 2^20-1, with the low 16 bits as its stop and the top four bits in the
+second byte of its text, so that the assembler can give the length of a longer packet in its
+oversize or malformed record.
+
 Each key is looked up in its enclosing object's schema. The dispatcher keeps a stack of the
 schemas of open objects. For the top-level object this is the root schema, latched from the
 ROOT_SCHEMA register at the message's first item, which carries it in its text to the assembler,
