@@ -534,13 +534,19 @@ def build_escapes(rng):
     assert not add(body).dropped
     assert add(body[:-2] + 'a"}').dropped
     add(good)
-    longer = '{"notes":["' + '","'.join(["b" * 100] * 200) + '"]}'
-    assert add(longer).dropped
+
+    # the record's length runs on past 2^16 bytes and saturates only at 2^20-1
+    def oversize(text):
+        number = case.message & 0xFFFF
+        assert add(text).records == [0x51 << 56 | number << 40 | min(len(text), 2 ** 20 - 1)]
+        add(good)
+
+    # the image passes its limit first, but the record is for the input
+    oversize(notes_message(70011))
     # the limit passes in beats of spaces, which hold no token, with the object closed at the end
-    # or left open
-    assert add('{"id":1' + " " * 17000 + '}').dropped
-    assert add('{"id":1,' + " " * 17000).dropped
-    add(good)
+    # or left open, and with a last beat of 31 and of 32 bytes
+    oversize('{"id":1' + " " * (65535 - 8) + '}')
+    oversize('{"id":1,' + " " * (65536 - 8))
     # image at the limit and one byte over: empty strings cost 3 input and 6 image bytes
     base = '{"notes":[' + ",".join(['""'] * 2730) + ']'
     assert image_size(schemas, base + '}') == 16380
@@ -549,6 +555,12 @@ def build_escapes(rng):
     add(good)
     case.counters_readback()
     return case
+
+
+def notes_message(size):
+    # strings of 100 bytes, the last one stretched to make up the size
+    text = '{"notes":["' + '","'.join(["b" * 100] * ((size - 11) // 103)) + '"]}'
+    return text[:-3] + "b" * (size - len(text)) + '"]}'
 
 
 def image_size(schemas, text):
