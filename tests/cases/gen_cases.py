@@ -535,7 +535,7 @@ def build_escapes(rng):
     assert add(body[:-2] + 'a"}').dropped
     add(good)
 
-    # the record's length runs on past 2^16 bytes and saturates only at 2^20-1
+    # the record keeps the whole packet length past 2^16 bytes
     def oversize(text):
         number = case.message & 0xFFFF
         assert add(text).records == [0x51 << 56 | number << 40 | min(len(text), 2 ** 20 - 1)]
