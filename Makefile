@@ -333,16 +333,21 @@ EQUIV_NETLIST ?= $(NETLIST)
 EQUIV_NAME = $(if $(filter $(NETLIST),$(EQUIV_NETLIST)),synth,$(basename $(notdir $(EQUIV_NETLIST))))
 EQUIV_DIR ?= $(BUILD)/equiv/$(EQUIV_NAME)
 
-.PHONY: equiv equiv-place equiv-selftest
+.PHONY: equiv equiv-place equiv-route equiv-selftest
 equiv: $(EQUIV_NETLIST) | synth
 
 equiv-place: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/netlists/3_6_place_repaired.v
 
+equiv-route: final
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/netlists/6_final.v
+
 $(RESULTS)/3_6_place_repaired.odb: $(PLACED_DEF)
+$(RESULTS)/6_final.odb: $(FINAL_DEF)
 
 equiv-selftest: synth $(BUILD)/netlists/3_6_place_repaired.v
 
-# continuous integration: checks of the sources, the flow through placement and the early sign-off
+# continuous integration: checks of the sources, the flow through routing with its checks, the early
+# sign-off on the placed design and the equivalence of the routed netlist
 ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
-  place equiv equiv-place equiv-selftest check-floorplan check-floorplan-selftest early
+  place check-floorplan check-floorplan-selftest early final check-route check-route-selftest equiv equiv-route
