@@ -12,13 +12,6 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# reset pins
-# rst_core_n and rst_ring_n are asynchronous and enter two-flop synchronizers, which also
-# synchronize assertion. The bound keeps the pin-to-first-stage wire within one core period.
-set_max_delay 711 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# no hold relation exists between an asynchronous pin and the synchronizer clock
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
-
 # synchronizer first stages
 set sync_first [get_cells -quiet -hierarchical {*_sync.stage1* *_sync/stage1*}]
 

@@ -16,6 +16,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] jtx_slice_common.sdc]
 
+# reset pins
+# rst_core_n and rst_ring_n are asynchronous and enter two-flop synchronizers, which also
+# synchronize assertion. The bound keeps the pin-to-first-stage wire within one core period.
+set_max_delay 711 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# no hold relation exists between an asynchronous pin and the synchronizer clock
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set ring_outside [at_mean_arrival clk_ring]

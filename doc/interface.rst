@@ -584,6 +584,11 @@ Resets
 The two resets are independent, and each may be asserted at any time for at least 4 cycles of
 its own clock. Both are synchronized in their domain on assertion and on release.
 
+At power-up both resets are held low while both clocks run, for at least 4 cycles of each, and
+``rst_core_n`` rises no earlier than ``rst_ring_n``. Until the ring's synchronized reset reaches
+them, the ring nodes' request registers hold unknown values, and the core side of the crossing
+could take one of them for a request. After power-up the two resets are independent, as below.
+
 A core reset (``rst_core_n`` low) clears every message in flight, the registers and the counters.
 It holds ``m_axis_tvalid`` and ``esc_valid`` low and ``s_axis_tready`` low, and after release
 ``s_axis_tready`` stays low until the host sets CONTROL.enable again. The tables keep their
