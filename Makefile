@@ -154,7 +154,13 @@ early: $(PLACED_DEF)
 
 # stages after placement: each reads the last stage's database and saves its own
 STAGE_ENV = STAGE_SLOW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" STAGE_FAST_LIBS="$(FF_CELL_LIBS) $(MACRO_LIBS)" \
-  STAGE_SDC=$(FUNC_SDC) STAGE_PLATFORM=$(KIT) STAGE_DONT_USE="$(LAYOUT_DONT_USE) SDF* DFF*"
+  STAGE_SDC=$(FUNC_SDC) STAGE_PLATFORM=$(KIT) STAGE_DONT_USE="$(LAYOUT_DONT_USE) SDF* DFF*" \
+  STAGE_HOOKS=$(CURDIR)/tools/hooks STAGE_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) STAGE_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
+
+# Sign-off read a port path 2.7 ps below the routed repair's slack (run 07), so the repair on
+# extracted wires aims 10 ps above zero.
+ROUTED_SETUP_MARGIN := 10
+ROUTED_HOLD_MARGIN := 0
 STAGE_RUN = run() { log=$$1; script=$$2; shift 2; mkdir -p $$(dirname $$log); \
   env $(STAGE_ENV) "$$@" $(PNR_RUN) $$script > $$log 2>&1 || { tail -30 $$log; exit 1; }; }; run
 
@@ -163,7 +169,7 @@ CTS_DIR := $(BUILD)/cts
 CTS_ODB := $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: FORCE | place
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/place flow/cts.tcl $(FUNC_SDC)
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/place flow/cts.tcl $(FUNC_SDC) tools/hooks/clock_tree_balance.tcl
 
 $(CTS_ODB): $(STAMPS)/cts
 	$(STAGE_RUN) $(CTS_DIR)/cts.log flow/cts.tcl STAGE_IN=$(RESULTS)/3_6_place_repaired.odb STAGE_OUT=$@
@@ -189,7 +195,8 @@ ROUTE_DIR := $(BUILD)/route
 ROUTE_ODB := $(RESULTS)/5_route.odb
 
 $(STAMPS)/route: FORCE | grt
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/grt flow/detail_route.tcl
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/grt flow/detail_route.tcl tools/hooks/routed_repair.tcl \
+	  -- $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN)
 
 $(ROUTE_ODB): $(STAMPS)/route
 	$(STAGE_RUN) $(ROUTE_DIR)/route.log flow/detail_route.tcl STAGE_IN=$(GRT_ODB) STAGE_REPORTS=$(ROUTE_DIR) \
@@ -203,7 +210,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_ODB := $(RESULTS)/5_3_eco.odb
 
 $(STAMPS)/eco: FORCE | route
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/route flow/eco.tcl
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/route flow/eco.tcl tools/hooks/routed_repair.tcl \
+	  -- $(ROUTED_SETUP_MARGIN) $(ROUTED_HOLD_MARGIN)
 
 $(ECO_ODB): $(STAMPS)/eco
 	$(STAGE_RUN) $(ECO_DIR)/eco.log flow/eco.tcl STAGE_IN=$(ROUTE_ODB) STAGE_REPORTS=$(ECO_DIR) STAGE_OUT=$@
@@ -216,7 +224,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(RESULTS)/6_final.def
 
 $(STAMPS)/final: FORCE | eco
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/eco flow/finish.tcl
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/eco flow/finish.tcl tools/hooks/wiring_check.tcl
 
 $(FINAL_DEF): $(STAMPS)/final
 	$(STAGE_RUN) $(FINAL_DIR)/final.log flow/finish.tcl STAGE_IN=$(ECO_ODB) STAGE_REPORTS=$(FINAL_DIR) STAGE_RESULTS=$(RESULTS)

@@ -85,7 +85,7 @@ foreach macro [lsort -unique [lmap pin $macro_pins {$pin getInst}]] {
   incr macro_leaf
 }
 detailed_placement
-repair_clock_tree -max_skew 25
+source $::env(STAGE_HOOKS)/clock_tree_balance.tcl
 
 # port budgets now count from the mean arrival at the port registers, read with the tree's wires
 estimate_parasitics -placement

@@ -47,8 +47,7 @@ extract_parasitics -for_timing -ext_model_file $::env(STAGE_PLATFORM)/rcx_patter
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
-# last timing repair on extracted wires; hold is padded only where it fails
-repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args "-ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules"
+source $::env(STAGE_HOOKS)/routed_repair.tcl
 detailed_route -check_only -output_drc $::env(STAGE_REPORTS)/eco_after.rpt
 
 extract_parasitics -for_timing -ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules

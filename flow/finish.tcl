@@ -18,14 +18,18 @@ global_connect
 check_placement -verbose
 
 # wiring and rules on the final database
-set opens [check_wiring]
-puts "wiring faults: $opens"
+source $::env(STAGE_HOOKS)/wiring_check.tcl
+puts "wiring faults: $::wiring_faults"
 detailed_route -check_only -output_drc $::env(STAGE_REPORTS)/final_drc.rpt
 check_antennas -report_file $::env(STAGE_REPORTS)/antenna.rpt
 
 # faults that routing left are counted above; the hand-off parasitics are written in spite of them
 extract_parasitics -allow_connection_faults -ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules
 write_spef $::env(STAGE_RESULTS)/6_final.spef
+# the report reads the written parasitics at each corner; the extraction alone leaves the timer
+# without wires
+read_spef -corner slow $::env(STAGE_RESULTS)/6_final.spef
+read_spef -corner fast $::env(STAGE_RESULTS)/6_final.spef
 
 # the port budgets again, from the clock arrivals on these wires
 read_sdc $::env(STAGE_SDC)

@@ -135,7 +135,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
 set lengths [lmap flops $chains { llength $flops }]
 utl::info FLW 904 "scan chains stitched by location, lengths $lengths"
 
-# scan_en tree: a BUFx4 for each 12 um tile of scan-enable pins, a BUFx8 for each 4 by 4 tiles
+# scan_en tree
 # Buffers that placement's repair already put on scan_en are taken out first.
 proc enable_sinks {net} {
   set sinks {}
@@ -156,12 +156,12 @@ proc enable_sinks {net} {
 
 set enable [[$block findBTerm scan_en] getNet]
 $enable setDoNotTouch 0
-set enable_buffers {}
+set ::enable_buffers {}
 set sinks [enable_sinks $enable]
 foreach iterm $sinks {
   $iterm disconnect
 }
-foreach buffer $enable_buffers {
+foreach buffer $::enable_buffers {
   set net [[$buffer findITerm Y] getNet]
   odb::dbInst_destroy $buffer
   if {$net ne "NULL" && $net ne $enable} {
@@ -169,40 +169,69 @@ foreach buffer $enable_buffers {
   }
 }
 
-set tile [expr {int(12 * $dbu)}]
-set leaves [dict create]
-foreach iterm $sinks {
-  lassign [center [$iterm getInst]] x y
-  dict lappend leaves "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
-}
-set branches [dict create]
-dict for {key iterms} $leaves {
-  lassign $key column row
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [center [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
+# groups of at most $size by halving along the longer side, so that no buffer drives a crowded tile
+proc split_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
   }
-  set count [llength $iterms]
-  set leaf [new_buffer "scan_en_leaf_${column}_$row" BUFx4_ASAP7_75t_R [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [odb::dbNet_create $block "scan_en_leaf_${column}_${row}_out"]
-  [$leaf findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+  set points {}
+  foreach item $items {
+    lappend points [list $item {*}[center [item_inst $item]]]
   }
-  dict lappend branches "[expr {$column / 4}] [expr {$row / 4}]" $leaf
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]
 }
-dict for {key leaf_buffers} $branches {
-  lassign $key column row
-  lassign [center [lindex $leaf_buffers 0]] x y
-  set branch [new_buffer "scan_en_branch_${column}_$row" BUFx8_ASAP7_75t_R $x $y]
-  set net [odb::dbNet_create $block "scan_en_branch_${column}_${row}_out"]
-  [$branch findITerm Y] connect $net
-  [$branch findITerm A] connect $enable
-  foreach leaf $leaf_buffers {
-    [$leaf findITerm A] connect $net
+
+proc item_inst {item} {
+  if {[string match *ITerm* $item]} {
+    return [$item getInst]
   }
+  return $item
 }
-utl::info FLW 905 "scan_en tree: [dict size $branches] branch and [dict size $leaves] leaf buffers for [llength $sinks] pins, [llength $enable_buffers] earlier buffers removed"
+
+# one level of the tree: a buffer at the middle of each group, driving the group
+proc buffer_level {items size master level} {
+  set buffers {}
+  set index 0
+  foreach group [split_by_place $items $size] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign [center [item_inst $item]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    set buffer [new_buffer "scan_en_l${level}_$index" $master [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set net [odb::dbNet_create [ord::get_db_block] "scan_en_l${level}_${index}_out"]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      if {[string match *ITerm* $item]} {
+        $item connect $net
+      } else {
+        [$item findITerm A] connect $net
+      }
+    }
+    lappend buffers $buffer
+    incr index
+  }
+  return $buffers
+}
+
+# leaves of 24 scan-enable pins at most, then levels of 12 until the port drives 12 or fewer
+set level 0
+set buffers [buffer_level $sinks 24 BUFx4_ASAP7_75t_R $level]
+set leaf_count [llength $buffers]
+while {[llength $buffers] > 12} {
+  incr level
+  set buffers [buffer_level $buffers 12 BUFx8_ASAP7_75t_R $level]
+}
+foreach buffer $buffers {
+  [$buffer findITerm A] connect $enable
+}
+utl::info FLW 905 "scan_en tree: [expr {$level + 1}] levels, $leaf_count leaf buffers for [llength $sinks] pins, [llength $buffers] buffers on the port, [llength $::enable_buffers] earlier buffers removed"
