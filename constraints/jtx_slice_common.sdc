@@ -20,9 +20,13 @@ set sync_first [get_cells -quiet -hierarchical {*_sync.stage1* *_sync/stage1*}]
 # access registers (held_*) change only while the request is low and are copied on its
 # synchronized rising edge, so both paths need only a bound of one core period.
 set ring_held [get_cells -quiet -hierarchical {u_ring*.held_* u_ring*/held_*}]
-set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_ring] -to $sync_first
+# the bounds start at registers, so that a port timed on the same clock (the reset pins in
+# shift) keeps its own budget
+set ring_registers [all_registers -clock clk_ring]
+set core_registers [all_registers -clock clk_core]
+set_max_delay 711 -ignore_clock_latency -from $ring_registers -to $sync_first
 # launch and capture clocks are asynchronous, so the crossing has no hold relation
-set_false_path -hold -from [get_clocks clk_ring] -to $sync_first
+set_false_path -hold -from $ring_registers -to $sync_first
 set_max_delay 711 -ignore_clock_latency -from $ring_held -to [get_clocks clk_core]
 # held data is stable at the capture edge by the handshake, not by timing
 set_false_path -hold -from $ring_held -to [get_clocks clk_core]
@@ -31,9 +35,9 @@ set_false_path -hold -from $ring_held -to [get_clocks clk_core]
 # The core's acknowledge, abort and engaged flags return through a two-flop synchronizer.
 # The result registers (core_result_*) are stable while result_done is set in the ring.
 set core_held [get_cells -quiet -hierarchical {u_ring*.core_result_* u_ring*/core_result_*}]
-set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_first
+set_max_delay 711 -ignore_clock_latency -from $core_registers -to $sync_first
 # asynchronous clocks, as above
-set_false_path -hold -from [get_clocks clk_core] -to $sync_first
+set_false_path -hold -from $core_registers -to $sync_first
 set_max_delay 711 -ignore_clock_latency -from $core_held -to [get_clocks clk_ring]
 # result data is stable at the capture edge by the handshake, not by timing
 set_false_path -hold -from $core_held -to [get_clocks clk_ring]

@@ -1,6 +1,6 @@
 include = "signoff/jtx_slice.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/flow/synth/jtx_slice.v"
