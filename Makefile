@@ -37,7 +37,7 @@ SYNTH_STAMP := $(STAMPS)/synth
 NETLIST := $(SYNTH_DIR)/jtx_slice.v
 
 .PHONY: all kit check-stack check-stack-selftest synth floorplan place check-floorplan check-floorplan-selftest \
-  image picture early FORCE
+  image image-route picture early FORCE
 all: check-stack synth floorplan place check-floorplan
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -259,12 +259,19 @@ $(GDS): $(FINAL_DEF)
 
 gds: $(GDS)
 
+# layout picture of the routed design
+image-route: $(FINAL_DIR)/jtx_slice.png
+$(FINAL_DIR)/jtx_slice.png: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > $(FINAL_DIR)/image.log 2>&1
+	convert $@ -resize 75% -colors 48 PNG8:$(FINAL_DIR)/jtx_slice_small.png
+
 .PHONY: cts grt route eco final gds check-route check-route-selftest
 
 FORCE:
 
 # reference model and generated cases
-.PHONY: check-model cases lint unit bench bench-sim signoff-bench signoff-mutants ci
+.PHONY: check-model cases lint unit bench bench-sim signoff-bench signoff-mutants signoff-coverage ci
 check-model:
 	cd model && $(PYTHON) test_model.py
 
@@ -335,6 +342,9 @@ signoff-bench: kit
 signoff-mutants: kit
 	signoff run signoff/jtx_slice.toml --only mutants --out build/signoff/mutants
 
+signoff-coverage: kit
+	signoff run signoff/jtx_slice.toml --only coverage --out build/signoff/coverage
+
 # equivalence with the RTL: the synthesized netlist, or the one that EQUIV_NETLIST names, such as
 # build/flow/netlists/3_6_place_repaired.v, which is written from the placed database
 EQUIV_NETLIST ?= $(NETLIST)
@@ -357,5 +367,5 @@ equiv-selftest: synth $(BUILD)/netlists/3_6_place_repaired.v
 
 # continuous integration: checks of the sources, the flow through routing with its checks, the early
 # sign-off on the placed design and the equivalence of the routed netlist
-ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants \
+ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants signoff-coverage \
   place check-floorplan check-floorplan-selftest early final check-route check-route-selftest equiv equiv-route
