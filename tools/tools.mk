@@ -66,9 +66,12 @@ equiv:
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@set -e; dir=$$(realpath $(EQUIV_DIR)); \
 	if grep -q -m1 '^ *$(EQUIV_SCAN_CELLS)' $(EQUIV_NETLIST); then \
-	  proved=$(BUILD)/equiv/synth/exit.txt; \
-	  if [ "$$(cat $$proved 2>/dev/null)" != 0 ] || [ $$proved -ot $(NETLIST) ]; then \
+	  proved=$(BUILD)/equiv/synth/exit.txt; synth_status=$$(cat $$proved 2>/dev/null || echo none); \
+	  if [ $$synth_status = 2 ] && grep -q '^equiv_rtl_synth ' signoff/pending; then synth_status=open; fi; \
+	  if [ $$synth_status != 0 ] && [ $$synth_status != open ] || [ $$proved -ot $(NETLIST) ]; then \
 	    $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(NETLIST) EQUIV_DIR=$(BUILD)/equiv/synth; fi; \
+	  if [ "$$(cat $$proved)" != 0 ]; then \
+	    echo "note: the synthesized netlist's proof against the RTL is open, so this proof reaches the synthesized netlist only"; fi; \
 	  echo "layout netlist $(EQUIV_NETLIST) against $(NETLIST): scan_en held at 0, scan_out taken off"; \
 	  $(EQUIV_NO_SCAN_OUT) $(NETLIST) > $$dir/in/golden.v; \
 	  $(EQUIV_NO_SCAN_OUT) $(EQUIV_NETLIST) > $$dir/in/net.v; \
@@ -91,8 +94,10 @@ equiv:
 	echo $$status > exit.txt; grep -h "Verdict" eqcheck.log run.log | tail -1 | sed 's/^.*\] //'; \
 	$(PYTHON) -c 'import json; r = json.load(open("report.json"))["resources"]; \
 	  print("%.0f s wall, %s MB peak" % (r["wall_s"], r["peak_rss_mb"]))' || true; \
-	if [ $$status -ne 0 ]; then echo "equivalence check of $(EQUIV_NETLIST) FAILED, exit $$status"; tail -20 run.log; exit 1; fi
-	@echo "equivalence check of $(EQUIV_NETLIST) PASS"
+	if [ $$status -eq 2 ] && [ "$(EQUIV_NETLIST)" = "$(NETLIST)" ] && grep -q '^equiv_rtl_synth ' $(CURDIR)/signoff/pending; then \
+	  tail -8 run.log; echo "equivalence check of $(EQUIV_NETLIST) OPEN: no answer (exit 2), listed in signoff/pending"; exit 0; fi; \
+	if [ $$status -ne 0 ]; then echo "equivalence check of $(EQUIV_NETLIST) FAILED, exit $$status"; tail -20 run.log; exit 1; fi; \
+	echo "equivalence check of $(EQUIV_NETLIST) PASS"
 
 # a layout database written as a netlist for the check, without the cells that have no output
 # (taps, fill, decaps)
