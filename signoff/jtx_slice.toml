@@ -64,8 +64,13 @@ reason = "in test mode the reset synchronizers pass the pins straight through, s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring0.*", "u_ring1.*", "u_ring2.*"]
+from = ["u_ring*.request", "u_ring*.core_acknowledge", "u_ring*.core_abort", "u_ring*.core_engaged"]
 reason = "ring access request and core state flags, four-phase handshake through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring*.held_*", "u_ring*.core_result_*"]
+reason = "the held access is copied into the core on the synchronized request, and the held result is read into the ring once the synchronized acknowledge has set result_done; neither changes while the other side reads it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
