@@ -5,3 +5,6 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 04,b557366,placement,160729,171764,28382,-148.1,-18038,,,,timing rework of every unit
 04r,b557366,placement with setup repair,160729,173211,28494,-49.3,-6042,,,,setup repair stage added after detailed placement
 05,0fc4f1f,placement with setup repair,161128,174325,28663,-107.8,-20089,,,,dispatcher scope loop worst; placement noise 50-80 ps
+06,,detailed routing,,,,,,,,1844,first detailed routing; register-file pin edges off the M5 track phase
+07,04aa8fe,routed and ECO,167893,200382,31603,1.3,0,4.2,1499,0,first GDS (placed_cells: logic cells at the end); sign-off cut short (scan-enable slew and names; port and shift reset slack)
+08,dbfacb4,routed and ECO,167957,198418,31602,14.0,0,5.4,1163,0,clean rebuild to GDS; scan-enable tree by place; 10 ps routed setup margin
