@@ -365,7 +365,80 @@ $(RESULTS)/6_final.odb: $(FINAL_DEF)
 
 equiv-selftest: synth $(BUILD)/netlists/3_6_place_repaired.v
 
+# gate-level runs on the routed netlist, or on the one that GATE_NETLIST names
+# The kit gives its cell models in RVT alone, so the LVT and SLVT cells get copies renamed at run
+# time. The project's own SRAM models replace the kit's.
+GATE_NETLIST ?= $(BUILD)/netlists/6_final.v
+GATE_DIR := build/gate
+GATE_KIT_MODELS := $(sort $(wildcard $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(KIT_SOURCE)/verilog/stdcell/empty.v
+GATE_VT_MODELS := $(foreach vt,L SL,$(foreach model,$(GATE_KIT_MODELS),$(GATE_DIR)/cells/$(basename $(notdir $(model)))_$(vt).v))
+GATE_MODELS = $(GATE_KIT_MODELS) $(GATE_VT_MODELS) $(filter models/fake%,$(wildcard models/*.v))
+GATE_NETLIST_TOOL = $(PYTHON) tb/gate/netlist.py --models $(GATE_DIR)/models.f
+
+$(GATE_DIR)/models.f: $(GATE_KIT_MODELS) $(filter models/fake%,$(wildcard models/*.v))
+	mkdir -p $(GATE_DIR)/cells
+	@for model in $(GATE_KIT_MODELS); do for vt in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(GATE_DIR)/cells/$$(basename $$model .v)_$$vt.v; done; done
+	printf '%s\n' $(abspath $(GATE_MODELS)) > $@
+
+# sources of one run: $(call gate_files,FOLDER,TESTBENCH)
+gate_files = mkdir -p $(1) && { cat $(GATE_DIR)/models.f; printf '%s\n' $(abspath $(GATE_NETLIST) $(2)); } > $(1)/files.f
+
+# the simulator's verdict and the testbench's last line must agree
+gate_verdict = status=0; $(call GATE_SIM,$(1),$(2)) || status=$$?; \
+  grep -E "$(3) (PASS|FAIL)" $(1)/sim.log | sed 's/^.*$(3)/$(3)/'; \
+  if [ $$status -ne 0 ] || ! grep -q "$(3) PASS" $(1)/sim.log; then \
+    echo "$(4) of $(GATE_NETLIST) FAILED, exit $$status, log $(1)/sim.log"; exit 1; fi; \
+  echo "$(4) of $(GATE_NETLIST) PASS"
+
+# scan shift: every chain traced back from scan_out, then a pattern shifted through all 17 at once
+SCAN_SIM_DIR ?= $(GATE_DIR)/scan
+
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+scan-sim: $(GATE_NETLIST) $(GATE_DIR)/models.f
+	$(call gate_files,$(SCAN_SIM_DIR),tb/gate/scan_shift_tb.sv)
+	$(GATE_NETLIST_TOOL) --netlist $(GATE_NETLIST) chains --out $(SCAN_SIM_DIR)/scan_chains.svh > $(SCAN_SIM_DIR)/trace.log
+	sed -n '/^chain/!p' $(SCAN_SIM_DIR)/trace.log
+	@$(call gate_verdict,$(SCAN_SIM_DIR),scan_shift_tb,SCAN SHIFT,scan shift simulation)
+
+# the run must fail where the middle flop of chain 8 takes its scan input from chain 9
+SCAN_SELFTEST_DIR := $(GATE_DIR)/scan-selftest
+
+scan-sim-selftest: $(GATE_NETLIST) $(GATE_DIR)/models.f
+	mkdir -p $(SCAN_SELFTEST_DIR)
+	$(GATE_NETLIST_TOOL) --netlist $(GATE_NETLIST) break-chain --chain 8 --other 9 --out $(SCAN_SELFTEST_DIR)/broken.v
+	@if $(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(SCAN_SELFTEST_DIR)/broken.v \
+	  SCAN_SIM_DIR=$(SCAN_SELFTEST_DIR)/run > $(SCAN_SELFTEST_DIR)/run.log 2>&1; then \
+	  echo "scan shift selftest FAIL: the broken chain passed"; exit 1; fi; \
+	grep "SCAN SHIFT FAIL" $(SCAN_SELFTEST_DIR)/run/sim.log | sed 's/^.*SCAN/SCAN/'; \
+	grep -E "^chain 8: .* [1-9][0-9]* wrong" $(SCAN_SELFTEST_DIR)/run/sim.log; \
+	if grep -E "^chain ([0-79]|1[0-6]): .* ([1-9][0-9]* wrong|[1-9][0-9]* unknown)" $(SCAN_SELFTEST_DIR)/run/sim.log; then \
+	  echo "scan shift selftest FAIL: a chain other than 8 failed"; exit 1; fi
+	@echo "scan shift selftest PASS: the run fails on chain 8 fed from chain 9"
+
+# reset: both resets in the power-up order, then every control output known in every cycle
+RESET_SIM_DIR ?= $(GATE_DIR)/reset
+
+reset-sim: $(GATE_NETLIST) $(GATE_DIR)/models.f
+	$(call gate_files,$(RESET_SIM_DIR),tb/gate/reset_tb.sv)
+	@$(call gate_verdict,$(RESET_SIM_DIR),reset_tb,RESET SIM,reset simulation)
+
+# the run must fail where the register behind m_axis_tvalid takes its D input from its own output
+RESET_SELFTEST_DIR := $(GATE_DIR)/reset-selftest
+
+reset-sim-selftest: $(GATE_NETLIST) $(GATE_DIR)/models.f
+	mkdir -p $(RESET_SELFTEST_DIR)
+	$(GATE_NETLIST_TOOL) --netlist $(GATE_NETLIST) unreset --port m_axis_tvalid --out $(RESET_SELFTEST_DIR)/unreset.v
+	@if $(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(RESET_SELFTEST_DIR)/unreset.v \
+	  RESET_SIM_DIR=$(RESET_SELFTEST_DIR)/run > $(RESET_SELFTEST_DIR)/run.log 2>&1; then \
+	  echo "reset simulation selftest FAIL: the unreset output passed"; exit 1; fi; \
+	grep "RESET SIM FAIL" $(RESET_SELFTEST_DIR)/run/sim.log | sed 's/^.*RESET/RESET/'; \
+	grep "^m_axis_tvalid unknown" $(RESET_SELFTEST_DIR)/run/sim.log
+	@echo "reset simulation selftest PASS: the run fails on m_axis_tvalid without its reset"
+
 # continuous integration: checks of the sources, the flow through routing with its checks, the early
-# sign-off on the placed design and the equivalence of the routed netlist
+# sign-off on the placed design, and the equivalence, scan shift and reset runs of the routed netlist
 ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants signoff-coverage \
-  place check-floorplan check-floorplan-selftest early final check-route check-route-selftest equiv equiv-route
+  place check-floorplan check-floorplan-selftest early final check-route check-route-selftest equiv equiv-route \
+  scan-sim scan-sim-selftest reset-sim reset-sim-selftest
