@@ -408,7 +408,7 @@ SCAN_SELFTEST_DIR := $(GATE_DIR)/scan-selftest
 scan-sim-selftest: $(GATE_NETLIST) $(GATE_DIR)/models.f
 	mkdir -p $(SCAN_SELFTEST_DIR)
 	$(GATE_NETLIST_TOOL) --netlist $(GATE_NETLIST) break-chain --chain 8 --other 9 --out $(SCAN_SELFTEST_DIR)/broken.v
-	@if $(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(SCAN_SELFTEST_DIR)/broken.v \
+	@set -e; if $(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(SCAN_SELFTEST_DIR)/broken.v \
 	  SCAN_SIM_DIR=$(SCAN_SELFTEST_DIR)/run > $(SCAN_SELFTEST_DIR)/run.log 2>&1; then \
 	  echo "scan shift selftest FAIL: the broken chain passed"; exit 1; fi; \
 	grep "SCAN SHIFT FAIL" $(SCAN_SELFTEST_DIR)/run/sim.log | sed 's/^.*SCAN/SCAN/'; \
@@ -430,7 +430,7 @@ RESET_SELFTEST_DIR := $(GATE_DIR)/reset-selftest
 reset-sim-selftest: $(GATE_NETLIST) $(GATE_DIR)/models.f
 	mkdir -p $(RESET_SELFTEST_DIR)
 	$(GATE_NETLIST_TOOL) --netlist $(GATE_NETLIST) unreset --port m_axis_tvalid --out $(RESET_SELFTEST_DIR)/unreset.v
-	@if $(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(RESET_SELFTEST_DIR)/unreset.v \
+	@set -e; if $(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(RESET_SELFTEST_DIR)/unreset.v \
 	  RESET_SIM_DIR=$(RESET_SELFTEST_DIR)/run > $(RESET_SELFTEST_DIR)/run.log 2>&1; then \
 	  echo "reset simulation selftest FAIL: the unreset output passed"; exit 1; fi; \
 	grep "RESET SIM FAIL" $(RESET_SELFTEST_DIR)/run/sim.log | sed 's/^.*RESET/RESET/'; \
