@@ -140,6 +140,6 @@ equiv-selftest:
 
 # a gate-level testbench in the four-state simulator, from an unknown start and without the cells'
 # timing: $(call GATE_SIM,FOLDER,TOP) with the sources in FOLDER/files.f and FOLDER's includes
-GATE_SIM_THREADS ?= 2
+GATE_SIM_THREADS ?= 1
 GATE_SIM = (cd $(1) && poppy sim -f files.f +incdir+$(abspath $(1)) --top $(2) --seed 1 -nospecify \
   --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) > sim.log 2>&1)
