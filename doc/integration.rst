@@ -53,5 +53,5 @@ Scan
 
 The block has 17 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 hold the
 ``clk_core`` flops and chain 16 the ``clk_ring`` flops. Shift runs at 10 ns on both clocks with
-``scan_en`` and ``test_mode`` high. In ``test_mode`` the reset pins reach the flops' reset logic
-directly.
+``scan_en`` and ``test_mode`` high and both reset pins held high. In ``test_mode`` the reset pins
+reach the flops' reset logic directly, so the tester drives them low only outside shift.

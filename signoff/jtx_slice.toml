@@ -7,6 +7,10 @@ synth = "build/flow/synth/jtx_slice.v"
 def = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.gds"
 
+# the workload's activity with clk_ring at its own period; the bench runs it faster elsewhere
+[power]
+workload = "test=workload +ring_ns=5"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jtx_slice_func.sdc"]
