@@ -303,6 +303,8 @@ module jtx_assemble
   logic [QUEUE_BITS-1:0] queue_second;
   logic [QUEUE_DEPTH-1:0] head_select;
   logic [QUEUE_DEPTH-1:0] second_select;
+  logic [QUEUE_DEPTH-1:0] third_select;
+  logic [QUEUE_DEPTH-1:0] fourth_select;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS-1:0] tail_second;
   logic [QUEUE_BITS:0] queue_count;
@@ -462,8 +464,6 @@ module jtx_assemble
   control_t head_control;
   control_t second_control;
   control_t [3:0] control_ahead;
-  logic [QUEUE_DEPTH-1:0] third_select;
-  logic [QUEUE_DEPTH-1:0] fourth_select;
   logic [QUEUE_BITS:0] ready_count;
 
   assign third_select = {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};

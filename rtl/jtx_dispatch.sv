@@ -446,6 +446,9 @@ module jtx_dispatch
   // the lanes after this pass's end, so the map lookup starts from a register
   logic [1:0] first_pass_end;
   logic [1:0] next_pass_end;
+  logic [ITEM_LANES-1:0] lane_done;
+  logic group_done;
+  logic [3:0] window_link;
 
   always_comb begin
     first_pass_end = group_last_lane;
@@ -500,7 +503,6 @@ module jtx_dispatch
   logic [15:0] lane_scope_hash [ITEM_LANES];
   scope_t early_value [ITEM_LANES];
   logic [15:0] early_hash [ITEM_LANES];
-  logic [ITEM_LANES-1:0] lane_done;
   logic stopped;
 
   always_comb begin
@@ -775,7 +777,6 @@ module jtx_dispatch
   scope_t kept_value [ITEM_LANES];
   logic [15:0] kept_hash [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_is_link;
-  logic group_done;
 
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) begin
@@ -917,7 +918,6 @@ module jtx_dispatch
   logic [5:0] base_depth;
   scope_t plain_window [4];
   logic [15:0] plain_window_hash [4];
-  logic [3:0] window_link;
 
   assign base_depth = s_fresh ? 6'd0 : depth;
 
