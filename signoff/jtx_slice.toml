@@ -61,12 +61,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the pins straight through, so the tester controls reset"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring*.request", "u_ring*.core_acknowledge", "u_ring*.core_abort", "u_ring*.core_engaged"]
 reason = "ring access request and core state flags, four-phase handshake through two-flop synchronizers"
