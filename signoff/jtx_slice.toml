@@ -9,7 +9,7 @@ gds = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.gds"
 
 # the workload's activity with clk_ring at its own period; the bench runs it faster elsewhere
 [power]
-workload = "test=workload +ring_ns=5"
+workload = "+test=workload +ring_ns=5"
 
 [[mode]]
 name = "func"
