@@ -8,3 +8,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 06,,detailed routing,,,,,,,,1844,first detailed routing; register-file pin edges off the M5 track phase
 07,04aa8fe,routed and ECO,167893,200382,31603,1.3,0,4.2,1499,0,first GDS (placed_cells: logic cells at the end); sign-off cut short (scan-enable slew and names; port and shift reset slack)
 08,dbfacb4,routed and ECO,167957,198418,31602,14.0,0,5.4,1163,0,clean rebuild to GDS; scan-enable tree by place; 10 ps routed setup margin
+09,4967a59,routed and ECO; whole sign-off,167957,198418,31602,14.0,0,5.4,1163,0,clean rebuild (same netlist and DEF as run 08); sign-off FAIL on rtl only (setup +20.3 ps hold +4.8 ps; IR 2.82%)
