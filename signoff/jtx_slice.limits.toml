@@ -92,3 +92,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_input_bytes_per_cycle"
 min = 30.0
+
+# outline fixed at the RTL freeze: 334.8 x 210.06 um die at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 70330.0
