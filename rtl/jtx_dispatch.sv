@@ -140,8 +140,8 @@ module jtx_dispatch
   logic message_start;
   logic [1:0] lane_push [ITEM_LANES];
   logic [ITEM_LANES-1:0] lane_link;
-  logic [1:0] lane_top_kind [ITEM_LANES];
-  logic [1:0] lane_top_index [ITEM_LANES];
+  logic [ITEM_LANES-1:0][1:0] lane_top_kind;
+  logic [ITEM_LANES-1:0][1:0] lane_top_index;
   logic [3:0] lane_level_after [ITEM_LANES];
   logic [3:0] group_level;
   logic group_fresh;
@@ -279,8 +279,8 @@ module jtx_dispatch
   logic [ITEM_LANES-1:0] s_lane_slot;
   logic [1:0] s_push [ITEM_LANES];
   logic [ITEM_LANES-1:0] s_link;
-  logic [1:0] s_top_kind [ITEM_LANES];
-  logic [1:0] s_top_index [ITEM_LANES];
+  logic [ITEM_LANES-1:0][1:0] s_top_kind;
+  logic [ITEM_LANES-1:0][1:0] s_top_index;
   logic [3:0] s_level_after [ITEM_LANES];
   logic [ITEM_LANES-1:0] s_open;
   logic [ITEM_LANES-1:0] s_fresh_at;
