@@ -71,6 +71,13 @@ matcher and one converter for every 16 lanes. The workload needs 30 bytes a cycl
 built with 32. The classifier and tokenizer are written for 32 lanes only, so a 16-lane build would
 need a narrower front end as well as the change of the parameter.
 
+The planned size is about 170,000 synthesized cells and about 200,000 cells after routing, with
+scan, the clock trees and hold buffers. It replaces the requirements' estimate of 85,000 cells,
+which came before any unit was synthesized. At 32 lanes every large unit synthesized alone to about twice
+its first estimate in the trial synthesis (run 01: the tokenizer 63,001 cells, the assembler
+32,665, the drain 14,394, the dispatcher 11,483 and the join 11,100), and 32 lanes are needed
+because a 16-lane slice can't exceed 16 bytes a cycle. The size is neither padded nor cut.
+
 Items and lookups
 -----------------
 
