@@ -185,7 +185,8 @@ Second set of cases
      - serious
      - The reset synchronizer synchronizes assertion as well as release, so the reset is timed as
        an ordinary path. The minimum pulse is 4 cycles.
-     - ``core_reset``, timing of the reset net
+     - ``core_reset``, timing of the reset net, and the gate-level reset run on the routed
+       netlist (``make reset-sim``: every control output known in each cycle after release)
    * - SR4
      - A node must return read data through its output register while other nodes' frames pass
        every cycle, so a word is lost or the data lands inside another node's frame.
