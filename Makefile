@@ -103,7 +103,7 @@ PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/jtx_slice.def
 
 $(STAMPS)/place: FORCE | floorplan
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/floorplan flow/keepout.tcl flow/scan.tcl flow/place_repair.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/floorplan flow/keepout.tcl flow/scan.tcl flow/place_repair.tcl flow/port_padding.tcl \
 	  flow/place_report.tcl
 
 $(PLACED_DEF): $(STAMPS)/place

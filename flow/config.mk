@@ -28,6 +28,7 @@ export PDN_TCL = $(JTX_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(JTX_ROOT)/flow/keepout.tcl
 export POST_GLOBAL_PLACE_TCL = $(JTX_ROOT)/flow/scan.tcl
+export PRE_DETAIL_PLACE_TCL = $(JTX_ROOT)/flow/port_padding.tcl
 export SKIP_REPORT_METRICS = 1
 export DONT_BUFFER_PORTS = 1
 

@@ -84,6 +84,7 @@ foreach macro [lsort -unique [lmap pin $macro_pins {$pin getInst}]] {
   puts [format "macro %s: %d clock pins on %s, fed like %s" [$macro getName] [llength $pins] [$buffer getName] [$best getName]]
   incr macro_leaf
 }
+source [file join [file dirname [info script]] port_padding.tcl]
 detailed_placement
 source $::env(STAGE_HOOKS)/clock_tree_balance.tcl
 

@@ -14,33 +14,46 @@ set_dont_use [get_lib_cells $::env(STAGE_DONT_USE)]
 set_extraction_rules_file $::env(STAGE_PLATFORM)/rcx_patterns.rules
 set block [ord::get_db_block]
 
-# signal nets named in the router's last violations
-detailed_route -check_only -output_drc $::env(STAGE_REPORTS)/eco_before.rpt
-set nets {}
-set report [open $::env(STAGE_REPORTS)/eco_before.rpt]
-foreach line [split [read $report] "\n"] {
-  foreach word [regexp -all -inline {net:\S+} $line] {
-    set name [string map {\\ ""} [string range $word 4 end]]
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
+# the nets named in the router's violations lose their wires, the global routes are brought up to
+# date and the router fills the gaps
+proc eco_reroute {report_file seed} {
+  set block [ord::get_db_block]
+  set nets {}
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string map {\\ ""} [string range $word 4 end]]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
     }
   }
-}
-close $report
-set nets [lsort -unique $nets]
-puts "eco: [llength $nets] nets lose their wires and are routed again"
-
-# their wires go, the global routes are brought up to date and the router fills the gaps
-global_route -start_incremental
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  close $report
+  set nets [lsort -unique $nets]
+  puts "eco: [llength $nets] nets lose their wires and are routed again"
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(STAGE_REPORTS)/eco_route_$seed.rpt -or_seed $seed
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(STAGE_REPORTS)/eco_route.rpt -or_seed 7
+
+proc eco_markers {report_file} {
+  detailed_route -check_only -output_drc $report_file
+  set report [open $report_file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "eco: $count router violations"
+  return $count
+}
+
+if {[eco_markers $::env(STAGE_REPORTS)/eco_before.rpt] > 0} {
+  eco_reroute $::env(STAGE_REPORTS)/eco_before.rpt 7
+}
 
 extract_parasitics -for_timing -ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules
 # the port budgets again, from the clock arrivals on these wires
@@ -48,6 +61,14 @@ read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(STAGE_HOOKS)/routed_repair.tcl
+
+# the repair's new cells can leave a few more: up to two rounds
+foreach seed {11 13} {
+  if {[eco_markers $::env(STAGE_REPORTS)/eco_repaired_$seed.rpt] == 0} {
+    break
+  }
+  eco_reroute $::env(STAGE_REPORTS)/eco_repaired_$seed.rpt $seed
+}
 detailed_route -check_only -output_drc $::env(STAGE_REPORTS)/eco_after.rpt
 
 extract_parasitics -for_timing -ext_model_file $::env(STAGE_PLATFORM)/rcx_patterns.rules

@@ -30,6 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3 -max_passes 100
 repair_timing -hold -hold_margin 3
+source [file join [file dirname [info script]] port_padding.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -11,6 +11,7 @@ set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 
 # setup repair at placement: sizing, threshold swaps and buffering, then legal placement again
 repair_timing -setup -setup_margin 5 -max_passes 200
+source [file join [file dirname [info script]] port_padding.tcl]
 detailed_placement
 check_placement -verbose
 
