@@ -235,7 +235,8 @@ $(FINAL_DEF): $(STAMPS)/final
 final: $(FINAL_DEF)
 
 # the routed design held to its targets, misses allowed only where signoff/pending lists them
-CHECK_ROUTE = $(PYTHON) flow/check_route.py --final-log $(FINAL_DIR)/final.log --drc $(FINAL_DIR)/final_drc.rpt
+CHECK_ROUTE = $(PYTHON) flow/check_route.py --final-log $(FINAL_DIR)/final.log --drc $(FINAL_DIR)/final_drc.rpt \
+  --figures $(FINAL_DIR)/figures.txt
 
 check-route: final
 	$(CHECK_ROUTE) --log $(ECO_DIR)/eco.log --pending signoff/pending
@@ -248,7 +249,12 @@ check-route-selftest: final
 	! $(CHECK_ROUTE) --log $(FINAL_DIR)/selftest/eco.log --pending $(FINAL_DIR)/selftest/pending \
 	  > $(FINAL_DIR)/selftest/check.log
 	grep -q "FAIL worst setup slack (ps): -12.5" $(FINAL_DIR)/selftest/check.log
-	@echo "route check selftest PASS: negative setup slack rejected"
+	sed 's/^slvt_share_pct .*/slvt_share_pct 35.4/' $(FINAL_DIR)/figures.txt > $(FINAL_DIR)/selftest/figures.txt
+	! $(PYTHON) flow/check_route.py --final-log $(FINAL_DIR)/final.log --drc $(FINAL_DIR)/final_drc.rpt \
+	  --figures $(FINAL_DIR)/selftest/figures.txt --log $(ECO_DIR)/eco.log --pending signoff/pending \
+	  > $(FINAL_DIR)/selftest/slvt.log
+	grep -q "FAIL SLVT share of logic cells (%): 35.4" $(FINAL_DIR)/selftest/slvt.log
+	@echo "route check selftest PASS: negative setup slack and an SLVT share over 35% rejected"
 
 # GDS: the cells' and macros' layouts merged under the routed DEF
 GDS := $(RESULTS)/6_final.gds
