@@ -184,14 +184,17 @@ module jtx_dispatch
       end
       lane_top_kind[i] = TOP_WINDOW;
       lane_top_index[i] = closes - opens;
-      if (contained) begin
-        case (lane_push[container])
-          PUSH_ROOT: lane_top_kind[i] = TOP_ROOT;
-          PUSH_LINK: lane_top_kind[i] = TOP_LANE;
-          PUSH_COPY: lane_top_kind[i] = lane_top_kind[container];
-          default: lane_top_kind[i] = TOP_UNKNOWN;
-        endcase
-        lane_top_index[i] = lane_push[container] == PUSH_COPY ? lane_top_index[container] : 2'(container);
+      // the container is read at a fixed lane, so that no lane reads one that is still to be set
+      for (int j = 0; j < i; j++) begin
+        if (contained && container == j) begin
+          case (lane_push[j])
+            PUSH_ROOT: lane_top_kind[i] = TOP_ROOT;
+            PUSH_LINK: lane_top_kind[i] = TOP_LANE;
+            PUSH_COPY: lane_top_kind[i] = lane_top_kind[j];
+            default: lane_top_kind[i] = TOP_UNKNOWN;
+          endcase
+          lane_top_index[i] = lane_push[j] == PUSH_COPY ? lane_top_index[j] : 2'(j);
+        end
       end
       if (lane_close[i]) closes = closes + 2'd1;
       if (lane_open[i]) opens = opens + 2'd1;
