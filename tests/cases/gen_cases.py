@@ -682,11 +682,68 @@ def build_scope(rng):
     return case
 
 
+# the reserved and zero bits of each table word are left out of the patterns and the compare
+DESCRIPTOR_BITS = (1 << 64) - 1 - (0x7 << 40) - 0x7FF
+STASH_BITS = 0x807FFFFF
+SCOPE_BITS = 0x83FF00FF
+
+
+def reach_rows(rows, rr):
+    # the middle row is kept for the broadcast
+    return [0, rows - 1, rr.choice([row for row in range(1, rows - 1) if row != rows // 2])]
+
+
+def ring_reach(s, rr):
+    # every write is read back after the last of them, so two addresses that alias show up
+    expected = []
+
+    def put(node, table, address, data, mask=None):
+        s.write(node, table, address, data)
+        for target in loader.frame_nodes(node):
+            expected.append((target, table, address, data, mask))
+
+    def pattern(bits, mask=None):
+        return rr.getrandbits(bits) & (mask if mask is not None else (1 << bits) - 1)
+
+    bank_rows = [(bank << 8) + row for bank in (0, 1) for row in reach_rows(loader.BANK_ROWS, rr)]
+    for node in (1, 2):
+        for bucket in reach_rows(loader.DIRECTORY_ROWS, rr):
+            put(node, loader.TABLE_DIRECTORY, bucket, pattern(64))
+        for entry in reach_rows(loader.STASH_ENTRIES, rr):
+            put(node, loader.TABLE_STASH, entry, pattern(32, STASH_BITS), [STASH_BITS, 0, 0, 0])
+        for index in bank_rows:
+            put(node, loader.TABLE_KEYS, index, pattern(128))
+            put(node, loader.TABLE_DESCRIPTORS, index, pattern(64, DESCRIPTOR_BITS))
+    put(loader.NODE_BOTH, loader.TABLE_DIRECTORY, 128, pattern(64))
+    put(loader.NODE_BOTH, loader.TABLE_STASH, 16, pattern(32, STASH_BITS), [STASH_BITS, 0, 0, 0])
+    for index in (128, 384):
+        put(loader.NODE_BOTH, loader.TABLE_KEYS, index, pattern(128))
+        put(loader.NODE_BOTH, loader.TABLE_DESCRIPTORS, index, pattern(64, DESCRIPTOR_BITS))
+    for index in reach_rows(loader.SCOPE_ENTRIES, rr):
+        put(0, loader.TABLE_SCOPE, index, pattern(32, SCOPE_BITS), [SCOPE_BITS, 0, 0, 0])
+    for target, table, address, data, mask in expected:
+        s.read(target, table, address, data, data_mask=mask)
+
+    # registers: the writable ones both ways, STATUS with and without enable, and every counter
+    # at zero before the first packet
+    loader.write_register(s, loader.REGISTER_ROOT, 0xA5)
+    loader.read_register(s, loader.REGISTER_ROOT, 0xA5, mask=0xFF)
+    loader.write_register(s, loader.REGISTER_CONTROL, 1)
+    loader.read_register(s, loader.REGISTER_CONTROL, 1, mask=1)
+    loader.read_register(s, loader.REGISTER_STATUS, 0b101, mask=0b111)
+    loader.write_register(s, loader.REGISTER_CONTROL, 0)
+    loader.read_register(s, loader.REGISTER_CONTROL, 0, mask=1)
+    loader.read_register(s, loader.REGISTER_STATUS, 0b100, mask=0b111)
+    for number in range(loader.REGISTER_MESSAGES_IN, loader.REGISTER_BUFFER_STALLS + 1):
+        loader.read_register(s, number, 0)
+
+
 def build_ring(rng):
     schemas, pair = common_schemas(rng)
     case = Case("ring", schemas, 15)
     case.options = OPTION_GAPS
     s = case.script
+    ring_reach(s, random.Random("ring_reach"))
     # each matcher loaded on its own node, then a broadcast and two private words
     case.load(nodes=(1, 2), root=1)
     spare = sorted(set(range(512)) - set(case.tables.keys))
@@ -699,8 +756,11 @@ def build_ring(rng):
     s.write(1, loader.TABLE_KEYS, short_row, short_word)
     case.enable()
     s.end_segment()
-    # root schema written while a message is in flight
+    # root schema written while a message is in flight. The write waits 24 ring cycles past the
+    # pause, so the message's opening brace has read the old value at any ring clock; a write
+    # racing the brace may give either schema, and the expected output holds only the old one.
     s.action(loader.ACTION_WAIT_PAUSE)
+    s.idle(24)
     loader.write_register(s, loader.REGISTER_ROOT, 7)
     loader.read_register(s, loader.REGISTER_ROOT, 7, mask=0xFF)
     s.action(loader.ACTION_RESUME)
