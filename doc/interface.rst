@@ -492,6 +492,12 @@ key from that matcher, which frees the table port for the access.
      - stash
      - d0
 
+In the key store and the descriptors, address bit 8 selects the bank and bits 7 to 0 the row.
+A 64-bit table word travels with bits 31 to 0 in d0 and bits 63 to 32 in d1, and data words
+beyond a table's width are sent as zero in a write. Bits that a table leaves reserved, and data
+words beyond its width in a response slot, are not defined and must be masked by the host. A
+write to STATUS or to a counter ends with the error status.
+
 A response slot sent after a write reports done or error with zero data words. A read request
 addressed to node 3, a response slot addressed to node 3 and a frame with op 3 are passed on and
 ignored. A frame that ends before its fifth word completes with the error status. A node checks
