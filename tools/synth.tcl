@@ -13,7 +13,7 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+read_rtl -undefined fixed -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # inner stages guide the equivalence check and leave the netlist as it is
