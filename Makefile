@@ -293,7 +293,7 @@ lint:
 
 # top-level testbench: every run must end in BENCH PASS
 BENCH_DIR := build/bench
-BENCH_FILES := $(RTL) $(wildcard models/*.v) tb/jtx_slice_tb.sv
+BENCH_FILES := $(RTL) $(wildcard models/*.v) tb/jtx_slice_tb.sv tb/jtx_slice_profile.sv
 
 $(BENCH_DIR)/obj/Vjtx_slice_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)

@@ -1,0 +1,331 @@
+`timescale 1ns/1ps
+
+// bound into jtx_slice by the Makefile's bench build only. It reads internal nets, which a
+// netlist doesn't have, so the sign-off bench list leaves it out.
+module jtx_slice_profile
+  import jtx_pkg::*;
+(
+  input logic        clk,
+  input logic        rst,
+  input logic        s_valid,
+  input logic        s_ready,
+  input logic        enable,
+  input logic        input_hold,
+  input logic        beat_valid,
+  input logic        beat_ready,
+  input logic [3:0]  token_valid,
+  input item_t [3:0] token_items,
+  input logic        token_ready,
+  input logic        dispatch_busy,
+  input logic        dispatch_last_pass,
+  input logic        dispatch_wait,
+  input logic        join_room,
+  input logic [1:0]  number_room,
+  input logic [1:0]  credit_room,
+  input logic [1:0]  slot_held,
+  input logic [3:0]  credit [2],
+  input logic [2:0]  number_queue [2],
+  input logic [3:0]  converter_occupancy [2],
+  input logic [4:0]  join_items,
+  input logic [3:0]  join_text,
+  input logic [3:0]  join_results [2],
+  input logic [3:0]  join_numbers [2],
+  input logic [1:0]  join_valid,
+  input logic        join_lane_ready,
+  input logic        assemble_ready,
+  input logic [3:0]  assemble_queue,
+  input logic        assemble_have0,
+  input logic        assemble_have1,
+  input logic        assemble_take0,
+  input logic        assemble_take1,
+  input logic        assemble_stall,
+  input logic        record_space,
+  input logic        buffer_stall,
+  input logic [14:0] write_offset,
+  input logic [14:0] free_offset,
+  input logic        drain_valid,
+  input logic        drain_ready,
+  input logic        m_valid,
+  input logic [31:0] escape_full,
+  input logic [15:0] in_flight
+);
+
+  // occupancies
+  localparam int QUEUES = 16;
+  localparam string QUEUE_NAME [QUEUES] = '{
+    "join_items", "join_text", "join_results0", "join_results1", "join_numbers0", "join_numbers1",
+    "dispatch_numbers0", "dispatch_numbers1", "converter_credits0", "converter_credits1",
+    "matcher_keys0", "matcher_keys1", "assemble_queue", "rob_bytes", "escape_queue",
+    "messages_in_flight"};
+  localparam int QUEUE_DEPTH [QUEUES] = '{24, 12, 8, 8, 8, 8, 4, 4, 8, 8, 8, 8, 7, 16384, 32, 65535};
+
+  // stall causes at s_axis, first match wins
+  localparam int CAUSES = 12;
+  localparam string CAUSE_NAME [CAUSES] = '{
+    "disabled", "escape_queue", "rob_full", "assembler_queue_full", "join_waits_result",
+    "join_output", "number_queue", "matcher_credit", "ring_slot", "scope_wait", "dispatch_pass",
+    "tokenizer"};
+
+  // counters: the running ones are copied at each accepted beat, so a report covers the
+  // cycles from the first accepted beat to the last
+  typedef struct {
+    longint cycles;
+    longint beats;
+    longint bytes;
+    longint stalls;
+    longint occupancy_sum [QUEUES];
+    longint occupancy_full [QUEUES];
+    int occupancy_max [QUEUES];
+    longint cause [CAUSES];
+    longint handed [3];
+    longint taken [3];
+    longint tokens [5];
+    longint token_items;
+    longint token_keys;
+    longint single_ready;
+    longint pair_refused;
+    longint token_beats;
+    longint join_no_room;
+    longint assemble_not_ready;
+    longint assemble_stalled;
+    longint drain_beats;
+    longint drain_held;
+  } tally_t;
+
+  tally_t running;
+  tally_t window;
+  bit active = 1'b0;
+  bit started = 1'b0;
+  bit reported = 1'b0;
+  int quiet = 0;
+  int cause_before = CAUSES;
+  string test_name = "";
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    active = test_name == "workload" || $test$plusargs("profile");
+  end
+
+  function automatic int count_ones(input logic [31:0] value);
+    int total = 0;
+    for (int i = 0; i < 32; i++) total += int'(value[i]);
+    return total;
+  endfunction
+
+  function automatic void clear(inout tally_t tally);
+    tally.cycles = 0;
+    tally.beats = 0;
+    tally.bytes = 0;
+    tally.stalls = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      tally.occupancy_sum[q] = 0;
+      tally.occupancy_full[q] = 0;
+      tally.occupancy_max[q] = 0;
+    end
+    for (int c = 0; c < CAUSES; c++) tally.cause[c] = 0;
+    for (int n = 0; n < 3; n++) tally.handed[n] = 0;
+    for (int n = 0; n < 3; n++) tally.taken[n] = 0;
+    for (int n = 0; n < 5; n++) tally.tokens[n] = 0;
+    tally.token_items = 0;
+    tally.token_keys = 0;
+    tally.single_ready = 0;
+    tally.pair_refused = 0;
+    tally.token_beats = 0;
+    tally.join_no_room = 0;
+    tally.assemble_not_ready = 0;
+    tally.assemble_stalled = 0;
+    tally.drain_beats = 0;
+    tally.drain_held = 0;
+  endfunction
+
+  // the cause is taken from the cycle before the stall, since s_axis_tready is a flop
+  function automatic int stall_cause();
+    logic dispatch_refused;
+    dispatch_refused = token_valid[0] && !token_ready;
+    if (!enable) return 0;
+    if (input_hold || (!join_room && !record_space)) return 1;
+    if (dispatch_refused) begin
+      if (!join_room) begin
+        if (buffer_stall) return 2;
+        if (!assemble_ready) return 3;
+        if (join_items != 0 && join_valid == 2'b00) return 4;
+        return 5;
+      end
+      if (number_room != 2'b11) return 6;
+      if (credit_room != 2'b11) return 7;
+      if (slot_held != 2'b00) return 8;
+      if (dispatch_wait) return 9;
+      if (dispatch_busy && !dispatch_last_pass) return 10;
+    end
+    return 11;
+  endfunction
+
+  always @(posedge clk) begin
+    int level [QUEUES];
+    int handed;
+    if (rst) begin
+      cause_before = CAUSES;
+    end else if (active) begin
+      level[0] = int'(join_items);
+      level[1] = int'(join_text);
+      level[2] = int'(join_results[0]);
+      level[3] = int'(join_results[1]);
+      level[4] = int'(join_numbers[0]);
+      level[5] = int'(join_numbers[1]);
+      level[6] = int'(number_queue[0]);
+      level[7] = int'(number_queue[1]);
+      level[8] = int'(converter_occupancy[0]);
+      level[9] = int'(converter_occupancy[1]);
+      level[10] = 8 - int'(credit[0]);
+      level[11] = 8 - int'(credit[1]);
+      level[12] = int'(assemble_queue);
+      level[13] = int'(15'(write_offset - free_offset));
+      level[14] = count_ones(escape_full);
+      level[15] = int'(in_flight);
+
+      if (s_valid && s_ready && !started) begin
+        started = 1'b1;
+        clear(running);
+        clear(window);
+      end
+
+      if (started) begin
+        running.cycles++;
+        for (int q = 0; q < QUEUES; q++) begin
+          running.occupancy_sum[q] += level[q];
+          if (level[q] >= QUEUE_DEPTH[q]) running.occupancy_full[q]++;
+          if (level[q] > running.occupancy_max[q]) running.occupancy_max[q] = level[q];
+        end
+        if (s_valid && !s_ready) begin
+          running.stalls++;
+          running.cause[cause_before < CAUSES ? cause_before : CAUSES - 1]++;
+        end
+        handed = join_lane_ready ? int'(join_valid[0]) + int'(join_valid[1]) : 0;
+        running.handed[handed]++;
+        running.taken[int'(assemble_take0) + int'(assemble_take1)]++;
+        if (token_valid[0] && token_ready) begin
+          running.tokens[count_ones(32'(token_valid))]++;
+          running.token_items += count_ones(32'(token_valid));
+          for (int lane = 0; lane < 4; lane++)
+            if (token_valid[lane] && token_items[lane].kind == ITEM_KEY) running.token_keys++;
+        end
+        if (beat_valid && beat_ready) running.token_beats++;
+        if (assemble_have0 && !assemble_have1) running.single_ready++;
+        if (assemble_have1 && assemble_take0 && !assemble_take1) running.pair_refused++;
+        if (!join_room) running.join_no_room++;
+        if (!assemble_ready) running.assemble_not_ready++;
+        if (assemble_stall) running.assemble_stalled++;
+        if (drain_valid && drain_ready) running.drain_beats++;
+        if (drain_valid && !drain_ready) running.drain_held++;
+        if (s_valid && s_ready) begin
+          running.beats++;
+          window = running;
+          reported = 1'b0;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+      end
+
+      // report once the input has been quiet for a while and every message has left
+      if (started && !reported && quiet > 512 && in_flight == 0) begin
+        report();
+        reported = 1'b1;
+      end
+      cause_before = stall_cause();
+    end
+  end
+
+  function automatic real ratio(input longint part, input longint whole);
+    return whole == 0 ? 0.0 : real'(part) / real'(whole);
+  endfunction
+
+  task automatic report();
+    longint cycles;
+    cycles = window.cycles;
+    $display("PROFILE window_cycles %0d", cycles);
+    $display("PROFILE window_beats %0d", window.beats);
+    $display("PROFILE beats_per_cycle %0.3f", ratio(window.beats, cycles));
+    $display("PROFILE input_stall_cycles %0d", window.stalls);
+    for (int c = 0; c < CAUSES; c++)
+      $display("PROFILE stall_%s %0d", CAUSE_NAME[c], window.cause[c]);
+    for (int q = 0; q < QUEUES; q++) begin
+      $display("PROFILE %s_mean %0.2f", QUEUE_NAME[q], ratio(window.occupancy_sum[q], cycles));
+      $display("PROFILE %s_max %0d", QUEUE_NAME[q], window.occupancy_max[q]);
+      $display("PROFILE %s_full %0.3f", QUEUE_NAME[q], ratio(window.occupancy_full[q], cycles));
+    end
+    $display("PROFILE join_no_room %0.3f", ratio(window.join_no_room, cycles));
+    $display("PROFILE assembler_not_ready %0.3f", ratio(window.assemble_not_ready, cycles));
+    $display("PROFILE assembler_stalled %0.3f", ratio(window.assemble_stalled, cycles));
+    for (int n = 0; n < 3; n++)
+      $display("PROFILE join_to_assembler_%0d %0.3f", n, ratio(window.handed[n], cycles));
+    $display("PROFILE join_to_assembler_mean %0.3f",
+             ratio(window.handed[1] + 2 * window.handed[2], cycles));
+    for (int n = 0; n < 3; n++)
+      $display("PROFILE assembler_takes_%0d %0.3f", n, ratio(window.taken[n], cycles));
+    for (int n = 1; n < 5; n++)
+      $display("PROFILE tokenizer_groups_%0d %0d", n, window.tokens[n]);
+    $display("PROFILE tokenizer_items_per_beat %0.3f", ratio(window.token_items, window.token_beats));
+    $display("PROFILE tokenizer_keys_per_beat %0.3f", ratio(window.token_keys, window.token_beats));
+    $display("PROFILE assembler_one_ready %0.3f", ratio(window.single_ready, cycles));
+    $display("PROFILE assembler_pair_refused %0.3f", ratio(window.pair_refused, cycles));
+    $display("PROFILE tokenizer_items_per_cycle %0.3f", ratio(window.token_items, cycles));
+    $display("PROFILE drain_beats_per_cycle %0.3f", ratio(window.drain_beats, cycles));
+    $display("PROFILE drain_held %0.3f", ratio(window.drain_held, cycles));
+  endtask
+
+  // a drain beat waits only behind a full output register, which m_axis_tvalid shows
+  always @(posedge clk) begin
+    if (!rst && !drain_ready && !m_valid) begin
+      $display("ERROR profile: drain_ready low while m_axis_tvalid is low");
+      $error("drain_ready low while m_axis_tvalid is low");
+    end
+  end
+
+endmodule
+
+bind jtx_slice jtx_slice_profile u_profile (
+  .clk                 (clk_core),
+  .rst                 (rst_core),
+  .s_valid             (s_axis_tvalid),
+  .s_ready             (s_axis_tready),
+  .enable              (enable),
+  .input_hold          (input_hold),
+  .beat_valid          (input_valid),
+  .beat_ready          (input_ready),
+  .token_valid         (token_valid),
+  .token_items         (token_lanes),
+  .token_ready         (token_ready),
+  .dispatch_busy       (u_dispatch.s_valid),
+  .dispatch_last_pass  (u_dispatch.last_pass),
+  .dispatch_wait       (u_dispatch.wait_now),
+  .join_room           (join_room),
+  .number_room         (u_dispatch.queue_room),
+  .credit_room         (u_dispatch.credit_room),
+  .slot_held           (u_dispatch.slot_held),
+  .credit              (u_dispatch.credit),
+  .number_queue        (u_dispatch.queue_count),
+  .converter_occupancy ('{convert[0].u_convert.occupancy, convert[1].u_convert.occupancy}),
+  .join_items          (u_join.count),
+  .join_text           (u_join.text_count),
+  .join_results        ('{u_join.g_result[0].result_count, u_join.g_result[1].result_count}),
+  .join_numbers        ('{u_join.g_number[0].filled, u_join.g_number[1].filled}),
+  .join_valid          (joined_valid),
+  .join_lane_ready     (joined_ready),
+  .assemble_ready      (u_assemble.in_ready),
+  .assemble_queue      (u_assemble.queue_count),
+  .assemble_have0      (u_assemble.have0),
+  .assemble_have1      (u_assemble.have1),
+  .assemble_take0      (u_assemble.take0),
+  .assemble_take1      (u_assemble.take1),
+  .assemble_stall      (u_assemble.stall),
+  .record_space        (record_space),
+  .buffer_stall        (buffer_stall),
+  .write_offset        (u_assemble.write_offset),
+  .free_offset         (free_offset),
+  .drain_valid         (drain_valid),
+  .drain_ready         (drain_ready),
+  .m_valid             (m_axis_tvalid),
+  .escape_full         (u_escape.full),
+  .in_flight           (messages_in_flight)
+);
