@@ -158,6 +158,7 @@ module jtx_keymatch
 
   jtx_sram_256x64 u_directory (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(directory_enable),
     .write(directory_access_now && access_write),
     .address(directory_address),
@@ -270,6 +271,7 @@ module jtx_keymatch
 
   jtx_sram_256x128 u_keys0 (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(lookup_read[0] || keys_access_now[0]),
     .write(keys_access_now[0] && access_write),
     .address(keys_access_now[0] ? access_address[7:0] : candidate_row[0]),
@@ -279,6 +281,7 @@ module jtx_keymatch
 
   jtx_sram_256x128 u_keys1 (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(lookup_read[1] || keys_access_now[1]),
     .write(keys_access_now[1] && access_write),
     .address(keys_access_now[1] ? access_address[7:0] : candidate_row[1]),
@@ -288,6 +291,7 @@ module jtx_keymatch
 
   jtx_sram_256x64 u_descriptors0 (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(lookup_read[0] || descriptors_access_now[0]),
     .write(descriptors_access_now[0] && access_write),
     .address(descriptors_access_now[0] ? access_address[7:0] : candidate_row[0]),
@@ -297,6 +301,7 @@ module jtx_keymatch
 
   jtx_sram_256x64 u_descriptors1 (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(lookup_read[1] || descriptors_access_now[1]),
     .write(descriptors_access_now[1] && access_write),
     .address(descriptors_access_now[1] ? access_address[7:0] : candidate_row[1]),

@@ -1,5 +1,6 @@
 module jtx_rf_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
@@ -11,10 +12,16 @@ module jtx_rf_128x64 (
 
   logic [63:0] macro_data;
   logic        read_pending;
+  logic        write_clock;
+  logic        read_clock;
+
+  // each port is clocked only in cycles with an access: the clock pins draw most of the power
+  jtx_clock_gate u_gate_write (.clk(clk), .enable(write_enable), .test_enable(test_enable), .gated_clock(write_clock));
+  jtx_clock_gate u_gate_read (.clk(clk), .enable(read_enable), .test_enable(test_enable), .gated_clock(read_clock));
 
   fakeregfile_128x64 u_ram (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clock),
+    .rclk      (read_clock),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .waddr_in  (write_address),

@@ -1,5 +1,6 @@
 module jtx_rob (
   input  logic              clk,
+  input  logic              test_enable,
 
   input  logic [15:0]       write_enable,
   input  logic [16*7-1:0]   write_address,
@@ -14,6 +15,7 @@ module jtx_rob (
   for (genvar b = 0; b < 16; b++) begin : bank
     jtx_rf_128x64 u_ram (
       .clk           (clk),
+      .test_enable   (test_enable),
       .write_enable  (write_enable[b]),
       .write_address (write_address[7*b +: 7]),
       .write_data    (write_data[64*b +: 64]),

@@ -290,6 +290,7 @@ module jtx_slice
 
   jtx_rob u_rob (
     .clk           (clk_core),
+    .test_enable   (scan_en),
     .write_enable  (rob_write_enable),
     .write_address (rob_write_address),
     .write_data    (rob_write_data),

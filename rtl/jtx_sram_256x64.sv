@@ -1,5 +1,6 @@
 module jtx_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,9 +10,13 @@ module jtx_sram_256x64 (
 
   logic [63:0] macro_data;
   logic        read_pending;
+  logic        macro_clock;
+
+  // the macro is clocked only in cycles with an access: its clock pin draws most of its power
+  jtx_clock_gate u_gate (.clk(clk), .enable(enable), .test_enable(test_enable), .gated_clock(macro_clock));
 
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -95,6 +95,7 @@ module jtx_assemble_tb;
 
   jtx_rob u_rob (
     .clk           (clk),
+    .test_enable   (1'b0),
     .write_enable  (rob_write_enable),
     .write_address (rob_write_address),
     .write_data    (rob_write_data),

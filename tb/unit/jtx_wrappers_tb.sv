@@ -22,6 +22,7 @@ module jtx_wrappers_tb;
 
   jtx_sram_256x128 u_sram (
     .clk        (clk),
+    .test_enable(1'b0),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -31,6 +32,7 @@ module jtx_wrappers_tb;
 
   jtx_sram_256x64 u_sram_narrow (
     .clk        (clk),
+    .test_enable(1'b0),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -49,6 +51,7 @@ module jtx_wrappers_tb;
 
   jtx_rf_128x64 u_rf (
     .clk           (clk),
+    .test_enable   (1'b0),
     .write_enable  (rf_write_enable),
     .write_address (rf_write_address),
     .write_data    (rf_write_data),
