@@ -44,7 +44,7 @@ STACK_GAP = 4 * 0.048
 GRID_PITCH = 10.112
 M7_OFFSET = 2.5
 M5_OFFSET = 5.0
-FEED_PITCH = 30.336
+FEED_PITCH = 20.224
 M4_PITCH = 0.048
 M5_PITCH = 0.048
 M5_OFFSET_TRACK = 0.012
@@ -323,16 +323,16 @@ def main():
           abs(utilization - UTILIZATION) <= 0.005)
     check("aspect within 1% of the target", width / height, ASPECT, abs(width / height / ASPECT - 1) <= 0.01)
 
-    # feed points on the M7 straps: VSS straps at the offset, VDD half a pitch later
+    # feed points on every M7 strap, every FEED_PITCH along it: VSS straps at the offset, VDD half a
+    # pitch later
     feeds = {"VSS": [], "VDD": []}
     for net, shift in (("VSS", 0.0), ("VDD", GRID_PITCH / 2)):
         x = M7_OFFSET + shift
         while x < width:
-            if round((x - M7_OFFSET - shift) / GRID_PITCH) % round(FEED_PITCH / GRID_PITCH) == 0:
-                y = FEED_PITCH / 2
-                while y < height:
-                    feeds[net].append(["M7", round(MARGIN + x + 0.1, 3), round(MARGIN + y, 3)])
-                    y += FEED_PITCH
+            y = FEED_PITCH / 2
+            while y < height:
+                feeds[net].append(["M7", round(MARGIN + x + 0.1, 3), round(MARGIN + y, 3)])
+                y += FEED_PITCH
             x += GRID_PITCH
 
     die = [0.0, 0.0, round(width + 2 * MARGIN, 4), round(height + 2 * MARGIN, 4)]

@@ -210,6 +210,7 @@ proc buffer_level {items size master level} {
     set buffer [new_buffer "scan_en_l${level}_$index" $master [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     set net [odb::dbNet_create [ord::get_db_block] "scan_en_l${level}_${index}_out"]
     [$buffer findITerm Y] connect $net
+    lappend ::tree_parts $buffer $net
     foreach item $group {
       if {[string match *ITerm* $item]} {
         $item connect $net
@@ -224,6 +225,7 @@ proc buffer_level {items size master level} {
 }
 
 # leaves of 24 scan-enable pins at most, then levels of 12 until the port drives 12 or fewer
+set ::tree_parts {}
 set level 0
 set buffers [buffer_level $sinks 24 BUFx4_ASAP7_75t_R $level]
 set leaf_count [llength $buffers]
@@ -233,5 +235,11 @@ while {[llength $buffers] > 12} {
 }
 foreach buffer $buffers {
   [$buffer findITerm A] connect $enable
+}
+
+# scan_en is a constant in both modes, so timing repair sees neither the tree's slew nor a reason
+# to keep its buffers' sizes: the tree is left as built
+foreach part $::tree_parts {
+  $part setDoNotTouch 1
 }
 utl::info FLW 905 "scan_en tree: [expr {$level + 1}] levels, $leaf_count leaf buffers for [llength $sinks] pins, [llength $buffers] buffers on the port, [llength $::enable_buffers] earlier buffers removed"

@@ -1,4 +1,4 @@
-include = "signoff/jtx_slice.limits.toml"
+include = ["signoff/jtx_slice.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 6
 
