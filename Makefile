@@ -142,10 +142,11 @@ $(PLACE_DIR)/jtx_slice.png: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
 
-# placement picture, each cell coloured by its unit
+# placement picture: units, macros by table, port band, M6 and M7 straps and feed points
 picture: $(PLACE_DIR)/units.png
 $(PLACE_DIR)/units.png: $(PLACED_DEF) flow/draw_placement.py
-	$(PYTHON) flow/draw_placement.py --def $(PLACED_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --png $@
+	$(PYTHON) flow/draw_placement.py --def $(PLACED_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --plan $(FLOORPLAN_DIR)/plan.json --png $@
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_DEF)
@@ -229,20 +230,36 @@ $(STAMPS)/final: FORCE | eco
 $(FINAL_DEF): $(STAMPS)/final
 	$(STAGE_RUN) $(FINAL_DIR)/final.log flow/finish.tcl STAGE_IN=$(ECO_ODB) STAGE_REPORTS=$(FINAL_DIR) STAGE_RESULTS=$(RESULTS)
 	grep -E "^(worst slack|tns|wiring faults)" $(FINAL_DIR)/final.log
-	$(PYTHON) flow/final_figures.py --def $@ --tech $(KIT_TECH_LEF) --tracks $(KIT)/openRoad/make_tracks.tcl \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(FINAL_DIR)/figures.txt
 
 final: $(FINAL_DEF)
+
+# figures of the routed design: utilization at the floorplan and after routing, clock latencies on the
+# extracted wires at each corner, one session a corner, and the M6 and M7 track table
+FLOORPLAN_LOG := $(BUILD)/orfs/logs/asap7/jtx_slice/base/2_1_floorplan.log
+FIGURES_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+FIGURES_SPEF_FAST ?= $(RESULTS)/6_final.spef
+FIGURES_RUN = run() { corner=$$1; libs=$$2; spef=$$3; log=$(FINAL_DIR)/latency_$$corner.log; \
+  FIGURES_LIBS="$$libs" FIGURES_ODB=$(RESULTS)/6_final.odb FIGURES_SDC=$(FUNC_SDC) FIGURES_SPEF=$$spef \
+  FIGURES_CORNER=$$corner FIGURES_OUT=$(FINAL_DIR)/latency_$$corner.txt \
+  $(PNR_RUN) flow/clock_latency.tcl > $$log 2>&1 || { tail -5 $$log; echo "figures: $$corner latency failed"; exit 1; }; }; run
+
+figures: $(FINAL_DEF)
+	rm -f $(FINAL_DIR)/figures.txt $(FINAL_DIR)/latency_slow.txt $(FINAL_DIR)/latency_fast.txt
+	@$(FIGURES_RUN) slow "$(SS_CELL_LIBS) $(MACRO_LIBS)" $(FIGURES_SPEF_SLOW)
+	@$(FIGURES_RUN) fast "$(FF_CELL_LIBS) $(MACRO_LIBS)" $(FIGURES_SPEF_FAST)
+	$(PYTHON) flow/final_figures.py --def $(FINAL_DEF) --tech $(KIT_TECH_LEF) --tracks $(KIT)/openRoad/make_tracks.tcl \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --floorplan-log $(FLOORPLAN_LOG) \
+	  --latency $(FINAL_DIR)/latency_slow.txt $(FINAL_DIR)/latency_fast.txt --out $(FINAL_DIR)/figures.txt
 
 # the routed design held to its targets, misses allowed only where signoff/pending lists them
 CHECK_ROUTE = $(PYTHON) flow/check_route.py --final-log $(FINAL_DIR)/final.log --drc $(FINAL_DIR)/final_drc.rpt \
   --figures $(FINAL_DIR)/figures.txt
 
-check-route: final
+check-route: figures
 	$(CHECK_ROUTE) --log $(ECO_DIR)/eco.log --pending signoff/pending
 
 # the check must reject negative setup slack that pending doesn't list
-check-route-selftest: final
+check-route-selftest: figures
 	mkdir -p $(FINAL_DIR)/selftest
 	sed 's/^worst slack max .*/worst slack max -12.5/' $(ECO_DIR)/eco.log > $(FINAL_DIR)/selftest/eco.log
 	grep -v '^routed_setup_wns' signoff/pending > $(FINAL_DIR)/selftest/pending
@@ -272,7 +289,112 @@ $(FINAL_DIR)/jtx_slice.png: $(FINAL_DEF)
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > $(FINAL_DIR)/image.log 2>&1
 	convert $@ -resize 75% -colors 48 PNG8:$(FINAL_DIR)/jtx_slice_small.png
 
-.PHONY: cts grt route eco final gds check-route check-route-selftest
+# the same picture of the routed design, without its signal wires
+floorplan-picture: $(FINAL_DIR)/floorplan.png
+$(FINAL_DIR)/floorplan.png: $(FINAL_DEF) flow/draw_placement.py
+	$(PYTHON) flow/draw_placement.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --plan $(FLOORPLAN_DIR)/plan.json --png $@
+	ls -l $@
+
+.PHONY: cts grt route eco final figures gds floorplan-picture check-route check-route-selftest
+
+# hand-off views from the final database of this build, or of the flow folder that VIEWS_FLOW names
+# (such as an earlier run's build/flow): abstract, timing model at each corner, netlist, parasitics,
+# constraints of each mode and the GDS
+VIEWS_FLOW ?= $(BUILD)
+VIEWS_RESULTS = $(VIEWS_FLOW)/orfs/results/asap7/jtx_slice/base
+VIEWS_PLAN = $(VIEWS_FLOW)/floorplan/plan.json
+VIEWS_DIR := build/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_THREADS := 4
+TT_CELL_LIBS := $(call cell_libs,TT)
+VIEWS_FILES := $(VIEWS_DIR)/jtx_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/jtx_slice_$(corner).lib) \
+  $(VIEWS_DIR)/jtx_slice.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/jtx_slice_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/jtx_slice_$(mode).sdc) $(VIEWS_DIR)/jtx_slice.gds
+VIEWS_RUN = run() { log=$$1; script=$$2; shift 2; mkdir -p $$(dirname $$log); \
+  env VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+  "$$@" $(PNR_RUN) $$script > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; run
+
+# the layout tool runs on as many threads as the scripts set, and the flow's stages keep their own
+$(VIEWS_FILES) $(VIEWS_DIR)/model/jtx_slice_func.sdc: private PNR_THREADS = $(VIEWS_THREADS)
+
+$(RESULTS)/6_final.spef $(RESULTS)/6_final.v: $(FINAL_DEF)
+$(FLOORPLAN_DIR)/plan.json: $(RESULTS)/2_floorplan.odb
+
+views: $(VIEWS_FILES)
+	@ls -lL $(VIEWS_FILES)
+
+# abstract: outline, pins, supply pins on the fed M7 straps, obstructions on M1 to M7
+$(VIEWS_DIR)/jtx_slice.lef: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_PLAN) flow/abstract.tcl flow/views.py
+	$(VIEWS_RUN) $(VIEWS_DIR)/abstract/abstract.log flow/abstract.tcl VIEWS_OUT=$(VIEWS_DIR)/abstract/jtx_slice.lef
+	$(PYTHON) flow/views.py lef --abstract $(VIEWS_DIR)/abstract/jtx_slice.lef --plan $(VIEWS_PLAN) --out $@
+
+# The models are written from the functional constraints without set_driving_cell, which would
+# count the clock driver into every arc, and each corner in a session of its own, since with
+# several corners loaded every model gets the slow clock-to-output.
+$(VIEWS_DIR)/model/jtx_slice_func.sdc: $(SDC_FILES)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/jtx_slice_common.sdc > $(@D)/jtx_slice_common.sdc
+	cp $(FUNC_SDC) $@
+	! grep -q set_driving_cell $(@D)/jtx_slice_common.sdc $@
+
+$(VIEWS_DIR)/jtx_slice_%.lib: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef $(VIEWS_PLAN) \
+  $(VIEWS_DIR)/model/jtx_slice_func.sdc flow/timing_model.tcl flow/views.py | kit
+	$(VIEWS_RUN) $(VIEWS_DIR)/model/$*.log flow/timing_model.tcl VIEWS_CORNER=$* VIEWS_LIBS="$($*_CELL_LIBS) $(MACRO_LIBS)" \
+	  VIEWS_SDC=$(VIEWS_DIR)/model/jtx_slice_func.sdc VIEWS_OUT=$(VIEWS_DIR)/model/jtx_slice_$*.lib
+	grep "^worst slack" $(VIEWS_DIR)/model/$*.log
+	$(PYTHON) flow/views.py liberty --model $(VIEWS_DIR)/model/jtx_slice_$*.lib --log $(VIEWS_DIR)/model/$*.log \
+	  --plan $(VIEWS_PLAN) --out $@
+
+# constraints of each mode as read on the routed tree at SS, with the port delays' reference pins
+$(VIEWS_DIR)/jtx_slice_%.sdc: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.spef $(SDC_FILES) flow/mode_sdc.tcl | kit
+	$(VIEWS_RUN) $(VIEWS_DIR)/sdc/$*.log flow/mode_sdc.tcl VIEWS_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" \
+	  VIEWS_SDC=constraints/jtx_slice_$*.sdc VIEWS_OUT=$@
+	grep "^worst slack" $(VIEWS_DIR)/sdc/$*.log
+
+# netlist with scan, parasitics and GDS as the flow wrote them; the kit has one set of extraction
+# rules, so every corner gets the same parasitics
+$(VIEWS_DIR)/jtx_slice.v: $(VIEWS_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/jtx_slice_%.spef: $(VIEWS_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+
+$(VIEWS_DIR)/jtx_slice.gds: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+
+# committed views held to the pin order, the pin sides and the port budgets, or those of CHECKED_VIEWS
+CHECKED_VIEWS ?= views
+CHECK_VIEWS = $(PYTHON) flow/check_views.py --pins-south flow/pins_south.txt --sdc $(FUNC_SDC) --pending signoff/pending
+
+check-views:
+	$(CHECK_VIEWS) --lef $(CHECKED_VIEWS)/jtx_slice.lef \
+	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(CHECKED_VIEWS)/jtx_slice_$(corner).lib)
+
+# the check must reject two south pins swapped, and an input whose setup is 400 ps longer
+VIEWS_SELFTEST_DIR := $(VIEWS_DIR)/selftest
+
+check-views-selftest:
+	rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)
+	sed -e 's/\bs_axis_tdata\[40\]/SWAPPED/g; s/\bs_axis_tdata\[41\]/s_axis_tdata[40]/g; s/SWAPPED/s_axis_tdata[41]/g' \
+	  views/jtx_slice.lef > $(VIEWS_SELFTEST_DIR)/swapped.lef
+	test $$(diff views/jtx_slice.lef $(VIEWS_SELFTEST_DIR)/swapped.lef | grep -c '^>') -eq 4
+	! $(CHECK_VIEWS) --lef $(VIEWS_SELFTEST_DIR)/swapped.lef --liberty views/jtx_slice_SS.lib \
+	  > $(VIEWS_SELFTEST_DIR)/swapped.log
+	grep "FAIL south edge carries the committed order" $(VIEWS_SELFTEST_DIR)/swapped.log
+	perl -pe '$$pin = 1 if /pin\("s_axis_tdata\[100\]"\)/; $$arc = 1 if $$pin && /setup_rising/; $$arc = $$pin = 0 if $$arc && /^      \}/; s/(-?\d+(?:\.\d+)?)(?=[,"])/$$1 + 400/ge if $$arc && /^ *(values\(|")/' \
+	  views/jtx_slice_SS.lib > $(VIEWS_SELFTEST_DIR)/longer.lib
+	test $$(diff views/jtx_slice_SS.lib $(VIEWS_SELFTEST_DIR)/longer.lib | grep -c '^>') -eq 16
+	! $(CHECK_VIEWS) --lef views/jtx_slice.lef --liberty $(VIEWS_SELFTEST_DIR)/longer.lib \
+	  > $(VIEWS_SELFTEST_DIR)/longer.log
+	grep "FAIL .*s_axis_tdata\[100\]" $(VIEWS_SELFTEST_DIR)/longer.log
+	@echo "view check selftest PASS: swapped pins and a longer setup rejected"
+
+.PHONY: views check-views check-views-selftest
 
 FORCE:
 
@@ -443,8 +565,38 @@ reset-sim-selftest: $(GATE_NETLIST) $(GATE_DIR)/models.f
 	grep "^m_axis_tvalid unknown" $(RESET_SELFTEST_DIR)/run/sim.log
 	@echo "reset simulation selftest PASS: the run fails on m_axis_tvalid without its reset"
 
-# continuous integration: checks of the sources, the flow through routing with its checks, the early
-# sign-off on the placed design, and the equivalence, scan shift and reset runs of the routed netlist
-ci: check-model lint unit check-stack check-stack-selftest bench bench-sim signoff-bench signoff-mutants signoff-coverage \
-  place check-floorplan check-floorplan-selftest early final check-route check-route-selftest equiv equiv-route \
-  scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+# continuous integration: checks of the sources and the committed views, the flow through routing with
+# its checks, the early sign-off on the placed design, and the equivalence, scan shift and reset runs of
+# the routed netlist
+ci: check-model lint unit check-stack check-stack-selftest check-views check-views-selftest bench bench-sim \
+  signoff-bench signoff-mutants signoff-coverage \
+  place check-floorplan check-floorplan-selftest early feed-points final figures check-route check-route-selftest \
+  equiv equiv-route scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+
+# sign-off's power sources are the floorplan's feed points: the committed file must be the one that
+# the floorplan gives
+feed-points: $(FLOORPLAN_DIR)/plan.json
+	$(PYTHON) flow/feed_points.py --plan $< --out $(FLOORPLAN_DIR)/feed_points.toml
+	cmp $(FLOORPLAN_DIR)/feed_points.toml signoff/feed_points.toml || \
+	  { echo "signoff/feed_points.toml differs from the floorplan's feed points: copy $(FLOORPLAN_DIR)/feed_points.toml"; exit 1; }
+
+.PHONY: feed-points
+
+# the whole sign-off: the layout and its views rebuilt where their inputs changed, the sign-off
+# command, then the project's own checks; the last line says whether everything passed
+SIGNOFF_DIR := build/signoff
+SIGNOFF_ARGS ?= -j 3
+SIGNOFF_CHECKS := check-floorplan check-route figures equiv equiv-route scan-sim reset-sim check-views
+
+.PHONY: signoff
+signoff: gds views
+	@mkdir -p $(SIGNOFF_DIR); failed=""; \
+	signoff run signoff/jtx_slice.toml --out $(SIGNOFF_DIR)/full $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/full.log 2>&1; \
+	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_DIR)/full.log | tail -1); echo "$${verdict:-SIGNOFF: no verdict}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="signoff";; esac; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then echo "pass $$check"; \
+	  else echo "FAIL $$check (log $(SIGNOFF_DIR)/$$check.log)"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "MAKE SIGNOFF PASS: sign-off and $(words $(SIGNOFF_CHECKS)) own checks"; \
+	else echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi

@@ -1,43 +1,306 @@
 Integration notes
 =================
 
-The chip holds eight slices, one for each 400G port. Each slice is a hard block with its own
-GDS, abstract LEF, Liberty timing model, netlist, SPEF and SDC, built on the seven-layer stack
-(M1 to M7). This note gives what the chip needs to place, connect, clock and bring up a slice.
+The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
+seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
+and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
+Its figures come from the routed database of run 09 and from that run's sign-off, unless a
+paragraph says otherwise.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the final database of the build, or
+from another build's flow folder named by ``VIEWS_FLOW``. The abstract and the timing models are
+also committed in ``views/``, and sign-off compares them with the ones just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Kept
+   * - ``jtx_slice.lef``
+     - outline, signal pins, supply pins on the fed M7 straps, obstructions on M1 to M7
+     - committed
+   * - ``jtx_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the functional mode at each corner, with area and leakage
+     - committed
+   * - ``jtx_slice.v``
+     - routed netlist with the scan chains, taps, decaps and fillers
+     - built
+   * - ``jtx_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics extracted with the kit's rules, one set for every corner
+     - built
+   * - ``jtx_slice_func.sdc``, ``jtx_slice_shift.sdc``
+     - constraints of each mode as read on the routed clock tree at SS
+     - built
+   * - ``jtx_slice.gds``
+     - merged layout with fill
+     - built
+
+Each model is written in a session with that corner alone, from the functional constraints
+without their input driver, so that no arc counts the clock pin's driving cell. The shift mode
+has no model, and the shift SDC with the netlist and SPEF times it. ``make check-views`` holds the
+committed views to the pin order and sides and to the port budgets below.
 
 Placement and pins
 ------------------
 
-The block is a rectangle 1.6 times as wide as it is high. The stream and escape ports sit on the
-long south edge in the order of the fabric neighbor, which the committed pin-order file gives
-(``flow/pins_south.txt``): ``s_axis`` in the west part, the escape port in the middle and
-``m_axis`` in the east part, each bus in bit order. The ring, clocks, resets and scan ports sit on
-the north edge, with ``clk_core`` and ``rst_core_n`` in its middle. The block uses no metal above
-M7, so chip-level routing may cross it on M8 and above only where the chip's stack has them.
+The block is 334.8 by 210.06 um (70,328 um2, 1.6 to 1). Every signal pin is a single M5 shape of
+0.024 by 0.2 um, centred on its edge, so it reaches 0.1 um beyond the outline. The obstructions
+cover M1 to M7 over the whole outline and stop at it. Nothing of the block lies on M8 or M9.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - From x (um)
+     - To x (um)
+   * - south: ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 290
+     - 1.548
+     - 149.82
+   * - south: ``s_axis_tready``
+     - 1
+     - 150.252
+     - 150.252
+   * - south: ``esc_data``, ``esc_valid``, ``esc_ready``
+     - 66
+     - 150.732
+     - 184.332
+   * - south: ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 291
+     - 184.812
+     - 333.42
+   * - north: scan, ring, clocks and resets
+     - 106
+     - 114.06
+     - 134.268
+
+The 648 south pins follow the fabric neighbor's order in the committed pin-order file
+(``flow/pins_south.txt``), each bus in bit order from the west, 0.432 to 1.104 um apart. The north
+pins run from the west as ``scan_in``, ``scan_en``, ``test_mode``, ``ring_in_data``,
+``ring_in_valid``, ``rst_ring_n``, ``clk_ring``, ``clk_core``, ``rst_core_n``, ``ring_out_valid``,
+``ring_out_data`` and ``scan_out``, with ``clk_core`` at x = 124.428 um.
 
 Power
 -----
 
-The block's grid is M1 and M2 followpins strapped to M6 (horizontal) and M7 (vertical). The chip
-feeds VDD and VSS onto the M7 straps at the feed points that the flow's documentation lists. The
-static drop inside the block is held to its own share of the chip's 3% budget, and the chip must
-keep the drop of its own grid to the rest, since the two drops add.
+The block's grid is M1 and M2 followpins strapped to M6 (horizontal) and M7 (vertical). Each net
+has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at 77 feed points a
+net, on every third strap (30.336 um apart) and every 30.336 um along it. The abstract makes only
+those 11 straps of each net into supply pins, and the other straps stay under the M7 obstruction.
 
-Clocks and resets
------------------
+.. list-table:: Supply pins on M7, 0.544 um wide
+   :header-rows: 1
+
+   * - Net
+     - Strap centres x (um)
+     - Strap y (um)
+     - Feed points y (um)
+   * - VDD
+     - 8.656 + 30.336 k, k = 0 to 10
+     - 1.071 to 208.989
+     - 16.248 + 30.336 j, j = 0 to 6
+   * - VSS
+     - 3.6 + 30.336 k, k = 0 to 10
+     - 1.053 to 209.007
+     - 16.248 + 30.336 j, j = 0 to 6
+
+The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
+together, since the two drops add. Sign-off's analysis of run 09 gives the slice a worst drop of
+19.8 mV (2.82%) at 258.9 mW on the workload, which leaves 1.2 mV (0.18%) for the chip's grid
+above the feed points. That share is too small for a chip grid, and the figure is an estimate
+for three reasons:
+
+- 209.1 mW of the power is in the SRAMs, from their typical-only views and the requirements'
+  estimates.
+- The workload ran at 16.8 input bytes a cycle, not 30, and the logic's power rises with the rate.
+- Sign-off's analysis took every M7 strap of each net, over its whole length, as a supply, not
+  the 77 feed points alone. The drop with the supply at the feed points only has not been
+  analysed and will be larger.
+
+Until the drop is analysed with the supply at the feed points and the power at 30 bytes a cycle,
+the chip must not count on more than the 0.18% above.
+
+Clocks
+------
 
 ``clk_core`` (1.40625 GHz) and ``clk_ring`` (200 MHz) are asynchronous to each other. The block
-builds its own clock trees, and the Liberty model gives the insertion delay that the chip's clock
-tree must balance against. Both resets may be asserted at any time for at least 4 cycles of their
-own clock, and are synchronized inside the block on assertion and on release.
+builds its own clock trees, and the chip's tree must balance the insertion delay below. The
+models give the earliest and latest register's clock arrival for an ideal edge at the pin, with
+the 5% derates. Sign-off's mean arrival is taken with the pin driven by ``BUFx2_ASAP7_75t_R``.
 
-The input neighbor must be reset with ``rst_core_n``, so that the first beat it sends after a core
-reset starts a message.
+.. list-table:: Insertion delay (ps, run 09)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, model, earliest to latest
+     - 324.1 to 395.8
+     - 244.5 to 298.6
+     - 198.2 to 242.8
+   * - ``clk_core``, sign-off mean with driver
+     - 376.3
+     - 280.7
+     - 226.6
+   * - ``clk_ring``, model, earliest to latest
+     - 94.8 to 107.8
+     - 71.5 to 83.7
+     - 58.9 to 70.4
+   * - ``clk_ring``, sign-off mean with driver
+     - 128.3
+     - 94.4
+     - 76.2
+
+The models' minimum period of ``clk_core`` is 697.0 ps at SS, 502.7 ps at TT and 428.2 ps at FF,
+against 711 ps.
+
+Port timing
+-----------
+
+Every port is registered right behind its pin. The budgets count from the mean clock arrival at
+the port registers: an input may arrive up to the budget after that arrival, and an output must
+reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
+the models, at ideal edges on the pins and 4 fF on each output.
+
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - SS
+     - TT
+     - FF
+   * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
+     - ``clk_core``
+     - 285
+     - -61.8 / 294.1
+     - -73.3 / 226.8
+     - -71.2 / 189.8
+   * - ``m_axis_tready``
+     - ``clk_core``
+     - 285
+     - -15.7 / 250.3
+     - -29.5 / 194.6
+     - -28.3 / 164.5
+   * - ``esc_ready``
+     - ``clk_core``
+     - 355
+     - -82.9 / 281.8
+     - -75.3 / 212.6
+     - -68.5 / 176.5
+   * - ``scan_in[0]`` to ``[15]``
+     - ``clk_core``
+     - 285
+     - -141.6 / 308.1
+     - -125.0 / 229.0
+     - -105.2 / 189.9
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``clk_ring``
+     - 2250
+     - 464.7 / 57.4
+     - 298.7 / 49.0
+     - 207.3 / 42.5
+   * - ``scan_in[16]``
+     - ``clk_ring``
+     - 285
+     - 156.9 / -86.4
+     - 91.1 / -41.6
+     - 52.9 / -13.5
+
+.. list-table:: Outputs: clock to output, latest / earliest (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - SS
+     - TT
+     - FF
+   * - ``s_axis_tready``
+     - ``clk_core``
+     - 285
+     - 547.6 / 509.4
+     - 394.4 / 372.6
+     - 307.9 / 294.4
+   * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
+     - ``clk_core``
+     - 285
+     - 569.7 / 452.2
+     - 411.6 / 333.0
+     - 322.3 / 265.0
+   * - ``esc_data``, ``esc_valid``
+     - ``clk_core``
+     - 355
+     - 498.5 / 431.3
+     - 364.1 / 319.4
+     - 289.4 / 256.3
+   * - ``scan_out[0]`` to ``[15]``
+     - ``clk_core``
+     - 285
+     - 628.9 / 461.1
+     - 448.1 / 335.8
+     - 346.4 / 264.5
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``clk_ring``
+     - 2250
+     - 453.8 / 273.0
+     - 305.2 / 193.9
+     - 221.2 / 148.0
+   * - ``scan_out[16]``
+     - ``clk_ring``
+     - 285
+     - 250.5 / 237.9
+     - 175.0 / 166.4
+     - 133.2 / 126.8
+
+``make check-views`` adds the latest insertion delay to an input's setup and the earliest to an
+output's clock-to-output, and the other way round for hold, so each port is held to its budget
+with the clock tree's whole spread. With that, the closest setup at SS is ``esc_ready``
+(355 + -82.9 + 395.8 = 667.9 ps against 689.6 ps, the period less the setup uncertainty), and the
+closest hold is at FF on ``s_axis_tkeep[17]`` and ``scan_in[1]``, 0.3 ps over the 8 ps hold
+uncertainty.
+
+``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
+and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
+held low in the functional mode and have no arcs.
+
+Resets
+------
+
+At power-up both resets are held low while both clocks run, for at least 4 cycles of each, and
+``rst_core_n`` rises no earlier than ``rst_ring_n``. After that the two resets are independent,
+and each may be asserted at any time for at least 4 cycles of its own clock. The input neighbor
+must be reset with ``rst_core_n``, so that the first beat it sends after a core reset starts a
+message. The interface document (section Resets) gives what each reset clears.
+
+Register ring
+-------------
+
+Slices are chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of one slice drive
+``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
+last returns them to the host. Each slice passes every word on after three ring cycles, one for
+each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
+next slice's, the path at SS is at most 453.8 ps plus the wire plus 464.7 ps, against the 4.85 ns
+left of the period after uncertainty, where ``clk_ring`` reaches both pins together. Hold between
+them at FF has 148.0 - 42.5 = 105.5 ps before any clock skew between the pins.
+
+A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
+every slice therefore takes every write and every read request, and each slice's node fills a
+response slot as it passes, so the host reads only the last slice's answer. Slices on one ring
+are loaded alike, and the registers, counters and tables of the other slices can't be read back
+over it. This is open for the chip.
 
 Bring-up
 --------
 
-1. Release both resets. ``s_axis_tready`` stays low.
+1. Release both resets in the order above. ``s_axis_tready`` stays low.
 2. Load each matcher's tables over the ring (a broadcast write reaches both matchers), then the
    scope map, with the loader rules of the interface document (at most one candidate in each
    key-store bank, and the scope-map rule for fields with the same hash).
@@ -51,7 +314,37 @@ schema numbers while traffic runs, and switched by a write to ROOT_SCHEMA betwee
 Scan
 ----
 
-The block has 17 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 hold the
-``clk_core`` flops and chain 16 the ``clk_ring`` flops. Shift runs at 10 ns on both clocks with
-``scan_en`` and ``test_mode`` high and both reset pins held high. In ``test_mode`` the reset pins
-reach the flops' reset logic directly, so the tester drives them low only outside shift.
+The block has 17 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 10 ns on both
+clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In ``test_mode`` the
+reset pins reach the flops' reset logic directly, so the tester drives them low only outside
+shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
+The lengths were traced in the routed netlist of run 09, and a pattern shifted through all 17.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` inverted
+   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
+     - ``clk_core``
+     - 2,711
+     - yes
+   * - 2, 4, 6, 9, 11, 13, 15
+     - ``clk_core``
+     - 2,712
+     - no
+   * - 16
+     - ``clk_ring``
+     - 463
+     - yes
+
+Estimates
+---------
+
+The SRAMs have typical views only, which every corner uses with 10% derates on their delays.
+These figures rest on them and are estimates: the SRAM paths inside the minimum period of
+``clk_core``, the leakage in the models (4.57 mW at SS, 3.50 mW at TT and 3.44 mW at FF, of
+which the SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The
+port paths run between pins and flops and pass no SRAM.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Figures of the routed design from its DEF: cells, threshold flavours, utilization and the
-M6 and M7 track table (tracks under the supply grid and tracks that carry signal wire)."""
+"""Figures of the routed design from its DEF: cells, threshold flavours, utilization at the
+floorplan and after routing, the clock latencies that the timing sessions wrote, and the M6 and M7
+track table (tracks under the supply grid and tracks that carry signal wire)."""
 
 import argparse
 import re
@@ -48,6 +49,26 @@ def read_tracks(lef, tracks_tcl, layers):
     return found
 
 
+def read_floorplan_log(path):
+    """Cells and macros of the synthesized netlist over the core, as the floorplan step reports them."""
+    text = Path(path).read_text()
+    core = re.search(r"IFP-0102\] Core area:\s+([\d.]+) um\^2", text)
+    cells = re.search(r"IFP-0103\] Total instances area:\s+([\d.]+) um\^2", text)
+    if not core or not cells:
+        sys.exit(f"final_figures: no core or instance area in {path}")
+    return float(cells.group(1)), float(core.group(1))
+
+
+def read_latency(path):
+    lines = Path(path).read_text().splitlines()
+    if not any(line.startswith("parasitics_") for line in lines):
+        sys.exit(f"final_figures: no parasitics line in {path}")
+    flops = [line for line in lines if re.match(r"latency_\S+_flops pins=[1-9]", line)]
+    if not flops:
+        sys.exit(f"final_figures: no flop latency in {path}")
+    return lines
+
+
 def segments(text, layers):
     """Wire segments (layer, width or None, points) of a ROUTED or NEW clause."""
     for clause in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", text)[1:]:
@@ -73,9 +94,13 @@ def main():
     parser.add_argument("--tech", required=True)
     parser.add_argument("--tracks", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--latency", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    start_area, start_core = read_floorplan_log(args.floorplan_log)
+    latency = [line for path in args.latency for line in read_latency(path)]
     sizes = read_sizes(args.lef)
     layers = read_tracks(args.tech, args.tracks, {"M6", "M7"})
     text = Path(args.def_file).read_text()
@@ -153,8 +178,10 @@ def main():
         f"lvt_share_pct {100.0 * flavours['L'] / logic:.1f}",
         f"rvt_share_pct {100.0 * flavours['R'] / logic:.1f}",
         f"logic_area_um2 {logic_area:.1f}",
-        f"core_utilization_pct {100.0 * (logic_area + macro_area) / core_area:.2f}",
+        f"start_utilization_pct {100.0 * start_area / start_core:.2f}",
+        f"final_utilization_pct {100.0 * (logic_area + macro_area) / core_area:.2f}",
     ]
+    lines += latency
     for layer, direction, total, grid, signal, length in table:
         lines.append(f"tracks_{layer} total={total} grid={grid} signal={signal} free={total - grid - signal} "
                      f"signal_wire_um={length:.0f} direction={direction}")

@@ -7,6 +7,15 @@ synth = "build/flow/synth/jtx_slice.v"
 def = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/jtx_slice/base/6_final.gds"
 
+# hand-off views of make views, committed in views/
+[[rebuilt]]
+committed = "views/jtx_slice.lef"
+built = "build/views/jtx_slice.lef"
+
+[[rebuilt]]
+committed = "views/jtx_slice_*.lib"
+built = "build/views/jtx_slice_*.lib"
+
 # the workload's activity with clk_ring at its own period; the bench runs it faster elsewhere
 [power]
 workload = "+test=workload +ring_ns=5"
