@@ -201,3 +201,116 @@ Second set of cases
      - Every message that isn't dropped gives exactly one packet, and an empty one is a single
        beat with ``tkeep`` 0 and ``tlast`` high.
      - ``unknown``, ``basic`` (empty messages between normal ones)
+
+After the first full pass
+-------------------------
+
+These cases came from the measured workload profile, a lattice model of the supply grid and the
+sign-off runs of the routed slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP1
+     - Sign-off fed each supply over all its M7 straps along their whole length, while the chip
+       feeds only the planned points (every third strap, every 30.3 um). A lattice model of the
+       routed grid with sign-off's per-instance power gives about 18% drop at those points, most
+       of it from the SRAMs' clock pins, which draw power in every cycle.
+     - serious
+     - Each SRAM port is clocked only in cycles with an access, through a clock gate in its
+       wrapper, and the feed points are every M7 strap every 20.2 um. Sign-off is given the feed
+       points as its power sources.
+     - sign-off ``power`` and ``ir`` with the feed points (run records)
+   * - FP2
+     - The scan-enable tree is a constant in both modes, so the flow's timing repair never sees
+       its slew and shrank one of its buffers to BUFx2 under 57 fF of wire: sign-off found 0.48
+       ns against the 0.32 ns limit.
+     - serious
+     - The tree's buffers and nets are left as built.
+     - sign-off ``electrical``
+   * - FP3
+     - Abutted output buffers under the south pin buses left the router no access to their pins
+       (5 opens after the ECO).
+     - minor
+     - Port buffers keep two free sites on each side in every legalization.
+     - route check
+   * - FP4
+     - A lane of the dispatcher read its container's top-of-stack entry at a run-time index, so
+       the RTL held a combinational loop through the lanes still to be set, and sign-off's
+       comparison with the RTL failed on 14 registers.
+     - serious
+     - The container is read at a fixed lane among those before it.
+     - sign-off ``rtl``
+
+Throughput change
+-----------------
+
+The change for 30 input bytes a cycle (a key joined with its value as one field, up to three
+fields a cycle into the assembler) was reviewed before its RTL, with the workload's measured
+profile. The review found that the join and assembler change is needed but not enough, since the
+dispatcher's groups, second passes and scope-map waits alone hold the input near 22.7 bytes a
+cycle. The change is not built, so no row is covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR1
+     - Three 40-byte steps can be written before the buffer room registered two cycles earlier
+       shows them, so a room of 96 bytes lets a message overwrite 24 undrained bytes.
+     - serious
+     - The room counts as wide at 128 bytes or more.
+     - not built
+   * - TR2
+     - A step of a field and two closes needs four carry-save rows and the prefix adder in the
+       close fold, about 135 to 225 ps over the period.
+     - serious
+     - The last step's count is one term, each level's parent terms are summed at its open, and a
+       second close follows only a close.
+     - not built
+   * - TR3
+     - A string of 128 bytes or more that ends in the step of a close loses its second prefix
+       byte, so the close's length is one short.
+     - serious
+     - A close follows a finishing piece only while the string is under 112 bytes.
+     - not built
+   * - TR4
+     - A packed-array open that is the second slot of its step saves the chain tail from the
+       start of the step, so a rewind inside the array links the next slot past the first.
+     - serious
+     - An open saves the tail after the slots ahead of it in its step, and the rewind patches
+       that link.
+     - not built
+   * - TR5
+     - A run of closes at two a step needs two stack reads a cycle.
+     - minor
+     - Two read ports on the deep stack, selected by the pop count.
+     - not built
+   * - TR6
+     - The dispatcher takes 34.0 groups a message, adds about 7 cycles of second passes and 4.7
+       of scope-map waits after packed-array opens, against a stall budget of 1.67 cycles.
+     - serious
+     - A wait only when a key enters a waiting scope, links resolved a stage ahead, and groups
+       filled to four items across beats.
+     - not built
+   * - TR7
+     - A nine-field assembler queue uses nearly the whole stall budget.
+     - minor
+     - Twelve fields.
+     - not built
+   * - TR8
+     - The change adds about 12,000 to 18,000 cells, and the outline has no headroom.
+     - minor
+     - The area is recovered in the tokenizer in the same change.
+     - not built
