@@ -4,8 +4,9 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the routed database of run 09 and from that run's sign-off, unless a
-paragraph says otherwise.
+Its figures come from the last layout of run 10 (commit 75c5487), which the clean rebuild of run
+11 reproduces exactly, and from sign-off's checks of that layout in run 10, unless a paragraph
+says otherwise.
 
 Views
 -----
@@ -21,7 +22,7 @@ also committed in ``views/``, and sign-off compares them with the ones just buil
      - Content
      - Kept
    * - ``jtx_slice.lef``
-     - outline, signal pins, supply pins on the fed M7 straps, obstructions on M1 to M7
+     - outline, signal pins, supply pins on every M7 strap, obstructions on M1 to M7
      - committed
    * - ``jtx_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the functional mode at each corner, with area and leakage
@@ -89,41 +90,42 @@ Power
 -----
 
 The block's grid is M1 and M2 followpins strapped to M6 (horizontal) and M7 (vertical). Each net
-has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at 77 feed points a
-net, on every third strap (30.336 um apart) and every 30.336 um along it. The abstract makes only
-those 11 straps of each net into supply pins, and the other straps stay under the M7 obstruction.
+has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at 330 feed points a
+net, on every M7 strap and every 20.224 um along it, so the abstract makes all 33 straps of each
+net into supply pins.
 
-.. list-table:: Supply pins on M7, 0.544 um wide
+.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 10)
    :header-rows: 1
 
    * - Net
      - Strap centres x (um)
      - Strap y (um)
+     - Feed points x (um)
      - Feed points y (um)
    * - VDD
-     - 8.656 + 30.336 k, k = 0 to 10
+     - 8.656 + 10.112 k, k = 0 to 32
      - 1.071 to 208.989
-     - 16.248 + 30.336 j, j = 0 to 6
+     - 8.736 + 10.112 k
+     - 11.192 + 20.224 j, j = 0 to 9
    * - VSS
-     - 3.6 + 30.336 k, k = 0 to 10
-     - 1.053 to 209.007
-     - 16.248 + 30.336 j, j = 0 to 6
+     - 3.6 + 10.112 k, k = 0 to 32
+     - 1.053 to 208.989 or 209.007
+     - 3.68 + 10.112 k
+     - 11.192 + 20.224 j, j = 0 to 9
 
 The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
-together, since the two drops add. Sign-off's analysis of run 09 gives the slice a worst drop of
-19.8 mV (2.82%) at 258.9 mW on the workload, which leaves 1.2 mV (0.18%) for the chip's grid
-above the feed points. That share is too small for a chip grid, and the figure is an estimate
-for three reasons:
+together, since the two drops add. Sign-off's analysis of run 10's last layout, with each net
+supplied at its 330 feed points alone, gives the slice a worst drop of 9.97 mV (1.42%, on VDD) at
+101.56 mW on the workload. That leaves 11.03 mV (1.58%) for the chip's grid above the feed points.
+The power is down from 258.9 mW in run 09 because each SRAM port is now clocked only in cycles
+with an access. The figure is an estimate for two reasons:
 
-- 209.1 mW of the power is in the SRAMs, from their typical-only views and the requirements'
+- 53.0 mW of the power is in the SRAMs, from their typical-only views and the requirements'
   estimates.
 - The workload ran at 16.8 input bytes a cycle, not 30, and the logic's power rises with the rate.
-- Sign-off's analysis took every M7 strap of each net, over its whole length, as a supply, not
-  the 77 feed points alone. The drop with the supply at the feed points only has not been
-  analysed and will be larger.
 
-Until the drop is analysed with the supply at the feed points and the power at 30 bytes a cycle,
-the chip must not count on more than the 0.18% above.
+The drop at 30 bytes a cycle has not been analysed. It will be larger, and the chip's share
+smaller.
 
 Clocks
 ------
@@ -131,9 +133,10 @@ Clocks
 ``clk_core`` (1.40625 GHz) and ``clk_ring`` (200 MHz) are asynchronous to each other. The block
 builds its own clock trees, and the chip's tree must balance the insertion delay below. The
 models give the earliest and latest register's clock arrival for an ideal edge at the pin, with
-the 5% derates. Sign-off's mean arrival is taken with the pin driven by ``BUFx2_ASAP7_75t_R``.
+the 5% derates. Sign-off's mean is taken over the clock's flops, with the pin driven by
+``BUFx2_ASAP7_75t_R``.
 
-.. list-table:: Insertion delay (ps, run 09)
+.. list-table:: Insertion delay (ps, run 10)
    :header-rows: 1
 
    * - Clock
@@ -141,24 +144,24 @@ the 5% derates. Sign-off's mean arrival is taken with the pin driven by ``BUFx2_
      - TT
      - FF
    * - ``clk_core``, model, earliest to latest
-     - 324.1 to 395.8
-     - 244.5 to 298.6
-     - 198.2 to 242.8
+     - 317.6 to 365.1
+     - 237.9 to 272.0
+     - 192.1 to 221.1
    * - ``clk_core``, sign-off mean with driver
-     - 376.3
-     - 280.7
-     - 226.6
+     - 357.3
+     - 267.7
+     - 217.1
    * - ``clk_ring``, model, earliest to latest
-     - 94.8 to 107.8
-     - 71.5 to 83.7
-     - 58.9 to 70.4
+     - 108.6 to 120.4
+     - 81.7 to 92.9
+     - 66.5 to 77.1
    * - ``clk_ring``, sign-off mean with driver
-     - 128.3
-     - 94.4
-     - 76.2
+     - 129.7
+     - 96.9
+     - 78.7
 
-The models' minimum period of ``clk_core`` is 697.0 ps at SS, 502.7 ps at TT and 428.2 ps at FF,
-against 711 ps.
+The models' minimum period of ``clk_core`` is 688.3 ps at SS, 495.3 ps at TT and 430.2 ps at FF
+(run 10), against 711 ps.
 
 Port timing
 -----------
@@ -168,7 +171,7 @@ the port registers: an input may arrive up to the budget after that arrival, and
 reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
 the models, at ideal edges on the pins and 4 fF on each output.
 
-.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps)
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 10)
    :header-rows: 1
 
    * - Ports
@@ -180,41 +183,41 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - -61.8 / 294.1
-     - -73.3 / 226.8
-     - -71.2 / 189.8
+     - -42.0 / 272.2
+     - -56.3 / 213.5
+     - -58.2 / 179.1
    * - ``m_axis_tready``
      - ``clk_core``
      - 285
-     - -15.7 / 250.3
-     - -29.5 / 194.6
-     - -28.3 / 164.5
+     - -63.0 / 267.2
+     - -57.0 / 203.6
+     - -50.6 / 167.9
    * - ``esc_ready``
      - ``clk_core``
      - 355
-     - -82.9 / 281.8
-     - -75.3 / 212.6
-     - -68.5 / 176.5
+     - -82.4 / 253.3
+     - -75.9 / 199.6
+     - -68.0 / 168.2
    * - ``scan_in[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - -141.6 / 308.1
-     - -125.0 / 229.0
-     - -105.2 / 189.9
+     - -105.3 / 275.2
+     - -100.1 / 210.7
+     - -87.6 / 178.3
    * - ``ring_in_data``, ``ring_in_valid``
      - ``clk_ring``
      - 2250
-     - 464.7 / 57.4
-     - 298.7 / 49.0
-     - 207.3 / 42.5
+     - 345.9 / 70.4
+     - 219.1 / 58.8
+     - 152.1 / 52.3
    * - ``scan_in[16]``
      - ``clk_ring``
      - 285
-     - 156.9 / -86.4
-     - 91.1 / -41.6
-     - 52.9 / -13.5
+     - -33.5 / 85.9
+     - -31.4 / 69.8
+     - -31.3 / 59.5
 
-.. list-table:: Outputs: clock to output, latest / earliest (ps)
+.. list-table:: Outputs: clock to output, latest / earliest (ps, run 10)
    :header-rows: 1
 
    * - Ports
@@ -226,46 +229,53 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tready``
      - ``clk_core``
      - 285
-     - 547.6 / 509.4
-     - 394.4 / 372.6
-     - 307.9 / 294.4
+     - 527.7 / 490.1
+     - 383.8 / 361.5
+     - 302.9 / 288.2
    * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 569.7 / 452.2
-     - 411.6 / 333.0
-     - 322.3 / 265.0
+     - 557.8 / 466.0
+     - 399.3 / 340.6
+     - 310.4 / 269.6
    * - ``esc_data``, ``esc_valid``
      - ``clk_core``
      - 355
-     - 498.5 / 431.3
-     - 364.1 / 319.4
-     - 289.4 / 256.3
+     - 528.4 / 462.8
+     - 382.3 / 342.6
+     - 300.0 / 273.9
    * - ``scan_out[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - 628.9 / 461.1
-     - 448.1 / 335.8
-     - 346.4 / 264.5
+     - 593.8 / 459.7
+     - 432.6 / 336.4
+     - 344.1 / 265.2
    * - ``ring_out_data``, ``ring_out_valid``
      - ``clk_ring``
      - 2250
-     - 453.8 / 273.0
-     - 305.2 / 193.9
-     - 221.2 / 148.0
+     - 440.9 / 290.8
+     - 299.3 / 204.1
+     - 218.8 / 154.0
    * - ``scan_out[16]``
      - ``clk_ring``
      - 285
-     - 250.5 / 237.9
-     - 175.0 / 166.4
-     - 133.2 / 126.8
+     - 258.4 / 247.6
+     - 182.1 / 173.7
+     - 138.6 / 132.4
 
-``make check-views`` adds the latest insertion delay to an input's setup and the earliest to an
-output's clock-to-output, and the other way round for hold, so each port is held to its budget
-with the clock tree's whole spread. With that, the closest setup at SS is ``esc_ready``
-(355 + -82.9 + 395.8 = 667.9 ps against 689.6 ps, the period less the setup uncertainty), and the
-closest hold is at FF on ``s_axis_tkeep[17]`` and ``scan_in[1]``, 0.3 ps over the 8 ps hold
-uncertainty.
+``make check-views`` adds the latest insertion delay to an input's setup and takes the earliest
+off an output's clock-to-output, and the other way round for hold, so each port is held to its
+budget with the clock tree's whole spread. On the models of run 10 the closest setup is
+``esc_ready`` at SS (355 + -82.4 + 365.1 = 637.7 ps against 689.6 ps, the period less the setup
+uncertainty). Apart from ``scan_in[16]``, the closest hold is ``s_axis_tkeep[4]`` at FF, 4.9 ps
+over the 8 ps hold uncertainty.
+
+``scan_in[16]`` misses the check's hold rule at FF by 0.9 ps (66.54 - 59.45 - 8 = -0.91 ps), and
+the miss is listed as open in ``signoff/pending``. The rule takes a neighbour register clocked at
+the slice's earliest ``clk_ring`` insertion with no delay between it and the pin. Sign-off's port
+timing, which counts from the mean arrival at the port registers, passes in run 10, and the port is
+used only in shift at 100 MHz. At least 1 ps of wire or buffer delay at FF on the chip's path to
+``scan_in[16]`` clears it.
 
 ``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
 and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
@@ -283,19 +293,20 @@ message. The interface document (section Resets) gives what each reset clears.
 Register ring
 -------------
 
-Slices are chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of one slice drive
+Slices can be chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of one slice drive
 ``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
 last returns them to the host. Each slice passes every word on after three ring cycles, one for
 each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
-next slice's, the path at SS is at most 453.8 ps plus the wire plus 464.7 ps, against the 4.85 ns
-left of the period after uncertainty, where ``clk_ring`` reaches both pins together. Hold between
-them at FF has 148.0 - 42.5 = 105.5 ps before any clock skew between the pins.
+next slice's, the path at SS is at most 440.9 ps plus the wire plus 345.9 ps (run 10), against
+the 4.85 ns left of the period after uncertainty, where ``clk_ring`` reaches both pins together.
+Hold between them at FF has 153.95 - 52.32 = 101.6 ps before any clock skew between the pins.
 
 A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
 every slice therefore takes every write and every read request, and each slice's node fills a
-response slot as it passes, so the host reads only the last slice's answer. Slices on one ring
-are loaded alike, and the registers, counters and tables of the other slices can't be read back
-over it. This is open for the chip.
+response slot as it passes, so the host reads only the last slice's answer. Slices on one ring are
+loaded alike, and the registers, counters and tables of the other slices can't be read back over
+it. Until a frame carries a slice field, each slice needs a ring of its own from the host. This is
+open for the chip.
 
 Bring-up
 --------
@@ -318,9 +329,11 @@ The block has 17 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 1
 clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In ``test_mode`` the
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
-The lengths were traced in the routed netlist of run 09, and a pattern shifted through all 17.
+The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
+routed netlist of run 10's last layout. A pattern was shifted through all 17 chains of run 09's
+routed netlist, whose chains have the same lengths.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
 
    * - Chains
@@ -343,8 +356,8 @@ The lengths were traced in the routed netlist of run 09, and a pattern shifted t
 Estimates
 ---------
 
-The SRAMs have typical views only, which every corner uses with 10% derates on their delays.
-These figures rest on them and are estimates: the SRAM paths inside the minimum period of
-``clk_core``, the leakage in the models (4.57 mW at SS, 3.50 mW at TT and 3.44 mW at FF, of
-which the SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The
-port paths run between pins and flops and pass no SRAM.
+The SRAMs have typical views only, which every corner uses with 10% derates on their delays. These
+figures rest on them and are estimates: the SRAM paths inside the minimum period of ``clk_core``,
+the leakage in the models of run 10 (4.66 mW at SS, 3.51 mW at TT and 3.45 mW at FF, of which the
+SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The port paths
+run between pins and flops and pass no SRAM.
