@@ -241,12 +241,15 @@ Clocking
      - 5.0 ns in func, 10 ns in shift
      - ring side of the ring nodes, asynchronous to ``clk_core``
 
-``clk_core`` is one tree from its pin in the middle of the north edge. The macros' clock pins hang
-on the register tree rather than on a tree of their own, so the buffer's inputs launch from flops
-on the macros' own leaf nets, which saves hold buffers. Clock gates (``jtx_clock_gate``, an ICG
-whose test enable is ``scan_en``) sit on the wide pipeline registers of the classifier and
-tokenizer, the dispatcher's scope map, the join's buffers, the matcher and converter registers and
-the assembler's queue and stack, and each entry of the escape queue. A gated register needs no hold multiplexer, which saves about a
+``clk_core`` is one tree from its pin in the middle of the north edge. Clock gates
+(``jtx_clock_gate``, an ICG whose test enable is ``scan_en``) sit on the wide pipeline registers
+of the classifier and tokenizer, the dispatcher's scope map, the join's buffers, the matcher and
+converter registers and the assembler's queue and stack, and each entry of the escape queue. Each
+SRAM port is clocked through a clock gate of its own in its wrapper, enabled in the cycles with an
+access, because an SRAM's clock pin draws power in every cycle that it toggles. The wrapper's
+output register loads only in the cycle after a read, so an SRAM that is not clocked changes
+nothing that is read. The tree reaches the SRAM clock pins through these gates and balances them
+with the flops. A gated register needs no hold multiplexer, which saves about a
 cell for every bit that is loaded only now and then.
 
 The only crossings are the resets and the ring. Each reset pin enters a two-flop synchronizer in
@@ -358,9 +361,10 @@ Power grid
 ----------
 
 M1 and M2 followpins are strapped to M6 (horizontal) and M7 (vertical), which the power grid
-shares with signals. Supply feed points land on the M7 straps. Their pitch is set from the power
-estimate for a static drop of 3% a rail at TT (21 mV of 0.7 V), with macro power of 1.8 mW for each
-256x64, 3.0 mW for each 256x128 and 1.5 mW for each 128x64. The flow's documentation derives the
-pitch. The stack script builds the seven-layer technology LEF, track file, extraction rules and
+shares with signals. Supply feed points land on every M7 strap, every 20.224 um along it (330 a
+net), for a static drop within 3% a rail at TT (21 mV of 0.7 V) with macro power of 1.8 mW for
+each 256x64, 3.0 mW for each 256x128 and 1.5 mW for each 128x64 on top of the SRAM views' own.
+Sign-off measures the drop with the supplies at those points. The flow's documentation gives the
+figures. The stack script builds the seven-layer technology LEF, track file, extraction rules and
 grid definition from the installed kit, and the track table gives the M6 and M7 tracks taken by
 the grid and by signals in the routed database.
