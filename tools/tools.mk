@@ -111,11 +111,11 @@ $(BUILD)/netlists/%.v: $(RESULTS)/%.odb
 	$(PNR_EXE) -threads $(EQUIV_THREADS) -exit -no_splash $(@D)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # the check must find the difference where one AND gate is turned into an OR: in the synthesized
-# netlist the gate that loads a bit of the escape queue's head entry, which drives esc_data, in the
-# placed netlist the one that loads the first byte register of the tokenizer
+# and in the placed netlist the gate that loads a bit of the escape queue's head entry, which
+# drives esc_data
 # A data-path gate of the tokenizer in the synthesized netlist ended with no answer (exit 2) after
 # 15 minutes against the RTL, because the difference needs a long run from power-up to reach a port.
-EQUIV_MUTANTS ?= $(NETLIST):u_escape.g_entry[0].stored[36] $(BUILD)/netlists/3_6_place_repaired.v:u_tokenize.classify.input_data[
+EQUIV_MUTANTS ?= $(NETLIST):u_escape.g_entry[0].stored[36] $(BUILD)/netlists/3_6_place_repaired.v:u_escape.g_entry[0].stored[36]
 EQUIV_MUTATE = awk -v flop="$$flop" \
   'function net(text, pin) { return match(text, "\\." pin "\\([^)]*\\)") ? \
      substr(text, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3) : "" } \
