@@ -593,7 +593,7 @@ signoff: gds views
 	@mkdir -p $(SIGNOFF_DIR); failed=""; \
 	signoff run signoff/jtx_slice.toml --out $(SIGNOFF_DIR)/full $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/full.log 2>&1; \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_DIR)/full.log | tail -1); echo "$${verdict:-SIGNOFF: no verdict}"; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="signoff";; esac; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=" signoff";; esac; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then echo "pass $$check"; \
 	  else echo "FAIL $$check (log $(SIGNOFF_DIR)/$$check.log)"; failed="$$failed $$check"; fi; \
