@@ -330,8 +330,8 @@ clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
 The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
-routed netlist of run 10's last layout. A pattern was shifted through all 17 chains of run 09's
-routed netlist, whose chains have the same lengths.
+routed netlist of run 10's last layout, and in run 11 a pattern was shifted through all 17
+chains of the same netlist (43,846 flops, 256 bits through each chain).
 
 .. list-table:: Scan chains (run 10)
    :header-rows: 1
