@@ -226,27 +226,27 @@ sign-off runs of the routed slice.
      - Each SRAM port is clocked only in cycles with an access, through a clock gate in its
        wrapper, and the feed points are every M7 strap every 20.2 um. Sign-off is given the feed
        points as its power sources.
-     - sign-off ``power`` and ``ir`` with the feed points (run records)
+     - sign-off ``power`` and ``ir`` with the feed points (run 11: 1.42%)
    * - FP2
      - The scan-enable tree is a constant in both modes, so the flow's timing repair never sees
        its slew and shrank one of its buffers to BUFx2 under 57 fF of wire: sign-off found 0.48
        ns against the 0.32 ns limit.
      - serious
      - The tree's buffers and nets are left as built.
-     - sign-off ``electrical``
+     - sign-off ``electrical`` (run 11)
    * - FP3
      - Abutted output buffers under the south pin buses left the router no access to their pins
        (5 opens after the ECO).
      - minor
      - Port buffers keep two free sites on each side in every legalization.
-     - route check
+     - route check (run 11)
    * - FP4
      - A lane of the dispatcher read its container's top-of-stack entry at a run-time index, so
        the RTL held a combinational loop through the lanes still to be set, and sign-off's
        comparison with the RTL failed on 14 registers.
      - serious
      - The container is read at a fixed lane among those before it.
-     - sign-off ``rtl``
+     - sign-off ``rtl`` (run 11)
 
 Throughput change
 -----------------
