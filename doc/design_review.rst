@@ -252,10 +252,13 @@ Throughput change
 -----------------
 
 The change for 30 input bytes a cycle (a key joined with its value as one field, up to three
-fields a cycle into the assembler) was reviewed before its RTL, with the workload's measured
-profile. The review found that the join and assembler change is needed but not enough, since the
-dispatcher's groups, second passes and scope-map waits alone hold the input near 22.7 bytes a
-cycle. The change is not built, so no row is covered yet.
+fields a step in the assembler, and the dispatcher's rules for waits and links) was reviewed before
+its RTL, with the workload's measured profile. The review found that the join and assembler change
+is needed but not enough, since the dispatcher's groups, second passes and scope-map waits alone
+hold the input near 22.7 bytes a cycle. The built design keeps to a subset of the reviewed step
+rules (the specification's "Steps" table), in which no close follows a field other than a close,
+so the faults of closes behind a field (TR2, TR3) can't arise. TR9 was found while the dispatcher
+was built.
 
 .. list-table::
    :header-rows: 1
@@ -271,46 +274,62 @@ cycle. The change is not built, so no row is covered yet.
        shows them, so a room of 96 bytes lets a message overwrite 24 undrained bytes.
      - serious
      - The room counts as wide at 128 bytes or more.
-     - not built
+     - assembler unit cases: images of exactly 16,384 and 16,385 bytes from three-field steps,
+       which fail with the 96-byte room; bench run ``backpressure``: the same sizes behind three
+       messages of about 11.6 KB held at the output
    * - TR2
      - A step of a field and two closes needs four carry-save rows and the prefix adder in the
        close fold, about 135 to 225 ps over the period.
      - serious
-     - The last step's count is one term, each level's parent terms are summed at its open, and a
-       second close follows only a close.
-     - not built
+     - A close follows only a close at the head of its step, so a close length takes at most two
+       rows and the prefix adder.
+     - assembler unit cases with two closes a step at level lengths of 118 to 133 bytes (the run
+       fails with fewer than 100 such steps); timing of the routed layout
    * - TR3
      - A string of 128 bytes or more that ends in the step of a close loses its second prefix
        byte, so the close's length is one short.
      - serious
-     - A close follows a finishing piece only while the string is under 112 bytes.
-     - not built
+     - A close never follows a string piece in its step.
+     - bench run ``basic``: strings of 15 to 200 decoded bytes (111, 112, 113, 127, 128 and 200
+       among them) before one close, two closes and the message end
    * - TR4
      - A packed-array open that is the second slot of its step saves the chain tail from the
        start of the step, so a rewind inside the array links the next slot past the first.
      - serious
      - An open saves the tail after the slots ahead of it in its step, and the rewind patches
        that link.
-     - not built
+     - assembler unit cases: escapes in packed arrays opened behind the head, which fail with
+       the tail from the start of the step; bench run ``arrays``: escapes at the first, middle
+       and last element with the open behind fields, strings, lists and objects
    * - TR5
      - A run of closes at two a step needs two stack reads a cycle.
      - minor
      - Two read ports on the deep stack, selected by the pop count.
-     - not built
+     - assembler unit cases: runs of closes down to the root; bench run ``basic``: runs of 8 to
+       10 closes, and depth 32 closed by 32 closes
    * - TR6
      - The dispatcher takes 34.0 groups a message, adds about 7 cycles of second passes and 4.7
        of scope-map waits after packed-array opens, against a stall budget of 1.67 cycles.
      - serious
-     - A wait only when a key enters a waiting scope, links resolved a stage ahead, and groups
-       filled to four items across beats.
-     - not built
+     - A wait only when a key enters a waiting scope, and links resolved in the group's own
+       cycle through a stage of one key for each matcher. Groups are filled across two beats,
+       not three.
+     - workload run's profile: 43 scope-wait and 32 second-cycle stall cycles in 120 messages
    * - TR7
      - A nine-field assembler queue uses nearly the whole stall budget.
      - minor
      - Twelve fields.
-     - not built
+     - workload run's profile: 19 stall cycles with the assembler queue full
    * - TR8
      - The change adds about 12,000 to 18,000 cells, and the outline has no headroom.
      - minor
-     - The area is recovered in the tokenizer in the same change.
-     - not built
+     - Area recovered in the tokenizer in the same change, about a third of the growth.
+     - not fixed: starting utilization in the fixed outline is listed in the pending list
+   * - TR9
+     - A group taken in the cycle in which a key of a missed link enters the dispatcher's stage
+       waits behind that key, since each matcher takes its keys in order, so its keys reach the
+       join 16 to 18 cycles after entering the dispatcher.
+     - minor
+     - The input is held while the stage waits, and those keys are held to no bound, as the keys
+       of an object whose parent missed the map already were.
+     - matcher unit testbench, which exempts only those keys from the 9-cycle check

@@ -11,15 +11,16 @@ transcoder*. This document gives the design behind it.
 Data flow
 ---------
 
-A beat of JSON enters the input registers and the classifier, which marks the quotes,
-backslashes, structural characters and spaces of its 32 bytes. The tokenizer turns the marked
-bytes into items (an object or array open or close, a key, a piece of a string value, a number,
+A beat of JSON enters the input registers and the classifier, which marks the quotes and
+backslashes of its 32 bytes and the bytes inside strings. The tokenizer marks the structural
+characters and spaces outside strings and turns the bytes into items (an object or array open or close, a key, a piece of a string value, a number,
 a literal, and the end of the message) and hands up to four of them a cycle to the dispatcher.
 The dispatcher sends keys to the two key matchers and numbers to the two number converters, and
-the join puts their results back onto the items in input order. The assembler encodes up to two
-items a cycle into the reorder buffer, and the drain reads each finished message from it and packs
-its bytes into output beats. Fields and messages that can't be encoded become records in the
-escape queue.
+the join puts their results back onto the items in input order. The join fuses each key with the
+item after it into one field and hands the assembler up to three fields a cycle. The assembler
+encodes up to three fields a cycle into the reorder buffer, and the drain reads each finished
+message from it and packs its bytes into output beats. Fields and messages that can't be encoded
+become records in the escape queue.
 
 .. list-table:: Units
    :header-rows: 1
@@ -52,10 +53,12 @@ escape queue.
        range flags
    * - join
      - ``jtx_join``
-     - results back onto the items in input order, two items a cycle to the assembler
+     - results back onto the items in input order, each key fused with its value, three fields a
+       cycle to the assembler
    * - assembler
      - ``jtx_assemble``
-     - 32-level stack, tags and values, length fold, reorder buffer writes with slots and rewind
+     - 32-level stack, tags and values, up to three fields a step, length fold, reorder buffer writes
+       with slots and rewind
    * - drain
      - ``jtx_drain``
      - follows the slot chain of each finished message, drops slot padding, packs 32-byte beats
@@ -77,6 +80,12 @@ which came before any unit was synthesized. At 32 lanes every large unit synthes
 its first estimate in the trial synthesis (run 01: the tokenizer 63,001 cells, the assembler
 32,665, the drain 14,394, the dispatcher 11,483 and the join 11,100), and 32 lanes are needed
 because a 16-lane slice can't exceed 16 bytes a cycle. The size is neither padded nor cut.
+The throughput change (the three-field join and assembler, the dispatcher's link stage, deeper join
+buffers and credits, and the item picker's third beat) brings the netlist to 208,298 synthesized
+cells and 46,271 um2 (run 12), 16% more area than before it, because the workload's rate needs
+each of them. The tokenizer gave back about 1,000 um2 without losing a function, a fifth of the
+growth. The outline of the RTL freeze is kept, so the layout starts at about 67% utilization
+rather than 58%.
 
 Items and lookups
 -----------------
@@ -102,16 +111,27 @@ parent's descriptor returns. Keys inside an object whose schema can't be known (
 parent or a parent that isn't a message field) are passed on unlooked-up, and the assembler drops
 them with their parent.
 
-The dispatcher works through each group of up to four items in passes. A pass ends at an object
-or array that opens right after a key (a link), so the keys behind a link are issued in the next
-pass with the link's scope, and each pass reads the scope map at most once. Where the link's
-parent scope is held (one of the top four stack entries, a scope pushed earlier in the group, or
-the root) and the parent key's hash are chosen a cycle ahead, so the map index is an XOR of two
-registers. The map's answer is kept in a few registers and is written into the link's stack entry
-a cycle later. Until then the entry holds what a miss would leave there, and every reader takes
-the answer from those registers, so a chain of nested opens still takes one pass for each open. A miss whose
-parent descriptor isn't back starts a wait in the cycle after its pass, and no new group is taken
-from then until that descriptor returns.
+The dispatcher takes a group of up to four items in a cycle and reads the scope map once for it,
+for the group's link (an object or array that opens right after a key). Where the link's parent
+scope is held (one of the top four stack entries, a scope pushed earlier in the group, or the root)
+and the parent key's hash are chosen a cycle ahead, so the map index is an XOR of two registers.
+The map's answer is kept in a few registers and is written into the link's stack entry a cycle
+later. Until then the entry holds what a miss would leave there, and every reader takes the answer
+from those registers, so a chain of nested opens in successive groups costs no cycle. An object
+that opens in an array link of the same group is held in the same way. A group with two links
+takes a second cycle for the lanes after the first link, because the second lookup needs the
+first one's answer.
+
+A key normally goes to its matcher's issue register in its group's cycle. A key inside a link of
+its own group waits a cycle in a stage of one key for each matcher and leaves with the map's
+answer, and so does a key whose matcher still has an older key in the stage. A miss whose parent
+descriptor isn't back leaves the link's entry waiting. A key in a waiting scope stops its group
+in front of it, and a key in the stage whose link missed holds the stage and the groups behind it.
+Both last until that descriptor returns, and the parent key itself still leaves the stage. The
+input ready of the dispatcher is formed from registers. It is low while the stage is held, during
+the first cycle of a group with two links, and while a waiting entry is on the stack and the group
+in hand has a key as deep as that entry. The entry, and its wait with it, leaves when a later lane
+closes below its depth.
 
 The dispatcher hashes the schema and the name (each scope keeps its schema's share of the hash, so
 only the name's share is computed per key), and the matcher takes the bucket and tag from that
@@ -120,10 +140,25 @@ and descriptor of up to two candidates (one in each bank), and compares the name
 join doesn't assume a fixed latency. It waits for every key's descriptor and every number's
 conversion before it passes the item on, so a number that waited in the number queue can never
 meet the wrong descriptor. A key reaches its descriptor at the join within 9 cycles of entering
-the dispatcher (7, or 8 and 9 when scope-map lookups share its group), which the matcher's unit
-testbench checks on every key. Keys of an object whose parent missed the scope map wait for the
-parent's descriptor and take longer, and the dispatcher holds the input meanwhile. A key whose
-result isn't back holds the join rather than being matched with a value too early.
+the dispatcher (7, or 8 when it passes the stage or its group takes a second cycle, and 9 when
+both apply), which the matcher's unit testbench checks on every key. Keys of an object whose
+parent missed the scope map wait for the parent's descriptor and take longer, and the dispatcher
+holds the input meanwhile. A group taken in the cycle in which such a key entered the stage waits
+with it, since each matcher takes its keys in order, and its keys are held to no bound either. A
+key whose result isn't back holds the join rather than being matched with a value too early.
+
+At 30 bytes a cycle a workload message of about 32.9 beats may take 34.5 cycles, so the groups,
+passes, waits and queue bubbles of the whole input path may cost at most 1.67 cycles a message
+beyond its beats. Three rules keep the dispatcher inside that budget. A wait for a parent's
+descriptor starts only when a key would be issued into the waiting scope, so a packed array of
+scalars never waits and a missed object waits only from its first key. A link costs latency and
+not an input cycle, because the keys behind it are issued in the next cycle while the next group
+is taken. The item picker fills groups to four items across the beat boundary, so a message takes
+about as many groups as beats. It picks from two beats, the current and the next one, and holds a
+third behind them. When a group ends both of the first two, the held beat becomes the current one
+and the event stage's beat the next, so two beats leave in one cycle. A beat of more than four
+items holds the event stage only while a beat is already held, and the sparse beats around it win
+back the cycle it took.
 
 Classifier and tokenizer pipeline
 ---------------------------------
@@ -145,23 +180,25 @@ ready, so a beat can enter every cycle. The stages are named by the register tha
      - rest of the escape scan, in-string parity for both values of the escape carry
    * - decode
      - ``jtx_unescape``
-     - decoded bytes, emit mask, string errors, scalar codes
+     - decoded bytes, emit mask, string errors, role of each byte
    * - count
      - ``jtx_unescape``
-     - emits counted over windows of eight positions, emits behind the last opening quote
+     - emits counted within groups of eight positions and over the groups below each group, emits
+       behind the last opening quote
    * - output
      - ``jtx_unescape``
-     - emit counts, separators, number and literal bounds, piece-cut bounds
+     - emit counts, separators, first bytes of numbers and literals, piece-cut bounds
    * - slot
      - ``jtx_token_scan``
-     - token facts copied from first bytes, piece cuts, events, first two levels of the text
-       compaction, window counts of the events other than cuts
+     - scalar codes, number and literal syntax, token facts copied from first bytes, piece cuts,
+       events, first two levels of the text compaction, window counts of the events other than
+       cuts
    * - event
      - ``jtx_item_select``
      - event ranks, first error, last three levels of the text compaction
    * - lane
      - ``jtx_item_select``
-     - four events picked from the current and the next beat
+     - four events picked from the current and the next beat, one more beat held behind them
    * - shape
      - ``jtx_item_check``
      - nesting and the entry state of each lane, text windows
@@ -182,6 +219,14 @@ holds two cuts at most, and the ranks add them to the counts of the other events
 a malformed message is named by the lane that set it and read from that lane's registered
 failure a stage later, so only the malformed mark runs across the lanes within a cycle.
 
+The pipeline is kept small in three ways. The role of each byte (string content, an opening or
+closing quote, a number or literal, a bracket, a colon or a comma) goes through the decode and
+count registers as a four-bit code, whose top bit marks a token byte, and leaves the escape
+decoding as a three-bit code beside the opening quotes. Register bits that a count can't reach,
+such as the upper bits of the emits below a low position, are left out. The prefix scans (the
+in-string parity, the separators, the fraction and exponent marks and the copy of token facts)
+join blocks of doubling size, 16 joins a level over 32 positions.
+
 Assembler and reorder buffer
 ----------------------------
 
@@ -193,22 +238,165 @@ byte is written: two bytes for the length and two for the offset of the next slo
 chain. At the close the length is written into the slot through the write mask as a minimal varint
 of one or two bytes, since no value exceeds 16,383 bytes.
 
-The stack holds, for each of up to 32 open levels, the encoded length at the level's start, the
-slot offset, the previous chain tail, the schema and the field's tag, with the top two levels in
-registers and repeated fields' extra state in a stack of its own. One running count holds the bytes
-encoded so far, so a close finds its value's length as a difference formed ahead of it and writes
-it into the slot. A close of a level is the only one-cycle loop of the slice. It fits in the cycle
-because the running count is kept as a base and the last step's terms, which one adder row and a
-prefix adder join, and because the second prefix byte of a closed level or a finished string is
-registered as the carry into the next cycle's sum, so its width test ends at a flop and passes no
-adder. Keys travel with the item after them, so a field takes one step, and the assembler pairs a
-value with the item behind it where the two fit one step. The join hands it at most two items a
-cycle, and the workload carries about 3.3 items a beat, so the assembler path, not the tokenizer,
-sets the throughput today (the run records give the figures).
+Fields from the join
+~~~~~~~~~~~~~~~~~~~~
 
-An escape inside a repeated field rewinds the write offset to the field's start and rewrites the
-chain tail. A message that turns out malformed or too large is rewound whole. A full buffer stalls
-the assembler and, through the queues, the input, and is never a reason to drop a message.
+The join hands the assembler fields. A field is a key fused with the item after it (a number, a
+literal, null, a string's first piece, an object or array open, or the end item of a malformed
+message), or an item without a key (a close, a later string piece, an array element, an end item). A
+key is never passed alone. It waits in the join until its value has arrived from the dispatcher and
+the value's own result is back, so a key whose value is a number waits for the conversion as well as
+for its descriptor, and a key that ends a dispatcher group waits for the value in the next group.
+The item buffer has eight banks of eight rows (64 items), so the five places from the read pointer
+lie in five banks, and each cycle the join passes the longest run of whole fields in those places,
+up to three. The control bits of the five places and whether each is counted are registers, picked a
+cycle ahead by the pop count from the ten places that can be first after it. The pointers and counts
+that follow each possible pop are likewise formed from registers, so the pop count only selects
+among them. A cycle takes at most one result from each matcher and one conversion from each
+converter. Keys and numbers alternate between the two units of each kind, so this limit costs a
+cycle only when three keys or three numbers are ready at once. A sixth place would let three keyed
+fields leave together, but the third key would then need a second result from the first key's
+matcher in the same cycle, so it gains nothing without a second read port on each result buffer.
+
+The items wait in the buffer for their keys' descriptors, up to 9 cycles at about 3.3 items a beat.
+The room flag is a register, so it is formed as if nothing leaves in its cycle and with the group
+stored a cycle earlier not yet counted. A group is therefore refused once the held items, the group
+before and the group offered could leave fewer than four places free. In a 40-item buffer that
+happens with about 30 items held, close to what a 9-cycle wait holds, and bursts of keyed fields
+then hold the input. The buffer has 64 items, which moves that point 24 items later. Fewer than half
+of the items carry text, so the text of string pieces, end items and root objects waits in a smaller
+buffer of four banks of eight rows (32 pieces), under the same room rule.
+
+Each matcher's results wait in a buffer of 16 entries, and the dispatcher takes a group only while
+each matcher has a credit left. A key takes its matcher's credit when its group is taken, and the
+credit can be spent again two cycles after the key's field leaves the join, because the pop is
+registered before it reaches the counter. A key therefore holds its credit for its lookup of up to 9
+cycles, the wait of its field in the item buffer and those two cycles. Keys alternate between the
+matchers, so a run of groups with two keys gives each matcher a key every cycle, and such a run
+needs at least 11 credits a matcher before the first returns, and more while fields wait behind a
+burst in the item buffer. Each matcher has 16, set once in the package (``MATCHER_CREDITS``) for
+both the credit counters and the result buffers.
+
+Numbers wait in the dispatcher in a queue of four for each converter, and a group is taken only
+while each queue has room for two more. A converter takes the head of its queue only while it has a
+credit left, and each credit stands for one entry of the converter's number buffer at the join. The
+number takes the credit when the converter accepts it and reaches the join six cycles later. The
+credit can be spent again three cycles after the number's field leaves the join, because the pop is
+registered at the join and again in the converter. A number therefore holds its credit for at least
+ten cycles, and longer while its field waits in the item buffer. Numbers alternate between the
+converters, so a run of groups with two numbers or more gives each converter a number every cycle,
+and such a run needs at least ten credits a converter. Each converter has 12, set once in the
+package (``CONVERTER_CREDITS``) for both the converter's counter and the number buffer. The
+conversions leave each buffer in the order in which they were accepted, which is the order of their
+items.
+
+.. list-table:: Join to assembler, per lane
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``valid``
+     - the lane holds a field; valid lanes are contiguous from lane 0
+   * - ``keyed``
+     - the field has a key
+   * - ``found``, ``descriptor``
+     - the key's lookup result (zero without a key)
+   * - key ``flags``, ``start``
+     - the key's name problems and its input offset, for the field's escape record
+   * - ``item``
+     - the value or keyless item, with its number or its text
+
+Steps
+~~~~~
+
+The assembler queues up to twelve fields, written up to three a cycle, and takes one step a cycle.
+A step holds the field at the head of the queue and up to two fields behind it, in order, and it
+stops at the first field that may not follow. The head can be any field. A field behind the head
+follows when every rule of the step holds:
+
+.. list-table:: Fields that can follow in a step
+   :header-rows: 1
+
+   * - Field behind
+     - Follows when
+   * - keyed number, literal or null in an object
+     - the key is found and owned, and the value suits the field's type
+   * - keyed string first piece in an object
+     - as a keyed value, and the step then reserves at most two slots
+   * - string piece that continues the string ahead of it
+     - always
+   * - element of a packed array
+     - valid for the array's type
+   * - close of an object, a list or a packed array with an element
+     - the head is a close, and this close is the second field of the step
+   * - keyed object open, or a keyed packed array open, in an object
+     - as a keyed value, at most one open a step, and only as the last field of the step or,
+       for an object, with one field of that object behind it
+   * - keyed field of an object opened in the step
+     - as a keyed value, as the only field behind the open, with the owner checked against the
+       open's child schema by a compare of each queue place with the place ahead of it, made as
+       the field enters the queue
+
+A string in a list, an element behind a packed array's open and a close behind any field but a
+close never follow, so such a field starts the next step. Every step also keeps to these limits: at
+most 40 bytes written in its line, at most two slots reserved and at most two patches issued. An
+end item, a field that escapes, an empty packed array's close, and any field that would drop the
+message never follow, so a step with a record or a rewind has that field alone, at its head. While
+the buffer or the image room is not wide, and while a message is being dropped or a value skipped,
+steps take one or two fields.
+
+Running count and close fold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stack holds, for each of up to 32 open levels, the parent's length at the open's step (its
+base), the bytes of the parent's own step ahead of the level and of the open's tag, the slot offset,
+the chain tail before the level, the schema and the field's tag, with the top two levels in
+registers and repeated fields' extra state in a stack of its own. The deep levels have two read
+ports, at the registered depth less three and less four, so that a step with two closes refills
+both top registers.
+
+One running count holds the bytes encoded so far in the open level as three terms: a base, an extra
+term and the count of the last step, with the second prefix byte of a closed level or a finished
+string as a carry. A close at the head of a step finds its level's length from those terms with one
+carry-save row and a prefix adder. The parent's length after the close adds the level's pushed base
+and a small term (the step's count, the pushed bytes and the slot fills) in a second row ahead of
+the prefix adder, and a second close in the step takes the same form, one level up. The width of
+the last level closed in a step is registered as the next cycle's carry, so no width test passes an
+adder. Each close issues its slot fill as a patch, so a step with two closes issues two patches and
+reserves no slot. A close never follows a string piece in its step, so a string's length and its
+prefix width are known before the close that ends its parent.
+
+Slots, chain and wrap
+~~~~~~~~~~~~~~~~~~~~~
+
+A step's line is written at the write offset and holds, in order, each field's tag, slot and value
+bytes. The first slot of a step is linked from the chain tail by a patch, or becomes the chain head
+in a message without slots. A second slot in the same step is linked from the first inside the line,
+since both are written in it, and the chain tail moves to the last slot's link bytes. An open
+keeps the chain tail as it stands after the slots ahead of it in its step (the step's offset plus
+the last such slot's place plus two), and a list keeps its field start at its own place in the
+line, so that a rewind returns to them exactly. A string
+whose first and last pieces are in one step has its length written into its slot in the line, and
+a string that ends in a later step fills its slot by a patch. A line of up to 40 bytes starts
+anywhere in a 32-byte quarter row, so it reaches up to three quarters and six banks. Its rows
+follow the offset modulo 16 KB, so a line that crosses the end of the buffer continues in row 0
+of the same cycle's write. Patches go only to banks outside the line's six, two a cycle. The
+writer registers each field's tag, slot and value bytes before it rotates them to their places
+at the write offset, so a line reaches the buffer in the same cycle as the first patches of its
+own step. That order is safe because every patch changes bytes of an earlier step.
+
+Escapes and limits
+~~~~~~~~~~~~~~~~~~
+
+An escape inside a repeated field rewinds the write offset to the field's start and restores the
+chain tail saved at its open, and one patch marks that link as the end of the chain again. The
+escaping element is the head of its step, so the fields ahead of it are already written and none
+behind it are. A message that turns out malformed or too large is rewound whole.
+The image and buffer rooms are registered twice, so a step is decided on the offset of two steps
+earlier. They are taken as wide when at least 128 bytes are free, which covers the two unseen
+steps and the deciding one at 40 bytes each, and near the limits a step holds one field. A full buffer stalls the assembler and, through the queues, the input, and is never a
+reason to drop a message. A step issues at most one record, so the escape queue's rule of one
+free record for a step holds.
 
 The drain reads each finished message from its start, follows the slot chain, sends only the
 length bytes of each slot, and packs the bytes into 32-byte beats.
@@ -218,10 +406,9 @@ Escape queue
 
 The escape queue holds 32 records and shifts them toward a head register, so the port is driven
 from a flop without a read multiplexer. It drops ``s_axis_tready`` when fewer than 16 entries are
-free. The work already past the input can hold about 60 records in the worst case (seven beats in
-the tokenizer with up to seven fields each, 24 items in the join and seven in the assembler's
-queue), more
-than the mark leaves free, so the assembler also steps only while the queue has room for a record.
+free. The work already past the input can hold more records than the mark leaves free (seven beats
+in the tokenizer with up to seven fields each, 64 items in the join and twelve fields in the
+assembler's queue), so the assembler also steps only while the queue has room for a record.
 That stall reaches ``s_axis_tready`` through the queues, and no record is ever lost while
 ``esc_ready`` is low.
 
