@@ -1,14 +1,14 @@
 module jtx_assemble
   import jtx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 7,
+  parameter int QUEUE_DEPTH = 12,
   parameter int PATCH_DEPTH = 8
 ) (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        test_enable,
 
-  input  rich_item_t [JOIN_LANES-1:0] in_items,
+  input  field_t [JOIN_LANES-1:0]     in_fields,
   input  logic [JOIN_LANES-1:0]       in_valid,
   output logic                        in_ready,
 
@@ -60,7 +60,7 @@ module jtx_assemble
   // keyed marks an item that came right after a key; value_bad and
   // value_fraction give the value's escape under a known, owned key; the
   // counts are the item's bytes with its key's tag and slot, with the slot
-  // alone, and as a field value behind the head
+  // alone, and behind the head of a step, as line bytes and as encoded bytes
   // flags: STR [0] first [1] last, NUM [0] usable for the last key's type
   // [1] fraction, END [0] malformed
   typedef struct packed {
@@ -76,7 +76,8 @@ module jtx_assemble
     logic reserve;
     logic [5:0] key_count;
     logic [5:0] body_count;
-    logic [5:0] value_count;
+    logic [5:0] behind_line;
+    logic [5:0] behind_count;
   } token_t;
 
   // open level: offset is the slot of an object or packed array, the field start of a list;
@@ -85,7 +86,7 @@ module jtx_assemble
     logic [1:0] kind;
     logic [7:0] schema;
     logic [14:0] parent_base;
-    logic [2:0] parent_step;
+    logic [6:0] parent_step;
     logic [14:0] offset;
   } level_t;
 
@@ -147,11 +148,12 @@ module jtx_assemble
     return 15'(prefix_add(16'(bits), 16'(carries), 1'b0));
   endfunction
 
-  // item decode into the queue
+  // field decode into the queue
 
   // numbers take the encoding of the last key's type, which is their own field's
   // in every case that is not escaped anyway; a message's opening object brings
-  // the root schema that the dispatcher latched in its text
+  // the root schema that the dispatcher latched in its text. a key comes fused
+  // with its value, and a key that the join passed alone rides on the next field
   token_t [JOIN_LANES-1:0] incoming;
   key_t [JOIN_LANES-1:0] lane_key;
   logic [3:0] last_key_type;
@@ -166,7 +168,7 @@ module jtx_assemble
     key_seen = held_key;
     keyed_seen = held_keyed;
     for (int lane = 0; lane < JOIN_LANES; lane++) begin
-      rich_item_t rich;
+      field_t rich;
       descriptor_t descriptor;
       logic [3:0] type_seen;
       logic zigzag;
@@ -176,8 +178,35 @@ module jtx_assemble
       logic [5:0] tag_seen;
       logic [5:0] varint_count;
       logic [5:0] zigzag_count;
-      rich = in_items[lane];
+      rich = in_fields[lane];
       descriptor = rich.descriptor;
+      lane_key[lane].found = rich.found;
+      lane_key[lane].bad_name = rich.keyed ? rich.key_flags != 2'd0 : rich.item.flags[0] | rich.item.flags[1];
+      lane_key[lane].start = rich.keyed ? rich.key_start : rich.item.start;
+      lane_key[lane].owner = descriptor.owner;
+      lane_key[lane].child = descriptor.child;
+      lane_key[lane].repeated = descriptor.repeated;
+      lane_key[lane].numeric = descriptor.scalar_type <= TYPE_SINT64 || descriptor.scalar_type == TYPE_ENUM;
+      lane_key[lane].text = descriptor.scalar_type == TYPE_STRING || descriptor.scalar_type == TYPE_BYTES;
+      lane_key[lane].boolean = descriptor.scalar_type == TYPE_BOOL;
+      lane_key[lane].message = descriptor.scalar_type == TYPE_MESSAGE;
+      lane_key[lane].bad_type = descriptor.scalar_type > TYPE_MESSAGE;
+      lane_key[lane].field = descriptor.field;
+      if (descriptor.field[28:25] != 4'd0)
+        lane_key[lane].tag_len = 3'd5;
+      else if (descriptor.field[24:18] != 7'd0)
+        lane_key[lane].tag_len = 3'd4;
+      else if (descriptor.field[17:11] != 7'd0)
+        lane_key[lane].tag_len = 3'd3;
+      else if (descriptor.field[10:4] != 7'd0)
+        lane_key[lane].tag_len = 3'd2;
+      else
+        lane_key[lane].tag_len = 3'd1;
+      if (in_valid[lane] && rich.keyed) begin
+        key_seen = lane_key[lane];
+        keyed_seen = 1'b1;
+        key_type = descriptor.scalar_type;
+      end
       type_seen = key_type;
       key_seen_tag = key_seen.tag_len;
       if (in_valid[lane] && rich.item.kind == ITEM_KEY)
@@ -207,28 +236,6 @@ module jtx_assemble
                                  (key_seen.bad_type || (key_seen.repeated ? rich.item.kind != ITEM_ARR_OPEN : !type_match));
       incoming[lane].value_fraction = rich.item.kind == ITEM_NUM && key_seen.numeric && !key_seen.repeated &&
                                       !key_seen.bad_type && rich.item.flags[1];
-      lane_key[lane].found = rich.found;
-      lane_key[lane].bad_name = rich.item.flags[0] | rich.item.flags[1];
-      lane_key[lane].start = rich.item.start;
-      lane_key[lane].owner = descriptor.owner;
-      lane_key[lane].child = descriptor.child;
-      lane_key[lane].repeated = descriptor.repeated;
-      lane_key[lane].numeric = descriptor.scalar_type <= TYPE_SINT64 || descriptor.scalar_type == TYPE_ENUM;
-      lane_key[lane].text = descriptor.scalar_type == TYPE_STRING || descriptor.scalar_type == TYPE_BYTES;
-      lane_key[lane].boolean = descriptor.scalar_type == TYPE_BOOL;
-      lane_key[lane].message = descriptor.scalar_type == TYPE_MESSAGE;
-      lane_key[lane].bad_type = descriptor.scalar_type > TYPE_MESSAGE;
-      lane_key[lane].field = descriptor.field;
-      if (descriptor.field[28:25] != 4'd0)
-        lane_key[lane].tag_len = 3'd5;
-      else if (descriptor.field[24:18] != 7'd0)
-        lane_key[lane].tag_len = 3'd4;
-      else if (descriptor.field[17:11] != 7'd0)
-        lane_key[lane].tag_len = 3'd3;
-      else if (descriptor.field[10:4] != 7'd0)
-        lane_key[lane].tag_len = 3'd2;
-      else
-        lane_key[lane].tag_len = 3'd1;
       if (in_valid[lane]) begin
         keyed_seen = rich.item.kind == ITEM_KEY;
         if (rich.item.kind == ITEM_KEY)
@@ -260,36 +267,40 @@ module jtx_assemble
       tag_seen = 6'(key_seen_tag);
       varint_count = tag_seen + 6'(rich.number.varint_len);
       zigzag_count = tag_seen + 6'(rich.number.zigzag_len);
+      incoming[lane].behind_line = 6'd0;
+      incoming[lane].behind_count = 6'd0;
       case (rich.item.kind)
         ITEM_NUM: begin
           incoming[lane].body_count = 6'(zigzag ? rich.number.zigzag_len : rich.number.varint_len);
           incoming[lane].key_count = zigzag ? zigzag_count : varint_count;
-          incoming[lane].value_count = zigzag ? zigzag_count : varint_count;
+          incoming[lane].behind_line = incoming[lane].keyed ? incoming[lane].key_count : incoming[lane].body_count;
+          incoming[lane].behind_count = incoming[lane].behind_line;
         end
         ITEM_TRUE, ITEM_FALSE: begin
           incoming[lane].body_count = 6'd1;
           incoming[lane].key_count = tag_seen + 6'd1;
-          incoming[lane].value_count = tag_seen + 6'd1;
+          incoming[lane].behind_line = incoming[lane].keyed ? tag_seen + 6'd1 : 6'd1;
+          incoming[lane].behind_count = incoming[lane].behind_line;
         end
         ITEM_STR: begin
           incoming[lane].body_count = 6'd4 + 6'(rich.item.len);
           incoming[lane].key_count = tag_seen + 6'd4 + 6'(rich.item.len);
-          incoming[lane].value_count = 6'(rich.item.len);
+          incoming[lane].behind_line = incoming[lane].keyed ? incoming[lane].key_count : 6'(rich.item.len);
+          incoming[lane].behind_count = (incoming[lane].keyed ? tag_seen : 6'd0) + 6'(rich.item.len) + 6'(rich.item.flags[1]);
         end
         ITEM_OBJ_OPEN, ITEM_ARR_OPEN: begin
           incoming[lane].body_count = 6'd4;
           incoming[lane].key_count = tag_seen + 6'd4;
-          incoming[lane].value_count = tag_seen;
+          incoming[lane].behind_line = incoming[lane].keyed ? tag_seen + 6'd4 : 6'd0;
+          incoming[lane].behind_count = incoming[lane].keyed ? tag_seen : 6'd0;
         end
         ITEM_END: begin
           incoming[lane].body_count = 6'(rich.item.len);
           incoming[lane].key_count = tag_seen + 6'(rich.item.len);
-          incoming[lane].value_count = tag_seen + 6'(rich.item.len);
         end
         default: begin
           incoming[lane].body_count = 6'd0;
           incoming[lane].key_count = tag_seen;
-          incoming[lane].value_count = tag_seen;
         end
       endcase
     end
@@ -301,12 +312,14 @@ module jtx_assemble
   token_t queue [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_second;
+  logic [QUEUE_BITS-1:0] queue_third;
   logic [QUEUE_DEPTH-1:0] head_select;
   logic [QUEUE_DEPTH-1:0] second_select;
   logic [QUEUE_DEPTH-1:0] third_select;
   logic [QUEUE_DEPTH-1:0] fourth_select;
+  logic [QUEUE_DEPTH-1:0] fifth_select;
+  logic [QUEUE_DEPTH-1:0] sixth_select;
   logic [QUEUE_BITS-1:0] queue_tail;
-  logic [QUEUE_BITS-1:0] tail_second;
   logic [QUEUE_BITS:0] queue_count;
   logic [QUEUE_BITS:0] count_base;
 
@@ -321,43 +334,57 @@ module jtx_assemble
   logic [1:0] pop_count;
   logic take0;
   logic take1;
+  logic take2;
 
+  // a lane's place behind the tail is its rank among the lanes that push
   logic [JOIN_LANES-1:0] lane_push;
+  logic [1:0] lane_rank [JOIN_LANES];
 
-  assign lane_push[0] = in_valid[0] && incoming[0].kind != ITEM_KEY;
-  assign lane_push[1] = in_valid[1] && incoming[1].kind != ITEM_KEY;
-  assign push_count = in_ready ? 2'(lane_push[0]) + 2'(lane_push[1]) : 2'd0;
+  always_comb begin
+    logic [1:0] rank;
+    rank = '0;
+    for (int lane = 0; lane < JOIN_LANES; lane++) begin
+      lane_push[lane] = in_valid[lane] && incoming[lane].kind != ITEM_KEY;
+      lane_rank[lane] = rank;
+      rank = rank + 2'(lane_push[lane]);
+    end
+    push_count = in_ready ? rank : 2'd0;
+  end
+
   assign count_base = queue_count + (QUEUE_BITS+1)'(push_count);
-  assign tail_second = queue_step(queue_tail, 2'd1);
-  assign pop_count = 2'(take0) + 2'(take1);
+  assign pop_count = 2'(take0) + 2'(take1) + 2'(take2);
 
-  // read pointers after one or two pops, from registers only
-  logic [QUEUE_BITS-1:0] head_two;
-  logic [QUEUE_BITS-1:0] second_one;
-  logic [QUEUE_BITS-1:0] second_two;
+  logic [QUEUE_BITS-1:0] tail_place [JOIN_LANES];
 
-  assign head_two = queue_step(queue_head, 2'd2);
-  assign second_one = queue_step(queue_second, 2'd1);
-  assign second_two = queue_step(queue_second, 2'd2);
+  always_comb begin
+    for (int lane = 0; lane < JOIN_LANES; lane++)
+      tail_place[lane] = queue_step(queue_tail, 2'(lane));
+  end
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic write_first;
-    logic write_second;
+    logic [JOIN_LANES-1:0] write_lane;
     logic entry_clock;
     token_t stored;
+    token_t written;
 
-    assign write_first = in_ready && (lane_push[0] || lane_push[1]) && queue_tail == QUEUE_BITS'(e);
-    assign write_second = in_ready && lane_push[0] && lane_push[1] && tail_second == QUEUE_BITS'(e);
+    always_comb begin
+      written = incoming[0];
+      for (int lane = 0; lane < JOIN_LANES; lane++) begin
+        write_lane[lane] = in_ready && lane_push[lane] && tail_place[lane_rank[lane]] == QUEUE_BITS'(e);
+        if (write_lane[lane])
+          written = incoming[lane];
+      end
+    end
 
     jtx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_first || write_second),
+      .enable      (write_lane != '0),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );
 
     always_ff @(posedge entry_clock)
-      stored <= (write_first && lane_push[0]) ? incoming[0] : incoming[1];
+      stored <= written;
 
     assign queue[e] = stored;
   end
@@ -367,6 +394,7 @@ module jtx_assemble
     if (rst) begin
       queue_head <= '0;
       queue_second <= QUEUE_BITS'(1);
+      queue_third <= QUEUE_BITS'(2);
       head_select <= QUEUE_DEPTH'(1);
       second_select <= QUEUE_DEPTH'(2);
       queue_tail <= '0;
@@ -375,26 +403,25 @@ module jtx_assemble
       held_keyed <= 1'b0;
       last_key_type <= TYPE_INT32;
     end else begin
-      if (take1) begin
-        queue_head <= head_two;
-        queue_second <= second_two;
+      if (take0) begin
+        queue_head <= queue_step(queue_head, pop_count);
+        queue_second <= queue_step(queue_second, pop_count);
+        queue_third <= queue_step(queue_third, pop_count);
+      end
+      if (take2) begin
+        head_select <= fourth_select;
+        second_select <= fifth_select;
+      end else if (take1) begin
         head_select <= third_select;
         second_select <= fourth_select;
       end else if (take0) begin
-        queue_head <= queue_second;
-        queue_second <= second_one;
         head_select <= second_select;
         second_select <= third_select;
       end
       queue_tail <= queue_step(queue_tail, push_count);
-      if (take1)
-        queue_count <= count_base - (QUEUE_BITS+1)'(2);
-      else if (take0)
-        queue_count <= count_base - (QUEUE_BITS+1)'(1);
-      else
-        queue_count <= count_base;
-      in_ready <= (count_base <= QUEUE_DEPTH - 2) || (count_base == QUEUE_DEPTH - 1 && take0) ||
-                  (count_base == QUEUE_DEPTH && take1);
+      queue_count <= count_base - (QUEUE_BITS+1)'(pop_count);
+      in_ready <= (count_base <= QUEUE_DEPTH - 3) || (count_base == QUEUE_DEPTH - 2 && take0) ||
+                  (count_base == QUEUE_DEPTH - 1 && take1) || (count_base == QUEUE_DEPTH && take2);
       if (in_ready) begin
         held_keyed <= keyed_seen;
         last_key_type <= key_type;
@@ -408,9 +435,9 @@ module jtx_assemble
   end
 
   token_t item;
-  token_t next;
   logic have0;
   logic have1;
+  logic have2;
 
   // the fields that steer a step come through one-hot selects of their own,
   // which keeps them off the wide selects of the payloads
@@ -429,10 +456,12 @@ module jtx_assemble
     logic reserve;
     logic [5:0] key_count;
     logic [5:0] body_count;
-    logic [5:0] value_count;
+    logic [5:0] behind_line;
+    logic [5:0] behind_count;
     logic [15:0] start;
     logic [7:0] low;
     logic [5:0] tag_sum;
+    logic [SCHEMA_BITS-1:0] child;
   } control_t;
 
   function automatic control_t control_of(token_t token);
@@ -451,23 +480,32 @@ module jtx_assemble
     control.reserve = token.reserve;
     control.key_count = token.key_count;
     control.body_count = token.body_count;
-    control.value_count = token.value_count;
+    control.behind_line = token.behind_line;
+    control.behind_count = token.behind_count;
     control.start = token.key.start;
     control.low = token.payload[7:0];
     control.tag_sum = 6'(token.key.tag_len) + 6'(token.len);
+    control.child = token.key.child;
     return control;
   endfunction
 
-  // the head and second control fields are registered, picked a cycle ahead
-  // from the stored entries that can be first, second or third after the
-  // step; an entry is therefore read one cycle after the one it was written in
+  // the control fields of the three places are registered, picked a cycle
+  // ahead from the stored entries that can take each place after the step; an
+  // entry is therefore read one cycle after the one it was written in
   control_t head_control;
   control_t second_control;
-  control_t [3:0] control_ahead;
+  control_t third_control;
+  control_t [5:0] control_ahead;
   logic [QUEUE_BITS:0] ready_count;
 
-  assign third_select = {second_select[QUEUE_DEPTH-2:0], second_select[QUEUE_DEPTH-1]};
-  assign fourth_select = {second_select[QUEUE_DEPTH-3:0], second_select[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+  function automatic logic [QUEUE_DEPTH-1:0] select_on(logic [QUEUE_DEPTH-1:0] select, int amount);
+    return (select << amount) | (select >> (QUEUE_DEPTH - amount));
+  endfunction
+
+  assign third_select = select_on(second_select, 1);
+  assign fourth_select = select_on(second_select, 2);
+  assign fifth_select = select_on(second_select, 3);
+  assign sixth_select = select_on(second_select, 4);
 
   always_comb begin
     control_ahead = '0;
@@ -480,61 +518,90 @@ module jtx_assemble
         control_ahead[2] = control_ahead[2] | control_of(queue[e]);
       if (fourth_select[e])
         control_ahead[3] = control_ahead[3] | control_of(queue[e]);
+      if (fifth_select[e])
+        control_ahead[4] = control_ahead[4] | control_of(queue[e]);
+      if (sixth_select[e])
+        control_ahead[5] = control_ahead[5] | control_of(queue[e]);
     end
   end
 
-  // sums over the head and the item behind it, taken ahead the same way
+  // sums over the head and the places behind it, taken ahead the same way:
+  // the head's line bytes in each form with the line bytes of one and of two
+  // places behind it, the encoded bytes behind it, and the piece lengths
   typedef struct packed {
-    logic [6:0] key_value;
-    logic [6:0] body_value;
-    logic [6:0] len_value;
+    logic [6:0] key_one;
+    logic [6:0] key_two;
+    logic [6:0] body_one;
+    logic [6:0] body_two;
+    logic [6:0] len_one;
+    logic [6:0] len_two;
+    logic [6:0] count_two;
     logic [5:0] len_len;
+    logic [6:0] len_three;
+    logic [5:0] behind_len_len;
   } pair_sums_t;
 
-  // each stored entry is summed with the one behind it straight from the
+  // each stored entry is summed with the ones behind it straight from the
   // entry registers, and selects of their own, one copy for each place
   // behind the head, pick the sums; the selects then load only the late
   // data pins of the picks
-  function automatic logic [6:0] count_sum(logic [5:0] a, logic [5:0] b);
+  function automatic logic [6:0] count_sum(logic [6:0] a, logic [6:0] b);
     return 7'(prefix_add(16'(a), 16'(b), 1'b0));
   endfunction
 
-  logic [QUEUE_DEPTH-1:0] count_select [3];
+  // three counts: one carry-save row, then the adder
+  function automatic logic [6:0] count_sum3(logic [6:0] a, logic [6:0] b, logic [6:0] c);
+    return count_sum(a ^ b ^ c, {(a[5:0] & b[5:0]) | (a[5:0] & c[5:0]) | (b[5:0] & c[5:0]), 1'b0});
+  endfunction
+
+  logic [QUEUE_DEPTH-1:0] count_select [4];
   pair_sums_t [QUEUE_DEPTH-1:0] entry_sums;
-  (* keep *) pair_sums_t [2:0] sums_ahead;
+  (* keep *) pair_sums_t [3:0] sums_ahead;
   pair_sums_t pair_sums;
 
   always_comb begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       token_t first;
       token_t behind;
+      token_t last;
       first = queue[e];
       behind = queue[(e + 1) % QUEUE_DEPTH];
-      entry_sums[e].key_value = count_sum(first.key_count, behind.value_count);
-      entry_sums[e].body_value = count_sum(first.body_count, behind.value_count);
-      entry_sums[e].len_value = count_sum(6'(first.len), behind.value_count);
-      entry_sums[e].len_len = 6'(count_sum(6'(first.len), 6'(behind.len)));
+      last = queue[(e + 2) % QUEUE_DEPTH];
+      entry_sums[e].key_one = count_sum(7'(first.key_count), 7'(behind.behind_line));
+      entry_sums[e].key_two = count_sum3(7'(first.key_count), 7'(behind.behind_line), 7'(last.behind_line));
+      entry_sums[e].body_one = count_sum(7'(first.body_count), 7'(behind.behind_line));
+      entry_sums[e].body_two = count_sum3(7'(first.body_count), 7'(behind.behind_line), 7'(last.behind_line));
+      entry_sums[e].len_one = count_sum(7'(first.len), 7'(behind.behind_line));
+      entry_sums[e].len_two = count_sum3(7'(first.len), 7'(behind.behind_line), 7'(last.behind_line));
+      entry_sums[e].count_two = count_sum(7'(behind.behind_count), 7'(last.behind_count));
+      entry_sums[e].len_len = 6'(count_sum(7'(first.len), 7'(behind.len)));
+      entry_sums[e].len_three = count_sum3(7'(first.len), 7'(behind.len), 7'(last.len));
+      entry_sums[e].behind_len_len = 6'(count_sum(7'(behind.len), 7'(last.len)));
     end
     sums_ahead = '0;
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 4; k++)
       for (int e = 0; e < QUEUE_DEPTH; e++)
         if (count_select[k][e])
           sums_ahead[k] = sums_ahead[k] | entry_sums[e];
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       if (rst)
         count_select[k] <= QUEUE_DEPTH'(1) << k;
+      else if (take2)
+        count_select[k] <= select_on(count_select[k], 3);
       else if (take1)
-        count_select[k] <= {count_select[k][QUEUE_DEPTH-3:0], count_select[k][QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+        count_select[k] <= select_on(count_select[k], 2);
       else if (take0)
-        count_select[k] <= {count_select[k][QUEUE_DEPTH-2:0], count_select[k][QUEUE_DEPTH-1]};
+        count_select[k] <= select_on(count_select[k], 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take1)
+    if (take2)
+      pair_sums <= sums_ahead[3];
+    else if (take1)
       pair_sums <= sums_ahead[2];
     else if (take0)
       pair_sums <= sums_ahead[1];
@@ -546,22 +613,32 @@ module jtx_assemble
     if (rst) begin
       head_control <= '0;
       second_control <= '0;
+      third_control <= '0;
       ready_count <= '0;
+    end else if (take2) begin
+      head_control <= control_ahead[3];
+      second_control <= control_ahead[4];
+      third_control <= control_ahead[5];
+      ready_count <= queue_count - (QUEUE_BITS+1)'(3);
     end else if (take1) begin
       head_control <= control_ahead[2];
       second_control <= control_ahead[3];
+      third_control <= control_ahead[4];
       ready_count <= queue_count - (QUEUE_BITS+1)'(2);
     end else if (take0) begin
       head_control <= control_ahead[1];
       second_control <= control_ahead[2];
+      third_control <= control_ahead[3];
       ready_count <= queue_count - (QUEUE_BITS+1)'(1);
     end else begin
       head_control <= control_ahead[0];
       second_control <= control_ahead[1];
+      third_control <= control_ahead[2];
       ready_count <= queue_count;
     end
   end
 
+  // the step reads the three places' control fields from these registers only
   always_comb begin
     item = queue[queue_head];
     item.kind = head_control.kind;
@@ -579,20 +656,12 @@ module jtx_assemble
     item.key_count = head_control.key_count;
     item.body_count = head_control.body_count;
     item.key.start = head_control.start;
+    item.key.child = head_control.child;
     item.payload[7:0] = head_control.low;
-    next = queue[queue_second];
-    next.kind = second_control.kind;
-    next.flags = second_control.flags;
-    next.len = second_control.len;
-    next.keyed = second_control.keyed;
-    next.value_bad = second_control.value_bad;
-    next.key.bad_name = second_control.bad_name;
-    next.key.found = second_control.found;
-    next.key.tag_len = second_control.tag_len;
-    next.value_count = second_control.value_count;
   end
   assign have0 = ready_count != '0;
   assign have1 = ready_count > 1;
+  assign have2 = ready_count > 2;
 
   // assembler state
 
@@ -607,17 +676,43 @@ module jtx_assemble
   array_t array_top;
   array_t array_read;
   key_t key;
+  control_t next;
+  control_t last;
 
   assign key = item.key;
+  assign next = second_control;
+  assign last = third_control;
 
   // every entry's owner against the open level's schema, registered from the
   // schemas that the level can take at the step (see g_owner)
   logic [QUEUE_DEPTH-1:0] owner_match;
   logic owner_ok;
   logic second_owner_ok;
+  logic third_owner_ok;
 
   assign owner_ok = (owner_match & head_select) != '0;
   assign second_owner_ok = (owner_match & second_select) != '0;
+  assign third_owner_ok = (owner_match & third_select) != '0;
+
+  // each entry's child schema against the owner of the entry behind it, registered from the
+  // stored entries, since neither is read before the cycle after the one it was written in
+  logic [QUEUE_DEPTH-1:0] child_match;
+  logic child_owner_ok;
+  logic second_child_ok;
+
+  logic [QUEUE_DEPTH-1:0] owner_same;
+  logic same_owner_behind;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      child_match[e] <= queue[(e + 1) % QUEUE_DEPTH].key.owner == queue[e].key.child;
+      owner_same[e] <= queue[(e + 1) % QUEUE_DEPTH].key.owner == queue[e].key.owner;
+    end
+  end
+
+  assign child_owner_ok = (child_match & head_select) != '0;
+  assign second_child_ok = (child_match & second_select) != '0;
+  assign same_owner_behind = (owner_same & second_select) != '0;
 
   logic [5:0] skip_depth;
   logic skip_string;
@@ -660,6 +755,7 @@ module jtx_assemble
   logic buffer_fits;
   logic [$clog2(PATCH_DEPTH + 3)-1:0] patch_count;
   logic patch_space;
+  logic patch_space_two;
   logic [1:0] patch_done;
 
   // next state
@@ -682,7 +778,7 @@ module jtx_assemble
   logic [14:0] start_offset_next;
   logic [6:0] encoded_increment;
   logic encoded_carry;
-  logic [5:0] encoded_behind;
+  logic [6:0] encoded_behind;
   logic length_set;
   logic [14:0] length_set_base;
   logic [14:0] length_set_extra;
@@ -698,10 +794,9 @@ module jtx_assemble
   logic [2:0] tag_len;
   logic [28:0] tag_field;
   logic [4:0] first_len;
-  logic [4:0] second_len;
-  logic [4:0] first_at;
-  logic [5:0] end_at;
-  logic [5:0] count;
+  logic [6:0] end_at;
+  logic [5:0] slot_length;
+  logic [15:0] slot_next;
   logic patch;
   patch_t patch_entry;
   logic record;
@@ -732,11 +827,37 @@ module jtx_assemble
   logic fill_slot;
   logic rewind_needed;
   logic [14:0] slot_offset;
-  logic pair_elements;
-  logic pair_pieces;
-  logic pair_value;
-  logic pair_string;
+  logic head_pieces;
+  logic head_elements;
+  logic head_fields;
+  logic next_piece;
+  logic next_element;
+  logic next_field;
+  logic next_slot;
+  logic last_piece;
+  logic last_element;
+  logic last_field;
+  logic last_slot;
+  logic follow_one;
+  logic follow_two;
+  logic slot_one;
+  logic slot_two;
+  logic next_open;
+  logic last_open;
+  logic child_field;
+  logic open_one;
+  logic open_two;
+  logic [14:0] push_start;
+  logic [SCHEMA_BITS-1:0] head_schema;
+  logic behind_patch;
+  logic [14:0] behind_slot;
   logic pair_neutral;
+  logic pair_close;
+  logic close_fills;
+  logic parent_fills;
+  logic [14:0] parent_length;
+  logic parent_wide;
+  patch_t parent_patch;
   logic run_step;
   logic tag_step;
   logic end_drop;
@@ -754,98 +875,150 @@ module jtx_assemble
   logic [14:0] length_sum_bits;
   logic [14:0] length_carry_bits;
 
-  // sums for each kind of step, from registered terms and the two head items only:
-  // a tagged value or open, a single piece or element, and a pair of them
+  // sums for each kind of step from registered terms only, for the head alone and with one
+  // or two places behind it, in the three forms of the head: a run of pieces or elements, a
+  // field in an object and an element of a list
   logic [2:0] tag_early;
   logic reserve_early;
   logic [5:0] tagged_count;
-  logic [5:0] pair_count;
   logic [14:0] tag_offset;
   logic [14:0] slot_link;
   // a copy of the open array's tag length for the step's sums, which keeps
   // their adders off the load of the array register
   logic [2:0] list_tag;
   (* keep *) logic [14:0] single_offset;
-  (* keep *) logic [14:0] pair_offset;
+  (* keep *) logic [14:0] run_one_offset;
+  (* keep *) logic [14:0] run_two_offset;
+  (* keep *) logic [14:0] object_offset;
+  (* keep *) logic [14:0] object_one_offset;
+  (* keep *) logic [14:0] object_two_offset;
+  (* keep *) logic [14:0] list_offset;
+  (* keep *) logic [14:0] list_one_offset;
+  (* keep *) logic [14:0] list_two_offset;
   (* keep *) logic [6:0] tagged_encoded;
+  (* keep *) logic [6:0] single_encoded;
   (* keep *) logic [14:0] single_total;
   (* keep *) logic [14:0] pair_total;
-  (* keep *) logic [6:0] single_encoded;
-  (* keep *) logic [6:0] pair_encoded;
-  logic single_carry;
-  logic pair_carry;
+  (* keep *) logic [14:0] triple_total;
   logic tagged_carry;
-  logic [5:0] second_count;
-  logic [6:0] tagged_value_count;
-  logic [6:0] single_value_count;
-  (* keep *) logic [14:0] single_value_offset;
 
   assign tag_early = in_object ? key.tag_len : list_tag;
   assign reserve_early = item.reserve;
   assign tagged_count = in_object ? item.key_count : 6'(list_tag) + item.body_count;
-  assign pair_count = pair_sums.len_len;
   assign tag_offset = offset_add(write_offset, 7'(tag_early));
   assign slot_link = offset_add3(write_offset, 7'd2, tag_early);
-  // offsets take the step's count through a prefix adder
-  // the object and list forms are summed apart and picked by the level kind last
-  (* keep *) logic [14:0] object_offset;
-  (* keep *) logic [14:0] list_offset;
-  (* keep *) logic [14:0] object_value_offset;
-  (* keep *) logic [14:0] list_value_offset;
-
-  assign object_offset = offset_add(write_offset, 7'(item.key_count));
-  assign list_offset = offset_add3(write_offset, 7'(item.body_count), list_tag);
-  assign object_value_offset = offset_add(write_offset, pair_sums.key_value);
-  assign list_value_offset = offset_add3(write_offset, pair_sums.body_value, list_tag);
   assign single_offset = offset_add(write_offset, 7'(item.len));
-  assign pair_offset = offset_add(write_offset, 7'(pair_count));
+  assign run_one_offset = offset_add(write_offset, pair_sums.len_one);
+  assign run_two_offset = offset_add(write_offset, pair_sums.len_two);
+  assign object_offset = offset_add(write_offset, 7'(item.key_count));
+  assign object_one_offset = offset_add(write_offset, pair_sums.key_one);
+  assign object_two_offset = offset_add(write_offset, pair_sums.key_two);
+  assign list_offset = offset_add3(write_offset, 7'(item.body_count), list_tag);
+  assign list_one_offset = offset_add3(write_offset, pair_sums.body_one, list_tag);
+  assign list_two_offset = offset_add3(write_offset, pair_sums.body_two, list_tag);
   // a string's one-byte prefix is the carry in of the length sum
   assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(list_tag) + 7'(item.len);
-  assign tagged_carry = item.kind == ITEM_STR && (item.flags[1] || pair_string);
+  assign tagged_carry = item.kind == ITEM_STR && item.flags[1];
   assign single_total = offset_add(string_len, 7'(item.len));
-  assign pair_total = offset_add(string_len, 7'(pair_count));
+  assign pair_total = offset_add(string_len, 7'(pair_sums.len_len));
+  assign triple_total = offset_add(string_len, pair_sums.len_three);
 
   // a string's length reaches two varint bytes by the carry out of its low
   // seven bits, or when the upper bits are already set
   logic [8:0] single_low;
   logic [8:0] pair_low;
+  logic [8:0] triple_low;
   logic single_wide;
   logic pair_wide;
+  logic triple_wide;
 
   assign single_low = 9'(prefix_add(16'(string_len[6:0]), 16'(item.len), 1'b0));
   assign pair_low = 9'(prefix_add(16'(string_len[6:0]), 16'(pair_sums.len_len), 1'b0));
+  assign triple_low = 9'(prefix_add(16'(string_len[6:0]), 16'(pair_sums.len_three), 1'b0));
   assign single_wide = string_len[14:7] != 8'd0 || single_low[8:7] != 2'd0;
   assign pair_wide = string_len[14:7] != 8'd0 || pair_low[8:7] != 2'd0;
+  assign triple_wide = string_len[14:7] != 8'd0 || triple_low[8:7] != 2'd0;
 
   // a closing piece adds its one-byte prefix to the step, and the second
   // prefix byte enters the length sum as its carry in, so the width compare
-  // ends at that one register
+  // ends at that one register; a closing piece behind the head counts its
+  // first prefix byte in its own encoded bytes
   assign single_encoded = (string_open && item.flags[1]) ? 7'(item.len) + 7'd1 : 7'(item.len);
-  assign pair_encoded = (string_open && next.flags[1]) ? 7'(item.len) + 7'd1 : 7'(item.len);
-  assign single_carry = string_open && item.flags[1] && single_wide;
-  assign pair_carry = string_open && next.flags[1] && pair_wide;
 
-  // a plain field value behind the head adds its tag and value, a last string
-  // piece behind a first one its bytes
-  assign second_count = next.value_count;
-  assign tagged_value_count = in_object ? pair_sums.key_value : 7'(list_tag) + pair_sums.body_value;
-  assign single_value_count = pair_sums.len_value;
-  assign single_value_offset = offset_add(write_offset, single_value_count);
+  // where the places behind the head start in the line, and the line's end in the buffer word
+  logic [6:0] head_line;
+  logic [6:0] second_at;
+  logic [6:0] third_at;
+  (* keep *) logic [6:0] run_end [3];
+  (* keep *) logic [6:0] object_end [3];
+  (* keep *) logic [6:0] list_end [3];
 
-  // line ends in the buffer word for each kind of step
-  (* keep *) logic [5:0] pair_end;
-  (* keep *) logic [5:0] single_value_end;
-  (* keep *) logic [5:0] single_end;
-  (* keep *) logic [5:0] tagged_value_end;
-  (* keep *) logic [5:0] tagged_end;
+  assign head_line = (string_open || in_packed) ? 7'(item.len) : 7'(tagged_count);
+  assign second_at = head_line;
+  assign third_at = (string_open || in_packed) ? pair_sums.len_one :
+                    in_object ? pair_sums.key_one : pair_sums.body_one + 7'(list_tag);
+  assign run_end[0] = 7'(write_offset[4:0]) + 7'(item.len);
+  assign run_end[1] = 7'(write_offset[4:0]) + pair_sums.len_one;
+  assign run_end[2] = 7'(write_offset[4:0]) + pair_sums.len_two;
+  assign object_end[0] = 7'(write_offset[4:0]) + 7'(item.key_count);
+  assign object_end[1] = 7'(write_offset[4:0]) + pair_sums.key_one;
+  assign object_end[2] = 7'(write_offset[4:0]) + pair_sums.key_two;
+  assign list_end[0] = 7'(write_offset[4:0]) + 7'(list_tag) + 7'(item.body_count);
+  assign list_end[1] = 7'(write_offset[4:0]) + 7'(list_tag) + pair_sums.body_one;
+  assign list_end[2] = 7'(write_offset[4:0]) + 7'(list_tag) + pair_sums.body_two;
 
-  assign pair_end = 6'(write_offset[4:0]) + 6'(item.len) + 6'(next.len);
-  assign single_value_end = 6'(write_offset[4:0]) + 6'(item.len) + second_count;
-  assign single_end = 6'(write_offset[4:0]) + 6'(item.len);
-  assign tagged_value_end = in_object ? 6'(write_offset[4:0]) + item.key_count + second_count :
-                            6'(write_offset[4:0]) + 6'(list_tag) + item.body_count + second_count;
-  assign tagged_end = in_object ? 6'(write_offset[4:0]) + item.key_count :
-                      6'(write_offset[4:0]) + 6'(list_tag) + item.body_count;
+  // a line holds at most 40 bytes; a list's tag is taken at its largest, five bytes
+  logic two_fit;
+  logic three_fit;
+
+  assign two_fit = (string_open || in_packed) ? pair_sums.len_one <= 7'd40 :
+                   in_object ? pair_sums.key_one <= 7'd40 : pair_sums.body_one <= 7'd35;
+  assign three_fit = (string_open || in_packed) ? pair_sums.len_two <= 7'd40 :
+                     in_object ? pair_sums.key_two <= 7'd40 : pair_sums.body_two <= 7'd35;
+
+  // the places behind the head in full, for their bytes and for an open among them
+  token_t wide_second;
+  token_t wide_third;
+
+  assign wide_second = queue[queue_second];
+  assign wide_third = queue[queue_third];
+
+  // an open behind the head: where its field starts, and its parent's terms, which are the
+  // whole count of the step that it ends
+  logic [14:0] second_start;
+  logic [14:0] third_start;
+  logic [6:0] head_base;
+  logic head_piece_end;
+  logic [6:0] step_one_total;
+  logic [6:0] step_two_total;
+
+  assign second_start = offset_add(write_offset, second_at);
+  assign third_start = offset_add(write_offset, third_at);
+  // an open behind the head follows a field of an object, so the head is a tagged field or the
+  // last piece of a string; the string's prefix bytes enter as the row's third bit and the carry
+  assign head_base = string_open ? 7'(item.len) : 7'(head_control.tag_sum);
+  assign head_piece_end = string_open && item.flags[1];
+  assign step_one_total = 7'(prefix_add(16'(head_base ^ 7'(next.behind_count) ^ 7'(head_piece_end)),
+                                        16'({(head_base[5:0] & 6'(next.behind_count)) |
+                                             (head_base[5:0] & 6'(head_piece_end)) |
+                                             (6'(next.behind_count) & 6'(head_piece_end)), 1'b0}),
+                                        string_open ? head_piece_end && single_wide : tagged_carry));
+  assign step_two_total = 7'(prefix_add(16'(head_base ^ pair_sums.count_two ^ 7'(head_piece_end)),
+                                        16'({(head_base[5:0] & pair_sums.count_two[5:0]) |
+                                             (head_base[5:0] & 6'(head_piece_end)) |
+                                             (pair_sums.count_two[5:0] & 6'(head_piece_end)), 1'b0}),
+                                        string_open ? (item.flags[1] ? single_wide : pair_wide) : tagged_carry));
+
+  // slots of the places behind the head, at their tags' ends in the line
+  logic [14:0] second_slot;
+  logic [14:0] third_slot;
+  logic [14:0] second_link;
+  logic [14:0] third_link;
+
+  assign second_slot = offset_add3(write_offset, second_at, next.tag_len);
+  assign third_slot = offset_add3(write_offset, third_at, last.tag_len);
+  assign second_link = offset_add(second_slot, 7'd2);
+  assign third_link = offset_add(third_slot, 7'd2);
 
   assign skipping = (skip_depth != 6'd0) || skip_string;
 
@@ -856,8 +1029,9 @@ module jtx_assemble
   logic array_push;
 
   assign move_push = (item.kind == ITEM_OBJ_OPEN || item.kind == ITEM_ARR_OPEN) &&
-                     (depth_zero || in_object || (in_list && item.kind == ITEM_OBJ_OPEN && array_top.message));
-  assign array_push = in_object && item.kind == ITEM_ARR_OPEN;
+                     (depth_zero || in_object || (in_list && item.kind == ITEM_OBJ_OPEN && array_top.message)) ||
+                     open_one || open_two;
+  assign array_push = in_object && item.kind == ITEM_ARR_OPEN || push_array && (open_one || open_two);
 
   // fits are used only near the limits, where no step takes two items
   logic [5:0] single_count;
@@ -882,6 +1056,32 @@ module jtx_assemble
   assign length_low = 9'(prefix_add(16'(length_sum_bits[6:0]), 16'({length_carry_bits[7:1], 1'b0}), length_carry));
   assign level_wide = length_base[14:7] != 8'd0 || length_extra[14:7] != 8'd0 || length_low[8:7] != 2'd0;
   assign close_length = level_length;
+
+  // a second close in the step: the parent's length is its start, the closed level's tag,
+  // prefix and length; two full adder rows, then the prefix adder with the closed level's
+  // second prefix byte as carry in
+  logic [7:0] parent_small;
+  logic [14:0] parent_sum_one;
+  logic [14:0] parent_carry_one;
+  logic [14:0] parent_sum_two;
+  logic [14:0] parent_carry_two;
+
+  assign close_fills = in_object || in_packed;
+  assign parent_small = 8'(length_step) + 8'(top.parent_step) + 8'(close_fills);
+  assign parent_sum_one = top.parent_base ^ length_base ^ length_extra;
+  assign parent_carry_one = {(top.parent_base[13:0] & length_base[13:0]) | (top.parent_base[13:0] & length_extra[13:0]) |
+                             (length_base[13:0] & length_extra[13:0]), length_carry};
+  assign parent_sum_two = parent_sum_one ^ parent_carry_one ^ 15'(parent_small);
+  assign parent_carry_two = {(parent_sum_one[13:0] & parent_carry_one[13:0]) | (parent_sum_one[13:0] & 14'(parent_small)) |
+                             (parent_carry_one[13:0] & 14'(parent_small)), 1'b0};
+  assign parent_length = 15'(prefix_add(16'(parent_sum_two), 16'(parent_carry_two), close_fills && level_wide));
+
+  // the parent's width from the low seven bits of the two rows' outputs and their upper bits,
+  // so the test does not wait for the whole sum
+  logic [9:0] parent_low;
+
+  assign parent_low = 10'(parent_sum_two[6:0]) + 10'(parent_carry_two[6:0]) + 10'(close_fills && level_wide);
+  assign parent_wide = parent_sum_two[14:7] != 8'd0 || parent_carry_two[14:7] != 8'd0 || parent_low[9:7] != 3'd0;
   assign parent_step_one = 7'(top.parent_step) + 7'd1;
   assign rewind_step = in_packed ? 7'(top.parent_step) - 7'(array_top.tag_len) : 7'(top.parent_step);
 
@@ -904,7 +1104,7 @@ module jtx_assemble
     start_offset_next = start_offset;
     encoded_increment = 7'd0;
     encoded_carry = 1'b0;
-    encoded_behind = 6'd0;
+    encoded_behind = 7'd0;
     length_set = 1'b0;
     length_set_base = 15'd0;
     length_set_extra = 15'd0;
@@ -919,7 +1119,6 @@ module jtx_assemble
     tag_len = 3'd0;
     tag_field = key.field;
     first_len = 5'd0;
-    second_len = 5'd0;
     patch = 1'b0;
     patch_entry = '0;
     record = 1'b0;
@@ -950,10 +1149,6 @@ module jtx_assemble
     pop_rewind = 1'b0;
     fill_slot = 1'b0;
     rewind_needed = 1'b0;
-    pair_elements = 1'b0;
-    pair_pieces = 1'b0;
-    pair_value = 1'b0;
-    pair_string = 1'b0;
     pair_neutral = 1'b0;
     start_drop = 1'b0;
     start_drop_kind = ESC_MALFORMED;
@@ -977,7 +1172,6 @@ module jtx_assemble
       end else begin
         emit = 1'b1;
         first_len = item.len;
-        pair_pieces = have1 && !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && room_wide;
       end
     end else if (depth_zero) begin
       if (item.kind == ITEM_OBJ_OPEN && !root_done && !item.keyed)
@@ -1073,11 +1267,6 @@ module jtx_assemble
           escape_kind = ESC_BAD_VALUE;
         end
         first_len = item.len;
-        if (next.kind == ITEM_NUM)
-          pair_elements = !array_top.boolean && next.flags[0];
-        else if (next.kind == ITEM_TRUE || next.kind == ITEM_FALSE)
-          pair_elements = array_top.boolean;
-        pair_elements = pair_elements && emit && have1 && room_wide;
       end else begin
         tag_len = array_top.tag_len;
         if (item.kind == ITEM_STR && !array_top.message) begin
@@ -1098,31 +1287,99 @@ module jtx_assemble
 
     if (!emit)
       tag_len = 3'd0;
-    pair_value = have1 && room_wide && in_object && emit && !push && !(item.kind == ITEM_STR && !item.flags[1]) &&
-                 next.keyed && (next.kind == ITEM_NUM || next.kind == ITEM_TRUE || next.kind == ITEM_FALSE) &&
-                 !next.key.bad_name && next.key.found && second_owner_ok && !next.value_bad &&
-                 (string_open ? pair_sums.len_value : pair_sums.key_value) <= 7'd32;
-    if (pair_elements || pair_pieces)
-      second_len = next.len;
-    // a list's tag is taken at its largest, five bytes, so the bound needs no sum
-    pair_string = have1 && room_wide && (in_object || in_list) && !string_open && emit && item.kind == ITEM_STR &&
-                  !item.flags[1] && next.kind == ITEM_STR && !next.flags[0] && next.flags[1] &&
-                  (in_object ? pair_sums.key_value <= 7'd32 : pair_sums.body_value <= 7'd27);
-    if (pair_value || pair_string)
-      second_len = 5'(second_count);
-    first_at = write_offset[4:0] + ((string_open || in_packed) ? 5'd0 : 5'(tag_early) + (reserve_early ? 5'd4 : 5'd0));
+
+    // places behind the head: pieces of a string that the head leaves open, elements behind an
+    // element, and keyed fields of the open object or of the object that the head opens, whose
+    // owner is then the open's child schema. A string that opens behind the head takes only its
+    // next piece behind it, and an open behind the head ends the step
+    head_pieces = emit && item.kind == ITEM_STR && !item.flags[1];
+    head_elements = emit && in_packed;
+    head_fields = emit && in_object && !head_pieces && !(push && item.kind != ITEM_OBJ_OPEN);
+    next_piece = next.kind == ITEM_STR && !next.flags[0] && !next.keyed;
+    last_piece = last.kind == ITEM_STR && !last.flags[0] && !last.keyed;
+    next_element = !next.keyed && (array_top.boolean ? next.kind == ITEM_TRUE || next.kind == ITEM_FALSE :
+                                                       next.kind == ITEM_NUM && next.flags[0]);
+    last_element = !last.keyed && (array_top.boolean ? last.kind == ITEM_TRUE || last.kind == ITEM_FALSE :
+                                                       last.kind == ITEM_NUM && last.flags[0]);
+    next_field = next.keyed && next.found && !next.bad_name && (push ? child_owner_ok : second_owner_ok) &&
+                 (next.kind == ITEM_NULL || (!next.value_bad && next.kind inside {ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_STR}));
+    last_field = last.keyed && last.found && !last.bad_name &&
+                 (push ? child_owner_ok && same_owner_behind : third_owner_ok) &&
+                 (last.kind == ITEM_NULL || (!last.value_bad && last.kind inside {ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_STR}));
+    // a field of an object that opens behind the head, owned by that open's child schema
+    child_field = last.keyed && last.found && !last.bad_name && second_child_ok &&
+                  (last.kind == ITEM_NULL || (!last.value_bad && last.kind inside {ITEM_NUM, ITEM_TRUE, ITEM_FALSE, ITEM_STR}));
+    next_open = next.keyed && next.found && !next.bad_name && second_owner_ok && !next.value_bad && !push &&
+                !depth_full && (next.kind == ITEM_OBJ_OPEN || next.kind == ITEM_ARR_OPEN && !next.text && !next.message);
+    last_open = last.keyed && last.found && !last.bad_name && third_owner_ok && !last.value_bad && !push &&
+                !depth_full && (last.kind == ITEM_OBJ_OPEN || last.kind == ITEM_ARR_OPEN && !last.text && !last.message);
+    next_slot = next.kind inside {ITEM_STR, ITEM_OBJ_OPEN, ITEM_ARR_OPEN};
+    last_slot = last.kind inside {ITEM_STR, ITEM_OBJ_OPEN, ITEM_ARR_OPEN};
+
+    // a slot behind the head is linked inside the line from a slot ahead of it, else by a patch
+    // of its own from the chain tail, which needs room for two; a step reserves two slots at most
+    follow_one = have1 && room_wide && two_fit &&
+                 (head_pieces ? next_piece :
+                  head_elements ? next_element :
+                  head_fields && (next_field || next_open) && (!next_slot || reserve || !chain_link[15] || patch_space_two));
+    follow_two = follow_one && have2 && three_fit &&
+                 (head_pieces && !next.flags[1] ? last_piece :
+                  head_elements ? last_element :
+                  head_fields && next.kind == ITEM_STR && !next.flags[1] ? last_piece :
+                  head_fields && next_open ? next.kind == ITEM_OBJ_OPEN && child_field && !(reserve && last_slot) :
+                  (head_fields || head_pieces && in_object) && (last_field || last_open) &&
+                  (!last_slot || (!(reserve && head_fields && next_slot) &&
+                                  (reserve || head_fields && next_slot || !chain_link[15] || patch_space_two))));
+    slot_one = follow_one && head_fields && next_slot;
+    slot_two = follow_two && last.keyed && last_slot && (head_fields || head_pieces && next.flags[1]);
+    // opens behind the head, from their own terms, which keeps the element and piece terms off
+    // the level registers' selects
+    open_one = have1 && room_wide && (string_open ? pair_sums.len_one <= 7'd40 : pair_sums.key_one <= 7'd40) &&
+               head_fields && next_open &&
+               (reserve || !chain_link[15] || patch_space_two);
+    open_two = have2 && room_wide && (string_open ? pair_sums.len_two <= 7'd40 : pair_sums.key_two <= 7'd40) &&
+               last_open &&
+               (head_fields && next_field && !(next.kind == ITEM_STR && !next.flags[1]) &&
+                (next_slot ? !reserve && (!chain_link[15] || patch_space_two) :
+                             reserve || !chain_link[15] || patch_space_two) ||
+                head_pieces && in_object && next_piece && next.flags[1] &&
+                (reserve || !chain_link[15] || patch_space_two));
+
+    // two closes: the head closes a level below the root and the item behind closes its parent
+    pair_close = have1 && pop && !depth_one && !next.keyed &&
+                 (second.kind == LEVEL_OBJECT ? next.kind == ITEM_OBJ_CLOSE : next.kind == ITEM_ARR_CLOSE) &&
+                 patch_space_two;
+    parent_fills = second.kind == LEVEL_OBJECT && depth != 6'd2;
     slot_offset = tag_offset;
+
+    // the head's slot length when its string ends in the step, and the link from the head's slot
+    slot_length = 6'd0;
+    if (item.kind == ITEM_STR && item.flags[1])
+      slot_length = 6'(item.len);
+    else if (head_pieces && follow_one && next.flags[1])
+      slot_length = pair_sums.len_len;
+    else if (head_pieces && follow_two && last.flags[1])
+      slot_length = 6'(pair_sums.len_three);
+    slot_next = slot_one ? {1'b0, second_slot} : slot_two ? {1'b0, third_slot} : 16'h8000;
+    behind_slot = slot_one ? second_slot : third_slot;
+    behind_patch = (slot_one || slot_two) && !reserve && chain_link[15];
 
     // strings: a first piece opens a slot, the last fills it
     if (emit && item.kind == ITEM_STR && !string_open) begin
-      string_open_next = !item.flags[1] && !pair_string;
+      string_open_next = !item.flags[1];
       string_len_next = {10'd0, item.len};
       string_slot_next = slot_offset;
+      if (follow_one && head_pieces) begin
+        string_open_next = !next.flags[1] && !(follow_two && last.flags[1]);
+        string_len_next = follow_two && !next.flags[1] ? 15'(pair_sums.len_three) : 15'(pair_sums.len_len);
+      end
     end
-    string_total = pair_pieces ? pair_total : single_total;
+    string_total = single_total;
+    if (follow_one && head_pieces)
+      string_total = (follow_two && !next.flags[1]) ? triple_total : pair_total;
     if (emit && string_open) begin
       string_len_next = string_total;
-      string_last = item.flags[1] || (pair_pieces && next.flags[1]);
+      string_last = item.flags[1] || (follow_one && head_pieces && (next.flags[1] || follow_two && last.flags[1]));
       if (string_last) begin
         string_open_next = 1'b0;
         fill_slot = 1'b1;
@@ -1131,13 +1388,21 @@ module jtx_assemble
         patch_entry.data = 16'(string_total);
       end
     end
-    if (string_open || in_packed) begin
-      count = (pair_pieces || pair_elements) ? pair_count : pair_value ? 6'(single_value_count) : 6'(item.len);
-      end_at = (pair_pieces || pair_elements) ? pair_end : pair_value ? single_value_end : single_end;
-    end else begin
-      count = (pair_value || pair_string) ? 6'(tagged_value_count) : tagged_count;
-      end_at = (pair_value || pair_string) ? tagged_value_end : tagged_end;
+    if (slot_two && last.kind == ITEM_STR && !last.flags[1]) begin
+      string_open_next = 1'b1;
+      string_len_next = 15'(last.len);
+      string_slot_next = third_slot;
+    end else if (slot_one && next.kind == ITEM_STR && !next.flags[1]) begin
+      string_open_next = !(follow_two && last.flags[1]);
+      string_len_next = follow_two ? 15'(pair_sums.behind_len_len) : 15'(next.len);
+      string_slot_next = second_slot;
     end
+    if (string_open || in_packed)
+      end_at = follow_two ? run_end[2] : follow_one ? run_end[1] : run_end[0];
+    else if (in_object)
+      end_at = follow_two ? object_end[2] : follow_one ? object_end[1] : object_end[0];
+    else
+      end_at = follow_two ? list_end[2] : follow_one ? list_end[1] : list_end[0];
 
     // escapes
     if (field_escape) begin
@@ -1192,13 +1457,43 @@ module jtx_assemble
     end
 
     // stack moves and lengths
+    push_start = write_offset;
+    head_schema = pushed.schema;
     if (push) begin
       depth_next = depth + 6'd1;
       pushed.parent_base = level_length;
-      pushed.parent_step = emit ? tag_early : 3'd0;
+      pushed.parent_step = emit ? 7'(tag_early) : 7'd0;
       length_set = 1'b1;
+      length_set_step = follow_two ? pair_sums.count_two : follow_one ? 7'(next.behind_count) : 7'd0;
       if (pushed.kind != LEVEL_LIST)
         pushed.offset = slot_offset;
+    end
+
+    // an open behind the head ends the step; its parent's terms are the step's whole count, and
+    // a packed array keeps the chain tail after the slots ahead of it and its own field start
+    if (open_one || open_two) begin
+      key_t open_key;
+      open_key = open_two ? wide_third.key : wide_second.key;
+      push = 1'b1;
+      depth_next = depth + 6'd1;
+      pushed.kind = (open_two ? last.kind : next.kind) == ITEM_ARR_OPEN ? LEVEL_PACKED : LEVEL_OBJECT;
+      pushed.schema = open_two ? last.child : next.child;
+      pushed.parent_base = level_length;
+      pushed.parent_step = open_two ? step_two_total : step_one_total;
+      pushed.offset = open_two ? third_slot : second_slot;
+      push_start = open_two ? third_start : second_start;
+      length_set = 1'b1;
+      length_set_base = 15'd0;
+      length_set_extra = 15'd0;
+      length_set_step = follow_two && open_one ? 7'(last.behind_count) : 7'd0;
+      length_set_carry = 1'b0;
+      push_array = pushed.kind == LEVEL_PACKED;
+      pushed_array.field = open_key.field;
+      pushed_array.tag_len = open_key.tag_len;
+      pushed_array.boolean = open_key.boolean;
+      pushed_array.message = open_key.message;
+      pushed_array.key_start = open_key.start;
+      pushed_array.prev_link = open_two && slot_one ? {1'b1, second_link} : reserve ? {1'b1, slot_link} : chain_link;
     end
     if (pop || pop_rewind) begin
       depth_next = depth - 6'd1;
@@ -1217,6 +1512,15 @@ module jtx_assemble
       patch_entry.offset = top.offset;
       patch_entry.data = 16'(close_length);
     end
+    if (pair_close) begin
+      depth_next = depth - 6'd2;
+      if (depth == 6'd2)
+        root_done_next = 1'b1;
+      length_set_base = second.parent_base;
+      length_set_extra = parent_length;
+      length_set_step = parent_fills ? 7'(second.parent_step) + 7'd1 : 7'(second.parent_step);
+      length_set_carry = parent_fills && parent_wide;
+    end
     if (pop_rewind) begin
       rewind_needed = 1'b1;
       length_set_base = top.parent_base;
@@ -1233,14 +1537,15 @@ module jtx_assemble
       end
     end
     if (emit && (string_open || in_packed)) begin
-      encoded_increment = (pair_pieces || pair_elements) ? pair_encoded : single_encoded;
-      encoded_carry = pair_pieces ? pair_carry : single_carry;
-      encoded_behind = (pair_pieces || pair_elements) ? 6'(next.len) : pair_value ? second_count : 6'd0;
+      encoded_increment = single_encoded;
+      encoded_carry = string_open && (item.flags[1] ? single_wide :
+                                      follow_one && next.flags[1] ? pair_wide :
+                                      follow_two && last.flags[1] && triple_wide);
     end else if (emit) begin
       encoded_increment = tagged_encoded;
       encoded_carry = tagged_carry;
-      encoded_behind = (pair_value || pair_string) ? second_count : 6'd0;
     end
+    encoded_behind = follow_two ? pair_sums.count_two : follow_one ? 7'(next.behind_count) : 7'd0;
 
     // chain and slots
     if (emit && reserve) begin
@@ -1253,6 +1558,11 @@ module jtx_assemble
       end else begin
         chain_head_next = {1'b1, slot_offset};
       end
+    end
+    if (slot_one || slot_two) begin
+      chain_link_next = slot_two ? {1'b1, third_link} : {1'b1, second_link};
+      if (!reserve && !chain_link[15])
+        chain_head_next = {1'b1, behind_slot};
     end
     if (fill_slot)
       patch = 1'b1;
@@ -1310,7 +1620,7 @@ module jtx_assemble
       message_number_next = prefix_add(message_number, 16'd0, 1'b1);
       encoded_increment = 7'd0;
       encoded_carry = 1'b0;
-      encoded_behind = 6'd0;
+      encoded_behind = 7'd0;
       length_set = 1'b1;
       length_set_base = 15'd0;
       length_set_step = 7'd0;
@@ -1347,7 +1657,7 @@ module jtx_assemble
       root_done_next = root_done;
       encoded_increment = 7'd0;
       encoded_carry = 1'b0;
-      encoded_behind = 6'd0;
+      encoded_behind = 7'd0;
       length_set = 1'b0;
       chain_head_next = chain_head;
       chain_link_next = chain_link;
@@ -1359,10 +1669,14 @@ module jtx_assemble
       push_array = 1'b0;
       pop = 1'b0;
       pop_rewind = 1'b0;
-      pair_elements = 1'b0;
-      pair_pieces = 1'b0;
-      pair_value = 1'b0;
-      pair_string = 1'b0;
+      follow_one = 1'b0;
+      follow_two = 1'b0;
+      slot_one = 1'b0;
+      slot_two = 1'b0;
+      open_one = 1'b0;
+      open_two = 1'b0;
+      behind_patch = 1'b0;
+      pair_close = 1'b0;
     end
 
     // the next offset as one pick among the sums, by the final step decision
@@ -1372,36 +1686,67 @@ module jtx_assemble
     write_offset_next = ({15{!emit && !pop_rewind && !end_drop}} & write_offset) |
                         ({15{pop_rewind}} & rewind_offset) |
                         ({15{end_drop}} & start_offset) |
-                        ({15{run_step && (pair_pieces || pair_elements)}} & pair_offset) |
-                        ({15{run_step && !pair_pieces && !pair_elements && pair_value}} & single_value_offset) |
-                        ({15{run_step && !pair_pieces && !pair_elements && !pair_value}} & single_offset) |
-                        ({15{tag_step && in_object && (pair_value || pair_string)}} & object_value_offset) |
-                        ({15{tag_step && !in_object && (pair_value || pair_string)}} & list_value_offset) |
-                        ({15{tag_step && in_object && !pair_value && !pair_string}} & object_offset) |
-                        ({15{tag_step && !in_object && !pair_value && !pair_string}} & list_offset);
+                        ({15{run_step && follow_two}} & run_two_offset) |
+                        ({15{run_step && follow_one && !follow_two}} & run_one_offset) |
+                        ({15{run_step && !follow_one}} & single_offset) |
+                        ({15{tag_step && in_object && follow_two}} & object_two_offset) |
+                        ({15{tag_step && in_object && follow_one && !follow_two}} & object_one_offset) |
+                        ({15{tag_step && in_object && !follow_one}} & object_offset) |
+                        ({15{tag_step && !in_object && follow_two}} & list_two_offset) |
+                        ({15{tag_step && !in_object && follow_one && !follow_two}} & list_one_offset) |
+                        ({15{tag_step && !in_object && !follow_one}} & list_offset);
 
     stall = stall || full_stall || !patch_space || (record && !record_space) ||
             (rewind_needed && patch_count != '0);
     take0 = have0 && !stall;
-    take1 = take0 && !start_drop && item.kind != ITEM_END &&
-            (pair_elements || pair_pieces || pair_value || pair_string || pair_neutral);
+    take1 = take0 && !start_drop && item.kind != ITEM_END && (follow_one || pair_neutral || pair_close);
+    take2 = take1 && follow_two;
   end
 
-  // a value behind the head goes to the writer as its tag and value bytes
-  logic [127:0] second_bytes;
+  // the second patch of a step: the parent's length at a second close, or the link to the
+  // first slot behind the head from the chain tail
+  always_comb begin
+    parent_patch = '0;
+    parent_patch.length = 1'b1;
+    parent_patch.offset = second.offset;
+    parent_patch.data = 16'(parent_length);
+    if (behind_patch) begin
+      parent_patch.length = 1'b0;
+      parent_patch.two = 1'b1;
+      parent_patch.offset = chain_link[14:0];
+      parent_patch.data = {1'b0, behind_slot};
+    end
+  end
+
+  // the places behind the head go to the writer as segments of tag, slot and value bytes
+  segment_t [SEGMENTS-1:0] segment;
 
   always_comb begin
-    logic [34:0] tag_bits;
-    token_t wide;
-    wide = queue[queue_second];
-    tag_bits = {3'd0, wide.key.field, 3'b000};
-    second_bytes = next.payload;
-    if (next.keyed && (next.kind == ITEM_NUM || next.kind == ITEM_TRUE || next.kind == ITEM_FALSE)) begin
-      second_bytes = next.payload << (8 * next.key.tag_len);
-      for (int i = 0; i < 5; i++)
-        if (i < next.key.tag_len)
-          second_bytes[8*i +: 8] = {(i + 1) < next.key.tag_len, tag_bits[7*i +: 7]};
-    end
+    segment[0].field = tag_field;
+    segment[0].wire_two = wire_two;
+    segment[0].tag_len = tag_len;
+    segment[0].slot = reserve;
+    segment[0].slot_length = slot_length;
+    segment[0].slot_link = slot_next;
+    segment[0].payload = item.payload;
+    segment[0].len = first_len;
+    segment[1].field = wide_second.key.field;
+    segment[1].wire_two = next_slot;
+    segment[1].tag_len = (follow_one && next.keyed && next.kind != ITEM_NULL) ? next.tag_len : 3'd0;
+    segment[1].slot = slot_one;
+    segment[1].slot_length = next.kind != ITEM_STR ? 6'd0 : next.flags[1] ? 6'(next.len) :
+                             (follow_two && last.flags[1]) ? pair_sums.behind_len_len : 6'd0;
+    segment[1].slot_link = slot_two ? {1'b0, third_slot} : 16'h8000;
+    segment[1].payload = wide_second.payload;
+    segment[1].len = follow_one ? next.len : 5'd0;
+    segment[2].field = wide_third.key.field;
+    segment[2].wire_two = last_slot;
+    segment[2].tag_len = (follow_two && last.keyed && last.kind != ITEM_NULL) ? last.tag_len : 3'd0;
+    segment[2].slot = slot_two;
+    segment[2].slot_length = (last.kind == ITEM_STR && last.flags[1]) ? 6'(last.len) : 6'd0;
+    segment[2].slot_link = 16'h8000;
+    segment[2].payload = wide_third.payload;
+    segment[2].len = follow_two ? last.len : 5'd0;
   end
 
   // state registers
@@ -1458,7 +1803,7 @@ module jtx_assemble
         array_count <= 5'd0;
       else if (push_array)
         array_count <= array_count + 5'd1;
-      else if ((pop || pop_rewind) && !in_object)
+      else if (((pop || pop_rewind) && !in_object) || (pair_close && second.kind == LEVEL_LIST))
         array_count <= array_count - 5'd1;
       skip_depth <= skip_depth_next;
       skip_string <= skip_string_next;
@@ -1487,6 +1832,13 @@ module jtx_assemble
         in_object <= pushed.kind == LEVEL_OBJECT;
         in_packed <= pushed.kind == LEVEL_PACKED;
         in_list <= pushed.kind == LEVEL_LIST;
+      end else if (pair_close) begin
+        depth_zero <= depth == 6'd2;
+        depth_one <= depth == 6'd3;
+        depth_full <= 1'b0;
+        in_object <= depth != 6'd2 && stack_read.kind == LEVEL_OBJECT;
+        in_packed <= depth != 6'd2 && stack_read.kind == LEVEL_PACKED;
+        in_list <= depth != 6'd2 && stack_read.kind == LEVEL_LIST;
       end else if (pop || pop_rewind) begin
         depth_zero <= depth_one;
         depth_one <= depth == 6'd2;
@@ -1522,11 +1874,13 @@ module jtx_assemble
   logic [4:0] read_index;
   logic [4:0] write_index;
   level_t levels [MAX_DEPTH-2];
+  level_t stack_read_two;
 
   assign level_move = take0 && (push || pop || pop_rewind);
   assign read_index = depth[4:0] - 5'd3;
   assign write_index = depth[4:0] - 5'd2;
   assign stack_read = levels[read_index];
+  assign stack_read_two = levels[read_index - 5'd1];
 
   jtx_clock_gate u_gate_level (
     .clk         (clk),
@@ -1539,7 +1893,11 @@ module jtx_assemble
     if (move_push) begin
       top <= pushed;
       second <= top;
-      rewind_offset <= write_offset;
+      rewind_offset <= push_start;
+    end else if (pair_close) begin
+      top <= stack_read;
+      second <= stack_read_two;
+      rewind_offset <= stack_read.offset;
     end else begin
       top <= second;
       second <= stack_read;
@@ -1573,18 +1931,29 @@ module jtx_assemble
     logic same_top;
     logic same_second;
     logic same_pushed;
+    logic same_third;
+    logic same_head;
+    logic same_second_child;
+    logic same_third_child;
 
     assign owner_next = queue[e].key.owner;
 
+    // a level pushed behind the head takes its place's child schema
     assign same_top = owner_next == top.schema;
     assign same_second = owner_next == second.schema;
-    assign same_pushed = owner_next == pushed.schema;
+    assign same_head = owner_next == head_schema;
+    assign same_second_child = owner_next == next.child;
+    assign same_third_child = owner_next == last.child;
+    assign same_pushed = open_two ? same_third_child : open_one ? same_second_child : same_head;
+    assign same_third = owner_next == stack_read.schema;
 
     always_ff @(posedge clk) begin
       if (!level_move)
         owner_match[e] <= same_top;
       else if (move_push)
         owner_match[e] <= same_pushed;
+      else if (pair_close)
+        owner_match[e] <= same_third;
       else
         owner_match[e] <= same_second;
     end
@@ -1598,7 +1967,8 @@ module jtx_assemble
   logic [3:0] array_write_index;
   array_t arrays [ARRAY_DEPTH-1];
 
-  assign array_move = take0 && (push_array || ((pop || pop_rewind) && !in_object));
+  assign array_move = take0 && (push_array || ((pop || pop_rewind) && !in_object) ||
+                                 (pair_close && second.kind == LEVEL_LIST));
   assign array_read_index = array_count[3:0] - 4'd2;
   assign array_write_index = array_count[3:0] - 4'd1;
   assign array_read = arrays[array_read_index];
@@ -1641,7 +2011,7 @@ module jtx_assemble
   // difference first, then the borrow into the upper half; a room is exact
   // only when the offsets held for two cycles, and a fit counts only when it
   // was taken from the same item, not from a stale head
-  localparam logic [14:0] WIDE_LIMIT = IMAGE_LIMIT - 15'd96;
+  localparam logic [14:0] WIDE_LIMIT = IMAGE_LIMIT - 15'd128;
 
   logic [14:0] buffer_limit;
   logic [14:0] image_limit;
@@ -1704,22 +2074,22 @@ module jtx_assemble
   logic [1:0] patch_taken;
   logic [$clog2(PATCH_DEPTH + 3)-1:0] patch_kept;
 
+  logic [$clog2(PATCH_DEPTH + 3)-1:0] patch_issued;
+
   assign patch_kept = patch_count - patch_taken[0] - {patch_taken[1], 1'b0};
+  assign patch_issued = take0 ? 2'(patch) + 2'(pair_close && parent_fills || behind_patch) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       patch_taken <= 2'd0;
       patch_count <= '0;
       patch_space <= 1'b1;
+      patch_space_two <= 1'b1;
     end else begin
       patch_taken <= patch_done;
-      if (take0 && patch) begin
-        patch_count <= patch_kept + 1'b1;
-        patch_space <= patch_count <= (PATCH_DEPTH - 2);
-      end else begin
-        patch_count <= patch_kept;
-        patch_space <= patch_count <= (PATCH_DEPTH - 1);
-      end
+      patch_count <= patch_kept + patch_issued;
+      patch_space <= patch_count + patch_issued <= (PATCH_DEPTH - 1);
+      patch_space_two <= patch_count + patch_issued <= (PATCH_DEPTH - 2);
     end
   end
 
@@ -1728,21 +2098,15 @@ module jtx_assemble
   logic step_valid;
   logic [14:0] step_offset;
   logic [31:0] step_start;
-  logic [5:0] step_end;
+  logic [6:0] step_end;
   logic [15:0] step_window;
-  logic [28:0] step_field;
-  logic step_wire_two;
-  logic [2:0] step_tag_len;
-  logic step_slot;
-  logic [5:0] step_slot_length;
-  logic [127:0] step_first;
-  logic [127:0] step_second;
-  logic [4:0] step_first_len;
-  logic [4:0] step_second_len;
-  logic [4:0] step_first_at;
-  logic [4:0] step_second_at;
+  segment_t [SEGMENTS-1:0] step_segment;
+  logic [5:0] step_second_at;
+  logic [5:0] step_third_at;
   logic patch_valid;
   patch_t patch_register;
+  logic parent_valid;
+  patch_t parent_register;
   logic record_register_valid;
   logic [3:0] record_register_kind;
   logic [3:0] record_register_detail;
@@ -1756,6 +2120,7 @@ module jtx_assemble
     if (rst) begin
       step_valid <= 1'b0;
       patch_valid <= 1'b0;
+      parent_valid <= 1'b0;
       record_register_valid <= 1'b0;
       message_dropped <= 1'b0;
       buffer_stall <= 1'b0;
@@ -1763,6 +2128,7 @@ module jtx_assemble
       buffer_stall <= have0 && full_stall;
       step_valid <= take0 && emit;
       patch_valid <= take0 && patch;
+      parent_valid <= take0 && (pair_close && parent_fills || behind_patch);
       record_register_valid <= take0 && record;
       message_dropped <= take0 && dropped;
     end
@@ -1774,19 +2140,12 @@ module jtx_assemble
     for (int j = 0; j < 32; j++)
       step_start[j] <= j >= write_offset[4:0];
     for (int b = 0; b < 16; b++)
-      step_window[b] <= 4'(b - write_offset[6:3]) < 4'd5;
-    step_field <= tag_field;
-    step_wire_two <= wire_two;
-    step_tag_len <= tag_len;
-    step_slot <= reserve;
-    step_slot_length <= (item.kind == ITEM_STR && item.flags[1]) ? 6'(item.len) : pair_string ? 6'(second_count) + 6'(item.len) : 6'd0;
-    step_first <= item.payload;
-    step_second <= second_bytes;
-    step_first_len <= first_len;
-    step_second_len <= second_len;
-    step_first_at <= first_at;
-    step_second_at <= (string_open || in_packed) ? write_offset[4:0] + item.len : write_offset[4:0] + 5'(tagged_count);
+      step_window[b] <= 4'(b - write_offset[6:3]) < 4'd6;
+    step_segment <= segment;
+    step_second_at <= 6'(7'(write_offset[4:0]) + second_at);
+    step_third_at <= 6'(7'(write_offset[4:0]) + third_at);
     patch_register <= patch_entry;
+    parent_register <= parent_patch;
     record_register_kind <= record_kind;
     record_register_detail <= record_detail;
     record_register_number <= message_number;
@@ -1813,17 +2172,9 @@ module jtx_assemble
     .step_start        (step_start),
     .step_end          (step_end),
     .step_window       (step_window),
-    .step_field        (step_field),
-    .step_wire_two     (step_wire_two),
-    .step_tag_len      (step_tag_len),
-    .step_slot         (step_slot),
-    .step_slot_length  (step_slot_length),
-    .step_first        (step_first),
-    .step_second       (step_second),
-    .step_first_len    (step_first_len),
-    .step_second_len   (step_second_len),
-    .step_first_at     (step_first_at),
+    .step_segment      (step_segment),
     .step_second_at    (step_second_at),
+    .step_third_at     (step_third_at),
     .patch_valid       (patch_valid),
     .patch_message     (patch_register.message),
     .patch_length      (patch_register.length),
@@ -1831,6 +2182,10 @@ module jtx_assemble
     .patch_offset      (patch_register.offset),
     .patch_data        (patch_register.data),
     .patch_stop        (patch_register.stop),
+    .parent_valid      (parent_valid),
+    .parent_link       (!parent_register.length),
+    .parent_offset     (parent_register.offset),
+    .parent_length     (parent_register.data),
     .patch_done        (patch_done),
     .rob_write_enable  (rob_write_enable),
     .rob_write_address (rob_write_address),
@@ -1844,7 +2199,7 @@ module jtx_assemble
     .idle              (writer_idle)
   );
 
-  assign idle = queue_count == '0 && !message_open && !step_valid && !patch_valid && patch_count == '0 &&
+  assign idle = queue_count == '0 && !message_open && !step_valid && !patch_valid && !parent_valid && patch_count == '0 &&
                 writer_idle && !record_register_valid;
 
 endmodule

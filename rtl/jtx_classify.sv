@@ -14,10 +14,7 @@ module jtx_classify (
   output logic         class_last,
   output logic [31:0]  class_quote,
   output logic [31:0]  class_escaped,
-  output logic [31:0]  class_backslash,
   output logic [31:0]  class_inside,
-  output logic [31:0]  class_structural,
-  output logic [31:0]  class_whitespace,
   output logic         class_valid,
   input  logic         class_ready
 );
@@ -65,7 +62,6 @@ module jtx_classify (
 
   // input register
   logic [255:0] input_data;
-  logic [31:0]  input_backslash;
   logic [31:0]  input_quote;
   logic [32:0]  input_zero;
   logic [32:0]  input_one;
@@ -96,7 +92,6 @@ module jtx_classify (
 
   always_ff @(posedge input_clock) begin
     input_data <= beat_data;
-    input_backslash <= backslash;
     input_quote <= quote;
     input_zero <= map_zero[INPUT_LEVELS];
     input_one <= map_one[INPUT_LEVELS];
@@ -106,9 +101,6 @@ module jtx_classify (
 
   // rest of the escape scan, and the in-string parity for both values of the escape carry, so
   // the two carries only pick between finished results
-  logic [7:0]  bytes [32];
-  logic [31:0] structural;
-  logic [31:0] whitespace;
   logic [31:0] escaped;
   logic [31:0] unescaped_quote;
   logic        escape_out;
@@ -121,13 +113,6 @@ module jtx_classify (
   logic [31:0] quote_one;
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      bytes[i] = input_data[8*i +: 8];
-      structural[i] = bytes[i] == 8'h7b || bytes[i] == 8'h7d || bytes[i] == 8'h5b
-                   || bytes[i] == 8'h5d || bytes[i] == 8'h3a || bytes[i] == 8'h2c;
-      whitespace[i] = bytes[i] == 8'h20 || bytes[i] == 8'h09 || bytes[i] == 8'h0a
-                   || bytes[i] == 8'h0d;
-    end
     scan_zero[INPUT_LEVELS] = input_zero;
     scan_one[INPUT_LEVELS] = input_one;
     for (int level = INPUT_LEVELS; level < 5; level++) begin
@@ -159,9 +144,9 @@ module jtx_classify (
     parity_one[0] = quote_one;
     for (int level = 0; level < 5; level++) begin
       for (int i = 0; i < 32; i++) begin
-        if (i >= (1 << level)) begin
-          parity_zero[level+1][i] = parity_zero[level][i] ^ parity_zero[level][i - (1 << level)];
-          parity_one[level+1][i] = parity_one[level][i] ^ parity_one[level][i - (1 << level)];
+        if (((i >> level) & 1) == 1) begin
+          parity_zero[level+1][i] = parity_zero[level][i] ^ parity_zero[level][((i >> level) << level) - 1];
+          parity_one[level+1][i] = parity_one[level][i] ^ parity_one[level][((i >> level) << level) - 1];
         end else begin
           parity_zero[level+1][i] = parity_zero[level][i];
           parity_one[level+1][i] = parity_one[level][i];
@@ -211,10 +196,7 @@ module jtx_classify (
     class_last <= input_last;
     class_quote <= unescaped_quote;
     class_escaped <= escaped;
-    class_backslash <= input_backslash;
     class_inside <= in_string;
-    class_structural <= structural;
-    class_whitespace <= whitespace;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 module jtx_dispatch
   import jtx_pkg::*;
 #(
-  parameter int RESULT_DEPTH = 8,
+  parameter int RESULT_DEPTH = MATCHER_CREDITS,
   parameter int NUMBER_DEPTH = 4
 ) (
   input  logic                                  clk,
@@ -437,40 +437,79 @@ module jtx_dispatch
   assign scope_read_entry = {map_valid[scope_read_index], 5'b0, map_tag[scope_read_index], 8'b0,
                              map_child[scope_read_index]};
 
-  // a pass runs from the cursor up to the first link, whose result the next pass uses
+  // a pass runs from the cursor to the end of the group and looks up at most one link. a group
+  // with two links ends its first pass at the first one, since the second link's lookup needs
+  // the first one's answer
   logic [1:0] pass_end;
+  logic [1:0] pass_link;
   logic [ITEM_LANES-1:0] lanes_left;
 
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) lanes_left[i] = 3'(i) >= s_cursor;
   end
 
-  // the end of the next pass is worked out a cycle ahead, from the new group at accept or from
-  // the lanes after this pass's end, so the map lookup starts from a register
+  // the end and link of the next pass are worked out a cycle ahead, from the new group at accept
+  // or from the lanes after this pass's end, so the map lookup starts from a register
   logic [1:0] first_pass_end;
-  logic [1:0] next_pass_end;
+  logic [1:0] first_link;
+  logic [1:0] next_link;
   logic [ITEM_LANES-1:0] lane_done;
   logic group_done;
   logic [3:0] window_link;
 
   always_comb begin
-    first_pass_end = group_last_lane;
-    next_pass_end = s_last_lane;
+    logic [2:0] links;
+    links = '0;
+    first_link = '0;
+    next_link = s_last_lane;
     for (int i = ITEM_LANES - 1; i >= 0; i--) begin
-      if (lane_link[i] && 2'(i) < group_last_lane) first_pass_end = 2'(i);
-      if (s_link[i] && 2'(i) > pass_end && 2'(i) < s_last_lane) next_pass_end = 2'(i);
+      if (lane_link[i]) first_link = 2'(i);
+      if (s_link[i] && 2'(i) > pass_end) next_link = 2'(i);
     end
+    for (int i = 0; i < ITEM_LANES; i++) links = links + 3'(lane_link[i]);
+    first_pass_end = links > 3'd1 ? first_link : group_last_lane;
   end
+
+  // the link's lane, the lanes inside it and the lanes that take its answer, one hot, kept
+  // beside the pass so that no lane decodes them
+  logic [ITEM_LANES-1:0] link_lane;
+  logic [ITEM_LANES-1:0] behind_link;
+  logic [ITEM_LANES-1:0] link_value;
+  logic [ITEM_LANES-1:0] lane_is_link;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_end <= '0;
+      pass_link <= '0;
+      link_lane <= '0;
+      behind_link <= '0;
+      link_value <= '0;
     end else if (accept) begin
       pass_end <= first_pass_end;
-    end else if (lane_done[pass_end]) begin
-      pass_end <= next_pass_end;
+      pass_link <= first_link;
+      for (int i = 0; i < ITEM_LANES; i++) begin
+        logic nested;
+        nested = lane_link != '0 && 2'(i) > first_link && 2'(i) <= first_pass_end
+              && lane_top_kind[i] == TOP_LANE && lane_top_index[i] == first_link;
+        link_lane[i] <= lane_link != '0 && 2'(i) == first_link;
+        behind_link[i] <= nested;
+        link_value[i] <= (lane_link != '0 && 2'(i) == first_link) || (nested && lane_push[i] == PUSH_COPY);
+      end
+    end else if (lane_done[pass_end] && !group_done) begin
+      pass_end <= s_last_lane;
+      pass_link <= next_link;
+      for (int i = 0; i < ITEM_LANES; i++) begin
+        logic nested;
+        nested = 2'(i) > next_link && 2'(i) <= s_last_lane && s_top_kind[i] == TOP_LANE && s_top_index[i] == next_link;
+        link_lane[i] <= 2'(i) == next_link;
+        behind_link[i] <= nested;
+        link_value[i] <= 2'(i) == next_link || (nested && s_push[i] == PUSH_COPY);
+      end
     end
   end
+
+  // a pass can stop after its link (at a key behind a bad one), whose lanes are then done
+  assign lane_is_link = link_value & lanes_left;
 
   scope_t pass_value_q [ITEM_LANES];
 
@@ -507,6 +546,9 @@ module jtx_dispatch
   scope_t early_value [ITEM_LANES];
   logic [15:0] early_hash [ITEM_LANES];
   logic stopped;
+  scope_t link_fallback;
+  logic [15:0] fallback_hash;
+  logic held;
 
   always_comb begin
     scope_t values [ITEM_LANES];
@@ -529,12 +571,13 @@ module jtx_dispatch
         TOP_ROOT: top_hash = root_hash;
         default: top_hash = '0;
       endcase
-      lane_scope[i] = top;
-      lane_scope_hash[i] = top_hash;
-      if (s_lane_valid[i] && lanes_left[i] && s_key[i] && !s_key_bad[i] && top.state == SCOPE_WAIT) begin
+      if (s_lane_valid[i] && lanes_left[i] && s_key[i] && !s_key_bad[i] && !behind_link[i]
+          && top.state == SCOPE_WAIT) begin
         stopped = 1'b1;
       end
-      lane_done[i] = s_valid && s_lane_valid[i] && lanes_left[i] && 2'(i) <= pass_end && !stopped;
+      lane_scope[i] = top;
+      lane_scope_hash[i] = top_hash;
+      lane_done[i] = s_valid && s_lane_valid[i] && lanes_left[i] && 2'(i) <= pass_end && !stopped && !held;
       if (!lanes_left[i]) begin
         values[i] = value_live[i];
         hashes[i] = value_hash_live[i];
@@ -560,9 +603,9 @@ module jtx_dispatch
   logic parent_in_group;
   logic parent_bad;
 
-  assign link_now = s_link[pass_end] && lane_done[pass_end];
-  assign parent_in_group = pass_end != '0;
-  assign parent_bad = parent_in_group ? s_key_bad[pass_end - 2'd1] : s_parent_bad;
+  assign link_now = (link_lane & lane_done) != '0;
+  assign parent_in_group = pass_link != '0;
+  assign parent_bad = parent_in_group ? s_key_bad[pass_link - 2'd1] : s_parent_bad;
 
   // scope map lookup. the parent scope's place and the parent key's hash are chosen a cycle
   // ahead, so the index is an XOR of registers. a parent that is the last pass's link, still
@@ -619,17 +662,17 @@ module jtx_dispatch
     logic later;
     later = lane_done[pass_end] && !group_done;
     if (accept) begin
-      kind = lane_top_kind[first_pass_end];
-      index = lane_top_index[first_pass_end];
-      next_key = first_pass_end == '0 ? s_slot_hash[s_last_slot] : lane_name_hash[first_pass_end - 2'd1];
+      kind = lane_top_kind[first_link];
+      index = lane_top_index[first_link];
+      next_key = first_link == '0 ? s_slot_hash[s_last_slot] : lane_name_hash[first_link - 2'd1];
     end else if (later) begin
-      kind = s_top_kind[next_pass_end];
-      index = s_top_index[next_pass_end];
-      next_key = s_slot_hash[s_lane_slot[next_pass_end - 2'd1]];
+      kind = s_top_kind[next_link];
+      index = s_top_index[next_link];
+      next_key = s_slot_hash[s_lane_slot[next_link - 2'd1]];
     end else begin
-      kind = s_top_kind[pass_end];
-      index = s_top_index[pass_end];
-      next_key = pass_end == '0 ? s_parent_hash : s_slot_hash[s_lane_slot[pass_end - 2'd1]];
+      kind = s_top_kind[pass_link];
+      index = s_top_index[pass_link];
+      next_key = pass_link == '0 ? s_parent_hash : s_slot_hash[s_lane_slot[pass_link - 2'd1]];
     end
     next_source = '0;
     next_chain = 1'b0;
@@ -640,7 +683,7 @@ module jtx_dispatch
       end
       TOP_LANE: begin
         next_source[4 + int'(index)] = 1'b1;
-        next_chain = !accept && later && index == pass_end;
+        next_chain = !accept && later && index == pass_link;
       end
       TOP_ROOT: next_source[SOURCE_ROOT] = 1'b1;
       default: next_source = '0;
@@ -712,12 +755,10 @@ module jtx_dispatch
   scope_t resolve_scope;
 
   // the parent is issued in this pass when it sits in the group at or after the cursor
-  assign parent_issued_now = parent_in_group && 3'(pass_end) > s_cursor;
+  assign parent_issued_now = parent_in_group && 3'(pass_link) > s_cursor;
 
   // everything but the map's answer is settled early, so the hit is the last choice made
   logic link_lookup;
-  scope_t link_fallback;
-  logic [15:0] fallback_hash;
 
   assign link_lookup = parent_known && !parent_bad;
 
@@ -766,8 +807,8 @@ module jtx_dispatch
     link_child_hash_q <= map_schema_hash;
     if (link_now) begin
       if (parent_issued_now) begin
-        wait_pending_matcher <= s_slot_matcher[s_lane_slot[pass_end - 2'd1]];
-        wait_pending_index <= issue_count[s_slot_matcher[s_lane_slot[pass_end - 2'd1]]];
+        wait_pending_matcher <= s_slot_matcher[s_lane_slot[pass_link - 2'd1]];
+        wait_pending_index <= issue_count[s_slot_matcher[s_lane_slot[pass_link - 2'd1]]];
       end else begin
         wait_pending_matcher <= last_issue_matcher;
         wait_pending_index <= last_issue_index;
@@ -779,48 +820,143 @@ module jtx_dispatch
 
   scope_t kept_value [ITEM_LANES];
   logic [15:0] kept_hash [ITEM_LANES];
-  logic [ITEM_LANES-1:0] lane_is_link;
 
   always_comb begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       kept_value[i] = resolve && early_value[i].state == SCOPE_WAIT ? resolve_scope : early_value[i];
       kept_hash[i] = resolve && early_value[i].state == SCOPE_WAIT ? resolve_hash : early_hash[i];
-      lane_is_link[i] = 2'(i) == pass_end && s_push[i] == PUSH_LINK;
     end
   end
 
   assign group_done = lane_done[s_last_lane];
 
-  // key issue, registered towards the matchers
+  // a key goes straight to its matcher, unless it sits inside a link of its own pass or an
+  // older key for the same matcher is still in the stage. the stage keeps one key a matcher and
+  // issues it a cycle later, when the link's answer is known
   logic [1:0] slot_issue;
   logic [MATCHERS-1:0] issue_now;
-  logic [MATCHERS-1:0] issue_null_next;
-  logic [MATCHERS-1:0][SCHEMA_BITS-1:0] issue_schema_next;
-  logic [MATCHERS-1:0][15:0] issue_hash_next;
-  logic [MATCHERS-1:0] issue_slot;
+  logic [MATCHERS-1:0] take_valid;
+  logic [MATCHERS-1:0] take_bad;
+  logic [MATCHERS-1:0] take_linked;
+  scope_t take_scope [MATCHERS];
+  logic [15:0] take_scope_hash [MATCHERS];
+  logic [MATCHERS-1:0] take_slot;
 
   always_comb begin
-    issue_now = '0;
-    issue_null_next = '0;
-    issue_slot = '0;
+    take_valid = '0;
+    take_bad = '0;
+    take_linked = '0;
+    take_slot = '0;
     for (int m = 0; m < MATCHERS; m++) begin
-      issue_schema_next[m] = '0;
-      issue_hash_next[m] = '0;
+      take_scope[m] = '0;
+      take_scope_hash[m] = '0;
     end
     for (int k = 0; k < 2; k++) begin
       logic m;
-      scope_t scope;
       m = s_slot_matcher[k];
-      scope = lane_scope[s_slot_lane[k]];
       slot_issue[k] = s_slot_present[k] && lane_done[s_slot_lane[k]];
-      issue_null_next[m] = s_key_bad[s_slot_lane[k]] || scope.state != SCOPE_KNOWN;
-      issue_schema_next[m] = scope.schema;
-      issue_hash_next[m] = lane_scope_hash[s_slot_lane[k]] ^ s_slot_hash[k];
-      issue_slot[m] = 1'(k);
-      if (slot_issue[k]) issue_now[m] = 1'b1;
+      take_bad[m] = s_key_bad[s_slot_lane[k]];
+      take_linked[m] = behind_link[s_slot_lane[k]];
+      take_scope[m] = lane_scope[s_slot_lane[k]];
+      take_scope_hash[m] = lane_scope_hash[s_slot_lane[k]];
+      take_slot[m] = 1'(k);
+      if (slot_issue[k]) take_valid[m] = 1'b1;
     end
   end
 
+  // key stage
+  logic [MATCHERS-1:0] key_valid;
+  logic [MATCHERS-1:0] key_bad;
+  logic [MATCHERS-1:0] key_linked;
+  logic [MATCHERS-1:0] key_wait;
+  scope_t key_scope [MATCHERS];
+  logic [15:0] key_scope_hash [MATCHERS];
+  logic [15:0] key_hash [MATCHERS];
+  logic [NAME_BITS-1:0] key_name [MATCHERS];
+  scope_t key_live [MATCHERS];
+  logic [15:0] key_live_hash [MATCHERS];
+
+  // a key whose link missed while the parent's descriptor is out holds the stage, and with it
+  // every pass, until that descriptor returns. the parent itself may sit beside it, and goes
+  logic [MATCHERS-1:0] take_direct;
+  logic [MATCHERS-1:0] take_stage;
+
+  assign take_direct = take_valid & ~take_linked & ~key_valid;
+  assign take_stage = take_valid & ~take_direct;
+  assign issue_now = (key_valid & ~key_wait) | take_direct;
+
+  always_comb begin
+    for (int m = 0; m < MATCHERS; m++) begin
+      key_live[m] = key_linked[m] && link_take_q ? '{state: SCOPE_KNOWN, schema: link_child_q} : key_scope[m];
+      key_live_hash[m] = key_linked[m] && link_take_q ? link_child_hash_q : key_scope_hash[m];
+    end
+  end
+
+  // the hold is kept in a register of its own, since every lane and the stage read it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+    end else if (held) begin
+      held <= !resolve;
+    end else begin
+      held <= (take_stage & ~take_bad & take_linked) != '0 && link_fallback.state == SCOPE_WAIT && !link_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_valid <= '0;
+      key_wait <= '0;
+      key_linked <= '0;
+    end else begin
+      for (int m = 0; m < MATCHERS; m++) begin
+        if (held) begin
+          key_valid[m] <= key_valid[m] && key_wait[m];
+          key_linked[m] <= 1'b0;
+          key_wait[m] <= key_wait[m] && !resolve;
+        end else begin
+          key_valid[m] <= take_stage[m];
+          key_linked[m] <= take_linked[m];
+          key_wait[m] <= take_stage[m] && !take_bad[m] && take_linked[m] && link_fallback.state == SCOPE_WAIT
+                      && !link_take;
+        end
+      end
+    end
+  end
+
+  for (genvar m = 0; m < MATCHERS; m++) begin : g_key
+    logic key_clock;
+    logic scope_clock;
+    logic bad;
+    scope_t scope;
+    logic [15:0] scope_hash;
+    logic [15:0] name_hash;
+    logic [NAME_BITS-1:0] name;
+    jtx_clock_gate u_gate (.clk(clk), .enable(take_stage[m]), .test_enable(test_enable), .gated_clock(key_clock));
+    jtx_clock_gate u_scope_gate (.clk(clk), .enable(held || take_stage[m]), .test_enable(test_enable),
+                                 .gated_clock(scope_clock));
+    always_ff @(posedge key_clock) begin
+      bad <= take_bad[m];
+      name_hash <= s_slot_hash[take_slot[m]];
+      name <= s_slot_name[take_slot[m]];
+    end
+    always_ff @(posedge scope_clock) begin
+      if (held) begin
+        scope <= resolve && key_live[m].state == SCOPE_WAIT ? resolve_scope : key_live[m];
+        scope_hash <= resolve && key_live[m].state == SCOPE_WAIT ? resolve_hash : key_live_hash[m];
+      end else begin
+        scope <= take_linked[m] ? link_fallback : take_scope[m];
+        scope_hash <= take_linked[m] ? fallback_hash : take_scope_hash[m];
+      end
+    end
+    assign key_bad[m] = bad;
+    assign key_scope[m] = scope;
+    assign key_scope_hash[m] = scope_hash;
+    assign key_hash[m] = name_hash;
+    assign key_name[m] = name;
+  end
+
+  // issue register towards the matchers
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= '0;
@@ -837,10 +973,17 @@ module jtx_dispatch
     logic [NAME_BITS-1:0] name;
     jtx_clock_gate u_gate (.clk(clk), .enable(issue_now[m]), .test_enable(test_enable), .gated_clock(issue_clock));
     always_ff @(posedge issue_clock) begin
-      null_key <= issue_null_next[m];
-      schema <= issue_schema_next[m];
-      name_hash <= issue_hash_next[m];
-      name <= s_slot_name[issue_slot[m]];
+      if (key_valid[m]) begin
+        null_key <= key_bad[m] || key_live[m].state != SCOPE_KNOWN;
+        schema <= key_live[m].schema;
+        name_hash <= key_live_hash[m] ^ key_hash[m];
+        name <= key_name[m];
+      end else begin
+        null_key <= take_bad[m] || take_scope[m].state != SCOPE_KNOWN;
+        schema <= take_scope[m].schema;
+        name_hash <= take_scope_hash[m] ^ s_slot_hash[take_slot[m]];
+        name <= s_slot_name[take_slot[m]];
+      end
     end
     assign issue_null[m] = null_key;
     assign issue_schema[m] = schema;
@@ -858,13 +1001,13 @@ module jtx_dispatch
   logic wait_active;
   logic wait_matcher;
   logic [3:0] wait_index;
-  logic wait_now;
+  logic waiting;
   logic wait_target_matcher;
   logic [3:0] wait_target_index;
   logic [MATCHERS-1:0] incoming_wait;
 
   // a wait that a miss starts is known a cycle after the lookup, and takes over from any older one
-  assign wait_now = wait_active || link_wait;
+  assign waiting = wait_active || link_wait;
   assign wait_target_matcher = link_wait ? wait_pending_matcher : wait_matcher;
   assign wait_target_index = link_wait ? wait_pending_index : wait_index;
 
@@ -876,7 +1019,7 @@ module jtx_dispatch
 
   // a miss can only happen once the entries of the old wait have left the stack, so the rewrite
   // below touches every waiting entry except the new link's own value
-  assign resolve = wait_now && incoming_wait != '0;
+  assign resolve = waiting && incoming_wait != '0;
   assign resolve_scope = incoming_wait[0] ? incoming_scope[0] : incoming_scope[1];
   assign resolve_hash = incoming_wait[0] ? result_hash[0] : result_hash[1];
 
@@ -890,7 +1033,7 @@ module jtx_dispatch
       wait_active <= 1'b0;
     end else begin
       for (int m = 0; m < MATCHERS; m++) begin
-        issue_count[m] <= issue_count[m] + 4'(issue_now[m]);
+        issue_count[m] <= issue_count[m] + 4'(take_valid[m]);
         result_count[m] <= result_count[m] + 4'(result_arrived[m]);
       end
       if (any_issue) begin
@@ -898,7 +1041,7 @@ module jtx_dispatch
       end else if (incoming_last != '0) begin
         last_result_valid <= 1'b1;
       end
-      wait_active <= wait_now && !resolve;
+      wait_active <= waiting && !resolve;
     end
   end
 
@@ -1232,18 +1375,73 @@ module jtx_dispatch
     end
   end
 
-  // a group takes the input only when the one before it ends in this pass
-  logic last_pass;
+  // a wait holds the input only while its entry is on the stack, and only for a group with a
+  // key as deep as that entry, since only a key reads a scope. the entry leaves when a lane
+  // closes below its depth
+  logic wait_live;
+  logic wait_start;
+  logic [5:0] wait_depth;
+  logic [5:0] start_depth;
+  logic popped;
+  logic s_wait_key;
 
-  always_comb begin
-    last_pass = 1'b1;
+  assign wait_start = link_now && link_fallback.state == SCOPE_WAIT && !link_take;
+  assign start_depth = base_depth + 6'(s_level_after[pass_link]) - 6'(BASE_LEVEL);
+
+  // deepest key of a group taken now, against the stack as it will be when the group is in hand.
+  // a wait that starts in the same cycle counts every key, since its depth comes too late
+  always_ff @(posedge clk) begin
+    logic [5:0] depth_next;
+    logic signed [7:0] threshold;
+    logic deep_key;
+    logic any_key;
+    depth_next = s_valid ? base_depth + 6'(s_level) - 6'(BASE_LEVEL) : depth;
+    threshold = $signed({2'b0, wait_depth}) + 8'sd4 - $signed({2'b0, depth_next});
+    deep_key = 1'b0;
     for (int i = 0; i < ITEM_LANES; i++) begin
-      if (s_link[i] && lanes_left[i] && 2'(i) != s_last_lane) last_pass = 1'b0;
+      if (lane_key[i] && !lane_key_bad[i] && $signed({4'b0, lane_level_after[i]}) >= threshold) deep_key = 1'b1;
+    end
+    any_key = (lane_key & ~lane_key_bad) != '0;
+    if (rst) begin
+      s_wait_key <= 1'b0;
+    end else if (accept) begin
+      s_wait_key <= deep_key || (any_key && wait_start);
+    end else if (wait_start) begin
+      s_wait_key <= 1'b1;
     end
   end
 
-  assign in_ready = !rst && (!s_valid || (last_pass && !wait_now)) && join_room && queue_room == '1
-                 && credit_room == '1 && slot_held == '0;
+  always_comb begin
+    popped = 1'b0;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      if (lane_done[i] && (s_fresh_at[i] || base_depth + 6'(s_level_after[i]) < wait_depth + 6'(BASE_LEVEL)))
+        popped = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_live <= 1'b0;
+    end else if (wait_start) begin
+      wait_live <= s_survive[pass_link] || !group_done;
+    end else if (resolve || popped) begin
+      wait_live <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_start) wait_depth <= start_depth;
+  end
+
+  // a group takes the input only when the one before it ends in this pass
+  logic last_pass;
+  logic wait_now;
+
+  assign last_pass = pass_end == s_last_lane;
+  assign wait_now = held || (s_valid && wait_live && s_wait_key);
+
+  assign in_ready = !rst && !held && (!s_valid || (last_pass && !(wait_live && s_wait_key))) && join_room
+                 && queue_room == '1 && credit_room == '1 && slot_held == '0;
   assign accept = in_ready && in_valid[0];
 
   // the two key slots rely on it
@@ -1251,6 +1449,12 @@ module jtx_dispatch
     for (int i = 0; i + 1 < ITEM_LANES; i++) begin
       if (!rst && accept) assert (!(lane_key[i] && lane_key[i+1])) else $error("keys in adjacent lanes");
     end
+  end
+
+  // the input is taken only when the group before it completes
+  always_ff @(posedge clk) begin
+    if (!rst && accept) assert (!s_valid || group_done) else $error("group taken over an unfinished one");
+    if (!rst) assert (held == ((key_valid & key_wait) != '0)) else $error("hold out of step with the stage");
   end
 
 endmodule

@@ -66,10 +66,7 @@ module jtx_item_check
   logic [3:0]  reason;
 
   // lane facts that need no grammar
-  logic [15:0] start_offset [ITEM_LANES];
-  logic [15:0] stop_offset [ITEM_LANES];
   logic [5:0]  stop_step [ITEM_LANES];
-  logic [19:0] lane_message_length [ITEM_LANES];
   logic [7:0]  window [ITEM_LANES][20];
   logic [127:0] string_text [ITEM_LANES];
   logic [79:0]  digit_text [ITEM_LANES];
@@ -96,13 +93,8 @@ module jtx_item_check
     logic [7:0]   source [52];
     logic [159:0] shifted;
     for (int k = 0; k < ITEM_LANES; k++) begin
-      // a beat's base is a multiple of 32, so the position within the beat is joined on
-      start_offset[k] = lane_start[k][5] ? beat_carried_start[lane_second[k]]
-                                         : {beat_base[lane_second[k]][15:5], lane_start[k][4:0]};
       // a piece cut stops before its byte
       stop_step[k] = ((lane_kind[k] == ITEM_STR) & ~lane_final[k]) ? lane_stop[k] - 6'd1 : lane_stop[k];
-      stop_offset[k] = {beat_base[lane_second[k]][15:5] + {10'd0, stop_step[k][5]}, stop_step[k][4:0]};
-      lane_message_length[k] = beat_message_length[lane_second[k]];
       // a number's digit count is held at 31, and one carried from an earlier beat counts too
       over_digits[k] = (lane_text_length[k] > 5'd20) | (lane_start[k][5] & beat_carried_over[lane_second[k]]);
       for (int j = 0; j < 52; j++)
@@ -240,9 +232,12 @@ module jtx_item_check
   logic [3:0]  shape_end_reason [ITEM_LANES];
   logic [1:0]  shape_end_separator [ITEM_LANES];
   logic [ITEM_LANES-1:0] shape_open_first;
-  logic [15:0] shape_start_offset [ITEM_LANES];
-  logic [15:0] shape_stop_offset [ITEM_LANES];
-  logic [19:0] shape_message_length [ITEM_LANES];
+  logic [ITEM_LANES-1:0] shape_second;
+  logic [5:0]  shape_start [ITEM_LANES];
+  logic [5:0]  shape_stop_step [ITEM_LANES];
+  logic [1:0][10:0] shape_base;
+  logic [1:0][15:0] shape_carried_start;
+  logic [1:0][19:0] shape_message_length;
   logic [ITEM_LANES-1:0] shape_over_digits;
   logic [7:0]  shape_window [ITEM_LANES][16];
   logic [3:0]  shape_digit_tail [ITEM_LANES][4];
@@ -295,6 +290,12 @@ module jtx_item_check
     shape_fraction <= lane_fraction;
     shape_open_first <= lane_open_first;
     shape_over_digits <= over_digits;
+    shape_second <= lane_second;
+    for (int b = 0; b < 2; b++) begin
+      shape_base[b] <= beat_base[b][15:5];
+      shape_carried_start[b] <= beat_carried_start[b];
+      shape_message_length[b] <= beat_message_length[b];
+    end
     for (int k = 0; k < ITEM_LANES; k++) begin
       shape_entry[k] <= entry[k];
       shape_kind[k] <= lane_kind[k];
@@ -303,9 +304,8 @@ module jtx_item_check
       shape_bad_reason[k] <= lane_bad_reason[k];
       shape_end_reason[k] <= lane_end_reason[k];
       shape_end_separator[k] <= lane_end_separator[k];
-      shape_start_offset[k] <= start_offset[k];
-      shape_stop_offset[k] <= stop_offset[k];
-      shape_message_length[k] <= lane_message_length[k];
+      shape_start[k] <= lane_start[k];
+      shape_stop_step[k] <= stop_step[k];
       for (int j = 0; j < 16; j++)
         shape_window[k][j] <= window[k][j];
       for (int j = 0; j < 4; j++)
@@ -477,6 +477,21 @@ module jtx_item_check
     end
   end
 
+  // offsets from the beat facts, which are held once for both beats rather than in every lane;
+  // a beat's base is a multiple of 32, so the position within the beat is joined on
+  logic [15:0] start_offset [ITEM_LANES];
+  logic [15:0] stop_offset [ITEM_LANES];
+  logic [19:0] lane_message_length [ITEM_LANES];
+
+  always_comb begin
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      start_offset[k] = shape_start[k][5] ? shape_carried_start[shape_second[k]]
+                                          : {shape_base[shape_second[k]], shape_start[k][4:0]};
+      stop_offset[k] = {shape_base[shape_second[k]] + {10'd0, shape_stop_step[k][5]}, shape_stop_step[k][4:0]};
+      lane_message_length[k] = shape_message_length[shape_second[k]];
+    end
+  end
+
   // text, start and stop follow the lane's kind alone, so only a few bits wait for the grammar
   item_t settled [ITEM_LANES];
 
@@ -495,11 +510,11 @@ module jtx_item_check
         settled[k].flags = {3'd0, lane_end_failure[k] != 4'd0};
         settled[k].start = '0;
         // the stop holds the length's low 16 bits and the text's second byte its top bits
-        settled[k].stop = shape_message_length[k][15:0];
-        settled[k].text = {116'd0, shape_message_length[k][19:16], 4'd0, lane_end_failure[k]};
+        settled[k].stop = lane_message_length[k][15:0];
+        settled[k].text = {116'd0, lane_message_length[k][19:16], 4'd0, lane_end_failure[k]};
       end else begin
-        settled[k].start = shape_start_offset[k];
-        settled[k].stop = shape_stop_offset[k];
+        settled[k].start = start_offset[k];
+        settled[k].stop = stop_offset[k];
         if (shape_kind[k] == ITEM_NUM)
           settled[k].text = {48'd0, digit_text[k]};
         else if (shape_kind[k] == ITEM_STR)
@@ -573,7 +588,7 @@ module jtx_item_check
       state_reason = state_reason | ({4{formed_state[j+1]}} & formed_failure[j]);
     for (int k = 0; k < ITEM_LANES; k++) begin
       first_reason[k] = {4{formed_first[k][0]}} & reason;
-      for (int j = 0; j < ITEM_LANES; j++)
+      for (int j = 0; j < k; j++)
         first_reason[k] = first_reason[k] | ({4{formed_first[k][j+1]}} & formed_failure[j]);
     end
   end

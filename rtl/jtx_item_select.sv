@@ -379,11 +379,14 @@ module jtx_item_select
     incoming.open_first = event_beat.open_first & ~dead & ~any_spoiled;
   end
 
-  // two beats in hand: lanes left over by the current beat take the next one's first events
+  // two beats in hand: lanes left over by the current beat take the next one's first events;
+  // a third waits behind them, so both can leave in one cycle after a dense beat
   beat_t       current;
   beat_t       upcoming;
+  beat_t       queued;
   logic        current_valid;
   logic        upcoming_valid;
+  logic        queued_valid;
   logic [5:0]  cursor [ITEM_LANES];
   logic [5:0]  ahead [ITEM_LANES];
   logic [5:0]  gap [ITEM_LANES];
@@ -398,7 +401,11 @@ module jtx_item_select
   logic [6:0]  upcoming_taken;
   logic        advance;
   logic        shift;
+  logic        double;
   logic        load;
+  logic        refill;
+  logic        fill;
+  logic        enqueue;
 
   always_comb begin
     current_done = done;
@@ -413,7 +420,10 @@ module jtx_item_select
 
   // each lane's rank in both beats is kept in its own register, off the pick path
   always_comb begin
-    if (current_done) begin
+    if (emptying) begin
+      cursor_next = 6'd0;
+      remaining_next = queued.total;
+    end else if (current_done) begin
       cursor_next = upcoming_taken[5:0];
       remaining_next = upcoming_valid ? upcoming.total - upcoming_taken : 7'd0;
     end else begin
@@ -433,6 +443,12 @@ module jtx_item_select
   logic [5:0]  gap_done [ITEM_LANES];
   logic        done_going;
   logic        done_done;
+  logic [1:0]  there_double [ITEM_LANES];
+  logic [ITEM_LANES-1:0] second_double;
+  logic [5:0]  gap_double [ITEM_LANES];
+  logic        done_double;
+  logic        emptied;
+  logic        emptying;
 
   always_comb begin
     joined = upcoming.total + remaining;
@@ -447,17 +463,34 @@ module jtx_item_select
     end
     done_going = remaining <= 7'(2 * ITEM_LANES);
     done_done = ~upcoming_valid | (joined <= 7'(2 * ITEM_LANES));
+
+    // the current and upcoming beats both end in this group, so the queued beat becomes current;
+    // the lanes left by a current beat that ends are the first lane's gap
+    emptied = upcoming_valid & (upcoming.total <= {1'b0, gap[0]});
+    emptying = current_done & queued_valid & emptied;
+    for (int k = 0; k < ITEM_LANES; k++) begin
+      second_double[k] = queued.total <= 7'(k);
+      there_double[k] = 2'(k) - queued.total[1:0];
+      gap_double[k] = 6'(k + ITEM_LANES) - queued.total[5:0];
+    end
+    done_double = queued.total <= 7'(ITEM_LANES);
   end
 
+  // the upcoming beat refills from the queue when one waits there, otherwise from the event stage
   assign advance = ~out_valid | out_ready;
   assign shift = advance & current_done;
-  assign event_ready = ~upcoming_valid | shift;
+  assign double = advance & emptying;
+  assign event_ready = ~queued_valid | shift;
   assign load = event_valid & event_ready;
+  assign refill = shift & ~double & queued_valid;
+  assign fill = event_valid & (double | (shift & ~queued_valid) | ~upcoming_valid);
+  assign enqueue = event_valid & upcoming_valid & (shift ? refill : ~queued_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_valid <= 1'b0;
       upcoming_valid <= 1'b0;
+      queued_valid <= 1'b0;
       dead <= 1'b0;
       pending <= 1'b0;
       pending_reason <= 4'd0;
@@ -475,17 +508,30 @@ module jtx_item_select
         current_valid <= upcoming_valid;
       if (advance) begin
         remaining <= remaining_next;
-        done <= current_done ? done_done : done_going;
+        if (emptying)
+          done <= done_double;
+        else
+          done <= current_done ? done_done : done_going;
         for (int k = 0; k < ITEM_LANES; k++) begin
           cursor[k] <= cursor_next + 6'(k);
           ahead[k] <= cursor_next + 6'(k + ITEM_LANES);
-          gap[k] <= current_done ? gap_done[k] : gap_going[k];
-          behind[k] <= current_done ? second_done[k] : second_going[k];
-          offset[k] <= current_done ? there_done[k] : there_going[k];
+          if (emptying) begin
+            gap[k] <= gap_double[k];
+            behind[k] <= second_double[k];
+            offset[k] <= there_double[k];
+          end else begin
+            gap[k] <= current_done ? gap_done[k] : gap_going[k];
+            behind[k] <= current_done ? second_done[k] : second_going[k];
+            offset[k] <= current_done ? there_done[k] : there_going[k];
+          end
         end
       end
-      if (event_ready)
-        upcoming_valid <= event_valid;
+      if (shift | ~upcoming_valid)
+        upcoming_valid <= refill | fill;
+      if (shift)
+        queued_valid <= enqueue;
+      else if (enqueue)
+        queued_valid <= 1'b1;
       if (load) begin
         dead <= (dead | any_spoiled) & ~event_beat.last;
         pending <= (pending | any_failure) & ~any_spoiled & ~dead & ~event_beat.last;
@@ -497,6 +543,7 @@ module jtx_item_select
 
   logic shift_clock;
   logic load_clock;
+  logic queue_clock;
 
   jtx_clock_gate shift_gate (
     .clk(clk),
@@ -507,16 +554,26 @@ module jtx_item_select
 
   jtx_clock_gate load_gate (
     .clk(clk),
-    .enable(load),
+    .enable(refill | fill),
     .test_enable(test_enable),
     .gated_clock(load_clock)
   );
 
+  jtx_clock_gate queue_gate (
+    .clk(clk),
+    .enable(enqueue),
+    .test_enable(test_enable),
+    .gated_clock(queue_clock)
+  );
+
   always_ff @(posedge shift_clock)
-    current <= upcoming;
+    current <= emptying ? queued : upcoming;
 
   always_ff @(posedge load_clock)
-    upcoming <= incoming;
+    upcoming <= queued_valid & ~emptying ? queued : incoming;
+
+  always_ff @(posedge queue_clock)
+    queued <= incoming;
 
   // one-hot picks, worked out a cycle ahead from the next state and held in a register, so the
   // lane fields are an and-or tree from flops; the spoiled event is picked at its rank like the rest
@@ -525,8 +582,9 @@ module jtx_item_select
   logic [32:0] current_pickable;
   logic [32:0] upcoming_pickable;
   logic [32:0] incoming_pickable;
+  logic [32:0] queued_pickable;
 
-  // every compare is made from flops and the incoming beat, and the late advance, shift and load
+  // every compare is made from flops and the incoming beat, and the late advance and shift
   // only steer the results; a lane that stays in the current beat picks the rank four above its
   // own, and one that moves to the upcoming beat picks the rank past what the current beat
   // leaves, both held in registers (when the upcoming beat has fewer, the lane is behind anyway)
@@ -536,6 +594,9 @@ module jtx_item_select
     logic       from_current;
     logic       from_upcoming;
     logic       from_incoming;
+    logic       from_queued;
+    logic       after_queued;
+    logic       after_incoming;
     logic       held_upcoming;
     logic       held_incoming;
     logic       moved;
@@ -543,20 +604,29 @@ module jtx_item_select
     current_pickable = current.usable | current.spoiled;
     upcoming_pickable = upcoming.usable | upcoming.spoiled;
     incoming_pickable = incoming.usable | incoming.spoiled;
+    queued_pickable = queued.usable | queued.spoiled;
     for (int k = 0; k < ITEM_LANES; k++) begin
       there = current_done ? there_done[k] : there_going[k];
       second = current_done ? second_done[k] : second_going[k];
       for (int s = 0; s < 33; s++) begin
         from_current = current_pickable[s] & (current.rank[s] == ahead[k]);
         from_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == gap[k]);
+        from_queued = queued_pickable[s] & (queued.rank[s] == 6'(k));
         from_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, there});
+        after_queued = queued_pickable[s] & (queued.rank[s] == {4'd0, there});
+        after_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, there_double[k]});
         held_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == {4'd0, there});
-        if (second)
-          moved = load ? from_incoming : held_upcoming;
-        else
-          moved = shift ? from_upcoming : from_current;
+        if (emptying)
+          moved = second_double[k] ? after_incoming : from_queued;
+        else if (second) begin
+          if (current_done & queued_valid)
+            moved = after_queued;
+          else
+            moved = current_done | ~upcoming_valid ? from_incoming : held_upcoming;
+        end else
+          moved = current_done ? from_upcoming : from_current;
         held_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, offset[k]});
-        held = behind[k] & load ? held_incoming : select[k][s];
+        held = behind[k] & fill ? held_incoming : select[k][s];
         select_next[k][s] = advance ? moved : held;
       end
     end

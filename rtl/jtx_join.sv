@@ -1,10 +1,10 @@
 module jtx_join
   import jtx_pkg::*;
 #(
-  parameter int ITEM_DEPTH = 24,
-  parameter int TEXT_DEPTH = 12,
-  parameter int RESULT_DEPTH = 8,
-  parameter int NUMBER_DEPTH = 8
+  parameter int ITEM_DEPTH = 64,
+  parameter int TEXT_DEPTH = 32,
+  parameter int RESULT_DEPTH = MATCHER_CREDITS,
+  parameter int NUMBER_DEPTH = CONVERTER_CREDITS
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -25,16 +25,19 @@ module jtx_join
   input  number_t [CONVERTERS-1:0]          number,
   output logic [CONVERTERS-1:0]             number_pop,
 
-  output rich_item_t [JOIN_LANES-1:0]       out_item,
+  output field_t [JOIN_LANES-1:0]           out_field,
   output logic [JOIN_LANES-1:0]             out_valid,
   input  logic                              out_ready
 );
 
-  localparam int BANKS = ITEM_LANES;
+  localparam int BANKS = 8;
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int PLACES = 5;
   localparam int ROWS = ITEM_DEPTH / BANKS;
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int COUNT_BITS = $clog2(ITEM_DEPTH + 1);
-  localparam int TEXT_ROWS = TEXT_DEPTH / BANKS;
+  localparam int TEXT_BANKS = ITEM_LANES;
+  localparam int TEXT_ROWS = TEXT_DEPTH / TEXT_BANKS;
   localparam int TEXT_ROW_BITS = TEXT_ROWS > 1 ? $clog2(TEXT_ROWS) : 1;
   localparam int TEXT_COUNT_BITS = $clog2(TEXT_DEPTH + 1);
   localparam int RESULT_BITS = $clog2(RESULT_DEPTH);
@@ -54,6 +57,7 @@ module jtx_join
 
   typedef struct packed {
     head_t head;
+    logic name;
     logic key;
     logic number;
     logic text;
@@ -95,6 +99,14 @@ module jtx_join
     return row == ROW_BITS'(ROWS - 1) ? '0 : row + 1'b1;
   endfunction
 
+  function automatic logic [RESULT_BITS-1:0] next_result(input logic [RESULT_BITS-1:0] entry);
+    return entry == RESULT_BITS'(RESULT_DEPTH - 1) ? '0 : entry + 1'b1;
+  endfunction
+
+  function automatic logic [NUMBER_BITS-1:0] next_number(input logic [NUMBER_BITS-1:0] entry);
+    return entry == NUMBER_BITS'(NUMBER_DEPTH - 1) ? '0 : entry + 1'b1;
+  endfunction
+
   function automatic logic [TEXT_ROW_BITS-1:0] next_text_row(input logic [TEXT_ROW_BITS-1:0] row);
     return row == TEXT_ROW_BITS'(TEXT_ROWS - 1) ? '0 : row + 1'b1;
   endfunction
@@ -112,6 +124,7 @@ module jtx_join
       lane_new[i].head.len = push_item[i].len;
       lane_new[i].head.start = push_item[i].start;
       lane_new[i].head.stop = push_item[i].stop;
+      lane_new[i].name = push_item[i].kind == ITEM_KEY;
       lane_new[i].key = push_result[i] && push_item[i].kind == ITEM_KEY;
       lane_new[i].number = push_result[i] && push_item[i].kind != ITEM_KEY;
       lane_new[i].text = lane_text[i];
@@ -119,28 +132,29 @@ module jtx_join
     end
   end
 
-  // item buffer: bank = position modulo the lane count, so one group writes each bank once.
-  // the four places after the write pointer are written every cycle that there is room,
-  // since they are free, which keeps the accept off the clock gates
-  logic [1:0] write_bank;
+  // item buffer: bank = position modulo eight, so one group writes each bank once and the five
+  // places that three fields can span lie in five banks. the four places after the write pointer
+  // are written every cycle that there is room, since they are free, which keeps the accept off
+  // the clock gates
+  logic [BANK_BITS-1:0] write_bank;
   logic [ROW_BITS-1:0] write_row;
   logic [COUNT_BITS-1:0] count;
   logic room;
   entry_t [BANKS-1:0][ROWS-1:0] stored;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [1:0] lane;
+    logic [BANK_BITS-1:0] lane;
     logic [ROW_BITS-1:0] row;
 
-    assign lane = 2'(b) - write_bank;
-    assign row = 2'(b) < write_bank ? next_row(write_row) : write_row;
+    assign lane = BANK_BITS'(b) - write_bank;
+    assign row = BANK_BITS'(b) < write_bank ? next_row(write_row) : write_row;
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       logic row_clock;
       entry_t value;
-      jtx_clock_gate u_gate (.clk(clk), .enable(room && row == ROW_BITS'(r)), .test_enable(test_enable),
-                             .gated_clock(row_clock));
-      always_ff @(posedge row_clock) value <= lane_new[lane];
+      jtx_clock_gate u_gate (.clk(clk), .enable(room && lane < BANK_BITS'(ITEM_LANES) && row == ROW_BITS'(r)),
+                             .test_enable(test_enable), .gated_clock(row_clock));
+      always_ff @(posedge row_clock) value <= lane_new[lane[1:0]];
       assign stored[b][r] = value;
     end
   end
@@ -149,7 +163,7 @@ module jtx_join
   logic [1:0] text_write_bank;
   logic [TEXT_ROW_BITS-1:0] text_write_row;
   logic [TEXT_COUNT_BITS-1:0] text_count;
-  logic [TEXT_BITS-1:0] text_stored [BANKS][TEXT_ROWS];
+  logic [TEXT_BITS-1:0] text_stored [TEXT_BANKS][TEXT_ROWS];
   logic [1:0] text_target [ITEM_LANES];
 
   always_comb begin
@@ -161,7 +175,7 @@ module jtx_join
     end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_text_bank
+  for (genvar b = 0; b < TEXT_BANKS; b++) begin : g_text_bank
     logic [TEXT_ROW_BITS-1:0] row;
     logic [TEXT_BITS-1:0] value_in;
 
@@ -185,63 +199,95 @@ module jtx_join
   end
 
   // read side: separate pointer copies for the control decode and for the wide data selects
-  logic [1:0] read_bank;
+  logic [BANK_BITS-1:0] read_bank;
   logic [ROW_BITS-1:0] read_row;
   logic [ROW_BITS-1:0] read_row_after;
-  logic [ROW_BITS-1:0] bank_row [BANKS];
-  logic [1:0] data_bank;
-  logic [ROW_BITS-1:0] data_row;
+  logic [BANKS-1:0][ROW_BITS-1:0] bank_row;
+  logic [BANKS-1:0][ROW_BITS-1:0] data_row;
+  logic [PLACES-1:0][BANKS-1:0] data_place;
   logic [1:0] text_read_bank;
   logic [TEXT_ROW_BITS-1:0] text_read_row;
 
-  logic [3:0] control_head [JOIN_LANES];
-  head_t head [JOIN_LANES];
-  logic [TEXT_BITS-1:0] text_head [JOIN_LANES];
+  // the control bits of the five places from the read pointer are registers: the ten places
+  // from it are looked at as they stand after this cycle's write, and the pop count picks. the
+  // write pointer is the read pointer plus the held count, so place k is written from lane
+  // k - held. a place not yet counted reads as empty, and so do the places past the five, so a
+  // key in the last place waits. the empty places also keep unwritten entries out of the pop
+  localparam int AHEAD = 2 * PLACES;
 
-  // the control bits of the two head items are registers: the four places from the read
-  // pointer are looked at as they stand after this cycle's write, and the pop count picks.
-  // the write pointer is the read pointer plus the held count, so place k is written from
-  // lane k - held when that is at most k
-  logic [3:0] control_ahead [4];
+  logic [7:0] place_name;
+  logic [7:0] place_key;
+  logic [7:0] place_number;
+  logic [7:0] place_text;
+  logic [7:0] place_unit;
+  logic [PLACES-1:0][4:0] place_control;
+  logic [7:0] place_counted;
+  logic [PLACES-1:0] counted;
+  logic [AHEAD-1:0] counted_ahead;
+  logic [4:0] control_ahead [AHEAD];
   logic [2:0] pop_count;
   logic [COUNT_BITS-1:0] held;
+  head_t place_head [8];
+  logic [TEXT_BITS-1:0] bank_text [BANKS];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] bank;
+    for (int m = 0; m < AHEAD; m++) begin
+      logic [BANK_BITS-1:0] bank;
       logic [ROW_BITS-1:0] row;
       entry_t entry;
-      logic [1:0] lane;
-      bank = 2'(read_bank + 2'(k));
-      row = bank_row[bank];
+      logic [COUNT_BITS:0] lane;
+      bank = read_bank + BANK_BITS'(m);
+      row = m < BANKS ? bank_row[bank] : next_row(bank_row[bank]);
       entry = stored[bank][row];
-      lane = 2'(k) - 2'(held);
-      control_ahead[k] = room && COUNT_BITS'(k) >= held
-                       ? {lane_new[lane].key, lane_new[lane].number, lane_new[lane].text, lane_new[lane].unit}
-                       : {entry.key, entry.number, entry.text, entry.unit};
+      lane = (COUNT_BITS+1)'(m) - (COUNT_BITS+1)'(held);
+      if (room && COUNT_BITS'(m) >= held && lane < (COUNT_BITS+1)'(ITEM_LANES))
+        control_ahead[m] = {lane_new[lane[1:0]].name, lane_new[lane[1:0]].key, lane_new[lane[1:0]].number,
+                            lane_new[lane[1:0]].text, lane_new[lane[1:0]].unit};
+      else
+        control_ahead[m] = {entry.name, entry.key, entry.number, entry.text, entry.unit};
     end
   end
 
+  // a place is counted in the next cycle when it lies below the held count after the pops
+  always_comb begin
+    for (int m = 0; m < AHEAD; m++) counted_ahead[m] = COUNT_BITS'(m) < held;
+  end
+
   always_ff @(posedge clk) begin
-    for (int j = 0; j < JOIN_LANES; j++) control_head[j] <= control_ahead[j + int'(pop_count)];
+    if (rst) begin
+      place_control <= '0;
+      counted <= '0;
+    end else begin
+      for (int k = 0; k < PLACES; k++) begin
+        place_control[k] <= control_ahead[k + int'(pop_count)];
+        counted[k] <= counted_ahead[k + int'(pop_count)];
+      end
+    end
+  end
+
+  assign place_counted = 8'(counted);
+
+  always_comb begin
+    {place_name, place_key, place_number, place_text, place_unit} = '0;
+    for (int k = 0; k < PLACES; k++) begin
+      {place_name[k], place_key[k], place_number[k], place_text[k], place_unit[k]} = place_control[k] & {5{counted[k]}};
+    end
   end
 
   always_comb begin
     head_t bank_head [BANKS];
-    logic [TEXT_BITS-1:0] bank_text [BANKS];
-    logic [TEXT_BITS-1:0] text_first;
-    logic [TEXT_BITS-1:0] text_second;
     for (int b = 0; b < BANKS; b++) begin
-      bank_head[b] = stored[b][2'(b) < data_bank ? next_row(data_row) : data_row].head;
+      bank_head[b] = stored[b][data_row[b]].head;
+    end
+    for (int k = 0; k < 8; k++) begin
+      place_head[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (k < PLACES && data_place[k < PLACES ? k : 0][b]) place_head[k] = place_head[k] | bank_head[b];
+      end
+    end
+    for (int b = 0; b < TEXT_BANKS; b++) begin
       bank_text[b] = text_stored[b][2'(b) < text_read_bank ? next_text_row(text_read_row) : text_read_row];
     end
-    for (int j = 0; j < JOIN_LANES; j++) begin
-      head[j] = bank_head[2'(data_bank + 2'(j))];
-    end
-    text_first = bank_text[text_read_bank];
-    text_second = bank_text[2'(text_read_bank + 2'd1)];
-    text_head[0] = text_first;
-    text_head[1] = control_head[0][1] ? text_second : text_first;
   end
 
   // result buffers, one a matcher
@@ -284,8 +330,8 @@ module jtx_join
         result_count <= '0;
         present <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + RESULT_BITS'(result_valid[m]);
-        read_pointer <= read_pointer + RESULT_BITS'(result_pop[m]);
+        if (result_valid[m]) write_pointer <= next_result(write_pointer);
+        if (result_pop[m]) read_pointer <= next_result(read_pointer);
         result_count <= result_pop[m] ? kept - 1'b1 : kept;
         present <= result_pop[m] ? kept > (RESULT_BITS+1)'(1) : kept != '0;
       end
@@ -346,35 +392,75 @@ module jtx_join
         filled <= '0;
         present <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + NUMBER_BITS'(number_valid[c]);
-        read_pointer <= read_pointer + NUMBER_BITS'(number_take[c]);
+        if (number_valid[c]) write_pointer <= next_number(write_pointer);
+        if (number_take[c]) read_pointer <= next_number(read_pointer);
         filled <= number_take[c] ? kept - 1'b1 : kept;
         present <= number_take[c] ? kept > (NUMBER_BITS+1)'(1) : kept != '0;
       end
     end
+
+    // the converter's credits bound the entries
+    always_ff @(posedge clk) begin
+      if (!rst) assert (kept <= (NUMBER_BITS+1)'(NUMBER_DEPTH)) else $error("number buffer overrun");
+    end
   end
 
-  // output lanes: each waits for its own result, one result a unit a cycle
+  // output lanes: a lane takes a key with the item after it, or one item; a key waits for its
+  // value, each lane waits for its own results, and a unit gives one result a cycle
   logic [JOIN_LANES-1:0] lane_valid;
+  logic [JOIN_LANES-1:0] lane_fused;
+  logic [2:0] lane_at [JOIN_LANES];
+  logic [2:0] lane_value [JOIN_LANES];
+  logic [2:0] lane_end;
   logic load;
 
   assign load = !out_valid[0] || out_ready;
 
+  // a lane's fuse, end and readiness are formed for every place it can start at, so the lanes
+  // only pick among them; the unit of a result or number is the one that its place holds
+  logic [PLACES-1:0] start_fused;
+  logic [PLACES-1:0] start_ready;
+  logic [2:0] start_value [PLACES];
+
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      logic [2:0] value;
+      start_fused[p] = place_name[p] && !place_name[p + 1];
+      value = 3'(p) + 3'(start_fused[p]);
+      start_value[p] = value;
+      start_ready[p] = place_counted[value] && !(place_name[p] && !place_counted[p + 1])
+                    && (!place_key[p] || result_present[place_unit[p]])
+                    && (!place_number[value] || number_present[place_unit[value]]);
+    end
+  end
+
   always_comb begin
     logic previous;
+    logic [2:0] at;
+    logic [MATCHERS-1:0] results_taken;
+    logic [CONVERTERS-1:0] numbers_taken;
     previous = 1'b1;
+    at = '0;
+    results_taken = '0;
+    numbers_taken = '0;
+    lane_end = '0;
     for (int j = 0; j < JOIN_LANES; j++) begin
-      logic key;
-      logic value;
-      logic unit;
+      logic [2:0] value;
       logic ready;
-      {key, value, unit} = {control_head[j][3], control_head[j][2], control_head[j][0]};
-      ready = (!key || result_present[unit]) && (!value || number_present[unit]);
-      // the second lane may not take a result from the unit that the first lane takes from
-      if (j == 1 && ((key && control_head[0][3]) || (value && control_head[0][2])) && unit == control_head[0][0]) begin
-        ready = 1'b0;
+      value = at < 3'(PLACES) ? start_value[at] : 3'(PLACES);
+      ready = at < 3'(PLACES) && start_ready[at]
+           && !(place_key[at] && results_taken[place_unit[at]])
+           && !(place_number[value] && numbers_taken[place_unit[value]]);
+      lane_valid[j] = previous && ready;
+      lane_fused[j] = at < 3'(PLACES) && start_fused[at];
+      lane_at[j] = at;
+      lane_value[j] = value;
+      if (lane_valid[j]) begin
+        results_taken[place_unit[at]] = results_taken[place_unit[at]] | place_key[at];
+        numbers_taken[place_unit[value]] = numbers_taken[place_unit[value]] | place_number[value];
+        lane_end = value + 3'd1;
       end
-      lane_valid[j] = previous && ready && COUNT_BITS'(j) < count;
+      at = value + 3'd1;
       previous = lane_valid[j];
     end
   end
@@ -383,8 +469,8 @@ module jtx_join
     result_pop = '0;
     number_take = '0;
     for (int j = 0; j < JOIN_LANES; j++) begin
-      if (load && lane_valid[j] && control_head[j][3]) result_pop[control_head[j][0]] = 1'b1;
-      if (load && lane_valid[j] && control_head[j][2]) number_take[control_head[j][0]] = 1'b1;
+      if (load && lane_valid[j] && place_key[lane_at[j]]) result_pop[place_unit[lane_at[j]]] = 1'b1;
+      if (load && lane_valid[j] && place_number[lane_value[j]]) number_take[place_unit[lane_value[j]]] = 1'b1;
     end
   end
 
@@ -399,9 +485,30 @@ module jtx_join
     end
   end
 
-  // output register: one payload word holds the descriptor, the number or the text
+  // text of each lane by its rank among the lanes with text
+  logic [TEXT_BITS-1:0] text_head [JOIN_LANES];
+  logic [1:0] text_pop_count;
+
+  always_comb begin
+    logic [1:0] rank;
+    rank = '0;
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      text_head[j] = bank_text[2'(text_read_bank + rank)];
+      if (place_text[lane_value[j]]) rank = rank + 2'd1;
+    end
+    text_pop_count = '0;
+    for (int j = 0; j < JOIN_LANES; j++) begin
+      text_pop_count = text_pop_count + 2'(load && lane_valid[j] && place_text[lane_value[j]]);
+    end
+  end
+
+  // output register: the key's part, the item's head and one payload word for the number or text
   head_t out_head [JOIN_LANES];
+  logic [JOIN_LANES-1:0] out_keyed;
+  logic [1:0] out_key_flags [JOIN_LANES];
+  logic [OFFSET_BITS-1:0] out_key_start [JOIN_LANES];
   logic [JOIN_LANES-1:0] out_found;
+  result_t out_result [JOIN_LANES];
   logic [PAYLOAD_BITS-1:0] out_payload [JOIN_LANES];
 
   logic output_clock;
@@ -413,34 +520,43 @@ module jtx_join
       logic key;
       logic value;
       logic text;
-      logic unit;
-      descriptor_t descriptor;
-      {key, value, text, unit} = control_head[j];
-      descriptor = '0;
-      descriptor.owner = result_head[unit].owner;
-      descriptor.child = result_head[unit].child;
-      descriptor.scalar_type = result_head[unit].scalar_type;
-      descriptor.repeated = result_head[unit].repeated;
-      descriptor.field = result_head[unit].field;
-      out_head[j] <= head[j];
-      out_found[j] <= key && result_head[unit].found;
-      out_payload[j] <= ({PAYLOAD_BITS{key}} & PAYLOAD_BITS'(descriptor))
-                      | ({PAYLOAD_BITS{value}} & number_head[unit])
+      logic key_unit;
+      logic value_unit;
+      key = place_key[lane_at[j]];
+      key_unit = place_unit[lane_at[j]];
+      value = place_number[lane_value[j]];
+      text = place_text[lane_value[j]];
+      value_unit = place_unit[lane_value[j]];
+      out_head[j] <= place_head[lane_value[j]];
+      out_keyed[j] <= lane_fused[j];
+      out_key_flags[j] <= place_head[lane_at[j]].flags[1:0];
+      out_key_start[j] <= place_head[lane_at[j]].start;
+      out_found[j] <= key && result_head[key_unit].found;
+      out_result[j] <= result_head[key_unit];
+      out_payload[j] <= ({PAYLOAD_BITS{value}} & number_head[value_unit])
                       | ({PAYLOAD_BITS{text}} & PAYLOAD_BITS'(text_head[j]));
     end
   end
 
   always_comb begin
     for (int j = 0; j < JOIN_LANES; j++) begin
-      out_item[j].item.kind = out_head[j].kind;
-      out_item[j].item.flags = out_head[j].flags;
-      out_item[j].item.len = out_head[j].len;
-      out_item[j].item.start = out_head[j].start;
-      out_item[j].item.stop = out_head[j].stop;
-      out_item[j].item.text = out_payload[j][TEXT_BITS-1:0];
-      out_item[j].found = out_found[j];
-      out_item[j].descriptor = out_payload[j][$bits(descriptor_t)-1:0];
-      out_item[j].number = out_payload[j];
+      out_field[j].keyed = out_keyed[j];
+      out_field[j].key_flags = out_key_flags[j];
+      out_field[j].key_start = out_key_start[j];
+      out_field[j].item.kind = out_head[j].kind;
+      out_field[j].item.flags = out_head[j].flags;
+      out_field[j].item.len = out_head[j].len;
+      out_field[j].item.start = out_head[j].start;
+      out_field[j].item.stop = out_head[j].stop;
+      out_field[j].item.text = out_payload[j][TEXT_BITS-1:0];
+      out_field[j].found = out_found[j];
+      out_field[j].descriptor = '0;
+      out_field[j].descriptor.owner = out_result[j].owner;
+      out_field[j].descriptor.child = out_result[j].child;
+      out_field[j].descriptor.scalar_type = out_result[j].scalar_type;
+      out_field[j].descriptor.repeated = out_result[j].repeated;
+      out_field[j].descriptor.field = out_result[j].field;
+      out_field[j].number = out_payload[j];
     end
   end
 
@@ -455,7 +571,6 @@ module jtx_join
   // pointers and counts
   logic [2:0] push_count;
   logic [2:0] text_push_count;
-  logic [1:0] text_pop_count;
 
   // the valid lanes are contiguous from lane 0, so the text count is a prefix picked by the
   // highest valid lane, which comes late from the dispatcher
@@ -472,12 +587,7 @@ module jtx_join
         text_push_count = text_prefix[i+1];
       end
     end
-    pop_count = '0;
-    text_pop_count = '0;
-    for (int j = 0; j < JOIN_LANES; j++) begin
-      pop_count = pop_count + 3'(load && lane_valid[j]);
-      text_pop_count = text_pop_count + 2'(load && lane_valid[j] && control_head[j][1]);
-    end
+    pop_count = load ? lane_end : 3'd0;
   end
 
   // room is taken as if nothing leaves this cycle, so it is a register of its own. a group's
@@ -490,16 +600,15 @@ module jtx_join
   assign held = count + COUNT_BITS'(push_held);
   assign text_held = text_count + TEXT_COUNT_BITS'(text_push_held);
 
-  // every outcome of push and pop is formed ahead from the counts alone, and the pop count
-  // picks one: entry d holds the count changed by d - 2
-  logic [COUNT_BITS-1:0] count_step [ITEM_LANES+3];
+  // every outcome of the pop is formed ahead from registers, and the late pop count only picks
+  logic [COUNT_BITS-1:0] count_by_pop [PLACES+1];
+  logic [TEXT_COUNT_BITS-1:0] text_count_by_pop [JOIN_LANES+1];
   logic [ITEM_LANES:0] count_room;
   logic [ITEM_LANES:0] text_room;
 
   always_comb begin
-    for (int d = 0; d < ITEM_LANES + 3; d++) begin
-      count_step[d] = count + COUNT_BITS'(d) - COUNT_BITS'(2);
-    end
+    for (int k = 0; k <= PLACES; k++) count_by_pop[k] = held - COUNT_BITS'(k);
+    for (int k = 0; k <= JOIN_LANES; k++) text_count_by_pop[k] = text_held - TEXT_COUNT_BITS'(k);
     for (int k = 0; k <= ITEM_LANES; k++) begin
       count_room[k] = (COUNT_BITS+1)'(held) <= (COUNT_BITS+1)'(ITEM_DEPTH - ITEM_LANES - k);
       text_room[k] = (TEXT_COUNT_BITS+1)'(text_held) <= (TEXT_COUNT_BITS+1)'(TEXT_DEPTH - ITEM_LANES - k);
@@ -518,16 +627,27 @@ module jtx_join
     end
   end
 
-  // the row of each bank's next unread place is a register of its own
-  logic [1:0] read_bank_next;
-  logic [ROW_BITS-1:0] read_row_next;
-  logic [ROW_BITS-1:0] read_row_after_next;
-  logic read_wrap;
+  // the row of each bank's next unread place is a register of its own, and the wide head
+  // selects have their own copies of each bank's row and each place's bank
+  logic [BANK_BITS-1:0] bank_by_pop [PLACES+1];
+  logic [ROW_BITS-1:0] row_by_pop [PLACES+1];
+  logic [ROW_BITS-1:0] row_after_by_pop [PLACES+1];
+  logic [BANKS-1:0][ROW_BITS-1:0] bank_row_by_pop [PLACES+1];
+  logic [PLACES-1:0][BANKS-1:0] data_place_by_pop [PLACES+1];
 
-  assign read_wrap = 3'(read_bank) + pop_count >= 3'(BANKS);
-  assign read_bank_next = read_bank + 2'(pop_count);
-  assign read_row_next = read_wrap ? read_row_after : read_row;
-  assign read_row_after_next = read_wrap ? next_row(read_row_after) : read_row_after;
+  always_comb begin
+    for (int k = 0; k <= PLACES; k++) begin
+      logic wrap;
+      wrap = 4'(read_bank) + 4'(k) >= 4'(BANKS);
+      bank_by_pop[k] = read_bank + BANK_BITS'(k);
+      row_by_pop[k] = wrap ? read_row_after : read_row;
+      row_after_by_pop[k] = wrap ? next_row(read_row_after) : read_row_after;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_row_by_pop[k][b] = BANK_BITS'(b) < bank_by_pop[k] ? row_after_by_pop[k] : row_by_pop[k];
+      end
+      for (int j = 0; j < PLACES; j++) data_place_by_pop[k][j] = BANKS'(1) << BANK_BITS'(bank_by_pop[k] + BANK_BITS'(j));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -537,8 +657,8 @@ module jtx_join
       read_row <= '0;
       read_row_after <= next_row('0);
       for (int b = 0; b < BANKS; b++) bank_row[b] <= '0;
-      data_bank <= '0;
       data_row <= '0;
+      for (int k = 0; k < PLACES; k++) data_place[k] <= BANKS'(1) << k;
       text_write_bank <= '0;
       text_write_row <= '0;
       text_read_bank <= '0;
@@ -549,22 +669,22 @@ module jtx_join
       text_push_held <= '0;
       room <= 1'b0;
     end else begin
-      write_bank <= write_bank + 2'(push_count);
-      if (3'(write_bank) + push_count >= 3'(BANKS)) write_row <= next_row(write_row);
-      read_bank <= read_bank_next;
-      read_row <= read_row_next;
-      read_row_after <= read_row_after_next;
-      for (int b = 0; b < BANKS; b++) bank_row[b] <= 2'(b) < read_bank_next ? read_row_after_next : read_row_next;
-      data_bank <= data_bank + 2'(pop_count);
-      if (3'(data_bank) + pop_count >= 3'(BANKS)) data_row <= next_row(data_row);
+      write_bank <= write_bank + BANK_BITS'(push_count);
+      if (4'(write_bank) + 4'(push_count) >= 4'(BANKS)) write_row <= next_row(write_row);
+      read_bank <= bank_by_pop[pop_count];
+      read_row <= row_by_pop[pop_count];
+      read_row_after <= row_after_by_pop[pop_count];
+      bank_row <= bank_row_by_pop[pop_count];
+      data_row <= bank_row_by_pop[pop_count];
+      data_place <= data_place_by_pop[pop_count];
       text_write_bank <= text_write_bank + 2'(text_push_count);
-      if (3'(text_write_bank) + text_push_count >= 3'(BANKS)) text_write_row <= next_text_row(text_write_row);
+      if (3'(text_write_bank) + text_push_count >= 3'(TEXT_BANKS)) text_write_row <= next_text_row(text_write_row);
       text_read_bank <= text_read_bank + 2'(text_pop_count);
-      if (3'(text_read_bank) + 3'(text_pop_count) >= 3'(BANKS)) text_read_row <= next_text_row(text_read_row);
+      if (3'(text_read_bank) + 3'(text_pop_count) >= 3'(TEXT_BANKS)) text_read_row <= next_text_row(text_read_row);
       push_held <= push_count;
       text_push_held <= text_push_count;
-      count <= count_step[3'(push_held + 3'd2 - pop_count)];
-      text_count <= text_held - TEXT_COUNT_BITS'(text_pop_count);
+      count <= count_by_pop[pop_count];
+      text_count <= text_count_by_pop[text_pop_count];
       room <= room_next;
     end
   end

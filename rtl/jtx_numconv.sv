@@ -1,7 +1,7 @@
 module jtx_numconv
   import jtx_pkg::*;
 #(
-  parameter int CREDITS = 8
+  parameter int CREDITS = CONVERTER_CREDITS
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -56,8 +56,10 @@ module jtx_numconv
     return bytes;
   endfunction
 
+  localparam int OCCUPANCY_BITS = $clog2(CREDITS + 1);
+
   logic accept;
-  logic [3:0] occupancy;
+  logic [OCCUPANCY_BITS-1:0] occupancy;
   logic popped;
 
   assign accept = in_valid && in_ready;
@@ -71,8 +73,8 @@ module jtx_numconv
       in_ready <= 1'b0;
     end else begin
       popped <= out_ready;
-      occupancy <= occupancy + 4'(accept) - 4'(popped);
-      in_ready <= (occupancy + 4'(accept) - 4'(popped)) < 4'(CREDITS);
+      occupancy <= occupancy + OCCUPANCY_BITS'(accept) - OCCUPANCY_BITS'(popped);
+      in_ready <= (occupancy + OCCUPANCY_BITS'(accept) - OCCUPANCY_BITS'(popped)) < OCCUPANCY_BITS'(CREDITS);
     end
   end
 

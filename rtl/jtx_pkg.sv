@@ -11,8 +11,14 @@ package jtx_pkg;
   localparam int TEXT_BYTES = 16;
   localparam int OFFSET_BITS = 16;
 
-  // resolved items into the assembler
-  localparam int JOIN_LANES = 2;
+  // fields into the assembler
+  localparam int JOIN_LANES = 3;
+
+  // keys a matcher may hold between issue and their field leaving the join, one result entry each
+  localparam int MATCHER_CREDITS = 16;
+
+  // numbers a converter may hold between accept and their field leaving the join, one entry each
+  localparam int CONVERTER_CREDITS = 12;
 
   // limits
   localparam int MAX_DEPTH = 32;
@@ -98,13 +104,31 @@ package jtx_pkg;
     logic fits_u64;
   } number_t;
 
-  // item with its lookup or conversion, in input order
+  // a key fused with the item after it, or an item without a key, with the key's lookup and the
+  // item's conversion; key_flags and key_start are the key's own flags and offset
   typedef struct packed {
+    logic keyed;
+    logic [1:0] key_flags;
+    logic [OFFSET_BITS-1:0] key_start;
     item_t item;
     logic found;
     descriptor_t descriptor;
     number_t number;
-  } rich_item_t;
+  } field_t;
+
+  // one field's bytes in the assembler's line: its tag, its slot and its value bytes
+  localparam int SEGMENTS = 3;
+
+  typedef struct packed {
+    logic [28:0] field;
+    logic wire_two;
+    logic [2:0] tag_len;
+    logic slot;
+    logic [5:0] slot_length;
+    logic [15:0] slot_link;
+    logic [127:0] payload;
+    logic [4:0] len;
+  } segment_t;
 
   // escape record kinds
   localparam logic [3:0] ESC_UNKNOWN_KEY = 4'd1;

@@ -8,7 +8,8 @@ module jtx_prefix_hold #(
 );
 
   // held[i] is one when a set comes after the last clear, both at or below i;
-  // a clear and a set at the same position leave a one
+  // a clear and a set at the same position leave a one. Blocks join as in the prefix copy, the
+  // upper block passing the lower one's value where it holds neither set nor clear
   localparam int LEVELS = $clog2(WIDTH);
 
   logic [WIDTH-1:0] pass [LEVELS+1];
@@ -19,9 +20,9 @@ module jtx_prefix_hold #(
     value[0] = set;
     for (int level = 0; level < LEVELS; level++) begin
       for (int i = 0; i < WIDTH; i++) begin
-        if (i >= (1 << level)) begin
-          pass[level+1][i] = pass[level][i] & pass[level][i - (1 << level)];
-          value[level+1][i] = value[level][i] | (pass[level][i] & value[level][i - (1 << level)]);
+        if (((i >> level) & 1) == 1) begin
+          pass[level+1][i] = pass[level][i] & pass[level][((i >> level) << level) - 1];
+          value[level+1][i] = value[level][i] | (pass[level][i] & value[level][((i >> level) << level) - 1]);
         end else begin
           pass[level+1][i] = pass[level][i];
           value[level+1][i] = value[level][i];

@@ -1,4 +1,6 @@
-module jtx_rob_writer #(
+module jtx_rob_writer
+  import jtx_pkg::*;
+#(
   parameter int PATCH_DEPTH = 8
 ) (
   input  logic              clk,
@@ -8,19 +10,11 @@ module jtx_rob_writer #(
   input  logic              step_valid,
   input  logic [14:0]       step_offset,
   input  logic [31:0]       step_start,
-  input  logic [5:0]        step_end,
+  input  logic [6:0]        step_end,
   input  logic [15:0]       step_window,
-  input  logic [28:0]       step_field,
-  input  logic              step_wire_two,
-  input  logic [2:0]        step_tag_len,
-  input  logic              step_slot,
-  input  logic [5:0]        step_slot_length,
-  input  logic [127:0]      step_first,
-  input  logic [127:0]      step_second,
-  input  logic [4:0]        step_first_len,
-  input  logic [4:0]        step_second_len,
-  input  logic [4:0]        step_first_at,
-  input  logic [4:0]        step_second_at,
+  input  segment_t [SEGMENTS-1:0] step_segment,
+  input  logic [5:0]        step_second_at,
+  input  logic [5:0]        step_third_at,
 
   input  logic              patch_valid,
   input  logic              patch_message,
@@ -29,6 +23,10 @@ module jtx_rob_writer #(
   input  logic [14:0]       patch_offset,
   input  logic [15:0]       patch_data,
   input  logic [14:0]       patch_stop,
+  input  logic              parent_valid,
+  input  logic              parent_link,
+  input  logic [14:0]       parent_offset,
+  input  logic [15:0]       parent_length,
   output logic [1:0]        patch_done,
 
   output logic [15:0]       rob_write_enable,
@@ -47,22 +45,6 @@ module jtx_rob_writer #(
 
   localparam int PATCH_BITS = $clog2(PATCH_DEPTH);
 
-  // a length patch comes as the length and enters the queue as its varint
-  logic [15:0] patch_word;
-  logic patch_wide;
-
-  always_comb begin
-    patch_wide = patch_two;
-    patch_word = patch_data;
-    if (patch_length) begin
-      patch_wide = patch_data[14:7] != 8'd0;
-      if (patch_wide)
-        patch_word = {1'b0, patch_data[13:7], 1'b1, patch_data[6:0]};
-      else
-        patch_word = {8'h00, 1'b0, patch_data[6:0]};
-    end
-  end
-
   // banks, byte lanes and the second byte's row are decoded as a patch enters the
   // queue, so the bank check and the write selects start from flops
   typedef struct packed {
@@ -79,112 +61,152 @@ module jtx_rob_writer #(
     logic [6:0] high_row;
   } patch_t;
 
-  logic [13:0] entry_high;
-  patch_t entry;
-
-  assign entry_high = patch_offset[13:0] + 14'd1;
-
-  always_comb begin
-    entry.message = patch_message;
-    entry.two = patch_wide;
-    entry.offset = patch_offset;
-    entry.data = patch_word;
-    entry.stop = patch_stop;
-    entry.low_bank = 16'd1 << patch_offset[6:3];
-    entry.high_bank = patch_wide ? 16'd1 << entry_high[6:3] : 16'd0;
+  // a length patch comes as the length and enters the queue as its varint
+  function automatic patch_t entry_of(logic message, logic length, logic two, logic [14:0] offset,
+                                      logic [15:0] data, logic [14:0] stop);
+    patch_t entry;
+    logic [13:0] high;
+    logic wide;
+    logic [15:0] word;
+    wide = two;
+    word = data;
+    if (length) begin
+      wide = data[14:7] != 8'd0;
+      if (wide)
+        word = {1'b0, data[13:7], 1'b1, data[6:0]};
+      else
+        word = {8'h00, 1'b0, data[6:0]};
+    end
+    high = offset[13:0] + 14'd1;
+    entry.message = message;
+    entry.two = wide;
+    entry.offset = offset;
+    entry.data = word;
+    entry.stop = stop;
+    entry.low_bank = 16'd1 << offset[6:3];
+    entry.high_bank = wide ? 16'd1 << high[6:3] : 16'd0;
     entry.banks = entry.low_bank | entry.high_bank;
-    entry.low_lane = 8'd1 << patch_offset[2:0];
-    entry.high_lane = 8'd1 << entry_high[2:0];
-    entry.high_row = entry_high[13:7];
-  end
-
-  // line: tag and slot, then the first and the second byte run, each rotated
-  // on its own to its place in the 32-byte line of the write offset
-  logic [34:0] tag_bits;
-  logic [39:0] tag_bytes;
-  logic [71:0] header;
-  logic [4:0] first_at;
-  logic [4:0] second_at;
-  logic [127:0] first;
-  logic [127:0] second;
-  logic [255:0] header_line;
-  logic [255:0] first_line;
-  logic [255:0] second_line;
-  logic [255:0] rotated;
-
-  assign tag_bits = {3'd0, step_field, 1'b0, step_wire_two, 1'b0};
-  assign first_at = step_first_at;
-  assign second_at = step_second_at;
-
-  // rotate toward higher lanes by amount bytes, one stage a bit so that each
-  // select waits only for the stages before it
-  function automatic logic [255:0] rotate(logic [255:0] bytes, logic [4:0] amount);
-    logic [255:0] stage;
-    stage = bytes;
-    if (amount[0])
-      stage = {stage[247:0], stage[255:248]};
-    if (amount[1])
-      stage = {stage[239:0], stage[255:240]};
-    if (amount[2])
-      stage = {stage[223:0], stage[255:224]};
-    if (amount[3])
-      stage = {stage[191:0], stage[255:192]};
-    if (amount[4])
-      stage = {stage[127:0], stage[255:128]};
-    return stage;
+    entry.low_lane = 8'd1 << offset[2:0];
+    entry.high_lane = 8'd1 << high[2:0];
+    entry.high_row = high[13:7];
+    return entry;
   endfunction
 
+  patch_t entry;
+  patch_t parent_entry;
+
+  assign entry = entry_of(patch_message, patch_length, patch_two, patch_offset, patch_data, patch_stop);
+  assign parent_entry = entry_of(1'b0, !parent_link, parent_link, parent_offset, parent_length, 15'd0);
+
+  // line: the segments are registered, then each is rotated to its byte in a space of two
+  // quarters, and bytes past the second quarter wrap to the low lanes for the third quarter's
+  // banks. The line reaches the buffer a cycle late, which is safe because every patch
+  // targets bytes of an earlier step
+  localparam int SEGMENT_BYTES = 25;
+
+  logic [SEGMENTS-1:0][8*SEGMENT_BYTES-1:0] segment_bytes;
+  logic [SEGMENTS-1:0][8*SEGMENT_BYTES-1:0] segment_held;
+  logic [SEGMENTS-1:0][5:0] segment_at;
+  logic [511:0] rotated;
+  logic line_valid;
+  logic [14:0] line_offset;
+  logic [31:0] line_start;
+  logic [6:0] line_stop;
+  logic [15:0] line_window;
+
+  // slot and value bytes as one body behind the tag, so no adder precedes the shift
   always_comb begin
-    for (int i = 0; i < 5; i++)
-      tag_bytes[8*i +: 8] = (i < step_tag_len) ? {(i + 1) < step_tag_len, tag_bits[7*i +: 7]} : 8'h00;
-    header = {32'd0, tag_bytes};
-    if (step_slot)
-      header = header | ({40'd0, 8'h80, 8'h00, 8'h00, 2'd0, step_slot_length} << (8 * step_tag_len));
-    first = step_first;
-    second = step_second;
-    for (int k = 0; k < 16; k++) begin
-      if (k >= step_first_len)
-        first[8*k +: 8] = 8'h00;
-      if (k >= step_second_len)
-        second[8*k +: 8] = 8'h00;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [34:0] tag_bits;
+      logic [39:0] tag_bytes;
+      logic [127:0] value;
+      logic [159:0] body;
+      tag_bits = {3'd0, step_segment[k].field, 1'b0, step_segment[k].wire_two, 1'b0};
+      for (int i = 0; i < 5; i++)
+        tag_bytes[8*i +: 8] = (i < step_segment[k].tag_len) ? {(i + 1) < step_segment[k].tag_len, tag_bits[7*i +: 7]} :
+                                                               8'h00;
+      value = step_segment[k].payload;
+      for (int i = 0; i < 16; i++)
+        if (i >= step_segment[k].len)
+          value[8*i +: 8] = 8'h00;
+      body = step_segment[k].slot ? {value, step_segment[k].slot_link, 10'd0, step_segment[k].slot_length} :
+                                    160'(value);
+      segment_bytes[k] = 200'(tag_bytes) | (200'(body) << (8 * step_segment[k].tag_len));
     end
   end
 
-  assign header_line = rotate({184'd0, header}, step_offset[4:0]);
-  assign first_line = rotate({128'd0, first}, first_at);
-  assign second_line = rotate({128'd0, second}, second_at);
-  assign rotated = header_line | first_line | second_line;
+  // rotate by one stage a bit, so that each select waits only for the stages before it
+  function automatic logic [511:0] rotate(logic [511:0] bytes, logic [5:0] amount);
+    logic [511:0] stage;
+    stage = bytes;
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (amount[bit_index])
+        stage = (stage << (8 << bit_index)) | (stage >> (512 - (8 << bit_index)));
+    return stage;
+  endfunction
 
-  // banks: the line covers up to five banks in this row and the next quarter
-  logic [5:0] line_end;
+  always_ff @(posedge clk) begin
+    if (rst)
+      line_valid <= 1'b0;
+    else
+      line_valid <= step_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    segment_held <= segment_bytes;
+    segment_at <= {step_third_at, step_second_at, {1'b0, step_offset[4:0]}};
+    line_offset <= step_offset;
+    line_start <= step_start;
+    line_stop <= step_end;
+    line_window <= step_window;
+  end
+
+  always_comb begin
+    rotated = '0;
+    for (int k = 0; k < SEGMENTS; k++)
+      rotated = rotated | rotate(512'(segment_held[k]), segment_at[k]);
+  end
+
+  // banks: the line covers up to six banks in this quarter and the next two
+  logic [6:0] line_end;
   logic [31:0] near_mask;
   logic [31:0] far_mask;
+  logic [31:0] third_mask;
   logic [1:0] near_quarter;
   logic [1:0] far_quarter;
+  logic [1:0] third_quarter;
   logic [6:0] near_row;
   logic [6:0] far_row;
+  logic [6:0] third_row;
   logic [3:0] near_columns;
   logic [3:0] far_columns;
+  logic [3:0] third_columns;
   logic [15:0] line_enable;
+  logic [15:0] line_high;
   logic [6:0] line_row [16];
   logic [7:0] line_bytes [16];
 
-  assign line_end = step_end;
-  assign near_quarter = step_offset[6:5];
-  assign far_quarter = step_offset[6:5] + 2'd1;
-  assign near_row = step_offset[13:7];
-  assign far_row = step_offset[13:7] + 7'(step_offset[6:5] == 2'd3);
+  assign line_end = line_stop;
+  assign near_quarter = line_offset[6:5];
+  assign far_quarter = line_offset[6:5] + 2'd1;
+  assign third_quarter = line_offset[6:5] + 2'd2;
+  assign near_row = line_offset[13:7];
+  assign far_row = line_offset[13:7] + 7'(line_offset[6:5] == 2'd3);
+  assign third_row = line_offset[13:7] + 7'(line_offset[6] == 1'b1);
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      near_mask[j] = step_valid && step_start[j] && j < line_end;
-      far_mask[j] = step_valid && (j + 32) < line_end;
+      near_mask[j] = line_valid && line_start[j] && 7'(j) < line_end;
+      far_mask[j] = line_valid && 7'(j + 32) < line_end;
+      third_mask[j] = line_valid && 7'(j + 64) < line_end;
     end
     for (int c = 0; c < 4; c++) begin
       near_columns[c] = near_mask[8*c +: 8] != 8'h00;
       far_columns[c] = far_mask[8*c +: 8] != 8'h00;
+      third_columns[c] = third_mask[8*c +: 8] != 8'h00;
     end
     for (int b = 0; b < 16; b++) begin
+      line_high[b] = 1'b0;
       if (b / 4 == near_quarter) begin
         line_bytes[b] = near_mask[8*(b % 4) +: 8];
         line_row[b] = near_row;
@@ -193,6 +215,11 @@ module jtx_rob_writer #(
         line_bytes[b] = far_mask[8*(b % 4) +: 8];
         line_row[b] = far_row;
         line_enable[b] = far_columns[b % 4];
+        line_high[b] = 1'b1;
+      end else if (b / 4 == third_quarter) begin
+        line_bytes[b] = third_mask[8*(b % 4) +: 8];
+        line_row[b] = third_row;
+        line_enable[b] = third_columns[b % 4];
       end else begin
         line_bytes[b] = 8'h00;
         line_row[b] = near_row;
@@ -220,9 +247,9 @@ module jtx_rob_writer #(
   assign behind = patches[1];
   assign head_valid = patch_count != '0;
   assign behind_valid = patch_count > 1;
-  assign count_none = patch_count + (PATCH_BITS+1)'(patch_valid);
-  assign count_one = patch_count + (PATCH_BITS+1)'(patch_valid) - (PATCH_BITS+1)'(1);
-  assign count_two = patch_count + (PATCH_BITS+1)'(patch_valid) - (PATCH_BITS+1)'(2);
+  assign count_none = patch_count + (PATCH_BITS+1)'(patch_valid) + (PATCH_BITS+1)'(parent_valid);
+  assign count_one = count_none - (PATCH_BITS+1)'(1);
+  assign count_two = count_none - (PATCH_BITS+1)'(2);
 
   // the entry that a new patch takes, and the count, for each number of patches
   // done, from the registered count; the done bits only pick among them
@@ -230,7 +257,9 @@ module jtx_rob_writer #(
   logic [PATCH_DEPTH-1:0] free_one;
   logic [PATCH_DEPTH-1:0] free_two;
   logic [PATCH_DEPTH-1:0] patch_here;
+  logic [PATCH_DEPTH-1:0] parent_here;
 
+  // a parent's length enters behind the step's own patch, one place further when both come
   always_comb begin
     for (int e = 0; e < PATCH_DEPTH; e++) begin
       free_none[e] = patch_count == (PATCH_BITS+1)'(e);
@@ -238,11 +267,19 @@ module jtx_rob_writer #(
       free_two[e] = patch_count == (PATCH_BITS+1)'(e + 2);
       patch_here[e] = patch_valid && (patch_done[1] ? free_two[e] : patch_done[0] ? free_one[e] : free_none[e]);
     end
+    for (int e = 0; e < PATCH_DEPTH; e++) begin
+      if (patch_valid)
+        parent_here[e] = parent_valid && e > 0 && patch_here[e > 0 ? e - 1 : 0];
+      else
+        parent_here[e] = parent_valid && (patch_done[1] ? free_two[e] : patch_done[0] ? free_one[e] : free_none[e]);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < PATCH_DEPTH; e++) begin
-      if (patch_here[e])
+      if (parent_here[e])
+        patches[e] <= parent_entry;
+      else if (patch_here[e])
         patches[e] <= entry;
       else if (patch_done[1] && e + 2 < PATCH_DEPTH)
         patches[e] <= patches[e + 2];
@@ -258,14 +295,14 @@ module jtx_rob_writer #(
       patch_count <= patch_done[1] ? count_two : patch_done[0] ? count_one : count_none;
   end
 
-  // the head patch and the one behind it go to banks outside the five that a
+  // the head patch and the one behind it go to banks outside the six that a
   // line from this offset can reach, so the check needs the offset alone; the
   // head's two bytes may share a bank but the two patches may not
   logic [15:0] window;
 
   always_comb begin
     for (int b = 0; b < 16; b++)
-      window[b] = step_valid && step_window[b];
+      window[b] = line_valid && line_window[b];
   end
 
   logic [15:0] head_banks;
@@ -325,7 +362,7 @@ module jtx_rob_writer #(
         bank_enable[b] = line_enable[b];
         bank_row[b] = line_row[b];
         bank_bytes[b] = line_bytes[b];
-        bank_source[b] = 2'd0;
+        bank_source[b] = {line_high[b], line_high[b]};
       end else begin
         bank_enable[b] = (apply && head_banks[b]) || (apply_behind && behind_banks[b]);
         bank_row[b] = patch_row;
@@ -336,7 +373,7 @@ module jtx_rob_writer #(
   end
 
   // write port registers; the quarters share the line's byte lanes
-  logic [255:0] write_line;
+  logic [511:0] write_line;
   logic [63:0] write_head;
   logic [63:0] write_behind;
   logic [1:0] write_source [16];
@@ -365,6 +402,7 @@ module jtx_rob_writer #(
       case (write_source[b])
         2'd1: rob_write_data[64*b +: 64] = write_head;
         2'd2: rob_write_data[64*b +: 64] = write_behind;
+        2'd3: rob_write_data[64*b +: 64] = write_line[256 + 64*(b % 4) +: 64];
         default: rob_write_data[64*b +: 64] = write_line[64*(b % 4) +: 64];
       endcase
       for (int k = 0; k < 8; k++)
@@ -391,6 +429,6 @@ module jtx_rob_writer #(
     end
   end
 
-  assign idle = !head_valid && !patch_valid && !message_valid && rob_write_enable == 16'd0;
+  assign idle = !head_valid && !patch_valid && !parent_valid && !message_valid && !line_valid && rob_write_enable == 16'd0;
 
 endmodule

@@ -215,7 +215,7 @@ module jtx_slice
     );
   end
 
-  rich_item_t [JOIN_LANES-1:0] joined_items;
+  field_t [JOIN_LANES-1:0]     joined_fields;
   logic [JOIN_LANES-1:0]       joined_valid;
   logic                        joined_ready;
 
@@ -235,7 +235,7 @@ module jtx_slice
     .number_valid      (converted_valid),
     .number            (converted),
     .number_pop        (converted_pop),
-    .out_item          (joined_items),
+    .out_field         (joined_fields),
     .out_valid         (joined_valid),
     .out_ready         (joined_ready)
   );
@@ -267,7 +267,7 @@ module jtx_slice
     .clk               (clk_core),
     .rst               (rst_core),
     .test_enable       (scan_en),
-    .in_items          (joined_items),
+    .in_fields         (joined_fields),
     .in_valid          (joined_valid),
     .in_ready          (joined_ready),
     .rob_write_enable  (rob_write_enable),

@@ -8,28 +8,12 @@ module jtx_token_scan
   input  logic [7:0]  decoded [32],
   input  logic [31:0] emit,
   input  logic [5:0]  count [33],
-  input  logic [3:0]  code [32],
   input  logic [31:0] open_quote,
-  input  logic [31:0] close_quote,
-  input  logic [31:0] content,
-  input  logic [31:0] scalar,
+  input  logic [31:0][2:0] role,
   input  logic [31:0] scalar_start,
-  input  logic [31:0] scalar_end,
-  input  logic [31:0] open_object,
-  input  logic [31:0] close_object,
-  input  logic [31:0] open_array,
-  input  logic [31:0] close_array,
   input  logic [1:0]  separator_before [32],
   input  logic [1:0]  separator_end,
   input  logic [31:0] string_error,
-  input  logic [31:0] mark_reach [5],
-  input  logic [1:0]  word_class [32],
-  input  logic [2:0]  scalar_rank [32],
-  input  logic [1:0]  scalar_class [32],
-  input  logic [31:0] point_before,
-  input  logic [31:0] exponent_before,
-  input  logic [31:0] fraction,
-  input  logic        fraction_before,
   input  logic [3:0]  piece_need,
   input  logic        piece_empty,
   input  logic [5:0]  piece_mark,
@@ -70,7 +54,7 @@ module jtx_token_scan
   input  logic        out_ready
 );
 
-  // scalar character codes, as the unescape stage makes them
+  // scalar character codes
   localparam logic [3:0] CODE_OTHER = 4'd0;
   localparam logic [3:0] CODE_ZERO = 4'd1;
   localparam logic [3:0] CODE_DIGIT = 4'd2;
@@ -124,20 +108,64 @@ module jtx_token_scan
   logic        token_end_bad;
   logic [3:0]  code_before [2];
 
-  logic [31:0] position_valid;
+  // scalar character codes, from the decoded bytes, which are the input bytes wherever a code is
+  // read; a byte that an unfinished \u changed lies behind a string error
+  logic [3:0] code [32];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      case (decoded[i])
+        8'h30: code[i] = CODE_ZERO;
+        8'h2d: code[i] = CODE_MINUS;
+        8'h2b: code[i] = CODE_PLUS;
+        8'h2e: code[i] = CODE_POINT;
+        8'h65: code[i] = CODE_LOWER_E;
+        8'h45: code[i] = CODE_UPPER_E;
+        8'h74: code[i] = CODE_T;
+        8'h72: code[i] = CODE_R;
+        8'h75: code[i] = CODE_U;
+        8'h66: code[i] = CODE_F;
+        8'h61: code[i] = CODE_A;
+        8'h6c: code[i] = CODE_L;
+        8'h73: code[i] = CODE_S;
+        8'h6e: code[i] = CODE_N;
+        default: code[i] = decoded[i] >= 8'h31 && decoded[i] <= 8'h39 ? CODE_DIGIT : CODE_OTHER;
+      endcase
+    end
+  end
+
+  // byte roles, as the unescape stage codes them, and the last bytes of numbers and literals
+  logic [31:0] content;
+  logic [31:0] close_quote;
+  logic [31:0] scalar;
+  logic [31:0] scalar_end;
   logic [31:0] bracket;
+  logic [31:0] open_object;
+  logic [31:0] close_object;
+  logic [31:0] open_array;
+  logic [31:0] close_array;
+  logic [31:0] position_valid;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
+      content[p] = role[p] == 3'b001;
+      close_quote[p] = role[p] == 3'b010;
+      scalar[p] = role[p] == 3'b011;
+      bracket[p] = role[p][2];
+      open_object[p] = role[p] == 3'b100;
+      close_object[p] = role[p] == 3'b101;
+      open_array[p] = role[p] == 3'b110;
+      close_array[p] = role[p] == 3'b111;
       position_valid[p] = ~last | (6'(p) < length);
     end
-    bracket = open_object | close_object | open_array | close_array;
+    for (int p = 0; p < 32; p++)
+      scalar_end[p] = scalar[p] & (p == 31 ? last : ~scalar[(p+1) % 32]);
   end
 
-  // token facts copied from the token's first byte; the piece start goes as the byte count and
-  // takes the text origin after the copy, which keeps an adder off the cut compare
+  // token facts copied from the token's first byte, the piece start as its text index
   localparam int INFO_BITS = 17;
 
+  logic [6:0]           text_index [33];
   logic [31:0]          token_mark;
   logic [INFO_BITS-1:0] info_value [32];
   logic [INFO_BITS-1:0] info_initial;
@@ -146,29 +174,28 @@ module jtx_token_scan
   logic [1:0]           first_class [32];
 
   always_comb begin
+    for (int p = 0; p <= 32; p++)
+      text_index[p] = TEXT_ORIGIN + {1'b0, count[p]};
     for (int p = 0; p < 32; p++) begin
-      first_class[p] = word_class[p];
+      case (code[p])
+        CODE_T: first_class[p] = CLASS_TRUE;
+        CODE_F: first_class[p] = CLASS_FALSE;
+        CODE_N: first_class[p] = CLASS_NULL;
+        default: first_class[p] = CLASS_NUMBER;
+      endcase
       info_value[p] = {first_class[p], separator_before[p], code[p] == CODE_MINUS,
-                       count[p], 1'b0, 5'(p)};
+                       text_index[p][5:0], 1'b0, 5'(p)};
     end
     token_mark = open_quote | scalar_start;
-    info_initial = {token_class, token_separator, token_negative, token_piece - 6'(TEXT_ORIGIN), 6'b100000};
-  end
-
-  logic [31:0] mark_seen [6];
-
-  always_comb begin
-    mark_seen[0] = token_mark;
-    for (int level = 0; level < 5; level++)
-      mark_seen[level+1] = mark_reach[level];
-    info_marked = mark_seen[5];
+    info_initial = {token_class, token_separator, token_negative, token_piece, 6'b100000};
   end
 
   jtx_prefix_copy #(.WIDTH(32), .VALUE_BITS(INFO_BITS)) info_scan (
-    .seen(mark_seen),
+    .mark(token_mark),
     .value(info_value),
     .initial_value(info_initial),
-    .copied(info)
+    .copied(info),
+    .marked(info_marked)
   );
 
   logic [5:0] info_start [32];
@@ -180,7 +207,7 @@ module jtx_token_scan
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       info_start[p] = info[p][5:0];
-      info_piece[p] = info[p][11:6] + 6'(TEXT_ORIGIN);
+      info_piece[p] = info[p][11:6];
       info_negative[p] = info[p][12];
       info_separator[p] = info[p][14:13];
       info_class[p] = info[p][16:15];
@@ -191,12 +218,9 @@ module jtx_token_scan
   // cuts where its count modulo 16 meets the need worked out upstream; one opened in the beat
   // can only reach 16 bytes when it opened in the first half and the cut falls in the second
   logic [31:0] cut;
-  logic [6:0]  text_index [33];
   logic [31:0] mark_high;
 
   always_comb begin
-    for (int p = 0; p <= 32; p++)
-      text_index[p] = TEXT_ORIGIN + {1'b0, count[p]};
     for (int p = 0; p < 32; p++)
       mark_high[p] = p >= 16 && |(token_mark[31:16] << (31 - p));
     for (int p = 0; p < 32; p++) begin
@@ -258,14 +282,92 @@ module jtx_token_scan
       code_view[p+2] = code[p];
   end
 
-  // rank and literal class of each byte come registered from the unescape stage
-  logic [1:0] near_class [32];
+  // fraction and exponent marks within a number, with the run carried across beats
+  logic [31:0] is_point;
+  logic [31:0] is_exponent;
+  logic [31:0] point_held;
+  logic [31:0] exponent_held;
+  logic        point_carry;
+  logic        exponent_carry;
+  logic [31:0] point_before;
+  logic [31:0] exponent_before;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      rank[p] = scalar_rank[p];
-      near_class[p] = scalar_class[p];
+      is_point[p] = scalar[p] & (code[p] == CODE_POINT);
+      is_exponent[p] = scalar[p] & ((code[p] == CODE_LOWER_E) | (code[p] == CODE_UPPER_E));
     end
+  end
+
+  jtx_prefix_hold #(.WIDTH(32)) point_scan (
+    .set(is_point),
+    .clear(scalar_start),
+    .initial_value(point_carry),
+    .held(point_held)
+  );
+
+  jtx_prefix_hold #(.WIDTH(32)) exponent_scan (
+    .set(is_exponent),
+    .clear(scalar_start),
+    .initial_value(exponent_carry),
+    .held(exponent_held)
+  );
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      point_before[p] = ~scalar_start[p] & (p == 0 ? point_carry : point_held[(p+31) % 32]);
+      exponent_before[p] = ~scalar_start[p] & (p == 0 ? exponent_carry : exponent_held[(p+31) % 32]);
+    end
+  end
+
+  // distance of each byte from its number's or literal's first byte (held at 5), and the
+  // literal class for the syntax check, from the first byte when it is at most four back, else
+  // from the carry; a later byte of a literal is checked as a number, because the literal has
+  // already failed at the byte after its last letter
+  logic [2:0]  rank_carry;
+  logic [1:0]  class_carry;
+  logic [1:0]  near_class [32];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      near_class[p] = p <= 4 ? class_carry : CLASS_NUMBER;
+      rank[p] = 3'd5;
+      for (int back = 4; back >= 0; back--) begin
+        if (p - back >= 0) begin
+          if (scalar_start[p-back]) begin
+            near_class[p] = first_class[p-back];
+            rank[p] = 3'(back);
+          end
+        end
+      end
+      if (rank[p] == 3'd5 && p < 4 && 4'(rank_carry) + 4'(p) + 4'd1 < 4'd5)
+        rank[p] = rank_carry + 3'(p) + 3'd1;
+    end
+  end
+
+  // class of the last first byte, for the next beat, by a tree of pairs
+  logic       last_found [6][32];
+  logic [1:0] last_class [6][32];
+  logic [1:0] class_last_start;
+
+  always_comb begin
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        last_found[level][i] = 1'b0;
+        last_class[level][i] = CLASS_NUMBER;
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      last_found[0][i] = scalar_start[i];
+      last_class[0][i] = first_class[i];
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        last_found[level+1][i] = last_found[level][2*i] | last_found[level][2*i+1];
+        last_class[level+1][i] = last_found[level][2*i+1] ? last_class[level][2*i+1] : last_class[level][2*i];
+      end
+    end
+    class_last_start = last_found[5][0] ? last_class[5][0] : class_carry;
   end
 
   always_comb begin
@@ -352,7 +454,7 @@ module jtx_token_scan
     finish_next[0] = 6'(TEXT_ORIGIN);
     separator_next[0] = token_separator;
     negative_next[0] = token_negative;
-    fraction_next[0] = fraction_before;
+    fraction_next[0] = point_carry | exponent_carry;
     error_next[0] = event_next[0] & token_end_bad;
     for (int p = 0; p < 32; p++) begin
       event_next[p+1] = position_valid[p]
@@ -375,7 +477,7 @@ module jtx_token_scan
       finish_next[p+1] = cut[p] ? text_index[p][5:0] : text_index[p+1][5:0];
       separator_next[p+1] = bracket[p] ? separator_before[p] : info_separator[p];
       negative_next[p+1] = info_negative[p];
-      fraction_next[p+1] = fraction[p];
+      fraction_next[p+1] = point_held[p] | exponent_held[p];
       error_next[p+1] = position_valid[p]
                       & (string_error[p]
                        | (scalar[p] & scalar_failure[p])
@@ -454,6 +556,10 @@ module jtx_token_scan
       over_before <= 1'b0;
       open_last <= 1'b1;
       token_end_bad <= 1'b0;
+      point_carry <= 1'b0;
+      exponent_carry <= 1'b0;
+      rank_carry <= 3'd5;
+      class_carry <= CLASS_NUMBER;
     end else begin
       if (in_ready)
         out_valid <= in_valid;
@@ -461,6 +567,10 @@ module jtx_token_scan
         piece_seen_before <= piece_seen;
         over_before <= over_seen;
         open_last <= last;
+        point_carry <= point_held[31] & ~last;
+        exponent_carry <= exponent_held[31] & ~last;
+        rank_carry <= last ? 3'd5 : rank[31];
+        class_carry <= last ? CLASS_NUMBER : class_last_start;
         if (last) begin
           offset <= '0;
           offset_ahead <= 21'd32;
@@ -501,7 +611,7 @@ module jtx_token_scan
     code_before[1] <= code[30];
     // decoded bytes of the last token since its piece start, taken at the load so that the
     // next beat's piece bounds start from a register
-    carried_length <= {1'b0, count[32] - info[31][11:6]};
+    carried_length <= {1'b0, text_index[32][5:0] - info[31][11:6]};
     open_carried <= token_carried;
     open_inside <= open_quote[31] | content[31];
   end
@@ -527,6 +637,36 @@ module jtx_token_scan
     .packed_value(text_moved)
   );
 
+  // slot 0 starts and finishes at constants, a start at position p lies at or below it, a
+  // finish within p + 1 bytes of the text origin, and a window counts at most eight events, so
+  // the bits that can't change are put in at the outputs and their flops go unread
+  function automatic logic [5:0] count_bits(input int most);
+    return 6'((1 << $clog2(most + 1)) - 1);
+  endfunction
+
+  function automatic logic [5:0] finish_bits(input int most);
+    logic [5:0] bits;
+    bits = '0;
+    for (int c = 0; c <= most; c++)
+      bits = bits | (6'(TEXT_ORIGIN + c) ^ 6'(TEXT_ORIGIN));
+    return bits;
+  endfunction
+
+  logic [5:0] start_held [33];
+  logic [5:0] finish_held [33];
+  logic [3:0] window_held [33];
+
+  always_comb begin
+    slot_start[0] = 6'b100000;
+    slot_finish[0] = 6'(TEXT_ORIGIN);
+    slot_window[0] = 4'd0;
+    for (int s = 1; s < 33; s++) begin
+      slot_start[s] = start_held[s] & {1'b1, 5'(count_bits(s - 1))};
+      slot_finish[s] = (finish_held[s] & finish_bits(s)) | (6'(TEXT_ORIGIN) & ~finish_bits(s));
+      slot_window[s] = window_held[s] & 4'(count_bits(s < 8 ? s : 8));
+    end
+  end
+
   // output register
   // the message length comes from the two offsets with no adder, and saturates at 2^20 - 1
   logic [20:0] end_offset;
@@ -539,13 +679,13 @@ module jtx_token_scan
     slot_negative <= negative_next;
     slot_fraction <= fraction_next;
     slot_error <= error_next;
-    slot_window <= plain_window;
+    window_held <= plain_window;
     slot_cut <= cut;
     for (int s = 0; s < 33; s++) begin
       slot_kind[s] <= kind_next[s];
-      slot_start[s] <= start_next[s];
+      start_held[s] <= start_next[s];
       slot_piece[s] <= piece_next[s];
-      slot_finish[s] <= finish_next[s];
+      finish_held[s] <= finish_next[s];
       slot_separator[s] <= separator_next[s];
     end
     text_byte <= text_moved;

@@ -22,10 +22,7 @@ module jtx_tokenize
   logic         class_last;
   logic [31:0]  class_quote;
   logic [31:0]  class_escaped;
-  logic [31:0]  class_backslash;
   logic [31:0]  class_inside;
-  logic [31:0]  class_structural;
-  logic [31:0]  class_whitespace;
   logic         class_valid;
   logic         class_ready;
 
@@ -43,10 +40,7 @@ module jtx_tokenize
     .class_last(class_last),
     .class_quote(class_quote),
     .class_escaped(class_escaped),
-    .class_backslash(class_backslash),
     .class_inside(class_inside),
-    .class_structural(class_structural),
-    .class_whitespace(class_whitespace),
     .class_valid(class_valid),
     .class_ready(class_ready)
   );
@@ -55,28 +49,12 @@ module jtx_tokenize
   logic [7:0]  decoded [32];
   logic [31:0] emit;
   logic [5:0]  count [33];
-  logic [3:0]  code [32];
   logic [31:0] open_quote;
-  logic [31:0] close_quote;
-  logic [31:0] content;
-  logic [31:0] scalar;
+  logic [31:0][2:0] role;
   logic [31:0] scalar_start;
-  logic [31:0] scalar_end;
-  logic [31:0] open_object;
-  logic [31:0] close_object;
-  logic [31:0] open_array;
-  logic [31:0] close_array;
   logic [1:0]  separator_before [32];
   logic [1:0]  separator_end;
   logic [31:0] string_error;
-  logic [31:0] mark_reach [5];
-  logic [1:0]  word_class [32];
-  logic [2:0]  scalar_rank [32];
-  logic [1:0]  scalar_class [32];
-  logic [31:0] point_before;
-  logic [31:0] exponent_before;
-  logic [31:0] fraction;
-  logic        fraction_before;
   logic [3:0]  piece_need;
   logic        piece_empty;
   logic [5:0]  piece_mark;
@@ -94,37 +72,18 @@ module jtx_tokenize
     .class_last(class_last),
     .class_quote(class_quote),
     .class_escaped(class_escaped),
-    .class_backslash(class_backslash),
     .class_inside(class_inside),
-    .class_structural(class_structural),
-    .class_whitespace(class_whitespace),
     .class_valid(class_valid),
     .class_ready(class_ready),
     .decoded(decoded),
     .emit(emit),
     .count(count),
-    .code(code),
     .open_quote(open_quote),
-    .close_quote(close_quote),
-    .content(content),
-    .scalar(scalar),
+    .role(role),
     .scalar_start(scalar_start),
-    .scalar_end(scalar_end),
-    .open_object(open_object),
-    .close_object(close_object),
-    .open_array(open_array),
-    .close_array(close_array),
     .separator_before(separator_before),
     .separator_end(separator_end),
     .string_error(string_error),
-    .mark_reach(mark_reach),
-    .word_class(word_class),
-    .scalar_rank(scalar_rank),
-    .scalar_class(scalar_class),
-    .point_before(point_before),
-    .exponent_before(exponent_before),
-    .fraction(fraction),
-    .fraction_before(fraction_before),
     .piece_need(piece_need),
     .piece_empty(piece_empty),
     .piece_mark(piece_mark),
@@ -172,28 +131,12 @@ module jtx_tokenize
     .decoded(decoded),
     .emit(emit),
     .count(count),
-    .code(code),
     .open_quote(open_quote),
-    .close_quote(close_quote),
-    .content(content),
-    .scalar(scalar),
+    .role(role),
     .scalar_start(scalar_start),
-    .scalar_end(scalar_end),
-    .open_object(open_object),
-    .close_object(close_object),
-    .open_array(open_array),
-    .close_array(close_array),
     .separator_before(separator_before),
     .separator_end(separator_end),
     .string_error(string_error),
-    .mark_reach(mark_reach),
-    .word_class(word_class),
-    .scalar_rank(scalar_rank),
-    .scalar_class(scalar_class),
-    .point_before(point_before),
-    .exponent_before(exponent_before),
-    .fraction(fraction),
-    .fraction_before(fraction_before),
     .piece_need(piece_need),
     .piece_empty(piece_empty),
     .piece_mark(piece_mark),

@@ -8,38 +8,19 @@ module jtx_unescape (
   input  logic         class_last,
   input  logic [31:0]  class_quote,
   input  logic [31:0]  class_escaped,
-  input  logic [31:0]  class_backslash,
   input  logic [31:0]  class_inside,
-  input  logic [31:0]  class_structural,
-  input  logic [31:0]  class_whitespace,
   input  logic         class_valid,
   output logic         class_ready,
 
   output logic [7:0]   decoded [32],
   output logic [31:0]  emit,
   output logic [5:0]   count [33],
-  output logic [3:0]   code [32],
   output logic [31:0]  open_quote,
-  output logic [31:0]  close_quote,
-  output logic [31:0]  content,
-  output logic [31:0]  scalar,
+  output logic [31:0][2:0] role,
   output logic [31:0]  scalar_start,
-  output logic [31:0]  scalar_end,
-  output logic [31:0]  open_object,
-  output logic [31:0]  close_object,
-  output logic [31:0]  open_array,
-  output logic [31:0]  close_array,
   output logic [1:0]   separator_before [32],
   output logic [1:0]   separator_end,
   output logic [31:0]  string_error,
-  output logic [31:0]  mark_reach [5],
-  output logic [1:0]   word_class [32],
-  output logic [2:0]   scalar_rank [32],
-  output logic [1:0]   scalar_class [32],
-  output logic [31:0]  point_before,
-  output logic [31:0]  exponent_before,
-  output logic [31:0]  fraction,
-  output logic         fraction_before,
   output logic [3:0]   piece_need,
   output logic         piece_empty,
   output logic [5:0]   piece_mark,
@@ -48,24 +29,6 @@ module jtx_unescape (
   output logic         out_valid,
   input  logic         out_ready
 );
-
-  // scalar character codes
-  localparam logic [3:0] CODE_OTHER = 4'd0;
-  localparam logic [3:0] CODE_ZERO = 4'd1;
-  localparam logic [3:0] CODE_DIGIT = 4'd2;
-  localparam logic [3:0] CODE_MINUS = 4'd3;
-  localparam logic [3:0] CODE_PLUS = 4'd4;
-  localparam logic [3:0] CODE_POINT = 4'd5;
-  localparam logic [3:0] CODE_LOWER_E = 4'd6;
-  localparam logic [3:0] CODE_UPPER_E = 4'd7;
-  localparam logic [3:0] CODE_T = 4'd8;
-  localparam logic [3:0] CODE_R = 4'd9;
-  localparam logic [3:0] CODE_U = 4'd10;
-  localparam logic [3:0] CODE_F = 4'd11;
-  localparam logic [3:0] CODE_A = 4'd12;
-  localparam logic [3:0] CODE_L = 4'd13;
-  localparam logic [3:0] CODE_S = 4'd14;
-  localparam logic [3:0] CODE_N = 4'd15;
 
   logic [7:0]  bytes [32];
   logic [31:0] inner;
@@ -79,6 +42,8 @@ module jtx_unescape (
   logic [31:0] colon_here;
   logic [31:0] comma_here;
   logic [31:0] structural;
+  logic [31:0] punctuation;
+  logic [31:0] space;
 
   // lookback of the previous beat (index 0 is the byte just before this beat)
   logic [3:0]  hex_history [5];
@@ -104,15 +69,16 @@ module jtx_unescape (
     for (int i = 0; i < 32; i++) begin
       bytes[i] = class_data[8*i +: 8];
       inner[i] = class_inside[i] & ~class_quote[i];
-      lead[i] = inner[i] & class_backslash[i] & ~class_escaped[i];
+      lead[i] = inner[i] & (bytes[i] == 8'h5c) & ~class_escaped[i];
       escape_char[i] = inner[i] & class_escaped[i];
       escape_u[i] = escape_char[i] & (bytes[i] == 8'h75);
       outside[i] = ~class_inside[i] & ~class_quote[i];
-      // the classifier leaves the structural and space marks unmasked by the string, so that
-      // mask is taken here
-      structural[i] = class_structural[i] & ~class_inside[i];
       colon_here[i] = bytes[i] == 8'h3a;
       comma_here[i] = bytes[i] == 8'h2c;
+      punctuation[i] = bytes[i] == 8'h7b || bytes[i] == 8'h7d || bytes[i] == 8'h5b || bytes[i] == 8'h5d
+                    || colon_here[i] || comma_here[i];
+      space[i] = bytes[i] == 8'h20 || bytes[i] == 8'h09 || bytes[i] == 8'h0a || bytes[i] == 8'h0d;
+      structural[i] = punctuation[i] & ~class_inside[i];
       digit[i] = bytes[i] >= 8'h30 && bytes[i] <= 8'h39;
       hex_ok[i] = 1'b1;
       if (digit[i])
@@ -264,21 +230,55 @@ module jtx_unescape (
       kept[i] = produce[i] & (~class_last | (6'(i) < class_length));
   end
 
+  // the role of each byte goes through the registers as a code, at a third of the flops of
+  // one-hot marks. The top bit marks a token byte and the low two bits the separators, so the
+  // separator scan needs no decoder, and the output register keeps the low three bits of token
+  // bytes beside a mark of the opening quotes
+  localparam logic [3:0] ROLE_NONE = 4'b0000;
+  localparam logic [3:0] ROLE_COLON = 4'b0001;
+  localparam logic [3:0] ROLE_COMMA = 4'b0010;
+  localparam logic [3:0] ROLE_OPEN_QUOTE = 4'b1000;
+  localparam logic [3:0] ROLE_CONTENT = 4'b1001;
+  localparam logic [3:0] ROLE_CLOSE_QUOTE = 4'b1010;
+  localparam logic [3:0] ROLE_SCALAR = 4'b1011;
+  localparam logic [3:0] ROLE_OPEN_OBJECT = 4'b1100;
+  localparam logic [3:0] ROLE_CLOSE_OBJECT = 4'b1101;
+  localparam logic [3:0] ROLE_OPEN_ARRAY = 4'b1110;
+  localparam logic [3:0] ROLE_CLOSE_ARRAY = 4'b1111;
+
+  logic [31:0][3:0] byte_role;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (inner[i])
+        byte_role[i] = ROLE_CONTENT;
+      else if (class_quote[i])
+        byte_role[i] = class_inside[i] ? ROLE_OPEN_QUOTE : ROLE_CLOSE_QUOTE;
+      else if (outside[i] & ~punctuation[i] & ~space[i])
+        byte_role[i] = ROLE_SCALAR;
+      else if (structural[i] & (bytes[i] == 8'h7b))
+        byte_role[i] = ROLE_OPEN_OBJECT;
+      else if (structural[i] & (bytes[i] == 8'h7d))
+        byte_role[i] = ROLE_CLOSE_OBJECT;
+      else if (structural[i] & (bytes[i] == 8'h5b))
+        byte_role[i] = ROLE_OPEN_ARRAY;
+      else if (structural[i] & (bytes[i] == 8'h5d))
+        byte_role[i] = ROLE_CLOSE_ARRAY;
+      else if (structural[i] & colon_here[i])
+        byte_role[i] = ROLE_COLON;
+      else if (structural[i] & comma_here[i])
+        byte_role[i] = ROLE_COMMA;
+      else
+        byte_role[i] = ROLE_NONE;
+    end
+  end
+
   // decode register
   logic [7:0]  decode_decoded [32];
   logic [31:0] decode_emit;
   logic [31:0] decode_open_quote;
-  logic [31:0] decode_close_quote;
-  logic [31:0] decode_content;
-  logic [31:0] decode_scalar;
-  logic [31:0] decode_open_object;
-  logic [31:0] decode_close_object;
-  logic [31:0] decode_open_array;
-  logic [31:0] decode_close_array;
-  logic [31:0] decode_colon;
-  logic [31:0] decode_comma;
+  logic [31:0][3:0] decode_role;
   logic [31:0] decode_string_error;
-  logic [31:0] decode_token_byte;
   logic [5:0]  decode_length;
   logic        decode_last;
   logic        decode_valid;
@@ -322,27 +322,18 @@ module jtx_unescape (
     end
     decode_emit <= kept;
     decode_open_quote <= class_quote & class_inside;
-    decode_close_quote <= class_quote & ~class_inside;
-    decode_content <= inner;
-    decode_scalar <= outside & ~class_structural & ~class_whitespace;
-    for (int i = 0; i < 32; i++) begin
-      decode_open_object[i] <= structural[i] & (bytes[i] == 8'h7b);
-      decode_close_object[i] <= structural[i] & (bytes[i] == 8'h7d);
-      decode_open_array[i] <= structural[i] & (bytes[i] == 8'h5b);
-      decode_close_array[i] <= structural[i] & (bytes[i] == 8'h5d);
-      decode_colon[i] <= structural[i] & colon_here[i];
-      decode_comma[i] <= structural[i] & comma_here[i];
-    end
+    decode_role <= byte_role;
     decode_string_error <= failure;
-    decode_token_byte <= class_quote | inner | (outside & ~class_structural & ~class_whitespace)
-                      | (structural & ~colon_here & ~comma_here);
     decode_length <= class_length;
     decode_last <= class_last;
   end
 
-  // count register: emits counted over windows of eight, and the emits behind the last opening
-  // quote of the beat and of its first half, so the piece cuts need no copy of the count
-  logic [3:0]  window [33];
+  // count register: emits below each position within its group of eight, the emits of the
+  // groups below each group, and the emits behind the last opening quote of the beat and of its
+  // first half, so the piece cuts need no copy of the count
+  logic [2:0]  group_below [32];
+  logic [3:0]  group_total [4];
+  logic [5:0]  groups_before [5];
   logic [31:0] quote_after;
   logic [15:0] quote_before;
   logic [31:0] emit_after;
@@ -350,12 +341,17 @@ module jtx_unescape (
   logic [3:0]  after_group [4];
   logic [3:0]  before_group [2];
 
-  jtx_prefix_count #(.WIDTH(32), .COUNT_BITS(4), .LEVELS(3)) emit_window (
-    .bits(decode_emit),
-    .counts(window)
-  );
-
   always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_total[g] = '0;
+      for (int m = 0; m < 8; m++) begin
+        group_below[8*g + m] = group_total[g][2:0];
+        group_total[g] = group_total[g] + {3'd0, decode_emit[8*g + m]};
+      end
+    end
+    groups_before[0] = '0;
+    for (int g = 0; g < 4; g++)
+      groups_before[g+1] = groups_before[g] + {2'd0, group_total[g]};
     for (int i = 0; i < 32; i++)
       quote_after[i] = ~|(decode_open_quote >> i);
     for (int i = 0; i < 16; i++)
@@ -374,50 +370,14 @@ module jtx_unescape (
     end
   end
 
-  // scalar character codes, from the decoded bytes, which are the input bytes wherever a code is
-  // read; a byte that an unfinished \u changed lies behind a string error
-  logic [3:0] scalar_code [32];
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      case (decode_decoded[i])
-        8'h30: scalar_code[i] = CODE_ZERO;
-        8'h2d: scalar_code[i] = CODE_MINUS;
-        8'h2b: scalar_code[i] = CODE_PLUS;
-        8'h2e: scalar_code[i] = CODE_POINT;
-        8'h65: scalar_code[i] = CODE_LOWER_E;
-        8'h45: scalar_code[i] = CODE_UPPER_E;
-        8'h74: scalar_code[i] = CODE_T;
-        8'h72: scalar_code[i] = CODE_R;
-        8'h75: scalar_code[i] = CODE_U;
-        8'h66: scalar_code[i] = CODE_F;
-        8'h61: scalar_code[i] = CODE_A;
-        8'h6c: scalar_code[i] = CODE_L;
-        8'h73: scalar_code[i] = CODE_S;
-        8'h6e: scalar_code[i] = CODE_N;
-        default: scalar_code[i] = decode_decoded[i] >= 8'h31 && decode_decoded[i] <= 8'h39 ? CODE_DIGIT : CODE_OTHER;
-      endcase
-    end
-  end
-
   logic [7:0]  first_decoded [32];
   logic [31:0] first_emit;
-  logic [3:0]  first_code [32];
-  logic [31:0] first_open_quote;
-  logic [31:0] first_close_quote;
-  logic [31:0] first_content;
-  logic [31:0] first_scalar;
-  logic [31:0] first_open_object;
-  logic [31:0] first_close_object;
-  logic [31:0] first_open_array;
-  logic [31:0] first_close_array;
-  logic [31:0] first_colon;
-  logic [31:0] first_comma;
+  logic [31:0][3:0] first_role;
   logic [31:0] first_string_error;
-  logic [31:0] first_token_byte;
   logic [5:0]  first_length;
   logic        first_last;
-  logic [3:0]  first_window [33];
+  logic [2:0]  first_group_below [32];
+  logic [5:0]  first_groups_before [5];
   logic [3:0]  first_after [4];
   logic [3:0]  first_before [2];
   logic        first_quote;
@@ -449,23 +409,13 @@ module jtx_unescape (
 
   always_ff @(posedge count_clock) begin
     first_decoded <= decode_decoded;
-    first_code <= scalar_code;
     first_emit <= decode_emit;
-    first_open_quote <= decode_open_quote;
-    first_close_quote <= decode_close_quote;
-    first_content <= decode_content;
-    first_scalar <= decode_scalar;
-    first_open_object <= decode_open_object;
-    first_close_object <= decode_close_object;
-    first_open_array <= decode_open_array;
-    first_close_array <= decode_close_array;
-    first_colon <= decode_colon;
-    first_comma <= decode_comma;
+    first_role <= decode_role;
     first_string_error <= decode_string_error;
-    first_token_byte <= decode_token_byte;
     first_length <= decode_length;
     first_last <= decode_last;
-    first_window <= window;
+    first_group_below <= group_below;
+    first_groups_before <= groups_before;
     first_after <= after_group;
     first_before <= before_group;
     first_quote <= |decode_open_quote;
@@ -474,15 +424,42 @@ module jtx_unescape (
     first_emit_none <= ~|decode_emit;
   end
 
-  // decoded byte positions, the last two levels of the count
-  logic [4:0] sixteen [33];
+  // a count of the emits below position i can't exceed i, so the bits above are masked where
+  // the count is read, which leaves their flops unread
+  function automatic logic [5:0] count_bits(input int most);
+    return 6'((1 << $clog2(most + 1)) - 1);
+  endfunction
+
+  // marks of each role
+  logic [31:0] first_open_quote;
+  logic [31:0] first_scalar;
+  logic [31:0] first_colon;
+  logic [31:0] first_comma;
+  logic [31:0] first_token_byte;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      first_open_quote[i] = first_role[i] == ROLE_OPEN_QUOTE;
+      first_scalar[i] = first_role[i] == ROLE_SCALAR;
+      first_colon[i] = ~first_role[i][3] & first_role[i][0];
+      first_comma[i] = ~first_role[i][3] & first_role[i][1];
+      first_token_byte[i] = first_role[i][3];
+    end
+  end
+
+  // decoded byte positions, each from the count within its group and those of the groups below
+  logic [2:0] below_in_group [32];
+  logic [5:0] below_groups [5];
   logic [5:0] running [33];
 
   always_comb begin
-    for (int i = 0; i <= 32; i++)
-      sixteen[i] = {1'b0, first_window[i]} + (i >= 8 ? {1'b0, first_window[i-8]} : 5'd0);
-    for (int i = 0; i <= 32; i++)
-      running[i] = {1'b0, sixteen[i]} + (i >= 16 ? {1'b0, sixteen[i-16]} : 6'd0);
+    for (int g = 0; g <= 4; g++)
+      below_groups[g] = first_groups_before[g] & count_bits(8 * g);
+    for (int i = 0; i < 32; i++) begin
+      below_in_group[i] = first_group_below[i] & 3'(count_bits(i % 8));
+      running[i] = {3'd0, below_in_group[i]} + below_groups[i / 8];
+    end
+    running[32] = below_groups[4];
   end
 
   // piece cuts: a string carried in cuts where its count since the piece start reaches 16 or
@@ -498,7 +475,7 @@ module jtx_unescape (
 
   always_comb begin
     after_total = first_after[0] + first_after[1] + first_after[2] + first_after[3];
-    emit_total = first_window[8] + first_window[16] + first_window[24] + first_window[32];
+    emit_total = below_groups[4][3:0];
     mark_cut = 6'd16 + {2'd0, first_before[0]} + {2'd0, first_before[1]};
     if (first_quote) begin
       phase_next = after_total;
@@ -516,7 +493,8 @@ module jtx_unescape (
   localparam logic [1:0] SEPARATOR_BAD = 2'd3;
 
   // a scan of (cleared, one or more, two or more, colon among them) since the last token byte,
-  // with the carry from the previous beat put in only at the end
+  // joined block by block as in the prefix copy, with the carry from the previous beat put in
+  // only at the end
   logic        single_before;
   logic        double_before;
   logic        colon_before;
@@ -537,13 +515,13 @@ module jtx_unescape (
     colon[0] = first_colon;
     for (int level = 0; level < 5; level++) begin
       for (int i = 0; i < 32; i++) begin
-        if (i >= (1 << level)) begin
-          cleared[level+1][i] = cleared[level][i] | cleared[level][i - (1 << level)];
-          single[level+1][i] = single[level][i] | (~cleared[level][i] & single[level][i - (1 << level)]);
+        if (((i >> level) & 1) == 1) begin
+          cleared[level+1][i] = cleared[level][i] | cleared[level][((i >> level) << level) - 1];
+          single[level+1][i] = single[level][i] | (~cleared[level][i] & single[level][((i >> level) << level) - 1]);
           double[level+1][i] = double[level][i]
-                             | (~cleared[level][i] & (double[level][i - (1 << level)]
-                                                    | (single[level][i - (1 << level)] & single[level][i])));
-          colon[level+1][i] = colon[level][i] | (~cleared[level][i] & colon[level][i - (1 << level)]);
+                             | (~cleared[level][i] & (double[level][((i >> level) << level) - 1]
+                                                    | (single[level][((i >> level) << level) - 1] & single[level][i])));
+          colon[level+1][i] = colon[level][i] | (~cleared[level][i] & colon[level][((i >> level) << level) - 1]);
         end else begin
           cleared[level+1][i] = cleared[level][i];
           single[level+1][i] = single[level][i];
@@ -574,135 +552,23 @@ module jtx_unescape (
     separator_last = separator_class(single_held[31], double_held[31], colon_held[31]);
   end
 
-  // number and literal bounds, with the run carried across beats
+  // first bytes of numbers and literals, with the run carried across beats
   logic        scalar_tail;
   logic [31:0] first_scalar_start;
-  logic [31:0] first_scalar_end;
 
   always_comb begin
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < 32; p++)
       first_scalar_start[p] = first_scalar[p] & (p == 0 ? ~scalar_tail : ~first_scalar[(p+31) % 32]);
-      first_scalar_end[p] = first_scalar[p] & (p == 31 ? first_last : ~first_scalar[(p+1) % 32]);
-    end
-  end
-
-  // fraction and exponent marks within a number, with the run carried across beats
-  logic [31:0] is_point;
-  logic [31:0] is_exponent;
-  logic [31:0] point_held;
-  logic [31:0] exponent_held;
-  logic        point_carry;
-  logic        exponent_carry;
-  logic [31:0] point_next;
-  logic [31:0] exponent_next;
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      is_point[p] = first_scalar[p] & (first_code[p] == CODE_POINT);
-      is_exponent[p] = first_scalar[p] & ((first_code[p] == CODE_LOWER_E) | (first_code[p] == CODE_UPPER_E));
-    end
-  end
-
-  jtx_prefix_hold #(.WIDTH(32)) point_scan (
-    .set(is_point),
-    .clear(first_scalar_start),
-    .initial_value(point_carry),
-    .held(point_held)
-  );
-
-  jtx_prefix_hold #(.WIDTH(32)) exponent_scan (
-    .set(is_exponent),
-    .clear(first_scalar_start),
-    .initial_value(exponent_carry),
-    .held(exponent_held)
-  );
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      point_next[p] = ~first_scalar_start[p] & (p == 0 ? point_carry : point_held[(p+31) % 32]);
-      exponent_next[p] = ~first_scalar_start[p] & (p == 0 ? exponent_carry : exponent_held[(p+31) % 32]);
-    end
-  end
-
-  // distance of each byte from its number's or literal's first byte (held at 5), and the
-  // literal class for the syntax check, from the first byte when it is at most four back, else
-  // from the carry; a later byte of a literal is checked as a number, because the literal has
-  // already failed at the byte after its last letter
-  localparam logic [1:0] CLASS_NUMBER = 2'd0;
-  localparam logic [1:0] CLASS_TRUE = 2'd1;
-  localparam logic [1:0] CLASS_FALSE = 2'd2;
-  localparam logic [1:0] CLASS_NULL = 2'd3;
-
-  logic [2:0]  rank_carry;
-  logic [1:0]  class_carry;
-  logic [1:0]  start_class [32];
-  logic [2:0]  rank_next [32];
-  logic [1:0]  class_next [32];
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      case (first_code[p])
-        CODE_T: start_class[p] = CLASS_TRUE;
-        CODE_F: start_class[p] = CLASS_FALSE;
-        CODE_N: start_class[p] = CLASS_NULL;
-        default: start_class[p] = CLASS_NUMBER;
-      endcase
-    end
-    for (int p = 0; p < 32; p++) begin
-      class_next[p] = p <= 4 ? class_carry : CLASS_NUMBER;
-      rank_next[p] = 3'd5;
-      for (int back = 4; back >= 0; back--) begin
-        if (p - back >= 0) begin
-          if (first_scalar_start[p-back]) begin
-            class_next[p] = start_class[p-back];
-            rank_next[p] = 3'(back);
-          end
-        end
-      end
-      if (rank_next[p] == 3'd5 && p < 4 && 4'(rank_carry) + 4'(p) + 4'd1 < 4'd5)
-        rank_next[p] = rank_carry + 3'(p) + 3'd1;
-    end
-  end
-
-  // class of the last first byte, for the next beat, by a tree of pairs
-  logic       last_found [6][32];
-  logic [1:0] last_class [6][32];
-  logic [1:0] class_last_start;
-
-  always_comb begin
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < 32; i++) begin
-        last_found[level][i] = 1'b0;
-        last_class[level][i] = CLASS_NUMBER;
-      end
-    end
-    for (int i = 0; i < 32; i++) begin
-      last_found[0][i] = first_scalar_start[i];
-      last_class[0][i] = start_class[i];
-    end
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < (16 >> level); i++) begin
-        last_found[level+1][i] = last_found[level][2*i] | last_found[level][2*i+1];
-        last_class[level+1][i] = last_found[level][2*i+1] ? last_class[level][2*i+1] : last_class[level][2*i];
-      end
-    end
-    class_last_start = last_found[5][0] ? last_class[5][0] : class_carry;
-  end
-
-  // token marks (opening quotes and first bytes of numbers and literals) scanned ahead for the
-  // token scan's copy, level by level
-  logic [31:0] reach [6];
-
-  always_comb begin
-    reach[0] = first_open_quote | first_scalar_start;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 32; i++)
-        reach[level+1][i] = reach[level][i] | (i >= (1 << level) ? reach[level][(i + 32 - (1 << level)) % 32] : 1'b0);
-    end
   end
 
   // output register
-  logic second_load;
+  logic [5:0] count_held [33];
+  logic       second_load;
+
+  always_comb begin
+    for (int i = 0; i < 33; i++)
+      count[i] = count_held[i] & count_bits(i);
+  end
 
   assign first_ready = ~out_valid | out_ready;
   assign second_load = first_valid & first_ready;
@@ -714,10 +580,6 @@ module jtx_unescape (
       double_before <= 1'b0;
       colon_before <= 1'b0;
       scalar_tail <= 1'b0;
-      point_carry <= 1'b0;
-      exponent_carry <= 1'b0;
-      rank_carry <= 3'd5;
-      class_carry <= CLASS_NUMBER;
       piece_phase <= 4'd0;
       piece_none <= 1'b1;
     end else begin
@@ -725,10 +587,6 @@ module jtx_unescape (
         out_valid <= first_valid;
       if (second_load) begin
         scalar_tail <= first_scalar[31] & ~first_last;
-        point_carry <= point_held[31] & ~first_last;
-        rank_carry <= first_last ? 3'd5 : rank_next[31];
-        class_carry <= first_last ? CLASS_NUMBER : class_last_start;
-        exponent_carry <= exponent_held[31] & ~first_last;
         single_before <= single_held[31] & ~first_last;
         double_before <= double_held[31] & ~first_last;
         colon_before <= colon_held[31] & ~first_last;
@@ -750,33 +608,17 @@ module jtx_unescape (
   always_ff @(posedge second_clock) begin
     for (int i = 0; i < 32; i++) begin
       decoded[i] <= first_decoded[i];
-      code[i] <= first_code[i];
       separator_before[i] <= separator_next[i];
     end
     for (int i = 0; i < 33; i++)
-      count[i] <= running[i];
+      count_held[i] <= running[i];
     separator_end <= separator_last;
     emit <= first_emit;
     open_quote <= first_open_quote;
-    close_quote <= first_close_quote;
-    content <= first_content;
-    scalar <= first_scalar;
+    for (int i = 0; i < 32; i++)
+      role[i] <= first_role[i][2:0] & {3{first_role[i][3]}};
     scalar_start <= first_scalar_start;
-    scalar_end <= first_scalar_end;
-    open_object <= first_open_object;
-    close_object <= first_close_object;
-    open_array <= first_open_array;
-    close_array <= first_close_array;
     string_error <= first_string_error;
-    for (int level = 0; level < 5; level++)
-      mark_reach[level] <= reach[level+1];
-    scalar_rank <= rank_next;
-    word_class <= start_class;
-    scalar_class <= class_next;
-    point_before <= point_next;
-    exponent_before <= exponent_next;
-    fraction <= point_held | exponent_held;
-    fraction_before <= point_carry | exponent_carry;
     piece_need <= 4'd0 - piece_phase;
     piece_empty <= piece_none;
     piece_mark <= mark_cut;
