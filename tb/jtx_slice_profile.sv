@@ -23,14 +23,14 @@ module jtx_slice_profile
   input logic [1:0]  number_room,
   input logic [1:0]  credit_room,
   input logic [1:0]  slot_held,
-  input logic [3:0]  credit [2],
+  input logic [4:0]  credit [2],
   input logic [2:0]  number_queue [2],
   input logic [3:0]  converter_occupancy [2],
-  input logic [4:0]  join_items,
-  input logic [3:0]  join_text,
-  input logic [3:0]  join_results [2],
-  input logic [3:0]  join_numbers [2],
-  input logic [1:0]  join_valid,
+  input logic [5:0]  join_items,
+  input logic [4:0]  join_text,
+  input logic [4:0]  join_results [2],
+  input logic [4:0]  join_numbers [2],
+  input logic [2:0]  join_valid,
   input logic        join_lane_ready,
   input logic        assemble_ready,
   input logic [3:0]  assemble_queue,
@@ -38,6 +38,7 @@ module jtx_slice_profile
   input logic        assemble_have1,
   input logic        assemble_take0,
   input logic        assemble_take1,
+  input logic        assemble_take2,
   input logic        assemble_stall,
   input logic        record_space,
   input logic        buffer_stall,
@@ -57,7 +58,9 @@ module jtx_slice_profile
     "dispatch_numbers0", "dispatch_numbers1", "converter_credits0", "converter_credits1",
     "matcher_keys0", "matcher_keys1", "assemble_queue", "rob_bytes", "escape_queue",
     "messages_in_flight"};
-  localparam int QUEUE_DEPTH [QUEUES] = '{24, 12, 8, 8, 8, 8, 4, 4, 8, 8, 8, 8, 7, 16384, 32, 65535};
+  localparam int QUEUE_DEPTH [QUEUES] = '{
+    56, 24, MATCHER_CREDITS, MATCHER_CREDITS, CONVERTER_CREDITS, CONVERTER_CREDITS, 4, 4,
+    CONVERTER_CREDITS, CONVERTER_CREDITS, MATCHER_CREDITS, MATCHER_CREDITS, 12, 16384, 32, 65535};
 
   // stall causes at s_axis, first match wins
   localparam int CAUSES = 12;
@@ -77,8 +80,9 @@ module jtx_slice_profile
     longint occupancy_full [QUEUES];
     int occupancy_max [QUEUES];
     longint cause [CAUSES];
-    longint handed [3];
-    longint taken [3];
+    longint number_credit_out;
+    longint handed [4];
+    longint taken [4];
     longint tokens [5];
     longint token_items;
     longint token_keys;
@@ -99,6 +103,7 @@ module jtx_slice_profile
   bit reported = 1'b0;
   int quiet = 0;
   int cause_before = CAUSES;
+  bit credit_out_before = 1'b0;
   string test_name = "";
 
   initial begin
@@ -123,8 +128,9 @@ module jtx_slice_profile
       tally.occupancy_max[q] = 0;
     end
     for (int c = 0; c < CAUSES; c++) tally.cause[c] = 0;
-    for (int n = 0; n < 3; n++) tally.handed[n] = 0;
-    for (int n = 0; n < 3; n++) tally.taken[n] = 0;
+    tally.number_credit_out = 0;
+    for (int n = 0; n < 4; n++) tally.handed[n] = 0;
+    for (int n = 0; n < 4; n++) tally.taken[n] = 0;
     for (int n = 0; n < 5; n++) tally.tokens[n] = 0;
     tally.token_items = 0;
     tally.token_keys = 0;
@@ -148,7 +154,7 @@ module jtx_slice_profile
       if (!join_room) begin
         if (buffer_stall) return 2;
         if (!assemble_ready) return 3;
-        if (join_items != 0 && join_valid == 2'b00) return 4;
+        if (join_items != 0 && join_valid == 3'b000) return 4;
         return 5;
       end
       if (number_room != 2'b11) return 6;
@@ -176,8 +182,8 @@ module jtx_slice_profile
       level[7] = int'(number_queue[1]);
       level[8] = int'(converter_occupancy[0]);
       level[9] = int'(converter_occupancy[1]);
-      level[10] = 8 - int'(credit[0]);
-      level[11] = 8 - int'(credit[1]);
+      level[10] = MATCHER_CREDITS - int'(credit[0]);
+      level[11] = MATCHER_CREDITS - int'(credit[1]);
       level[12] = int'(assemble_queue);
       level[13] = int'(15'(write_offset - free_offset));
       level[14] = count_ones(escape_full);
@@ -199,10 +205,11 @@ module jtx_slice_profile
         if (s_valid && !s_ready) begin
           running.stalls++;
           running.cause[cause_before < CAUSES ? cause_before : CAUSES - 1]++;
+          if (cause_before == 6 && credit_out_before) running.number_credit_out++;
         end
-        handed = join_lane_ready ? int'(join_valid[0]) + int'(join_valid[1]) : 0;
+        handed = join_lane_ready ? int'(join_valid[0]) + int'(join_valid[1]) + int'(join_valid[2]) : 0;
         running.handed[handed]++;
-        running.taken[int'(assemble_take0) + int'(assemble_take1)]++;
+        running.taken[int'(assemble_take0) + int'(assemble_take1) + int'(assemble_take2)]++;
         if (token_valid[0] && token_ready) begin
           running.tokens[count_ones(32'(token_valid))]++;
           running.token_items += count_ones(32'(token_valid));
@@ -233,6 +240,8 @@ module jtx_slice_profile
         reported = 1'b1;
       end
       cause_before = stall_cause();
+      credit_out_before = converter_occupancy[0] >= CONVERTER_CREDITS
+                       || converter_occupancy[1] >= CONVERTER_CREDITS;
     end
   end
 
@@ -249,6 +258,8 @@ module jtx_slice_profile
     $display("PROFILE input_stall_cycles %0d", window.stalls);
     for (int c = 0; c < CAUSES; c++)
       $display("PROFILE stall_%s %0d", CAUSE_NAME[c], window.cause[c]);
+    // number queue stalls behind a converter with no credit left
+    $display("PROFILE stall_number_queue_converter_credit %0d", window.number_credit_out);
     for (int q = 0; q < QUEUES; q++) begin
       $display("PROFILE %s_mean %0.2f", QUEUE_NAME[q], ratio(window.occupancy_sum[q], cycles));
       $display("PROFILE %s_max %0d", QUEUE_NAME[q], window.occupancy_max[q]);
@@ -257,12 +268,14 @@ module jtx_slice_profile
     $display("PROFILE join_no_room %0.3f", ratio(window.join_no_room, cycles));
     $display("PROFILE assembler_not_ready %0.3f", ratio(window.assemble_not_ready, cycles));
     $display("PROFILE assembler_stalled %0.3f", ratio(window.assemble_stalled, cycles));
-    for (int n = 0; n < 3; n++)
+    for (int n = 0; n < 4; n++)
       $display("PROFILE join_to_assembler_%0d %0.3f", n, ratio(window.handed[n], cycles));
     $display("PROFILE join_to_assembler_mean %0.3f",
-             ratio(window.handed[1] + 2 * window.handed[2], cycles));
-    for (int n = 0; n < 3; n++)
+             ratio(window.handed[1] + 2 * window.handed[2] + 3 * window.handed[3], cycles));
+    for (int n = 0; n < 4; n++)
       $display("PROFILE assembler_takes_%0d %0.3f", n, ratio(window.taken[n], cycles));
+    $display("PROFILE assembler_takes_mean %0.3f",
+             ratio(window.taken[1] + 2 * window.taken[2] + 3 * window.taken[3], cycles));
     for (int n = 1; n < 5; n++)
       $display("PROFILE tokenizer_groups_%0d %0d", n, window.tokens[n]);
     $display("PROFILE tokenizer_items_per_beat %0.3f", ratio(window.token_items, window.token_beats));
@@ -318,6 +331,7 @@ bind jtx_slice jtx_slice_profile u_profile (
   .assemble_have1      (u_assemble.have1),
   .assemble_take0      (u_assemble.take0),
   .assemble_take1      (u_assemble.take1),
+  .assemble_take2      (u_assemble.take2),
   .assemble_stall      (u_assemble.stall),
   .record_space        (record_space),
   .buffer_stall        (buffer_stall),

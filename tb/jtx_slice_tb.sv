@@ -2,8 +2,8 @@
 
 module jtx_slice_tb;
 
-  localparam int IN_DEPTH = 8192;
-  localparam int OUT_DEPTH = 4096;
+  localparam int IN_DEPTH = 16384;
+  localparam int OUT_DEPTH = 16384;
   localparam int ESC_DEPTH = 2048;
   localparam int RING_DEPTH = 4096;
   localparam int RING_LATENCY = 3;
@@ -255,7 +255,8 @@ module jtx_slice_tb;
       if (s_axis_tvalid && !accepted) begin
         // valid stays up, with its data, until the beat is taken
       end else if (stream_on && !paused && in_index < input_beats
-                   && !((options & OPTION_GAPS) != 0 && roll() < gap_percent)) begin
+                   && !((options & OPTION_GAPS) != 0 && !input_memory[in_index][292]
+                        && roll() < gap_percent)) begin
         line = input_memory[in_index];
         next_tdata = line[255:0];
         next_tkeep = line[287:256];

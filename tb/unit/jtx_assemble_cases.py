@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rich item streams and expected beats and records for the assembler testbench."""
+"""Field streams and expected beats and records for the assembler testbench."""
 
 import argparse
 import os
@@ -65,6 +65,30 @@ class Item:
             v, vlen, z, zlen, fits = self.number
             number = v << 92 | vlen << 88 | z << 8 | zlen << 4 | fits
         return item << 237 | self.found << 236 | descriptor << 172 | number
+
+
+def pack_field(key, value):
+    """A key fused with the item after it, as the join hands them on; key may be None."""
+    if key is None:
+        return value.pack()
+    word = value.pack() & ~(((1 << 65) - 1) << 172)
+    word |= key.pack() & (((1 << 65) - 1) << 172)
+    return 1 << 428 | (key.flags & 3) << 426 | (key.start & 0xFFFF) << 410 | word
+
+
+def fields_of(message):
+    """Each key with the item after it; a key followed by a key goes alone."""
+    fields = []
+    at = 0
+    while at < len(message):
+        item = message[at]
+        if item.kind == ITEM_KEY and at + 1 < len(message) and message[at + 1].kind != ITEM_KEY:
+            fields.append(pack_field(item, message[at + 1]))
+            at += 2
+        else:
+            fields.append(pack_field(None, item))
+            at += 1
+    return fields
 
 
 def number_fields(value):
@@ -631,10 +655,69 @@ def build(name, seed, count):
         for extra in (0, 1):
             emit(("obj", [(b"leaf", 1), (b"text", b"y" * (16377 + extra))]), 7)
         emit(("obj", [(b"leaf", 2)]), 7)
+        # two closes in one step, with the inner and the outer level at 127 and 128 bytes
+        for size in range(118, 134):
+            emit(("obj", [(b"next", ("obj", [(b"next", ("obj", [(b"text", b"c" * size)]))]))]), 7)
+            emit(("obj", [(b"next", ("obj", [(b"text", b"d" * (size - 8)), (b"next", ("obj", [(b"leaf", size)]))])),
+                          (b"leaf", 1)]), 7)
+        # the same with a field ahead, so that the terms of the sum split the width in other ways
+        for size in range(100, 132):
+            for leaf in (1, 200, 40000):
+                emit(("obj", [(b"next", ("obj", [(b"leaf", leaf), (b"next", ("obj", [(b"leaf", size),
+                                                                                    (b"text", b"e" * size)]))]))]), 7)
+        # closes of a list of messages and of a packed array behind a string, two at a time
+        emit(("obj", [(b"list", [("obj", [(b"next", ("obj", [(b"leaf", 1)]))])]), (b"leaf", 2)]), 7)
+        emit(("obj", [(b"next", ("obj", [(b"list", [("obj", [(b"leaf", 3)]), ("obj", [])])]))]), 7)
+        emit(("obj", [(b"next", ("obj", [(b"text", b"0af7651916cd43dd"), (b"nums", [5, 1, 7])]))]), 7)
+        emit(("obj", [(b"text", b"0af7651916cd43dd"), (b"nums", [5, Fraction(), 7]), (b"leaf", 3)]), 7)
+        emit(("obj", [(b"text", b"0af7651916cd43dd"), (b"nums", []), (b"leaf", 3)]), 7)
+        # runs of closes after a field, after a close and down to the root
+        emit(nested(8, schemas, b"next"), 7)
+        emit(("obj", [(b"next", nested(7, schemas, b"next")), (b"next", ("obj", [(b"leaf", 4)]))]), 7)
+        # three slot fields a cycle across the end of the buffer: enough of them to wrap it twice
+        for pad in range(120):
+            emit(("obj", [(b"text", b"w" * (pad % 23)), (b"texts", [b"u" * (pad % 5), b"v"]),
+                          (b"next", ("obj", [(b"text", b"t" * (pad % 7))])), (b"text", b"s" * 200)]), 7)
         # slots at every offset of a 32-byte buffer word, with one- and two-byte lengths and several in one word
         for pad in range(40):
             inner = ("obj", [(b"next", ("obj", [(b"next", ("obj", []))])), (b"text", b"q" * (120 + pad % 16))])
             emit(("obj", [(b"text", b"p" * pad), (b"next", inner), (b"nums", [1, -2, 3]), (b"leaf", pad)]), 7)
+        # steps of three fields: slot fields behind the head and behind an open, runs of scalars and
+        # strings that end in the step or go on, sweeping the write offset across the end of the buffer
+        for pad in range(160):
+            short = b"k" * (pad % 13)
+            emit(("obj", [(b"text", short), (b"text", b"ab"), (b"text", b"c" * (pad % 17)),
+                          (b"next", ("obj", [(b"text", b"d"), (b"text", b"e" * (pad % 11)), (b"leaf", pad),
+                                             (b"next", ("obj", [(b"leaf", 1), (b"text", b"f" * (pad % 19)),
+                                                                (b"text", b"g")]))])),
+                          (b"leaf", -pad), (b"leaf", None), (b"text", b"h" * (pad % 37)), (b"leaf", 7),
+                          (b"flags", [True, False]), (b"text", b"i" * (pad % 5))]), 7)
+        # opens behind the head with a field of their own behind them, one of them owned elsewhere
+        for pad in range(48):
+            emit(("obj", [(b"leaf", pad), (b"next", ("obj", [(b"text", b"x" * (pad % 9)), (b"leaf", 3),
+                                                             (b"next", ("obj", [(b"leaf", 4)]))])),
+                          (b"text", b"t" * (pad % 21)), (b"next", ("obj", [(b"stale", 1), (b"leaf", 2)])),
+                          (b"leaf", 5), (b"nums", [pad, 1]), (b"leaf", 6), (b"next", ("obj", [(b"leaf", None)]))]), 7)
+        # the same fields with an escape and rewind in a packed array and in a list among them
+        for where in range(4):
+            values = [1, -2, 3, 4]
+            values[where] = Fraction()
+            texts = [b"a", b"bb", b"ccc"]
+            texts[where % 3] = 9
+            emit(("obj", [(b"text", b"x"), (b"nums", values), (b"text", b"y"), (b"leaf", where),
+                          (b"texts", texts), (b"text", b"z"), (b"leaf", 3)]), 7)
+            emit(("obj", [(b"next", ("obj", [(b"text", b"p"), (b"nums", values)])), (b"text", b"q" * where)]), 7)
+        # images of exactly 16,384 bytes and one more, made of three-field steps: a string field
+        # is one tag byte, a slot and its text, and a small number field two bytes
+        for extra in (0, 1):
+            pairs = []
+            size = 0
+            while size < 16300:
+                pairs += [(b"text", b"ab"), (b"leaf", 5), (b"text", b"c")]
+                size += 7 + 2 + 6
+            pairs.append((b"text", b"w" * (16384 + extra - size - 5)))
+            emit(("obj", pairs), 7)
+        emit(("obj", [(b"leaf", 2), (b"text", b"after")]), 7)
     elif name == "workload":
         # the throughput workload: compact messages of about 1 KB, one path nested
         # 8 deep at the end so that most end in a run of closes
@@ -719,8 +802,8 @@ def write(case, folder):
     roots = []
     for message, root in case.messages:
         model.message(message, root)
-        for item in message:
-            items.append(item.pack())
+        for field in fields_of(message):
+            items.append(field)
             roots.append(root)
     beats = []
     for packet in model.packets:
@@ -732,7 +815,7 @@ def write(case, folder):
             beats.append((int(last), (1 << len(part)) - 1, int.from_bytes(part, "little")))
     with open(os.path.join(folder, "items.hex"), "w") as f:
         for word in items:
-            f.write("%0103x\n" % word)
+            f.write("%0108x\n" % word)
     with open(os.path.join(folder, "roots.hex"), "w") as f:
         for root in roots:
             f.write("%02x\n" % root)

@@ -13,7 +13,7 @@ module jtx_assemble_tb;
   always #0.3555 clk = ~clk;
 
   // stimulus and expected results
-  logic [409:0] items [MAX_ITEMS];
+  logic [428:0] items [MAX_ITEMS];
   logic [7:0] roots [MAX_ITEMS];
   logic [288:0] beats [MAX_BEATS];
   logic [63:0] records [MAX_RECORDS];
@@ -31,7 +31,7 @@ module jtx_assemble_tb;
   int one_lane;
 
   // units
-  rich_item_t [JOIN_LANES-1:0] in_items;
+  field_t [JOIN_LANES-1:0] in_fields;
   logic [JOIN_LANES-1:0] in_valid;
   logic in_ready;
   logic [15:0] rob_write_enable;
@@ -72,7 +72,7 @@ module jtx_assemble_tb;
     .clk               (clk),
     .rst               (rst),
     .test_enable       (1'b0),
-    .in_items          (in_items),
+    .in_fields         (in_fields),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .rob_write_enable  (rob_write_enable),
@@ -162,14 +162,24 @@ module jtx_assemble_tb;
   int empty_cycles;
   int single_takes;
   int last_input;
+  int close_pairs;
+  int buffer_wraps;
+  int least_close_pairs;
+  int three_steps;
+  int two_slot_steps;
+  int behind_patches;
+  int behind_opens;
+  int fields_after_opens;
+  int least_three_steps;
 
   function automatic int lanes_for(int at);
     int lanes;
-    lanes = $urandom_range(0, 99) < in_gap ? 0 : ($urandom_range(0, 99) < one_lane ? 1 : 2);
+    lanes = $urandom_range(0, 99) < in_gap ? 0 : ($urandom_range(0, 99) < one_lane ? 1 : JOIN_LANES);
     if (lanes > item_total - at)
       lanes = item_total - at;
-    if (lanes == 2 && roots[at + 1] != roots[at])
-      lanes = 1;
+    for (int lane = 1; lane < lanes; lane++)
+      if (roots[at + lane] != roots[at])
+        lanes = lane;
     return lanes;
   endfunction
 
@@ -188,7 +198,7 @@ module jtx_assemble_tb;
       shown <= lanes;
       for (int lane = 0; lane < JOIN_LANES; lane++) begin
         in_valid[lane] <= lane < lanes;
-        in_items[lane] <= items[(next + lane) % MAX_ITEMS];
+        in_fields[lane] <= items[(next + lane) % MAX_ITEMS];
       end
       out_ready <= cycle >= hold_out && $urandom_range(0, 99) >= out_stall;
       esc_record_ready <= cycle >= hold_out && $urandom_range(0, 99) >= esc_stall;
@@ -219,6 +229,25 @@ module jtx_assemble_tb;
         empty_cycles <= empty_cycles + 1;
       if (dut.take0 && !dut.take1)
         single_takes <= single_takes + 1;
+      if (dut.take1 && dut.pair_close)
+        close_pairs <= close_pairs + 1;
+      if (dut.take0 && dut.write_offset_next[14] != dut.write_offset[14])
+        buffer_wraps <= buffer_wraps + 1;
+      if (dut.take2)
+        three_steps <= three_steps + 1;
+      if (dut.take0 && int'(dut.reserve) + int'(dut.slot_one) + int'(dut.slot_two) == 2)
+        two_slot_steps <= two_slot_steps + 1;
+      if (dut.take0 && dut.behind_patch)
+        behind_patches <= behind_patches + 1;
+      if (dut.take0 && (dut.open_one || dut.open_two))
+        behind_opens <= behind_opens + 1;
+      if (dut.take2 && dut.open_one)
+        fields_after_opens <= fields_after_opens + 1;
+      if (dut.have0 && !dut.start_drop && !dut.drop && (dut.open_one != (dut.slot_one && dut.next.kind != ITEM_STR) ||
+                                                         dut.open_two != (dut.slot_two && dut.last.kind != ITEM_STR))) begin
+        $display("BENCH FAIL opens behind the head disagree with the slots at cycle %0d", cycle);
+        errors <= errors + 1;
+      end
       if (dut.depth > max_depth_seen)
         max_depth_seen <= dut.depth;
       if (out_valid && out_ready) begin
@@ -279,6 +308,10 @@ module jtx_assemble_tb;
       one_lane = 25;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("least_close_pairs=%d", least_close_pairs))
+      least_close_pairs = 0;
+    if (!$value$plusargs("least_three_steps=%d", least_three_steps))
+      least_three_steps = 0;
     void'($urandom(seed));
     $readmemh({folder, "/counts.hex"}, counts);
     item_total = counts[0];
@@ -311,8 +344,15 @@ module jtx_assemble_tb;
     empty_cycles = 0;
     single_takes = 0;
     last_input = 0;
+    close_pairs = 0;
+    buffer_wraps = 0;
+    three_steps = 0;
+    two_slot_steps = 0;
+    behind_patches = 0;
+    behind_opens = 0;
+    fields_after_opens = 0;
     in_valid = '0;
-    in_items = '0;
+    in_fields = '0;
     out_ready = 1'b0;
     esc_record_ready = 1'b0;
     repeat (6) @(posedge clk);
@@ -332,11 +372,19 @@ module jtx_assemble_tb;
     $display("full-buffer cycles %0d, input held %0d, deepest stack %0d", full_cycles, hold_cycles, max_depth_seen);
     $display("steps of one item %0d, waits for patch room %0d, other waits %0d, empty queue %0d",
              single_takes, patch_waits, other_waits, empty_cycles);
+    $display("steps of two closes %0d, buffer wraps %0d", close_pairs, buffer_wraps);
+    $display("steps of three fields %0d, steps with two slots %0d, links patched from behind the head %0d",
+             three_steps, two_slot_steps, behind_patches);
+    $display("opens behind the head %0d, with a field of their own behind them %0d", behind_opens, fields_after_opens);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE items_per_cycle %0.2f", real'(item_total) / real'(last_input - first_input + 1));
     $display("FIGURE text_bytes_per_cycle %0.2f", real'(counts[4]) / real'(last_input - first_input + 1));
     if (cycle >= 400000)
       $display("BENCH FAIL watchdog");
+    else if (close_pairs < least_close_pairs)
+      $display("BENCH FAIL %0d steps of two closes, fewer than %0d", close_pairs, least_close_pairs);
+    else if (three_steps < least_three_steps)
+      $display("BENCH FAIL %0d steps of three fields, fewer than %0d", three_steps, least_three_steps);
     else if (errors != 0 || beats_seen != beat_total || records_seen != record_total || packets_seen != packet_total ||
              drops_seen != expected_drops || bytes_seen != bytes_expected || sent != item_total)
       $display("BENCH FAIL");

@@ -68,7 +68,7 @@ module jtx_match_tb;
   logic [CONVERTERS-1:0] converted_valid;
   number_t [CONVERTERS-1:0] converted;
   logic [CONVERTERS-1:0] converted_pop;
-  rich_item_t [JOIN_LANES-1:0] out_item;
+  field_t [JOIN_LANES-1:0] out_field;
   logic [JOIN_LANES-1:0] out_valid;
   logic out_ready;
 
@@ -131,7 +131,7 @@ module jtx_match_tb;
     .item_room(item_room), .key_pop(key_pop),
     .result_valid(result_valid), .result_found(result_found), .result_descriptor(result_descriptor),
     .number_valid(converted_valid), .number(converted), .number_pop(converted_pop),
-    .out_item(out_item), .out_valid(out_valid), .out_ready(out_ready)
+    .out_field(out_field), .out_valid(out_valid), .out_ready(out_ready)
   );
 
   function automatic void fail(string message);
@@ -242,14 +242,57 @@ module jtx_match_tb;
   // accepted keys, each matcher's in order, for the bound on key to descriptor
   int key_cycle [MATCHERS][$];
   logic key_exempt [MATCHERS][$];
+  int key_order [MATCHERS][$];
   int bound_checked = 0;
   int worst_latency = 0;
+  int behind_waiting = 0;
+  int taken_keys = 0;
+
+  // keys of a missed scope, with the cycle each was issued in. a key taken after one that went
+  // out two or more cycles after this key was taken has waited behind it, and is held to no bound
+  int unissued_order [MATCHERS][$];
+  logic unissued_exempt [MATCHERS][$];
+  int late_order [$];
+  int late_issue [$];
+
+  always @(negedge clk) begin
+    if (rst) begin
+      for (int m = 0; m < MATCHERS; m++) begin
+        unissued_order[m].delete();
+        unissued_exempt[m].delete();
+      end
+    end else begin
+      for (int m = 0; m < MATCHERS; m++) begin
+        if (issue_valid[m] && unissued_order[m].size() != 0) begin
+          begin
+            int order;
+            order = unissued_order[m].pop_front();
+            if (unissued_exempt[m].pop_front()) begin
+              late_order.push_back(order);
+              late_issue.push_back(cycle);
+              if (late_order.size() > 16) begin
+                void'(late_order.pop_front());
+                void'(late_issue.pop_front());
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic logic waited(input int order, input int taken);
+    foreach (late_order[k])
+      if (late_order[k] < order && late_issue[k] >= taken + 2) return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(negedge clk) begin
     if (rst) begin
       for (int m = 0; m < MATCHERS; m++) begin
         key_cycle[m].delete();
         key_exempt[m].delete();
+        key_order[m].delete();
       end
     end else begin
       for (int m = 0; m < MATCHERS; m++) begin
@@ -259,8 +302,16 @@ module jtx_match_tb;
           if (key_cycle[m].size() == 0) begin
             fail($sformatf("matcher %0d result without a key", m));
           end else begin
-            latency = cycle - key_cycle[m].pop_front();
+            int taken;
+            int order;
+            taken = key_cycle[m].pop_front();
+            latency = cycle - taken;
             exempt = key_exempt[m].pop_front();
+            order = key_order[m].pop_front();
+            if (!exempt && waited(order, taken)) begin
+              exempt = 1'b1;
+              behind_waiting++;
+            end
             if (!exempt) begin
               bound_checked++;
               if (latency > worst_latency) worst_latency = latency;
@@ -314,6 +365,10 @@ module jtx_match_tb;
             exempt_group = exempt_group || group_exempt[i];
             key_cycle[push_unit[i]].push_back(cycle + 1);
             key_exempt[push_unit[i]].push_back(exempt_group);
+            key_order[push_unit[i]].push_back(taken_keys);
+            unissued_order[push_unit[i]].push_back(taken_keys);
+            unissued_exempt[push_unit[i]].push_back(group_exempt[i]);
+            taken_keys++;
           end
         end
         for (int i = 0; i < ITEM_LANES; i++) begin
@@ -349,11 +404,36 @@ module jtx_match_tb;
             logic [239:0] expected;
             item_t item;
             item_t got_item;
+            // a fused key: its flags, offset and lookup, then its value as the item below
+            if (out_field[j].keyed) begin
+              expected = expects[expect_item];
+              item = item_t'(items[expect_item][172:0]);
+              checked_keys++;
+              if (expected[238]) checked_found++;
+              if (expect_item >= item_total || item.kind != ITEM_KEY) begin
+                fail($sformatf("item %0d: a fused key where the input has kind %0d", expect_item, item.kind));
+              end else if (out_field[j].key_start !== item.start || out_field[j].key_flags !== item.flags[1:0]) begin
+                fail($sformatf("item %0d key: start %h flags %0d, expected %h %0d", expect_item,
+                               out_field[j].key_start, out_field[j].key_flags, item.start, item.flags[1:0]));
+              end else if (out_field[j].found !== expected[238]
+                           || (expected[238] && out_field[j].descriptor !== descriptor_t'(expected[237:174]))) begin
+                fail($sformatf("item %0d key: found %0d descriptor %h, expected %0d %h", expect_item,
+                               out_field[j].found, out_field[j].descriptor, expected[238], expected[237:174]));
+              end
+              expect_item++;
+            end else begin
+              item_t this_item;
+              item_t next_item;
+              this_item = item_t'(items[expect_item][172:0]);
+              next_item = item_t'(items[expect_item + 1][172:0]);
+              if (expect_item + 1 < item_total && this_item.kind == ITEM_KEY && next_item.kind != ITEM_KEY)
+                fail($sformatf("item %0d: a key passed without its value", expect_item));
+            end
             expected = expects[expect_item];
             item = item_t'(items[expect_item][172:0]);
             // the join carries text only for string pieces and ends; a key's or a number's
             // text is undefined, and the other kinds have none but the root schema below
-            got_item = out_item[j].item;
+            got_item = out_field[j].item;
             if (item.kind != ITEM_STR && item.kind != ITEM_END) item.text = '0;
             // a message's opening object carries the root schema sampled with it
             if (item.kind == ITEM_OBJ_OPEN && items[expect_item][175]) item.text[7:0] = opening_schema[expect_item];
@@ -361,20 +441,20 @@ module jtx_match_tb;
             if (expect_item >= item_total) begin
               fail("output past the last item");
             end else if (got_item !== item) begin
-              fail($sformatf("item %0d: got %h expected %h", expect_item, out_item[j].item, item));
+              fail($sformatf("item %0d: got %h expected %h", expect_item, out_field[j].item, item));
             end else begin
               if (expected[239]) begin
                 checked_keys++;
                 if (expected[238]) checked_found++;
-                if (out_item[j].found !== expected[238]
-                    || (expected[238] && out_item[j].descriptor !== descriptor_t'(expected[237:174]))) begin
+                if (out_field[j].found !== expected[238]
+                    || (expected[238] && out_field[j].descriptor !== descriptor_t'(expected[237:174]))) begin
                   fail($sformatf("item %0d key: found %0d descriptor %h, expected %0d %h", expect_item,
-                                 out_item[j].found, out_item[j].descriptor, expected[238], expected[237:174]));
+                                 out_field[j].found, out_field[j].descriptor, expected[238], expected[237:174]));
                 end
               end
               if (item.kind == ITEM_NUM && !item.flags[1] && !item.flags[2]) begin
                 number_t got;
-                got = out_item[j].number;
+                got = out_field[j].number;
                 checked_numbers++;
                 if (got[3:0] !== expected[3:0]
                     || (expected[172] && got[171:88] !== expected[171:88])
@@ -477,9 +557,9 @@ module jtx_match_tb;
         traffic = 1'b0;
       end
     join
-    $display("stream done: %0d items in %0d cycles, %0d keys (%0d found), %0d numbers, %0d keys timed, worst %0d cycles",
+    $display("stream done: %0d items in %0d cycles, %0d keys (%0d found), %0d numbers, %0d keys timed, %0d behind a waiting key, worst %0d cycles",
              expect_item, cycle - stream_start, checked_keys, checked_found, checked_numbers, bound_checked,
-             worst_latency);
+             behind_waiting, worst_latency);
 
     // core reset in mid-traffic, then restart at a message and read a table in the first cycle
     restart_item = 0;
