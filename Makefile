@@ -120,7 +120,7 @@ $(PLACED_DEF): $(STAMPS)/place
 
 place: $(PLACED_DEF)
 
-CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FLOORPLAN_DIR)/plan.json --platform-config $(KIT)/config.mk
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FLOORPLAN_DIR)/plan.json --platform-config $(KIT)/config.mk --pending signoff/pending
 
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --stitched

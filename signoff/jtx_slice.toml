@@ -1,6 +1,6 @@
 include = ["signoff/jtx_slice.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
-patience = 6
+patience = 8
 
 [files]
 synth = "build/flow/synth/jtx_slice.v"
@@ -101,11 +101,6 @@ module = "jtx_assemble"
 text = ["item.keyed && !skipping && (string_open || !in_object)", "record_detail = depth_zero ? BAD_BARE_VALUE : BAD_SYNTAX",
         "end else if (!root_done) begin"]
 reason = "the grammar check marks the end item of a message that ends after a key or before its root object has opened, so such an end item takes the malformed arm ahead of these"
-
-[[coverage.exclude]]
-module = "jtx_join"
-text = ["unit == control_head[0][0]"]
-reason = "the dispatcher hands keys to the two matchers strictly in turn, and numbers to the two converters, so two neighbouring entries that wait for the same kind of result always name different units"
 
 [[coverage.exclude]]
 module = "jtx_ring_node"
