@@ -614,6 +614,7 @@ def build_escapes(rng):
         assert result.dropped, text
         add(good)
     add('{"qty":1e+3,"qty":1E+3,"id":1}')
+    mark_columns(add)
     # numbers of 21 to 64 digits, some cut by a beat edge with more than 20 digits before it
     for digits, column in ((40, 6), (40, 20), (33, 31), (64, 3), (25, 10)):
         text = "7" * digits
@@ -654,6 +655,22 @@ def build_escapes(rng):
     add(good)
     case.counters_readback()
     return case
+
+
+def mark_columns(add):
+    # numbers ending at every byte of a beat, the point or exponent 1, 4 or 17 bytes before the
+    # end, alone and with a second mark right after. The mark scans join the beat in blocks, and
+    # a block that drops a mark held from below it shows only at a number that runs through it
+    forms = ((".", None), ("e", None), (".", "."), ("e", "e"), ("e", "."))
+    for column in range(BEAT):
+        for distance in (1, 4, 17):
+            for first, second in forms:
+                number = "3" + first + "1234567890123456789"[-distance:]
+                end = len(number) - 1
+                if second:
+                    number += second + "5"
+                result = add(place("{", '"qty":%s,"id":1}' % number, 6 + end, column))
+                assert result.dropped == bool(second), number
 
 
 def notes_message(size):
