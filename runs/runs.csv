@@ -11,3 +11,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 09,4967a59,routed and ECO; whole sign-off,167957,198418,31602,14.0,0,5.4,1163,0,clean rebuild (same netlist and DEF as run 08); sign-off FAIL on rtl only (setup +20.3 ps hold +4.8 ps; IR 2.82%)
 10,75c5487,routed and ECO; sign-off checks alone,168044,197544,31572,22.7,0,3.9,1482,0,"rtl passes (59a5cfb); SRAM clock gates through the tree; scan-enable tree dont-touch; feed points every strap: power 101.6 mW, IR 1.42%, slack, electrical and grid pass"
 11,d1a5a83,routed and ECO; make signoff from a clean checkout,168044,197544,31572,22.7,0,3.9,1482,0,"release 1.0: SIGNOFF OPEN, 28 checks pass, goal open at 16.79 bytes a cycle (setup +31.8 ps, hold +3.7 ps; 101.6 mW; IR 1.42%); all own checks pass"
+12,bd9f6cc,routed and ECO (flow),208298,249337,39756,8.3,0,4.7,2394,0,"throughput change, design 3 of three: 29.965 bytes a cycle on the workload (16.79 before); 67.33% starting utilization in the outline of the RTL freeze, 78.20% after routing"
