@@ -4,9 +4,9 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the last layout of run 10 (commit 75c5487), which the clean rebuild of run
-11 reproduces exactly, and from sign-off's checks of that layout in run 10, unless a paragraph
-says otherwise.
+Its figures come from the layout of the throughput change (run 12), which the clean rebuild of
+run 13 reproduces with the same flow and thread count. They are read from that build's views, the
+flow's reports and the project's own checks, unless a paragraph says otherwise.
 
 Views
 -----
@@ -52,6 +52,28 @@ The block is 334.8 by 210.06 um (70,328 um2, 1.6 to 1). Every signal pin is a si
 0.024 by 0.2 um, centred on its edge, so it reaches 0.1 um beyond the outline. The obstructions
 cover M1 to M7 over the whole outline and stop at it. Nothing of the block lies on M8 or M9.
 
+The outline is that of the RTL freeze, so the layout starts at 67.33% utilization rather than
+the specification's 58%. The table gives the synthesis report's cells and the flow's figures of
+the routed layout.
+
+.. list-table:: Layout (run 13)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells, area
+     - 208,298, 46,271 um2
+   * - logic cells after routing
+     - 249,337, with 26 SRAMs
+   * - tap, decap and filler cells
+     - 172,727
+   * - utilization at the floorplan, after routing
+     - 67.33%, 78.20%
+   * - M6 tracks (horizontal): all, under the grid, with signal wire
+     - 3,282, 220, 2,981
+   * - M7 tracks (vertical): all, under the grid, with signal wire
+     - 5,232, 594, 4,310
+
 .. list-table:: Signal pins
    :header-rows: 1
 
@@ -94,7 +116,7 @@ has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at
 net, on every M7 strap and every 20.224 um along it, so the abstract makes all 33 straps of each
 net into supply pins.
 
-.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 10)
+.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 13)
    :header-rows: 1
 
    * - Net
@@ -114,18 +136,17 @@ net into supply pins.
      - 11.192 + 20.224 j, j = 0 to 9
 
 The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
-together, since the two drops add. Sign-off's analysis of run 10's last layout, with each net
-supplied at its 330 feed points alone, gives the slice a worst drop of 9.97 mV (1.42%, on VDD) at
-101.56 mW on the workload. That leaves 11.03 mV (1.58%) for the chip's grid above the feed points.
-The power is down from 258.9 mW in run 09 because each SRAM port is now clocked only in cycles
-with an access. The figure is an estimate for two reasons:
+together, since the two drops add. Sign-off's analysis of run 13's layout, with each net supplied
+at its 330 feed points alone, gives the slice a worst drop of 10.7 mV (1.53%, on VSS; 7.4 mV on VDD)
+at 108.0 mW on the workload (the power check's instance table, 61.2 mW, with the requirements'
+SRAM estimates of 46.8 mW added, as sign-off adds them). That leaves 10.3 mV (1.47%) for the chip's grid above
+the feed points. Each SRAM port is clocked only in cycles with an access. The figure is an
+estimate for two reasons:
 
-- 53.0 mW of the power is in the SRAMs, from their typical-only views and the requirements'
+- 52.9 mW of the power is in the SRAMs, from their typical-only views and the requirements'
   estimates.
-- The workload ran at 16.8 input bytes a cycle, not 30, and the logic's power rises with the rate.
-
-The drop at 30 bytes a cycle has not been analysed. It will be larger, and the chip's share
-smaller.
+- The workload now runs at 29.965 input bytes a cycle, just under 30, and the logic's power rises
+  with the rate.
 
 Clocks
 ------
@@ -133,10 +154,11 @@ Clocks
 ``clk_core`` (1.40625 GHz) and ``clk_ring`` (200 MHz) are asynchronous to each other. The block
 builds its own clock trees, and the chip's tree must balance the insertion delay below. The
 models give the earliest and latest register's clock arrival for an ideal edge at the pin, with
-the 5% derates. Sign-off's mean is taken over the clock's flops, with the pin driven by
-``BUFx2_ASAP7_75t_R``.
+the 5% derates. The flow's figures are the arrivals on the extracted wires at SS and FF, without
+derates and with the pin driven by ``BUFx2_ASAP7_75t_R``. They give the mean over the clock pins
+of the flops or the SRAMs and, in parentheses, the skew from the earliest to the latest.
 
-.. list-table:: Insertion delay (ps, run 10)
+.. list-table:: Insertion delay (ps, run 13)
    :header-rows: 1
 
    * - Clock
@@ -144,24 +166,28 @@ the 5% derates. Sign-off's mean is taken over the clock's flops, with the pin dr
      - TT
      - FF
    * - ``clk_core``, model, earliest to latest
-     - 317.6 to 365.1
-     - 237.9 to 272.0
-     - 192.1 to 221.1
-   * - ``clk_core``, sign-off mean with driver
-     - 357.3
-     - 267.7
-     - 217.1
+     - 292.9 to 349.0
+     - 217.6 to 262.1
+     - 175.9 to 214.0
+   * - ``clk_core``, flow, flops
+     - 346.0 (36.7)
+     - not reported
+     - 205.8 (29.5)
+   * - ``clk_core``, flow, SRAMs
+     - 346.7 (23.7)
+     - not reported
+     - 203.0 (17.5)
    * - ``clk_ring``, model, earliest to latest
-     - 108.6 to 120.4
-     - 81.7 to 92.9
-     - 66.5 to 77.1
-   * - ``clk_ring``, sign-off mean with driver
-     - 129.7
-     - 96.9
-     - 78.7
+     - 135.0 to 147.9
+     - 100.4 to 111.8
+     - 80.8 to 91.4
+   * - ``clk_ring``, flow, flops
+     - 168.8 (7.7)
+     - not reported
+     - 98.2 (7.8)
 
-The models' minimum period of ``clk_core`` is 688.3 ps at SS, 495.3 ps at TT and 430.2 ps at FF
-(run 10), against 711 ps.
+The models' minimum period of ``clk_core`` is 702.7 ps at SS, 520.6 ps at TT and 429.1 ps at FF
+(run 13), against 711 ps.
 
 Port timing
 -----------
@@ -171,7 +197,7 @@ the port registers: an input may arrive up to the budget after that arrival, and
 reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
 the models, at ideal edges on the pins and 4 fF on each output.
 
-.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 10)
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 13)
    :header-rows: 1
 
    * - Ports
@@ -183,41 +209,41 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - -42.0 / 272.2
-     - -56.3 / 213.5
-     - -58.2 / 179.1
+     - -57.6 / 258.7
+     - -68.9 / 202.4
+     - -67.4 / 172.0
    * - ``m_axis_tready``
      - ``clk_core``
      - 285
-     - -63.0 / 267.2
-     - -57.0 / 203.6
-     - -50.6 / 167.9
+     - 8.6 / 220.6
+     - -5.1 / 172.3
+     - -8.9 / 145.2
    * - ``esc_ready``
      - ``clk_core``
      - 355
-     - -82.4 / 253.3
-     - -75.9 / 199.6
-     - -68.0 / 168.2
+     - -44.9 / 246.4
+     - -48.5 / 186.9
+     - -47.1 / 152.8
    * - ``scan_in[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - -105.3 / 275.2
-     - -100.1 / 210.7
-     - -87.6 / 178.3
+     - -106.8 / 280.4
+     - -97.8 / 207.9
+     - -94.0 / 169.1
    * - ``ring_in_data``, ``ring_in_valid``
      - ``clk_ring``
      - 2250
-     - 345.9 / 70.4
-     - 219.1 / 58.8
-     - 152.1 / 52.3
+     - 322.1 / 94.1
+     - 199.1 / 76.4
+     - 134.4 / 64.3
    * - ``scan_in[16]``
      - ``clk_ring``
      - 285
-     - -33.5 / 85.9
-     - -31.4 / 69.8
-     - -31.3 / 59.5
+     - -33.1 / 89.7
+     - -32.9 / 73.4
+     - -31.7 / 65.5
 
-.. list-table:: Outputs: clock to output, latest / earliest (ps, run 10)
+.. list-table:: Outputs: clock to output, latest / earliest (ps, run 13)
    :header-rows: 1
 
    * - Ports
@@ -229,53 +255,60 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tready``
      - ``clk_core``
      - 285
-     - 527.7 / 490.1
-     - 383.8 / 361.5
-     - 302.9 / 288.2
+     - 538.6 / 487.6
+     - 391.5 / 361.1
+     - 308.8 / 288.9
    * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 557.8 / 466.0
-     - 399.3 / 340.6
-     - 310.4 / 269.6
+     - 546.1 / 433.9
+     - 394.6 / 318.1
+     - 308.5 / 252.4
    * - ``esc_data``, ``esc_valid``
      - ``clk_core``
      - 355
-     - 528.4 / 462.8
-     - 382.3 / 342.6
-     - 300.0 / 273.9
+     - 505.9 / 428.3
+     - 362.0 / 312.2
+     - 282.2 / 245.9
    * - ``scan_out[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - 593.8 / 459.7
-     - 432.6 / 336.4
-     - 344.1 / 265.2
+     - 580.6 / 429.9
+     - 416.6 / 310.7
+     - 327.6 / 242.6
    * - ``ring_out_data``, ``ring_out_valid``
      - ``clk_ring``
      - 2250
-     - 440.9 / 290.8
-     - 299.3 / 204.1
-     - 218.8 / 154.0
+     - 469.6 / 287.4
+     - 320.3 / 202.2
+     - 234.7 / 153.6
    * - ``scan_out[16]``
      - ``clk_ring``
      - 285
-     - 258.4 / 247.6
-     - 182.1 / 173.7
-     - 138.6 / 132.4
+     - 300.7 / 283.9
+     - 211.6 / 201.0
+     - 161.4 / 153.9
 
 ``make check-views`` adds the latest insertion delay to an input's setup and takes the earliest
 off an output's clock-to-output, and the other way round for hold, so each port is held to its
-budget with the clock tree's whole spread. On the models of run 10 the closest setup is
-``esc_ready`` at SS (355 + -82.4 + 365.1 = 637.7 ps against 689.6 ps, the period less the setup
-uncertainty). Apart from ``scan_in[16]``, the closest hold is ``s_axis_tkeep[4]`` at FF, 4.9 ps
+budget with the clock tree's whole spread. On the models of run 13 the closest setup is
+``esc_ready`` at SS (355 + -44.9 + 349.0 = 659.1 ps against 689.6 ps, the period less the setup
+uncertainty). Apart from the two misses below, the closest hold is ``scan_in[3]`` at TT, 1.7 ps
 over the 8 ps hold uncertainty.
 
-``scan_in[16]`` misses the check's hold rule at FF by 0.9 ps (66.54 - 59.45 - 8 = -0.91 ps), and
-the miss is listed as open in ``signoff/pending``. The rule takes a neighbour register clocked at
-the slice's earliest ``clk_ring`` insertion with no delay between it and the pin. Sign-off's port
-timing, which counts from the mean arrival at the port registers, passes in run 10, and the port is
-used only in shift at 100 MHz. At least 1 ps of wire or buffer delay at FF on the chip's path to
-``scan_in[16]`` clears it.
+Two groups miss the check's hold rule at FF, and both misses are listed as open in
+``signoff/pending``:
+
+- The ``s_axis`` inputs miss it by 4.1 ps (``s_axis_tkeep[9]``, 175.88 - 171.96 - 8 = -4.08 ps).
+- ``scan_in[0]`` to ``[15]`` miss it by 1.2 ps (``scan_in[3]``, 175.88 - 169.13 - 8 = -1.25 ps).
+
+The rule takes a neighbour register clocked at the slice's earliest ``clk_core`` insertion with
+no delay between it and the pin. Sign-off's port timing counts from the mean arrival at the port
+registers instead and is the looser of the two. The ``s_axis`` inputs are used in the functional
+mode, while ``scan_in[0]`` to ``[15]`` are used only in shift at 100 MHz. More than 4.08 ps of
+wire or buffer delay at FF on the chip's path to each ``s_axis`` input, and more than 1.25 ps to
+each of ``scan_in[0]`` to ``[15]``, clears the rule. ``scan_in[16]``, which missed it in run 10,
+now passes with 7.4 ps at FF (80.84 - 65.45 - 8).
 
 ``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
 and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
@@ -297,9 +330,9 @@ Slices can be chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of o
 ``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
 last returns them to the host. Each slice passes every word on after three ring cycles, one for
 each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
-next slice's, the path at SS is at most 440.9 ps plus the wire plus 345.9 ps (run 10), against
+next slice's, the path at SS is at most 469.6 ps plus the wire plus 322.1 ps (run 13), against
 the 4.85 ns left of the period after uncertainty, where ``clk_ring`` reaches both pins together.
-Hold between them at FF has 153.95 - 52.32 = 101.6 ps before any clock skew between the pins.
+Hold between them at FF has 153.56 - 64.28 = 89.3 ps before any clock skew between the pins.
 
 A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
 every slice therefore takes every write and every read request, and each slice's node fills a
@@ -330,10 +363,10 @@ clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
 The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
-routed netlist of run 10's last layout, and in run 11 a pattern was shifted through all 17
-chains of the same netlist (43,846 flops, 256 bits through each chain).
+routed netlist of run 13 (53,446 flops), and the floorplan check finds the same chains in the
+placed design. No pattern has yet been shifted through the chains of this netlist.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 13)
    :header-rows: 1
 
    * - Chains
@@ -342,11 +375,11 @@ chains of the same netlist (43,846 flops, 256 bits through each chain).
      - ``scan_out`` inverted
    * - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - ``clk_core``
-     - 2,711
+     - 3,311
      - yes
    * - 2, 4, 6, 9, 11, 13, 15
      - ``clk_core``
-     - 2,712
+     - 3,312
      - no
    * - 16
      - ``clk_ring``
@@ -358,6 +391,6 @@ Estimates
 
 The SRAMs have typical views only, which every corner uses with 10% derates on their delays. These
 figures rest on them and are estimates: the SRAM paths inside the minimum period of ``clk_core``,
-the leakage in the models of run 10 (4.66 mW at SS, 3.51 mW at TT and 3.45 mW at FF, of which the
+the leakage in the models of run 13 (5.46 mW at SS, 3.63 mW at TT and 3.53 mW at FF, of which the
 SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The port paths
 run between pins and flops and pass no SRAM.
