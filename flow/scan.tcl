@@ -3,12 +3,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# port buffers may be sized again from here on
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
-    unset_dont_touch [$inst getName]
-  }
-}
+# The port buffers keep their dont-touch from the floorplan to the end: setup repair takes out
+# buffers it finds on a path, and every port must keep its own buffer. Repair sizes the cells
+# behind them and buffers their nets instead.
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -224,14 +221,21 @@ proc buffer_level {items size master level} {
   return $buffers
 }
 
-# leaves of 24 scan-enable pins at most, then levels of 12 until the port drives 12 or fewer
+# leaves of 24 scan-enable pins at most, a level of 12, then levels of 4 until the port drives
+# 12 or fewer. The upper levels span up to half the die and cross the macros, so their buffers
+# are stronger and drive fewer, nearer loads: with eight second-level loads each, one branch
+# across the reorder buffer's macros reached 0.53 ns of slew against 0.32.
 set ::tree_parts {}
 set level 0
 set buffers [buffer_level $sinks 24 BUFx4_ASAP7_75t_R $level]
 set leaf_count [llength $buffers]
 while {[llength $buffers] > 12} {
   incr level
-  set buffers [buffer_level $buffers 12 BUFx8_ASAP7_75t_R $level]
+  if {$level == 1} {
+    set buffers [buffer_level $buffers 12 BUFx8_ASAP7_75t_R $level]
+  } else {
+    set buffers [buffer_level $buffers 4 BUFx12f_ASAP7_75t_R $level]
+  }
 }
 foreach buffer $buffers {
   [$buffer findITerm A] connect $enable
