@@ -4,9 +4,10 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the layout of the throughput change (run 12), which the clean rebuild of
-run 13 reproduces with the same flow and thread count. They are read from that build's views, the
-flow's reports and the project's own checks, unless a paragraph says otherwise.
+Its figures come from the layout of run 14, a clean rebuild of the throughput change (run 12)
+from the same netlist, in which the port buffers are kept to the end and the upper levels of the
+scan-enable tree are stronger. They are read from that build's views, the flow's reports and the
+project's own checks, unless a paragraph says otherwise.
 
 Views
 -----
@@ -56,7 +57,7 @@ The outline is that of the RTL freeze, so the layout starts at 67.33% utilizatio
 the specification's 58%. The table gives the synthesis report's cells and the flow's figures of
 the routed layout.
 
-.. list-table:: Layout (run 13)
+.. list-table:: Layout (run 14)
    :header-rows: 1
 
    * - Figure
@@ -64,13 +65,15 @@ the routed layout.
    * - synthesized cells, area
      - 208,298, 46,271 um2
    * - logic cells after routing
-     - 249,337, with 26 SRAMs
+     - 252,816, with 26 SRAMs
+   * - logic cells in SLVT, LVT, RVT
+     - 7.6%, 15.3%, 77.1%
    * - tap, decap and filler cells
-     - 172,727
+     - 170,104
    * - utilization at the floorplan, after routing
-     - 67.33%, 78.20%
+     - 67.33%, 78.78%
    * - M6 tracks (horizontal): all, under the grid, with signal wire
-     - 3,282, 220, 2,981
+     - 3,282, 220, 2,989
    * - M7 tracks (vertical): all, under the grid, with signal wire
      - 5,232, 594, 4,310
 
@@ -116,7 +119,7 @@ has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at
 net, on every M7 strap and every 20.224 um along it, so the abstract makes all 33 straps of each
 net into supply pins.
 
-.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 13)
+.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 14)
    :header-rows: 1
 
    * - Net
@@ -136,12 +139,12 @@ net into supply pins.
      - 11.192 + 20.224 j, j = 0 to 9
 
 The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
-together, since the two drops add. Sign-off's analysis of run 13's layout, with each net supplied
-at its 330 feed points alone, gives the slice a worst drop of 10.7 mV (1.53%, on VSS; 7.4 mV on VDD)
-at 108.0 mW on the workload (the power check's instance table, 61.2 mW, with the requirements'
-SRAM estimates of 46.8 mW added, as sign-off adds them). That leaves 10.3 mV (1.47%) for the chip's grid above
-the feed points. Each SRAM port is clocked only in cycles with an access. The figure is an
-estimate for two reasons:
+together, since the two drops add. Sign-off's analysis of run 14's layout, with each net supplied
+at its 330 feed points alone, gives the slice a worst drop of 10.7 mV (1.53%, on VSS; 9.1 mV on VDD)
+at 109.3 mW on the workload (the power check's instance table, 62.5 mW, with the requirements' SRAM
+estimates of 46.8 mW added, as sign-off adds them). That leaves 10.3 mV (1.47%) for the
+chip's grid above the feed points. Each SRAM port is clocked only in cycles with an access. The
+figure is an estimate for two reasons:
 
 - 52.9 mW of the power is in the SRAMs, from their typical-only views and the requirements'
   estimates.
@@ -158,7 +161,7 @@ the 5% derates. The flow's figures are the arrivals on the extracted wires at SS
 derates and with the pin driven by ``BUFx2_ASAP7_75t_R``. They give the mean over the clock pins
 of the flops or the SRAMs and, in parentheses, the skew from the earliest to the latest.
 
-.. list-table:: Insertion delay (ps, run 13)
+.. list-table:: Insertion delay (ps, run 14)
    :header-rows: 1
 
    * - Clock
@@ -166,28 +169,28 @@ of the flops or the SRAMs and, in parentheses, the skew from the earliest to the
      - TT
      - FF
    * - ``clk_core``, model, earliest to latest
-     - 292.9 to 349.0
-     - 217.6 to 262.1
-     - 175.9 to 214.0
+     - 321.7 to 377.2
+     - 242.6 to 283.9
+     - 196.8 to 232.1
    * - ``clk_core``, flow, flops
-     - 346.0 (36.7)
+     - 373.2 (37.2)
      - not reported
-     - 205.8 (29.5)
+     - 225.0 (26.0)
    * - ``clk_core``, flow, SRAMs
-     - 346.7 (23.7)
+     - 371.9 (19.8)
      - not reported
-     - 203.0 (17.5)
+     - 223.2 (15.0)
    * - ``clk_ring``, model, earliest to latest
-     - 135.0 to 147.9
-     - 100.4 to 111.8
-     - 80.8 to 91.4
+     - 118.8 to 136.3
+     - 90.1 to 106.5
+     - 73.8 to 89.4
    * - ``clk_ring``, flow, flops
-     - 168.8 (7.7)
+     - 153.1 (12.6)
      - not reported
-     - 98.2 (7.8)
+     - 90.6 (13.4)
 
-The models' minimum period of ``clk_core`` is 702.7 ps at SS, 520.6 ps at TT and 429.1 ps at FF
-(run 13), against 711 ps.
+The models' minimum period of ``clk_core`` is 700.6 ps at SS, 521.9 ps at TT and 425.9 ps at FF
+(run 14), against 711 ps.
 
 Port timing
 -----------
@@ -197,7 +200,7 @@ the port registers: an input may arrive up to the budget after that arrival, and
 reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
 the models, at ideal edges on the pins and 4 fF on each output.
 
-.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 13)
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 14)
    :header-rows: 1
 
    * - Ports
@@ -209,41 +212,41 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - -57.6 / 258.7
-     - -68.9 / 202.4
-     - -67.4 / 172.0
+     - -69.0 / 281.5
+     - -73.8 / 222.5
+     - -72.8 / 189.4
    * - ``m_axis_tready``
      - ``clk_core``
      - 285
-     - 8.6 / 220.6
-     - -5.1 / 172.3
-     - -8.9 / 145.2
+     - -2.8 / 228.1
+     - -21.1 / 179.4
+     - -21.1 / 152.6
    * - ``esc_ready``
      - ``clk_core``
      - 355
-     - -44.9 / 246.4
-     - -48.5 / 186.9
-     - -47.1 / 152.8
+     - -75.3 / 258.2
+     - -75.2 / 203.4
+     - -70.6 / 170.5
    * - ``scan_in[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - -106.8 / 280.4
-     - -97.8 / 207.9
-     - -94.0 / 169.1
+     - -111.7 / 290.3
+     - -106.8 / 218.2
+     - -101.3 / 183.1
    * - ``ring_in_data``, ``ring_in_valid``
      - ``clk_ring``
      - 2250
-     - 322.1 / 94.1
-     - 199.1 / 76.4
-     - 134.4 / 64.3
+     - 339.9 / 83.2
+     - 211.0 / 68.3
+     - 142.7 / 56.5
    * - ``scan_in[16]``
      - ``clk_ring``
      - 285
-     - -33.1 / 89.7
-     - -32.9 / 73.4
-     - -31.7 / 65.5
+     - -7.2 / 67.4
+     - -13.5 / 58.3
+     - -18.0 / 52.7
 
-.. list-table:: Outputs: clock to output, latest / earliest (ps, run 13)
+.. list-table:: Outputs: clock to output, latest / earliest (ps, run 14)
    :header-rows: 1
 
    * - Ports
@@ -255,60 +258,54 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tready``
      - ``clk_core``
      - 285
-     - 538.6 / 487.6
-     - 391.5 / 361.1
-     - 308.8 / 288.9
+     - 552.9 / 518.8
+     - 403.8 / 381.7
+     - 320.3 / 305.2
    * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 546.1 / 433.9
-     - 394.6 / 318.1
-     - 308.5 / 252.4
+     - 576.6 / 456.3
+     - 417.5 / 338.0
+     - 328.0 / 271.2
    * - ``esc_data``, ``esc_valid``
      - ``clk_core``
      - 355
-     - 505.9 / 428.3
-     - 362.0 / 312.2
-     - 282.2 / 245.9
+     - 567.3 / 456.7
+     - 408.7 / 338.0
+     - 319.9 / 270.4
    * - ``scan_out[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - 580.6 / 429.9
-     - 416.6 / 310.7
-     - 327.6 / 242.6
+     - 604.0 / 476.0
+     - 429.2 / 347.0
+     - 337.1 / 273.8
    * - ``ring_out_data``, ``ring_out_valid``
      - ``clk_ring``
      - 2250
-     - 469.6 / 287.4
-     - 320.3 / 202.2
-     - 234.7 / 153.6
+     - 478.3 / 277.7
+     - 324.3 / 195.6
+     - 237.1 / 148.7
    * - ``scan_out[16]``
      - ``clk_ring``
      - 285
-     - 300.7 / 283.9
-     - 211.6 / 201.0
-     - 161.4 / 153.9
+     - 285.4 / 271.2
+     - 200.9 / 191.1
+     - 152.7 / 145.7
 
 ``make check-views`` adds the latest insertion delay to an input's setup and takes the earliest
 off an output's clock-to-output, and the other way round for hold, so each port is held to its
-budget with the clock tree's whole spread. On the models of run 13 the closest setup is
-``esc_ready`` at SS (355 + -44.9 + 349.0 = 659.1 ps against 689.6 ps, the period less the setup
-uncertainty). Apart from the two misses below, the closest hold is ``scan_in[3]`` at TT, 1.7 ps
-over the 8 ps hold uncertainty.
+budget with the clock tree's whole spread. On the models of run 14 the closest setup is
+``m_axis_tready`` at SS (285 + -2.8 + 377.2 = 659.4 ps against 689.6 ps, the period less the setup
+uncertainty). Apart from the miss below, the closest hold is ``scan_in[13]`` at FF, 5.7 ps over
+the 8 ps hold uncertainty (196.8 - 183.1 - 8).
 
-Two groups miss the check's hold rule at FF, and both misses are listed as open in
-``signoff/pending``:
-
-- The ``s_axis`` inputs miss it by 4.1 ps (``s_axis_tkeep[9]``, 175.88 - 171.96 - 8 = -4.08 ps).
-- ``scan_in[0]`` to ``[15]`` miss it by 1.2 ps (``scan_in[3]``, 175.88 - 169.13 - 8 = -1.25 ps).
-
-The rule takes a neighbour register clocked at the slice's earliest ``clk_core`` insertion with
-no delay between it and the pin. Sign-off's port timing counts from the mean arrival at the port
-registers instead and is the looser of the two. The ``s_axis`` inputs are used in the functional
-mode, while ``scan_in[0]`` to ``[15]`` are used only in shift at 100 MHz. More than 4.08 ps of
-wire or buffer delay at FF on the chip's path to each ``s_axis`` input, and more than 1.25 ps to
-each of ``scan_in[0]`` to ``[15]``, clears the rule. ``scan_in[16]``, which missed it in run 10,
-now passes with 7.4 ps at FF (80.84 - 65.45 - 8).
+The ``s_axis`` inputs miss the check's hold rule at FF by 0.6 ps (``s_axis_tkeep[8]``, 196.79 -
+189.39 - 8 = -0.60 ps), and the miss is listed as open in ``signoff/pending``. The rule takes a
+neighbour register clocked at the slice's earliest ``clk_core`` insertion with no delay between it
+and the pin. Sign-off's port timing counts from the mean arrival at the port registers instead
+and is the looser of the two. More than 0.60 ps of wire or buffer delay at FF on the chip's path
+to each ``s_axis`` input clears the rule. ``scan_in[0]`` to ``[15]``, which missed it by 1.25 ps
+in run 13, and ``scan_in[16]``, which missed it in run 10, now pass.
 
 ``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
 and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
@@ -330,9 +327,9 @@ Slices can be chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of o
 ``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
 last returns them to the host. Each slice passes every word on after three ring cycles, one for
 each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
-next slice's, the path at SS is at most 469.6 ps plus the wire plus 322.1 ps (run 13), against
+next slice's, the path at SS is at most 478.3 ps plus the wire plus 339.9 ps (run 14), against
 the 4.85 ns left of the period after uncertainty, where ``clk_ring`` reaches both pins together.
-Hold between them at FF has 153.56 - 64.28 = 89.3 ps before any clock skew between the pins.
+Hold between them at FF has 148.70 - 56.49 = 92.2 ps before any clock skew between the pins.
 
 A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
 every slice therefore takes every write and every read request, and each slice's node fills a
@@ -363,10 +360,11 @@ clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
 The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
-routed netlist of run 13 (53,446 flops), and the floorplan check finds the same chains in the
-placed design. No pattern has yet been shifted through the chains of this netlist.
+routed netlist of run 14 (53,446 flops), and they equal the lengths that the stitch step reports
+at placement. ``make scan-sim`` shifts a pattern of 256 bits through each of the 17 chains of
+that routed netlist in the gate-level simulation and compares what leaves each ``scan_out``.
 
-.. list-table:: Scan chains (run 13)
+.. list-table:: Scan chains (run 14)
    :header-rows: 1
 
    * - Chains
@@ -391,6 +389,6 @@ Estimates
 
 The SRAMs have typical views only, which every corner uses with 10% derates on their delays. These
 figures rest on them and are estimates: the SRAM paths inside the minimum period of ``clk_core``,
-the leakage in the models of run 13 (5.46 mW at SS, 3.63 mW at TT and 3.53 mW at FF, of which the
+the leakage in the models of run 14 (5.52 mW at SS, 3.64 mW at TT and 3.53 mW at FF, of which the
 SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The port paths
 run between pins and flops and pass no SRAM.

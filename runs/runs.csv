@@ -13,3 +13,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 11,d1a5a83,routed and ECO; make signoff from a clean checkout,168044,197544,31572,22.7,0,3.9,1482,0,"release 1.0: SIGNOFF OPEN, 28 checks pass, goal open at 16.79 bytes a cycle (setup +31.8 ps, hold +3.7 ps; 101.6 mW; IR 1.42%); all own checks pass"
 12,bd9f6cc,routed and ECO (flow),208298,249337,39756,8.3,0,4.7,2394,0,"throughput change, design 3 of three: 29.965 bytes a cycle on the workload (16.79 before); 67.33% starting utilization in the outline of the RTL freeze, 78.20% after routing"
 13,f16c01b,routed and ECO; make signoff from a clean checkout (stopped at landing),208298,249337,39756,8.3,0,4.7,2394,0,"throughput design: 22 sign-off checks pass (setup +12.9 ps, hold +3.5 ps; 108.0 mW; IR 1.53%), electrical fails (scan-enable slew, one port buffer), routing check unfinished at landing; own checks pass"
+14,d8b41ea,routed and ECO; make signoff from a clean checkout,208298,252816,40157,10.4,0,4.6,2354,0,"electrical fixed in the layout scripts (port buffers kept, scan-enable tree BUFx12f above the first level): SIGNOFF OPEN, 28 checks pass, goal open at 29.965 (setup +15.5 ps, hold +3.9 ps; 109.3 mW; IR 1.53%); own checks and CI pass"
