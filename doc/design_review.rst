@@ -318,8 +318,11 @@ was built.
    * - TR7
      - A nine-field assembler queue uses nearly the whole stall budget.
      - minor
-     - Twelve fields.
-     - workload run's profile: 19 stall cycles with the assembler queue full
+     - Twelve fields, and sixteen since run 15, in which the built design's profile left 20
+       stall cycles with the queue full and sixteen fields took the workload to 30.03 bytes a
+       cycle.
+     - workload run's profile: 19 stall cycles with the assembler queue full (twelve fields, run
+       12) and 18 (sixteen fields, run 15)
    * - TR8
      - The change adds about 12,000 to 18,000 cells, and the outline has no headroom.
      - minor

@@ -309,7 +309,7 @@ items.
 Steps
 ~~~~~
 
-The assembler queues up to twelve fields, written up to three a cycle, and takes one step a cycle.
+The assembler queues up to sixteen fields, written up to three a cycle, and takes one step a cycle.
 A step holds the field at the head of the queue and up to two fields behind it, in order, and it
 stops at the first field that may not follow. The head can be any field. A field behind the head
 follows when every rule of the step holds:
@@ -407,7 +407,7 @@ Escape queue
 The escape queue holds 32 records and shifts them toward a head register, so the port is driven
 from a flop without a read multiplexer. It drops ``s_axis_tready`` when fewer than 16 entries are
 free. The work already past the input can hold more records than the mark leaves free (seven beats
-in the tokenizer with up to seven fields each, 64 items in the join and twelve fields in the
+in the tokenizer with up to seven fields each, 64 items in the join and sixteen fields in the
 assembler's queue), so the assembler also steps only while the queue has room for a record.
 That stall reaches ``s_axis_tready`` through the queues, and no record is ever lost while
 ``esc_ready`` is low.

@@ -1,7 +1,7 @@
 module jtx_assemble
   import jtx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 12,
+  parameter int QUEUE_DEPTH = 16,
   parameter int PATCH_DEPTH = 8
 ) (
   input  logic                        clk,

@@ -33,7 +33,7 @@ module jtx_slice_profile
   input logic [2:0]  join_valid,
   input logic        join_lane_ready,
   input logic        assemble_ready,
-  input logic [3:0]  assemble_queue,
+  input logic [4:0]  assemble_queue,
   input logic        assemble_have0,
   input logic        assemble_have1,
   input logic        assemble_take0,
@@ -59,8 +59,8 @@ module jtx_slice_profile
     "matcher_keys0", "matcher_keys1", "assemble_queue", "rob_bytes", "escape_queue",
     "messages_in_flight"};
   localparam int QUEUE_DEPTH [QUEUES] = '{
-    56, 24, MATCHER_CREDITS, MATCHER_CREDITS, CONVERTER_CREDITS, CONVERTER_CREDITS, 4, 4,
-    CONVERTER_CREDITS, CONVERTER_CREDITS, MATCHER_CREDITS, MATCHER_CREDITS, 12, 16384, 32, 65535};
+    64, 32, MATCHER_CREDITS, MATCHER_CREDITS, CONVERTER_CREDITS, CONVERTER_CREDITS, 4, 4,
+    CONVERTER_CREDITS, CONVERTER_CREDITS, MATCHER_CREDITS, MATCHER_CREDITS, 16, 16384, 32, 65535};
 
   // stall causes at s_axis, first match wins
   localparam int CAUSES = 12;
