@@ -649,6 +649,11 @@ def build(name, seed, count):
             case.add(list(items), 7, None, cut)
         case.add(list(items), 7, BAD_SYNTAX, 5)
         case.add(list(items), 7, BAD_TOO_LONG, 3)
+        # an array close inside an object, which the tokenizer's grammar check never passes on
+        for place in range(1, len(items)):
+            if items[place].kind == ITEM_OBJ_CLOSE:
+                stray = Item(ITEM_ARR_CLOSE, items[place].start, items[place].start + 1)
+                case.add(items[:place] + [stray] + items[place:], 7)
         # an image of exactly 16,384 bytes and one byte more
         for extra in (0, 1):
             emit(("obj", [(b"text", b"z" * (16379 + extra))]), 7)

@@ -135,6 +135,7 @@ module jtx_wrappers_tb;
       ram_cycle(1'b1, 1'b1, 8'(i * 37), ~words[i]);
       cycles(3);
       check(ram_read_data === words[i], "sram read data must hold");
+      check(narrow_read_data === words[i][63:0], "narrow sram read data must hold");
     end
     @(negedge clk);
     ram_enable = 1'b1;
