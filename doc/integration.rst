@@ -4,10 +4,9 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the layout of run 14, a clean rebuild of the throughput change (run 12)
-from the same netlist, in which the port buffers are kept to the end and the upper levels of the
-scan-enable tree are stronger. They are read from that build's views, the flow's reports and the
-project's own checks, unless a paragraph says otherwise.
+Its figures come from the layout of run 15, the netlist with an assembler queue of sixteen fields
+laid out with the scripts of run 14. They are read from that build's views, the flow's reports
+and the project's own checks, unless a paragraph says otherwise.
 
 Views
 -----
@@ -53,29 +52,29 @@ The block is 334.8 by 210.06 um (70,328 um2, 1.6 to 1). Every signal pin is a si
 0.024 by 0.2 um, centred on its edge, so it reaches 0.1 um beyond the outline. The obstructions
 cover M1 to M7 over the whole outline and stop at it. Nothing of the block lies on M8 or M9.
 
-The outline is that of the RTL freeze, so the layout starts at 67.33% utilization rather than
+The outline is that of the RTL freeze, so the layout starts at 68.65% utilization rather than
 the specification's 58%. The table gives the synthesis report's cells and the flow's figures of
 the routed layout.
 
-.. list-table:: Layout (run 14)
+.. list-table:: Layout (run 15)
    :header-rows: 1
 
    * - Figure
      - Value
    * - synthesized cells, area
-     - 208,298, 46,271 um2
+     - 213,247, 47,187 um2
    * - logic cells after routing
-     - 252,816, with 26 SRAMs
+     - 255,752, with 26 SRAMs
    * - logic cells in SLVT, LVT, RVT
-     - 7.6%, 15.3%, 77.1%
+     - 7.9%, 16.9%, 75.2%
    * - tap, decap and filler cells
-     - 170,104
+     - 161,932
    * - utilization at the floorplan, after routing
-     - 67.33%, 78.78%
+     - 68.65%, 79.90%
    * - M6 tracks (horizontal): all, under the grid, with signal wire
-     - 3,282, 220, 2,989
+     - 3,282, 220, 2,992
    * - M7 tracks (vertical): all, under the grid, with signal wire
-     - 5,232, 594, 4,310
+     - 5,232, 594, 4,250
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -119,7 +118,7 @@ has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at
 net, on every M7 strap and every 20.224 um along it, so the abstract makes all 33 straps of each
 net into supply pins.
 
-.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 14)
+.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 15)
    :header-rows: 1
 
    * - Net
@@ -139,17 +138,17 @@ net into supply pins.
      - 11.192 + 20.224 j, j = 0 to 9
 
 The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
-together, since the two drops add. Sign-off's analysis of run 14's layout, with each net supplied
-at its 330 feed points alone, gives the slice a worst drop of 10.7 mV (1.53%, on VSS; 9.1 mV on VDD)
-at 109.3 mW on the workload (the power check's instance table, 62.5 mW, with the requirements' SRAM
-estimates of 46.8 mW added, as sign-off adds them). That leaves 10.3 mV (1.47%) for the
-chip's grid above the feed points. Each SRAM port is clocked only in cycles with an access. The
-figure is an estimate for two reasons:
+together, since the two drops add. Sign-off's analysis of run 15's layout, with each net supplied
+at its 330 feed points alone, gives the slice a worst drop of 11.9 mV (1.70%, on VSS; 8.5 mV,
+1.21%, on VDD) at 108.8 mW on the workload (the power check's instance table,
+62.0 mW, with the requirements' SRAM estimates of 46.8 mW added, as sign-off adds them).
+That leaves 9.1 mV (1.30%) for the chip's grid above the feed points. Each SRAM port
+is clocked only in cycles with an access. The figure is an estimate for two reasons:
 
-- 52.9 mW of the power is in the SRAMs, from their typical-only views and the requirements'
-  estimates.
-- The workload now runs at 29.965 input bytes a cycle, just under 30, and the logic's power rises
-  with the rate.
+- 52.9 mW of the power is in the SRAMs, 6.1 mW of it from their typical-only
+  views and 46.8 mW from the requirements' estimates.
+- The activity is that of the workload, which runs at 30.03 input bytes a cycle. Traffic closer to
+  the 32 bytes a cycle that the input accepts raises the logic's power.
 
 Clocks
 ------
@@ -161,7 +160,7 @@ the 5% derates. The flow's figures are the arrivals on the extracted wires at SS
 derates and with the pin driven by ``BUFx2_ASAP7_75t_R``. They give the mean over the clock pins
 of the flops or the SRAMs and, in parentheses, the skew from the earliest to the latest.
 
-.. list-table:: Insertion delay (ps, run 14)
+.. list-table:: Insertion delay (ps, run 15)
    :header-rows: 1
 
    * - Clock
@@ -169,28 +168,28 @@ of the flops or the SRAMs and, in parentheses, the skew from the earliest to the
      - TT
      - FF
    * - ``clk_core``, model, earliest to latest
-     - 321.7 to 377.2
-     - 242.6 to 283.9
-     - 196.8 to 232.1
+     - 302.5 to 363.7
+     - 225.1 to 271.5
+     - 179.4 to 223.0
    * - ``clk_core``, flow, flops
-     - 373.2 (37.2)
+     - 357.2 (44.4)
      - not reported
-     - 225.0 (26.0)
+     - 211.4 (34.9)
    * - ``clk_core``, flow, SRAMs
-     - 371.9 (19.8)
+     - 365.8 (23.8)
      - not reported
-     - 223.2 (15.0)
+     - 217.6 (20.7)
    * - ``clk_ring``, model, earliest to latest
-     - 118.8 to 136.3
-     - 90.1 to 106.5
-     - 73.8 to 89.4
+     - 108.3 to 118.9
+     - 81.0 to 91.2
+     - 66.0 to 75.7
    * - ``clk_ring``, flow, flops
-     - 153.1 (12.6)
+     - 149.7 (4.5)
      - not reported
-     - 90.6 (13.4)
+     - 85.9 (6.5)
 
-The models' minimum period of ``clk_core`` is 700.6 ps at SS, 521.9 ps at TT and 425.9 ps at FF
-(run 14), against 711 ps.
+The models' minimum period of ``clk_core`` is 701.4 ps at SS, 509.9 ps at TT and 417.6 ps at FF
+(run 15), against 711 ps.
 
 Port timing
 -----------
@@ -200,7 +199,7 @@ the port registers: an input may arrive up to the budget after that arrival, and
 reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
 the models, at ideal edges on the pins and 4 fF on each output.
 
-.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 14)
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 15)
    :header-rows: 1
 
    * - Ports
@@ -212,41 +211,41 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - -69.0 / 281.5
-     - -73.8 / 222.5
-     - -72.8 / 189.4
+     - -45.1 / 257.3
+     - -64.0 / 202.0
+     - -69.0 / 171.6
    * - ``m_axis_tready``
      - ``clk_core``
      - 285
-     - -2.8 / 228.1
-     - -21.1 / 179.4
-     - -21.1 / 152.6
+     - -22.6 / 235.9
+     - -27.9 / 182.3
+     - -23.7 / 153.3
    * - ``esc_ready``
      - ``clk_core``
      - 355
-     - -75.3 / 258.2
-     - -75.2 / 203.4
-     - -70.6 / 170.5
+     - -59.8 / 250.9
+     - -58.1 / 196.8
+     - -53.7 / 163.9
    * - ``scan_in[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - -111.7 / 290.3
-     - -106.8 / 218.2
-     - -101.3 / 183.1
+     - -97.2 / 283.6
+     - -88.2 / 209.7
+     - -79.2 / 172.1
    * - ``ring_in_data``, ``ring_in_valid``
      - ``clk_ring``
      - 2250
-     - 339.9 / 83.2
-     - 211.0 / 68.3
-     - 142.7 / 56.5
+     - 407.5 / 63.0
+     - 258.4 / 54.4
+     - 179.3 / 48.2
    * - ``scan_in[16]``
      - ``clk_ring``
      - 285
-     - -7.2 / 67.4
-     - -13.5 / 58.3
-     - -18.0 / 52.7
+     - 5.5 / 52.8
+     - -4.3 / 47.8
+     - -11.6 / 45.3
 
-.. list-table:: Outputs: clock to output, latest / earliest (ps, run 14)
+.. list-table:: Outputs: clock to output, latest / earliest (ps, run 15)
    :header-rows: 1
 
    * - Ports
@@ -258,54 +257,71 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tready``
      - ``clk_core``
      - 285
-     - 552.9 / 518.8
-     - 403.8 / 381.7
-     - 320.3 / 305.2
+     - 549.9 / 507.3
+     - 399.4 / 373.0
+     - 314.9 / 297.0
    * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 576.6 / 456.3
-     - 417.5 / 338.0
-     - 328.0 / 271.2
+     - 558.4 / 434.4
+     - 402.1 / 321.5
+     - 314.5 / 256.8
    * - ``esc_data``, ``esc_valid``
      - ``clk_core``
      - 355
-     - 567.3 / 456.7
-     - 408.7 / 338.0
-     - 319.9 / 270.4
+     - 525.2 / 437.0
+     - 380.1 / 321.4
+     - 297.3 / 255.3
    * - ``scan_out[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - 604.0 / 476.0
-     - 429.2 / 347.0
-     - 337.1 / 273.8
+     - 615.9 / 445.5
+     - 433.7 / 324.0
+     - 343.5 / 253.4
    * - ``ring_out_data``, ``ring_out_valid``
      - ``clk_ring``
      - 2250
-     - 478.3 / 277.7
-     - 324.3 / 195.6
-     - 237.1 / 148.7
+     - 471.0 / 257.9
+     - 317.5 / 180.9
+     - 230.8 / 137.3
    * - ``scan_out[16]``
      - ``clk_ring``
      - 285
-     - 285.4 / 271.2
-     - 200.9 / 191.1
-     - 152.7 / 145.7
+     - 265.2 / 253.1
+     - 187.4 / 178.3
+     - 143.5 / 136.5
 
 ``make check-views`` adds the latest insertion delay to an input's setup and takes the earliest
 off an output's clock-to-output, and the other way round for hold, so each port is held to its
-budget with the clock tree's whole spread. On the models of run 14 the closest setup is
-``m_axis_tready`` at SS (285 + -2.8 + 377.2 = 659.4 ps against 689.6 ps, the period less the setup
-uncertainty). Apart from the miss below, the closest hold is ``scan_in[13]`` at FF, 5.7 ps over
-the 8 ps hold uncertainty (196.8 - 183.1 - 8).
+budget with the clock tree's whole spread. On the models of run 15 the closest setup is
+``esc_ready`` at SS (355 + -59.8 + 363.7 = 658.9 ps against 689.6 ps, the period less the setup
+uncertainty). Apart from the misses below, the closest hold is ``scan_in[9]`` at TT, 7.4 ps over
+the 8 ps hold uncertainty (225.1 - 209.7 - 8).
 
-The ``s_axis`` inputs miss the check's hold rule at FF by 0.6 ps (``s_axis_tkeep[8]``, 196.79 -
-189.39 - 8 = -0.60 ps), and the miss is listed as open in ``signoff/pending``. The rule takes a
-neighbour register clocked at the slice's earliest ``clk_core`` insertion with no delay between it
-and the pin. Sign-off's port timing counts from the mean arrival at the port registers instead
-and is the looser of the two. More than 0.60 ps of wire or buffer delay at FF on the chip's path
-to each ``s_axis`` input clears the rule. ``scan_in[0]`` to ``[15]``, which missed it by 1.25 ps
-in run 13, and ``scan_in[16]``, which missed it in run 10, now pass.
+Two groups of inputs miss the check's hold rule at FF, and both misses are listed as open in
+``signoff/pending``:
+
+.. list-table:: Hold misses in the view check (FF, run 15)
+   :header-rows: 1
+
+   * - Ports
+     - Worst port
+     - Earliest insertion - hold - uncertainty (ps)
+   * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
+     - ``s_axis_tdata[242]``
+     - 179.42 - 171.62 - 8 = -0.20
+   * - ``scan_in[0]`` to ``[15]``
+     - ``scan_in[9]``
+     - 179.42 - 172.13 - 8 = -0.71
+
+The rule takes a neighbour register clocked at the slice's earliest ``clk_core`` insertion with
+no delay between it and the pin. Sign-off's port timing counts from the mean arrival at the port
+registers instead and is the looser of the two. At FF, more than 0.20 ps of wire or buffer delay
+on the chip's path to each ``s_axis`` input, and more than 0.71 ps to each of ``scan_in[0]`` to
+``[15]``, clears the rule. The ``s_axis`` inputs missed by 0.60 ps in run 14, and ``scan_in[0]``
+to ``[15]`` passed there. A hold repair with these inputs' minimum input delay lowered by 10 ps at
+global routing was tried on this netlist. It left ``scan_in[3]`` 4.0 ps short at FF instead, so
+it was not kept. ``scan_in[16]`` passes.
 
 ``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
 and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
@@ -327,9 +343,9 @@ Slices can be chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of o
 ``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
 last returns them to the host. Each slice passes every word on after three ring cycles, one for
 each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
-next slice's, the path at SS is at most 478.3 ps plus the wire plus 339.9 ps (run 14), against
+next slice's, the path at SS is at most 471.0 ps plus the wire plus 407.5 ps (run 15), against
 the 4.85 ns left of the period after uncertainty, where ``clk_ring`` reaches both pins together.
-Hold between them at FF has 148.70 - 56.49 = 92.2 ps before any clock skew between the pins.
+Hold between them at FF has 137.33 - 48.18 = 89.1 ps before any clock skew between the pins.
 
 A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
 every slice therefore takes every write and every read request, and each slice's node fills a
@@ -360,11 +376,12 @@ clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
 The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
-routed netlist of run 14 (53,446 flops), and they equal the lengths that the stitch step reports
+routed netlist of run 15 (54,486 flops), and they equal the lengths that the stitch step reports
 at placement. ``make scan-sim`` shifts a pattern of 256 bits through each of the 17 chains of
-that routed netlist in the gate-level simulation and compares what leaves each ``scan_out``.
+that routed netlist in the gate-level simulation and compares what leaves each ``scan_out``. On
+run 15's netlist it passes, with no bit wrong or unknown in any chain.
 
-.. list-table:: Scan chains (run 14)
+.. list-table:: Scan chains (run 15)
    :header-rows: 1
 
    * - Chains
@@ -373,12 +390,12 @@ that routed netlist in the gate-level simulation and compares what leaves each `
      - ``scan_out`` inverted
    * - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - ``clk_core``
-     - 3,311
-     - yes
+     - 3,376
+     - no
    * - 2, 4, 6, 9, 11, 13, 15
      - ``clk_core``
-     - 3,312
-     - no
+     - 3,377
+     - yes
    * - 16
      - ``clk_ring``
      - 463
@@ -389,6 +406,6 @@ Estimates
 
 The SRAMs have typical views only, which every corner uses with 10% derates on their delays. These
 figures rest on them and are estimates: the SRAM paths inside the minimum period of ``clk_core``,
-the leakage in the models of run 14 (5.52 mW at SS, 3.64 mW at TT and 3.53 mW at FF, of which the
+the leakage in the models of run 15 (5.61 mW at SS, 3.65 mW at TT and 3.54 mW at FF, of which the
 SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The port paths
 run between pins and flops and pass no SRAM.

@@ -84,8 +84,9 @@ The throughput change (the three-field join and assembler, the dispatcher's link
 buffers and credits, and the item picker's third beat) brings the netlist to 208,298 synthesized
 cells and 46,271 um2 (run 12), 16% more area than before it, because the workload's rate needs
 each of them. The tokenizer gave back about 1,000 um2 without losing a function, a fifth of the
-growth. The outline of the RTL freeze is kept, so the layout starts at about 67% utilization
-rather than 58%.
+growth. The assembler queue of sixteen fields adds 4,949 cells and 916 um2 (213,247 cells and
+47,187 um2, run 15). The outline of the RTL freeze is kept, so the layout starts at 68.65%
+utilization rather than 58%.
 
 Items and lookups
 -----------------
