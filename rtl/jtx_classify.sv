@@ -95,7 +95,7 @@ module jtx_classify (
     input_quote <= quote;
     input_zero <= map_zero[INPUT_LEVELS];
     input_one <= map_one[INPUT_LEVELS];
-    input_kept <= group_kept;
+    for (int i = 0; i < 4; i++) input_kept[i] <= group_kept[i];
     input_last <= beat_last;
   end
 

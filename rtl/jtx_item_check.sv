@@ -239,8 +239,8 @@ module jtx_item_check
   logic [1:0][15:0] shape_carried_start;
   logic [1:0][19:0] shape_message_length;
   logic [ITEM_LANES-1:0] shape_over_digits;
-  logic [7:0]  shape_window [ITEM_LANES][16];
-  logic [3:0]  shape_digit_tail [ITEM_LANES][4];
+  logic [127:0] shape_window [ITEM_LANES];
+  logic [15:0] shape_digit_tail [ITEM_LANES];
   logic        shape_valid;
   logic        shape_ready;
   logic        shape_load;
@@ -307,9 +307,9 @@ module jtx_item_check
       shape_start[k] <= lane_start[k];
       shape_stop_step[k] <= stop_step[k];
       for (int j = 0; j < 16; j++)
-        shape_window[k][j] <= window[k][j];
+        shape_window[k][8*j +: 8] <= window[k][j];
       for (int j = 0; j < 4; j++)
-        shape_digit_tail[k][j] <= window[k][16+j][3:0];
+        shape_digit_tail[k][4*j +: 4] <= window[k][16+j][3:0];
     end
   end
 
@@ -498,11 +498,11 @@ module jtx_item_check
   always_comb begin
     for (int k = 0; k < ITEM_LANES; k++) begin
       for (int j = 0; j < 16; j++)
-        string_text[k][8*j +: 8] = 5'(j) < shape_text_length[k] ? shape_window[k][j] : 8'd0;
+        string_text[k][8*j +: 8] = 5'(j) < shape_text_length[k] ? shape_window[k][8*j +: 8] : 8'd0;
       for (int j = 0; j < 4; j++)
-        digit_text[k][4*j +: 4] = 5'(j) < shape_text_length[k] ? shape_digit_tail[k][3-j] : 4'd0;
+        digit_text[k][4*j +: 4] = 5'(j) < shape_text_length[k] ? shape_digit_tail[k][4*(3-j) +: 4] : 4'd0;
       for (int j = 4; j < 20; j++)
-        digit_text[k][4*j +: 4] = 5'(j) < shape_text_length[k] ? shape_window[k][19-j][3:0] : 4'd0;
+        digit_text[k][4*j +: 4] = 5'(j) < shape_text_length[k] ? shape_window[k][8*(19-j) +: 4] : 4'd0;
       settled[k].kind = formed[k].kind;
       settled[k].flags = formed[k].flags;
       settled[k].len = formed[k].len;
@@ -577,8 +577,8 @@ module jtx_item_check
     for (int k = 0; k < ITEM_LANES; k++)
       formed_items[k] <= settled[k];
     formed_malformed <= formed_prior;
-    formed_first <= formed_source;
-    formed_failure <= lane_failure;
+    for (int i = 0; i < ITEM_LANES; i++) formed_first[i] <= formed_source[i];
+    for (int i = 0; i < ITEM_LANES; i++) formed_failure[i] <= lane_failure[i];
   end
 
   // first reasons from their sources

@@ -679,7 +679,7 @@ module jtx_token_scan
     slot_negative <= negative_next;
     slot_fraction <= fraction_next;
     slot_error <= error_next;
-    window_held <= plain_window;
+    for (int i = 0; i < 33; i++) window_held[i] <= plain_window[i];
     slot_cut <= cut;
     for (int s = 0; s < 33; s++) begin
       slot_kind[s] <= kind_next[s];
@@ -688,8 +688,8 @@ module jtx_token_scan
       finish_held[s] <= finish_next[s];
       slot_separator[s] <= separator_next[s];
     end
-    text_byte <= text_moved;
-    text_shift <= text_distance;
+    for (int i = 0; i < 32; i++) text_byte[i] <= text_moved[i];
+    for (int i = 0; i < 32; i++) text_shift[i] <= text_distance[i];
     text_keep <= text_present;
     text_count <= count[32];
     base <= offset[15:0];

@@ -408,16 +408,16 @@ module jtx_unescape (
   );
 
   always_ff @(posedge count_clock) begin
-    first_decoded <= decode_decoded;
+    for (int i = 0; i < 32; i++) first_decoded[i] <= decode_decoded[i];
     first_emit <= decode_emit;
     first_role <= decode_role;
     first_string_error <= decode_string_error;
     first_length <= decode_length;
     first_last <= decode_last;
-    first_group_below <= group_below;
-    first_groups_before <= groups_before;
-    first_after <= after_group;
-    first_before <= before_group;
+    for (int i = 0; i < 32; i++) first_group_below[i] <= group_below[i];
+    for (int i = 0; i < 5; i++) first_groups_before[i] <= groups_before[i];
+    for (int i = 0; i < 4; i++) first_after[i] <= after_group[i];
+    for (int i = 0; i < 2; i++) first_before[i] <= before_group[i];
     first_quote <= |decode_open_quote;
     first_quote_low <= |decode_open_quote[15:0];
     first_after_none <= ~|emit_after;
