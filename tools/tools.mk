@@ -148,3 +148,35 @@ equiv-selftest:
 GATE_SIM_THREADS ?= 1
 GATE_SIM = (cd $(1) && poppy sim -f files.f +incdir+$(abspath $(1)) --top $(2) --seed 1 -nospecify \
   --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) > sim.log 2>&1)
+
+# synthesis as in synth.tcl with the units kept as modules, for area by unit
+# The ring nodes stay flat: the crossing constraints find their held registers by flat names
+# only, and a dropped constraint ends the run without a verdict.
+MEASURE_DIR ?= build/measure/units
+MEASURE_KEEP_REGISTERS ?= 1
+MEASURE_RULES ?=
+MEASURE_UNITS ?= jtx_tokenize jtx_classify jtx_token_scan jtx_unescape jtx_item_select jtx_item_check \
+  jtx_dispatch jtx_keymatch jtx_numconv jtx_join jtx_assemble jtx_rob_writer jtx_rob jtx_drain jtx_escape \
+  jtx_stream_in jtx_stream_out jtx_config jtx_reset_sync
+
+.PHONY: measure-units measure-flat
+measure-units: kit
+	mkdir -p $(MEASURE_DIR)
+	MEASURE_DIR=$(MEASURE_DIR) MEASURE_UNITS="$(MEASURE_UNITS)" \
+	MEASURE_KEEP_REGISTERS=$(MEASURE_KEEP_REGISTERS) MEASURE_RULES="$(MEASURE_RULES)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_TOP=jtx_slice SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CELL_LIBS="$(SS_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(SYNTH_EXE) --run-record $(MEASURE_DIR)/run.json tools/measure_units.tcl > $(MEASURE_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(MEASURE_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(MEASURE_DIR)/synth.log | tail -3
+
+# flat runs beside it: as synth.tcl, then without the constant registers that are kept for
+# sign-off's register pairing, then without the registers on which no output depends
+measure-flat: kit
+	$(MAKE) --no-print-directory measure-units MEASURE_UNITS= MEASURE_DIR=build/measure/flat
+	$(MAKE) --no-print-directory measure-units MEASURE_UNITS= MEASURE_DIR=build/measure/no_constant \
+	  MEASURE_KEEP_REGISTERS=0
+	$(MAKE) --no-print-directory measure-units MEASURE_UNITS= MEASURE_DIR=build/measure/no_unread \
+	  MEASURE_RULES=-drop_unread_keeps
