@@ -582,6 +582,25 @@ feed-points: $(FLOORPLAN_DIR)/plan.json
 
 .PHONY: feed-points
 
+# area by unit and by register group, from the measurement syntheses
+MEASURE := build/measure
+MEASURE_NETLIST ?= $(MEASURE)/flat/jtx_slice.v
+MEASURE_LIBS = $(SS_CELL_LIBS) $(MACRO_LIBS)
+
+measure-area: measure-units measure-flat
+	$(PYTHON) flow/unit_area.py --netlist $(MEASURE)/units/jtx_slice_flat.v --liberty $(MEASURE_LIBS) \
+	  --out $(MEASURE)/unit_area.txt
+	$(PYTHON) flow/dead_registers.py --netlist $(MEASURE_NETLIST) --liberty $(MEASURE_LIBS) \
+	  --constant-record $(MEASURE)/no_constant/registers.txt --out $(MEASURE)/dead_registers.txt \
+	  --list $(MEASURE)/dead_registers.list
+	$(PYTHON) flow/register_inputs.py --netlist $(MEASURE_NETLIST) --liberty $(MEASURE_LIBS) \
+	  --out $(MEASURE)/register_inputs.txt
+	grep -oE '^ *DFF[A-Za-z0-9_]+ +[^ ]+' $(MEASURE_NETLIST) | awk '{print $$2}' > $(MEASURE)/flops.txt
+	$(PYTHON) flow/flop_purpose.py $(MEASURE)/flops.txt flow/flop_purpose.tsv --groups $(MEASURE)/flop_groups.tsv \
+	  > $(MEASURE)/flop_purpose.txt
+
+.PHONY: measure-area
+
 # the whole sign-off: the layout and its views rebuilt where their inputs changed, the sign-off
 # command, then the project's own checks; the last line says whether everything passed
 SIGNOFF_DIR := build/signoff

@@ -48,19 +48,49 @@ module jtx_slice_profile
   input logic        drain_ready,
   input logic        m_valid,
   input logic [31:0] escape_full,
-  input logic [15:0] in_flight
+  input logic [15:0] in_flight,
+  input logic [6:0]  join_items_held,
+  input logic [5:0]  join_text_held,
+  input logic        picker_event,
+  input logic [2:0]  picker_beats,
+  input logic [5:0]  dispatch_depth,
+  input logic [63:0] scope_map_valid,
+  input logic        stash_valid [2][32],
+  input logic [5:0]  assemble_depth,
+  input logic [4:0]  array_count,
+  input logic [3:0]  patch_queue,
+  input logic [6:0]  staging_fill,
+  input logic [1:0]  drain_messages,
+  input logic [1:0]  input_skid,
+  input logic [1:0]  output_skid,
+  input logic [1:0]  escape_skid,
+  input logic        picker_load,
+  input logic [5:0]  picker_events,
+  input logic [3:0]  item_push,
+  input item_t [3:0] item_pushed,
+  input logic [2:0]  field_push,
+  input field_t [2:0] field_pushed
 );
 
   // occupancies
-  localparam int QUEUES = 16;
+  localparam int QUEUES = 35;
   localparam string QUEUE_NAME [QUEUES] = '{
     "join_items", "join_text", "join_results0", "join_results1", "join_numbers0", "join_numbers1",
     "dispatch_numbers0", "dispatch_numbers1", "converter_credits0", "converter_credits1",
     "matcher_keys0", "matcher_keys1", "assemble_queue", "rob_bytes", "escape_queue",
-    "messages_in_flight"};
+    "messages_in_flight", "join_items_held", "join_text_held", "picker_held_beats",
+    "picker_beats_with_event", "scope_stack", "scope_map", "stash0", "stash1", "assemble_depth",
+    "level_stack", "array_depth", "array_stack", "patch_queue", "drain_staging", "drain_messages",
+    "input_skid", "output_skid", "escape_skid", "picker_queued_beat"};
   localparam int QUEUE_DEPTH [QUEUES] = '{
     64, 32, MATCHER_CREDITS, MATCHER_CREDITS, CONVERTER_CREDITS, CONVERTER_CREDITS, 4, 4,
-    CONVERTER_CREDITS, CONVERTER_CREDITS, MATCHER_CREDITS, MATCHER_CREDITS, 16, 16384, 32, 65535};
+    CONVERTER_CREDITS, CONVERTER_CREDITS, MATCHER_CREDITS, MATCHER_CREDITS, 16, 16384, 32, 65535,
+    64, 32, 3, 4, MAX_DEPTH, SCOPE_ENTRIES, STASH_ENTRIES, STASH_ENTRIES, MAX_DEPTH, MAX_DEPTH - 2,
+    MAX_DEPTH / 2, MAX_DEPTH / 2 - 1, 8, 64, 2, 2, 2, 2, 1};
+
+  // occupancy marks, in percent of the depth
+  localparam int MARKS = 4;
+  localparam int MARK [MARKS] = '{50, 75, 90, 100};
 
   // stall causes at s_axis, first match wins
   localparam int CAUSES = 12;
@@ -78,6 +108,7 @@ module jtx_slice_profile
     longint stalls;
     longint occupancy_sum [QUEUES];
     longint occupancy_full [QUEUES];
+    longint occupancy_at [QUEUES][MARKS];
     int occupancy_max [QUEUES];
     longint cause [CAUSES];
     longint number_credit_out;
@@ -94,6 +125,9 @@ module jtx_slice_profile
     longint assemble_stalled;
     longint drain_beats;
     longint drain_held;
+    longint beat_events [34];
+    longint items_by_kind [16];
+    longint fields_by_kind [2][16];
   } tally_t;
 
   tally_t running;
@@ -126,6 +160,7 @@ module jtx_slice_profile
       tally.occupancy_sum[q] = 0;
       tally.occupancy_full[q] = 0;
       tally.occupancy_max[q] = 0;
+      for (int m = 0; m < MARKS; m++) tally.occupancy_at[q][m] = 0;
     end
     for (int c = 0; c < CAUSES; c++) tally.cause[c] = 0;
     tally.number_credit_out = 0;
@@ -142,6 +177,12 @@ module jtx_slice_profile
     tally.assemble_stalled = 0;
     tally.drain_beats = 0;
     tally.drain_held = 0;
+    for (int n = 0; n < 34; n++) tally.beat_events[n] = 0;
+    for (int k = 0; k < 16; k++) begin
+      tally.items_by_kind[k] = 0;
+      tally.fields_by_kind[0][k] = 0;
+      tally.fields_by_kind[1][k] = 0;
+    end
   endfunction
 
   // the cause is taken from the cycle before the stall, since s_axis_tready is a flop
@@ -188,6 +229,30 @@ module jtx_slice_profile
       level[13] = int'(15'(write_offset - free_offset));
       level[14] = count_ones(escape_full);
       level[15] = int'(in_flight);
+      level[16] = int'(join_items_held);
+      level[17] = int'(join_text_held);
+      level[18] = int'(picker_beats);
+      level[19] = int'(picker_beats) + int'(picker_event);
+      level[20] = int'(dispatch_depth);
+      level[21] = count_ones(scope_map_valid[31:0]) + count_ones(scope_map_valid[63:32]);
+      level[22] = 0;
+      level[23] = 0;
+      for (int e = 0; e < 32; e++) begin
+        level[22] += int'(stash_valid[0][e]);
+        level[23] += int'(stash_valid[1][e]);
+      end
+      // the top two levels and the innermost array sit in registers beside their stacks
+      level[24] = int'(assemble_depth);
+      level[25] = assemble_depth > 6'd2 ? int'(assemble_depth) - 2 : 0;
+      level[26] = int'(array_count);
+      level[27] = array_count > 5'd1 ? int'(array_count) - 1 : 0;
+      level[28] = int'(patch_queue);
+      level[29] = int'(staging_fill);
+      level[30] = int'(drain_messages);
+      level[31] = int'(input_skid[0]) + int'(input_skid[1]);
+      level[32] = int'(output_skid[0]) + int'(output_skid[1]);
+      level[33] = int'(escape_skid[0]) + int'(escape_skid[1]);
+      level[34] = int'(picker_beats == 3'd3);
 
       if (s_valid && s_ready && !started) begin
         started = 1'b1;
@@ -200,6 +265,8 @@ module jtx_slice_profile
         for (int q = 0; q < QUEUES; q++) begin
           running.occupancy_sum[q] += level[q];
           if (level[q] >= QUEUE_DEPTH[q]) running.occupancy_full[q]++;
+          for (int m = 0; m < MARKS; m++)
+            if (100 * level[q] >= MARK[m] * QUEUE_DEPTH[q]) running.occupancy_at[q][m]++;
           if (level[q] > running.occupancy_max[q]) running.occupancy_max[q] = level[q];
         end
         if (s_valid && !s_ready) begin
@@ -224,6 +291,12 @@ module jtx_slice_profile
         if (assemble_stall) running.assemble_stalled++;
         if (drain_valid && drain_ready) running.drain_beats++;
         if (drain_valid && !drain_ready) running.drain_held++;
+        if (picker_load) running.beat_events[picker_events > 6'd33 ? 33 : int'(picker_events)]++;
+        for (int lane = 0; lane < 4; lane++)
+          if (item_push[lane]) running.items_by_kind[item_pushed[lane].kind]++;
+        for (int lane = 0; lane < 3; lane++)
+          if (field_push[lane])
+            running.fields_by_kind[field_pushed[lane].keyed][field_pushed[lane].item.kind]++;
         if (s_valid && s_ready) begin
           running.beats++;
           window = running;
@@ -264,6 +337,9 @@ module jtx_slice_profile
       $display("PROFILE %s_mean %0.2f", QUEUE_NAME[q], ratio(window.occupancy_sum[q], cycles));
       $display("PROFILE %s_max %0d", QUEUE_NAME[q], window.occupancy_max[q]);
       $display("PROFILE %s_full %0.3f", QUEUE_NAME[q], ratio(window.occupancy_full[q], cycles));
+      $display("PROFILE %s_depth %0d", QUEUE_NAME[q], QUEUE_DEPTH[q]);
+      for (int m = 0; m < MARKS; m++)
+        $display("PROFILE %s_at%0d %0.4f", QUEUE_NAME[q], MARK[m], ratio(window.occupancy_at[q][m], cycles));
     end
     $display("PROFILE join_no_room %0.3f", ratio(window.join_no_room, cycles));
     $display("PROFILE assembler_not_ready %0.3f", ratio(window.assemble_not_ready, cycles));
@@ -285,6 +361,17 @@ module jtx_slice_profile
     $display("PROFILE tokenizer_items_per_cycle %0.3f", ratio(window.token_items, cycles));
     $display("PROFILE drain_beats_per_cycle %0.3f", ratio(window.drain_beats, cycles));
     $display("PROFILE drain_held %0.3f", ratio(window.drain_held, cycles));
+    // events of each beat as the picker takes it, and what enters the join and the assembler's queue
+    for (int n = 0; n < 34; n++)
+      if (window.beat_events[n] != 0) $display("PROFILE picker_beat_events_%0d %0d", n, window.beat_events[n]);
+    for (int k = 0; k < 16; k++) begin
+      if (window.items_by_kind[k] != 0)
+        $display("PROFILE join_items_kind_%0d %0d", k, window.items_by_kind[k]);
+      if (window.fields_by_kind[1][k] != 0)
+        $display("PROFILE queue_fields_keyed_kind_%0d %0d", k, window.fields_by_kind[1][k]);
+      if (window.fields_by_kind[0][k] != 0)
+        $display("PROFILE queue_fields_plain_kind_%0d %0d", k, window.fields_by_kind[0][k]);
+    end
   endtask
 
   // a drain beat waits only behind a full output register, which m_axis_tvalid shows
@@ -341,5 +428,27 @@ bind jtx_slice jtx_slice_profile u_profile (
   .drain_ready         (drain_ready),
   .m_valid             (m_axis_tvalid),
   .escape_full         (u_escape.full),
-  .in_flight           (messages_in_flight)
+  .in_flight           (messages_in_flight),
+  .join_items_held     (u_join.held),
+  .join_text_held      (u_join.text_held),
+  .picker_event        (u_tokenize.item_select.event_valid),
+  .picker_beats        (3'(u_tokenize.item_select.current_valid) + 3'(u_tokenize.item_select.upcoming_valid)
+                        + 3'(u_tokenize.item_select.queued_valid)),
+  .dispatch_depth      (u_dispatch.depth),
+  .scope_map_valid     (u_dispatch.map_valid),
+  .stash_valid         ('{match[0].u_match.stash_valid, match[1].u_match.stash_valid}),
+  .assemble_depth      (u_assemble.depth),
+  .array_count         (u_assemble.array_count),
+  .patch_queue         (u_assemble.u_writer.patch_count),
+  .staging_fill        (u_drain.fill),
+  .drain_messages      (u_drain.stored),
+  .input_skid          (u_input.entry_valid),
+  .output_skid         ({u_output.spare_valid, u_output.pin_valid}),
+  .escape_skid         ({u_escape_port.spare_valid, u_escape_port.pin_valid}),
+  .picker_load         (u_tokenize.item_select.load),
+  .picker_events       (u_tokenize.item_select.event_total),
+  .item_push           (u_join.push_valid),
+  .item_pushed         (u_join.push_item),
+  .field_push          (u_assemble.lane_push & {3{u_assemble.in_ready}}),
+  .field_pushed        (u_assemble.in_fields)
 );
