@@ -22,7 +22,7 @@ if {$::env(MEASURE_UNITS) ne ""} {
 read_rtl -undefined fixed -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) {*}$::env(MEASURE_OPTIONS)
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells_by_module.rpt

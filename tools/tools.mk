@@ -155,6 +155,7 @@ GATE_SIM = (cd $(1) && poppy sim -f files.f +incdir+$(abspath $(1)) --top $(2) -
 MEASURE_DIR ?= build/measure/units
 MEASURE_KEEP_REGISTERS ?= 1
 MEASURE_RULES ?=
+MEASURE_OPTIONS ?=
 MEASURE_UNITS ?= jtx_tokenize jtx_classify jtx_token_scan jtx_unescape jtx_item_select jtx_item_check \
   jtx_dispatch jtx_keymatch jtx_numconv jtx_join jtx_assemble jtx_rob_writer jtx_rob jtx_drain jtx_escape \
   jtx_stream_in jtx_stream_out jtx_config jtx_reset_sync
@@ -163,7 +164,7 @@ MEASURE_UNITS ?= jtx_tokenize jtx_classify jtx_token_scan jtx_unescape jtx_item_
 measure-units: kit
 	mkdir -p $(MEASURE_DIR)
 	MEASURE_DIR=$(MEASURE_DIR) MEASURE_UNITS="$(MEASURE_UNITS)" \
-	MEASURE_KEEP_REGISTERS=$(MEASURE_KEEP_REGISTERS) MEASURE_RULES="$(MEASURE_RULES)" \
+	MEASURE_KEEP_REGISTERS=$(MEASURE_KEEP_REGISTERS) MEASURE_RULES="$(MEASURE_RULES)" MEASURE_OPTIONS="$(MEASURE_OPTIONS)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_TOP=jtx_slice SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_CELL_LIBS="$(SS_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
@@ -180,3 +181,5 @@ measure-flat: kit
 	  MEASURE_KEEP_REGISTERS=0
 	$(MAKE) --no-print-directory measure-units MEASURE_UNITS= MEASURE_DIR=build/measure/no_unread \
 	  MEASURE_RULES=-drop_unread_keeps
+	$(MAKE) --no-print-directory measure-units MEASURE_UNITS= MEASURE_DIR=build/measure/free_period \
+	  MEASURE_OPTIONS="-period 5000"
