@@ -672,7 +672,7 @@ module jtx_assemble
   level_t top;
   level_t second;
   level_t stack_read;
-  logic [4:0] array_count;
+  logic [3:0] array_count;
   array_t array_top;
   array_t array_read;
   key_t key;
@@ -1775,7 +1775,7 @@ module jtx_assemble
   always_ff @(posedge step_clock) begin
     if (rst) begin
       depth <= 6'd0;
-      array_count <= 5'd0;
+      array_count <= 4'd0;
       skip_depth <= 6'd0;
       skip_string <= 1'b0;
       string_open <= 1'b0;
@@ -1800,11 +1800,11 @@ module jtx_assemble
     end else begin
       depth <= depth_next;
       if (item.kind == ITEM_END)
-        array_count <= 5'd0;
+        array_count <= 4'd0;
       else if (push_array)
-        array_count <= array_count + 5'd1;
+        array_count <= array_count + 4'd1;
       else if (((pop || pop_rewind) && !in_object) || (pair_close && second.kind == LEVEL_LIST))
-        array_count <= array_count - 5'd1;
+        array_count <= array_count - 4'd1;
       skip_depth <= skip_depth_next;
       skip_string <= skip_string_next;
       string_open <= string_open_next;
@@ -1969,8 +1969,8 @@ module jtx_assemble
 
   assign array_move = take0 && (push_array || ((pop || pop_rewind) && !in_object) ||
                                  (pair_close && second.kind == LEVEL_LIST));
-  assign array_read_index = array_count[3:0] - 4'd2;
-  assign array_write_index = array_count[3:0] - 4'd1;
+  assign array_read_index = array_count - 4'd2;
+  assign array_write_index = array_count - 4'd1;
   assign array_read = arrays[array_read_index];
 
   jtx_clock_gate u_gate_array (
@@ -1996,7 +1996,7 @@ module jtx_assemble
 
     jtx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (array_count != 5'd0 && array_write_index == 4'(e)),
+      .enable      (array_count != 4'd0 && array_write_index == 4'(e)),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );

@@ -57,7 +57,7 @@ module jtx_slice_profile
   input logic [63:0] scope_map_valid,
   input logic        stash_valid [2][32],
   input logic [5:0]  assemble_depth,
-  input logic [4:0]  array_count,
+  input logic [3:0]  array_count,
   input logic [3:0]  patch_queue,
   input logic [6:0]  staging_fill,
   input logic [1:0]  drain_messages,
@@ -245,7 +245,7 @@ module jtx_slice_profile
       level[24] = int'(assemble_depth);
       level[25] = assemble_depth > 6'd2 ? int'(assemble_depth) - 2 : 0;
       level[26] = int'(array_count);
-      level[27] = array_count > 5'd1 ? int'(array_count) - 1 : 0;
+      level[27] = array_count > 4'd1 ? int'(array_count) - 1 : 0;
       level[28] = int'(patch_queue);
       level[29] = int'(staging_fill);
       level[30] = int'(drain_messages);
