@@ -46,18 +46,18 @@ module jtx_join
   localparam int NUMBER_BITS = $clog2(NUMBER_DEPTH);
 
   // an item without its text; only string pieces, ends and a message's opening object (its root
-  // schema) carry text, which waits apart
+  // schema) carry text, which waits apart. a key keeps only its start and any other item only its
+  // stop, since nothing past the join reads a key's stop or another item's start
   typedef struct packed {
     item_kind_t kind;
     logic [3:0] flags;
     logic [4:0] len;
-    logic [OFFSET_BITS-1:0] start;
-    logic [OFFSET_BITS-1:0] stop;
+    logic [OFFSET_BITS-1:0] offset;
   } head_t;
 
+  // every key is pushed with a result, so the key bit also marks a name
   typedef struct packed {
     head_t head;
-    logic name;
     logic key;
     logic number;
     logic text;
@@ -122,14 +122,18 @@ module jtx_join
       lane_new[i].head.kind = push_item[i].kind;
       lane_new[i].head.flags = push_item[i].flags;
       lane_new[i].head.len = push_item[i].len;
-      lane_new[i].head.start = push_item[i].start;
-      lane_new[i].head.stop = push_item[i].stop;
-      lane_new[i].name = push_item[i].kind == ITEM_KEY;
+      lane_new[i].head.offset = push_item[i].kind == ITEM_KEY ? push_item[i].start : push_item[i].stop;
       lane_new[i].key = push_result[i] && push_item[i].kind == ITEM_KEY;
       lane_new[i].number = push_result[i] && push_item[i].kind != ITEM_KEY;
       lane_new[i].text = lane_text[i];
       lane_new[i].unit = push_unit[i];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ITEM_LANES; i++)
+      if (!rst && push_valid[i] && push_item[i].kind == ITEM_KEY)
+        assert (push_result[i]) else $error("key pushed without a result");
   end
 
   // item buffer: bank = position modulo eight, so one group writes each bank once and the five
@@ -212,7 +216,9 @@ module jtx_join
   // from it are looked at as they stand after this cycle's write, and the pop count picks. the
   // write pointer is the read pointer plus the held count, so place k is written from lane
   // k - held. a place not yet counted reads as empty, and so do the places past the five, so a
-  // key in the last place waits. the empty places also keep unwritten entries out of the pop
+  // key in the last place waits. the empty places also keep unwritten entries out of the pop.
+  // the name bit of a place is a second copy of its key bit, so that the fuse decode and the
+  // result selects load registers of their own
   localparam int AHEAD = 2 * PLACES;
 
   logic [7:0] place_name;
@@ -241,10 +247,10 @@ module jtx_join
       entry = stored[bank][row];
       lane = (COUNT_BITS+1)'(m) - (COUNT_BITS+1)'(held);
       if (room && COUNT_BITS'(m) >= held && lane < (COUNT_BITS+1)'(ITEM_LANES))
-        control_ahead[m] = {lane_new[lane[1:0]].name, lane_new[lane[1:0]].key, lane_new[lane[1:0]].number,
+        control_ahead[m] = {lane_new[lane[1:0]].key, lane_new[lane[1:0]].key, lane_new[lane[1:0]].number,
                             lane_new[lane[1:0]].text, lane_new[lane[1:0]].unit};
       else
-        control_ahead[m] = {entry.name, entry.key, entry.number, entry.text, entry.unit};
+        control_ahead[m] = {entry.key, entry.key, entry.number, entry.text, entry.unit};
     end
   end
 
@@ -530,7 +536,7 @@ module jtx_join
       out_head[j] <= place_head[lane_value[j]];
       out_keyed[j] <= lane_fused[j];
       out_key_flags[j] <= place_head[lane_at[j]].flags[1:0];
-      out_key_start[j] <= place_head[lane_at[j]].start;
+      out_key_start[j] <= place_head[lane_at[j]].offset;
       out_found[j] <= key && result_head[key_unit].found;
       out_result[j] <= result_head[key_unit];
       out_payload[j] <= ({PAYLOAD_BITS{value}} & number_head[value_unit])
@@ -546,8 +552,8 @@ module jtx_join
       out_field[j].item.kind = out_head[j].kind;
       out_field[j].item.flags = out_head[j].flags;
       out_field[j].item.len = out_head[j].len;
-      out_field[j].item.start = out_head[j].start;
-      out_field[j].item.stop = out_head[j].stop;
+      out_field[j].item.start = out_head[j].offset;
+      out_field[j].item.stop = out_head[j].offset;
       out_field[j].item.text = out_payload[j][TEXT_BITS-1:0];
       out_field[j].found = out_found[j];
       out_field[j].descriptor = '0;

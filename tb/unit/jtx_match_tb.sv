@@ -438,6 +438,10 @@ module jtx_match_tb;
             // a message's opening object carries the root schema sampled with it
             if (item.kind == ITEM_OBJ_OPEN && items[expect_item][175]) item.text[7:0] = opening_schema[expect_item];
             if (item.kind == ITEM_KEY || item.kind == ITEM_NUM) got_item.text = '0;
+            // the join keeps one offset an item, a key's start or any other item's stop, and passes
+            // it as both
+            if (item.kind == ITEM_KEY) item.stop = item.start;
+            else item.start = item.stop;
             if (expect_item >= item_total) begin
               fail("output past the last item");
             end else if (got_item !== item) begin
