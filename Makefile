@@ -462,6 +462,9 @@ unit:
 	  > $(UNIT_DIR)/match.build.log 2>&1
 	$(UNIT_DIR)/match/Vjtx_match_tb +case=$(UNIT_DIR)/match_cases +seed=1 +ready=70 +gap=20 \
 	  > $(UNIT_DIR)/match.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/match.log
+	$(UNIT_DIR)/match/Vjtx_match_tb +case=$(UNIT_DIR)/match_cases +seed=1 +ready=70 +gap=20 +unresulted_key \
+	  > $(UNIT_DIR)/match.unresulted.log 2>&1; grep -q "key pushed without a result" $(UNIT_DIR)/match.unresulted.log
+	@echo "pass $(UNIT_DIR)/match.unresulted.log: a key without its result is reported"
 
 # sign-off subsets, each with its own folder because a run empties it
 signoff-bench: kit

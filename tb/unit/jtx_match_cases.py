@@ -292,6 +292,19 @@ class Writer:
                     self.value(schema, field, depth)
         self.items.append(Item(ITEM_OBJ_CLOSE))
 
+    def lone_keys(self):
+        """Keys followed by keys, which the join passes alone, then a key followed by its value."""
+        start = len(self.items)
+        self.items.append(Item(ITEM_OBJ_OPEN))
+        self.items += [key_item(b"qty"), key_item(b"ghost"), number_item(3)]
+        self.items += [key_item(b"s0_field"), key_item(b"s1_field"), key_item(b"zz"), key_item(b"qty"), number_item(4)]
+        self.items += [key_item(b"to"), key_item(b"from"), Item(ITEM_OBJ_OPEN), key_item(b"zip"), key_item(b"city")]
+        self.items += string_items(self.rng, b"lone")
+        self.items += [Item(ITEM_OBJ_CLOSE), Item(ITEM_OBJ_CLOSE), Item(ITEM_END)]
+        self.items[start].first = True
+        for item in self.items[start:]:
+            item.root = 1
+
     def message(self, root, names=None, truncate=False, deep=0, chain=0):
         start = len(self.items)
         if chain:
@@ -449,13 +462,30 @@ def main():
     writer.message(1, chain=20)
     while writer.edges:
         writer.message(1, [f"s{t}_field".encode() for t in SCALARS if t not in (STRING, BYTES, BOOL)])
+    # messages cut right after a key, whose end item the join fuses with the key
+    for names in ([b"qty"], [b"from", b"qty"], [b"s0_field", b"s8_field"]):
+        start = len(writer.items)
+        writer.message(1, names)
+        body = writer.items[start:-1]
+        cut = max(at for at, item in enumerate(body) if item.kind == ITEM_KEY) + 1
+        end = writer.items[-1]
+        end.flags = 1
+        end.text = 2
+        writer.items[start:] = body[:cut] + [end]
+    for _ in range(4):
+        writer.lone_keys()
+        writer.message(1)
     items = writer.items
 
-    offset = 0
+    # offsets cross 0xFFFF at the start, and spaces between most items keep an item's start apart
+    # from the stop of the item ahead of it
+    spaces = random.Random(args.seed + 2)
+    offset = 0xFFFE
     for item in items:
-        item.start = offset
+        item.start = offset & 0xFFFF
         offset += 1 + item.length
-        item.stop = offset
+        item.stop = offset & 0xFFFF
+        offset += spaces.choice([0, 1, 1, 2, 5])
     resolve(items, schemas, tables, scope_map, ghost)
 
     found = {(item.descriptor >> 56, item.text) for item in items if item.found}

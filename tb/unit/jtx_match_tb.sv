@@ -125,9 +125,15 @@ module jtx_match_tb;
     .out_valid(converted_valid[1]), .out_ready(converted_pop[1]), .out_number(converted[1])
   );
 
+  // +unresulted_key hands the join the stream's first key without its result, which the join must
+  // report
+  logic [ITEM_LANES-1:0] join_result;
+  logic unresulted_key = 1'b0;
+  logic unresulted_sent = 1'b0;
+
   jtx_join u_join (
     .clk(clk), .rst(rst), .test_enable(test_enable),
-    .push_valid(push_valid), .push_item(push_item), .push_result(push_result), .push_unit(push_unit),
+    .push_valid(push_valid), .push_item(push_item), .push_result(join_result), .push_unit(push_unit),
     .item_room(item_room), .key_pop(key_pop),
     .result_valid(result_valid), .result_found(result_found), .result_descriptor(result_descriptor),
     .number_valid(converted_valid), .number(converted), .number_pop(converted_pop),
@@ -212,6 +218,17 @@ module jtx_match_tb;
 
   // reads and rewrites during traffic steal lookup slots
   logic traffic = 1'b0;
+
+  always_comb begin
+    join_result = push_result;
+    for (int i = 0; i < ITEM_LANES; i++)
+      if (unresulted_key && traffic && !unresulted_sent && push_valid[i] && push_item[i].kind == ITEM_KEY)
+        join_result[i] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (join_result != push_result) unresulted_sent <= 1'b1;
+  end
 
   task automatic background(input int m);
     logic [127:0] read_data;
@@ -345,6 +362,9 @@ module jtx_match_tb;
         if ($urandom_range(99) < gap_percent) continue;
         size = $urandom_range(1, ITEM_LANES);
         for (int i = 0; i < ITEM_LANES; i++) begin
+          // the tokenizer never puts two keys in adjacent lanes, so a key after a key starts a group
+          if (i > 0 && i < size && in_valid[i-1] && in_item[i-1].kind == ITEM_KEY
+              && items[next_item + i][172:169] == ITEM_KEY) size = i;
           if (i < size && next_item + i < last) begin
             in_item[i] = item_t'(items[next_item + i][172:0]);
             in_valid[i] = 1'b1;
@@ -389,6 +409,8 @@ module jtx_match_tb;
   int checked_keys = 0;
   int checked_found = 0;
   int checked_numbers = 0;
+  int checked_alone = 0;
+  int checked_end_keys = 0;
 
   initial out_ready = 1'b0;
 
@@ -410,6 +432,7 @@ module jtx_match_tb;
               item = item_t'(items[expect_item][172:0]);
               checked_keys++;
               if (expected[238]) checked_found++;
+              if (items[expect_item + 1][172:169] == ITEM_END) checked_end_keys++;
               if (expect_item >= item_total || item.kind != ITEM_KEY) begin
                 fail($sformatf("item %0d: a fused key where the input has kind %0d", expect_item, item.kind));
               end else if (out_field[j].key_start !== item.start || out_field[j].key_flags !== item.flags[1:0]) begin
@@ -428,6 +451,7 @@ module jtx_match_tb;
               next_item = item_t'(items[expect_item + 1][172:0]);
               if (expect_item + 1 < item_total && this_item.kind == ITEM_KEY && next_item.kind != ITEM_KEY)
                 fail($sformatf("item %0d: a key passed without its value", expect_item));
+              if (this_item.kind == ITEM_KEY) checked_alone++;
             end
             expected = expects[expect_item];
             item = item_t'(items[expect_item][172:0]);
@@ -492,6 +516,7 @@ module jtx_match_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 70;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 20;
+    if ($test$plusargs("unresulted_key")) unresulted_key = 1'b1;
     void'($urandom(seed));
     $readmemh({folder, "/items.hex"}, items);
     $readmemh({folder, "/roots.hex"}, roots);
@@ -564,6 +589,7 @@ module jtx_match_tb;
     $display("stream done: %0d items in %0d cycles, %0d keys (%0d found), %0d numbers, %0d keys timed, %0d behind a waiting key, worst %0d cycles",
              expect_item, cycle - stream_start, checked_keys, checked_found, checked_numbers, bound_checked,
              behind_waiting, worst_latency);
+    $display("%0d keys passed alone, %0d keys fused with an end item", checked_alone, checked_end_keys);
 
     // core reset in mid-traffic, then restart at a message and read a table in the first cycle
     restart_item = 0;
@@ -596,7 +622,7 @@ module jtx_match_tb;
 
     repeat (20) @(negedge clk);
     if (out_valid != '0) fail("output after the last item");
-    if (bound_checked == 0 || checked_found < 1000) fail("too little was checked");
+    if (bound_checked == 0 || checked_found < 1000 || checked_alone < 16 || checked_end_keys < 3) fail("too little was checked");
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end
