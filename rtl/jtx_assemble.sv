@@ -45,7 +45,6 @@ module jtx_assemble
     logic bad_name;
     logic [15:0] start;
     logic [7:0] owner;
-    logic [7:0] child;
     logic repeated;
     logic numeric;
     logic text;
@@ -60,7 +59,9 @@ module jtx_assemble
   // keyed marks an item that came right after a key; value_bad and
   // value_fraction give the value's escape under a known, owned key; the
   // counts are the item's bytes with its key's tag and slot, with the slot
-  // alone, and behind the head of a step, as line bytes and as encoded bytes
+  // alone, and behind the head of a step, as line bytes and as encoded bytes.
+  // a keyed open carries its key's child schema in the low payload byte,
+  // which an open never writes
   // flags: STR [0] first [1] last, NUM [0] usable for the last key's type
   // [1] fraction, END [0] malformed
   typedef struct packed {
@@ -159,13 +160,16 @@ module jtx_assemble
   logic [3:0] last_key_type;
   logic [3:0] key_type;
   key_t held_key;
+  logic [SCHEMA_BITS-1:0] held_child;
   logic held_keyed;
   key_t key_seen;
+  logic [SCHEMA_BITS-1:0] child_seen;
   logic keyed_seen;
 
   always_comb begin
     key_type = last_key_type;
     key_seen = held_key;
+    child_seen = held_child;
     keyed_seen = held_keyed;
     for (int lane = 0; lane < JOIN_LANES; lane++) begin
       field_t rich;
@@ -184,7 +188,6 @@ module jtx_assemble
       lane_key[lane].bad_name = rich.keyed ? rich.key_flags != 2'd0 : rich.item.flags[0] | rich.item.flags[1];
       lane_key[lane].start = rich.keyed ? rich.key_start : rich.item.start;
       lane_key[lane].owner = descriptor.owner;
-      lane_key[lane].child = descriptor.child;
       lane_key[lane].repeated = descriptor.repeated;
       lane_key[lane].numeric = descriptor.scalar_type <= TYPE_SINT64 || descriptor.scalar_type == TYPE_ENUM;
       lane_key[lane].text = descriptor.scalar_type == TYPE_STRING || descriptor.scalar_type == TYPE_BYTES;
@@ -204,6 +207,7 @@ module jtx_assemble
         lane_key[lane].tag_len = 3'd1;
       if (in_valid[lane] && rich.keyed) begin
         key_seen = lane_key[lane];
+        child_seen = descriptor.child;
         keyed_seen = 1'b1;
         key_type = descriptor.scalar_type;
       end
@@ -225,6 +229,8 @@ module jtx_assemble
       incoming[lane].payload = rich.item.text;
       incoming[lane].keyed = keyed_seen;
       incoming[lane].key = key_seen;
+      if (keyed_seen && (rich.item.kind == ITEM_OBJ_OPEN || rich.item.kind == ITEM_ARR_OPEN))
+        incoming[lane].payload[SCHEMA_BITS-1:0] = child_seen;
       case (rich.item.kind)
         ITEM_NUM: type_match = key_seen.numeric && !rich.item.flags[1] && !rich.item.flags[2] && fits;
         ITEM_TRUE, ITEM_FALSE: type_match = key_seen.boolean;
@@ -238,8 +244,10 @@ module jtx_assemble
                                       !key_seen.bad_type && rich.item.flags[1];
       if (in_valid[lane]) begin
         keyed_seen = rich.item.kind == ITEM_KEY;
-        if (rich.item.kind == ITEM_KEY)
+        if (rich.item.kind == ITEM_KEY) begin
           key_seen = lane_key[lane];
+          child_seen = descriptor.child;
+        end
       end
       case (rich.item.kind)
         ITEM_NUM: begin
@@ -430,8 +438,10 @@ module jtx_assemble
   end
 
   always_ff @(posedge clk) begin
-    if (in_ready)
+    if (in_ready) begin
       held_key <= key_seen;
+      held_child <= child_seen;
+    end
   end
 
   token_t item;
@@ -485,7 +495,7 @@ module jtx_assemble
     control.start = token.key.start;
     control.low = token.payload[7:0];
     control.tag_sum = 6'(token.key.tag_len) + 6'(token.len);
-    control.child = token.key.child;
+    control.child = token.payload[SCHEMA_BITS-1:0];
     return control;
   endfunction
 
@@ -656,7 +666,6 @@ module jtx_assemble
     item.key_count = head_control.key_count;
     item.body_count = head_control.body_count;
     item.key.start = head_control.start;
-    item.key.child = head_control.child;
     item.payload[7:0] = head_control.low;
   end
   assign have0 = ready_count != '0;
@@ -705,7 +714,7 @@ module jtx_assemble
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      child_match[e] <= queue[(e + 1) % QUEUE_DEPTH].key.owner == queue[e].key.child;
+      child_match[e] <= queue[(e + 1) % QUEUE_DEPTH].key.owner == queue[e].payload[SCHEMA_BITS-1:0];
       owner_same[e] <= queue[(e + 1) % QUEUE_DEPTH].key.owner == queue[e].key.owner;
     end
   end
@@ -1136,7 +1145,7 @@ module jtx_assemble
     push = 1'b0;
     pushed = '0;
     pushed.kind = LEVEL_OBJECT;
-    pushed.schema = key.child;
+    pushed.schema = head_control.child;
     push_array = 1'b0;
     pushed_array.field = key.field;
     pushed_array.tag_len = key.tag_len;
@@ -2091,6 +2100,14 @@ module jtx_assemble
       patch_space <= patch_count + patch_issued <= (PATCH_DEPTH - 1);
       patch_space_two <= patch_count + patch_issued <= (PATCH_DEPTH - 2);
     end
+  end
+
+  // rules that the step relies on. the grammar check passes only the end item of a malformed
+  // message, so no keyless value reaches an object, and a push in an object reads a keyed open's
+  // child schema
+  always_ff @(posedge clk) begin
+    if (!rst && take0 && push && in_object && !open_one && !open_two)
+      assert (item.keyed) else $error("keyless open pushed in an object");
   end
 
   // step, patch and record registers
