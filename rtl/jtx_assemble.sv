@@ -58,10 +58,9 @@ module jtx_assemble
   // queued item; keys are not queued but ride on the item after them, and
   // keyed marks an item that came right after a key; value_bad and
   // value_fraction give the value's escape under a known, owned key; the
-  // counts are the item's bytes with its key's tag and slot, with the slot
-  // alone, and behind the head of a step, as line bytes and as encoded bytes.
-  // a keyed open carries its key's child schema in the low payload byte,
-  // which an open never writes
+  // counts are the item's bytes with its key's tag and slot, and behind the
+  // head of a step, as line bytes and as encoded bytes. a keyed open carries
+  // its key's child schema in the low payload byte, which an open never writes
   // flags: STR [0] first [1] last, NUM [0] usable for the last key's type
   // [1] fraction, END [0] malformed
   typedef struct packed {
@@ -76,7 +75,6 @@ module jtx_assemble
     key_t key;
     logic reserve;
     logic [5:0] key_count;
-    logic [5:0] body_count;
     logic [5:0] behind_line;
     logic [5:0] behind_count;
   } token_t;
@@ -141,7 +139,7 @@ module jtx_assemble
   endfunction
 
   // an offset plus two counts: one full adder row, then the prefix adder
-  function automatic logic [14:0] offset_add3(logic [14:0] a, logic [6:0] b, logic [2:0] c);
+  function automatic logic [14:0] offset_add3(logic [14:0] a, logic [6:0] b, logic [3:0] c);
     logic [14:0] bits;
     logic [14:0] carries;
     bits = a ^ 15'(b) ^ 15'(c);
@@ -279,35 +277,29 @@ module jtx_assemble
       incoming[lane].behind_count = 6'd0;
       case (rich.item.kind)
         ITEM_NUM: begin
-          incoming[lane].body_count = 6'(zigzag ? rich.number.zigzag_len : rich.number.varint_len);
           incoming[lane].key_count = zigzag ? zigzag_count : varint_count;
-          incoming[lane].behind_line = incoming[lane].keyed ? incoming[lane].key_count : incoming[lane].body_count;
+          incoming[lane].behind_line = incoming[lane].keyed ? incoming[lane].key_count : 6'(incoming[lane].len);
           incoming[lane].behind_count = incoming[lane].behind_line;
         end
         ITEM_TRUE, ITEM_FALSE: begin
-          incoming[lane].body_count = 6'd1;
           incoming[lane].key_count = tag_seen + 6'd1;
           incoming[lane].behind_line = incoming[lane].keyed ? tag_seen + 6'd1 : 6'd1;
           incoming[lane].behind_count = incoming[lane].behind_line;
         end
         ITEM_STR: begin
-          incoming[lane].body_count = 6'd4 + 6'(rich.item.len);
           incoming[lane].key_count = tag_seen + 6'd4 + 6'(rich.item.len);
           incoming[lane].behind_line = incoming[lane].keyed ? incoming[lane].key_count : 6'(rich.item.len);
           incoming[lane].behind_count = (incoming[lane].keyed ? tag_seen : 6'd0) + 6'(rich.item.len) + 6'(rich.item.flags[1]);
         end
         ITEM_OBJ_OPEN, ITEM_ARR_OPEN: begin
-          incoming[lane].body_count = 6'd4;
           incoming[lane].key_count = tag_seen + 6'd4;
           incoming[lane].behind_line = incoming[lane].keyed ? tag_seen + 6'd4 : 6'd0;
           incoming[lane].behind_count = incoming[lane].keyed ? tag_seen : 6'd0;
         end
         ITEM_END: begin
-          incoming[lane].body_count = 6'(rich.item.len);
           incoming[lane].key_count = tag_seen + 6'(rich.item.len);
         end
         default: begin
-          incoming[lane].body_count = 6'd0;
           incoming[lane].key_count = tag_seen;
         end
       endcase
@@ -489,7 +481,8 @@ module jtx_assemble
     control.message = token.key.message;
     control.reserve = token.reserve;
     control.key_count = token.key_count;
-    control.body_count = token.body_count;
+    // formed after the place selects
+    control.body_count = 6'd0;
     control.behind_line = token.behind_line;
     control.behind_count = token.behind_count;
     control.start = token.key.start;
@@ -533,6 +526,14 @@ module jtx_assemble
       if (sixth_select[e])
         control_ahead[5] = control_ahead[5] | control_of(queue[e]);
     end
+
+    // the line bytes without a tag, after the select: the length, and the slot of a string or an open
+    for (int k = 0; k < 4; k++) begin
+      logic slot;
+      slot = control_ahead[k].kind == ITEM_STR || control_ahead[k].kind == ITEM_OBJ_OPEN ||
+             control_ahead[k].kind == ITEM_ARR_OPEN;
+      control_ahead[k].body_count = 6'(control_ahead[k].len) + (slot ? 6'd4 : 6'd0);
+    end
   end
 
   // sums over the head and the places behind it, taken ahead the same way:
@@ -541,8 +542,6 @@ module jtx_assemble
   typedef struct packed {
     logic [6:0] key_one;
     logic [6:0] key_two;
-    logic [6:0] body_one;
-    logic [6:0] body_two;
     logic [6:0] len_one;
     logic [6:0] len_two;
     logic [6:0] count_two;
@@ -579,8 +578,6 @@ module jtx_assemble
       last = queue[(e + 2) % QUEUE_DEPTH];
       entry_sums[e].key_one = count_sum(7'(first.key_count), 7'(behind.behind_line));
       entry_sums[e].key_two = count_sum3(7'(first.key_count), 7'(behind.behind_line), 7'(last.behind_line));
-      entry_sums[e].body_one = count_sum(7'(first.body_count), 7'(behind.behind_line));
-      entry_sums[e].body_two = count_sum3(7'(first.body_count), 7'(behind.behind_line), 7'(last.behind_line));
       entry_sums[e].len_one = count_sum(7'(first.len), 7'(behind.behind_line));
       entry_sums[e].len_two = count_sum3(7'(first.len), 7'(behind.behind_line), 7'(last.behind_line));
       entry_sums[e].count_two = count_sum(7'(behind.behind_count), 7'(last.behind_count));
@@ -617,6 +614,28 @@ module jtx_assemble
       pair_sums <= sums_ahead[1];
     else
       pair_sums <= sums_ahead[0];
+  end
+
+  // a list element with pieces behind it is a string, which reserves a slot, so its sums are the
+  // piece sums with the list's tag and slot added as one term. these copies of the piece sums
+  // keep the list forms off the load of the run sums
+  logic [6:0] list_one;
+  logic [6:0] list_two;
+
+  always_ff @(posedge clk) begin
+    if (take2) begin
+      list_one <= sums_ahead[3].len_one;
+      list_two <= sums_ahead[3].len_two;
+    end else if (take1) begin
+      list_one <= sums_ahead[2].len_one;
+      list_two <= sums_ahead[2].len_two;
+    end else if (take0) begin
+      list_one <= sums_ahead[1].len_one;
+      list_two <= sums_ahead[1].len_two;
+    end else begin
+      list_one <= sums_ahead[0].len_one;
+      list_two <= sums_ahead[0].len_two;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -664,7 +683,6 @@ module jtx_assemble
     item.key.message = head_control.message;
     item.reserve = head_control.reserve;
     item.key_count = head_control.key_count;
-    item.body_count = head_control.body_count;
     item.key.start = head_control.start;
     item.payload[7:0] = head_control.low;
   end
@@ -893,8 +911,9 @@ module jtx_assemble
   logic [14:0] tag_offset;
   logic [14:0] slot_link;
   // a copy of the open array's tag length for the step's sums, which keeps
-  // their adders off the load of the array register
+  // their adders off the load of the array register, and the tag with a slot
   logic [2:0] list_tag;
+  logic [3:0] list_step;
   (* keep *) logic [14:0] single_offset;
   (* keep *) logic [14:0] run_one_offset;
   (* keep *) logic [14:0] run_two_offset;
@@ -913,7 +932,7 @@ module jtx_assemble
 
   assign tag_early = in_object ? key.tag_len : list_tag;
   assign reserve_early = item.reserve;
-  assign tagged_count = in_object ? item.key_count : 6'(list_tag) + item.body_count;
+  assign tagged_count = in_object ? item.key_count : 6'(list_tag) + head_control.body_count;
   assign tag_offset = offset_add(write_offset, 7'(tag_early));
   assign slot_link = offset_add3(write_offset, 7'd2, tag_early);
   assign single_offset = offset_add(write_offset, 7'(item.len));
@@ -922,9 +941,9 @@ module jtx_assemble
   assign object_offset = offset_add(write_offset, 7'(item.key_count));
   assign object_one_offset = offset_add(write_offset, pair_sums.key_one);
   assign object_two_offset = offset_add(write_offset, pair_sums.key_two);
-  assign list_offset = offset_add3(write_offset, 7'(item.body_count), list_tag);
-  assign list_one_offset = offset_add3(write_offset, pair_sums.body_one, list_tag);
-  assign list_two_offset = offset_add3(write_offset, pair_sums.body_two, list_tag);
+  assign list_offset = offset_add3(write_offset, 7'(head_control.body_count), 4'(list_tag));
+  assign list_one_offset = offset_add3(write_offset, list_one, list_step);
+  assign list_two_offset = offset_add3(write_offset, list_two, list_step);
   // a string's one-byte prefix is the carry in of the length sum
   assign tagged_encoded = in_object ? 7'(head_control.tag_sum) : 7'(list_tag) + 7'(item.len);
   assign tagged_carry = item.kind == ITEM_STR && item.flags[1];
@@ -965,25 +984,26 @@ module jtx_assemble
   assign head_line = (string_open || in_packed) ? 7'(item.len) : 7'(tagged_count);
   assign second_at = head_line;
   assign third_at = (string_open || in_packed) ? pair_sums.len_one :
-                    in_object ? pair_sums.key_one : pair_sums.body_one + 7'(list_tag);
+                    in_object ? pair_sums.key_one : list_one + 7'(list_step);
   assign run_end[0] = 7'(write_offset[4:0]) + 7'(item.len);
   assign run_end[1] = 7'(write_offset[4:0]) + pair_sums.len_one;
   assign run_end[2] = 7'(write_offset[4:0]) + pair_sums.len_two;
   assign object_end[0] = 7'(write_offset[4:0]) + 7'(item.key_count);
   assign object_end[1] = 7'(write_offset[4:0]) + pair_sums.key_one;
   assign object_end[2] = 7'(write_offset[4:0]) + pair_sums.key_two;
-  assign list_end[0] = 7'(write_offset[4:0]) + 7'(list_tag) + 7'(item.body_count);
-  assign list_end[1] = 7'(write_offset[4:0]) + 7'(list_tag) + pair_sums.body_one;
-  assign list_end[2] = 7'(write_offset[4:0]) + 7'(list_tag) + pair_sums.body_two;
+  assign list_end[0] = 7'(write_offset[4:0]) + 7'(list_tag) + 7'(head_control.body_count);
+  assign list_end[1] = 7'(write_offset[4:0]) + 7'(list_step) + list_one;
+  assign list_end[2] = 7'(write_offset[4:0]) + 7'(list_step) + list_two;
 
-  // a line holds at most 40 bytes; a list's tag is taken at its largest, five bytes
+  // a line holds at most 40 bytes; a list's tag is taken at its largest, five bytes, with the
+  // head's slot
   logic two_fit;
   logic three_fit;
 
   assign two_fit = (string_open || in_packed) ? pair_sums.len_one <= 7'd40 :
-                   in_object ? pair_sums.key_one <= 7'd40 : pair_sums.body_one <= 7'd35;
+                   in_object ? pair_sums.key_one <= 7'd40 : list_one <= 7'd31;
   assign three_fit = (string_open || in_packed) ? pair_sums.len_two <= 7'd40 :
-                     in_object ? pair_sums.key_two <= 7'd40 : pair_sums.body_two <= 7'd35;
+                     in_object ? pair_sums.key_two <= 7'd40 : list_two <= 7'd31;
 
   // the places behind the head in full, for their bytes and for an open among them
   token_t wide_second;
@@ -1993,9 +2013,11 @@ module jtx_assemble
     if (array_push) begin
       array_top <= pushed_array;
       list_tag <= pushed_array.tag_len;
+      list_step <= {pushed_array.tag_len[2], ~pushed_array.tag_len[2], pushed_array.tag_len[1:0]};
     end else begin
       array_top <= array_read;
       list_tag <= array_read.tag_len;
+      list_step <= {array_read.tag_len[2], ~array_read.tag_len[2], array_read.tag_len[1:0]};
     end
   end
 
@@ -2106,6 +2128,10 @@ module jtx_assemble
   // message, so no keyless value reaches an object, and a push in an object reads a keyed open's
   // child schema
   always_ff @(posedge clk) begin
+    if (!rst && take0 && emit)
+      assert (end_at - 7'(write_offset[4:0]) <= 7'd40) else $error("line of more than 40 bytes");
+    if (!rst && in_list)
+      assert (list_step == 4'(list_tag) + 4'd4) else $error("list step apart from the list's tag");
     if (!rst && take0 && push && in_object && !open_one && !open_two)
       assert (item.keyed) else $error("keyless open pushed in an object");
   end
