@@ -85,7 +85,7 @@ module jtx_assemble
     logic [1:0] kind;
     logic [7:0] schema;
     logic [14:0] parent_base;
-    logic [6:0] parent_step;
+    logic [5:0] parent_step;
     logic [14:0] offset;
   } level_t;
 
@@ -1491,7 +1491,7 @@ module jtx_assemble
     if (push) begin
       depth_next = depth + 6'd1;
       pushed.parent_base = level_length;
-      pushed.parent_step = emit ? 7'(tag_early) : 7'd0;
+      pushed.parent_step = emit ? 6'(tag_early) : 6'd0;
       length_set = 1'b1;
       length_set_step = follow_two ? pair_sums.count_two : follow_one ? 7'(next.behind_count) : 7'd0;
       if (pushed.kind != LEVEL_LIST)
@@ -1508,7 +1508,7 @@ module jtx_assemble
       pushed.kind = (open_two ? last.kind : next.kind) == ITEM_ARR_OPEN ? LEVEL_PACKED : LEVEL_OBJECT;
       pushed.schema = open_two ? last.child : next.child;
       pushed.parent_base = level_length;
-      pushed.parent_step = open_two ? step_two_total : step_one_total;
+      pushed.parent_step = 6'(open_two ? step_two_total : step_one_total);
       pushed.offset = open_two ? third_slot : second_slot;
       push_start = open_two ? third_start : second_start;
       length_set = 1'b1;
@@ -2130,6 +2130,8 @@ module jtx_assemble
   always_ff @(posedge clk) begin
     if (!rst && take0 && emit)
       assert (end_at - 7'(write_offset[4:0]) <= 7'd40) else $error("line of more than 40 bytes");
+    if (!rst && take0 && (open_one || open_two))
+      assert (7'(pushed.parent_step) == (open_two ? step_two_total : step_one_total)) else $error("parent's step cut");
     if (!rst && in_list)
       assert (list_step == 4'(list_tag) + 4'd4) else $error("list step apart from the list's tag");
     if (!rst && take0 && push && in_object && !open_one && !open_two)
