@@ -36,6 +36,15 @@ class Huge:
     """A JSON number of more than 20 digits."""
 
 
+class Pieces(bytes):
+    """A string value that the tokenizer cuts into pieces of the given sizes."""
+
+    def __new__(cls, data, sizes):
+        value = super().__new__(cls, data)
+        value.sizes = sizes
+        return value
+
+
 # items
 
 
@@ -190,6 +199,9 @@ def serialize(value, out, items, schemas, schema, rng, depth_note=None):
                 break
         if workload_pieces:
             pieces = [value[at:at + 16] for at in range(0, max(len(value), 1), 16)] or [b""]
+        if isinstance(value, Pieces):
+            ends = [sum(value.sizes[:index + 1]) for index in range(len(value.sizes))]
+            pieces = [value[end - size:end] for end, size in zip(ends, value.sizes)]
         for index, piece in enumerate(pieces):
             item = Item(ITEM_STR, start, len(out), text=piece, length=len(piece))
             item.flags = (1 if index == 0 else 0) | (2 if index == len(pieces) - 1 else 0)
@@ -570,7 +582,17 @@ def build(name, seed, count):
                          b"list": (7, 7, MESSAGE, 1, 3), b"nums": (7, 0, SINT32, 1, 4),
                          b"flags": (7, 0, BOOL, 1, 5), b"text": (7, 0, STRING, 0, 6),
                          b"texts": (7, 0, BYTES, 1, 7), b"odd": (7, 0, 12, 0, 8),
-                         b"u64s": (7, 0, UINT64, 1, 9)}
+                         b"u64s": (7, 0, UINT64, 1, 9), b"wide_texts": (7, 0, STRING, 1, (1 << 25) + 1),
+                         b"wide_list": (7, 7, MESSAGE, 1, (1 << 28) + 5)}
+    # schemas 8 to 10 give keyed opens a child other than their owner, and fields with five-byte tags
+    schemas.fields[8] = {b"a": (8, 0, INT32, 0, 1), b"b": (8, 0, STRING, 0, 2), b"c": (8, 9, MESSAGE, 0, 3),
+                         b"d": (8, 10, MESSAGE, 0, 4), b"nums": (8, 0, SINT32, 1, 5), b"msgs": (8, 9, MESSAGE, 1, 6),
+                         b"big1": (8, 0, UINT64, 0, (1 << 25) + 1), b"big2": (8, 0, INT64, 0, (1 << 25) + 2),
+                         b"bigobj": (8, 9, MESSAGE, 0, (1 << 28) + 3), b"bignums": (8, 0, SINT64, 1, (1 << 28) + 4),
+                         b"bigtext": (8, 0, STRING, 0, (1 << 27) + 5)}
+    schemas.fields[9] = {b"x": (9, 0, INT32, 0, 1), b"y": (9, 0, STRING, 0, 2), b"z": (9, 10, MESSAGE, 0, 3),
+                         b"words": (9, 0, STRING, 1, 4)}
+    schemas.fields[10] = {b"p": (10, 0, INT32, 0, 1), b"q": (10, 0, BOOL, 0, 2), b"back": (10, 8, MESSAGE, 0, 3)}
     # a found key whose owner is another schema (a stale scope-map hit)
     schemas.forged[(7, b"stale")] = (3, 0, INT32, 0, 9)
     case = Case(rng)
@@ -723,6 +745,43 @@ def build(name, seed, count):
             pairs.append((b"text", b"w" * (16384 + extra - size - 5)))
             emit(("obj", pairs), 7)
         emit(("obj", [(b"leaf", 2), (b"text", b"after")]), 7)
+        # lists of strings whose pieces fill a line, under one- and five-byte tags: two and three
+        # pieces of 30 to 33 bytes, of which only those of 31 bytes or fewer share a step
+        for field in (b"texts", b"wide_texts"):
+            for sizes in ((16, 14), (16, 15), (16, 16), (15, 15), (10, 10, 10), (10, 11, 10), (11, 11, 10),
+                          (11, 11, 11), (16, 15, 1), (16, 16, 1)):
+                size = sum(sizes)
+                emit(("obj", [(field, [Pieces(b"r" * size, sizes), Pieces(b"s" * size, sizes), b"t"]),
+                              (b"leaf", size)]), 7)
+        # lists of strings inside the elements of a list of messages under another tag, and right
+        # after one closes, so that the list's tag is taken again at each pop
+        emit(("obj", [(b"wide_list", [("obj", [(b"texts", [Pieces(b"u" * 31, (16, 15)), b"ab"]), (b"leaf", 1)]),
+                                      ("obj", [(b"wide_texts", [Pieces(b"v" * 31, (16, 15))]), (b"nums", [3]),
+                                               (b"texts", [b"q"])]),
+                                      ("obj", [])]),
+                      (b"texts", [Pieces(b"w" * 31, (10, 11, 10))]), (b"wide_texts", [Pieces(b"x" * 31, (16, 15))]),
+                      (b"wide_list", [("obj", [(b"wide_list", [("obj", [(b"texts", [b"y"])])])]), ("obj", [])])]), 7)
+        # keyed opens behind one and two fields, whose child schema is neither their owner nor
+        # each other's, each followed by a message under another root schema
+        emit(("obj", [(b"a", 1), (b"c", ("obj", [(b"x", 2), (b"z", ("obj", [(b"p", 3)]))])), (b"a", 2), (b"b", b"s"),
+                      (b"d", ("obj", [(b"q", True), (b"back", ("obj", [(b"a", 4)]))]))]), 8)
+        emit(("obj", [(b"x", 5), (b"y", b"t")]), 9)
+        emit(("obj", [(b"nums", [1, -1]), (b"c", ("obj", [(b"words", [b"w"])])),
+                      (b"msgs", [("obj", [(b"x", 1)]), ("obj", [(b"z", ("obj", [(b"p", 2)]))])]),
+                      (b"d", ("obj", [(b"p", 6)]))]), 8)
+        emit(("obj", [(b"p", 7)]), 10)
+        emit(("obj", [(b"a", 1), (b"b", b"s"), (b"c", ("obj", [(b"x", 1)])), (b"a", 2), (b"b", b"t"),
+                      (b"d", ("obj", []))]), 8)
+        emit(("obj", [(b"x", 8)]), 9)
+        emit(("obj", [(b"a", 3), (b"bignums", [1, -2]), (b"c", ("obj", [(b"x", 1), (b"y", b"r")]))]), 8)
+        emit(("obj", [(b"q", False)]), 10)
+        # opens behind the head with the most bytes of their step ahead of them: 35 behind two
+        # number fields, and 38 behind the pieces of a string with a two-byte length
+        for repeat in range(4):
+            emit(("obj", [(b"big1", (1 << 64) - 1), (b"big2", -1), (b"bigobj", ("obj", [(b"x", repeat)]))]), 8)
+            emit(("obj", [(b"bigtext", Pieces(b"m" * 143, (16,) * 8 + (15,))), (b"bigobj", ("obj", [(b"x", 2)]))]), 8)
+            emit(("obj", [(b"bigtext", Pieces(b"n" * 160, (16,) * 10)), (b"big1", (1 << 64) - 1),
+                          (b"bigobj", ("obj", [(b"y", b"z")]))]), 8)
     elif name == "workload":
         # the throughput workload: compact messages of about 1 KB, one path nested
         # 8 deep at the end so that most end in a run of closes

@@ -26,7 +26,7 @@ while read -r args; do
     grep BENCH $out/run.log | head -5
   fi
 done <<RUNS
-+case=$out/directed +least_close_pairs=100 +least_three_steps=2000
++case=$out/directed +least_close_pairs=100 +least_three_steps=2000 +least_open_step=38
 +case=$out/directed +out_stall=50 +esc_stall=50 +seed=3
 +case=$out/directed +in_gap=85 +seed=2
 +case=$out/random +in_gap=0

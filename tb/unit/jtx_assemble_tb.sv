@@ -171,6 +171,9 @@ module jtx_assemble_tb;
   int behind_opens;
   int fields_after_opens;
   int least_three_steps;
+  int list_piece_steps;
+  int largest_open_step;
+  int least_open_step;
 
   function automatic int lanes_for(int at);
     int lanes;
@@ -243,6 +246,11 @@ module jtx_assemble_tb;
         behind_opens <= behind_opens + 1;
       if (dut.take2 && dut.open_one)
         fields_after_opens <= fields_after_opens + 1;
+      if (dut.take1 && dut.in_list && dut.head_pieces)
+        list_piece_steps <= list_piece_steps + 1;
+      if (dut.take0 && (dut.open_one || dut.open_two) &&
+          int'(dut.open_two ? dut.step_two_total : dut.step_one_total) > largest_open_step)
+        largest_open_step <= int'(dut.open_two ? dut.step_two_total : dut.step_one_total);
       if (dut.have0 && !dut.start_drop && !dut.drop && (dut.open_one != (dut.slot_one && dut.next.kind != ITEM_STR) ||
                                                          dut.open_two != (dut.slot_two && dut.last.kind != ITEM_STR))) begin
         $display("BENCH FAIL opens behind the head disagree with the slots at cycle %0d", cycle);
@@ -312,6 +320,8 @@ module jtx_assemble_tb;
       least_close_pairs = 0;
     if (!$value$plusargs("least_three_steps=%d", least_three_steps))
       least_three_steps = 0;
+    if (!$value$plusargs("least_open_step=%d", least_open_step))
+      least_open_step = 0;
     void'($urandom(seed));
     $readmemh({folder, "/counts.hex"}, counts);
     item_total = counts[0];
@@ -351,6 +361,8 @@ module jtx_assemble_tb;
     behind_patches = 0;
     behind_opens = 0;
     fields_after_opens = 0;
+    list_piece_steps = 0;
+    largest_open_step = 0;
     in_valid = '0;
     in_fields = '0;
     out_ready = 1'b0;
@@ -375,7 +387,9 @@ module jtx_assemble_tb;
     $display("steps of two closes %0d, buffer wraps %0d", close_pairs, buffer_wraps);
     $display("steps of three fields %0d, steps with two slots %0d, links patched from behind the head %0d",
              three_steps, two_slot_steps, behind_patches);
-    $display("opens behind the head %0d, with a field of their own behind them %0d", behind_opens, fields_after_opens);
+    $display("opens behind the head %0d, with a field of their own behind them %0d, at most %0d bytes of the step ahead of one",
+             behind_opens, fields_after_opens, largest_open_step);
+    $display("list elements with pieces behind them in the step %0d", list_piece_steps);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE items_per_cycle %0.2f", real'(item_total) / real'(last_input - first_input + 1));
     $display("FIGURE text_bytes_per_cycle %0.2f", real'(counts[4]) / real'(last_input - first_input + 1));
@@ -385,6 +399,9 @@ module jtx_assemble_tb;
       $display("BENCH FAIL %0d steps of two closes, fewer than %0d", close_pairs, least_close_pairs);
     else if (three_steps < least_three_steps)
       $display("BENCH FAIL %0d steps of three fields, fewer than %0d", three_steps, least_three_steps);
+    else if (largest_open_step < least_open_step)
+      $display("BENCH FAIL at most %0d bytes of a step ahead of an open behind the head, fewer than %0d",
+               largest_open_step, least_open_step);
     else if (errors != 0 || beats_seen != beat_total || records_seen != record_total || packets_seen != packet_total ||
              drops_seen != expected_drops || bytes_seen != bytes_expected || sent != item_total)
       $display("BENCH FAIL");
