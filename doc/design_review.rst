@@ -336,3 +336,54 @@ was built.
      - The input is held while the stage waits, and those keys are held to no bound, as the keys
        of an object whose parent missed the map already were.
      - matcher unit testbench, which exempts only those keys from the 9-cycle check
+
+Storage by need
+---------------
+
+The area change that keeps each field of the join's item buffer and the assembler's queue and stack
+only where it is read (one offset an item, no name bit, a keyed open's child schema in its payload,
+the head's line bytes formed from its length, and a parent's step in six bits) was reviewed before
+its RTL, with a scratch build of it run on the bench and the unit testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SN1
+     - The matcher unit testbench compares each item from the join with its input item whole, so
+       with one offset an item every non-key comes out with its stop as its start and ``make unit``
+       fails.
+     - serious
+     - The testbench expects a key's start and any other item's stop as both offsets. Its cases add
+       keys followed by keys, messages cut right after a key and offsets across 0xFFFF, and a second
+       run hands the join a key without its result.
+     - matcher unit testbench (``make unit``), which fails on a one-sided or swapped offset select,
+       on a key start taken from the value's place and on keys fused with keys; the second run
+       requires the join's assertion
+   * - SN2
+     - The offset sum's third operand is three bits wide, so a list's tag-and-slot term of 8 or 9
+       (four- and five-byte tags) is cut to 0 or 1 and the offsets behind a list element's pieces
+       are 8 bytes short.
+     - minor
+     - The operand is four bits wide.
+     - assembler unit cases: lists of strings under a five-byte tag, which fail with the three-bit
+       operand
+   * - SN3
+     - The specification's list of what a queue entry holds leaves out the type marks of the
+       key's field, which the step reads from the queue.
+     - minor
+     - The type marks are listed.
+     - specification, *Steps*
+   * - SN4
+     - A push in an object does not test that its open is keyed, so an open without a key would
+       take a child schema of 0 from its payload where it took the last key's before.
+     - minor
+     - The grammar check passes nothing of a malformed message but its end item, so no keyless
+       value reaches an object. An assertion checks that every open pushed in an object is keyed.
+     - the assertion on the bench's 12 runs and the assembler unit runs; a keyless open inside an
+       object given to the assembler testbench trips it

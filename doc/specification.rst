@@ -259,6 +259,12 @@ cycle only when three keys or three numbers are ready at once. A sixth place wou
 fields leave together, but the third key would then need a second result from the first key's
 matcher in the same cycle, so it gains nothing without a second read port on each result buffer.
 
+An item waits in the buffer without its text and with a single offset. A key keeps its start and
+any other item its stop, because neither the join nor the assembler reads a key's stop or another
+item's start, and the join passes that offset to the assembler as both. Every key is pushed with a
+result to wait for, looked up or not, so the bit that marks a place's result also marks a key. An
+assertion at the buffer's write checks that rule.
+
 The items wait in the buffer for their keys' descriptors, up to 9 cycles at about 3.3 items a beat.
 The room flag is a register, so it is formed as if nothing leaves in its cycle and with the group
 stored a cycle earlier not yet counted. A group is therefore refused once the held items, the group
@@ -305,7 +311,8 @@ items.
    * - key ``flags``, ``start``
      - the key's name problems and its input offset, for the field's escape record
    * - ``item``
-     - the value or keyless item, with its number or its text
+     - the value or keyless item, with its number or its text, and the one offset that the item
+       buffer keeps (a key's start or another item's stop) as both its start and its stop
 
 Steps
 ~~~~~
@@ -346,6 +353,17 @@ message never follow, so a step with a record or a rewind has that field alone, 
 the buffer or the image room is not wide, and while a message is being dropped or a value skipped,
 steps take one or two fields.
 
+A queue entry holds the field's kind, flags and length, its key (start, owner, field number and tag
+length, the field's type marks, and the lookup and name flags), the checks of its value against the
+key, its payload and its stop, and the counts that the step's sums take straight from the entries:
+the line bytes with the key's tag and slot, and the line and encoded bytes that the field adds
+behind the head. A keyed open carries its child schema in the low byte of its payload, which an
+open never writes. Only keyed opens are pushed in an object, because the grammar check passes
+nothing of a malformed message but its end item, and an assertion checks it. The head's line bytes
+without a tag are formed from its kind and length after its control fields are picked. Every
+element that a step writes in a list reserves a slot, so a list element with pieces behind it is
+summed as its pieces plus one registered term, the list's tag with the four slot bytes.
+
 Running count and close fold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -354,7 +372,9 @@ base), the bytes of the parent's own step ahead of the level and of the open's t
 the chain tail before the level, the schema and the field's tag, with the top two levels in
 registers and repeated fields' extra state in a stack of its own. The deep levels have two read
 ports, at the registered depth less three and less four, so that a step with two closes refills
-both top registers.
+both top registers. The bytes of the parent's own step are at most 38 (a 40-byte line less the
+open's slot, plus the two prefix bytes of a string that ends in the step), so they are kept in six
+bits.
 
 One running count holds the bytes encoded so far in the open level as three terms: a base, an extra
 term and the count of the last step, with the second prefix byte of a closed level or a finished
