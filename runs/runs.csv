@@ -17,3 +17,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 15,3c63b0d,routed and ECO; make signoff from a clean checkout,213247,255752,40931,9.6,0,5.5,4059,0,"assembler queue of sixteen fields: 30.03 bytes a cycle on the workload; SIGNOFF PASS, 29 checks pass, both goals met (setup +16.4 ps, hold +5.2 ps; 108.8 mW; IR 1.70%); 68.65% starting utilization, 79.90% after routing; own checks and CI pass"
 17,e0dd43b,measurement synthesis (make measure-area),214817,,,,,,,,"area by unit, register group and purpose before the area attempts: 47,315 um2, flops 48% of logic area, AND-OR 31%; mapping for area alone -1.1%, constant registers -0.5%; no unread flop"
 16,bc9f9cd,routed and ECO; sign-off rtl check alone,214817,250895,40699,6.0,0,0.5,2901,0,"registers of unpacked arrays loaded element by element: sign-off's RTL comparison passes every item in 34 min (was 1,676 unpaired registers in a clean re-run of release 1.3); one unpaired bit (array_count[4]) left, fixed in the next commit"
+18,b016185,synthesis and global route (attempt 1),209680,230103,37831,-5.2,-9.4,4.7,3179,,"area attempt 1, storage by what its readers need (join one offset an item, queue child schema in the payload, body count formed, 6-bit parent step): -926 um2, 67.50% at the floorplan; bench figures unchanged"
