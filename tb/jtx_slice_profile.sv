@@ -69,8 +69,51 @@ module jtx_slice_profile
   input logic [3:0]  item_push,
   input item_t [3:0] item_pushed,
   input logic [2:0]  field_push,
-  input field_t [2:0] field_pushed
+  input field_t [2:0] field_pushed,
+  input logic        ring_clk,
+  input logic        ring_rst,
+  input logic [288:0] m_beat,
+  input logic        m_ready,
+  input logic [63:0] esc_data,
+  input logic        esc_valid,
+  input logic        esc_ready,
+  input logic [31:0] ring_data,
+  input logic        ring_valid
 );
+
+  // port trace digests: the ports of each clock are folded into a CRC-32 in every cycle out of
+  // reset and printed by every run, so that a change which must keep behaviour can be compared
+  logic [31:0] core_digest = '1;
+  logic [31:0] ring_digest = '1;
+  longint core_cycles = 0;
+  longint ring_cycles = 0;
+
+  function automatic logic [31:0] crc32(input logic [31:0] crc, input logic [511:0] data, input int bits);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < bits; i++)
+      value = (value >> 1) ^ ((value[0] ^ data[i]) ? 32'hedb88320 : 32'h0);
+    return value;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      core_digest <= crc32(core_digest, 512'({s_ready, esc_ready, esc_valid, esc_data, m_ready, m_valid, m_beat}), 358);
+      core_cycles <= core_cycles + 1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst) begin
+      ring_digest <= crc32(ring_digest, 512'({ring_valid, ring_data}), 33);
+      ring_cycles <= ring_cycles + 1;
+    end
+  end
+
+  final begin
+    $display("PROFILE port_digest_core %08h cycles %0d", core_digest, core_cycles);
+    $display("PROFILE port_digest_ring %08h cycles %0d", ring_digest, ring_cycles);
+  end
 
   // occupancies
   localparam int QUEUES = 35;
@@ -450,5 +493,14 @@ bind jtx_slice jtx_slice_profile u_profile (
   .item_push           (u_join.push_valid),
   .item_pushed         (u_join.push_item),
   .field_push          (u_assemble.lane_push & {3{u_assemble.in_ready}}),
-  .field_pushed        (u_assemble.in_fields)
+  .field_pushed        (u_assemble.in_fields),
+  .ring_clk            (clk_ring),
+  .ring_rst            (rst_ring),
+  .m_beat              ({m_axis_tlast, m_axis_tkeep, m_axis_tdata}),
+  .m_ready             (m_axis_tready),
+  .esc_data            (esc_data),
+  .esc_valid           (esc_valid),
+  .esc_ready           (esc_ready),
+  .ring_data           (ring_out_data),
+  .ring_valid          (ring_out_valid)
 );
