@@ -14,6 +14,7 @@ module jtx_rf_128x64 (
   logic        read_pending;
   logic        write_clock;
   logic        read_clock;
+  logic        output_clock;
 
   // each port is clocked only in cycles with an access: the clock pins draw most of the power
   jtx_clock_gate u_gate_write (.clk(clk), .enable(write_enable), .test_enable(test_enable), .gated_clock(write_clock));
@@ -36,9 +37,10 @@ module jtx_rf_128x64 (
     read_pending <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending)
-      read_data <= macro_data;
+  jtx_clock_gate u_gate_output (.clk(clk), .enable(read_pending), .test_enable(test_enable), .gated_clock(output_clock));
+
+  always_ff @(posedge output_clock) begin
+    read_data <= macro_data;
   end
 
 endmodule

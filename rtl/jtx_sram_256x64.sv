@@ -11,6 +11,7 @@ module jtx_sram_256x64 (
   logic [63:0] macro_data;
   logic        read_pending;
   logic        macro_clock;
+  logic        output_clock;
 
   // the macro is clocked only in cycles with an access: its clock pin draws most of its power
   jtx_clock_gate u_gate (.clk(clk), .enable(enable), .test_enable(test_enable), .gated_clock(macro_clock));
@@ -29,9 +30,10 @@ module jtx_sram_256x64 (
     read_pending <= enable & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending)
-      read_data <= macro_data;
+  jtx_clock_gate u_gate_output (.clk(clk), .enable(read_pending), .test_enable(test_enable), .gated_clock(output_clock));
+
+  always_ff @(posedge output_clock) begin
+    read_data <= macro_data;
   end
 
 endmodule
