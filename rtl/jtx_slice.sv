@@ -354,27 +354,29 @@ module jtx_slice
   jtx_stream_out #(
     .WIDTH (289)
   ) u_output (
-    .clk       (clk_core),
-    .rst       (rst_core),
-    .in_data   ({drain_last, drain_keep, drain_data}),
-    .in_valid  (drain_valid),
-    .in_ready  (drain_ready),
-    .pin_data  ({m_axis_tlast, m_axis_tkeep, m_axis_tdata}),
-    .pin_valid (m_axis_tvalid),
-    .pin_ready (m_axis_tready)
+    .clk         (clk_core),
+    .rst         (rst_core),
+    .test_enable (scan_en),
+    .in_data     ({drain_last, drain_keep, drain_data}),
+    .in_valid    (drain_valid),
+    .in_ready    (drain_ready),
+    .pin_data    ({m_axis_tlast, m_axis_tkeep, m_axis_tdata}),
+    .pin_valid   (m_axis_tvalid),
+    .pin_ready   (m_axis_tready)
   );
 
   jtx_stream_out #(
     .WIDTH (64)
   ) u_escape_port (
-    .clk       (clk_core),
-    .rst       (rst_core),
-    .in_data   (escape_data),
-    .in_valid  (escape_valid),
-    .in_ready  (escape_ready),
-    .pin_data  (esc_data),
-    .pin_valid (esc_valid),
-    .pin_ready (esc_ready)
+    .clk         (clk_core),
+    .rst         (rst_core),
+    .test_enable (scan_en),
+    .in_data     (escape_data),
+    .in_valid    (escape_valid),
+    .in_ready    (escape_ready),
+    .pin_data    (esc_data),
+    .pin_valid   (esc_valid),
+    .pin_ready   (esc_ready)
   );
 
   // input events for the counters

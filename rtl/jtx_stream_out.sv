@@ -3,6 +3,7 @@ module jtx_stream_out #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
 
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
@@ -17,6 +18,7 @@ module jtx_stream_out #(
   logic             spare_valid;
   logic             accept;
   logic             head_free;
+  logic             spare_clock;
 
   assign in_ready = ~spare_valid;
   assign accept = in_valid & in_ready;
@@ -41,9 +43,12 @@ module jtx_stream_out #(
       pin_data <= spare_valid ? spare_data : in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !(head_free && !spare_valid))
-      spare_data <= in_data;
+  // the spare takes every accepted beat, also one that goes straight to the head, because it is
+  // read only while spare_valid is set. its enable then has no path from pin_ready.
+  jtx_clock_gate u_gate_spare (.clk(clk), .enable(accept), .test_enable(test_enable), .gated_clock(spare_clock));
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= in_data;
   end
 
 endmodule

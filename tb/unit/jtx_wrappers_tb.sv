@@ -101,6 +101,68 @@ module jtx_wrappers_tb;
     .reset         (reset)
   );
 
+  // output port: a source that offers its next beat as soon as one is taken, a pin ready that
+  // runs random, in one-cycle pulses and in 20-cycle holds, and a scoreboard of the beats taken
+  logic        port_reset = 1'b1;
+  logic [31:0] port_in_data = '0;
+  logic        port_in_valid = 1'b0;
+  logic        port_in_ready;
+  logic [31:0] port_pin_data;
+  logic        port_pin_valid;
+  logic        port_pin_ready = 1'b0;
+  logic [31:0] port_expected = '0;
+  int          port_cycle = 0;
+  int          port_taken = 0;
+  int          port_offered_held = 0;
+
+  jtx_stream_out #(
+    .WIDTH (32)
+  ) u_port (
+    .clk         (clk),
+    .rst         (port_reset),
+    .test_enable (1'b0),
+    .in_data     (port_in_data),
+    .in_valid    (port_in_valid),
+    .in_ready    (port_in_ready),
+    .pin_data    (port_pin_data),
+    .pin_valid   (port_pin_valid),
+    .pin_ready   (port_pin_ready)
+  );
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      port_in_valid <= 1'b0;
+      port_in_data <= '0;
+    end else begin
+      port_in_valid <= 1'b1;
+      if (port_in_valid && port_in_ready)
+        port_in_data <= port_in_data + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    int phase;
+    port_cycle <= port_cycle + 1;
+    phase = (port_cycle / 300) % 4;
+    case (phase)
+      0: port_pin_ready <= ($urandom % 100) < 50;
+      1: port_pin_ready <= (port_cycle % 4) == 0;
+      2: port_pin_ready <= (port_cycle % 23) >= 20;
+      default: port_pin_ready <= ($urandom % 100) < 90;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset && port_pin_valid && port_pin_ready) begin
+      if (port_pin_data !== port_expected)
+        check(1'b0, $sformatf("output port gave beat %0d where %0d was due", port_pin_data, port_expected));
+      port_expected <= port_pin_data + 32'd1;
+      port_taken <= port_taken + 1;
+    end
+    if (!port_reset && port_in_valid && !port_in_ready)
+      port_offered_held <= port_offered_held + 1;
+  end
+
   // stimulus changes on the falling edge, checks follow it
   task automatic ram_cycle(input bit enable, input bit write, input logic [7:0] address, input logic [127:0] data);
     @(negedge clk);
@@ -185,6 +247,15 @@ module jtx_wrappers_tb;
     gate_test = 1'b0;
     cycles(3);
     check(gated_edges == 7, "gate forced by test enable");
+
+    // output port: every beat once and in order, with new beats offered while the spare is full
+    @(negedge clk);
+    port_reset = 1'b0;
+    cycles(2400);
+    check(port_taken > 600, $sformatf("output port moved only %0d beats", port_taken));
+    check(port_offered_held > 100, "output port never offered a beat against a full spare");
+    $display("output port: %0d beats taken, %0d cycles with a beat offered against a full spare",
+             port_taken, port_offered_held);
 
     // reset synchronizer: two edges in each direction, and the raw pin in test mode
     pin_reset_n = 1'b0;
