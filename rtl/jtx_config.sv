@@ -3,6 +3,7 @@ module jtx_config
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
 
   input  logic         access_valid,
   input  access_t      access,
@@ -153,12 +154,14 @@ module jtx_config
       scope_write <= start && access.write && is_scope;
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      scope_index <= access.address[5:0];
-      scope_entry <= access.data[31:0];
-      scope_read_index <= access.address[5:0];
-    end
+  logic start_clock;
+
+  jtx_clock_gate u_gate_start (.clk(clk), .enable(start), .test_enable(test_enable), .gated_clock(start_clock));
+
+  always_ff @(posedge start_clock) begin
+    scope_index <= access.address[5:0];
+    scope_entry <= access.data[31:0];
+    scope_read_index <= access.address[5:0];
   end
 
   // answer one cycle after the start, so the scope map read has a whole cycle
@@ -177,12 +180,10 @@ module jtx_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      answer_scope <= is_scope;
-      answer_error <= start_error;
-      answer_register <= access.address[4:0];
-    end
+  always_ff @(posedge start_clock) begin
+    answer_scope <= is_scope;
+    answer_error <= start_error;
+    answer_register <= access.address[4:0];
   end
 
   always_comb begin
@@ -203,11 +204,13 @@ module jtx_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending) begin
-      access_read_data <= {96'd0, answer_data};
-      access_error <= answer_error;
-    end
+  logic answer_clock;
+
+  jtx_clock_gate u_gate_answer (.clk(clk), .enable(pending), .test_enable(test_enable), .gated_clock(answer_clock));
+
+  always_ff @(posedge answer_clock) begin
+    access_read_data <= {96'd0, answer_data};
+    access_error <= answer_error;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module jtx_ring_node
 ) (
   input  logic         clk_ring,
   input  logic         ring_reset,
+  input  logic         test_enable,
   input  logic [31:0]  ring_in_data,
   input  logic         ring_in_valid,
   output logic [31:0]  ring_out_data,
@@ -230,11 +231,30 @@ module jtx_ring_node
     end
   end
 
+  // the table nodes take each word through a clock gate of its own. node 0's word comes straight from the
+  // ring input pins, whose hold margin needs the select in front of the flops, so it keeps the select.
   for (genvar word = 0; word < DATA_WORDS; word++) begin : g_held_data
-    always_ff @(posedge clk_ring) begin
-      if (state == STATE_FRAME && ring_in_valid && word_count == 3'(word + 1))
-        held_data[32*word +: 32] <= ring_in_data;
+    logic word_load;
+    logic [31:0] held_word;
+
+    assign word_load = state == STATE_FRAME && ring_in_valid && word_count == 3'(word + 1);
+
+    if (NODE_ID != 0) begin : g_gated
+      logic word_clock;
+
+      jtx_clock_gate u_gate (.clk(clk_ring), .enable(word_load), .test_enable(test_enable), .gated_clock(word_clock));
+
+      always_ff @(posedge word_clock) begin
+        held_word <= ring_in_data;
+      end
+    end else begin : g_select
+      always_ff @(posedge clk_ring) begin
+        if (word_load)
+          held_word <= ring_in_data;
+      end
     end
+
+    assign held_data[32*word +: 32] = held_word;
   end
 
   // dropped frames, cleared by each response slot
@@ -348,23 +368,34 @@ module jtx_ring_node
   end
 
   always_ff @(posedge clk_core) begin
-    if (access_valid && access_done) begin
+    if (access_valid && access_done)
       core_result_error <= access_error;
-      if (!held_write)
-        core_result_data <= access_read_data[DATA_WIDTH-1:0];
-    end
+  end
+
+  // the result's gate takes the write flag from the core's own copy of the access, which equals
+  // held_write while the core is engaged, so that no gate enable depends on a clk_ring register
+  logic result_clock;
+
+  jtx_clock_gate u_gate_result (.clk(clk_core), .enable(access_valid && access_done && !access.write),
+                                .test_enable(test_enable), .gated_clock(result_clock));
+
+  always_ff @(posedge result_clock) begin
+    core_result_data <= access_read_data[DATA_WIDTH-1:0];
   end
 
   // the held access is copied once, on the synchronized request, so only that copy is timed
   // against the ring's registers and the core logic starts from core flops
-  always_ff @(posedge clk_core) begin
-    if (!core_reset && !core_engaged && request_synced) begin
-      access <= '0;
-      access.write <= held_write;
-      access.table_id[TABLE_WIDTH-1:0] <= held_table;
-      access.address[ADDRESS_WIDTH-1:0] <= held_address;
-      access.data[DATA_WIDTH-1:0] <= held_data;
-    end
+  logic access_clock;
+
+  jtx_clock_gate u_gate_access (.clk(clk_core), .enable(!core_reset && !core_engaged && request_synced),
+                                .test_enable(test_enable), .gated_clock(access_clock));
+
+  always_ff @(posedge access_clock) begin
+    access <= '0;
+    access.write <= held_write;
+    access.table_id[TABLE_WIDTH-1:0] <= held_table;
+    access.address[ADDRESS_WIDTH-1:0] <= held_address;
+    access.data[DATA_WIDTH-1:0] <= held_data;
   end
 
 endmodule

@@ -467,6 +467,7 @@ module jtx_slice
   ) u_ring0 (
     .clk_ring         (clk_ring),
     .ring_reset       (rst_ring),
+    .test_enable      (scan_en),
     .ring_in_data     (ring_data[0]),
     .ring_in_valid    (ring_valid[0]),
     .ring_out_data    (ring_data[1]),
@@ -485,6 +486,7 @@ module jtx_slice
   ) u_ring1 (
     .clk_ring         (clk_ring),
     .ring_reset       (rst_ring),
+    .test_enable      (scan_en),
     .ring_in_data     (ring_data[1]),
     .ring_in_valid    (ring_valid[1]),
     .ring_out_data    (ring_data[2]),
@@ -503,6 +505,7 @@ module jtx_slice
   ) u_ring2 (
     .clk_ring         (clk_ring),
     .ring_reset       (rst_ring),
+    .test_enable      (scan_en),
     .ring_in_data     (ring_data[2]),
     .ring_in_valid    (ring_valid[2]),
     .ring_out_data    (ring_data[3]),
@@ -522,6 +525,7 @@ module jtx_slice
   jtx_config u_config (
     .clk              (clk_core),
     .reset            (rst_core),
+    .test_enable      (scan_en),
     .access_valid     (config_valid),
     .access           (config_access),
     .access_done      (config_done),

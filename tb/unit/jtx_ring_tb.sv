@@ -96,6 +96,7 @@ module jtx_ring_tb;
   ) u_ring0 (
     .clk_ring         (clk_ring),
     .ring_reset       (ring_reset),
+    .test_enable      (1'b0),
     .ring_in_data     (link_data[0]),
     .ring_in_valid    (link_valid[0]),
     .ring_out_data    (link_data[1]),
@@ -114,6 +115,7 @@ module jtx_ring_tb;
   ) u_ring1 (
     .clk_ring         (clk_ring),
     .ring_reset       (ring_reset),
+    .test_enable      (1'b0),
     .ring_in_data     (link_data[1]),
     .ring_in_valid    (link_valid[1]),
     .ring_out_data    (link_data[2]),
@@ -132,6 +134,7 @@ module jtx_ring_tb;
   ) u_ring2 (
     .clk_ring         (clk_ring),
     .ring_reset       (ring_reset),
+    .test_enable      (1'b0),
     .ring_in_data     (link_data[2]),
     .ring_in_valid    (link_valid[2]),
     .ring_out_data    (link_data[3]),
@@ -164,6 +167,7 @@ module jtx_ring_tb;
   jtx_config u_config (
     .clk              (clk_core),
     .reset            (core_reset),
+    .test_enable      (1'b0),
     .access_valid     (node_access_valid[0]),
     .access           (node_access[0]),
     .access_done      (config_done),
