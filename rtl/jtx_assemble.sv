@@ -429,9 +429,12 @@ module jtx_assemble
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready)
-      held_key <= key_seen;
+  logic held_key_clock;
+
+  jtx_clock_gate u_gate_held_key (.clk(clk), .enable(in_ready), .test_enable(test_enable), .gated_clock(held_key_clock));
+
+  always_ff @(posedge held_key_clock) begin
+    held_key <= key_seen;
   end
 
   token_t item;

@@ -455,17 +455,20 @@ module jtx_keymatch
     stash_read_held <= stash_read_entry;
   end
 
-  always_ff @(posedge clk) begin
+  logic read_data_clock;
+
+  jtx_clock_gate u_gate_read_data (.clk(clk), .enable(immediate_stage || access_stage[1]), .test_enable(test_enable),
+                                   .gated_clock(read_data_clock));
+
+  always_ff @(posedge read_data_clock) begin
     if (immediate_stage) begin
       access_read_data <= access_stash ? {96'h0, stash_read_held} : '0;
-    end else if (access_stage[1]) begin
-      if (access_directory) begin
-        access_read_data <= {64'h0, directory_data};
-      end else if (access_keys) begin
-        access_read_data <= key_data[access_address[8]];
-      end else begin
-        access_read_data <= {64'h0, descriptor_data[access_address[8]]};
-      end
+    end else if (access_directory) begin
+      access_read_data <= {64'h0, directory_data};
+    end else if (access_keys) begin
+      access_read_data <= key_data[access_address[8]];
+    end else begin
+      access_read_data <= {64'h0, descriptor_data[access_address[8]]};
     end
   end
 

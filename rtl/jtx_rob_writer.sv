@@ -275,17 +275,31 @@ module jtx_rob_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < PATCH_DEPTH; e++) begin
+  // each entry sits on its own clock gate, opened by the terms that load it
+  for (genvar e = 0; e < PATCH_DEPTH; e++) begin : g_patch
+    logic entry_clock;
+    logic shift_two;
+    logic shift_one;
+    patch_t stored;
+
+    assign shift_two = patch_done[1] && e + 2 < PATCH_DEPTH;
+    assign shift_one = patch_done[0] && e + 1 < PATCH_DEPTH;
+
+    jtx_clock_gate u_gate (.clk(clk), .enable(parent_here[e] || patch_here[e] || shift_two || shift_one),
+                           .test_enable(test_enable), .gated_clock(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
       if (parent_here[e])
-        patches[e] <= parent_entry;
-      else if (patch_here[e])
-        patches[e] <= entry;
-      else if (patch_done[1] && e + 2 < PATCH_DEPTH)
-        patches[e] <= patches[e + 2];
-      else if (patch_done[0] && e + 1 < PATCH_DEPTH)
-        patches[e] <= patches[e + 1];
+        stored <= parent_entry;
+      else if (patch_here[e] || e + 1 >= PATCH_DEPTH)
+        stored <= entry;
+      else if (shift_two)
+        stored <= patches[(e + 2) % PATCH_DEPTH];
+      else
+        stored <= patches[(e + 1) % PATCH_DEPTH];
     end
+
+    assign patches[e] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -421,12 +435,15 @@ module jtx_rob_writer
       message_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (message_load) begin
-      message_start <= head.offset;
-      message_end <= head.stop;
-      message_head <= head.data;
-    end
+  logic message_clock;
+
+  jtx_clock_gate u_gate_message (.clk(clk), .enable(message_load), .test_enable(test_enable),
+                                 .gated_clock(message_clock));
+
+  always_ff @(posedge message_clock) begin
+    message_start <= head.offset;
+    message_end <= head.stop;
+    message_head <= head.data;
   end
 
   assign idle = !head_valid && !patch_valid && !parent_valid && !message_valid && !line_valid && rob_write_enable == 16'd0;
