@@ -1,6 +1,7 @@
 module jtx_drain (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic              message_valid,
   output logic              message_ready,
@@ -76,9 +77,18 @@ module jtx_drain (
   assign incoming.head = message_head;
   assign incoming.head_first = message_head[15] && message_head[14:5] == message_start[14:5];
 
-  always_ff @(posedge clk) begin
-    if (message_take)
-      messages[write_index] <= incoming;
+  for (genvar i = 0; i < 2; i++) begin : g_message
+    logic entry_clock;
+    message_t entry;
+
+    jtx_clock_gate u_gate (.clk(clk), .enable(message_take && write_index == 1'(i)), .test_enable(test_enable),
+                           .gated_clock(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      entry <= incoming;
+    end
+
+    assign messages[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -300,27 +310,34 @@ module jtx_drain (
       front_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (!front_valid || walk_take)
-      front_data <= quarter_data;
-    if (front_take) begin
-      front_first <= head_tag.first;
-      front_last <= head_tag.last;
-      front_empty <= head_tag.empty;
-      front_low <= head_tag.first ? {1'b0, entering.start[4:0]} : 6'd0;
-      front_high <= head_tag.last ? entering.end_byte : 6'd32;
-      front_base <= load_base;
-      front_follow <= load_base + 10'd1;
-      front_stays <= load_stays;
-      front_stays_patched <= !quarter_data[31] && {quarter_data[24 +: 7], quarter_data[5 +: 3]} == load_base;
-      front_head <= {!entering.head[15], entering.head[14:0]};
-      front_head_here <= entering.head_first;
-      front_head_long <= quarter_data[8*load_head + 7];
-      front_head_link <= load_window[8*load_head + 16 +: 16];
-      front_head_straddle <= load_head > 5'd28;
-      front_head_zero <= load_head == 5'd0;
-      front_head_two <= load_head == 5'd2;
-    end
+  logic front_data_clock;
+  logic front_clock;
+
+  jtx_clock_gate u_gate_front_data (.clk(clk), .enable(!front_valid || walk_take), .test_enable(test_enable),
+                                    .gated_clock(front_data_clock));
+  jtx_clock_gate u_gate_front (.clk(clk), .enable(front_take), .test_enable(test_enable), .gated_clock(front_clock));
+
+  always_ff @(posedge front_data_clock) begin
+    front_data <= quarter_data;
+  end
+
+  always_ff @(posedge front_clock) begin
+    front_first <= head_tag.first;
+    front_last <= head_tag.last;
+    front_empty <= head_tag.empty;
+    front_low <= head_tag.first ? {1'b0, entering.start[4:0]} : 6'd0;
+    front_high <= head_tag.last ? entering.end_byte : 6'd32;
+    front_base <= load_base;
+    front_follow <= load_base + 10'd1;
+    front_stays <= load_stays;
+    front_stays_patched <= !quarter_data[31] && {quarter_data[24 +: 7], quarter_data[5 +: 3]} == load_base;
+    front_head <= {!entering.head[15], entering.head[14:0]};
+    front_head_here <= entering.head_first;
+    front_head_long <= quarter_data[8*load_head + 7];
+    front_head_link <= load_window[8*load_head + 16 +: 16];
+    front_head_straddle <= load_head > 5'd28;
+    front_head_zero <= load_head == 5'd0;
+    front_head_two <= load_head == 5'd2;
   end
 
   // slot walk: the chunk in the walk register loses the link of one slot a cycle, and its padding byte one
@@ -532,20 +549,28 @@ module jtx_drain (
     end
   end
 
+  logic step_clock;
+  logic walk_clock;
+
+  jtx_clock_gate u_gate_step (.clk(clk), .enable(step), .test_enable(test_enable), .gated_clock(step_clock));
+  jtx_clock_gate u_gate_walk (.clk(clk), .enable(walk_take), .test_enable(test_enable), .gated_clock(walk_clock));
+
   always_ff @(posedge clk) begin
     if (step || !walk_valid)
       walk_data <= shifted;
-    if (step) begin
-      walk_long <= here && long_length;
-      walk_low_pair[1] <= front_empty && !iterate ? 6'd0 : low_long;
-      walk_low_pair[0] <= front_empty && !iterate ? 6'd0 : low_short;
-      walk_high_pair[1] <= front_empty && !iterate ? 6'd0 : high_long;
-      walk_high_pair[0] <= front_empty && !iterate ? 6'd0 : high_short;
-      walk_count_pair[1] <= front_empty && !iterate ? 6'd0 : count_long;
-      walk_count_pair[0] <= front_empty && !iterate ? 6'd0 : count_short;
-      turn_pair[1] <= turn_long;
-      turn_pair[0] <= turn_short;
-    end
+  end
+
+  always_ff @(posedge step_clock) begin
+    walk_long <= here && long_length;
+    walk_low_pair[1] <= front_empty && !iterate ? 6'd0 : low_long;
+    walk_low_pair[0] <= front_empty && !iterate ? 6'd0 : low_short;
+    walk_high_pair[1] <= front_empty && !iterate ? 6'd0 : high_long;
+    walk_high_pair[0] <= front_empty && !iterate ? 6'd0 : high_short;
+    walk_count_pair[1] <= front_empty && !iterate ? 6'd0 : count_long;
+    walk_count_pair[0] <= front_empty && !iterate ? 6'd0 : count_short;
+    turn_pair[1] <= turn_long;
+    turn_pair[0] <= turn_short;
+    pointer <= here ? link : current_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -573,14 +598,13 @@ module jtx_drain (
     end
   end
 
+  always_ff @(posedge walk_clock) begin
+    walk_last <= front_last;
+    base <= front_base;
+    walk_stays <= stays_now;
+  end
+
   always_ff @(posedge clk) begin
-    if (walk_take) begin
-      walk_last <= front_last;
-      base <= front_base;
-      walk_stays <= stays_now;
-    end
-    if (step)
-      pointer <= here ? link : current_pointer;
     if (step && cut) begin
       pad_pending <= !long_length;
       for (int i = 0; i < 32; i++)

@@ -311,6 +311,7 @@ module jtx_slice
   jtx_drain u_drain (
     .clk              (clk_core),
     .rst              (rst_core),
+    .test_enable      (scan_en),
     .message_valid    (message_valid),
     .message_ready    (message_ready),
     .message_start    (message_start),

@@ -108,6 +108,7 @@ module jtx_assemble_tb;
   jtx_drain u_drain (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (1'b0),
     .message_valid    (message_valid),
     .message_ready    (message_ready),
     .message_start    (message_start),
