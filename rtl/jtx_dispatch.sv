@@ -1138,31 +1138,61 @@ module jtx_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ITEM_LANES; i++) begin
+  // each entry sits on a clock gate opened by the three ways it loads
+  for (genvar i = 0; i < ITEM_LANES; i++) begin : g_pass_value
+    logic entry_clock;
+    logic resolved;
+    scope_t value;
+    logic [15:0] hash;
+
+    assign resolved = resolve && value_live[i].state == SCOPE_WAIT;
+
+    jtx_clock_gate u_gate (.clk(clk), .enable(lane_done[i] || resolved || value_pending[i]), .test_enable(test_enable),
+                           .gated_clock(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
       if (lane_done[i]) begin
-        pass_value_q[i] <= plain_value[i];
-        value_hash[i] <= plain_value_hash[i];
-      end else if (resolve && value_live[i].state == SCOPE_WAIT) begin
-        pass_value_q[i] <= resolve_scope;
-        value_hash[i] <= resolve_hash;
-      end else if (value_pending[i]) begin
-        pass_value_q[i] <= value_live[i];
-        value_hash[i] <= value_hash_live[i];
+        value <= plain_value[i];
+        hash <= plain_value_hash[i];
+      end else if (resolved) begin
+        value <= resolve_scope;
+        hash <= resolve_hash;
+      end else begin
+        value <= value_live[i];
+        hash <= value_hash_live[i];
       end
     end
-    for (int k = 0; k < 4; k++) begin
+
+    assign pass_value_q[i] = value;
+    assign value_hash[i] = hash;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_window
+    logic entry_clock;
+    logic resolved;
+    scope_t value;
+    logic [15:0] hash;
+
+    assign resolved = resolve && window_live[k].state == SCOPE_WAIT;
+
+    jtx_clock_gate u_gate (.clk(clk), .enable(group_done || resolved || window_pending[k]), .test_enable(test_enable),
+                           .gated_clock(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
       if (group_done) begin
-        window[k] <= plain_window[k];
-        window_hash[k] <= plain_window_hash[k];
-      end else if (resolve && window_live[k].state == SCOPE_WAIT) begin
-        window[k] <= resolve_scope;
-        window_hash[k] <= resolve_hash;
-      end else if (window_pending[k]) begin
-        window[k] <= window_live[k];
-        window_hash[k] <= window_hash_live[k];
+        value <= plain_window[k];
+        hash <= plain_window_hash[k];
+      end else if (resolved) begin
+        value <= resolve_scope;
+        hash <= resolve_hash;
+      end else begin
+        value <= window_live[k];
+        hash <= window_hash_live[k];
       end
     end
+
+    assign window[k] = value;
+    assign window_hash[k] = hash;
   end
 
   // pushes reach the banks a cycle after their group completes: the window holds the top four
@@ -1181,15 +1211,17 @@ module jtx_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic store_clock;
+
+  jtx_clock_gate u_gate_store (.clk(clk), .enable(group_done), .test_enable(test_enable), .gated_clock(store_clock));
+
+  always_ff @(posedge store_clock) begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       logic [5:0] address;
       address = base_depth + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
-      if (group_done) begin
-        store_address[i] <= address[4:0];
-        store_kept[i] <= lane_is_link[i] ? link_fallback : kept_value[i];
-        store_link[i] <= lane_is_link[i];
-      end
+      store_address[i] <= address[4:0];
+      store_kept[i] <= lane_is_link[i] ? link_fallback : kept_value[i];
+      store_link[i] <= lane_is_link[i];
     end
   end
 
