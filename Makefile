@@ -457,6 +457,9 @@ unit:
 	  > $(UNIT_DIR)/tokenize.build.log 2>&1
 	$(UNIT_DIR)/tokenize/Vjtx_tokenize_tb +cases=$(UNIT_DIR)/tokenize_cases +valid=80 +ready=70 +seed=2 \
 	  > $(UNIT_DIR)/tokenize.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/tokenize.log
+	$(PYTHON) tests/unit/tokenize_cases.py $(UNIT_DIR)/tokenize_reset_cases --reset-prefix > /dev/null
+	$(UNIT_DIR)/tokenize/Vjtx_tokenize_tb +cases=$(UNIT_DIR)/tokenize_reset_cases +reset_prefix +valid=80 +ready=70 +seed=3 \
+	  > $(UNIT_DIR)/tokenize_reset.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/tokenize_reset.log
 	$(PYTHON) tb/unit/jtx_match_cases.py --out $(UNIT_DIR)/match_cases --seed 1 > /dev/null
 	$(UNIT_BUILD) --top-module jtx_match_tb -Mdir $(UNIT_DIR)/match $(UNIT_FILES) $(abspath tb/unit/jtx_match_tb.sv) \
 	  > $(UNIT_DIR)/match.build.log 2>&1

@@ -249,8 +249,24 @@ module jtx_item_check
   assign shape_load = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       shape_valid <= 1'b0;
+    else if (in_ready)
+      shape_valid <= in_valid;
+  end
+
+  // the nesting state resets through its gate, so a reset clears it while no beat is loaded
+  logic nesting_clock;
+
+  jtx_clock_gate nesting_gate (
+    .clk(clk),
+    .enable(rst || shape_load),
+    .test_enable(test_enable),
+    .gated_clock(nesting_clock)
+  );
+
+  always_ff @(posedge nesting_clock) begin
+    if (rst) begin
       stack_valid <= '0;
       stack_object <= '0;
       previous <= AFTER_NOTHING;
@@ -258,16 +274,12 @@ module jtx_item_check
       started <= 1'b0;
       root_done <= 1'b0;
     end else begin
-      if (in_ready)
-        shape_valid <= in_valid;
-      if (shape_load) begin
-        stack_valid <= next_stack_valid;
-        stack_object <= next_stack_object;
-        previous <= next_previous;
-        string_key <= next_string_key;
-        started <= next_started;
-        root_done <= next_root_done;
-      end
+      stack_valid <= next_stack_valid;
+      stack_object <= next_stack_object;
+      previous <= next_previous;
+      string_key <= next_string_key;
+      started <= next_started;
+      root_done <= next_root_done;
     end
   end
 

@@ -545,8 +545,24 @@ module jtx_token_scan
   assign load = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       out_valid <= 1'b0;
+    else if (in_ready)
+      out_valid <= in_valid;
+  end
+
+  // the carried state resets through its gate, so a reset clears it while no beat is loaded
+  logic carry_clock;
+
+  jtx_clock_gate carry_gate (
+    .clk(clk),
+    .enable(rst || load),
+    .test_enable(test_enable),
+    .gated_clock(carry_clock)
+  );
+
+  always_ff @(posedge carry_clock) begin
+    if (rst) begin
       offset <= '0;
       offset_ahead <= 21'd32;
       ahead_low_full <= 1'b0;
@@ -561,34 +577,30 @@ module jtx_token_scan
       rank_carry <= 3'd5;
       class_carry <= CLASS_NUMBER;
     end else begin
-      if (in_ready)
-        out_valid <= in_valid;
-      if (load) begin
-        piece_seen_before <= piece_seen;
-        over_before <= over_seen;
-        open_last <= last;
-        point_carry <= point_held[31] & ~last;
-        exponent_carry <= exponent_held[31] & ~last;
-        rank_carry <= last ? 3'd5 : rank[31];
-        class_carry <= last ? CLASS_NUMBER : class_last_start;
-        if (last) begin
-          offset <= '0;
-          offset_ahead <= 21'd32;
-          ahead_low_full <= 1'b0;
-          ahead_middle_full <= 1'b0;
-          scalar_before <= 1'b0;
-          token_end_bad <= 1'b0;
-        end else begin
-          offset <= offset_ahead;
-          offset_ahead[10:5] <= offset_ahead[10:5] + 6'd1;
-          offset_ahead[15:11] <= offset_ahead[15:11] + {4'd0, ahead_low_full};
-          offset_ahead[19:16] <= offset_ahead[19:16] + {3'd0, ahead_low_full & ahead_middle_full};
-          offset_ahead[20] <= offset_ahead[20] | (ahead_low_full & ahead_middle_full & (offset_ahead[19:16] == 4'hf));
-          ahead_low_full <= offset_ahead[10:5] == 6'h3e;
-          ahead_middle_full <= offset_ahead[15:11] == (ahead_low_full ? 5'h1e : 5'h1f);
-          scalar_before <= scalar[31];
-          token_end_bad <= end_failure[31];
-        end
+      piece_seen_before <= piece_seen;
+      over_before <= over_seen;
+      open_last <= last;
+      point_carry <= point_held[31] & ~last;
+      exponent_carry <= exponent_held[31] & ~last;
+      rank_carry <= last ? 3'd5 : rank[31];
+      class_carry <= last ? CLASS_NUMBER : class_last_start;
+      if (last) begin
+        offset <= '0;
+        offset_ahead <= 21'd32;
+        ahead_low_full <= 1'b0;
+        ahead_middle_full <= 1'b0;
+        scalar_before <= 1'b0;
+        token_end_bad <= 1'b0;
+      end else begin
+        offset <= offset_ahead;
+        offset_ahead[10:5] <= offset_ahead[10:5] + 6'd1;
+        offset_ahead[15:11] <= offset_ahead[15:11] + {4'd0, ahead_low_full};
+        offset_ahead[19:16] <= offset_ahead[19:16] + {3'd0, ahead_low_full & ahead_middle_full};
+        offset_ahead[20] <= offset_ahead[20] | (ahead_low_full & ahead_middle_full & (offset_ahead[19:16] == 4'hf));
+        ahead_low_full <= offset_ahead[10:5] == 6'h3e;
+        ahead_middle_full <= offset_ahead[15:11] == (ahead_low_full ? 5'h1e : 5'h1f);
+        scalar_before <= scalar[31];
+        token_end_bad <= end_failure[31];
       end
     end
   end

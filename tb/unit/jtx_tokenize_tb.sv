@@ -9,6 +9,7 @@ module jtx_tokenize_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic cut_reset = 1'b0;
 
   logic [255:0] beat_data;
   logic [31:0]  beat_keep;
@@ -21,7 +22,7 @@ module jtx_tokenize_tb;
 
   jtx_tokenize dut (
     .clk(clk),
-    .rst(rst),
+    .rst(rst || cut_reset),
     .test_enable(1'b0),
     .beat_data(beat_data),
     .beat_keep(beat_keep),
@@ -36,6 +37,10 @@ module jtx_tokenize_tb;
   always #0.355 clk = ~clk;
 
   logic [288:0] beats [MAX_BEATS];
+  logic [288:0] prefix_beats [8];
+  int prefix_count;
+  int prefix_index;
+  bit in_prefix;
   logic [2*ITEM_BITS+1:0] expected_items [MAX_ITEMS];
   int beat_count;
   int item_count;
@@ -52,13 +57,21 @@ module jtx_tokenize_tb;
   longint input_bytes;
   string folder;
 
-  // stimulus
+  // stimulus: with +reset_prefix, the beats of an unfinished message go first, then the input
+  // stays idle while a reset cuts that message, and the cases follow
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       send_index <= 0;
+      prefix_index <= 0;
     end else if (!beat_valid || beat_ready) begin
-      if (send_index < beat_count && ($urandom % 100) < valid_percent) begin
+      if (in_prefix) begin
+        beat_valid <= prefix_index < prefix_count;
+        if (prefix_index < prefix_count) begin
+          {beat_last, beat_keep, beat_data} <= prefix_beats[prefix_index];
+          prefix_index <= prefix_index + 1;
+        end
+      end else if (!cut_reset && send_index < beat_count && ($urandom % 100) < valid_percent) begin
         beat_valid <= 1'b1;
         {beat_last, beat_keep, beat_data} <= beats[send_index];
         send_index <= send_index + 1;
@@ -85,7 +98,7 @@ module jtx_tokenize_tb;
         input_bytes <= input_bytes + 32;
       end
     end
-    if (!rst && (|items_valid) && items_ready) begin
+    if (!rst && !in_prefix && (|items_valid) && items_ready) begin
       last_item_cycle <= cycles;
       for (int k = 1; k < ITEM_LANES; k++) begin
         if (items_valid[k] && !items_valid[k-1]) begin
@@ -150,6 +163,15 @@ module jtx_tokenize_tb;
       ready_percent = 100;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    in_prefix = $test$plusargs("reset_prefix");
+    prefix_count = 0;
+    if (in_prefix) begin
+      for (int i = 0; i < 8; i++)
+        prefix_beats[i] = '1;
+      $readmemh({folder, "/prefix.hex"}, prefix_beats);
+      while (prefix_count < 8 && !(&prefix_beats[prefix_count]))
+        prefix_count = prefix_count + 1;
+    end
     for (int i = 0; i < MAX_BEATS; i++)
       beats[i] = '1;
     for (int i = 0; i < MAX_ITEMS; i++)
@@ -166,8 +188,24 @@ module jtx_tokenize_tb;
       $display("BENCH FAIL no cases in %s", folder);
       $finish;
     end
+    // resets change on the falling edge, as a register's output would after the rising one, so
+    // that the simulator's gated clocks see them like the clock's own registers do
     repeat (4) @(posedge clk);
+    @(negedge clk);
     rst <= 1'b0;
+    if (in_prefix) begin
+      // the reset comes with the input idle and the prefix's items gone, so no load opens a gate
+      while (prefix_index < prefix_count || beat_valid)
+        @(posedge clk);
+      repeat (40) @(posedge clk);
+      @(negedge clk);
+      cut_reset <= 1'b1;
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      cut_reset <= 1'b0;
+      in_prefix <= 1'b0;
+      $display("reset after %0d beats of an unfinished message", prefix_count);
+    end
     watchdog = 0;
     while (check_index < item_count && watchdog < 40 * beat_count + 10000) begin
       @(posedge clk);

@@ -386,12 +386,24 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=300)
     parser.add_argument("--workload", action="store_true", help="throughput messages only")
+    parser.add_argument("--reset-prefix", action="store_true",
+                        help="two beats of a message open eight levels deep in prefix.hex, to be cut by a "
+                             "reset, and only the directed cases behind them")
     args = parser.parse_args()
     rnd = random.Random(args.seed + 1000)
     os.makedirs(args.out, exist_ok=True)
+    cases = packets(args.seed, args.count, args.workload)
+    if args.reset_prefix:
+        cases = [c.encode("latin-1") for c in DIRECTED]
+        opened = b'{"a":{"b":{"c":{"d":{"e":{"f":{"g":{"h":'
+        opened = opened + b" " * (64 - len(opened))
+        with open(os.path.join(args.out, "prefix.hex"), "w") as f:
+            for k in range(0, 64, 32):
+                f.write("%073x\n" % ((0xFFFFFFFF << 256) | int.from_bytes(opened[k:k + 32], "little")))
+            f.write("f" * 73 + "\n")
     beats = []
     expect = []
-    for data in packets(args.seed, args.count, args.workload):
+    for data in cases:
         items, malformed = expected(data)
         chunks = [data[k:k + 32] for k in range(0, max(len(data), 1), 32)] or [b""]
         if len(data) % 32 == 0 and data and rnd.random() < 0.3:
