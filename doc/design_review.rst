@@ -336,3 +336,69 @@ was built.
      - The input is held while the stage waits, and those keys are held to no bound, as the keys
        of an object whose parent missed the map already were.
      - matcher unit testbench, which exempts only those keys from the 9-cycle check
+
+Hold multiplexers replaced by clock gates
+-----------------------------------------
+
+The area change that moves registers loaded now and then from a hold multiplexer to a clock gate
+was reviewed before its RTL, against the RTL of the freeze, with the cells of its synthesized
+netlist. The review found every load condition and both changed enables right, so no fault
+breaks function. Its faults are in the saving and in how the change and the specification
+describe it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG1
+     - Where the hold leg shares a cell with the data select (the writer's patch queue, the
+       dispatcher's scope window, the nesting state, the scan's carried state and the drain's
+       front fields and step group), part of the cell stays, so these groups save about 177 of
+       their 226 um2.
+     - minor
+     - The saving is counted by the cell that remains and taken from synthesis.
+     - synthesis: 46,728.0 um2 against 47,315.2 um2 for the freeze's RTL (-587.2 um2, about
+       613 um2 expected)
+   * - CG2
+     - Every flop keeps its polarity and has only an inverted output, so the 419 bits that took a
+       flop's inverted output through their hold cell (both output spares, the results of ring
+       nodes 1 and 2) need an inverter at D once the cell goes, about 18 um2.
+     - minor
+     - Counted in the saving.
+     - synthesis, as CG1
+   * - CG3
+     - The registers left with a multiplexer were described as small state groups, which missed
+       twelve groups of 15 to 32 bits (about 30 um2), among them the drain's padding mask, the
+       dispatcher's root and last result latches and the assembler's step state.
+     - minor
+     - The specification lists every kind of register that keeps a hold multiplexer, with its
+       load condition and the reason.
+     - the table in Clocking
+   * - CG4
+     - The grammar check's nesting state shares a block with ``shape_valid``, which loads on the
+       input's ready. Behind the nesting gate (reset or a shape load) ``shape_valid`` would stay
+       set after the formed stage took the shape, and the shape would be passed twice.
+     - minor
+     - ``shape_valid`` keeps an ungated register of its own.
+     - tokenizer unit testbench (every item once and in order)
+   * - CG5
+     - The ring node is one module. A word gate on the held data without a condition on the node
+       also takes node 0's multiplexer away, whose data comes from the ring input pins with
+       12.1 ps of FF hold margin, so hold cells would be needed.
+     - minor
+     - The word gates are built for nodes 1 and 2 only, and node 0 keeps its select.
+     - the synthesized netlist (eight gates on ``clk_ring``, none in node 0), ``ring`` and
+       ``ring_reset``, ring unit testbench
+   * - CG6
+     - The specification said that only registers whose load condition comes from flops through
+       a few levels of logic are gated, while the patch queue, the scope window and the drain
+       take their enables from control logic, about 80 to 150 ps into the cycle at SS.
+     - minor
+     - A group is gated where its enable arrives early enough for the gate, and the
+       specification lists those that keep a multiplexer.
+     - setup at the enables of the 73 new gates after global routing (35.5 ps or more)

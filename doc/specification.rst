@@ -431,21 +431,76 @@ Clocking
 
 ``clk_core`` is one tree from its pin in the middle of the north edge. Clock gates
 (``jtx_clock_gate``, an ICG whose test enable is ``scan_en``) sit on the wide pipeline registers
-of the classifier and tokenizer, the dispatcher's scope map, the join's buffers, the matcher and
-converter registers and the assembler's queue and stack, and each entry of the escape queue. Each
-SRAM port is clocked through a clock gate of its own in its wrapper, enabled in the cycles with an
-access, because an SRAM's clock pin draws power in every cycle that it toggles. The wrapper's
-output register loads only in the cycle after a read, so an SRAM that is not clocked changes
-nothing that is read. The tree reaches the SRAM clock pins through these gates and balances them
-with the flops. A gated register needs no hold multiplexer, which saves about a
-cell for every bit that is loaded only now and then.
+of the classifier and tokenizer, the tokenizer's carried scan and nesting state, the dispatcher's
+scope map, scope window and stack stores, the join's buffers, the matcher and converter registers,
+the assembler's queue, stack and held key, the writer's patch queue and message register, the
+drain's message, front and walk registers, each entry of the escape queue, the spare registers of
+both output ports, the configuration's access registers, and the ring nodes' access copies and
+results. Each word of a matcher ring node's held data has a gate on ``clk_ring``. Each SRAM port
+is clocked through a clock gate of its own in its wrapper, enabled in the cycles with an access,
+because an SRAM's clock pin draws power in every cycle that it toggles. The wrapper's output
+register has a gate that opens only in the cycle after a read, so an SRAM that is not clocked
+changes nothing that is read. The tree reaches the SRAM clock pins through these gates and
+balances them with the flops. The slice has 577 clock gates.
+
+A gated register needs no hold multiplexer, which saves about 0.12 um2 for every bit that is
+loaded only now and then, against 0.26 um2 for the gate. A gated register with a reset has the
+reset in its gate's enable, so that a reset clears it while no data is loaded. A gate's enable is
+timed at the gate, which the tree reaches 70 to 150 ps ahead of the flops behind it, so a register
+group is gated only where its load condition arrives early enough for the gate and the group is
+wide enough to pay for it. An output port's spare register loads on every beat that the port
+accepts, since it is read only while it holds one, so its enable does not depend on the pin's
+ready. The registers in the table below keep their multiplexers.
+
+.. list-table:: Registers loaded through a hold multiplexer
+   :header-rows: 1
+
+   * - Registers
+     - Load condition
+     - Reason
+   * - input port entries
+     - the ``s_axis`` handshake
+     - the multiplexer is part of the hold margin of the ``s_axis`` inputs
+   * - output port head register
+     - ``m_axis_tready``
+     - a gate would end a port path at its enable
+   * - held data of ring node 0, held address, table and write flag of every node
+     - words of an access frame
+     - node 0 takes them straight from the ring input pins, whose hold margin includes the
+       multiplexer, and the others are under 16 bits a node
+   * - item picker's selects, cursor, lookahead, gap and offset, assembler's count selects
+     - the picker's advance and the assembler's step take
+     - the units' latest decisions
+   * - drain's staging bytes
+     - 64 byte enables of the merge
+     - late byte enables, and 64 gates of 8 bits
+   * - drain's walk data
+     - the walk step
+     - the select also picks the data's source
+   * - drain's padding mask, chunk tags and free offset
+     - the walk's cut, the chunk issue and take, the walk take
+     - late decisions, 2 to 4 um2 each
+   * - assembler's step state held in its next values (message number, start offset, chain head and
+       link, string length and slot, skip start)
+     - the step decision
+     - the hold is one leg of each register's own next-value select, behind the step's gate
+   * - tokenizer's token start
+     - an open token's carry
+     - held inside a stage that is gated already
+   * - dispatcher's root schema latch and last result scope
+     - a message start in the group, a result with no issue
+     - under 4 um2 each, and the enables are not timed at a gate
+   * - counters, flags and pointers of under 16 bits, about 100 groups
+     - their own enables
+     - each would save less than its gate costs
 
 The only crossings are the resets and the ring. Each reset pin enters a two-flop synchronizer in
 its domain that synchronizes assertion as well as release, so every flop has a synchronous reset
 timed as an ordinary path. A ring node posts an access into ``clk_core`` through a four-phase
 request and acknowledge pair of two-flop synchronizers. Its address and data registers are held
 stable from before the request rises until the acknowledge falls, so the core captures them as
-quasi-static data on the synchronized request's rising edge.
+quasi-static data on the synchronized request's rising edge. The core's result register loads on
+the core's own copy of the write flag, so no gate enable depends on a register of the other clock.
 
 Timing budgets
 --------------
