@@ -429,11 +429,13 @@ module jtx_assemble
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      held_key <= key_seen;
-      held_child <= child_seen;
-    end
+  logic held_key_clock;
+
+  jtx_clock_gate u_gate_held_key (.clk(clk), .enable(in_ready), .test_enable(test_enable), .gated_clock(held_key_clock));
+
+  always_ff @(posedge held_key_clock) begin
+    held_key <= key_seen;
+    held_child <= child_seen;
   end
 
   token_t item;

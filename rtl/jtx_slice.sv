@@ -311,6 +311,7 @@ module jtx_slice
   jtx_drain u_drain (
     .clk              (clk_core),
     .rst              (rst_core),
+    .test_enable      (scan_en),
     .message_valid    (message_valid),
     .message_ready    (message_ready),
     .message_start    (message_start),
@@ -354,27 +355,29 @@ module jtx_slice
   jtx_stream_out #(
     .WIDTH (289)
   ) u_output (
-    .clk       (clk_core),
-    .rst       (rst_core),
-    .in_data   ({drain_last, drain_keep, drain_data}),
-    .in_valid  (drain_valid),
-    .in_ready  (drain_ready),
-    .pin_data  ({m_axis_tlast, m_axis_tkeep, m_axis_tdata}),
-    .pin_valid (m_axis_tvalid),
-    .pin_ready (m_axis_tready)
+    .clk         (clk_core),
+    .rst         (rst_core),
+    .test_enable (scan_en),
+    .in_data     ({drain_last, drain_keep, drain_data}),
+    .in_valid    (drain_valid),
+    .in_ready    (drain_ready),
+    .pin_data    ({m_axis_tlast, m_axis_tkeep, m_axis_tdata}),
+    .pin_valid   (m_axis_tvalid),
+    .pin_ready   (m_axis_tready)
   );
 
   jtx_stream_out #(
     .WIDTH (64)
   ) u_escape_port (
-    .clk       (clk_core),
-    .rst       (rst_core),
-    .in_data   (escape_data),
-    .in_valid  (escape_valid),
-    .in_ready  (escape_ready),
-    .pin_data  (esc_data),
-    .pin_valid (esc_valid),
-    .pin_ready (esc_ready)
+    .clk         (clk_core),
+    .rst         (rst_core),
+    .test_enable (scan_en),
+    .in_data     (escape_data),
+    .in_valid    (escape_valid),
+    .in_ready    (escape_ready),
+    .pin_data    (esc_data),
+    .pin_valid   (esc_valid),
+    .pin_ready   (esc_ready)
   );
 
   // input events for the counters
@@ -465,6 +468,7 @@ module jtx_slice
   ) u_ring0 (
     .clk_ring         (clk_ring),
     .ring_reset       (rst_ring),
+    .test_enable      (scan_en),
     .ring_in_data     (ring_data[0]),
     .ring_in_valid    (ring_valid[0]),
     .ring_out_data    (ring_data[1]),
@@ -483,6 +487,7 @@ module jtx_slice
   ) u_ring1 (
     .clk_ring         (clk_ring),
     .ring_reset       (rst_ring),
+    .test_enable      (scan_en),
     .ring_in_data     (ring_data[1]),
     .ring_in_valid    (ring_valid[1]),
     .ring_out_data    (ring_data[2]),
@@ -501,6 +506,7 @@ module jtx_slice
   ) u_ring2 (
     .clk_ring         (clk_ring),
     .ring_reset       (rst_ring),
+    .test_enable      (scan_en),
     .ring_in_data     (ring_data[2]),
     .ring_in_valid    (ring_valid[2]),
     .ring_out_data    (ring_data[3]),
@@ -520,6 +526,7 @@ module jtx_slice
   jtx_config u_config (
     .clk              (clk_core),
     .reset            (rst_core),
+    .test_enable      (scan_en),
     .access_valid     (config_valid),
     .access           (config_access),
     .access_done      (config_done),
