@@ -18,3 +18,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 17,e0dd43b,measurement synthesis (make measure-area),214817,,,,,,,,"area by unit, register group and purpose before the area attempts: 47,315 um2, flops 48% of logic area, AND-OR 31%; mapping for area alone -1.1%, constant registers -0.5%; no unread flop"
 16,bc9f9cd,routed and ECO; sign-off rtl check alone,214817,250895,40699,6.0,0,0.5,2901,0,"registers of unpacked arrays loaded element by element: sign-off's RTL comparison passes every item in 34 min (was 1,676 unpaired registers in a clean re-run of release 1.3); one unpaired bit (array_count[4]) left, fixed in the next commit"
 18,b016185,synthesis and global route (attempt 1),209680,230103,37831,-5.2,-9.4,4.7,3179,,"area attempt 1, storage by what its readers need (join one offset an item, queue child schema in the payload, body count formed, 6-bit parent step): -926 um2, 67.50% at the floorplan; bench figures unchanged"
+19,c22fbf4,routed and ECO (attempts 1 and 2),204103,247917,39669,6.6,0,5.2,2797,0,"area attempt 2, hold multiplexers replaced by 73 clock gates: -587 um2 alone (67.99%); with attempt 1 -1,440 um2 and 66.76% at the floorplan, 78.08% after routing; bench figures and port digests unchanged"
