@@ -64,32 +64,38 @@ module jtx_item_select
   input  logic        out_ready
 );
 
+  // lists hold a beat's events by rank, so a beat of more events than a list takes several
+  localparam int LISTS = (33 + PICK_EVENTS - 1) / PICK_EVENTS;
+  localparam int COUNT_BITS = $clog2(PICK_EVENTS + 2);
+
   typedef struct packed {
-    logic [32:0]       usable;
-    logic [32:0][5:0]  rank;
-    logic [32:0]       spoiled;
-    logic [5:0]        usable_total;
-    logic [6:0]        total;
+    logic [3:0]        kind;
+    logic              final_piece;
+    logic [5:0]        start;
+    logic [5:0]        text_index;
+    logic [4:0]        text_length;
+    logic              first_piece;
+    logic [1:0]        separator;
+    logic [5:0]        position;
+  } entry_t;
+
+  typedef struct packed {
+    entry_t [PICK_EVENTS-1:0] entry;
+    logic [COUNT_BITS-1:0] usable_total;
+    logic [COUNT_BITS-1:0] total;
     logic              has_spoiled;
     logic              last;
-    logic [32:0][3:0]  kind;
-    logic [32:0]       final_piece;
-    logic [32:0][5:0]  start;
-    logic [32:0][5:0]  text_index;
-    logic [32:0][4:0]  text_length;
-    logic [32:0]       first_piece;
-    logic [32:0][1:0]  separator;
     logic [51:0][7:0]  text;
-    logic [15:0]       base;
+    logic [15:5]       base;
     logic [15:0]       carried_start;
     logic              carried_over;
-    logic [3:0]        bad_reason;
-    logic [3:0]        end_reason;
+    logic [2:0]        bad_reason;
+    logic [2:0]        end_reason;
     logic [1:0]        end_separator;
     logic              open_first;
     logic [1:0]        open_separator;
     logic [19:0]       message_length;
-  } beat_t;
+  } list_t;
 
   // the part of a beat that the event stage holds; the rest depends on the message state
   typedef struct packed {
@@ -122,7 +128,7 @@ module jtx_item_select
   logic [32:0] spoiled_raw;
   logic [32:0] spoiled_raw_first;
   logic [5:0]  rank [34];
-  beat_t       scanned;
+  held_t       scanned;
 
   always_comb begin
     for (int s = 0; s < 33; s++) begin
@@ -273,8 +279,11 @@ module jtx_item_select
   logic        event_valid;
   logic        event_ready;
   logic        event_load;
+  logic [LISTS-1:0] list_index;
+  logic        list_last;
 
-  assign in_ready = ~event_valid | event_ready;
+  // a beat stays in the event stage until the picker takes its last list
+  assign in_ready = ~event_valid | (event_ready & list_last);
   assign event_load = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
@@ -305,14 +314,34 @@ module jtx_item_select
     event_too_long <= too_long;
     event_open_string <= open_string;
     event_text_count <= text_count;
-    event_beat <= '{rank: scanned.rank, last: scanned.last, kind: scanned.kind,
-                    final_piece: scanned.final_piece, start: scanned.start,
-                    text_index: scanned.text_index, text_length: scanned.text_length,
-                    first_piece: scanned.first_piece, separator: scanned.separator,
-                    text: scanned.text, base: scanned.base, carried_start: scanned.carried_start,
-                    carried_over: scanned.carried_over, end_separator: scanned.end_separator,
-                    open_first: scanned.open_first, open_separator: scanned.open_separator,
-                    message_length: scanned.message_length};
+    event_beat <= scanned;
+  end
+
+  // slot facts as the lists read them. A rank counts the events in the slots below, so it is at
+  // most the slot's index, a start lies below its slot, and slot 0 ends a number or a literal
+  // carried in, whose text index is 0 (a literal's text is never read). The bits that can't
+  // change are put in here, so their flops go unread
+  function automatic logic [5:0] count_bits(input int most);
+    return 6'((1 << $clog2(most + 1)) - 1);
+  endfunction
+
+  logic [5:0] slot_rank [33];
+  entry_t     slot_entry [33];
+
+  always_comb begin
+    for (int s = 0; s < 33; s++) begin
+      slot_rank[s] = event_beat.rank[s] & count_bits(s);
+      slot_entry[s].kind = event_beat.kind[s];
+      slot_entry[s].final_piece = event_beat.final_piece[s];
+      slot_entry[s].start = event_beat.start[s] & {1'b1, 5'(count_bits(s > 0 ? s - 1 : 0))};
+      slot_entry[s].text_index = event_beat.text_index[s];
+      slot_entry[s].text_length = event_beat.text_length[s];
+      slot_entry[s].first_piece = event_beat.first_piece[s];
+      slot_entry[s].separator = event_beat.separator[s];
+      slot_entry[s].position = 6'(s);
+    end
+    slot_entry[0].start = 6'b100000;
+    slot_entry[0].text_index = 6'd0;
   end
 
   // first error of the beat, and the event it spoils
@@ -324,15 +353,18 @@ module jtx_item_select
   logic        any_spoiled;
   logic [3:0]  first_reason;
   logic [5:0]  clean_total;
+  logic        clean_short;
   logic [5:0]  usable_total;
-  beat_t       incoming;
+  logic        list_end;
+  list_t       incoming;
 
   // events are ranked before the failure is known; the usable ones all lie below it, so their
-  // ranks hold, and the usable count is the rank at the first failure
+  // ranks hold, and the usable count is the rank at the first failure. A list counts the ranks
+  // from its own base, and it holds the first failure when the clean ranks end inside it or, for
+  // a failure past the beat's last event, when it is the last list. A failure in an earlier list
+  // has set dead, which clears the count of every list after it
   always_comb begin
     blocked = pending | event_too_long;
-    any_failure = blocked | event_any_error;
-    any_spoiled = ~dead & (blocked ? event_any_event : event_any_spoiled);
     if (pending)
       first_reason = pending_reason;
     else if (event_too_long)
@@ -341,49 +373,63 @@ module jtx_item_select
       first_reason = BAD_SYNTAX;
     clean_total = {6{~event_any_error}} & event_total;
     for (int s = 0; s < 33; s++)
-      clean_total = clean_total | ({6{event_error_first[s]}} & event_beat.rank[s]);
-    usable_total = {6{~blocked & ~dead}} & clean_total;
+      clean_total = clean_total | ({6{event_error_first[s]}} & slot_rank[s]);
+    clean_short = 1'b0;
+    usable_total = '0;
+    for (int p = 0; p < LISTS; p++) begin
+      if (list_index[p]) begin
+        clean_short = clean_total < 6'((p + 1) * PICK_EVENTS);
+        usable_total = clean_short ? clean_total - 6'(p * PICK_EVENTS) : 6'(PICK_EVENTS);
+      end
+    end
+    usable_total = {6{~blocked & ~dead}} & usable_total;
+    list_end = event_beat.last & list_last;
+    any_failure = blocked | (event_any_error & (list_last | clean_short));
+    any_spoiled = ~dead & (blocked ? event_any_event : event_any_spoiled & clean_short);
   end
 
+  // entry i of list p is the pickable event of rank p * PICK_EVENTS + i, which can only lie in
+  // that slot or above it
+  logic [32:0] pickable;
+
   always_comb begin
-    incoming.rank = event_beat.rank;
-    incoming.last = event_beat.last;
-    incoming.kind = event_beat.kind;
-    incoming.final_piece = event_beat.final_piece;
-    incoming.start = event_beat.start;
-    incoming.text_index = event_beat.text_index;
-    incoming.text_length = event_beat.text_length;
-    incoming.first_piece = event_beat.first_piece;
-    incoming.separator = event_beat.separator;
+    pickable = (event_usable & {33{~blocked & ~dead}})
+             | ({33{~dead}} & (blocked ? event_first_event : event_spoiled_first));
+    for (int i = 0; i < PICK_EVENTS; i++) begin
+      incoming.entry[i] = '0;
+      for (int p = 0; p < LISTS; p++)
+        for (int s = p * PICK_EVENTS + i; s < 33; s++)
+          if (list_index[p] & pickable[s] & (slot_rank[s] == 6'(p * PICK_EVENTS + i)))
+            incoming.entry[i] = incoming.entry[i] | slot_entry[s];
+    end
+    incoming.usable_total = COUNT_BITS'(usable_total);
+    incoming.has_spoiled = any_spoiled;
+    incoming.last = list_end;
+    incoming.total = COUNT_BITS'(usable_total) + COUNT_BITS'(any_spoiled) + COUNT_BITS'(list_end);
     incoming.text = event_beat.text;
-    incoming.base = event_beat.base;
+    incoming.base = event_beat.base[15:5];
     incoming.carried_start = event_beat.carried_start;
     incoming.carried_over = event_beat.carried_over;
     incoming.end_separator = event_beat.end_separator;
     incoming.open_separator = event_beat.open_separator;
     incoming.message_length = event_beat.message_length;
-    incoming.usable = event_usable & {33{~blocked & ~dead}};
-    incoming.spoiled = {33{~dead}} & (blocked ? event_first_event : event_spoiled_first);
-    incoming.usable_total = usable_total;
-    incoming.has_spoiled = any_spoiled;
-    incoming.total = {1'b0, usable_total} + {6'd0, any_spoiled} + {6'd0, event_beat.last};
-    incoming.bad_reason = first_reason;
+    incoming.bad_reason = 3'(first_reason);
     if (dead | any_spoiled)
-      incoming.end_reason = 4'd0;
+      incoming.end_reason = 3'd0;
     else if (any_failure)
-      incoming.end_reason = first_reason;
+      incoming.end_reason = 3'(first_reason);
     else if (event_open_string)
-      incoming.end_reason = BAD_OPEN_STRING;
+      incoming.end_reason = 3'(BAD_OPEN_STRING);
     else
-      incoming.end_reason = 4'd0;
+      incoming.end_reason = 3'd0;
     incoming.open_first = event_beat.open_first & ~dead & ~any_spoiled;
   end
 
-  // two beats in hand: lanes left over by the current beat take the next one's first events;
-  // a third waits behind them, so both can leave in one cycle after a dense beat
-  beat_t       current;
-  beat_t       upcoming;
-  beat_t       queued;
+  // two lists in hand: lanes left over by the current list take the next one's first events;
+  // a third waits behind them, so both can leave in one cycle after a dense list
+  list_t       current;
+  list_t       upcoming;
+  list_t       queued;
   logic        current_valid;
   logic        upcoming_valid;
   logic        queued_valid;
@@ -471,7 +517,7 @@ module jtx_item_select
     for (int k = 0; k < ITEM_LANES; k++) begin
       second_double[k] = queued.total <= 7'(k);
       there_double[k] = 2'(k) - queued.total[1:0];
-      gap_double[k] = 6'(k + ITEM_LANES) - queued.total[5:0];
+      gap_double[k] = 6'(k + ITEM_LANES) - 6'(queued.total);
     end
     done_double = queued.total <= 7'(ITEM_LANES);
   end
@@ -485,6 +531,29 @@ module jtx_item_select
   assign refill = shift & ~double & queued_valid;
   assign fill = event_valid & (double | (shift & ~queued_valid) | ~upcoming_valid);
   assign enqueue = event_valid & upcoming_valid & (shift ? refill : ~queued_valid);
+
+  // the list in the event stage, one-hot, and whether it is the beat's last
+  logic list_after;
+
+  always_comb begin
+    list_after = 1'b0;
+    for (int p = 0; p < LISTS; p++)
+      list_after = list_after | (list_index[p] & (event_total <= 6'((p + 2) * PICK_EVENTS)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_index <= LISTS'(1);
+      list_last <= 1'b1;
+    end else begin
+      if (load)
+        list_index <= list_last ? LISTS'(1) : {list_index[LISTS-2:0], 1'b0};
+      if (event_load)
+        list_last <= rank[33] <= 6'(PICK_EVENTS);
+      else if (load)
+        list_last <= list_after;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -533,8 +602,8 @@ module jtx_item_select
       else if (enqueue)
         queued_valid <= 1'b1;
       if (load) begin
-        dead <= (dead | any_spoiled) & ~event_beat.last;
-        pending <= (pending | any_failure) & ~any_spoiled & ~dead & ~event_beat.last;
+        dead <= (dead | any_spoiled) & ~list_end;
+        pending <= (pending | any_failure) & ~any_spoiled & ~dead & ~list_end;
         if (~pending)
           pending_reason <= first_reason;
       end
@@ -576,59 +645,34 @@ module jtx_item_select
     queued <= incoming;
 
   // one-hot picks, worked out a cycle ahead from the next state and held in a register, so the
-  // lane fields are an and-or tree from flops; the spoiled event is picked at its rank like the rest
-  logic [32:0] select [ITEM_LANES];
-  logic [32:0] select_next [ITEM_LANES];
-  logic [32:0] current_pickable;
-  logic [32:0] upcoming_pickable;
-  logic [32:0] incoming_pickable;
-  logic [32:0] queued_pickable;
+  // lane fields are an and-or tree from flops. An entry's index is its rank, and the spoiled
+  // event is picked at its rank like the rest
+  logic [PICK_EVENTS-1:0] select [ITEM_LANES];
+  logic [PICK_EVENTS-1:0] select_next [ITEM_LANES];
 
-  // every compare is made from flops and the incoming beat, and the late advance and shift
-  // only steer the results; a lane that stays in the current beat picks the rank four above its
-  // own, and one that moves to the upcoming beat picks the rank past what the current beat
-  // leaves, both held in registers (when the upcoming beat has fewer, the lane is behind anyway)
+  function automatic logic [PICK_EVENTS-1:0] entry_at(input logic [5:0] place);
+    logic [PICK_EVENTS-1:0] hit;
+    for (int i = 0; i < PICK_EVENTS; i++)
+      hit[i] = place == 6'(i);
+    return hit;
+  endfunction
+
+  // a lane that stays in the current list picks the rank four above its own, and one that moves
+  // to the upcoming list picks the rank past what the current list leaves, both held in
+  // registers. A rank at or past a list's count finds a cleared entry, so no pick needs the count,
+  // and a lane waiting for the upcoming list already holds its rank when that list is filled
   always_comb begin
     logic [1:0] there;
     logic       second;
-    logic       from_current;
-    logic       from_upcoming;
-    logic       from_incoming;
-    logic       from_queued;
-    logic       after_queued;
-    logic       after_incoming;
-    logic       held_upcoming;
-    logic       held_incoming;
-    logic       moved;
-    logic       held;
-    current_pickable = current.usable | current.spoiled;
-    upcoming_pickable = upcoming.usable | upcoming.spoiled;
-    incoming_pickable = incoming.usable | incoming.spoiled;
-    queued_pickable = queued.usable | queued.spoiled;
     for (int k = 0; k < ITEM_LANES; k++) begin
       there = current_done ? there_done[k] : there_going[k];
       second = current_done ? second_done[k] : second_going[k];
-      for (int s = 0; s < 33; s++) begin
-        from_current = current_pickable[s] & (current.rank[s] == ahead[k]);
-        from_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == gap[k]);
-        from_queued = queued_pickable[s] & (queued.rank[s] == 6'(k));
-        from_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, there});
-        after_queued = queued_pickable[s] & (queued.rank[s] == {4'd0, there});
-        after_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, there_double[k]});
-        held_upcoming = upcoming_pickable[s] & (upcoming.rank[s] == {4'd0, there});
-        if (emptying)
-          moved = second_double[k] ? after_incoming : from_queued;
-        else if (second) begin
-          if (current_done & queued_valid)
-            moved = after_queued;
-          else
-            moved = current_done | ~upcoming_valid ? from_incoming : held_upcoming;
-        end else
-          moved = current_done ? from_upcoming : from_current;
-        held_incoming = incoming_pickable[s] & (incoming.rank[s] == {4'd0, offset[k]});
-        held = behind[k] & fill ? held_incoming : select[k][s];
-        select_next[k][s] = advance ? moved : held;
-      end
+      if (emptying)
+        select_next[k] = second_double[k] ? entry_at({4'd0, there_double[k]}) : entry_at(6'(k));
+      else if (second)
+        select_next[k] = entry_at({4'd0, there});
+      else
+        select_next[k] = current_done ? entry_at(gap[k]) : entry_at(ahead[k]);
     end
   end
 
@@ -636,7 +680,7 @@ module jtx_item_select
     if (rst) begin
       for (int k = 0; k < ITEM_LANES; k++)
         select[k] <= '0;
-    end else if (advance | load) begin
+    end else if (advance) begin
       for (int k = 0; k < ITEM_LANES; k++)
         select[k] <= select_next[k];
     end
@@ -646,7 +690,7 @@ module jtx_item_select
   logic [ITEM_LANES-1:0] pick_second;
   logic [ITEM_LANES-1:0] pick_end;
   logic [ITEM_LANES-1:0] pick_bad;
-  logic [32:0] pick [ITEM_LANES];
+  logic [PICK_EVENTS-1:0] pick [ITEM_LANES];
   logic [3:0]  pick_kind [ITEM_LANES];
   logic [ITEM_LANES-1:0] pick_final;
   logic [5:0]  pick_start [ITEM_LANES];
@@ -661,19 +705,20 @@ module jtx_item_select
       pick_second[k] = behind[k];
       pick[k] = select[k];
       if (pick_second[k]) begin
-        pick_bad[k] = |(select[k] & upcoming.spoiled);
-        pick_valid[k] = upcoming_valid & ({5'd0, offset[k]} < upcoming.total);
+        pick_bad[k] = upcoming.has_spoiled & |(select[k] & entry_at(6'(upcoming.usable_total)));
+        pick_valid[k] = upcoming_valid & (COUNT_BITS'(offset[k]) < upcoming.total);
         pick_end[k] = upcoming.last
-                    & ({4'd0, offset[k]} == upcoming.usable_total + {5'd0, upcoming.has_spoiled});
+                    & ({4'd0, offset[k]} == 6'(upcoming.usable_total) + 6'(upcoming.has_spoiled));
       end else begin
-        pick_bad[k] = |(select[k] & current.spoiled);
+        pick_bad[k] = current.has_spoiled & |(select[k] & entry_at(6'(current.usable_total)));
         pick_valid[k] = 1'b1;
-        pick_end[k] = current.last & (cursor[k] == current.usable_total + {5'd0, current.has_spoiled});
+        pick_end[k] = current.last & (cursor[k] == 6'(current.usable_total) + 6'(current.has_spoiled));
       end
     end
   end
 
-  // the select lines of the second beat are kept apart from the first, so each beat gives one and-or tree
+  // the select lines of the second list are kept apart from the first, so each list gives one
+  // and-or tree
   always_comb begin
     for (int k = 0; k < ITEM_LANES; k++) begin
       pick_kind[k] = '0;
@@ -684,24 +729,28 @@ module jtx_item_select
       pick_text_length[k] = '0;
       pick_first_piece[k] = 1'b0;
       pick_separator[k] = '0;
-      for (int s = 0; s < 33; s++) begin
+      for (int i = 0; i < PICK_EVENTS; i++) begin
         logic first;
         logic second;
-        first = pick[k][s] & ~pick_second[k];
-        second = pick[k][s] & pick_second[k];
-        pick_kind[k] = pick_kind[k] | ({4{first}} & current.kind[s]) | ({4{second}} & upcoming.kind[s]);
-        pick_final[k] = pick_final[k] | (first & current.final_piece[s]) | (second & upcoming.final_piece[s]);
-        pick_start[k] = pick_start[k] | ({6{first}} & current.start[s]) | ({6{second}} & upcoming.start[s]);
-        pick_text_index[k] = pick_text_index[k] | ({6{first}} & current.text_index[s])
-                           | ({6{second}} & upcoming.text_index[s]);
-        pick_text_length[k] = pick_text_length[k] | ({5{first}} & current.text_length[s])
-                            | ({5{second}} & upcoming.text_length[s]);
-        pick_first_piece[k] = pick_first_piece[k] | (first & current.first_piece[s])
-                            | (second & upcoming.first_piece[s]);
-        pick_separator[k] = pick_separator[k] | ({2{first}} & current.separator[s])
-                          | ({2{second}} & upcoming.separator[s]);
+        first = pick[k][i] & ~pick_second[k];
+        second = pick[k][i] & pick_second[k];
+        pick_kind[k] = pick_kind[k] | ({4{first}} & current.entry[i].kind)
+                     | ({4{second}} & upcoming.entry[i].kind);
+        pick_final[k] = pick_final[k] | (first & current.entry[i].final_piece)
+                      | (second & upcoming.entry[i].final_piece);
+        pick_start[k] = pick_start[k] | ({6{first}} & current.entry[i].start)
+                      | ({6{second}} & upcoming.entry[i].start);
+        pick_text_index[k] = pick_text_index[k] | ({6{first}} & current.entry[i].text_index)
+                           | ({6{second}} & upcoming.entry[i].text_index);
+        pick_text_length[k] = pick_text_length[k] | ({5{first}} & current.entry[i].text_length)
+                            | ({5{second}} & upcoming.entry[i].text_length);
+        pick_first_piece[k] = pick_first_piece[k] | (first & current.entry[i].first_piece)
+                            | (second & upcoming.entry[i].first_piece);
+        pick_separator[k] = pick_separator[k] | ({2{first}} & current.entry[i].separator)
+                          | ({2{second}} & upcoming.entry[i].separator);
         // one past the event's byte; the checker takes one off for a piece cut
-        pick_stop[k] = pick_stop[k] | ({6{pick[k][s]}} & 6'(s));
+        pick_stop[k] = pick_stop[k] | ({6{first}} & current.entry[i].position)
+                     | ({6{second}} & upcoming.entry[i].position);
       end
     end
   end
@@ -743,13 +792,13 @@ module jtx_item_select
         lane_separator[k] <= pick_second[k] ? upcoming.open_separator : current.open_separator;
       else
         lane_separator[k] <= pick_separator[k];
-      lane_bad_reason[k] <= pick_second[k] ? upcoming.bad_reason : current.bad_reason;
-      lane_end_reason[k] <= pick_second[k] ? upcoming.end_reason : current.end_reason;
+      lane_bad_reason[k] <= {1'b0, pick_second[k] ? upcoming.bad_reason : current.bad_reason};
+      lane_end_reason[k] <= {1'b0, pick_second[k] ? upcoming.end_reason : current.end_reason};
       lane_end_separator[k] <= pick_second[k] ? upcoming.end_separator : current.end_separator;
       lane_open_first[k] <= pick_second[k] ? upcoming.open_first : current.open_first;
     end
-    beat_base[0] <= current.base;
-    beat_base[1] <= upcoming.base;
+    beat_base[0] <= {current.base, 5'd0};
+    beat_base[1] <= {upcoming.base, 5'd0};
     beat_carried_start[0] <= current.carried_start;
     beat_carried_start[1] <= upcoming.carried_start;
     beat_carried_over[0] <= current.carried_over;

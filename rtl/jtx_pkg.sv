@@ -11,6 +11,9 @@ package jtx_pkg;
   localparam int TEXT_BYTES = 16;
   localparam int OFFSET_BITS = 16;
 
+  // events of a beat that the item picker holds in one list
+  localparam int PICK_EVENTS = 12;
+
   // fields into the assembler
   localparam int JOIN_LANES = 3;
 
