@@ -457,6 +457,10 @@ unit:
 	  > $(UNIT_DIR)/tokenize.build.log 2>&1
 	$(UNIT_DIR)/tokenize/Vjtx_tokenize_tb +cases=$(UNIT_DIR)/tokenize_cases +valid=80 +ready=70 +seed=2 \
 	  > $(UNIT_DIR)/tokenize.log 2>&1; $(UNIT_PASSED) $(UNIT_DIR)/tokenize.log
+	$(PYTHON) tests/unit/tokenize_cases.py $(UNIT_DIR)/list_cases --lists --seed 1 --count 300 > /dev/null
+	for rates in "100 100" "80 70" "50 40"; do set -- $$rates; log=$(UNIT_DIR)/tokenize_lists.$$1.$$2.log; \
+	  $(UNIT_DIR)/tokenize/Vjtx_tokenize_tb +cases=$(UNIT_DIR)/list_cases +valid=$$1 +ready=$$2 +seed=2 > $$log 2>&1; \
+	  $(UNIT_PASSED) $$log || exit 1; done
 	$(PYTHON) tb/unit/jtx_match_cases.py --out $(UNIT_DIR)/match_cases --seed 1 > /dev/null
 	$(UNIT_BUILD) --top-module jtx_match_tb -Mdir $(UNIT_DIR)/match $(UNIT_FILES) $(abspath tb/unit/jtx_match_tb.sv) \
 	  > $(UNIT_DIR)/match.build.log 2>&1

@@ -5,7 +5,7 @@ module jtx_tokenize_tb;
 
   localparam int ITEM_BITS = $bits(item_t);
   localparam int MAX_BEATS = 131072;
-  localparam int MAX_ITEMS = 80000;
+  localparam int MAX_ITEMS = 131072;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -100,6 +100,33 @@ module jtx_tokenize_tb;
     end
   end
 
+  // a beat leaves the picker's event stage as one list for each PICK_EVENTS of its events or
+  // part of them, and as one list when it has none
+  int lists_taken;
+  int beats_by_lists [4];
+
+  always @(posedge clk) begin
+    int want;
+    if (rst) begin
+      lists_taken = 0;
+    end else if (dut.item_select.load) begin
+      lists_taken = lists_taken + 1;
+      if (dut.item_select.in_ready) begin
+        want = (int'(dut.item_select.event_total) + PICK_EVENTS - 1) / PICK_EVENTS;
+        if (want == 0)
+          want = 1;
+        if (lists_taken != want) begin
+          errors = errors + 1;
+          if (errors < 20)
+            $display("BENCH FAIL beat of %0d events left as %0d lists, want %0d",
+                     dut.item_select.event_total, lists_taken, want);
+        end
+        beats_by_lists[lists_taken > 3 ? 3 : lists_taken] += 1;
+        lists_taken = 0;
+      end
+    end
+  end
+
   task automatic check(input item_t got);
     logic [ITEM_BITS-1:0] want;
     logic [ITEM_BITS-1:0] mask;
@@ -142,6 +169,8 @@ module jtx_tokenize_tb;
     last_item_cycle = 0;
     input_bytes = 0;
     check_index = 0;
+    for (int n = 0; n < 4; n++)
+      beats_by_lists[n] = 0;
     if (!$value$plusargs("cases=%s", folder))
       folder = "build/tokenize/cases";
     if (!$value$plusargs("valid=%d", valid_percent))
@@ -176,6 +205,7 @@ module jtx_tokenize_tb;
     repeat (20) @(posedge clk);
     $display("FIGURE input_bytes_per_cycle %0.2f", real'(input_bytes) / real'(last_item_cycle - first_beat_cycle + 1));
     $display("messages %0d items %0d of %0d errors %0d", messages, received, item_count, errors);
+    $display("beats by lists: one %0d, two %0d, three %0d", beats_by_lists[1], beats_by_lists[2], beats_by_lists[3]);
     if (check_index < item_count)
       $display("BENCH FAIL stopped at item %0d of %0d", check_index, item_count);
     else if (errors == 0)

@@ -380,18 +380,121 @@ def packets(seed, count, only_workload=False):
     return [c.encode("latin-1") if isinstance(c, str) else c for c in cases]
 
 
+# beats of more events than the item picker keeps in one list (12), which leave its event stage
+# as two or three lists
+
+def ones(count):
+    return ",".join(["1"] * count)
+
+
+def dense_tail(size):
+    """a message of exactly size bytes, blank up to its last 200 bytes and dense from there, 16
+    events a beat"""
+    tail = "1" if (size - 9) % 2 == 0 else "11"
+    dense = "[" + "1," * 96 + tail + "]}"
+    return '{"a":' + " " * (size - 5 - len(dense)) + dense
+
+
+def dense_value(rnd, depth, room):
+    """compact JSON of about room bytes at most, nested up to depth 30, with a token every byte or two"""
+    r = rnd.random()
+    if depth < 30 and room > 4 and r < 0.3:
+        count = rnd.randint(1, 6)
+        return "[" + ",".join(dense_value(rnd, depth + 1, (room - 2) // count) for _ in range(count)) + "]"
+    if depth < 30 and room > 8 and r < 0.45:
+        count = rnd.randint(1, 4)
+        members = ['"%s":%s' % (rnd.choice("abc"), dense_value(rnd, depth + 1, (room - 2) // count - 4))
+                   for _ in range(count)]
+        return "{" + ",".join(members) + "}"
+    nest = rnd.randint(1, max(1, min(30 - depth, room // 2)))
+    return rnd.choice(["1", "2", "0", "-1", "[]", "{}", "true", "null", "[" * nest + "]" * nest])
+
+
+def list_packets(seed, count):
+    cases = []
+    # one-digit numbers and runs of brackets, so a beat splits at every count of events and the
+    # message ends in its first, second or third list
+    for count_ in range(41):
+        for shift in range(0, 32, 3):
+            cases.append(" " * shift + '{"a":[' + ones(count_) + "]}")
+    for depth in range(1, 32):
+        for shift in range(0, 32, 5):
+            cases.append(" " * shift + '{"a":' + "[" * depth + "]" * depth + "}")
+            cases.append(" " * shift + '{"a":[' + "[]," * depth + "[]]}")
+    # 33 events: a token that ends at a beat's edge, then 32 closes at the deepest nesting, with
+    # a failing number after j of them (its rank is j + 1), alone or behind a close of the wrong
+    # kind, whose reason must win
+    head = '{"a":' + "[" * 31
+    for token in ["1", "12345", "-7", "true", "01", "1.", "1x", "nul"]:
+        pad = " " * (64 - len(head) - len(token))
+        cases.append(head + pad + token + "]" * 31 + "}")
+        cases.append(head + pad + token + "]" * 31 + "}" + " " * 40)
+    for bad in ["01", "1.", "1x"]:
+        pad = " " * (64 - len(head) - 1)
+        for j in range(31):
+            cases.append(head + pad + "1" + "]" * j + "," + bad + "]" * (31 - j) + "}")
+            if j > 0:
+                cases.append(head + pad + "1" + "]" * (j - 1) + "}," + bad + "]" * (31 - j) + "}")
+    # a failing token at every rank of a dense beat, right behind a value or an open, and a
+    # failure past the last event of a beat
+    for shift in range(8):
+        for rank in range(17):
+            for bad in ["01", "1."]:
+                numbers = ["1"] * 17
+                numbers[rank] = bad
+                cases.append(" " * shift + '{"a":[' + ",".join(numbers) + "]}")
+    for depth in range(1, 30):
+        for bad in ["01", "1.", "1x", "tru"]:
+            for shift in [0, 3, 7]:
+                cases.append(" " * shift + '{"a":' + "[" * depth + bad + "]" * depth + "}")
+    for shift in range(32):
+        cases.append(" " * shift + '{"a":[' + ones(14) + ",1x1,1,1]}")
+        cases.append(" " * shift + '{"a":[' + ones(14) + ',"\\q",1,1]}')
+    # a close of the wrong kind in a later list, ahead of a failing token in the same beat
+    for shift in range(12):
+        for count_ in range(6, 16):
+            for bad in ["01", '"\\q"', "tru"]:
+                cases.append(" " * shift + '{"a":[' + ones(count_) + "}," + bad + "]}")
+    # dense messages back to back, each ending in a split beat
+    for count_ in [11, 12, 13, 14, 23, 24, 25, 26]:
+        cases.append('{"a":[' + ones(count_) + "]}")
+        cases.append('{"b":[' + ones(count_) + '],"c":1}')
+    # dense beats across the 16 KB limit, so a beat past it is cut into lists
+    for size in [16383, 16384, 16385, 16386, 16400, 16415, 16416, 16417, 16450, 16520]:
+        cases.append(dense_tail(size))
+    # dense messages at random, a third of them with one bad token or close
+    rnd = random.Random(seed)
+    for _ in range(count):
+        target = rnd.randint(40, 400)
+        values = []
+        while sum(len(v) + 1 for v in values) < target:
+            values.append(dense_value(rnd, 2, rnd.randint(4, 80)))
+        text = '{"a":[' + ",".join(values) + "]}"
+        if rnd.random() < 0.35:
+            old = rnd.choice(["1", "]", "true"])
+            places = [k for k in range(len(text)) if text.startswith(old, k)]
+            if places:
+                k = rnd.choice(places)
+                new = {"1": rnd.choice(["01", "1.", "1x"]), "]": "}", "true": "tru"}[old]
+                text = text[:k] + new + text[k + len(old):]
+        cases.append(" " * rnd.randrange(32) + text)
+    return [c.encode() for c in cases]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=300)
     parser.add_argument("--workload", action="store_true", help="throughput messages only")
+    parser.add_argument("--lists", action="store_true", help="beats of more events than a list")
     args = parser.parse_args()
     rnd = random.Random(args.seed + 1000)
     os.makedirs(args.out, exist_ok=True)
     beats = []
     expect = []
-    for data in packets(args.seed, args.count, args.workload):
+    chosen = list_packets(args.seed, args.count) if args.lists else packets(args.seed, args.count, args.workload)
+    for data in chosen:
         items, malformed = expected(data)
         chunks = [data[k:k + 32] for k in range(0, max(len(data), 1), 32)] or [b""]
         if len(data) % 32 == 0 and data and rnd.random() < 0.3:
