@@ -60,7 +60,11 @@ extract_parasitics -for_timing -ext_model_file $::env(STAGE_PLATFORM)/rcx_patter
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
+# the kit's delay cells join the routed repair as they do at the clock tree: with buffers alone
+# the hold repair of five s_axis input paths left 36 router opens at the escape port's pins
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 source $::env(STAGE_HOOKS)/routed_repair.tcl
+set_dont_use [get_lib_cells $::env(STAGE_DONT_USE)]
 
 # the repair's new cells can leave a few more: up to two rounds
 foreach seed {11 13} {
