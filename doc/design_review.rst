@@ -453,3 +453,59 @@ describe it.
      - A group is gated where its enable arrives early enough for the gate, and the
        specification lists those that keep a multiplexer.
      - setup at the enables of the 73 new gates after global routing (35.5 ps or more)
+
+Item picker lists
+-----------------
+
+The item picker's held beats kept as lists of up to 12 events, an area change after the RTL
+freeze, were reviewed before their RTL against the workload's measured occupancy and with beats
+of up to 33 events. The review found no fault that breaks a function or a target. The rows below
+are its faults in the design, its tests and its documents, each fixed in the built design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IL1
+     - The profile monitor counts a beat's events at every load of the picker, so a beat of more
+       than 12 events counts once for each of its lists. The ``basic`` run shows 81 beats of more
+       than 12 events where it has 36, and the occupancy of held beats counts lists.
+     - minor
+     - The monitor counts a beat when its last list is taken, and it names the held entries as
+       lists.
+     - ``basic`` with ``+profile``: 36 beats of more than 12 events and 7 of more than 24, as in
+       the design before the change
+   * - IL2
+     - A list that fails without its rank bound, or spoils without it, changes what the ports
+       show. ``{"a":[1,1,1,1,1,1,1,1,1},01]}`` is one beat of 16 events, and the close of the
+       wrong kind in its second list must make the record's reason 2 (unbalanced). With the first
+       list failing, the second list is blocked, the close never reaches the grammar check, and
+       the record carries reason 5 (syntax). No bench input reaches such a beat, and the bench
+       has no free run.
+     - minor
+     - The tokenizer's unit testbench runs a group of list cases at three valid and ready rates
+       and checks the number of lists that each beat takes. A mutant of the list logic that the
+       bench passes is a fault visible at the ports that only this testbench reaches, and the
+       pending list must say so.
+     - ``make unit``: list cases with failing tokens at every rank of beats of up to 33 events,
+       alone and behind closes of the wrong kind, at 100/100, 80/70 and 50/40
+   * - IL3
+     - The specification said that a beat of more than 12 events leaves the event stage as lists
+       in successive cycles. With ``m_axis_tready`` low or a list queued, the later list waits in
+       the event stage for several cycles.
+     - minor
+     - The event stage passes on one list each time the picker takes one and holds the beat
+       until its last list is taken.
+     - ``backpressure``, list cases at 50/40
+   * - IL4
+     - The compaction ORs every slot at or above an entry's index into that entry of every list.
+       List p can only be hit from slot 12p + i, since a rank never exceeds its slot, and
+       synthesis doesn't find that bound, which cost about 54 um2.
+     - minor
+     - The terms of entry i of list p start at slot 12p + i.
+     - list cases, synthesis of the change

@@ -85,8 +85,13 @@ buffers and credits, and the item picker's third beat) brings the netlist to 208
 cells and 46,271 um2 (run 12), 16% more area than before it, because the workload's rate needs
 each of them. The tokenizer gave back about 1,000 um2 without losing a function, a fifth of the
 growth. The assembler queue of sixteen fields adds 4,949 cells and 916 um2 (213,247 cells and
-47,187 um2, run 15). The outline of the RTL freeze is kept, so the layout starts at 68.65%
-utilization rather than 58%.
+47,187 um2, run 15). The outline of the RTL freeze is kept. Three area changes, each taken from
+the measured area by unit and register group (run 17), keep every function and the workload's
+rate: the join's items and the assembler's queue hold only what their readers take, 73 groups of
+registers that load now and then sit behind clock gates instead of hold multiplexers, and the item
+picker holds each beat as lists of up to 12 events. They bring the netlist to 198,133 synthesized
+cells, 50,769 flip-flops and 44,880 um2 (run 21), and the layout starts at 65.32% utilization
+rather than 58%. The rest is storage that the workload's rate or the requirements' depths need.
 
 Items and lookups
 -----------------
@@ -155,11 +160,13 @@ descriptor starts only when a key would be issued into the waiting scope, so a p
 scalars never waits and a missed object waits only from its first key. A link costs latency and
 not an input cycle, because the keys behind it are issued in the next cycle while the next group
 is taken. The item picker fills groups to four items across the beat boundary, so a message takes
-about as many groups as beats. It picks from two beats, the current and the next one, and holds a
-third behind them. When a group ends both of the first two, the held beat becomes the current one
-and the event stage's beat the next, so two beats leave in one cycle. A beat of more than four
-items holds the event stage only while a beat is already held, and the sparse beats around it win
-back the cycle it took.
+about as many groups as beats. It keeps each beat as a list of up to 12 events and picks from two
+lists, the current and the next one, while it holds a third behind them. When a group ends both of
+the first two, the held list becomes the current one and the event stage's list the next, so two
+lists leave in one cycle. A beat of more than four items holds the event stage only while a list
+is already held, and the sparse beats around it win back the cycle it took. A beat of more than
+12 events takes two or three lists, and each list after the first can cost a cycle. No workload
+beat has more than 12 events, so the workload loses no cycle to this.
 
 Classifier and tokenizer pipeline
 ---------------------------------
@@ -199,7 +206,8 @@ ready, so a beat can enter every cycle. The stages are named by the register tha
      - event ranks, first error, last three levels of the text compaction
    * - lane
      - ``jtx_item_select``
-     - four events picked from the current and the next beat, one more beat held behind them
+     - a beat's events compacted by rank into lists of up to 12, four events picked from the
+       current and the next list, one more list held behind them
    * - shape
      - ``jtx_item_check``
      - nesting and the entry state of each lane, text windows
@@ -219,6 +227,22 @@ half and the cut falls in the second, so a single bound per beat serves every su
 holds two cuts at most, and the ranks add them to the counts of the other events. The reason of
 a malformed message is named by the lane that set it and read from that lane's registered
 failure a stage later, so only the malformed mark runs across the lanes within a cycle.
+
+The item picker holds the beats behind the event stage as lists of events in rank order, up to 12
+a list (``PICK_EVENTS`` in the package). An entry holds the event's kind, marks, start, text index
+and length, separator and byte position in 31 bits, so a held list takes 857 bits, and an entry's
+index is the rank that the lanes pick. Entry i of list p
+is the pickable event of rank 12p + i, which lies in slot 12p + i or above, so only those slots
+are compacted into it. A beat of n events leaves the event stage as one list for every 12 events
+or part of them, and as one list when it has none, so the 33 events of a number that ends at the
+beat's edge followed by 32 closes take three lists. The event stage passes on one list each time
+the picker takes one, and it holds the beat until its last list is taken. The list number is a
+one-hot register, and whether the list is the beat's last is registered when the beat and each
+list are taken, so the input's ready waits on no compare. The first failure of a beat spoils the
+event at its rank, which lies in one list. The lists ahead of it carry only usable events, and the
+lists after it carry none, because the message is dropped from that event on. A failure after a
+beat's last event marks only the beat's last list, and only the last list carries the message
+end.
 
 The pipeline is kept small in three ways. The role of each byte (string content, an opening or
 closing quote, a number or literal, a bracket, a colon or a comma) goes through the decode and

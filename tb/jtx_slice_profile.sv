@@ -52,7 +52,7 @@ module jtx_slice_profile
   input logic [6:0]  join_items_held,
   input logic [5:0]  join_text_held,
   input logic        picker_event,
-  input logic [2:0]  picker_beats,
+  input logic [2:0]  picker_lists,
   input logic [5:0]  dispatch_depth,
   input logic [63:0] scope_map_valid,
   input logic        stash_valid [2][32],
@@ -65,6 +65,7 @@ module jtx_slice_profile
   input logic [1:0]  output_skid,
   input logic [1:0]  escape_skid,
   input logic        picker_load,
+  input logic        picker_list_last,
   input logic [5:0]  picker_events,
   input logic [3:0]  item_push,
   input item_t [3:0] item_pushed,
@@ -121,10 +122,10 @@ module jtx_slice_profile
     "join_items", "join_text", "join_results0", "join_results1", "join_numbers0", "join_numbers1",
     "dispatch_numbers0", "dispatch_numbers1", "converter_credits0", "converter_credits1",
     "matcher_keys0", "matcher_keys1", "assemble_queue", "rob_bytes", "escape_queue",
-    "messages_in_flight", "join_items_held", "join_text_held", "picker_held_beats",
-    "picker_beats_with_event", "scope_stack", "scope_map", "stash0", "stash1", "assemble_depth",
+    "messages_in_flight", "join_items_held", "join_text_held", "picker_held_lists",
+    "picker_lists_with_event", "scope_stack", "scope_map", "stash0", "stash1", "assemble_depth",
     "level_stack", "array_depth", "array_stack", "patch_queue", "drain_staging", "drain_messages",
-    "input_skid", "output_skid", "escape_skid", "picker_queued_beat"};
+    "input_skid", "output_skid", "escape_skid", "picker_queued_list"};
   localparam int QUEUE_DEPTH [QUEUES] = '{
     64, 32, MATCHER_CREDITS, MATCHER_CREDITS, CONVERTER_CREDITS, CONVERTER_CREDITS, 4, 4,
     CONVERTER_CREDITS, CONVERTER_CREDITS, MATCHER_CREDITS, MATCHER_CREDITS, 16, 16384, 32, 65535,
@@ -274,8 +275,8 @@ module jtx_slice_profile
       level[15] = int'(in_flight);
       level[16] = int'(join_items_held);
       level[17] = int'(join_text_held);
-      level[18] = int'(picker_beats);
-      level[19] = int'(picker_beats) + int'(picker_event);
+      level[18] = int'(picker_lists);
+      level[19] = int'(picker_lists) + int'(picker_event);
       level[20] = int'(dispatch_depth);
       level[21] = count_ones(scope_map_valid[31:0]) + count_ones(scope_map_valid[63:32]);
       level[22] = 0;
@@ -295,7 +296,7 @@ module jtx_slice_profile
       level[31] = int'(input_skid[0]) + int'(input_skid[1]);
       level[32] = int'(output_skid[0]) + int'(output_skid[1]);
       level[33] = int'(escape_skid[0]) + int'(escape_skid[1]);
-      level[34] = int'(picker_beats == 3'd3);
+      level[34] = int'(picker_lists == 3'd3);
 
       if (s_valid && s_ready && !started) begin
         started = 1'b1;
@@ -334,7 +335,8 @@ module jtx_slice_profile
         if (assemble_stall) running.assemble_stalled++;
         if (drain_valid && drain_ready) running.drain_beats++;
         if (drain_valid && !drain_ready) running.drain_held++;
-        if (picker_load) running.beat_events[picker_events > 6'd33 ? 33 : int'(picker_events)]++;
+        if (picker_load && picker_list_last)
+          running.beat_events[picker_events > 6'd33 ? 33 : int'(picker_events)]++;
         for (int lane = 0; lane < 4; lane++)
           if (item_push[lane]) running.items_by_kind[item_pushed[lane].kind]++;
         for (int lane = 0; lane < 3; lane++)
@@ -404,7 +406,8 @@ module jtx_slice_profile
     $display("PROFILE tokenizer_items_per_cycle %0.3f", ratio(window.token_items, cycles));
     $display("PROFILE drain_beats_per_cycle %0.3f", ratio(window.drain_beats, cycles));
     $display("PROFILE drain_held %0.3f", ratio(window.drain_held, cycles));
-    // events of each beat as the picker takes it, and what enters the join and the assembler's queue
+    // events of each beat, counted as the picker takes its last list, and what enters the join and
+    // the assembler's queue
     for (int n = 0; n < 34; n++)
       if (window.beat_events[n] != 0) $display("PROFILE picker_beat_events_%0d %0d", n, window.beat_events[n]);
     for (int k = 0; k < 16; k++) begin
@@ -475,7 +478,7 @@ bind jtx_slice jtx_slice_profile u_profile (
   .join_items_held     (u_join.held),
   .join_text_held      (u_join.text_held),
   .picker_event        (u_tokenize.item_select.event_valid),
-  .picker_beats        (3'(u_tokenize.item_select.current_valid) + 3'(u_tokenize.item_select.upcoming_valid)
+  .picker_lists        (3'(u_tokenize.item_select.current_valid) + 3'(u_tokenize.item_select.upcoming_valid)
                         + 3'(u_tokenize.item_select.queued_valid)),
   .dispatch_depth      (u_dispatch.depth),
   .scope_map_valid     (u_dispatch.map_valid),
@@ -489,6 +492,7 @@ bind jtx_slice jtx_slice_profile u_profile (
   .output_skid         ({u_output.spare_valid, u_output.pin_valid}),
   .escape_skid         ({u_escape_port.spare_valid, u_escape_port.pin_valid}),
   .picker_load         (u_tokenize.item_select.load),
+  .picker_list_last    (u_tokenize.item_select.list_last),
   .picker_events       (u_tokenize.item_select.event_total),
   .item_push           (u_join.push_valid),
   .item_pushed         (u_join.push_item),
