@@ -19,3 +19,5 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 16,bc9f9cd,routed and ECO; sign-off rtl check alone,214817,250895,40699,6.0,0,0.5,2901,0,"registers of unpacked arrays loaded element by element: sign-off's RTL comparison passes every item in 34 min (was 1,676 unpaired registers in a clean re-run of release 1.3); one unpaired bit (array_count[4]) left, fixed in the next commit"
 18,b016185,synthesis and global route (attempt 1),209680,230103,37831,-5.2,-9.4,4.7,3179,,"area attempt 1, storage by what its readers need (join one offset an item, queue child schema in the payload, body count formed, 6-bit parent step): -926 um2, 67.50% at the floorplan; bench figures unchanged"
 19,c22fbf4,routed and ECO (attempts 1 and 2),204103,247917,39669,6.6,0,5.2,2797,0,"area attempt 2, hold multiplexers replaced by 73 clock gates: -587 um2 alone (67.99%); with attempt 1 -1,440 um2 and 66.76% at the floorplan, 78.08% after routing; bench figures and port digests unchanged"
+20,562acf7,synthesis (attempt 3 on attempts 1 and 2),198133,,,,,,,,"area attempt 3, the item picker's beats as lists of up to 12 events: -995 um2 and -2,357 flip-flops on top of attempts 1 and 2; workload unchanged"
+21,562acf7,routed and ECO (three area attempts),198133,243069,38547,0.1,0,1.3,2408,0,"three area attempts laid out: 65.32% at the floorplan, 76.45% after routing; ECO with the kit's delay cells (36 router opens without them); own checks, mutants and coverage pass; no whole sign-off"
