@@ -87,6 +87,15 @@ against run 15's 9.6 ps.
        under the check's own earliest-insertion rule; these models were not committed, so the
        committed views and the integration notes remain those of run 15
 
-Not run: the whole sign-off, sign-off's RTL comparison on this RTL, and the CI script. The
+Not run: the whole sign-off and the CI script. The
 s_axis inputs' hold at the input skid is the item to work next: the view check's misses and the
 routed repair's cells have the same cause.
+
+Sign-off's RTL comparison alone on run 21 (``signoff run signoff/jtx_slice.toml --only rtl --out
+build/signoff/rtl21``, 26 minutes) passes every item, and ``points.txt`` holds no ``only in``
+line, so every register is paired; 53 points (the input byte counter, the dispatcher's lookup key
+and slot hashes) rest on the random cycles::
+
+    FAIL  rtl          7 of 8 items passed, 1551 s
+            fail pending/*: nothing fails under the pending row jtx_slice:rtl: remove the row
+            note: not a full proof: 53 of 156080 compare points rest on 20000 random cycles
