@@ -1060,12 +1060,23 @@ module jtx_dispatch
     end
   end
 
-  // group completion and stack update
+  // group completion and stack update. a lane ahead of a message's end counts its level from
+  // the stack's depth, a lane at or after it from an empty stack
   logic [5:0] base_depth;
+  logic [5:0] lane_base [ITEM_LANES];
   scope_t plain_window [4];
   logic [15:0] plain_window_hash [4];
 
   assign base_depth = s_fresh ? 6'd0 : depth;
+
+  always_comb begin
+    logic ended;
+    ended = 1'b0;
+    for (int i = 0; i < ITEM_LANES; i++) begin
+      ended = ended | s_fresh_at[i];
+      lane_base[i] = ended ? 6'd0 : depth;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -1218,7 +1229,7 @@ module jtx_dispatch
   always_ff @(posedge store_clock) begin
     for (int i = 0; i < ITEM_LANES; i++) begin
       logic [5:0] address;
-      address = base_depth + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
+      address = lane_base[i] + 6'(s_level_after[i]) - 6'(BASE_LEVEL + 1);
       store_address[i] <= address[4:0];
       store_kept[i] <= lane_is_link[i] ? link_fallback : kept_value[i];
       store_link[i] <= lane_is_link[i];
@@ -1418,7 +1429,7 @@ module jtx_dispatch
   logic s_wait_key;
 
   assign wait_start = link_now && link_fallback.state == SCOPE_WAIT && !link_take;
-  assign start_depth = base_depth + 6'(s_level_after[pass_link]) - 6'(BASE_LEVEL);
+  assign start_depth = lane_base[pass_link] + 6'(s_level_after[pass_link]) - 6'(BASE_LEVEL);
 
   // deepest key of a group taken now, against the stack as it will be when the group is in hand.
   // a wait that starts in the same cycle counts every key, since its depth comes too late
@@ -1446,7 +1457,7 @@ module jtx_dispatch
   always_comb begin
     popped = 1'b0;
     for (int i = 0; i < ITEM_LANES; i++) begin
-      if (lane_done[i] && (s_fresh_at[i] || base_depth + 6'(s_level_after[i]) < wait_depth + 6'(BASE_LEVEL)))
+      if (lane_done[i] && (s_fresh_at[i] || lane_base[i] + 6'(s_level_after[i]) < wait_depth + 6'(BASE_LEVEL)))
         popped = 1'b1;
     end
   end
