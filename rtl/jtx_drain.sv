@@ -20,8 +20,6 @@ module jtx_drain (
   output logic              out_valid,
   input  logic              out_ready,
 
-  output logic              packet_out,
-  output logic [5:0]        output_bytes,
   output logic              idle
 );
 
@@ -693,8 +691,6 @@ module jtx_drain (
       out_valid <= 1'b0;
       out_last <= 1'b0;
       out_keep <= 32'd0;
-      packet_out <= 1'b0;
-      output_bytes <= 6'd0;
       idle <= 1'b1;
     end else begin
       fill <= fill_next;
@@ -703,8 +699,6 @@ module jtx_drain (
       out_valid <= fill_next > 7'd32 || complete_next;
       out_last <= complete_next && fill_next <= 7'd32;
       out_keep <= merge ? (pop ? keep_sum_less : keep_sum) : (pop ? (out_last ? 32'd0 : keep_pop) : keep_hold);
-      packet_out <= pop && out_last;
-      output_bytes <= pop ? (out_last ? fill[5:0] : 6'd32) : 6'd0;
       idle <= !message_take && stored == 2'd0 && tag_count == 3'd0 && !front_valid && !walk_valid &&
               fill == 7'd0 && !complete && !out_valid;
     end

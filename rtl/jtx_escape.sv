@@ -15,7 +15,6 @@ module jtx_escape #(
   input  logic        esc_record_ready,
 
   output logic        input_hold,
-  output logic        escape_record,
   output logic        idle
 );
 
@@ -78,13 +77,11 @@ module jtx_escape #(
       full <= '0;
       record_space <= 1'b0;
       input_hold <= 1'b0;
-      escape_record <= 1'b0;
       idle <= 1'b1;
     end else begin
       full <= full_next;
       record_space <= !full_next[DEPTH-2];
       input_hold <= full_next[DEPTH-HOLD_FREE];
-      escape_record <= pop;
       idle <= !full_next[0];
     end
   end

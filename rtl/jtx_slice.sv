@@ -305,8 +305,6 @@ module jtx_slice
   logic         drain_last;
   logic         drain_valid;
   logic         drain_ready;
-  logic         packet_out;
-  logic [5:0]   output_bytes;
 
   jtx_drain u_drain (
     .clk              (clk_core),
@@ -326,15 +324,12 @@ module jtx_slice
     .out_last         (drain_last),
     .out_valid        (drain_valid),
     .out_ready        (drain_ready),
-    .packet_out       (packet_out),
-    .output_bytes     (output_bytes),
     .idle             (drain_idle)
   );
 
   logic [63:0] escape_data;
   logic        escape_valid;
   logic        escape_ready;
-  logic        escape_record;
 
   jtx_escape u_escape (
     .clk              (clk_core),
@@ -347,7 +342,6 @@ module jtx_slice
     .esc_record_valid (escape_valid),
     .esc_record_ready (escape_ready),
     .input_hold       (input_hold),
-    .escape_record    (escape_record),
     .idle             (escape_idle)
   );
 
@@ -414,6 +408,45 @@ module jtx_slice
 
   always_ff @(posedge clk_core) begin
     input_bytes <= input_taken ? input_kept : 6'd0;
+  end
+
+  // output events for the counters, taken from the pins' own handshakes. the byte count of the
+  // beat on the pins is registered every cycle and kept for the handshake a cycle later
+  logic       output_taken;
+  logic       output_taken_last;
+  logic [5:0] output_kept;
+  logic       packet_out;
+  logic [5:0] output_bytes;
+  logic       escape_record;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      output_taken <= 1'b0;
+      escape_record <= 1'b0;
+    end else begin
+      output_taken <= m_axis_tvalid & m_axis_tready;
+      escape_record <= esc_valid & esc_ready;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    logic [5:0] kept;
+    kept = '0;
+    for (int i = 0; i < BEAT_BYTES; i++) begin
+      kept = kept + 6'(m_axis_tkeep[i]);
+    end
+    output_kept <= kept;
+    output_taken_last <= m_axis_tlast;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      packet_out <= 1'b0;
+      output_bytes <= 6'd0;
+    end else begin
+      packet_out <= output_taken & output_taken_last;
+      output_bytes <= output_taken ? output_kept : 6'd0;
+    end
   end
 
   // messages between the input pins and their packet or drop

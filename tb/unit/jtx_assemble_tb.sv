@@ -58,14 +58,11 @@ module jtx_assemble_tb;
   logic out_last;
   logic out_valid;
   logic out_ready;
-  logic packet_out;
-  logic [5:0] output_bytes;
   logic drain_idle;
   logic [63:0] esc_record;
   logic esc_record_valid;
   logic esc_record_ready;
   logic input_hold;
-  logic escape_record;
   logic escape_idle;
 
   jtx_assemble dut (
@@ -123,8 +120,6 @@ module jtx_assemble_tb;
     .out_last         (out_last),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
-    .packet_out       (packet_out),
-    .output_bytes     (output_bytes),
     .idle             (drain_idle)
   );
 
@@ -138,7 +133,6 @@ module jtx_assemble_tb;
     .esc_record_valid (esc_record_valid),
     .esc_record_ready (esc_record_ready),
     .input_hold       (input_hold),
-    .escape_record    (escape_record),
     .idle             (escape_idle)
   );
 
@@ -275,9 +269,11 @@ module jtx_assemble_tb;
         end
         beats_seen <= beats_seen + 1;
       end
-      if (packet_out)
-        packets_seen <= packets_seen + 1;
-      bytes_seen <= bytes_seen + output_bytes;
+      if (out_valid && out_ready) begin
+        if (out_last)
+          packets_seen <= packets_seen + 1;
+        bytes_seen <= bytes_seen + $countones(out_keep);
+      end
       if (esc_record_valid && esc_record_ready) begin
         if (records_seen >= record_total) begin
           $display("BENCH FAIL extra record %h", esc_record);
