@@ -423,8 +423,11 @@ $(BENCH_DIR)/obj/Vjtx_slice_tb: $(BENCH_FILES)
 	  -Mdir $(BENCH_DIR)/obj $(abspath $(BENCH_FILES)) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
-# the runs and their arguments are those of design.json, which sign-off also runs
-BENCH_ARGS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# the runs and their arguments are those of design.json, which sign-off also runs, and the dense
+# and unknown-key rate runs, which sign-off's limit of twelve runs leaves out
+BENCH_EXTRA := "+test=dense +ring_ns=2.5" "+test=unknown +ring_ns=2.5"
+BENCH_ARGS = { $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
+  printf '%s\n' $(BENCH_EXTRA); }
 
 bench: $(BENCH_DIR)/obj/Vjtx_slice_tb
 	@failed=0; runs=0; while read -r args; do \
@@ -629,3 +632,29 @@ signoff: gds views
 	done; \
 	if [ -z "$$failed" ]; then echo "MAKE SIGNOFF PASS: sign-off and $(words $(SIGNOFF_CHECKS)) own checks"; \
 	else echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi
+
+# throughput over long draws of the workload's mix and over a mix of shorter fields, with the
+# profile's stall causes; these runs stay out of the sign-off bench, which is limited to 12 runs
+THROUGHPUT_MIXES := workload_mix short_mix
+THROUGHPUT_RUNS = $(foreach mix,$(THROUGHPUT_MIXES),$(sort $(notdir $(wildcard tests/cases/$(mix)_*))))
+THROUGHPUT_SUMMARY = awk -v mix=$(1) '/^input [0-9]+ bytes/ { bytes += $$2 } /^FIGURE cycles/ { cycles += $$3 } \
+  /^FIGURE input_bytes_per_cycle/ { runs++; sum += $$3; if (runs == 1 || $$3 < low) low = $$3; if (runs == 1 || $$3 > high) high = $$3 } \
+  /^PROFILE (input_stall_cycles|stall_)/ { if (!($$2 in stall)) order[++causes] = $$2; stall[$$2] += $$3 } \
+  END { if (runs == 0 || cycles == 0) { print mix ": no figures"; exit 1 } \
+    printf "%s: %d runs, %d bytes in %d cycles, %.3f bytes a cycle (runs %.3f to %.3f, mean %.3f)\n", \
+      mix, runs, bytes, cycles, bytes / cycles, low, high, sum / runs; \
+    line = mix " stalls:"; for (c = 1; c <= causes; c++) line = line " " order[c] " " stall[order[c]]; print line }' \
+  $(foreach run,$(filter $(1)_%,$(THROUGHPUT_RUNS)),$(BENCH_DIR)/$(run).log)
+
+.PHONY: throughput
+throughput: $(BENCH_DIR)/obj/Vjtx_slice_tb
+	@test -n "$(THROUGHPUT_RUNS)" || { echo "no throughput cases: run $(PYTHON) tests/cases/gen_mix.py"; exit 1; }
+	@failed=0; for run in $(THROUGHPUT_RUNS); do log=$(BENCH_DIR)/$$run.log; \
+	  $(BENCH_DIR)/obj/Vjtx_slice_tb +test=$$run +ring_ns=2.5 +profile +period_ns=0.711 > $$log 2>&1; \
+	  if grep -qx "BENCH PASS" $$log && grep -q "^PROFILE input_stall_cycles" $$log; then echo "pass $$run"; \
+	  else echo "FAIL $$run"; tail -5 $$log; failed=$$((failed + 1)); fi; \
+	  grep "^FIGURE" $$log || true; \
+	  grep -E "^PROFILE (input_stall_cycles|stall_)" $$log | sed 's/^PROFILE //' | paste -sd ' ' || true; \
+	done; \
+	$(foreach mix,$(THROUGHPUT_MIXES),$(call THROUGHPUT_SUMMARY,$(mix)) || failed=$$((failed + 1));) \
+	echo "$$failed failed"; test $$failed -eq 0

@@ -82,11 +82,11 @@
    "+test=ring_reset +ring_ns=2.5",
    "+test=backpressure +ring_ns=2.5",
    "+test=workload +ring_ns=2.5",
-   "+test=dense +ring_ns=2.5",
-   "+test=unknown +ring_ns=2.5",
    "+test=schema512 +ring_ns=2.5",
    "+test=scope +ring_ns=2.5",
-   "+test=arrays +ring_ns=2.5"
+   "+test=arrays +ring_ns=2.5",
+   "+test=cut_in_array +ring_ns=2.5",
+   "+test=port_counters +ring_ns=2.5"
   ]
  },
  "spec": "doc/specification.rst",
