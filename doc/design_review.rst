@@ -82,7 +82,8 @@ Limits, errors and mode changes
        message, and so does a core reset in mid-message.
      - serious
      - String, escape and depth state clear at every ``tlast``, malformed messages are dropped
-       whole, and the input neighbor is reset with the slice.
+       whole, and the stream neighbors (the ``s_axis`` sender and the ``m_axis`` and escape
+       receivers) are reset with ``rst_core_n``.
      - ``escapes``, ``core_reset``
    * - LE3
      - A ring reset clears a node's address and data while the core's request is still high, so
@@ -319,8 +320,8 @@ was built.
      - A nine-field assembler queue uses nearly the whole stall budget.
      - minor
      - Twelve fields, and sixteen since run 15, in which the built design's profile left 20
-       stall cycles with the queue full and sixteen fields took the workload to 30.03 bytes a
-       cycle.
+       stall cycles with the queue full and sixteen fields took the bench's workload run to 30.03
+       bytes a cycle.
      - workload run's profile: 19 stall cycles with the assembler queue full (twelve fields, run
        12) and 18 (sixteen fields, run 15)
    * - TR8

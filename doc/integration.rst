@@ -147,8 +147,9 @@ is clocked only in cycles with an access. The figure is an estimate for two reas
 
 - 52.9 mW of the power is in the SRAMs, 6.1 mW of it from their typical-only
   views and 46.8 mW from the requirements' estimates.
-- The activity is that of the workload, which runs at 30.03 input bytes a cycle. Traffic closer to
-  the 32 bytes a cycle that the input accepts raises the logic's power.
+- The activity is that of the bench's workload run, one draw of 120 messages, which runs at 30.03
+  input bytes a cycle. Traffic closer to the 32 bytes a cycle that the input accepts raises the
+  logic's power.
 
 Clocks
 ------
@@ -334,7 +335,10 @@ At power-up both resets are held low while both clocks run, for at least 4 cycle
 ``rst_core_n`` rises no earlier than ``rst_ring_n``. After that the two resets are independent,
 and each may be asserted at any time for at least 4 cycles of its own clock. The input neighbor
 must be reset with ``rst_core_n``, so that the first beat it sends after a core reset starts a
-message. The interface document (section Resets) gives what each reset clears.
+message. The receivers on ``m_axis`` and on the escape port must be reset with ``rst_core_n`` as
+well, because a core reset clears ``m_axis_tvalid`` and ``esc_valid`` without a handshake, which
+ends a leaving packet without ``m_axis_tlast`` and withdraws an offered record. The interface
+document (section Resets) gives what each reset clears.
 
 Register ring
 -------------

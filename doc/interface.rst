@@ -196,13 +196,16 @@ field present in the JSON is encoded, zeros and empty strings included.
 
 Strings are decoded before encoding: ``\"``, ``\\``, ``\/``, ``\b``, ``\f``, ``\n``, ``\r`` and
 ``\t`` give their byte, and ``\uXXXX`` gives the code point in UTF-8, with a surrogate pair
-giving one four-byte sequence. Integers are JSON numbers without a fraction or an exponent and
+giving one four-byte sequence. Raw bytes of 0x80 and above are passed on unchecked, so the sender
+must keep strings valid UTF-8. Integers are JSON numbers without a fraction or an exponent and
 with at most 20 digits, optionally preceded by a minus sign (``-0`` is 0).
 
 A repeated field takes a JSON array. Numbers and booleans in it are sent as one packed field
 (wire type 2, the length, then each varint). Strings and objects are sent as one tag, length and
-value for each element. An empty array sends nothing. A ``null`` value omits the field without a
-record.
+value for each element. An empty array sends nothing.
+
+A ``null`` value of a known field omits the field without a record, whatever its type code. An
+unknown or refused key still gives its kind 1 or 2 record.
 
 Escape records
 --------------
@@ -249,7 +252,7 @@ no output packet, and is reported by one record.
      - name longer than 16 bytes after decoding, or holding a NUL byte
    * - 3
      - 0
-     - number with a fraction or an exponent
+     - number with a fraction or an exponent, for a field that takes integers (else kind 4)
    * - 4
      - 0
      - value that the field can't take: out of its type's range, over 20 digits, a JSON type that
@@ -257,7 +260,7 @@ no output packet, and is reported by one record.
        ``null`` inside an array, or a field type code from 11 to 15
    * - 5
      - 1
-     - message input longer than 16,384 bytes
+     - packet longer than 16,384 bytes
    * - 5
      - 2
      - message image in the reorder buffer longer than 16,384 bytes
@@ -270,23 +273,27 @@ no output packet, and is reported by one record.
        close of the wrong kind
    * - 6
      - 3
-     - depth over 32 (the 33rd nested object or array)
+     - depth over 32, counting the root object as the first level
    * - 6
      - 4
-     - bare value: the first byte that isn't a space is not ``{``, or more than spaces follow
-       the root object's close
+     - bare value: the packet holds nothing but spaces, the first byte that isn't a space is not
+       ``{``, or more than spaces follow the root object's close
    * - 6
      - 5
      - syntax: a bad escape or ``\u`` sequence, a lone surrogate, a control byte below 0x20 in a
        string, a bad literal or number, or a missing or extra ``:`` or ``,``
 
-An element that escapes from a repeated field escapes the whole field, and the record covers
-the key up to the array's closing bracket. Inside a kept submessage only the failing field
-escapes. Fields nested inside the value of an unknown key, or inside a value that the field can't
-take, are never looked at and give no records of their own. The earlier elements of a repeated
-message field may already have sent records for their own fields when a later element escapes the
-whole field, because records are never held back. Those records fall inside the range of the
-field's own record, which follows them, and the host discards them.
+A space is any of 0x20, 0x09, 0x0A and 0x0D. Where a message meets more than one cause of kinds 5
+and 6, its record may give any one of them.
+
+An element that escapes from a repeated field escapes the whole field, and its record has the kind
+of the element's cause. The record covers the key up to the array's closing bracket. Inside a kept
+submessage only the failing field escapes. Fields nested inside the value of an unknown key, or
+inside a value that the field can't take, are never looked at and give no records of their own.
+The earlier elements of a repeated message field may already have sent records for their own
+fields when a later element escapes the whole field, because records are never held back. Those
+records fall inside the range of the field's own record, which follows them, and the host
+discards them.
 
 The image of a message counts every byte that the assembler writes for it, with a 4-byte slot
 in place of each length prefix of a string, bytes, packed or message value. A repeated field
@@ -439,19 +446,21 @@ the status and d0 to d3 of the slot as it passes.
      - the data words hold the result
    * - 25
      - busy
-     - the read hasn't finished, so the host sends another slot later
+     - the access hasn't finished, so the host sends another slot later
    * - 26
      - error
      - the core was in reset, or the table or address doesn't exist
    * - 27
      - dropped
-     - a frame to this node arrived while it was busy and was ignored since the last slot
+     - a write or read request to this node arrived while it was busy and was ignored since the
+       last slot
 
 A node is busy from the header of a write or read request until its access completes in the
 core. The host must leave at least 16 ring cycles between the headers of two frames to the same
-node (a broadcast counts for nodes 1 and 2), and a frame that arrives earlier is ignored. An
-access never waits for traffic, because a pending table access makes the dispatcher hold back one
-key from that matcher, which frees the table port for the access.
+node (a broadcast counts for nodes 1 and 2). A write or read request that reaches a busy node is
+ignored. A response slot that reaches it reports busy and sets no dropped bit. An access never
+waits for traffic, because a pending table access makes the dispatcher hold back one key from that
+matcher, which frees the table port for the access.
 
 .. list-table:: Table map
    :header-rows: 1
@@ -534,7 +543,10 @@ Registers
      - STATUS
      - read
      -
-     - bit 0 enable, bit 1 input held by the escape queue, bit 2 no message in flight
+     - * bit 0: enable
+       * bit 1: the escape queue holds ``s_axis_tready`` low
+       * bit 2: no message in flight, that is every accepted packet has left the slice as its
+         packet or its drop record, with all of its records
    * - 16
      - MESSAGES_IN
      - read
@@ -597,9 +609,12 @@ could take one of them for a request. After power-up the two resets are independ
 
 A core reset (``rst_core_n`` low) clears every message in flight, the registers and the counters.
 It holds ``m_axis_tvalid`` and ``esc_valid`` low and ``s_axis_tready`` low, and after release
-``s_axis_tready`` stays low until the host sets CONTROL.enable again. The tables keep their
-contents, the stash and the scope map included, so the host reloads nothing. A ring access that
-meets a core reset completes with the error status.
+``s_axis_tready`` stays low until the host sets CONTROL.enable again. ``m_axis_tvalid`` and
+``esc_valid`` fall without waiting for ``m_axis_tready`` or ``esc_ready``, so a packet that is
+leaving ends without ``m_axis_tlast`` and an offered record is withdrawn. The receivers on
+``m_axis`` and on the escape port are therefore reset with ``rst_core_n`` as well. The tables keep
+their contents, the stash and the scope map included, so the host reloads nothing. A ring access
+that meets a core reset completes with the error status.
 
 An access may be sent in the first ring cycle after ``rst_core_n`` rises, and it completes
 normally. The first frame after a ring reset may start two ring cycles after ``rst_ring_n`` rises,
@@ -626,7 +641,7 @@ Requests that meet on one resource
      - records leave in the input order of their fields
    * - ROOT_SCHEMA written while a message is in flight
      - that message uses the old or the new schema, never both, and later messages the new one
-   * - frame to a busy node
+   * - write or read request to a busy node
      - ignored, and the dropped bit is set in that node's next response slot
    * - CONTROL.enable cleared in mid-message
      - the input stops at the next beat, and the message completes when enable is set again
