@@ -34,6 +34,16 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The hold of the s_axis and core scan inputs is repaired here as if the neighbour launched them
+# 36 ps before the mean arrival. The hand-off views promise hold against a neighbour clocked at the
+# slice's earliest insertion, which is 31 ps before the mean at FF.
+set early_outside [at_mean_arrival clk_core]
+set early_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend early_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$early_outside -min -36 $early_inputs
+
 # setup first, then hold at both corners with the macros' inputs in view
 repair_design
 repair_timing -setup -setup_margin 5 -max_passes 200

@@ -30,6 +30,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3 -max_passes 100
 repair_timing -hold -hold_margin 3
+
+# the early neighbour of the s_axis and core scan inputs once more, now that the tree's wires are
+# known: the flops of the input skid are clocked up to 40 ps after the mean at FF
+set early_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend early_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -min -36 $early_inputs
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 3
+set_dont_use [get_lib_cells $::env(STAGE_DONT_USE)]
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+
 source [file join [file dirname [info script]] port_padding.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_repaired.rpt
