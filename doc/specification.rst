@@ -93,6 +93,52 @@ picker holds each beat as lists of up to 12 events. They bring the netlist to 19
 cells, 50,769 flip-flops and 44,880 um2 (run 21), and the layout starts at 65.32% utilization
 rather than 58%. The rest is storage that the workload's rate or the requirements' depths need.
 
+Throughput
+----------
+
+The slice must take at least 30 input bytes a cycle on the workload below, counted as the input
+bytes over the cycles from the first accepted input beat to the last, with ``m_axis_tready`` and
+``esc_ready`` held high. The workload is compact JSON with no whitespace outside strings, one
+object a message. Root fields are drawn one after another until the message reaches a length
+drawn evenly from 960 to 1,088 bytes, and a message that then exceeds 1,088 bytes is drawn again,
+so a message averages about 1,036 bytes. Every key is a field name of the schema, 5 to 14 bytes
+long. The schema has five message types, one of them shared by five fields and one recursive.
+
+.. list-table:: Root fields of the workload
+   :header-rows: 1
+
+   * - Field
+     - Share
+     - Value
+   * - integer
+     - 35%
+     - 1 to 19 digits for an int64, uint64 or sint64 field, at most 2^63-1 for the signed types,
+       and negative in about 30% of the signed values
+   * - string
+     - 35%
+     - 8 to 48 bytes of lower-case letters, digits, space, ``-``, ``_`` and ``.``, without escapes
+   * - boolean or null
+     - 10%
+     - ``true``, ``false`` or ``null``, a third each
+   * - object
+     - 15%
+     - 2 to 5 fields drawn from this table, nested at most four levels deep with the root, and an
+       integer instead in a type without a message field
+   * - packed array
+     - 5%
+     - 2 to 8 non-negative integers of 1 to 19 digits, at most 2^63-1
+
+Every message also holds a chain of objects 8 deep with the root. The root field ``rootNode``
+holds an object, which holds one or two fields and then the next object in ``childNode``, down to
+the seventh object, which holds only an integer of 1 to 5 digits. The fields of the chain are
+drawn from the table with an integer in place of an object. The chain is the last root field in
+80% of the messages, which then end in a run of 8 closes, and the second root field in the rest.
+
+The rate of the slice is the mean over many draws of the workload, measured by ``make
+throughput`` over 1,000 messages. It is 29.80 input bytes a cycle (run 22), short of the 30 that
+the requirements ask, and ``signoff/pending`` gives what limits it. The bench's ``workload`` run
+is one draw of 120 messages.
+
 Items and lookups
 -----------------
 
