@@ -510,3 +510,38 @@ are its faults in the design, its tests and its documents, each fixed in the bui
      - minor
      - The terms of entry i of list p start at slot 12p + i.
      - list cases, synthesis of the change
+
+Faults found in simulation of release 1.3
+-----------------------------------------
+
+Two faults of the RTL were found by simulation after release 1.3. Each is fixed at its cause, and
+each has a testbench run that fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FS1
+     - A packet cut at ``tlast`` with an object open inside an array, followed by good packets.
+       The dispatcher counted the level of every lane of a group that holds a message's end from
+       an empty stack, so a lane ahead of the end seemed to pop the entry that a key was waiting
+       on. The next group was taken over the unfinished one, later keys were read as unknown, and
+       two messages never left.
+     - serious
+     - A lane ahead of the end counts its level from the stack's depth, and a lane at or after it
+       from an empty stack, in the wait's start depth, its pop test and the store address.
+     - ``cut_in_array``: cuts at depths 3 to 6 behind 0 to 4 fields, at several columns and over
+       several beats, and syntax drops inside such an object
+   * - FS2
+     - With ``m_axis_tready`` and ``esc_ready`` low, ESCAPE_RECORDS read 2 and OUTPUT_BYTES 64
+       before anything had crossed a port, since the counters followed the pops into the output
+       registers.
+     - minor
+     - PACKETS_OUT, OUTPUT_BYTES and ESCAPE_RECORDS count the handshakes on the pins.
+     - ``port_counters``: the three counters read 0 while a packet and a record are offered, and
+       every counter after the drain
