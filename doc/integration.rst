@@ -4,9 +4,10 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the layout of run 15, the netlist with an assembler queue of sixteen fields
-laid out with the scripts of run 14. They are read from that build's views, the flow's reports
-and the project's own checks, unless a paragraph says otherwise.
+Its figures come from the layout of run 22 (release 1.4). They are read from that build's views,
+the flow's reports and the project's own checks, unless a paragraph says otherwise. The power and
+static drop are still those of sign-off's analysis of run 15, and the paragraph that gives them
+says so.
 
 Views
 -----
@@ -52,29 +53,29 @@ The block is 334.8 by 210.06 um (70,328 um2, 1.6 to 1). Every signal pin is a si
 0.024 by 0.2 um, centred on its edge, so it reaches 0.1 um beyond the outline. The obstructions
 cover M1 to M7 over the whole outline and stop at it. Nothing of the block lies on M8 or M9.
 
-The outline is that of the RTL freeze, so the layout starts at 68.65% utilization rather than
+The outline is that of the RTL freeze, so the layout starts at 65.21% utilization rather than
 the specification's 58%. The table gives the synthesis report's cells and the flow's figures of
 the routed layout.
 
-.. list-table:: Layout (run 15)
+.. list-table:: Layout (run 22)
    :header-rows: 1
 
    * - Figure
      - Value
    * - synthesized cells, area
-     - 213,247, 47,187 um2
+     - 198,017, 44,803 um2
    * - logic cells after routing
-     - 255,752, with 26 SRAMs
+     - 247,290, with 26 SRAMs
    * - logic cells in SLVT, LVT, RVT
-     - 7.9%, 16.9%, 75.2%
+     - 13.4%, 15.5%, 71.1%
    * - tap, decap and filler cells
-     - 161,932
+     - 185,195
    * - utilization at the floorplan, after routing
-     - 68.65%, 79.90%
+     - 65.21%, 76.77%
    * - M6 tracks (horizontal): all, under the grid, with signal wire
-     - 3,282, 220, 2,992
+     - 3,282, 220, 2,995
    * - M7 tracks (vertical): all, under the grid, with signal wire
-     - 5,232, 594, 4,250
+     - 5,232, 594, 4,246
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -118,7 +119,7 @@ has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at
 net, on every M7 strap and every 20.224 um along it, so the abstract makes all 33 straps of each
 net into supply pins.
 
-.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 15)
+.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 22)
    :header-rows: 1
 
    * - Net
@@ -161,7 +162,7 @@ the 5% derates. The flow's figures are the arrivals on the extracted wires at SS
 derates and with the pin driven by ``BUFx2_ASAP7_75t_R``. They give the mean over the clock pins
 of the flops or the SRAMs and, in parentheses, the skew from the earliest to the latest.
 
-.. list-table:: Insertion delay (ps, run 15)
+.. list-table:: Insertion delay (ps, run 22)
    :header-rows: 1
 
    * - Clock
@@ -169,28 +170,28 @@ of the flops or the SRAMs and, in parentheses, the skew from the earliest to the
      - TT
      - FF
    * - ``clk_core``, model, earliest to latest
-     - 302.5 to 363.7
-     - 225.1 to 271.5
-     - 179.4 to 223.0
+     - 310.8 to 384.6
+     - 236.2 to 288.9
+     - 194.1 to 235.3
    * - ``clk_core``, flow, flops
-     - 357.2 (44.4)
+     - 368.5 (54.7)
      - not reported
-     - 211.4 (34.9)
+     - 225.3 (30.0)
    * - ``clk_core``, flow, SRAMs
-     - 365.8 (23.8)
+     - 370.3 (26.7)
      - not reported
-     - 217.6 (20.7)
+     - 223.0 (17.8)
    * - ``clk_ring``, model, earliest to latest
-     - 108.3 to 118.9
-     - 81.0 to 91.2
-     - 66.0 to 75.7
+     - 212.8 to 233.4
+     - 161.0 to 176.6
+     - 129.8 to 145.5
    * - ``clk_ring``, flow, flops
-     - 149.7 (4.5)
+     - 245.9 (12.5)
      - not reported
-     - 85.9 (6.5)
+     - 147.7 (9.5)
 
-The models' minimum period of ``clk_core`` is 701.4 ps at SS, 509.9 ps at TT and 417.6 ps at FF
-(run 15), against 711 ps.
+The models' minimum period of ``clk_core`` is 703.0 ps at SS, 519.9 ps at TT and 425.2 ps at FF
+(run 22), against 711 ps.
 
 Port timing
 -----------
@@ -200,7 +201,7 @@ the port registers: an input may arrive up to the budget after that arrival, and
 reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
 the models, at ideal edges on the pins and 4 fF on each output.
 
-.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 15)
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 22)
    :header-rows: 1
 
    * - Ports
@@ -212,41 +213,41 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - -45.1 / 257.3
-     - -64.0 / 202.0
-     - -69.0 / 171.6
+     - 0.6 / 243.3
+     - -39.9 / 192.5
+     - -56.9 / 165.5
    * - ``m_axis_tready``
      - ``clk_core``
      - 285
-     - -22.6 / 235.9
-     - -27.9 / 182.3
-     - -23.7 / 153.3
+     - -3.4 / 224.1
+     - -25.1 / 178.2
+     - -28.0 / 152.6
    * - ``esc_ready``
      - ``clk_core``
      - 355
-     - -59.8 / 250.9
-     - -58.1 / 196.8
-     - -53.7 / 163.9
+     - -70.5 / 248.3
+     - -74.0 / 195.8
+     - -67.2 / 167.0
    * - ``scan_in[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - -97.2 / 283.6
-     - -88.2 / 209.7
-     - -79.2 / 172.1
+     - -44.5 / 274.1
+     - -62.8 / 211.4
+     - -69.5 / 176.1
    * - ``ring_in_data``, ``ring_in_valid``
      - ``clk_ring``
      - 2250
-     - 407.5 / 63.0
-     - 258.4 / 54.4
-     - 179.3 / 48.2
+     - 420.3 / 178.2
+     - 253.3 / 138.4
+     - 161.9 / 115.7
    * - ``scan_in[16]``
      - ``clk_ring``
      - 285
-     - 5.5 / 52.8
-     - -4.3 / 47.8
-     - -11.6 / 45.3
+     - 10.5 / 84.1
+     - -12.9 / 78.4
+     - -28.3 / 75.2
 
-.. list-table:: Outputs: clock to output, latest / earliest (ps, run 15)
+.. list-table:: Outputs: clock to output, latest / earliest (ps, run 22)
    :header-rows: 1
 
    * - Ports
@@ -258,71 +259,53 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tready``
      - ``clk_core``
      - 285
-     - 549.9 / 507.3
-     - 399.4 / 373.0
-     - 314.9 / 297.0
+     - 569.1 / 530.4
+     - 415.2 / 391.1
+     - 329.5 / 313.1
    * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 558.4 / 434.4
-     - 402.1 / 321.5
-     - 314.5 / 256.8
+     - 614.9 / 457.7
+     - 432.7 / 336.3
+     - 332.7 / 268.4
    * - ``esc_data``, ``esc_valid``
      - ``clk_core``
      - 355
-     - 525.2 / 437.0
-     - 380.1 / 321.4
-     - 297.3 / 255.3
+     - 541.2 / 455.5
+     - 391.8 / 336.7
+     - 308.9 / 269.0
    * - ``scan_out[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - 615.9 / 445.5
-     - 433.7 / 324.0
-     - 343.5 / 253.4
+     - 615.7 / 471.1
+     - 433.7 / 343.8
+     - 340.9 / 272.6
    * - ``ring_out_data``, ``ring_out_valid``
      - ``clk_ring``
      - 2250
-     - 471.0 / 257.9
-     - 317.5 / 180.9
-     - 230.8 / 137.3
+     - 512.3 / 423.7
+     - 358.5 / 303.9
+     - 272.5 / 231.3
    * - ``scan_out[16]``
      - ``clk_ring``
      - 285
-     - 265.2 / 253.1
-     - 187.4 / 178.3
-     - 143.5 / 136.5
+     - 370.6 / 350.2
+     - 265.6 / 251.7
+     - 207.2 / 196.8
 
 ``make check-views`` adds the latest insertion delay to an input's setup and takes the earliest
 off an output's clock-to-output, and the other way round for hold, so each port is held to its
-budget with the clock tree's whole spread. On the models of run 15 the closest setup is
-``esc_ready`` at SS (355 + -59.8 + 363.7 = 658.9 ps against 689.6 ps, the period less the setup
-uncertainty). Apart from the misses below, the closest hold is ``scan_in[9]`` at TT, 7.4 ps over
-the 8 ps hold uncertainty (225.1 - 209.7 - 8).
+budget with the clock tree's whole spread. On the models of run 22 every port passes. The
+closest setup is ``s_axis_tdata[155]`` at SS (285 + 0.6 + 384.6 = 670.1 ps against 689.6 ps, the
+period less the setup uncertainty). The closest hold is ``ring_in_data[27]`` at FF, 6.2 ps over
+the 8 ps hold uncertainty (129.8 - 115.7 - 8).
 
-Two groups of inputs miss the check's hold rule at FF, and both misses are listed as open in
-``signoff/pending``:
-
-.. list-table:: Hold misses in the view check (FF, run 15)
-   :header-rows: 1
-
-   * - Ports
-     - Worst port
-     - Earliest insertion - hold - uncertainty (ps)
-   * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
-     - ``s_axis_tdata[242]``
-     - 179.42 - 171.62 - 8 = -0.20
-   * - ``scan_in[0]`` to ``[15]``
-     - ``scan_in[9]``
-     - 179.42 - 172.13 - 8 = -0.71
-
-The rule takes a neighbour register clocked at the slice's earliest ``clk_core`` insertion with
-no delay between it and the pin. Sign-off's port timing counts from the mean arrival at the port
-registers instead and is the looser of the two. At FF, more than 0.20 ps of wire or buffer delay
-on the chip's path to each ``s_axis`` input, and more than 0.71 ps to each of ``scan_in[0]`` to
-``[15]``, clears the rule. The ``s_axis`` inputs missed by 0.60 ps in run 14, and ``scan_in[0]``
-to ``[15]`` passed there. A hold repair with these inputs' minimum input delay lowered by 10 ps at
-global routing was tried on this netlist. It left ``scan_in[3]`` 4.0 ps short at FF instead, so
-it was not kept. ``scan_in[16]`` passes.
+The check's hold rule takes a neighbour register clocked at the slice's earliest insertion with
+no delay to the pin. Sign-off counts from the mean arrival at the port registers and is the looser
+of the two. At FF the earliest ``clk_core`` insertion lies 31 ps before the mean, so the layout
+repairs the hold of the ``s_axis`` inputs and of ``scan_in[0]`` to ``[15]`` against a neighbour
+clocked 36 ps before the mean arrival. Of these inputs ``scan_in[1]`` comes closest, 10.0 ps at
+FF (194.1 - 176.1 - 8), and the ``s_axis`` inputs keep 20.6 ps.
 
 ``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
 and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
@@ -347,9 +330,9 @@ Slices can be chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of o
 ``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
 last returns them to the host. Each slice passes every word on after three ring cycles, one for
 each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
-next slice's, the path at SS is at most 471.0 ps plus the wire plus 407.5 ps (run 15), against
+next slice's, the path at SS is at most 512.3 ps plus the wire plus 420.3 ps (run 22), against
 the 4.85 ns left of the period after uncertainty, where ``clk_ring`` reaches both pins together.
-Hold between them at FF has 137.33 - 48.18 = 89.1 ps before any clock skew between the pins.
+Hold between them at FF has 231.32 - 115.67 = 115.6 ps before any clock skew between the pins.
 
 A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
 every slice therefore takes every write and every read request, and each slice's node fills a
@@ -380,25 +363,25 @@ clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
 The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
-routed netlist of run 15 (54,486 flops), and they equal the lengths that the stitch step reports
+routed netlist of run 22 (50,749 flops), and they equal the lengths that the stitch step reports
 at placement. ``make scan-sim`` shifts a pattern of 256 bits through each of the 17 chains of
 that routed netlist in the gate-level simulation and compares what leaves each ``scan_out``. On
-run 15's netlist it passes, with no bit wrong or unknown in any chain.
+run 22's netlist it passes, with no bit wrong or unknown in any chain.
 
-.. list-table:: Scan chains (run 15)
+.. list-table:: Scan chains (run 22)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - ``scan_out`` inverted
-   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
+   * - 0, 8
      - ``clk_core``
-     - 3,376
+     - 3,142
      - no
-   * - 2, 4, 6, 9, 11, 13, 15
+   * - 1 to 7, 9 to 15
      - ``clk_core``
-     - 3,377
+     - 3,143
      - yes
    * - 16
      - ``clk_ring``
@@ -410,6 +393,6 @@ Estimates
 
 The SRAMs have typical views only, which every corner uses with 10% derates on their delays. These
 figures rest on them and are estimates: the SRAM paths inside the minimum period of ``clk_core``,
-the leakage in the models of run 15 (5.61 mW at SS, 3.65 mW at TT and 3.54 mW at FF, of which the
+the leakage in the models of run 22 (6.53 mW at SS, 3.81 mW at TT and 3.64 mW at FF, of which the
 SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The port paths
 run between pins and flops and pass no SRAM.
