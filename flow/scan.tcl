@@ -221,10 +221,11 @@ proc buffer_level {items size master level} {
   return $buffers
 }
 
-# leaves of 24 scan-enable pins at most, a level of 12, then levels of 4 until the port drives
-# 12 or fewer. The upper levels span up to half the die and cross the macros, so their buffers
-# are stronger and drive fewer, nearer loads: with eight second-level loads each, one branch
-# across the reorder buffer's macros reached 0.53 ns of slew against 0.32.
+# leaves of 24 scan-enable pins at most, a level of 12, a level of 4, then pairs until the port
+# drives 12 or fewer. The upper levels span up to half the die and cross the macros, so their
+# buffers are stronger and drive fewer, nearer loads: with eight second-level loads each, one
+# branch across the reorder buffer's macros reached 0.53 ns of slew against 0.32, and with four
+# third-level loads one reached 0.34 ns.
 set ::tree_parts {}
 set level 0
 set buffers [buffer_level $sinks 24 BUFx4_ASAP7_75t_R $level]
@@ -233,8 +234,10 @@ while {[llength $buffers] > 12} {
   incr level
   if {$level == 1} {
     set buffers [buffer_level $buffers 12 BUFx8_ASAP7_75t_R $level]
-  } else {
+  } elseif {$level == 2} {
     set buffers [buffer_level $buffers 4 BUFx12f_ASAP7_75t_R $level]
+  } else {
+    set buffers [buffer_level $buffers 2 BUFx12f_ASAP7_75t_R $level]
   }
 }
 foreach buffer $buffers {
