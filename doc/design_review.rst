@@ -337,6 +337,24 @@ was built.
      - The input is held while the stage waits, and those keys are held to no bound, as the keys
        of an object whose parent missed the map already were.
      - matcher unit testbench, which exempts only those keys from the 9-cycle check
+   * - TR10
+     - The mean over many draws of the workload's mix (``make throughput``, four draws of 1,000
+       messages) is 29.797 bytes a cycle (draws 29.718 to 29.892), short of 30, and the
+       assembler is the limit. With lines of up to 48 bytes, 204 of the 1,004 steps with a line
+       in the assembler's workload case write 41 to 48 bytes, which a 40-byte line splits.
+     - serious
+     - A line in an object holds up to 48 bytes, and lines in arrays keep 40. The writer's
+       window covers the seven banks that such a line reaches, and the room counts as wide at
+       192 bytes, which covers three steps of 48 bytes. The mix then gives 30.365 bytes a cycle
+       (draws 30.210 to 30.432) with 1,280 input stall cycles instead of 1,931, and the shorter
+       mix 19.639 instead of 19.565.
+     - ``make throughput``; assembler unit case ``lines``: lines of every length from 41 to 48
+       bytes from every offset of a quarter row (the run fails with fewer than 150 of a length or
+       with an offset missing),
+       opens behind 43 bytes of their step, and images of exactly 16,384 and 16,385 bytes that
+       end in 48-byte steps (the run fails unless a step of two or three fields ends past
+       16,300 bytes of image, and it reaches 16,336). The case fails with a 47-byte limit, a
+       six-bank window or the 128-byte room
 
 Storage by need
 ---------------

@@ -371,7 +371,9 @@ follows when every rule of the step holds:
 
 A string in a list, an element behind a packed array's open and a close behind any field but a
 close never follow, so such a field starts the next step. Every step also keeps to these limits: at
-most 40 bytes written in its line, at most two slots reserved and at most two patches issued. An
+most 48 bytes written in its line in an object and 40 in an array, at most two slots reserved and
+at most two patches issued. Three elements of a packed array take at most 30 bytes, and the
+workload has no list of strings, so only lines in objects gain from the longer limit. An
 end item, a field that escapes, an empty packed array's close, and any field that would drop the
 message never follow, so a step with a record or a rewind has that field alone, at its head. While
 the buffer or the image room is not wide, and while a message is being dropped or a value skipped,
@@ -396,9 +398,11 @@ base), the bytes of the parent's own step ahead of the level and of the open's t
 the chain tail before the level, the schema and the field's tag, with the top two levels in
 registers and repeated fields' extra state in a stack of its own. The deep levels have two read
 ports, at the registered depth less three and less four, so that a step with two closes refills
-both top registers. The bytes of the parent's own step are at most 38 (a 40-byte line less the
-open's slot, plus the two prefix bytes of a string that ends in the step), so they are kept in six
-bits.
+both top registers. An open follows a field only in an object, so the bytes of the parent's own
+step are at most 46 (a 48-byte line less the open's slot, plus the two prefix bytes of a string
+that ends in the step) and are kept in six bits. Pieces of at most 16 bytes bring the largest
+reachable count to 43, behind the last piece of a string with a two-byte length and a string
+field that ends in the step.
 
 One running count holds the bytes encoded so far in the open level as three terms: a base, an extra
 term and the count of the last step, with the second prefix byte of a closed level or a finished
@@ -422,10 +426,11 @@ keeps the chain tail as it stands after the slots ahead of it in its step (the s
 the last such slot's place plus two), and a list keeps its field start at its own place in the
 line, so that a rewind returns to them exactly. A string
 whose first and last pieces are in one step has its length written into its slot in the line, and
-a string that ends in a later step fills its slot by a patch. A line of up to 40 bytes starts
-anywhere in a 32-byte quarter row, so it reaches up to three quarters and six banks. Its rows
-follow the offset modulo 16 KB, so a line that crosses the end of the buffer continues in row 0
-of the same cycle's write. Patches go only to banks outside the line's six, two a cycle. The
+a string that ends in a later step fills its slot by a patch. A line of up to 48 bytes starts
+anywhere in a 32-byte quarter row, so it reaches up to three quarters and seven banks. The writer
+rotates the line in a space of two quarters and folds the third quarter onto the low byte lanes,
+which holds any line of up to 64 bytes. Its rows follow the offset modulo 16 KB, so a line that
+crosses the end of the buffer continues in row 0 of the same cycle's write. Patches go only to banks outside the line's seven, two a cycle. The
 writer registers each field's tag, slot and value bytes before it rotates them to their places
 at the write offset, so a line reaches the buffer in the same cycle as the first patches of its
 own step. That order is safe because every patch changes bytes of an earlier step.
@@ -438,8 +443,9 @@ chain tail saved at its open, and one patch marks that link as the end of the ch
 escaping element is the head of its step, so the fields ahead of it are already written and none
 behind it are. A message that turns out malformed or too large is rewound whole.
 The image and buffer rooms are registered twice, so a step is decided on the offset of two steps
-earlier. They are taken as wide when at least 128 bytes are free, which covers the two unseen
-steps and the deciding one at 40 bytes each, and near the limits a step holds one field. A full buffer stalls the assembler and, through the queues, the input, and is never a
+earlier. They are taken as wide when at least 192 bytes are free, which covers the two unseen
+steps and the deciding one at 48 bytes each (144 bytes), and near the limits a step holds one
+field. A full buffer stalls the assembler and, through the queues, the input, and is never a
 reason to drop a message. A step issues at most one record, so the escape queue's rule of one
 free record for a step holds.
 

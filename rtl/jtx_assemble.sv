@@ -997,15 +997,20 @@ module jtx_assemble
   assign list_end[1] = 7'(write_offset[4:0]) + 7'(list_step) + list_one;
   assign list_end[2] = 7'(write_offset[4:0]) + 7'(list_step) + list_two;
 
-  // a line holds at most 40 bytes; a list's tag is taken at its largest, five bytes, with the
-  // head's slot
+  // a line holds at most 48 bytes in an object and 40 in an array; a list's tag is taken at its
+  // largest, five bytes, with the head's slot
+  localparam logic [6:0] OBJECT_LINE = 7'd48;
+  localparam logic [6:0] ARRAY_LINE = 7'd40;
+
+  logic [6:0] run_line;
   logic two_fit;
   logic three_fit;
 
-  assign two_fit = (string_open || in_packed) ? pair_sums.len_one <= 7'd40 :
-                   in_object ? pair_sums.key_one <= 7'd40 : list_one <= 7'd31;
-  assign three_fit = (string_open || in_packed) ? pair_sums.len_two <= 7'd40 :
-                     in_object ? pair_sums.key_two <= 7'd40 : list_two <= 7'd31;
+  assign run_line = in_object ? OBJECT_LINE : ARRAY_LINE;
+  assign two_fit = (string_open || in_packed) ? pair_sums.len_one <= run_line :
+                   in_object ? pair_sums.key_one <= OBJECT_LINE : list_one <= ARRAY_LINE - 7'd9;
+  assign three_fit = (string_open || in_packed) ? pair_sums.len_two <= run_line :
+                     in_object ? pair_sums.key_two <= OBJECT_LINE : list_two <= ARRAY_LINE - 7'd9;
 
   // the places behind the head in full, for their bytes and for an open among them
   token_t wide_second;
@@ -1365,10 +1370,10 @@ module jtx_assemble
     slot_two = follow_two && last.keyed && last_slot && (head_fields || head_pieces && next.flags[1]);
     // opens behind the head, from their own terms, which keeps the element and piece terms off
     // the level registers' selects
-    open_one = have1 && room_wide && (string_open ? pair_sums.len_one <= 7'd40 : pair_sums.key_one <= 7'd40) &&
+    open_one = have1 && room_wide && (string_open ? pair_sums.len_one <= OBJECT_LINE : pair_sums.key_one <= OBJECT_LINE) &&
                head_fields && next_open &&
                (reserve || !chain_link[15] || patch_space_two);
-    open_two = have2 && room_wide && (string_open ? pair_sums.len_two <= 7'd40 : pair_sums.key_two <= 7'd40) &&
+    open_two = have2 && room_wide && (string_open ? pair_sums.len_two <= OBJECT_LINE : pair_sums.key_two <= OBJECT_LINE) &&
                last_open &&
                (head_fields && next_field && !(next.kind == ITEM_STR && !next.flags[1]) &&
                 (next_slot ? !reserve && (!chain_link[15] || patch_space_two) :
@@ -2044,7 +2049,7 @@ module jtx_assemble
   // difference first, then the borrow into the upper half; a room is exact
   // only when the offsets held for two cycles, and a fit counts only when it
   // was taken from the same item, not from a stale head
-  localparam logic [14:0] WIDE_LIMIT = IMAGE_LIMIT - 15'd128;
+  localparam logic [14:0] WIDE_LIMIT = IMAGE_LIMIT - 15'd192;
 
   logic [14:0] buffer_limit;
   logic [14:0] image_limit;
@@ -2131,7 +2136,7 @@ module jtx_assemble
   // child schema
   always_ff @(posedge clk) begin
     if (!rst && take0 && emit)
-      assert (end_at - 7'(write_offset[4:0]) <= 7'd40) else $error("line of more than 40 bytes");
+      assert (end_at - 7'(write_offset[4:0]) <= (in_object ? OBJECT_LINE : ARRAY_LINE)) else $error("line over its limit");
     if (!rst && take0 && (open_one || open_two))
       assert (7'(pushed.parent_step) == (open_two ? step_two_total : step_one_total)) else $error("parent's step cut");
     if (!rst && in_list)
@@ -2187,7 +2192,7 @@ module jtx_assemble
     for (int j = 0; j < 32; j++)
       step_start[j] <= j >= write_offset[4:0];
     for (int b = 0; b < 16; b++)
-      step_window[b] <= 4'(b - write_offset[6:3]) < 4'd6;
+      step_window[b] <= 4'(b - write_offset[6:3]) < 4'd7;
     step_segment <= segment;
     step_second_at <= 6'(7'(write_offset[4:0]) + second_at);
     step_third_at <= 6'(7'(write_offset[4:0]) + third_at);

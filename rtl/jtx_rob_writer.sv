@@ -167,7 +167,7 @@ module jtx_rob_writer
       rotated = rotated | rotate(512'(segment_held[k]), segment_at[k]);
   end
 
-  // banks: the line covers up to six banks in this quarter and the next two
+  // banks: the line covers up to seven banks in this quarter and the next two
   logic [6:0] line_end;
   logic [31:0] near_mask;
   logic [31:0] far_mask;
@@ -309,7 +309,7 @@ module jtx_rob_writer
       patch_count <= patch_done[1] ? count_two : patch_done[0] ? count_one : count_none;
   end
 
-  // the head patch and the one behind it go to banks outside the six that a
+  // the head patch and the one behind it go to banks outside the seven that a
   // line from this offset can reach, so the check needs the offset alone; the
   // head's two bytes may share a bank but the two patches may not
   logic [15:0] window;
