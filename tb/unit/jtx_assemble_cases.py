@@ -776,12 +776,54 @@ def build(name, seed, count):
         emit(("obj", [(b"a", 3), (b"bignums", [1, -2]), (b"c", ("obj", [(b"x", 1), (b"y", b"r")]))]), 8)
         emit(("obj", [(b"q", False)]), 10)
         # opens behind the head with the most bytes of their step ahead of them: 35 behind two
-        # number fields, and 38 behind the pieces of a string with a two-byte length
+        # number fields, 38 behind the last piece of a string with a two-byte length and a number
+        # field, and 43 behind that piece and a string field that ends in the step. The string's
+        # nine pieces of 16 bytes take steps of two, three, three and one, so its last piece heads
+        # the step of the open
         for repeat in range(4):
             emit(("obj", [(b"big1", (1 << 64) - 1), (b"big2", -1), (b"bigobj", ("obj", [(b"x", repeat)]))]), 8)
-            emit(("obj", [(b"bigtext", Pieces(b"m" * 143, (16,) * 8 + (15,))), (b"bigobj", ("obj", [(b"x", 2)]))]), 8)
-            emit(("obj", [(b"bigtext", Pieces(b"n" * 160, (16,) * 10)), (b"big1", (1 << 64) - 1),
+            emit(("obj", [(b"bigtext", Pieces(b"m" * 144, (16,) * 9)), (b"big1", (1 << 64) - 1),
+                          (b"bigobj", ("obj", [(b"x", 2)]))]), 8)
+            emit(("obj", [(b"bigtext", Pieces(b"n" * 144, (16,) * 9)), (b"bigtext", Pieces(b"o" * 14, (14,))),
                           (b"bigobj", ("obj", [(b"y", b"z")]))]), 8)
+    elif name == "lines":
+        def chunks(size):
+            return (16,) * (size // 16) + ((size % 16,) if size % 16 or not size else ())
+
+        # lines of 41 to 48 bytes in objects from every offset of a quarter row: three fields of
+        # two numbers and a string, runs of three 16-byte pieces, and the open behind 43 bytes of
+        # its step; in lists the pieces of a string keep to 40 bytes
+        big = (1 << 64) - 1
+        for pad in range(count):
+            pairs = [(b"b", Pieces(b"p" * pad, chunks(pad)))]
+            for step in range(8):
+                size = 2 + (step + pad) % 8
+                pairs += [(b"big1", big), (b"big2", -1), (b"bigtext", Pieces(b"l" * size, (size,)))]
+            pairs.append((b"bigtext", Pieces(b"q" * (112 + pad % 16), chunks(112 + pad % 16))))
+            pairs += [(b"bigtext", Pieces(b"n" * 144, (16,) * 9)), (b"bigtext", Pieces(b"o" * 14, (14,))),
+                      (b"bigobj", ("obj", [(b"y", Pieces(b"r" * 48, (16, 16, 16))), (b"x", pad)]))]
+            emit(("obj", pairs), 8)
+            emit(("obj", [(b"a", pad), (b"msgs", [("obj", [(b"words", [Pieces(b"s" * 48, (16, 16, 16)), b"t"])])]),
+                          (b"nums", [-1, 1 << 30, pad])]), 8)
+        # images of exactly 16,384 bytes and one more, made of 48-byte steps behind a first step of
+        # varied size, so that the room is last seen wide at varied phases of those steps: a string
+        # of 16-byte pieces behind a first piece of every size, and three fields of 48 bytes behind
+        # an object, whose close takes a step of its own, and a filler field
+        for extra in (0, 1):
+            total = LIMIT + extra
+            for first in range(1, 17):
+                rest = total - 5 - first
+                emit(("obj", [(b"b", Pieces(b"u" * (total - 5), (first,) + chunks(rest)))]), 8)
+            for lead in range(2 + extra, 50 + extra, 3):
+                pairs = [(b"bigobj", ("obj", [(b"y", Pieces(b"v" * lead, chunks(lead)))]))]
+                steps, filler = divmod(total - 14 - lead, 48)
+                if filler and filler < 5:
+                    steps, filler = steps - 1, filler + 48
+                if filler:
+                    pairs.append((b"b", Pieces(b"f" * (filler - 5), chunks(filler - 5))))
+                pairs += [(b"big1", big), (b"big2", -1), (b"bigtext", Pieces(b"w" * 9, (9,)))] * steps
+                emit(("obj", pairs), 8)
+        emit(("obj", [(b"a", 1), (b"b", b"after")]), 8)
     elif name == "workload":
         # the throughput workload: compact messages of about 1 KB, one path nested
         # 8 deep at the end so that most end in a run of closes

@@ -169,6 +169,27 @@ module jtx_assemble_tb;
   int list_piece_steps;
   int largest_open_step;
   int least_open_step;
+  int line_counts [49];
+  logic [31:0] line_starts [49];
+  int least_long_lines;
+  int all_line_starts;
+  int widest_image;
+  int least_wide_image;
+  int line_length;
+  int step_image;
+
+  // a step's line, and the message's image in the buffer after it
+  assign line_length = int'(dut.end_at) - int'(dut.write_offset[4:0]);
+  assign step_image = int'(15'(dut.write_offset_next - dut.start_offset));
+
+  // the shortest line length from 41 to 48 bytes seen fewer times than asked, or from fewer than
+  // all the offsets of a quarter row when those are asked for, or -1
+  function automatic int long_lines_short();
+    for (int length = 41; length <= 48; length++)
+      if (line_counts[length] < least_long_lines || all_line_starts != 0 && line_starts[length] != '1)
+        return length;
+    return -1;
+  endfunction
 
   function automatic int lanes_for(int at);
     int lanes;
@@ -246,6 +267,12 @@ module jtx_assemble_tb;
       if (dut.take0 && (dut.open_one || dut.open_two) &&
           int'(dut.open_two ? dut.step_two_total : dut.step_one_total) > largest_open_step)
         largest_open_step <= int'(dut.open_two ? dut.step_two_total : dut.step_one_total);
+      if (dut.take0 && dut.emit && line_length <= 48) begin
+        line_counts[line_length] <= line_counts[line_length] + 1;
+        line_starts[line_length][dut.write_offset[4:0]] <= 1'b1;
+      end
+      if (dut.take1 && dut.emit && step_image > widest_image)
+        widest_image <= step_image;
       if (dut.have0 && !dut.start_drop && !dut.drop && (dut.open_one != (dut.slot_one && dut.next.kind != ITEM_STR) ||
                                                          dut.open_two != (dut.slot_two && dut.last.kind != ITEM_STR))) begin
         $display("BENCH FAIL opens behind the head disagree with the slots at cycle %0d", cycle);
@@ -319,6 +346,12 @@ module jtx_assemble_tb;
       least_three_steps = 0;
     if (!$value$plusargs("least_open_step=%d", least_open_step))
       least_open_step = 0;
+    if (!$value$plusargs("least_long_lines=%d", least_long_lines))
+      least_long_lines = 0;
+    if (!$value$plusargs("all_line_starts=%d", all_line_starts))
+      all_line_starts = 0;
+    if (!$value$plusargs("least_wide_image=%d", least_wide_image))
+      least_wide_image = 0;
     void'($urandom(seed));
     $readmemh({folder, "/counts.hex"}, counts);
     item_total = counts[0];
@@ -360,6 +393,9 @@ module jtx_assemble_tb;
     fields_after_opens = 0;
     list_piece_steps = 0;
     largest_open_step = 0;
+    line_counts = '{default: 0};
+    line_starts = '{default: '0};
+    widest_image = 0;
     in_valid = '0;
     in_fields = '0;
     out_ready = 1'b0;
@@ -387,6 +423,9 @@ module jtx_assemble_tb;
     $display("opens behind the head %0d, with a field of their own behind them %0d, at most %0d bytes of the step ahead of one",
              behind_opens, fields_after_opens, largest_open_step);
     $display("list elements with pieces behind them in the step %0d", list_piece_steps);
+    $display("lines of 41 to 48 bytes %0d %0d %0d %0d %0d %0d %0d %0d, at most %0d image bytes after a step of two or three fields",
+             line_counts[41], line_counts[42], line_counts[43], line_counts[44], line_counts[45], line_counts[46],
+             line_counts[47], line_counts[48], widest_image);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE items_per_cycle %0.2f", real'(item_total) / real'(last_input - first_input + 1));
     $display("FIGURE text_bytes_per_cycle %0.2f", real'(counts[4]) / real'(last_input - first_input + 1));
@@ -399,6 +438,12 @@ module jtx_assemble_tb;
     else if (largest_open_step < least_open_step)
       $display("BENCH FAIL at most %0d bytes of a step ahead of an open behind the head, fewer than %0d",
                largest_open_step, least_open_step);
+    else if (long_lines_short() >= 0)
+      $display("BENCH FAIL %0d lines of %0d bytes from the offsets %h of a quarter row, fewer than %0d or not all",
+               line_counts[long_lines_short()], long_lines_short(), line_starts[long_lines_short()], least_long_lines);
+    else if (widest_image < least_wide_image)
+      $display("BENCH FAIL at most %0d image bytes after a step of two or three fields, fewer than %0d",
+               widest_image, least_wide_image);
     else if (errors != 0 || beats_seen != beat_total || records_seen != record_total || packets_seen != packet_total ||
              drops_seen != expected_drops || bytes_seen != bytes_expected || sent != item_total)
       $display("BENCH FAIL");
