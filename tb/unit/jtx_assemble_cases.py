@@ -547,6 +547,11 @@ def random_object(rng, schemas, schema, depth, max_depth, fields=None):
     return ("obj", pairs)
 
 
+def chunks(size):
+    """Piece sizes of 16 bytes with the rest last, as the tokenizer cuts a string."""
+    return (16,) * (size // 16) + ((size % 16,) if size % 16 or not size else ())
+
+
 def nested(depth, schemas, schema_chain_field):
     """An object nested depth levels deep through one message field of a recursive schema."""
     value = ("obj", [(b"leaf", 1)])
@@ -787,9 +792,6 @@ def build(name, seed, count):
             emit(("obj", [(b"bigtext", Pieces(b"n" * 144, (16,) * 9)), (b"bigtext", Pieces(b"o" * 14, (14,))),
                           (b"bigobj", ("obj", [(b"y", b"z")]))]), 8)
     elif name == "lines":
-        def chunks(size):
-            return (16,) * (size // 16) + ((size % 16,) if size % 16 or not size else ())
-
         # lines of 41 to 48 bytes in objects from every offset of a quarter row: three fields of
         # two numbers and a string, runs of three 16-byte pieces, and the open behind 43 bytes of
         # its step; in lists the pieces of a string keep to 40 bytes
@@ -805,6 +807,13 @@ def build(name, seed, count):
             emit(("obj", pairs), 8)
             emit(("obj", [(b"a", pad), (b"msgs", [("obj", [(b"words", [Pieces(b"s" * 48, (16, 16, 16)), b"t"])])]),
                           (b"nums", [-1, 1 << 30, pad])]), 8)
+            # three fields of 49 and 50 bytes, which a 48-byte line takes two at a time, so that
+            # every step offers one of them from a shifting offset, 7 mod 8 among them
+            pairs = [(b"b", Pieces(b"g" * pad, chunks(pad)))]
+            for step in range(6):
+                size = 10 + (step + pad) % 2
+                pairs += [(b"big1", big), (b"big2", -1), (b"bigtext", Pieces(b"h" * size, (size,)))]
+            emit(("obj", pairs), 8)
         # images of exactly 16,384 bytes and one more, made of 48-byte steps behind a first step of
         # varied size, so that the room is last seen wide at varied phases of those steps: a string
         # of 16-byte pieces behind a first piece of every size, and three fields of 48 bytes behind
@@ -824,6 +833,20 @@ def build(name, seed, count):
                 pairs += [(b"big1", big), (b"big2", -1), (b"bigtext", Pieces(b"w" * 9, (9,)))] * steps
                 emit(("obj", pairs), 8)
         emit(("obj", [(b"a", 1), (b"b", b"after")]), 8)
+    elif name == "buffer":
+        # pairs of messages that start on an empty buffer, to be run with the output held until
+        # the buffer is full: a string field of 1,005 bytes of image or more, then 48-byte steps
+        # of three fields past the end of the buffer, so that its room and not the image's is
+        # the limit, at a phase of the steps that moves by one byte from pair to pair. A last
+        # field makes each pair a whole number of 32-byte quarters, so that every pair starts
+        # at the same place in a quarter as the drain frees it
+        big = (1 << 64) - 1
+        for pad in range(count):
+            size = 1000 + pad
+            emit(("obj", [(b"b", Pieces(b"p" * size, chunks(size)))]), 8)
+            filler = -(5 + size + 330 * 48 + 5) % 32
+            emit(("obj", [(b"big1", big), (b"big2", -1), (b"bigtext", Pieces(b"w" * 9, (9,)))] * 330 +
+                  [(b"b", Pieces(b"f" * filler, chunks(filler)))]), 8)
     elif name == "workload":
         # the throughput workload: compact messages of about 1 KB, one path nested
         # 8 deep at the end so that most end in a run of closes

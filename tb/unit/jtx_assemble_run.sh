@@ -11,6 +11,7 @@ python3 tb/unit/jtx_assemble_cases.py random $out/random4 --seed 4 --count 300
 python3 tb/unit/jtx_assemble_cases.py full $out/full --count 12
 python3 tb/unit/jtx_assemble_cases.py workload $out/workload --count 40
 python3 tb/unit/jtx_assemble_cases.py lines $out/lines --count 192
+python3 tb/unit/jtx_assemble_cases.py buffer $out/buffer --count 48
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-style \
   --top-module jtx_assemble_tb -Mdir $out/obj \
   rtl/jtx_pkg.sv rtl/jtx_assemble.sv rtl/jtx_rob_writer.sv rtl/jtx_clock_gate.sv models/ICGx1_ASAP7_75t_R.v rtl/jtx_rob.sv rtl/jtx_rf_128x64.sv \
@@ -37,8 +38,9 @@ done <<RUNS
 +case=$out/full +out_stall=70 +in_gap=0
 +case=$out/workload +in_gap=0 +one_lane=0
 +case=$out/workload +out_stall=40 +esc_stall=40 +seed=7
-+case=$out/lines +in_gap=0 +one_lane=0 +least_long_lines=150 +all_line_starts=1 +least_open_step=43 +least_wide_image=16300
++case=$out/lines +in_gap=0 +one_lane=0 +least_long_lines=150 +all_line_starts=1 +least_open_step=43 +least_wide_image=16300 +least_long_offers=50
 +case=$out/lines +out_stall=50 +esc_stall=50 +seed=6
++case=$out/buffer +fill_every=2 +in_gap=0 +one_lane=0 +least_fills=48 +least_wide_buffer=16336
 RUNS
 echo "$passed passed, $failed failed"
 test $failed -eq 0

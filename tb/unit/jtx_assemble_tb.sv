@@ -29,6 +29,7 @@ module jtx_assemble_tb;
   int hold_out;
   int seed;
   int one_lane;
+  int fill_every;
 
   // units
   field_t [JOIN_LANES-1:0] in_fields;
@@ -169,18 +170,40 @@ module jtx_assemble_tb;
   int list_piece_steps;
   int largest_open_step;
   int least_open_step;
-  int line_counts [49];
-  logic [31:0] line_starts [49];
+  int line_counts [65];
+  logic [31:0] line_starts [65];
   int least_long_lines;
   int all_line_starts;
   int widest_image;
   int least_wide_image;
+  int long_offers [2];
+  int least_long_offers;
+  int widest_buffer;
+  int least_wide_buffer;
+  int fills;
+  int least_fills;
   int line_length;
+  int line_limit;
   int step_image;
+  int step_buffer;
+  int offer_length;
 
-  // a step's line, and the message's image in the buffer after it
+  // a step's line against the limit of its level, the message's image after it and the bytes
+  // written ahead of the drain's free offset
   assign line_length = int'(dut.end_at) - int'(dut.write_offset[4:0]);
+  assign line_limit = dut.in_object ? 48 : 40;
   assign step_image = int'(15'(dut.write_offset_next - dut.start_offset));
+  assign step_buffer = int'(15'(dut.write_offset_next - free_offset));
+
+  // the line that the head would make with the two fields behind it, or with one where two
+  // make no line of 49 or 50 bytes
+  always_comb begin
+    offer_length = 0;
+    if (dut.have2)
+      offer_length = int'(dut.string_open ? dut.pair_sums.len_two : dut.pair_sums.key_two);
+    if (dut.have1 && !(offer_length inside {49, 50}))
+      offer_length = int'(dut.string_open ? dut.pair_sums.len_one : dut.pair_sums.key_one);
+  end
 
   // the shortest line length from 41 to 48 bytes seen fewer times than asked, or from fewer than
   // all the offsets of a quarter row when those are asked for, or -1
@@ -191,14 +214,23 @@ module jtx_assemble_tb;
     return -1;
   endfunction
 
+  // groups of fill_every messages: a group starts only on an empty buffer and a quiet output,
+  // and its output is held until the assembler has waited on a full buffer for 8 cycles
+  logic group_start [MAX_ITEMS];
+  logic filling;
+  int quiet_cycles;
+  int full_run;
+
   function automatic int lanes_for(int at);
     int lanes;
     lanes = $urandom_range(0, 99) < in_gap ? 0 : ($urandom_range(0, 99) < one_lane ? 1 : JOIN_LANES);
     if (lanes > item_total - at)
       lanes = item_total - at;
     for (int lane = 1; lane < lanes; lane++)
-      if (roots[at + lane] != roots[at])
+      if (roots[at + lane] != roots[at] || fill_every != 0 && group_start[at + lane])
         lanes = lane;
+    if (fill_every != 0 && group_start[at] && (filling || quiet_cycles < 8))
+      lanes = 0;
     return lanes;
   endfunction
 
@@ -206,9 +238,13 @@ module jtx_assemble_tb;
     if (rst) begin
       in_valid <= '0;
       shown <= 0;
+      filling <= 1'b0;
+      quiet_cycles <= 0;
+      full_run <= 0;
     end else begin
       int next;
       int lanes;
+      logic hold;
       next = sent;
       if (in_ready)
         next = sent + shown;
@@ -219,7 +255,17 @@ module jtx_assemble_tb;
         in_valid[lane] <= lane < lanes;
         in_fields[lane] <= items[(next + lane) % MAX_ITEMS];
       end
-      out_ready <= cycle >= hold_out && $urandom_range(0, 99) >= out_stall;
+      quiet_cycles <= assemble_idle && drain_idle && escape_idle && !out_valid && !in_valid[0] ? quiet_cycles + 1 : 0;
+      full_run <= buffer_stall ? full_run + 1 : 0;
+      hold = filling;
+      if (fill_every != 0 && lanes > 0 && group_start[next])
+        hold = 1'b1;
+      if (filling && full_run >= 8) begin
+        hold = 1'b0;
+        fills <= fills + 1;
+      end
+      filling <= hold;
+      out_ready <= cycle >= hold_out && !hold && $urandom_range(0, 99) >= out_stall;
       esc_record_ready <= cycle >= hold_out && $urandom_range(0, 99) >= esc_stall;
     end
   end
@@ -267,12 +313,26 @@ module jtx_assemble_tb;
       if (dut.take0 && (dut.open_one || dut.open_two) &&
           int'(dut.open_two ? dut.step_two_total : dut.step_one_total) > largest_open_step)
         largest_open_step <= int'(dut.open_two ? dut.step_two_total : dut.step_one_total);
-      if (dut.take0 && dut.emit && line_length <= 48) begin
+      if (dut.take0 && dut.emit && line_length <= 64) begin
         line_counts[line_length] <= line_counts[line_length] + 1;
         line_starts[line_length][dut.write_offset[4:0]] <= 1'b1;
       end
+      if (dut.take0 && dut.emit && line_length > line_limit) begin
+        $display("BENCH FAIL line of %0d bytes at offset %0d against its level's %0d at cycle %0d", line_length,
+                 dut.write_offset, line_limit, cycle);
+        errors <= errors + 1;
+      end
+      if (dut.take0 && dut.emit && dut.in_object && dut.write_offset[2:0] == 3'd7 && offer_length inside {49, 50})
+        long_offers[offer_length - 49] <= long_offers[offer_length - 49] + 1;
       if (dut.take1 && dut.emit && step_image > widest_image)
         widest_image <= step_image;
+      if (dut.take1 && dut.emit && step_buffer > widest_buffer)
+        widest_buffer <= step_buffer;
+      if (dut.take0 && step_buffer > 16384) begin
+        $display("BENCH FAIL %0d bytes written ahead of the free offset %0d at cycle %0d", step_buffer, free_offset,
+                 cycle);
+        errors <= errors + 1;
+      end
       if (dut.have0 && !dut.start_drop && !dut.drop && (dut.open_one != (dut.slot_one && dut.next.kind != ITEM_STR) ||
                                                          dut.open_two != (dut.slot_two && dut.last.kind != ITEM_STR))) begin
         $display("BENCH FAIL opens behind the head disagree with the slots at cycle %0d", cycle);
@@ -352,6 +412,14 @@ module jtx_assemble_tb;
       all_line_starts = 0;
     if (!$value$plusargs("least_wide_image=%d", least_wide_image))
       least_wide_image = 0;
+    if (!$value$plusargs("least_long_offers=%d", least_long_offers))
+      least_long_offers = 0;
+    if (!$value$plusargs("least_wide_buffer=%d", least_wide_buffer))
+      least_wide_buffer = 0;
+    if (!$value$plusargs("fill_every=%d", fill_every))
+      fill_every = 0;
+    if (!$value$plusargs("least_fills=%d", least_fills))
+      least_fills = 0;
     void'($urandom(seed));
     $readmemh({folder, "/counts.hex"}, counts);
     item_total = counts[0];
@@ -364,6 +432,19 @@ module jtx_assemble_tb;
       $readmemh({folder, "/beats.hex"}, beats, 0, beat_total - 1);
     if (record_total > 0)
       $readmemh({folder, "/records.hex"}, records, 0, record_total - 1);
+    begin
+      int ends;
+      logic after_end;
+      ends = 0;
+      after_end = 1'b0;
+      for (int k = 0; k < item_total; k++) begin
+        field_t field;
+        field = items[k];
+        group_start[k] = k == 0 || fill_every != 0 && after_end && ends % fill_every == 0;
+        after_end = field.item.kind == ITEM_END;
+        ends += int'(after_end);
+      end
+    end
     bytes_expected = 0;
     for (int k = 0; k < beat_total; k++)
       bytes_expected += $countones(beats[k][287:256]);
@@ -396,6 +477,9 @@ module jtx_assemble_tb;
     line_counts = '{default: 0};
     line_starts = '{default: '0};
     widest_image = 0;
+    long_offers = '{default: 0};
+    widest_buffer = 0;
+    fills = 0;
     in_valid = '0;
     in_fields = '0;
     out_ready = 1'b0;
@@ -426,6 +510,10 @@ module jtx_assemble_tb;
     $display("lines of 41 to 48 bytes %0d %0d %0d %0d %0d %0d %0d %0d, at most %0d image bytes after a step of two or three fields",
              line_counts[41], line_counts[42], line_counts[43], line_counts[44], line_counts[45], line_counts[46],
              line_counts[47], line_counts[48], widest_image);
+    $display("offers of 49 and 50-byte lines at offsets 7 mod 8 %0d %0d, lines of 49 and 50 bytes %0d %0d",
+             long_offers[0], long_offers[1], line_counts[49], line_counts[50]);
+    $display("buffer fills %0d, at most %0d bytes ahead of the free offset after a step of two or three fields",
+             fills, widest_buffer);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE items_per_cycle %0.2f", real'(item_total) / real'(last_input - first_input + 1));
     $display("FIGURE text_bytes_per_cycle %0.2f", real'(counts[4]) / real'(last_input - first_input + 1));
@@ -444,6 +532,14 @@ module jtx_assemble_tb;
     else if (widest_image < least_wide_image)
       $display("BENCH FAIL at most %0d image bytes after a step of two or three fields, fewer than %0d",
                widest_image, least_wide_image);
+    else if (long_offers[0] < least_long_offers || long_offers[1] < least_long_offers)
+      $display("BENCH FAIL %0d and %0d offers of 49 and 50-byte lines at offsets 7 mod 8, fewer than %0d",
+               long_offers[0], long_offers[1], least_long_offers);
+    else if (fills < least_fills)
+      $display("BENCH FAIL %0d buffer fills, fewer than %0d", fills, least_fills);
+    else if (widest_buffer < least_wide_buffer)
+      $display("BENCH FAIL at most %0d bytes ahead of the free offset after a step of two or three fields, fewer than %0d",
+               widest_buffer, least_wide_buffer);
     else if (errors != 0 || beats_seen != beat_total || records_seen != record_total || packets_seen != packet_total ||
              drops_seen != expected_drops || bytes_seen != bytes_expected || sent != item_total)
       $display("BENCH FAIL");
