@@ -271,13 +271,15 @@ was built.
      - Fix
      - Covered by
    * - TR1
-     - Three 40-byte steps can be written before the buffer room registered two cycles earlier
-       shows them, so a room of 96 bytes lets a message overwrite 24 undrained bytes.
+     - Three steps can be written before the buffer room registered two cycles earlier shows
+       them, so with lines of 40 bytes a room of 96 bytes lets a message overwrite 24 undrained
+       bytes.
      - serious
-     - The room counts as wide at 128 bytes or more.
+     - The room counts as wide at 192 bytes or more, which covers three lines of 48 bytes
+       (TR10). It was 128 bytes while every line held at most 40.
      - assembler unit cases: images of exactly 16,384 and 16,385 bytes from three-field steps,
        which fail with the 96-byte room; bench run ``backpressure``: the same sizes behind three
-       messages of about 11.6 KB held at the output
+       messages of about 11.6 KB held at the output; for 48-byte steps the cases of TR10
    * - TR2
      - A step of a field and two closes needs four carry-save rows and the prefix adder in the
        close fold, about 135 to 225 ps over the period.
@@ -345,16 +347,23 @@ was built.
      - serious
      - A line in an object holds up to 48 bytes, and lines in arrays keep 40. The writer's
        window covers the seven banks that such a line reaches, and the room counts as wide at
-       192 bytes, which covers three steps of 48 bytes. The mix then gives 30.365 bytes a cycle
-       (draws 30.210 to 30.432) with 1,280 input stall cycles instead of 1,931, and the shorter
-       mix 19.639 instead of 19.565.
-     - ``make throughput``; assembler unit case ``lines``: lines of every length from 41 to 48
-       bytes from every offset of a quarter row (the run fails with fewer than 150 of a length or
-       with an offset missing),
-       opens behind 43 bytes of their step, and images of exactly 16,384 and 16,385 bytes that
-       end in 48-byte steps (the run fails unless a step of two or three fields ends past
-       16,300 bytes of image, and it reaches 16,336). The case fails with a 47-byte limit, a
-       six-bank window or the 128-byte room
+       192 bytes, which covers three steps of 48 bytes. The bound on the parent's step bytes
+       ahead of an open rises from 38 to 46, which still fits its six bits. The mix then gives
+       30.365 bytes a cycle (draws 30.210 to 30.432) with 1,280 input stall cycles instead of
+       1,931, and the shorter mix 19.639 instead of 19.565.
+     - ``make throughput``; the assembler testbench, which fails any line over 48 bytes in an
+       object or 40 in an array and any step that ends more than 16,384 bytes ahead of the
+       drain's free offset; assembler unit case ``lines``: lines of every length from 41 to 48
+       bytes from every offset of a quarter row (the run fails with fewer than 150 of a length
+       or with an offset missing), three fields of 49 and 50 bytes offered at offsets of 7
+       modulo 8, opens behind 43 bytes of their step, and images of exactly 16,384 and 16,385
+       bytes that end in 48-byte steps (the run fails unless a step of two or three fields ends
+       past 16,300 bytes of image, and it reaches 16,336); assembler unit case ``buffer``: 48
+       pairs of messages, each started on an empty buffer with the output held until the buffer
+       is full, so that the buffer room is the limit at every phase of 48-byte steps (the run
+       fails unless a step of two or three fields ends 16,336 bytes ahead of the free offset).
+       The cases fail with a 47-byte limit, a six-bank window, the 128-byte room, a line limit
+       of 49 or 50 bytes, and a buffer margin of 143 bytes alone (the buffer run).
 
 Storage by need
 ---------------

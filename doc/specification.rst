@@ -421,19 +421,21 @@ Slots, chain and wrap
 A step's line is written at the write offset and holds, in order, each field's tag, slot and value
 bytes. The first slot of a step is linked from the chain tail by a patch, or becomes the chain head
 in a message without slots. A second slot in the same step is linked from the first inside the line,
-since both are written in it, and the chain tail moves to the last slot's link bytes. An open
-keeps the chain tail as it stands after the slots ahead of it in its step (the step's offset plus
-the last such slot's place plus two), and a list keeps its field start at its own place in the
-line, so that a rewind returns to them exactly. A string
-whose first and last pieces are in one step has its length written into its slot in the line, and
-a string that ends in a later step fills its slot by a patch. A line of up to 48 bytes starts
-anywhere in a 32-byte quarter row, so it reaches up to three quarters and seven banks. The writer
-rotates the line in a space of two quarters and folds the third quarter onto the low byte lanes,
-which holds any line of up to 64 bytes. Its rows follow the offset modulo 16 KB, so a line that
-crosses the end of the buffer continues in row 0 of the same cycle's write. Patches go only to banks outside the line's seven, two a cycle. The
-writer registers each field's tag, slot and value bytes before it rotates them to their places
-at the write offset, so a line reaches the buffer in the same cycle as the first patches of its
-own step. That order is safe because every patch changes bytes of an earlier step.
+since both are written in it, and the chain tail moves to the last slot's link bytes. An open keeps
+the chain tail as it stands after the slots ahead of it in its step (the step's offset plus the last
+such slot's place plus two), and a list keeps its field start at its own place in the line, so that
+a rewind returns to them exactly. A string whose first and last pieces are in one step has its
+length written into its slot in the line, and a string that ends in a later step fills its slot by a
+patch. A line of up to 48 bytes starts anywhere in a 32-byte quarter row, so it reaches up to three
+quarters and seven banks. The writer rotates the line in a space of two quarters and folds the third
+quarter onto the low byte lanes, which holds a line of up to 64 bytes. The write window is the seven
+banks from the bank of the write offset, and it holds at most 49 bytes when the line starts at the
+last byte of a bank, so a line limit above 49 bytes needs a wider window. The line's rows follow the
+offset modulo 16 KB, so a line that crosses the end of the buffer continues in row 0 of the same
+cycle's write. Patches go only to banks outside the line's seven, two a cycle. The writer registers
+each field's tag, slot and value bytes before it rotates them to their places at the write offset,
+so a line reaches the buffer in the same cycle as the first patches of its own step. That order is
+safe because every patch changes bytes of an earlier step.
 
 Escapes and limits
 ~~~~~~~~~~~~~~~~~~
