@@ -271,13 +271,15 @@ was built.
      - Fix
      - Covered by
    * - TR1
-     - Three 40-byte steps can be written before the buffer room registered two cycles earlier
-       shows them, so a room of 96 bytes lets a message overwrite 24 undrained bytes.
+     - Three steps can be written before the buffer room registered two cycles earlier shows
+       them, so with lines of 40 bytes a room of 96 bytes lets a message overwrite 24 undrained
+       bytes.
      - serious
-     - The room counts as wide at 128 bytes or more.
+     - The room counts as wide at 192 bytes or more, which covers three lines of 48 bytes
+       (TR10). It was 128 bytes while every line held at most 40.
      - assembler unit cases: images of exactly 16,384 and 16,385 bytes from three-field steps,
        which fail with the 96-byte room; bench run ``backpressure``: the same sizes behind three
-       messages of about 11.6 KB held at the output
+       messages of about 11.6 KB held at the output; for 48-byte steps the cases of TR10
    * - TR2
      - A step of a field and two closes needs four carry-save rows and the prefix adder in the
        close fold, about 135 to 225 ps over the period.
@@ -337,6 +339,31 @@ was built.
      - The input is held while the stage waits, and those keys are held to no bound, as the keys
        of an object whose parent missed the map already were.
      - matcher unit testbench, which exempts only those keys from the 9-cycle check
+   * - TR10
+     - The mean over many draws of the workload's mix (``make throughput``, four draws of 1,000
+       messages) is 29.797 bytes a cycle (draws 29.718 to 29.892), short of 30, and the
+       assembler is the limit. With lines of up to 48 bytes, 204 of the 1,004 steps with a line
+       in the assembler's workload case write 41 to 48 bytes, which a 40-byte line splits.
+     - serious
+     - A line in an object holds up to 48 bytes, and lines in arrays keep 40. The writer's
+       window covers the seven banks that such a line reaches, and the room counts as wide at
+       192 bytes, which covers three steps of 48 bytes. The bound on the parent's step bytes
+       ahead of an open rises from 38 to 46, which still fits its six bits. The mix then gives
+       30.365 bytes a cycle (draws 30.210 to 30.432) with 1,280 input stall cycles instead of
+       1,931, and the shorter mix 19.639 instead of 19.565.
+     - ``make throughput``; the assembler testbench, which fails any line over 48 bytes in an
+       object or 40 in an array and any step that ends more than 16,384 bytes ahead of the
+       drain's free offset; assembler unit case ``lines``: lines of every length from 41 to 48
+       bytes from every offset of a quarter row (the run fails with fewer than 150 of a length
+       or with an offset missing), three fields of 49 and 50 bytes offered at offsets of 7
+       modulo 8, opens behind 43 bytes of their step, and images of exactly 16,384 and 16,385
+       bytes that end in 48-byte steps (the run fails unless a step of two or three fields ends
+       past 16,300 bytes of image, and it reaches 16,336); assembler unit case ``buffer``: 48
+       pairs of messages, each started on an empty buffer with the output held until the buffer
+       is full, so that the buffer room is the limit at every phase of 48-byte steps (the run
+       fails unless a step of two or three fields ends 16,336 bytes ahead of the free offset).
+       The cases fail with a 47-byte limit, a six-bank window, the 128-byte room, a line limit
+       of 49 or 50 bytes, and a buffer margin of 143 bytes alone (the buffer run).
 
 Storage by need
 ---------------
