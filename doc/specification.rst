@@ -135,9 +135,10 @@ drawn from the table with an integer in place of an object. The chain is the las
 80% of the messages, which then end in a run of 8 closes, and the second root field in the rest.
 
 The rate of the slice is the mean over many draws of the workload, measured by ``make
-throughput`` over 1,000 messages. It is 29.80 input bytes a cycle (run 22), short of the 30 that
-the requirements ask, and ``signoff/pending`` gives what limits it. The bench's ``workload`` run
-is one draw of 120 messages.
+throughput`` over 1,000 messages in four runs of 250. It is 30.37 input bytes a cycle, with the
+runs at 30.21 to 30.43 (run 24). The assembler limits it: it takes a step in nearly every cycle,
+and closes and opens end most steps short of three fields. The bench's ``workload`` run is one
+draw of 120 messages.
 
 Items and lookups
 -----------------
