@@ -4,10 +4,9 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the layout of run 22 (release 1.4). They are read from that build's views,
-the flow's reports and the project's own checks, unless a paragraph says otherwise. The power and
-static drop are still those of sign-off's analysis of run 15, and the paragraph that gives them
-says so.
+Its figures come from the layout of run 24. They are read from that build's views, the flow's
+reports and the project's own checks, unless a paragraph says otherwise. The power and static drop
+are still those of sign-off's analysis of run 15, and the paragraph that gives them says so.
 
 Views
 -----
@@ -57,25 +56,25 @@ The outline is that of the RTL freeze, so the layout starts at 65.21% utilizatio
 the specification's 58%. The table gives the synthesis report's cells and the flow's figures of
 the routed layout.
 
-.. list-table:: Layout (run 22)
+.. list-table:: Layout (run 24)
    :header-rows: 1
 
    * - Figure
      - Value
    * - synthesized cells, area
-     - 198,017, 44,803 um2
+     - 197,509, 44,805.7 um2
    * - logic cells after routing
-     - 247,290, with 26 SRAMs
+     - 247,335, with 26 SRAMs
    * - logic cells in SLVT, LVT, RVT
-     - 13.4%, 15.5%, 71.1%
+     - 8.7%, 16.5%, 74.8%
    * - tap, decap and filler cells
-     - 185,195
+     - 186,667
    * - utilization at the floorplan, after routing
-     - 65.21%, 76.77%
+     - 65.21%, 76.73%
    * - M6 tracks (horizontal): all, under the grid, with signal wire
-     - 3,282, 220, 2,995
+     - 3,282, 220, 2,998
    * - M7 tracks (vertical): all, under the grid, with signal wire
-     - 5,232, 594, 4,246
+     - 5,232, 594, 4,299
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -119,7 +118,7 @@ has 33 M7 straps of 0.544 um on a 10.112 um pitch. The chip feeds VDD and VSS at
 net, on every M7 strap and every 20.224 um along it, so the abstract makes all 33 straps of each
 net into supply pins.
 
-.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 22)
+.. list-table:: Supply pins and feed points on M7, straps 0.544 um wide (run 24)
    :header-rows: 1
 
    * - Net
@@ -162,7 +161,7 @@ the 5% derates. The flow's figures are the arrivals on the extracted wires at SS
 derates and with the pin driven by ``BUFx2_ASAP7_75t_R``. They give the mean over the clock pins
 of the flops or the SRAMs and, in parentheses, the skew from the earliest to the latest.
 
-.. list-table:: Insertion delay (ps, run 22)
+.. list-table:: Insertion delay (ps, run 24)
    :header-rows: 1
 
    * - Clock
@@ -170,28 +169,28 @@ of the flops or the SRAMs and, in parentheses, the skew from the earliest to the
      - TT
      - FF
    * - ``clk_core``, model, earliest to latest
-     - 310.8 to 384.6
-     - 236.2 to 288.9
-     - 194.1 to 235.3
+     - 311.8 to 378.8
+     - 230.6 to 282.9
+     - 185.1 to 228.5
    * - ``clk_core``, flow, flops
-     - 368.5 (54.7)
+     - 365.0 (47.5)
      - not reported
-     - 225.3 (30.0)
+     - 217.1 (34.5)
    * - ``clk_core``, flow, SRAMs
-     - 370.3 (26.7)
+     - 369.1 (54.7)
      - not reported
-     - 223.0 (17.8)
+     - 219.4 (38.8)
    * - ``clk_ring``, model, earliest to latest
-     - 212.8 to 233.4
-     - 161.0 to 176.6
-     - 129.8 to 145.5
+     - 197.1 to 214.3
+     - 145.7 to 159.3
+     - 116.3 to 128.3
    * - ``clk_ring``, flow, flops
-     - 245.9 (12.5)
+     - 228.5 (9.1)
      - not reported
-     - 147.7 (9.5)
+     - 132.5 (7.4)
 
-The models' minimum period of ``clk_core`` is 703.0 ps at SS, 519.9 ps at TT and 425.2 ps at FF
-(run 22), against 711 ps.
+The models' minimum period of ``clk_core`` is 700.7 ps at SS, 547.8 ps at TT and 469.0 ps at FF
+(run 24), against 711 ps.
 
 Port timing
 -----------
@@ -201,7 +200,7 @@ the port registers: an input may arrive up to the budget after that arrival, and
 reach its pin the budget ahead of the next one. The tables give the worst figure of each group in
 the models, at ideal edges on the pins and 4 fF on each output.
 
-.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 22)
+.. list-table:: Inputs: setup / hold at the pin against the clock pin (ps, run 24)
    :header-rows: 1
 
    * - Ports
@@ -213,41 +212,41 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 0.6 / 243.3
-     - -39.9 / 192.5
-     - -56.9 / 165.5
+     - 15.1 / 202.6
+     - -24.9 / 168.2
+     - -37.8 / 147.4
    * - ``m_axis_tready``
      - ``clk_core``
      - 285
-     - -3.4 / 224.1
-     - -25.1 / 178.2
-     - -28.0 / 152.6
+     - -22.7 / 260.4
+     - -30.0 / 199.8
+     - -28.8 / 165.4
    * - ``esc_ready``
      - ``clk_core``
      - 355
-     - -70.5 / 248.3
-     - -74.0 / 195.8
-     - -67.2 / 167.0
+     - -64.5 / 253.4
+     - -63.6 / 195.2
+     - -59.7 / 162.8
    * - ``scan_in[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - -44.5 / 274.1
-     - -62.8 / 211.4
-     - -69.5 / 176.1
+     - -25.0 / 246.6
+     - -47.7 / 189.9
+     - -56.6 / 159.7
    * - ``ring_in_data``, ``ring_in_valid``
      - ``clk_ring``
      - 2250
-     - 420.3 / 178.2
-     - 253.3 / 138.4
-     - 161.9 / 115.7
+     - 449.6 / 132.4
+     - 279.1 / 105.9
+     - 188.6 / 89.6
    * - ``scan_in[16]``
      - ``clk_ring``
      - 285
-     - 10.5 / 84.1
-     - -12.9 / 78.4
-     - -28.3 / 75.2
+     - -62.9 / 157.5
+     - -54.0 / 116.3
+     - -51.5 / 92.8
 
-.. list-table:: Outputs: clock to output, latest / earliest (ps, run 22)
+.. list-table:: Outputs: clock to output, latest / earliest (ps, run 24)
    :header-rows: 1
 
    * - Ports
@@ -259,53 +258,53 @@ the models, at ideal edges on the pins and 4 fF on each output.
    * - ``s_axis_tready``
      - ``clk_core``
      - 285
-     - 569.1 / 530.4
-     - 415.2 / 391.1
-     - 329.5 / 313.1
+     - 562.8 / 524.6
+     - 408.7 / 383.4
+     - 321.1 / 303.5
    * - ``m_axis_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``
      - ``clk_core``
      - 285
-     - 614.9 / 457.7
-     - 432.7 / 336.3
-     - 332.7 / 268.4
+     - 559.2 / 452.6
+     - 400.9 / 335.1
+     - 311.5 / 267.9
    * - ``esc_data``, ``esc_valid``
      - ``clk_core``
      - 355
-     - 541.2 / 455.5
-     - 391.8 / 336.7
-     - 308.9 / 269.0
+     - 526.0 / 442.1
+     - 382.6 / 325.3
+     - 301.5 / 259.4
    * - ``scan_out[0]`` to ``[15]``
      - ``clk_core``
      - 285
-     - 615.7 / 471.1
-     - 433.7 / 343.8
-     - 340.9 / 272.6
+     - 608.2 / 454.7
+     - 443.8 / 328.7
+     - 352.3 / 257.6
    * - ``ring_out_data``, ``ring_out_valid``
      - ``clk_ring``
      - 2250
-     - 512.3 / 423.7
-     - 358.5 / 303.9
-     - 272.5 / 231.3
+     - 596.6 / 347.1
+     - 406.4 / 246.9
+     - 297.8 / 189.6
    * - ``scan_out[16]``
      - ``clk_ring``
      - 285
-     - 370.6 / 350.2
-     - 265.6 / 251.7
-     - 207.2 / 196.8
+     - 360.1 / 346.0
+     - 255.3 / 246.2
+     - 195.8 / 189.3
 
 ``make check-views`` adds the latest insertion delay to an input's setup and takes the earliest
 off an output's clock-to-output, and the other way round for hold, so each port is held to its
-budget with the clock tree's whole spread. On the models of run 22 every port passes. The
-closest setup is ``s_axis_tdata[155]`` at SS (285 + 0.6 + 384.6 = 670.1 ps against 689.6 ps, the
-period less the setup uncertainty). The closest hold is ``ring_in_data[27]`` at FF, 6.2 ps over
-the 8 ps hold uncertainty (129.8 - 115.7 - 8).
+budget with the clock tree's whole spread. On the models of run 24 every port passes. The
+closest setup is ``s_axis_tdata[61]`` at SS (285 + 15.1 + 378.8 = 678.9 ps against 689.6 ps, the
+period less the setup uncertainty). The closest hold is ``m_axis_tready`` at FF, 11.7 ps over
+the 8 ps hold uncertainty (185.1 - 165.4 - 8).
 
 The check's hold rule takes a neighbour register clocked at the slice's earliest insertion with
 no delay to the pin. Sign-off counts from the mean arrival at the port registers and is the looser
-of the two. At FF the earliest ``clk_core`` insertion lies 31 ps before the mean, so the layout
+of the two. At FF the earliest ``clk_core`` insertion lies 32 ps before the mean, so the layout
 repairs the hold of the ``s_axis`` inputs and of ``scan_in[0]`` to ``[15]`` against a neighbour
-clocked 36 ps before the mean arrival. Of these inputs ``scan_in[1]`` comes closest, 10.0 ps at
-FF (194.1 - 176.1 - 8), and the ``s_axis`` inputs keep 20.6 ps.
+clocked 36 ps before the mean arrival. Of these inputs ``scan_in[14]`` comes closest, 17.4 ps at
+FF (185.1 - 159.7 - 8), and the ``s_axis`` inputs keep 29.7 ps.
 
 ``rst_core_n`` and ``rst_ring_n`` carry a setup arc only. Each enters a two-flop synchronizer,
 and the constraints bound the wire to it by one core period. ``scan_en`` and ``test_mode`` are
@@ -330,9 +329,9 @@ Slices can be chained on the ring: ``ring_out_data`` and ``ring_out_valid`` of o
 ``ring_in_data`` and ``ring_in_valid`` of the next, the first slice takes the host's words and the
 last returns them to the host. Each slice passes every word on after three ring cycles, one for
 each node. All slices on a ring must share ``clk_ring``. From one slice's ring register to the
-next slice's, the path at SS is at most 512.3 ps plus the wire plus 420.3 ps (run 22), against
+next slice's, the path at SS is at most 596.6 ps plus the wire plus 449.6 ps (run 24), against
 the 4.85 ns left of the period after uncertainty, where ``clk_ring`` reaches both pins together.
-Hold between them at FF has 231.32 - 115.67 = 115.6 ps before any clock skew between the pins.
+Hold between them at FF has 189.59 - 89.61 = 100.0 ps before any clock skew between the pins.
 
 A frame names a node (0, 1, 2 or both matchers) but no slice. On a ring through several slices,
 every slice therefore takes every write and every read request, and each slice's node fills a
@@ -363,12 +362,12 @@ clocks with ``scan_en`` and ``test_mode`` high and both reset pins held high. In
 reset pins reach the flops' reset logic directly, so the tester drives them low only outside
 shift. The scan flops have an inverting output, so a chain with an odd number of flops inverts.
 The lengths and inversions were traced from each ``scan_out`` back to its ``scan_in`` in the
-routed netlist of run 22 (50,749 flops), and they equal the lengths that the stitch step reports
+routed netlist of run 24 (50,749 flops), and they equal the lengths that the stitch step reports
 at placement. ``make scan-sim`` shifts a pattern of 256 bits through each of the 17 chains of
 that routed netlist in the gate-level simulation and compares what leaves each ``scan_out``. On
-run 22's netlist it passes, with no bit wrong or unknown in any chain.
+run 24's netlist it passes, with no bit wrong or unknown in any chain.
 
-.. list-table:: Scan chains (run 22)
+.. list-table:: Scan chains (run 24)
    :header-rows: 1
 
    * - Chains
@@ -393,6 +392,6 @@ Estimates
 
 The SRAMs have typical views only, which every corner uses with 10% derates on their delays. These
 figures rest on them and are estimates: the SRAM paths inside the minimum period of ``clk_core``,
-the leakage in the models of run 22 (6.53 mW at SS, 3.81 mW at TT and 3.64 mW at FF, of which the
+the leakage in the models of run 24 (5.71 mW at SS, 3.67 mW at TT and 3.55 mW at FF, of which the
 SRAMs' 3.35 mW is the same at every corner), and the power and static drop above. The port paths
 run between pins and flops and pass no SRAM.
