@@ -6,7 +6,8 @@ seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing mode
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
 Its figures come from the layout of run 24. They are read from that build's views, the flow's
 reports and the project's own checks, unless a paragraph says otherwise. The power and static drop
-are still those of sign-off's analysis of run 15, and the paragraph that gives them says so.
+are those of sign-off's analysis of run 22, the layout before the 48-byte line, and the paragraph
+that gives them says so.
 
 Views
 -----
@@ -138,11 +139,11 @@ net into supply pins.
      - 11.192 + 20.224 j, j = 0 to 9
 
 The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
-together, since the two drops add. Sign-off's analysis of run 15's layout, with each net supplied
-at its 330 feed points alone, gives the slice a worst drop of 11.9 mV (1.70%, on VSS; 8.5 mV,
-1.21%, on VDD) at 108.8 mW on the workload (the power check's instance table,
-62.0 mW, with the requirements' SRAM estimates of 46.8 mW added, as sign-off adds them).
-That leaves 9.1 mV (1.30%) for the chip's grid above the feed points. Each SRAM port
+together, since the two drops add. Sign-off's analysis of run 22's layout, with each net supplied
+at its 330 feed points alone, gives the slice a worst drop of 11.4 mV (1.63%, on VDD; 9.4 mV,
+1.34%, on VSS) at 94.2 mW on the workload (the power check's instance table with the
+requirements' SRAM estimates added, as sign-off adds them). That leaves 9.6 mV (1.37%) for the
+chip's grid above the feed points. Each SRAM port
 is clocked only in cycles with an access. The figure is an estimate for two reasons:
 
 - 52.9 mW of the power is in the SRAMs, 6.1 mW of it from their typical-only
