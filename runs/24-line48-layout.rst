@@ -1,5 +1,5 @@
 Run 24: the 48-byte line and the scan-enable pairs laid out on the input hold repair
-===================================================================================
+====================================================================================
 
 The sources of f8a6307 (the assembler's line of 48 bytes in objects merged from run 23, the
 scan-enable tree of pairs above the level of four, and the input hold repair of run 22) were laid
