@@ -24,3 +24,4 @@ run,commit,stage,synth_cells,placed_cells,cell_area_um2,wns_ps,tns_ps,hold_ps,ov
 22,7182db9,routed and ECO (release 1.4),198017,247290,38763,8.0,0,0.6,3371,0,"the dispatcher's level count after a cut inside an array and the output counters at the pins; the s_axis and core scan inputs repaired for hold against a neighbour 36 ps before the mean arrival, so the view check passes every row; 65.21% at the floorplan, 76.77% after routing; workload mix 29.797 over 1,000 messages; whole sign-off from a clean checkout"
 23,1c7143c,routed and ECO (branch attempt-line48),197509,238119,38235,10.4,0,0.5,2201,0,"the assembler's line of 48 bytes in objects: workload mix 30.365 over 1,000 messages (29.797 before); laid out with the scripts of fa2afa3; not released"
 24,f8a6307,routed and ECO (48-byte line and scan-enable pairs),197509,247335,38739,10.3,0,6.1,2352,0,"the assembler's line of 48 bytes merged (workload mix 30.365) and the scan-enable tree of pairs above the level of four; 65.21% at the floorplan, 76.73% after routing; sign-off's electrical check alone passes (worst slew 0.313 ns); view check, equivalence, scan and reset runs pass; no whole sign-off"
+25,3740433,routed and ECO (release 1.4),197509,247335,38739,10.3,0,6.1,2352,0,"release 1.4: make signoff from a clean checkout of the sources of run 24 (documents only after f8a6307) gives SIGNOFF PASS with 29 checks (setup +8.7 ps, hold +6.5 ps, 95.0 mW, 1.52% static drop) and all 8 own checks; flow figures and views equal to run 24"
