@@ -4,10 +4,10 @@ Integration notes
 The chip holds eight slices, one for each 400G port. Each slice is a hard block on the
 seven-layer stack (M1 to M7) with its own GDS, abstract LEF, Liberty timing models, netlist, SPEF
 and SDC. This note gives what the chip needs to place, connect, power, clock and bring up a slice.
-Its figures come from the layout of run 24. They are read from that build's views, the flow's
-reports and the project's own checks, unless a paragraph says otherwise. The power and static drop
-are those of sign-off's analysis of run 22, the layout before the 48-byte line, and the paragraph
-that gives them says so.
+Its figures come from the layout of run 24, which run 25 (release 1.4) rebuilt from a clean
+checkout to the same views and figures. They are read from that build's views, the flow's reports
+and the project's own checks, unless a paragraph says otherwise. The power and static drop are
+those of sign-off's analysis in run 25.
 
 Views
 -----
@@ -139,16 +139,16 @@ net into supply pins.
      - 11.192 + 20.224 j, j = 0 to 9
 
 The static drop limit is 3% of the 0.7 V rail at TT (21 mV) for the slice and the chip's grid
-together, since the two drops add. Sign-off's analysis of run 22's layout, with each net supplied
-at its 330 feed points alone, gives the slice a worst drop of 11.4 mV (1.63%, on VDD; 9.4 mV,
-1.34%, on VSS) at 94.2 mW on the workload (the power check's instance table with the
-requirements' SRAM estimates added, as sign-off adds them). That leaves 9.6 mV (1.37%) for the
+together, since the two drops add. Sign-off's analysis in run 25, with each net supplied
+at its 330 feed points alone, gives the slice a worst drop of 10.6 mV (1.52%, on VDD; 7.2 mV,
+1.03%, on VSS) at 95.0 mW on the workload (the power check's instance table with the
+requirements' SRAM estimates added, as sign-off adds them). That leaves 10.4 mV (1.48%) for the
 chip's grid above the feed points. Each SRAM port
 is clocked only in cycles with an access. The figure is an estimate for two reasons:
 
 - 52.9 mW of the power is in the SRAMs, 6.1 mW of it from their typical-only
   views and 46.8 mW from the requirements' estimates.
-- The activity is that of the bench's workload run, one draw of 120 messages, which runs at 30.03
+- The activity is that of the bench's workload run, one draw of 120 messages, which runs at 30.457
   input bytes a cycle. Traffic closer to the 32 bytes a cycle that the input accepts raises the
   logic's power.
 
